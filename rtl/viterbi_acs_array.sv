@@ -1,0 +1,46 @@
+// =============================================================================
+// viterbi_acs_array.sv    Add-compare-select for 64 states
+// =============================================================================
+
+module viterbi_acs_array (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             step,
+  input  logic [3:0][3:0]  branch_metric,
+  output logic [63:0]      decision,
+  output logic [63:0][7:0] path_metric
+);
+
+  // State bit 5 is the newest input bit. The predecessors of state s are
+  // 2(s mod 32) and 2(s mod 32) + 1, and the decision is the bit dropped.
+  for (genvar state = 0; state < 64; state++) begin : g_state
+
+    localparam bit [5:0] STATE = 6'(state);
+    localparam int       LOWER = 2 * (state % 32);
+    localparam bit       G1    = STATE[5] ^ STATE[4] ^ STATE[3] ^ STATE[2];
+    localparam bit       G2    = STATE[5] ^ STATE[3] ^ STATE[2] ^ STATE[0];
+
+    logic [7:0] candidate0;
+    logic [7:0] candidate1;
+    logic [7:0] difference;
+
+    // Add
+    assign candidate0 = path_metric[LOWER]     + 8'(branch_metric[{G1, G2}]);
+    assign candidate1 = path_metric[LOWER + 1] + 8'(branch_metric[{~G1, ~G2}]);
+
+    // Compare modulo 256
+    assign difference      = candidate1 - candidate0;
+    assign decision[state] = difference[7];
+
+    // Select
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        path_metric[state] <= 8'd0;
+      end else if (step) begin
+        path_metric[state] <= decision[state] ? candidate1 : candidate0;
+      end
+    end
+
+  end
+
+endmodule
