@@ -515,6 +515,7 @@ module richmond_core
     .clk                  (adapt_clk),
     .rst_n                (datapath_rst_n),
     .dab_mode             (cfg_dab),
+    .constellation        (cfg_constellation),
     .mu                   (cfg_mu),
     .bulk_delay           (cfg_bulk_delay),
     .symbol_boundary      (symbol_boundary),

@@ -7,7 +7,7 @@ package richmond_pkg;
   // -------------------------------------------------------------------------
   // Sizes
   // -------------------------------------------------------------------------
-  localparam int TAPS          = 16;   // canceller taps, set at first synthesis
+  localparam int TAPS          = 8;    // canceller taps, set at first synthesis
   localparam int SAMPLE_WIDTH  = 14;   // repeat path I and Q
   localparam int BUFFER_WIDTH  = 13;   // symbol buffer I and Q
   localparam int LABEL_WIDTH   = 6;

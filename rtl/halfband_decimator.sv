@@ -1,0 +1,253 @@
+// =============================================================================
+// halfband_decimator.sv    27-tap halfband decimator by two
+// =============================================================================
+
+module halfband_decimator
+  import richmond_pkg::*;
+  import halfband_coefficients_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           in_valid,
+  input  logic signed [SAMPLE_WIDTH-1:0] in_i,
+  input  logic signed [SAMPLE_WIDTH-1:0] in_q,
+  output logic                           out_valid,
+  output logic signed [SAMPLE_WIDTH-1:0] out_i,
+  output logic signed [SAMPLE_WIDTH-1:0] out_q
+);
+
+  localparam int WORD_WIDTH        = 2 * SAMPLE_WIDTH;
+  localparam int EVEN_LENGTH       = 2 * LONG_PAIRS;
+  localparam int ODD_LENGTH        = LONG_PAIRS - 1;
+  localparam int SLOTS             = LONG_PAIRS + 1;
+  localparam int PAIR_WIDTH        = SAMPLE_WIDTH + 1;
+  localparam int PRODUCT_SHIFT     = 8;
+  localparam int MULTIPLY_WIDTH    = PAIR_WIDTH + 14;
+  localparam int PRODUCT_WIDTH     = MULTIPLY_WIDTH - PRODUCT_SHIFT;
+  localparam int ACCUMULATOR_WIDTH = 24;
+  localparam int OUTPUT_SHIFT      = LONG_SCALE_BITS - PRODUCT_SHIFT;
+  localparam int SAMPLE_MAX        = 2 ** (SAMPLE_WIDTH - 1) - 1;
+  localparam int SAMPLE_MIN        = -(2 ** (SAMPLE_WIDTH - 1));
+
+  // The centre tap of one half enters as 2x times 2^(LONG_SCALE_BITS-2)
+  localparam logic signed [13:0] CENTRE_COEFFICIENT = 14'(2 ** (LONG_SCALE_BITS - 2));
+
+  logic                                parity_q;
+  logic [WORD_WIDTH-1:0]               staging_q;
+  logic [WORD_WIDTH-1:0]               even_q [EVEN_LENGTH];
+  logic [WORD_WIDTH-1:0]               odd_q [ODD_LENGTH];
+  logic                                pending_valid_q;
+  logic [WORD_WIDTH-1:0]               pending_q;
+  logic                                even_input;
+  logic                                trigger;
+  logic [WORD_WIDTH-1:0]               trigger_data;
+  logic                                reading_q;
+  logic [2:0]                          slot_q;
+  logic [2:0]                          read_slot;
+  logic [WORD_WIDTH-1:0]               left;
+  logic [WORD_WIDTH-1:0]               right;
+
+  logic                                pair_valid_q;
+  logic                                pair_first_q;
+  logic                                pair_last_q;
+  logic signed [13:0]                  coefficient_q;
+  logic signed [PAIR_WIDTH-1:0]        pair_i_q;
+  logic signed [PAIR_WIDTH-1:0]        pair_q_q;
+  logic signed [MULTIPLY_WIDTH-1:0]    multiply_i;
+  logic signed [MULTIPLY_WIDTH-1:0]    multiply_q;
+  logic                                product_valid_q;
+  logic                                product_first_q;
+  logic                                product_last_q;
+  logic signed [PRODUCT_WIDTH-1:0]     product_i_q;
+  logic signed [PRODUCT_WIDTH-1:0]     product_q_q;
+  logic                                sum_done_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] sum_i_q;
+  logic signed [ACCUMULATOR_WIDTH-1:0] sum_q_q;
+  logic                                out_valid_q;
+  logic signed [SAMPLE_WIDTH-1:0]      out_i_q;
+  logic signed [SAMPLE_WIDTH-1:0]      out_q_q;
+
+  // ---------------------------------------------------------------------------
+  // Input phases
+  // ---------------------------------------------------------------------------
+  // Odd samples wait in staging_q and enter their line with the next even
+  // sample, so both lines shift only when an output is started.
+  assign even_input   = in_valid && !parity_q;
+  assign trigger      = !reading_q && (pending_valid_q || even_input);
+  assign trigger_data = pending_valid_q ? pending_q : {in_i, in_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_q        <= 1'b0;
+      staging_q       <= '0;
+      pending_valid_q <= 1'b0;
+      pending_q       <= '0;
+    end else begin
+      if (in_valid) begin
+        parity_q <= ~parity_q;
+      end
+      if (in_valid && parity_q) begin
+        staging_q <= {in_i, in_q};
+      end
+      if (even_input && (reading_q || pending_valid_q)) begin
+        pending_valid_q <= 1'b1;
+        pending_q       <= {in_i, in_q};
+      end else if (trigger) begin
+        pending_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < EVEN_LENGTH; entry++) begin
+        even_q[entry] <= '0;
+      end
+      for (int entry = 0; entry < ODD_LENGTH; entry++) begin
+        odd_q[entry] <= '0;
+      end
+    end else if (trigger) begin
+      even_q[0] <= trigger_data;
+      for (int entry = 1; entry < EVEN_LENGTH; entry++) begin
+        even_q[entry] <= even_q[entry-1];
+      end
+      odd_q[0] <= staging_q;
+      for (int entry = 1; entry < ODD_LENGTH; entry++) begin
+        odd_q[entry] <= odd_q[entry-1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot sequence
+  // ---------------------------------------------------------------------------
+  // Slot 0 reads the centre sample in the trigger cycle, before the shift.
+  // Slots 1 to 7 read the pairs from the shifted even line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading_q <= 1'b0;
+      slot_q    <= '0;
+    end else if (trigger) begin
+      reading_q <= 1'b1;
+      slot_q    <= 3'd1;
+    end else if (reading_q) begin
+      reading_q <= slot_q != 3'(SLOTS - 1);
+      slot_q    <= slot_q + 1'b1;
+    end
+  end
+
+  assign read_slot = reading_q ? slot_q : '0;
+
+  always_comb begin
+    left  = odd_q[ODD_LENGTH-1];
+    right = odd_q[ODD_LENGTH-1];
+    for (int pair = 0; pair < LONG_PAIRS; pair++) begin
+      if (read_slot == 3'(pair + 1)) begin
+        left  = even_q[LONG_PAIRS-1-pair];
+        right = even_q[LONG_PAIRS+pair];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Multiply and accumulate
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid_q  <= 1'b0;
+      pair_first_q  <= 1'b0;
+      pair_last_q   <= 1'b0;
+      coefficient_q <= '0;
+      pair_i_q      <= '0;
+      pair_q_q      <= '0;
+    end else begin
+      pair_valid_q <= trigger || reading_q;
+      pair_first_q <= trigger;
+      pair_last_q  <= reading_q && slot_q == 3'(SLOTS - 1);
+      if (read_slot == '0) begin
+        coefficient_q <= CENTRE_COEFFICIENT;
+      end else begin
+        coefficient_q <= LONG_COEFFICIENTS[read_slot-1];
+      end
+      pair_i_q <= PAIR_WIDTH'($signed(left[WORD_WIDTH-1:SAMPLE_WIDTH])) + PAIR_WIDTH'($signed(right[WORD_WIDTH-1:SAMPLE_WIDTH]));
+      pair_q_q <= PAIR_WIDTH'($signed(left[SAMPLE_WIDTH-1:0])) + PAIR_WIDTH'($signed(right[SAMPLE_WIDTH-1:0]));
+    end
+  end
+
+  assign multiply_i = pair_i_q * coefficient_q;
+  assign multiply_q = pair_q_q * coefficient_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid_q <= 1'b0;
+      product_first_q <= 1'b0;
+      product_last_q  <= 1'b0;
+      product_i_q     <= '0;
+      product_q_q     <= '0;
+    end else begin
+      product_valid_q <= pair_valid_q;
+      product_first_q <= pair_first_q;
+      product_last_q  <= pair_last_q;
+      product_i_q     <= PRODUCT_WIDTH'(multiply_i >>> PRODUCT_SHIFT);
+      product_q_q     <= PRODUCT_WIDTH'(multiply_q >>> PRODUCT_SHIFT);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_done_q <= 1'b0;
+      sum_i_q    <= '0;
+      sum_q_q    <= '0;
+    end else begin
+      sum_done_q <= product_last_q;
+      if (product_first_q) begin
+        sum_i_q <= ACCUMULATOR_WIDTH'(product_i_q);
+        sum_q_q <= ACCUMULATOR_WIDTH'(product_q_q);
+      end else if (product_valid_q) begin
+        sum_i_q <= sum_i_q + ACCUMULATOR_WIDTH'(product_i_q);
+        sum_q_q <= sum_q_q + ACCUMULATOR_WIDTH'(product_q_q);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Round and saturate
+  // ---------------------------------------------------------------------------
+  function automatic logic signed [SAMPLE_WIDTH-1:0] round_sample(
+    input logic signed [ACCUMULATOR_WIDTH-1:0] sum
+  );
+    logic signed [ACCUMULATOR_WIDTH-1:0] rounded;
+    rounded = (sum + ACCUMULATOR_WIDTH'(2 ** (OUTPUT_SHIFT - 1))) >>> OUTPUT_SHIFT;
+    if (rounded > ACCUMULATOR_WIDTH'(SAMPLE_MAX)) begin
+      return SAMPLE_WIDTH'(SAMPLE_MAX);
+    end else if (rounded < ACCUMULATOR_WIDTH'(SAMPLE_MIN)) begin
+      return SAMPLE_WIDTH'(SAMPLE_MIN);
+    end
+    return rounded[SAMPLE_WIDTH-1:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_i_q     <= '0;
+      out_q_q     <= '0;
+    end else begin
+      out_valid_q <= sum_done_q;
+      if (sum_done_q) begin
+        out_i_q <= round_sample(sum_i_q);
+        out_q_q <= round_sample(sum_q_q);
+      end
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_i     = out_i_q;
+  assign out_q     = out_q_q;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // An even sample must find the pending register free
+  assert property (@(posedge clk) !(even_input && pending_valid_q && reading_q));
+
+endmodule

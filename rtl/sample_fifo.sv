@@ -1,0 +1,228 @@
+// =============================================================================
+// sample_fifo.sv    Asynchronous sample FIFO with re-arm
+// =============================================================================
+
+module sample_fifo
+  import richmond_pkg::*;
+(
+  input  logic                      write_clk,
+  input  logic                      write_rst_n,
+  input  logic                      write_valid,
+  input  logic [2*SAMPLE_WIDTH-1:0] write_data,
+  input  logic                      read_clk,
+  input  logic                      read_rst_n,
+  input  logic                      read_request,
+  output logic                      read_valid,
+  output logic [2*SAMPLE_WIDTH-1:0] read_data,
+  output logic                      rearm_toggle
+);
+
+  localparam int DEPTH         = 8;
+  localparam int ADDRESS_WIDTH = 3;
+  localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1;
+  localparam int WORD_WIDTH    = 2 * SAMPLE_WIDTH;
+  localparam int START_FILL    = 2;
+  localparam int START_DROPS   = 6;
+
+  function automatic logic [POINTER_WIDTH-1:0] to_gray(input logic [POINTER_WIDTH-1:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [POINTER_WIDTH-1:0] to_binary(input logic [POINTER_WIDTH-1:0] gray);
+    logic [POINTER_WIDTH-1:0] binary;
+    binary[POINTER_WIDTH-1] = gray[POINTER_WIDTH-1];
+    for (int bit_index = POINTER_WIDTH - 2; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index+1] ^ gray[bit_index];
+    end
+    return binary;
+  endfunction
+
+  // Write side
+  logic                     write_active_q;
+  logic                     read_active_sync;
+  logic [POINTER_WIDTH-1:0] read_gray_sync;
+  logic [POINTER_WIDTH-1:0] read_binary_sync;
+  logic [POINTER_WIDTH-1:0] write_binary_q;
+  logic [POINTER_WIDTH-1:0] write_gray_q;
+  logic [WORD_WIDTH-1:0]    memory_q [DEPTH];
+  logic                     full;
+  logic                     overflow_toggle_q;
+  logic                     overflow_ack_sync;
+
+  // Read side
+  logic                     read_active_q;
+  logic                     write_active_sync;
+  logic [POINTER_WIDTH-1:0] write_gray_sync;
+  logic [POINTER_WIDTH-1:0] write_binary_sync;
+  logic [POINTER_WIDTH-1:0] read_binary_q;
+  logic [POINTER_WIDTH-1:0] read_gray_q;
+  logic [POINTER_WIDTH-1:0] fill;
+  logic                     armed_q;
+  logic [2:0]               drops_q;
+  logic                     discard;
+  logic                     request_q;
+  logic                     overflow_sync;
+  logic                     overflow_seen_q;
+  logic                     overflow_event;
+  logic                     underflow_event;
+  logic                     pop;
+  logic                     rearm;
+  logic                     rearm_toggle_q;
+
+  // ---------------------------------------------------------------------------
+  // Crossings
+  // ---------------------------------------------------------------------------
+  sync_2ff u_read_active_sync (
+    .clk      (write_clk),
+    .rst_n    (write_rst_n),
+    .data_in  (read_active_q),
+    .data_out (read_active_sync)
+  );
+
+  sync_2ff u_overflow_ack_sync (
+    .clk      (write_clk),
+    .rst_n    (write_rst_n),
+    .data_in  (overflow_seen_q),
+    .data_out (overflow_ack_sync)
+  );
+
+  sync_2ff u_write_active_sync (
+    .clk      (read_clk),
+    .rst_n    (read_rst_n),
+    .data_in  (write_active_q),
+    .data_out (write_active_sync)
+  );
+
+  sync_2ff u_overflow_sync (
+    .clk      (read_clk),
+    .rst_n    (read_rst_n),
+    .data_in  (overflow_toggle_q),
+    .data_out (overflow_sync)
+  );
+
+  for (genvar bit_index = 0; bit_index < POINTER_WIDTH; bit_index++) begin : g_pointer_sync
+    sync_2ff u_read_pointer_sync (
+      .clk      (write_clk),
+      .rst_n    (write_rst_n),
+      .data_in  (read_gray_q[bit_index]),
+      .data_out (read_gray_sync[bit_index])
+    );
+
+    sync_2ff u_write_pointer_sync (
+      .clk      (read_clk),
+      .rst_n    (read_rst_n),
+      .data_in  (write_gray_q[bit_index]),
+      .data_out (write_gray_sync[bit_index])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write side
+  // ---------------------------------------------------------------------------
+  assign read_binary_sync = to_binary(read_gray_sync);
+  assign full             = (write_binary_q ^ read_binary_sync) == POINTER_WIDTH'(DEPTH);
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_active_q <= 1'b0;
+    end else begin
+      write_active_q <= 1'b1;
+    end
+  end
+
+  // The pointer is held at zero until the read side is seen out of reset
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary_q    <= '0;
+      write_gray_q      <= '0;
+      overflow_toggle_q <= 1'b0;
+    end else if (!read_active_sync) begin
+      write_binary_q <= '0;
+      write_gray_q   <= '0;
+    end else if (write_valid && !full) begin
+      write_binary_q <= write_binary_q + 1'b1;
+      write_gray_q   <= to_gray(write_binary_q + 1'b1);
+    end else if (write_valid && overflow_toggle_q == overflow_ack_sync) begin
+      overflow_toggle_q <= ~overflow_toggle_q;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      for (int word = 0; word < DEPTH; word++) begin
+        memory_q[word] <= '0;
+      end
+    end else if (read_active_sync && write_valid && !full) begin
+      memory_q[write_binary_q[ADDRESS_WIDTH-1:0]] <= write_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read side
+  // ---------------------------------------------------------------------------
+  assign write_binary_sync = to_binary(write_gray_sync);
+  assign fill              = write_binary_sync - read_binary_q;
+  assign overflow_event    = overflow_sync ^ overflow_seen_q;
+
+  // A request that rises on an empty FIFO is an underflow. A request held
+  // high waits for the next word instead, so the input FIFO never underflows.
+  assign underflow_event = read_request && !request_q && fill == '0;
+
+  assign read_valid = armed_q && fill != '0 && write_active_sync && !overflow_event;
+  assign pop        = read_valid && read_request;
+  assign rearm      = armed_q && (!write_active_sync || overflow_event || underflow_event);
+  assign read_data  = memory_q[read_binary_q[ADDRESS_WIDTH-1:0]];
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_active_q   <= 1'b0;
+      request_q       <= 1'b0;
+      overflow_seen_q <= 1'b0;
+    end else begin
+      read_active_q   <= 1'b1;
+      request_q       <= read_request;
+      overflow_seen_q <= overflow_sync;
+    end
+  end
+
+  // Re-arm: drop words until exactly START_FILL are held and START_DROPS
+  // have been dropped. The drops let the writer's own start-up bunching pass,
+  // which would otherwise leave one extra word in the FIFO.
+  assign discard = !armed_q && fill > POINTER_WIDTH'(START_FILL);
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary_q <= '0;
+      read_gray_q   <= '0;
+      armed_q       <= 1'b0;
+      drops_q       <= '0;
+    end else if (!write_active_sync) begin
+      read_binary_q <= '0;
+      read_gray_q   <= '0;
+      armed_q       <= 1'b0;
+      drops_q       <= '0;
+    end else if (rearm) begin
+      armed_q <= 1'b0;
+      drops_q <= '0;
+    end else if (pop || discard) begin
+      read_binary_q <= read_binary_q + 1'b1;
+      read_gray_q   <= to_gray(read_binary_q + 1'b1);
+      if (discard && drops_q != 3'(START_DROPS)) begin
+        drops_q <= drops_q + 1'b1;
+      end
+    end else if (!armed_q && fill == POINTER_WIDTH'(START_FILL) && drops_q == 3'(START_DROPS) && !overflow_event) begin
+      armed_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      rearm_toggle_q <= 1'b0;
+    end else if (!read_active_q || rearm) begin
+      rearm_toggle_q <= ~rearm_toggle_q;
+    end
+  end
+
+  assign rearm_toggle = rearm_toggle_q;
+
+endmodule
