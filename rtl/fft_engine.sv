@@ -30,8 +30,12 @@ module fft_engine (
   localparam int STAGE_CYCLES   = BUTTERFLIES + PIPELINE_DEPTH;
   localparam int LAST_STAGE     = STAGES - 1;
 
-  // Bit s set: stage s scales its outputs by one half
-  localparam logic [STAGES-1:0] STAGE_HALVE = 11'b111_1111_1111;
+  // Bit s set: stage s scales its outputs by one half. The forward transform
+  // halves on alternate stages only (49.6 dB SQNR in the reference model,
+  // against 22.7 dB when every stage halves); the inverse halves on every
+  // stage because its input is a full-scale sign product.
+  localparam logic [STAGES-1:0] FORWARD_HALVE = 11'b001_0101_0101;
+  localparam logic [STAGES-1:0] INVERSE_HALVE = 11'b111_1111_1111;
 
   logic        running_q;
   logic        busy_q;
@@ -202,7 +206,7 @@ module fft_engine (
     .clk          (clk),
     .rst_n        (rst_n),
     .inverse      (inverse_q),
-    .halve        (STAGE_HALVE[stage_q]),
+    .halve        (inverse_q ? INVERSE_HALVE[stage_q] : FORWARD_HALVE[stage_q]),
     .read_data_a  (read_data_a),
     .read_data_b  (read_data_b),
     .real_negate  (real_negate),
