@@ -288,7 +288,11 @@ spi_cs_n high    SPI bit counter and shift register only
 
 After any reset, underflow or overflow, a FIFO's read side waits until 2
 samples are held before it reads again, so the repeat latency and the
-canceller's lags return to their values.
+canceller's lags return to their values. Because the clocks are asynchronous,
+the restart can land on any conv_clk edge of one output FIFO sample period of
+4 conv_clk cycles. The repeat latency therefore returns to its value within
+4 conv_clk periods (54.7 ns in DVB-T, 244 ns in DAB). The canceller's lags, counted in canceller samples,
+return exactly.
 
 5.2 Minimum lengths
 -------------------

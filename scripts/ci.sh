@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh    Landing checks: model, bench, placement and constraints
+# =============================================================================
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED"
+  fi
+}
+
+step "reference model"        make --no-print-directory model
+step "lock, design and bench" signoff run signoff/richmond_chip.toml --only lock,design,bench --out build/signoff/ci-bench
+step "placement and checks"   make --no-print-directory ci-place
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
