@@ -1,0 +1,420 @@
+// =============================================================================
+// demod_carrier_pass.sv    DVB-T data pass and DAB DQPSK pass
+// =============================================================================
+
+module demod_carrier_pass
+  import richmond_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   dab_mode,
+  input  logic [1:0]             constellation,
+  input  logic [1:0]             symbol_phase,
+  input  logic [2:0]             gain_exponent,
+  input  logic                   cancel,
+  input  logic                   data_start,
+  input  logic                   dqpsk_start,
+  input  logic                   dqpsk_contributes,
+  output logic                   dqpsk_done,
+
+  output logic                   read_enable,
+  output logic [10:0]            read_address,
+  input  logic [31:0]            read_data,
+
+  output logic                   channel_enable,
+  output logic                   channel_write,
+  output logic [8:0]             channel_address,
+  output logic [63:0]            channel_write_data,
+  output logic [63:0]            channel_write_mask,
+  input  logic [63:0]            channel_read_data,
+
+  output logic                   soft_valid,
+  input  logic                   soft_ready,
+  output logic signed [4:0]      soft_value,
+  output logic                   soft_first,
+  output logic                   soft_last,
+
+  output logic                   label_write_enable,
+  output logic [10:0]            label_write_address,
+  output logic [LABEL_WIDTH-1:0] label_write_mask,
+  output logic [LABEL_WIDTH-1:0] label_write_bits,
+  input  logic                   label_write_ready
+);
+
+  localparam int FIFO_DEPTH = 11;
+
+  // ---------------------------------------------------------------------------
+  // Output FIFO and issue credit
+  // ---------------------------------------------------------------------------
+  // Buffer and channel reads cannot stall, so a read is issued only when the
+  // FIFO has room for every result still in flight. Eleven entries cover the
+  // nine cycles from read to FIFO and the pop, so the pass can issue every cycle.
+  logic [6:0]  fifo_entry [FIFO_DEPTH];
+  logic [3:0]  fifo_read_pointer;
+  logic [3:0]  fifo_write_pointer;
+  logic [3:0]  fifo_count;
+  logic [3:0]  in_flight;
+  logic        fifo_push;
+  logic        fifo_pop;
+  logic [6:0]  fifo_push_data;
+  logic [6:0]  fifo_head;
+  logic        issue;
+  logic        result_issue;
+  logic [4:0]  committed;
+
+  assign committed = 5'(fifo_count) + 5'(in_flight);
+  assign fifo_head = fifo_entry[fifo_read_pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_read_pointer  <= '0;
+      fifo_write_pointer <= '0;
+      fifo_count         <= '0;
+      in_flight          <= '0;
+      for (int n = 0; n < FIFO_DEPTH; n++) begin
+        fifo_entry[n] <= '0;
+      end
+    end else if (cancel) begin
+      fifo_read_pointer  <= '0;
+      fifo_write_pointer <= '0;
+      fifo_count         <= '0;
+      in_flight          <= '0;
+    end else begin
+      if (fifo_push) begin
+        fifo_entry[fifo_write_pointer] <= fifo_push_data;
+        fifo_write_pointer             <= fifo_write_pointer == 4'(FIFO_DEPTH - 1) ? 4'd0 : fifo_write_pointer + 4'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read_pointer <= fifo_read_pointer == 4'(FIFO_DEPTH - 1) ? 4'd0 : fifo_read_pointer + 4'd1;
+      end
+      fifo_count <= fifo_count + 4'(fifo_push) - 4'(fifo_pop);
+      in_flight  <= in_flight + 4'(result_issue) - 4'(fifo_push);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // DVB-T: coded bits in deinterleaved order
+  // ---------------------------------------------------------------------------
+  logic        position_valid;
+  logic [10:0] position_address;
+  logic [9:0]  position_grid_index;
+  logic [1:0]  position_grid_offset;
+  logic [2:0]  position_bit;
+  logic        position_first;
+  logic        position_last;
+  logic        data_issue;
+
+  demod_position u_position (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (data_start),
+    .constellation     (constellation),
+    .symbol_phase_high (symbol_phase[1]),
+    .take              (data_issue),
+    .out_valid         (position_valid),
+    .out_address       (position_address),
+    .out_grid_index    (position_grid_index),
+    .out_grid_offset   (position_grid_offset),
+    .out_bit           (position_bit),
+    .out_first         (position_first),
+    .out_last          (position_last)
+  );
+
+  logic data_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_running <= 1'b0;
+    end else if (cancel) begin
+      data_running <= 1'b0;
+    end else if (data_start) begin
+      data_running <= 1'b1;
+    end else if (data_issue && position_last) begin
+      data_running <= 1'b0;
+    end
+  end
+
+  assign data_issue = data_running && position_valid && committed < 5'(FIFO_DEPTH);
+
+  // ---------------------------------------------------------------------------
+  // DAB: carriers in natural order, three to a channel word
+  // ---------------------------------------------------------------------------
+  logic        dab_running;
+  logic        pending_write;
+  logic [8:0]  write_group;
+  logic [19:0] new_entry;
+  logic [1:0]  write_entry;
+  logic [8:0]  group;
+  logic [1:0]  group_carrier;
+  logic        dab_imaginary;
+  logic        group_active;
+  logic        group_start;
+  logic        dab_issue;
+  logic [10:0] dab_index;
+  logic [10:0] dab_address;
+  logic        dab_walk_done;
+  logic        dab_finished;
+
+  assign dab_finished = dab_running && dab_walk_done && !group_active && in_flight == 4'd0
+                     && fifo_count == 4'd0 && !pending_write && !cancel;
+  assign group_start = dab_running && !group_active && !dab_walk_done
+                    && committed <= 5'(FIFO_DEPTH - 3);
+  assign dab_issue   = group_start || group_active;
+  assign dab_index   = {group, 2'b00} - {2'b00, group} + 11'(group_carrier);
+
+  // Carrier k = index - 768 below the centre and index - 767 above it, bin k mod
+  // 2048, buffer address the bit-reversed bin
+  function automatic logic [10:0] dab_buffer_address(input logic [10:0] index);
+    logic [10:0] bin;
+    bin = index < 11'd768 ? index + 11'd1280 : index - 11'd767;
+    for (int n = 0; n < 11; n++) begin
+      dab_buffer_address[n] = bin[10 - n];
+    end
+  endfunction
+
+  assign dab_address = dab_buffer_address(dab_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dab_running   <= 1'b0;
+      group         <= '0;
+      group_carrier <= '0;
+      dab_imaginary <= 1'b0;
+      group_active  <= 1'b0;
+      dab_walk_done <= 1'b0;
+    end else if (cancel || dab_finished) begin
+      dab_running  <= 1'b0;
+      group_active <= 1'b0;
+    end else begin
+      if (dqpsk_start) begin
+        dab_running   <= 1'b1;
+        group         <= '0;
+        group_carrier <= '0;
+        dab_imaginary <= 1'b0;
+        group_active  <= 1'b0;
+        dab_walk_done <= 1'b0;
+      end else if (dab_issue) begin
+        // Each carrier is issued twice, for the real and imaginary part of C conj(P)
+        dab_imaginary <= !dab_imaginary;
+        group_active  <= !(group_carrier == 2'd2 && dab_imaginary);
+        if (dab_imaginary) begin
+          group_carrier <= group_carrier == 2'd2 ? 2'd0 : group_carrier + 2'd1;
+        end
+        if (group_carrier == 2'd2 && dab_imaginary) begin
+          group         <= group + 9'd1;
+          dab_walk_done <= group == 9'd511;
+        end
+      end
+    end
+  end
+
+  assign issue        = data_issue || dab_issue;
+  assign result_issue = data_issue || dab_issue && dab_imaginary;
+
+  // ---------------------------------------------------------------------------
+  // Reads
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    read_enable        = issue;
+    read_address       = dab_running ? dab_address : position_address;
+    channel_enable     = data_issue || group_start || pending_write;
+    channel_write      = !data_issue && !group_start && pending_write;
+    channel_address    = channel_write ? write_group : (dab_running ? group : position_grid_index[9:1]);
+    channel_write_data = {4'd0, new_entry, new_entry, new_entry};
+    channel_write_mask = {4'd0, 60'hfffff << (20 * write_entry)};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request tags, three cycles to the data
+  // ---------------------------------------------------------------------------
+  logic [9:0]  request_tag;
+  logic [9:0]  tag_delay [3];
+  logic [2:0]  valid_delay;
+
+  // {imaginary, entry, offset, tag}
+  assign request_tag = dab_running
+                     ? {dab_imaginary, group_carrier, 2'b00, 2'b00, dab_imaginary, group_carrier}
+                     : {position_bit[0], 1'b0, position_grid_index[0], position_grid_offset,
+                        position_last, position_first, position_bit};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+      for (int n = 0; n < 3; n++) begin
+        tag_delay[n] <= '0;
+      end
+    end else begin
+      valid_delay  <= {valid_delay[1:0], issue && !cancel};
+      tag_delay[0] <= request_tag;
+      tag_delay[1] <= tag_delay[0];
+      tag_delay[2] <= tag_delay[1];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Equalizer, soft demapper and DQPSK slicer
+  // ---------------------------------------------------------------------------
+  logic               stage1_valid;
+  logic [9:0]         stage1_stored_i;
+  logic [9:0]         stage1_stored_q;
+  logic [4:0]         stage1_tag;
+  logic               equalized_valid;
+  logic signed [16:0] sum_a;
+  logic signed [16:0] sum_b;
+  logic signed [7:0]  carrier_i;
+  logic signed [7:0]  carrier_q;
+  logic signed [7:0]  reference_i;
+  logic signed [7:0]  reference_q;
+  logic [4:0]         equalized_tag;
+
+  demod_equalizer u_equalizer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_valid        (valid_delay[2]),
+    .in_dab          (dab_running),
+    .in_imaginary    (tag_delay[2][9]),
+    .in_word         (read_data),
+    .in_channel      (channel_read_data),
+    .in_entry        (tag_delay[2][8:7]),
+    .in_offset       (tag_delay[2][6:5]),
+    .gain_exponent   (gain_exponent),
+    .in_tag          (tag_delay[2][4:0]),
+    .stage1_valid    (stage1_valid),
+    .stage1_stored_i (stage1_stored_i),
+    .stage1_stored_q (stage1_stored_q),
+    .stage1_tag      (stage1_tag),
+    .out_valid       (equalized_valid),
+    .out_sum_a       (sum_a),
+    .out_sum_b       (sum_b),
+    .out_carrier_i   (carrier_i),
+    .out_carrier_q   (carrier_q),
+    .out_reference_i (reference_i),
+    .out_reference_q (reference_q),
+    .out_tag         (equalized_tag)
+  );
+
+  logic              soft_out_valid;
+  logic signed [4:0] soft_out;
+  logic              soft_out_first;
+  logic              soft_out_last;
+
+  demod_soft_demapper u_soft_demapper (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .constellation (constellation),
+    .in_valid      (equalized_valid && !dab_running),
+    .in_component  (sum_a),
+    .in_power      (sum_b),
+    .in_bit        (equalized_tag[2:0]),
+    .in_first      (equalized_tag[3]),
+    .in_last       (equalized_tag[4]),
+    .out_valid     (soft_out_valid),
+    .out_soft      (soft_out),
+    .out_first     (soft_out_first),
+    .out_last      (soft_out_last)
+  );
+
+  logic       dqpsk_out_valid;
+  logic [2:0] dqpsk_label;
+
+  // The real part of C conj(P) arrives one request before the imaginary part
+  logic real_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_negative <= 1'b0;
+    end else if (equalized_valid && !equalized_tag[2]) begin
+      real_negative <= sum_a[16];
+    end
+  end
+
+  demod_dqpsk u_dqpsk (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .in_valid              (equalized_valid && dab_running && equalized_tag[2]),
+    .in_real_negative      (real_negative),
+    .in_imaginary_negative (sum_a[16]),
+    .in_carrier_i          (carrier_i),
+    .in_carrier_q          (carrier_q),
+    .in_previous_i         (reference_i),
+    .in_previous_q         (reference_q),
+    .in_contributes        (dqpsk_contributes),
+    .out_valid             (dqpsk_out_valid),
+    .out_label             (dqpsk_label)
+  );
+
+  assign fifo_push      = (soft_out_valid || dqpsk_out_valid) && !cancel;
+  assign fifo_push_data = dab_running ? {4'd0, dqpsk_label}
+                                      : {soft_out_first, soft_out_last, soft_out};
+
+  // ---------------------------------------------------------------------------
+  // DAB channel memory update: this symbol's carriers for the next one
+  // ---------------------------------------------------------------------------
+  // Each carrier is written alone with a bit mask. The write waits at most one
+  // cycle for a group's read, and the next carrier arrives two cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      new_entry     <= '0;
+      write_entry   <= '0;
+      pending_write <= 1'b0;
+      write_group   <= '0;
+    end else if (dqpsk_start || cancel) begin
+      pending_write <= 1'b0;
+      write_group   <= '0;
+    end else if (stage1_valid && dab_running && !stage1_tag[2]) begin
+      new_entry     <= {stage1_stored_i, stage1_stored_q};
+      write_entry   <= stage1_tag[1:0];
+      pending_write <= 1'b1;
+      if (channel_write && write_entry == 2'd2) begin
+        write_group <= write_group + 9'd1;
+      end
+    end else if (channel_write) begin
+      pending_write <= 1'b0;
+      if (write_entry == 2'd2) begin
+        write_group <= write_group + 9'd1;
+      end
+    end
+  end
+
+  entry_not_lost : assert property (@(posedge clk)
+    !(stage1_valid && dab_running && !stage1_tag[2] && pending_write && !channel_write));
+
+  // ---------------------------------------------------------------------------
+  // DAB label address
+  // ---------------------------------------------------------------------------
+  // DAB labels leave the FIFO in carrier order, so their address is counted
+  logic [10:0] label_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      label_index <= '0;
+    end else if (dqpsk_start) begin
+      label_index <= '0;
+    end else if (dab_mode && fifo_pop) begin
+      label_index <= label_index + 11'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------------
+  assign soft_valid          = !dab_mode && fifo_count != 4'd0;
+  assign soft_value          = fifo_head[4:0];
+  assign soft_last           = fifo_head[5];
+  assign soft_first          = fifo_head[6];
+  assign label_write_enable  = dab_mode && fifo_count != 4'd0;
+  assign label_write_address = dab_buffer_address(label_index);
+  assign label_write_mask    = 6'b000111;
+  assign label_write_bits    = {3'b000, fifo_head[2:0]};
+  assign fifo_pop            = fifo_count != 4'd0 && (dab_mode ? label_write_ready : soft_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dqpsk_done <= 1'b0;
+    end else begin
+      dqpsk_done <= dab_finished;
+    end
+  end
+
+endmodule
