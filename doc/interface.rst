@@ -181,8 +181,9 @@ Bits   Field         Function
 8      ACQUIRE       Writing 1 restarts acquisition; reads as 0
 ====== ============= =============================================================
 
-MODE, and CANCEL.BULK_DELAY, may change only while CORE_RESET, ADC_RESET and
-DAC_RESET are all 1.
+A write to MODE, and the BULK_DELAY field of a write to CANCEL, take effect
+only while CORE_RESET, ADC_RESET and DAC_RESET are all 1; otherwise they are
+ignored and the registers keep their values.
 
 4.3 MODE
 --------
