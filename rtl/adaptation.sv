@@ -1,5 +1,5 @@
 // =============================================================================
-// adaptation.sv    Residual pass, lag reads and tap update
+// adaptation.sv    Residual pass, smoothed estimate, lag reads, tap update
 // =============================================================================
 
 module adaptation
@@ -11,6 +11,8 @@ module adaptation
   input  logic [1:0]                  constellation,
   input  logic [3:0]                  mu,
   input  logic [4:0]                  bulk_delay,
+  input  logic [1:0]                  guard,
+  input  logic [2:0]                  gain_exponent,
   input  logic                        symbol_boundary,
   input  logic [1:0]                  symbol_phase,
   input  logic                        symbol_valid,
@@ -46,7 +48,6 @@ module adaptation
   // visits every bin once and the last 343 counts are the unused bins.
   localparam logic [10:0] BIN_OF_CARRIER_0 = 11'd1196;
   localparam logic [10:0] LAST_CARRIER     = 11'd2047;
-  localparam logic [10:0] LAST_ACTIVE      = 11'd1704;
   localparam logic [10:0] LAST_BIN         = BIN_OF_CARRIER_0 - 11'd1;
 
   // The canceller's tap k weights tx[n-3-D-s*k]: three samples of pipeline
@@ -55,6 +56,22 @@ module adaptation
   localparam int          DVBT_LAG_OFFSET  = 3;
   localparam int          DAB_LAG_OFFSET   = 2;
   localparam logic [4:0]  LAST_TAP         = 5'(TAPS - 1);
+
+  // Boxcar of 17 pilot-grid points. Its first null lies at 2048 / 51 samples
+  // (4.4 us), so a feedback echo from about 2.4 us on stays in the residual.
+  localparam int          BOXCAR           = 17;
+  localparam int          HALF_BOXCAR      = BOXCAR / 2;
+  localparam logic [8:0]  FIRST_UPDATE     = 9'(HALF_BOXCAR / 2);
+  localparam logic [8:0]  LAST_UPDATE      = 9'((568 - HALF_BOXCAR - 1) / 2);
+  localparam logic [8:0]  LAST_FRAME       = 9'd284;
+
+  // Grid schedule in cycles of the pass. The warm-up sum reads words 0 to 8,
+  // and carrier 0 reaches the residual stage when T0 and T1 are in place.
+  localparam logic [4:0]  LAST_WARM_READ   = 5'd16;
+  localparam logic [4:0]  FIRST_WARM_OP    = 5'd4;
+  localparam logic [4:0]  LAST_WARM_OP     = 5'd20;
+  localparam logic [4:0]  FRAME_START      = 5'd22;
+  localparam logic [4:0]  CARRIER_START    = 5'd28;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -69,18 +86,47 @@ module adaptation
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Configuration, held for the whole pass
+  // ---------------------------------------------------------------------------
+  logic       dab_q;
+  logic [1:0] constellation_q;
+  logic [3:0] mu_q;
+  logic [4:0] bulk_delay_q;
+  logic [1:0] guard_q;
+  logic [2:0] exponent_q;
+  logic [1:0] phase_q;
+  state_t     state_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dab_q           <= 1'b0;
+      constellation_q <= '0;
+      mu_q            <= '0;
+      bulk_delay_q    <= '0;
+      guard_q         <= '0;
+      exponent_q      <= '0;
+      phase_q         <= '0;
+    end else if (state_q == IDLE && (residual_start || lag_start)) begin
+      dab_q           <= dab_mode;
+      constellation_q <= constellation;
+      mu_q            <= mu;
+      bulk_delay_q    <= bulk_delay;
+      guard_q         <= guard;
+      exponent_q      <= gain_exponent;
+      phase_q         <= symbol_phase;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequencing
   // ---------------------------------------------------------------------------
-  state_t      state_q;
   logic        issuing_q;
   logic [10:0] count_q;
-  logic [2:0]  sixth_q;
-  logic [8:0]  channel_word_q;
-  logic [1:0]  phase_q;
-  logic [5:0]  lag_base_q;
+  logic [1:0]  third_q;
+  logic [4:0]  warm_time_q;
   logic        last_issue;
   logic        residual_tail_q;
-  logic        residual_wait_q;
+  logic [1:0]  residual_wait_q;
   logic        residual_final_q;
   logic        residual_done_q;
   logic        adapt_done_q;
@@ -88,7 +134,7 @@ module adaptation
   logic        tap_commit_q;
   logic        last_product;
   logic        last_tap_write;
-  logic [5:0]  lag_base;
+  logic        is_residual;
 
   logic        map_active;
   logic        map_data;
@@ -98,24 +144,19 @@ module adaptation
   logic        map_inverted;
   logic        map_table_inverted;
 
-  assign last_issue = (state_q == RESIDUAL) ? (count_q == LAST_CARRIER)
-                                            : (count_q[4:0] == LAST_TAP);
-
-  // DAB taps sit on every second canceller sample, one capture sample apart
-  assign lag_base = dab_mode ? 6'(bulk_delay[2:0]) + 6'(DAB_LAG_OFFSET)
-                             : 6'(bulk_delay) + 6'(DVBT_LAG_OFFSET);
+  assign is_residual = (state_q == RESIDUAL);
+  assign last_issue  = is_residual ? (count_q == LAST_CARRIER)
+                                   : (count_q[4:0] == LAST_TAP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q          <= IDLE;
       issuing_q        <= 1'b0;
       count_q          <= '0;
-      sixth_q          <= '0;
-      channel_word_q   <= '0;
-      phase_q          <= '0;
-      lag_base_q       <= '0;
+      third_q          <= '0;
+      warm_time_q      <= '0;
       residual_tail_q  <= 1'b0;
-      residual_wait_q  <= 1'b0;
+      residual_wait_q  <= '0;
       residual_final_q <= 1'b0;
       residual_done_q  <= 1'b0;
       adapt_done_q     <= 1'b0;
@@ -123,8 +164,8 @@ module adaptation
       tap_commit_q     <= 1'b0;
     end else begin
       residual_tail_q  <= last_product;
-      residual_wait_q  <= residual_tail_q;
-      residual_final_q <= residual_wait_q;
+      residual_wait_q  <= {residual_wait_q[0], residual_tail_q};
+      residual_final_q <= residual_wait_q[1];
       residual_done_q  <= residual_final_q;
       adapt_done_q     <= last_tap_write;
       tap_commit_q     <= commit_pending_q & symbol_boundary;
@@ -137,30 +178,32 @@ module adaptation
 
       case (state_q)
         IDLE: begin
-          count_q        <= '0;
-          sixth_q        <= '0;
-          channel_word_q <= '0;
+          count_q     <= '0;
+          third_q     <= '0;
+          warm_time_q <= '0;
           if (residual_start) begin
-            state_q   <= RESIDUAL;
-            issuing_q <= 1'b1;
-            phase_q   <= symbol_phase;
+            state_q <= RESIDUAL;
           end else if (lag_start) begin
-            state_q    <= LAGS;
-            issuing_q  <= 1'b1;
-            lag_base_q <= lag_base;
+            state_q   <= LAGS;
+            issuing_q <= 1'b1;
           end
         end
         default: begin
+          if (warm_time_q != 5'd31) begin
+            warm_time_q <= warm_time_q + 5'd1;
+          end
+          if (is_residual && warm_time_q == CARRIER_START - 5'd1) begin
+            issuing_q <= 1'b1;
+          end
           if (issuing_q) begin
             count_q <= count_q + 11'd1;
             if (last_issue) begin
               issuing_q <= 1'b0;
             end
-            if (sixth_q == 3'd5) begin
-              sixth_q        <= '0;
-              channel_word_q <= channel_word_q + 9'd1;
+            if (third_q == 2'd2) begin
+              third_q <= '0;
             end else begin
-              sixth_q <= sixth_q + 3'd1;
+              third_q <= third_q + 2'd1;
             end
           end
           if (residual_final_q || last_tap_write) begin
@@ -178,6 +221,375 @@ module adaptation
   // The gated clock must run until every output to ungated logic is idle
   assign busy = (state_q != IDLE) | commit_pending_q | tap_commit_q
               | residual_done_q | adapt_done_q;
+
+  // ---------------------------------------------------------------------------
+  // Grid schedule
+  // ---------------------------------------------------------------------------
+  // Frame p covers grid points 2p and 2p+1. Its six slots are the leading
+  // entry 2p+9, the trailing entry 2p-8, rotation back of T(2p), the leading
+  // entry 2p+10, the trailing entry 2p-7 and rotation back of T(2p+1).
+  logic       framing_q;
+  logic [2:0] slot_q;
+  logic [8:0] frame_q;
+  logic       frame_update;
+  logic       next_frame_update;
+
+  assign frame_update      = (frame_q >= FIRST_UPDATE) && (frame_q <= LAST_UPDATE);
+  assign next_frame_update = (frame_q >= FIRST_UPDATE - 9'd1) && (frame_q <= LAST_UPDATE - 9'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framing_q <= 1'b0;
+      slot_q    <= '0;
+      frame_q   <= '0;
+    end else if (!is_residual) begin
+      framing_q <= 1'b0;
+      slot_q    <= '0;
+      frame_q   <= '0;
+    end else if (warm_time_q == FRAME_START - 5'd1) begin
+      framing_q <= ~dab_q;
+    end else if (framing_q) begin
+      if (slot_q == 3'd5) begin
+        slot_q  <= '0;
+        frame_q <= frame_q + 9'd1;
+        if (frame_q == LAST_FRAME) begin
+          framing_q <= 1'b0;
+        end
+      end else begin
+        slot_q <= slot_q + 3'd1;
+      end
+    end
+  end
+
+  // Channel memory reads, four cycles ahead of the operation that uses them
+  logic       read_request;
+  logic [8:0] read_word;
+  logic       warming;
+
+  assign warming = is_residual & ~dab_q;
+
+  always_comb begin
+    read_request = 1'b0;
+    read_word    = '0;
+    if (warming && warm_time_q <= LAST_WARM_READ && !warm_time_q[0]) begin
+      read_request = 1'b1;
+      read_word    = 9'(warm_time_q[4:1]);
+    end else if (framing_q) begin
+      case (slot_q)
+        3'd0: begin
+          read_request = frame_update;
+          read_word    = frame_q - 9'(HALF_BOXCAR / 2);
+        end
+        3'd2, 3'd5: begin
+          read_request = next_frame_update;
+          read_word    = frame_q + 9'(HALF_BOXCAR / 2 + 1);
+        end
+        3'd3: begin
+          read_request = next_frame_update;
+          read_word    = frame_q - 9'(HALF_BOXCAR / 2 - 1);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_read_enable  <= 1'b0;
+      channel_read_address <= '0;
+    end else begin
+      channel_read_enable <= read_request;
+      if (read_request) begin
+        channel_read_address <= read_word;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operations on the rotation multiplier
+  // ---------------------------------------------------------------------------
+  logic       op_valid;
+  logic       op_rotate_back;
+  logic       op_subtract;
+  logic [1:0] op_entry;
+  logic [9:0] op_point;
+
+  always_comb begin
+    op_valid       = 1'b0;
+    op_rotate_back = 1'b0;
+    op_subtract    = 1'b0;
+    op_entry       = '0;
+    op_point       = '0;
+    if (warming && warm_time_q >= FIRST_WARM_OP && warm_time_q <= LAST_WARM_OP) begin
+      op_valid = 1'b1;
+      op_entry = {1'b0, warm_time_q[0]};
+      op_point = 10'(warm_time_q - FIRST_WARM_OP);
+    end else if (framing_q) begin
+      case (slot_q)
+        3'd0: begin
+          op_valid = frame_update;
+          op_entry = 2'd1;
+          op_point = {frame_q, 1'b0} + 10'(HALF_BOXCAR + 1);
+        end
+        3'd1: begin
+          op_valid    = frame_update;
+          op_subtract = 1'b1;
+          op_entry    = 2'd0;
+          op_point    = {frame_q, 1'b0} - 10'(HALF_BOXCAR);
+        end
+        3'd3: begin
+          op_valid = frame_update;
+          op_entry = 2'd2;
+          op_point = {frame_q, 1'b0} + 10'(HALF_BOXCAR + 2);
+        end
+        3'd4: begin
+          op_valid    = frame_update;
+          op_subtract = 1'b1;
+          op_entry    = 2'd1;
+          op_point    = {frame_q, 1'b0} - 10'(HALF_BOXCAR - 1);
+        end
+        3'd2: begin
+          op_valid       = 1'b1;
+          op_rotate_back = 1'b1;
+          op_point       = {frame_q, 1'b0};
+        end
+        default: begin
+          op_valid       = 1'b1;
+          op_rotate_back = 1'b1;
+          op_point       = {frame_q, 1'b1};
+        end
+      endcase
+    end
+  end
+
+  // Ramp of the transform window, which starts G/8 samples inside the guard:
+  // grid point g turns by 3g x 2^GUARD in steps of 1/256 of a cycle
+  logic [7:0] op_angle;
+  logic [7:0] tripled;
+
+  assign tripled  = op_point[7:0] + {op_point[6:0], 1'b0};
+  assign op_angle = tripled << guard_q;
+
+  // Quarter-wave tables of A cos(2 pi o / 256), A = sqrt(2^21 / (17 sqrt(L)))
+  // with L = 2, 10, 42, so that the derotation, the sum and the rotation back
+  // scale the estimate by 2^5 / (17 sqrt(L)) together
+  localparam logic [8:0] QPSK_COSINE [65] = '{
+    9'd295, 9'd295, 9'd295, 9'd295, 9'd294, 9'd293, 9'd292, 9'd291, 9'd290, 9'd288, 9'd286,
+    9'd285, 9'd283, 9'd280, 9'd278, 9'd276, 9'd273, 9'd270, 9'd267, 9'd264, 9'd260, 9'd257,
+    9'd253, 9'd250, 9'd246, 9'd241, 9'd237, 9'd233, 9'd228, 9'd224, 9'd219, 9'd214, 9'd209,
+    9'd204, 9'd198, 9'd193, 9'd187, 9'd182, 9'd176, 9'd170, 9'd164, 9'd158, 9'd152, 9'd146,
+    9'd139, 9'd133, 9'd126, 9'd120, 9'd113, 9'd106,  9'd99,  9'd93,  9'd86,  9'd79,  9'd72,
+     9'd65,  9'd58,  9'd50,  9'd43,  9'd36,  9'd29,  9'd22,  9'd14,   9'd7,   9'd0
+  };
+  localparam logic [8:0] QAM16_COSINE [65] = '{
+    9'd198, 9'd197, 9'd197, 9'd197, 9'd197, 9'd196, 9'd195, 9'd195, 9'd194, 9'd193, 9'd192,
+    9'd190, 9'd189, 9'd188, 9'd186, 9'd184, 9'd182, 9'd181, 9'd179, 9'd176, 9'd174, 9'd172,
+    9'd169, 9'd167, 9'd164, 9'd161, 9'd159, 9'd156, 9'd153, 9'd150, 9'd146, 9'd143, 9'd140,
+    9'd136, 9'd133, 9'd129, 9'd125, 9'd122, 9'd118, 9'd114, 9'd110, 9'd106, 9'd102,  9'd97,
+     9'd93,  9'd89,  9'd84,  9'd80,  9'd76,  9'd71,  9'd67,  9'd62,  9'd57,  9'd53,  9'd48,
+     9'd43,  9'd39,  9'd34,  9'd29,  9'd24,  9'd19,  9'd15,  9'd10,   9'd5,   9'd0
+  };
+  localparam logic [8:0] QAM64_COSINE [65] = '{
+    9'd138, 9'd138, 9'd138, 9'd138, 9'd137, 9'd137, 9'd136, 9'd136, 9'd135, 9'd135, 9'd134,
+    9'd133, 9'd132, 9'd131, 9'd130, 9'd129, 9'd127, 9'd126, 9'd125, 9'd123, 9'd122, 9'd120,
+    9'd118, 9'd117, 9'd115, 9'd113, 9'd111, 9'd109, 9'd107, 9'd104, 9'd102, 9'd100,  9'd98,
+     9'd95,  9'd93,  9'd90,  9'd88,  9'd85,  9'd82,  9'd79,  9'd77,  9'd74,  9'd71,  9'd68,
+     9'd65,  9'd62,  9'd59,  9'd56,  9'd53,  9'd50,  9'd46,  9'd43,  9'd40,  9'd37,  9'd34,
+     9'd30,  9'd27,  9'd24,  9'd20,  9'd17,  9'd14,  9'd10,   9'd7,   9'd3,   9'd0
+  };
+  function automatic logic [8:0] quarter(input logic [1:0] kind, input logic [6:0] offset);
+    case (kind)
+      QAM_64:  quarter = QAM64_COSINE[offset];
+      QAM_16:  quarter = QAM16_COSINE[offset];
+      default: quarter = QPSK_COSINE[offset];
+    endcase
+  endfunction
+
+  logic [8:0]        cosine_magnitude;
+  logic [8:0]        sine_magnitude;
+  logic signed [9:0] cosine;
+  logic signed [9:0] sine;
+  logic [1:0]        quadrant;
+  logic [5:0]        offset;
+
+  assign quadrant         = op_angle[7:6];
+  assign offset           = op_angle[5:0];
+  assign cosine_magnitude = quarter(constellation_q, quadrant[0] ? 7'd64 - 7'(offset) : 7'(offset));
+  assign sine_magnitude   = quarter(constellation_q, quadrant[0] ? 7'(offset) : 7'd64 - 7'(offset));
+  assign cosine           = (quadrant == 2'd1 || quadrant == 2'd2) ? -$signed({1'b0, cosine_magnitude})
+                                                                  : $signed({1'b0, cosine_magnitude});
+  assign sine             = quadrant[1] ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
+
+  // Operand A is an entry of the channel word or the running sum / 4
+  logic signed [16:0] sum_re_q;
+  logic signed [16:0] sum_im_q;
+  logic signed [16:0] sum_re_next;
+  logic signed [16:0] sum_im_next;
+  logic signed [9:0]  entry_re;
+  logic signed [9:0]  entry_im;
+
+  assign entry_re = channel_read_data[20*op_entry+10 +: 10];
+  assign entry_im = channel_read_data[20*op_entry +: 10];
+
+  logic                 multiply_valid_q;
+  logic                 multiply_rotate_back_q;
+  logic                 multiply_subtract_q;
+  logic signed [14:0]   multiply_a_re_q;
+  logic signed [14:0]   multiply_a_im_q;
+  logic signed [9:0]    multiply_b_re_q;
+  logic signed [9:0]    multiply_b_im_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_valid_q       <= 1'b0;
+      multiply_rotate_back_q <= 1'b0;
+      multiply_subtract_q    <= 1'b0;
+      multiply_a_re_q        <= '0;
+      multiply_a_im_q        <= '0;
+      multiply_b_re_q        <= '0;
+      multiply_b_im_q        <= '0;
+    end else begin
+      multiply_valid_q <= op_valid;
+      if (op_valid) begin
+        multiply_rotate_back_q <= op_rotate_back;
+        multiply_subtract_q    <= op_subtract;
+        multiply_a_re_q        <= op_rotate_back ? 15'(sum_re_next >>> 2) : 15'(entry_re);
+        multiply_a_im_q        <= op_rotate_back ? 15'(sum_im_next >>> 2) : 15'(entry_im);
+        multiply_b_re_q        <= cosine;
+        multiply_b_im_q        <= op_rotate_back ? -sine : sine;
+      end
+    end
+  end
+
+  // Products
+  logic                 product_valid_q;
+  logic                 product_rotate_back_q;
+  logic                 product_subtract_q;
+  logic signed [24:0]   product_rr_q;
+  logic signed [24:0]   product_ii_q;
+  logic signed [24:0]   product_ri_q;
+  logic signed [24:0]   product_ir_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid_q       <= 1'b0;
+      product_rotate_back_q <= 1'b0;
+      product_subtract_q    <= 1'b0;
+      product_rr_q          <= '0;
+      product_ii_q          <= '0;
+      product_ri_q          <= '0;
+      product_ir_q          <= '0;
+    end else begin
+      product_valid_q <= multiply_valid_q;
+      if (multiply_valid_q) begin
+        product_rotate_back_q <= multiply_rotate_back_q;
+        product_subtract_q    <= multiply_subtract_q;
+        product_rr_q          <= multiply_a_re_q * multiply_b_re_q;
+        product_ii_q          <= multiply_a_im_q * multiply_b_im_q;
+        product_ri_q          <= multiply_a_re_q * multiply_b_im_q;
+        product_ir_q          <= multiply_a_im_q * multiply_b_re_q;
+      end
+    end
+  end
+
+  // Complex sum, then 2^-6 for an entry and 2^-8 for the rotation back
+  logic signed [25:0]   combined_re;
+  logic signed [25:0]   combined_im;
+  logic                 rotated_valid_q;
+  logic                 rotated_rotate_back_q;
+  logic                 rotated_subtract_q;
+  logic signed [16:0]   rotated_re_q;
+  logic signed [16:0]   rotated_im_q;
+
+  assign combined_re = 26'(product_rr_q) - 26'(product_ii_q);
+  assign combined_im = 26'(product_ri_q) + 26'(product_ir_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotated_valid_q       <= 1'b0;
+      rotated_rotate_back_q <= 1'b0;
+      rotated_subtract_q    <= 1'b0;
+      rotated_re_q          <= '0;
+      rotated_im_q          <= '0;
+    end else begin
+      rotated_valid_q <= product_valid_q;
+      if (product_valid_q) begin
+        rotated_rotate_back_q <= product_rotate_back_q;
+        rotated_subtract_q    <= product_subtract_q;
+        rotated_re_q          <= product_rotate_back_q ? 17'(combined_re >>> 8) : 17'(combined_re >>> 6);
+        rotated_im_q          <= product_rotate_back_q ? 17'(combined_im >>> 8) : 17'(combined_im >>> 6);
+      end
+    end
+  end
+
+  // One register more, so that each rotation back reads the running sum in
+  // the cycle in which its last entry is added
+  logic                 result_valid_q;
+  logic                 result_rotate_back_q;
+  logic                 result_subtract_q;
+  logic signed [16:0]   result_re_q;
+  logic signed [16:0]   result_im_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid_q       <= 1'b0;
+      result_rotate_back_q <= 1'b0;
+      result_subtract_q    <= 1'b0;
+      result_re_q          <= '0;
+      result_im_q          <= '0;
+    end else begin
+      result_valid_q       <= rotated_valid_q;
+      result_rotate_back_q <= rotated_rotate_back_q;
+      result_subtract_q    <= rotated_subtract_q;
+      result_re_q          <= rotated_re_q;
+      result_im_q          <= rotated_im_q;
+    end
+  end
+
+  // Running sum of the derotated entries
+  logic accumulate;
+
+  assign accumulate  = result_valid_q & ~result_rotate_back_q;
+  assign sum_re_next = !accumulate        ? sum_re_q
+                     : result_subtract_q  ? sum_re_q - result_re_q
+                     :                      sum_re_q + result_re_q;
+  assign sum_im_next = !accumulate        ? sum_im_q
+                     : result_subtract_q  ? sum_im_q - result_im_q
+                     :                      sum_im_q + result_im_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_re_q <= '0;
+      sum_im_q <= '0;
+    end else if (!is_residual) begin
+      sum_re_q <= '0;
+      sum_im_q <= '0;
+    end else begin
+      sum_re_q <= sum_re_next;
+      sum_im_q <= sum_im_next;
+    end
+  end
+
+  // Smoothed estimates of grid points g and g+1 for carriers 3g to 3g+2
+  logic signed [15:0] near_re_q;
+  logic signed [15:0] near_im_q;
+  logic signed [15:0] far_re_q;
+  logic signed [15:0] far_im_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near_re_q <= '0;
+      near_im_q <= '0;
+      far_re_q  <= '0;
+      far_im_q  <= '0;
+    end else if (result_valid_q && result_rotate_back_q) begin
+      near_re_q <= far_re_q;
+      near_im_q <= far_im_q;
+      far_re_q  <= result_re_q[15:0];
+      far_im_q  <= result_im_q[15:0];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Read issue and the three-cycle memory latency
@@ -212,51 +624,39 @@ module adaptation
 
   logic        issue_valid_q;
   logic [10:0] issue_address_q;
-  logic        issue_channel_q;
-  logic [8:0]  issue_channel_address_q;
   logic        issue_pilot_q;
   logic        issue_inverted_q;
   logic        issue_data_q;
   logic [1:0]  issue_fraction_q;
-  logic        issue_odd_q;
-  logic        is_residual;
-
-  assign is_residual = (state_q == RESIDUAL);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid_q           <= 1'b0;
-      issue_address_q         <= '0;
-      issue_channel_q         <= 1'b0;
-      issue_channel_address_q <= '0;
-      issue_pilot_q           <= 1'b0;
-      issue_inverted_q        <= 1'b0;
-      issue_data_q            <= 1'b0;
-      issue_fraction_q        <= '0;
-      issue_odd_q             <= 1'b0;
+      issue_valid_q    <= 1'b0;
+      issue_address_q  <= '0;
+      issue_pilot_q    <= 1'b0;
+      issue_inverted_q <= 1'b0;
+      issue_data_q     <= 1'b0;
+      issue_fraction_q <= '0;
     end else begin
-      issue_valid_q   <= issuing_q;
-      issue_channel_q <= issuing_q & is_residual & ~dab_mode & map_active;
+      issue_valid_q <= issuing_q;
       if (issuing_q) begin
-        issue_address_q         <= is_residual ? bit_reverse(count_q + BIN_OF_CARRIER_0)
-                                               : 11'(lag_base_q) + 11'(count_q[4:0]);
-        issue_channel_address_q <= channel_word_q;
-        issue_pilot_q           <= map_scattered | map_continual;
-        issue_inverted_q        <= map_inverted;
-        issue_data_q            <= map_data;
-        issue_fraction_q        <= (sixth_q >= 3'd3) ? 2'(sixth_q - 3'd3) : sixth_q[1:0];
-        issue_odd_q             <= (sixth_q >= 3'd3);
+        issue_address_q  <= is_residual ? bit_reverse(count_q + BIN_OF_CARRIER_0)
+                                        : 11'(bulk_delay_q[4:0] & {{2{~dab_q}}, 3'b111})
+                                          + (dab_q ? 11'(DAB_LAG_OFFSET) : 11'(DVBT_LAG_OFFSET))
+                                          + 11'(count_q[4:0]);
+        issue_pilot_q    <= map_active & (map_scattered | map_continual);
+        issue_inverted_q <= map_inverted;
+        issue_data_q     <= map_active & map_data;
+        issue_fraction_q <= third_q;
       end
     end
   end
 
-  assign buffer_read_enable   = issue_valid_q;
-  assign buffer_read_address  = issue_address_q;
-  assign channel_read_enable  = issue_channel_q;
-  assign channel_read_address = issue_channel_address_q;
+  assign buffer_read_enable  = issue_valid_q;
+  assign buffer_read_address = issue_address_q;
 
   logic [2:0] delay_valid_q;
-  logic [5:0] delay_flags_q [3];
+  logic [4:0] delay_flags_q [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,8 +666,7 @@ module adaptation
       end
     end else begin
       delay_valid_q    <= {delay_valid_q[1:0], issue_valid_q};
-      delay_flags_q[0] <= {issue_pilot_q, issue_inverted_q, issue_data_q,
-                           issue_fraction_q, issue_odd_q};
+      delay_flags_q[0] <= {issue_pilot_q, issue_inverted_q, issue_data_q, issue_fraction_q};
       delay_flags_q[1] <= delay_flags_q[0];
       delay_flags_q[2] <= delay_flags_q[1];
     end
@@ -284,16 +683,19 @@ module adaptation
   adapt_residual u_residual (
     .clk             (clk),
     .rst_n           (rst_n),
-    .dab_mode        (dab_mode),
-    .constellation   (constellation),
+    .dab_mode        (dab_q),
+    .constellation   (constellation_q),
+    .gain_exponent   (exponent_q),
     .arrive_valid    (delay_valid_q[2] & is_residual),
-    .arrive_pilot    (delay_flags_q[2][5]),
-    .arrive_inverted (delay_flags_q[2][4]),
-    .arrive_data     (delay_flags_q[2][3]),
-    .arrive_fraction (delay_flags_q[2][2:1]),
-    .arrive_odd      (delay_flags_q[2][0]),
+    .arrive_pilot    (delay_flags_q[2][4]),
+    .arrive_inverted (delay_flags_q[2][3]),
+    .arrive_data     (delay_flags_q[2][2]),
+    .arrive_fraction (delay_flags_q[2][1:0]),
     .buffer_word     (buffer_read_data),
-    .channel_word    (channel_read_data),
+    .near_re         (near_re_q),
+    .near_im         (near_im_q),
+    .far_re          (far_re_q),
+    .far_im          (far_im_q),
     .product_valid   (product_valid),
     .product         (product),
     .power_valid     (power_valid),
@@ -371,7 +773,7 @@ module adaptation
   adapt_tap_update u_tap_update (
     .clk              (clk),
     .rst_n            (rst_n),
-    .mu               (mu),
+    .mu               (mu_q),
     .update_valid     (delay_valid_q[2] & ~is_residual),
     .update_index     (tap_read_index_q - 5'd1),
     .correlation_word (buffer_read_data),
@@ -384,5 +786,13 @@ module adaptation
   );
 
   assign last_tap_write = tap_write_enable & (tap_write_index == LAST_TAP);
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // No read of the channel memory outside the residual pass, so the clock
+  // can stop with the request low
+  read_only_in_pass : assert property (@(posedge clk)
+    !channel_read_enable || is_residual);
 
 endmodule

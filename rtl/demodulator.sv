@@ -50,6 +50,7 @@ module demodulator
   input  logic                    channel_read_enable,
   input  logic [8:0]              channel_read_address,
   output logic [63:0]             channel_read_data,
+  output logic [2:0]              gain_exponent,
 
   output logic                    soft_valid,
   input  logic                    soft_ready,
@@ -153,7 +154,6 @@ module demodulator
   // ---------------------------------------------------------------------------
   // Pilot channel estimator
   // ---------------------------------------------------------------------------
-  logic [2:0]  gain_exponent;
   logic        pilot_read_enable;
   logic [10:0] pilot_read_address;
   logic        pilot_channel_write;

@@ -173,6 +173,7 @@ module richmond_core
   logic                          channel_read_enable;
   logic [8:0]                    channel_read_address;
   logic [63:0]                   channel_read_data;
+  logic [2:0]                    gain_exponent;
 
   logic [4:0]                    tap_read_index;
   logic signed [TAP_WIDTH-1:0]   tap_read_i;
@@ -469,6 +470,7 @@ module richmond_core
     .channel_read_enable     (channel_read_enable),
     .channel_read_address    (channel_read_address),
     .channel_read_data       (channel_read_data),
+    .gain_exponent           (gain_exponent),
     .soft_valid              (soft_valid),
     .soft_ready              (soft_ready),
     .soft_value              (soft_value),
@@ -518,6 +520,8 @@ module richmond_core
     .constellation        (cfg_constellation),
     .mu                   (cfg_mu),
     .bulk_delay           (cfg_bulk_delay),
+    .guard                (cfg_guard),
+    .gain_exponent        (gain_exponent),
     .symbol_boundary      (symbol_boundary),
     .symbol_phase         (adapt_symbol_phase),
     .symbol_valid         (adapt_symbol_valid),

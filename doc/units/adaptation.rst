@@ -12,24 +12,29 @@ The adaptation unit trains the canceller from the residual of symbols that the
 sequencer selects. It works in two passes over the adapt buffer. The residual
 pass runs from the symbol boundary and replaces every bin of the stored
 spectrum C[k] by the product csgn(E[k]) conj(C[k]), where E[k] is the residual
-against the channel-weighted replica. The transform engine then turns the
-products into the correlation at every lag. The lag pass reads the correlation
-at the lag of each tap, moves the tap by one step toward the sign of that
-correlation, and writes it into the idle bank. The unit asks the canceller to
-swap banks at the next symbol boundary, so the residual of symbol n updates the
-taps at the boundary that ends period n+2.
+against the channel-weighted replica. In DVB-T the replica uses an estimate
+smoothed across frequency, because the pilot-interpolated estimate follows
+the feedback echo and leaves almost none of it in the residual (Reference
+Model, section 6.1). Equalisation keeps the interpolated estimate. The
+transform engine then turns the products into the correlation at every lag.
+The lag pass reads the correlation at the lag of each tap, moves the tap by
+one step toward the sign of that correlation, and writes it into the idle
+bank. The unit asks the canceller to swap banks at the next symbol boundary,
+so the residual of symbol n updates the taps at the boundary that ends period
+n+2.
 
-The unit is built from ``adaptation`` (sequencing, addresses, power sum and
-tap index), ``adapt_residual`` (per-carrier arithmetic) and
-``adapt_tap_update`` (tap step). It uses ``carrier_map`` for the carrier types
-and generates the pilot PRBS itself, as described in 9.6.4.
+The unit is built from ``adaptation`` (sequencing, addresses, smoothed
+estimate, power sum and tap index), ``adapt_residual`` (per-carrier
+arithmetic) and ``adapt_tap_update`` (tap step). It uses ``carrier_map`` for
+the carrier types and generates the pilot PRBS itself, as described in 9.6.4.
 
 9.6.2 Ports
 ~~~~~~~~~~~
 
 The ports of ``adaptation`` are listed below. Every output is driven from a
 register or from register bits alone, except ``busy``, which is an OR of
-registers.
+registers. The configuration inputs (``dab_mode`` to ``gain_exponent``) and
+``symbol_phase`` are registered when a pass starts and are held until it ends.
 
 ======================== ===== ====== =========================================
 Port                     Dir   Width  Function
@@ -40,6 +45,8 @@ dab_mode                 in    1      MODE.STANDARD
 constellation            in    2      MODE.CONSTELLATION
 mu                       in    4      CANCEL.MU
 bulk_delay               in    5      CANCEL.BULK_DELAY
+guard                    in    2      MODE.GUARD
+gain_exponent            in    3      Demodulator gain exponent e
 symbol_boundary          in    1      Pulse at every symbol boundary
 symbol_phase             in    2      Symbol number mod 4 of the adapt buffer
 symbol_valid             in    1      Not used
@@ -69,45 +76,59 @@ residual_power           out   32     RESIDUAL_POWER
 9.6.3 Numeric formats
 ~~~~~~~~~~~~~~~~~~~~~
 
-The replica is formed in integer constellation units. A channel estimate H
-(10-bit I and Q, unity 2^8) describes the stored spectrum as
+The replica follows the demodulator's formats (Demodulator, section 3). A
+channel memory entry M holds 4H / 2^e, where H is the gain that takes a
+unit-power point to C, so a data carrier is C = H x / sqrt(L) and a pilot is
+C = +-4H/3, with x the EN 300 744 integer coordinates (1, 3, 5, 7 with signs)
+and L = 2, 10 and 42 for QPSK, 16-QAM and 64-QAM. The smoothed estimate
+(section 9.6.5) is delivered per grid point as
 
-    C = H x 2^f
+    T = 2^5 M' / sqrt(L)
 
-where x holds the EN 300 744 integer coordinates of the point (1, 3, 5, 7 with
-signs), f is 2, 1 and 0 for QPSK, 16-QAM and 64-QAM, and a pilot has x equal to
-4/3 of unit power, that is 4/3 times the square root of 2, 10 or 42. With unity
-H, a unit-power point therefore has an RMS level of 1,448, 1,619 and 1,659 LSB
-in QPSK, 16-QAM and 64-QAM. The demodulator's estimates must follow this
-scale.
+where M' is the 17-point mean of M. With H3 = 2 T(g) + T(g+1) (or the mirror
+weights), which is exactly three times the linear interpolation, the residual
+is formed as
+
+    E' = 2^(7-e) 3C - H3 x = 3 x 2^(7-e) E
+
+with pilots taking x = 4/3 sqrt(L) in integer units. The shift is exact for
+every e from 0 to 7, so the sign of E' is the sign of E.
 
 The formats inside the unit are listed below.
 
 ========================== ============================================= ========
 Quantity                   Format                                        Bits
 ========================== ============================================= ========
-H3, interpolated           3 H, exact for the weights 0, 1/3, 2/3        12
-Scaled spectrum C'         floor(3 C / 2^f), f = 0 in DAB                15
-Residual E'                C' - H3 x, two's complement                   17
-Pilot value of x           QPSK 2 - 1/8 + 1/128, 16-QAM 4 + 1/4 - 1/32,  
+Channel entry M            4H >> e, two's complement                     10 + 10
+Derotated entry D          (M W) >> 6, W from the rotation table         13 + 13
+Running sum S              Sum of 17 derotated entries                   17 + 17
+Smoothed estimate T        ((S >> 2) conj(W)) >> 8                       16 + 16
+H3, interpolated           2 T(g) + T(g+1), exact for 0, 1/3, 2/3        18 + 18
+Raised spectrum            3C << (7 - e)                                 22
+Residual E'                Raised spectrum - H3 x, two's complement      23
+Pilot value of x           QPSK 2 - 1/8 + 1/128, 16-QAM 4 + 1/4 - 1/32,
                            64-QAM 8 + 1/2 + 1/8 (error below 0.2%)
-Written product            csgn(E) conj(C') / 8, see below               13 + 13
-Power input                min(255, floor(abs(E') / 2^(5-f)))            8
+Written product            csgn(E) conj(3C) / 8, see below               13 + 13
+Power input                min(255, floor(abs(E') / 2^(12-e)))           8
 ========================== ============================================= ========
 
-The product is formed as plus or minus floor((C'i + C'q) / 8) and
-floor((C'i - C'q) / 8), and a negated part is the bit inverse, which is one LSB
-below the exact negation. csgn(0) is taken as +1. Bins that give no product
-are written as 0 in I, Q and label. Only the signs of the correlation are used,
-so the scale of the product, which depends on f, does not matter.
+No stage saturates. \|3C << (7-e)\| stays below 2^21 and \|H3 x\| below
+2^20 for every entry value, so E' never overflows.
+
+The product is formed as plus or minus floor((3Ci + 3Cq) / 8) and
+floor((3Ci - 3Cq) / 8), and a negated part is the bit inverse, which is one
+LSB below the exact negation. csgn(0) is taken as +1. Bins that give no
+product are written as 0 in I, Q and label. Only the signs of the correlation
+are used, so the scale of the product does not matter.
 
 RESIDUAL_POWER holds the sum over the counted carriers of p_i^2 + p_i + p_q^2 +
 p_q, shifted right by 4, where p is the power input of each part. The counted
 carriers are the 1,688 pilots and data carriers of DVB-T. The power input is
-3 abs(E) / 32 in LSB of C, so the mean of abs(E)^2 over the counted carriers is
-1.079 times RESIDUAL_POWER, in LSB^2 of C. The input saturates at abs(E) of
-about 2,720 LSB. In DAB the residual magnitude is not available to the unit and
-RESIDUAL_POWER is 0 after every pass.
+3 abs(E) / 32 in LSB of C for every constellation and gain exponent, so the
+mean of abs(E)^2 over the counted carriers is 1.079 times RESIDUAL_POWER, in
+LSB^2 of C. The input saturates at abs(E) of about 2,720 LSB. In DAB the
+residual magnitude is not available to the unit and RESIDUAL_POWER is 0 after
+every pass.
 
 The tap step is 2^(8 - MU) LSB of the 16-bit tap (unity 2^14) for MU up to 8,
 and 1 LSB for MU from 8 to 15. Each part of a tap moves by one step up when
@@ -120,10 +141,8 @@ is 0, saturating at -32,768 and 32,767.
 The pass counts the carrier k from 0 to 2,047, one per cycle, and reads bin
 (k + 1,196) mod 2,048 at address bitrev11 of that bin. In DVB-T this visits the
 1,705 carriers in order and then the 343 unused bins. In DAB the same order is
-used, because every decision comes from the label. The channel memory word
-floor(k/6) is read with the buffer word, for active carriers in DVB-T only.
-Carrier k takes entries 0 and 1 of that word when k mod 6 is below 3, and
-entries 1 and 2 otherwise, with the weights given by k mod 3.
+used, because every decision comes from the label. Carrier k = 3g + r uses the
+smoothed estimates T(g) and T(g+1) of 9.6.5 with the weights given by r.
 
 The carrier types come from ``carrier_map`` with the latched symbol phase. The
 pilot PRBS (x^11 + x^2 + 1, all ones at carrier 0) is stepped once per carrier
@@ -135,20 +154,57 @@ The treatment of each bin is listed below.
 =============================== ==================================== ==========
 Bin                             Product written                      Counted
 =============================== ==================================== ==========
-DVB-T data carrier              csgn(C' - H3 x) conj(C') / 8         Yes
+DVB-T data carrier              csgn(E) conj(3C) / 8                 Yes
 DVB-T pilot                     Same, with the pilot value of x      Yes
 DVB-T TPS carrier, unused bin   0                                    No
-DAB, label bit 2 set            (s_i + j s_q) conj(C') / 8 with the  No
+DAB, label bit 2 set            (s_i + j s_q) conj(3C) / 8 with the  No
                                 signs from label bits 0 and 1
 DAB, label bit 2 clear          0                                    No
 =============================== ==================================== ==========
 
-Each word is written back 6 cycles after its read, so no cycle reads and
-writes one address.
-If residual_start is high in cycle 0, the last product is presented in cycle
-2,055 and residual_done and the new RESIDUAL_POWER appear in cycle 2,059.
+The carrier count starts 28 cycles after residual_start, when the first two
+smoothed estimates are ready. Each word is written back 7 cycles after its
+read, so no cycle reads and writes one address. If residual_start is high in
+cycle 0, the last product is presented in cycle 2,084 and residual_done and
+the new RESIDUAL_POWER appear in cycle 2,089, in both standards.
 
-9.6.5 Lag pass
+9.6.5 Smoothed estimate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate for the residual is a boxcar of 17 grid points (51 carriers)
+centred on grid point g, clamped at the band edges so that points 0 to 8 use
+points 0 to 16 and points 560 to 568 use points 552 to 568. The first null of
+the boxcar lies at 2,048 / 51 = 40.2 samples (4.4 us), and it passes half of an
+echo's amplitude at 22 samples (2.4 us). The length is the localparam BOXCAR.
+The Reference Model found 17 points to converge to -26 dB at a loop delay of
+4.45 us. A length of 33 would keep echoes down to 1.2 us but would also treat
+the donor's own echoes beyond about 1.3 us as feedback.
+
+The transform window starts G/8 samples inside the guard, which turns the
+estimate by 2 pi 3g G / (8 x 2,048) per grid point (Demodulator, section 4.1).
+A boxcar over that ramp would stop the main path itself, so each entry is
+derotated before it is summed and the sum is rotated back at its own grid
+point. The ramp is 3g x 2^GUARD in steps of 1/256 of a cycle. Both rotations
+use one quarter-wave table of A cos(2 pi o / 256), o = 0 to 64, with
+A = sqrt(2^21 / (17 sqrt(L))), so the table also carries the division by 17
+and by sqrt(L). The amplitudes are 295.3, 197.5 and 138.0.
+
+The sum runs as a window over the grid. A warm-up reads words 0 to 8 and adds
+points 0 to 16. Frame p then covers grid points 2p and 2p+1 in six cycles. It
+adds points 2p+9 and 2p+10 from word p+4, removes points 2p-8 and 2p-7 from
+word p-4 (for p from 4 to 279), and rotates back T(2p) and T(2p+1). One
+complex multiplier of 15 by 10 bits does the six operations of a frame in
+turn. The channel memory is read four times per frame, each word exactly once
+for the operation that uses it three cycles later, 1,113 reads per pass. The
+memory holds no writes during the pass, so an entry removed from the window
+gives exactly the derotated value that was added.
+
+Every tap lag must lie beyond the delays that the smoothing passes, or that
+tap sees little of its echo and drifts. In DVB-T the first tap lag is
+BULK_DELAY + 3 samples, so BULK_DELAY must be at least 19. A donor echo later
+than about 2.4 us is seen as feedback at its own lag.
+
+9.6.6 Lag pass
 ~~~~~~~~~~~~~~
 
 The correlation from the inverse transform is u[n] = sum over m of
@@ -170,7 +226,7 @@ cycles after each read. If lag_start is high in cycle 0, tap k is written in
 cycle 6 + k, adapt_done is high in cycle 22 for 16 taps, and tap_commit is high
 in the cycle after the next cycle in which symbol_boundary is high.
 
-9.6.6 Gated clock
+9.6.7 Gated clock
 ~~~~~~~~~~~~~~~~~
 
 The unit runs on the clock gate enabled by residual_start, lag_start and busy.
@@ -178,9 +234,10 @@ busy is high from the cycle after a start until the cycle in which
 residual_done, adapt_done or tap_commit is high, so each pulse returns to 0
 under a running clock. Between adapt_done and the commit, busy stays high to
 keep the clock for the symbol boundary. When the clock stops, every read and
-write enable is 0.
+write enable is 0, and the channel memory is read only while the residual pass
+runs (assertion read_only_in_pass).
 
-9.6.7 Requests on one resource
+9.6.8 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cases in which two requests meet are listed below.
@@ -196,10 +253,10 @@ symbol_boundary in the cycle of the    The commit waits for the next boundary
 last tap write
 symbol_boundary during the lag pass    No commit, the commit waits for the
                                        boundary after adapt_done
-Read and write of one buffer address   Never in one cycle (6 cycles apart)
+Read and write of one buffer address   Never in one cycle (7 cycles apart)
 ====================================== ========================================
 
-9.6.8 Reset
+9.6.9 Reset
 ~~~~~~~~~~~
 
 datapath_rst_n clears the unit: the pass in progress is abandoned, a pending
@@ -207,3 +264,19 @@ commit is dropped, RESIDUAL_POWER returns to 0 and busy falls. Words already
 written stay in the buffer and taps already written stay in the idle bank. The
 reset is asserted with the clock gated off, so every register takes its value
 asynchronously.
+
+9.6.10 Limitations
+~~~~~~~~~~~~~~~~~~
+
+* The DAB residual is formed against the previous symbol by the demodulator,
+  and a static echo is the same in both symbols, so the DAB residual keeps
+  little of it and the canceller does not converge there (Reference Model,
+  sections 5 and 6.1). Smoothing needs an absolute reference, which needs the
+  phase-reference table of EN 300 401 on chip, and the design has none.
+* At guard 1/4 the ramp turns 0.59 rad per grid point, and the linear
+  interpolation between rotated estimates loses up to 4% of their magnitude.
+  A unit test at 30 dB SNR gives a residual floor of -27.2 dB at guard 1/4
+  against -29.9 dB at guard 1/8.
+* The estimate is rotated by the nominal G/8 advance. A timing error of a few
+  samples leaves a small ramp, which the boxcar attenuates by less than 1%
+  at 3 samples.
