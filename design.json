@@ -96,15 +96,16 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=guard32",
    "+test=dab",
+   "+test=guard32",
    "+test=feedback",
-   "+test=spi",
    "+test=resets",
    "+test=resets +standard=dab",
    "+test=reset_sweep",
+   "+test=reset_sweep +standard=dab",
    "+test=adc_stop",
-   "+test=adc_stop +standard=dab"
+   "+test=adc_stop +standard=dab",
+   "+test=spi"
   ]
  },
  "spec": "doc/specification.rst",

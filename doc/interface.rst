@@ -240,8 +240,10 @@ is low while any enabled event is set.
 ====== ============= =============================================================
 Bit    Event         Set when
 ====== ============= =============================================================
-0      IN_REARM      The input FIFO re-arms (reset, underflow or overflow)
-1      OUT_REARM     The output FIFO re-arms
+0      IN_REARM      The input FIFO re-arms after a reset of either side or an
+                     overflow
+1      OUT_REARM     The output FIFO re-arms after a reset of either side, an
+                     underflow (as after an adc_dco stop) or an overflow
 2      LOCK          Symbol timing is found
 3      UNLOCK        Symbol timing is lost
 4      TAP_COMMIT    The canceller switches to an updated tap bank
@@ -251,6 +253,10 @@ Bit    Event         Set when
 A read of EVENTS returns the bits and clears exactly those returned. An event
 that arrives in the cycle of the clear stays set and is returned by the next
 read.
+Because CTRL holds CORE_RESET after rst_n, MUTED is set from the first cycle,
+so the first read of EVENTS after rst_n returns 0x00000020. The read side of
+each FIFO re-arms when its soft reset is released, which sets IN_REARM and
+OUT_REARM.
 
 4.7 Measurements
 ----------------

@@ -792,7 +792,7 @@ module adaptation
   // ---------------------------------------------------------------------------
   // No read of the channel memory outside the residual pass, so the clock
   // can stop with the request low
-  read_only_in_pass : assert property (@(posedge clk)
+  read_only_in_pass : assert property (@(posedge clk) disable iff (!rst_n)
     !channel_read_enable || is_residual);
 
 endmodule

@@ -414,6 +414,6 @@ module canceller
   // Assertions
   // ---------------------------------------------------------------------------
   // A sample must find pending_q free
-  assert property (@(posedge clk) !(in_valid && pending_valid_q && !take));
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && pending_valid_q && !take));
 
 endmodule

@@ -377,7 +377,7 @@ module demod_carrier_pass
     end
   end
 
-  entry_not_lost : assert property (@(posedge clk)
+  entry_not_lost : assert property (@(posedge clk) disable iff (!rst_n)
     !(stage1_valid && dab_running && !stage1_tag[2] && pending_write && !channel_write));
 
   // ---------------------------------------------------------------------------

@@ -296,9 +296,9 @@ module demodulator
   assign channel_read_data = channel_data;
 
   // One requester at a time on the buffer read port and the channel memory
-  one_buffer_reader : assert property (@(posedge clk)
+  one_buffer_reader : assert property (@(posedge clk) disable iff (!rst_n)
     !(pilot_read_enable && carrier_read_enable));
-  memory_not_shared : assert property (@(posedge clk)
+  memory_not_shared : assert property (@(posedge clk) disable iff (!rst_n)
     !(residual_active && (pilot_channel_write || carrier_channel_enable)));
 
 endmodule

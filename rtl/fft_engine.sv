@@ -222,10 +222,10 @@ module fft_engine (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  points_in_two_banks : assert property (@(posedge clk)
+  points_in_two_banks : assert property (@(posedge clk) disable iff (!rst_n)
     !read_enable_q || ((^read_address_a_q) != (^read_address_b_q)));
 
-  done_follows_last_write : assert property (@(posedge clk)
+  done_follows_last_write : assert property (@(posedge clk) disable iff (!rst_n)
     !done_q || (!write_enable_q && !read_enable_q));
 
 endmodule

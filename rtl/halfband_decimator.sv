@@ -248,6 +248,6 @@ module halfband_decimator
   // Assertions
   // ---------------------------------------------------------------------------
   // An even sample must find the pending register free
-  assert property (@(posedge clk) !(even_input && pending_valid_q && reading_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(even_input && pending_valid_q && reading_q));
 
 endmodule

@@ -234,6 +234,6 @@ module halfband_interpolator
   // Assertions
   // ---------------------------------------------------------------------------
   // Inputs come at most once per eight cycles, after the pair reads
-  assert property (@(posedge clk) !(in_valid && reading_q));
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && reading_q));
 
 endmodule

@@ -411,13 +411,13 @@ module symbol_buffers
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  rotation_in_range : assert property (@(posedge clk)
+  rotation_in_range : assert property (@(posedge clk) disable iff (!rst_n)
     rotation != 2'd3);
 
-  fft_reads_in_two_banks : assert property (@(posedge clk)
+  fft_reads_in_two_banks : assert property (@(posedge clk) disable iff (!rst_n)
     !fft_read_enable || ((^fft_read_address_a) != (^fft_read_address_b)));
 
-  fft_writes_in_two_banks : assert property (@(posedge clk)
+  fft_writes_in_two_banks : assert property (@(posedge clk) disable iff (!rst_n)
     !fft_write_enable || ((^fft_write_address_a) != (^fft_write_address_b)));
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : gen_port_checks
@@ -429,10 +429,10 @@ module symbol_buffers
     assign read_clients  = {capture_read_request[macro], fft_read_request[macro],
                             demod_read_request[macro], adapt_read_request[macro]};
 
-    one_writer : assert property (@(posedge clk)
+    one_writer : assert property (@(posedge clk) disable iff (!rst_n)
       (write_clients & (write_clients - 4'd1)) == 4'd0);
 
-    one_reader : assert property (@(posedge clk)
+    one_reader : assert property (@(posedge clk) disable iff (!rst_n)
       (read_clients & (read_clients - 4'd1)) == 4'd0);
   end
 

@@ -119,7 +119,7 @@ module viterbi_reorder
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  assert property (@(posedge clk) !push || push_ready);
-  assert property (@(posedge clk) !load_bottom || bottom_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !push || push_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !load_bottom || bottom_ready);
 
 endmodule

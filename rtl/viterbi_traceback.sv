@@ -198,7 +198,7 @@ module viterbi_traceback
                                   upper_here ? read_step[8:1] :
                                                read_step_lower[8:1];
 
-    assert property (@(posedge clk) !(write_here && (upper_here || lower_here)));
+    assert property (@(posedge clk) disable iff (!rst_n) !(write_here && (upper_here || lower_here)));
   end
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,302 @@
+.. ============================================================================
+.. verification.rst    Chip testbench, its runs and their results
+.. ============================================================================
+
+=================================
+richmond-ocr Verification Plan
+=================================
+
+1 Testbench
+===========
+
+The chip testbench ``richmond_tb`` checks ``richmond_chip`` at its pins against
+the Interface Specification and the unit sections of the specification. It
+instantiates the chip once as ``dut`` and drives it only through its ports,
+with an SPI host, an ADC model and a DAC model of its own. Every run is chosen
+by plusargs, prints ``BENCH PASS`` or ``BENCH FAIL`` with the reason as its
+last line, and has a watchdog on simulated time. The testbench reads its
+stimulus from ``tests/cases`` and writes no files.
+
+The modules are listed below, one per file in ``tb/``.
+
+================== =============================================================
+Module             Function
+================== =============================================================
+``richmond_tb``    Clocks, reset, stimulus sum, measurements and the runs
+``tb_spi_host``    SPI mode 0 frames, cut frames and MISO checks
+``tb_adc_source``  adc_dco and the DDR lanes, with stop and restart
+``tb_dac_sink``    DAC capture, data window and reset checks, sample history
+================== =============================================================
+
+The clocks run at the periods below. core_clk takes the period of the
+``+period_ns`` plusarg (9.4 ns by default). conv_clk and adc_dco are computed
+from absolute time, so they stay frequency-locked over any run. The phase of
+adc_dco against conv_clk is drawn once per run from the simulator's seed,
+between 0.15 and 0.85 of a conv_clk period.
+
+========== ============ ============ ==========================================
+Clock      DVB-T (ns)   DAB (ns)     Source
+========== ============ ============ ==========================================
+core_clk   9.4          9.4          ``+period_ns``
+conv_clk   13.671875    61.03515625  Testbench
+adc_dco    27.34375     122.0703125  ADC model, from the conv_clk timebase
+spi_sck    100          100          SPI host, during frames only
+========== ============ ============ ==========================================
+
+The testbench builds with Verilator 5 (``--timing``) from the RTL and the
+files ``tb/*.sv``, with ``richmond_tb`` as the top, the kit's SRAM models with
+``FUNCTIONAL`` defined, and models of the pad and kit cells. test_mode, scan_en and scan_in are
+held at 0.
+
+2 Models at the Pins
+====================
+
+2.1 ADC
+-------
+
+The ADC model places each I word a quarter of the adc_dco period ahead of the
+rising edge and each Q word a quarter period ahead of the falling edge, so
+every word is valid 6.8 ns (DVB-T) or 30.5 ns (DAB) either side of its edge.
+An ADC sample is the sum of the enabled sources, rounded and saturated to 12
+bits: a case file, a complex tone, uniform noise, one impulse, and the DAC
+output fed back with a gain and a delay. When adc_dco is stopped it is held
+low, and it restarts on its old timebase.
+
+2.2 DAC
+-------
+
+The DAC model takes the I word on the rising edge of dac_dci and the Q word on
+the falling edge. It fails the run when dac_d changes within 3.0 ns of a
+dac_dci edge. While the DAC port is in reset it fails the run on any dac_d
+other than 0 or on dac_dci high. The window check is off from each reset of
+the DAC port until its FIFO has re-armed.
+
+2.3 SPI
+-------
+
+The SPI host runs frames at a 100 ns spi_sck period and launches MOSI 35 ns
+after each falling edge. It samples MISO 35 ns after the falling edge that
+launches it, which is the host's output delay budget. spi_cs_n stays high for
+exactly 100 ns between frames unless a run waits longer. spi_miso has a
+pull-up in the testbench, and the host fails the run when MISO is not 0 in the
+eight turnaround clocks of a read, or is driven 35 ns after spi_cs_n rises.
+
+2.4 Case files
+--------------
+
+The DVB-T and DAB cases come from the reference model (Reference Model,
+section 7). A DVB-T case that a run needs for longer than the file is looped
+over a whole number of 4-symbol groups, so the scattered-pilot phase and the
+interleaver parity continue without a break. The DAB case is played once and
+followed by zero words.
+
+3 Measurements
+==============
+
+3.1 Repeat latency
+------------------
+
+With zero taps and TX_GAIN at 256, four impulses (I 1,600, Q -800) are sent on
+four successive ADC samples, one per phase of the decimation by four, each
+after the output has settled to zero. The latency of each is the time from the
+adc_dco rising edge that carries it to the dac_dci rising edge that carries the
+largest response, as the Interface Specification (section 2.5) defines it. The
+run fails on any DAC output ahead of the impulse, on a peak I that is not
+positive, and on a Q/I ratio at the peak outside -0.4 to -0.6, which shows a
+swap or inversion of the DAC words. The largest of the four is printed as
+``FIGURE repeat_latency_ns``.
+
+3.2 Passband gain and delay
+---------------------------
+
+A complex tone of amplitude 1,024 at 8/256 of the ADC rate (1.143 MHz in
+DVB-T, 256 kHz in DAB) is correlated with the DAC samples over 128 samples,
+4.5 us after it starts. This gives the passband gain, the power at the
+negative frequency and the phase delay of the path. The tone runs as traffic
+through the reset and clock-stop runs, and its delay before the first reset is
+the reference that each later delay is compared with.
+
+3.3 Limits
+----------
+
+The limits that the runs apply are listed below. Each comes from the clause
+named, or is the testbench's own tolerance where the clause gives none.
+
+================================== ================== ===================================
+Check                              Limit              Source
+================================== ================== ===================================
+Repeat latency, every run          3,000 ns           Interface Spec. 2.5
+Busiest symbol period, DVB-T       24,578 cycles      Specification 6.2
+Busiest symbol period, DAB         132,584 cycles     DAB symbol length
+Passband gain                      TX_GAIN/256,       Interface Spec. 2.5; testbench
+                                   within 0.25 dB     tolerance for a tone far inside
+                                                      the passband
+Image at the negative frequency    Below -40 dB       Testbench
+Repeat delay after a reset or stop Within one conv_clk Specification 5.4, plus 0.1 ns
+                                   period             of measurement resolution
+dac_d stable around dac_dci edges  3.0 ns each side   Interface Spec. 2.4
+rst_n low                          1 us               Interface Spec. 5.2
+spi_cs_n high between frames       100 ns             Interface Spec. 3.2
+First frame after rst_n            100 ns             Interface Spec. 3.2
+afc_out mean                       (e + 2^15) / 2^16, SPI slave and registers section
+                                   within 64 LSB of e 9.7.7; tolerance covers 1,024 bits
+SYMBOL_COUNT against periods       Within one         Testbench
+================================== ================== ===================================
+
+3.4 Tap values
+--------------
+
+After each TAP_COMMIT event the workload and DAB runs read TAP_VALUE for taps
+0 to 7. Since the taps start at zero after reset and every part moves by one
+step or not at all per update, each part must be a multiple of the step
+2^(8 - MU) and no larger than the step times the number of commits.
+
+4 Runs
+======
+
+4.1 Run list
+------------
+
+The runs are listed below by their plusargs. Every DVB-T reception run enables
+adaptation (MODE.ADAPT_ENABLE), so the busiest periods hold both transforms.
+
+========================= ===================================== ========================================== ==========================
+Run                       Drives                                Checks                                     Figures
+========================= ===================================== ========================================== ==========================
+test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency and gain at TX_GAIN 0x100, 0x1FF,  repeat_latency_ns,
+                          looped, until the third tap commit     0x080, 0; lock and LOCK event with irq_n;  symbol_cycles
+                                                                LOCKED held, no UNLOCK; tap steps;
+                                                                RESIDUAL_POWER set; afc_out against
+                                                                FREQUENCY_ERROR; SYMBOL_CYCLES and
+                                                                SYMBOL_COUNT
+test=dab                  DAB case: lead-in symbol, null,       Latency and gain; lock; first TAP_COMMIT   repeat_latency_ns,
+                          phase reference, symbols 2 to 5       not before the end of frame symbol 6;      dab_symbol_cycles
+                                                                tap steps; RESIDUAL_POWER 0 in DAB;
+                                                                SYMBOL_CYCLES and SYMBOL_COUNT
+test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap commit; SYMBOL_CYCLES within symbol_cycles
+                          looped                                the shortest symbol; SYMBOL_COUNT
+test=feedback             DVB-T 64-QAM with the DAC fed back    RESIDUAL_POWER falls 10% over two updates; None
+                          at gain 0.3, TX_GAIN ramped from      largest tap at the loop delay; lock held;
+                          mute, MU 15 then 0                    DAC level within 6 dB of the donor
+test=resets               DVB-T tone traffic; each reset alone, Events, irq_n, TX_GAIN and MUTED; quiet    None
+test=resets,standard=dab  all soft resets, every reset          DAC pins in reset; first access after each
+                          together from noise traffic           reset; gain and delay return
+test=reset_sweep          Each soft reset and rst_n at 8        As test=resets, at every step              None
+test=reset_sweep,         starts over two ADC sample periods
+standard=dab              after a DCO edge
+test=adc_stop             adc_dco stopped four times, 3.0 us    dac_dci running and zero words while       None
+test=adc_stop,            (DVB-T) or 8.0 us (DAB) each, in      stopped; events, TX_GAIN and MUTED; gain
+standard=dab              tone traffic                          and delay return
+test=spi                  Frames at the minimum timing          ID, reset value of every register, unused  None
+                                                                addresses, RW patterns, cut frames,
+                                                                EVENTS read once, irq_n, afc_out
+========================= ===================================== ========================================== ==========================
+
+4.2 Resets
+----------
+
+Every reset run raises the chip with rst_n low for 1 us, releases the soft
+resets, measures the latency and starts the tone. Each reset is then applied
+in mid-traffic and followed at once by an SPI access, and the events are read
+after both FIFOs have had time to re-arm. The expected events are listed
+below. IN_REARM, OUT_REARM and MUTED are judged; LOCK, UNLOCK and TAP_COMMIT
+are not, because the tone can satisfy the guard correlator.
+
+=========================== ========= ========== ====== ===================================
+Reset or stop               IN_REARM  OUT_REARM  MUTED  Reason
+=========================== ========= ========== ====== ===================================
+CTRL.CORE_RESET             1         1          1      Both FIFOs re-arm (Interface
+                                                        Spec. 5.1)
+CTRL.ADC_RESET              1         1          1      The output FIFO starves and its next
+                                                        request underflows
+CTRL.DAC_RESET              0         1          1      Only the output FIFO is reset
+All three soft resets       1         1          1
+spi_cs_n cutting a frame    0         0          0      Bit counter and shift register only
+rst_n, alone or together    1         1          Not    Both FIFOs re-arm after power-up;
+                                                 judged TX_GAIN is already 0
+adc_dco stop                0         1          1      The input FIFO never underflows
+                                                        (repeat path section 4.2)
+=========================== ========= ========== ====== ===================================
+
+Where MUTED is expected, TX_GAIN must read 0 and the tone must not reach the
+DAC until the host writes TX_GAIN again. The soft resets last the two
+back-to-back frames that set and clear them, 4.35 us, because two frames
+cannot deliver a shorter pulse. rst_n lasts exactly 1 us, and in the run with
+every reset together it falls at a seeded time inside a write frame that
+spi_cs_n cuts while rst_n is low.
+
+4.3 Feedback
+------------
+
+The feedback run adds 0.3 times the DAC sample received 72 samples earlier
+to every ADC sample, which puts the loop delay near tap 4 at BULK_DELAY 30.
+TX_GAIN stays 0 until lock and then rises by 128 per symbol. MU is 15 (one
+LSB per update) until the first update seen nine symbol periods after
+TX_GAIN reached 256, whose RESIDUAL_POWER is the reference with the whole
+echo and the taps near zero. MU is then 0, and the RESIDUAL_POWER of the
+fourth update after the reference, whose symbol saw two updates at MU 0, must
+be 10% lower. The residual of a settled loop varies by about 5% from one
+update to the next.
+
+5 Results
+=========
+
+The results below are from the sign-off command's bench check (``signoff run
+--only design,bench``) on the RTL of this checkout, with two runs side by side
+on a shared machine. CPU times vary by about 20% with the machine's load.
+
+========================= ======== ======= ======================================================
+Run                       Result   CPU (s) Figures and notes
+========================= ======== ======= ======================================================
+test=workload             Pass     4.4     repeat_latency_ns 2092.29, symbol_cycles 22,904
+test=dab                  Fail     4.5     repeat_latency_ns 1833.28; no lock in 7.48 ms
+test=guard32              Pass     3.9     symbol_cycles 22,704
+test=feedback             Fail     8.8     Largest tap 2 with I -1,028; RESIDUAL_POWER 189,281
+                                           then 130,782
+test=resets               Fail     0.8     Delay moves 27.37 ns after CORE_RESET, ADC_RESET,
+                                           DAC_RESET and all soft resets
+test=resets,standard=dab  Pass     0.7
+test=reset_sweep          Fail     2.0     Delay moves 27.36 ns at 19 of 32 steps
+test=reset_sweep,         Pass     1.3
+standard=dab
+test=adc_stop             Fail     0.4     Delay moves 27.37 ns after 3 of 4 stops
+test=adc_stop,            Pass     0.3
+standard=dab
+test=spi                  Pass     0.7
+Total                              27.8
+========================= ======== ======= ======================================================
+
+Every DVB-T reset and stop that moves the delay moves it by one ADC sample
+(27.34 ns, two conv_clk periods), between two values that depend on the phase
+at which the path restarts. The runs report it and carry on, so the events,
+gain and mute checks after it are still run, and each of them passed. The DAB
+runs stay within one conv_clk period.
+
+The feedback run depends on which of the two delays the path settled at. At
+2,092.29 ns, as above, the taps move away from the path. At 2,064.95 ns, seen
+in a local build with functional stand-ins for the two kit cells, tap 5 rose
+to an I part of 1,028 in two updates, but RESIDUAL_POWER stayed at the level
+of a run without feedback (105,432, then 102,683), as the Reference Model
+(section 5) predicts for the linearly interpolated channel estimate. Every
+failing run stands in ``tb/pending``.
+
+6 Not Covered
+=============
+
+The items below are not checked by any run.
+
+- DAB null and phase-reference symbols while locked. A DAB frame lasts 96 ms,
+  so the runs hold only the frame that acquisition starts in, and the check
+  that no tap update comes from them covers that frame alone.
+- The label-write hold on a buffer collision, which only the assertions at
+  the 2P SRAM wrappers observe.
+- A conv_clk stop, an overflow of either FIFO, the UNLOCK event after four
+  bad symbols, and acquisition restarted by CTRL.ACQUIRE while locked.
+- DC removal, whose corner of 1.42 kHz needs milliseconds of offset to show.
+- A frequency error in the stimulus. FREQUENCY_ERROR and afc_out are compared
+  only near zero error.
+- Decoded data and label errors, which no pin or register shows.
+- MISO during the command byte, TAP_SELECT at or above TAPS, and bits of RW
+  registers outside their fields.
+- Scan shift and test_mode, and pad timing, which the scan simulation and
+  static timing cover.

@@ -1,0 +1,1799 @@
+// =============================================================================
+// richmond_tb.sv    Self-checking chip testbench, runs by plusarg
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module richmond_tb;
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+  localparam logic [6:0] ID              = 7'h00;
+  localparam logic [6:0] CTRL            = 7'h01;
+  localparam logic [6:0] MODE            = 7'h02;
+  localparam logic [6:0] TX_GAIN         = 7'h03;
+  localparam logic [6:0] CANCEL          = 7'h04;
+  localparam logic [6:0] TAP_VALUE       = 7'h05;
+  localparam logic [6:0] STATUS          = 7'h06;
+  localparam logic [6:0] EVENTS          = 7'h07;
+  localparam logic [6:0] IRQ_ENABLE      = 7'h08;
+  localparam logic [6:0] FREQUENCY_ERROR = 7'h09;
+  localparam logic [6:0] RESIDUAL_POWER  = 7'h0A;
+  localparam logic [6:0] SYMBOL_CYCLES   = 7'h0B;
+  localparam logic [6:0] SYMBOL_COUNT    = 7'h0C;
+  localparam logic [6:0] SCRATCH         = 7'h0D;
+
+  localparam logic [31:0] CHIP_ID        = 32'h524F4301;
+
+  localparam logic [31:0] CORE_RESET     = 32'h001;
+  localparam logic [31:0] ADC_RESET      = 32'h002;
+  localparam logic [31:0] DAC_RESET      = 32'h004;
+  localparam logic [31:0] ACQUIRE        = 32'h100;
+
+  localparam logic [31:0] IN_REARM       = 32'h01;
+  localparam logic [31:0] OUT_REARM      = 32'h02;
+  localparam logic [31:0] LOCK           = 32'h04;
+  localparam logic [31:0] UNLOCK         = 32'h08;
+  localparam logic [31:0] TAP_COMMIT     = 32'h10;
+  localparam logic [31:0] MUTED          = 32'h20;
+  localparam logic [31:0] FIFO_EVENTS    = IN_REARM | OUT_REARM | MUTED;
+
+  localparam logic [31:0] GAIN_UNITY     = 32'd256;
+
+  // ===========================================================================
+  // Limits
+  // ===========================================================================
+  localparam real LATENCY_LIMIT_NS       = 3000.0;
+  localparam int  SYMBOL_CYCLES_LIMIT    = 24578;
+  localparam real RST_MIN_NS             = 1000.0;
+  localparam real FIRST_FRAME_NS         = 100.0;
+  localparam real GAIN_TOLERANCE         = 0.029;    // 0.25 dB
+  localparam real IMAGE_LIMIT            = 0.01;     // -40 dB
+
+  // ===========================================================================
+  // Pins
+  // ===========================================================================
+  logic        core_clk;
+  logic        conv_clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  wire  [11:0] adc_d;
+  wire         adc_dco;
+  wire  [11:0] dac_d;
+  wire         dac_dci;
+  wire         spi_sck;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         irq_n;
+  wire         afc_out;
+
+  // Host pull-up, so a released spi_miso reads 1
+  pullup (spi_miso);
+
+  richmond_chip dut (
+    .adc_d     (adc_d),
+    .adc_dco   (adc_dco),
+    .dac_d     (dac_d),
+    .dac_dci   (dac_dci),
+    .conv_clk  (conv_clk),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .irq_n     (irq_n),
+    .afc_out   (afc_out),
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ===========================================================================
+  // Host, ADC and DAC models
+  // ===========================================================================
+  logic signed [11:0] adc_sample_i;
+  logic signed [11:0] adc_sample_q;
+  longint             adc_index;
+  logic signed [11:0] dac_sample_i;
+  logic signed [11:0] dac_sample_q;
+  longint             dac_count;
+
+  tb_spi_host spi (
+    .spi_sck  (spi_sck),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  tb_adc_source adc (
+    .adc_d        (adc_d),
+    .adc_dco      (adc_dco),
+    .sample_i     (adc_sample_i),
+    .sample_q     (adc_sample_q),
+    .sample_index (adc_index)
+  );
+
+  tb_dac_sink dac (
+    .dac_d        (dac_d),
+    .dac_dci      (dac_dci),
+    .sample_i     (dac_sample_i),
+    .sample_q     (dac_sample_q),
+    .sample_count (dac_count)
+  );
+
+  // ===========================================================================
+  // Verdict
+  // ===========================================================================
+  string test_name;
+  bit    finished;
+
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s", test_name, reason);
+      $finish;
+    end
+    forever #1.0e6;
+  endtask
+
+  // A check that keeps the run going records its first failure here, and
+  // the run then ends in BENCH FAIL with it.
+  string deferred_reason;
+
+  task automatic fail_later(input string reason);
+    $display("FAILED %s", reason);
+    if (deferred_reason.len() == 0) begin
+      deferred_reason = reason;
+    end
+  endtask
+
+  task automatic pass();
+    if (deferred_reason.len() != 0) begin
+      fail(deferred_reason);
+    end
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+    forever #1.0e6;
+  endtask
+
+  task automatic note(input string text);
+    if (!finished) $display("[%0.3f us] %s", $realtime / 1000.0, text);
+  endtask
+
+  task automatic watchdog(input real limit_us);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog after %0.0f us of simulated time", limit_us));
+      end
+    join_none
+  endtask
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  real core_period_ns;
+  real conv_period_ns;
+  real conv_origin_ns;
+  bit  standard_dab;
+
+  initial begin
+    core_clk = 1'b0;
+    wait (core_period_ns > 0.0);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // conv_clk edges from absolute time, so adc_dco stays locked to it
+  initial begin
+    longint cycle;
+    conv_clk = 1'b0;
+    wait (conv_period_ns > 0.0);
+    cycle = 0;
+    forever begin
+      #(conv_origin_ns + cycle * conv_period_ns - $realtime);
+      conv_clk = 1'b1;
+      #(conv_origin_ns + (cycle + 0.5) * conv_period_ns - $realtime);
+      conv_clk = 1'b0;
+      cycle = cycle + 1;
+    end
+  end
+
+  // adc_dco runs at half the conv_clk rate with a phase of its own
+  real adc_phase_ns;
+
+  task automatic start_converters(input bit dab);
+    standard_dab   = dab;
+    conv_period_ns = dab ? 61.03515625 : 13.671875;
+    conv_origin_ns = $realtime + 2.0;
+    adc_phase_ns   = conv_period_ns * (0.15 + 0.7 * ($urandom_range(0, 1000) / 1000.0));
+    adc.start(2.0 * conv_period_ns, conv_origin_ns + adc_phase_ns);
+  endtask
+
+  function automatic real sample_period_ns();
+    return 2.0 * conv_period_ns;
+  endfunction
+
+  // ===========================================================================
+  // ADC stimulus
+  // ===========================================================================
+  // Each ADC sample is the sum of the enabled sources: a case file from the
+  // reference model, a complex tone, noise, one impulse, and the DAC output
+  // fed back with a gain and a delay.
+  localparam int FULL_SCALE = 2047;
+
+  bit      case_on;
+  bit      case_loop;
+  longint  case_origin;
+  int      case_length;
+  int      case_i [];
+  int      case_q [];
+
+  bit      tone_on;
+  real     tone_amplitude;
+  real     tone_step;
+  longint  tone_origin;
+
+  bit      noise_on;
+  int      noise_amplitude;
+
+  longint  impulse_index;
+  int      impulse_i;
+  int      impulse_q;
+
+  bit      feedback_on;
+  real     feedback_gain;
+  int      feedback_delay;
+
+  int      clipped;
+
+  function automatic int saturate(input real value);
+    int rounded;
+    rounded = int'($floor(value + 0.5));
+    if (rounded > FULL_SCALE) begin
+      clipped = clipped + 1;
+      return FULL_SCALE;
+    end
+    if (rounded < -FULL_SCALE - 1) begin
+      clipped = clipped + 1;
+      return -FULL_SCALE - 1;
+    end
+    return rounded;
+  endfunction
+
+  always @(adc_index) begin
+    real    sum_i;
+    real    sum_q;
+    real    angle;
+    longint offset;
+    longint source;
+    int     noise_i;
+    int     noise_q;
+
+    sum_i = 0.0;
+    sum_q = 0.0;
+
+    if (case_on && adc_index >= case_origin && (case_loop || adc_index < case_origin + case_length)) begin
+      offset = (adc_index - case_origin) % case_length;
+      sum_i += case_i[offset];
+      sum_q += case_q[offset];
+    end
+
+    if (tone_on && adc_index >= tone_origin) begin
+      angle = 2.0 * 3.141592653589793 * tone_step * (adc_index - tone_origin);
+      sum_i += tone_amplitude * $cos(angle);
+      sum_q += tone_amplitude * $sin(angle);
+    end
+
+    if (noise_on) begin
+      noise_i = $urandom_range(0, 2 * noise_amplitude);
+      noise_q = $urandom_range(0, 2 * noise_amplitude);
+      sum_i += noise_i - noise_amplitude;
+      sum_q += noise_q - noise_amplitude;
+    end
+
+    if (adc_index == impulse_index) begin
+      sum_i += impulse_i;
+      sum_q += impulse_q;
+    end
+
+    if (feedback_on) begin
+      source = dac_count - 1 - feedback_delay;
+      if (source >= 0) begin
+        sum_i += feedback_gain * dac.i_at(source);
+        sum_q += feedback_gain * dac.q_at(source);
+      end
+    end
+
+    adc_sample_i = 12'(saturate(sum_i));
+    adc_sample_q = 12'(saturate(sum_q));
+  end
+
+  task automatic stimulus_off();
+    case_on       = 1'b0;
+    case_loop     = 1'b0;
+    tone_on       = 1'b0;
+    noise_on      = 1'b0;
+    feedback_on   = 1'b0;
+    impulse_index = -1;
+  endtask
+
+  // The tone's phase reference is the DCO edge of its first sample, so the
+  // ADC must run without a stop while a tone is measured.
+  realtime tone_origin_time;
+
+  task automatic case_start(input bit loop);
+    real symbols;
+    real samples;
+    if (loop) begin
+      get_expected("symbols", symbols);
+      get_expected("symbol_samples_adc", samples);
+      case_length = int'($floor(symbols / 4.0)) * 4 * int'(samples);
+      if (case_length == 0) begin
+        fail("a looped case needs at least four symbols");
+      end
+    end
+    case_loop   = loop;
+    case_origin = adc_index + 1;
+    case_on     = 1'b1;
+  endtask
+
+  task automatic tone_start(input real amplitude, input real step);
+    tone_amplitude = amplitude;
+    tone_step      = step;
+    tone_origin    = adc_index + 1;
+    tone_on        = 1'b1;
+    wait (adc_index > tone_origin);
+    tone_origin_time = adc.edge_time(tone_origin);
+  endtask
+
+  // ===========================================================================
+  // Case files from the reference model
+  // ===========================================================================
+  // NAME.hex holds one ADC sample per line as two 12-bit two's complement
+  // words, IIIQQQ in hexadecimal, after a banner of // lines. NAME.txt holds
+  // the case parameters and the model's figures as "key value" lines.
+  string case_folder = "tests/cases";
+
+  function automatic int sign_extend(input logic [11:0] word);
+    return int'($signed(word));
+  endfunction
+
+  task automatic load_stimulus(input string name);
+    int          file;
+    int          count;
+    int          status;
+    logic [23:0] word;
+    string       line;
+    string       path;
+
+    path = {case_folder, "/", name, ".hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open stimulus %s", path));
+    end
+
+    count  = 0;
+    case_i = new[1 << 17];
+    case_q = new[1 << 17];
+    while (!$feof(file)) begin
+      status = $fgets(line, file);
+      if (status == 0) begin
+        break;
+      end
+      if (line.len() < 6 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      status = $sscanf(line, "%h", word);
+      if (status != 1) begin
+        fail($sformatf("unreadable line %0d in %s", count, path));
+      end
+      if (count == case_i.size()) begin
+        case_i = new[2 * count](case_i);
+        case_q = new[2 * count](case_q);
+      end
+      case_i[count] = sign_extend(word[23:12]);
+      case_q[count] = sign_extend(word[11:0]);
+      count++;
+    end
+    $fclose(file);
+
+    if (count == 0) begin
+      fail($sformatf("stimulus %s holds no samples", path));
+    end
+    case_length = count;
+    note($sformatf("stimulus %s, %0d ADC samples", path, count));
+  endtask
+
+  real expected_value [string];
+
+  task automatic load_expected(input string name);
+    int    file;
+    int    status;
+    real   value;
+    string line;
+    string key;
+    string rest;
+    string path;
+
+    path = {case_folder, "/", name, ".txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open case parameters %s", path));
+    end
+    while (!$feof(file)) begin
+      status = $fgets(line, file);
+      if (status == 0) begin
+        break;
+      end
+      if (line.len() == 0 || line[0] == "#") begin
+        continue;
+      end
+      status = $sscanf(line, "%s %s", key, rest);
+      if (status != 2) begin
+        continue;
+      end
+      if (rest.len() > 2 && rest.substr(0, 1) == "0x") begin
+        expected_value[key] = real'(rest.substr(2, rest.len() - 1).atohex());
+      end else if ($sscanf(rest, "%f", value) == 1) begin
+        expected_value[key] = value;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic get_expected(input string key, output real value);
+    if (!expected_value.exists(key)) begin
+      fail($sformatf("case parameter %s missing", key));
+    end
+    value = expected_value[key];
+  endtask
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
+  task automatic write_register(input logic [6:0] address, input logic [31:0] data);
+    spi.write(address, data);
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [31:0] data);
+    spi.read(address, data);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    spi.read(address, data);
+    if (data !== value) begin
+      fail($sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h", what, address, data, value));
+    end
+  endtask
+
+  // EVENTS bits outside the mask are not judged
+  task automatic expect_events(input logic [31:0] value, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    spi.read(EVENTS, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: EVENTS read 0x%02h, expected 0x%02h under mask 0x%02h", what, data, value, mask));
+    end
+  endtask
+
+  // ===========================================================================
+  // Chip reset and bring-up
+  // ===========================================================================
+  logic [31:0] mode_word;
+  logic [31:0] cancel_word;
+
+  function automatic logic [31:0] dvbt_mode(
+    input int guard, input int constellation, input int code_rate,
+    input bit dc_enable, input bit adapt_enable
+  );
+    return 32'(guard << 1) | 32'(constellation << 3) | 32'(code_rate << 5) |
+           32'(dc_enable) << 8 | 32'(adapt_enable) << 9;
+  endfunction
+
+  function automatic logic [31:0] dab_mode(input bit dc_enable, input bit adapt_enable);
+    return 32'h1 | 32'(dc_enable) << 8 | 32'(adapt_enable) << 9;
+  endfunction
+
+  // rst_n low for a given time; the sink checks the DAC port is quiet from
+  // 1 ns after the fall. At power-up the check waits two conv_clk periods,
+  // because a register that starts at a random value sees no reset edge
+  // until its clock runs.
+  bit powered_up;
+
+  task automatic pulse_reset(input real length_ns);
+    real quiet_after;
+    quiet_after      = powered_up ? 1.0 : 2.0 * conv_period_ns + 1.0;
+    powered_up       = 1'b1;
+    dac.window_armed = 1'b0;
+    rst_n = 1'b0;
+    #(quiet_after);
+    dac.quiet(1'b1);
+    #(length_ns - quiet_after);
+    dac.quiet(1'b0);
+    rst_n = 1'b1;
+  endtask
+
+  // Reset, then set MODE and CANCEL and release the soft resets
+  task automatic bring_up(input real reset_ns);
+    pulse_reset(reset_ns);
+    #(FIRST_FRAME_NS);
+    spi.armed = 1'b1;
+    write_register(MODE, mode_word);
+    write_register(CANCEL, cancel_word);
+    write_register(CTRL, 32'h0);
+    wait_rearm();
+  endtask
+
+  // Time for both FIFOs to refill and re-arm after a release
+  task automatic wait_rearm();
+    #(standard_dab ? 9000.0 : 4000.0);
+    dac.window_armed = 1'b1;
+  endtask
+
+  // Soft resets by two writes to CTRL, the second 200 ns after the first
+  // frame. The DAC pins must be quiet from then until the releasing edge.
+  task automatic soft_reset(input logic [31:0] bits);
+    if ((bits & DAC_RESET) != 0) begin
+      dac.window_armed = 1'b0;
+    end
+    write_register(CTRL, bits);
+    #(200.0);
+    if ((bits & DAC_RESET) != 0) begin
+      dac.quiet(1'b1);
+      fork
+        begin
+          #(spi.edge_offset(spi.WRITE_CLOCKS) - 1.0);
+          dac.quiet(1'b0);
+        end
+      join_none
+    end
+    write_register(CTRL, 32'h0);
+  endtask
+
+  // ===========================================================================
+  // Repeat path measurements
+  // ===========================================================================
+  real latency_figure_ns;
+  real tone_delay_ns;
+  real tone_gain;
+  real tone_image;
+
+  // One impulse, I and Q of opposite sign and different size, so a swap or
+  // an inversion of the DAC words shows. Returns the latency in ns.
+  task automatic impulse_latency(input longint index, output real latency_ns);
+    localparam int AMPLITUDE_I = 1600;
+    localparam int AMPLITUDE_Q = -800;
+    realtime start;
+    longint  first;
+    longint  last;
+    longint  peak;
+    real     best;
+    real     power;
+    real     ratio;
+
+    impulse_i     = AMPLITUDE_I;
+    impulse_q     = AMPLITUDE_Q;
+    impulse_index = index;
+    wait (adc_index > index);
+    start = adc.edge_time(index);
+    first = dac_count;
+    #(LATENCY_LIMIT_NS + (standard_dab ? 6000.0 : 2500.0));
+    last = dac_count;
+
+    best = 0.0;
+    peak = -1;
+    for (longint m = first; m < last; m++) begin
+      power = real'(dac.i_at(m)) ** 2 + real'(dac.q_at(m)) ** 2;
+      if (dac.time_at(m) < start && power != 0.0) begin
+        fail($sformatf("DAC output %0d,%0d ahead of the impulse", dac.i_at(m), dac.q_at(m)));
+      end
+      if (power > best) begin
+        best = power;
+        peak = m;
+      end
+    end
+
+    if (peak < 0 || $sqrt(best) < AMPLITUDE_I / 16.0) begin
+      fail($sformatf("no response to an impulse of %0d at the DAC pins (peak %0.1f)", AMPLITUDE_I, $sqrt(best)));
+    end
+    if (dac.i_at(peak) <= 0) begin
+      fail($sformatf("impulse response peak I is %0d, expected positive", dac.i_at(peak)));
+    end
+    ratio = real'(dac.q_at(peak)) / real'(dac.i_at(peak));
+    if (ratio > -0.4 || ratio < -0.6) begin
+      fail($sformatf("impulse response Q/I is %0.3f at the peak, expected -0.5", ratio));
+    end
+
+    latency_ns = dac.time_at(peak) - start;
+  endtask
+
+  // Four impulses, one per decimation phase; the worst is the figure
+  task automatic measure_latency(output real worst_ns);
+    real    latency_ns;
+    longint index;
+    worst_ns = 0.0;
+    for (int phase = 0; phase < 4; phase++) begin
+      index = adc_index + 4 + phase;
+      impulse_latency(index, latency_ns);
+      note($sformatf("impulse phase %0d: latency %0.2f ns", phase, latency_ns));
+      if (latency_ns > worst_ns) begin
+        worst_ns = latency_ns;
+      end
+    end
+    impulse_index = -1;
+  endtask
+
+  // Complex tone correlation over the DAC samples since first. The delay is
+  // the tone's phase delay, unwrapped near the impulse latency.
+  localparam real TONE_STEP      = 8.0 / 256.0;
+  localparam real TONE_AMPLITUDE = 1024.0;
+  localparam int  TONE_SAMPLES   = 128;
+  localparam real SETTLE_NS      = 4500.0;
+
+  task automatic measure_tone(input real reference_ns);
+    real     frequency;
+    real     angle;
+    real     sum_i;
+    real     sum_q;
+    real     image_i;
+    real     image_q;
+    real     out_i;
+    real     out_q;
+    real     phase;
+    real     period;
+    realtime origin;
+    longint  first;
+
+    if ($realtime < tone_origin_time + SETTLE_NS) begin
+      #(tone_origin_time + SETTLE_NS - $realtime);
+    end
+    first = dac_count;
+    wait (dac_count >= first + TONE_SAMPLES);
+
+    frequency = tone_step / sample_period_ns();
+    origin    = tone_origin_time;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    image_i = 0.0;
+    image_q = 0.0;
+    for (longint m = first; m < first + TONE_SAMPLES; m++) begin
+      angle = 2.0 * 3.141592653589793 * frequency * (dac.time_at(m) - origin);
+      out_i = dac.i_at(m);
+      out_q = dac.q_at(m);
+      sum_i   += out_i * $cos(angle) + out_q * $sin(angle);
+      sum_q   += out_q * $cos(angle) - out_i * $sin(angle);
+      image_i += out_i * $cos(angle) - out_q * $sin(angle);
+      image_q += out_q * $cos(angle) + out_i * $sin(angle);
+    end
+
+    tone_gain  = $sqrt(sum_i ** 2 + sum_q ** 2) / TONE_SAMPLES / tone_amplitude;
+    tone_image = $sqrt(image_i ** 2 + image_q ** 2) / $sqrt(sum_i ** 2 + sum_q ** 2 + 1.0e-9);
+    phase      = $atan2(sum_q, sum_i);
+    period     = 1.0 / frequency;
+    tone_delay_ns = -phase / (2.0 * 3.141592653589793 * frequency);
+    while (tone_delay_ns < reference_ns - period / 2.0) begin
+      tone_delay_ns += period;
+    end
+    while (tone_delay_ns > reference_ns + period / 2.0) begin
+      tone_delay_ns -= period;
+    end
+  endtask
+
+  // Tone through the path at a transmit gain, checked for gain and image
+  task automatic check_tone(input real gain, input real reference_ns, input string what);
+    measure_tone(reference_ns);
+    note($sformatf("%s: tone gain %0.4f, image %0.5f, delay %0.2f ns", what, tone_gain, tone_image, tone_delay_ns));
+    if (gain == 0.0) begin
+      if (tone_gain * tone_amplitude > 1.0) begin
+        fail($sformatf("%s: muted path passes the tone at gain %0.4f", what, tone_gain));
+      end
+      return;
+    end
+    if (tone_gain < gain * (1.0 - GAIN_TOLERANCE) || tone_gain > gain * (1.0 + GAIN_TOLERANCE)) begin
+      fail($sformatf("%s: passband gain %0.4f, expected %0.4f", what, tone_gain, gain));
+    end
+    if (tone_image > IMAGE_LIMIT) begin
+      fail($sformatf("%s: image at the negative frequency is %0.4f of the tone, I and Q swapped or inverted", what, tone_image));
+    end
+  endtask
+
+  // The repeat delay after a reset must return to its first value within one
+  // output FIFO sample period of 4 conv_clk cycles (interface specification,
+  // section 5.1), and 0.1 ns is added for the resolution of the tone
+  // measurement.
+  localparam real DELAY_RESOLUTION_NS = 0.1;
+  localparam real DELAY_PERIODS       = 4.0;
+
+  real reference_delay_ns;
+
+  task automatic check_delay_returns(input string what);
+    if (tone_delay_ns > reference_delay_ns + DELAY_PERIODS * conv_period_ns + DELAY_RESOLUTION_NS ||
+        tone_delay_ns < reference_delay_ns - DELAY_PERIODS * conv_period_ns - DELAY_RESOLUTION_NS) begin
+      fail_later($sformatf("%s: repeat delay %0.2f ns, was %0.2f ns before (moved %0.2f ns, limit 4 conv_clk periods)",
+                     what, tone_delay_ns, reference_delay_ns, tone_delay_ns - reference_delay_ns));
+    end
+  endtask
+
+  // ===========================================================================
+  // Status polling
+  // ===========================================================================
+  task automatic wait_lock(input real limit_us, output real locked_us);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    forever begin
+      read_register(STATUS, status);
+      if (status[0]) begin
+        break;
+      end
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("no lock within %0.0f us", limit_us));
+      end
+      #(20000.0);
+    end
+    locked_us = ($realtime - start) / 1000.0;
+  endtask
+
+  // ===========================================================================
+  // Run: spi
+  // ===========================================================================
+  task automatic run_spi();
+    logic [31:0] data;
+    logic [31:0] events;
+    logic [31:0] patterns [4] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A};
+
+    watchdog(1500.0);
+    start_converters(1'b0);
+    mode_word   = dvbt_mode(2, 2, 4, 1'b0, 1'b0);
+    cancel_word = 32'h0;
+
+    // A write while rst_n is low must be ignored
+    rst_n = 1'b0;
+    #(200.0);
+    dac.quiet(1'b1);
+    spi.write(SCRATCH, 32'hDEADBEEF);
+    #(200.0);
+    dac.quiet(1'b0);
+    rst_n = 1'b1;
+
+    // First frame at the earliest time after rst_n
+    #(FIRST_FRAME_NS);
+    spi.armed = 1'b1;
+    expect_register(ID, CHIP_ID, "first frame after rst_n");
+
+    // Reset values
+    expect_register(CTRL,            32'h7, "reset value");
+    expect_register(MODE,            32'h0, "reset value");
+    expect_register(TX_GAIN,         32'h0, "reset value");
+    expect_register(CANCEL,          32'h0, "reset value");
+    expect_register(TAP_VALUE,       32'h0, "reset value");
+    expect_register(STATUS,          32'h0, "reset value");
+    // CTRL.CORE_RESET is 1 from rst_n, and MUTED is set in every cycle in
+    // which it is 1, so EVENTS returns MUTED although it resets to 0.
+    expect_register(EVENTS,          MUTED, "reset value with CORE_RESET held");
+    expect_register(IRQ_ENABLE,      32'h0, "reset value");
+    expect_register(FREQUENCY_ERROR, 32'h0, "reset value");
+    expect_register(RESIDUAL_POWER,  32'h0, "reset value");
+    expect_register(SYMBOL_CYCLES,   32'h0, "reset value");
+    expect_register(SYMBOL_COUNT,    32'h0, "reset value");
+    expect_register(SCRATCH,         32'h0, "reset value, write during rst_n");
+    if (irq_n !== 1'b1) begin
+      fail("irq_n low after reset");
+    end
+
+    // Unlisted addresses and read-only registers ignore writes
+    write_register(7'h0E, 32'hFFFFFFFF);
+    write_register(7'h7F, 32'hFFFFFFFF);
+    write_register(ID, 32'h0);
+    write_register(STATUS, 32'hFFFFFFFF);
+    write_register(SYMBOL_CYCLES, 32'hFFFFFFFF);
+    expect_register(7'h0E, 32'h0, "unlisted address");
+    expect_register(7'h7F, 32'h0, "unlisted address");
+    expect_register(7'h40, 32'h0, "unlisted address");
+    expect_register(ID, CHIP_ID, "ID after a write");
+    expect_register(STATUS, 32'h0, "STATUS after a write");
+    expect_register(SYMBOL_CYCLES, 32'h0, "SYMBOL_CYCLES after a write");
+
+    // Back-to-back write and read, every bit both ways
+    foreach (patterns[n]) begin
+      write_register(SCRATCH, patterns[n]);
+      expect_register(SCRATCH, patterns[n], "SCRATCH back to back");
+    end
+    write_register(SCRATCH, 32'h11111111);
+    write_register(SCRATCH, 32'h22222222);
+    write_register(SCRATCH, 32'h33333333);
+    expect_register(SCRATCH, 32'h33333333, "last of three writes");
+
+    // Read-write fields, written while every soft reset is held
+    write_register(MODE, 32'h0000018F);
+    expect_register(MODE, 32'h0000018F, "MODE");
+    write_register(MODE, 32'h00000270);
+    expect_register(MODE, 32'h00000270, "MODE");
+    write_register(CANCEL, 32'h00070F1F);
+    expect_register(CANCEL, 32'h00070F1F, "CANCEL");
+    write_register(CANCEL, 32'h00050A0A);
+    expect_register(CANCEL, 32'h00050A0A, "CANCEL");
+    write_register(CANCEL, 32'h00020515);
+    expect_register(CANCEL, 32'h00020515, "CANCEL");
+    write_register(IRQ_ENABLE, 32'h15);
+    expect_register(IRQ_ENABLE, 32'h15, "IRQ_ENABLE");
+    write_register(IRQ_ENABLE, 32'h2A);
+    expect_register(IRQ_ENABLE, 32'h2A, "IRQ_ENABLE");
+    write_register(IRQ_ENABLE, 32'h0);
+    expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    write_register(CTRL, 32'h7 | ACQUIRE);
+    expect_register(CTRL, 32'h7, "CTRL.ACQUIRE reads as 0");
+
+    // afc_out stays 0 while the datapath is in reset
+    repeat (1024) begin
+      @(posedge core_clk);
+      if (afc_out !== 1'b0) begin
+        fail("afc_out not 0 while CORE_RESET is 1");
+      end
+    end
+
+    // TX_GAIN is held at 0 while CORE_RESET is 1
+    write_register(TX_GAIN, GAIN_UNITY);
+    expect_register(TX_GAIN, 32'h0, "TX_GAIN during CORE_RESET");
+
+    // Write frames cut short by spi_cs_n have no effect
+    write_register(SCRATCH, 32'h12345678);
+    spi.frame({1'b0, SCRATCH}, 32'hFFFF0000, 39, data);
+    spi.frame({1'b0, SCRATCH}, 32'hFFFF0000, 8, data);
+    spi.frame({1'b0, SCRATCH}, 32'hFFFF0000, 1, data);
+    expect_register(SCRATCH, 32'h12345678, "write frames cut short");
+
+    // Release the converters and core, with interrupts off
+    write_register(MODE, mode_word);
+    write_register(CANCEL, cancel_word);
+    write_register(CTRL, 32'h0);
+    wait_rearm();
+    if (irq_n !== 1'b1) begin
+      fail("irq_n low with IRQ_ENABLE clear");
+    end
+    check_afc(16 * 1024);
+
+    // A write to EVENTS and a read cut before the command completes keep the events
+    write_register(EVENTS, 32'hFFFFFFFF);
+    spi.frame({1'b1, EVENTS}, 32'h0, 7, data);
+    read_register(EVENTS, events);
+    note($sformatf("EVENTS after release 0x%02h", events));
+    if ((events & (IN_REARM | OUT_REARM)) != (IN_REARM | OUT_REARM)) begin
+      fail($sformatf("EVENTS 0x%02h after a write and a cut read, expected IN_REARM and OUT_REARM kept", events));
+    end
+    expect_events(32'h0, IN_REARM | OUT_REARM | MUTED, "second read of EVENTS");
+
+    // TX_GAIN reads back as written, above 256 too
+    write_register(TX_GAIN, 32'h1FF);
+    expect_register(TX_GAIN, 32'h1FF, "TX_GAIN above unity");
+    write_register(TX_GAIN, 32'h080);
+    expect_register(TX_GAIN, 32'h080, "TX_GAIN");
+
+    // A DAC port reset gives OUT_REARM and MUTED, and irq_n when enabled
+    write_register(IRQ_ENABLE, OUT_REARM);
+    soft_reset(DAC_RESET);
+    wait_rearm();
+    if (irq_n !== 1'b0) begin
+      fail("irq_n high with OUT_REARM set and enabled");
+    end
+    expect_register(TX_GAIN, 32'h0, "TX_GAIN after the output FIFO re-armed");
+
+    // A read cut after the turnaround still clears
+    spi.frame({1'b1, EVENTS}, 32'h0, 20, data);
+    #(1000.0);
+    if (irq_n !== 1'b1) begin
+      fail("irq_n still low after EVENTS was read");
+    end
+    expect_events(32'h0, IN_REARM | OUT_REARM | MUTED, "read after a cut read of EVENTS");
+
+    // Another DAC reset, then exactly one full read returns the events
+    soft_reset(DAC_RESET);
+    wait_rearm();
+    expect_events(OUT_REARM | MUTED, IN_REARM | OUT_REARM | MUTED, "DAC port reset");
+    expect_events(32'h0, IN_REARM | OUT_REARM | MUTED, "EVENTS read twice");
+
+    // Acquisition restart with the resets released reads as 0 too
+    write_register(CTRL, ACQUIRE);
+    expect_register(CTRL, 32'h0, "CTRL.ACQUIRE reads as 0");
+    expect_register(SCRATCH, 32'h12345678, "SCRATCH across soft resets");
+
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Traffic for the reset and clock-stop runs
+  // ===========================================================================
+  // Bring the chip up with zero taps and adaptation off, measure the impulse
+  // latency, then keep a tone running as traffic and take its delay as the
+  // reference that every later reset must return to.
+  task automatic start_traffic(input bit dab);
+    start_converters(dab);
+    mode_word   = dab ? dab_mode(1'b0, 1'b0) : dvbt_mode(2, 2, 4, 1'b0, 1'b0);
+    cancel_word = 32'h0;
+    bring_up(RST_MIN_NS);
+    write_register(IRQ_ENABLE, IN_REARM | OUT_REARM | MUTED);
+    expect_events(IN_REARM | OUT_REARM, IN_REARM | OUT_REARM, "release after rst_n");
+    write_register(TX_GAIN, GAIN_UNITY);
+    #(SETTLE_NS);
+    measure_latency(latency_figure_ns);
+    note($sformatf("repeat latency %0.2f ns", latency_figure_ns));
+    if (latency_figure_ns > LATENCY_LIMIT_NS) begin
+      fail($sformatf("repeat latency %0.2f ns over %0.0f ns", latency_figure_ns, LATENCY_LIMIT_NS));
+    end
+    tone_start(TONE_AMPLITUDE, TONE_STEP);
+    check_tone(1.0, latency_figure_ns, "after bring-up");
+    reference_delay_ns = tone_delay_ns;
+  endtask
+
+  // Events, interrupt, gain and delay after a reset or a clock stop
+  task automatic check_recovery(input logic [31:0] events, input logic [31:0] mask, input string what);
+    logic [31:0] gain;
+
+    if (((events & mask) != 0) && irq_n !== 1'b0) begin
+      fail($sformatf("%s: irq_n high with enabled events pending", what));
+    end
+    if (((events & mask) == 0) && irq_n !== 1'b1) begin
+      fail($sformatf("%s: irq_n low with no event expected", what));
+    end
+    expect_events(events, mask, what);
+    if (irq_n !== 1'b1) begin
+      fail($sformatf("%s: irq_n low after EVENTS was read", what));
+    end
+
+    read_register(TX_GAIN, gain);
+    if ((events & MUTED) != 0) begin
+      if (gain !== 32'h0) begin
+        fail($sformatf("%s: TX_GAIN is 0x%0h, expected 0 after MUTED", what, gain));
+      end
+      check_tone(0.0, reference_delay_ns, {what, ", muted"});
+      write_register(TX_GAIN, GAIN_UNITY);
+      #(SETTLE_NS);
+    end else if (gain !== GAIN_UNITY) begin
+      fail($sformatf("%s: TX_GAIN is 0x%0h, expected it kept at 0x100", what, gain));
+    end
+
+    check_tone(1.0, reference_delay_ns, what);
+    check_delay_returns(what);
+  endtask
+
+  // ===========================================================================
+  // Single resets in mid-traffic
+  // ===========================================================================
+  // Expected events follow the Interface Specification, section 5.1, and the
+  // sample FIFO rules of the repeat path section. An ADC port reset starves
+  // the output FIFO, whose next request then underflows, so it gives
+  // OUT_REARM too. The input FIFO never underflows, so an adc_dco stop gives
+  // OUT_REARM alone.
+
+  task automatic reset_core();
+    logic [31:0] scratch;
+    scratch = $urandom();
+    write_register(SCRATCH, scratch);
+    write_register(CTRL, CORE_RESET);
+    write_register(TX_GAIN, GAIN_UNITY);
+    expect_register(TX_GAIN, 32'h0, "TX_GAIN during CORE_RESET");
+    write_register(CTRL, 32'h0);
+    expect_register(SCRATCH, scratch, "first access after CORE_RESET");
+    wait_rearm();
+    check_recovery(FIFO_EVENTS, FIFO_EVENTS, "CTRL.CORE_RESET alone");
+  endtask
+
+  task automatic reset_adc();
+    soft_reset(ADC_RESET);
+    expect_register(CTRL, 32'h0, "first access after ADC_RESET");
+    wait_rearm();
+    check_recovery(FIFO_EVENTS, FIFO_EVENTS, "CTRL.ADC_RESET alone");
+  endtask
+
+  // dac_dci runs again from the release, with zero words until the re-arm
+  task automatic check_dci_runs(input int edges_before, input string what);
+    if (dac.edges < edges_before + 100) begin
+      fail($sformatf("%s: dac_dci made %0d edges since the release", what, dac.edges - edges_before));
+    end
+  endtask
+
+  task automatic reset_dac();
+    int edges;
+    soft_reset(DAC_RESET);
+    edges = dac.edges;
+    expect_register(CTRL, 32'h0, "first access after DAC_RESET");
+    wait_rearm();
+    check_dci_runs(edges, "CTRL.DAC_RESET alone");
+    check_recovery(OUT_REARM | MUTED, FIFO_EVENTS, "CTRL.DAC_RESET alone");
+  endtask
+
+  task automatic reset_soft_all();
+    soft_reset(CORE_RESET | ADC_RESET | DAC_RESET);
+    expect_register(CTRL, 32'h0, "first access after all soft resets");
+    wait_rearm();
+    check_recovery(FIFO_EVENTS, FIFO_EVENTS, "all soft resets together");
+  endtask
+
+  // A frame cut by spi_cs_n resets only the SPI bit counter
+  task automatic reset_chip_select();
+    logic [31:0] data;
+    spi.frame({1'b0, TX_GAIN}, 32'h0, 23, data);
+    expect_register(TX_GAIN, GAIN_UNITY, "first access after spi_cs_n cut a frame");
+    check_recovery(32'h0, FIFO_EVENTS, "spi_cs_n alone");
+  endtask
+
+  // rst_n alone at its minimum length, first frame at the earliest time
+  task automatic reset_pin();
+    pulse_reset(RST_MIN_NS);
+    #(FIRST_FRAME_NS);
+    expect_register(ID, CHIP_ID, "first frame after rst_n");
+    expect_register(CTRL, 32'h7, "CTRL after rst_n in traffic");
+    expect_register(SCRATCH, 32'h0, "SCRATCH after rst_n in traffic");
+    restore_after_reset_pin("rst_n alone");
+  endtask
+
+  task automatic restore_after_reset_pin(input string what);
+    write_register(MODE, mode_word);
+    write_register(CANCEL, cancel_word);
+    write_register(IRQ_ENABLE, FIFO_EVENTS);
+    write_register(CTRL, 32'h0);
+    wait_rearm();
+    write_register(TX_GAIN, GAIN_UNITY);
+    #(SETTLE_NS);
+    check_recovery(IN_REARM | OUT_REARM, IN_REARM | OUT_REARM, what);
+  endtask
+
+  // ===========================================================================
+  // Every reset together, from a random state
+  // ===========================================================================
+  // Noise traffic and random register contents, then rst_n low for exactly
+  // 1 us at a random time inside a write frame that spi_cs_n cuts while
+  // rst_n is low. The soft resets come from rst_n itself.
+  task automatic reset_together();
+    logic [31:0] data;
+    realtime     fall;
+    int          cut;
+
+    noise_amplitude = 600;
+    noise_on        = 1'b1;
+    tone_on         = 1'b0;
+    write_register(SCRATCH, $urandom());
+    write_register(IRQ_ENABLE, $urandom_range(0, 63));
+    write_register(TX_GAIN, $urandom_range(0, 511));
+    #($urandom_range(0, 5000) * 1.0);
+
+    cut  = 12 + $urandom_range(0, 20);
+    fall = $realtime + spi.edge_offset(cut) - 300.0 + $urandom_range(0, 1000) / 10.0;
+    fork
+      spi.frame({1'b0, SCRATCH}, $urandom(), cut, data);
+      begin
+        #(fall - $realtime);
+        pulse_reset(RST_MIN_NS);
+      end
+    join
+
+    if (spi.cs_rise_time > $realtime - FIRST_FRAME_NS) begin
+      #(spi.cs_rise_time + FIRST_FRAME_NS - $realtime);
+    end
+    if ($realtime < fall + RST_MIN_NS + FIRST_FRAME_NS) begin
+      #(fall + RST_MIN_NS + FIRST_FRAME_NS - $realtime);
+    end
+    expect_register(ID, CHIP_ID, "first frame after every reset together");
+    expect_register(SCRATCH, 32'h0, "SCRATCH after every reset together");
+    expect_register(TX_GAIN, 32'h0, "TX_GAIN after every reset together");
+    noise_on = 1'b0;
+    tone_start(TONE_AMPLITUDE, TONE_STEP);
+    restore_after_reset_pin("every reset together");
+  endtask
+
+  // ===========================================================================
+  // Run: resets
+  // ===========================================================================
+  task automatic run_resets(input bit dab);
+    watchdog(dab ? 2500.0 : 1500.0);
+    start_traffic(dab);
+    reset_chip_select();
+    reset_core();
+    reset_adc();
+    reset_dac();
+    reset_soft_all();
+    reset_pin();
+    reset_together();
+    if (clipped != 0) begin
+      fail($sformatf("%0d ADC samples clipped", clipped));
+    end
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Run: reset_sweep
+  // ===========================================================================
+  // Each soft reset and rst_n starts at SWEEP_STEPS offsets spread over two
+  // ADC sample periods after a DCO rising edge. That span holds one sample's
+  // passage through either converter FIFO (write edge, pointer synchroniser
+  // and read), so every cycle of the passage sees a reset start.
+  localparam int SWEEP_STEPS = 8;
+
+  task automatic sweep_one(input int source, input int step);
+    realtime dco_edge;
+    realtime start;
+    real     offset;
+    int      edges;
+    string   what;
+
+    offset = step * 2.0 * sample_period_ns() / SWEEP_STEPS;
+    dco_edge = adc.next_rise($realtime + spi.edge_offset(spi.WRITE_CLOCKS) + 500.0);
+    start    = dco_edge + offset;
+
+    case (source)
+      0: begin
+        what = $sformatf("ADC_RESET at DCO edge + %0.2f ns", offset);
+        spi.write_at(start, CTRL, ADC_RESET);
+        write_register(CTRL, 32'h0);
+        wait_rearm();
+        check_recovery(FIFO_EVENTS, FIFO_EVENTS, what);
+      end
+      1: begin
+        what = $sformatf("DAC_RESET at DCO edge + %0.2f ns", offset);
+        dac.window_armed = 1'b0;
+        spi.write_at(start, CTRL, DAC_RESET);
+        write_register(CTRL, 32'h0);
+        edges = dac.edges;
+        wait_rearm();
+        check_dci_runs(edges, what);
+        check_recovery(OUT_REARM | MUTED, FIFO_EVENTS, what);
+      end
+      2: begin
+        what = $sformatf("CORE_RESET at DCO edge + %0.2f ns", offset);
+        spi.write_at(start, CTRL, CORE_RESET);
+        write_register(CTRL, 32'h0);
+        wait_rearm();
+        check_recovery(FIFO_EVENTS, FIFO_EVENTS, what);
+      end
+      default: begin
+        what = $sformatf("rst_n at DCO edge + %0.2f ns", offset);
+        #(start - $realtime);
+        pulse_reset(RST_MIN_NS);
+        #(FIRST_FRAME_NS);
+        expect_register(CTRL, 32'h7, what);
+        restore_after_reset_pin(what);
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_sweep(input bit dab);
+    watchdog(dab ? 12000.0 : 6000.0);
+    start_traffic(dab);
+    for (int source = 0; source < 4; source++) begin
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        sweep_one(source, step);
+      end
+    end
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Run: adc_stop
+  // ===========================================================================
+  // adc_dco stops in mid-traffic and restarts on its old timebase, so its
+  // phase to conv_clk is unchanged and any move of the repeat delay is the
+  // chip's own. The DAC must keep dac_dci running and send zeros once its
+  // FIFO has drained.
+  localparam int ADC_STOPS = 4;
+
+  task automatic run_adc_stop(input bit dab);
+    real    stop_ns;
+    int     edges;
+    longint first;
+
+    watchdog(dab ? 2500.0 : 1200.0);
+    start_traffic(dab);
+
+    // Each stop is a different number of core_clk periods long, so the
+    // restart meets the core at another phase
+    for (int stop = 0; stop < ADC_STOPS; stop++) begin
+      stop_ns = (dab ? 8000.0 : 3000.0) + stop * 3.3 * core_period_ns;
+      adc.stop();
+      wait (!adc.running);
+      #(stop_ns / 2.0);
+      edges = dac.edges;
+      first = dac_count;
+      #(stop_ns / 2.0);
+      if (dac.edges < edges + int'(stop_ns / 2.0 / conv_period_ns) - 2) begin
+        fail($sformatf("dac_dci stopped with adc_dco (%0d edges in %0.0f ns)", dac.edges - edges, stop_ns / 2.0));
+      end
+      for (longint m = first; m < dac_count; m++) begin
+        if (dac.i_at(m) != 0 || dac.q_at(m) != 0) begin
+          fail($sformatf("DAC sends %0d,%0d with adc_dco stopped", dac.i_at(m), dac.q_at(m)));
+        end
+      end
+
+      adc.restart();
+      tone_start(TONE_AMPLITUDE, TONE_STEP);
+      wait_rearm();
+      check_recovery(OUT_REARM | MUTED, FIFO_EVENTS, $sformatf("adc_dco stop %0d of %0.0f ns", stop + 1, stop_ns));
+    end
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Reception from a reference-model case
+  // ===========================================================================
+  // The repeat path is measured with zero taps before the case starts, then
+  // the case runs, looped where the run needs more symbols than the file
+  // holds. A loop repeats a whole number of 4-symbol groups, so the
+  // scattered pilots and the interleaver parity run on without a break.
+  localparam int TAP_MONITOR = 8;
+
+  real         case_symbol_ns;
+  realtime     lock_time;
+  int          lock_count;
+  int          commits;
+  int          tap_step;
+  logic [31:0] residual_history [$];
+  realtime     commit_times [$];
+
+  // The path is measured with DC removal off, because its rounding leaves a
+  // one-LSB tail after an impulse. MODE then takes the case's value, which
+  // needs every soft reset held.
+  task automatic setup_case(input string name, input bit dab, input logic [31:0] mode, input logic [31:0] cancel);
+    real samples;
+
+    load_expected(name);
+    load_stimulus(name);
+    get_expected("symbol_samples_adc", samples);
+    start_converters(dab);
+    case_symbol_ns = samples * sample_period_ns();
+    mode_word      = mode & ~32'h100;
+    cancel_word    = cancel;
+    tap_step       = (cancel[11:8] >= 8) ? 1 : (1 << (8 - cancel[11:8]));
+    commits        = 0;
+    residual_history.delete();
+    commit_times.delete();
+
+    bring_up(RST_MIN_NS);
+    write_register(IRQ_ENABLE, LOCK | UNLOCK | TAP_COMMIT);
+    expect_events(IN_REARM | OUT_REARM, IN_REARM | OUT_REARM, "release after rst_n");
+  endtask
+
+  // Latency by impulses, then the tone at three gains, with zero taps
+  task automatic check_repeat_path(input bit print_figure);
+    real model_ns;
+
+    write_register(TX_GAIN, GAIN_UNITY);
+    #(SETTLE_NS);
+    measure_latency(latency_figure_ns);
+    if (expected_value.exists("repeat_latency_ns")) begin
+      get_expected("repeat_latency_ns", model_ns);
+      note($sformatf("repeat latency %0.2f ns, model budget %0.1f ns", latency_figure_ns, model_ns));
+    end
+    if (print_figure) begin
+      $display("FIGURE repeat_latency_ns %0.2f", latency_figure_ns);
+    end
+    if (latency_figure_ns > LATENCY_LIMIT_NS) begin
+      fail($sformatf("repeat latency %0.2f ns over %0.0f ns", latency_figure_ns, LATENCY_LIMIT_NS));
+    end
+
+    tone_start(TONE_AMPLITUDE, TONE_STEP);
+    check_tone(1.0, latency_figure_ns, "TX_GAIN 0x100");
+    write_register(TX_GAIN, 32'h1FF);
+    #(SETTLE_NS);
+    check_tone(1.0, latency_figure_ns, "TX_GAIN 0x1FF");
+    write_register(TX_GAIN, 32'h080);
+    #(SETTLE_NS);
+    check_tone(0.5, latency_figure_ns, "TX_GAIN 0x080");
+    write_register(TX_GAIN, 32'h0);
+    #(SETTLE_NS);
+    check_tone(0.0, latency_figure_ns, "TX_GAIN 0");
+    tone_on = 1'b0;
+    #(SETTLE_NS);
+  endtask
+
+  task automatic apply_case_mode(input logic [31:0] mode);
+    mode_word = mode;
+    write_register(CTRL, CORE_RESET | ADC_RESET | DAC_RESET);
+    write_register(MODE, mode_word);
+    expect_register(MODE, mode_word, "MODE for the case");
+    write_register(CTRL, 32'h0);
+    wait_rearm();
+    expect_events(FIFO_EVENTS, FIFO_EVENTS, "MODE change");
+  endtask
+
+  task automatic wait_case_lock(input real limit_symbols);
+    real         locked_us;
+    logic [31:0] events;
+    logic [31:0] count;
+
+    wait_lock(limit_symbols * case_symbol_ns / 1000.0, locked_us);
+    lock_time = $realtime;
+    if (irq_n !== 1'b0) begin
+      fail("irq_n high with EVENTS.LOCK set and enabled");
+    end
+    note($sformatf("locked %0.1f us after the case started (%0.2f symbols)",
+                   locked_us, locked_us * 1000.0 / case_symbol_ns));
+    read_register(EVENTS, events);
+    if ((events & LOCK) == 0) begin
+      fail($sformatf("STATUS.LOCKED without EVENTS.LOCK (EVENTS 0x%02h)", events));
+    end
+    if ((events & UNLOCK) != 0) begin
+      fail("EVENTS.UNLOCK during acquisition");
+    end
+    read_register(SYMBOL_COUNT, count);
+    lock_count = count[15:0];
+  endtask
+
+  // Every tap part is a multiple of the step and has moved at most one step
+  // per commit, because the taps start at zero after reset.
+  task automatic check_taps();
+    logic [31:0] value;
+    int          tap_i;
+    int          tap_q;
+    int          nonzero;
+    string       line;
+
+    nonzero = 0;
+    line    = "";
+    for (int tap = 0; tap < TAP_MONITOR; tap++) begin
+      write_register(CANCEL, (cancel_word & 32'hFFE0FFFF) | 32'(tap << 16));
+      read_register(TAP_VALUE, value);
+      tap_i = int'($signed(value[31:16]));
+      tap_q = int'($signed(value[15:0]));
+      line  = {line, $sformatf(" %0d,%0d", tap_i, tap_q)};
+      if (tap_i % tap_step != 0 || tap_q % tap_step != 0 ||
+          tap_i > commits * tap_step || tap_i < -commits * tap_step ||
+          tap_q > commits * tap_step || tap_q < -commits * tap_step) begin
+        fail($sformatf("tap %0d is %0d,%0d after %0d commits of step %0d", tap, tap_i, tap_q, commits, tap_step));
+      end
+      if (value != 0) begin
+        nonzero++;
+      end
+    end
+    write_register(CANCEL, cancel_word);
+    note($sformatf("taps 0 to %0d after commit %0d:%s", TAP_MONITOR - 1, commits, line));
+    if (nonzero == 0) begin
+      fail($sformatf("every monitored tap is zero after commit %0d", commits));
+    end
+  endtask
+
+  // One status poll per symbol period. Returns the events seen.
+  task automatic poll_symbol(input bit need_lock, input bit monitor_taps, output logic [31:0] events);
+    logic [31:0] status;
+    logic [31:0] residual;
+
+    read_register(EVENTS, events);
+    if ((events & UNLOCK) != 0) begin
+      fail("EVENTS.UNLOCK while receiving the case");
+    end
+    if (need_lock) begin
+      read_register(STATUS, status);
+      if (status[0] !== 1'b1) begin
+        fail("STATUS.LOCKED fell while receiving the case");
+      end
+    end
+    if ((events & TAP_COMMIT) != 0) begin
+      commits++;
+      commit_times.push_back($realtime);
+      read_register(RESIDUAL_POWER, residual);
+      residual_history.push_back(residual);
+      note($sformatf("tap commit %0d, RESIDUAL_POWER %0d", commits, residual));
+      if (monitor_taps) begin
+        check_taps();
+      end
+    end
+  endtask
+
+  // SYMBOL_CYCLES and SYMBOL_COUNT at the end of a reception run
+  task automatic check_schedule(input string figure, input int limit);
+    logic [31:0] cycles;
+    logic [31:0] count;
+    real         elapsed;
+    real         model;
+    int          busiest;
+
+    read_register(SYMBOL_CYCLES, cycles);
+    busiest = cycles[31:16];
+    if (expected_value.exists("busiest_symbol_cycles")) begin
+      get_expected("busiest_symbol_cycles", model);
+      note($sformatf("SYMBOL_CYCLES last %0d, largest %0d, model %0.0f", cycles[15:0], busiest, model));
+    end
+    $display("FIGURE %s %0d", figure, busiest);
+    if (busiest == 0 || cycles[15:0] == 0) begin
+      fail($sformatf("SYMBOL_CYCLES is 0x%08h after reception", cycles));
+    end
+    if (cycles[15:0] > busiest) begin
+      fail($sformatf("SYMBOL_CYCLES last %0d above its largest %0d", cycles[15:0], busiest));
+    end
+    if (busiest > limit) begin
+      fail($sformatf("busiest symbol period %0d cycles, limit %0d", busiest, limit));
+    end
+
+    read_register(SYMBOL_COUNT, count);
+    elapsed = ($realtime - lock_time) / case_symbol_ns;
+    note($sformatf("SYMBOL_COUNT %0d, %0.2f symbol periods after the count of %0d at lock",
+                   count[15:0], elapsed, lock_count));
+    if (count[15:0] - lock_count > elapsed + 1.0 || count[15:0] - lock_count < elapsed - 1.0) begin
+      fail($sformatf("SYMBOL_COUNT rose by %0d in %0.2f symbol periods", count[15:0] - lock_count, elapsed));
+    end
+  endtask
+
+  // afc_out mean against FREQUENCY_ERROR, sampled at every core_clk edge
+  task automatic check_afc(input int cycles);
+    logic [31:0] error_start;
+    logic [31:0] error_end;
+    int          ones;
+    real         measured;
+    real         low;
+    real         high;
+
+    read_register(FREQUENCY_ERROR, error_start);
+    ones = 0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      ones += afc_out;
+    end
+    read_register(FREQUENCY_ERROR, error_end);
+    if (error_start[31:16] != 0 || error_end[31:16] != 0) begin
+      fail($sformatf("FREQUENCY_ERROR bits 31:16 set (0x%08h)", error_end));
+    end
+    measured = real'(ones) / cycles * 65536.0 - 32768.0;
+    low  = real'($signed(error_start[15:0]));
+    high = real'($signed(error_end[15:0]));
+    if (low > high) begin
+      low  = real'($signed(error_end[15:0]));
+      high = real'($signed(error_start[15:0]));
+    end
+    low  -= 64.0;
+    high += 64.0;
+    note($sformatf("FREQUENCY_ERROR %0d then %0d, afc_out mean gives %0.1f",
+                   $signed(error_start[15:0]), $signed(error_end[15:0]), measured));
+    if (measured < low || measured > high) begin
+      fail($sformatf("afc_out mean gives %0.1f, FREQUENCY_ERROR %0d to %0d",
+                     measured, $signed(error_start[15:0]), $signed(error_end[15:0])));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: workload
+  // ===========================================================================
+  // DVB-T 2k 64-QAM rate 7/8 guard 1/8 with adaptation on, until the third
+  // tap commit, so the engine runs both transforms and the decoder runs at
+  // its slowest rate.
+  task automatic run_workload();
+    real         mode;
+    logic [31:0] events;
+    realtime     next_poll;
+
+    watchdog(8000.0);
+    load_expected("dvbt_64qam_r78_g8");
+    get_expected("mode_register", mode);
+    setup_case("dvbt_64qam_r78_g8", 1'b0, 32'(int'(mode)) | 32'h200, 32'h0000021E);
+    check_repeat_path(1'b1);
+    apply_case_mode(32'(int'(mode)) | 32'h200);
+
+    write_register(TX_GAIN, GAIN_UNITY);
+    case_start(1'b1);
+    wait_case_lock(8.0);
+
+    next_poll = lock_time;
+    for (int symbol = 0; symbol < 16 && commits < 3; symbol++) begin
+      next_poll += case_symbol_ns;
+      if (next_poll > $realtime) begin
+        #(next_poll - $realtime);
+      end
+      poll_symbol(1'b1, 1'b1, events);
+    end
+    if (commits < 3) begin
+      fail($sformatf("%0d tap commits in 16 symbols after lock, expected 3", commits));
+    end
+    if (residual_history[commits - 1] == 0) begin
+      fail("RESIDUAL_POWER is 0 after a DVB-T tap update");
+    end
+    check_afc(16 * 1024);
+    check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT);
+    if (clipped != 0) begin
+      fail($sformatf("%0d ADC samples clipped", clipped));
+    end
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Run: guard32
+  // ===========================================================================
+  // Guard 1/32 gives the shortest symbol, 24,578 cycles. Adaptation is on, so
+  // the busiest period holds both transforms and the lag pass.
+  task automatic run_guard32();
+    real         mode;
+    logic [31:0] events;
+    realtime     next_poll;
+
+    watchdog(6000.0);
+    load_expected("dvbt_qpsk_r12_g32");
+    get_expected("mode_register", mode);
+    setup_case("dvbt_qpsk_r12_g32", 1'b0, 32'(int'(mode)) | 32'h200, 32'h0000021E);
+    apply_case_mode(32'(int'(mode)) | 32'h200);
+    write_register(TX_GAIN, GAIN_UNITY);
+    case_start(1'b1);
+    wait_case_lock(8.0);
+
+    next_poll = lock_time;
+    for (int symbol = 0; symbol < 16 && commits < 1; symbol++) begin
+      next_poll += case_symbol_ns;
+      #(next_poll - $realtime);
+      poll_symbol(1'b1, 1'b0, events);
+    end
+    if (commits < 1) begin
+      fail("no tap commit in 16 symbols after lock");
+    end
+    next_poll += case_symbol_ns;
+    #(next_poll - $realtime);
+    poll_symbol(1'b1, 1'b0, events);
+    check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT);
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Run: dab
+  // ===========================================================================
+  // The case holds the last data symbol of the frame before, the null
+  // symbol, the phase reference and frame symbols 2 to 5, then the ADC sends
+  // zeros. Tracking starts at frame symbol 3, so the first symbol with a
+  // valid DQPSK reference is 4, and its update commits at the boundary that
+  // ends period 6. An earlier commit could only come from the null symbol,
+  // the phase reference or symbol 3.
+  localparam int DAB_SYMBOL_CYCLES = 132584;
+
+  real dab_lead_in;
+  real dab_null_samples;
+
+  function automatic realtime dab_symbol_end(input realtime origin, input int symbol);
+    real samples;
+    samples = dab_lead_in * case_symbol_ns / sample_period_ns() + dab_null_samples +
+              symbol * case_symbol_ns / sample_period_ns();
+    return origin + samples * sample_period_ns();
+  endfunction
+
+  task automatic run_dab();
+    real         mode;
+    logic [31:0] events;
+    logic [31:0] residual;
+    realtime     case_time;
+    realtime     next_poll;
+
+    watchdog(14000.0);
+    load_expected("dab_mode1");
+    get_expected("mode_register", mode);
+    get_expected("lead_in_symbols", dab_lead_in);
+    get_expected("null_samples_adc", dab_null_samples);
+    setup_case("dab_mode1", 1'b1, 32'(int'(mode)) | 32'h200, 32'h00000203);
+    check_repeat_path(1'b1);
+    apply_case_mode(32'(int'(mode)) | 32'h200);
+    write_register(TX_GAIN, GAIN_UNITY);
+
+    case_start(1'b0);
+    wait (adc_index > case_origin);
+    case_time = adc.edge_time(case_origin);
+    wait_case_lock(6.0);
+
+    next_poll = lock_time;
+    while (commits < 1 && $realtime < dab_symbol_end(case_time, 6) + 500000.0) begin
+      next_poll += case_symbol_ns / 4.0;
+      #(next_poll - $realtime);
+      poll_symbol(1'b1, 1'b1, events);
+    end
+    if (commits < 1) begin
+      fail("no tap commit by the end of frame symbol 6");
+    end
+    note($sformatf("first tap commit %0.1f us after the end of frame symbol 6",
+                   (commit_times[0] - dab_symbol_end(case_time, 6)) / 1000.0));
+    if (commit_times[0] < dab_symbol_end(case_time, 6)) begin
+      fail($sformatf("tap commit %0.1f us before the boundary that ends frame symbol 6",
+                     (dab_symbol_end(case_time, 6) - commit_times[0]) / 1000.0));
+    end
+    read_register(RESIDUAL_POWER, residual);
+    if (residual != 0) begin
+      fail($sformatf("RESIDUAL_POWER is %0d in DAB", residual));
+    end
+    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES);
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Run: feedback
+  // ===========================================================================
+  // The bench closes a path from the DAC pins to the ADC pins with gain 0.3
+  // (10.5 dB of isolation) and a delay that puts the loop delay on tap 4 of
+  // the canceller, with BULK_DELAY 30. The donor is the DVB-T 64-QAM case.
+  // TX_GAIN stays at mute until lock, then rises by 128 per symbol to 256.
+  //
+  // MU is 15 (a step of one LSB) while the gain rises and the receiver
+  // settles, so the reference RESIDUAL_POWER holds the whole echo with the
+  // taps near zero. The reference is the first update seen nine symbol
+  // periods after TX_GAIN reached 256, whose symbol started six periods after
+  // it, because the residual takes that long to settle after a gain step.
+  // MU then goes to 0 (a step of 2^-6). Two updates later RESIDUAL_POWER must be 10% lower, the largest
+  // tap must lie within one tap of the loop delay with a positive I part,
+  // the lock must hold and the DAC level must stay within 6 dB of the donor.
+  localparam real FEEDBACK_GAIN    = 0.3;
+  localparam int  FEEDBACK_BULK    = 30;
+  localparam int  FEEDBACK_TAP     = 4;
+  localparam int  FEEDBACK_COMMITS = 4;
+  localparam real CANCELLER_NS     = 109.375;
+
+  task automatic largest_tap(output int index, output int value_i);
+    logic [31:0] value;
+    real         best;
+    real         power;
+    best    = -1.0;
+    index   = -1;
+    value_i = 0;
+    for (int tap = 0; tap < TAP_MONITOR; tap++) begin
+      write_register(CANCEL, (cancel_word & 32'hFFE0FFFF) | 32'(tap << 16));
+      read_register(TAP_VALUE, value);
+      power = real'($signed(value[31:16])) ** 2 + real'($signed(value[15:0])) ** 2;
+      if (power > best) begin
+        best    = power;
+        index   = tap;
+        value_i = int'($signed(value[31:16]));
+      end
+    end
+    write_register(CANCEL, cancel_word);
+  endtask
+
+  task automatic run_feedback();
+    real         mode;
+    real         loop_ns;
+    real         donor_power;
+    real         output_power;
+    int          gain;
+    int          baseline;
+    int          tap;
+    int          tap_i;
+    logic [31:0] events;
+    realtime     next_poll;
+    realtime     full_time;
+
+    watchdog(11000.0);
+    load_expected("dvbt_64qam_r78_g8");
+    get_expected("mode_register", mode);
+    setup_case("dvbt_64qam_r78_g8", 1'b0, 32'(int'(mode)) | 32'h200, 32'h00000F00 | FEEDBACK_BULK);
+    write_register(TX_GAIN, GAIN_UNITY);
+    #(SETTLE_NS);
+    measure_latency(latency_figure_ns);
+    write_register(TX_GAIN, 32'h0);
+    apply_case_mode(32'(int'(mode)) | 32'h200);
+
+    // Path delay in DAC samples, from the measured repeat latency
+    loop_ns        = (3 + FEEDBACK_BULK + FEEDBACK_TAP) * CANCELLER_NS;
+    feedback_delay = int'((loop_ns - latency_figure_ns) / sample_period_ns() + 0.5) - 1;
+    feedback_gain  = FEEDBACK_GAIN;
+    feedback_on    = 1'b1;
+    note($sformatf("feedback gain %0.2f, path delay %0d DAC samples, loop delay about %0.1f ns",
+                   feedback_gain, feedback_delay, loop_ns));
+
+    donor_power = 0.0;
+    for (int n = 0; n < case_length; n++) begin
+      donor_power += real'(case_i[n]) ** 2 + real'(case_q[n]) ** 2;
+    end
+    donor_power /= case_length;
+
+    case_start(1'b1);
+    wait_case_lock(8.0);
+
+    gain      = 0;
+    baseline  = -1;
+    full_time = 0.0;
+    next_poll = lock_time;
+    for (int symbol = 0; symbol < 36; symbol++) begin
+      next_poll += case_symbol_ns;
+      #(next_poll - $realtime);
+      if (gain < 256) begin
+        gain += 128;
+        write_register(TX_GAIN, 32'(gain));
+        if (gain == 256) begin
+          full_time = $realtime;
+        end
+      end
+      poll_symbol(1'b1, 1'b0, events);
+      if ((events & MUTED) != 0) begin
+        fail("MUTED while training the canceller");
+      end
+      if ((events & TAP_COMMIT) != 0 && baseline < 0 && full_time > 0.0 &&
+          $realtime > full_time + 9.0 * case_symbol_ns) begin
+        baseline    = commits - 1;
+        cancel_word = FEEDBACK_BULK;
+        write_register(CANCEL, cancel_word);
+        note($sformatf("reference RESIDUAL_POWER %0d, MU set to 0", residual_history[baseline]));
+      end
+      if (baseline >= 0 && commits - 1 - baseline >= FEEDBACK_COMMITS) begin
+        break;
+      end
+    end
+    if (baseline < 0 || commits - 1 - baseline < FEEDBACK_COMMITS) begin
+      fail($sformatf("%0d tap commits in 36 symbols after lock, too few after TX_GAIN settled", commits));
+    end
+
+    output_power = 0.0;
+    for (longint m = dac_count - 4096; m < dac_count; m++) begin
+      output_power += real'(dac.i_at(m)) ** 2 + real'(dac.q_at(m)) ** 2;
+    end
+    output_power /= 4096.0;
+    note($sformatf("DAC level %0.2f dB against the donor, %0d ADC samples clipped",
+                   10.0 * $log10(output_power / donor_power), clipped));
+    if (output_power > 4.0 * donor_power) begin
+      fail($sformatf("DAC level %0.2f dB above the donor, the loop is not stable",
+                     10.0 * $log10(output_power / donor_power)));
+    end
+
+    largest_tap(tap, tap_i);
+    note($sformatf("largest tap %0d with I %0d; RESIDUAL_POWER %0d at update %0d, %0d at update %0d",
+                   tap, tap_i, residual_history[baseline], baseline + 1,
+                   residual_history[commits - 1], commits));
+    if (tap < FEEDBACK_TAP - 1 || tap > FEEDBACK_TAP + 1 || tap_i <= 0) begin
+      fail_later($sformatf("largest tap is %0d with I %0d, expected tap %0d to %0d with I above 0",
+                           tap, tap_i, FEEDBACK_TAP - 1, FEEDBACK_TAP + 1));
+    end
+    if (real'(residual_history[commits - 1]) > 0.9 * real'(residual_history[baseline])) begin
+      fail_later($sformatf("RESIDUAL_POWER went from %0d with the taps near zero to %0d after two updates at MU 0, expected a fall of 10%%",
+                           residual_history[baseline], residual_history[commits - 1]));
+    end
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+  initial begin
+    string plus_test;
+
+    finished        = 1'b0;
+    powered_up      = 1'b0;
+    rst_n           = 1'b1;
+    test_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    core_period_ns  = 0.0;
+    conv_period_ns  = 0.0;
+    clipped         = 0;
+    tone_amplitude  = TONE_AMPLITUDE;
+    stimulus_off();
+
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 9.4;
+    end
+    if (!$value$plusargs("test=%s", plus_test)) begin
+      plus_test = "workload";
+    end
+    test_name = plus_test;
+
+    // rst_n falls 1 ns in, ahead of every clock edge, so the asynchronous
+    // resets see an edge whatever state the registers start in
+    #(1.0);
+
+    standard_dab = 1'b0;
+    if ($test$plusargs("standard=dab")) begin
+      standard_dab = 1'b1;
+    end
+
+    case (plus_test)
+      "workload":    run_workload();
+      "guard32":     run_guard32();
+      "dab":         run_dab();
+      "feedback":    run_feedback();
+      "spi":         run_spi();
+      "resets":      run_resets(standard_dab);
+      "reset_sweep": run_reset_sweep(standard_dab);
+      "adc_stop":    run_adc_stop(standard_dab);
+      default:    fail($sformatf("unknown run %s", plus_test));
+    endcase
+  end
+
+endmodule

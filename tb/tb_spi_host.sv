@@ -1,0 +1,150 @@
+// =============================================================================
+// tb_spi_host.sv    SPI mode 0 host with frame checks
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module tb_spi_host (
+  output logic spi_sck,
+  output logic spi_cs_n,
+  output logic spi_mosi,
+  input  wire  spi_miso
+);
+
+  // ---------------------------------------------------------------------------
+  // Frame timing
+  // ---------------------------------------------------------------------------
+  localparam real SCK_PERIOD_NS  = 100.0;
+  localparam real CS_HIGH_NS     = 100.0;
+  localparam real LEAD_NS        = 50.0;
+  localparam real LAUNCH_NS      = 35.0;
+  localparam int  WRITE_CLOCKS   = 40;
+  localparam int  READ_CLOCKS    = 48;
+
+  realtime cs_rise_time;
+  bit      armed;
+
+  initial begin
+    spi_sck        = 1'b0;
+    spi_cs_n       = 1'b1;
+    spi_mosi       = 1'b0;
+    cs_rise_time   = 0.0;
+    armed          = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // MISO released while spi_cs_n is high
+  // ---------------------------------------------------------------------------
+  // The testbench pulls spi_miso up, so a released pad reads 1. The check
+  // starts 35 ns after spi_cs_n rises, the host's output delay budget, and
+  // only once the first reset has been applied.
+  always @(spi_miso) begin
+    if (armed && spi_cs_n && spi_miso !== 1'b1 && $realtime >= cs_rise_time + LAUNCH_NS) begin
+      richmond_tb.fail($sformatf("spi_miso driven while spi_cs_n is high at %0.1f ns", $realtime));
+    end
+  end
+
+  always @(posedge spi_cs_n) begin
+    #(LAUNCH_NS);
+    if (armed && spi_cs_n && spi_miso !== 1'b1) begin
+      richmond_tb.fail($sformatf("spi_miso not released 35 ns after spi_cs_n rose at %0.1f ns", $realtime));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Time of a frame's last rising edge, from its start
+  // ---------------------------------------------------------------------------
+  function automatic real edge_offset(input int clocks);
+    return LEAD_NS + (clocks - 1) * SCK_PERIOD_NS;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // One frame, cut after a given number of rising edges
+  // ---------------------------------------------------------------------------
+  task automatic frame(
+    input  logic [7:0]  command,
+    input  logic [31:0] write_data,
+    input  int          clocks,
+    output logic [31:0] read_data
+  );
+    logic [39:0] out_bits;
+    logic        is_read;
+    realtime     start;
+
+    out_bits  = {command, write_data};
+    is_read   = command[7];
+    read_data = '0;
+
+    if ($realtime < cs_rise_time + CS_HIGH_NS) begin
+      #(cs_rise_time + CS_HIGH_NS - $realtime);
+    end
+
+    if (armed && spi_miso !== 1'b1) begin
+      richmond_tb.fail($sformatf("spi_miso not released before a frame at %0.1f ns", $realtime));
+    end
+
+    // Select and first bit
+    start    = $realtime;
+    spi_cs_n = 1'b0;
+    spi_mosi = out_bits[39];
+    #(LEAD_NS);
+
+    for (int edge_number = 1; edge_number <= clocks; edge_number++) begin
+      spi_sck        = 1'b1;
+      #(SCK_PERIOD_NS / 2.0);
+      spi_sck = 1'b0;
+
+      // Next MOSI bit, launched late in the low phase
+      #(LAUNCH_NS);
+      if (is_read) begin
+        spi_mosi = 1'b0;
+        if (edge_number < 8) begin
+          spi_mosi = out_bits[39 - edge_number];
+        end
+      end else if (edge_number < WRITE_CLOCKS) begin
+        spi_mosi = out_bits[39 - edge_number];
+      end
+
+      // MISO as the host sees it 35 ns after the launching edge
+      if (is_read && edge_number >= 8 && edge_number < 16 && spi_miso !== 1'b0) begin
+        richmond_tb.fail($sformatf("spi_miso not low in turnaround clock %0d", edge_number + 1));
+      end
+      if (is_read && edge_number >= 16 && edge_number < READ_CLOCKS) begin
+        read_data[31 - (edge_number - 16)] = spi_miso;
+      end
+      #(SCK_PERIOD_NS / 2.0 - LAUNCH_NS);
+    end
+
+    // Deselect half a period after the last falling edge
+    #(SCK_PERIOD_NS / 2.0);
+    spi_cs_n     = 1'b1;
+    spi_mosi     = 1'b0;
+    cs_rise_time = $realtime;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+  task automatic write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    frame({1'b0, address}, data, WRITE_CLOCKS, ignored);
+  endtask
+
+  task automatic read(input logic [6:0] address, output logic [31:0] data);
+    frame({1'b1, address}, 32'h0, READ_CLOCKS, data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start a write so that its 40th rising edge falls at a given time
+  // ---------------------------------------------------------------------------
+  task automatic write_at(input realtime effect_time, input logic [6:0] address, input logic [31:0] data);
+    realtime start;
+    start = effect_time - edge_offset(WRITE_CLOCKS);
+    if (start < cs_rise_time + CS_HIGH_NS || start < $realtime) begin
+      richmond_tb.fail($sformatf("write_at %0.1f ns cannot be met", effect_time));
+    end
+    #(start - $realtime);
+    write(address, data);
+  endtask
+
+endmodule
