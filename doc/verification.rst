@@ -272,13 +272,14 @@ at which the path restarts. The runs report it and carry on, so the events,
 gain and mute checks after it are still run, and each of them passed. The DAB
 runs stay within one conv_clk period.
 
-The feedback run depends on which of the two delays the path settled at. At
-2,092.29 ns, as above, the taps move away from the path. At 2,064.95 ns, seen
-in a local build with functional stand-ins for the two kit cells, tap 5 rose
-to an I part of 1,028 in two updates, but RESIDUAL_POWER stayed at the level
-of a run without feedback (105,432, then 102,683), as the Reference Model
-(section 5) predicts for the linearly interpolated channel estimate. Every
-failing run stands in ``tb/pending``.
+In the feedback run, with the residual taken against the smoothed channel
+estimate, RESIDUAL_POWER falls by 30.9% (189,281 to 130,782) and tap 4, at the
+loop delay of 37.2 samples, trains to an I part of +1,028 in four updates. The
+sign-error update moves every tap by one step per update whatever the size of
+its correlation, and the echo also correlates at the neighbouring lags, so
+seven of the eight taps reach an I part of 1,028 in magnitude. The largest tap
+is then decided by the Q parts, and tap 2 wins. The run fails its largest-tap
+check and stands in ``tb/pending``.
 
 6 Not Covered
 =============

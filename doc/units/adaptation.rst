@@ -280,3 +280,12 @@ asynchronously.
 * The estimate is rotated by the nominal G/8 advance. A timing error of a few
   samples leaves a small ramp, which the boxcar attenuates by less than 1%
   at 3 samples.
+* The step does not depend on the size of the correlation. The counted
+  carriers fill 82% of the transform, so an echo also shows at the lags
+  around its own. At a loop delay of 37.2 samples the correlation at lags 33
+  to 40 is about -0.1, 0.1, -0.1, 0, 1, 0.45, -0.23 and 0.12 of the peak, and
+  these signs hold for as long as the echo dominates the residual. From zero
+  taps every such tap moves by one step at each update, so after a few
+  updates several taps hold the same I magnitude and the tap at the loop
+  delay is not yet the largest. The gradient at the neighbouring taps changes
+  sign only as the echo at the loop delay is cancelled.
