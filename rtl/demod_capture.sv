@@ -261,6 +261,7 @@ module demod_capture
   // ---------------------------------------------------------------------------
   logic [20:0] block_energy;
   logic [20:0] previous_energy;
+  logic [20:0] reference_energy;
   logic [20:0] null_energy;
   logic [7:0]  block_count;
   logic        block_done;
@@ -273,18 +274,23 @@ module demod_capture
     return 13'(wide[13] ? -wide : wide);
   endfunction
 
+  // The null is compared with the larger of the two blocks before it. The
+  // block that straddles the start of the null can hold too little signal for
+  // the 1/8 test, and the block before it is then still all signal.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_energy    <= '0;
-      previous_energy <= '0;
-      block_count     <= '0;
+      block_energy     <= '0;
+      previous_energy  <= '0;
+      reference_energy <= '0;
+      block_count      <= '0;
     end else if (product_step) begin
       block_count <= block_count + 8'd1;
       if (block_done) begin
-        previous_energy <= block_energy;
-        block_energy    <= '0;
+        previous_energy  <= block_energy;
+        reference_energy <= block_energy > previous_energy ? block_energy : previous_energy;
+        block_energy     <= '0;
       end else begin
-        block_energy    <= block_energy
+        block_energy     <= block_energy
                          + 21'(magnitude(sample_i))
                          + 21'(magnitude(sample_q));
       end
@@ -379,7 +385,7 @@ module demod_capture
           end
 
           NULL_START: begin
-            if (block_done && block_energy < {3'b000, previous_energy[20:3]}) begin
+            if (block_done && block_energy < {3'b000, reference_energy[20:3]}) begin
               state       <= NULL_END;
               null_energy <= block_energy;
             end

@@ -133,9 +133,12 @@ windows of 2,048 + G samples and accepts them when the positions agree within
 one sample and both metrics reach G/2.
 
 DAB searches for the null symbol first. A 256-sample block whose sum of
-\|I\| + \|Q\| falls below 1/8 of the previous block starts the null, and a block
-above four times the null block ends it. One window of 2,552 samples then
-finds the end of the phase-reference symbol.
+\|I\| + \|Q\| falls below 1/8 of the larger of the two blocks before it starts
+the null, and a block above four times the null block ends it. One window of
+2,552 samples then finds the end of the phase-reference symbol. The block that
+straddles the start of the null can hold too little signal for the 1/8 test
+against the first null block, because at 30 dB SNR a null block still holds
+about 1/28 of a signal block, so the block before it is compared as well.
 
 Capture then waits for the next peak position less G/8 samples and starts
 tracking with the following sample. The transform window therefore begins G/8
