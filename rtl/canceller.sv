@@ -57,8 +57,17 @@ module canceller
   logic [TAP_WORD_WIDTH-1:0]           tap_read_word_q;
   logic [TAP_WORD_WIDTH-1:0]           tap_read_word;
   logic [TAP_WORD_WIDTH-1:0]           monitor;
+  logic [TAP_WORD_WIDTH-1:0]           monitor_q;
+
+  // Configuration
+  logic                                dab_mode_q;
+  logic [4:0]                          bulk_delay_q;
+  logic [GAIN_WIDTH-1:0]               gain_q;
 
   // Front end
+  logic                                in_valid_q;
+  logic signed [SAMPLE_WIDTH-1:0]      in_i_q;
+  logic signed [SAMPLE_WIDTH-1:0]      in_q_q;
   logic                                pending_valid_q;
   logic [WORD_WIDTH-1:0]               pending_q;
   logic                                take;
@@ -69,7 +78,6 @@ module canceller
   logic                                cancel_valid_q;
   logic signed [SAMPLE_WIDTH-1:0]      cancel_i_q;
   logic signed [SAMPLE_WIDTH-1:0]      cancel_q_q;
-  logic [GAIN_WIDTH-1:0]               gain;
   logic                                tx_valid_q;
   logic signed [SAMPLE_WIDTH-1:0]      tx_i_q;
   logic signed [SAMPLE_WIDTH-1:0]      tx_q_q;
@@ -82,14 +90,12 @@ module canceller
   logic [WORD_WIDTH-1:0]               line_q [LINE_LENGTH];
 
   // Sweep
-  logic                                sweeping_q;
-  logic [3:0]                          slot_q;
-  logic [2:0]                          read_slot;
-  logic                                reading;
-  logic                                push;
+  logic                                reading_q;
+  logic [2:0]                          slot_q;
+  logic                                push_q;
   logic                                slot_valid;
   logic                                slot_first;
-  logic [3:0]                          done_delay_q;
+  logic [4:0]                          done_delay_q;
   logic                                write_parity_q;
   logic [WORD_WIDTH-1:0]               history_word [MACS];
   logic [TAP_WORD_WIDTH-1:0]           tap_word [MACS];
@@ -103,7 +109,7 @@ module canceller
   // ---------------------------------------------------------------------------
   // A commit copies the idle bank into the active bank. It waits until no
   // sweep is reading, so every estimate uses taps of one bank.
-  assign commit_apply = commit_pending_q && !reading;
+  assign commit_apply = commit_pending_q && !reading_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,32 +164,57 @@ module canceller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_read_word_q <= '0;
+      monitor_q       <= '0;
     end else begin
       tap_read_word_q <= tap_read_word;
+      monitor_q       <= monitor;
     end
   end
 
   assign tap_read_i = tap_read_word_q[TAP_WORD_WIDTH-1:TAP_WIDTH];
   assign tap_read_q = tap_read_word_q[TAP_WIDTH-1:0];
 
-  assign tap_monitor_value = monitor;
+  assign tap_monitor_value = monitor_q;
+
+  // ---------------------------------------------------------------------------
+  // Configuration and input registers
+  // ---------------------------------------------------------------------------
+  // Both arrive from units placed far from the canceller. A gain above unity
+  // is taken as unity.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dab_mode_q   <= 1'b0;
+      bulk_delay_q <= '0;
+      gain_q       <= '0;
+      in_valid_q   <= 1'b0;
+      in_i_q       <= '0;
+      in_q_q       <= '0;
+    end else begin
+      dab_mode_q   <= dab_mode;
+      bulk_delay_q <= bulk_delay;
+      gain_q       <= tx_gain[GAIN_WIDTH-1] ? GAIN_WIDTH'(GAIN_UNITY) : tx_gain;
+      in_valid_q   <= in_valid;
+      in_i_q       <= in_i;
+      in_q_q       <= in_q;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Sample intake
   // ---------------------------------------------------------------------------
-  // A sample is taken when no sweep runs, which spaces samples by at least
+  // A sample is taken when no sweep reads, which spaces samples by at least
   // nine cycles. A second sample arriving earlier waits in pending_q.
-  assign take      = !sweeping_q && (pending_valid_q || in_valid);
-  assign take_data = pending_valid_q ? pending_q : {in_i, in_q};
+  assign take      = !reading_q && (pending_valid_q || in_valid_q);
+  assign take_data = pending_valid_q ? pending_q : {in_i_q, in_q_q};
   assign estimate  = estimate_q[parity_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid_q <= 1'b0;
       pending_q       <= '0;
-    end else if (in_valid && !(take && !pending_valid_q)) begin
+    end else if (in_valid_q && !(take && !pending_valid_q)) begin
       pending_valid_q <= 1'b1;
-      pending_q       <= {in_i, in_q};
+      pending_q       <= {in_i_q, in_q_q};
     end else if (take) begin
       pending_valid_q <= 1'b0;
     end
@@ -216,8 +247,6 @@ module canceller
     return SAMPLE_WIDTH'(product >>> 8);
   endfunction
 
-  assign gain = tx_gain[GAIN_WIDTH-1] ? GAIN_WIDTH'(GAIN_UNITY) : tx_gain;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_q       <= 1'b0;
@@ -236,8 +265,8 @@ module canceller
         cancel_q_q <= subtract($signed(take_data[SAMPLE_WIDTH-1:0]), $signed(estimate[ESTIMATE_WIDTH-1:0]));
       end
       if (cancel_valid_q) begin
-        tx_i_q <= scale(cancel_i_q, gain);
-        tx_q_q <= scale(cancel_q_q, gain);
+        tx_i_q <= scale(cancel_i_q, gain_q);
+        tx_q_q <= scale(cancel_q_q, gain_q);
       end
     end
   end
@@ -252,26 +281,29 @@ module canceller
   // ---------------------------------------------------------------------------
   // Sweep sequence
   // ---------------------------------------------------------------------------
-  // Slot 0 is read in the take cycle and slots 1 to 7 follow. Slot 8 pushes
-  // the new transmitted sample, so a sweep never sees the history move.
+  // Slots 0 to 7 are read in the eight cycles after the take, from registers
+  // only. The push of the new transmitted sample follows the last read, so a
+  // sweep never sees the history move. The next take may share the push
+  // cycle, because its own reads start after the push.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweeping_q <= 1'b0;
-      slot_q     <= '0;
-    end else if (take) begin
-      sweeping_q <= 1'b1;
-      slot_q     <= 4'd1;
-    end else if (sweeping_q) begin
-      sweeping_q <= slot_q != 4'(SLOTS);
-      slot_q     <= slot_q + 1'b1;
+      reading_q <= 1'b0;
+      slot_q    <= '0;
+      push_q    <= 1'b0;
+    end else begin
+      push_q <= reading_q && slot_q == 3'(SLOTS - 1);
+      if (take) begin
+        reading_q <= 1'b1;
+        slot_q    <= '0;
+      end else if (reading_q) begin
+        reading_q <= slot_q != 3'(SLOTS - 1);
+        slot_q    <= slot_q + 1'b1;
+      end
     end
   end
 
-  assign reading    = take || (sweeping_q && slot_q < 4'(SLOTS));
-  assign push       = sweeping_q && slot_q == 4'(SLOTS);
-  assign read_slot  = take ? 3'd0 : slot_q[2:0];
-  assign slot_valid = reading;
-  assign slot_first = take;
+  assign slot_valid = reading_q;
+  assign slot_first = reading_q && slot_q == '0;
 
   // ---------------------------------------------------------------------------
   // Transmitted history
@@ -282,12 +314,12 @@ module canceller
   // bulk_delay[2:0], which keeps every tap on the grid of the 2.048 MS/s
   // correlation.
   always_comb begin
-    if (dab_mode) begin
-      section_enable = {bulk_delay[2:0], 1'b1};
+    if (dab_mode_q) begin
+      section_enable = {bulk_delay_q[2:0], 1'b1};
       far            = 1'b0;
     end else begin
-      section_enable = bulk_delay[3:0];
-      far            = bulk_delay[4];
+      section_enable = bulk_delay_q[3:0];
+      far            = bulk_delay_q[4];
     end
   end
 
@@ -311,7 +343,7 @@ module canceller
       for (int entry = 0; entry < LINE_LENGTH; entry++) begin
         line_q[entry] <= '0;
       end
-    end else if (push) begin
+    end else if (push_q) begin
       section_q[0] <= {tx_i_q, tx_q_q};
       for (int section = 1; section < SECTIONS; section++) begin
         section_q[2 ** section - 1] <= section_out[section-1];
@@ -336,9 +368,9 @@ module canceller
       history_word[mac] = '0;
       tap_word[mac]     = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (read_slot == 3'(slot) && SLOTS * mac + slot < TAPS) begin
+        if (slot_q == 3'(slot) && SLOTS * mac + slot < TAPS) begin
           tap_word[mac] = active_q[SLOTS*mac+slot];
-          if (dab_mode) begin
+          if (dab_mode_q) begin
             history_word[mac] = line_q[2*(SLOTS*mac+slot)];
           end else if (far) begin
             history_word[mac] = line_q[FAR_STEP+SLOTS*mac+slot];
@@ -373,7 +405,7 @@ module canceller
     if (!rst_n) begin
       done_delay_q <= '0;
     end else begin
-      done_delay_q <= {done_delay_q[2:0], reading && read_slot == 3'(SLOTS - 1)};
+      done_delay_q <= {done_delay_q[3:0], reading_q && slot_q == 3'(SLOTS - 1)};
     end
   end
 
@@ -404,7 +436,7 @@ module canceller
       write_parity_q <= 1'b0;
       estimate_q[0]  <= '0;
       estimate_q[1]  <= '0;
-    end else if (done_delay_q[3]) begin
+    end else if (done_delay_q[4]) begin
       write_parity_q             <= ~write_parity_q;
       estimate_q[write_parity_q] <= {round_estimate(total_i), round_estimate(total_q)};
     end
@@ -414,6 +446,6 @@ module canceller
   // Assertions
   // ---------------------------------------------------------------------------
   // A sample must find pending_q free
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && pending_valid_q && !take));
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid_q && pending_valid_q && !take));
 
 endmodule

@@ -24,6 +24,7 @@ module halfband_decimator
   localparam int PRODUCT_SHIFT     = 8;
   localparam int MULTIPLY_WIDTH    = PAIR_WIDTH + 14;
   localparam int PRODUCT_WIDTH     = MULTIPLY_WIDTH - PRODUCT_SHIFT;
+  localparam int PART_WIDTH        = PAIR_WIDTH + 7;
   localparam int ACCUMULATOR_WIDTH = 24;
   localparam int OUTPUT_SHIFT      = LONG_SCALE_BITS - PRODUCT_SHIFT;
   localparam int SAMPLE_MAX        = 2 ** (SAMPLE_WIDTH - 1) - 1;
@@ -32,6 +33,9 @@ module halfband_decimator
   // The centre tap of one half enters as 2x times 2^(LONG_SCALE_BITS-2)
   localparam logic signed [13:0] CENTRE_COEFFICIENT = 14'(2 ** (LONG_SCALE_BITS - 2));
 
+  logic                                in_valid_q;
+  logic signed [SAMPLE_WIDTH-1:0]      in_i_q;
+  logic signed [SAMPLE_WIDTH-1:0]      in_q_q;
   logic                                parity_q;
   logic [WORD_WIDTH-1:0]               staging_q;
   logic [WORD_WIDTH-1:0]               even_q [EVEN_LENGTH];
@@ -47,19 +51,31 @@ module halfband_decimator
   logic [WORD_WIDTH-1:0]               left;
   logic [WORD_WIDTH-1:0]               right;
 
+  logic                                select_valid_q;
+  logic                                select_first_q;
+  logic                                select_last_q;
+  logic signed [13:0]                  select_coefficient_q;
+  logic [WORD_WIDTH-1:0]               left_q;
+  logic [WORD_WIDTH-1:0]               right_q;
   logic                                pair_valid_q;
   logic                                pair_first_q;
   logic                                pair_last_q;
   logic signed [13:0]                  coefficient_q;
   logic signed [PAIR_WIDTH-1:0]        pair_i_q;
   logic signed [PAIR_WIDTH-1:0]        pair_q_q;
-  logic signed [MULTIPLY_WIDTH-1:0]    multiply_i;
-  logic signed [MULTIPLY_WIDTH-1:0]    multiply_q;
+  logic signed [6:0]                   coefficient_high;
+  logic signed [7:0]                   coefficient_low;
   logic                                product_valid_q;
   logic                                product_first_q;
   logic                                product_last_q;
-  logic signed [PRODUCT_WIDTH-1:0]     product_i_q;
-  logic signed [PRODUCT_WIDTH-1:0]     product_q_q;
+  logic signed [PART_WIDTH-1:0]        high_i_q;
+  logic signed [PART_WIDTH-1:0]        high_q_q;
+  logic signed [PART_WIDTH-1:0]        low_i_q;
+  logic signed [PART_WIDTH-1:0]        low_q_q;
+  logic signed [MULTIPLY_WIDTH-1:0]    multiply_i;
+  logic signed [MULTIPLY_WIDTH-1:0]    multiply_q;
+  logic signed [PRODUCT_WIDTH-1:0]     product_i;
+  logic signed [PRODUCT_WIDTH-1:0]     product_q;
   logic                                sum_done_q;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_i_q;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_q_q;
@@ -68,13 +84,28 @@ module halfband_decimator
   logic signed [SAMPLE_WIDTH-1:0]      out_q_q;
 
   // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+      in_i_q     <= '0;
+      in_q_q     <= '0;
+    end else begin
+      in_valid_q <= in_valid;
+      in_i_q     <= in_i;
+      in_q_q     <= in_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Input phases
   // ---------------------------------------------------------------------------
   // Odd samples wait in staging_q and enter their line with the next even
   // sample, so both lines shift only when an output is started.
-  assign even_input   = in_valid && !parity_q;
+  assign even_input   = in_valid_q && !parity_q;
   assign trigger      = !reading_q && (pending_valid_q || even_input);
-  assign trigger_data = pending_valid_q ? pending_q : {in_i, in_q};
+  assign trigger_data = pending_valid_q ? pending_q : {in_i_q, in_q_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,15 +114,15 @@ module halfband_decimator
       pending_valid_q <= 1'b0;
       pending_q       <= '0;
     end else begin
-      if (in_valid) begin
+      if (in_valid_q) begin
         parity_q <= ~parity_q;
       end
-      if (in_valid && parity_q) begin
-        staging_q <= {in_i, in_q};
+      if (in_valid_q && parity_q) begin
+        staging_q <= {in_i_q, in_q_q};
       end
       if (even_input && (reading_q || pending_valid_q)) begin
         pending_valid_q <= 1'b1;
-        pending_q       <= {in_i, in_q};
+        pending_q       <= {in_i_q, in_q_q};
       end else if (trigger) begin
         pending_valid_q <= 1'b0;
       end
@@ -149,6 +180,30 @@ module halfband_decimator
     end
   end
 
+  // The selected samples are registered before the pair sum, because the
+  // slot decode fans out to every bit of both selectors.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid_q       <= 1'b0;
+      select_first_q       <= 1'b0;
+      select_last_q        <= 1'b0;
+      select_coefficient_q <= '0;
+      left_q               <= '0;
+      right_q              <= '0;
+    end else begin
+      select_valid_q <= trigger || reading_q;
+      select_first_q <= trigger;
+      select_last_q  <= reading_q && slot_q == 3'(SLOTS - 1);
+      if (read_slot == '0) begin
+        select_coefficient_q <= CENTRE_COEFFICIENT;
+      end else begin
+        select_coefficient_q <= LONG_COEFFICIENTS[read_slot-1];
+      end
+      left_q  <= left;
+      right_q <= right;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Multiply and accumulate
   // ---------------------------------------------------------------------------
@@ -161,37 +216,45 @@ module halfband_decimator
       pair_i_q      <= '0;
       pair_q_q      <= '0;
     end else begin
-      pair_valid_q <= trigger || reading_q;
-      pair_first_q <= trigger;
-      pair_last_q  <= reading_q && slot_q == 3'(SLOTS - 1);
-      if (read_slot == '0) begin
-        coefficient_q <= CENTRE_COEFFICIENT;
-      end else begin
-        coefficient_q <= LONG_COEFFICIENTS[read_slot-1];
-      end
-      pair_i_q <= PAIR_WIDTH'($signed(left[WORD_WIDTH-1:SAMPLE_WIDTH])) + PAIR_WIDTH'($signed(right[WORD_WIDTH-1:SAMPLE_WIDTH]));
-      pair_q_q <= PAIR_WIDTH'($signed(left[SAMPLE_WIDTH-1:0])) + PAIR_WIDTH'($signed(right[SAMPLE_WIDTH-1:0]));
+      pair_valid_q  <= select_valid_q;
+      pair_first_q  <= select_first_q;
+      pair_last_q   <= select_last_q;
+      coefficient_q <= select_coefficient_q;
+      pair_i_q      <= PAIR_WIDTH'($signed(left_q[WORD_WIDTH-1:SAMPLE_WIDTH])) + PAIR_WIDTH'($signed(right_q[WORD_WIDTH-1:SAMPLE_WIDTH]));
+      pair_q_q      <= PAIR_WIDTH'($signed(left_q[SAMPLE_WIDTH-1:0])) + PAIR_WIDTH'($signed(right_q[SAMPLE_WIDTH-1:0]));
     end
   end
 
-  assign multiply_i = pair_i_q * coefficient_q;
-  assign multiply_q = pair_q_q * coefficient_q;
+  // The coefficient is split into a signed upper part and an unsigned lower
+  // seven bits. The two partial products are registered and summed at full
+  // width before the shift, so the result is that of one multiply.
+  assign coefficient_high = coefficient_q[13:7];
+  assign coefficient_low  = $signed({1'b0, coefficient_q[6:0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid_q <= 1'b0;
       product_first_q <= 1'b0;
       product_last_q  <= 1'b0;
-      product_i_q     <= '0;
-      product_q_q     <= '0;
+      high_i_q        <= '0;
+      high_q_q        <= '0;
+      low_i_q         <= '0;
+      low_q_q         <= '0;
     end else begin
       product_valid_q <= pair_valid_q;
       product_first_q <= pair_first_q;
       product_last_q  <= pair_last_q;
-      product_i_q     <= PRODUCT_WIDTH'(multiply_i >>> PRODUCT_SHIFT);
-      product_q_q     <= PRODUCT_WIDTH'(multiply_q >>> PRODUCT_SHIFT);
+      high_i_q        <= pair_i_q * coefficient_high;
+      high_q_q        <= pair_q_q * coefficient_high;
+      low_i_q         <= PART_WIDTH'(pair_i_q * coefficient_low);
+      low_q_q         <= PART_WIDTH'(pair_q_q * coefficient_low);
     end
   end
+
+  assign multiply_i = (MULTIPLY_WIDTH'(high_i_q) <<< 7) + MULTIPLY_WIDTH'(low_i_q);
+  assign multiply_q = (MULTIPLY_WIDTH'(high_q_q) <<< 7) + MULTIPLY_WIDTH'(low_q_q);
+  assign product_i  = PRODUCT_WIDTH'(multiply_i >>> PRODUCT_SHIFT);
+  assign product_q  = PRODUCT_WIDTH'(multiply_q >>> PRODUCT_SHIFT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,11 +264,11 @@ module halfband_decimator
     end else begin
       sum_done_q <= product_last_q;
       if (product_first_q) begin
-        sum_i_q <= ACCUMULATOR_WIDTH'(product_i_q);
-        sum_q_q <= ACCUMULATOR_WIDTH'(product_q_q);
+        sum_i_q <= ACCUMULATOR_WIDTH'(product_i);
+        sum_q_q <= ACCUMULATOR_WIDTH'(product_q);
       end else if (product_valid_q) begin
-        sum_i_q <= sum_i_q + ACCUMULATOR_WIDTH'(product_i_q);
-        sum_q_q <= sum_q_q + ACCUMULATOR_WIDTH'(product_q_q);
+        sum_i_q <= sum_i_q + ACCUMULATOR_WIDTH'(product_i);
+        sum_q_q <= sum_q_q + ACCUMULATOR_WIDTH'(product_q);
       end
     end
   end

@@ -53,21 +53,33 @@ module sample_fifo
   logic                     read_active_q;
   logic                     write_active_sync;
   logic [POINTER_WIDTH-1:0] write_gray_sync;
-  logic [POINTER_WIDTH-1:0] write_binary_sync;
+  logic                     overflow_sync;
+  logic                     write_active_late_q;
+  logic [POINTER_WIDTH-1:0] write_gray_late_q;
+  logic                     overflow_late_q;
+  logic [POINTER_WIDTH-1:0] write_binary_late;
   logic [POINTER_WIDTH-1:0] read_binary_q;
+  logic [POINTER_WIDTH-1:0] read_binary_next;
   logic [POINTER_WIDTH-1:0] read_gray_q;
   logic [POINTER_WIDTH-1:0] fill;
+  logic [POINTER_WIDTH-1:0] fill_next;
   logic                     armed_q;
+  logic                     armed_next;
   logic [2:0]               drops_q;
+  logic [2:0]               drops_next;
   logic                     discard;
   logic                     request_q;
-  logic                     overflow_sync;
   logic                     overflow_seen_q;
   logic                     overflow_event;
+  logic                     overflow_event_next;
   logic                     underflow_event;
+  logic                     valid;
+  logic                     valid_next;
   logic                     pop;
   logic                     rearm;
   logic                     rearm_toggle_q;
+  logic                     read_valid_q;
+  logic [WORD_WIDTH-1:0]    read_data_q;
 
   // ---------------------------------------------------------------------------
   // Crossings
@@ -160,18 +172,33 @@ module sample_fifo
   // ---------------------------------------------------------------------------
   // Read side
   // ---------------------------------------------------------------------------
-  assign write_binary_sync = to_binary(write_gray_sync);
-  assign fill              = write_binary_sync - read_binary_q;
-  assign overflow_event    = overflow_sync ^ overflow_seen_q;
+  // The read side works on a third register behind each synchroniser. The
+  // synchroniser outputs then give the next state of these registers, so
+  // read_valid and read_data can be registered without adding a cycle to
+  // the handshake.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_active_late_q <= 1'b0;
+      write_gray_late_q   <= '0;
+      overflow_late_q     <= 1'b0;
+    end else begin
+      write_active_late_q <= write_active_sync;
+      write_gray_late_q   <= write_gray_sync;
+      overflow_late_q     <= overflow_sync;
+    end
+  end
+
+  assign write_binary_late = to_binary(write_gray_late_q);
+  assign fill              = write_binary_late - read_binary_q;
+  assign overflow_event    = overflow_late_q ^ overflow_seen_q;
 
   // A request that rises on an empty FIFO is an underflow. A request held
   // high waits for the next word instead, so the input FIFO never underflows.
   assign underflow_event = read_request && !request_q && fill == '0;
 
-  assign read_valid = armed_q && fill != '0 && write_active_sync && !overflow_event;
-  assign pop        = read_valid && read_request;
-  assign rearm      = armed_q && (!write_active_sync || overflow_event || underflow_event);
-  assign read_data  = memory_q[read_binary_q[ADDRESS_WIDTH-1:0]];
+  assign valid = armed_q && fill != '0 && write_active_late_q && !overflow_event;
+  assign pop   = read_valid_q && read_request;
+  assign rearm = armed_q && (!write_active_late_q || overflow_event || underflow_event);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -181,7 +208,7 @@ module sample_fifo
     end else begin
       read_active_q   <= 1'b1;
       request_q       <= read_request;
-      overflow_seen_q <= overflow_sync;
+      overflow_seen_q <= overflow_late_q;
     end
   end
 
@@ -190,28 +217,38 @@ module sample_fifo
   // which would otherwise leave one extra word in the FIFO.
   assign discard = !armed_q && fill > POINTER_WIDTH'(START_FILL);
 
+  always_comb begin
+    read_binary_next = read_binary_q;
+    armed_next       = armed_q;
+    drops_next       = drops_q;
+    if (!write_active_late_q) begin
+      read_binary_next = '0;
+      armed_next       = 1'b0;
+      drops_next       = '0;
+    end else if (rearm) begin
+      armed_next = 1'b0;
+      drops_next = '0;
+    end else if (pop || discard) begin
+      read_binary_next = read_binary_q + 1'b1;
+      if (discard && drops_q != 3'(START_DROPS)) begin
+        drops_next = drops_q + 1'b1;
+      end
+    end else if (!armed_q && fill == POINTER_WIDTH'(START_FILL) && drops_q == 3'(START_DROPS) && !overflow_event) begin
+      armed_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary_q <= '0;
       read_gray_q   <= '0;
       armed_q       <= 1'b0;
       drops_q       <= '0;
-    end else if (!write_active_sync) begin
-      read_binary_q <= '0;
-      read_gray_q   <= '0;
-      armed_q       <= 1'b0;
-      drops_q       <= '0;
-    end else if (rearm) begin
-      armed_q <= 1'b0;
-      drops_q <= '0;
-    end else if (pop || discard) begin
-      read_binary_q <= read_binary_q + 1'b1;
-      read_gray_q   <= to_gray(read_binary_q + 1'b1);
-      if (discard && drops_q != 3'(START_DROPS)) begin
-        drops_q <= drops_q + 1'b1;
-      end
-    end else if (!armed_q && fill == POINTER_WIDTH'(START_FILL) && drops_q == 3'(START_DROPS) && !overflow_event) begin
-      armed_q <= 1'b1;
+    end else begin
+      read_binary_q <= read_binary_next;
+      read_gray_q   <= to_gray(read_binary_next);
+      armed_q       <= armed_next;
+      drops_q       <= drops_next;
     end
   end
 
@@ -223,6 +260,37 @@ module sample_fifo
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+  // A word counted in write_gray_sync was written at least two read cycles
+  // earlier, so the memory word is stable when it is registered here. The
+  // word is held until it is popped, so a reset of the write side, which
+  // clears the memory, cannot change a word already offered.
+  assign fill_next           = to_binary(write_gray_sync) - read_binary_next;
+  assign overflow_event_next = overflow_sync ^ overflow_late_q;
+  assign valid_next          = armed_next && fill_next != '0 && write_active_sync && !overflow_event_next;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_valid_q <= 1'b0;
+      read_data_q  <= '0;
+    end else begin
+      read_valid_q <= valid_next;
+      if (pop || !read_valid_q) begin
+        read_data_q <= memory_q[read_binary_next[ADDRESS_WIDTH-1:0]];
+      end
+    end
+  end
+
+  assign read_valid   = read_valid_q;
+  assign read_data    = read_data_q;
   assign rearm_toggle = rearm_toggle_q;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // read_valid_q must match the state it was computed ahead of
+  assert property (@(posedge read_clk) disable iff (!read_rst_n) read_valid_q == valid);
 
 endmodule

@@ -128,9 +128,12 @@ Port              Dir  Width  Description
 -------------
 
 The FIFO holds 8 words. Its pointers are 4-bit Gray codes that cross through
-``sync_2ff`` synchronisers. A word is taken in every read cycle in which
-``read_request`` and ``read_valid`` are both high. ``read_data`` is valid
-whenever ``read_valid`` is high, with no extra cycle of read latency.
+``sync_2ff`` synchronisers. The read side works on one more register behind
+each synchroniser, so it sees a write three read cycles after it. A word is
+taken in every read cycle in which ``read_request`` and ``read_valid`` are
+both high. ``read_valid`` and ``read_data`` come from registers. They are
+computed one cycle ahead from the synchroniser outputs, so the next word is
+offered in the cycle after a pop with no extra cycle in the handshake.
 
 After a reset or an error the read side re-arms. While it re-arms
 ``read_valid`` is low, and the read side drops the oldest word in every cycle
@@ -180,9 +183,10 @@ Reset              Effect
 Every reset of either side must be held for at least 1 us with both clocks
 running, which covers four periods of the slowest clock (adc_dco in DAB,
 122 ns). ``rearm_toggle`` therefore also toggles after ``rst_n``, so the host
-finds the re-arm status set after power-up. In the cycle in which a write-side
-reset reaches the read side, metastability can let the pointer change be seen
-one cycle before the reset, and a zero word can then be read once.
+finds the re-arm status set after power-up. A write-side reset clears the
+memory at once but reaches the read side three read cycles later. Words read
+in between are zero, except the word already offered on ``read_data``, which
+is held until it is taken.
 
 5 Rate Conversion
 =================
@@ -219,12 +223,26 @@ and each even input ``x[2m]`` starts one output
    y[m] = sat14((acc + 32) >> 6)
 
 where ``c[i]`` are the long coefficients of section 7 and each product is
-shifted before the sum. One multiplier per lane takes the centre term in the
-trigger cycle and one pair in each of the next seven cycles. The output is
-valid 11 cycles after the even input. An even input that arrives while the
-seven pair reads are running waits in a pending register. Inputs must not
-come more than two in a row, and otherwise at least 4 cycles apart, which the
-input FIFO guarantees.
+shifted before the sum. The inputs are registered on arrival. The centre
+term is selected in the trigger cycle and one pair in each of the next seven
+cycles. The pipeline behind the selection is given below, one register stage
+per row.
+
+=========  ==================================================================
+Stage      Operation
+=========  ==================================================================
+Select     The two samples of the pair and the coefficient are registered
+Pair       The pair sum is registered
+Product    The pair sum times the upper 7 bits (signed) and the lower 7 bits
+           (unsigned) of the coefficient, two partial products per lane
+Sum        The partial products are added at full width, shifted by 8 and
+           accumulated
+=========  ==================================================================
+
+The output is valid 13 cycles after the even input. An even input that
+arrives while the seven pair reads are running waits in a pending register.
+Inputs must not come more than two in a row, and otherwise at least 4 cycles
+apart, which the input FIFO guarantees.
 
 5.3 27-Tap Interpolator
 -----------------------
@@ -237,9 +255,11 @@ Each input ``x[m]`` gives two outputs:
    y[2m]    = sat14((acc + 16) >> 5)
    y[2m+1]  = x[m-6]
 
-``y[2m]`` is valid 11 cycles after the input and ``y[2m+1]`` 6 cycles later,
-so the writes into the output FIFO come close to evenly spaced. Inputs must
-be at least 8 cycles apart, which the canceller guarantees.
+The inputs are registered on arrival, and the pairs pass the same pipeline as
+in the decimator. ``y[2m]`` is valid 13 cycles after the input and
+``y[2m+1]`` 5 cycles later, so the writes into the output FIFO come close to
+evenly spaced. Inputs must be at least 8 cycles apart, which the canceller
+guarantees.
 
 6 Canceller
 ===========
@@ -259,7 +279,7 @@ Port                              Dir  Width  Description
 ``tx_gain``                       in   9      0 is mute, 256 and above is unity
 ``in_valid``                      in   1      One input sample
 ``in_i``, ``in_q``                in   14     Input sample
-``cancel_valid``                  out  1      One cancelled sample, 1 cycle after intake
+``cancel_valid``                  out  1      One cancelled sample, 1 cycle after the take
 ``cancel_i``, ``cancel_q``        out  14     Cancelled sample, before the gain
 ``tx_valid``                      out  1      One transmitted sample, 1 cycle after cancel
 ``tx_i``, ``tx_q``                out  14     Transmitted sample
@@ -270,8 +290,13 @@ Port                              Dir  Width  Description
 ``tap_write_index``               in   5      Idle bank write address
 ``tap_write_i``, ``tap_write_q``  in   16     Tap value
 ``tap_monitor_index``             in   5      Host monitor address
-``tap_monitor_value``             out  32     Active tap {I, Q}, combinational
+``tap_monitor_value``             out  32     Active tap {I, Q}, one cycle after the address
 ================================  ===  =====  ==============================================
+
+``dab_mode``, ``bulk_delay``, ``tx_gain``, ``in_valid``, ``in_i`` and
+``in_q`` are registered on arrival, because they come from units placed far
+from the canceller. A change of the configuration therefore takes effect one
+cycle later.
 
 6.2 Cancel and Transmit Gain
 ----------------------------
@@ -324,18 +349,36 @@ most 31 samples.
 6.4 Schedule
 ------------
 
-An input sample is taken when no sweep runs. In the take cycle the cancel
-subtraction uses the estimate computed two samples earlier, and a sweep
-starts that reads one tap per cycle in each of ``ceil(TAPS/8)``
-multiply-accumulate units (slot 0 in the take cycle, slots 1 to 7 after it).
-Slot 8 pushes the new ``tx`` into the history. Samples are therefore taken at
-most once per 9 cycles. A sample that arrives earlier waits in a pending
-register, and at most one may wait, which holds for bursts of two from the
-input FIFO. The estimate of the sweep is ready 12 cycles after the take, for
-the sample two later.
+An input sample is taken, one cycle after its ``in_valid``, when no sweep is
+reading. In the take cycle the cancel subtraction uses the estimate computed
+two samples earlier, and a sweep starts that reads one tap per cycle in each
+of ``ceil(TAPS/8)`` multiply-accumulate units. Slots 0 to 7 are read in the
+eight cycles after the take, with the slot taken from a register, and the
+cycle after the last read pushes the new ``tx`` into the history. The next
+take may fall in the push cycle, because its reads start after the push.
+Samples are therefore taken at most once per 9 cycles. A sample that arrives
+earlier waits in a pending register, and at most one may wait, which holds
+for bursts of two from the input FIFO.
 
-The latency from ``in_valid`` to ``cancel_valid`` is 1 cycle, and to
-``tx_valid`` 2 cycles, when no sample is pending.
+Each multiply-accumulate unit has the register stages below.
+
+=========  ==================================================================
+Stage      Operation
+=========  ==================================================================
+Operand    History sample and tap
+Product    Eight 14 by 8 bit partial products, the signed upper and the
+           unsigned lower byte of each tap part times each sample part
+Split      Complex sums of the upper and of the lower products, the lower
+           ones rounded and shifted by 8
+Term       Sum of both, shifted by 4
+Sum        Accumulated over the eight slots
+=========  ==================================================================
+
+The estimate of the sweep is ready 14 cycles after the take, 4 cycles before
+the earliest take of the sample two later.
+
+The latency from ``in_valid`` to ``cancel_valid`` is 2 cycles, and to
+``tx_valid`` 3 cycles, when no sample is pending.
 
 6.5 Tap Banks
 -------------
@@ -343,7 +386,7 @@ The latency from ``in_valid`` to ``cancel_valid`` is 1 cycle, and to
 The canceller holds two banks of ``TAPS`` taps. The filter and the read ports
 use the active bank. ``tap_write_*`` writes the idle bank. A ``tap_commit``
 pulse copies the whole idle bank into the active bank in the first cycle,
-after the pulse, in which no sweep is reading, at most 9 cycles later, so
+after the pulse, in which no sweep is reading, at most 8 cycles later, so
 every estimate uses taps of one bank. The idle bank keeps its contents, so an
 update that writes only some taps starts from the committed ones.
 
@@ -475,16 +518,17 @@ Stage                             DVB-T (ns)    DAB (ns)
 ================================  ============  ============
 Capture and DC removal            27            122
 7-tap decimator                   137           610
-Input FIFO                        24            24
-27-tap decimator                  815           Bypassed
-Canceller, input to ``tx``        19            19
-27-tap interpolator               814           Bypassed
-Output FIFO, 2 samples held       126           537
+Input FIFO                        33            33
+27-tap decimator                  833           Bypassed
+Canceller, input to ``tx``        28            28
+27-tap interpolator               829           Bypassed
+Output FIFO, 2 samples held       129           640
 7-tap interpolator, launch        116           519
-Total, against 3,000              2,078         1,831
+Total, against 3,000              2,132         1,953
 ================================  ============  ============
 
-The total came back within 7 ns (DVB-T) after each soft reset alone in
-mid-traffic and after an adc_dco stop. After a conv_clk stop it moved by
--7 ns (DVB-T) and +92 ns (DAB), because the stop changes the phase between
-conv_clk and adc_dco.
+After each soft reset alone in mid-traffic the total came back within one
+conv_clk period (14 ns) in DVB-T and to the same value in DAB. After an
+adc_dco stop it moved by +14 ns (DVB-T) and -61 ns (DAB), and after a
+conv_clk stop by +34 ns and -92 ns, because the stop changes the phase
+between conv_clk and adc_dco.
