@@ -67,6 +67,8 @@ module adaptation
 
   // Grid schedule in cycles of the pass. The warm-up sum reads words 0 to 8,
   // and carrier 0 reaches the residual stage when T0 and T1 are in place.
+  // Carrier reads start a cycle before CARRIER_START, because the buffer data
+  // is registered on arrival.
   localparam logic [4:0]  LAST_WARM_READ   = 5'd16;
   localparam logic [4:0]  FIRST_WARM_OP    = 5'd4;
   localparam logic [4:0]  LAST_WARM_OP     = 5'd20;
@@ -192,7 +194,7 @@ module adaptation
           if (warm_time_q != 5'd31) begin
             warm_time_q <= warm_time_q + 5'd1;
           end
-          if (is_residual && warm_time_q == CARRIER_START - 5'd1) begin
+          if (is_residual && warm_time_q == CARRIER_START - 5'd2) begin
             issuing_q <= 1'b1;
           end
           if (issuing_q) begin
@@ -371,6 +373,41 @@ module adaptation
   assign tripled  = op_point[7:0] + {op_point[6:0], 1'b0};
   assign op_angle = tripled << guard_q;
 
+  // Operation register. The decode of the schedule and the angle take one
+  // cycle and the table and operand select the next. The entry is taken here
+  // from the channel word, which is valid only in the operation's own cycle.
+  logic              op_valid_q;
+  logic              op_rotate_back_q;
+  logic              op_subtract_q;
+  logic [7:0]        op_angle_q;
+  logic signed [9:0] op_entry_re_q;
+  logic signed [9:0] op_entry_im_q;
+  logic signed [9:0] entry_re;
+  logic signed [9:0] entry_im;
+
+  assign entry_re = channel_read_data[20*op_entry+10 +: 10];
+  assign entry_im = channel_read_data[20*op_entry +: 10];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid_q       <= 1'b0;
+      op_rotate_back_q <= 1'b0;
+      op_subtract_q    <= 1'b0;
+      op_angle_q       <= '0;
+      op_entry_re_q    <= '0;
+      op_entry_im_q    <= '0;
+    end else begin
+      op_valid_q <= op_valid;
+      if (op_valid) begin
+        op_rotate_back_q <= op_rotate_back;
+        op_subtract_q    <= op_subtract;
+        op_angle_q       <= op_angle;
+        op_entry_re_q    <= entry_re;
+        op_entry_im_q    <= entry_im;
+      end
+    end
+  end
+
   // Quarter-wave tables of A cos(2 pi o / 256), A = sqrt(2^21 / (17 sqrt(L)))
   // with L = 2, 10, 42, so that the derotation, the sum and the rotation back
   // scale the estimate by 2^5 / (17 sqrt(L)) together
@@ -413,8 +450,8 @@ module adaptation
   logic [1:0]        quadrant;
   logic [5:0]        offset;
 
-  assign quadrant         = op_angle[7:6];
-  assign offset           = op_angle[5:0];
+  assign quadrant         = op_angle_q[7:6];
+  assign offset           = op_angle_q[5:0];
   assign cosine_magnitude = quarter(constellation_q, quadrant[0] ? 7'd64 - 7'(offset) : 7'(offset));
   assign sine_magnitude   = quarter(constellation_q, quadrant[0] ? 7'(offset) : 7'd64 - 7'(offset));
   assign cosine           = (quadrant == 2'd1 || quadrant == 2'd2) ? -$signed({1'b0, cosine_magnitude})
@@ -426,11 +463,6 @@ module adaptation
   logic signed [16:0] sum_im_q;
   logic signed [16:0] sum_re_next;
   logic signed [16:0] sum_im_next;
-  logic signed [9:0]  entry_re;
-  logic signed [9:0]  entry_im;
-
-  assign entry_re = channel_read_data[20*op_entry+10 +: 10];
-  assign entry_im = channel_read_data[20*op_entry +: 10];
 
   logic                 multiply_valid_q;
   logic                 multiply_rotate_back_q;
@@ -450,14 +482,14 @@ module adaptation
       multiply_b_re_q        <= '0;
       multiply_b_im_q        <= '0;
     end else begin
-      multiply_valid_q <= op_valid;
-      if (op_valid) begin
-        multiply_rotate_back_q <= op_rotate_back;
-        multiply_subtract_q    <= op_subtract;
-        multiply_a_re_q        <= op_rotate_back ? 15'(sum_re_next >>> 2) : 15'(entry_re);
-        multiply_a_im_q        <= op_rotate_back ? 15'(sum_im_next >>> 2) : 15'(entry_im);
+      multiply_valid_q <= op_valid_q;
+      if (op_valid_q) begin
+        multiply_rotate_back_q <= op_rotate_back_q;
+        multiply_subtract_q    <= op_subtract_q;
+        multiply_a_re_q        <= op_rotate_back_q ? 15'(sum_re_next >>> 2) : 15'(op_entry_re_q);
+        multiply_a_im_q        <= op_rotate_back_q ? 15'(sum_im_next >>> 2) : 15'(op_entry_im_q);
         multiply_b_re_q        <= cosine;
-        multiply_b_im_q        <= op_rotate_back ? -sine : sine;
+        multiply_b_im_q        <= op_rotate_back_q ? -sine : sine;
       end
     end
   end
@@ -523,40 +555,19 @@ module adaptation
     end
   end
 
-  // One register more, so that each rotation back reads the running sum in
-  // the cycle in which its last entry is added
-  logic                 result_valid_q;
-  logic                 result_rotate_back_q;
-  logic                 result_subtract_q;
-  logic signed [16:0]   result_re_q;
-  logic signed [16:0]   result_im_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_valid_q       <= 1'b0;
-      result_rotate_back_q <= 1'b0;
-      result_subtract_q    <= 1'b0;
-      result_re_q          <= '0;
-      result_im_q          <= '0;
-    end else begin
-      result_valid_q       <= rotated_valid_q;
-      result_rotate_back_q <= rotated_rotate_back_q;
-      result_subtract_q    <= rotated_subtract_q;
-      result_re_q          <= rotated_re_q;
-      result_im_q          <= rotated_im_q;
-    end
-  end
-
   // Running sum of the derotated entries
   logic accumulate;
 
-  assign accumulate  = result_valid_q & ~result_rotate_back_q;
-  assign sum_re_next = !accumulate        ? sum_re_q
-                     : result_subtract_q  ? sum_re_q - result_re_q
-                     :                      sum_re_q + result_re_q;
-  assign sum_im_next = !accumulate        ? sum_im_q
-                     : result_subtract_q  ? sum_im_q - result_im_q
-                     :                      sum_im_q + result_im_q;
+  // A rotation back takes the running sum in the cycle after its operation,
+  // which adds no entry, because the operation three cycles before it is
+  // always the previous rotation back.
+  assign accumulate  = rotated_valid_q & ~rotated_rotate_back_q;
+  assign sum_re_next = !accumulate         ? sum_re_q
+                     : rotated_subtract_q  ? sum_re_q - rotated_re_q
+                     :                       sum_re_q + rotated_re_q;
+  assign sum_im_next = !accumulate         ? sum_im_q
+                     : rotated_subtract_q  ? sum_im_q - rotated_im_q
+                     :                       sum_im_q + rotated_im_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -583,16 +594,16 @@ module adaptation
       near_im_q <= '0;
       far_re_q  <= '0;
       far_im_q  <= '0;
-    end else if (result_valid_q && result_rotate_back_q) begin
+    end else if (rotated_valid_q && rotated_rotate_back_q) begin
       near_re_q <= far_re_q;
       near_im_q <= far_im_q;
-      far_re_q  <= result_re_q[15:0];
-      far_im_q  <= result_im_q[15:0];
+      far_re_q  <= rotated_re_q[15:0];
+      far_im_q  <= rotated_im_q[15:0];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Read issue and the three-cycle memory latency
+  // Read issue, the memory latency and the data register
   // ---------------------------------------------------------------------------
   carrier_map u_carrier_map (
     .dab_mode        (1'b0),
@@ -655,20 +666,27 @@ module adaptation
   assign buffer_read_enable  = issue_valid_q;
   assign buffer_read_address = issue_address_q;
 
-  logic [2:0] delay_valid_q;
-  logic [4:0] delay_flags_q [3];
+  localparam int DELAY_STAGES = READ_LATENCY + 1;
+  localparam int ARRIVAL      = DELAY_STAGES - 1;
+
+  logic [ARRIVAL:0] delay_valid_q;
+  logic [4:0]       delay_flags_q [DELAY_STAGES];
+  logic [31:0]      buffer_word_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid_q <= '0;
-      for (int d = 0; d < 3; d++) begin
+      buffer_word_q <= '0;
+      for (int d = 0; d < DELAY_STAGES; d++) begin
         delay_flags_q[d] <= '0;
       end
     end else begin
-      delay_valid_q    <= {delay_valid_q[1:0], issue_valid_q};
+      delay_valid_q    <= {delay_valid_q[ARRIVAL-1:0], issue_valid_q};
+      buffer_word_q    <= buffer_read_data;
       delay_flags_q[0] <= {issue_pilot_q, issue_inverted_q, issue_data_q, issue_fraction_q};
-      delay_flags_q[1] <= delay_flags_q[0];
-      delay_flags_q[2] <= delay_flags_q[1];
+      for (int d = 1; d < DELAY_STAGES; d++) begin
+        delay_flags_q[d] <= delay_flags_q[d-1];
+      end
     end
   end
 
@@ -686,12 +704,12 @@ module adaptation
     .dab_mode        (dab_q),
     .constellation   (constellation_q),
     .gain_exponent   (exponent_q),
-    .arrive_valid    (delay_valid_q[2] & is_residual),
-    .arrive_pilot    (delay_flags_q[2][4]),
-    .arrive_inverted (delay_flags_q[2][3]),
-    .arrive_data     (delay_flags_q[2][2]),
-    .arrive_fraction (delay_flags_q[2][1:0]),
-    .buffer_word     (buffer_read_data),
+    .arrive_valid    (delay_valid_q[ARRIVAL] & is_residual),
+    .arrive_pilot    (delay_flags_q[ARRIVAL][4]),
+    .arrive_inverted (delay_flags_q[ARRIVAL][3]),
+    .arrive_data     (delay_flags_q[ARRIVAL][2]),
+    .arrive_fraction (delay_flags_q[ARRIVAL][1:0]),
+    .buffer_word     (buffer_word_q),
     .near_re         (near_re_q),
     .near_im         (near_im_q),
     .far_re          (far_re_q),
@@ -770,15 +788,32 @@ module adaptation
 
   assign tap_read_index = tap_read_index_q;
 
+  // Tap values arrive with the raw buffer word and are registered beside it
+  logic [4:0]                  update_index_q;
+  logic signed [TAP_WIDTH-1:0] tap_i_q;
+  logic signed [TAP_WIDTH-1:0] tap_q_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_index_q <= '0;
+      tap_i_q        <= '0;
+      tap_q_q        <= '0;
+    end else begin
+      update_index_q <= tap_read_index_q - 5'd1;
+      tap_i_q        <= tap_read_i;
+      tap_q_q        <= tap_read_q;
+    end
+  end
+
   adapt_tap_update u_tap_update (
     .clk              (clk),
     .rst_n            (rst_n),
     .mu               (mu_q),
-    .update_valid     (delay_valid_q[2] & ~is_residual),
-    .update_index     (tap_read_index_q - 5'd1),
-    .correlation_word (buffer_read_data),
-    .tap_i            (tap_read_i),
-    .tap_q            (tap_read_q),
+    .update_valid     (delay_valid_q[ARRIVAL] & ~is_residual),
+    .update_index     (update_index_q),
+    .correlation_word (buffer_word_q),
+    .tap_i            (tap_i_q),
+    .tap_q            (tap_q_q),
     .tap_write_enable (tap_write_enable),
     .tap_write_index  (tap_write_index),
     .tap_write_i      (tap_write_i),

@@ -125,20 +125,26 @@ module demod_capture
   // ---------------------------------------------------------------------------
   // Buffer reads, the old sample first and the old product label second
   // ---------------------------------------------------------------------------
+  // Requests leave from registers, so the old sample arrives at step 4 and
+  // the label at step 5.
   logic acquiring;
   logic need_old_sample;
 
   assign acquiring       = state != TRACK && state != FILL;
   assign need_old_sample = acquiring || correlate;
 
-  always_comb begin
-    capture_read_enable  = 1'b0;
-    capture_read_address = write_address;
-    if (step_active && step == 4'd0) begin
-      capture_read_enable  = need_old_sample;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_read_enable  <= 1'b0;
+      capture_read_address <= '0;
+    end else if (step_active && step == 4'd0) begin
+      capture_read_enable  <= need_old_sample;
+      capture_read_address <= write_address;
     end else if (step_active && step == 4'd1) begin
-      capture_read_enable  = acquiring;
-      capture_read_address = write_address - {1'b0, guard_length};
+      capture_read_enable  <= acquiring;
+      capture_read_address <= write_address - {1'b0, guard_length};
+    end else begin
+      capture_read_enable  <= 1'b0;
     end
   end
 
@@ -153,10 +159,10 @@ module demod_capture
       old_q     <= '0;
       leaving_i <= '0;
       leaving_q <= '0;
-    end else if (step_active && step == 4'd3) begin
+    end else if (step_active && step == 4'd4) begin
       old_i     <= capture_read_data[I_MSB:I_LSB];
       old_q     <= capture_read_data[Q_MSB:Q_LSB];
-    end else if (step_active && step == 4'd4) begin
+    end else if (step_active && step == 4'd5) begin
       leaving_i <= acquiring ? capture_read_data[LABEL_LSB+1:LABEL_LSB] : 2'sd0;
       leaving_q <= acquiring ? capture_read_data[LABEL_LSB+3:LABEL_LSB+2] : 2'sd0;
     end
@@ -200,13 +206,26 @@ module demod_capture
   logic signed [1:0] stored_i;
   logic signed [1:0] stored_q;
 
-  // Labels stay zero while the delay line fills, so the sliding sum starts exact
-  assign stored_i = state == FILL || state == TRACK ? 2'sd0 : product_i;
-  assign stored_q = state == FILL || state == TRACK ? 2'sd0 : product_q;
+  logic write_step;
 
-  assign capture_write_enable  = step_active && step == 4'd6;
-  assign capture_write_address = write_address;
-  assign capture_write_data    = {2'b00, stored_q, stored_i, sample_i, sample_q};
+  // Labels stay zero while the delay line fills, so the sliding sum starts exact
+  assign stored_i   = state == FILL || state == TRACK ? 2'sd0 : product_i;
+  assign stored_q   = state == FILL || state == TRACK ? 2'sd0 : product_q;
+  assign write_step = step_active && step == 4'd7;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_write_enable  <= 1'b0;
+      capture_write_address <= '0;
+      capture_write_data    <= '0;
+    end else begin
+      capture_write_enable <= write_step;
+      if (write_step) begin
+        capture_write_address <= write_address;
+        capture_write_data    <= {2'b00, stored_q, stored_i, sample_i, sample_q};
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Sliding sign correlation (acquisition) and guard sum (tracking)
@@ -216,7 +235,7 @@ module demod_capture
   logic [11:0]        metric;
   logic               product_step;
 
-  assign product_step = step_active && step == 4'd5;
+  assign product_step = step_active && step == 4'd6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,7 +250,15 @@ module demod_capture
     end
   end
 
-  assign metric = (sign_sum_i[11] ? -sign_sum_i : sign_sum_i) + (sign_sum_q[11] ? -sign_sum_q : sign_sum_q);
+  // The sums change at step 6 and the metric is read at step 6 or 10 of a
+  // later sample, so a registered copy is always up to date where it is used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metric <= '0;
+    end else begin
+      metric <= (sign_sum_i[11] ? -sign_sum_i : sign_sum_i) + (sign_sum_q[11] ? -sign_sum_q : sign_sum_q);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Full-precision guard correlation for the frequency error
@@ -242,16 +269,16 @@ module demod_capture
   logic signed [22:0] correlation_i;
   logic signed [22:0] correlation_q;
 
-  // Steps 6 to 9 form I I', Q Q', Q I' and I Q'
-  always_comb begin
-    multiplicand = step == 4'd7 || step == 4'd8 ? sample_q[12:6] : sample_i[12:6];
-    multiplier   = step == 4'd6 || step == 4'd8 ? old_i[12:6] : old_q[12:6];
-  end
-
+  // Steps 6 to 9 form I I', Q Q', Q I' and I Q'. The operands are chosen a
+  // step ahead into registers, to keep the step decode out of the multiplier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      multiplicand    <= '0;
+      multiplier      <= '0;
       partial_product <= '0;
     end else begin
+      multiplicand    <= step == 4'd6 || step == 4'd7 ? sample_q[12:6] : sample_i[12:6];
+      multiplier      <= step == 4'd5 || step == 4'd7 ? old_i[12:6] : old_q[12:6];
       partial_product <= multiplicand * multiplier;
     end
   end
@@ -440,7 +467,7 @@ module demod_capture
           default: state <= FILL;
         endcase
 
-      end else if (state != TRACK && capture_write_enable) begin
+      end else if (state != TRACK && write_step) begin
 
         // Delay line advances after the write
         write_address <= write_address + 11'd1;

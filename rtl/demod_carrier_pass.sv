@@ -41,14 +41,17 @@ module demod_carrier_pass
   input  logic                   label_write_ready
 );
 
-  localparam int FIFO_DEPTH = 11;
+  localparam int FIFO_DEPTH = 13;
+  localparam int TAG_STAGES = READ_LATENCY + 2;
+  localparam int LAST_TAG   = TAG_STAGES - 1;
 
   // ---------------------------------------------------------------------------
   // Output FIFO and issue credit
   // ---------------------------------------------------------------------------
   // Buffer and channel reads cannot stall, so a read is issued only when the
-  // FIFO has room for every result still in flight. Eleven entries cover the
-  // nine cycles from read to FIFO and the pop, so the pass can issue every cycle.
+  // FIFO has room for every result still in flight. Thirteen entries cover the
+  // eleven cycles from read to FIFO and the pop, so the pass can issue every
+  // cycle. The output register behind the FIFO is not counted.
   logic [6:0]  fifo_entry [FIFO_DEPTH];
   logic [3:0]  fifo_read_pointer;
   logic [3:0]  fifo_write_pointer;
@@ -155,8 +158,10 @@ module demod_carrier_pass
   logic        dab_walk_done;
   logic        dab_finished;
 
+  logic label_held;
+
   assign dab_finished = dab_running && dab_walk_done && !group_active && in_flight == 4'd0
-                     && fifo_count == 4'd0 && !pending_write && !cancel;
+                     && fifo_count == 4'd0 && !label_held && !pending_write && !cancel;
   assign group_start = dab_running && !group_active && !dab_walk_done
                     && committed <= 5'(FIFO_DEPTH - 3);
   assign dab_issue   = group_start || group_active;
@@ -214,23 +219,65 @@ module demod_carrier_pass
   // ---------------------------------------------------------------------------
   // Reads
   // ---------------------------------------------------------------------------
+  logic        memory_enable;
+  logic        memory_write;
+  logic [8:0]  memory_address;
 
   always_comb begin
-    read_enable        = issue;
-    read_address       = dab_running ? dab_address : position_address;
-    channel_enable     = data_issue || group_start || pending_write;
-    channel_write      = !data_issue && !group_start && pending_write;
-    channel_address    = channel_write ? write_group : (dab_running ? group : position_grid_index[9:1]);
-    channel_write_data = {4'd0, new_entry, new_entry, new_entry};
-    channel_write_mask = {4'd0, 60'hfffff << (20 * write_entry)};
+    read_enable    = issue;
+    read_address   = dab_running ? dab_address : position_address;
+    memory_enable  = data_issue || group_start || pending_write;
+    memory_write   = !data_issue && !group_start && pending_write;
+    memory_address = memory_write ? write_group : (dab_running ? group : position_grid_index[9:1]);
+  end
+
+  // Buffer data comes two cycles later than channel data, because the buffer
+  // request and its data are registered at the demodulator boundary. Every
+  // channel memory access is delayed by the same two cycles, so reads and
+  // DAB write-backs keep their order.
+  logic        delay_enable [2];
+  logic        delay_write [2];
+  logic [8:0]  delay_address [2];
+  logic [19:0] delay_entry [2];
+  logic [1:0]  delay_position [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 2; n++) begin
+        delay_enable[n]   <= 1'b0;
+        delay_write[n]    <= 1'b0;
+        delay_address[n]  <= '0;
+        delay_entry[n]    <= '0;
+        delay_position[n] <= '0;
+      end
+    end else begin
+      delay_enable[0]   <= memory_enable;
+      delay_write[0]    <= memory_write;
+      delay_address[0]  <= memory_address;
+      delay_entry[0]    <= new_entry;
+      delay_position[0] <= write_entry;
+      delay_enable[1]   <= delay_enable[0];
+      delay_write[1]    <= delay_write[0];
+      delay_address[1]  <= delay_address[0];
+      delay_entry[1]    <= delay_entry[0];
+      delay_position[1] <= delay_position[0];
+    end
+  end
+
+  always_comb begin
+    channel_enable     = delay_enable[1];
+    channel_write      = delay_write[1];
+    channel_address    = delay_address[1];
+    channel_write_data = {4'd0, delay_entry[1], delay_entry[1], delay_entry[1]};
+    channel_write_mask = {4'd0, 60'hfffff << (20 * delay_position[1])};
   end
 
   // ---------------------------------------------------------------------------
-  // Request tags, three cycles to the data
+  // Request tags, to the registered data
   // ---------------------------------------------------------------------------
-  logic [9:0]  request_tag;
-  logic [9:0]  tag_delay [3];
-  logic [2:0]  valid_delay;
+  logic [9:0]        request_tag;
+  logic [9:0]        tag_delay [TAG_STAGES];
+  logic [LAST_TAG:0] valid_delay;
 
   // {imaginary, entry, offset, tag}
   assign request_tag = dab_running
@@ -241,14 +288,15 @@ module demod_carrier_pass
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < TAG_STAGES; n++) begin
         tag_delay[n] <= '0;
       end
     end else begin
-      valid_delay  <= {valid_delay[1:0], issue && !cancel};
+      valid_delay  <= {valid_delay[LAST_TAG-1:0], issue && !cancel};
       tag_delay[0] <= request_tag;
-      tag_delay[1] <= tag_delay[0];
-      tag_delay[2] <= tag_delay[1];
+      for (int n = 1; n < TAG_STAGES; n++) begin
+        tag_delay[n] <= tag_delay[n-1];
+      end
     end
   end
 
@@ -271,15 +319,15 @@ module demod_carrier_pass
   demod_equalizer u_equalizer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .in_valid        (valid_delay[2]),
+    .in_valid        (valid_delay[LAST_TAG]),
     .in_dab          (dab_running),
-    .in_imaginary    (tag_delay[2][9]),
+    .in_imaginary    (tag_delay[LAST_TAG][9]),
     .in_word         (read_data),
     .in_channel      (channel_read_data),
-    .in_entry        (tag_delay[2][8:7]),
-    .in_offset       (tag_delay[2][6:5]),
+    .in_entry        (tag_delay[LAST_TAG][8:7]),
+    .in_offset       (tag_delay[LAST_TAG][6:5]),
     .gain_exponent   (gain_exponent),
-    .in_tag          (tag_delay[2][4:0]),
+    .in_tag          (tag_delay[LAST_TAG][4:0]),
     .stage1_valid    (stage1_valid),
     .stage1_stored_i (stage1_stored_i),
     .stage1_stored_q (stage1_stored_q),
@@ -366,10 +414,10 @@ module demod_carrier_pass
       new_entry     <= {stage1_stored_i, stage1_stored_q};
       write_entry   <= stage1_tag[1:0];
       pending_write <= 1'b1;
-      if (channel_write && write_entry == 2'd2) begin
+      if (memory_write && write_entry == 2'd2) begin
         write_group <= write_group + 9'd1;
       end
-    end else if (channel_write) begin
+    end else if (memory_write) begin
       pending_write <= 1'b0;
       if (write_entry == 2'd2) begin
         write_group <= write_group + 9'd1;
@@ -378,7 +426,7 @@ module demod_carrier_pass
   end
 
   entry_not_lost : assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage1_valid && dab_running && !stage1_tag[2] && pending_write && !channel_write));
+    !(stage1_valid && dab_running && !stage1_tag[2] && pending_write && !memory_write));
 
   // ---------------------------------------------------------------------------
   // DAB label address
@@ -397,17 +445,44 @@ module demod_carrier_pass
   end
 
   // ---------------------------------------------------------------------------
-  // Outputs
+  // Output register
   // ---------------------------------------------------------------------------
-  assign soft_valid          = !dab_mode && fifo_count != 4'd0;
-  assign soft_value          = fifo_head[4:0];
-  assign soft_last           = fifo_head[5];
-  assign soft_first          = fifo_head[6];
-  assign label_write_enable  = dab_mode && fifo_count != 4'd0;
-  assign label_write_address = dab_buffer_address(label_index);
+  // The FIFO head moves into the output register whenever it is empty or its
+  // word is taken, so every output of the pass comes from a register.
+  logic        soft_held;
+  logic        output_free;
+  logic [6:0]  output_word;
+  logic [10:0] output_address;
+
+  assign output_free = !(soft_held || label_held) || (soft_held && soft_ready)
+                    || (label_held && label_write_ready);
+  assign fifo_pop    = fifo_count != 4'd0 && output_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_held      <= 1'b0;
+      label_held     <= 1'b0;
+      output_word    <= '0;
+      output_address <= '0;
+    end else if (cancel) begin
+      soft_held      <= 1'b0;
+      label_held     <= 1'b0;
+    end else if (output_free) begin
+      soft_held      <= fifo_count != 4'd0 && !dab_mode;
+      label_held     <= fifo_count != 4'd0 && dab_mode;
+      output_word    <= fifo_head;
+      output_address <= dab_buffer_address(label_index);
+    end
+  end
+
+  assign soft_valid          = soft_held;
+  assign soft_value          = output_word[4:0];
+  assign soft_last           = output_word[5];
+  assign soft_first          = output_word[6];
+  assign label_write_enable  = label_held;
+  assign label_write_address = output_address;
   assign label_write_mask    = 6'b000111;
-  assign label_write_bits    = {3'b000, fifo_head[2:0]};
-  assign fifo_pop            = fifo_count != 4'd0 && (dab_mode ? label_write_ready : soft_ready);
+  assign label_write_bits    = {3'b000, output_word[2:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -28,7 +28,8 @@ module demod_channel_estimator
 );
 
   localparam logic [9:0] LAST_GRID_INDEX = 10'd568;
-  localparam int         DRAIN_CYCLES    = 7;
+  localparam int         TAG_STAGES      = READ_LATENCY + 2;
+  localparam int         DRAIN_CYCLES    = 9;
 
   // ---------------------------------------------------------------------------
   // Grid walk
@@ -38,7 +39,7 @@ module demod_channel_estimator
   logic [9:0]  grid_index;
   logic [10:0] carrier;
   logic        hold;
-  logic [2:0]  drain;
+  logic [3:0]  drain;
   logic        draining;
 
   logic        carrier_active;
@@ -118,31 +119,34 @@ module demod_channel_estimator
         end
       end
     end else if (draining) begin
-      drain    <= drain + 3'd1;
-      draining <= drain != 3'(DRAIN_CYCLES - 1);
+      drain    <= drain + 4'd1;
+      draining <= drain != 4'(DRAIN_CYCLES - 1);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Read tags, three cycles to the data
+  // Read tags, to the registered data
   // ---------------------------------------------------------------------------
-  logic [2:0] tag_valid;
-  logic [9:0] tag_index [3];
-  logic [2:0] tag_inverted;
+  localparam int LAST_TAG = TAG_STAGES - 1;
+
+  logic [LAST_TAG:0] tag_valid;
+  logic [LAST_TAG:0] tag_inverted;
+  logic [9:0]        tag_index [TAG_STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid    <= '0;
       tag_inverted <= '0;
-      for (int n = 0; n < 3; n++) begin
+      for (int n = 0; n < TAG_STAGES; n++) begin
         tag_index[n] <= '0;
       end
     end else begin
-      tag_valid    <= {tag_valid[1:0], issue};
-      tag_inverted <= {tag_inverted[1:0], pilot_inverted};
+      tag_valid    <= {tag_valid[LAST_TAG-1:0], issue};
+      tag_inverted <= {tag_inverted[LAST_TAG-1:0], pilot_inverted};
       tag_index[0] <= grid_index;
-      tag_index[1] <= tag_index[0];
-      tag_index[2] <= tag_index[1];
+      for (int n = 1; n < TAG_STAGES; n++) begin
+        tag_index[n] <= tag_index[n-1];
+      end
     end
   end
 
@@ -176,12 +180,28 @@ module demod_channel_estimator
   logic [12:0] magnitude_i;
   logic [12:0] magnitude_q;
   logic [13:0] level;
+  logic [13:0] level_q;
+  logic        level_valid;
+  logic [1:0]  level_phase;
 
   assign magnitude_i = magnitude(data_i);
   assign magnitude_q = magnitude(data_q);
   assign level       = magnitude_i > magnitude_q
                      ? 14'(magnitude_i) + 14'(magnitude_q[12:1])
                      : 14'(magnitude_q) + 14'(magnitude_i[12:1]);
+
+  // The level is registered before the sums, which close one cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_q     <= '0;
+      level_valid <= 1'b0;
+      level_phase <= '0;
+    end else begin
+      level_q     <= level;
+      level_valid <= searching && tag_valid[LAST_TAG];
+      level_phase <= tag_index[LAST_TAG][1:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,8 +212,8 @@ module demod_channel_estimator
       for (int n = 0; n < 4; n++) begin
         phase_energy[n] <= '0;
       end
-    end else if (searching && tag_valid[2]) begin
-      phase_energy[tag_index[2][1:0]] <= phase_energy[tag_index[2][1:0]] + 21'(level);
+    end else if (level_valid) begin
+      phase_energy[level_phase] <= phase_energy[level_phase] + 21'(level_q);
     end
   end
 
@@ -256,7 +276,7 @@ module demod_channel_estimator
   always_comb begin
     scaled_i  = 15'(data_i) + (15'(data_i) <<< 1);
     scaled_q  = 15'(data_q) + (15'(data_q) <<< 1);
-    if (tag_inverted[2]) begin
+    if (tag_inverted[LAST_TAG]) begin
       scaled_i = -scaled_i;
       scaled_q = -scaled_q;
     end
@@ -270,11 +290,11 @@ module demod_channel_estimator
       estimate_valid <= 1'b0;
       second_write   <= 1'b0;
     end else begin
-      estimate_valid <= !searching && tag_valid[2];
+      estimate_valid <= !searching && tag_valid[LAST_TAG];
       second_write   <= estimate_valid && estimate_index[0] == 1'b0 && estimate_index != 10'd0;
-      if (tag_valid[2]) begin
+      if (tag_valid[LAST_TAG]) begin
         estimate       <= {saturate_10(scaled_i >>> gain_exponent), saturate_10(scaled_q >>> gain_exponent)};
-        estimate_index <= tag_index[2];
+        estimate_index <= tag_index[LAST_TAG];
       end
     end
   end
@@ -302,7 +322,7 @@ module demod_channel_estimator
   // ---------------------------------------------------------------------------
   logic finishing;
 
-  assign finishing = draining && drain == 3'(DRAIN_CYCLES - 1);
+  assign finishing = draining && drain == 4'(DRAIN_CYCLES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -110,30 +110,35 @@ module demod_position
   logic [2:0] stream;
   logic [2:0] stream_chunk_offset;
   logic [2:0] word_chunk;
+  logic [2:0] next_slot;
 
-  always_comb begin
-    case (constellation)
-      QAM_4: stream = bit_slot;
+  // Sub-stream of a bit slot, kept in a register beside the slot, so that the
+  // constellation stays out of the pointer update
+  function automatic logic [2:0] stream_of(input logic [1:0] kind, input logic [2:0] slot);
+    case (kind)
+      QAM_4: return slot;
       QAM_16: begin
-        case (bit_slot)
-          3'd0:    stream = 3'd0;
-          3'd1:    stream = 3'd2;
-          3'd2:    stream = 3'd1;
-          default: stream = 3'd3;
+        case (slot)
+          3'd0:    return 3'd0;
+          3'd1:    return 3'd2;
+          3'd2:    return 3'd1;
+          default: return 3'd3;
         endcase
       end
       default: begin
-        case (bit_slot)
-          3'd0:    stream = 3'd0;
-          3'd1:    stream = 3'd2;
-          3'd2:    stream = 3'd4;
-          3'd3:    stream = 3'd1;
-          3'd4:    stream = 3'd3;
-          default: stream = 3'd5;
+        case (slot)
+          3'd0:    return 3'd0;
+          3'd1:    return 3'd2;
+          3'd2:    return 3'd4;
+          3'd3:    return 3'd1;
+          3'd4:    return 3'd3;
+          default: return 3'd5;
         endcase
       end
     endcase
-  end
+  endfunction
+
+  assign next_slot = bit_slot != last_slot ? bit_slot + 3'd1 : 3'd0;
 
   always_comb begin
     case (stream)
@@ -238,6 +243,7 @@ module demod_position
       chunk_step <= '0;
       chunk_word <= '0;
       bit_slot   <= '0;
+      stream     <= '0;
       walk_done  <= 1'b0;
       for (int n = 0; n < 6; n++) begin
         pointer[n] <= '0;
@@ -247,13 +253,13 @@ module demod_position
       chunk_step <= '0;
       chunk_word <= '0;
       bit_slot   <= '0;
+      stream     <= '0;
       walk_done  <= 1'b0;
     end else if (produce) begin
       pointer[stream] <= next_word(current_word);
-      if (bit_slot != last_slot) begin
-        bit_slot <= bit_slot + 3'd1;
-      end else begin
-        bit_slot <= '0;
+      bit_slot        <= next_slot;
+      stream          <= stream_of(constellation, next_slot);
+      if (bit_slot == last_slot) begin
         if (chunk_word != 5'd20) begin
           chunk_word <= chunk_word + 5'd1;
         end else begin

@@ -69,6 +69,33 @@ module demodulator
 );
 
   // ---------------------------------------------------------------------------
+  // Configuration, registered on arrival
+  // ---------------------------------------------------------------------------
+  // The register file lies across the die, so its bits start here at a local
+  // register. A change takes effect one cycle later.
+  logic       dab_q;
+  logic [1:0] guard_q;
+  logic [1:0] constellation_q;
+  logic       acquire_q;
+  logic       adapt_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dab_q           <= 1'b0;
+      guard_q         <= '0;
+      constellation_q <= '0;
+      acquire_q       <= 1'b0;
+      adapt_enable_q  <= 1'b0;
+    end else begin
+      dab_q           <= dab_mode;
+      guard_q         <= guard;
+      constellation_q <= constellation;
+      acquire_q       <= acquire;
+      adapt_enable_q  <= adapt_enable;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Capture writer and guard correlator
   // ---------------------------------------------------------------------------
   logic       symbol_end;
@@ -78,9 +105,9 @@ module demodulator
   demod_capture u_capture (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .dab_mode               (dab_mode),
-    .guard                  (guard),
-    .acquire                (acquire),
+    .dab_mode               (dab_q),
+    .guard                  (guard_q),
+    .acquire                (acquire_q),
     .capture_valid          (capture_valid),
     .capture_i              (capture_i),
     .capture_q              (capture_q),
@@ -113,9 +140,9 @@ module demodulator
   demod_sequencer u_sequencer (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .dab_mode               (dab_mode),
-    .acquire                (acquire),
-    .adapt_enable           (adapt_enable),
+    .dab_mode               (dab_q),
+    .acquire                (acquire_q),
+    .adapt_enable           (adapt_enable_q),
     .symbol_end             (symbol_end),
     .symbol_end_frame_index (symbol_end_frame_index),
     .timing_lost            (timing_lost),
@@ -152,6 +179,21 @@ module demodulator
   );
 
   // ---------------------------------------------------------------------------
+  // Buffer read data, registered on arrival
+  // ---------------------------------------------------------------------------
+  // With the request register above, both passes see their data
+  // READ_LATENCY + 2 cycles after they issue a read.
+  logic [31:0] read_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_q <= '0;
+    end else begin
+      read_data_q <= demod_read_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Pilot channel estimator
   // ---------------------------------------------------------------------------
   logic        pilot_read_enable;
@@ -164,7 +206,7 @@ module demodulator
   demod_channel_estimator u_channel_estimator (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .dab_mode              (dab_mode),
+    .dab_mode              (dab_q),
     .symbol_phase          (demod_symbol_phase),
     .search_start          (search_start),
     .search_done           (search_done),
@@ -174,7 +216,7 @@ module demodulator
     .pilot_done            (pilot_done),
     .read_enable           (pilot_read_enable),
     .read_address          (pilot_read_address),
-    .read_data             (demod_read_data),
+    .read_data             (read_data_q),
     .channel_write_enable  (pilot_channel_write),
     .channel_write_address (pilot_channel_address),
     .channel_write_data    (pilot_channel_data),
@@ -196,8 +238,8 @@ module demodulator
   demod_carrier_pass u_carrier_pass (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .dab_mode            (dab_mode),
-    .constellation       (constellation),
+    .dab_mode            (dab_q),
+    .constellation       (constellation_q),
     .symbol_phase        (demod_symbol_phase),
     .gain_exponent       (gain_exponent),
     .cancel              (symbol_boundary),
@@ -207,7 +249,7 @@ module demodulator
     .dqpsk_done          (dqpsk_done),
     .read_enable         (carrier_read_enable),
     .read_address        (carrier_read_address),
-    .read_data           (demod_read_data),
+    .read_data           (read_data_q),
     .channel_enable      (carrier_channel_enable),
     .channel_write       (carrier_channel_write),
     .channel_address     (carrier_channel_address),
@@ -226,8 +268,15 @@ module demodulator
     .label_write_ready   (label_write_ready)
   );
 
-  assign demod_read_enable  = pilot_read_enable || carrier_read_enable;
-  assign demod_read_address = pilot_read_enable ? pilot_read_address : carrier_read_address;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      demod_read_enable  <= 1'b0;
+      demod_read_address <= '0;
+    end else begin
+      demod_read_enable  <= pilot_read_enable || carrier_read_enable;
+      demod_read_address <= pilot_read_enable ? pilot_read_address : carrier_read_address;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Channel memory

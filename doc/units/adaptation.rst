@@ -35,6 +35,8 @@ The ports of ``adaptation`` are listed below. Every output is driven from a
 register or from register bits alone, except ``busy``, which is an OR of
 registers. The configuration inputs (``dab_mode`` to ``gain_exponent``) and
 ``symbol_phase`` are registered when a pass starts and are held until it ends.
+buffer_read_data, tap_read_i and tap_read_q are registered on arrival, before
+any logic uses them.
 
 ======================== ===== ====== =========================================
 Port                     Dir   Width  Function
@@ -162,8 +164,9 @@ DAB, label bit 2 set            (s_i + j s_q) conj(3C) / 8 with the  No
 DAB, label bit 2 clear          0                                    No
 =============================== ==================================== ==========
 
-The carrier count starts 28 cycles after residual_start, when the first two
-smoothed estimates are ready. Each word is written back 7 cycles after its
+The carrier count starts 27 cycles after residual_start, so that each word
+reaches the residual stage from its arrival register when the first two
+smoothed estimates are ready. Each word is written back 8 cycles after its
 read, so no cycle reads and writes one address. If residual_start is high in
 cycle 0, the last product is presented in cycle 2,084 and residual_done and
 the new RESIDUAL_POWER appear in cycle 2,089, in both standards.
@@ -199,6 +202,13 @@ for the operation that uses it three cycles later, 1,113 reads per pass. The
 memory holds no writes during the pass, so an entry removed from the window
 gives exactly the derotated value that was added.
 
+Each operation is registered with its angle and its channel entry before the
+table and the multiplier, and the derotated result goes into the sum four
+cycles after the operation. A rotation back reads the sum one cycle after its
+operation. The operation three cycles before a rotation back is always the
+previous rotation back, which adds nothing, so each rotation back sees
+exactly the entries of its window.
+
 Every tap lag must lie beyond the delays that the smoothing passes, or that
 tap sees little of its echo and drifts. In DVB-T the first tap lag is
 BULK_DELAY + 3 samples, so BULK_DELAY must be at least 19. A donor echo later
@@ -223,7 +233,7 @@ The offsets are the constants DVBT_LAG_OFFSET and DAB_LAG_OFFSET in
 
 The pass reads the TAPS lags in consecutive cycles and the active tap two
 cycles after each read. If lag_start is high in cycle 0, tap k is written in
-cycle 6 + k, adapt_done is high in cycle 22 for 16 taps, and tap_commit is high
+cycle 7 + k, adapt_done is high in cycle 23 for 16 taps, and tap_commit is high
 in the cycle after the next cycle in which symbol_boundary is high.
 
 9.6.7 Gated clock
@@ -253,7 +263,7 @@ symbol_boundary in the cycle of the    The commit waits for the next boundary
 last tap write
 symbol_boundary during the lag pass    No commit, the commit waits for the
                                        boundary after adapt_done
-Read and write of one buffer address   Never in one cycle (7 cycles apart)
+Read and write of one buffer address   Never in one cycle (8 cycles apart)
 ====================================== ========================================
 
 9.6.9 Reset

@@ -35,10 +35,11 @@ Module                         Contents
 2. Ports
 ========
 
-The ports are those that the core connects. Every output is driven from a
-register except the buffer and channel-memory request fields and the DAB label
-address, which are decoded from registers in the same cycle. channel_read_data
-is loaded only in the cycle after a read and holds across writes.
+The ports are those that the core connects. Every output is driven straight
+from a register. The configuration inputs (dab_mode, guard, constellation,
+acquire and adapt_enable) and demod_read_data are registered on arrival, so a
+configuration change takes effect one cycle later. channel_read_data is loaded
+only in the cycle after a read and holds across writes.
 
 =========================  ====  =====  ==============================================
 Port                       Dir   Width  Description
@@ -152,7 +153,7 @@ symbol is symbol 3 of the frame.
 
 Each symbol starts at address 2,048 - G, so the guard samples land on the
 addresses of the last G useful samples. Before each of those useful samples is
-written, its address is read (three cycles of read latency, the write six
+written, its address is read (three cycles of read latency, the write seven
 cycles after the read) and the product with the guard sample is accumulated as
 a sign-sign sum and in full precision (the upper 7 bits of each operand, 23-bit
 sums). The first G/8 of these products are left out of the full-precision sums,
@@ -178,14 +179,17 @@ The per-sample sequence is listed below, in cycles after capture_valid.
 =====  ==========================================================
 Cycle  Action
 =====  ==========================================================
-0      Read of the write address (old sample)
-1      Read of the write address minus G (acquisition only)
-3, 4   Read data returned
-5      Sign-sign product, window sums
-6      Capture write
+1      Read of the write address (old sample) at the port
+2      Read of the write address minus G (acquisition only)
+4, 5   Read data returned
+6      Sign-sign product, window sums
 7-10   Full-precision products and sums
+8      Capture write at the port
 10     Tracking address advance; CORDIC start after the last sample
 =====  ==========================================================
+
+The requests are decided one cycle before they appear at the port, and the
+multiplier operands are selected one step ahead into registers.
 
 4.3 Scattered-pilot phase
 -------------------------
@@ -225,8 +229,8 @@ adapt_symbol_valid
 Inverse done                                   lag_start
 =============================================  ==========================================
 
-symbol_boundary is asserted one cycle after the last capture write of the symbol
-has landed. adapt_symbol_valid is set at a boundary when the symbol that moves
+symbol_boundary is asserted after the last capture write of the symbol has
+landed. adapt_symbol_valid is set at a boundary when the symbol that moves
 into the adapt buffer was labelled (DVB-T: the regenerator reported regen_done;
 DAB: the DQPSK pass ran with a valid reference on a frame symbol 2 or later),
 locked is high and adapt_enable is set.
@@ -238,14 +242,14 @@ cycles from the boundary. The figures do not depend on the guard interval.
 Step                           Cycles
 =============================  ==========
 Forward transform done         11,344
-Pilot pass done                12,076
-Last soft value                22,299
-regen_done                     22,904
+Pilot pass done                12,078
+Last soft value                22,304
+regen_done                     22,910
 =============================  ==========
 
 The period that carries the inverse transform ends with adapt_done at 22,791
 cycles, when the residual pass takes 2,100 cycles. At QPSK rate 1/2 the last
-soft value leaves at 15,252 cycles. In DAB the DQPSK pass takes 3,083 cycles
+soft value leaves at 15,257 cycles. In DAB the DQPSK pass takes 3,083 cycles
 after the forward transform.
 
 5.2 DVB-T data pass on even symbols only
@@ -280,7 +284,7 @@ adapt_done, regen_done, DQPSK completion and final pilot pass records the
 counter. When no step is open, symbol_cycles_last takes the last recorded value
 and symbol_cycles_max keeps the largest since reset. A step still open at the
 next boundary sets both to 65,535. The busiest period (section 5.1) ends at
-22,904 cycles, 1,674 cycles inside the shortest DVB-T symbol of 24,578 cycles.
+22,910 cycles, 1,668 cycles inside the shortest DVB-T symbol of 24,578 cycles.
 
 6. Pilot Channel Estimator
 ==========================
@@ -294,7 +298,10 @@ g > 0, at entry 2 of word g/2 - 1, with bit-masked writes. Each grid point holds
 its newest pilot, so the grid combines the last four symbols. This update is a
 single assignment in ``demod_channel_estimator`` (labelled "Estimate update")
 so that a time or frequency smoothing step can be inserted there. A pass takes
-569 cycles plus one per two-word pilot and seven cycles of drain.
+569 cycles plus one per two-word pilot and nine cycles of drain. The buffer
+request and its data are registered at the unit boundary, so the data of a
+read arrives five cycles after the walk issues it. In the phase search the
+carrier level is registered before it is added to its phase sum.
 
 7. Data Pass
 ============
@@ -351,10 +358,16 @@ levels 3 and 5).
 ---------------------------
 
 Buffer and channel reads cannot be stalled, so a read is issued only when the
-11-entry output FIFO has room for every result in flight. The latency from a
-read to the FIFO is nine cycles (three of read latency, four equalizer stages
-and two soft demapper stages), and one more entry covers the cycle in which the
-head is taken, so the pass can issue every cycle. At most one coded bit is
+13-entry output FIFO has room for every result in flight. The latency from a
+read to the FIFO is eleven cycles (three of read latency, the request and data
+registers at the unit boundary, four equalizer stages and two soft demapper
+stages), and one more entry covers the cycle in which the head is taken, so
+the pass can issue every cycle. Every channel memory access of the pass,
+DAB write-backs included, is delayed by two cycles to stay aligned with the
+buffer data, so reads and writes keep their order. The FIFO head moves into an
+output register whenever that register is empty or its word is taken, and the
+soft and label outputs come from it. The register is not counted in the
+credit. At most one coded bit is
 issued per cycle. The regenerator stalls the pass through soft_ready, and at
 64-QAM rate 7/8 the 9,072 coded bits take 10,222 cycles.
 
@@ -397,9 +410,9 @@ Channel memory, pilot writes           A pilot with two writes holds the walk on
 Demodulate buffer read port            Phase search, pilot pass and carrier pass
                                        run one after another (assertion
                                        one_buffer_reader).
-Label port (DAB)                       A write waits in the FIFO while
-                                       label_write_ready is low.
-Capture buffer, read and write of      The read is issued six cycles before the
+Label port (DAB)                       A write waits in the output register
+                                       while label_write_ready is low.
+Capture buffer, read and write of      The read is issued seven cycles before the
 one address                            write of the same address.
 =====================================  =============================================
 
