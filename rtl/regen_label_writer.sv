@@ -33,7 +33,7 @@ module regen_label_writer
   logic        position_first;
   logic [9:0]  position_grid_index;
   logic [1:0]  position_grid_offset;
-  logic        write;
+  logic        take;
 
   demod_position u_position (
     .clk               (clk),
@@ -41,7 +41,7 @@ module regen_label_writer
     .start             (start),
     .constellation     (constellation),
     .symbol_phase_high (symbol_phase[1]),
-    .take              (write),
+    .take              (take),
     .out_valid         (position_valid),
     .out_address       (position_address),
     .out_grid_index    (position_grid_index),
@@ -52,14 +52,68 @@ module regen_label_writer
   );
 
   // ---------------------------------------------------------------------------
-  // Label write
+  // Label write register and skid
   // ---------------------------------------------------------------------------
-  assign label_write_enable  = in_valid && position_valid;
-  assign label_write_address = position_address;
-  assign label_write_mask    = LABEL_WIDTH'(1) << position_bit;
-  assign label_write_bits    = LABEL_WIDTH'(in_bit) << position_bit;
-  assign write               = label_write_enable && label_write_ready;
-  assign in_ready            = write;
-  assign last_written        = write && position_last;
+  // The write leaves a register, and a second register takes the next bit
+  // while the buffers refuse, so that label_write_ready reaches no further
+  // than these two registers.
+  logic                   skid_valid;
+  logic [10:0]            skid_address;
+  logic [LABEL_WIDTH-1:0] skid_mask;
+  logic [LABEL_WIDTH-1:0] skid_bits;
+  logic                   skid_last;
+  logic                   write_last;
+  logic                   written;
+  logic                   output_free;
+  logic [LABEL_WIDTH-1:0] take_mask;
+  logic [LABEL_WIDTH-1:0] take_bits;
+
+  assign in_ready     = position_valid && !skid_valid;
+  assign take         = in_valid && in_ready;
+  assign take_mask    = LABEL_WIDTH'(1) << position_bit;
+  assign take_bits    = LABEL_WIDTH'(in_bit) << position_bit;
+  assign written      = label_write_enable && label_write_ready;
+  assign output_free  = !label_write_enable || label_write_ready;
+  assign last_written = written && write_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      label_write_enable  <= 1'b0;
+      label_write_address <= '0;
+      label_write_mask    <= '0;
+      label_write_bits    <= '0;
+      write_last          <= 1'b0;
+      skid_valid          <= 1'b0;
+      skid_address        <= '0;
+      skid_mask           <= '0;
+      skid_bits           <= '0;
+      skid_last           <= 1'b0;
+    end else begin
+      if (output_free) begin
+        if (skid_valid) begin
+          label_write_enable  <= 1'b1;
+          label_write_address <= skid_address;
+          label_write_mask    <= skid_mask;
+          label_write_bits    <= skid_bits;
+          write_last          <= skid_last;
+          skid_valid          <= 1'b0;
+        end else if (take) begin
+          label_write_enable  <= 1'b1;
+          label_write_address <= position_address;
+          label_write_mask    <= take_mask;
+          label_write_bits    <= take_bits;
+          write_last          <= position_last;
+        end else begin
+          label_write_enable <= 1'b0;
+        end
+      end else if (take) begin
+        skid_valid   <= 1'b1;
+        skid_address <= position_address;
+        skid_mask    <= take_mask;
+        skid_bits    <= take_bits;
+        skid_last    <= position_last;
+      end
+    end
+  end
 
 endmodule

@@ -58,11 +58,9 @@ module viterbi_traceback
   // Pass selection
   // ---------------------------------------------------------------------------
   logic                  pass_active;
-  logic                  pass_first;
   logic                  pass_final;
   logic [STEP_WIDTH-1:0] pass_count;
   logic [STEP_WIDTH-1:0] read_step;
-  logic [5:0]            start_state;
   logic                  pass_done;
   logic                  pipeline_empty;
   logic [STEP_WIDTH-1:0] written;
@@ -96,16 +94,14 @@ module viterbi_traceback
   assign regular_due = (written >= SPAN_STEPS) && (!end_pending || (to_end >= SPAN_STEPS - 1'b1));
 
   // A pass starts only after the previous pass's reads have landed, because
-  // the first landing word takes the start state from a shared register.
+  // its start state is loaded into the trace register.
   assign pass_start  = !pass_active && pipeline_empty && (regular_due || end_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_active    <= 1'b0;
-      pass_first     <= 1'b0;
       pass_final     <= 1'b0;
       pass_count     <= '0;
-      start_state    <= 6'd0;
       oldest         <= '0;
       end_pending    <= 1'b0;
       end_step       <= '0;
@@ -113,23 +109,16 @@ module viterbi_traceback
     end else begin
       if (pass_start) begin
         pass_active <= 1'b1;
-        pass_first  <= 1'b1;
         if (regular_due) begin
-          start_state <= 6'd0;
-          pass_count  <= BLOCK_STEPS;
-          pass_final  <= 1'b0;
+          pass_count <= BLOCK_STEPS;
+          pass_final <= 1'b0;
         end else begin
-          start_state <= end_state_held;
           pass_count  <= (to_end >= BLOCK_STEPS) ? BLOCK_STEPS : to_end + 1'b1;
           pass_final  <= (to_end < BLOCK_STEPS);
         end
       end else if (pass_done) begin
         pass_active <= 1'b0;
         oldest      <= oldest + pass_count;
-      end
-
-      if (memory_issue) begin
-        pass_first <= 1'b0;
       end
 
       if (end_take) begin
@@ -204,37 +193,32 @@ module viterbi_traceback
   // ---------------------------------------------------------------------------
   // Read pipeline tags
   // ---------------------------------------------------------------------------
+  // The landing stage's flags are formed at issue, so that the chunk
+  // collection and the reorder see register outputs only.
   typedef struct packed {
     logic valid;
     logic pair;
     logic bank;
-    logic first;
-    logic upper_decode;
-    logic upper_chunk_end;
-    logic upper_bottom;
-    logic upper_last;
-    logic lower_decode;
-    logic lower_chunk_end;
-    logic lower_bottom;
-    logic lower_last;
+    logic push_upper;
+    logic push_lower;
+    logic chunk_end;
+    logic chunk_bottom;
+    logic last;
   } read_tag_t;
 
   read_tag_t issue_tag;
   read_tag_t macro_tag;
   read_tag_t land_tag;
 
-  assign issue_tag.valid           = memory_issue;
-  assign issue_tag.pair            = pair_issue;
-  assign issue_tag.bank            = read_step[0];
-  assign issue_tag.first           = pass_first;
-  assign issue_tag.upper_decode    = upper_decode;
-  assign issue_tag.upper_chunk_end = upper_chunk_end;
-  assign issue_tag.upper_bottom    = upper_bottom;
-  assign issue_tag.upper_last      = upper_last;
-  assign issue_tag.lower_decode    = pair_issue && lower_decode;
-  assign issue_tag.lower_chunk_end = pair_issue && lower_chunk_end;
-  assign issue_tag.lower_bottom    = pair_issue && lower_bottom;
-  assign issue_tag.lower_last      = pair_issue && lower_last;
+  assign issue_tag.valid        = memory_issue;
+  assign issue_tag.pair         = pair_issue;
+  assign issue_tag.bank         = read_step[0];
+  assign issue_tag.push_upper   = memory_issue && upper_decode;
+  assign issue_tag.push_lower   = pair_issue && lower_decode;
+  assign issue_tag.chunk_end    = (memory_issue && upper_chunk_end) || (pair_issue && lower_chunk_end);
+  assign issue_tag.chunk_bottom = upper_bottom || (pair_issue && lower_bottom);
+  assign issue_tag.last         = (memory_issue && upper_decode && upper_last)
+                               || (pair_issue && lower_decode && lower_last);
 
   assign pipeline_empty = !macro_tag.valid && !land_tag.valid;
 
@@ -262,28 +246,40 @@ module viterbi_traceback
   // ---------------------------------------------------------------------------
   // Traceback, one or two steps per cycle
   // ---------------------------------------------------------------------------
-  logic [5:0]  trace_state;
-  logic [5:0]  state_upper;
-  logic [5:0]  state_middle;
-  logic [5:0]  state_lower;
-  logic [63:0] word_upper;
-  logic [63:0] word_lower;
-  logic        bit_upper;
-  logic        bit_lower;
+  // Both macros' decision bits are selected before the bank is known, and the
+  // lower step's two candidates before the upper decision is known, so that
+  // only one 64-way select lies between trace_state and its next value.
+  logic [5:0] trace_state;
+  logic [1:0] upper_decision;
+  logic [1:0] lower_even;
+  logic [1:0] lower_odd;
+  logic       decision_upper;
+  logic       decision_lower;
+  logic       bit_upper;
+  logic       bit_lower;
 
-  assign state_upper  = land_tag.first ? start_state : trace_state;
-  assign word_upper   = read_data[land_tag.bank];
-  assign word_lower   = read_data[~land_tag.bank];
-  assign bit_upper    = state_upper[5];
-  assign state_middle = {state_upper[4:0], word_upper[state_upper]};
-  assign bit_lower    = state_middle[5];
-  assign state_lower  = {state_middle[4:0], word_lower[state_middle]};
+  for (genvar bank = 0; bank < 2; bank++) begin : g_select
+    assign upper_decision[bank] = read_data[bank][trace_state];
+    assign lower_even[bank]     = read_data[bank][{trace_state[4:0], 1'b0}];
+    assign lower_odd[bank]      = read_data[bank][{trace_state[4:0], 1'b1}];
+  end
+
+  assign decision_upper = upper_decision[land_tag.bank];
+  assign decision_lower = decision_upper ? lower_odd[~land_tag.bank] : lower_even[~land_tag.bank];
+  assign bit_upper      = trace_state[5];
+  assign bit_lower      = trace_state[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_state <= 6'd0;
+    end else if (pass_start) begin
+      trace_state <= regular_due ? 6'd0 : end_state_held;
     end else if (land_tag.valid) begin
-      trace_state <= land_tag.pair ? state_lower : state_middle;
+      if (land_tag.pair) begin
+        trace_state <= {trace_state[3:0], decision_upper, decision_lower};
+      end else begin
+        trace_state <= {trace_state[4:0], decision_upper};
+      end
     end
   end
 
@@ -303,8 +299,8 @@ module viterbi_traceback
 
   // Bits arrive from the highest step down and enter at bit 0, so a full
   // chunk holds its lowest step in bit 0.
-  assign push_upper = land_tag.valid && land_tag.upper_decode;
-  assign push_lower = land_tag.valid && land_tag.lower_decode;
+  assign push_upper = land_tag.push_upper;
+  assign push_lower = land_tag.push_lower;
 
   always_comb begin
     collect_next = collect;
@@ -318,9 +314,9 @@ module viterbi_traceback
   end
 
   assign fill_next    = collect_fill + 7'(push_upper) + 7'(push_lower);
-  assign chunk_valid  = land_tag.valid && (land_tag.upper_chunk_end || land_tag.lower_chunk_end);
-  assign chunk_bottom = land_tag.upper_bottom || land_tag.lower_bottom;
-  assign chunk_last   = collect_last || (push_upper && land_tag.upper_last) || (push_lower && land_tag.lower_last);
+  assign chunk_valid  = land_tag.chunk_end;
+  assign chunk_bottom = land_tag.chunk_bottom;
+  assign chunk_last   = collect_last || land_tag.last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -95,7 +95,15 @@ started by the first soft value of the symbol. It walks the same coded-bit
 order, so the n-th regenerated coded bit goes to the carrier address and label
 bit i of the n-th soft value. Because the bit is the constellation bit y_i
 itself, re-mapping is the choice of label bit. One coded bit is written per
-cycle, with mask 1 << i. A write is held while label_write_ready is low.
+cycle, with mask 1 << i.
+
+Every label write port is driven from a register. A coded bit taken in cycle
+t is offered in cycle t + 1 and held there while label_write_ready is low. A
+second register (skid) takes the next coded bit in the cycle the offer is
+refused, and the label writer takes no further bit while the skid is full. The
+writer's in_ready therefore depends only on the position generator and the
+skid, and label_write_ready goes no further than these two registers. With
+label_write_ready high one bit is written per cycle.
 
 The copy was chosen over a per-block table because it needs no storage of
 positions across the decoder's variable latency. It costs five chunk starts
@@ -116,15 +124,15 @@ below.
 =======================  =========  ===========================
 Mode                     To done    Data pass
 =======================  =========  ===========================
-64-QAM rate 7/8          605        10,222
-QPSK rate 1/2            792        3,175
+64-QAM rate 7/8          606        10,222
+QPSK rate 1/2            793        3,175
 =======================  =========  ===========================
 
 7. Completion and Clock Gating
 ==============================
 
 done is asserted for one cycle after the write of the symbol's last coded bit
-is accepted. busy is high from the first soft value until done has been
+is accepted, that is, after it has left the label write register. busy is high from the first soft value until done has been
 asserted, during the done cycle, and while the decoder reports busy, so the
 clock gate closes only after done has returned to 0.
 
@@ -132,7 +140,8 @@ clock gate closes only after done has returned to 0.
 ========
 
 rst_n clears the depuncture position, the pair register, the encoder state and
-coded-bit register, the position generator and the completion flags. The
+coded-bit register, the position generator, the label write and skid
+registers and the completion flags. The
 regenerator then accepts soft values at once (soft_ready is high) and makes no
 label write until a symbol's first soft value has started the position
 generator.

@@ -156,8 +156,9 @@ A regular pass starts once steps o to o + 287 have been written and all belong
 to the current symbol, so every kept bit has at least 96 steps above it. After
 ``in_last`` the remaining steps, fewer than 288, are decoded by one or two
 symbol-end passes from the best state. The best state is found by a serial
-search over the 64 path metrics that takes 64 cycles after the last step's
-add-compare-select. The lowest state number wins a tie.
+search over the 64 path metrics that takes 65 cycles after the last step's
+add-compare-select, because each metric is registered before its compare. The
+lowest state number wins a tie.
 
 The split into passes depends only on step numbers, never on stalls, so the
 decoded bits are a fixed function of the soft input.
@@ -176,7 +177,7 @@ Condition                              Length
 ====================================== =========================================
 Reset and the first cycle after it     Reset length plus one cycle
 A step with ``in_last`` was accepted   Until the best state is handed to the
-                                       traceback, at least 66 cycles, longer
+                                       traceback, at least 67 cycles, longer
                                        while the previous symbol's end passes
                                        still run
 512 accepted steps not yet traced back Until the running pass ends
@@ -191,8 +192,8 @@ Case                                            Cycles
 =============================================== ==============
 7,938 steps, first accept to last bit out       10,417
 7,938 steps with input in 88% of cycles         10,481
-Last accept to last bit out, 1-step symbol      70
-Last accept to last bit out, 287-step symbol    505
+Last accept to last bit out, 1-step symbol      71
+Last accept to last bit out, 287-step symbol    506
 Last accept to last bit out, 7,938-step symbol  543
 =============================================== ==============
 
@@ -234,3 +235,13 @@ The add-compare-select loop runs from a path metric register through one
 8-bit add, one modulo compare and the select back to a path metric register in
 one cycle. The decision bits go from the compare outputs to the macros'
 write data pins without a register.
+
+The traceback register is loaded with the pass's start state when the pass
+starts, which is allowed because a pass starts only with no read in flight.
+From the two landed words, the decision bit of the upper step is selected in
+both macros at once, and so are the two candidates of the lower step, before
+the bank and the upper decision pick among them. One 64-way select and two
+2-way selects therefore lie between trace_state and its next value. The
+chunk flags of each read (bits to collect, chunk end, bottom chunk, last bit)
+are formed at issue and travel with the read, so that the collection and the
+reorder stash are driven from register outputs.
