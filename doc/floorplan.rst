@@ -1,0 +1,304 @@
+.. ============================================================================
+.. floorplan.rst    Floorplan, pad ring, power grid and clock structure
+.. ============================================================================
+
+========================================
+richmond-ocr Floorplan Specification
+========================================
+
+1 Outline
+=========
+
+The chip is one flat level on a square die with a pad ring. The core is
+sized from the synthesized netlist at a starting utilization of 52%, counted
+as standard cells and macros over the core area. The side is
+
+  side = sqrt((A_cells + A_scan + A_macros) / 0.52)
+
+rounded to the nearest multiple of 30.24 um, which is a whole number of
+sites (0.48 um) and of rows (3.78 um). A_cells leaves out the buffers that
+synthesis inserts and the floorplan removes, and A_scan is the growth of
+every flip-flop into its scan twin, which the floorplan step performs.
+
+The figures of the latest synthesis are given below. They are written to
+``build/flow/outline.mk`` by ``flow/floorplan.py outline`` before every
+floorplan run.
+
+=================================== ===============
+Quantity                            Value
+=================================== ===============
+Cells without 7,393 buffers         1.2480 mm2
+Scan twins of 9,724 flip-flops      0.1411 mm2
+Nine SRAM macros                    1.9215 mm2
+Core side                           2,509.92 um
+Starting utilization                52.55 %
+Die side                            3,221 um
+=================================== ===============
+
+The ring around the core is 355 um wide on each side: 70 um of seal-ring
+offset, a 70 um bond pad, the 180 um I/O cell and 35 um for the core ring.
+The core origin is moved to the site grid at (355.20, 355.32), and the die
+side is rounded up to a whole micron so that every gap in the pad rows takes
+whole fillers.
+
+The outline is fixed at RTL freeze. From then on the side is given to the
+floorplan step as ``make floorplan CORE_SIDE=2509.92``, and the utilization
+is held to 52% within 1.5 points by the floorplan check (section 9).
+
+2 Regions
+=========
+
+The repeat path runs west to east across the north band, close to the ADC
+and DAC pads. The macros sit in the south, so the only long wires to them
+carry the capture stream, the demodulator's pipelined reads and the tap
+update. The regions are listed below in core coordinates from the south-west
+corner.
+
+================ ======================== ===============================================
+Region           Position (um)            Contents
+================ ======================== ===============================================
+Memory row 0     y 0 to 385.37            Bank 0 of buffers 0, 1 and 2, pins north
+Engine channel   y 385.37 to 627.48       fft_engine, buffer crossbar and read registers
+Memory row 1     y 627.48 to 1,012.85     Bank 1 of each buffer, pins south
+Decoder block    x 150, y 1,031.94 to     Traceback macros face to face, ACS array
+                 1,498.48                 fenced between them
+Channel memory   x 1,575.48, y 1,031.94   512x64 macro, pins north, demodulator above
+North band       y 1,500 to the top       adc_port at the west pads, halfband stages,
+                                          canceller and adaptation, spi_regs under the
+                                          SPI pads, dac_port at the east pads
+================ ======================== ===============================================
+
+3 Macros
+========
+
+``flow/floorplan.py place`` finds the macros by master and instance path and
+writes the placement script that the macro placement step sources. The
+placement of each macro is given below.
+
+==================================== ======================= ======= =================================
+Instance path contains               Master                  Orient  Position
+==================================== ======================= ======= =================================
+u_buffer{0,1,2}_bank0                2P_1024x32_c2_bm_bist   MX      Row 0, flush with the south edge
+u_buffer{0,1,2}_bank1                2P_1024x32_c2_bm_bist   R0      Row 1, above its bank 0
+u_regenerator .. u_traceback0        1P_256x64_c2_bm_bist    MX      Decoder block, lower
+u_regenerator .. u_traceback1        1P_256x64_c2_bm_bist    R0      Decoder block, upper
+u_demodulator .. u_channel_memory    1P_512x64_c2_bm_bist    MX      150 um in from the east edge
+==================================== ======================= ======= =================================
+
+The two rows are centred in x with 60 um between banks. Every macro has a
+10 um halo, and the rows are cut 10 um short of every macro, so no cell can
+be placed in a keep-out. Soft placement blockages cover the four 60 um
+channels between banks, because logic placed there blocks the routes into the
+channel mouths. The clock tree and repair buffers may still use them.
+
+The ACS array (``u_acs_array`` under the regenerator) is held in an
+exclusive fence between the traceback macros. The fence spans the whole rows
+between their halos and runs the macros' length, and further east where the
+array needs it for a density of 40% by cell area. At the latest synthesis it
+holds 8,937 instances in 1,312 by 204 um. Note that the global placer counts
+93,275 um2 of fixed area in any region, wherever the region lies, and sees
+the array's cells about 15% larger than their Liberty area, so it reports
+the fence at 70%. Buffers that repair inserts into the array join the fence
+before each detailed placement.
+
+4 Pad Ring
+==========
+
+Each side has one row of pads between the corner cells, 2,581 um long at the
+current die. Signal pads abut one another. Every gap next to a supply pad
+gets an equal share of the spare row length in whole microns, because some
+supply pads break the kit's rules where they abut another pad. I/O fillers
+fill the gaps, and bond pads sit outside the I/O cells. The pad order of
+each side is given below, from south to north on the west and east sides and
+from west to east on the north and south sides.
+
+====== =============================================================================
+Side   Pads
+====== =============================================================================
+West   VSS, VDD, IOVSS, IOVDD twice, adc_d[0] to adc_d[5], adc_dco, adc_d[6] to
+       adc_d[11], the last flush with the north-west corner
+East   VSS, VDD, IOVSS, IOVDD twice, dac_d[0] to dac_d[5], dac_dci, conv_clk,
+       dac_d[6] to dac_d[11], the last flush with the north-east corner
+North  VSS, VDD, IOVSS, IOVDD, rst_n, spi_cs_n, spi_sck, spi_mosi, spi_miso, irq_n,
+       afc_out, VSS, VDD, IOVSS, IOVDD, core_clk flush with the north-east corner
+South  VSS, VDD, IOVSS, IOVDD, test_mode, scan_en, scan_in[0] to scan_in[7],
+       scan_out[0] to scan_out[7], VSS, VDD, IOVSS, IOVDD
+====== =============================================================================
+
+The supply pads on the west and east sides all lie south of the converter
+lanes. At the current die the ADC lanes face core y 1,506 to 2,546 and the
+DAC lanes core y 1,426 to 2,546. The decoder block and the channel memory
+stand 150 um in from the west and east edges, so the capture and launch
+registers of the lowest lanes still fit beside their pads.
+
+5 Power Grid
+============
+
+VDD and VSS reach the core from eight pads of each on the four sides. The
+grid layers are listed below.
+
+========================= =========== ========== ========= ====================================
+Layer                     Direction   Width      Pitch     Use
+========================= =========== ========== ========= ====================================
+Metal1                    horizontal  0.44 um    3.78 um   Cell rails
+TopMetal1                 vertical    4.0 um     75.6 um   Core stripes, via stacks to Metal1
+TopMetal2                 horizontal  4.0 um     75.6 um   Core stripes
+TopMetal1 and TopMetal2   ring        10.0 um    13 um     Core ring, 5 um from the core,
+                                                           joined to every supply pad
+Metal5                    horizontal  2.0 um     40 um     SRAM grid over each macro
+========================= =========== ========== ========= ====================================
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) run north-south on
+Metal4. The Metal5 stripes cross them with vias and reach TopMetal1 above.
+A VDD and a VSS stripe stand 20 um apart, so about 42 Metal5 tracks between
+them stay free for the signals that cross the macros. Signals route on
+Metal2 to Metal5, and only Metal5 crosses an SRAM.
+
+6 Clocks
+========
+
+core_clk enters at the north-east pad. The test multiplexers
+``u_adc_clock_mux``, ``u_conv_clock_mux`` and ``u_spi_clock_mux`` beside the
+top's pads select the core_clk pad's clock for the converter and SPI domains
+when test_mode is 1. The reset synchronisers pass rst_n straight through in
+the same mode.
+
+The core_clk tree starts with a buffered trunk on Metal4 and Metal5, at
+double width and spacing, from the pad to the core centre. An H-tree then
+feeds 16 taps and reaches the engine channel through the gaps between the
+row-1 macros. The leaf trees below the taps use clusters of at most 8 sinks,
+the kit's fanout limit, and the SRAM clock pins hang on the register tree.
+The adc_dco, conv_clk and spi_sck trees stay local to their pads. The
+insertion budget of core_clk at the slow corner is given below.
+
+=================== ===========
+Segment             Budget (ns)
+=================== ===========
+Pad                 0.4
+Trunk               0.8
+H-tree              0.6
+Clock gate          0.3
+Leaves              0.7
+Total, limit 3.5    2.8
+=================== ===========
+
+The skew target is 0.3 ns in each domain, against a limit of 0.6 ns.
+
+7 Constraints
+=============
+
+7.1 Modes and Clocks
+--------------------
+
+``flow/richmond_chip_func.sdc`` holds test_mode and scan_en at 0 and
+defines core_clk, adc_dco, conv_clk and spi_sck on their ports, with dac_dci
+as a clock generated on its output port from conv_clk's falling edge.
+``flow/richmond_chip_shift.sdc`` holds test_mode at 1 and defines scan_clk
+at 50 ns on the core_clk port. scan_en has no case value in shift, so capture
+cycles between the functional domains are timed on scan_clk. Both files set
+5% early and late derates on cells and nets, the specification's
+uncertainties, a drive-4 buffer on every input and 10 pF on every output.
+Before the clock tree, clock pins take a slew of 0.15 ns.
+
+The flow itself reads ``flow/richmond_chip_flow.sdc``, which is the
+functional file with scan_en left free. Held constant, the scan enable net of
+about ten thousand loads would never be buffered, and the shift paths would
+get no hold repair.
+
+7.2 Port Budgets
+----------------
+
+Every port has a pad, so its delays count from the clock at the pin. The
+budgets are given below.
+
+=================== =========== ============ ============ ===================================
+Ports               Clock       Min (ns)     Max (ns)     Relation
+=================== =========== ============ ============ ===================================
+adc_d[11:0]         adc_dco     3.5          10.171875    Input, both edges, from the
+                                                          opposite edge
+dac_d[11:0]         dac_dci     -3.0         3.0          Output, both edges
+spi_mosi, spi_cs_n  spi_sck     0.0          35.0         Input, from the falling edge
+spi_miso            spi_sck     0.0          35.0         Output, to the rising edge
+scan_in[7:0]        core_clk    0.0          0.0          Input, idle in func
+All inputs, shift   scan_clk    0.0          10.0         Input
+All outputs, shift  scan_clk    0.0          10.0         Output
+=================== =========== ============ ============ ===================================
+
+7.3 Exceptions
+--------------
+
+Each exception of the functional mode and its reason are listed below. The
+shift mode has none.
+
+========================================== ==================================================
+Exception                                  Reason
+========================================== ==================================================
+set_max_delay 9.4 -ignore_clock_latency    Crossings through Gray-coded FIFOs, synchronisers
+and set_false_path -hold between core_clk  and held data, bounded to one core_clk period
+and each of adc_dco, conv_clk, spi_sck
+set_max_delay 9.4 -ignore_clock_latency    Scan links of chain 7 between port domains,
+and set_false_path -hold from adc_dco to   through lockup latches, which the flip-flops
+conv_clk and from conv_clk to adc_dco and  time even while scan_en is low
+spi_sck
+set_max_delay 9.4 and set_false_path       rst_n is asynchronous
+-hold from rst_n
+set_max_delay 9.4 and set_false_path       irq_n and afc_out are read without a clock, and
+-hold to irq_n, afc_out, scan_out[7:0]     the scan outputs are unused in this mode
+set_multicycle_path 8 (hold 7) from        The MISO pad enable follows spi_cs_n directly,
+spi_cs_n to spi_miso                       and the host samples MISO from the seventeenth
+                                           rising edge of a frame
+========================================== ==================================================
+
+8 Scan
+======
+
+Every flip-flop is swapped for its scan twin at the end of the floorplan
+step, before the power grid, which the kit's scan_replace does not survive.
+``flow/scan_stitch.tcl`` then builds 8 chains from a quick initial placement:
+
+- Chain 7 holds every register of adc_dco, conv_clk and spi_sck, topped up
+  with the northernmost core_clk registers to the common length.
+- The other core_clk registers are cut into seven stripes from west to east,
+  one chain each, ordered in a serpentine through 40 um bands.
+- Falling-edge registers come first in every chain. The rising part starts
+  in the domain where the falling part ends, so every change of domain joins
+  like edges.
+- A lockup latch (sg13g2_dllrq_1, RESET_B tied high, gated by the launching
+  register's clock) sits at every change of domain.
+- No chain ends on a synchroniser's first stage.
+
+scan_in[n] feeds chain n and scan_out[n] takes its last register. scan_en
+drives every scan enable, the clock gates' test enables and the SRAM
+disables.
+
+9 Flow and Checks
+=================
+
+The flow runs OpenROAD-flow-scripts with ``flow/config.mk`` and the hooks in
+``flow/``. The make targets of ``flow/flow.mk`` are listed below. Each stage
+starts from the database that the stage before saved.
+
+==================== ===========================================================
+Target               Action
+==================== ===========================================================
+synth                Synthesis to ``1_synth.odb``
+floorplan            Outline, pad ring, macros, scan replacement, power grid
+place                Global and detailed placement, repair_design and
+                     repair_timing, then the slack report
+slack                Worst setup and hold slack per clock and mode, slow corner
+early                ``signoff run --early`` on the placed database
+check-floorplan      Floorplan and scan targets of the placed database
+check-floorplan-bad  The floorplan check must fail on
+                     ``tests/cases/floorplan_bad``
+ci-place             Global placement, then macro legality, supply
+                     connections, the early sign-off run and both floorplan
+                     checks
+==================== ===========================================================
+
+``scripts/check_floorplan.py`` fails when the starting utilization lies
+outside 52% +- 1.5 points, the core or die is not square within 0.5 um, a
+macro leaves its region or orientation, a macro lacks its 10 um halo, a
+channel between banks lacks its soft blockage, the ACS fence is missing, a
+pad is on the wrong side or out of the order of ``flow/pad_ring.tcl``, the
+flow routes signals outside Metal2 to Metal5, or the chains are not eight,
+complete, balanced within 10% and ordered as in section 8.

@@ -1,0 +1,86 @@
+# ==============================================================================
+# flow.mk    Synthesis, floorplan and placement rules
+# ==============================================================================
+
+FLOW_WORK    = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/richmond_chip/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/richmond_chip/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/richmond_chip/base
+FLOW_CONFIG  = $(CURDIR)/flow/config.mk
+FLOW_CORES  ?= 4
+FLOW_PLACED ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+
+ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+
+FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OPENROAD_PYTHON = openroad -no_init -python -exit
+OPENROAD_TCL    = openroad -no_init -threads 2 -exit
+
+.PHONY: synth floorplan place early slack check-floorplan check-floorplan-bad ci-place
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Each stage starts from the database that the stage before saved, and builds
+# that one first only where it is missing.
+synth:
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/1_synth.odb:
+	$(ORFS) synth
+
+floorplan: | $(FLOW_RESULTS)/1_synth.odb
+	TMPDIR=/tmp $(OPENROAD_PYTHON) flow/floorplan.py outline \
+	    --odb $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/outline.mk \
+	    $(if $(CORE_SIDE),--core-side $(CORE_SIDE))
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/2_floorplan.odb:
+	$(FLOW_MAKE) floorplan
+
+place: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	$(FLOW_MAKE) slack
+
+# ------------------------------------------------------------------------------
+# Reports and checks
+# ------------------------------------------------------------------------------
+
+# Worst slack of each clock at the slow corner, in both modes
+slack:
+	printf '%-6s %-9s %9s %9s\n' mode clock setup hold > $(FLOW_REPORTS)/3_slack.rpt
+	for mode in func shift; do \
+	    FLOW_MODE=$$mode FLOW_ODB=$(FLOW_PLACED) FLOW_REPORT=$(FLOW_REPORTS)/3_slack.rpt \
+	    PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_slack.tcl \
+	        > $(FLOW_LOGS)/3_slack_$$mode.log || exit 1; \
+	done
+	cat $(FLOW_REPORTS)/3_slack.rpt
+
+early:
+	signoff run signoff/richmond_chip.toml --early $(FLOW_PLACED)
+
+# Floorplan and scan targets of a placed database
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_PLACED) \
+	    --start $(FLOW_RESULTS)/2_floorplan.odb --facts $(FLOW_REPORTS)/floorplan_facts.json
+	python3 scripts/check_floorplan.py --facts $(FLOW_REPORTS)/floorplan_facts.json \
+	    --config flow/config.mk --pads flow/pad_ring.tcl
+
+# The floorplan check must fail on a wrong pad order and a rotated macro
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --facts tests/cases/floorplan_bad/facts.json \
+	    --config flow/config.mk --pads flow/pad_ring.tcl > $(FLOW_WORK)/floorplan_bad.log
+	grep -q "^FAIL west pads differ" $(FLOW_WORK)/floorplan_bad.log
+	grep -q "^FAIL buffer 2 bank 1 is R90, not R0" $(FLOW_WORK)/floorplan_bad.log
+	grep "^FAIL" $(FLOW_WORK)/floorplan_bad.log
+
+# Continuous integration: through global placement, then the macro, supply,
+# constraint, floorplan and scan checks on that database.
+ci-place: | $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD_TCL) flow/check_stage.tcl
+	$(FLOW_MAKE) early check-floorplan check-floorplan-bad \
+	    FLOW_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb
