@@ -51,6 +51,9 @@ module richmond_chip (
   logic        datapath_rst_n;
   logic        adc_rst_n;
   logic        conv_rst_n;
+  logic        core_soft_clear;
+  logic        adc_soft_clear;
+  logic        dac_soft_clear;
 
   // ---------------------------------------------------------------------------
   // West pads, ADC
@@ -397,6 +400,12 @@ module richmond_chip (
   // ---------------------------------------------------------------------------
   // Reset synchronisers
   // ---------------------------------------------------------------------------
+  // The soft-reset bits are scan flops, so test_mode masks them to keep the
+  // resets quiet while the chains shift
+  assign core_soft_clear = soft_core_reset & ~test_mode_core;
+  assign adc_soft_clear  = soft_adc_reset & ~test_mode_core;
+  assign dac_soft_clear  = soft_dac_reset & ~test_mode_core;
+
   reset_sync u_core_reset_sync (
     .clk        (core_clk_core),
     .rst_n      (rst_n_core),
@@ -406,21 +415,21 @@ module richmond_chip (
 
   reset_sync u_datapath_reset_sync (
     .clk        (core_clk_core),
-    .rst_n      (rst_n_core & ~soft_core_reset),
+    .rst_n      (rst_n_core & ~core_soft_clear),
     .test_mode  (test_mode_core),
     .rst_sync_n (datapath_rst_n)
   );
 
   reset_sync u_adc_reset_sync (
     .clk        (adc_clk),
-    .rst_n      (rst_n_core & ~soft_adc_reset),
+    .rst_n      (rst_n_core & ~adc_soft_clear),
     .test_mode  (test_mode_core),
     .rst_sync_n (adc_rst_n)
   );
 
   reset_sync u_conv_reset_sync (
     .clk        (conv_clk_muxed),
-    .rst_n      (rst_n_core & ~soft_dac_reset),
+    .rst_n      (rst_n_core & ~dac_soft_clear),
     .test_mode  (test_mode_core),
     .rst_sync_n (conv_rst_n)
   );
