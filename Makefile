@@ -5,8 +5,9 @@
 SHELL       := /bin/bash
 CONFIG      := signoff/richmond_chip.toml
 PYTHON      ?= python3
+PYEXE       ?= $(PYTHON_EXE)
 
-.PHONY: all lock bench model vectors check-floorplan ci signoff
+.PHONY: all lock bench model vectors ci signoff picture
 
 all: place
 
@@ -29,6 +30,13 @@ bench:
 # Flow
 # -----------------------------------------------------------------------------
 include flow/flow.mk
+
+# Layout picture of the placed design for the README
+picture:
+	echo "read_db $(FLOW_PLACED)" > $(FLOW_WORK)/picture.tcl
+	echo "write_def $(FLOW_WORK)/placed.def" >> $(FLOW_WORK)/picture.tcl
+	openroad -no_init -exit $(FLOW_WORK)/picture.tcl
+	$(PYEXE) scripts/layout_picture.py $(FLOW_WORK)/placed.def doc/images/placed.png 700
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -64,3 +64,39 @@ R17  No goal on insertion and skew           Minor    None in the tool; an own s
                                                       insertion from the pad and skew per       signoff
                                                       domain at both corners
 ==== ======================================= ======== ========================================= ==========================
+
+2 Findings of the Second Review
+===============================
+
+A second reading of the plan raised the cases below. Each was worked through
+the reference model and, where the design exists, the RTL and its tests.
+
+==== ======================================= ======== ========================================= ==========================
+ID   Failing case                            Severity Fix or status                             Covered by
+==== ======================================= ======== ========================================= ==========================
+S1   The pilot-interpolated channel estimate Serious  DVB-T fixed: the residual subtracts a     Reference model (cases,
+     absorbs the feedback echo, so the                17-point frequency-smoothed estimate      absorption); adaptation
+     residual cannot train the canceller              (echo kept at +0.2 dB, against -22 to     unit test; test=feedback
+     (model: echo kept at -25 dB in DVB-T,            -34 dB); every tap lag must lie beyond    (RESIDUAL_POWER falls
+     -26 dB in DAB)                                   the smoothing, so BULK_DELAY >= 19.       31%). DAB stays open
+                                                      DAB open: an absolute reference needs
+                                                      the phase-reference table on chip
+S2   In DAB only the 7-tap halfbands filter  Serious  Open: the model puts the limit of        Reference model (cases,
+     the loop, and the taps' response                 oscillation outside the ensemble at a     outside); no chip test
+     repeats every 2.048 MHz, so outside the          feedback path gain of about 0.5 (1.35 on
+     ensemble the loop can oscillate for an           the tap grid). A channel filter on the
+     off-grid delay                                   DAB repeat path is not built; the limit
+                                                      is stated for integrators
+S3   Nothing finds the scattered-pilot       Serious  Acquisition correlates the boosted        Demodulator unit harness,
+     phase or the interleaver's even or odd           pilots at the four phases and sets the    locks from symbols 0 to 3;
+     symbol, so three of four start times             modulo-4 symbol counter (48 of 48 right   test=workload
+     give random labels                               in the model)
+S4   A muted repeater captured zeros, so it  Serious  The capture buffer takes the canceller's  test=feedback (locks at
+     could never lock or train                        output before the transmit gain           mute, then ramps)
+S5   A FIFO restart can move the loop delay  Serious  Every FIFO re-arm and core reset clears   test=resets, test=adc_stop,
+     by up to an output sample while the              TX_GAIN to mute and sets EVENTS.MUTED;    test=reset_sweep
+     trained taps stay at full gain                   the host raises the gain again
+S6   Scan capture between clock domains is   Serious  The shift-mode constraints hold only      signoff run --early (sdc,
+     timed in neither mode                            test_mode; scan_en is left free, so       constrained); slack after
+                                                      capture paths are timed on scan_clk       routing not yet run
+==== ======================================= ======== ========================================= ==========================
