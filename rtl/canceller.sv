@@ -95,7 +95,7 @@ module canceller
   logic                                push_q;
   logic                                slot_valid;
   logic                                slot_first;
-  logic [4:0]                          done_delay_q;
+  logic [2:0]                          done_delay_q;
   logic                                write_parity_q;
   logic [WORD_WIDTH-1:0]               history_word [MACS];
   logic [TAP_WORD_WIDTH-1:0]           tap_word [MACS];
@@ -405,7 +405,7 @@ module canceller
     if (!rst_n) begin
       done_delay_q <= '0;
     end else begin
-      done_delay_q <= {done_delay_q[3:0], reading_q && slot_q == 3'(SLOTS - 1)};
+      done_delay_q <= {done_delay_q[1:0], reading_q && slot_q == 3'(SLOTS - 1)};
     end
   end
 
@@ -436,7 +436,7 @@ module canceller
       write_parity_q <= 1'b0;
       estimate_q[0]  <= '0;
       estimate_q[1]  <= '0;
-    end else if (done_delay_q[4]) begin
+    end else if (done_delay_q[2]) begin
       write_parity_q             <= ~write_parity_q;
       estimate_q[write_parity_q] <= {round_estimate(total_i), round_estimate(total_q)};
     end

@@ -20,51 +20,149 @@ module canceller_mac
   output logic signed [SUM_WIDTH-1:0]    sum_q
 );
 
-  // The tap is split into a signed upper byte and an unsigned lower byte, so
-  // each 14x16 product is two 14x8 products. All eight are registered before
-  // they are combined.
-  localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + 8;
-  localparam int HIGH_WIDTH    = SAMPLE_WIDTH + 9;
-  localparam int LOW_WIDTH     = SAMPLE_WIDTH + 10;
-  localparam int LOW_KEPT      = LOW_WIDTH - 8;
-  localparam int TERM_WIDTH    = HIGH_WIDTH - 4;
+  localparam int DIGITS        = TAP_WIDTH / 2;
+  localparam int ROW_WIDTH     = SAMPLE_WIDTH + 2;
+  localparam int PRODUCT_WIDTH = SAMPLE_WIDTH + TAP_WIDTH + 1;
+  localparam int ROWS          = 2 * DIGITS + 2;
+  localparam int ROUND_SHIFT   = 12;
+  localparam int TERM_WIDTH    = PRODUCT_WIDTH - ROUND_SHIFT;
+
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic negative;
+  } digit_t;
+
+  typedef logic [PRODUCT_WIDTH-1:0] word_t;
+
+  // ---------------------------------------------------------------------------
+  // Radix-4 Booth arithmetic
+  // ---------------------------------------------------------------------------
+  // The digits of the negated tap are those of the tap with the sign
+  // inverted. A zero digit then gives an all-ones row plus one, which is zero.
+  function automatic digit_t [DIGITS-1:0] encode(
+    input logic [TAP_WIDTH-1:0] tap,
+    input logic                 invert
+  );
+    digit_t [DIGITS-1:0] digits;
+    logic [TAP_WIDTH:0]  extended;
+    extended = {tap, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      digits[digit].one      = extended[2*digit+1] ^ extended[2*digit];
+      digits[digit].two      = (extended[2*digit+2] && !extended[2*digit+1] && !extended[2*digit]) || (!extended[2*digit+2] && extended[2*digit+1] && extended[2*digit]);
+      digits[digit].negative = extended[2*digit+2] ^ invert;
+    end
+    return digits;
+  endfunction
+
+  function automatic word_t sign_correction();
+    word_t total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (word_t'(1) << (ROW_WIDTH - 1 + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  // Rows of two products, each with its sign bit inverted. The last row holds
+  // the sign extension of all rows and the rounding constant of the term.
+  function automatic word_t [ROWS-1:0] booth_rows(
+    input logic [SAMPLE_WIDTH-1:0] sample_a,
+    input digit_t [DIGITS-1:0]     digits_a,
+    input logic [SAMPLE_WIDTH-1:0] sample_b,
+    input digit_t [DIGITS-1:0]     digits_b
+  );
+    word_t [ROWS-1:0]     rows;
+    logic [ROW_WIDTH-1:0] row;
+    rows[2*DIGITS] = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      row = '0;
+      if (digits_a[digit].one) begin
+        row = {{2{sample_a[SAMPLE_WIDTH-1]}}, sample_a};
+      end
+      if (digits_a[digit].two) begin
+        row = {sample_a[SAMPLE_WIDTH-1], sample_a, 1'b0};
+      end
+      row = row ^ {ROW_WIDTH{digits_a[digit].negative}};
+      row[ROW_WIDTH-1] = !row[ROW_WIDTH-1];
+      rows[digit] = word_t'(row) << (2 * digit);
+
+      row = '0;
+      if (digits_b[digit].one) begin
+        row = {{2{sample_b[SAMPLE_WIDTH-1]}}, sample_b};
+      end
+      if (digits_b[digit].two) begin
+        row = {sample_b[SAMPLE_WIDTH-1], sample_b, 1'b0};
+      end
+      row = row ^ {ROW_WIDTH{digits_b[digit].negative}};
+      row[ROW_WIDTH-1] = !row[ROW_WIDTH-1];
+      rows[DIGITS+digit] = word_t'(row) << (2 * digit);
+
+      rows[2*DIGITS][2*digit]   = digits_a[digit].negative;
+      rows[2*DIGITS][2*digit+1] = 1'b0;
+    end
+    rows[2*DIGITS+1] = 2 * sign_correction() + word_t'(2 ** (ROUND_SHIFT - 1));
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      rows[2*DIGITS+1] = rows[2*DIGITS+1] + (word_t'(digits_b[digit].negative) << (2 * digit));
+    end
+    return rows;
+  endfunction
+
+  // Carry-save reduction with three-to-two compressors down to two rows
+  function automatic word_t [1:0] compress(input word_t [ROWS-1:0] rows);
+    word_t [ROWS-1:0] current;
+    word_t [ROWS-1:0] next;
+    int               count;
+    int               kept;
+    current = rows;
+    count   = ROWS;
+    for (int level = 0; level < ROWS; level++) begin
+      if (count > 2) begin
+        next = '0;
+        kept = 0;
+        for (int group = 0; group < ROWS / 3; group++) begin
+          if (3 * group + 2 < count) begin
+            next[kept]   = current[3*group] ^ current[3*group+1] ^ current[3*group+2];
+            next[kept+1] = ((current[3*group] & current[3*group+1]) | (current[3*group] & current[3*group+2]) | (current[3*group+1] & current[3*group+2])) << 1;
+            kept         = kept + 2;
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (3 * (count / 3) + rest < count) begin
+            next[kept] = current[3*(count/3)+rest];
+            kept       = kept + 1;
+          end
+        end
+        current = next;
+        count   = kept;
+      end
+    end
+    return current[1:0];
+  endfunction
 
   logic                            operand_valid_q;
   logic                            operand_first_q;
-  logic signed [SAMPLE_WIDTH-1:0]  history_i_q;
-  logic signed [SAMPLE_WIDTH-1:0]  history_q_q;
-  logic signed [TAP_WIDTH-1:0]     tap_i_q;
-  logic signed [TAP_WIDTH-1:0]     tap_q_q;
-  logic signed [8:0]               tap_i_low;
-  logic signed [8:0]               tap_q_low;
-  logic signed [7:0]               tap_i_high;
-  logic signed [7:0]               tap_q_high;
+  logic [SAMPLE_WIDTH-1:0]         history_i_q;
+  logic [SAMPLE_WIDTH-1:0]         history_q_q;
+  digit_t [DIGITS-1:0]             tap_i_q;
+  digit_t [DIGITS-1:0]             tap_q_q;
+  digit_t [DIGITS-1:0]             tap_q_negated_q;
 
+  word_t [ROWS-1:0]                real_rows;
+  word_t [ROWS-1:0]                imag_rows;
+  word_t [1:0]                     real_save;
+  word_t [1:0]                     imag_save;
+  logic [ROUND_SHIFT:0]            real_low;
+  logic [ROUND_SHIFT:0]            imag_low;
   logic                            product_valid_q;
   logic                            product_first_q;
-  logic signed [PRODUCT_WIDTH-1:0] ii_high_q;
-  logic signed [PRODUCT_WIDTH-1:0] qq_high_q;
-  logic signed [PRODUCT_WIDTH-1:0] iq_high_q;
-  logic signed [PRODUCT_WIDTH-1:0] qi_high_q;
-  logic signed [PRODUCT_WIDTH-1:0] ii_low_q;
-  logic signed [PRODUCT_WIDTH-1:0] qq_low_q;
-  logic signed [PRODUCT_WIDTH-1:0] iq_low_q;
-  logic signed [PRODUCT_WIDTH-1:0] qi_low_q;
-  logic signed [HIGH_WIDTH-1:0]    real_high;
-  logic signed [HIGH_WIDTH-1:0]    imag_high;
-  logic signed [LOW_WIDTH-1:0]     real_low;
-  logic signed [LOW_WIDTH-1:0]     imag_low;
-  logic                            split_valid_q;
-  logic                            split_first_q;
-  logic signed [HIGH_WIDTH-1:0]    real_high_q;
-  logic signed [HIGH_WIDTH-1:0]    imag_high_q;
-  logic signed [LOW_KEPT-1:0]      real_low_q;
-  logic signed [LOW_KEPT-1:0]      imag_low_q;
+  logic [TERM_WIDTH-1:0]           real_save_q [2];
+  logic [TERM_WIDTH-1:0]           imag_save_q [2];
+  logic                            real_carry_q;
+  logic                            imag_carry_q;
 
-  logic                            term_valid_q;
-  logic                            term_first_q;
-  logic signed [TERM_WIDTH-1:0]    real_term_q;
-  logic signed [TERM_WIDTH-1:0]    imag_term_q;
+  logic signed [TERM_WIDTH-1:0]    real_term;
+  logic signed [TERM_WIDTH-1:0]    imag_term;
   logic signed [SUM_WIDTH-1:0]     sum_i_q;
   logic signed [SUM_WIDTH-1:0]     sum_q_q;
 
@@ -79,108 +177,71 @@ module canceller_mac
       history_q_q     <= '0;
       tap_i_q         <= '0;
       tap_q_q         <= '0;
+      tap_q_negated_q <= '0;
     end else begin
       operand_valid_q <= slot_valid;
       operand_first_q <= slot_first;
       history_i_q     <= history_i;
       history_q_q     <= history_q;
-      tap_i_q         <= tap_i;
-      tap_q_q         <= tap_q;
+      tap_i_q         <= encode(tap_i, 1'b0);
+      tap_q_q         <= encode(tap_q, 1'b0);
+      tap_q_negated_q <= encode(tap_q, 1'b1);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Partial products
+  // Complex product in carry-save form
   // ---------------------------------------------------------------------------
-  assign tap_i_low  = $signed({1'b0, tap_i_q[7:0]});
-  assign tap_q_low  = $signed({1'b0, tap_q_q[7:0]});
-  assign tap_i_high = tap_i_q[15:8];
-  assign tap_q_high = tap_q_q[15:8];
+  // Only the carry out of the twelve rounded-off bits is resolved here. The
+  // upper bits stay as two rows, which keeps the long carry chain out of this
+  // stage.
+  assign real_rows = booth_rows(history_i_q, tap_i_q, history_q_q, tap_q_negated_q);
+  assign imag_rows = booth_rows(history_i_q, tap_q_q, history_q_q, tap_i_q);
+  assign real_save = compress(real_rows);
+  assign imag_save = compress(imag_rows);
+  assign real_low  = (ROUND_SHIFT+1)'(real_save[0][ROUND_SHIFT-1:0]) + (ROUND_SHIFT+1)'(real_save[1][ROUND_SHIFT-1:0]);
+  assign imag_low  = (ROUND_SHIFT+1)'(imag_save[0][ROUND_SHIFT-1:0]) + (ROUND_SHIFT+1)'(imag_save[1][ROUND_SHIFT-1:0]);
 
-  // A 14-bit sample times an unsigned byte still fits PRODUCT_WIDTH
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid_q <= 1'b0;
       product_first_q <= 1'b0;
-      ii_high_q       <= '0;
-      qq_high_q       <= '0;
-      iq_high_q       <= '0;
-      qi_high_q       <= '0;
-      ii_low_q        <= '0;
-      qq_low_q        <= '0;
-      iq_low_q        <= '0;
-      qi_low_q        <= '0;
+      real_save_q[0]  <= '0;
+      real_save_q[1]  <= '0;
+      imag_save_q[0]  <= '0;
+      imag_save_q[1]  <= '0;
+      real_carry_q    <= 1'b0;
+      imag_carry_q    <= 1'b0;
     end else begin
       product_valid_q <= operand_valid_q;
       product_first_q <= operand_first_q;
-      ii_high_q       <= history_i_q * tap_i_high;
-      qq_high_q       <= history_q_q * tap_q_high;
-      iq_high_q       <= history_i_q * tap_q_high;
-      qi_high_q       <= history_q_q * tap_i_high;
-      ii_low_q        <= PRODUCT_WIDTH'(history_i_q * tap_i_low);
-      qq_low_q        <= PRODUCT_WIDTH'(history_q_q * tap_q_low);
-      iq_low_q        <= PRODUCT_WIDTH'(history_i_q * tap_q_low);
-      qi_low_q        <= PRODUCT_WIDTH'(history_q_q * tap_i_low);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Complex sums of the upper and lower halves
-  // ---------------------------------------------------------------------------
-  // The rounding constant of the term enters with the lower products
-  assign real_high = HIGH_WIDTH'(ii_high_q) - HIGH_WIDTH'(qq_high_q);
-  assign imag_high = HIGH_WIDTH'(iq_high_q) + HIGH_WIDTH'(qi_high_q);
-  assign real_low  = LOW_WIDTH'(ii_low_q) - LOW_WIDTH'(qq_low_q) + LOW_WIDTH'(2048);
-  assign imag_low  = LOW_WIDTH'(iq_low_q) + LOW_WIDTH'(qi_low_q) + LOW_WIDTH'(2048);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      split_valid_q <= 1'b0;
-      split_first_q <= 1'b0;
-      real_high_q   <= '0;
-      imag_high_q   <= '0;
-      real_low_q    <= '0;
-      imag_low_q    <= '0;
-    end else begin
-      split_valid_q <= product_valid_q;
-      split_first_q <= product_first_q;
-      real_high_q   <= real_high;
-      imag_high_q   <= imag_high;
-      real_low_q    <= LOW_KEPT'(real_low >>> 8);
-      imag_low_q    <= LOW_KEPT'(imag_low >>> 8);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Term, rounded to a quarter of the sample LSB
-  // ---------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_valid_q <= 1'b0;
-      term_first_q <= 1'b0;
-      real_term_q  <= '0;
-      imag_term_q  <= '0;
-    end else begin
-      term_valid_q <= split_valid_q;
-      term_first_q <= split_first_q;
-      real_term_q  <= TERM_WIDTH'((real_high_q + HIGH_WIDTH'(real_low_q)) >>> 4);
-      imag_term_q  <= TERM_WIDTH'((imag_high_q + HIGH_WIDTH'(imag_low_q)) >>> 4);
+      real_save_q[0]  <= real_save[0][PRODUCT_WIDTH-1:ROUND_SHIFT];
+      real_save_q[1]  <= real_save[1][PRODUCT_WIDTH-1:ROUND_SHIFT];
+      imag_save_q[0]  <= imag_save[0][PRODUCT_WIDTH-1:ROUND_SHIFT];
+      imag_save_q[1]  <= imag_save[1][PRODUCT_WIDTH-1:ROUND_SHIFT];
+      real_carry_q    <= real_low[ROUND_SHIFT];
+      imag_carry_q    <= imag_low[ROUND_SHIFT];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Accumulate
   // ---------------------------------------------------------------------------
+  // The term is resolved at its own width before the sign extension, because
+  // the two saved rows only sum correctly modulo 2^TERM_WIDTH.
+  assign real_term = real_save_q[0] + real_save_q[1] + TERM_WIDTH'(real_carry_q);
+  assign imag_term = imag_save_q[0] + imag_save_q[1] + TERM_WIDTH'(imag_carry_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i_q <= '0;
       sum_q_q <= '0;
-    end else if (term_first_q) begin
-      sum_i_q <= SUM_WIDTH'(real_term_q);
-      sum_q_q <= SUM_WIDTH'(imag_term_q);
-    end else if (term_valid_q) begin
-      sum_i_q <= sum_i_q + SUM_WIDTH'(real_term_q);
-      sum_q_q <= sum_q_q + SUM_WIDTH'(imag_term_q);
+    end else if (product_first_q) begin
+      sum_i_q <= SUM_WIDTH'(real_term);
+      sum_q_q <= SUM_WIDTH'(imag_term);
+    end else if (product_valid_q) begin
+      sum_i_q <= sum_i_q + SUM_WIDTH'(real_term);
+      sum_q_q <= sum_q_q + SUM_WIDTH'(imag_term);
     end
   end
 

@@ -21,9 +21,6 @@ module halfband_interpolator
   localparam int CENTRE            = LONG_PAIRS - 1;
   localparam int PAIR_WIDTH        = SAMPLE_WIDTH + 1;
   localparam int PRODUCT_SHIFT     = 8;
-  localparam int MULTIPLY_WIDTH    = PAIR_WIDTH + 14;
-  localparam int PRODUCT_WIDTH     = MULTIPLY_WIDTH - PRODUCT_SHIFT;
-  localparam int PART_WIDTH        = PAIR_WIDTH + 7;
   localparam int ACCUMULATOR_WIDTH = 24;
   localparam int OUTPUT_SHIFT      = LONG_SCALE_BITS - 1 - PRODUCT_SHIFT;
   localparam int SAMPLE_MAX        = 2 ** (SAMPLE_WIDTH - 1) - 1;
@@ -31,6 +28,116 @@ module halfband_interpolator
   localparam int CENTRE_DELAY      = 5;
   localparam int SINCE_WIDTH       = 5;
   localparam int CENTRE_AGE        = 16;
+
+  // ---------------------------------------------------------------------------
+  // Radix-4 Booth arithmetic
+  // ---------------------------------------------------------------------------
+  // The coefficients are constants, so their digits come from a table. The
+  // rows are kept 32 bits wide, because the product leaves this stage as two
+  // carry-save rows that are only summed correctly modulo the accumulator.
+  localparam int DIGITS     = 7;
+  localparam int ROW_WIDTH  = PAIR_WIDTH + 2;
+  localparam int ROWS       = DIGITS + 2;
+  localparam int SAVE_WIDTH = ACCUMULATOR_WIDTH + PRODUCT_SHIFT;
+  localparam int SLOTS      = LONG_PAIRS + 1;
+
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic negative;
+  } digit_t;
+
+  typedef logic [SAVE_WIDTH-1:0] word_t;
+
+  function automatic digit_t [DIGITS-1:0] encode(input logic [2*DIGITS-1:0] coefficient);
+    digit_t [DIGITS-1:0] digits;
+    logic [2*DIGITS:0]   extended;
+    extended = {coefficient, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      digits[digit].one      = extended[2*digit+1] ^ extended[2*digit];
+      digits[digit].two      = (extended[2*digit+2] && !extended[2*digit+1] && !extended[2*digit]) || (!extended[2*digit+2] && extended[2*digit+1] && extended[2*digit]);
+      digits[digit].negative = extended[2*digit+2] && !(extended[2*digit+1] && extended[2*digit]);
+    end
+    return digits;
+  endfunction
+
+  function automatic word_t sign_correction();
+    word_t total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (word_t'(1) << (ROW_WIDTH - 1 + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  // Every row has its sign bit inverted. The last row restores the sign
+  // extension of all rows.
+  function automatic word_t [ROWS-1:0] booth_rows(
+    input logic [PAIR_WIDTH-1:0] pair,
+    input digit_t [DIGITS-1:0]   digits
+  );
+    word_t [ROWS-1:0]     rows;
+    logic [ROW_WIDTH-1:0] row;
+    rows[DIGITS] = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      row = '0;
+      if (digits[digit].one) begin
+        row = {{2{pair[PAIR_WIDTH-1]}}, pair};
+      end
+      if (digits[digit].two) begin
+        row = {pair[PAIR_WIDTH-1], pair, 1'b0};
+      end
+      row = row ^ {ROW_WIDTH{digits[digit].negative}};
+      row[ROW_WIDTH-1] = !row[ROW_WIDTH-1];
+      rows[digit] = word_t'(row) << (2 * digit);
+      rows[DIGITS][2*digit] = digits[digit].negative;
+    end
+    rows[DIGITS+1] = sign_correction();
+    return rows;
+  endfunction
+
+  // Carry-save reduction with three-to-two compressors down to two rows
+  function automatic word_t [1:0] compress(input word_t [ROWS-1:0] rows);
+    word_t [ROWS-1:0] current;
+    word_t [ROWS-1:0] next;
+    int               count;
+    int               kept;
+    current = rows;
+    count   = ROWS;
+    for (int level = 0; level < ROWS; level++) begin
+      if (count > 2) begin
+        next = '0;
+        kept = 0;
+        for (int group = 0; group < ROWS / 3; group++) begin
+          if (3 * group + 2 < count) begin
+            next[kept]   = current[3*group] ^ current[3*group+1] ^ current[3*group+2];
+            next[kept+1] = ((current[3*group] & current[3*group+1]) | (current[3*group] & current[3*group+2]) | (current[3*group+1] & current[3*group+2])) << 1;
+            kept         = kept + 2;
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (3 * (count / 3) + rest < count) begin
+            next[kept] = current[3*(count/3)+rest];
+            kept       = kept + 1;
+          end
+        end
+        current = next;
+        count   = kept;
+      end
+    end
+    return current[1:0];
+  endfunction
+
+  function automatic digit_t [SLOTS-1:0][DIGITS-1:0] digit_table();
+    digit_t [SLOTS-1:0][DIGITS-1:0] table_digits;
+    table_digits = '0;
+    for (int pair = 0; pair < LONG_PAIRS; pair++) begin
+      table_digits[pair] = encode(LONG_COEFFICIENTS[pair]);
+    end
+    return table_digits;
+  endfunction
+
+  localparam digit_t [SLOTS-1:0][DIGITS-1:0] DIGIT_TABLE = digit_table();
 
   logic                                in_valid_q;
   logic signed [SAMPLE_WIDTH-1:0]      in_i_q;
@@ -48,28 +155,28 @@ module halfband_interpolator
   logic                                select_valid_q;
   logic                                select_first_q;
   logic                                select_last_q;
-  logic signed [13:0]                  select_coefficient_q;
+  digit_t [DIGITS-1:0]                 select_digits_q;
   logic [WORD_WIDTH-1:0]               left_q;
   logic [WORD_WIDTH-1:0]               right_q;
   logic                                pair_valid_q;
   logic                                pair_first_q;
   logic                                pair_last_q;
-  logic signed [13:0]                  coefficient_q;
+  digit_t [DIGITS-1:0]                 digits_q;
   logic signed [PAIR_WIDTH-1:0]        pair_i_q;
   logic signed [PAIR_WIDTH-1:0]        pair_q_q;
-  logic signed [6:0]                   coefficient_high;
-  logic signed [7:0]                   coefficient_low;
+  word_t [ROWS-1:0]                    rows_i;
+  word_t [ROWS-1:0]                    rows_q;
+  word_t [1:0]                         pair_sum_i;
+  word_t [1:0]                         pair_sum_q;
   logic                                product_valid_q;
   logic                                product_first_q;
   logic                                product_last_q;
-  logic signed [PART_WIDTH-1:0]        high_i_q;
-  logic signed [PART_WIDTH-1:0]        high_q_q;
-  logic signed [PART_WIDTH-1:0]        low_i_q;
-  logic signed [PART_WIDTH-1:0]        low_q_q;
-  logic signed [MULTIPLY_WIDTH-1:0]    multiply_i;
-  logic signed [MULTIPLY_WIDTH-1:0]    multiply_q;
-  logic signed [PRODUCT_WIDTH-1:0]     product_i;
-  logic signed [PRODUCT_WIDTH-1:0]     product_q;
+  logic [PRODUCT_SHIFT:0]              low_i;
+  logic [PRODUCT_SHIFT:0]              low_q;
+  logic [ACCUMULATOR_WIDTH-1:0]        save_i_q [2];
+  logic [ACCUMULATOR_WIDTH-1:0]        save_q_q [2];
+  logic                                carry_i_q;
+  logic                                carry_q_q;
   logic                                sum_done_q;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_i_q;
   logic signed [ACCUMULATOR_WIDTH-1:0] sum_q_q;
@@ -140,14 +247,14 @@ module halfband_interpolator
       select_valid_q       <= 1'b0;
       select_first_q       <= 1'b0;
       select_last_q        <= 1'b0;
-      select_coefficient_q <= '0;
+      select_digits_q      <= '0;
       left_q               <= '0;
       right_q              <= '0;
     end else begin
       select_valid_q       <= reading_q;
       select_first_q       <= reading_q && slot_q == '0;
       select_last_q        <= reading_q && slot_q == 3'(LONG_PAIRS - 1);
-      select_coefficient_q <= LONG_COEFFICIENTS[slot_q];
+      select_digits_q      <= DIGIT_TABLE[slot_q];
       left_q               <= left;
       right_q              <= right;
     end
@@ -161,49 +268,49 @@ module halfband_interpolator
       pair_valid_q  <= 1'b0;
       pair_first_q  <= 1'b0;
       pair_last_q   <= 1'b0;
-      coefficient_q <= '0;
+      digits_q      <= '0;
       pair_i_q      <= '0;
       pair_q_q      <= '0;
     end else begin
       pair_valid_q  <= select_valid_q;
       pair_first_q  <= select_first_q;
       pair_last_q   <= select_last_q;
-      coefficient_q <= select_coefficient_q;
+      digits_q      <= select_digits_q;
       pair_i_q      <= PAIR_WIDTH'($signed(left_q[WORD_WIDTH-1:SAMPLE_WIDTH])) + PAIR_WIDTH'($signed(right_q[WORD_WIDTH-1:SAMPLE_WIDTH]));
       pair_q_q      <= PAIR_WIDTH'($signed(left_q[SAMPLE_WIDTH-1:0])) + PAIR_WIDTH'($signed(right_q[SAMPLE_WIDTH-1:0]));
     end
   end
 
-  // The coefficient is split into a signed upper part and an unsigned lower
-  // seven bits. The two partial products are registered and summed at full
-  // width before the shift, so the result is that of one multiply.
-  assign coefficient_high = coefficient_q[13:7];
-  assign coefficient_low  = $signed({1'b0, coefficient_q[6:0]});
+  assign rows_i     = booth_rows(pair_i_q, digits_q);
+  assign rows_q     = booth_rows(pair_q_q, digits_q);
+  assign pair_sum_i = compress(rows_i);
+  assign pair_sum_q = compress(rows_q);
+  assign low_i      = (PRODUCT_SHIFT+1)'(pair_sum_i[0][PRODUCT_SHIFT-1:0]) + (PRODUCT_SHIFT+1)'(pair_sum_i[1][PRODUCT_SHIFT-1:0]);
+  assign low_q      = (PRODUCT_SHIFT+1)'(pair_sum_q[0][PRODUCT_SHIFT-1:0]) + (PRODUCT_SHIFT+1)'(pair_sum_q[1][PRODUCT_SHIFT-1:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid_q <= 1'b0;
       product_first_q <= 1'b0;
       product_last_q  <= 1'b0;
-      high_i_q        <= '0;
-      high_q_q        <= '0;
-      low_i_q         <= '0;
-      low_q_q         <= '0;
+      save_i_q[0]     <= '0;
+      save_i_q[1]     <= '0;
+      save_q_q[0]     <= '0;
+      save_q_q[1]     <= '0;
+      carry_i_q       <= 1'b0;
+      carry_q_q       <= 1'b0;
     end else begin
       product_valid_q <= pair_valid_q;
       product_first_q <= pair_first_q;
       product_last_q  <= pair_last_q;
-      high_i_q        <= pair_i_q * coefficient_high;
-      high_q_q        <= pair_q_q * coefficient_high;
-      low_i_q         <= PART_WIDTH'(pair_i_q * coefficient_low);
-      low_q_q         <= PART_WIDTH'(pair_q_q * coefficient_low);
+      save_i_q[0]     <= pair_sum_i[0][SAVE_WIDTH-1:PRODUCT_SHIFT];
+      save_i_q[1]     <= pair_sum_i[1][SAVE_WIDTH-1:PRODUCT_SHIFT];
+      save_q_q[0]     <= pair_sum_q[0][SAVE_WIDTH-1:PRODUCT_SHIFT];
+      save_q_q[1]     <= pair_sum_q[1][SAVE_WIDTH-1:PRODUCT_SHIFT];
+      carry_i_q       <= low_i[PRODUCT_SHIFT];
+      carry_q_q       <= low_q[PRODUCT_SHIFT];
     end
   end
-
-  assign multiply_i = (MULTIPLY_WIDTH'(high_i_q) <<< 7) + MULTIPLY_WIDTH'(low_i_q);
-  assign multiply_q = (MULTIPLY_WIDTH'(high_q_q) <<< 7) + MULTIPLY_WIDTH'(low_q_q);
-  assign product_i  = PRODUCT_WIDTH'(multiply_i >>> PRODUCT_SHIFT);
-  assign product_q  = PRODUCT_WIDTH'(multiply_q >>> PRODUCT_SHIFT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,11 +320,11 @@ module halfband_interpolator
     end else begin
       sum_done_q <= product_last_q;
       if (product_first_q) begin
-        sum_i_q <= ACCUMULATOR_WIDTH'(product_i);
-        sum_q_q <= ACCUMULATOR_WIDTH'(product_q);
+        sum_i_q <= save_i_q[0] + save_i_q[1] + ACCUMULATOR_WIDTH'(carry_i_q);
+        sum_q_q <= save_q_q[0] + save_q_q[1] + ACCUMULATOR_WIDTH'(carry_q_q);
       end else if (product_valid_q) begin
-        sum_i_q <= sum_i_q + ACCUMULATOR_WIDTH'(product_i);
-        sum_q_q <= sum_q_q + ACCUMULATOR_WIDTH'(product_q);
+        sum_i_q <= sum_i_q + save_i_q[0] + save_i_q[1] + ACCUMULATOR_WIDTH'(carry_i_q);
+        sum_q_q <= sum_q_q + save_q_q[0] + save_q_q[1] + ACCUMULATOR_WIDTH'(carry_q_q);
       end
     end
   end

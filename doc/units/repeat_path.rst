@@ -231,15 +231,19 @@ per row.
 =========  ==================================================================
 Stage      Operation
 =========  ==================================================================
-Select     The two samples of the pair and the coefficient are registered
+Select     The two samples of the pair and the radix-4 Booth digits of the
+           coefficient are registered
 Pair       The pair sum is registered
-Product    The pair sum times the upper 7 bits (signed) and the lower 7 bits
-           (unsigned) of the coefficient, two partial products per lane
-Sum        The partial products are added at full width, shifted by 8 and
-           accumulated
+Product    The seven Booth rows of each lane are reduced to two carry-save
+           rows. The lower 8 bits are resolved only for their carry, and the
+           upper 24 bits of both rows are registered
+Sum        Both rows and the carry are added to the accumulator
 =========  ==================================================================
 
-The output is valid 13 cycles after the even input. An even input that
+The product is exact, so every term equals ``(c[i] (...)) >> 8`` above. The
+rows are 32 bits wide, because two carry-save rows sum correctly only modulo
+their width, and the 24-bit accumulator then wraps exactly as a single
+product would. The output is valid 13 cycles after the even input. An even input that
 arrives while the seven pair reads are running waits in a pending register.
 Inputs must not come more than two in a row, and otherwise at least 4 cycles
 apart, which the input FIFO guarantees.
@@ -365,16 +369,17 @@ Each multiply-accumulate unit has the register stages below.
 =========  ==================================================================
 Stage      Operation
 =========  ==================================================================
-Operand    History sample and tap
-Product    Eight 14 by 8 bit partial products, the signed upper and the
-           unsigned lower byte of each tap part times each sample part
-Split      Complex sums of the upper and of the lower products, the lower
-           ones rounded and shifted by 8
-Term       Sum of both, shifted by 4
-Sum        Accumulated over the eight slots
+Operand    History sample, and the radix-4 Booth digits of the tap and of
+           the negated Q tap
+Product    The 16 Booth rows of each complex part, and two rows with the
+           negation bits, the sign extension and the rounding 2048, are
+           reduced to two carry-save rows. The lower 12 bits are resolved only for their
+           carry, and the upper 19 bits of both rows are registered
+Sum        Both rows and the carry give ``t[k]``, which is accumulated over
+           the eight slots
 =========  ==================================================================
 
-The estimate of the sweep is ready 14 cycles after the take, 4 cycles before
+The estimate of the sweep is ready 12 cycles after the take, 6 cycles before
 the earliest take of the sample two later.
 
 The latency from ``in_valid`` to ``cancel_valid`` is 2 cycles, and to
