@@ -1,0 +1,34 @@
+.. ============================================================================
+.. runs.rst    Table of flow runs of richmond_chip
+.. ============================================================================
+
+========================
+richmond-ocr Run Table
+========================
+
+Every run that decided something is listed below, with the stage it reached.
+Slack is at the slow corner (1.08 V, 125 C) with 5% OCV, the locked
+uncertainty and ideal clocks, read after the placer's repair_timing; TNS is the
+sum over failing functional-mode endpoints. Overflow and DRC belong to global
+and detailed routing, which no run has reached yet. Logic cells count the
+flow's synthesis without buffers and ties. The record of each run names its
+commit and gives the cause and fix.
+
+===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
+Run   RTL                Stage         WNS       TNS       Hold     Overflow  DRC   Logic      Std-cell   Record
+                                       core_clk  func      core_clk                  cells      area (mm2)
+                                       (ns)      (ns)      (ns)
+===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
+S0    87e8e05, TAPS 16   Synthesis     --        --        --       --        --    81,629     1.23       2026-12-24-first-synthesis
+S1    36717e8, TAPS 8    Synthesis     --        --        --       --        --    95,018     1.25       2026-12-24-first-synthesis
+P1    5ded9ed            Placement     -2.888    -844.6    -0.010   --        --    about 95k  1.25       2026-12-24-placement-timing
+P2    36717e8            Placement     -2.199    not read  0.006    --        --    95,020     1.25       2026-12-24-placement-timing
+P3    68911df            Placement     -0.041    -23.9     -0.006   --        --    96,509     1.31       2026-12-24-placement-timing
+===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
+
+S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
+flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
+(about -2 ns each), which are timed against the forwarded dac_dci before any
+clock tree exists; see the record. S0, S1, P1 and P2 ran on working copies
+while the units were still being written, so their RTL column names the
+nearest commit.

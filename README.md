@@ -1,0 +1,84 @@
+# richmond-ocr
+
+richmond-ocr is the baseband of a single-chip DVB-T 2k and DAB+ Mode I
+gap-filler repeater. It sits between a dual 12-bit ADC and a dual 12-bit DAC,
+repeats the received signal after cancelling the repeater's own feedback, and
+trains the canceller from a decision-directed replica of the donor signal. The
+chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
+106.4 MHz, with nine SRAM macros and a pad ring.
+
+![Placed design](doc/images/placed.png)
+
+The picture shows the placed design of run P3 (pads, the six symbol-buffer
+macros in two rows in the south, the traceback pair in the west, the channel
+memory in the east, standard-cell rows and the top power grid).
+
+## Status
+
+The design is **not signed off**. The RTL, reference model, testbench,
+constraints and the flow through placement exist at full size; clock tree,
+routing, GDS and the full sign-off run have not been run. The figures below
+come from the commit that carries this README, except where a run names an
+earlier one.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,147 ns DVB-T, 1,955 ns DAB | bench, test=workload and test=dab |
+| Busiest symbol | 24,578 cycles | 22,910 cycles | bench, test=workload |
+| Bench runs passing | 11 of 11 | 10 of 11 (feedback: largest-tap check) | signoff --only bench |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | see Run Records | signoff --only size |
+| core_clk setup slack after placement, slow corner | -0.47 ns at placement, 0 at sign-off | see Run Records | place, run P3 |
+| Starting utilization, square outline | 52% | 52.5%, core 2,540 um square | floorplan, run P3 |
+| Hold, setup after routing, IR drop, DRC, LVS | sign-off | not run | none |
+
+What is closed and what is open, by work item:
+
+| Item | State |
+|---|---|
+| Specification, interface, integration notes, review table | Written (doc/) |
+| Reference model and test vectors | Written; 18 self-checks pass |
+| RTL of every unit at full size, TAPS = 8 | Written |
+| Self-checking testbench, 11 runs | 10 pass; test=feedback misses its largest-tap check (tb/pending) |
+| Constraints for func and shift | Written; `signoff --early` runs in CI |
+| Flow through placement with scan stitching | Runs; core_clk misses the placement target |
+| Clock trees, routing, GDS, full sign-off | Open |
+| Mutants and coverage in CI | Open: the bench does not yet pass every run |
+| Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
+| DAB residual, DAB loop gain outside the ensemble | Open (Design Review S1, S2) |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off), OpenROAD
+and OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5, KLayout with
+its Python module, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Only SIGNOFF PASS is a sign-off.
+
+## Test command
+
+```
+make ci
+```
+
+It runs the reference model's self-checks, `signoff run
+signoff/richmond_chip.toml --only lock,design,bench`, and the flow through
+global placement with the macro, supply, constraint (`signoff run --early`),
+floorplan and scan checks, the floorplan check also on a bad input that it
+must reject. It ends with a line `ci: N passed, N failed`.
+
+## Layout
+
+| Path | Content |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; richmond_chip is the top |
+| tb/ | Chip testbench; tb/pending lists its misses |
+| model/ | Reference model and vector generator (`make model`, `make vectors`) |
+| tests/cases/ | Stimulus files written by the model; floorplan_bad for the check |
+| flow/ | Constraints, flow settings, hooks and the floorplan generator |
+| signoff/ | Sign-off configuration and the locked limits |
+| scripts/ | CI driver, floorplan check, path triage, layout picture |
+| doc/ | Specification, interface, integration notes, floorplan, verification, review, model |
+| runs/ | Run table and run records |
+
+`make synth`, `make floorplan` and `make place` build the flow stages under
+build/flow, each from the saved database of the stage before; `make picture`
+redraws the layout picture.
