@@ -9,17 +9,16 @@ module adapt_residual
   input  logic               rst_n,
   input  logic               dab_mode,
   input  logic [1:0]         constellation,
-  input  logic [2:0]         gain_exponent,
   input  logic               arrive_valid,
   input  logic               arrive_pilot,
   input  logic               arrive_inverted,
   input  logic               arrive_data,
   input  logic [1:0]         arrive_fraction,
   input  logic [31:0]        buffer_word,
-  input  logic signed [15:0] near_re,
-  input  logic signed [15:0] near_im,
-  input  logic signed [15:0] far_re,
-  input  logic signed [15:0] far_im,
+  input  logic signed [19:0] near_re,
+  input  logic signed [19:0] near_im,
+  input  logic signed [19:0] far_re,
+  input  logic signed [19:0] far_im,
   output logic               product_valid,
   output logic [25:0]        product,
   output logic               power_valid,
@@ -30,16 +29,15 @@ module adapt_residual
   // Stage A: interpolation, scaled spectrum and label decode
   // ---------------------------------------------------------------------------
   // H3 = 3 T is exact for the weights 0, 1/3 and 2/3. T carries the smoothed
-  // 4H / 2^e scaled by 2^5 / sqrt(L), so 3C is raised by 2^(7-e) to meet it.
-  logic signed [15:0] first_re;
-  logic signed [15:0] first_im;
-  logic signed [15:0] second_re;
-  logic signed [15:0] second_im;
+  // H scaled by 2^4 / sqrt(L), so 3C is raised by 2^4 to meet it.
+  logic signed [19:0] first_re;
+  logic signed [19:0] first_im;
+  logic signed [19:0] second_re;
+  logic signed [19:0] second_im;
   logic signed [12:0] spectrum_i;
   logic signed [12:0] spectrum_q;
   logic signed [14:0] triple_i;
   logic signed [14:0] triple_q;
-  logic [2:0]         raise;
   logic [LABEL_WIDTH-1:0] label;
   logic               sign_i;
   logic               sign_q;
@@ -60,7 +58,6 @@ module adapt_residual
   assign label      = buffer_word[LABEL_MSB:LABEL_LSB];
   assign triple_i   = 15'(spectrum_i) + (15'(spectrum_i) <<< 1);
   assign triple_q   = 15'(spectrum_q) + (15'(spectrum_q) <<< 1);
-  assign raise      = 3'd7 - gain_exponent;
 
   // Magnitude 2 step + 1 per axis, EN 300 744 Gray order on the label bits
   always_comb begin
@@ -104,10 +101,8 @@ module adapt_residual
   localparam int WIDTH = 23;
 
   logic                    a_valid_q;
-  logic signed [17:0]      a_h3_re_q;
-  logic signed [17:0]      a_h3_im_q;
-  logic signed [WIDTH-1:0] a_raised_i_q;
-  logic signed [WIDTH-1:0] a_raised_q_q;
+  logic signed [21:0]      a_h3_re_q;
+  logic signed [21:0]      a_h3_im_q;
   logic signed [14:0]      a_triple_i_q;
   logic signed [14:0]      a_triple_q_q;
   logic                    a_sign_i_q;
@@ -126,8 +121,6 @@ module adapt_residual
       a_valid_q       <= 1'b0;
       a_h3_re_q       <= '0;
       a_h3_im_q       <= '0;
-      a_raised_i_q    <= '0;
-      a_raised_q_q    <= '0;
       a_triple_i_q    <= '0;
       a_triple_q_q    <= '0;
       a_sign_i_q      <= 1'b0;
@@ -141,30 +134,26 @@ module adapt_residual
       a_contributes_q <= 1'b0;
       a_counted_q     <= 1'b0;
     end else begin
-      a_valid_q <= arrive_valid;
-      if (arrive_valid) begin
-        a_h3_re_q       <= (18'(first_re) <<< 1) + 18'(second_re);
-        a_h3_im_q       <= (18'(first_im) <<< 1) + 18'(second_im);
-        a_raised_i_q    <= WIDTH'(triple_i) <<< raise;
-        a_raised_q_q    <= WIDTH'(triple_q) <<< raise;
-        a_triple_i_q    <= triple_i;
-        a_triple_q_q    <= triple_q;
-        a_sign_i_q      <= sign_i;
-        a_sign_q_q      <= sign_q;
-        a_use_i_q       <= use_i;
-        a_use_q_q       <= use_q;
-        a_step_i_q      <= step_i;
-        a_step_q_q      <= step_q;
-        a_pilot_re_q    <= arrive_pilot & ~dab_mode;
-        a_pilot_im_q    <= arrive_pilot & ~dab_mode;
-        a_contributes_q <= contributes;
-        a_counted_q     <= counted;
-      end
+      a_valid_q       <= arrive_valid;
+      a_h3_re_q       <= (22'(first_re) <<< 1) + 22'(second_re);
+      a_h3_im_q       <= (22'(first_im) <<< 1) + 22'(second_im);
+      a_triple_i_q    <= triple_i;
+      a_triple_q_q    <= triple_q;
+      a_sign_i_q      <= sign_i;
+      a_sign_q_q      <= sign_q;
+      a_use_i_q       <= use_i;
+      a_use_q_q       <= use_q;
+      a_step_i_q      <= step_i;
+      a_step_q_q      <= step_q;
+      a_pilot_re_q    <= arrive_pilot & ~dab_mode;
+      a_pilot_im_q    <= arrive_pilot & ~dab_mode;
+      a_contributes_q <= contributes;
+      a_counted_q     <= counted;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage B1: E = 2^(7-e) 3C - H3 X, operands reduced to two per part
+  // Stage B1: E = 2^4 3C - H3 X, operands reduced to two per part
   // ---------------------------------------------------------------------------
   // Each axis gives two operands: |X| of 1, 3, 5, 7 is 0 + 1, 4 - 1, 4 + 1,
   // 8 - 1. Pilots use the first axis for the first two powers of two of 4/3
@@ -181,9 +170,13 @@ module adapt_residual
   logic [3:0]              im_invert;
   logic [WIDTH-1:0]        re_ones;
   logic [WIDTH-1:0]        im_ones;
+  logic [WIDTH-1:0]        raised_i;
+  logic [WIDTH-1:0]        raised_q;
 
-  assign h_re = WIDTH'(a_h3_re_q);
-  assign h_im = WIDTH'(a_h3_im_q);
+  assign h_re     = WIDTH'(a_h3_re_q);
+  assign h_im     = WIDTH'(a_h3_im_q);
+  assign raised_i = WIDTH'(a_triple_i_q) <<< 4;
+  assign raised_q = WIDTH'(a_triple_q_q) <<< 4;
 
   function automatic logic signed [WIDTH-1:0] pilot_term(
     input logic signed [WIDTH-1:0] h,
@@ -312,10 +305,10 @@ module adapt_residual
   logic [2*WIDTH-1:0] re_pair;
   logic [2*WIDTH-1:0] im_pair;
 
-  assign re_pair = reduce(a_raised_i_q, re_ones,
+  assign re_pair = reduce(raised_i, re_ones,
                           re_term[0] ^ {WIDTH{re_invert[0]}}, re_term[1] ^ {WIDTH{re_invert[1]}},
                           re_term[2] ^ {WIDTH{re_invert[2]}}, re_term[3] ^ {WIDTH{re_invert[3]}});
-  assign im_pair = reduce(a_raised_q_q, im_ones,
+  assign im_pair = reduce(raised_q, im_ones,
                           im_term[0] ^ {WIDTH{im_invert[0]}}, im_term[1] ^ {WIDTH{im_invert[1]}},
                           im_term[2] ^ {WIDTH{im_invert[2]}}, im_term[3] ^ {WIDTH{im_invert[3]}});
 
@@ -348,17 +341,15 @@ module adapt_residual
       b_contributes_q  <= 1'b0;
       b_counted_q      <= 1'b0;
     end else begin
-      b_valid_q <= a_valid_q;
-      if (a_valid_q) begin
-        b_re_pair_q      <= re_pair;
-        b_im_pair_q      <= im_pair;
-        b_label_sign_i_q <= a_sign_i_q;
-        b_label_sign_q_q <= a_sign_q_q;
-        b_sum_q          <= sum_eighth[12:0];
-        b_difference_q   <= difference_eighth[12:0];
-        b_contributes_q  <= a_contributes_q;
-        b_counted_q      <= a_counted_q;
-      end
+      b_valid_q        <= a_valid_q;
+      b_re_pair_q      <= re_pair;
+      b_im_pair_q      <= im_pair;
+      b_label_sign_i_q <= a_sign_i_q;
+      b_label_sign_q_q <= a_sign_q_q;
+      b_sum_q          <= sum_eighth[12:0];
+      b_difference_q   <= difference_eighth[12:0];
+      b_contributes_q  <= a_contributes_q;
+      b_counted_q      <= a_counted_q;
     end
   end
 
@@ -393,17 +384,15 @@ module adapt_residual
       e_contributes_q <= 1'b0;
       e_counted_q     <= 1'b0;
     end else begin
-      e_valid_q <= b_valid_q;
-      if (b_valid_q) begin
-        e_error_re_q    <= error_re;
-        e_error_im_q    <= error_im;
-        e_sign_re_q     <= dab_mode ? b_label_sign_i_q : error_re[WIDTH-1];
-        e_sign_im_q     <= dab_mode ? b_label_sign_q_q : error_im[WIDTH-1];
-        e_sum_q         <= b_sum_q;
-        e_difference_q  <= b_difference_q;
-        e_contributes_q <= b_contributes_q;
-        e_counted_q     <= b_counted_q;
-      end
+      e_valid_q       <= b_valid_q;
+      e_error_re_q    <= error_re;
+      e_error_im_q    <= error_im;
+      e_sign_re_q     <= dab_mode ? b_label_sign_i_q : error_re[WIDTH-1];
+      e_sign_im_q     <= dab_mode ? b_label_sign_q_q : error_im[WIDTH-1];
+      e_sum_q         <= b_sum_q;
+      e_difference_q  <= b_difference_q;
+      e_contributes_q <= b_contributes_q;
+      e_counted_q     <= b_counted_q;
     end
   end
 
@@ -416,7 +405,6 @@ module adapt_residual
   logic               agree;
   logic signed [12:0] product_re;
   logic signed [12:0] product_im;
-  logic [3:0]         power_shift;
   logic               c_valid_q;
   logic               c_counted_q;
   logic [7:0]         c_power_i_q;
@@ -427,17 +415,13 @@ module adapt_residual
                              : (e_difference_q ^ {13{e_sign_re_q}});
   assign product_im  = agree ? (e_difference_q ^ {13{e_sign_re_q}})
                              : (e_sum_q ^ {13{e_sign_im_q}});
-  assign power_shift = 4'd12 - 4'(gain_exponent);
 
   // Power input is 3 |E| / 32 in LSB of C, saturated to eight bits. The
   // inversion stands for the negation before the shift, where it costs
   // less than an LSB of the result.
-  function automatic logic [7:0] power_input(
-    input logic signed [WIDTH-1:0] error,
-    input logic [3:0]              shift
-  );
+  function automatic logic [7:0] power_input(input logic signed [WIDTH-1:0] error);
     logic [WIDTH-1:0] magnitude;
-    magnitude = (error ^ {WIDTH{error[WIDTH-1]}}) >> shift;
+    magnitude = (error ^ {WIDTH{error[WIDTH-1]}}) >> 9;
     power_input = (magnitude > WIDTH'(255)) ? 8'd255 : magnitude[7:0];
   endfunction
 
@@ -452,12 +436,10 @@ module adapt_residual
     end else begin
       product_valid <= e_valid_q;
       c_valid_q     <= e_valid_q;
-      if (e_valid_q) begin
-        product     <= e_contributes_q ? {product_re, product_im} : 26'd0;
-        c_counted_q <= e_counted_q;
-        c_power_i_q <= power_input(e_error_re_q, power_shift);
-        c_power_q_q <= power_input(e_error_im_q, power_shift);
-      end
+      product       <= e_contributes_q ? {product_re, product_im} : 26'd0;
+      c_counted_q   <= e_counted_q;
+      c_power_i_q   <= power_input(e_error_re_q);
+      c_power_q_q   <= power_input(e_error_im_q);
     end
   end
 
@@ -486,11 +468,9 @@ module adapt_residual
       d_square_i_q <= '0;
       d_square_q_q <= '0;
     end else begin
-      d_valid_q <= c_valid_q & c_counted_q;
-      if (c_valid_q) begin
-        d_square_i_q <= square_plus(c_power_i_q);
-        d_square_q_q <= square_plus(c_power_q_q);
-      end
+      d_valid_q    <= c_valid_q & c_counted_q;
+      d_square_i_q <= square_plus(c_power_i_q);
+      d_square_q_q <= square_plus(c_power_q_q);
     end
   end
 
@@ -500,9 +480,7 @@ module adapt_residual
       power_term  <= '0;
     end else begin
       power_valid <= d_valid_q;
-      if (d_valid_q) begin
-        power_term <= 17'(d_square_i_q) + 17'(d_square_q_q);
-      end
+      power_term  <= 17'(d_square_i_q) + 17'(d_square_q_q);
     end
   end
 

@@ -95,9 +95,21 @@ module adaptation
   logic [3:0] mu_q;
   logic [4:0] bulk_delay_q;
   logic [1:0] guard_q;
-  logic [2:0] exponent_q;
+  logic [3:0] back_shift_q;
   logic [1:0] phase_q;
   state_t     state_q;
+
+  // Shift of the rotation back, 7 + G - e with G = 0, 1, 2 for QPSK, 16-QAM
+  // and 64-QAM (see the rotation tables)
+  logic [3:0] back_shift;
+
+  always_comb begin
+    case (constellation)
+      QAM_64:  back_shift = 4'd9 - 4'(gain_exponent);
+      QAM_16:  back_shift = 4'd8 - 4'(gain_exponent);
+      default: back_shift = 4'd7 - 4'(gain_exponent);
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,7 +118,7 @@ module adaptation
       mu_q            <= '0;
       bulk_delay_q    <= '0;
       guard_q         <= '0;
-      exponent_q      <= '0;
+      back_shift_q    <= '0;
       phase_q         <= '0;
     end else if (state_q == IDLE && (residual_start || lag_start)) begin
       dab_q           <= dab_mode;
@@ -114,7 +126,7 @@ module adaptation
       mu_q            <= mu;
       bulk_delay_q    <= bulk_delay;
       guard_q         <= guard;
-      exponent_q      <= gain_exponent;
+      back_shift_q    <= back_shift;
       phase_q         <= symbol_phase;
     end
   end
@@ -301,10 +313,8 @@ module adaptation
       channel_read_enable  <= 1'b0;
       channel_read_address <= '0;
     end else begin
-      channel_read_enable <= read_request;
-      if (read_request) begin
-        channel_read_address <= read_word;
-      end
+      channel_read_enable  <= read_request;
+      channel_read_address <= read_word;
     end
   end
 
@@ -397,45 +407,44 @@ module adaptation
       op_entry_re_q    <= '0;
       op_entry_im_q    <= '0;
     end else begin
-      op_valid_q <= op_valid;
-      if (op_valid) begin
-        op_rotate_back_q <= op_rotate_back;
-        op_subtract_q    <= op_subtract;
-        op_angle_q       <= op_angle;
-        op_entry_re_q    <= entry_re;
-        op_entry_im_q    <= entry_im;
-      end
+      op_valid_q       <= op_valid;
+      op_rotate_back_q <= op_rotate_back;
+      op_subtract_q    <= op_subtract;
+      op_angle_q       <= op_angle;
+      op_entry_re_q    <= entry_re;
+      op_entry_im_q    <= entry_im;
     end
   end
 
-  // Quarter-wave tables of A cos(2 pi o / 256), A = sqrt(2^21 / (17 sqrt(L)))
-  // with L = 2, 10, 42, so that the derotation, the sum and the rotation back
-  // scale the estimate by 2^5 / (17 sqrt(L)) together
-  localparam logic [8:0] QPSK_COSINE [65] = '{
-    9'd295, 9'd295, 9'd295, 9'd295, 9'd294, 9'd293, 9'd292, 9'd291, 9'd290, 9'd288, 9'd286,
-    9'd285, 9'd283, 9'd280, 9'd278, 9'd276, 9'd273, 9'd270, 9'd267, 9'd264, 9'd260, 9'd257,
-    9'd253, 9'd250, 9'd246, 9'd241, 9'd237, 9'd233, 9'd228, 9'd224, 9'd219, 9'd214, 9'd209,
-    9'd204, 9'd198, 9'd193, 9'd187, 9'd182, 9'd176, 9'd170, 9'd164, 9'd158, 9'd152, 9'd146,
-    9'd139, 9'd133, 9'd126, 9'd120, 9'd113, 9'd106,  9'd99,  9'd93,  9'd86,  9'd79,  9'd72,
-     9'd65,  9'd58,  9'd50,  9'd43,  9'd36,  9'd29,  9'd22,  9'd14,   9'd7,   9'd0
+  // Quarter-wave tables of A cos(2 pi o / 256) with A^2 = 2^(18+G) / (17 sqrt(L)),
+  // G = 0, 1, 2 for L = 2, 10, 42. The derotation, the sum and the rotation
+  // back then scale the estimate by 2^(10+G-e) / sqrt(L), which the shift of
+  // the rotation back takes to 2^4 H / sqrt(L) in LSB of C.
+  localparam logic [6:0] QPSK_COSINE [65] = '{
+    7'd104, 7'd104, 7'd104, 7'd104, 7'd104, 7'd104, 7'd103, 7'd103, 7'd102, 7'd102, 7'd101,
+    7'd101, 7'd100,  7'd99,  7'd98,  7'd97,  7'd96,  7'd95,  7'd94,  7'd93,  7'd92,  7'd91,
+     7'd90,  7'd88,  7'd87,  7'd85,  7'd84,  7'd82,  7'd81,  7'd79,  7'd77,  7'd76,  7'd74,
+     7'd72,  7'd70,  7'd68,  7'd66,  7'd64,  7'd62,  7'd60,  7'd58,  7'd56,  7'd54,  7'd51,
+     7'd49,  7'd47,  7'd45,  7'd42,  7'd40,  7'd38,  7'd35,  7'd33,  7'd30,  7'd28,  7'd25,
+     7'd23,  7'd20,  7'd18,  7'd15,  7'd13,  7'd10,   7'd8,   7'd5,   7'd3,   7'd0
   };
-  localparam logic [8:0] QAM16_COSINE [65] = '{
-    9'd198, 9'd197, 9'd197, 9'd197, 9'd197, 9'd196, 9'd195, 9'd195, 9'd194, 9'd193, 9'd192,
-    9'd190, 9'd189, 9'd188, 9'd186, 9'd184, 9'd182, 9'd181, 9'd179, 9'd176, 9'd174, 9'd172,
-    9'd169, 9'd167, 9'd164, 9'd161, 9'd159, 9'd156, 9'd153, 9'd150, 9'd146, 9'd143, 9'd140,
-    9'd136, 9'd133, 9'd129, 9'd125, 9'd122, 9'd118, 9'd114, 9'd110, 9'd106, 9'd102,  9'd97,
-     9'd93,  9'd89,  9'd84,  9'd80,  9'd76,  9'd71,  9'd67,  9'd62,  9'd57,  9'd53,  9'd48,
-     9'd43,  9'd39,  9'd34,  9'd29,  9'd24,  9'd19,  9'd15,  9'd10,   9'd5,   9'd0
+  localparam logic [6:0] QAM16_COSINE [65] = '{
+     7'd99,  7'd99,  7'd99,  7'd98,  7'd98,  7'd98,  7'd98,  7'd97,  7'd97,  7'd96,  7'd96,
+     7'd95,  7'd95,  7'd94,  7'd93,  7'd92,  7'd91,  7'd90,  7'd89,  7'd88,  7'd87,  7'd86,
+     7'd85,  7'd83,  7'd82,  7'd81,  7'd79,  7'd78,  7'd76,  7'd75,  7'd73,  7'd72,  7'd70,
+     7'd68,  7'd66,  7'd65,  7'd63,  7'd61,  7'd59,  7'd57,  7'd55,  7'd53,  7'd51,  7'd49,
+     7'd47,  7'd44,  7'd42,  7'd40,  7'd38,  7'd36,  7'd33,  7'd31,  7'd29,  7'd26,  7'd24,
+     7'd22,  7'd19,  7'd17,  7'd14,  7'd12,  7'd10,   7'd7,   7'd5,   7'd2,   7'd0
   };
-  localparam logic [8:0] QAM64_COSINE [65] = '{
-    9'd138, 9'd138, 9'd138, 9'd138, 9'd137, 9'd137, 9'd136, 9'd136, 9'd135, 9'd135, 9'd134,
-    9'd133, 9'd132, 9'd131, 9'd130, 9'd129, 9'd127, 9'd126, 9'd125, 9'd123, 9'd122, 9'd120,
-    9'd118, 9'd117, 9'd115, 9'd113, 9'd111, 9'd109, 9'd107, 9'd104, 9'd102, 9'd100,  9'd98,
-     9'd95,  9'd93,  9'd90,  9'd88,  9'd85,  9'd82,  9'd79,  9'd77,  9'd74,  9'd71,  9'd68,
-     9'd65,  9'd62,  9'd59,  9'd56,  9'd53,  9'd50,  9'd46,  9'd43,  9'd40,  9'd37,  9'd34,
-     9'd30,  9'd27,  9'd24,  9'd20,  9'd17,  9'd14,  9'd10,   9'd7,   9'd3,   9'd0
+  localparam logic [6:0] QAM64_COSINE [65] = '{
+     7'd98,  7'd98,  7'd97,  7'd97,  7'd97,  7'd97,  7'd97,  7'd96,  7'd96,  7'd95,  7'd95,
+     7'd94,  7'd93,  7'd93,  7'd92,  7'd91,  7'd90,  7'd89,  7'd88,  7'd87,  7'd86,  7'd85,
+     7'd84,  7'd82,  7'd81,  7'd80,  7'd78,  7'd77,  7'd75,  7'd74,  7'd72,  7'd71,  7'd69,
+     7'd67,  7'd66,  7'd64,  7'd62,  7'd60,  7'd58,  7'd56,  7'd54,  7'd52,  7'd50,  7'd48,
+     7'd46,  7'd44,  7'd42,  7'd40,  7'd37,  7'd35,  7'd33,  7'd31,  7'd28,  7'd26,  7'd24,
+     7'd21,  7'd19,  7'd17,  7'd14,  7'd12,  7'd10,   7'd7,   7'd5,   7'd2,   7'd0
   };
-  function automatic logic [8:0] quarter(input logic [1:0] kind, input logic [6:0] offset);
+  function automatic logic [6:0] quarter(input logic [1:0] kind, input logic [6:0] offset);
     case (kind)
       QAM_64:  quarter = QAM64_COSINE[offset];
       QAM_16:  quarter = QAM16_COSINE[offset];
@@ -443,10 +452,10 @@ module adaptation
     endcase
   endfunction
 
-  logic [8:0]        cosine_magnitude;
-  logic [8:0]        sine_magnitude;
-  logic signed [9:0] cosine;
-  logic signed [9:0] sine;
+  logic [6:0]        cosine_magnitude;
+  logic [6:0]        sine_magnitude;
+  logic signed [7:0] cosine;
+  logic signed [7:0] sine;
   logic [1:0]        quadrant;
   logic [5:0]        offset;
 
@@ -456,21 +465,46 @@ module adaptation
   assign sine_magnitude   = quarter(constellation_q, quadrant[0] ? 7'(offset) : 7'd64 - 7'(offset));
   assign cosine           = (quadrant == 2'd1 || quadrant == 2'd2) ? -$signed({1'b0, cosine_magnitude})
                                                                   : $signed({1'b0, cosine_magnitude});
-  assign sine             = quadrant[1] ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
+  assign sine             = quadrant[1] ^ op_rotate_back_q ? -$signed({1'b0, sine_magnitude})
+                                                           : $signed({1'b0, sine_magnitude});
 
-  // Operand A is an entry of the channel word or the running sum / 4
+  // Operand A is an entry of the channel word or the running sum / 32. The
+  // sum is clipped to 11 bits, which only a mean entry above 2.9 times the
+  // nominal 200 LSB can reach.
   logic signed [16:0] sum_re_q;
   logic signed [16:0] sum_im_q;
   logic signed [16:0] sum_re_next;
   logic signed [16:0] sum_im_next;
 
+  function automatic logic signed [10:0] clip_sum(input logic signed [16:0] sum);
+    logic signed [11:0] scaled;
+    scaled = 12'(sum >>> 5);
+    if (scaled > 12'sd1023) begin
+      clip_sum = 11'sd1023;
+    end else if (scaled < -12'sd1024) begin
+      clip_sum = -11'sd1024;
+    end else begin
+      clip_sum = scaled[10:0];
+    end
+  endfunction
+
+  // Three-product complex multiply: K1 = C (Ar + Ai), K2 = Ar (S - C) and
+  // K3 = Ai (C + S) give Ar C - Ai S = K1 - K3 and Ai C + Ar S = K1 + K2
+  logic signed [10:0]   operand_re;
+  logic signed [10:0]   operand_im;
+
+  assign operand_re = op_rotate_back_q ? clip_sum(sum_re_next) : 11'(op_entry_re_q);
+  assign operand_im = op_rotate_back_q ? clip_sum(sum_im_next) : 11'(op_entry_im_q);
+
   logic                 multiply_valid_q;
   logic                 multiply_rotate_back_q;
   logic                 multiply_subtract_q;
-  logic signed [14:0]   multiply_a_re_q;
-  logic signed [14:0]   multiply_a_im_q;
-  logic signed [9:0]    multiply_b_re_q;
-  logic signed [9:0]    multiply_b_im_q;
+  logic signed [10:0]   multiply_a_re_q;
+  logic signed [10:0]   multiply_a_im_q;
+  logic signed [11:0]   multiply_a_sum_q;
+  logic signed [7:0]    multiply_cosine_q;
+  logic signed [8:0]    multiply_sum_q;
+  logic signed [8:0]    multiply_difference_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -479,18 +513,20 @@ module adaptation
       multiply_subtract_q    <= 1'b0;
       multiply_a_re_q        <= '0;
       multiply_a_im_q        <= '0;
-      multiply_b_re_q        <= '0;
-      multiply_b_im_q        <= '0;
+      multiply_a_sum_q       <= '0;
+      multiply_cosine_q      <= '0;
+      multiply_sum_q         <= '0;
+      multiply_difference_q  <= '0;
     end else begin
-      multiply_valid_q <= op_valid_q;
-      if (op_valid_q) begin
-        multiply_rotate_back_q <= op_rotate_back_q;
-        multiply_subtract_q    <= op_subtract_q;
-        multiply_a_re_q        <= op_rotate_back_q ? 15'(sum_re_next >>> 2) : 15'(op_entry_re_q);
-        multiply_a_im_q        <= op_rotate_back_q ? 15'(sum_im_next >>> 2) : 15'(op_entry_im_q);
-        multiply_b_re_q        <= cosine;
-        multiply_b_im_q        <= op_rotate_back_q ? -sine : sine;
-      end
+      multiply_valid_q       <= op_valid_q;
+      multiply_rotate_back_q <= op_rotate_back_q;
+      multiply_subtract_q    <= op_subtract_q;
+      multiply_a_re_q        <= operand_re;
+      multiply_a_im_q        <= operand_im;
+      multiply_a_sum_q       <= 12'(operand_re) + 12'(operand_im);
+      multiply_cosine_q      <= cosine;
+      multiply_sum_q         <= 9'(cosine) + 9'(sine);
+      multiply_difference_q  <= 9'(sine) - 9'(cosine);
     end
   end
 
@@ -498,44 +534,47 @@ module adaptation
   logic                 product_valid_q;
   logic                 product_rotate_back_q;
   logic                 product_subtract_q;
-  logic signed [24:0]   product_rr_q;
-  logic signed [24:0]   product_ii_q;
-  logic signed [24:0]   product_ri_q;
-  logic signed [24:0]   product_ir_q;
+  logic signed [19:0]   product_first_q;
+  logic signed [19:0]   product_second_q;
+  logic signed [19:0]   product_third_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid_q       <= 1'b0;
       product_rotate_back_q <= 1'b0;
       product_subtract_q    <= 1'b0;
-      product_rr_q          <= '0;
-      product_ii_q          <= '0;
-      product_ri_q          <= '0;
-      product_ir_q          <= '0;
+      product_first_q       <= '0;
+      product_second_q      <= '0;
+      product_third_q       <= '0;
     end else begin
-      product_valid_q <= multiply_valid_q;
-      if (multiply_valid_q) begin
-        product_rotate_back_q <= multiply_rotate_back_q;
-        product_subtract_q    <= multiply_subtract_q;
-        product_rr_q          <= multiply_a_re_q * multiply_b_re_q;
-        product_ii_q          <= multiply_a_im_q * multiply_b_im_q;
-        product_ri_q          <= multiply_a_re_q * multiply_b_im_q;
-        product_ir_q          <= multiply_a_im_q * multiply_b_re_q;
-      end
+      product_valid_q       <= multiply_valid_q;
+      product_rotate_back_q <= multiply_rotate_back_q;
+      product_subtract_q    <= multiply_subtract_q;
+      product_first_q       <= multiply_a_sum_q * multiply_cosine_q;
+      product_second_q      <= multiply_a_re_q * multiply_difference_q;
+      product_third_q       <= multiply_a_im_q * multiply_sum_q;
     end
   end
 
-  // Complex sum, then 2^-6 for an entry and 2^-8 for the rotation back
-  logic signed [25:0]   combined_re;
-  logic signed [25:0]   combined_im;
+  // Complex sum, then 2^-5 for an entry and 2^-(6+G-e) for the rotation
+  // back, which is a left shift by one at e = 7 in QPSK. The parts stay
+  // within 20 bits, so the sums may wrap in between.
+  logic signed [19:0]   combined_re;
+  logic signed [19:0]   combined_im;
+  logic signed [20:0]   doubled_re;
+  logic signed [20:0]   doubled_im;
+  logic [3:0]           rotated_shift;
   logic                 rotated_valid_q;
   logic                 rotated_rotate_back_q;
   logic                 rotated_subtract_q;
-  logic signed [16:0]   rotated_re_q;
-  logic signed [16:0]   rotated_im_q;
+  logic signed [19:0]   rotated_re_q;
+  logic signed [19:0]   rotated_im_q;
 
-  assign combined_re = 26'(product_rr_q) - 26'(product_ii_q);
-  assign combined_im = 26'(product_ri_q) + 26'(product_ir_q);
+  assign combined_re   = product_first_q - product_third_q;
+  assign combined_im   = product_first_q + product_second_q;
+  assign doubled_re    = {combined_re, 1'b0};
+  assign doubled_im    = {combined_im, 1'b0};
+  assign rotated_shift = product_rotate_back_q ? back_shift_q : 4'd6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -545,13 +584,11 @@ module adaptation
       rotated_re_q          <= '0;
       rotated_im_q          <= '0;
     end else begin
-      rotated_valid_q <= product_valid_q;
-      if (product_valid_q) begin
-        rotated_rotate_back_q <= product_rotate_back_q;
-        rotated_subtract_q    <= product_subtract_q;
-        rotated_re_q          <= product_rotate_back_q ? 17'(combined_re >>> 8) : 17'(combined_re >>> 6);
-        rotated_im_q          <= product_rotate_back_q ? 17'(combined_im >>> 8) : 17'(combined_im >>> 6);
-      end
+      rotated_valid_q       <= product_valid_q;
+      rotated_rotate_back_q <= product_rotate_back_q;
+      rotated_subtract_q    <= product_subtract_q;
+      rotated_re_q          <= 20'(doubled_re >>> rotated_shift);
+      rotated_im_q          <= 20'(doubled_im >>> rotated_shift);
     end
   end
 
@@ -563,19 +600,23 @@ module adaptation
   // always the previous rotation back.
   assign accumulate  = rotated_valid_q & ~rotated_rotate_back_q;
   assign sum_re_next = !accumulate         ? sum_re_q
-                     : rotated_subtract_q  ? sum_re_q - rotated_re_q
-                     :                       sum_re_q + rotated_re_q;
+                     : rotated_subtract_q  ? sum_re_q - 17'(rotated_re_q)
+                     :                       sum_re_q + 17'(rotated_re_q);
   assign sum_im_next = !accumulate         ? sum_im_q
-                     : rotated_subtract_q  ? sum_im_q - rotated_im_q
-                     :                       sum_im_q + rotated_im_q;
+                     : rotated_subtract_q  ? sum_im_q - 17'(rotated_im_q)
+                     :                       sum_im_q + 17'(rotated_im_q);
+
+  // The sum starts at 24 rather than 0. Sixteen of that rounds the division
+  // by 32 and eight offsets the truncation of the 17 entries in the window.
+  localparam logic signed [16:0] SUM_START = 17'sd24;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_re_q <= '0;
-      sum_im_q <= '0;
+      sum_re_q <= SUM_START;
+      sum_im_q <= SUM_START;
     end else if (!is_residual) begin
-      sum_re_q <= '0;
-      sum_im_q <= '0;
+      sum_re_q <= SUM_START;
+      sum_im_q <= SUM_START;
     end else begin
       sum_re_q <= sum_re_next;
       sum_im_q <= sum_im_next;
@@ -583,10 +624,10 @@ module adaptation
   end
 
   // Smoothed estimates of grid points g and g+1 for carriers 3g to 3g+2
-  logic signed [15:0] near_re_q;
-  logic signed [15:0] near_im_q;
-  logic signed [15:0] far_re_q;
-  logic signed [15:0] far_im_q;
+  logic signed [19:0] near_re_q;
+  logic signed [19:0] near_im_q;
+  logic signed [19:0] far_re_q;
+  logic signed [19:0] far_im_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -597,8 +638,8 @@ module adaptation
     end else if (rotated_valid_q && rotated_rotate_back_q) begin
       near_re_q <= far_re_q;
       near_im_q <= far_im_q;
-      far_re_q  <= rotated_re_q[15:0];
-      far_im_q  <= rotated_im_q[15:0];
+      far_re_q  <= rotated_re_q;
+      far_im_q  <= rotated_im_q;
     end
   end
 
@@ -649,17 +690,15 @@ module adaptation
       issue_data_q     <= 1'b0;
       issue_fraction_q <= '0;
     end else begin
-      issue_valid_q <= issuing_q;
-      if (issuing_q) begin
-        issue_address_q  <= is_residual ? bit_reverse(count_q + BIN_OF_CARRIER_0)
-                                        : 11'(bulk_delay_q[4:0] & {{2{~dab_q}}, 3'b111})
-                                          + (dab_q ? 11'(DAB_LAG_OFFSET) : 11'(DVBT_LAG_OFFSET))
-                                          + 11'(count_q[4:0]);
-        issue_pilot_q    <= map_active & (map_scattered | map_continual);
-        issue_inverted_q <= map_inverted;
-        issue_data_q     <= map_active & map_data;
-        issue_fraction_q <= third_q;
-      end
+      issue_valid_q    <= issuing_q;
+      issue_address_q  <= is_residual ? bit_reverse(count_q + BIN_OF_CARRIER_0)
+                                      : 11'(bulk_delay_q[4:0] & {{2{~dab_q}}, 3'b111})
+                                        + (dab_q ? 11'(DAB_LAG_OFFSET) : 11'(DVBT_LAG_OFFSET))
+                                        + 11'(count_q[4:0]);
+      issue_pilot_q    <= map_active & (map_scattered | map_continual);
+      issue_inverted_q <= map_inverted;
+      issue_data_q     <= map_active & map_data;
+      issue_fraction_q <= third_q;
     end
   end
 
@@ -703,7 +742,6 @@ module adaptation
     .rst_n           (rst_n),
     .dab_mode        (dab_q),
     .constellation   (constellation_q),
-    .gain_exponent   (exponent_q),
     .arrive_valid    (delay_valid_q[ARRIVAL] & is_residual),
     .arrive_pilot    (delay_flags_q[ARRIVAL][4]),
     .arrive_inverted (delay_flags_q[ARRIVAL][3]),

@@ -83,18 +83,20 @@ channel memory entry M holds 4H / 2^e, where H is the gain that takes a
 unit-power point to C, so a data carrier is C = H x / sqrt(L) and a pilot is
 C = +-4H/3, with x the EN 300 744 integer coordinates (1, 3, 5, 7 with signs)
 and L = 2, 10 and 42 for QPSK, 16-QAM and 64-QAM. The smoothed estimate
-(section 9.6.5) is delivered per grid point as
+(section 9.6.5) is delivered per grid point in LSB of C with four fractional
+bits as
 
-    T = 2^5 M' / sqrt(L)
+    T = 2^4 H' / sqrt(L) = 2^(2+e) M' / sqrt(L)
 
-where M' is the 17-point mean of M. With H3 = 2 T(g) + T(g+1) (or the mirror
-weights), which is exactly three times the linear interpolation, the residual
-is formed as
+where M' is the 17-point mean of M and H' the matching mean of H. The gain
+exponent is applied in the shift of the rotation back, so the residual stage
+does not depend on e. With H3 = 2 T(g) + T(g+1) (or the mirror weights), which
+is exactly three times the linear interpolation, the residual is formed as
 
-    E' = 2^(7-e) 3C - H3 x = 3 x 2^(7-e) E
+    E' = 2^4 3C - H3 x = 3 x 2^4 E
 
-with pilots taking x = 4/3 sqrt(L) in integer units. The shift is exact for
-every e from 0 to 7, so the sign of E' is the sign of E.
+with pilots taking x = 4/3 sqrt(L) in integer units. The four fractional bits
+are needed at small e, where 64-QAM has T of about 30 LSB of C per unit of x.
 
 The formats inside the unit are listed below.
 
@@ -102,20 +104,26 @@ The formats inside the unit are listed below.
 Quantity                   Format                                        Bits
 ========================== ============================================= ========
 Channel entry M            4H >> e, two's complement                     10 + 10
-Derotated entry D          (M W) >> 6, W from the rotation table         13 + 13
-Running sum S              Sum of 17 derotated entries                   17 + 17
-Smoothed estimate T        ((S >> 2) conj(W)) >> 8                       16 + 16
-H3, interpolated           2 T(g) + T(g+1), exact for 0, 1/3, 2/3        18 + 18
-Raised spectrum            3C << (7 - e)                                 22
+Rotation value W           Table magnitude and sign                      8 + 8
+Derotated entry D          (M W) >> 5                                    13 + 13
+Running sum S              24 + sum of 17 derotated entries              17 + 17
+Rotation operand           S >> 5, clipped                               11 + 11
+Smoothed estimate T        (2 (S >> 5) conj(W)) >> (7 + G - e)           20 + 20
+H3, interpolated           2 T(g) + T(g+1), exact for 0, 1/3, 2/3        22 + 22
+Raised spectrum            3C << 4                                       19
 Residual E'                Raised spectrum - H3 x, two's complement      23
 Pilot value of x           QPSK 2 - 1/8 + 1/128, 16-QAM 4 + 1/4 - 1/32,
                            64-QAM 8 + 1/2 + 1/8 (error below 0.2%)
 Written product            csgn(E) conj(3C) / 8, see below               13 + 13
-Power input                min(255, floor(abs(E') / 2^(12-e)))           8
+Power input                min(255, floor(abs(E') / 2^9))                8
 ========================== ============================================= ========
 
-No stage saturates. \|3C << (7-e)\| stays below 2^21 and \|H3 x\| below
-2^20 for every entry value, so E' never overflows.
+The rotation operand is the only stage that saturates. It is clipped to
+-1,024 and 1,023, which a part of the derotated mean entry reaches only above
+about 590 LSB, or 2.9 times the nominal entry of 200 LSB. \|H3 x\| stays below
+2^21 for every entry value and the raised spectrum below 2^18, so E' never
+overflows. The initial 24 of the running sum rounds the division by 32 (16)
+and offsets the mean truncation of the 17 entries in the window (8).
 
 The product is formed as plus or minus floor((3Ci + 3Cq) / 8) and
 floor((3Ci - 3Cq) / 8), and a negated part is the bit inverse, which is one
@@ -189,15 +197,19 @@ A boxcar over that ramp would stop the main path itself, so each entry is
 derotated before it is summed and the sum is rotated back at its own grid
 point. The ramp is 3g x 2^GUARD in steps of 1/256 of a cycle. Both rotations
 use one quarter-wave table of A cos(2 pi o / 256), o = 0 to 64, with
-A = sqrt(2^21 / (17 sqrt(L))), so the table also carries the division by 17
-and by sqrt(L). The amplitudes are 295.3, 197.5 and 138.0.
+A = sqrt(2^(18+G) / (17 sqrt(L))) and G = 0, 1 and 2 for QPSK, 16-QAM and
+64-QAM, so the table also carries the division by 17 and by sqrt(L). G keeps
+every table near the full 7-bit range, and the rotation back removes it with
+its shift of 7 + G - e. The amplitudes are 104.4, 98.8 and 97.6.
 
 The sum runs as a window over the grid. A warm-up reads words 0 to 8 and adds
 points 0 to 16. Frame p then covers grid points 2p and 2p+1 in six cycles. It
 adds points 2p+9 and 2p+10 from word p+4, removes points 2p-8 and 2p-7 from
 word p-4 (for p from 4 to 279), and rotates back T(2p) and T(2p+1). One
-complex multiplier of 15 by 10 bits does the six operations of a frame in
-turn. The channel memory is read four times per frame, each word exactly once
+complex multiplier of 11 by 8 bits does the six operations of a frame in
+turn. It forms three real products, K1 = Wr (Ar + Ai), K2 = Ar (Wi - Wr) and
+K3 = Ai (Wr + Wi), and takes K1 - K3 and K1 + K2 as the real and imaginary
+parts. The sums of the table values are formed before the product register. The channel memory is read four times per frame, each word exactly once
 for the operation that uses it three cycles later, 1,113 reads per pass. The
 memory holds no writes during the pass, so an entry removed from the window
 gives exactly the derotated value that was added.
@@ -285,8 +297,10 @@ asynchronously.
   phase-reference table of EN 300 401 on chip, and the design has none.
 * At guard 1/4 the ramp turns 0.59 rad per grid point, and the linear
   interpolation between rotated estimates loses up to 4% of their magnitude.
-  A unit test at 30 dB SNR gives a residual floor of -27.2 dB at guard 1/4
-  against -29.9 dB at guard 1/8.
+  A unit test of 64-QAM at 30 dB SNR gives a residual floor of -27.1 dB at
+  guard 1/4 against -29.8 dB at guard 1/8 (QPSK -26.7 dB and -29.8 dB).
+* The 7-bit rotation table limits the floor of the estimate. At 45 dB SNR
+  and guard 1/8 the residual floor is about -39 dB for QPSK and 64-QAM.
 * The estimate is rotated by the nominal G/8 advance. A timing error of a few
   samples leaves a small ramp, which the boxcar attenuates by less than 1%
   at 3 samples.
