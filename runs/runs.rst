@@ -24,6 +24,7 @@ S1    36717e8, TAPS 8    Synthesis     --        --        --       --        --
 P1    5ded9ed            Placement     -2.888    -844.6    -0.010   --        --    about 95k  1.25       2026-12-24-placement-timing
 P2    36717e8            Placement     -2.199    not read  0.006    --        --    95,020     1.25       2026-12-24-placement-timing
 P3    68911df            Placement     -0.041    -23.9     -0.006   --        --    96,509     1.31       2026-12-24-placement-timing
+P4    c4f45a6            Placement     -0.903    -24.3     0.001    --        --    89,152     1.25       2026-12-24-placement-timing
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the

@@ -26,9 +26,9 @@ earlier one.
 | Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,147 ns DVB-T, 1,955 ns DAB | bench, test=workload and test=dab |
 | Busiest symbol | 24,578 cycles | 22,910 cycles | bench, test=workload |
 | Bench runs passing | 11 of 11 | 10 of 11 (feedback: largest-tap check) | signoff --only bench |
-| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | see Run Records | signoff --only size |
-| core_clk setup slack after placement, slow corner | -0.47 ns at placement, 0 at sign-off | see Run Records | place, run P3 |
-| Starting utilization, square outline | 52% | 52.5%, core 2,540 um square | floorplan, run P3 |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 89,152 | flow synthesis, run P4 |
+| core_clk setup slack after placement, slow corner | -0.47 ns at placement, 0 at sign-off | -0.041 ns (P3), -0.903 ns on two decoder endpoints (P4) | place, runs P3 and P4 |
+| Starting utilization, square outline | 52% | 52.5%, core 2,510 um square | floorplan, run P4 |
 | Hold, setup after routing, IR drop, DRC, LVS | sign-off | not run | none |
 
 What is closed and what is open, by work item:
