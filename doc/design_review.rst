@@ -81,12 +81,12 @@ S1   The pilot-interpolated channel estimate Serious  DVB-T fixed: the residual 
      -26 dB in DAB)                                   the smoothing, so BULK_DELAY >= 19.       31%). DAB stays open
                                                       DAB open: an absolute reference needs
                                                       the phase-reference table on chip
-S2   In DAB only the 7-tap halfbands filter  Serious  Open: the model puts the limit of        Reference model (cases,
-     the loop, and the taps' response                 oscillation outside the ensemble at a     outside); no chip test
-     repeats every 2.048 MHz, so outside the          feedback path gain of about 0.5 (1.35 on
-     ensemble the loop can oscillate for an           the tap grid). A channel filter on the
-     off-grid delay                                   DAB repeat path is not built; the limit
-                                                      is stated for integrators
+S2   In DAB only the 7-tap halfbands filter  Serious  Open. In the model the loop oscillates    Reference model (cases,
+     the loop, and the taps' response                 outside the ensemble above a feedback     outside); no chip test
+     repeats every 2.048 MHz, so outside the          path gain of about 0.5 (1.35 on the
+     ensemble the loop can oscillate for an           tap grid). A channel filter on the DAB
+     off-grid delay                                   repeat path is not built; the limit is
+                                                      stated for integrators
 S3   Nothing finds the scattered-pilot       Serious  Acquisition correlates the boosted        Demodulator unit harness,
      phase or the interleaver's even or odd           pilots at the four phases and sets the    locks from symbols 0 to 3;
      symbol, so three of four start times             modulo-4 symbol counter (48 of 48 right   test=workload

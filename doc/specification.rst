@@ -27,18 +27,18 @@ Floorplan Specification.
 The rates follow from the two standards and are given below. The functional
 mode is constrained at the DVB-T rates, which are the faster ones.
 
-=================================== ==================== ====================
-Quantity                            DVB-T 2k, 8 MHz      DAB+ Mode I
-=================================== ==================== ====================
-OFDM sample rate (capture)          9.142857 MS/s        2.048 MS/s
-adc_dco, four times the OFDM rate   36.571 MHz           8.192 MHz
-conv_clk, eight times the OFDM rate 73.143 MHz           16.384 MHz
-Canceller sample rate               9.142857 MS/s        4.096 MS/s
-core_clk cycles per canceller sample 11.64               25.98
-Active carriers                     1,705 (1,512 data)   1,536
-Guard interval                      64 to 512 samples    504 samples
-Symbol length in core_clk cycles    24,578 to 29,792     132,584
-=================================== ==================== ====================
+==================================== ==================== ====================
+Quantity                             DVB-T 2k, 8 MHz      DAB+ Mode I
+==================================== ==================== ====================
+OFDM sample rate (capture)           9.142857 MS/s        2.048 MS/s
+adc_dco, four times the OFDM rate    36.571 MHz           8.192 MHz
+conv_clk, eight times the OFDM rate  73.143 MHz           16.384 MHz
+Canceller sample rate                9.142857 MS/s        4.096 MS/s
+core_clk cycles per canceller sample 11.64                25.98
+Active carriers                      1,705 (1,512 data)   1,536
+Guard interval                       64 to 512 samples    504 samples
+Symbol length in core_clk cycles     24,578 to 29,792     132,584
+==================================== ==================== ====================
 
 TPS carriers are not decoded, and only non-hierarchical DVB-T is supported.
 

@@ -132,8 +132,8 @@ Passband gain                      TX_GAIN/256,       Interface Spec. 2.5; testb
                                    within 0.25 dB     tolerance for a tone far inside
                                                       the passband
 Image at the negative frequency    Below -40 dB       Testbench
-Repeat delay after a reset or stop Within one conv_clk Specification 5.4, plus 0.1 ns
-                                   period             of measurement resolution
+Repeat delay after a reset or stop Within 4 conv_clk  Interface Spec. 5.1, plus 0.1 ns
+                                   periods            of measurement resolution
 dac_d stable around dac_dci edges  3.0 ns each side   Interface Spec. 2.4
 rst_n low                          1 us               Interface Spec. 5.2
 spi_cs_n high between frames       100 ns             Interface Spec. 3.2
@@ -164,7 +164,7 @@ adaptation (MODE.ADAPT_ENABLE), so the busiest periods hold both transforms.
 Run                       Drives                                Checks                                     Figures
 ========================= ===================================== ========================================== ==========================
 test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency and gain at TX_GAIN 0x100, 0x1FF,  repeat_latency_ns,
-                          looped, until the third tap commit     0x080, 0; lock and LOCK event with irq_n;  symbol_cycles
+                          looped, until the third tap commit    0x080, 0; lock and LOCK event with irq_n;  symbol_cycles
                                                                 LOCKED held, no UNLOCK; tap steps;
                                                                 RESIDUAL_POWER set; afc_out against
                                                                 FREQUENCY_ERROR; SYMBOL_CYCLES and

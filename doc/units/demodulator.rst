@@ -41,48 +41,48 @@ acquire and adapt_enable) and demod_read_data are registered on arrival, so a
 configuration change takes effect one cycle later. channel_read_data is loaded
 only in the cycle after a read and holds across writes.
 
-=========================  ====  =====  ==============================================
-Port                       Dir   Width  Description
-=========================  ====  =====  ==============================================
-clk, rst_n                 in    1      Core clock, asynchronous active-low reset
-scan_en                    in    1      Holds the channel memory idle
-dab_mode                   in    1      1 selects DAB Mode I
-guard                      in    2      DVB-T guard code (MODE register)
-constellation              in    2      QAM_4, QAM_16 or QAM_64
-code_rate                  in    3      Not used by the demodulator
-acquire                    in    1      One-cycle pulse, restarts acquisition
-adapt_enable               in    1      Allows adapt_symbol_valid
-capture_valid              in    1      One sample per 11.64 (DVB-T) or 51.95 (DAB) cycles
-capture_i, capture_q       in    14     Two's complement samples
-rotation                   out   2      Capture buffer r; demodulate (r+2) mod 3, adapt (r+1) mod 3
-capture_read_*             out   1/11   Correlator reads of the capture buffer
-capture_read_data          in    32     Read data, three cycles after the request
-capture_write_*            out   1/11/32  Capture writes
-demod_read_*               out   1/11   Reads of the demodulate buffer
-demod_read_data            in    32     Read data, three cycles after the request
-label_write_*              out   1/11/6/6  DAB label writes (mask 000111)
-label_write_ready          in    1      Label write accepted in this cycle
-fft_start                  out   1      One-cycle pulse
-fft_inverse, fft_target    out   1      Held for the whole transform
-fft_done                   in    1      One-cycle pulse at the end of a transform
-symbol_boundary            out   1      One-cycle pulse, the cycle in which rotation changes
-demod_symbol_phase         out   2      Symbol number mod 4 in the demodulate buffer
-adapt_symbol_phase         out   2      Symbol number mod 4 in the adapt buffer
-adapt_symbol_valid         out   1      Level, held from one boundary to the next
-residual_start, lag_start  out   1      One-cycle pulses
-residual_done, adapt_done  in    1      One-cycle pulses
-channel_read_*             in    1/9    Adaptation reads of the channel memory
-channel_read_data          out   64     Read data, three cycles after the request
-soft_valid, soft_ready     out/in 1     Soft-bit handshake
-soft_value                 out   5      Signed, -15 to +15, positive favours 0
-soft_first, soft_last      out   1      First and last coded bit of the symbol
-regen_done                 in    1      Regenerator finished its label writes
-locked                     out   1      Level
-lock_event, unlock_event   out   1      One-cycle pulses
-frequency_error            out   16     Signed, LSB 2^-15 of the carrier spacing
-symbol_cycles_last, _max   out   16     Busiest-step measurement, saturating
-symbol_count               out   16     Boundaries since lock, saturating
-=========================  ====  =====  ==============================================
+===========================  ======  ========  ==================================================
+Port                         Dir     Width     Description
+===========================  ======  ========  ==================================================
+clk, rst_n                   in      1         Core clock, asynchronous active-low reset
+scan_en                      in      1         Holds the channel memory idle
+dab_mode                     in      1         1 selects DAB Mode I
+guard                        in      2         DVB-T guard code (MODE register)
+constellation                in      2         QAM_4, QAM_16 or QAM_64
+code_rate                    in      3         Not used by the demodulator
+acquire                      in      1         One-cycle pulse, restarts acquisition
+adapt_enable                 in      1         Allows adapt_symbol_valid
+capture_valid                in      1         One sample per 11.64 (DVB-T) or 51.95 (DAB) cycles
+capture_i, capture_q         in      14        Two's complement samples
+rotation                     out     2         Capture buffer r; demodulate (r+2) mod 3, adapt (r+1) mod 3
+capture_read_*               out     1/11      Correlator reads of the capture buffer
+capture_read_data            in      32        Read data, three cycles after the request
+capture_write_*              out     1/11/32   Capture writes
+demod_read_*                 out     1/11      Reads of the demodulate buffer
+demod_read_data              in      32        Read data, three cycles after the request
+label_write_*                out     1/11/6/6  DAB label writes (mask 000111)
+label_write_ready            in      1         Label write accepted in this cycle
+fft_start                    out     1         One-cycle pulse
+fft_inverse, fft_target      out     1         Held for the whole transform
+fft_done                     in      1         One-cycle pulse at the end of a transform
+symbol_boundary              out     1         One-cycle pulse, the cycle in which rotation changes
+demod_symbol_phase           out     2         Symbol number mod 4 in the demodulate buffer
+adapt_symbol_phase           out     2         Symbol number mod 4 in the adapt buffer
+adapt_symbol_valid           out     1         Level, held from one boundary to the next
+residual_start, lag_start    out     1         One-cycle pulses
+residual_done, adapt_done    in      1         One-cycle pulses
+channel_read_*               in      1/9       Adaptation reads of the channel memory
+channel_read_data            out     64        Read data, three cycles after the request
+soft_valid, soft_ready       out/in  1         Soft-bit handshake
+soft_value                   out     5         Signed, -15 to +15, positive favours 0
+soft_first, soft_last        out     1         First and last coded bit of the symbol
+regen_done                   in      1         Regenerator finished its label writes
+locked                       out     1         Level
+lock_event, unlock_event     out     1         One-cycle pulses
+frequency_error              out     16        Signed, LSB 2^-15 of the carrier spacing
+symbol_cycles_last, _max     out     16        Busiest-step measurement, saturating
+symbol_count                 out     16        Boundaries since lock, saturating
+===========================  ======  ========  ==================================================
 
 3. Numeric Formats
 ==================
