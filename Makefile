@@ -30,6 +30,7 @@ bench:
 # Flow
 # -----------------------------------------------------------------------------
 include flow/flow.mk
+include scripts/checks.mk
 
 # Layout picture of the placed design for the README
 picture:
@@ -44,5 +45,5 @@ picture:
 ci:
 	bash scripts/ci.sh
 
-signoff: place
+signoff: place checks
 	signoff run $(CONFIG) --out build/signoff/full

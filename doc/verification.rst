@@ -301,3 +301,5 @@ The items below are not checked by any run.
   registers outside their fields.
 - Scan shift and test_mode, and pad timing, which the scan simulation and
   static timing cover.
+
+.. include:: own_checks.rst

@@ -25,6 +25,9 @@ step() {
 step "reference model"        make --no-print-directory model
 step "lock, design and bench" signoff run signoff/richmond_chip.toml --only lock,design,bench --out build/signoff/ci-bench
 step "placement and checks"   make --no-print-directory ci-place
+step "four-state reset check"  make --no-print-directory xcheck xcheck-bad
+step "scan flush"              make --no-print-directory scan-flush scan-flush-bad \
+    CHECK_ODB=build/flow/results/ihp-sg13g2/richmond_chip/base/3_3_place_gp.odb
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,0 +1,222 @@
+.. ============================================================================
+.. own_checks.rst    Scan flush, reset X check and lane table
+.. ============================================================================
+
+7 Own Checks
+============
+
+Three checks of the project cover what the sign-off command does not
+measure: a four-state simulation of the chip through reset, a flush of every
+scan chain in shift mode, and the per-lane timing table of the converter
+ports. ``make checks`` runs all three and fails on any miss, and ``make
+checks-bad`` shows each of them failing on a bad input kept in
+``tests/cases``. The rules are in ``scripts/checks.mk`` and the work files in
+``build/checks``.
+
+The targets are listed below.
+
+================== ============================================ ===============================
+Target             Input                                        Fails when
+================== ============================================ ===============================
+``xcheck``         RTL                                          A control output or the MISO
+                                                                pad enable is X or Z from 1 us
+                                                                after rst_n rises
+``scan-flush``     Database ``CHECK_ODB``, chain report         A chain does not return its
+                   ``SCAN_REPORT``                              pattern after exactly its
+                                                                length, or a scan flip-flop is
+                                                                on no reported chain
+``lane-table``     Database ``CHECK_ODB``, functional SDC,      A lane misses a limit of
+                   SPEF per corner once routed                  section 7.3 at either corner
+``xcheck-bad``     ``tests/cases/xcheck_bad``                   irq_n is not reported unknown
+``scan-flush-bad`` ``tests/cases/scan_flush_bad``               Chain 3 is not reported broken,
+                                                                or another chain is
+``lane-table-bad`` ``tests/cases/lane_table_bad``               adc_d[7] and dac_d[5] are not
+                                                                both named
+================== ============================================ ===============================
+
+``CHECK_ODB`` and ``SCAN_REPORT`` default to the placed database and the
+chain report of ``build/flow``. After routing, the final database is given
+with ``LANE_SPEF_slow`` and ``LANE_SPEF_fast``, which name the extracted
+parasitics of the two corners, for example those that the sign-off run
+writes.
+
+7.1 Four-state Reset Check
+--------------------------
+
+The testbench ``scripts/xcheck/xcheck_tb.sv`` instantiates
+``richmond_chip`` and runs in Icarus Verilog. Icarus reads neither the
+unpacked array parameters nor the concurrent assertions of the RTL, so slang
+elaborates the RTL inside Yosys, which writes it out as processes and
+assignments after ``proc`` and ``bwmuxmap``, with no optimisation. The kit
+cells in the RTL (pads, the clock multiplexer and the clock gate) and the
+SRAMs are simulated from the PDK's Verilog models, the SRAMs with
+``FUNCTIONAL`` defined. Note that Yosys turns every ``if`` into a
+multiplexer, so an unknown condition gives an unknown result where the RTL
+would take the ``else`` branch. The check is therefore as pessimistic as a
+gate netlist.
+
+The run follows the steps below. Every clock runs from time zero at its
+functional period, and test_mode and scan_en are 0.
+
+============== ================================================================
+Time (us)      Step
+============== ================================================================
+0 to 0.2       rst_n high, every register unknown
+0.2 to 1.2     rst_n low
+2.2            Checking starts, 1 us after rst_n rises
+3.2            Write IRQ_ENABLE to all ones, then CTRL to 0, which releases
+               the three soft resets
+8.6 to 18.6    Datapath, DAC port and afc_out running with ADC words changing
+18.6           Read ID, then read EVENTS
+32.2           End
+============== ================================================================
+
+The outputs below are sampled on both edges of core_clk from the start of
+checking to the end. A sample that is X or Z fails the run.
+
+========================== =====================================================
+Signal                     Sampled
+========================== =====================================================
+dac_dci                    Always
+irq_n                      Always
+afc_out                    Always
+scan_out[7:0]              Always, with test_mode 0
+MISO pad enable            Always (``spi_miso_enable``, the pad's c2p_en)
+spi_miso                   While spi_cs_n is low
+========================== =====================================================
+
+The failing case is ``tests/cases/xcheck_bad/irq_enable_no_reset.patch``,
+which moves IRQ_ENABLE into a register without reset. ``make xcheck-bad``
+applies it to a copy of the RTL, and the run must report irq_n unknown
+between checking start and the write of IRQ_ENABLE.
+
+7.2 Scan Flush
+--------------
+
+OpenROAD writes the stitched netlist from the database with
+``write_verilog``, and ``scripts/scan_flush/scan_flush.py`` takes the chain
+lengths from the flow's ``scan_chains.rpt``. The script first counts the
+flip-flops with a scan input in the netlist, and fails unless the chains of
+the report hold them all. Cells are modelled from the PDK's Liberty by
+Yosys's ``read_liberty``, without delays. Liberty import leaves out the two
+statetable clock gates, so ``scripts/scan_flush/clock_gates.v`` models
+sg13g2_lgcp_1 and sg13g2_slgcp_1 as a latch open while CLK is low. The SRAMs
+are empty boxes, which is sufficient because scan_en holds them idle, and
+pads without logic (bond pads, corners, fillers) are empty modules. The
+netlist is built with Verilator 5 (``--binary --timing``) and starts from
+random register values. Icarus with the PDK's Verilog cell models was not
+used, because on this kit those models are reported to lose bits behind a
+clock tree until Q has a delay.
+
+The chip is held in shift mode with test_mode and scan_en at 1, rst_n is
+pulsed once, and core_clk runs at 20 MHz while the functional clock inputs
+stay low. scan_in changes and scan_out is sampled a quarter period before
+each rising edge. A bit then returns at scan_out exactly as many cycles later
+as its chain has flip-flops, whether the chain starts with falling-edge
+registers or not, and lockup latches add no cycle. Each chain receives a
+pseudo-random sequence of its own, and the last 256 bits, sent after the
+longest chain has filled, are compared. On a miss the run prints the delay
+at which the pattern does return, if there is one.
+
+The failing case is ``tests/cases/scan_flush_bad/break_chain.tcl``, which
+runs in the session that writes the netlist. It walks chain 3 from its scan
+input pad to the 600th register and feeds that register's scan input from
+its own output. Chain 3 must fail and the other seven must pass.
+
+7.3 Lane Table
+--------------
+
+``scripts/lane_table.tcl`` runs in OpenROAD once for each corner (slow
+1.08 V 125 C and fast 1.32 V -40 C), with that corner's cell, pad and SRAM
+Liberty alone. It reads the functional SDC with the clock tree marked as
+built, so every clock is propagated. The SDC narrows the ADC window to
+3.5 ns to hold the 0.5 ns margin, so the script restates the ADC input
+delays for the 4.0 ns of valid data on each side of a DCO edge that the
+Interface Specification (section 2.3) gives. The DAC window of 3.0 ns is the
+SDC's own. On a placed database the parasitics are estimated from placement
+and the table is headed as a preview, because the clock nets are not yet
+buffered. A routed database needs the extracted SPEF of the corner, and the
+run fails without it.
+
+Each ADC lane has a rising-edge capture (I) and a falling-edge capture (Q),
+and each is listed with the columns below.
+
+=============== ================================================================
+Column          Content
+=============== ================================================================
+setup, hold     Worst slack against adc_dco at the 4.0 ns window (ns)
+data_late       Pin-to-flop data delay of the setup analysis
+clk_early       DCO insertion at the capture flop in the setup analysis
+data_early      Pin-to-flop data delay of the hold analysis
+clk_late        DCO insertion at the capture flop in the hold analysis
+skew_late       data_late less clk_late
+skew_early      data_early less clk_early
+=============== ================================================================
+
+Each DAC lane is listed with its setup and hold slack against dac_dci, its
+clock-to-out from the launching conv_clk edge to its pin (late and early),
+and its offset from dac_dci. The clock-to-out of dac_dci is the latency of
+the forwarded clock at its pin. The DAC slack is listed and not judged,
+because the sign-off timing check holds it to the same window.
+
+The limits below are judged at both corners.
+
+=================================================== ==========
+Rule                                                Limit
+=================================================== ==========
+Setup and hold slack, every ADC lane and edge        0.5 ns min
+ADC skew spread across lanes, per edge, late and     1.0 ns max
+early
+DAC clock-to-out spread across lanes and dac_dci,    1.0 ns max
+late and early
+=================================================== ==========
+
+The rising and falling captures are compared separately, because each edge
+has its own insertion. The failing case is
+``tests/cases/lane_table_bad/late_lanes.sdc``, read after the project SDC at
+the slow corner. It makes adc_d[7] arrive 10 ns late and loads dac_d[5] with
+40 pF, and both lanes must be named in the failures.
+
+7.4 Results
+-----------
+
+The checks were run on the placed database of the current flow
+(``3_6_place_repair_timing.odb``, 10,534 scan flip-flops), with 2 threads
+each on a shared machine. The results are given below.
+
+================== ========= ========== ===============================================
+Check              Result    Time (s)   Notes
+================== ========= ========== ===============================================
+xcheck             Pass      11         6,383 samples, 3,745 of them with spi_cs_n low
+scan-flush         Pass      76         8 chains of 1,316 and 1,317 registers, 74 s of
+                                        it the Verilator build
+lane-table         Fail      35         Preview, both corners. Slow: hold misses on
+                                        all 24 ADC captures (-3.5 to -5.8 ns) and a
+                                        DAC spread of 1.47 ns. Fast: hold under
+                                        0.5 ns on all 24 ADC captures (-0.52 to
+                                        0.12 ns)
+xcheck-bad         Fails     10         irq_n unknown in 1,061 samples
+scan-flush-bad     Fails     74         Chain 3 does not return its pattern, 121 of
+                                        256 bits differ
+lane-table-bad     Fails     21         adc_d[7] rising-edge setup -0.22 ns, DAC
+                                        spread 5.25 ns up to dac_d[5]
+================== ========= ========== ===============================================
+
+The lane table's misses come from the unbuffered adc_dco and conv_clk nets
+of the placed database. The DCO insertion at the capture flops reads 7.0 to
+10.2 ns at the slow corner and 3.5 to 4.7 ns at the fast corner, against a
+data delay from pin to flop of 0.1 to 1.0 ns, so the data changes at the
+flop before the clock edge arrives. At the fast corner a lane keeps 0.5 ns
+of hold slack only with a DCO insertion of about 3.5 ns or less at its
+falling-edge flop. The spread across lanes is small at both corners (at most
+0.11 ns at the fast corner), and the DAC spread is led by dac_dci, whose
+latency (10.19 ns late at the slow corner) exceeds the lanes' clock-to-out
+(8.73 to 8.93 ns). None of these figures stands for the built tree.
+
+7.5 Not Run
+-----------
+
+The lane table has not been run with extracted parasitics, and the scan
+flush not on a netlist with a clock tree, since no database has been routed.
+Capture cycles in scan mode are not simulated, and the four-state check
+covers one reset sequence in the functional mode only.

@@ -1,0 +1,87 @@
+# ==============================================================================
+# checks.mk    Own checks beside sign-off, and their failing cases
+# ==============================================================================
+
+CHECKS_WORK  = build/checks
+CHECK_ODB   ?= $(FLOW_PLACED)
+SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
+LANE_SDC    ?= flow/richmond_chip_func.sdc
+LANE_CORNERS = slow fast
+
+# Extracted parasitics per corner, needed once the database is routed
+LANE_SPEF_slow ?=
+LANE_SPEF_fast ?=
+
+CHECK_OPENROAD = openroad -no_init -threads 2 -exit
+
+.PHONY: checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad
+
+checks: xcheck scan-flush lane-table
+
+checks-bad: xcheck-bad scan-flush-bad lane-table-bad
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+xcheck:
+	scripts/xcheck/xcheck.sh rtl $(CHECKS_WORK)/xcheck
+
+# An RTL copy whose IRQ_ENABLE register has no reset must leave irq_n unknown
+xcheck-bad:
+	rm -rf $(CHECKS_WORK)/xcheck_bad
+	mkdir -p $(CHECKS_WORK)/xcheck_bad
+	cp -r rtl $(CHECKS_WORK)/xcheck_bad/
+	patch -s -d $(CHECKS_WORK)/xcheck_bad -p1 < tests/cases/xcheck_bad/irq_enable_no_reset.patch
+	! scripts/xcheck/xcheck.sh $(CHECKS_WORK)/xcheck_bad/rtl $(CHECKS_WORK)/xcheck_bad
+	grep -q '^XCHECK FAIL irq_n is x' $(CHECKS_WORK)/xcheck_bad/xcheck.log
+
+# ------------------------------------------------------------------------------
+# Scan flush
+# ------------------------------------------------------------------------------
+
+scan-flush:
+	mkdir -p $(CHECKS_WORK)/scan_flush
+	SCAN_ODB=$(CHECK_ODB) SCAN_NETLIST=$(CHECKS_WORK)/scan_flush/richmond_chip.v \
+	    $(CHECK_OPENROAD) scripts/scan_flush/write_netlist.tcl > $(CHECKS_WORK)/scan_flush/netlist.log
+	python3 scripts/scan_flush/scan_flush.py --netlist $(CHECKS_WORK)/scan_flush/richmond_chip.v \
+	    --report $(SCAN_REPORT) --work $(CHECKS_WORK)/scan_flush
+
+# Chain 3 looped onto itself at its 600th register must fail the flush
+scan-flush-bad:
+	mkdir -p $(CHECKS_WORK)/scan_flush_bad
+	SCAN_ODB=$(CHECK_ODB) SCAN_NETLIST=$(CHECKS_WORK)/scan_flush_bad/richmond_chip.v \
+	SCAN_EDIT=tests/cases/scan_flush_bad/break_chain.tcl \
+	    $(CHECK_OPENROAD) scripts/scan_flush/write_netlist.tcl > $(CHECKS_WORK)/scan_flush_bad/netlist.log
+	! python3 scripts/scan_flush/scan_flush.py --netlist $(CHECKS_WORK)/scan_flush_bad/richmond_chip.v \
+	    --report $(SCAN_REPORT) --work $(CHECKS_WORK)/scan_flush_bad
+	grep -q '^SCAN chain 3 .* FAIL' $(CHECKS_WORK)/scan_flush_bad/flush.log
+	! grep '^SCAN chain [0-24-7] .* FAIL' $(CHECKS_WORK)/scan_flush_bad/flush.log
+
+# ------------------------------------------------------------------------------
+# Lane table
+# ------------------------------------------------------------------------------
+
+# Both corners run before the verdict, so one table never hides the other
+lane-table:
+	mkdir -p $(CHECKS_WORK)/lane_table
+	status=0; \
+	for corner in $(LANE_CORNERS); do \
+	    spef=$(LANE_SPEF_slow); [ $$corner = fast ] && spef=$(LANE_SPEF_fast); \
+	    LANE_CORNER=$$corner LANE_ODB=$(CHECK_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$$spef \
+	    LANE_TABLE=$(CHECKS_WORK)/lane_table/lane_table_$$corner.rpt \
+	        $(CHECK_OPENROAD) scripts/lane_table.tcl > $(CHECKS_WORK)/lane_table/lane_table_$$corner.log \
+	        || status=1; \
+	    grep '^LANE TABLE' $(CHECKS_WORK)/lane_table/lane_table_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# A lane 10 ns late and a lane with four times the load must both be named
+lane-table-bad:
+	mkdir -p $(CHECKS_WORK)/lane_table_bad
+	! LANE_CORNER=slow LANE_ODB=$(CHECK_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$(LANE_SPEF_slow) \
+	  LANE_EXTRA_SDC=tests/cases/lane_table_bad/late_lanes.sdc \
+	  LANE_TABLE=$(CHECKS_WORK)/lane_table_bad/lane_table_slow.rpt \
+	    $(CHECK_OPENROAD) scripts/lane_table.tcl > $(CHECKS_WORK)/lane_table_bad/lane_table_slow.log
+	grep '^FAIL adc_d\[7\] rise-edge setup' $(CHECKS_WORK)/lane_table_bad/lane_table_slow.rpt
+	grep '^FAIL DAC spread late .* to dac_d\[5\]$$' $(CHECKS_WORK)/lane_table_bad/lane_table_slow.rpt
