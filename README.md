@@ -29,6 +29,9 @@ earlier one.
 | Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 89,152 | flow synthesis, run P4 |
 | core_clk setup slack after placement, slow corner | -0.47 ns at placement, 0 at sign-off | -0.041 ns (P3), -0.903 ns on two decoder endpoints (P4) | place, runs P3 and P4 |
 | Starting utilization, square outline | 52% | 52.5%, core 2,510 um square | floorplan, run P4 |
+| ADC capture slack per lane, both corners | 0.5 ns setup and hold | fast-corner falling-edge hold -0.52 to -0.41 ns (preview, unbuilt tree) | lane table on P4 |
+| DAC clock-to-out spread | 1.0 ns | 1.47 ns slow, 0.68 ns fast (preview, unbuilt tree) | lane table on P4 |
+| Four-state reset check, scan flush of 8 chains | no unknown output, every chain returns | pass, pass | make xcheck, make scan-flush |
 | Hold, setup after routing, IR drop, DRC, LVS | sign-off | not run | none |
 
 What is closed and what is open, by work item:
@@ -41,6 +44,7 @@ What is closed and what is open, by work item:
 | Self-checking testbench, 11 runs | 10 pass; test=feedback misses its largest-tap check (tb/pending) |
 | Constraints for func and shift | Written; `signoff --early` runs in CI |
 | Flow through placement with scan stitching | Runs; core_clk misses the placement target |
+| Own checks: four-state reset, scan flush, lane table | Written; the first two pass and run in CI, the lane table waits for the clock trees |
 | Clock trees, routing, GDS, full sign-off | Open |
 | Mutants and coverage in CI | Open: the bench does not yet pass every run |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
@@ -60,10 +64,12 @@ make ci
 ```
 
 It runs the reference model's self-checks, `signoff run
-signoff/richmond_chip.toml --only lock,design,bench`, and the flow through
-global placement with the macro, supply, constraint (`signoff run --early`),
-floorplan and scan checks, the floorplan check also on a bad input that it
-must reject. It ends with a line `ci: N passed, N failed`.
+signoff/richmond_chip.toml --only lock,design,bench`, the flow through global
+placement with the macro, supply, constraint (`signoff run --early`),
+floorplan and scan checks, the four-state reset simulation and the scan flush
+of the placed netlist. Each own check also runs on a bad input that it must
+reject. It ends with a line `ci: N passed, N failed`. Mutants and coverage are
+not in it yet, because `signoff` runs them only once every bench run passes.
 
 ## Layout
 
