@@ -1,5 +1,5 @@
 .. ============================================================================
-.. floorplan.rst    Floorplan, pad ring, power grid and clock structure
+.. floorplan.rst    Floorplan, pad ring, power grid, clocks and routing
 .. ============================================================================
 
 ========================================
@@ -43,7 +43,7 @@ whole fillers.
 
 The outline is fixed at RTL freeze. From then on the side is given to the
 floorplan step as ``make floorplan CORE_SIDE=2509.92``, and the utilization
-is held to 52% within 1.5 points by the floorplan check (section 9).
+is held to 52% within 1.5 points by the floorplan check (section 10).
 
 2 Regions
 =========
@@ -92,10 +92,14 @@ channels between banks, because logic placed there blocks the routes into the
 channel mouths. The clock tree and repair buffers may still use them.
 
 The ACS array (``u_acs_array`` under the regenerator) is held in an
-exclusive fence between the traceback macros. The fence spans the whole rows
-between their halos and runs the macros' length, and further east where the
-array needs it for a density of 40% by cell area. At the latest synthesis it
-holds 8,937 instances in 1,312 by 204 um. Note that the global placer counts
+exclusive fence between the traceback macros, together with the ties and
+buffers of the two traceback wrappers (``u_traceback0`` and ``u_traceback1``).
+The macros' pins face into the fence, and ties kept out of it were placed
+beyond the macros, so that each of their nets crossed a macro where no
+vertical track is free. The fence spans the whole rows between the halos and
+runs the macros' length, and further east where its cells need it for a
+density of 40% by cell area. At the latest synthesis it holds 9,219
+instances in 1,358.4 by 204.1 um. Note that the global placer counts
 93,275 um2 of fixed area in any region, wherever the region lies, and sees
 the array's cells about 15% larger than their Liberty area, so it reports
 the fence at 70%. Buffers that repair inserts into the array join the fence
@@ -157,19 +161,86 @@ Metal2 to Metal5, and only Metal5 crosses an SRAM.
 6 Clocks
 ========
 
+6.1 Sources
+-----------
+
 core_clk enters at the north-east pad. The test multiplexers
 ``u_adc_clock_mux``, ``u_conv_clock_mux`` and ``u_spi_clock_mux`` beside the
 top's pads select the core_clk pad's clock for the converter and SPI domains
 when test_mode is 1. The reset synchronisers pass rst_n straight through in
-the same mode.
+the same mode. Three clock gates (sg13g2_slgcp_1) drive the transform
+engine's butterfly and twiddle logic, the regenerator and the adaptation
+unit. The falling-edge registers of the converter and SPI domains sit behind
+an inverter each.
 
-The core_clk tree starts with a buffered trunk on Metal4 and Metal5, at
-double width and spacing, from the pad to the core centre. An H-tree then
-feeds 16 taps and reaches the engine channel through the gaps between the
-row-1 macros. The leaf trees below the taps use clusters of at most 8 sinks,
-the kit's fanout limit, and the SRAM clock pins hang on the register tree.
-The adc_dco, conv_clk and spi_sck trees stay local to their pads. The
-insertion budget of core_clk at the slow corner is given below.
+6.2 Tree
+--------
+
+The trees are built by the stock tree builder of the flow as a first step.
+It draws a buffered trunk
+from each clock's root to the centre of its sinks and an H-tree below it.
+The core_clk tree has two parts below the pad: one tree to the three clock
+gates and the three test multiplexers, and one to the registers that no gate
+drives. Each gate drives a tree of its own. The adc_dco, conv_clk and spi_sck
+trees start at their multiplexers beside the pads and stay local. The
+settings are given below.
+
+=========================== =========================================
+Setting                     Value
+=========================== =========================================
+Buffers                     sg13g2_buf_2, _4, _8 and _16
+Distance between buffers    300 um
+Leaf clusters               at most 8 sinks within 60 um
+Non-default rule            none from the tree builder
+Trunk rule                  clock_trunk, twice the width and spacing
+                            of every layer, on every net that drives
+                            only buffers
+Trunk layers                Metal4 and Metal5 at global routing
+=========================== =========================================
+
+The leaves stay within the fanout limit of 8 that the kit's Liberty sets on
+every pin, clock pins included. The trunk rule is set after timing repair,
+because repair can stop on a net that carries one. The planned trunk of
+its own, with an H-tree of 16 taps on Metal4 and Metal5, is not built yet.
+
+6.3 SRAMs, Fences and Balance
+-----------------------------
+
+The tree step in ``flow/clock_tree_pre.tcl`` and
+``flow/clock_tree_post.tcl`` adds the following to the stock tree:
+
+- The SRAM clock pins are taken off their nets before the tree is built,
+  because the tree builder would give the macros a tree of their own. Each
+  macro then gets a leaf buffer of its own (``clkbuf_sram_*``), a copy of the
+  nearest register leaf of its clock, driven from the same branch and placed
+  in the first row in front of the pins.
+- The ACS fence is taken down while the tree is built and set up again,
+  after the balance below, with the clock and delay buffers inside it. The
+  legalizer keeps every cell outside a group out of its region, so the
+  leaves of the ACS array would otherwise stand outside the fence, on
+  average 160 um and at most 385 um from their registers.
+- The register tree and the three gated trees of core_clk are balanced at
+  the slow corner. Each one whose median arrival lies more than 80 ps ahead
+  of the latest is given sg13g2_buf_4 buffers ahead of its root
+  (``clkdelay_*``).
+
+The SDC is then read again with ``::clock_tree_built`` set, which propagates
+every clock, and setup and hold are repaired at both corners with a hold
+margin of 0.05 ns. Two groups of paths are left out of this repair. With
+both corners loaded in one session, the latency of the forwarded dac_dci
+mixes them, and the DAC lanes read short where each corner alone meets. The
+scan inputs are timed from the pin with no delay against a capture clock
+about 3.5 ns later, and the hold repair would spend its iterations on them.
+
+6.4 Insertion and Skew
+----------------------
+
+Insertion counts from the clock's port, so the pad is part of it, and is
+read at every register, latch and SRAM clock pin with one corner loaded at a
+time (``make timing``). Registers behind an inverter are listed on their
+own, because the input pad delays a falling edge by up to 0.7 ns more than a
+rising one at the slow corner. The budget of core_clk at the slow corner is
+given below.
 
 =================== ===========
 Segment             Budget (ns)
@@ -182,12 +253,72 @@ Leaves              0.7
 Total, limit 3.5    2.8
 =================== ===========
 
-The skew target is 0.3 ns in each domain, against a limit of 0.6 ns.
+The skew target is 0.3 ns in each domain, against a limit of 0.6 ns. The
+measured figures of the latest run are given below.
 
-7 Constraints
+======== ===== ======= ====================== ======================
+Clock    Edge  Sinks   Slow: first to last    Fast: first to last
+                       (spread), ns           (spread), ns
+======== ===== ======= ====================== ======================
+core_clk rise  9,730   3.069 to 3.855 (0.785) 1.525 to 2.137 (0.613)
+adc_dco  rise  537     1.451 to 1.513 (0.062) 0.628 to 0.696 (0.068)
+adc_dco  fall  13      2.233 to 2.245 (0.012) 0.978 to 0.984 (0.006)
+conv_clk rise  204     1.240 to 1.388 (0.147) 0.545 to 0.622 (0.077)
+conv_clk fall  2       2.147 to 2.149 (0.002) 0.938 to 0.939 (0.001)
+spi_sck  rise  82      1.446 to 1.458 (0.012) 0.668 to 0.680 (0.012)
+spi_sck  fall  1       2.211                  0.999
+======== ===== ======= ====================== ======================
+
+The figures rest on placement parasitics. core_clk misses both limits at the
+slow corner, insertion by 0.36 ns and skew by 0.19 ns, and skew by 0.01 ns
+at the fast corner. Its fixed part is large: the pad and the trunk to the
+root of the register tree take 1.05 ns, and the stock H-tree adds nine to
+ten buffers below that. The converter and SPI domains meet with a wide
+margin.
+
+7 Routing
+=========
+
+Signals route on Metal2 to Metal5. The SRAMs block Metal1 to Metal4, so only
+Metal5 crosses them, between the stripes of the SRAM grid. Clock nets above
+the leaves keep to Metal4 and Metal5. The routing tracks lie on the cells'
+grid, 0.48 um across and 0.42 um up on Metal1 to Metal5
+(``flow/make_tracks.tcl``), where the platform's own tracks miss the pins.
+
+Global routing holds back part of each layer's capacity for detailed
+routing, because a crowded Metal2 slows detailed routing far more than the
+same demand on the upper layers. The settings are made in
+``flow/global_route_pre.tcl`` rather than at the floorplan, where the placer
+would read them too. They are given below.
+
+========= =========== =====================
+Layer     Direction   Capacity held back
+========= =========== =====================
+Metal2    vertical    65 %
+Metal3    horizontal  50 %
+Metal4    vertical    15 %
+Metal5    horizontal  15 %
+========= =========== =====================
+
+After global routing and its incremental repair, ``repair_antennas`` runs with
+a ratio margin of 30% (``flow/global_route_post.tcl``), so that the longer
+nets of detailed routing leave no fault. The stock repair without a margin
+is switched off.
+
+Global routing does not yet finish without overflow. At the latest run the
+router had brought the overflow down to 570 gcell edges after about 70
+iterations, when it was stopped. Almost all of the
+overflow lies in gcells that macros block completely, on nets whose pins
+face one side of a macro while their cells stand on the other: the
+traceback read registers north of the upper traceback macro, clock branches
+of the regenerator and adaptation trees across a macro, and nets that come up
+the channel between buffer banks 1 and 2, whose mouth the channel memory
+closes 19 um above memory row 1.
+
+8 Constraints
 =============
 
-7.1 Modes and Clocks
+8.1 Modes and Clocks
 --------------------
 
 ``flow/richmond_chip_func.sdc`` holds test_mode and scan_en at 0 and
@@ -205,7 +336,7 @@ functional file with scan_en left free. Held constant, the scan enable net of
 about ten thousand loads would never be buffered, and the shift paths would
 get no hold repair.
 
-7.2 Port Budgets
+8.2 Port Budgets
 ----------------
 
 Every port has a pad, so its delays count from the clock at the pin. The
@@ -224,7 +355,7 @@ All inputs, shift   scan_clk    0.0          10.0         Input
 All outputs, shift  scan_clk    0.0          10.0         Output
 =================== =========== ============ ============ ===================================
 
-7.3 Exceptions
+8.3 Exceptions
 --------------
 
 Each exception of the functional mode and its reason are listed below. The
@@ -249,7 +380,7 @@ spi_cs_n to spi_miso                       and the host samples MISO from the se
                                            rising edge of a frame
 ========================================== ==================================================
 
-8 Scan
+9 Scan
 ======
 
 Every flip-flop is swapped for its scan twin at the end of the floorplan
@@ -271,8 +402,8 @@ scan_in[n] feeds chain n and scan_out[n] takes its last register. scan_en
 drives every scan enable, the clock gates' test enables and the SRAM
 disables.
 
-9 Flow and Checks
-=================
+10 Flow and Checks
+==================
 
 The flow runs OpenROAD-flow-scripts with ``flow/config.mk`` and the hooks in
 ``flow/``. The make targets of ``flow/flow.mk`` are listed below. Each stage
@@ -284,8 +415,19 @@ Target               Action
 synth                Synthesis to ``1_synth.odb``
 floorplan            Outline, pad ring, macros, scan replacement, power grid
 place                Global and detailed placement, repair_design and
-                     repair_timing, then the slack report
-slack                Worst setup and hold slack per clock and mode, slow corner
+                     repair_timing, then the slack report; leaves
+                     ``3_place.odb`` for the clock tree
+cts                  Clock trees, SRAM leaves, balance, repair with
+                     propagated clocks at both corners, then ``timing``
+grt                  Global routing, incremental repair, antenna repair, then
+                     ``timing``
+route                Detailed routing and fill, then ``timing``
+slack                Worst setup and hold slack per clock and mode, slow
+                     corner, ideal clocks
+timing               For ``FLOW_STAGE`` (``4_cts`` by default): worst slack per
+                     clock, mode and corner, clock insertion and spread per
+                     clock and edge, and the DAC lanes against dac_dci, each
+                     corner in a session of its own
 early                ``signoff run --early`` on the placed database
 check-floorplan      Floorplan and scan targets of the placed database
 check-floorplan-bad  The floorplan check must fail on
@@ -301,4 +443,4 @@ macro leaves its region or orientation, a macro lacks its 10 um halo, a
 channel between banks lacks its soft blockage, the ACS fence is missing, a
 pad is on the wrong side or out of the order of ``flow/pad_ring.tcl``, the
 flow routes signals outside Metal2 to Metal5, or the chains are not eight,
-complete, balanced within 10% and ordered as in section 8.
+complete, balanced within 10% and ordered as in section 9.

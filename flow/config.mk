@@ -70,6 +70,7 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+export MAKE_TRACKS         = $(PROJECT_DIR)/flow/make_tracks.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -88,8 +89,34 @@ export SKIP_REPORT_METRICS               = 1
 export DETAIL_PLACEMENT_ARGS             = -max_displacement {1000 200}
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds clock nets too. CTS_ARGS replaces the
+# separate CTS variables, so every option is given here. The tree gets no
+# non-default rule of its own, because repair can stop on a net that carries
+# one, and the trunk rule is set after repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                  -distance_between_buffers 300 -apply_ndr none \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# The SDC is read again with propagated clocks after the tree, so the stock
+# repair, which would time ideal clocks, is skipped.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# The layer settings are made at global routing, because the placer would
+# read them too. The stock antenna repair is replaced by one with a margin.
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/global_route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

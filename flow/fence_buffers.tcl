@@ -12,7 +12,7 @@ set added 0
 foreach {name pattern} $fence_patterns {
     set group [$block findGroup $name]
     foreach instance [$block getInsts] {
-        if {[$instance getGroup] eq "NULL" &&
+        if {[$instance getGroup] eq "NULL" && ![[$instance getMaster] isBlock] &&
             [regexp $pattern [string map {. /} [$instance getName]]]} {
             $group addInst $instance
             incr added

@@ -27,9 +27,12 @@ TRACEBACK      = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Fenced modules: region name and a pattern on the instance path. Synthesis
 # keeps some module boundaries and flattens others, so paths are compared
-# with every separator written as a slash.
+# with every separator written as a slash. The traceback wrappers' ties and
+# buffers join the ACS fence, because their macros' pins face into it. Kept
+# out, they were placed beyond the macros, and every such net crossed a macro
+# where no vertical track is free.
 FENCES = [
-    ("acs_fence", r"^u_core/u_regenerator/(\w+/)*u_acs_array/"),
+    ("acs_fence", r"^u_core/u_regenerator/(\w+/)*(u_acs_array|u_traceback[01])/"),
 ]
 
 
@@ -234,7 +237,8 @@ def place(arguments):
     fence_top = snap_down(upper_y - HALO, row_height)
     for name, pattern in FENCES:
         members = [instance for instance in block.getInsts()
-                   if re.match(pattern, instance.getName().replace(".", "/"))]
+                   if not instance.getMaster().isBlock()
+                   and re.match(pattern, instance.getName().replace(".", "/"))]
         if not members:
             sys.exit(f"floorplan: no instance matches {pattern} for {name}")
         area = sum(master_area(block, instance.getMaster()) for instance in members)

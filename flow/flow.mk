@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk    Synthesis, floorplan and placement rules
+# flow.mk    Synthesis, floorplan, placement, clock tree and routing
 # ==============================================================================
 
 FLOW_WORK    = build/flow
@@ -7,7 +7,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/richmond_chip/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/richmond_chip/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/richmond_chip/base
 FLOW_CONFIG  = $(CURDIR)/flow/config.mk
-FLOW_CORES  ?= 4
+FLOW_CORES  ?= 6
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
 ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -17,7 +17,8 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: synth floorplan place early slack check-floorplan check-floorplan-bad ci-place
+.PHONY: synth floorplan place cts grt route early slack timing check-floorplan check-floorplan-bad \
+        ci-place
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -43,7 +44,31 @@ $(FLOW_RESULTS)/2_floorplan.odb:
 place: | $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 	$(ORFS) do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) slack
+
+$(FLOW_RESULTS)/3_place.odb:
+	$(FLOW_MAKE) place
+
+# The tree, its balance and the repair with propagated clocks run in the
+# hooks of the tree step.
+cts: | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(FLOW_MAKE) timing FLOW_STAGE=4_cts
+
+$(FLOW_RESULTS)/4_cts.odb:
+	$(FLOW_MAKE) cts
+
+grt: | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	$(FLOW_MAKE) timing FLOW_STAGE=5_1_grt
+
+$(FLOW_RESULTS)/5_1_grt.odb:
+	$(FLOW_MAKE) grt
+
+route: | $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_MAKE) timing FLOW_STAGE=5_route
 
 # ------------------------------------------------------------------------------
 # Reports and checks
@@ -51,13 +76,36 @@ place: | $(FLOW_RESULTS)/2_floorplan.odb
 
 # Worst slack of each clock at the slow corner, in both modes
 slack:
-	printf '%-6s %-9s %9s %9s\n' mode clock setup hold > $(FLOW_REPORTS)/3_slack.rpt
+	printf '%-6s %-6s %-9s %9s %9s\n' mode corner clock setup hold > $(FLOW_REPORTS)/3_slack.rpt
 	for mode in func shift; do \
 	    FLOW_MODE=$$mode FLOW_ODB=$(FLOW_PLACED) FLOW_REPORT=$(FLOW_REPORTS)/3_slack.rpt \
 	    PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_slack.tcl \
 	        > $(FLOW_LOGS)/3_slack_$$mode.log || exit 1; \
 	done
 	cat $(FLOW_REPORTS)/3_slack.rpt
+
+# Worst slack per clock, mode and corner with propagated clocks, clock
+# insertion and spread per clock and edge, and the DAC lanes against dac_dci
+FLOW_STAGE ?= 4_cts
+timing:
+	printf '%-6s %-6s %-9s %9s %9s\n' mode corner clock setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt
+	printf '%-5s %-9s %-4s %6s %9s %9s %9s\n' corner clock edge sinks earliest latest spread \
+	    > $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt
+	printf '%-5s %-10s %9s %9s\n' corner port setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PROPAGATED=1 \
+	        FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt \
+	        PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_slack.tcl \
+	            > $(FLOW_LOGS)/$(FLOW_STAGE)_slack_$${mode}_$$corner.log || exit 1; \
+	    done; \
+	    FLOW_CORNER=$$corner FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
+	    FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt FLOW_LANES=$(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt \
+	    PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_clocks.tcl \
+	        > $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_$$corner.log || exit 1; \
+	done
+	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt \
+	    $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt
 
 early:
 	signoff run signoff/richmond_chip.toml --early $(FLOW_PLACED)

@@ -1,0 +1,10 @@
+# ==============================================================================
+# global_route_post.tcl    Antenna repair on the global routes
+# ==============================================================================
+
+# The stock repair runs without a margin. Diodes are placed wherever a net
+# comes within 30% of the limit, so that detailed routing, which lengthens
+# some nets, leaves no fault.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
