@@ -25,7 +25,19 @@ P1    5ded9ed            Placement     -2.888    -844.6    -0.010   --        --
 P2    36717e8            Placement     -2.199    not read  0.006    --        --    95,020     1.25       2026-12-24-placement-timing
 P3    68911df            Placement     -0.041    -23.9     -0.006   --        --    96,509     1.31       2026-12-24-placement-timing
 P4    c4f45a6            Placement     -0.903    -24.3     0.001    --        --    89,152     1.25       2026-12-24-placement-timing
+P5    c4f45a6            Placement     -0.017    not read  -0.008   --        --    89,152     1.25       2026-12-24-clock-tree-route
+C3    P4                 Clock tree    -0.135    not read  -0.105   --        --    89,152     --         2026-12-24-clock-tree-route
+G1    C3                 Global route  --        --        --       stopped   --    89,152     --         2026-12-24-clock-tree-route
+C5    P5                 Clock tree    -0.210    not read  -2.771   --        --    89,152     --         2026-12-24-clock-tree-route
+C6    P5                 Clock tree    -0.209    not read  -2.771   --        --    89,152     --         2026-12-24-clock-tree-route
+G3    C6                 Global route  --        --        --       570 edges --    89,152     --         2026-12-24-clock-tree-route
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
+
+Clock-tree rows are read with propagated clocks at the slow corner; their
+hold column includes the eight scan inputs, which are timed from the pin
+(C5, C6). G1 to G3 were stopped before convergence; G3 was at 570 overflowing
+gcell edges, summed over both directions. P4 was placed again with the routing
+tracks of the tree runs and gave the same core_clk figure.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -16,8 +16,9 @@ memory in the east, standard-cell rows and the top power grid).
 ## Status
 
 The design is **not signed off**. The RTL, reference model, testbench,
-constraints and the flow through placement exist at full size; clock tree,
-routing, GDS and the full sign-off run have not been run. The figures below
+constraints and the flow through placement and clock trees exist at full
+size; global routing has not converged, and detailed routing, GDS and the full
+sign-off run have not been run. The figures below
 come from the commit that carries this README, except where a run names an
 earlier one.
 
@@ -29,6 +30,10 @@ earlier one.
 | Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 89,152 | flow synthesis, run P4 |
 | core_clk setup slack after placement, slow corner | -0.47 ns at placement, 0 at sign-off | -0.041 ns (P3), -0.903 ns on two decoder endpoints (P4) | place, runs P3 and P4 |
 | Starting utilization, square outline | 52% | 52.5%, core 2,510 um square | floorplan, run P4 |
+| core_clk setup and hold after the clock tree, slow corner | 0 ns | setup -0.209 ns; hold -2.771 ns on the scan inputs, -0.10 ns elsewhere | cts, run C6 |
+| core_clk insertion from the pad, skew | 3.5 ns, 0.6 ns | 3.07 to 3.86 ns, 0.785 ns (slow) | cts, run C6 |
+| DAC lanes against dac_dci after the tree | 0 ns | setup 3.28 ns, hold 1.57 ns (slow); 2.95, 2.63 ns (fast) | cts, run C6 |
+| Global routing overflow | 0 | 570 gcell edges when stopped | grt, run G3 |
 | ADC capture slack per lane, both corners | 0.5 ns setup and hold | fast-corner falling-edge hold -0.52 to -0.41 ns (preview, unbuilt tree) | lane table on P4 |
 | DAC clock-to-out spread | 1.0 ns | 1.47 ns slow, 0.68 ns fast (preview, unbuilt tree) | lane table on P4 |
 | Four-state reset check, scan flush of 8 chains | no unknown output, every chain returns | pass, pass | make xcheck, make scan-flush |
@@ -45,7 +50,8 @@ What is closed and what is open, by work item:
 | Constraints for func and shift | Written; `signoff --early` runs in CI |
 | Flow through placement with scan stitching | Runs; core_clk misses the placement target |
 | Own checks: four-state reset, scan flush, lane table | Written; the first two pass and run in CI, the lane table waits for the clock trees |
-| Clock trees, routing, GDS, full sign-off | Open |
+| Clock trees | Built with the stock builder; insertion and skew over budget, the plan's own trunk and H-tree not built |
+| Global and detailed routing, GDS, full sign-off | Open: global routing overflows at two channel mouths above memory row 1 |
 | Mutants and coverage in CI | Open: the bench does not yet pass every run |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 | DAB residual, DAB loop gain outside the ensemble | Open (Design Review S1, S2) |
