@@ -7,7 +7,7 @@ richmond-ocr Run Table
 ========================
 
 Every run that decided something is listed below, with the stage it reached.
-Slack is at the slow corner (1.08 V, 125 C) with 5% OCV, the locked
+Slack (WNS, TNS and hold, in ns, on core_clk) is at the slow corner (1.08 V, 125 C) with 5% OCV, the locked
 uncertainty and ideal clocks, read after the placer's repair_timing; TNS is the
 sum over failing functional-mode endpoints. Overflow and DRC belong to global
 and detailed routing, which no run has reached yet. Logic cells count the
@@ -15,9 +15,7 @@ flow's synthesis without buffers and ties. The record of each run names its
 commit and gives the cause and fix.
 
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
-Run   RTL                Stage         WNS       TNS       Hold     Overflow  DRC   Logic      Std-cell   Record
-                                       core_clk  func      core_clk                  cells      area (mm2)
-                                       (ns)      (ns)      (ns)
+Run   RTL                Stage         WNS ns    TNS ns    Hold ns  Overflow  DRC   Cells      Area mm2   Record
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 S0    87e8e05, TAPS 16   Synthesis     --        --        --       --        --    81,629     1.23       2026-12-24-first-synthesis
 S1    36717e8, TAPS 8    Synthesis     --        --        --       --        --    95,018     1.25       2026-12-24-first-synthesis
