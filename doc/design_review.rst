@@ -9,7 +9,7 @@ richmond-ocr Design Review
 1 Findings on the First Plan
 ============================
 
-The plan was reviewed against the requirements by working concrete cases
+The architecture was reviewed against the requirements by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and the
 budgets. Each finding is listed below with its failing case, severity, the fix
 or the reason for none, and the test or run that covers it. Run names are the
@@ -68,7 +68,7 @@ R17  No goal on insertion and skew           Minor    None in the tool; an own s
 2 Findings of the Second Review
 ===============================
 
-A second reading of the plan raised the cases below. Each was worked through
+A second reading of the architecture raised the cases below. Each was worked through
 the reference model and, where the design exists, the RTL and its tests.
 
 ==== ======================================= ======== ========================================= ==========================

@@ -237,7 +237,7 @@ moved one cell 207.6 um, which was not traced.
 ======
 
 - core_clk insertion is 3.86 ns at the slow corner, against 3.5, and the
-  skew 0.79 and 0.61 ns, against 0.6. The plan's own trunk and H-tree are not
+  skew 0.79 and 0.61 ns, against 0.6. The specification's own trunk and H-tree are not
   built. The pad and the wire to the register tree's root take 1.05 ns.
 - Global routing has not finished without overflow. The channel memory and
   the decoder block stand 19 um above memory row 1 and close the channels

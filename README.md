@@ -50,7 +50,7 @@ What is closed and what is open, by work item:
 | Constraints for func and shift | Written; `signoff --early` runs in CI |
 | Flow through placement with scan stitching | Runs; core_clk misses the placement target |
 | Own checks: four-state reset, scan flush, lane table | Written; the first two pass and run in CI, the lane table waits for the clock trees |
-| Clock trees | Built with the stock builder; insertion and skew over budget, the plan's own trunk and H-tree not built |
+| Clock trees | Built with the stock builder; insertion and skew over budget, the specification's own trunk and H-tree not built |
 | Global and detailed routing, GDS, full sign-off | Open: global routing overflows at two channel mouths above memory row 1 |
 | Mutants and coverage in CI | Open: the bench does not yet pass every run |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
