@@ -60,13 +60,24 @@ Region           Position (um)            Contents
 Memory row 0     y 0 to 385.37            Bank 0 of buffers 0, 1 and 2, pins north
 Engine channel   y 385.37 to 627.48       fft_engine, buffer crossbar and read registers
 Memory row 1     y 627.48 to 1,012.85     Bank 1 of each buffer, pins south
-Decoder block    x 150, y 1,031.94 to     Traceback macros face to face, ACS array
-                 1,498.48                 fenced between them
-Channel memory   x 1,575.48, y 1,031.94   512x64 macro, pins north, demodulator above
-North band       y 1,500 to the top       adc_port at the west pads, halfband stages,
+Decoder block    x 150, y 1,092.42 to     Traceback macros face to face, ACS array
+                 1,577.86                 fenced between them
+Channel memory   x 1,575.48, y 1,092.42   512x64 macro, pins north, demodulator above
+North band       y 1,580 to the top       adc_port at the west pads, halfband stages,
                                           canceller and adaptation, spi_regs under the
                                           SPI pads, dac_port at the east pads
 ================ ======================== ===============================================
+
+The decoder block and the channel memory stand 80 um above memory row 1,
+where the architecture places them 20 um above it (y 1,030 to 1,500). The
+two channels between the banks of row 1 open at x 852 to 912 um and 1,598
+to 1,658 um, under the lower traceback macro and the channel memory, and with
+a 20 um gap every net that came up a channel had to turn within it. Global
+routing then left 570 overflowing gcell edges at the two mouths (run G3).
+With 80 um the mouths stay open, and soft placement blockages carry the two
+channels on to the decoder block. The decoder block keeps its height of 485
+um, so the fence keeps its density, and the north band, 930 um high, is
+still higher than the architecture's 800 um, because the core is larger.
 
 3 Macros
 ========
@@ -93,13 +104,15 @@ channel mouths. The clock tree and repair buffers may still use them.
 
 The ACS array (``u_acs_array`` under the regenerator) is held in an
 exclusive fence between the traceback macros, together with the ties and
-buffers of the two traceback wrappers (``u_traceback0`` and ``u_traceback1``).
+buffers of the two traceback wrappers (``u_traceback0`` and ``u_traceback1``)
+and the 128 traceback read registers (``read_data``), which sat north of the
+upper macro before and sent every read bit across it.
 The macros' pins face into the fence, and ties kept out of it were placed
 beyond the macros, so that each of their nets crossed a macro where no
 vertical track is free. The fence spans the whole rows between the halos and
 runs the macros' length, and further east where its cells need it for a
-density of 40% by cell area. At the latest synthesis it holds 9,219
-instances in 1,358.4 by 204.1 um. Note that the global placer counts
+density of 40% by cell area. At the latest synthesis it holds 9,347
+instances in 1,334.4 by 223.0 um. Note that the global placer counts
 93,275 um2 of fixed area in any region, wherever the region lies, and sees
 the array's cells about 15% larger than their Liberty area, so it reports
 the fence at 70%. Buffers that repair inserts into the array join the fence

@@ -80,6 +80,7 @@ export PLACE_DENSITY                     = 0.55
 export GPL_TIMING_DRIVEN                 = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL              = $(PROJECT_DIR)/flow/fence_buffers.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair_pre.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/fence_repair.tcl
 export SKIP_REPORT_METRICS               = 1
 
@@ -120,3 +121,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Decap cells break the kit's rule M1.b beside some cells, so the rows are
+# filled with filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

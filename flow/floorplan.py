@@ -15,8 +15,8 @@ import odb
 
 MACRO_GAP          = 60.0     # between neighbouring buffer banks
 ENGINE_CHANNEL_TOP = 625.0    # memory row 1 starts here
-DECODER_BOTTOM     = 1030.0   # decoder block and channel memory
-DECODER_TOP        = 1500.0   # north band starts here
+DECODER_BOTTOM     = 1090.0   # decoder block and channel memory
+DECODER_TOP        = 1580.0   # north band starts here
 EDGE_INSET         = 150.0    # decoder block and channel memory from the edge
 HALO               = 10.0     # keep-out around every macro
 FENCE_DENSITY      = 0.40     # cell area over fence area
@@ -28,11 +28,11 @@ TRACEBACK      = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Fenced modules: region name and a pattern on the instance path. Synthesis
 # keeps some module boundaries and flattens others, so paths are compared
 # with every separator written as a slash. The traceback wrappers' ties and
-# buffers join the ACS fence, because their macros' pins face into it. Kept
-# out, they were placed beyond the macros, and every such net crossed a macro
-# where no vertical track is free.
+# buffers join the ACS fence, as do the traceback read registers, because
+# their macros' pins face into it. Kept out, they were placed beyond the
+# macros, and every such net crossed a macro where no vertical track is free.
 FENCES = [
-    ("acs_fence", r"^u_core/u_regenerator/(\w+/)*(u_acs_array|u_traceback[01])/"),
+    ("acs_fence", r"^u_core/u_regenerator/(\w+/)*(u_acs_array/|u_traceback[01]/|u_traceback/read_data)"),
 ]
 
 
@@ -212,10 +212,13 @@ def place(arguments):
     for (buffer, bank), instance in sorted(buffers.items()):
         placements.append((instance, bank_x[buffer], row_y[bank], orientation[bank]))
 
-    # Soft blockages keep logic out of the channels between banks
+    # Soft blockages keep logic out of the channels between banks. Above
+    # memory row 1 they run on to the decoder block, to keep the mouths open.
+    mouth_top = snap_up(DECODER_BOTTOM, row_height)
     for bank in range(2):
         for buffer in range(2):
-            blockages.append((bank_x[buffer] + width, row_y[bank], bank_x[buffer + 1], row_y[bank] + height))
+            top = mouth_top if bank == 1 else row_y[bank] + height
+            blockages.append((bank_x[buffer] + width, row_y[bank], bank_x[buffer + 1], top))
 
     # Decoder block, traceback macros face to face around the ACS array
     trace_width, trace_height = macro_size(block, traceback[0])

@@ -17,7 +17,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: synth floorplan place cts grt route early slack timing check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts shift-hold grt route final early slack timing check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -54,7 +54,14 @@ $(FLOW_RESULTS)/3_place.odb:
 # hooks of the tree step.
 cts: | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
+	$(FLOW_MAKE) shift-hold
 	$(FLOW_MAKE) timing FLOW_STAGE=4_cts
+
+# Hold repair of the shift mode on the tree step's database
+shift-hold:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/4_2_shift_hold.log
+	test $(FLOW_RESULTS)/4_cts.odb -nt $(FLOW_RESULTS)/4_1_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb:
 	$(FLOW_MAKE) cts
@@ -69,6 +76,13 @@ $(FLOW_RESULTS)/5_1_grt.odb:
 route: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(FLOW_MAKE) timing FLOW_STAGE=5_route
+
+$(FLOW_RESULTS)/5_route.odb:
+	$(FLOW_MAKE) route
+
+# Final database, netlist and the merged GDS of the routed chip
+final: | $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
 
 # ------------------------------------------------------------------------------
 # Reports and checks

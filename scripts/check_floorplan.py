@@ -28,7 +28,7 @@ TRACEBACK      = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 MEMORY_ROW_0   = (0.0, 0.0, None, 385.37)
 ENGINE_CHANNEL = (0.0, 385.37, None, 625.0)
 MEMORY_ROW_1   = (0.0, 625.0, None, 1012.0)
-DECODER_BLOCK  = (150.0, 1030.0, None, 1500.0)
+DECODER_BLOCK  = (150.0, 1090.0, None, 1580.0)
 EDGE_INSET     = 150.0
 
 PAD_SIDES = {
@@ -326,7 +326,7 @@ def check(facts, settings, pad_order):
         checks.expect(macro["orient"] == "MX", f"channel memory is {macro['orient']}, not MX")
         checks.expect(abs(box[1] - DECODER_BLOCK[1]) <= 5.0 and
                       abs((width - box[2]) - EDGE_INSET) <= 5.0,
-                      "channel memory is not at y 1,030, 150 um in from the east edge")
+                      "channel memory is not at y 1,090, 150 um in from the east edge")
 
     # Keep-outs over the channels between banks
     soft = [b["box"] for b in facts["blockages"] if b["soft"]]

@@ -1,0 +1,37 @@
+# ==============================================================================
+# shift_hold.tcl    Hold repair of the scan shift mode
+# ==============================================================================
+
+# The tree step repairs the functional constraints only. In shift mode the
+# tester inputs (scan_in, adc_d, rst_n) change with no delay after the scan
+# clock edge at the pin, while the clock reaches their registers some 3 ns
+# later, and scan_clk also times the functional crossings. This step loads
+# the shift constraints alone on the tree step's database and repairs hold
+# at both corners. The functional constraints stay those of 4_cts.sdc.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_shift.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+source $::env(PROJECT_DIR)/flow/fence_repair.tcl
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_worst_slack -max
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
