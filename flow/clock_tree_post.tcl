@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_tree_post.tcl    SRAM pins, fences, propagated timing repair, trunk rule
+# clock_tree_post.tcl    SRAM pins, balance, fences, repair, trunk rule
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -72,7 +72,8 @@ dict for {key pin_names} $sram_pins_of {
     foreach net [clock_tree_nets [$block findNet $root_name]] {
         set driver [clock_tree_driver $net]
         if {$driver eq "" || ![clock_tree_is_leaf $net] ||
-            ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+            [[$driver getInst] getName] in $::sram_leaf_buffers} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y
@@ -120,26 +121,26 @@ read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_flow.sdc
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Balance of the gated and ungated core_clk trees
+# Balance of the taps and the gated trees
 # ------------------------------------------------------------------------------
 
-# The tree builder balances the clock gates' subtrees only coarsely against
-# the register tree. Each subtree whose median arrival at the slow corner lies
-# more than 80 ps, about half the delay of one buffer, ahead of the latest one
-# gets buffers ahead of its root.
+# The tree builder balances neither the taps' leaf trees against each other
+# nor the clock gates' trees against the taps. Each subtree whose median
+# arrival at its registers lies more than 80 ps, about half the delay of one
+# buffer, ahead of the latest one gets buffers ahead of its root. The taps go
+# first, because the gates hang below them.
 proc clock_tree_median {root} {
     # Arrivals are read from the timing graph, which only a slack query updates
     sta::worst_slack -max
     set arrivals {}
     foreach net [clock_tree_nets $root] {
         foreach iterm [$net getITerms] {
-            set instance [$iterm getInst]
-            set master [[$instance getMaster] getName]
-            if {[$iterm isOutputSignal] || [string match sg13g2_buf_* $master] ||
-                [string match sg13g2_inv_* $master]} {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] || ![$master isSequential] ||
+                [string match sg13g2_slgcp_* [$master getName]]} {
                 continue
             }
-            set name [string map {[ \[ ] \]} [$instance getName]/[[$iterm getMTerm] getName]]
+            set name [string map {[ \[ ] \]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
             if {$path ne "NULL"} {
                 lappend arrivals [expr {[$path arrival] * 1e9}]
@@ -151,38 +152,60 @@ proc clock_tree_median {root} {
 }
 
 set subtrees {}
+foreach net $::clock_tap_nets {
+    set driver [clock_tree_driver $net]
+    lappend subtrees [list [[$driver getInst] findITerm A] $net]
+}
 foreach instance [$block getInsts] {
-    set master [[$instance getMaster] getName]
-    if {[string match sg13g2_slgcp_* $master]} {
+    if {[string match sg13g2_slgcp_* [[$instance getMaster] getName]]} {
         lappend subtrees [list [$instance findITerm CLK] [[$instance findITerm GCLK] getNet]]
-    } elseif {[string match clkbuf_regs_* [$instance getName]]} {
-        lappend subtrees [list [$instance findITerm A] [[$instance findITerm X] getNet]]
     }
 }
 
+# A tap that drives only gates and multiplexers has no registers of its own
+set measured {}
 set medians {}
 foreach subtree $subtrees {
-    lappend medians [clock_tree_median [lindex $subtree 1]]
+    set median [clock_tree_median [lindex $subtree 1]]
+    if {$median ne ""} {
+        lappend measured $subtree
+        lappend medians $median
+    }
 }
+set subtrees $measured
 set target [tcl::mathfunc::max {*}$medians]
 set delays 0
-foreach subtree $subtrees median $medians {
+foreach subtree $subtrees start $medians {
     lassign $subtree input root
     set instance [$input getInst]
-    set start $median
-    while {$target - $median > 0.08 && $delays < 40} {
+    set median [clock_tree_median $root]
+    set step 0
+    while {$target - $median > 0.08 && $delays < 200} {
+        # After the first buffer, the gap is closed in one go at the delay
+        # that buffer gave, because each estimate of the whole design takes
+        # seconds.
+        set count 1
+        if {$step > 0.02} {
+            set count [expr {max(1, int(($target - $median - 0.04) / $step))}]
+        }
         lassign [$instance getLocation] x y
-        set name "clkdelay_$delays"
-        insert_buffer -load_pins [get_pins [$instance getName]/[[$input getMTerm] getName]] \
-            -buffer_cell sg13g2_buf_4 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name $name -net_name ${name}_clk
-        incr delays
+        for {set index 0} {$index < $count} {incr index} {
+            set name "clkdelay_$delays"
+            insert_buffer -load_pins [get_pins [$instance getName]/[[$input getMTerm] getName]] \
+                -buffer_cell sg13g2_buf_4 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_clk
+            incr delays
+        }
         estimate_parasitics -placement
+        set previous $median
         set median [clock_tree_median $root]
+        set step [expr {($median - $previous) / $count}]
     }
     utl::info FLW 935 [format "%s: median %.3f ns, %.3f after balancing, target %.3f" \
         [$root getName] $start $median $target]
 }
+utl::info FLW 936 "$delays delay buffers ahead of [llength $subtrees] subtrees"
+
 # ------------------------------------------------------------------------------
 # Fences
 # ------------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_tree_pre.tcl    Fences and SRAM clock pins before the tree
+# clock_tree_pre.tcl    Fences, SRAM clock pins and trunk before the tree
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -54,3 +54,9 @@ foreach instance [$block getInsts] {
     }
 }
 utl::info FLW 930 "Took [llength $::sram_clock_pins] SRAM clock pins off their nets"
+
+# ------------------------------------------------------------------------------
+# Trunk, H-tree and taps
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/clock_trunk.tcl

@@ -99,13 +99,16 @@ slack:
 	cat $(FLOW_REPORTS)/3_slack.rpt
 
 # Worst slack per clock, mode and corner with propagated clocks, clock
-# insertion and spread per clock and edge, and the DAC lanes against dac_dci
+# insertion and spread per clock and edge, and the DAC lanes against dac_dci.
+# It fails where core_clk insertion passes 3.5 ns or a skew 0.6 ns, after
+# both corners have been read.
 FLOW_STAGE ?= 4_cts
 timing:
 	printf '%-6s %-6s %-9s %9s %9s\n' mode corner clock setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt
 	printf '%-5s %-9s %-4s %6s %9s %9s %9s\n' corner clock edge sinks earliest latest spread \
 	    > $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt
 	printf '%-5s %-10s %9s %9s\n' corner port setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt
+	status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
 	        FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PROPAGATED=1 \
@@ -116,10 +119,12 @@ timing:
 	    FLOW_CORNER=$$corner FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
 	    FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt FLOW_LANES=$(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt \
 	    PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_clocks.tcl \
-	        > $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_$$corner.log || exit 1; \
-	done
+	        > $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_$$corner.log || status=1; \
+	done; \
 	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt \
-	    $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt
+	    $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt; \
+	grep -h '^FAIL' $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_*.log; \
+	exit $$status
 
 early:
 	signoff run signoff/richmond_chip.toml --early $(FLOW_PLACED)

@@ -26,7 +26,16 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 
+# The ADC lanes are left out. Their shift-mode hold needs about 4 ns of
+# delay at the slow corner, against 2.4 ns of functional setup slack, so a
+# delay on the lanes would break the ADC capture. They need an earlier scan
+# clock at the ADC port instead.
+set adc_lanes [get_ports {adc_d[*]}]
+set_false_path -hold -from $adc_lanes
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+unset_path_exceptions -hold -from $adc_lanes
 
 source $::env(PROJECT_DIR)/flow/fence_repair.tcl
 

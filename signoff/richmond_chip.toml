@@ -5,10 +5,13 @@
 include = "signoff/richmond_chip.limits.toml"
 design  = "design.json"
 
+[vars]
+work = "build/flow"                # flow folder, -D work=... for another run
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/richmond_chip/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/richmond_chip/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/richmond_chip/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/richmond_chip/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/richmond_chip/base/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/richmond_chip/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -156,8 +156,10 @@ A regular pass starts once steps o to o + 287 have been written and all belong
 to the current symbol, so every kept bit has at least 96 steps above it. After
 ``in_last`` the remaining steps, fewer than 288, are decoded by one or two
 symbol-end passes from the best state. The best state is found by a serial
-search over the 64 path metrics that takes 65 cycles after the last step's
-add-compare-select, because each metric is registered before its compare. The
+search over the 64 path metrics that takes 66 cycles after the last step's
+add-compare-select. Each metric passes two registered 8-way selects, first
+within its group of eight states and then across the groups, before its
+compare, because the path metrics are spread over the whole ACS array. The
 lowest state number wins a tie.
 
 The split into passes depends only on step numbers, never on stalls, so the

@@ -1,0 +1,354 @@
+# ==============================================================================
+# clock_trunk.tcl    core_clk trunk, H-tree and taps
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The trunk and the branches are repeated at most every 700 um. With the
+# clock wire of the placement estimate, shorter steps add more buffer delay
+# than they save on the wire (0.49 ns/mm at 350 um, 0.41 at 700 um).
+set ::clock_trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::clock_trunk_step   [expr {700 * $dbu}]
+set ::clock_trunk_nets   {}
+
+# ------------------------------------------------------------------------------
+# Placement sites
+# ------------------------------------------------------------------------------
+
+# Rows stop 10 um short of every macro, so a site on a row is never on a
+# macro or in its halo.
+set ::clock_trunk_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ::clock_trunk_rows [list [$box xMin] [$box yMin] [$box xMax] \
+                                    [$row getSpacing] [$row getOrient]]
+}
+
+proc clock_trunk_site {x y} {
+    set width [$::clock_trunk_master getWidth]
+    set best {}
+    set best_distance -1
+    foreach row $::clock_trunk_rows {
+        lassign $row x_min y_min x_max step orient
+        set right [expr {$x_max - $width}]
+        if {$right < $x_min} {
+            continue
+        }
+        set site_x [expr {min(max($x, $x_min), $right)}]
+        set site_x [expr {$x_min + (($site_x - $x_min) / $step) * $step}]
+        set distance [expr {abs($site_x - $x) + abs($y_min - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best [list $site_x $y_min $orient]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# One buffer on its own output net, placed on the site nearest to (x, y)
+proc clock_trunk_buffer {name input x y} {
+    set block [ord::get_db_block]
+    lassign [clock_trunk_site $x $y] site_x site_y orient
+    set buffer [odb::dbInst_create $block $::clock_trunk_master $name]
+    $buffer setOrient $orient
+    $buffer setLocation $site_x $site_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    lappend ::clock_trunk_nets $output
+    return $output
+}
+
+# A path through the given points to a node buffer at the last one, with
+# repeaters spaced evenly along it
+proc clock_trunk_path {name input points {repeater ""}} {
+    if {$repeater eq ""} {
+        set repeater $name
+    }
+    set legs {}
+    set length 0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend legs [list $from $to $length $leg]
+        incr length $leg
+    }
+    set segments [expr {max(1, int(ceil(double($length) / $::clock_trunk_step)))}]
+    set net $input
+    for {set index 1} {$index < $segments} {incr index} {
+        set distance [expr {double($index) * $length / $segments}]
+        foreach leg $legs {
+            lassign $leg from to start leg_length
+            if {$distance <= $start + $leg_length} {
+                break
+            }
+        }
+        set fraction [expr {$leg_length > 0 ? ($distance - $start) / $leg_length : 0.0}]
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set net [clock_trunk_buffer ${repeater}_$index $net \
+                     [expr {round($x0 + $fraction * ($x1 - $x0))}] \
+                     [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    }
+    lassign [lindex $points end] x y
+    return [clock_trunk_buffer $name $net $x $y]
+}
+
+proc clock_trunk_branch {name input x0 y0 x1 y1 {repeater ""}} {
+    return [clock_trunk_path $name $input [list [list $x0 $y0] [list $x1 $y1]] $repeater]
+}
+
+# ------------------------------------------------------------------------------
+# Pad, core and memory rows
+# ------------------------------------------------------------------------------
+
+set pad_pin ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![[$pad getMaster] isPad]} {
+        continue
+    }
+    foreach output [$pad getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            set pad_pin $output
+        }
+    }
+}
+if {$pad_pin eq ""} {
+    utl::error FLW 946 "No input pad found on port core_clk"
+}
+set root [$pad_pin getNet]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+
+set core   [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# The symbol buffer macros stand in two rows. The lower edge of the upper row
+# and the upper edge of the lower row bound the engine channel, and the gaps
+# between the upper row's macros are the way into it.
+set memory_rows {}
+foreach instance [$block getInsts] {
+    if {[string match *2P_1024x32* [[$instance getMaster] getName]]} {
+        set box [$instance getBBox]
+        dict lappend memory_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+}
+set row_bottoms [lsort -integer [dict keys $memory_rows]]
+if {[llength $row_bottoms] != 2} {
+    utl::error FLW 940 "Expected two rows of symbol buffer macros, found [llength $row_bottoms]"
+}
+set lower_row [dict get $memory_rows [lindex $row_bottoms 0]]
+set upper_row [lsort -integer -index 0 [dict get $memory_rows [lindex $row_bottoms 1]]]
+set channel_y [expr {([lindex $lower_row 0 2] + [lindex $row_bottoms 1]) / 2}]
+set gaps {}
+for {set index 1} {$index < [llength $upper_row]} {incr index} {
+    lappend gaps [expr {([lindex $upper_row [expr {$index - 1}] 1] + [lindex $upper_row $index 0]) / 2}]
+}
+if {[llength $gaps] != 2} {
+    utl::error FLW 941 "Expected two gaps in the upper memory row, found [llength $gaps]"
+}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The first buffer stands at the core corner nearest the pad, so the pad
+# drives one short net.
+lassign [clock_trunk_site $pad_x $pad_y] start_x start_y
+set net [clock_trunk_buffer clkbuf_trunk_0 $root $start_x $start_y]
+set net [clock_trunk_branch clkbuf_htree_0 $net $start_x $start_y $centre_x $centre_y clkbuf_trunk]
+set trunk_length [expr {(abs($centre_x - $start_x) + abs($centre_y - $start_y)) / double($dbu)}]
+set trunk_buffers [expr {[llength $::clock_trunk_nets] - 1}]
+
+# ------------------------------------------------------------------------------
+# H-tree
+# ------------------------------------------------------------------------------
+
+# The taps follow the registers. The eight south taps split the registers in
+# and beside the engine channel into eight equal shares along x. The north
+# registers are split into four equal shares along x, and each share into
+# two along y, with a tap at the median of each.
+proc clock_trunk_median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc clock_trunk_shares {points index count} {
+    set sorted [lsort -integer -index $index $points]
+    set shares {}
+    for {set share 0} {$share < $count} {incr share} {
+        lappend shares [lrange $sorted [expr {$share * [llength $sorted] / $count}] \
+                            [expr {($share + 1) * [llength $sorted] / $count - 1}]]
+    }
+    return $shares
+}
+
+set upper_top [tcl::mathfunc::max {*}[lmap macro $upper_row {lindex $macro 2}]]
+set south_sinks {}
+set north_sinks {}
+set side_sinks {}
+set ::clock_branch_nets {}
+foreach iterm [$root getITerms] {
+    if {$iterm eq $pad_pin || [[$iterm getInst] getName] eq "clkbuf_trunk_0"} {
+        continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set branch_sink 0
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+            (![$master isSequential] || [[$output getMTerm] getName] eq "GCLK")} {
+            lappend ::clock_branch_nets [$output getNet]
+            set branch_sink 1
+        }
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$branch_sink} {
+        lappend side_sinks $iterm
+    } elseif {$y < $upper_top} {
+        lappend south_sinks [list $x $y]
+    } else {
+        lappend north_sinks [list $x $y]
+    }
+}
+if {[llength $south_sinks] < 8 || [llength $north_sinks] < 8} {
+    utl::error FLW 947 "Too few clock sinks to share among the taps"
+}
+
+# Level 1 runs west and east from the centre to the two gaps. Level 2 runs
+# south through each gap into the engine channel, and north to the middle of
+# its two north columns.
+set south_shares [clock_trunk_shares $south_sinks 0 8]
+set north_shares [clock_trunk_shares $north_sinks 0 4]
+set taps {}
+foreach side {0 1} gap $gaps {
+    set level1 [clock_trunk_branch clkbuf_htree_1_$side $net $centre_x $centre_y $gap $centre_y]
+
+    # North columns
+    set columns {}
+    foreach share [lrange $north_shares [expr {2 * $side}] [expr {2 * $side + 1}]] {
+        set column_x [clock_trunk_median [lmap point $share {lindex $point 0}]]
+        set rows {}
+        foreach half [clock_trunk_shares $share 1 2] {
+            lappend rows [clock_trunk_median [lmap point $half {lindex $point 1}]]
+        }
+        lappend columns [list $column_x [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}] $rows]
+    }
+    set node_x [expr {([lindex $columns 0 0] + [lindex $columns 1 0]) / 2}]
+    set node_y [expr {([lindex $columns 0 1] + [lindex $columns 1 1]) / 2}]
+    set level2 [clock_trunk_branch clkbuf_htree_2_n$side $level1 $gap $centre_y $node_x $node_y]
+    foreach column $columns index {0 1} {
+        lassign $column column_x column_y rows
+        set level3 [clock_trunk_branch clkbuf_htree_3_n${side}$index $level2 \
+                        $node_x $node_y $column_x $column_y]
+        foreach row_y $rows {
+            lappend taps [list $level3 $column_x $column_y $column_x $row_y]
+        }
+    }
+
+    # South line in the engine channel
+    set level2 [clock_trunk_branch clkbuf_htree_2_s$side $level1 $gap $centre_y $gap $channel_y]
+    foreach pair {0 1} {
+        set tap_xs {}
+        foreach share [lrange $south_shares [expr {4 * $side + 2 * $pair}] [expr {4 * $side + 2 * $pair + 1}]] {
+            lappend tap_xs [clock_trunk_median [lmap point $share {lindex $point 0}]]
+        }
+        set pair_x [expr {([lindex $tap_xs 0] + [lindex $tap_xs 1]) / 2}]
+        set level3 [clock_trunk_branch clkbuf_htree_3_s${side}$pair $level2 \
+                        $gap $channel_y $pair_x $channel_y]
+        foreach tap_x $tap_xs {
+            lappend taps [list $level3 $pair_x $channel_y $tap_x $channel_y]
+        }
+    }
+}
+
+set ::clock_tap_nets {}
+set tap_points {}
+foreach tap $taps {
+    lassign $tap input x0 y0 x1 y1
+    set name clkbuf_tap_[llength $::clock_tap_nets]
+    set tap_net [clock_trunk_branch $name $input $x0 $y0 $x1 $y1]
+    lappend ::clock_tap_nets $tap_net
+    set tap_buffer [$block findInst $name]
+    lassign [$tap_buffer getLocation] x y
+    lappend tap_points [list $tap_net $x $y]
+    utl::info FLW 942 [format "%s at (%.1f, %.1f) um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+utl::info FLW 943 [format "Trunk of %.0f um with %d buffers, H-tree of %d buffers and %d taps" \
+    $trunk_length $trunk_buffers [expr {[llength $::clock_trunk_nets] - $trunk_buffers}] \
+    [llength $::clock_tap_nets]]
+
+# ------------------------------------------------------------------------------
+# Sinks to the taps and branches
+# ------------------------------------------------------------------------------
+
+# Registers to the nearest tap
+set first_trunk_input [[$block findInst clkbuf_trunk_0] findITerm A]
+set moved 0
+foreach iterm [$root getITerms] {
+    if {$iterm eq $pad_pin || $iterm eq $first_trunk_input || $iterm in $side_sinks} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set nearest_distance -1
+    foreach point $tap_points {
+        lassign $point tap_net tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest $tap_net
+            set nearest_distance $distance
+        }
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved
+}
+
+# The clock gates and the scan clock inputs of the multiplexers get branches
+# of their own from the first trunk buffer. A gate's tree spans a whole unit,
+# and hung on a tap it came 1.1 to 1.4 ns after the taps' registers. Straight
+# from the corner it comes early, and the balance below delays it to the
+# taps. A branch to the engine channel runs through the nearest gap.
+set side_net [[[$block findInst clkbuf_trunk_0] findITerm X] getNet]
+foreach iterm $side_sinks {
+    lassign [$iterm getAvgXY] found x y
+    set points [list [list $start_x $start_y]]
+    if {$y < $upper_top} {
+        set gap [lindex $gaps 0]
+        if {abs([lindex $gaps 1] - $x) < abs($gap - $x)} {
+            set gap [lindex $gaps 1]
+        }
+        lappend points [list $gap $upper_top] [list $gap $channel_y]
+    }
+    lappend points [list $x $y]
+    set length 0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set name clkbuf_side_[lsearch $side_sinks $iterm]
+    set origin [clock_trunk_buffer ${name}_0 $side_net $start_x $start_y]
+    set branch [clock_trunk_path $name $origin $points]
+    $iterm disconnect
+    $iterm connect $branch
+    utl::info FLW 948 [format "%s/%s on a branch of its own, %.0f um" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [expr {$length / double($dbu)}]]
+}
+global_connect
+utl::info FLW 944 "Moved $moved sinks to the taps, [llength $::clock_branch_nets] nets behind gates and multiplexers"
+
+# ------------------------------------------------------------------------------
+# Tree builder arguments
+# ------------------------------------------------------------------------------
+
+# With -clk_nets the tree builder keeps the trunk and builds the leaf trees
+# below the taps, and below every gate and multiplexer, which it would
+# otherwise leave unbuffered.
+set clock_net_names {}
+foreach net [concat $::clock_tap_nets $::clock_branch_nets] {
+    lappend clock_net_names [$net getName]
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $clock_net_names]]
+utl::info FLW 945 "Tree builder arguments: $::env(CTS_ARGS)"
