@@ -318,15 +318,11 @@ a ratio margin of 30% (``flow/global_route_post.tcl``), so that the longer
 nets of detailed routing leave no fault. The stock repair without a margin
 is switched off.
 
-Global routing does not yet finish without overflow. At the latest run the
-router had brought the overflow down to 570 gcell edges after about 70
-iterations, when it was stopped. Almost all of the
-overflow lies in gcells that macros block completely, on nets whose pins
-face one side of a macro while their cells stand on the other: the
-traceback read registers north of the upper traceback macro, clock branches
-of the regenerator and adaptation trees across a macro, and nets that come up
-the channel between buffer banks 1 and 2, whose mouth the channel memory
-closes 19 um above memory row 1.
+Global routing finishes without overflow since the decoder block and the
+channel memory stand 80 um above memory row 1 and the traceback read
+registers are fenced (run G4, section 2). Before, the router stopped at 570
+overflowing gcell edges at the two channel mouths, whose tops those macros
+closed 19 um above the row.
 
 8 Constraints
 =============

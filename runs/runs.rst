@@ -10,7 +10,8 @@ Every run that decided something is listed below, with the stage it reached.
 Slack (WNS, TNS and hold, in ns, on core_clk) is at the slow corner (1.08 V, 125 C) with 5% OCV, the locked
 uncertainty and ideal clocks, read after the placer's repair_timing; TNS is the
 sum over failing functional-mode endpoints. Overflow and DRC belong to global
-and detailed routing, which no run has reached yet. Logic cells count the
+and detailed routing; the DRC column is the router's own count. G4 and R1 are
+read with global-route parasitics, not extracted ones. Logic cells count the
 flow's synthesis without buffers and ties. The record of each run names its
 commit and gives the cause and fix.
 
@@ -29,6 +30,11 @@ G1    C3                 Global route  --        --        --       stopped   --
 C5    P5                 Clock tree    -0.210    not read  -2.771   --        --    89,152     --         2026-12-24-clock-tree-route
 C6    P5                 Clock tree    -0.209    not read  -2.771   --        --    89,152     --         2026-12-24-clock-tree-route
 G3    C6                 Global route  --        --        --       570 edges --    89,152     --         2026-12-24-clock-tree-route
+P6    c4f45a6            Placement     -1.517    not read  0.012    --        --    89,152     1.25       2026-12-24-first-route
+C7    P6                 Clock tree    -0.554    not read  0.056    --        --    89,152     --         2026-12-24-first-route
+T1    P6                 Clock tree    -0.554    not read  0.053    --        --    89,152     --         2026-12-24-first-route
+G4    C7                 Global route  -5.204    -111.0    0.104    0         --    89,152     --         2026-12-24-first-route
+R1    G4                 Detailed      -5.204    not read  0.104    0         0     89,152     --         2026-12-24-first-route
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their

@@ -7,20 +7,23 @@ trains the canceller from a decision-directed replica of the donor signal. The
 chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 106.4 MHz, with nine SRAM macros and a pad ring.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/placed.png)
 
-The picture shows the placed design of run P3 (pads, the six symbol-buffer
+The picture shows the routed chip of run R1 (pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
-memory in the east, standard-cell rows and the top power grid).
+memory in the east, the standard-cell rows, the top power grid and the
+signal wires).
 
 ## Status
 
 The design is **not signed off**. The RTL, reference model, testbench,
-constraints and the flow through placement and clock trees exist at full
-size; global routing has not converged, and detailed routing, GDS and the full
-sign-off run have not been run. The figures below
-come from the commit that carries this README, except where a run names an
-earlier one.
+constraints and the flow to a routed database and its merged GDS exist at
+full size. The routed chip (run R1, RTL of commit c4f45a6, flow of commit
+1ba1a81) misses core_clk setup, the clock insertion and skew, and the ADC
+lanes' shift-mode hold; its GDS has no seal ring or fill, and no whole
+sign-off run on it has been recorded. The figures below come from the runs
+named in their rows (runs/), as of commit fd74bca and the commit that
+carries this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,16 +31,18 @@ earlier one.
 | Busiest symbol | 24,578 cycles | 22,910 cycles | bench, test=workload |
 | Bench runs passing | 11 of 11 | 10 of 11 (feedback: largest-tap check) | signoff --only bench |
 | Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 89,152 | flow synthesis, run P4 |
-| core_clk setup slack after placement, slow corner | -0.47 ns at placement, 0 at sign-off | -0.041 ns (P3), -0.903 ns on two decoder endpoints (P4) | place, runs P3 and P4 |
-| Starting utilization, square outline | 52% | 52.5%, core 2,510 um square | floorplan, run P4 |
-| core_clk setup and hold after the clock tree, slow corner | 0 ns | setup -0.209 ns; hold -2.771 ns on the scan inputs, -0.10 ns elsewhere | cts, run C6 |
-| core_clk insertion from the pad, skew | 3.5 ns, 0.6 ns | 3.07 to 3.86 ns, 0.785 ns (slow) | cts, run C6 |
-| DAC lanes against dac_dci after the tree | 0 ns | setup 3.28 ns, hold 1.57 ns (slow); 2.95, 2.63 ns (fast) | cts, run C6 |
-| Global routing overflow | 0 | 570 gcell edges when stopped | grt, run G3 |
-| ADC capture slack per lane, both corners | 0.5 ns setup and hold | fast-corner falling-edge hold -0.52 to -0.41 ns (preview, unbuilt tree) | lane table on P4 |
-| DAC clock-to-out spread | 1.0 ns | 1.47 ns slow, 0.68 ns fast (preview, unbuilt tree) | lane table on P4 |
+| Starting utilization, square outline | 52% | 52.5%, core 2,510 um square | floorplan, runs P4 and P6 |
+| core_clk setup after placement, slow corner | -0.47 ns | -1.517 ns on the best-state select (fixed in the RTL since) | place, run P6 |
+| core_clk setup after the tree, slow corner | 0 ns | -0.554 ns | cts, runs C7 and T1 |
+| core_clk insertion from the pad, skew, slow | 3.5 ns, 0.6 ns | stock tree 3.01 to 3.66 ns, 0.647 ns (C7); own trunk and H-tree 2.90 to 3.60 ns, 0.706 ns (T1) | cts |
+| Global routing overflow | 0 | 0 gcell edges | grt, run G4 |
+| Detailed routing violations | 0 | 0 | route, run R1 |
+| core_clk setup and hold after routing, slow | 0 ns | setup -5.204 ns, hold 0.104 ns (global-route parasitics) | run R1 |
+| Shift-mode hold, slow | 0 ns | -1.850 ns on the ADC lanes | run R1 |
+| DAC lanes against dac_dci after routing, slow | 0 ns | setup 3.145 ns, hold 1.413 ns | run R1 |
+| ADC capture slack per lane, both corners | 0.5 ns setup and hold | not read from extracted timing | none |
 | Four-state reset check, scan flush of 8 chains | no unknown output, every chain returns | pass, pass | make xcheck, make scan-flush |
-| Hold, setup after routing, IR drop, DRC, LVS | sign-off | not run | none |
+| Setup and hold on extracted parasitics, IR drop, DRC, LVS, density | sign-off | not recorded | none |
 
 What is closed and what is open, by work item:
 
@@ -45,13 +50,14 @@ What is closed and what is open, by work item:
 |---|---|
 | Specification, interface, integration notes, review table | Written (doc/) |
 | Reference model and test vectors | Written; 18 self-checks pass |
-| RTL of every unit at full size, TAPS = 8 | Written |
+| RTL of every unit at full size, TAPS = 8 | Written; not frozen |
 | Self-checking testbench, 11 runs | 10 pass; test=feedback misses its largest-tap check (tb/pending) |
 | Constraints for func and shift | Written; `signoff --early` runs in CI |
-| Flow through placement with scan stitching | Runs; core_clk misses the placement target |
-| Own checks: four-state reset, scan flush, lane table | Written; the first two pass and run in CI, the lane table waits for the clock trees |
-| Clock trees | Built with the stock builder; insertion and skew over budget, the specification's own trunk and H-tree not built |
-| Global and detailed routing, GDS, full sign-off | Open: global routing overflows at two channel mouths above memory row 1 |
+| Flow through placement with scan stitching | Runs on the floorplan of doc/floorplan.rst |
+| Clock trees | Stock tree and the own trunk and H-tree both run; neither meets insertion and skew; `make timing` fails on them |
+| Shift-mode hold | Repaired by its own stage except the ADC lanes, which need an earlier scan clock at the ADC port |
+| Global and detailed routing | Clean (runs G4, R1); core_clk misses setup by 5.2 ns after global routing |
+| Seal ring, fill, whole sign-off run, lane table on extracted timing | Open |
 | Mutants and coverage in CI | Open: the bench does not yet pass every run |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 | DAB residual, DAB loop gain outside the ensemble | Open (Design Review S1, S2) |
@@ -91,6 +97,8 @@ not in it yet, because `signoff` runs them only once every bench run passes.
 | doc/ | Specification, interface, integration notes, floorplan, verification, review, model |
 | runs/ | Run table and run records |
 
-`make synth`, `make floorplan` and `make place` build the flow stages under
-build/flow, each from the saved database of the stage before; `make picture`
+`make synth`, `make floorplan`, `make place`, `make cts` (with the shift-mode
+hold repair), `make grt`, `make route` and `make final` build the flow stages
+under build/flow, each from the saved database of the stage before; `make
+timing` reads slack, clock insertion and skew of a stage, and `make picture`
 redraws the layout picture.
