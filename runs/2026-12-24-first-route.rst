@@ -123,6 +123,36 @@ at 4.095 ns; after global routing the gated adaptation tree runs 0.4 ns
 later than it did after the tree step. The insertion and skew check of
 ``make timing`` fails on C7, T1, G4 and R1.
 
+3.1 Sign-off Run on R1
+----------------------
+
+``signoff run signoff/richmond_chip.toml -D work=build/run6`` was started on
+R1's final database and GDS. It had not finished when this record was
+written. Its function checks (bench, mutants, coverage) compiled a work tree
+that held an uncommitted change of the tap update and do not count. The
+checks that had ended read:
+
+::
+
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 55 s
+    FAIL  crossings    3 of 4 items passed, 160 s
+            fail unlisted/func: 1632 crossings with no [[crossing]] entry: rst_n
+            (asynchronous) to u_adc_reset_sync.stage2_q (adc_dco), ...
+    PASS  equiv        6 of 6 items passed, 206 s
+            note: compared only with scan_en = 0
+    PASS  antenna      1 of 1 items passed, 474 s
+            note: not checked, for want of ANTENNAGATEAREA in the LEF: the
+            inputs of bondpad_70x70, sg13g2_IOPadOut16mA, sg13g2_IOPadTriOut16mA
+
+The crossings check fails because the configuration lists no crossing: the
+Gray-pointer FIFOs, the reset synchronisers, the SPI request toggle and the
+held read data all need their [[crossing]] entries. The tool's drafts also
+name crossings without a scheme (the FIFO memories into their read data, the
+SPI read hold into the shift register, MODE bit 8 into the ADC port's DC
+registers), which must each be shown to be held stable or be mended. None of
+these is in signoff/pending yet.
+
 4 Open
 ======
 
