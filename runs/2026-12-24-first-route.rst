@@ -145,6 +145,37 @@ checks that had ended read:
             note: not checked, for want of ANTENNAGATEAREA in the LEF: the
             inputs of bondpad_70x70, sg13g2_IOPadOut16mA, sg13g2_IOPadTriOut16mA
 
+Later checks read (shortened):
+
+::
+
+    PASS  grid, placement, parasitics, corners, power, macros, constrained,
+          exceptions, sdc
+    FAIL  gatesim      20 of 22 items passed (test=feedback, as on RTL)
+    FAIL  electrical   1 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 366 pins over; worst
+            u_core/u_demodulator.read_data_q[11]$_DFF_PN0_/D 10.55 ns
+    FAIL  slack        34 of 42 items passed
+            fail recovery/func/slow_1p08V_125C: -2.0287 ns, datapath reset
+            to the ACS path metrics; 237 of 10534 endpoints miss
+            fail setup/func/slow_1p08V_125C: -4.3986 ns, demod_select[0] to
+            u_demodulator.read_data_q[11]; 257 of 21889 endpoints miss
+    FAIL  clocks       15 of 19 items passed
+            fail port_skew/func/slow_1p08V_125C/core_clk: 0.5977 ns (at most 0.5)
+            fail slew/func/typ_1p20V_25C: 1216.1 ps (at most 150); 18 pins over
+    FAIL  routing      5 of 6 items passed
+            fail top_layer: 53 nets above Metal5: adc_d[0] on TopMetal2 ...
+    note: exceptions at flow/richmond_chip_func.sdc:127 and 128 need the
+          project's proof or assertion
+
+The classes of failure seen so far are: crossings without entries, setup
+and recovery on long nets after routing (the same nets as section 2.4, and
+the datapath reset fan-out), slew and capacitance on those nets, clock slew
+on the late adaptation tree, the pad-to-core wires of the ADC lanes and
+others routed on TopMetal2, and the multicycle and false paths of the
+functional constraints that have no testbench assertion yet. DRC, LVS and
+IR drop had not ended.
+
 The crossings check fails because the configuration lists no crossing: the
 Gray-pointer FIFOs, the reset synchronisers, the SPI request toggle and the
 held read data all need their [[crossing]] entries. The tool's drafts also
