@@ -31,6 +31,7 @@ bench:
 # -----------------------------------------------------------------------------
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/finish_gds.mk
 
 # Layout picture of the placed design for the README
 picture:
@@ -45,5 +46,9 @@ picture:
 ci:
 	bash scripts/ci.sh
 
-signoff: place checks
-	signoff run $(CONFIG) --out build/signoff/full
+# The whole chain from the sources: the flow to the routed database, the
+# finished GDS with its density check, the own checks and sign-off.
+signoff: final finish-gds density
+	$(MAKE) --no-print-directory checks CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    LANE_SPEF_slow=$(FLOW_RESULTS)/6_final.spef LANE_SPEF_fast=$(FLOW_RESULTS)/6_final.spef
+	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full

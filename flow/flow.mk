@@ -17,7 +17,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: synth floorplan place cts shift-hold grt route final early slack timing check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts shift-hold grt route eco final early slack timing check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -75,6 +75,15 @@ $(FLOW_RESULTS)/5_1_grt.odb:
 
 route: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_base.odb
+	$(FLOW_MAKE) eco
+
+# Repair on extracted parasitics of the routed chip, then routing of the
+# changed nets. It reads 5_3_route_base.odb and writes 5_route.odb.
+eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_4_eco.log
+	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_3_route_base.odb
 	$(FLOW_MAKE) timing FLOW_STAGE=5_route
 
 $(FLOW_RESULTS)/5_route.odb:

@@ -14,3 +14,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay -clock core_clk -max 0.0 [get_ports scan_en]
 set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
 
+
+# ------------------------------------------------------------------------------
+# Repair targets
+# ------------------------------------------------------------------------------
+
+# Liberty allows 2.5 ns of slew, which let repair build the datapath reset
+# fan-out of single-drive buffers at 1.3 to 2 ns each (recovery -2.0 ns on the
+# first routed chip). The flow repairs to a tighter slew than sign-off reads.
+set_max_transition 1.0 [current_design]

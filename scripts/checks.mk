@@ -14,11 +14,12 @@ LANE_SPEF_fast ?=
 
 CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
-.PHONY: checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad
+.PHONY: checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad \
+        signal-layers signal-layers-bad
 
-checks: xcheck scan-flush lane-table
+checks: xcheck scan-flush lane-table signal-layers
 
-checks-bad: xcheck-bad scan-flush-bad lane-table-bad
+checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -85,3 +86,22 @@ lane-table-bad:
 	    $(CHECK_OPENROAD) scripts/lane_table.tcl > $(CHECKS_WORK)/lane_table_bad/lane_table_slow.log
 	grep '^FAIL adc_d\[7\] rise-edge setup' $(CHECKS_WORK)/lane_table_bad/lane_table_slow.rpt
 	grep '^FAIL DAC spread late .* to dac_d\[5\]$$' $(CHECKS_WORK)/lane_table_bad/lane_table_slow.rpt
+
+# ------------------------------------------------------------------------------
+# Signal layers
+# ------------------------------------------------------------------------------
+
+# Sign-off counts the ports, which are the bond pads on TopMetal2, as signal
+# routing above Metal5. This check reads the wires of every signal net, and
+# passes a port pin above Metal5 only on a pad's own bond pad.
+signal-layers:
+	mkdir -p $(CHECKS_WORK)
+	$(OPENROAD_PYTHON) scripts/check_signal_layers.py --odb $(CHECK_ODB) > $(CHECKS_WORK)/signal_layers.log
+	tail -1 $(CHECKS_WORK)/signal_layers.log
+
+# With Metal4 as the top layer, the Metal5 wiring of the routed chip must fail
+signal-layers-bad:
+	mkdir -p $(CHECKS_WORK)
+	! $(OPENROAD_PYTHON) scripts/check_signal_layers.py --odb $(CHECK_ODB) --top Metal4 \
+	    > $(CHECKS_WORK)/signal_layers_bad.log
+	grep -q "^FAIL .*: wire on Metal5" $(CHECKS_WORK)/signal_layers_bad.log

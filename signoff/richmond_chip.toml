@@ -11,7 +11,7 @@ work = "build/flow"                # flow folder, -D work=... for another run
 [files]
 synth = "$work/results/ihp-sg13g2/richmond_chip/base/1_2_yosys.v"
 odb   = "$work/results/ihp-sg13g2/richmond_chip/base/6_final.odb"
-gds   = "$work/results/ihp-sg13g2/richmond_chip/base/6_final.gds"
+gds   = "$work/gds/richmond_chip.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -96,3 +96,92 @@ reason = "The scan chains are stitched after global placement, and the RTL ties 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches hold scan data across each change of clock domain along a chain."
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Converter FIFOs
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_core.u_input_fifo.write_gray_q",  "u_core.u_input_fifo.write_binary_q[3]",
+    "u_core.u_input_fifo.read_gray_q",   "u_core.u_input_fifo.read_binary_q[3]",
+    "u_core.u_output_fifo.write_gray_q", "u_core.u_output_fifo.write_binary_q[3]",
+    "u_core.u_output_fifo.read_gray_q",  "u_core.u_output_fifo.read_binary_q[3]",
+]
+reason = "Gray-coded FIFO pointers, each bit into its own two-flop synchroniser. Synthesis merged the top Gray bit of each pointer with the top bit of its binary count, because the two codes agree there."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_core.u_input_fifo.write_active_q",
+    "u_core.u_output_fifo.write_active_q",
+    "u_core.u_output_fifo.read_active_q",
+]
+reason = "Each FIFO side sets its active flag one cycle after its reset ends. The other side takes the flag through a two-flop synchroniser and holds its own pointer at zero while the flag is low. The input FIFO's read flag was merged with the output FIFO's write flag, because both leave the datapath reset on the same core_clk edge."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_core.u_input_fifo.overflow_toggle_q",  "u_core.u_input_fifo.overflow_seen_q",
+    "u_core.u_output_fifo.overflow_toggle_q", "u_core.u_output_fifo.overflow_seen_q",
+    "u_core.u_output_fifo.rearm_toggle",
+]
+reason = "Overflow toggles and their acknowledges, and the output FIFO's re-arm toggle for EVENTS, each into a two-flop synchroniser."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_input_fifo.memory_q", "u_core.u_output_fifo.memory_q"]
+to     = ["u_core.u_input_fifo.read_data", "u_core.u_output_fifo.read_data"]
+reason = "A word is marked valid on read_data only once the synchronised write pointer counts it, two read cycles or more after it was written. The writer cannot reach that word again until the synchronised read pointer has passed it. Words loaded while read_valid is low are never marked valid."
+
+# SPI
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_regs.u_spi_slave.request_toggle", "u_core.u_spi_regs.acknowledge_q"]
+reason = "The SPI request toggle into core_clk and the register file's acknowledge toggle back into spi_sck, each through a two-flop synchroniser."
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_core.u_spi_regs.u_spi_slave.request_read",
+    "u_core.u_spi_regs.u_spi_slave.request_address",
+    "u_core.u_spi_regs.u_spi_slave.request_data",
+]
+reason = "Direction, address and write data are set on or before the spi_sck edge that flips the request toggle, and change again only at the command byte or last data bit of a later frame. The register file reads them only in the cycle after the synchronised toggle changes."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_regs.read_hold_q"]
+to     = ["u_core.u_spi_regs.u_spi_slave.shift_q"]
+reason = "The read word changes only with the acknowledge toggle, within four core_clk cycles of the command byte, and then holds until the next read. The slave loads it at the 16th rising edge of spi_sck, eight periods after the request, and only if the synchronised acknowledge matches its request toggle. Otherwise it loads zeros."
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core.u_spi_regs.u_spi_slave.*"]
+reason = "The SPI slave's registers take rst_n without a reset synchroniser, because spi_sck runs only during frames. Assertion needs no clock, and the release never meets an spi_sck edge, because the host starts no frame until 100 ns after rst_n rises (Interface Specification, section 3.2)."
+
+# Resets
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "u_core.u_spi_regs.ctrl_reset_q"]
+to     = [
+    "u_core_reset_sync.*", "u_datapath_reset_sync.*",
+    "u_adc_reset_sync.*",  "u_conv_reset_sync.*",
+]
+reason = "rst_n, and the ADC and DAC soft-reset bits of CTRL from core_clk, clear the reset synchronisers asynchronously. Each release passes two flops of the receiving clock."
+
+# Configuration
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_spi_regs.mode_q[8]"]
+to     = ["u_core.u_adc_port.dc_i_q", "u_core.u_adc_port.dc_q_q"]
+reason = "MODE.DC_ENABLE is written only while CTRL.ADC_RESET is 1, which holds the DC registers in reset (Interface Specification, section 4.2). rst_n resets MODE and the ADC port alike. The ADC port leaves reset through its synchroniser after a later CTRL write, one SPI frame or more after the last MODE write."

@@ -1,0 +1,190 @@
+# ==============================================================================
+# eco.tcl    Timing and slew repair on the routed chip
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_route_base.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_flow.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# The kit's OpenRCX rules with the cut resistances that sign-off sets. The
+# technology's own values are put back before the database is written.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set kept_ohms {}
+dict for {layer ohms} $cut_ohms {
+    dict set kept_ohms $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+dict for {layer ohms} $kept_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
+puts "ECO before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# ------------------------------------------------------------------------------
+# Snapshot
+# ------------------------------------------------------------------------------
+
+remove_fillers
+
+set cells_before {}
+foreach instance [$block getInsts] {
+    dict set cells_before [$instance getName] \
+        [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [llength [$net getITerms]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Buffers are never removed, so the hold and shift-mode buffers of earlier
+# stages stay where they are.
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Cells that were not added or resized are locked, so only the repair's own
+# cells move in legalization.
+source $::env(PROJECT_DIR)/flow/fence_buffers.tcl
+set locked {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$instance getMaster] getName] &&
+        [$instance getPlacementStatus] eq "PLACED"} {
+        $instance setPlacementStatus LOCKED
+        lappend locked $instance
+    }
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach instance $locked {
+    $instance setPlacementStatus PLACED
+}
+
+# A fence that is full around a new buffer leaves it legalized outside. It
+# then leaves the fence's group, which only keeps other cells out.
+set released 0
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
+    set boxes [$region getBoundaries]
+    foreach instance [$group getInsts] {
+        set box [$instance getBBox]
+        set inside 0
+        foreach boundary $boxes {
+            if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
+                [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            $group removeInst $instance
+            incr released
+        }
+    }
+}
+utl::info FLW 931 "$released new buffers legalized outside their fences"
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Wires of the changed nets
+# ------------------------------------------------------------------------------
+
+set touched {}
+foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {
+        continue
+    }
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        dict set touched $name 1
+    }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 930 "ECO touched [dict size $touched] nets, $destroyed routed wires removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                     -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+puts "ECO after repair, global-route parasitics on the changed nets"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/5_route.odb

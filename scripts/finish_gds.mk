@@ -1,0 +1,72 @@
+# ==============================================================================
+# finish_gds.mk    Seal ring, fill and density check of the GDS
+# ==============================================================================
+
+FINISH_WORK    ?= $(FLOW_WORK)/gds
+FINISH_IN      ?= $(FLOW_RESULTS)/6_final.gds
+FINISH_OUT     ?= $(FINISH_WORK)/richmond_chip.gds
+FINISH_THREADS ?= 4
+FINISH_PYTHON  ?= $(PYTHON_EXE)
+
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
+KIT_RUN     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(abspath $(FINISH_WORK))/klayout \
+              klayout -n sg13g2 -zz
+
+.PHONY: finish-gds density gds-placed
+
+finish-gds: $(FINISH_OUT)
+
+# ------------------------------------------------------------------------------
+# Seal ring, front-end fill, metal fill
+# ------------------------------------------------------------------------------
+
+# The kit's filler.py never finished its Activ and GatPoly step on this die,
+# and its Metal1 pattern stays under M1.j, so finish_gds.py fills those three
+# layers first. filler.py then fills the metals around them.
+$(FINISH_OUT): $(FINISH_IN) scripts/finish_gds.py
+	mkdir -p $(FINISH_WORK)/klayout
+	$(KIT_RUN) -r $(KIT_SCRIPTS)/sealring.py $$($(FINISH_PYTHON) scripts/finish_gds.py die $<) \
+	    -rd output=$(abspath $(FINISH_WORK))/seal_ring.gds > $(FINISH_WORK)/seal_ring.log 2>&1
+	$(FINISH_PYTHON) scripts/finish_gds.py fill --gds $< --seal $(FINISH_WORK)/seal_ring.gds \
+	    --out $(FINISH_WORK)/front_fill.gds --threads $(FINISH_THREADS) > $(FINISH_WORK)/front_fill.log
+	rm -f $@
+	$(KIT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(abspath $@) \
+	    $(abspath $(FINISH_WORK))/front_fill.gds > $(FINISH_WORK)/metal_fill.log 2>&1
+	test -s $@
+	rm -f $(FINISH_WORK)/front_fill.gds
+
+# ------------------------------------------------------------------------------
+# Density check
+# ------------------------------------------------------------------------------
+
+# The kit's runner returns 1 on any marker. Its log must also show the end of
+# the deck, since a run that stops early writes no marker.
+density: $(FINISH_OUT)
+	rm -rf $(FINISH_WORK)/density
+	mkdir -p $(FINISH_WORK)/density
+	python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $(FINISH_OUT)) --topcell=richmond_chip \
+	    --density_only --density_thr=$(FINISH_THREADS) --run_dir=$(abspath $(FINISH_WORK))/density \
+	    > $(FINISH_WORK)/density.log 2>&1 || { tail -5 $(FINISH_WORK)/density.log; exit 1; }
+	grep -q "density table completed" $(FINISH_WORK)/density/*_density.log
+	grep -h "Density %" $(FINISH_WORK)/density/*_density.log | sed 's/.*: //'
+
+# ------------------------------------------------------------------------------
+# GDS of the placed design
+# ------------------------------------------------------------------------------
+
+# Until a routed GDS exists, the stage runs on the placed database with the
+# rows filled as the flow fills them after routing. The flow's own GDS step
+# streams it, from a work folder of its own.
+PLACED_WORK    = $(FINISH_WORK)/flow
+PLACED_RESULTS = $(PLACED_WORK)/results/ihp-sg13g2/richmond_chip/base
+PLACED_ODB    ?= $(FLOW_RESULTS)/3_place.odb
+
+gds-placed:
+	mkdir -p $(PLACED_RESULTS) $(PLACED_WORK)/logs/ihp-sg13g2/richmond_chip/base
+	PLACED_ODB=$(PLACED_ODB) PLACED_DEF=$(PLACED_RESULTS)/6_final.def \
+	FILL_CELLS="$$($(ORFS) print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	    openroad -no_init -threads $(FINISH_THREADS) -exit scripts/finish_placed_def.tcl \
+	    > $(FINISH_WORK)/placed_def.log
+	$(ORFS) WORK_HOME=$(PLACED_WORK) do-klayout_tech do-klayout do-gds-merged > $(FINISH_WORK)/placed_gds.log
+	cp $(PLACED_RESULTS)/6_1_merged.gds $(FINISH_WORK)/placed.gds
