@@ -136,6 +136,10 @@ First frame after rst_n rises, earliest           100 ns
 ================================================ ==========
 
 Frames may follow each other back to back at the minimum spi_cs_n high time.
+A frame that runs while rst_n is low is ignored. spi_cs_n must be high, with
+spi_sck idle, when rst_n rises. The SPI slave's registers are released by
+rst_n directly, with no synchroniser in the spi_sck domain, because spi_sck
+only runs inside a frame.
 
 4 Registers
 ===========
@@ -223,9 +227,15 @@ The fields of CANCEL are listed below.
 Bits   Field         Function
 ====== ============= =============================================================
 4:0    BULK_DELAY    Samples of delay ahead of the first tap, 0 to 31
-11:8   MU            Tap step, 2^-(MU+6) of unity
+11:8   MU            Step size, 2^-(MU+15) of unity per LSB of correlation
 20:16  TAP_SELECT    Tap shown in TAP_VALUE, 0 to TAPS-1
 ====== ============= =============================================================
+
+At each update every tap part moves by round(u / 2^(MU+1)) LSB, where u is
+the same part of the correlation at the tap's lag, with ties rounded away
+from zero and the tap saturated to 16 bits. The correlation and the step are
+specified in the Design Specification, section 9.6.6. MU 0 is the fastest
+setting. From MU 13 on the taps are held.
 
 TAP_VALUE gives the active bank's tap at TAP_SELECT as I in bits 31:16 and Q
 in bits 15:0, 16-bit two's complement with unity at 0x4000.

@@ -50,12 +50,12 @@ on one core with ``OMP_NUM_THREADS=1``.
 =================================== ======================================== ========
 Command                             Result                                   Time
 =================================== ======================================== ========
-``python3 -m model.selftest``       18 self-checks, ends with "N passed,     13 s
+``python3 -m model.selftest``       19 self-checks, ends with "N passed,     13 s
                                     N failed", exit 1 on a failure
 ``python3 -m model.make_vectors``   Rewrites ``tests/cases/``                7 s
-``python3 -m model.figures``        All figures of sections 2 to 5           2 min
+``python3 -m model.figures``        All figures of sections 2 to 5           2 min 40 s
 ``python3 -m model.figures NAME``   One of latency, transform, depth,        0.2 s to
-                                    position, cycles, convergence            1 min 40 s
+                                    position, cycles, convergence, step      1 min 20 s
 ``python3 -m model.cases``          All cases of section 6                   1 min
 ``python3 -m model.cases NAME``     One of absorption, outside, sequencer,   4 to 25 s
                                     restart
@@ -144,12 +144,17 @@ DVB-T            BULK_DELAY + 1 + i           BULK_DELAY + 1 + i (9.143 MS/s)
 DAB              2 (BULK_DELAY + 1 + i)       BULK_DELAY + 1 + i (2.048 MS/s)
 ================ ============================ ===================================
 
-The correlation at lag m is the inverse transform of csgn(E[k]) conj(C[k]),
-the circular correlation of the signed residual with the captured signal
-delayed by m samples. Each tap
-then moves by the step mu = 2^-(MU + 6) on I and on Q, in the direction of the
-sign of its lag's correlation. The update of symbol n is applied at the
-boundary that ends symbol n+2.
+The correlation u at lag m is the inverse transform of csgn(E[k]) conj(3C[k])
+/ 8, the circular correlation of the signed residual with the captured signal
+delayed by m samples. The product is formed as the chip forms it, on the
+chip's 13-bit spectrum word. That word is twice the model's, because the chip
+captures in path LSB (two to an ADC LSB), so the correlation has the chip's
+size (about 556 LSB at the loop delay in the testbench's feedback case, with
+the taps at zero). Each part of a tap, a 16-bit word with unity 2^14, then
+moves by round(u / 2^(MU + 1)) with u the same part of its lag's correlation,
+ties rounded away from zero, and saturates. This is the chip's arithmetic bit
+for bit. The update of symbol n is applied at the boundary that ends symbol
+n+2.
 
 3 Decision Loop
 ===============
@@ -217,8 +222,11 @@ Shifts on stages 0,2,4,6        +6          31.0     688        4,096
 One shift per stage throws away about 27 dB, because the signal halves while
 the rounding noise of each stage stays. Five shifts on alternate stages keep
 49.6 dB at the nominal level and 2.4 dB of headroom above +6 dB. The inverse
-transform of the residual products, which only needs the sign at each tap
-lag, keeps 28.1 dB with one shift per stage and cannot overflow. Run with
+transform of the residual products csgn(E) conj(3C) / 8, on the chip's
+spectrum words, keeps 25.6 dB with one shift per stage and cannot overflow.
+The tap step is proportional to the correlation, so this rounding reaches the
+taps, but it lies 25.6 dB below the spread that the residual itself gives the
+correlation. Run with
 ``python3 -m model.figures transform``.
 
 3.3 Traceback depth
@@ -339,7 +347,7 @@ to the ADC pins of gain 0.3 and delay 2.24 us, so the echo reaches the
 canceller 4.45 us (DVB-T) or 4.58 us (DAB) after the sample that caused it.
 The donor is 64-QAM rate 7/8 at guard 1/8 (DVB-T) or DAB Mode I, at 30 dB.
 TX_GAIN is 0 for four symbols while the correlator locks, then rises by 16 each
-symbol to 256. MU is 1 (a step of 2^-7). BULK_DELAY is 30 in DVB-T and 5 in
+symbol to 256. MU is 1. BULK_DELAY is 30 in DVB-T and 5 in
 DAB. Echo is the uncancelled feedback power against the signal, computed from
 the known path and the taps in use. Without a canceller it is -10.4 dB.
 Residual is the mean residual power against the carrier power, which the chip
@@ -354,14 +362,14 @@ Symbol   TX_GAIN  Interpolated Interpolated 17-point     17-point
                   echo (dB)    residual     echo (dB)    residual
                                (dB)                      (dB)
 ======== ======== ============ ============ ============ ============
-10       112      -15.3        -26.2        -15.2        -15.6
-20       256      -14.1        -26.1        -14.6        -14.8
-40       256      -14.2        -25.1        -20.7        -20.5
-60       256      -14.6        -26.0        -23.0        -22.8
-80       256      -14.7        -25.7        -24.1        -23.8
-100      256      -15.1        -25.7        -25.1        -24.6
-120      256      -15.5        -26.0        -25.4        -24.5
-150      256      -15.5        -26.0        -26.2        -25.0
+10       112      -13.8        -26.1        -14.5        -15.1
+20       256      -11.6        -28.2        -13.7        -14.0
+40       256      -11.9        -26.7        -19.7        -19.2
+60       256      -12.2        -28.1        -30.0        -27.0
+80       256      -12.5        -27.8        -33.1        -28.3
+100      256      -12.7        -27.6        -34.8        -28.7
+120      256      -13.0        -27.9        -36.1        -29.1
+150      256      -13.3        -28.1        -37.6        -29.1
 ======== ======== ============ ============ ============ ============
 
 The DAB run is given below for the residual against the previous symbol and
@@ -372,22 +380,60 @@ Symbol   TX_GAIN  Previous     Previous     Smoothed     Smoothed
                   echo (dB)    residual     echo (dB)    residual
                                (dB)                      (dB)
 ======== ======== ============ ============ ============ ============
-10       112      -17.2        -24.8        -17.0        -17.1
-20       256      -16.0        -23.4        -19.2        -19.4
-40       256      -16.1        -23.4        -21.1        -21.0
-80       256      -15.6        -23.9        -22.2        -21.9
-120      256      -15.5        -23.2        -21.7        -21.4
-150      256      -15.5        -23.9        -21.9        -21.4
+10       112      -14.3        -26.5        -16.7        -16.7
+20       256      -12.3        -26.9        -19.7        -19.8
+40       256      -12.3        -27.0        -31.2        -28.7
+80       256      -12.4        -27.0        -36.1        -29.4
+120      256      -12.5        -26.9        -38.4        -29.6
+150      256      -12.5        -26.9        -39.8        -29.7
 ======== ======== ============ ============ ============ ============
 
 With the specification's residual the canceller does not converge in either
-standard. The taps only follow the echo's change while TX_GAIN rises and then
-drift, and the residual power stays at the noise floor whatever the echo, so
-it cannot serve as a status. With the smoothed residual the DVB-T echo falls
-to -26 dB in about 140 symbols (35 ms) and the DAB echo to about -21 dB in
-40 symbols (50 ms), and the residual power follows the echo. The remaining level is
-the dither of the sign-sign update, which a larger MU raises. Run with
+standard. The echo stays within 3.5 dB of its level without a canceller, and
+the residual power stays at the noise floor whatever the echo, so it cannot
+serve as a status. With the smoothed residual the DVB-T echo falls to -26 dB
+in about 55 symbols (14 ms) and the DAB echo to -29 dB in about 30 symbols
+(37 ms), and the residual power follows the echo down to its floor near
+-29 dB. Below the floor the echo goes on falling, more slowly, because the
+step shrinks with the correlation at the tap lags. Run with
 ``python3 -m model.figures convergence``.
+
+The step size against the residual floor is given below for the testbench's
+feedback case, with eight taps on lags 33 to 40, the loop delay at 37.2
+samples on tap 4, TX_GAIN raised by 128 per symbol, adaptation from symbol 8
+and the 17-point boxcar. The echo is a power mean over ten symbols.
+
+======== ============ ============ ============
+Symbol   30 dB SNR,   45 dB SNR,   45 dB SNR,
+         MU 0 (dB)    MU 0 (dB)    MU 1 (dB)
+======== ============ ============ ============
+10       -12.1        -12.1        -11.2
+20       -16.7        -16.8        -13.1
+30       -24.2        -24.6        -15.5
+40       -28.6        -28.1        -18.6
+60       -30.9        -30.5        -27.3
+80       -33.8        -32.6        -28.6
+110      -38.3        -34.2        -31.0
+======== ============ ============ ============
+
+The residual and the correlation at the loop delay from symbol 70 on are given
+below.
+
+=================== ============== ====================================
+Run                 Residual (dB)  RMS correlation at the loop delay
+                                   (LSB)
+=================== ============== ====================================
+30 dB SNR, MU 0     -28.6          30
+45 dB SNR, MU 0     -32.6          288
+45 dB SNR, MU 1     -29.9          53
+=================== ============== ====================================
+
+At 30 dB SNR MU 0 settles, and the correlation at the loop delay falls to its
+noise. At 45 dB SNR the lower residual raises the gain of the sign-error
+update, and at MU 0 the taps keep swinging around the solution, so the
+correlation at the loop delay stays large and the echo falls more slowly. MU 1
+removes the swing but starts more slowly. Run with
+``python3 -m model.figures step``.
 
 6 Cases
 =======
@@ -519,7 +565,7 @@ The loop stays stable at a path gain of 0.3, and the echo rises to about
 the ensemble (section 6.2), not from the move. A DVB-T run at 64-QAM rate 7/8
 with the taps held keeps decoding, with 10 wrong labels among the 75,600 data
 carriers of the 50 symbols after the move. With adaptation on the smoothed
-residual at MU 3 the echo returns from -24.5 dB to -38 dB within about 40
+residual at MU 3 the echo returns from -25.0 dB to -33.4 dB within about 45
 symbols. Clearing TX_GAIN on a re-arm, as the Interface
 Specification (section 4.4) does, is therefore not needed for stability at
 this path gain, but the loop must be allowed to re-adapt. Run with ``python3 -m model.cases restart``.
@@ -622,3 +668,8 @@ The model leaves out the items below, and none of its figures cover them.
 - The data pass on even symbols alone. The model decodes every symbol and
   shows the even-only decoder only in section 3.4.
 - Resets, scan, the SPI registers and clock-domain behaviour.
+- The chip's capture scale. The chip captures in path LSB, two to an ADC
+  LSB, so its spectrum words are twice the model's and its forward transform
+  runs at the +6 dB level of section 3.2. Only the residual product is taken
+  to the chip's scale (section 2.3), so that the correlation and the tap step
+  match the chip.

@@ -146,10 +146,31 @@ SYMBOL_COUNT against periods       Within one         Testbench
 3.4 Tap values
 --------------
 
-After each TAP_COMMIT event the workload and DAB runs read TAP_VALUE for taps
-0 to 7. Since the taps start at zero after reset and every part moves by one
-step or not at all per update, each part must be a multiple of the step
-2^(8 - MU) and no larger than the step times the number of commits.
+After each TAP_COMMIT event the workload, DAB and feedback runs read
+TAP_VALUE for all eight taps. An update adds round(u / 2^(MU + 1)) to each tap
+part, where u is the same part of the correlation at the tap's lag (Design
+Specification, section 9.6.6). u is a 13-bit value from -4,096 to 4,095, and
+the rounding takes ties away from zero, so the largest move in one update is
+2^(11 - MU) LSB up to MU 11, 1 LSB at MU 12 (for u = -4,096 only) and 0 from
+MU 13 on.
+
+The taps are zero after reset, and each part must lie within the largest move
+of its value at the previous commit. After n commits at one MU a part is
+therefore at most n x 2^(11 - MU) LSB from zero. MU is latched when a pass
+starts, so the first commit after a change of MU is allowed the larger of the
+two moves. After every commit at least one tap part must be non-zero, unless
+MU 13 to 15 was set at some time since the previous commit. The runs poll
+EVENTS once per symbol period (a quarter period in DAB), and a commit comes at
+most every second symbol, so no commit is merged with the next one.
+
+The bound says nothing about the size of a step below it. The feedback run
+therefore also requires the largest move of any tap part in one update at
+MU 0 to be within 40% of 278 LSB, the step that the Design Specification
+(section 9.6.6) gives for the echo of its case with the taps at zero. The
+path delay is rounded to whole DAC samples from the measured latency, which
+depends on the seeded adc_dco phase, so the echo falls on tap 4 or 5. Over
+seeds 1 to 17 the largest move was 227 to 280 LSB, while a step of twice or
+half the size gives about 560 or 140 LSB.
 
 4 Runs
 ======
@@ -165,19 +186,22 @@ Run                       Drives                                Checks          
 ========================= ===================================== ========================================== ==========================
 test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency and gain at TX_GAIN 0x100, 0x1FF,  repeat_latency_ns,
                           looped, until the third tap commit    0x080, 0; lock and LOCK event with irq_n;  symbol_cycles
-                                                                LOCKED held, no UNLOCK; tap steps;
+                                                                LOCKED held, no UNLOCK; tap moves;
                                                                 RESIDUAL_POWER set; afc_out against
                                                                 FREQUENCY_ERROR; SYMBOL_CYCLES and
                                                                 SYMBOL_COUNT
 test=dab                  DAB case: lead-in symbol, null,       Latency and gain; lock; first TAP_COMMIT   repeat_latency_ns,
                           phase reference, symbols 2 to 5       not before the end of frame symbol 6;      dab_symbol_cycles
-                                                                tap steps; RESIDUAL_POWER 0 in DAB;
+                                                                tap moves; RESIDUAL_POWER 0 in DAB;
                                                                 SYMBOL_CYCLES and SYMBOL_COUNT
 test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap commit; SYMBOL_CYCLES within symbol_cycles
                           looped                                the shortest symbol; SYMBOL_COUNT
-test=feedback             DVB-T 64-QAM with the DAC fed back    RESIDUAL_POWER falls 10% over two updates; None
-                          at gain 0.3, TX_GAIN ramped from      largest tap at the loop delay; lock held;
-                          mute, MU 15 then 0                    DAC level within 6 dB of the donor
+test=feedback             DVB-T 64-QAM with the DAC fed back    Taps held at MU 15; tap moves and the      None
+                          at gain 0.3, TX_GAIN ramped from      size of the step at MU 0; RESIDUAL_POWER
+                          mute, MU 15 then 0                    falls 10% four updates after the
+                                                                reference; largest tap at the loop
+                                                                delay; lock held; DAC level within 6 dB
+                                                                of the donor
 test=resets               DVB-T tone traffic; each reset alone, Events, irq_n, TX_GAIN and MUTED; quiet    None
 test=resets,standard=dab  all soft resets, every reset          DAC pins in reset; first access after each
                           together from noise traffic           reset; gain and delay return
@@ -228,15 +252,17 @@ spi_cs_n cuts while rst_n is low.
 4.3 Feedback
 ------------
 
-The feedback run adds 0.3 times the DAC sample received 72 samples earlier
-to every ADC sample, which puts the loop delay near tap 4 at BULK_DELAY 30.
-TX_GAIN stays 0 until lock and then rises by 128 per symbol. MU is 15 (one
-LSB per update) until the first update seen nine symbol periods after
-TX_GAIN reached 256, whose RESIDUAL_POWER is the reference with the whole
-echo and the taps near zero. MU is then 0, and the RESIDUAL_POWER of the
+The feedback run adds 0.3 times an earlier DAC sample to every ADC sample.
+The delay, 69 or 70 DAC samples from the measured latency, puts the loop
+delay near tap 4 at BULK_DELAY 30.
+TX_GAIN stays 0 until lock and then rises by 128 per symbol. MU is 15, which
+holds the taps at zero, until the first update seen nine symbol periods after
+TX_GAIN reached 256. The RESIDUAL_POWER of that update is the reference, with
+the whole echo and zero taps. MU is then 0, and the RESIDUAL_POWER of the
 fourth update after the reference, whose symbol saw two updates at MU 0, must
 be 10% lower. The residual of a settled loop varies by about 5% from one
-update to the next.
+update to the next. The largest tap must lie within one tap of tap 4 and have
+a positive I part.
 
 5 Results
 =========

@@ -340,7 +340,7 @@ def _restart_run(adapt, step_code, symbols=70, moved_at=20):
         residual = [record["residual_db"] for record in near if "residual_db" in record]
         errors = [record.get("label_errors") for record in near if record.get("label_errors") is not None]
         rows.append((f"{first} to {first + 4}", mean_db(echo), mean_db(residual), sum(errors)))
-    update = f"adaptation on a 17-point boxcar residual, step 2^-{step_code + 6}" if adapt else "taps held"
+    update = f"adaptation on a 17-point boxcar residual, MU {step_code}" if adapt else "taps held"
     print(f"DVB-T 64-QAM rate 7/8, fitted taps, {update}; delay moved at symbol {moved_at}")
     table(["Symbols", "Echo dB", "Residual dB", "Label errors"], rows,
           [text, number(1), number(1), text])

@@ -25,7 +25,7 @@ class Setup:
     feedback_delay: float = 2.24e-6
     bulk_delay:     int   = 30
     taps:           int   = 16
-    step_code:      int   = 2          # CANCEL.MU, step 2^-(MU+6)
+    step_code:      int   = 2          # CANCEL.MU
     gain_step:      int   = 16         # TX_GAIN raised by this every symbol
     first_gain:     int   = 4          # symbols held at mute while timing locks
     adapt_from:     int   = 4
@@ -86,7 +86,6 @@ def run(setup):
                             noise=noise, dc_offset=3 + 2j)
     taps = np.zeros(setup.taps, dtype=complex) if setup.start_taps is None else setup.start_taps
     path.canceller.set_taps(taps)
-    step = 2.0 ** -(setup.step_code + 6)
     pending = {}
     capture = np.zeros(0, dtype=complex)
     timing = None
@@ -153,7 +152,8 @@ def run(setup):
                 records[symbol]["correlation"] = correlation
                 if setup.adapt:
                     base = pending[max(pending)] if pending else taps
-                    pending[symbol + 3] = receiver.tap_update(base, correlation, correlation_lags, step)
+                    pending[symbol + 3] = receiver.tap_update(base, correlation, correlation_lags,
+                                                              setup.step_code)
     return records
 
 

@@ -110,14 +110,14 @@ def transform_sqnr():
     rng = np.random.default_rng(4)
     signs = np.sign(rng.standard_normal(spectrum.shape)) + 1j * np.sign(rng.standard_normal(spectrum.shape))
     product = np.zeros_like(spectrum)
-    product[:, active] = signs[:, active] * np.conj(spectrum[:, active])
-    real, imag = transform.quantize(product)
+    product[:, active] = receiver.sign_product(signs[:, active], spectrum[:, active])
+    real, imag = product.real, product.imag
     rows = []
     for name, shifts in [("one shift per stage", transform.INVERSE_SHIFTS),
                          ("shifts on stages 0,2,4,6,8", transform.FORWARD_SHIFTS)]:
         sqnr, overflow = transform.sqnr_db(real, imag, inverse=True, shifts=shifts)
         rows.append((name, sqnr, overflow))
-    print("Inverse transform of csgn(E) conj(C), all lags")
+    print("Inverse transform of csgn(E) conj(3C) / 8, all lags")
     table(["Inverse schedule", "SQNR dB", "Saturated"], rows, [text, number(1), text])
     return results
 
@@ -344,7 +344,7 @@ DAB_BULK = 5
 
 def convergence(symbols=160, step_code=1):
     print("Canceller convergence: feedback gain 0.3, 2.24 us from DAC pins to ADC pins,")
-    print(f"transmit gain muted for 4 symbols then raised by 16/256 a symbol, step 2^-{step_code + 6}\n")
+    print(f"transmit gain muted for 4 symbols then raised by 16/256 a symbol, MU {step_code}\n")
     runs = [("dvbt", None, "linear interpolation"),
             ("dvbt", ("boxcar", 17), "17-point boxcar"),
             ("dab", None, "previous symbol"),
@@ -381,6 +381,50 @@ def convergence(symbols=160, step_code=1):
 
 
 # ------------------------------------------------------------------------------
+# Step size against the residual floor
+# ------------------------------------------------------------------------------
+
+# The testbench's feedback case: eight taps on lags 33 to 40 and the loop delay
+# at 37.2 samples, on tap 4.
+STEP_LOOP_DELAY = 37.2
+STEP_FIRST_LAG  = 33
+
+
+def step_size(symbols=120, settled=70):
+    standard = dvbt_standard("1/8")
+    feedback_delay = STEP_LOOP_DELAY / standard.canceller_rate - repeat_path.repeat_latency(standard)
+    runs = [(30.0, 0), (45.0, 0), (45.0, 1)]
+    print("Step size: feedback gain 0.3, loop delay 37.2 samples on tap 4 of 8, 17-point boxcar,")
+    print("transmit gain raised by 128/256 a symbol, adaptation from symbol 8\n")
+    records = {}
+    for snr_db, step_code in runs:
+        setup = closed_loop.Setup(symbols=symbols, taps=8, bulk_delay=STEP_FIRST_LAG - 1,
+                                  feedback_delay=feedback_delay, smoothing=("boxcar", 17),
+                                  gain_step=128, adapt_from=8, snr_db=snr_db, step_code=step_code)
+        records[(snr_db, step_code)] = closed_loop.run(setup)
+    rows = []
+    for first in range(10, symbols, 10):
+        row = [first]
+        for key in runs:
+            near = records[key][first:first + 10]
+            row.append(mean_db([record["echo_db"] for record in near]))
+        rows.append(tuple(row))
+    header = ["Symbol"] + [f"Echo dB, {snr:.0f} dB SNR, MU {code}" for snr, code in runs]
+    print("Echo as a power mean over ten symbols")
+    table(header, rows, [text] + [number(1)] * len(runs))
+    rows = []
+    for key in runs:
+        late = [record for record in records[key][settled:] if "correlation" in record]
+        peak = [record["correlation"][int(STEP_LOOP_DELAY)].real for record in late]
+        floor = mean_db([record["residual_db"] for record in late])
+        rows.append((f"{key[0]:.0f} dB SNR, MU {key[1]}", floor, float(np.sqrt(np.mean(np.square(peak))))))
+    print(f"From symbol {settled} on")
+    table(["Run", "Residual dB", "RMS correlation at the loop delay (LSB)"], rows,
+          [text, number(1), number(0)])
+    return records
+
+
+# ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
 
@@ -391,6 +435,7 @@ FIGURES = {
     "position":  label_errors_by_position,
     "cycles":    cycle_budget,
     "convergence": convergence,
+    "step":        step_size,
 }
 
 

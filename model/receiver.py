@@ -4,17 +4,43 @@
 
 import numpy as np
 
-from . import dab, dvbt, fec, transform
+from . import dab, dvbt, fec, repeat_path, transform
 from .standards import FFT_SIZE
 
 SOFT_LIMIT   = 7       # 4-bit soft decisions
 SOFT_SCALE   = 2.0     # soft steps per constellation level unit
 GRID_BITS    = 10      # channel memory I and Q
 GRID_SPACING = 3
+TAP_LIMIT    = 32767   # 16-bit tap words
+
+# The chip's capture words are in path LSB, two to an ADC LSB, so its spectrum
+# words are twice the model's. The residual product is formed on that scale
+# to give the correlation, and with it the tap step, the chip's size.
+CHIP_SPECTRUM_SCALE = 2
 
 
 def csgn(values):
     return np.sign(values.real) + 1j * np.sign(values.imag)
+
+
+def sign_product(residual, received):
+    """csgn(E) conj(3C) / 8 as the residual pass writes it, with C taken to
+    the chip's 13-bit spectrum word. Each part is floor((3Ci +- 3Cq) / 8), a
+    negated part is its bit inverse (one LSB low) and csgn(0) is +1."""
+    limit = (1 << (transform.WORD_BITS - 1)) - 1
+    chip = CHIP_SPECTRUM_SCALE * received
+    triple_i = 3 * np.clip(np.round(chip.real), -limit - 1, limit).astype(np.int64)
+    triple_q = 3 * np.clip(np.round(chip.imag), -limit - 1, limit).astype(np.int64)
+    total = (triple_i + triple_q) >> 3
+    difference = (triple_i - triple_q) >> 3
+    negative_i = residual.real < 0
+    negative_q = residual.imag < 0
+    agree = negative_i == negative_q
+    real = np.where(agree, total, difference)
+    imag = np.where(agree, difference, total)
+    real = np.where(negative_i, ~real, real)
+    imag = np.where(np.where(agree, negative_i, negative_q), ~imag, imag)
+    return real + 1j * imag
 
 
 def _channel_word(values, scale):
@@ -172,9 +198,8 @@ class DvbtReceiver:
         residual, carriers = self.residual(result)
         product = np.zeros(FFT_SIZE, dtype=complex)
         bins = dvbt.carrier_bin(carriers)
-        product[bins] = csgn(residual[carriers]) * np.conj(result["received"][carriers])
-        real, imag = transform.quantize(product)
-        out_real, out_imag, _ = transform.fixed_fft(real, imag, inverse=True,
+        product[bins] = sign_product(residual[carriers], result["received"][carriers])
+        out_real, out_imag, _ = transform.fixed_fft(product.real, product.imag, inverse=True,
                                                     shifts=transform.INVERSE_SHIFTS)
         power = np.mean(np.abs(residual[result["data"]]) ** 2)
         return out_real + 1j * out_imag, power
@@ -218,9 +243,8 @@ class DabReceiver:
 
     def correlation(self, result):
         product = np.zeros(FFT_SIZE, dtype=complex)
-        product[dab.BINS] = csgn(result["residual"]) * np.conj(result["received"])
-        real, imag = transform.quantize(product)
-        out_real, out_imag, _ = transform.fixed_fft(real, imag, inverse=True,
+        product[dab.BINS] = sign_product(result["residual"], result["received"])
+        out_real, out_imag, _ = transform.fixed_fft(product.real, product.imag, inverse=True,
                                                     shifts=transform.INVERSE_SHIFTS)
         power = np.mean(np.abs(result["residual"]) ** 2)
         return out_real + 1j * out_imag, power
@@ -237,7 +261,22 @@ def _smooth_carriers(channel, smoothing):
 # Tap update
 # ------------------------------------------------------------------------------
 
-def tap_update(taps, correlation, correlation_lags, step):
-    """Sign-error update: each tap moves by step along the sign of its lag's
-    correlation, on I and Q."""
-    return taps + step * csgn(correlation[correlation_lags])
+def tap_update(taps, correlation, correlation_lags, step_code):
+    """Sign-error update on the 16-bit tap words. Each part moves by its lag's
+    correlation part times 2^-(MU+1), rounded half away from zero, and
+    saturates."""
+    scale = 1 << repeat_path.TAP_FRACTION
+    words = np.round(np.asarray(taps) * scale)
+    value = correlation[correlation_lags]
+    real = _saturate_tap(words.real + _scaled_step(value.real, step_code))
+    imag = _saturate_tap(words.imag + _scaled_step(value.imag, step_code))
+    return (real + 1j * imag) / scale
+
+
+def _scaled_step(correlation, step_code):
+    value = np.asarray(correlation).astype(np.int64)
+    return (value + (1 << step_code) - (value < 0)) >> (step_code + 1)
+
+
+def _saturate_tap(words):
+    return np.clip(words, -TAP_LIMIT - 1, TAP_LIMIT)

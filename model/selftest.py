@@ -197,6 +197,18 @@ def test_dab_chain_clean():
     assert len(errors) == 3 and sum(errors) == 0, errors
 
 
+def test_tap_update_rounding():
+    scale = 1 << repeat_path.TAP_FRACTION
+    cases = [(0, 556, 0, 278), (0, 3, 0, 2), (0, -3, 0, -2), (0, -1, 0, -1),
+             (0, 4095, 12, 0), (0, -4096, 12, -1), (0, -4096, 13, 0),
+             (32700, 2047, 0, 32767), (-32700, -4096, 0, -32768)]
+    for tap, correlation, step_code, expected in cases:
+        taps = np.array([tap + 1j * tap]) / scale
+        value = np.array([correlation + 1j * correlation])
+        updated = receiver.tap_update(taps, value, [0], step_code)[0] * scale
+        assert updated == expected + 1j * expected, (tap, correlation, step_code, updated)
+
+
 def test_busiest_symbol_fits():
     _, busiest, period = schedule("64qam", "7/8", "1/32")
     assert busiest <= int(period)

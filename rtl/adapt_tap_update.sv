@@ -1,5 +1,5 @@
 // =============================================================================
-// adapt_tap_update.sv    Sign-sign tap step with saturation
+// adapt_tap_update.sv    Sign-error tap step with rounding and saturation
 // =============================================================================
 
 module adapt_tap_update
@@ -19,38 +19,61 @@ module adapt_tap_update
   output logic signed [TAP_WIDTH-1:0] tap_write_q
 );
 
-  // ---------------------------------------------------------------------------
-  // Step size
-  // ---------------------------------------------------------------------------
-  // Unity is 2^14, so a step of 2^-(mu+6) is 2^(8-mu) LSB. MU above 8 keeps
-  // the smallest step of one LSB.
-  logic [8:0] step;
+  localparam int CORRELATION_WIDTH = BUFFER_WIDTH;
 
-  always_comb begin
-    step = '0;
-    if (mu >= 4'd8) begin
-      step[0] = 1'b1;
+  // ---------------------------------------------------------------------------
+  // Stage 1: correlation times 2^-(MU+1)
+  // ---------------------------------------------------------------------------
+  // round(u / 2^(MU+1)) with ties away from zero is formed as
+  // (((u - [u < 0]) >>> MU) + 1) >>> 1. Lowering a negative correlation by one
+  // moves its ties down, so a noise-only correlation gives the taps no drift.
+  function automatic logic signed [CORRELATION_WIDTH-1:0] scaled(
+    input logic signed [CORRELATION_WIDTH-1:0] correlation,
+    input logic [3:0]                          code
+  );
+    logic signed [CORRELATION_WIDTH:0] lowered;
+    logic signed [CORRELATION_WIDTH:0] halves;
+    lowered = (CORRELATION_WIDTH+1)'(correlation) - (CORRELATION_WIDTH+1)'(correlation < 0);
+    halves  = (lowered >>> code) + 1;
+    scaled  = CORRELATION_WIDTH'(halves >>> 1);
+  endfunction
+
+  logic                                update_valid_q;
+  logic [4:0]                          update_index_q;
+  logic signed [TAP_WIDTH-1:0]         tap_i_q;
+  logic signed [TAP_WIDTH-1:0]         tap_q_q;
+  logic signed [CORRELATION_WIDTH-1:0] step_i_q;
+  logic signed [CORRELATION_WIDTH-1:0] step_q_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid_q <= 1'b0;
+      update_index_q <= '0;
+      tap_i_q        <= '0;
+      tap_q_q        <= '0;
+      step_i_q       <= '0;
+      step_q_q       <= '0;
     end else begin
-      step[4'd8 - mu] = 1'b1;
+      update_valid_q <= update_valid;
+      if (update_valid) begin
+        update_index_q <= update_index;
+        tap_i_q        <= tap_i;
+        tap_q_q        <= tap_q;
+        step_i_q       <= scaled(correlation_word[I_MSB:I_LSB], mu);
+        step_q_q       <= scaled(correlation_word[Q_MSB:Q_LSB], mu);
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Move each part by one step toward the sign of its correlation
+  // Stage 2: add and saturate
   // ---------------------------------------------------------------------------
   function automatic logic signed [TAP_WIDTH-1:0] stepped(
-    input logic signed [TAP_WIDTH-1:0] tap,
-    input logic signed [12:0]          correlation,
-    input logic [8:0]                  size
+    input logic signed [TAP_WIDTH-1:0]         tap,
+    input logic signed [CORRELATION_WIDTH-1:0] step
   );
     logic signed [TAP_WIDTH:0] sum;
-    if (correlation == 13'sd0) begin
-      sum = (TAP_WIDTH+1)'(tap);
-    end else if (correlation[12]) begin
-      sum = (TAP_WIDTH+1)'(tap) - (TAP_WIDTH+1)'(size);
-    end else begin
-      sum = (TAP_WIDTH+1)'(tap) + (TAP_WIDTH+1)'(size);
-    end
+    sum = (TAP_WIDTH+1)'(tap) + (TAP_WIDTH+1)'(step);
     if (sum[TAP_WIDTH] != sum[TAP_WIDTH-1]) begin
       stepped = sum[TAP_WIDTH] ? {1'b1, {(TAP_WIDTH-1){1'b0}}} : {1'b0, {(TAP_WIDTH-1){1'b1}}};
     end else begin
@@ -65,11 +88,11 @@ module adapt_tap_update
       tap_write_i      <= '0;
       tap_write_q      <= '0;
     end else begin
-      tap_write_enable <= update_valid;
-      if (update_valid) begin
-        tap_write_index <= update_index;
-        tap_write_i     <= stepped(tap_i, correlation_word[I_MSB:I_LSB], step);
-        tap_write_q     <= stepped(tap_q, correlation_word[Q_MSB:Q_LSB], step);
+      tap_write_enable <= update_valid_q;
+      if (update_valid_q) begin
+        tap_write_index <= update_index_q;
+        tap_write_i     <= stepped(tap_i_q, step_i_q);
+        tap_write_q     <= stepped(tap_q_q, step_q_q);
       end
     end
   end

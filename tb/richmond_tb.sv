@@ -1238,9 +1238,15 @@ module richmond_tb;
   realtime     lock_time;
   int          lock_count;
   int          commits;
-  int          tap_step;
   logic [31:0] residual_history [$];
   realtime     commit_times [$];
+  int          tap_last_i [TAP_MONITOR];
+  int          tap_last_q [TAP_MONITOR];
+  int          tap_limit;
+  bit          tap_held;
+  int          commit_limit;
+  bit          commit_held;
+  int          commit_move;
 
   // The path is measured with DC removal off, because its rounding leaves a
   // one-LSB tail after an impulse. MODE then takes the case's value, which
@@ -1255,10 +1261,15 @@ module richmond_tb;
     case_symbol_ns = samples * sample_period_ns();
     mode_word      = mode & ~32'h100;
     cancel_word    = cancel;
-    tap_step       = (cancel[11:8] >= 8) ? 1 : (1 << (8 - cancel[11:8]));
     commits        = 0;
     residual_history.delete();
     commit_times.delete();
+    tap_limit      = largest_step(cancel[11:8]);
+    tap_held       = (tap_limit == 0);
+    for (int tap = 0; tap < TAP_MONITOR; tap++) begin
+      tap_last_i[tap] = 0;
+      tap_last_q[tap] = 0;
+    end
 
     bring_up(RST_MIN_NS);
     write_register(IRQ_ENABLE, LOCK | UNLOCK | TAP_COMMIT);
@@ -1331,8 +1342,40 @@ module richmond_tb;
     lock_count = count[15:0];
   endtask
 
-  // Every tap part is a multiple of the step and has moved at most one step
-  // per commit, because the taps start at zero after reset.
+  // ===========================================================================
+  // Tap check
+  // ===========================================================================
+  // A tap part moves by round(u / 2^(MU+1)) per update, and u is a 13-bit
+  // part of the correlation, so the largest move is 2^(11-MU) up to MU 11,
+  // 1 at MU 12 (u of -4,096 only) and 0 from MU 13 on.
+  function automatic int largest_step(input logic [3:0] mu);
+    if (mu <= 4'd11) begin
+      return 1 << (11 - mu);
+    end
+    return (mu == 4'd12) ? 1 : 0;
+  endfunction
+
+  // MU is latched when a pass starts, so an update that follows a change of
+  // MU may use either value. Each commit is held to the largest step of every
+  // MU written since the commit before it.
+  task automatic write_cancel(input logic [31:0] word);
+    cancel_word = word;
+    if (largest_step(word[11:8]) > tap_limit) begin
+      tap_limit = largest_step(word[11:8]);
+    end
+    if (largest_step(word[11:8]) == 0) begin
+      tap_held = 1'b1;
+    end
+    write_register(CANCEL, cancel_word);
+  endtask
+
+  function automatic int magnitude(input int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  // Each part has moved by at most commit_limit since the last commit,
+  // starting from zero after reset. Unless MU held the taps, at least one
+  // monitored part must have left zero. commit_move keeps the largest move.
   task automatic check_taps();
     logic [31:0] value;
     int          tap_i;
@@ -1340,26 +1383,35 @@ module richmond_tb;
     int          nonzero;
     string       line;
 
-    nonzero = 0;
-    line    = "";
+    nonzero     = 0;
+    commit_move = 0;
+    line        = "";
     for (int tap = 0; tap < TAP_MONITOR; tap++) begin
       write_register(CANCEL, (cancel_word & 32'hFFE0FFFF) | 32'(tap << 16));
       read_register(TAP_VALUE, value);
       tap_i = int'($signed(value[31:16]));
       tap_q = int'($signed(value[15:0]));
       line  = {line, $sformatf(" %0d,%0d", tap_i, tap_q)};
-      if (tap_i % tap_step != 0 || tap_q % tap_step != 0 ||
-          tap_i > commits * tap_step || tap_i < -commits * tap_step ||
-          tap_q > commits * tap_step || tap_q < -commits * tap_step) begin
-        fail($sformatf("tap %0d is %0d,%0d after %0d commits of step %0d", tap, tap_i, tap_q, commits, tap_step));
+      if (magnitude(tap_i - tap_last_i[tap]) > commit_limit ||
+          magnitude(tap_q - tap_last_q[tap]) > commit_limit) begin
+        fail($sformatf("tap %0d went from %0d,%0d to %0d,%0d at commit %0d, largest step %0d",
+                       tap, tap_last_i[tap], tap_last_q[tap], tap_i, tap_q, commits, commit_limit));
       end
+      if (magnitude(tap_i - tap_last_i[tap]) > commit_move) begin
+        commit_move = magnitude(tap_i - tap_last_i[tap]);
+      end
+      if (magnitude(tap_q - tap_last_q[tap]) > commit_move) begin
+        commit_move = magnitude(tap_q - tap_last_q[tap]);
+      end
+      tap_last_i[tap] = tap_i;
+      tap_last_q[tap] = tap_q;
       if (value != 0) begin
         nonzero++;
       end
     end
     write_register(CANCEL, cancel_word);
     note($sformatf("taps 0 to %0d after commit %0d:%s", TAP_MONITOR - 1, commits, line));
-    if (nonzero == 0) begin
+    if (nonzero == 0 && !commit_held) begin
       fail($sformatf("every monitored tap is zero after commit %0d", commits));
     end
   endtask
@@ -1382,6 +1434,10 @@ module richmond_tb;
     if ((events & TAP_COMMIT) != 0) begin
       commits++;
       commit_times.push_back($realtime);
+      commit_limit = tap_limit;
+      commit_held  = tap_held;
+      tap_limit    = largest_step(cancel_word[11:8]);
+      tap_held     = (tap_limit == 0);
       read_register(RESIDUAL_POWER, residual);
       residual_history.push_back(residual);
       note($sformatf("tap commit %0d, RESIDUAL_POWER %0d", commits, residual));
@@ -1614,38 +1670,40 @@ module richmond_tb;
   // the canceller, with BULK_DELAY 30. The donor is the DVB-T 64-QAM case.
   // TX_GAIN stays at mute until lock, then rises by 128 per symbol to 256.
   //
-  // MU is 15 (a step of one LSB) while the gain rises and the receiver
-  // settles, so the reference RESIDUAL_POWER holds the whole echo with the
-  // taps near zero. The reference is the first update seen nine symbol
-  // periods after TX_GAIN reached 256, whose symbol started six periods after
-  // it, because the residual takes that long to settle after a gain step.
-  // MU then goes to 0 (a step of 2^-6). Two updates later RESIDUAL_POWER must be 10% lower, the largest
-  // tap must lie within one tap of the loop delay with a positive I part,
-  // the lock must hold and the DAC level must stay within 6 dB of the donor.
+  // MU is 15 while the gain rises and the receiver settles, which holds the
+  // taps at zero, so the reference RESIDUAL_POWER holds the whole echo. The
+  // reference is the first update seen nine symbol periods after TX_GAIN
+  // reached 256, whose symbol started six periods after it, because the
+  // residual takes that long to settle after a gain step. MU then goes to 0,
+  // a step of round(u / 2). The fourth update after the reference reports a
+  // symbol sent with the taps of the first two updates at MU 0, and its
+  // RESIDUAL_POWER must be 10% lower. The largest tap must then lie within
+  // one tap of the loop delay with a positive I part, the lock must hold and
+  // the DAC level must stay within 6 dB of the donor. The taps are read after
+  // every update, as in the other reception runs.
   localparam real FEEDBACK_GAIN    = 0.3;
   localparam int  FEEDBACK_BULK    = 30;
   localparam int  FEEDBACK_TAP     = 4;
   localparam int  FEEDBACK_COMMITS = 4;
+  localparam int  FEEDBACK_STEP    = 278;
+  localparam real STEP_TOLERANCE   = 0.4;
   localparam real CANCELLER_NS     = 109.375;
 
+  // Largest tap as read by the last tap check
   task automatic largest_tap(output int index, output int value_i);
-    logic [31:0] value;
-    real         best;
-    real         power;
+    real best;
+    real power;
     best    = -1.0;
     index   = -1;
     value_i = 0;
     for (int tap = 0; tap < TAP_MONITOR; tap++) begin
-      write_register(CANCEL, (cancel_word & 32'hFFE0FFFF) | 32'(tap << 16));
-      read_register(TAP_VALUE, value);
-      power = real'($signed(value[31:16])) ** 2 + real'($signed(value[15:0])) ** 2;
+      power = real'(tap_last_i[tap]) ** 2 + real'(tap_last_q[tap]) ** 2;
       if (power > best) begin
         best    = power;
         index   = tap;
-        value_i = int'($signed(value[31:16]));
+        value_i = tap_last_i[tap];
       end
     end
-    write_register(CANCEL, cancel_word);
   endtask
 
   task automatic run_feedback();
@@ -1657,6 +1715,7 @@ module richmond_tb;
     int          baseline;
     int          tap;
     int          tap_i;
+    int          largest_move;
     logic [31:0] events;
     realtime     next_poll;
     realtime     full_time;
@@ -1688,10 +1747,11 @@ module richmond_tb;
     case_start(1'b1);
     wait_case_lock(8.0);
 
-    gain      = 0;
-    baseline  = -1;
-    full_time = 0.0;
-    next_poll = lock_time;
+    gain         = 0;
+    baseline     = -1;
+    largest_move = 0;
+    full_time    = 0.0;
+    next_poll    = lock_time;
     for (int symbol = 0; symbol < 36; symbol++) begin
       next_poll += case_symbol_ns;
       #(next_poll - $realtime);
@@ -1708,10 +1768,15 @@ module richmond_tb;
       end
       if ((events & TAP_COMMIT) != 0 && baseline < 0 && full_time > 0.0 &&
           $realtime > full_time + 9.0 * case_symbol_ns) begin
-        baseline    = commits - 1;
-        cancel_word = FEEDBACK_BULK;
-        write_register(CANCEL, cancel_word);
+        baseline = commits - 1;
+        write_cancel(FEEDBACK_BULK);
         note($sformatf("reference RESIDUAL_POWER %0d, MU set to 0", residual_history[baseline]));
+      end
+      if ((events & TAP_COMMIT) != 0) begin
+        check_taps();
+        if (baseline >= 0 && commit_move > largest_move) begin
+          largest_move = commit_move;
+        end
       end
       if (baseline >= 0 && commits - 1 - baseline >= FEEDBACK_COMMITS) begin
         break;
@@ -1741,8 +1806,19 @@ module richmond_tb;
       fail_later($sformatf("largest tap is %0d with I %0d, expected tap %0d to %0d with I above 0",
                            tap, tap_i, FEEDBACK_TAP - 1, FEEDBACK_TAP + 1));
     end
+    // The first updates at MU 0 see the whole echo, about 556 LSB of
+    // correlation at the loop delay, so they move the tap there by about
+    // 278 LSB. The seed moves the loop delay by up to a tap, which leaves
+    // 227 to 280 on the largest move, so every tap counts and the tolerance
+    // still rejects a step off by a factor of two.
+    note($sformatf("largest move of a tap part in one update at MU 0: %0d", largest_move));
+    if (largest_move < (1.0 - STEP_TOLERANCE) * FEEDBACK_STEP ||
+        largest_move > (1.0 + STEP_TOLERANCE) * FEEDBACK_STEP) begin
+      fail_later($sformatf("largest move of a tap part in one update at MU 0 is %0d, expected %0d within %0.0f%%",
+                           largest_move, FEEDBACK_STEP, 100.0 * STEP_TOLERANCE));
+    end
     if (real'(residual_history[commits - 1]) > 0.9 * real'(residual_history[baseline])) begin
-      fail_later($sformatf("RESIDUAL_POWER went from %0d with the taps near zero to %0d after two updates at MU 0, expected a fall of 10%%",
+      fail_later($sformatf("RESIDUAL_POWER went from %0d with the taps at zero to %0d four updates later, expected a fall of 10%%",
                            residual_history[baseline], residual_history[commits - 1]));
     end
     pass();

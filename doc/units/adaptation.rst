@@ -17,16 +17,18 @@ smoothed across frequency, because the pilot-interpolated estimate follows
 the feedback echo and leaves almost none of it in the residual (Reference
 Model, section 6.1). Equalisation keeps the interpolated estimate. The
 transform engine then turns the products into the correlation at every lag.
-The lag pass reads the correlation at the lag of each tap, moves the tap by
-one step toward the sign of that correlation, and writes it into the idle
-bank. The unit asks the canceller to swap banks at the next symbol boundary,
-so the residual of symbol n updates the taps at the boundary that ends period
-n+2.
+The lag pass reads the correlation at the lag of each tap, adds the
+correlation scaled by the step size to the tap, and writes the result into the
+idle bank. This is the sign-error LMS update, in which only the residual is
+reduced to its sign. The unit asks the canceller to swap banks at the next
+symbol boundary, so the residual of symbol n updates the taps at the boundary
+that ends period n+2.
 
 The unit is built from ``adaptation`` (sequencing, addresses, smoothed
 estimate, power sum and tap index), ``adapt_residual`` (per-carrier
-arithmetic) and ``adapt_tap_update`` (tap step). It uses ``carrier_map`` for
-the carrier types and generates the pilot PRBS itself, as described in 9.6.4.
+arithmetic) and ``adapt_tap_update`` (scaled tap step). It uses
+``carrier_map`` for the carrier types and generates the pilot PRBS itself, as
+described in 9.6.4.
 
 9.6.2 Ports
 ~~~~~~~~~~~
@@ -116,6 +118,9 @@ Pilot value of x           QPSK 2 - 1/8 + 1/128, 16-QAM 4 + 1/4 - 1/32,
                            64-QAM 8 + 1/2 + 1/8 (error below 0.2%)
 Written product            csgn(E) conj(3C) / 8, see below               13 + 13
 Power input                min(255, floor(abs(E') / 2^9))                8
+Correlation u              Inverse transform of the products, DFT / 2048 13 + 13
+Tap step                   u / 2^(MU+1), rounded, see 9.6.6              13 + 13
+Tap w                      Two's complement, unity 2^14, saturated       16 + 16
 ========================== ============================================= ========
 
 The rotation operand is the only stage that saturates. It is clipped to
@@ -128,8 +133,8 @@ and offsets the mean truncation of the 17 entries in the window (8).
 The product is formed as plus or minus floor((3Ci + 3Cq) / 8) and
 floor((3Ci - 3Cq) / 8), and a negated part is the bit inverse, which is one
 LSB below the exact negation. csgn(0) is taken as +1. Bins that give no
-product are written as 0 in I, Q and label. Only the signs of the correlation
-are used, so the scale of the product does not matter.
+product are written as 0 in I, Q and label. The scale of the product sets the
+scale of the correlation and therefore of the tap step (section 9.6.6).
 
 RESIDUAL_POWER holds the sum over the counted carriers of p_i^2 + p_i + p_q^2 +
 p_q, shifted right by 4, where p is the power input of each part. The counted
@@ -139,11 +144,6 @@ mean of abs(E)^2 over the counted carriers is 1.079 times RESIDUAL_POWER, in
 LSB^2 of C. The input saturates at abs(E) of about 2,720 LSB. In DAB the
 residual magnitude is not available to the unit and RESIDUAL_POWER is 0 after
 every pass.
-
-The tap step is 2^(8 - MU) LSB of the 16-bit tap (unity 2^14) for MU up to 8,
-and 1 LSB for MU from 8 to 15. Each part of a tap moves by one step up when
-its correlation part is positive, down when it is negative, and stays when it
-is 0, saturating at -32,768 and 32,767.
 
 9.6.4 Residual pass
 ~~~~~~~~~~~~~~~~~~~
@@ -226,8 +226,8 @@ tap sees little of its echo and drifts. In DVB-T the first tap lag is
 BULK_DELAY + 3 samples, so BULK_DELAY must be at least 19. A donor echo later
 than about 2.4 us is seen as feedback at its own lag.
 
-9.6.6 Lag pass
-~~~~~~~~~~~~~~
+9.6.6 Lag pass and tap step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The correlation from the inverse transform is u[n] = sum over m of
 csgn(e[m + n]) conj(c[m]), so a residual that contains the transmitted signal
@@ -245,8 +245,46 @@ The offsets are the constants DVBT_LAG_OFFSET and DAB_LAG_OFFSET in
 
 The pass reads the TAPS lags in consecutive cycles and the active tap two
 cycles after each read. If lag_start is high in cycle 0, tap k is written in
-cycle 7 + k, adapt_done is high in cycle 23 for 16 taps, and tap_commit is high
+cycle 8 + k, adapt_done is high in cycle 24 for 16 taps, and tap_commit is high
 in the cycle after the next cycle in which symbol_boundary is high.
+
+Each part of the active tap w moves by the same part of the correlation u at
+its lag, scaled by the step size and rounded:
+
+    w' = sat16(w + round(u / 2^(MU + 1)))
+
+u is in LSB of the correlation word and w in LSB of the 16-bit tap (unity
+2^14), so the step size is 2^-(MU + 15) of unity per LSB of correlation. The
+I part of the tap takes the I part of u and the Q part takes the Q part,
+which is the complex update w + mu csgn(e) conj(x). The rounding is to the
+nearest integer with ties away from zero, so a correlation that is only noise
+gives the taps no drift. The division uses arithmetic shifts and increments
+only, and the sum saturates at -32,768 and 32,767. The step is formed in one
+cycle and added in the next.
+
+The step for each value of MU is listed below.
+
+========= ============================== ==============================
+MU        Step (LSB of tap)              Largest step (LSB of tap)
+========= ============================== ==============================
+0         round(u / 2)                   2,048
+1 to 11   round(u / 2^(MU + 1))          2,048 / 2^MU
+12        round(u / 8,192)               1, for u = -4,096 only
+13 to 15  0                              0, the taps are held
+========= ============================== ==============================
+
+The scale is set by the testbench's feedback case, a path of gain 0.3 from
+the DAC pins to the ADC pins with the loop delay on tap 4, and a 64-QAM donor
+at -12 dBFS and 30 dB SNR. With the taps at zero the correlation at the loop
+delay is about 556 LSB and at the next lag about 276 LSB, so MU 0 moves the
+tap at the loop delay by 278 LSB per update, about 7% of its trained value of
+about 4,100. Each update is formed from a residual that the previous update
+has not yet reached, and the correlation does not fall in proportion to the
+tap error near convergence (section 9.6.10). In a simulation of this case
+carried on to 40 updates, MU 0 is the largest step that settles without
+overshoot, in 17 updates. A step twice as large, round(u), settles in 9
+updates and then rings around the solution by about 250 LSB with a period of
+six to eight updates.
 
 9.6.7 Gated clock
 ~~~~~~~~~~~~~~~~~
@@ -304,12 +342,18 @@ asynchronously.
 * The estimate is rotated by the nominal G/8 advance. A timing error of a few
   samples leaves a small ramp, which the boxcar attenuates by less than 1%
   at 3 samples.
-* The step does not depend on the size of the correlation. The counted
-  carriers fill 82% of the transform, so an echo also shows at the lags
-  around its own. At a loop delay of 37.2 samples the correlation at lags 33
-  to 40 is about -0.1, 0.1, -0.1, 0, 1, 0.45, -0.23 and 0.12 of the peak, and
-  these signs hold for as long as the echo dominates the residual. From zero
-  taps every such tap moves by one step at each update, so after a few
-  updates several taps hold the same I magnitude and the tap at the loop
-  delay is not yet the largest. The gradient at the neighbouring taps changes
-  sign only as the echo at the loop delay is cancelled.
+* The sign of the residual has unit size however small the residual is, so
+  the correlation, and with it the step, falls less than in proportion to
+  the tap error as the taps converge, and the update's gain rises as the
+  residual floor falls. In the step-size case of the Reference Model
+  (section 5) MU 0 settles at 30 dB SNR, where the residual is about
+  -28.6 dB, and the correlation at the loop delay falls to 30 LSB RMS. At
+  45 dB SNR (residual about -32.6 dB) the taps keep swinging around the
+  solution at MU 0, the correlation at the loop delay stays near 290 LSB RMS,
+  and the echo falls more slowly (-34.2 dB against -38.3 dB at symbol 110).
+  MU 1 removes the swing there but starts more slowly.
+* A step rounds to 0 while the correlation at the tap's lag stays below
+  2^MU in magnitude, so a tap stops moving before its error reaches the noise
+  floor at the larger values of MU. With the correlation peak of about 556 LSB
+  of the feedback case, MU 9 moves a tap only while its correlation is at
+  least 512 LSB, and MU 13 to 15 never move it.

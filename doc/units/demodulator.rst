@@ -247,7 +247,7 @@ Last soft value                22,304
 regen_done                     22,910
 =============================  ==========
 
-The period that carries the inverse transform ends with adapt_done at 22,791
+The period that carries the inverse transform ends with adapt_done at 22,792
 cycles, when the residual pass takes 2,100 cycles. At QPSK rate 1/2 the last
 soft value leaves at 15,257 cycles. In DAB the DQPSK pass takes 3,083 cycles
 after the forward transform.
