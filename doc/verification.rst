@@ -112,7 +112,9 @@ swap or inversion of the DAC words. The largest of the four is printed as
 A complex tone of amplitude 1,024 at 8/256 of the ADC rate (1.143 MHz in
 DVB-T, 256 kHz in DAB) is correlated with the DAC samples over 128 samples,
 4.5 us after it starts. This gives the passband gain, the power at the
-negative frequency and the phase delay of the path. The tone runs as traffic
+negative frequency and the phase delay of the path. The workload and DAB runs
+measure it at TX_GAIN 0x100, 0x1FF, 0x0F0, 0x00F and 0, so that each bit of
+the gain below unity is set in one of the steps. The tone runs as traffic
 through the reset and clock-stop runs, and its delay before the first reset is
 the reference that each later delay is compared with.
 
@@ -185,8 +187,8 @@ adaptation (MODE.ADAPT_ENABLE), so the busiest periods hold both transforms.
 Run                       Drives                                Checks                                     Figures
 ========================= ===================================== ========================================== ==========================
 test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency and gain at TX_GAIN 0x100, 0x1FF,  repeat_latency_ns,
-                          looped, until the third tap commit    0x080, 0; lock and LOCK event with irq_n;  symbol_cycles
-                                                                LOCKED held, no UNLOCK; tap moves;
+                          looped, until the third tap commit    0x0F0, 0x00F, 0; lock and LOCK event with  symbol_cycles
+                                                                irq_n; LOCKED held, no UNLOCK; tap moves;
                                                                 RESIDUAL_POWER set; afc_out against
                                                                 FREQUENCY_ERROR; SYMBOL_CYCLES and
                                                                 SYMBOL_COUNT
@@ -267,45 +269,119 @@ a positive I part.
 5 Results
 =========
 
-The results below are from the sign-off command's bench check (``signoff run
---only design,bench``) on the RTL of this checkout, with two runs side by side
-on a shared machine. CPU times vary by about 20% with the machine's load.
+5.1 Runs
+--------
+
+The results below are from the sign-off command's bench, coverage and mutants
+checks (``signoff run --only lock,design,bench,coverage,mutants``) on the RTL
+of this checkout, on a machine shared with other jobs. CPU times vary by about
+25% with the load. The same runs took 42.7 s in all in an earlier run at a
+load average of about 14, which the command notes as above 40 s without
+failing the bench.
 
 ========================= ======== ======= ======================================================
 Run                       Result   CPU (s) Figures and notes
 ========================= ======== ======= ======================================================
-test=workload             Pass     4.4     repeat_latency_ns 2092.29, symbol_cycles 22,904
-test=dab                  Fail     4.5     repeat_latency_ns 1833.28; no lock in 7.48 ms
-test=guard32              Pass     3.9     symbol_cycles 22,704
-test=feedback             Fail     8.8     Largest tap 2 with I -1,028; RESIDUAL_POWER 189,281
-                                           then 130,782
-test=resets               Fail     0.8     Delay moves 27.37 ns after CORE_RESET, ADC_RESET,
-                                           DAC_RESET and all soft resets
-test=resets,standard=dab  Pass     0.7
-test=reset_sweep          Fail     2.0     Delay moves 27.36 ns at 19 of 32 steps
-test=reset_sweep,         Pass     1.3
+test=workload             Pass     6.1     repeat_latency_ns 2146.98, symbol_cycles 22,910
+test=dab                  Pass     10.1    repeat_latency_ns 1955.35, dab_symbol_cycles 22,706
+test=guard32              Pass     3.4     symbol_cycles 22,706
+test=feedback             Pass     10.2    RESIDUAL_POWER 189,734 then 135,996; largest tap 4
+                                           with I 1,108; largest move at MU 0 280 LSB
+test=resets               Pass     0.5
+test=resets,standard=dab  Pass     0.4
+test=reset_sweep          Pass     1.8
+test=reset_sweep,         Pass     1.7
 standard=dab
-test=adc_stop             Fail     0.4     Delay moves 27.37 ns after 3 of 4 stops
-test=adc_stop,            Pass     0.3
+test=adc_stop             Pass     0.2
+test=adc_stop,            Pass     0.4
 standard=dab
-test=spi                  Pass     0.7
-Total                              27.8
+test=spi                  Pass     0.8
+Total                              35.7
 ========================= ======== ======= ======================================================
 
-Every DVB-T reset and stop that moves the delay moves it by one ADC sample
-(27.34 ns, two conv_clk periods), between two values that depend on the phase
-at which the path restarts. The runs report it and carry on, so the events,
-gain and mute checks after it are still run, and each of them passed. The DAB
-runs stay within one conv_clk period.
+In the feedback run the four updates at MU 15 leave every tap at zero. The
+updates at MU 0 then move tap 4, at the loop delay, by 278, 278, 280 and 272
+LSB, and RESIDUAL_POWER falls by 28%. In the workload and DAB runs the
+correlation holds no echo, and every tap part stays within 7 LSB of zero
+against a bound of 512 LSB per update at MU 2.
 
-In the feedback run, with the residual taken against the smoothed channel
-estimate, RESIDUAL_POWER falls by 30.9% (189,281 to 130,782) and tap 4, at the
-loop delay of 37.2 samples, trains to an I part of +1,028 in four updates. The
-sign-error update moves every tap by one step per update whatever the size of
-its correlation, and the echo also correlates at the neighbouring lags, so
-seven of the eight taps reach an I part of 1,028 in magnitude. The largest tap
-is then decided by the Q parts, and tap 2 wins. The run fails its largest-tap
-check and stands in ``tb/pending``.
+5.2 Coverage
+------------
+
+The runs together reach 97.9% of the lines (3,737 of 3,819) and 95.9% of the
+branches (1,479 of 1,542), with no exclusion. The points not reached include
+the 16-QAM cases of the residual and position stages, tap saturation, the clip
+of the rotation operand and the clip of the DAC port.
+
+5.3 Mutants
+-----------
+
+The mutant scores are listed below.
+
+========== ================ ======== ===========================================
+Draw       Caught           Bar      Result
+========== ================ ======== ===========================================
+All        12 of 30         26       Fail, listed in ``tb/pending``
+Control    16 of 20         14       Pass
+========== ================ ======== ===========================================
+
+One more mutant of each draw was proved equivalent. The runs see the receiver
+only through lock, RESIDUAL_POWER and the taps, and no clause gives an exact
+value for the last two. Each survivor therefore changes either nothing at the
+pins or a figure that no check bounds. The survivors are listed below with
+what the runs saw of them.
+
+====== ============================= ==========================================
+Number Place                         Seen in the runs
+====== ============================= ==========================================
+1      demod_sequencer, fft_start    Nothing. Only a reset during its
+       not reset                     one-cycle pulse would show it
+2      adapt_residual, a_step_i_q    Nothing, for the same reason
+       not reset
+3      demod_capture, CORDIC bit 3   FREQUENCY_ERROR 8 instead of 0, within
+                                     its spread with no frequency error
+6      adaptation, back_shift_q      Nothing. The gain exponent is set once
+       loaded in every cycle         per lock and does not change in a pass
+8      demod_carrier_pass,           Nothing
+       write_entry bit 0
+9      canceller_mac, bit 0 of a     RESIDUAL_POWER under 0.1% higher, taps
+       row of MAC 0                  1 LSB apart
+13     adc_port, rounding constant   Half an LSB of bias. Tone image 0.0001,
+       of the decimator              RESIDUAL_POWER up to 16% higher
+16     carrier_map, a continual      RESIDUAL_POWER 1.5 to 2.9 times higher
+       pilot position
+17     demod_equalizer, left[10]     RESIDUAL_POWER 4.8 times higher in the
+                                     workload run
+18     viterbi_best_state,           RESIDUAL_POWER twice as high in the
+       compare_index                 guard32 run
+20     fft_twiddle_rom, cosine bit 7 RESIDUAL_POWER 2% to 14% higher
+22     demod_channel_estimator,      Nothing. Entries above 511 need a
+       positive clip                 selective channel, which no case has
+24     regen_depuncture, narrowed    RESIDUAL_POWER 2.2 times higher at the
+                                     first update of the feedback run
+25     afc_modulator, update phase   Nothing. One bit still leaves every 16
+                                     cycles, and no clause fixes the phase
+26     viterbi_acs_array, state 26   RESIDUAL_POWER 4.4 to 5.4 times higher in
+                                     the workload and guard32 runs
+27     halfband_decimator,           Nothing
+       pending_valid_q
+28     regen_label_writer,           Nothing
+       skid_last
+29     demod_dqpsk, bit 9            Different DAB taps, for which the DAB
+                                     canceller gives no expected value
+97     regen_label_writer,           RESIDUAL_POWER up to 3% higher, last
+       write_last                    SYMBOL_CYCLES lower in guard32
+98     viterbi_reorder, push         Nothing
+101    viterbi_traceback,            RESIDUAL_POWER of the workload run at
+       upper_last                    updates 2 and 3 lower (4,954 and 4,150
+                                     against 10,145 and 13,054)
+103    symbol_buffers,               Nothing
+       label_write_ready not reset
+====== ============================= ==========================================
+
+An expected RESIDUAL_POWER for each case, with a tolerance, would catch
+mutants 16, 17, 18, 24 and 26. Mutants 9 and 13 need a bit-exact check of the
+DAC samples.
 
 6 Not Covered
 =============
@@ -323,6 +399,9 @@ The items below are not checked by any run.
 - A frequency error in the stimulus. FREQUENCY_ERROR and afc_out are compared
   only near zero error.
 - Decoded data and label errors, which no pin or register shows.
+- The size of RESIDUAL_POWER, for which no value is specified. The runs check
+  that it is not 0 in DVB-T and that it falls in the feedback run.
+- Tap saturation at -32,768 and 32,767.
 - MISO during the command byte, TAP_SELECT at or above TAPS, and bits of RW
   registers outside their fields.
 - Scan shift and test_mode, and pad timing, which the scan simulation and

@@ -1276,7 +1276,7 @@ module richmond_tb;
     expect_events(IN_REARM | OUT_REARM, IN_REARM | OUT_REARM, "release after rst_n");
   endtask
 
-  // Latency by impulses, then the tone at three gains, with zero taps
+  // Latency by impulses, then the tone at five gains, with zero taps
   task automatic check_repeat_path(input bit print_figure);
     real model_ns;
 
@@ -1299,9 +1299,15 @@ module richmond_tb;
     write_register(TX_GAIN, 32'h1FF);
     #(SETTLE_NS);
     check_tone(1.0, latency_figure_ns, "TX_GAIN 0x1FF");
-    write_register(TX_GAIN, 32'h080);
+
+    // Between them the two gains below set every bit of the multiplier's
+    // 8-bit fraction
+    write_register(TX_GAIN, 32'h0F0);
     #(SETTLE_NS);
-    check_tone(0.5, latency_figure_ns, "TX_GAIN 0x080");
+    check_tone(240.0 / 256.0, latency_figure_ns, "TX_GAIN 0x0F0");
+    write_register(TX_GAIN, 32'h00F);
+    #(SETTLE_NS);
+    check_tone(15.0 / 256.0, latency_figure_ns, "TX_GAIN 0x00F");
     write_register(TX_GAIN, 32'h0);
     #(SETTLE_NS);
     check_tone(0.0, latency_figure_ns, "TX_GAIN 0");
