@@ -159,6 +159,9 @@ foreach net $::clock_tap_nets {
 foreach instance [$block getInsts] {
     if {[string match sg13g2_slgcp_* [[$instance getMaster] getName]]} {
         lappend subtrees [list [$instance findITerm CLK] [[$instance findITerm GCLK] getNet]]
+    } elseif {[llength $::clock_tap_nets] == 0 && [string match clkbuf_regs_* [$instance getName]]} {
+        # The tree builder's own register tree, without a trunk
+        lappend subtrees [list [$instance findITerm A] [[$instance findITerm X] getNet]]
     }
 }
 

@@ -59,4 +59,8 @@ utl::info FLW 930 "Took [llength $::sram_clock_pins] SRAM clock pins off their n
 # Trunk, H-tree and taps
 # ------------------------------------------------------------------------------
 
-source $::env(PROJECT_DIR)/flow/clock_trunk.tcl
+# CLOCK_TRUNK=0 leaves the whole core_clk tree to the tree builder
+set ::clock_tap_nets {}
+if {![env_var_equals CLOCK_TRUNK 0]} {
+    source $::env(PROJECT_DIR)/flow/clock_trunk.tcl
+}

@@ -104,6 +104,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # The SDC is read again with propagated clocks after the tree, so the stock
 # repair, which would time ideal clocks, is skipped.
+# The own core_clk trunk and H-tree (clock_trunk.tcl); 0 gives the tree
+# builder's own tree
+export CLOCK_TRUNK           ?= 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -121,6 +124,12 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Global routing restarts its extra iterations several times at the mouths of
+# the engine channels and ends with a handful of overflowing edges (run 7: 3,
+# each over by one track). Those are left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
 
 # Decap cells break the kit's rule M1.b beside some cells, so the rows are
 # filled with filler cells alone.

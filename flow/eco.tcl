@@ -68,7 +68,9 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 
 # Buffers are never removed, so the hold and shift-mode buffers of earlier
-# stages stay where they are.
+# stages stay where they are. Global routing takes the layers and capacities
+# of the global-route stage.
+source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
 global_route -start_incremental
 
 repair_design -verbose

@@ -45,10 +45,11 @@ unset_path_exceptions -hold -from $adc_lanes
 
 # Delay cells go on each lane's pad output, one a round, until its shift hold
 # slack at the slow corner, which this session reads correctly, reaches the
-# target. The target leaves the functional setup slack and the fast corner's
-# hold slack about even.
-set adc_hold_target 0.25
-set adc_delay_cell  sg13g2_dlygate4sd3_1
+# target. The lanes need about 2 ns against some 2.4 ns of functional setup
+# slack, so the small delay cell (0.3 ns) keeps the overshoot from eating the
+# setup side.
+set adc_hold_target 0.2
+set adc_delay_cell  sg13g2_dlygate4sd1_1
 set adc_delay_count 0
 
 proc adc_lane_hold_slack {port} {
@@ -65,7 +66,7 @@ proc adc_lane_net {port} {
     return [get_full_name [get_nets -of_objects [get_pins u_pad_adc_d$lane/p2c]]]
 }
 
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 14} {incr round} {
     set short_lanes {}
     foreach port [get_ports {adc_d[*]}] {
         if {[adc_lane_hold_slack $port] < $adc_hold_target} {
