@@ -189,20 +189,22 @@ an inverter each.
 6.2 Tree
 --------
 
-The trees are built by the stock tree builder of the flow as a first step.
-It draws a buffered trunk
-from each clock's root to the centre of its sinks and an H-tree below it.
-The core_clk tree has two parts below the pad: one tree to the three clock
-gates and the three test multiplexers, and one to the registers that no gate
-drives. Each gate drives a tree of its own. The adc_dco, conv_clk and spi_sck
-trees start at their multiplexers beside the pads and stay local. The
-settings are given below.
+The core_clk tree has its own trunk and H-tree (``flow/clock_trunk.tcl``),
+and the tree builder makes only the leaf trees below its taps. The trunk runs
+from the north-east pad to the core centre through sg13g2_buf_16 buffers at
+most 700 um apart. A four-level H-tree below it ends in 16 taps, eight in the
+north band and eight in the engine channel, which it reaches through the gaps
+between the row-1 macros. The three clock gates and the clock multiplexers'
+test inputs hang on branches of their own. The adc_dco, conv_clk and spi_sck
+trees start at their multiplexers beside the pads and stay local. With
+``CLOCK_TRUNK=0`` the tree builder draws the whole core_clk tree itself, as in
+the first routed run. The settings are given below.
 
 =========================== =========================================
 Setting                     Value
 =========================== =========================================
 Buffers                     sg13g2_buf_2, _4, _8 and _16
-Distance between buffers    300 um
+Trunk and H-tree buffers    sg13g2_buf_16, at most 700 um apart
 Leaf clusters               at most 8 sinks within 60 um
 Non-default rule            none from the tree builder
 Trunk rule                  clock_trunk, twice the width and spacing
@@ -213,8 +215,7 @@ Trunk layers                Metal4 and Metal5 at global routing
 
 The leaves stay within the fanout limit of 8 that the kit's Liberty sets on
 every pin, clock pins included. The trunk rule is set after timing repair,
-because repair can stop on a net that carries one. The planned trunk of
-its own, with an H-tree of 16 taps on Metal4 and Metal5, is not built yet.
+because repair can stop on a net that carries one.
 
 6.3 SRAMs, Fences and Balance
 -----------------------------
@@ -267,27 +268,41 @@ Total, limit 3.5    2.8
 =================== ===========
 
 The skew target is 0.3 ns in each domain, against a limit of 0.6 ns. The
-measured figures of the latest run are given below.
+figures of run 7 after the tree are given below for both trees, on the same
+placement (runs C8 and C9), read with placement parasitics.
 
-======== ===== ======= ====================== ======================
-Clock    Edge  Sinks   Slow: first to last    Fast: first to last
-                       (spread), ns           (spread), ns
-======== ===== ======= ====================== ======================
-core_clk rise  9,730   3.069 to 3.855 (0.785) 1.525 to 2.137 (0.613)
-adc_dco  rise  537     1.451 to 1.513 (0.062) 0.628 to 0.696 (0.068)
-adc_dco  fall  13      2.233 to 2.245 (0.012) 0.978 to 0.984 (0.006)
-conv_clk rise  204     1.240 to 1.388 (0.147) 0.545 to 0.622 (0.077)
-conv_clk fall  2       2.147 to 2.149 (0.002) 0.938 to 0.939 (0.001)
-spi_sck  rise  82      1.446 to 1.458 (0.012) 0.668 to 0.680 (0.012)
-spi_sck  fall  1       2.211                  0.999
-======== ===== ======= ====================== ======================
+======== ================ ====================== ======================
+Clock    Tree             Slow: first to last    Fast: first to last
+                          (spread), ns           (spread), ns
+======== ================ ====================== ======================
+core_clk own trunk (C8)   2.789 to 3.404 (0.615) 1.371 to 1.677 (0.307)
+core_clk stock (C9)       2.878 to 3.518 (0.640) 1.406 to 1.808 (0.402)
+scan_clk own trunk (C8)   2.020 to 3.404 (1.384) 0.952 to 1.677 (0.725)
+scan_clk stock (C9)       2.591 to 3.518 (0.927) 1.371 to 1.808 (0.437)
+======== ================ ====================== ======================
 
-The figures rest on placement parasitics. core_clk misses both limits at the
-slow corner, insertion by 0.36 ns and skew by 0.19 ns, and skew by 0.01 ns
-at the fast corner. Its fixed part is large: the pad and the trunk to the
-root of the register tree take 1.05 ns, and the stock H-tree adds nine to
-ten buffers below that. The converter and SPI domains meet with a wide
-margin.
+The own trunk meets the insertion limit and misses skew by 15 ps at the slow
+corner. The stock tree misses both. In shift mode every register runs on
+scan_clk, and the converter and SPI registers, whose trees start at the
+multiplexers beside their pads, come up to 1.4 ns ahead of the core's. Balancing
+them would make the ADC lanes' shift-mode hold harder still (section 6.5), so
+the scan_clk spread stands as a listed miss. The converter and SPI domains meet
+with a wide margin in functional mode.
+
+6.5 ADC Lanes in Shift Mode
+---------------------------
+
+In shift mode the tester drives adc_d with no delay after the scan clock edge
+at the pins, while the ADC capture registers see scan_clk through the core
+tree and the ADC multiplexer some 2.2 ns later at the slow corner. The
+shift-mode stage (``flow/shift_hold.tcl``) puts sg13g2_dlygate4sd1_1 cells on
+each lane's pad output, one a round, until the lane's hold slack at the slow
+corner reaches 0.2 ns. The same delay comes off the functional setup slack of
+the lanes, which was 2.47 ns, so the target leaves both sides close to zero.
+In run 7 the lanes ended at 0.21 to 0.37 ns of shift-mode hold slack and +0.01
+ns of functional setup slack with the own trunk (C8), and at -0.59 ns of
+setup with the stock tree (C9), whose scan clock reaches the ADC registers
+later.
 
 7 Routing
 =========
