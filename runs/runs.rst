@@ -35,6 +35,11 @@ C7    P6                 Clock tree    -0.554    not read  0.056    --        --
 T1    P6                 Clock tree    -0.554    not read  0.053    --        --    89,152     --         2026-12-24-first-route
 G4    C7                 Global route  -5.204    -111.0    0.104    0         --    89,152     --         2026-12-24-first-route
 R1    G4                 Detailed      -5.204    not read  0.104    0         0     89,152     --         2026-12-24-first-route
+S2    9e72586 (freeze)   Synthesis     --        --        --       --        --    89,610     1.24       2026-12-24-frozen-rtl
+P7    9e72586            Placement     -0.001    not read  0.001    --        --    89,610     1.24       2026-12-24-frozen-rtl
+C8    P7                 Clock tree    -0.770    not read  0.050    --        --    89,610     --         2026-12-24-frozen-rtl
+C9    P7                 Clock tree    -0.008    not read  0.078    --        --    89,610     --         2026-12-24-frozen-rtl
+G5    C8                 Global route  --        --        --       3 edges   --    89,610     --         2026-12-24-frozen-rtl
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -42,6 +47,9 @@ hold column includes the eight scan inputs, which are timed from the pin
 (C5, C6). G1 to G3 were stopped before convergence; G3 was at 570 overflowing
 gcell edges, summed over both directions. P4 was placed again with the routing
 tracks of the tree runs and gave the same core_clk figure.
+
+C8 uses the own trunk and H-tree, C9 the tree builder's own tree (see the
+record). G5 stopped with GRT-0116 after five rounds of extra iterations.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
