@@ -22,8 +22,10 @@ finish-gds: $(FINISH_OUT)
 # ------------------------------------------------------------------------------
 
 # The kit's filler.py never finished its Activ and GatPoly step on this die,
-# and its Metal1 pattern stays under M1.j, so finish_gds.py fills those three
-# layers first. filler.py then fills the metals around them.
+# its Metal1 pattern stays under M1.j, and its Metal2 to Metal5 grid finds
+# little room between routed wires (M2Fil.h to M5Fil.h failed over the core).
+# finish_gds.py therefore fills Activ, GatPoly and Metal1 to Metal5 first, and
+# filler.py adds its squares around them and fills the top metals.
 $(FINISH_OUT): $(FINISH_IN) scripts/finish_gds.py
 	mkdir -p $(FINISH_WORK)/klayout
 	$(KIT_RUN) -r $(KIT_SCRIPTS)/sealring.py $$($(FINISH_PYTHON) scripts/finish_gds.py die $<) \

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import argparse
+import multiprocessing
 import sys
 import time
 
@@ -63,6 +64,26 @@ METAL1_FILL    = (8, 22)
 METAL1_BOX     = (0.0, 0.0, 4.0, 2.4)
 METAL1_STEP    = (4.6, 3.2)
 METAL_SPACING  = 0.42
+
+# Metal2 to Metal5 squares, in um, with their passes. Routed wires leave
+# channels only a few tracks wide, so a grid of squares with one global origin
+# (the kit's pattern) finds few places there. The squares are placed with a
+# local origin in each piece of the fill area, and later passes at other
+# offsets take what the earlier ones left. The fill cell's box carries half
+# of the 0.42 um spacing (MFil.c, MxFil.b) on every side, so boxes that do not
+# overlap keep the spacing to each other and to the wires.
+METAL_SQUARES = [
+    {"size": 2.0, "step": 2.6, "offset": None},
+    {"size": 1.0, "step": 1.42, "offset": None},
+    {"size": 1.0, "step": 1.42, "offset": (0.5, 0.5)},
+    {"size": 1.0, "step": 1.42, "offset": (0.9, 0.2)},
+    {"size": 1.0, "step": 1.42, "offset": (0.2, 0.9)},
+]
+SQUARE_METALS    = ["Metal2", "Metal3", "Metal4", "Metal5"]
+TRANS            = (26, 0)
+NO_METAL_FILL    = (160, 0)
+TRANS_SPACING    = 1.0
+SQUARE_TILE      = 100.0
 
 # Seal.b asks 4.9 um from the seal ring to drawn Activ; the fill keeps the same.
 SEAL_SPACING = 5.0
@@ -267,6 +288,89 @@ def metal1_fill(layout, top, inside, threads):
     log(f"fill_metal1: {count} bars, {count * box.area() * dbu ** 2 / 1e6:.3f} mm2")
 
 
+def square_tile(task):
+    name, tile = task
+    layout, top, border, guard, cells = SQUARE_JOB
+    dbu = layout.dbu
+    half = round(METAL_SPACING / 2 / dbu)
+    number = METALS[name]
+    reach = tile.enlarged(round(1.0 / dbu), round(1.0 / dbu))
+
+    keep = db.Region()
+    for datatype in (0, PIN, 22):
+        layer = layout.find_layer(number, datatype)
+        if layer is not None:
+            keep += db.Region(top.begin_shapes_rec_overlapping(layer, reach))
+    keep = keep.sized(half)
+    keep += db.Region(top.shapes(layout.layer(number, NOFILL))) & db.Region(reach)
+    area = (border & db.Region(tile)) - keep - (guard & db.Region(reach))
+
+    # Squares go into a scratch cell of this process's copy of the layout, and
+    # only their positions return.
+    scratch = layout.create_cell("fill_scratch")
+    placed = []
+    for square in METAL_SQUARES:
+        cell = cells[(name, square["size"])]
+        box = db.DBox(0, 0, square["size"] + METAL_SPACING, square["size"] + METAL_SPACING).to_itype(dbu)
+        step = round(square["step"] / dbu)
+        offset = square["offset"]
+        origin = None if offset is None else db.DPoint(*offset).to_itype(dbu) + db.Vector(tile.left, tile.bottom)
+        remaining = db.Region()
+        scratch.fill_region(area, cell, box, db.Vector(step, 0), db.Vector(0, step), origin, remaining,
+                            db.Vector(0, 0), None)
+        area = remaining
+    for instance in scratch.each_inst():
+        array = instance.cell_inst
+        placed.append((array.cell_index, array.trans.disp.x, array.trans.disp.y,
+                       array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+    return name, placed
+
+
+def square_fill(layout, top, inside, threads):
+    global SQUARE_JOB
+    dbu = layout.dbu
+    half = round(METAL_SPACING / 2 / dbu)
+    border = inside.sized(-round(SEAL_SPACING / dbu))
+
+    # TRANS and the kit's no-fill layer hold back every metal
+    guard = db.Region()
+    for pair, spacing in [(TRANS, TRANS_SPACING), (NO_METAL_FILL, 0.0)]:
+        layer = layout.find_layer(*pair)
+        if layer is not None:
+            guard += db.Region(top.begin_shapes_rec(layer)).sized(max(round(spacing / dbu) - half, 0))
+
+    cells = {}
+    for name in SQUARE_METALS:
+        for square in METAL_SQUARES:
+            size = square["size"]
+            if (name, size) not in cells:
+                cell = layout.create_cell(f"fill_{name.lower()}_{size:g}")
+                cell.shapes(layout.layer(METALS[name], 22)).insert(
+                    db.DBox(0, 0, size, size).moved(METAL_SPACING / 2, METAL_SPACING / 2))
+                cells[(name, size)] = cell.cell_index()
+
+    # Tiles of the die, filled by forked workers
+    size = round(SQUARE_TILE / dbu)
+    extent = border.bbox()
+    tasks = [(name, db.Box(x, y, x + size, y + size)) for name in SQUARE_METALS
+             for x in range(extent.left, extent.right, size) for y in range(extent.bottom, extent.top, size)]
+    SQUARE_JOB = (layout, top, border, guard, cells)
+    with multiprocessing.get_context("fork").Pool(threads) as pool:
+        results = pool.map(square_tile, tasks, chunksize=4)
+
+    area = {name: 0.0 for name in SQUARE_METALS}
+    sizes = {index: size for (name, size), index in cells.items()}
+    for name, placed in results:
+        for index, x, y, ax, ay, bx, by, na, nb in placed:
+            if na * nb > 1:
+                top.insert(db.CellInstArray(index, db.Trans(db.Vector(x, y)), db.Vector(ax, ay), db.Vector(bx, by), na, nb))
+            else:
+                top.insert(db.CellInstArray(index, db.Trans(db.Vector(x, y))))
+            area[name] += max(na * nb, 1) * sizes[index] ** 2
+    for name in SQUARE_METALS:
+        log(f"{name}: {area[name] / 1e6:.3f} mm2 of squares")
+
+
 def finish(arguments):
     start = time.time()
     layout = db.Layout()
@@ -287,6 +391,10 @@ def finish(arguments):
     step = time.time()
     metal1_fill(layout, top, inside, arguments.threads)
     log(f"Metal1 fill in {time.time() - step:.0f} s")
+
+    step = time.time()
+    square_fill(layout, top, inside, arguments.threads)
+    log(f"Metal2 to Metal5 fill in {time.time() - step:.0f} s")
 
     step = time.time()
     options = db.SaveLayoutOptions()
