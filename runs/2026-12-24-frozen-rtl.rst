@@ -33,6 +33,7 @@ E0    R1      make eco on R1: extraction, repair, incremental routing    stopped
                                                                          after
                                                                          110 min
 F0    R1      make finish-gds and make density on R1's GDS               45 min
+F1    R1      As F0 with the own Metal2 to Metal5 fill                   32 min
 ===== ======= ========================================================== ==========
 
 2 Cause and Fix
@@ -134,10 +135,29 @@ on R1's GDS. The kit's density deck fails:
     Metal2     Density % = 26.92%  [Min = 35.00%,  Max = 60.00%]
     Violated rules are : {'M5Fil.h', 'M2Fil.h', 'M3Fil.h', 'M4Fil.h', 'M2.j'}
 
-The kit's filler script fills far less Metal2 around the routed wires than
-on the placed design (36.37%), and several 800 um windows stay under 25% on
-Metal1 to Metal5. The other layers pass globally (Activ 36.12%, GatPoly
-15.21%, Metal1 40.83%, Metal3 40.48%, Metal4 40.68%, Metal5 40.04%).
+The kit's filler script places its squares on one fixed grid, which rarely
+meets the gaps between routed wires, so it added about 1% of Metal2 in the
+sparsely routed north of the core, and 20 windows of 800 um there stayed
+under 25% on Metal2 (12 to 11 on Metal3 to Metal5). None lies over the SRAMs
+or the pad ring. The finishing script now fits 2 um and then 1 um squares
+into the free space of Metal2 to Metal5 before the kit's filler runs, with
+half the fill spacing built into each fill cell. F1 passes the density deck
+with no marker, and the kit's Metal-filler table finds nothing on the whole
+chip. The figures are given below, in percent.
+
+========== ============ =========== ================== =================
+Layer      Global, F0   Global, F1  Worst window, F0   Worst window, F1
+========== ============ =========== ================== =================
+Metal2     26.92        35.55       12.3               27.4
+Metal3     40.48        49.30       15.3               27.8
+Metal4     40.68        51.78       14.7               31.5
+Metal5     40.04        55.11       13.1               37.5
+========== ============ =========== ================== =================
+
+Metal2 passes its global minimum by 0.55 points only. Activ (36.12%) and
+GatPoly (15.21%) are close to their minimums as well. The worst windows are
+recounted on the deck's window grid. The rest of the main deck has not run on
+a filled chip.
 
 3 Figures
 =========

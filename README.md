@@ -46,7 +46,7 @@ this README.
 | Detailed routing violations | 0 | 0 | route, run R1 (RTL before the freeze) |
 | Setup on extracted parasitics, slow | 0 ns | -4.40 ns; recovery -2.03 ns | sign-off on R1 |
 | LVS, static IR drop (3%) | clean | pass, pass | sign-off on R1 |
-| Density after seal ring and fill | kit's deck | fails: Metal2 26.9% against 35%, 800 um windows on Metal1 to Metal5 | make density on R1, run F0 |
+| Density after seal ring and fill | kit's deck | passes, no marker; Metal2 35.55% against 35% (F0 with the kit's metal fill alone: 26.9%) | make density on R1, run F1 |
 | DAC clock-to-out spread, extracted, slow | 1.0 ns | 1.293 ns (every lane keeps its window) | make lane-table on R1 |
 | Four-state reset check, scan flush of 8 chains | no unknown output, every chain returns | pass, pass | make xcheck, make scan-flush |
 
@@ -65,7 +65,7 @@ What is closed and what is open, by work item:
 | Shift-mode hold | Own stage with the ADC lane delay; the lanes conflict with functional ADC setup |
 | Global routing of the frozen RTL | Open: a few edges of overflow at the channel mouths |
 | Detailed routing, ECO, final GDS of the frozen RTL | Open |
-| Seal ring and fill | Stage written (make finish-gds); density fails on Metal2 and some windows |
+| Seal ring and fill | make finish-gds; the kit's density deck passes on R1's GDS (run F1); the rest of the DRC deck has not ended on a filled chip |
 | Whole sign-off run on the routed chip | Open: R1's checks are listed in signoff/pending with their figures |
 | Hand-off views | Not started |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
