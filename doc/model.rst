@@ -50,9 +50,9 @@ on one core with ``OMP_NUM_THREADS=1``.
 =================================== ======================================== ========
 Command                             Result                                   Time
 =================================== ======================================== ========
-``python3 -m model.selftest``       19 self-checks, ends with "N passed,     13 s
+``python3 -m model.selftest``       19 self-checks, ends with "N passed,     35 s
                                     N failed", exit 1 on a failure
-``python3 -m model.make_vectors``   Rewrites ``tests/cases/``                7 s
+``python3 -m model.make_vectors``   Rewrites ``tests/cases/``                29 s
 ``python3 -m model.figures``        All figures of sections 2 to 5           2 min 40 s
 ``python3 -m model.figures NAME``   One of latency, transform, depth,        0.2 s to
                                     position, cycles, convergence, step      1 min 20 s
@@ -174,7 +174,9 @@ max-log soft demapper weighted by \|H\|^2, whose output is scaled to 2 steps
 per constellation level, normalised by the mean \|H\|^2 and saturated to 4 bits
 (-7 to +7). Symbol and bit deinterleaving, depuncturing and the decoder follow.
 The decoded bits are re-encoded from the previous symbol's last six bits,
-re-punctured, re-interleaved and re-mapped into the labels.
+re-punctured, re-interleaved and re-mapped into the labels. The option
+``encoder_restart`` starts the re-encoder from the zero state in every
+symbol instead, as the chip's regenerator does.
 
 A few values let a testbench check its own tables against the model. The
 pilot reference w_k of carriers 0 to 23 reads 111111111110000000001100,
@@ -634,12 +636,47 @@ repeat_latency_ns          Repeat latency of section 2.2
 model_label_errors         DVB-T label errors per symbol in the model, over the
                            symbol's data carriers, every symbol decoded
 model_dqpsk_errors         DAB DQPSK decision errors per data symbol in the model
+model_residual_power       DVB-T RESIDUAL_POWER of each symbol of the
+                           testbench's loop (section 7.4)
+model_feedback_rising,     RESIDUAL_POWER of the feedback run with the taps at
+model_feedback_settled     zero, largest while TX_GAIN rises and mean once it
+                           has settled (section 7.4, 64-QAM case only)
 ========================== ======================================================
 
 In the model the first three DVB-T symbols carry label errors (1,352, 974 and
 563 for case a) until four pilot passes have filled the grid, and the fourth
 a few more from the decoder's start. From the fifth symbol on both DVB-T
 cases decode without a label error.
+
+7.4 Residual power
+------------------
+
+The expected RESIDUAL_POWER values are formed the way the residual pass
+forms the register. The residual is taken against the estimate smoothed by a
+17-point boxcar on the pilot grid, with the re-encoder restarted in every
+symbol. Each part of the residual, on the chip's spectrum scale, gives the
+power input min(255, floor(3 abs(E) / 32)), and the register holds the sum of
+p^2 + p over both parts of the 1,688 counted carriers, shifted right by 4.
+
+A testbench loop repeats the first 8 symbols of the 64-QAM case and the first
+4 of the QPSK case. The model runs the loop twice and keeps the second pass,
+in which the pilot grid is full from the first symbol on. The values vary by
+a factor of three across the loop, because the restarted re-encoder gets the
+first trellis steps of a symbol wrong and the number of labels that this
+spoils depends on the data. Without the restart the 64-QAM residual lies
+between 2,300 and 2,660 in every symbol but the first of the loop, whose
+encoder state the loop breaks.
+
+The feedback values come from the closed loop of section 5 with the
+testbench's path (gain 0.3, loop delay 37.2 samples, eight taps from lag 33),
+the taps held at zero and TX_GAIN raised by 128 per symbol. The chip locks
+about 4.5 symbols into the case and the testbench raises TX_GAIN one and two
+symbol periods after lock, in the middle of a symbol. The model steps the
+gain only at a boundary, so it is run with the first step at symbol 5 and at
+symbol 6. model_feedback_rising is the largest value of both runs over the
+four symbols after the first step, and model_feedback_settled the mean from
+then on. The model's donor is its own random signal with the case's seed, not
+the case file.
 
 8 Not Modelled
 ==============

@@ -81,6 +81,13 @@ exactly 100 ns between frames unless a run waits longer. spi_miso has a
 pull-up in the testbench, and the host fails the run when MISO is not 0 in the
 eight turnaround clocks of a read, or is driven 35 ns after spi_cs_n rises.
 
+The functional constraints give the path from spi_cs_n to spi_miso a
+multicycle of eight spi_sck periods, because the MISO pad is enabled directly
+from spi_cs_n. The immediate assertion ``cs_to_miso_multicycle`` in
+``tb_spi_host`` holds every MISO sample of the host to at least eight periods
+(800 ns) after spi_cs_n falls. The first sample, in the turnaround, comes at
+835 ns.
+
 2.4 Case files
 --------------
 
@@ -112,7 +119,12 @@ swap or inversion of the DAC words. The largest of the four is printed as
 A complex tone of amplitude 1,024 at 8/256 of the ADC rate (1.143 MHz in
 DVB-T, 256 kHz in DAB) is correlated with the DAC samples over 128 samples,
 4.5 us after it starts. This gives the passband gain, the power at the
-negative frequency and the phase delay of the path. The workload and DAB runs
+negative frequency and the phase delay of the path. The 128 samples hold four
+whole periods of the tone, so the mean of each DAC word is the offset of the
+path. Every stage rounds half up, which leaves a small positive offset (0.125
+LSB in DVB-T and 0.188 LSB in DAB at unity gain). A stage that discards one
+bit and rounds half up adds at most 0.25 LSB, and that is the limit on either
+side. A stage that truncates instead moves the offset below zero. The workload and DAB runs
 measure it at TX_GAIN 0x100, 0x1FF, 0x0F0, 0x00F and 0, so that each bit of
 the gain below unity is set in one of the steps. The tone runs as traffic
 through the reset and clock-stop runs, and its delay before the first reset is
@@ -143,6 +155,21 @@ First frame after rst_n            100 ns             Interface Spec. 3.2
 afc_out mean                       (e + 2^15) / 2^16, SPI slave and registers section
                                    within 64 LSB of e 9.7.7; tolerance covers 1,024 bits
 SYMBOL_COUNT against periods       Within one         Testbench
+DAC offset over whole tone periods 0.25 LSB either    Testbench, section 3.2
+                                   side
+Last SYMBOL_CYCLES, DVB-T          At least 22,304    Design Spec., Demodulator 5.1
+                                   (64-QAM 7/8),
+                                   15,257 (QPSK 1/2)
+RESIDUAL_POWER, DVB-T              0.8 to 1.25 times  Reference Model 7.4; testbench
+                                   the model          tolerance, section 3.5
+RESIDUAL_POWER, taps at zero while 1.5 times the      Reference Model 7.4; testbench
+TX_GAIN rises                      model's largest    tolerance, section 3.5
+FREQUENCY_ERROR changes            At most one per    Design Spec., Demodulator 4.2
+                                   half symbol period
+afc_out first rise after           35 to 37 core_clk  Design Spec. 9.7.5 and 9.7.7,
+CORE_RESET clears                  periods after      section 3.6
+                                   edge 40
+MISO sample after spi_cs_n falls   At least 800 ns    Functional constraints, multicycle
 ================================== ================== ===================================
 
 3.4 Tap values
@@ -174,6 +201,60 @@ depends on the seeded adc_dco phase, so the echo falls on tap 4 or 5. Over
 seeds 1 to 17 the largest move was 227 to 280 LSB, while a step of twice or
 half the size gives about 560 or 140 LSB.
 
+3.5 Residual power
+------------------
+
+Each DVB-T tap commit's RESIDUAL_POWER is compared with the Reference Model's
+value for its symbol (Reference Model, section 7.4). The update of symbol n
+commits at the boundary that ends symbol n+2, and the poll that sees the
+commit comes within the next symbol period, so the symbol is the whole number
+of periods from the case's first ADC sample to the poll, less 3. The run
+fails when a poll falls within a tenth of a period of a symbol end, where the
+symbol cannot be named, or when the symbol precedes the fifth, before the
+pilot grid is full.
+
+The model leaves out the chip's window position, its decoding of even
+symbols only with path metrics from two periods earlier, the boxcar clamped
+at the band edges and the fixed-point DC removal. The chip's values were
+0.94 to 1.13 times the model's over the updates of the workload and guard32
+runs and the reference update of the feedback run, in the bench and with
+seeds 1 to 5. The limits of 0.8 and 1.25 leave about 10% of the model's
+value beyond that spread on each side.
+
+The results are listed below.
+
+========================= ======= =============== ============== ======
+Run                       Symbol  RESIDUAL_POWER  Model          Ratio
+========================= ======= =============== ============== ======
+test=workload             6       5,128           4,547          1.128
+test=workload             8       10,145          9,129          1.111
+test=workload             10      13,054          13,854         0.942
+test=guard32              6       17,073          15,635         1.092
+test=feedback, reference  12      189,734         174,665        1.086
+========================= ======= =============== ============== ======
+
+In the feedback run the updates before the reference see TX_GAIN rise in the
+middle of a symbol, which the model can only bracket with steps at the
+boundaries on either side. Their limit is therefore 1.5 times the model's
+largest value over both brackets (203,764). The largest of them was 243,268,
+1.19 times that value.
+
+3.6 Frequency error and afc_out
+-------------------------------
+
+The CORDIC writes FREQUENCY_ERROR once after each symbol. Between the status
+polls the workload, guard32 and feedback runs read it back to back, about
+every 5 us, and fail when it changes twice within half a symbol period. Bits
+31 to 16 must read 0.
+
+In the spi run FREQUENCY_ERROR is 0 when the write to CTRL releases
+CORE_RESET. The write takes effect 2 or 3 core_clk cycles after edge 40 of
+its frame (Design Specification, section 9.7.5), and the datapath reset is
+released two cycles later by its synchroniser. The modulator then updates
+every 16 cycles, and an error of 0 first gives a carry on the second update,
+so afc_out must first rise 35 to 37 core_clk periods after edge 40. It rose
+after 36.26 periods.
+
 4 Runs
 ======
 
@@ -186,23 +267,28 @@ adaptation (MODE.ADAPT_ENABLE), so the busiest periods hold both transforms.
 ========================= ===================================== ========================================== ==========================
 Run                       Drives                                Checks                                     Figures
 ========================= ===================================== ========================================== ==========================
-test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency and gain at TX_GAIN 0x100, 0x1FF,  repeat_latency_ns,
-                          looped, until the third tap commit    0x0F0, 0x00F, 0; lock and LOCK event with  symbol_cycles
-                                                                irq_n; LOCKED held, no UNLOCK; tap moves;
-                                                                RESIDUAL_POWER set; afc_out against
-                                                                FREQUENCY_ERROR; SYMBOL_CYCLES and
-                                                                SYMBOL_COUNT
+test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency, gain and DAC offset at TX_GAIN    repeat_latency_ns,
+                          looped, until the third tap commit    0x100, 0x1FF, 0x0F0, 0x00F, 0; lock and    symbol_cycles
+                                                                LOCK event with irq_n; LOCKED held, no
+                                                                UNLOCK; tap moves; RESIDUAL_POWER against
+                                                                the model; FREQUENCY_ERROR once per
+                                                                symbol; afc_out against FREQUENCY_ERROR;
+                                                                SYMBOL_CYCLES and SYMBOL_COUNT
 test=dab                  DAB case: lead-in symbol, null,       Latency and gain; lock; first TAP_COMMIT   repeat_latency_ns,
                           phase reference, symbols 2 to 5       not before the end of frame symbol 6;      dab_symbol_cycles
                                                                 tap moves; RESIDUAL_POWER 0 in DAB;
                                                                 SYMBOL_CYCLES and SYMBOL_COUNT
-test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap commit; SYMBOL_CYCLES within symbol_cycles
-                          looped                                the shortest symbol; SYMBOL_COUNT
-test=feedback             DVB-T 64-QAM with the DAC fed back    Taps held at MU 15; tap moves and the      None
-                          at gain 0.3, TX_GAIN ramped from      size of the step at MU 0; RESIDUAL_POWER
-                          mute, MU 15 then 0                    falls 10% four updates after the
-                                                                reference; largest tap at the loop
-                                                                delay; lock held; DAC level within 6 dB
+test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap commit; RESIDUAL_POWER       symbol_cycles
+                          looped                                against the model; FREQUENCY_ERROR once
+                                                                per symbol; SYMBOL_CYCLES within the
+                                                                shortest symbol; SYMBOL_COUNT
+test=feedback             DVB-T 64-QAM with the DAC fed back    Taps held at MU 15; RESIDUAL_POWER with    None
+                          at gain 0.3, TX_GAIN ramped from      the taps at zero against the model; tap
+                          mute, MU 15 then 0                    moves and the size of the step at MU 0;
+                                                                RESIDUAL_POWER falls 10% four updates
+                                                                after the reference; largest tap at the
+                                                                loop delay; lock held; FREQUENCY_ERROR
+                                                                once per symbol; DAC level within 6 dB
                                                                 of the donor
 test=resets               DVB-T tone traffic; each reset alone, Events, irq_n, TX_GAIN and MUTED; quiet    None
 test=resets,standard=dab  all soft resets, every reset          DAC pins in reset; first access after each
@@ -215,7 +301,8 @@ test=adc_stop,            (DVB-T) or 8.0 us (DAB) each, in      stopped; events,
 standard=dab              tone traffic                          and delay return
 test=spi                  Frames at the minimum timing          ID, reset value of every register, unused  None
                                                                 addresses, RW patterns, cut frames,
-                                                                EVENTS read once, irq_n, afc_out
+                                                                EVENTS read once, irq_n, first afc_out
+                                                                bit after release, afc_out mean
 ========================= ===================================== ========================================== ==========================
 
 4.2 Resets
@@ -275,28 +362,32 @@ a positive I part.
 The results below are from the sign-off command's bench, coverage and mutants
 checks (``signoff run --only lock,design,bench,coverage,mutants``) on the RTL
 of this checkout, on a machine shared with other jobs. CPU times vary by about
-25% with the load. The same runs took 42.7 s in all in an earlier run at a
+25% with the load. An earlier run of the same bench took 42.7 s in all at a
 load average of about 14, which the command notes as above 40 s without
 failing the bench.
 
 ========================= ======== ======= ======================================================
 Run                       Result   CPU (s) Figures and notes
 ========================= ======== ======= ======================================================
-test=workload             Pass     6.1     repeat_latency_ns 2146.98, symbol_cycles 22,910
-test=dab                  Pass     10.1    repeat_latency_ns 1955.35, dab_symbol_cycles 22,706
-test=guard32              Pass     3.4     symbol_cycles 22,706
-test=feedback             Pass     10.2    RESIDUAL_POWER 189,734 then 135,996; largest tap 4
-                                           with I 1,108; largest move at MU 0 280 LSB
-test=resets               Pass     0.5
-test=resets,standard=dab  Pass     0.4
+test=workload             Pass     5.1     repeat_latency_ns 2146.98, symbol_cycles 22,910;
+                                           RESIDUAL_POWER 1.128, 1.111 and 0.942 of the model
+test=dab                  Pass     8.9     repeat_latency_ns 1955.35, dab_symbol_cycles 22,706
+test=guard32              Pass     4.2     symbol_cycles 22,706; RESIDUAL_POWER 17,073, 1.092
+                                           of the model
+test=feedback             Pass     9.2     RESIDUAL_POWER 189,734 then 135,996, reference 1.086
+                                           of the model; largest tap 4 with I 1,108; largest
+                                           move at MU 0 280 LSB
+test=resets               Pass     0.8
+test=resets,standard=dab  Pass     0.5
 test=reset_sweep          Pass     1.8
-test=reset_sweep,         Pass     1.7
+test=reset_sweep,         Pass     1.9
 standard=dab
-test=adc_stop             Pass     0.2
-test=adc_stop,            Pass     0.4
+test=adc_stop             Pass     0.4
+test=adc_stop,            Pass     0.3
 standard=dab
-test=spi                  Pass     0.8
-Total                              35.7
+test=spi                  Pass     1.1     afc_out first rise 36.26 core_clk periods after
+                                           edge 40
+Total                              34.0
 ========================= ======== ======= ======================================================
 
 In the feedback run the four updates at MU 15 leave every tap at zero. The
@@ -304,6 +395,10 @@ updates at MU 0 then move tap 4, at the loop delay, by 278, 278, 280 and 272
 LSB, and RESIDUAL_POWER falls by 28%. In the workload and DAB runs the
 correlation holds no echo, and every tap part stays within 7 LSB of zero
 against a bound of 512 LSB per update at MU 2.
+
+The mutants check runs with its own seed, which moves the adc_dco phase. The
+guard32 run then gives RESIDUAL_POWER 17,254 (1.104 of the model), and every
+other figure above is unchanged.
 
 5.2 Coverage
 ------------
@@ -321,67 +416,80 @@ The mutant scores are listed below.
 ========== ================ ======== ===========================================
 Draw       Caught           Bar      Result
 ========== ================ ======== ===========================================
-All        12 of 30         26       Fail, listed in ``tb/pending``
-Control    16 of 20         14       Pass
+All        21 of 30         26       Fail, listed in ``signoff/pending``
+Control    18 of 20         14       Pass
 ========== ================ ======== ===========================================
 
-One more mutant of each draw was proved equivalent. The runs see the receiver
-only through lock, RESIDUAL_POWER and the taps, and no clause gives an exact
-value for the last two. Each survivor therefore changes either nothing at the
-pins or a figure that no check bounds. The survivors are listed below with
-what the runs saw of them.
+One more mutant of each draw was proved equivalent. The checks of sections
+3.2, 3.5 and 3.6 and the bound on the last SYMBOL_CYCLES caught the mutants
+listed below, which survived the earlier bench.
+
+====== ============================= ====================== ====================================
+Number Place                         Run                    Check that fails
+====== ============================= ====================== ====================================
+3      demod_capture, CORDIC bit 3   guard32, workload,     FREQUENCY_ERROR changes twice in
+                                     feedback               one symbol period
+13     adc_port, rounding constant   adc_stop, workload,    DAC offset of Q -0.41 LSB
+       of the decimator              dab
+16     carrier_map, a continual      guard32, workload      RESIDUAL_POWER 1.69 (guard32) and
+       pilot position                                       3.28 (workload) of the model
+17     demod_equalizer, left[10]     workload               RESIDUAL_POWER 5.45 of the model
+18     viterbi_best_state,           guard32                RESIDUAL_POWER 2.24 of the model
+       compare_index
+20     fft_twiddle_rom, cosine bit 7 workload               RESIDUAL_POWER 1.28 of the model
+24     regen_depuncture, narrowed    feedback               RESIDUAL_POWER 415,748 with the
+                                                            taps at zero, 2.04 of the model
+25     afc_modulator, update phase   spi                    First afc_out rise after 34.26
+                                                            core_clk periods
+26     viterbi_acs_array, state 26   guard32, workload      RESIDUAL_POWER 5.99 (guard32) and
+                                                            4.91 (workload) of the model
+97     regen_label_writer,           guard32, workload      Last SYMBOL_CYCLES 13,253 and
+       write_last                                           12,224, below the last soft value
+101    viterbi_traceback,            workload               RESIDUAL_POWER 0.54 of the model
+       upper_last
+====== ============================= ====================== ====================================
+
+Mutant 20 is caught with the least margin. Its residual lies 14% above the
+unmutated design's in the first update of the workload, and 1.28 of the
+model against the limit of 1.25.
+
+The survivors are listed below with what they change.
 
 ====== ============================= ==========================================
 Number Place                         Seen in the runs
 ====== ============================= ==========================================
-1      demod_sequencer, fft_start    Nothing. Only a reset during its
-       not reset                     one-cycle pulse would show it
-2      adapt_residual, a_step_i_q    Nothing, for the same reason
-       not reset
-3      demod_capture, CORDIC bit 3   FREQUENCY_ERROR 8 instead of 0, within
-                                     its spread with no frequency error
+1      demod_sequencer, fft_start    Nothing. The flop is on the ungated core
+       not reset                     clock, so the first edge in reset clears
+                                     it, and the engine is held in the same
+                                     reset
+2      adapt_residual, a_step_i_q    Nothing. The stage loads it in every
+       not reset                     cycle of its clock, and its valid flag is
+                                     reset, so the first value is never used
 6      adaptation, back_shift_q      Nothing. The gain exponent is set once
-       loaded in every cycle         per lock and does not change in a pass
-8      demod_carrier_pass,           Nothing
-       write_entry bit 0
-9      canceller_mac, bit 0 of a     RESIDUAL_POWER under 0.1% higher, taps
-       row of MAC 0                  1 LSB apart
-13     adc_port, rounding constant   Half an LSB of bias. Tone image 0.0001,
-       of the decimator              RESIDUAL_POWER up to 16% higher
-16     carrier_map, a continual      RESIDUAL_POWER 1.5 to 2.9 times higher
-       pilot position
-17     demod_equalizer, left[10]     RESIDUAL_POWER 4.8 times higher in the
-                                     workload run
-18     viterbi_best_state,           RESIDUAL_POWER twice as high in the
-       compare_index                 guard32 run
-20     fft_twiddle_rom, cosine bit 7 RESIDUAL_POWER 2% to 14% higher
+       loaded in every cycle         per lock and does not change in a pass,
+                                     and a pass that acquisition cuts is
+                                     dropped
+8      demod_carrier_pass,           Nothing. The last entry of a DAB symbol
+       write_entry bit 0             is entry 2, whose bit 0 is already 0, so
+                                     only a cancel in mid-symbol shows it
+9      canceller_mac, bit 0 of a     RESIDUAL_POWER under 0.1% higher, taps 1
+       row of MAC 0                  LSB apart. Needs a bit-exact model of the
+                                     canceller with the chip's taps
 22     demod_channel_estimator,      Nothing. Entries above 511 need a
-       positive clip                 selective channel, which no case has
-24     regen_depuncture, narrowed    RESIDUAL_POWER 2.2 times higher at the
-                                     first update of the feedback run
-25     afc_modulator, update phase   Nothing. One bit still leaves every 16
-                                     cycles, and no clause fixes the phase
-26     viterbi_acs_array, state 26   RESIDUAL_POWER 4.4 to 5.4 times higher in
-                                     the workload and guard32 runs
-27     halfband_decimator,           Nothing
-       pending_valid_q
-28     regen_label_writer,           Nothing
-       skid_last
+       positive clip                 selective channel or a level rise after
+                                     lock, which no case has
+27     halfband_decimator,           Nothing. Two even inputs must arrive
+       pending_valid_q               within one read of the 27-tap stage,
+                                     which the input FIFO never delivers
+28     regen_label_writer,           Nothing. The skid is used only when the
+       skid_last                     buffers hold a label write, which no run
+                                     provokes
 29     demod_dqpsk, bit 9            Different DAB taps, for which the DAB
                                      canceller gives no expected value
-97     regen_label_writer,           RESIDUAL_POWER up to 3% higher, last
-       write_last                    SYMBOL_CYCLES lower in guard32
 98     viterbi_reorder, push         Nothing
-101    viterbi_traceback,            RESIDUAL_POWER of the workload run at
-       upper_last                    updates 2 and 3 lower (4,954 and 4,150
-                                     against 10,145 and 13,054)
 103    symbol_buffers,               Nothing
        label_write_ready not reset
 ====== ============================= ==========================================
-
-An expected RESIDUAL_POWER for each case, with a tolerance, would catch
-mutants 16, 17, 18, 24 and 26. Mutants 9 and 13 need a bit-exact check of the
-DAC samples.
 
 6 Not Covered
 =============
@@ -397,10 +505,11 @@ The items below are not checked by any run.
   bad symbols, and acquisition restarted by CTRL.ACQUIRE while locked.
 - DC removal, whose corner of 1.42 kHz needs milliseconds of offset to show.
 - A frequency error in the stimulus. FREQUENCY_ERROR and afc_out are compared
-  only near zero error.
+  only near zero error, and the value of FREQUENCY_ERROR is not predicted.
 - Decoded data and label errors, which no pin or register shows.
-- The size of RESIDUAL_POWER, for which no value is specified. The runs check
-  that it is not 0 in DVB-T and that it falls in the feedback run.
+- The exact value of RESIDUAL_POWER and of the taps. RESIDUAL_POWER is held
+  to the model within the tolerance of section 3.5, which a change of up to
+  about 10% can pass.
 - Tap saturation at -32,768 and 32,767.
 - MISO during the command byte, TAP_SELECT at or above TAPS, and bits of RW
   registers outside their fields.

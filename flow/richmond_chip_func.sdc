@@ -123,7 +123,8 @@ set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 
 # The MISO pad is enabled straight from spi_cs_n. The host samples MISO from
 # the seventeenth rising edge of a frame on, after the command byte and the
-# turnaround, so the enable is given eight periods.
+# turnaround, so the enable is given eight periods. The testbench's SPI host
+# asserts it on every sample (cs_to_miso_multicycle).
 set_multicycle_path -setup 8 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_multicycle_path -hold  7 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 

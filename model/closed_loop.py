@@ -38,6 +38,7 @@ class Setup:
     extra_delay_at: int   = -1         # symbol at which the loop delay moves
     extra_delay:    float = 0.0
     keep_results:   bool  = False
+    encoder_restart: bool = False
 
 
 def _standard(setup):
@@ -72,7 +73,8 @@ def run(setup):
                                                 setup.symbols + 2, rng)
         kinds = ["data"] * len(transmitted)
         starts = np.arange(len(transmitted)) * standard.symbol_samples
-        rx = receiver.DvbtReceiver(setup.constellation, setup.rate, residual_smoothing=setup.smoothing)
+        rx = receiver.DvbtReceiver(setup.constellation, setup.rate, residual_smoothing=setup.smoothing,
+                                   encoder_restart=setup.encoder_restart)
         correlation_lags = lags
     else:
         donor, transmitted = signals.dab_donor(standard, setup.data_symbols, rng, setup.frames)

@@ -129,7 +129,7 @@ class DvbtReceiver:
     per-lag correlation of every adaptation symbol."""
 
     def __init__(self, constellation, rate, depth=fec.DEPTH, block=fec.BLOCK,
-                 residual_smoothing=None, grid_scale=4.0):
+                 residual_smoothing=None, grid_scale=4.0, encoder_restart=False):
         self.constellation = constellation
         self.rate          = rate
         self.bits_per_cell = dvbt.BITS_PER_CELL[constellation]
@@ -138,6 +138,7 @@ class DvbtReceiver:
         self.grid          = np.zeros(dvbt.CARRIERS // GRID_SPACING + 1, dtype=complex)
         self.grid_scale    = grid_scale
         self.smoothing     = residual_smoothing
+        self.restart       = encoder_restart
 
     def _store_grid(self, carriers, estimates):
         self.grid[carriers // GRID_SPACING] = _channel_word(estimates, self.grid_scale)
@@ -166,7 +167,10 @@ class DvbtReceiver:
         soft_x, soft_y = fec.depuncture(coded_soft, self.rate)
         bits = self.decoder.decode(soft_x, soft_y)[0]
 
-        # Regeneration
+        # Regeneration. The chip's re-encoder starts every symbol from the zero
+        # state, which encoder_restart copies.
+        if self.restart:
+            self.history = np.zeros(6, dtype=np.uint8)
         x_bits, y_bits, self.history = fec.encode(bits, self.history)
         coded = fec.puncture(x_bits, y_bits, self.rate)
         words = dvbt.symbol_interleave(dvbt.bit_interleave(coded, self.bits_per_cell), symbol)
@@ -203,6 +207,19 @@ class DvbtReceiver:
                                                     shifts=transform.INVERSE_SHIFTS)
         power = np.mean(np.abs(residual[result["data"]]) ** 2)
         return out_real + 1j * out_imag, power
+
+
+def residual_register(residual):
+    """RESIDUAL_POWER as the residual pass sums it: each part of the residual,
+    on the chip's spectrum scale, gives the power input p = min(255,
+    floor(3 abs(E) / 32)), and the register holds the sum of p^2 + p over
+    both parts of the counted carriers, shifted right by 4."""
+    chip = CHIP_SPECTRUM_SCALE * np.asarray(residual)
+    total = 0
+    for part in (chip.real, chip.imag):
+        power_input = np.minimum(255, np.floor(3 * np.abs(part) / 32)).astype(np.int64)
+        total += int(np.sum(power_input * power_input + power_input))
+    return total >> 4
 
 
 # ------------------------------------------------------------------------------

@@ -46,10 +46,13 @@ module richmond_tb;
   // ===========================================================================
   localparam real LATENCY_LIMIT_NS       = 3000.0;
   localparam int  SYMBOL_CYCLES_LIMIT    = 24578;
+  localparam int  LAST_SOFT_64QAM_R78    = 22304;
+  localparam int  LAST_SOFT_QPSK_R12     = 15257;
   localparam real RST_MIN_NS             = 1000.0;
   localparam real FIRST_FRAME_NS         = 100.0;
   localparam real GAIN_TOLERANCE         = 0.029;    // 0.25 dB
   localparam real IMAGE_LIMIT            = 0.01;     // -40 dB
+  localparam real OFFSET_LIMIT           = 0.25;     // LSB at the DAC pins
 
   // ===========================================================================
   // Pins
@@ -334,6 +337,7 @@ module richmond_tb;
   // The tone's phase reference is the DCO edge of its first sample, so the
   // ADC must run without a stop while a tone is measured.
   realtime tone_origin_time;
+  realtime case_time;
 
   task automatic case_start(input bit loop);
     real symbols;
@@ -349,6 +353,8 @@ module richmond_tb;
     case_loop   = loop;
     case_origin = adc_index + 1;
     case_on     = 1'b1;
+    wait (adc_index > case_origin);
+    case_time = adc.edge_time(case_origin);
   endtask
 
   task automatic tone_start(input real amplitude, input real step);
@@ -418,7 +424,8 @@ module richmond_tb;
     note($sformatf("stimulus %s, %0d ADC samples", path, count));
   endtask
 
-  real expected_value [string];
+  real   expected_value [string];
+  string expected_text [string];
 
   task automatic load_expected(input string name);
     int    file;
@@ -446,6 +453,7 @@ module richmond_tb;
       if (status != 2) begin
         continue;
       end
+      expected_text[key] = line.substr(key.len(), line.len() - 1);
       if (rest.len() > 2 && rest.substr(0, 1) == "0x") begin
         expected_value[key] = real'(rest.substr(2, rest.len() - 1).atohex());
       end else if ($sscanf(rest, "%f", value) == 1) begin
@@ -460,6 +468,31 @@ module richmond_tb;
       fail($sformatf("case parameter %s missing", key));
     end
     value = expected_value[key];
+  endtask
+
+  // Whole numbers of a parameter that holds a list
+  task automatic get_expected_list(input string key, output int values [$]);
+    string text;
+    string word;
+    values.delete();
+    if (!expected_text.exists(key)) begin
+      fail($sformatf("case parameter %s missing", key));
+    end
+    text = {expected_text[key], " "};
+    word = "";
+    for (int index = 0; index < text.len(); index++) begin
+      if (text[index] inside {" ", "\t", "\n", "\r"}) begin
+        if (word.len() != 0) begin
+          values.push_back(word.atoi());
+        end
+        word = "";
+      end else begin
+        word = {word, string'(text[index])};
+      end
+    end
+    if (values.size() == 0) begin
+      fail($sformatf("case parameter %s holds no values", key));
+    end
   endtask
 
   // ===========================================================================
@@ -571,6 +604,8 @@ module richmond_tb;
   real tone_delay_ns;
   real tone_gain;
   real tone_image;
+  real tone_offset_i;
+  real tone_offset_q;
 
   // One impulse, I and Q of opposite sign and different size, so a swap or
   // an inversion of the DAC words shows. Returns the latency in ns.
@@ -670,6 +705,8 @@ module richmond_tb;
     sum_q = 0.0;
     image_i = 0.0;
     image_q = 0.0;
+    tone_offset_i = 0.0;
+    tone_offset_q = 0.0;
     for (longint m = first; m < first + TONE_SAMPLES; m++) begin
       angle = 2.0 * 3.141592653589793 * frequency * (dac.time_at(m) - origin);
       out_i = dac.i_at(m);
@@ -678,6 +715,8 @@ module richmond_tb;
       sum_q   += out_q * $cos(angle) - out_i * $sin(angle);
       image_i += out_i * $cos(angle) - out_q * $sin(angle);
       image_q += out_q * $cos(angle) + out_i * $sin(angle);
+      tone_offset_i += out_i / TONE_SAMPLES;
+      tone_offset_q += out_q / TONE_SAMPLES;
     end
 
     tone_gain  = $sqrt(sum_i ** 2 + sum_q ** 2) / TONE_SAMPLES / tone_amplitude;
@@ -696,7 +735,8 @@ module richmond_tb;
   // Tone through the path at a transmit gain, checked for gain and image
   task automatic check_tone(input real gain, input real reference_ns, input string what);
     measure_tone(reference_ns);
-    note($sformatf("%s: tone gain %0.4f, image %0.5f, delay %0.2f ns", what, tone_gain, tone_image, tone_delay_ns));
+    note($sformatf("%s: tone gain %0.4f, image %0.5f, delay %0.2f ns, offset %0.3f,%0.3f LSB",
+                   what, tone_gain, tone_image, tone_delay_ns, tone_offset_i, tone_offset_q));
     if (gain == 0.0) begin
       if (tone_gain * tone_amplitude > 1.0) begin
         fail($sformatf("%s: muted path passes the tone at gain %0.4f", what, tone_gain));
@@ -708,6 +748,11 @@ module richmond_tb;
     end
     if (tone_image > IMAGE_LIMIT) begin
       fail($sformatf("%s: image at the negative frequency is %0.4f of the tone, I and Q swapped or inverted", what, tone_image));
+    end
+    if (tone_offset_i > OFFSET_LIMIT || tone_offset_i < -OFFSET_LIMIT ||
+        tone_offset_q > OFFSET_LIMIT || tone_offset_q < -OFFSET_LIMIT) begin
+      fail($sformatf("%s: DAC offset %0.3f,%0.3f LSB over whole tone periods, limit %0.2f LSB",
+                     what, tone_offset_i, tone_offset_q, OFFSET_LIMIT));
     end
   endtask
 
@@ -861,6 +906,7 @@ module richmond_tb;
     write_register(MODE, mode_word);
     write_register(CANCEL, cancel_word);
     write_register(CTRL, 32'h0);
+    check_afc_start();
     wait_rearm();
     if (irq_n !== 1'b1) begin
       fail("irq_n low with IRQ_ENABLE clear");
@@ -1247,6 +1293,7 @@ module richmond_tb;
   int          commit_limit;
   bit          commit_held;
   int          commit_move;
+  int          residual_model [$];
 
   // The path is measured with DC removal off, because its rounding leaves a
   // one-LSB tail after an impulse. MODE then takes the case's value, which
@@ -1262,6 +1309,7 @@ module richmond_tb;
     mode_word      = mode & ~32'h100;
     cancel_word    = cancel;
     commits        = 0;
+    residual_model.delete();
     residual_history.delete();
     commit_times.delete();
     tap_limit      = largest_step(cancel[11:8]);
@@ -1422,11 +1470,73 @@ module richmond_tb;
     end
   endtask
 
+  // RESIDUAL_POWER against the reference model's value for its symbol. The
+  // update of symbol n commits at the boundary that ends symbol n + 2, and
+  // the poll that sees it comes within the next symbol period, so the poll
+  // must not fall within a tenth of a period of a symbol end at the ADC pins.
+  localparam real RESIDUAL_LOW  = 0.8;
+  localparam real RESIDUAL_HIGH = 1.25;
+
+  task automatic check_residual(input logic [31:0] residual, input realtime seen);
+    real periods;
+    real fraction;
+    real ratio;
+    int  symbol;
+    int  expected;
+
+    periods  = (seen - case_time) / case_symbol_ns;
+    fraction = periods - $floor(periods);
+    symbol   = int'($floor(periods)) - 3;
+    if (fraction < 0.1 || fraction > 0.9 || symbol < 4) begin
+      fail($sformatf("tap commit seen %0.2f symbol periods into the case, its symbol cannot be named", periods));
+    end
+    expected = residual_model[symbol % residual_model.size()];
+    ratio    = real'(residual) / real'(expected);
+    note($sformatf("RESIDUAL_POWER of symbol %0d is %0.3f of the model's %0d", symbol, ratio, expected));
+    if (ratio < RESIDUAL_LOW || ratio > RESIDUAL_HIGH) begin
+      fail_later($sformatf("RESIDUAL_POWER %0d of symbol %0d is %0.3f of the model's %0d, limits %0.2f to %0.2f",
+                           residual, symbol, ratio, expected, RESIDUAL_LOW, RESIDUAL_HIGH));
+    end
+  endtask
+
+  // FREQUENCY_ERROR read back to back until a given time. The CORDIC writes
+  // it once per symbol, so two changes less than half a symbol period apart
+  // fail the run.
+  localparam real READ_FRAME_NS = 5100.0;
+
+  logic [31:0] error_last;
+  realtime     error_change_time;
+  bit          error_seen;
+
+  task automatic watch_frequency_error(input realtime end_time);
+    logic [31:0] value;
+    while ($realtime + READ_FRAME_NS < end_time) begin
+      read_register(FREQUENCY_ERROR, value);
+      if (value[31:16] != 0) begin
+        fail($sformatf("FREQUENCY_ERROR bits 31:16 set (0x%08h)", value));
+      end
+      if (error_seen && value != error_last) begin
+        if (error_change_time > 0.0 && $realtime - error_change_time < case_symbol_ns / 2.0) begin
+          fail_later($sformatf("FREQUENCY_ERROR went to %0d %0.1f us after its previous change, twice in one symbol period",
+                               $signed(value[15:0]), ($realtime - error_change_time) / 1000.0));
+        end
+        error_change_time = $realtime;
+      end
+      error_last = value;
+      error_seen = 1'b1;
+    end
+    if (end_time > $realtime) begin
+      #(end_time - $realtime);
+    end
+  endtask
+
   // One status poll per symbol period. Returns the events seen.
   task automatic poll_symbol(input bit need_lock, input bit monitor_taps, output logic [31:0] events);
     logic [31:0] status;
     logic [31:0] residual;
+    realtime     seen;
 
+    seen = $realtime;
     read_register(EVENTS, events);
     if ((events & UNLOCK) != 0) begin
       fail("EVENTS.UNLOCK while receiving the case");
@@ -1447,6 +1557,9 @@ module richmond_tb;
       read_register(RESIDUAL_POWER, residual);
       residual_history.push_back(residual);
       note($sformatf("tap commit %0d, RESIDUAL_POWER %0d", commits, residual));
+      if (residual_model.size() != 0) begin
+        check_residual(residual, seen);
+      end
       if (monitor_taps) begin
         check_taps();
       end
@@ -1454,7 +1567,7 @@ module richmond_tb;
   endtask
 
   // SYMBOL_CYCLES and SYMBOL_COUNT at the end of a reception run
-  task automatic check_schedule(input string figure, input int limit);
+  task automatic check_schedule(input string figure, input int limit, input int shortest);
     logic [31:0] cycles;
     logic [31:0] count;
     real         elapsed;
@@ -1477,6 +1590,9 @@ module richmond_tb;
     if (busiest > limit) begin
       fail($sformatf("busiest symbol period %0d cycles, limit %0d", busiest, limit));
     end
+    if (cycles[15:0] < shortest) begin
+      fail($sformatf("SYMBOL_CYCLES last %0d, below the last soft value at %0d cycles", cycles[15:0], shortest));
+    end
 
     read_register(SYMBOL_COUNT, count);
     elapsed = ($realtime - lock_time) / case_symbol_ns;
@@ -1484,6 +1600,42 @@ module richmond_tb;
                    count[15:0], elapsed, lock_count));
     if (count[15:0] - lock_count > elapsed + 1.0 || count[15:0] - lock_count < elapsed - 1.0) begin
       fail($sformatf("SYMBOL_COUNT rose by %0d in %0.2f symbol periods", count[15:0] - lock_count, elapsed));
+    end
+  endtask
+
+  // First afc_out bit after CTRL.CORE_RESET clears, with FREQUENCY_ERROR at 0.
+  // The write takes effect 2 or 3 core_clk cycles after edge 40 of its frame,
+  // the datapath reset is released two cycles later, and the modulator then
+  // updates every 16 cycles. An error of 0 gives a carry on the second
+  // update, so afc_out rises 35 to 37 periods after edge 40.
+  localparam real AFC_FIRST_EARLY = 35.0;
+  localparam real AFC_FIRST_LATE  = 37.0;
+
+  task automatic check_afc_start();
+    realtime edge_time;
+    realtime clock_time;
+    realtime rise_time;
+    real     periods;
+
+    edge_time = spi.last_rise_time;
+    rise_time = 0.0;
+    repeat (2 * int'(AFC_FIRST_LATE)) begin
+      @(posedge core_clk);
+      clock_time = $realtime;
+      #(0.1);
+      if (afc_out === 1'b1) begin
+        rise_time = clock_time;
+        break;
+      end
+    end
+    if (rise_time == 0.0) begin
+      fail("afc_out did not rise after the CTRL write released CORE_RESET");
+    end
+    periods = (rise_time - edge_time) / core_period_ns;
+    note($sformatf("afc_out first rose %0.2f core_clk periods after the write released CORE_RESET", periods));
+    if (periods <= AFC_FIRST_EARLY || periods > AFC_FIRST_LATE) begin
+      fail($sformatf("afc_out first rose %0.2f core_clk periods after edge 40 of the CTRL write, expected %0.0f to %0.0f",
+                     periods, AFC_FIRST_EARLY, AFC_FIRST_LATE));
     end
   endtask
 
@@ -1540,6 +1692,7 @@ module richmond_tb;
     setup_case("dvbt_64qam_r78_g8", 1'b0, 32'(int'(mode)) | 32'h200, 32'h0000021E);
     check_repeat_path(1'b1);
     apply_case_mode(32'(int'(mode)) | 32'h200);
+    get_expected_list("model_residual_power", residual_model);
 
     write_register(TX_GAIN, GAIN_UNITY);
     case_start(1'b1);
@@ -1548,9 +1701,7 @@ module richmond_tb;
     next_poll = lock_time;
     for (int symbol = 0; symbol < 16 && commits < 3; symbol++) begin
       next_poll += case_symbol_ns;
-      if (next_poll > $realtime) begin
-        #(next_poll - $realtime);
-      end
+      watch_frequency_error(next_poll);
       poll_symbol(1'b1, 1'b1, events);
     end
     if (commits < 3) begin
@@ -1560,7 +1711,7 @@ module richmond_tb;
       fail("RESIDUAL_POWER is 0 after a DVB-T tap update");
     end
     check_afc(16 * 1024);
-    check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT);
+    check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT, LAST_SOFT_64QAM_R78);
     if (clipped != 0) begin
       fail($sformatf("%0d ADC samples clipped", clipped));
     end
@@ -1582,6 +1733,7 @@ module richmond_tb;
     get_expected("mode_register", mode);
     setup_case("dvbt_qpsk_r12_g32", 1'b0, 32'(int'(mode)) | 32'h200, 32'h0000021E);
     apply_case_mode(32'(int'(mode)) | 32'h200);
+    get_expected_list("model_residual_power", residual_model);
     write_register(TX_GAIN, GAIN_UNITY);
     case_start(1'b1);
     wait_case_lock(8.0);
@@ -1589,7 +1741,7 @@ module richmond_tb;
     next_poll = lock_time;
     for (int symbol = 0; symbol < 16 && commits < 1; symbol++) begin
       next_poll += case_symbol_ns;
-      #(next_poll - $realtime);
+      watch_frequency_error(next_poll);
       poll_symbol(1'b1, 1'b0, events);
     end
     if (commits < 1) begin
@@ -1598,7 +1750,7 @@ module richmond_tb;
     next_poll += case_symbol_ns;
     #(next_poll - $realtime);
     poll_symbol(1'b1, 1'b0, events);
-    check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT);
+    check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT, LAST_SOFT_QPSK_R12);
     pass();
   endtask
 
@@ -1627,7 +1779,6 @@ module richmond_tb;
     real         mode;
     logic [31:0] events;
     logic [31:0] residual;
-    realtime     case_time;
     realtime     next_poll;
 
     watchdog(14000.0);
@@ -1641,8 +1792,6 @@ module richmond_tb;
     write_register(TX_GAIN, GAIN_UNITY);
 
     case_start(1'b0);
-    wait (adc_index > case_origin);
-    case_time = adc.edge_time(case_origin);
     wait_case_lock(6.0);
 
     next_poll = lock_time;
@@ -1664,7 +1813,7 @@ module richmond_tb;
     if (residual != 0) begin
       fail($sformatf("RESIDUAL_POWER is %0d in DAB", residual));
     end
-    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES);
+    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES, 0);
     pass();
   endtask
 
@@ -1694,6 +1843,7 @@ module richmond_tb;
   localparam int  FEEDBACK_STEP    = 278;
   localparam real STEP_TOLERANCE   = 0.4;
   localparam real CANCELLER_NS     = 109.375;
+  localparam real RISING_HIGH      = 1.5;
 
   // Largest tap as read by the last tap check
   task automatic largest_tap(output int index, output int value_i);
@@ -1725,10 +1875,16 @@ module richmond_tb;
     logic [31:0] events;
     realtime     next_poll;
     realtime     full_time;
+    real         rising;
+    real         settled;
+    real         ratio;
+    logic [31:0] residual;
 
     watchdog(11000.0);
     load_expected("dvbt_64qam_r78_g8");
     get_expected("mode_register", mode);
+    get_expected("model_feedback_rising", rising);
+    get_expected("model_feedback_settled", settled);
     setup_case("dvbt_64qam_r78_g8", 1'b0, 32'(int'(mode)) | 32'h200, 32'h00000F00 | FEEDBACK_BULK);
     write_register(TX_GAIN, GAIN_UNITY);
     #(SETTLE_NS);
@@ -1760,7 +1916,7 @@ module richmond_tb;
     next_poll    = lock_time;
     for (int symbol = 0; symbol < 36; symbol++) begin
       next_poll += case_symbol_ns;
-      #(next_poll - $realtime);
+      watch_frequency_error(next_poll);
       if (gain < 256) begin
         gain += 128;
         write_register(TX_GAIN, 32'(gain));
@@ -1777,6 +1933,21 @@ module richmond_tb;
         baseline = commits - 1;
         write_cancel(FEEDBACK_BULK);
         note($sformatf("reference RESIDUAL_POWER %0d, MU set to 0", residual_history[baseline]));
+        ratio = real'(residual_history[baseline]) / settled;
+        note($sformatf("reference RESIDUAL_POWER is %0.3f of the model's settled %0.0f", ratio, settled));
+        if (ratio < RESIDUAL_LOW || ratio > RESIDUAL_HIGH) begin
+          fail_later($sformatf("reference RESIDUAL_POWER %0d is %0.3f of the model's settled %0.0f, limits %0.2f to %0.2f",
+                               residual_history[baseline], ratio, settled, RESIDUAL_LOW, RESIDUAL_HIGH));
+        end
+      end
+
+      // Taps at zero while TX_GAIN rises and settles
+      if ((events & TAP_COMMIT) != 0 && (baseline < 0 || baseline == commits - 1)) begin
+        residual = residual_history[commits - 1];
+        if (real'(residual) > RISING_HIGH * rising) begin
+          fail_later($sformatf("RESIDUAL_POWER %0d at update %0d with the taps at zero, above %0.1f times the model's %0.0f",
+                               residual, commits, RISING_HIGH, rising));
+        end
       end
       if ((events & TAP_COMMIT) != 0) begin
         check_taps();

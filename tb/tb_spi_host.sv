@@ -20,8 +20,11 @@ module tb_spi_host (
   localparam real LAUNCH_NS      = 35.0;
   localparam int  WRITE_CLOCKS   = 40;
   localparam int  READ_CLOCKS    = 48;
+  localparam int  MISO_CS_CLOCKS = 8;
 
   realtime cs_rise_time;
+  realtime cs_fall_time;
+  realtime last_rise_time;
   bit      armed;
 
   initial begin
@@ -29,8 +32,24 @@ module tb_spi_host (
     spi_cs_n       = 1'b1;
     spi_mosi       = 1'b0;
     cs_rise_time   = 0.0;
+    cs_fall_time   = 0.0;
+    last_rise_time = 0.0;
     armed          = 1'b0;
   end
+
+  // ---------------------------------------------------------------------------
+  // MISO sample
+  // ---------------------------------------------------------------------------
+  // The functional constraints give the path from spi_cs_n to spi_miso a
+  // multicycle of eight spi_sck periods, because the pad enable follows
+  // spi_cs_n directly. Every sample of MISO must therefore come at least
+  // eight periods after spi_cs_n fell.
+  task automatic sample_miso(output logic value);
+    cs_to_miso_multicycle : assert ($realtime - cs_fall_time >= MISO_CS_CLOCKS * SCK_PERIOD_NS)
+      else richmond_tb.fail($sformatf("spi_miso sampled %0.1f ns after spi_cs_n fell, under %0d spi_sck periods",
+                                      $realtime - cs_fall_time, MISO_CS_CLOCKS));
+    value = spi_miso;
+  endtask
 
   // ---------------------------------------------------------------------------
   // MISO released while spi_cs_n is high
@@ -69,6 +88,7 @@ module tb_spi_host (
   );
     logic [39:0] out_bits;
     logic        is_read;
+    logic        miso;
     realtime     start;
 
     out_bits  = {command, write_data};
@@ -84,13 +104,15 @@ module tb_spi_host (
     end
 
     // Select and first bit
-    start    = $realtime;
-    spi_cs_n = 1'b0;
-    spi_mosi = out_bits[39];
+    start        = $realtime;
+    cs_fall_time = $realtime;
+    spi_cs_n     = 1'b0;
+    spi_mosi     = out_bits[39];
     #(LEAD_NS);
 
     for (int edge_number = 1; edge_number <= clocks; edge_number++) begin
       spi_sck        = 1'b1;
+      last_rise_time = $realtime;
       #(SCK_PERIOD_NS / 2.0);
       spi_sck = 1'b0;
 
@@ -106,11 +128,14 @@ module tb_spi_host (
       end
 
       // MISO as the host sees it 35 ns after the launching edge
-      if (is_read && edge_number >= 8 && edge_number < 16 && spi_miso !== 1'b0) begin
-        richmond_tb.fail($sformatf("spi_miso not low in turnaround clock %0d", edge_number + 1));
-      end
-      if (is_read && edge_number >= 16 && edge_number < READ_CLOCKS) begin
-        read_data[31 - (edge_number - 16)] = spi_miso;
+      if (is_read && edge_number >= 8 && edge_number < READ_CLOCKS) begin
+        sample_miso(miso);
+        if (edge_number < 16 && miso !== 1'b0) begin
+          richmond_tb.fail($sformatf("spi_miso not low in turnaround clock %0d", edge_number + 1));
+        end
+        if (edge_number >= 16) begin
+          read_data[31 - (edge_number - 16)] = miso;
+        end
       end
       #(SCK_PERIOD_NS / 2.0 - LAUNCH_NS);
     end

@@ -34,7 +34,7 @@ this README.
 | Busiest symbol | 24,578 cycles | 22,910 cycles | bench, test=workload |
 | Bench runs passing | 11 of 11 | 11 of 11 | signoff --only bench |
 | Line and branch coverage | 90%, 90% | 97.9%, 95.9%, no exclusion | signoff --only coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 12 of 30, 16 of 20 | signoff --only mutants |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 21 of 30, 18 of 20 | signoff --only mutants |
 | Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 89,610 | flow synthesis, run S2 |
 | Starting utilization, square outline | 52% | 51.4%, core 2,540.16 um square, die 3,251 um | floorplan, run P7 |
 | core_clk setup after placement, slow corner | -0.47 ns | -0.001 ns (shift mode 8.029 ns) | place, run P7 |
@@ -57,8 +57,8 @@ What is closed and what is open, by work item:
 | Specification, interface, integration notes, review table | Written (doc/) |
 | Reference model and test vectors | Written; 19 self-checks pass |
 | RTL of every unit at full size, TAPS = 8 | Frozen at tag `rtl-freeze` |
-| Self-checking testbench, 11 runs | All pass |
-| Coverage and mutants in CI | In CI; coverage passes, mutants miss (tb/pending) |
+| Self-checking testbench, 11 runs | All pass; RESIDUAL_POWER, DAC offset, FREQUENCY_ERROR and afc_out checked against the model and the specification |
+| Coverage and mutants in CI | In CI; coverage passes, mutants miss (signoff/pending) |
 | Constraints for func and shift, crossing entries | Written; the crossings check passes on R1's netlist |
 | Flow through placement with scan stitching | Runs on the floorplan of doc/floorplan.rst |
 | Clock trees | Own trunk and stock tree both run; neither meets skew, the stock tree misses insertion by 18 ps |
@@ -95,7 +95,7 @@ flow through global placement with the macro, supply, constraint (`signoff
 run --early`), floorplan and scan checks, the four-state reset simulation and
 the scan flush of the placed netlist. Each own check also runs on a bad input
 that it must reject. It ends with a line `ci: N passed, N failed`. A miss that
-stands in tb/pending or signoff/pending leaves the sign-off verdict OPEN, which
+stands in signoff/pending leaves the sign-off verdict OPEN, which
 CI accepts.
 
 ## Layout
@@ -103,11 +103,11 @@ CI accepts.
 | Path | Content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; richmond_chip is the top |
-| tb/ | Chip testbench; tb/pending lists its misses |
+| tb/ | Chip testbench |
 | model/ | Reference model and vector generator (`make model`, `make vectors`) |
 | tests/cases/ | Stimulus files written by the model; floorplan_bad for the check |
 | flow/ | Constraints, flow settings, hooks and the floorplan generator |
-| signoff/ | Sign-off configuration and the locked limits |
+| signoff/ | Sign-off configuration, the locked limits and the list of open items (pending) |
 | scripts/ | CI driver, floorplan, signal-layer and lane checks, reset and scan simulations, seal ring and fill, layout picture |
 | doc/ | Specification, interface, integration notes, floorplan, verification, review, model |
 | runs/ | Run table and run records |
