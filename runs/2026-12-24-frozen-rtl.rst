@@ -182,17 +182,25 @@ scan_clk skew, slow, ns                   not read   1.384      0.927
 4 Other Checks on R1
 ====================
 
-The sign-off decks on R1 (``--only drc,lvs,ir,routing``) gave the following
-lines. DRC had not ended when this record was written.
+The sign-off decks on R1 (``--only drc,lvs,ir,routing``, on R1's GDS without
+seal ring and fill) gave the following lines.
 
 ::
 
+    ERROR drc          2 of 3 items passed, 11550 s
+            error run: klayout had not finished after 180 minutes (patience = 3
+            triples every time-out); see .../drc/extra4.log
     FAIL  routing      5 of 6 items passed, 736 s
             fail top_layer: 53 nets above Metal5: adc_d[0] on TopMetal2 at 105.000 1901.000 um, ...
     PASS  ir           2 of 2 items passed, 1232 s
     PASS  lvs          26 of 26 items passed, 1519 s
 
-The 53 nets are the ports, each a bond pad on TopMetal2. The own check
+The deck that did not end holds only the kit's latch-up rules LU.c and LU.c1,
+run flat on one thread. The deck's other parts ended: the front end and the
+wells found nothing, and the back end marked Pad.fR (recommended metal exit
+length at the pads, 1,152 markers) and TM2.bR (1). The density part marked
+the unfilled chip. The 53 nets of the routing check are the ports, each a
+bond pad on TopMetal2. The own check
 ``make signal-layers`` reads every wire and via of every signal net of R1
 and finds none above Metal5, and passes the 53 port pins as bond pads; with
 Metal4 as the top layer it fails on the Metal5 wiring, as it must. The

@@ -46,6 +46,7 @@ this README.
 | Detailed routing violations | 0 | 0 | route, run R1 (RTL before the freeze) |
 | Setup on extracted parasitics, slow | 0 ns | -4.40 ns; recovery -2.03 ns | sign-off on R1 |
 | LVS, static IR drop (3%) | clean | pass, pass | sign-off on R1 |
+| DRC | clean | did not end: the kit's latch-up rules, run flat on one thread, passed the 180 min time-out; Pad.fR and TM2.bR marked at the pads | sign-off on R1 (no seal ring, no fill) |
 | Density after seal ring and fill | kit's deck | passes, no marker; Metal2 35.55% against 35% (F0 with the kit's metal fill alone: 26.9%) | make density on R1, run F1 |
 | DAC clock-to-out spread, extracted, slow | 1.0 ns | 1.293 ns (every lane keeps its window) | make lane-table on R1 |
 | Four-state reset check, scan flush of 8 chains | no unknown output, every chain returns | pass, pass | make xcheck, make scan-flush |
