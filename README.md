@@ -25,7 +25,7 @@ ends with a few overflowing edges at the channel mouths after an hour of
 extra iterations (G5), and the runs that accept them (G6, G7) had not ended
 when these figures were taken. The only routed chip is run R1, of the RTL
 before the freeze (commit c4f45a6). The figures below come from the runs
-named in their rows (runs/), as of commit 36f2bdf and the commit that carries
+named in their rows (runs/), as of commit fe08d24 and the commits that carry
 this README.
 
 | Target | Limit | Measured | Run |
