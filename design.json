@@ -98,6 +98,7 @@
    "+test=workload",
    "+test=dab",
    "+test=guard32",
+   "+test=rate56",
    "+test=feedback",
    "+test=resets",
    "+test=resets +standard=dab",

@@ -589,6 +589,7 @@ symbol can be found by its drop in power, and the frame follows.
 Name                    Content                                                Lines     Bytes
 ======================= ====================================================== ========= =========
 ``dvbt_64qam_r78_g8``   DVB-T 2k, 64-QAM rate 7/8, guard 1/8, 8 symbols        73,728    516,339
+``dvbt_64qam_r56_g8``   DVB-T 2k, 64-QAM rate 5/6, guard 1/8, 8 symbols        73,728    516,339
 ``dvbt_qpsk_r12_g32``   DVB-T 2k, QPSK rate 1/2, guard 1/32, 6 symbols         50,688    355,059
 ``dab_mode1``           DAB Mode I, 1 lead-in symbol, null, phase reference,   71,872    503,339
                         4 data symbols

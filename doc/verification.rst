@@ -95,7 +95,10 @@ The DVB-T and DAB cases come from the reference model (Reference Model,
 section 7). A DVB-T case that a run needs for longer than the file is looped
 over a whole number of 4-symbol groups, so the scattered-pilot phase and the
 interleaver parity continue without a break. The DAB case is played once and
-followed by zero words.
+followed by zero words. The cases are DVB-T 64-QAM rate 7/8 guard 1/8,
+64-QAM rate 5/6 guard 1/8, QPSK rate 1/2 guard 1/32 and DAB Mode I, all at
+-12 dBFS and 30 dB SNR. A run can scale a case by a level factor before the
+sum is rounded, which the rate56 run uses for a level rise after lock.
 
 3 Measurements
 ==============
@@ -170,6 +173,13 @@ afc_out first rise after           35 to 37 core_clk  Design Spec. 9.7.5 and 9.7
 CORE_RESET clears                  periods after      section 3.6
                                    edge 40
 MISO sample after spi_cs_n falls   At least 800 ns    Functional constraints, multicycle
+DAC samples in the feedback run    Equal to the       Design Spec., Repeat Path 3 to 8,
+                                   repeat path model  section 3.7
+Last SYMBOL_CYCLES, 64-QAM 5/6     At least 21,150    Design Spec., Demodulator 5.1 and
+                                                      section 3.4, section 3.8
+RESIDUAL_POWER after a level rise  0.8 to 1.25 times  Reference Model 7.4, section 3.8
+                                   the model times
+                                   the power ratio
 ================================== ================== ===================================
 
 3.4 Tap values
@@ -255,6 +265,50 @@ every 16 cycles, and an error of 0 first gives a carry on the second update,
 so afc_out must first rise 35 to 37 core_clk periods after edge 40. It rose
 after 36.26 periods.
 
+3.7 Repeat path model
+---------------------
+
+The feedback run checks the DVB-T repeat path bit for bit. The testbench
+records every ADC sample that it sends from the start of the case, while the
+ADC port still holds its DC state at 0, and computes the path of the Design
+Specification (Repeat Path, sections 3 to 8) from them: DC removal, the 7-tap
+and 27-tap decimators, the canceller with BULK_DELAY 30 and the taps read
+from TAP_VALUE, the transmit gain, the 27-tap interpolator and the words of
+the DAC port. The feedback through the DAC pins needs no model, because it is
+part of the recorded ADC samples.
+
+After every tap commit seen with TX_GAIN at 256, the model runs over 1,200
+canceller samples (131 us), all between that commit and the next. Its
+transmitted history starts at zero, and the first 400 samples only settle it,
+because a history error passes on at about a tenth of its size per loop delay.
+The 3,200 DAC samples of the other 800 are compared with the DAC pins. The
+decimation phase (one of four ADC samples) and the DAC offset are not known
+to the testbench, so every phase and every offset within 48 DAC samples of
+the measured latency is tried, and the check passes when one of them matches
+every sample. The four checks at MU 15 see zero taps, and the four at MU 0
+see taps of up to 1,108 LSB.
+
+3.8 Level rise and label-write hold
+-----------------------------------
+
+The rate56 run plays the 64-QAM rate 5/6 case at half its level until lock
+and at 1.3 times its level after it. The gain exponent is set once, at lock,
+so after the rise the pilot estimates stand at about 2.6 times their nominal
+size, and the largest parts reach the saturation of the 10-bit channel
+memory entry at 511 LSB. RESIDUAL_POWER is then held to the Reference Model's
+value for its symbol times 1.69, the power ratio, with the limits of section
+3.5. The first symbol judged has a pilot grid of four symbols after the rise,
+and so has the even symbol before it, whose path metrics its decoding starts
+from. A rise to 1.4 times the level takes the unmutated design to 1.75 times
+the model, so 1.3 is close to the largest rise that stays inside the limits.
+
+At rate 5/6 a label write can meet a data-pass read on the same buffer word
+(Design Specification, section 8), which holds the label write and fills the
+writer's second register. The last soft value cannot leave before the pilot
+pass ends (12,078 cycles, Demodulator section 5.1) plus one cycle for each of
+the 9,072 coded bits of a 64-QAM symbol (section 3.4), so the last
+SYMBOL_CYCLES must be at least 21,150.
+
 4 Runs
 ======
 
@@ -282,6 +336,10 @@ test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap co
                           looped                                against the model; FREQUENCY_ERROR once
                                                                 per symbol; SYMBOL_CYCLES within the
                                                                 shortest symbol; SYMBOL_COUNT
+test=rate56               DVB-T 64-QAM rate 5/6 guard 1/8,      Lock; tap moves; RESIDUAL_POWER after the  symbol_cycles
+                          looped, at level 0.5 until lock and   rise against the model; FREQUENCY_ERROR
+                          1.3 after it                          once per symbol; last SYMBOL_CYCLES at
+                                                                least 21,150; SYMBOL_COUNT
 test=feedback             DVB-T 64-QAM with the DAC fed back    Taps held at MU 15; RESIDUAL_POWER with    None
                           at gain 0.3, TX_GAIN ramped from      the taps at zero against the model; tap
                           mute, MU 15 then 0                    moves and the size of the step at MU 0;
@@ -289,7 +347,8 @@ test=feedback             DVB-T 64-QAM with the DAC fed back    Taps held at MU 
                                                                 after the reference; largest tap at the
                                                                 loop delay; lock held; FREQUENCY_ERROR
                                                                 once per symbol; DAC level within 6 dB
-                                                                of the donor
+                                                                of the donor; DAC samples against the
+                                                                repeat path model after every commit
 test=resets               DVB-T tone traffic; each reset alone, Events, irq_n, TX_GAIN and MUTED; quiet    None
 test=resets,standard=dab  all soft resets, every reset          DAC pins in reset; first access after each
                           together from noise traffic           reset; gain and delay return
@@ -360,35 +419,45 @@ a positive I part.
 --------
 
 The results below are from the sign-off command's bench, coverage and mutants
-checks (``signoff run --only lock,design,bench,coverage,mutants``) on the RTL
-of this checkout, on a machine shared with other jobs. CPU times vary by about
-25% with the load. An earlier run of the same bench took 42.7 s in all at a
-load average of about 14, which the command notes as above 40 s without
-failing the bench.
+checks (``signoff run --only bench,coverage,mutants``, run mut_h_final) on the
+RTL of this checkout, on a machine shared with other jobs. CPU times vary by
+about 25% with the load, and more above a load average of 15, where this run
+was made. The same checks on the bench before the repeat path model and the
+rate56 run (run mut_h_base, at a lower load) took 29.1 s in all. The command
+notes a total above 40 s without failing the bench.
 
 ========================= ======== ======= ======================================================
 Run                       Result   CPU (s) Figures and notes
 ========================= ======== ======= ======================================================
-test=workload             Pass     5.1     repeat_latency_ns 2146.98, symbol_cycles 22,910;
+test=workload             Pass     9.2     repeat_latency_ns 2146.98, symbol_cycles 22,910;
                                            RESIDUAL_POWER 1.128, 1.111 and 0.942 of the model
-test=dab                  Pass     8.9     repeat_latency_ns 1955.35, dab_symbol_cycles 22,706
-test=guard32              Pass     4.2     symbol_cycles 22,706; RESIDUAL_POWER 17,073, 1.092
+test=dab                  Pass     7.6     repeat_latency_ns 1955.35, dab_symbol_cycles 22,706
+test=guard32              Pass     2.9     symbol_cycles 22,706; RESIDUAL_POWER 17,073, 1.092
                                            of the model
-test=feedback             Pass     9.2     RESIDUAL_POWER 189,734 then 135,996, reference 1.086
+test=rate56               Pass     4.4     Lock after 4.47 symbols; RESIDUAL_POWER of symbol 10
+                                           8,764, 1.150 of the model times 1.69; SYMBOL_CYCLES
+                                           last 22,706, largest 22,743; 8 ADC samples clipped
+test=feedback             Pass     11.7    RESIDUAL_POWER 189,734 then 135,996, reference 1.086
                                            of the model; largest tap 4 with I 1,108; largest
-                                           move at MU 0 280 LSB
+                                           move at MU 0 280 LSB; 3,200 DAC samples equal to the
+                                           repeat path model after each of the 8 commits
 test=resets               Pass     0.8
 test=resets,standard=dab  Pass     0.5
-test=reset_sweep          Pass     1.8
-test=reset_sweep,         Pass     1.9
+test=reset_sweep          Pass     3.1
+test=reset_sweep,         Pass     1.8
 standard=dab
 test=adc_stop             Pass     0.4
-test=adc_stop,            Pass     0.3
+test=adc_stop,            Pass     0.5
 standard=dab
-test=spi                  Pass     1.1     afc_out first rise 36.26 core_clk periods after
+test=spi                  Pass     1.1     afc_out first rose 36.26 core_clk periods after
                                            edge 40
-Total                              34.0
+Total                              44.0
 ========================= ======== ======= ======================================================
+
+The unchanged runs took up to 1.7 times their time in run mut_h_base, so
+most of the rise in the total is load. The new work is the rate56 run and the
+model in the feedback run. Run one after the other at the same load, from the
+two runs' own builds, the whole bench took 27.8 s before and 35.9 s after.
 
 In the feedback run the four updates at MU 15 leave every tap at zero. The
 updates at MU 0 then move tap 4, at the loop delay, by 278, 278, 280 and 272
@@ -398,37 +467,43 @@ against a bound of 512 LSB per update at MU 2.
 
 The mutants check runs with its own seed, which moves the adc_dco phase. The
 guard32 run then gives RESIDUAL_POWER 17,254 (1.104 of the model), and every
-other figure above is unchanged.
+other figure above is unchanged. The rate56 run gave the same RESIDUAL_POWER
+with seeds 1, 2 and 5.
 
 5.2 Coverage
 ------------
 
-The runs together reach 97.9% of the lines (3,737 of 3,819) and 95.9% of the
-branches (1,479 of 1,542), with no exclusion. The points not reached include
-the 16-QAM cases of the residual and position stages, tap saturation, the clip
-of the rotation operand and the clip of the DAC port.
+The runs together reach 98.7% of the lines (3,771 of 3,819) and 96.4% of the
+branches (1,487 of 1,542), with no exclusion (run mut_h_final). The points not
+reached include the 16-QAM cases of the residual and position stages, tap
+saturation, the clip of the rotation operand and the clip of the DAC port.
 
 5.3 Mutants
 -----------
 
-The mutant scores are listed below.
+The mutant scores of run mut_h_final are listed below.
 
 ========== ================ ======== ===========================================
 Draw       Caught           Bar      Result
 ========== ================ ======== ===========================================
-All        21 of 30         26       Fail, listed in ``signoff/pending``
+All        24 of 30         26       Fail, listed in ``signoff/pending``
 Control    18 of 20         14       Pass
 ========== ================ ======== ===========================================
 
-One more mutant of each draw was proved equivalent. The checks of sections
-3.2, 3.5 and 3.6 and the bound on the last SYMBOL_CYCLES caught the mutants
-listed below, which survived the earlier bench.
+One more mutant of each draw was proved equivalent. Run mut_h_base, on the
+bench without the checks of sections 3.7 and 3.8, caught 21 of 30 and 18 of
+20 of the same draw. The checks of sections 3.2, 3.5 to 3.8 and the bound on
+the last SYMBOL_CYCLES caught the mutants listed below, which survived an
+earlier bench.
 
 ====== ============================= ====================== ====================================
 Number Place                         Run                    Check that fails
 ====== ============================= ====================== ====================================
 3      demod_capture, CORDIC bit 3   guard32, workload,     FREQUENCY_ERROR changes twice in
                                      feedback               one symbol period
+9      canceller_mac, bit 0 of a     feedback               439 of 3,200 DAC samples differ
+       row of MAC 0                                         from the repeat path model after
+                                                            the first update at MU 0, by 1 LSB
 13     adc_port, rounding constant   adc_stop, workload,    DAC offset of Q -0.41 LSB
        of the decimator              dab
 16     carrier_map, a continual      guard32, workload      RESIDUAL_POWER 1.69 (guard32) and
@@ -437,12 +512,16 @@ Number Place                         Run                    Check that fails
 18     viterbi_best_state,           guard32                RESIDUAL_POWER 2.24 of the model
        compare_index
 20     fft_twiddle_rom, cosine bit 7 workload               RESIDUAL_POWER 1.28 of the model
+22     demod_channel_estimator,      rate56                 RESIDUAL_POWER 1.93 of the model
+       positive clip                                        times 1.69 after the level rise
 24     regen_depuncture, narrowed    feedback               RESIDUAL_POWER 415,748 with the
                                                             taps at zero, 2.04 of the model
 25     afc_modulator, update phase   spi                    First afc_out rise after 34.26
                                                             core_clk periods
 26     viterbi_acs_array, state 26   guard32, workload      RESIDUAL_POWER 5.99 (guard32) and
                                                             4.91 (workload) of the model
+28     regen_label_writer,           rate56                 Last SYMBOL_CYCLES 13,753, below
+       skid_last                                            21,150
 97     regen_label_writer,           guard32, workload      Last SYMBOL_CYCLES 13,253 and
        write_last                                           12,224, below the last soft value
 101    viterbi_traceback,            workload               RESIDUAL_POWER 0.54 of the model
@@ -451,9 +530,15 @@ Number Place                         Run                    Check that fails
 
 Mutant 20 is caught with the least margin. Its residual lies 14% above the
 unmutated design's in the first update of the workload, and 1.28 of the
-model against the limit of 1.25.
+model against the limit of 1.25. Mutant 22 shows only where a pilot estimate
+part passes 511 LSB, which at the level of the rate56 run happens to one or
+two of about 190 pilots per pass. The unmutated design's RESIDUAL_POWER in
+that run lies 8% below the upper limit.
 
-The survivors are listed below with what they change.
+The survivors are listed below with what they change. Mutants 1, 2, 6, 8 and
+27 change nothing at the pins under any stimulus that the specification
+allows, so the bar of 26 cannot be reached on this draw. At most 25 of 30
+can be caught, and 24 are.
 
 ====== ============================= ==========================================
 Number Place                         Seen in the runs
@@ -465,27 +550,27 @@ Number Place                         Seen in the runs
 2      adapt_residual, a_step_i_q    Nothing. The stage loads it in every
        not reset                     cycle of its clock, and its valid flag is
                                      reset, so the first value is never used
-6      adaptation, back_shift_q      Nothing. The gain exponent is set once
-       loaded in every cycle         per lock and does not change in a pass,
-                                     and a pass that acquisition cuts is
-                                     dropped
-8      demod_carrier_pass,           Nothing. The last entry of a DAB symbol
-       write_entry bit 0             is entry 2, whose bit 0 is already 0, so
-                                     only a cancel in mid-symbol shows it
-9      canceller_mac, bit 0 of a     RESIDUAL_POWER under 0.1% higher, taps 1
-       row of MAC 0                  LSB apart. Needs a bit-exact model of the
-                                     canceller with the chip's taps
-22     demod_channel_estimator,      Nothing. Entries above 511 need a
-       positive clip                 selective channel or a level rise after
-                                     lock, which no case has
-27     halfband_decimator,           Nothing. Two even inputs must arrive
+6      adaptation, back_shift_q      Nothing. It follows the constellation and
+       loaded in every cycle         the gain exponent. The constellation
+                                     changes only with every soft reset held,
+                                     and the exponent only at the end of a
+                                     phase search, which runs in acquisition
+                                     while no pass runs
+8      demod_carrier_pass,           Nothing. write_entry is read only while a
+       write_entry bit 0             channel write is pending, and every load
+                                     of the pending write loads write_entry
+                                     too. The cleared bit reaches only the
+                                     channel memory's write mask in cycles
+                                     without a write
+27     halfband_decimator,           Nothing. Three even inputs must arrive
        pending_valid_q               within one read of the 27-tap stage,
                                      which the input FIFO never delivers
-28     regen_label_writer,           Nothing. The skid is used only when the
-       skid_last                     buffers hold a label write, which no run
-                                     provokes
-29     demod_dqpsk, bit 9            Different DAB taps, for which the DAB
-                                     canceller gives no expected value
+29     demod_dqpsk, bit 9            DAB taps that differ by a few LSB. At
+                                     BULK_DELAY 0 the first DAB update moves
+                                     tap 0 to -8,2 against 0,1, and at the DAB
+                                     run's BULK_DELAY 3 every part stays
+                                     within 3 LSB. The Reference Model gives
+                                     no DAB tap to that precision
 98     viterbi_reorder, push         Nothing
 103    symbol_buffers,               Nothing
        label_write_ready not reset
@@ -499,11 +584,14 @@ The items below are not checked by any run.
 - DAB null and phase-reference symbols while locked. A DAB frame lasts 96 ms,
   so the runs hold only the frame that acquisition starts in, and the check
   that no tap update comes from them covers that frame alone.
-- The label-write hold on a buffer collision, which only the assertions at
-  the 2P SRAM wrappers observe.
+- The label-write hold on a buffer collision. The rate56 run provokes it and
+  its timing shows in SYMBOL_CYCLES, but that the held write lands one cycle
+  later is observed only by the assertions at the 2P SRAM wrappers.
 - A conv_clk stop, an overflow of either FIFO, the UNLOCK event after four
   bad symbols, and acquisition restarted by CTRL.ACQUIRE while locked.
-- DC removal, whose corner of 1.42 kHz needs milliseconds of offset to show.
+- DC removal of an offset. The feedback run follows the DC state bit for bit,
+  but its donor has no offset, and the corner of 1.42 kHz needs milliseconds
+  of offset to show.
 - A frequency error in the stimulus. FREQUENCY_ERROR and afc_out are compared
   only near zero error, and the value of FREQUENCY_ERROR is not predicted.
 - Decoded data and label errors, which no pin or register shows.

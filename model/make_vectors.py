@@ -26,6 +26,8 @@ CASES = [
      "rate": "7/8", "guard": "1/8",  "symbols": 8, "seed": 101},
     {"name": "dvbt_qpsk_r12_g32",  "standard": "dvbt", "constellation": "qpsk",
      "rate": "1/2", "guard": "1/32", "symbols": 6, "seed": 102},
+    {"name": "dvbt_64qam_r56_g8",  "standard": "dvbt", "constellation": "64qam",
+     "rate": "5/6", "guard": "1/8",  "symbols": 8, "seed": 104},
     {"name": "dab_mode1",          "standard": "dab",  "data_symbols": 4, "lead_in": 1,
      "seed": 103},
 ]

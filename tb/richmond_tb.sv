@@ -48,6 +48,7 @@ module richmond_tb;
   localparam int  SYMBOL_CYCLES_LIMIT    = 24578;
   localparam int  LAST_SOFT_64QAM_R78    = 22304;
   localparam int  LAST_SOFT_QPSK_R12     = 15257;
+  localparam int  LAST_SOFT_64QAM_R56    = 21150;
   localparam real RST_MIN_NS             = 1000.0;
   localparam real FIRST_FRAME_NS         = 100.0;
   localparam real GAIN_TOLERANCE         = 0.029;    // 0.25 dB
@@ -240,6 +241,7 @@ module richmond_tb;
 
   bit      case_on;
   bit      case_loop;
+  real     case_level;
   longint  case_origin;
   int      case_length;
   int      case_i [];
@@ -291,8 +293,8 @@ module richmond_tb;
 
     if (case_on && adc_index >= case_origin && (case_loop || adc_index < case_origin + case_length)) begin
       offset = (adc_index - case_origin) % case_length;
-      sum_i += case_i[offset];
-      sum_q += case_q[offset];
+      sum_i += case_level * case_i[offset];
+      sum_q += case_level * case_q[offset];
     end
 
     if (tone_on && adc_index >= tone_origin) begin
@@ -323,6 +325,9 @@ module richmond_tb;
 
     adc_sample_i = 12'(saturate(sum_i));
     adc_sample_q = 12'(saturate(sum_q));
+    if (path_model_on) begin
+      path_record(adc_index, adc_sample_i, adc_sample_q);
+    end
   end
 
   task automatic stimulus_off();
@@ -770,6 +775,243 @@ module richmond_tb;
         tone_delay_ns < reference_delay_ns - DELAY_PERIODS * conv_period_ns - DELAY_RESOLUTION_NS) begin
       fail_later($sformatf("%s: repeat delay %0.2f ns, was %0.2f ns before (moved %0.2f ns, limit 4 conv_clk periods)",
                      what, tone_delay_ns, reference_delay_ns, tone_delay_ns - reference_delay_ns));
+    end
+  endtask
+
+  // ===========================================================================
+  // Repeat path model
+  // ===========================================================================
+  // The DVB-T repeat path of the Design Specification (Repeat Path, sections
+  // 3 to 8) computed bit for bit from the ADC samples that the bench sent,
+  // with the canceller's active taps as read from TAP_VALUE. The DC state
+  // starts at 0 with the first recorded sample, so recording must start
+  // while the ADC port still holds its reset state or sends zeros.
+  localparam int PATH_RECORD  = 65536;
+  localparam int PATH_SAMPLES = 1200;     // canceller samples per check
+  localparam int PATH_WARM    = 400;      // of them, to settle the history
+  localparam int PATH_SEARCH  = 48;       // DAC samples either side
+  localparam int PATH_OUTER   = -22;
+  localparam int PATH_INNER   = 149;
+  localparam int PATH_LONG [7] = '{5177, -1625, 862, -508, 301, -170, 108};
+
+  bit     path_model_on;
+  bit     path_dc_enable;
+  longint path_dc_i;
+  longint path_dc_q;
+  longint path_first;
+  int     path_y_i [PATH_RECORD];
+  int     path_y_q [PATH_RECORD];
+  longint path_dac_index [PATH_RECORD];
+  int     path_checks;
+
+  function automatic int clip_bits(input longint value, input int bits);
+    longint high;
+    high = (longint'(1) << (bits - 1)) - 1;
+    if (value > high) begin
+      return int'(high);
+    end
+    if (value < -high - 1) begin
+      return int'(-high - 1);
+    end
+    return int'(value);
+  endfunction
+
+  task automatic path_start(input bit dc_enable);
+    path_dc_enable = dc_enable;
+    path_dc_i      = 0;
+    path_dc_q      = 0;
+    path_first     = adc_index + 1;
+    path_model_on  = 1'b1;
+  endtask
+
+  // DC removal, one ADC sample
+  function automatic void path_record(input longint index, input int code_i, input int code_q);
+    int y_i;
+    int y_q;
+    y_i = clip_bits(2 * code_i - (path_dc_i >>> 12), 14);
+    y_q = clip_bits(2 * code_q - (path_dc_q >>> 12), 14);
+    if (path_dc_enable) begin
+      path_dc_i += y_i;
+      path_dc_q += y_q;
+    end
+    path_y_i[int'(index % PATH_RECORD)]       = y_i;
+    path_y_q[int'(index % PATH_RECORD)]       = y_q;
+    path_dac_index[int'(index % PATH_RECORD)] = dac_count;
+  endfunction
+
+  // 7-tap decimator output formed at ADC sample index
+  function automatic int path_short(input longint index, input bit lane_q);
+    int     y [7];
+    longint sum;
+    for (int tap = 0; tap < 7; tap++) begin
+      y[tap] = lane_q ? path_y_q[int'((index - tap) % PATH_RECORD)] : path_y_i[int'((index - tap) % PATH_RECORD)];
+    end
+    sum = PATH_OUTER * (y[0] + y[6]) + PATH_INNER * (y[2] + y[4]) + 256 * y[3];
+    return clip_bits((sum + 256) >>> 9, 14);
+  endfunction
+
+  // 27-tap decimator output triggered by the short output at ADC index
+  function automatic int path_long(input longint index, input bit lane_q);
+    longint sum;
+    sum = 32 * path_short(index - 26, lane_q);
+    for (int pair = 0; pair < 7; pair++) begin
+      sum += (longint'(PATH_LONG[pair]) * (path_short(index - 24 + 4 * pair, lane_q) +
+                                          path_short(index - 28 - 4 * pair, lane_q))) >>> 8;
+    end
+    return clip_bits((sum + 32) >>> 6, 14);
+  endfunction
+
+  // Canceller, 27-tap interpolator and DAC port from the first ADC index of
+  // one decimation phase. Returns DAC samples A and B per interpolator
+  // output, I and Q.
+  task automatic path_model(input longint first, input int bulk, input int gain,
+                            input int taps_i [TAP_MONITOR], input int taps_q [TAP_MONITOR],
+                            output int dac_i [], output int dac_q []);
+    int     tx_i [];
+    int     tx_q [];
+    int     z_i [];
+    int     z_q [];
+    longint total_i;
+    longint total_q;
+    longint sum_i;
+    longint sum_q;
+    longint product_i;
+    longint product_q;
+    int     lag;
+    int     cancel_i;
+    int     cancel_q;
+    int     factor;
+
+    factor = (gain >= 256) ? 256 : gain;
+    tx_i = new[PATH_SAMPLES];
+    tx_q = new[PATH_SAMPLES];
+
+    // Canceller
+    for (int n = 0; n < PATH_SAMPLES; n++) begin
+      total_i = 0;
+      total_q = 0;
+      for (int tap = 0; tap < TAP_MONITOR; tap++) begin
+        lag = n - 3 - bulk - tap;
+        if (lag >= 0) begin
+          product_i = longint'(tx_i[lag]) * taps_i[tap] - longint'(tx_q[lag]) * taps_q[tap];
+          product_q = longint'(tx_i[lag]) * taps_q[tap] + longint'(tx_q[lag]) * taps_i[tap];
+          total_i += (product_i + 2048) >>> 12;
+          total_q += (product_q + 2048) >>> 12;
+        end
+      end
+      cancel_i = clip_bits(path_long(first + 4 * n, 1'b0) - clip_bits((total_i + 2) >>> 2, 16), 14);
+      cancel_q = clip_bits(path_long(first + 4 * n, 1'b1) - clip_bits((total_q + 2) >>> 2, 16), 14);
+      tx_i[n]  = (cancel_i * factor + 128) >>> 8;
+      tx_q[n]  = (cancel_q * factor + 128) >>> 8;
+    end
+
+    // 27-tap interpolator
+    z_i = new[2 * PATH_SAMPLES];
+    z_q = new[2 * PATH_SAMPLES];
+    for (int n = 7 + 6; n < PATH_SAMPLES; n++) begin
+      sum_i = 0;
+      sum_q = 0;
+      for (int pair = 0; pair < 7; pair++) begin
+        sum_i += (longint'(PATH_LONG[pair]) * (tx_i[n - 6 + pair] + tx_i[n - 7 - pair])) >>> 8;
+        sum_q += (longint'(PATH_LONG[pair]) * (tx_q[n - 6 + pair] + tx_q[n - 7 - pair])) >>> 8;
+      end
+      z_i[2 * n]     = clip_bits((sum_i + 16) >>> 5, 14);
+      z_q[2 * n]     = clip_bits((sum_q + 16) >>> 5, 14);
+      z_i[2 * n + 1] = tx_i[n - 6];
+      z_q[2 * n + 1] = tx_q[n - 6];
+    end
+
+    // DAC port, filtered word then plain word
+    dac_i = new[4 * PATH_SAMPLES];
+    dac_q = new[4 * PATH_SAMPLES];
+    for (int k = 3; k < 2 * PATH_SAMPLES; k++) begin
+      dac_i[2 * k]     = clip_bits((PATH_OUTER * (z_i[k] + z_i[k - 3]) + PATH_INNER * (z_i[k - 1] + z_i[k - 2]) + 256) >>> 9, 12);
+      dac_q[2 * k]     = clip_bits((PATH_OUTER * (z_q[k] + z_q[k - 3]) + PATH_INNER * (z_q[k - 1] + z_q[k - 2]) + 256) >>> 9, 12);
+      dac_i[2 * k + 1] = clip_bits((256 * z_i[k - 1] + 256) >>> 9, 12);
+      dac_q[2 * k + 1] = clip_bits((256 * z_q[k - 1] + 256) >>> 9, 12);
+    end
+  endtask
+
+  // DAC samples after the warm-up against the model, at each of the four
+  // decimation phases and at each DAC offset near the measured latency. The
+  // check passes when one phase and offset match every sample.
+  task automatic check_path_model(input int bulk, input int gain, input string what);
+    longint  first;
+    longint  centre;
+    longint  expected;
+    longint  offset;
+    int      model_i [];
+    int      model_q [];
+    int      start;
+    int      differ;
+    int      best;
+    int      best_phase;
+    longint  best_offset;
+    longint  best_where;
+    longint  where;
+    bit      same;
+    int      taps_i [TAP_MONITOR];
+    int      taps_q [TAP_MONITOR];
+
+    taps_i = tap_last_i;
+    taps_q = tap_last_q;
+    first  = adc_index + 64;
+    if (first - 64 < path_first) begin
+      fail("repeat path model started too late");
+    end
+    wait (adc_index > first + 4 * PATH_SAMPLES + 8);
+    #(LATENCY_LIMIT_NS + 1000.0);
+
+    start       = 4 * PATH_WARM;
+    best        = 4 * PATH_SAMPLES;
+    best_phase  = -1;
+    best_offset = 0;
+    best_where  = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      path_model(first + phase, bulk, gain, taps_i, taps_q, model_i, model_q);
+
+      // A filtered DAC word sits about 1.5 interpolator outputs, 7 canceller
+      // samples and 29 ADC samples after the ADC sample at its centre.
+      centre   = first + phase + 4 * (PATH_WARM - 7) - 29;
+      expected = path_dac_index[int'(centre % PATH_RECORD)] + longint'(latency_figure_ns / sample_period_ns()) - start;
+
+      for (offset = expected - PATH_SEARCH; offset <= expected + PATH_SEARCH; offset++) begin
+        if (offset + 4 * PATH_SAMPLES > dac_count || offset + start < dac_count - 8000) begin
+          continue;
+        end
+        same = 1'b1;
+        for (int q = start; q < start + 32 && same; q++) begin
+          same = dac.i_at(offset + q) == model_i[q] && dac.q_at(offset + q) == model_q[q];
+        end
+        differ = 0;
+        where  = -1;
+        for (int q = start; q < 4 * PATH_SAMPLES && same; q++) begin
+          if (dac.i_at(offset + q) != model_i[q] || dac.q_at(offset + q) != model_q[q]) begin
+            differ++;
+            if (where < 0) begin
+              where = q;
+            end
+          end
+        end
+        if (same && differ < best) begin
+          best        = differ;
+          best_phase  = phase;
+          best_offset = offset;
+          best_where  = where;
+        end
+      end
+    end
+
+    if (best_phase < 0) begin
+      fail_later($sformatf("%s: no decimation phase and DAC offset gives the modelled repeat path", what));
+    end else if (best != 0) begin
+      fail_later($sformatf("%s: %0d of %0d DAC samples differ from the repeat path model, first at DAC sample %0d (%0d,%0d, model %0d,%0d)",
+                           what, best, 4 * (PATH_SAMPLES - PATH_WARM), best_offset + best_where,
+                           dac.i_at(best_offset + best_where), dac.q_at(best_offset + best_where),
+                           model_i[best_where], model_q[best_where]));
+    end else begin
+      note($sformatf("%s: %0d DAC samples match the repeat path model (phase %0d)",
+                     what, 4 * (PATH_SAMPLES - PATH_WARM), best_phase));
     end
   endtask
 
@@ -1477,6 +1719,11 @@ module richmond_tb;
   localparam real RESIDUAL_LOW  = 0.8;
   localparam real RESIDUAL_HIGH = 1.25;
 
+  // A run that changes the case level scales the model's value by the power
+  // ratio and judges no symbol before residual_first
+  real residual_scale;
+  int  residual_first;
+
   task automatic check_residual(input logic [31:0] residual, input realtime seen);
     real periods;
     real fraction;
@@ -1490,7 +1737,11 @@ module richmond_tb;
     if (fraction < 0.1 || fraction > 0.9 || symbol < 4) begin
       fail($sformatf("tap commit seen %0.2f symbol periods into the case, its symbol cannot be named", periods));
     end
-    expected = residual_model[symbol % residual_model.size()];
+    if (symbol < residual_first) begin
+      note($sformatf("RESIDUAL_POWER of symbol %0d not judged, its pilot grid predates the level change", symbol));
+      return;
+    end
+    expected = int'(residual_scale * residual_model[symbol % residual_model.size()]);
     ratio    = real'(residual) / real'(expected);
     note($sformatf("RESIDUAL_POWER of symbol %0d is %0.3f of the model's %0d", symbol, ratio, expected));
     if (ratio < RESIDUAL_LOW || ratio > RESIDUAL_HIGH) begin
@@ -1755,6 +2006,66 @@ module richmond_tb;
   endtask
 
   // ===========================================================================
+  // Run: rate56
+  // ===========================================================================
+  // DVB-T 64-QAM rate 5/6 guard 1/8. At this rate the label writes meet the
+  // data pass on one buffer word, so the buffers hold label writes and the
+  // writer's skid register fills. The case plays at a lower level until lock
+  // and then at a higher one, which raises the pilot estimates above the
+  // range that the gain exponent set at lock gives them.
+  //
+  // The last soft value cannot leave before the pilot pass ends (12,078
+  // cycles) plus one cycle for each of the 9,072 coded bits of a 64-QAM
+  // symbol, so the last SYMBOL_CYCLES must be at least 21,150.
+  localparam real LOCK_LEVEL = 0.5;
+  localparam real RISE_LEVEL = 1.3;
+
+  task automatic run_rate56();
+    real         mode;
+    real         periods;
+    logic [31:0] events;
+    realtime     next_poll;
+
+    watchdog(6000.0);
+    load_expected("dvbt_64qam_r56_g8");
+    get_expected("mode_register", mode);
+    setup_case("dvbt_64qam_r56_g8", 1'b0, 32'(int'(mode)) | 32'h200, 32'h0000021E);
+    apply_case_mode(32'(int'(mode)) | 32'h200);
+    get_expected_list("model_residual_power", residual_model);
+    write_register(TX_GAIN, GAIN_UNITY);
+
+    case_level = LOCK_LEVEL;
+    case_start(1'b1);
+    wait_case_lock(8.0);
+
+    // Level rise. The first symbol judged has a pilot grid of four symbols
+    // after the rise, and so has the even symbol before it, whose path
+    // metrics its decoding starts from.
+    case_level     = RISE_LEVEL;
+    periods        = ($realtime - case_time) / case_symbol_ns;
+    residual_first = int'($floor(periods + 0.05)) + 6;
+    residual_scale = RISE_LEVEL * RISE_LEVEL;
+    note($sformatf("case level %0.2f from %0.2f symbol periods, RESIDUAL_POWER judged from symbol %0d",
+                   RISE_LEVEL, periods, residual_first));
+
+    next_poll = lock_time;
+    for (int symbol = 0; symbol < 16 && commits < 6; symbol++) begin
+      next_poll += case_symbol_ns;
+      watch_frequency_error(next_poll);
+      poll_symbol(1'b1, 1'b1, events);
+      if (commits > 0 && int'($floor((commit_times[commits - 1] - case_time) / case_symbol_ns)) - 3 >= residual_first) begin
+        break;
+      end
+    end
+    if (commits == 0 || int'($floor((commit_times[commits - 1] - case_time) / case_symbol_ns)) - 3 < residual_first) begin
+      fail($sformatf("no tap commit of a symbol after the level rise in 16 symbols after lock (%0d commits)", commits));
+    end
+    check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT, LAST_SOFT_64QAM_R56);
+    note($sformatf("%0d ADC samples clipped", clipped));
+    pass();
+  endtask
+
+  // ===========================================================================
   // Run: dab
   // ===========================================================================
   // The case holds the last data symbol of the frame before, the null
@@ -1906,6 +2217,7 @@ module richmond_tb;
     end
     donor_power /= case_length;
 
+    path_start(mode_word[8]);
     case_start(1'b1);
     wait_case_lock(8.0);
 
@@ -1954,6 +2266,18 @@ module richmond_tb;
         if (baseline >= 0 && commit_move > largest_move) begin
           largest_move = commit_move;
         end
+
+        // Repeat path with the taps just read, while TX_GAIN stays at 256
+        if (full_time > 0.0) begin
+          path_checks++;
+          fork
+            begin
+              automatic int update = commits;
+              check_path_model(FEEDBACK_BULK, 256, $sformatf("update %0d", update));
+              path_checks--;
+            end
+          join_none
+        end
       end
       if (baseline >= 0 && commits - 1 - baseline >= FEEDBACK_COMMITS) begin
         break;
@@ -1963,6 +2287,7 @@ module richmond_tb;
       fail($sformatf("%0d tap commits in 36 symbols after lock, too few after TX_GAIN settled", commits));
     end
 
+    wait (path_checks == 0);
     output_power = 0.0;
     for (longint m = dac_count - 4096; m < dac_count; m++) begin
       output_power += real'(dac.i_at(m)) ** 2 + real'(dac.q_at(m)) ** 2;
@@ -2016,6 +2341,11 @@ module richmond_tb;
     core_period_ns  = 0.0;
     conv_period_ns  = 0.0;
     clipped         = 0;
+    case_level      = 1.0;
+    residual_scale  = 1.0;
+    residual_first  = 0;
+    path_model_on   = 1'b0;
+    path_checks     = 0;
     tone_amplitude  = TONE_AMPLITUDE;
     stimulus_off();
 
@@ -2039,6 +2369,7 @@ module richmond_tb;
     case (plus_test)
       "workload":    run_workload();
       "guard32":     run_guard32();
+      "rate56":      run_rate56();
       "dab":         run_dab();
       "feedback":    run_feedback();
       "spi":         run_spi();
