@@ -32,13 +32,17 @@ bench:
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/finish_gds.mk
+include scripts/latchup.mk
 
-# Layout picture of the placed design for the README
+# Layout picture for the README, of the final database where there is one
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE     ?= doc/images/routed.png
+
 picture:
-	echo "read_db $(FLOW_PLACED)" > $(FLOW_WORK)/picture.tcl
-	echo "write_def $(FLOW_WORK)/placed.def" >> $(FLOW_WORK)/picture.tcl
+	echo "read_db $(PICTURE_ODB)" > $(FLOW_WORK)/picture.tcl
+	echo "write_def $(FLOW_WORK)/picture.def" >> $(FLOW_WORK)/picture.tcl
 	openroad -no_init -exit $(FLOW_WORK)/picture.tcl
-	$(PYEXE) scripts/layout_picture.py $(FLOW_WORK)/placed.def doc/images/placed.png 700
+	$(PYEXE) scripts/layout_picture.py $(FLOW_WORK)/picture.def $(PICTURE) 700
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -47,8 +51,12 @@ ci:
 	bash scripts/ci.sh
 
 # The whole chain from the sources: the flow to the routed database, the
-# finished GDS with its density check, the own checks and sign-off.
+# finished GDS with its density check, the own checks and sign-off. Sign-off
+# runs even where an own check fails, and the target then fails at the end.
 signoff: final finish-gds density
+	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    LANE_SPEF_slow=$(FLOW_RESULTS)/6_final.spef LANE_SPEF_fast=$(FLOW_RESULTS)/6_final.spef
-	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full
+	    LANE_SPEF_slow=$(FLOW_RESULTS)/6_final.spef LANE_SPEF_fast=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory timing FLOW_STAGE=6_final TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full || status=1; \
+	exit $$status

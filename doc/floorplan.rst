@@ -295,21 +295,28 @@ with a wide margin in functional mode.
 In shift mode the tester drives adc_d with no delay after the scan clock edge
 at the pins, while the ADC capture registers see scan_clk through the core
 tree and the ADC multiplexer some 2.2 ns later at the slow corner. The
-shift-mode stage (``flow/shift_hold.tcl``) puts sg13g2_dlygate4sd1_1 cells on
-each lane's pad output, one a round, until the lane's hold slack at the slow
+shift-mode stage (``flow/shift_hold.tcl``) puts sg13g2_buf_1 cells on each
+lane's pad output, one a round, until the lane's hold slack at the slow
 corner reaches 0.2 ns. The same delay comes off the functional setup slack of
 the lanes, which was 2.47 ns, so the target leaves both sides close to zero.
-In run 7 the lanes ended at 0.21 to 0.37 ns of shift-mode hold slack and +0.01
-ns of functional setup slack with the own trunk (C8), and at -0.59 ns of
-setup with the stock tree (C9), whose scan clock reaches the ADC registers
-later.
+
+Delay cells (sg13g2_dlygate4sd1_1) were used first. They shrink to a third of
+their slow delay at the fast corner, while the clock tree keeps about 45%, so
+run 7 ended with -0.13 ns of fast-corner hold. Plain buffers track the tree
+more closely, but the fast corner still ends some 0.3 ns below the slow one,
+because the pad cells and the tree's long wires scale differently from the
+buffers. After the tree (run 8) the lanes have 0.20 to 0.30 ns of slow hold,
+-0.07 to -0.11 ns of fast hold and 0.41 ns of functional setup. A slow target
+of 0.5 ns would make the fast hold positive and take the functional setup
+below zero at global routing, where it reads 0.19 ns. The conflict stays as
+long as the scan clock reaches the ADC registers through the core tree.
 
 7 Routing
 =========
 
 Signals route on Metal2 to Metal5. The SRAMs block Metal1 to Metal4, so only
-Metal5 crosses them, between the stripes of the SRAM grid. Clock nets above
-the leaves keep to Metal4 and Metal5. The routing tracks lie on the cells'
+Metal5 crosses them, between the stripes of the SRAM grid. Clock nets keep to
+Metal4 and Metal5 at global routing. The routing tracks lie on the cells'
 grid, 0.48 um across and 0.42 um up on Metal1 to Metal5
 (``flow/make_tracks.tcl``), where the platform's own tracks miss the pins.
 
@@ -322,10 +329,10 @@ would read them too. They are given below.
 ========= =========== =====================
 Layer     Direction   Capacity held back
 ========= =========== =====================
-Metal2    vertical    65 %
-Metal3    horizontal  50 %
-Metal4    vertical    15 %
-Metal5    horizontal  15 %
+Metal2    vertical    55 %
+Metal3    horizontal  35 %
+Metal4    vertical    10 %
+Metal5    horizontal  10 %
 ========= =========== =====================
 
 After global routing and its incremental repair, ``repair_antennas`` runs with
@@ -337,7 +344,16 @@ Global routing finishes without overflow since the decoder block and the
 channel memory stand 80 um above memory row 1 and the traceback read
 registers are fenced (run G4, section 2). Before, the router stopped at 570
 overflowing gcell edges at the two channel mouths, whose tops those macros
-closed 19 um above the row.
+closed 19 um above the row. With the frozen RTL and the earlier capacities
+of 65, 50 and 15%, a handful of edges in the 80 um strip above memory row 1
+stayed over by one track (run G5). The capacities above end at none within
+30 extra iterations (run 8). The grt target fails on any overflow left in the
+stage's last congestion report, so detailed routing never starts from one.
+
+The strip still forces detours. At global routing about 1,300 nets of more
+than 200 um run over twice their bounding box, among them leaf clock nets,
+which Metal4 and Metal5 alone serve poorly there. This spreads core_clk by
+1.2 ns at global routing against 0.62 ns after the tree (run 8).
 
 8 Constraints
 =============

@@ -220,3 +220,116 @@ The lane table has not been run with extracted parasitics, and the scan
 flush not on a netlist with a clock tree, since no database has been routed.
 Capture cycles in scan mode are not simulated, and the four-state check
 covers one reset sequence in the functional mode only.
+
+7.6 Latch-up Deck
+-----------------
+
+The kit's latch-up rules belong to its extra rules, which run flat on one
+thread and did not end within 180 minutes on this die. The own deck
+``signoff/rules/latchup.drc`` checks the same five rules with the kit's
+values. Sign-off runs it from the ``own`` list of its ``[decks]`` table and
+reports every rule with markers as ``own/latchup/RULE``. ``make latchup``
+runs it alone on ``LATCHUP_GDS`` (by default
+``build/flow/gds/richmond_chip.gds``) and writes ``latchup.lyrdb``,
+``latchup.log`` and ``markers.txt`` to ``build/checks/latchup``. The target
+fails on any marker, and also when KLayout stops or a rule is missing from
+the report.
+
+The rules are listed below.
+
+======== =========== ==========================================================
+Rule     Limit (um)  Marked
+======== =========== ==========================================================
+LU.a     20          P+Activ in the well farther from an NWell tie than the
+                     limit, measured along the NWell, except under Recog:diode
+LU.c     6           Part of a butted NWell tie (N+ sharing an edge with P+ in
+                     the well) beyond the limit from the contacts of the P+
+                     beside it, unless the part carries a contact of its own
+LU.c1    6           The same for a butted substrate tie (P+ beside N+
+                     outside the well)
+LU.d     6           NWell tie Activ without GatPoly beyond the limit from a
+                     contact on it
+LU.d1    6           Substrate tie Activ that is not butted, beyond the limit
+                     from a contact on it
+======== =========== ==========================================================
+
+The layers are derived as in the kit. Activ is n-type unless pSD or
+nSD:block covers it and nSD does not, and the well is NWell or PWell:block.
+An NWell tie is N+ Activ in NWell, outside SalBlock, that carries a contact.
+Uncontacted N+ within the extent of a pSD shape counts as a tie too, because
+it is mostly a tie butted to a P+ source. For LU.c to LU.d1 the distance is
+measured along the Activ with GatPoly removed.
+
+Reach is grown in steps of 0.6 um along the NWell and 0.21 um along the
+Activ. Neither step is longer than the minimum NWell or Activ space (NW.b,
+Act.b), so reach never crosses into another well or Activ. Most ties are
+reached within the first 3 um (LU.a) or 1.05 um (the other rules), and only
+the area within the full reach of what is still open is grown further. The
+deck runs flat in tiles of 500 um with a border of 25 um on 4 threads, and
+needs about 8 GB on this die. A marker that crosses a tile line can be
+reported in two parts.
+
+The deck differs from the kit in three points. The kit exempts bipolar,
+varicap, Schottky and SCR devices by their text labels. The deck reads no
+labels and stops with an error when TRANS, nBuLay or Recog:esd is drawn,
+so such a layout fails instead of being misjudged. The chip draws none of
+these layers. Every reach ends at exactly the limit, whereas the kit's 29
+steps of 0.21 um reach 6.09 um. The P+ or N+ that feeds a butted tie is
+taken from the same side of the well edge as the tie.
+
+The failing case is written by ``tests/cases/latchup_bad/make_gds.py``, which
+``make latchup-bad`` runs into ``build/checks/latchup_bad``, so no GDS is kept
+in the repository. It holds one structure for each rule, listed below, and
+the target passes only if every rule marks its structure.
+
+================================================ ======= ====================
+Structure                                        Rule    Marker, x (um)
+================================================ ======= ====================
+40 um P+ strip in NWell, tap at its left end     LU.a    23 to 45
+28 um NWell tap, one contact at its left end     LU.d    7.46 to 29
+28 um substrate tie, one contact at its left end LU.d1   7.46 to 29
+18 um N+ tie butted to a PMOS source             LU.c    0 to 12.5
+18 um P+ tie butted to an NMOS source            LU.c1   0 to 12.5
+================================================ ======= ====================
+
+The deck was run on the finished GDS of run R1 (seal ring and fill, 238 MB)
+and on smaller inputs, with 4 threads on a shared machine. The kit's own
+deck was run on the smaller inputs alone, flat on one thread. The results
+are given below.
+
+============================== =========== ======================= =============
+Input                          Time        LU.a, c, c1, d, d1      Kit
+============================== =========== ======================= =============
+R1, whole die                  15 min 27 s 0, 0, 0, 0, 0           Not run
+Failing case                   3 s         1, 1, 1, 1, 1           Same markers
+R1, 300 um clip                33 s        0, 0, 0, 0, 0           0 markers
+R1, 800 um clip                90 s        27, 0, 0, 0, 0          Not finished
+Kit's standard cells           4 s         0, 0, 0, 0, 0           0 markers
+============================== =========== ======================= =============
+
+The 300 um clip (x 450 to 750 um, y 140 to 440 um) holds a pad, core rows
+and an SRAM corner, and lies inside the 800 um clip (x 400 to 1200 um,
+y 140 to 940 um). The 27 LU.a markers of the
+800 um clip lie along its upper edge, where the cut separates P+ from the
+tap of its row, and are not on the die. The kit's run on that clip was
+stopped after 29 minutes, so it is compared with nothing. In the failing
+case the kit marks the same places, except that its four 6 um markers end
+0.09 um nearer the contacts. The standard cells were placed each alone,
+all 84 of the kit's library, with a row of 30 of each fill cell.
+
+Through sign-off, with R1's GDS and ``--only drc``, the deck ran in 14 min
+40 s and gave ``own/latchup`` (5 rules ran) and no rule item. The same run on
+the failing case, renamed to the chip's top cell, gave the five failing items
+``own/latchup/LU.a`` to ``own/latchup/LU.d1``. Both runs then stopped at the
+kit's decks, because no final database of R1 is kept, so the kit's main
+rules were not run on R1 here.
+
+The standard cells cannot break these rules in rows either. Every cell,
+sg13g2_fill_1 and sg13g2_fill_2 included, has its NWell tap and substrate
+tie along the rails. No P+ lies more than 2 um from the tap of its cell
+(sg13g2_xor2_1), and no rail Activ more than 2.1 um from a contact of its
+cell (sg13g2_a21oi_1). The N+ finger of the fill cells touches the
+substrate rail, which makes that rail a butted tie. LU.c1 checks it, and
+the rail contacts cover it. The own Activ and GatPoly fill is drawn on
+Activ:filler and GatPoly:filler, which the rules do not read, so it cannot
+break them.

@@ -125,9 +125,11 @@ export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Global routing restarts its extra iterations several times at the mouths of
-# the engine channels and ends with a handful of overflowing edges (run 7: 3,
-# each over by one track). Those are left to the detailed router.
+# Capacity held back on Metal2 to Metal5 at global routing
+export GRT_ADJUSTMENTS ?= 0.55 0.35 0.1 0.1
+
+# Overflow is accepted by the router so that the database is written and the
+# congestion can be read, and the grt target fails on any overflow left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 

@@ -13,31 +13,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 
 # ------------------------------------------------------------------------------
-# Extraction
+# Extracted parasitics
 # ------------------------------------------------------------------------------
 
-# The kit's OpenRCX rules with the cut resistances that sign-off sets. The
-# technology's own values are put back before the database is written.
-set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set kept_ohms {}
-dict for {layer ohms} $cut_ohms {
-    dict set kept_ohms $layer [[$tech findLayer $layer] getResistance]
-    [$tech findLayer $layer] setResistance $ohms
-}
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction runs in a session of its own (eco_extract.tcl), because it
+# rewrites the router's off-grid patches at the SRAM pins as diagonal wires,
+# on which detailed routing then stops (DRT-1010).
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-
-dict for {layer ohms} $kept_ohms {
-    [$tech findLayer $layer] setResistance $ohms
-}
 
 puts "ECO before repair"
 report_worst_slack -max
@@ -73,9 +59,17 @@ foreach net [$block getNets] {
 source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
 global_route -start_incremental
 
+# The DAC lanes and the scan inputs' hold stay out of the repair, as in the
+# tree step, and the exceptions are taken off before the database is written.
+set_false_path -to [get_ports {dac_d[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+unset_path_exceptions -to [get_ports {dac_d[*]}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 
 # Cells that were not added or resized are locked, so only the repair's own
 # cells move in legalization.

@@ -55,7 +55,7 @@ $(FLOW_RESULTS)/3_place.odb:
 cts: | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
 	$(FLOW_MAKE) shift-hold
-	$(FLOW_MAKE) timing FLOW_STAGE=4_cts
+	-$(FLOW_MAKE) timing FLOW_STAGE=4_cts
 
 # Hold repair of the shift mode on the tree step's database
 shift-hold:
@@ -66,9 +66,13 @@ shift-hold:
 $(FLOW_RESULTS)/4_cts.odb:
 	$(FLOW_MAKE) cts
 
+# Detailed routing starts only from a global routing without overflow, read
+# from the last congestion report of the stage.
 grt: | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
-	$(FLOW_MAKE) timing FLOW_STAGE=5_1_grt
+	grep -A9 'Final congestion report' $(FLOW_LOGS)/5_1_grt.log | grep '^Total' | tail -n 1 \
+	    | awk '{ print "global-route overflow", $$NF; exit ($$NF != 0) }'
+	-$(FLOW_MAKE) timing FLOW_STAGE=5_1_grt
 
 $(FLOW_RESULTS)/5_1_grt.odb:
 	$(FLOW_MAKE) grt
@@ -81,10 +85,12 @@ route: | $(FLOW_RESULTS)/5_1_grt.odb
 # Repair on extracted parasitics of the routed chip, then routing of the
 # changed nets. It reads 5_3_route_base.odb and writes 5_route.odb.
 eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_4_eco_extract.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_4_eco.log
 	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_3_route_base.odb
-	$(FLOW_MAKE) timing FLOW_STAGE=5_route
+	-$(FLOW_MAKE) timing FLOW_STAGE=5_route
 
 $(FLOW_RESULTS)/5_route.odb:
 	$(FLOW_MAKE) route
@@ -110,8 +116,10 @@ slack:
 # Worst slack per clock, mode and corner with propagated clocks, clock
 # insertion and spread per clock and edge, and the DAC lanes against dac_dci.
 # It fails where core_clk insertion passes 3.5 ns or a skew 0.6 ns, after
-# both corners have been read.
-FLOW_STAGE ?= 4_cts
+# both corners have been read. The stages before the final one only report.
+# TIMING_SPEF gives extracted parasitics in place of the estimate.
+FLOW_STAGE  ?= 4_cts
+TIMING_SPEF ?=
 timing:
 	printf '%-6s %-6s %-9s %9s %9s\n' mode corner clock setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt
 	printf '%-5s %-9s %-4s %6s %9s %9s %9s\n' corner clock edge sinks earliest latest spread \
@@ -120,12 +128,12 @@ timing:
 	status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
-	        FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PROPAGATED=1 \
+	        FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PROPAGATED=1 FLOW_SPEF=$(TIMING_SPEF) \
 	        FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt \
 	        PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_slack.tcl \
 	            > $(FLOW_LOGS)/$(FLOW_STAGE)_slack_$${mode}_$$corner.log || exit 1; \
 	    done; \
-	    FLOW_CORNER=$$corner FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb \
+	    FLOW_CORNER=$$corner FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb FLOW_SPEF=$(TIMING_SPEF) \
 	    FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt FLOW_LANES=$(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt \
 	    PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_clocks.tcl \
 	        > $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_$$corner.log || status=1; \

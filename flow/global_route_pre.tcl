@@ -3,12 +3,23 @@
 # ==============================================================================
 
 # Signals use Metal2 to Metal5, and the SRAMs block Metal1 to Metal4, so only
-# Metal5 crosses them. Clock nets above the leaves keep to Metal4 and Metal5.
+# Metal5 crosses them. Clock nets keep to Metal4 and Metal5. Given Metal2 and
+# Metal3 as well, their insertion grew by 0.65 ns at global route (run 8).
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Capacity held back per layer. A crowded Metal2 slows detailed routing far
-# more than the same demand on the upper layers.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Capacity held back per layer, Metal2 to Metal5 (GRT_ADJUSTMENTS in
+# config.mk). A crowded Metal2 slows detailed routing far more than the same
+# demand on the upper layers.
+foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+# Repair exceptions
+# ------------------------------------------------------------------------------
+
+# The DAC lanes and the scan inputs' hold stay out of the repair after global
+# routing, for the reasons given in clock_tree_post.tcl. The exceptions are
+# taken off in global_route_post.tcl before the constraints are written.
+set_false_path -to [get_ports {dac_d[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]

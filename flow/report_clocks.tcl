@@ -50,7 +50,10 @@ source $platform/setRC.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_$mode.sdc
-if {[grt::have_routes]} {
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+    read_spef $::env(FLOW_SPEF)
+    set parasitics extracted
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "global route"
 } else {

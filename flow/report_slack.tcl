@@ -28,7 +28,9 @@ source $platform/setRC.tcl
 set mode $::env(FLOW_MODE)
 set ::clock_tree_built [expr {[info exists ::env(FLOW_PROPAGATED)] && $::env(FLOW_PROPAGATED)}]
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_$mode.sdc
-if {[grt::have_routes]} {
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+    read_spef $::env(FLOW_SPEF)
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

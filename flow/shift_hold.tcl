@@ -43,13 +43,15 @@ unset_path_exceptions -hold -from $adc_lanes
 # ADC lane delay
 # ------------------------------------------------------------------------------
 
-# Delay cells go on each lane's pad output, one a round, until its shift hold
+# Buffers go on each lane's pad output, one a round, until its shift hold
 # slack at the slow corner, which this session reads correctly, reaches the
-# target. The lanes need about 2 ns against some 2.4 ns of functional setup
-# slack, so the small delay cell (0.3 ns) keeps the overshoot from eating the
-# setup side.
+# target. The lanes need about 2 ns against some 2.7 ns of functional setup
+# slack. Plain buffers scale from slow to fast as the clock tree does, where
+# delay cells shrink to a third. The fast corner, read alone, still ends
+# about 0.3 ns below the slow one, and a higher target costs the functional
+# setup as much at the slow corner (run 8).
 set adc_hold_target 0.2
-set adc_delay_cell  sg13g2_dlygate4sd1_1
+set adc_delay_cell  sg13g2_buf_1
 set adc_delay_count 0
 
 proc adc_lane_hold_slack {port} {
@@ -66,7 +68,7 @@ proc adc_lane_net {port} {
     return [get_full_name [get_nets -of_objects [get_pins u_pad_adc_d$lane/p2c]]]
 }
 
-for {set round 1} {$round <= 14} {incr round} {
+for {set round 1} {$round <= 24} {incr round} {
     set short_lanes {}
     foreach port [get_ports {adc_d[*]}] {
         if {[adc_lane_hold_slack $port] < $adc_hold_target} {
@@ -87,7 +89,7 @@ foreach port [get_ports {adc_d[*]}] {
     set slack [adc_lane_hold_slack $port]
     puts [format "ADC lane %-10s slow hold slack %7.3f ns" [get_full_name $port] $slack]
     if {$slack < 0} {
-        error "[get_full_name $port] still misses shift hold after $adc_delay_count delay cells"
+        error "[get_full_name $port] still misses shift hold after $adc_delay_count buffers"
     }
 }
 

@@ -19,7 +19,7 @@ CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
 checks: xcheck scan-flush lane-table signal-layers
 
-checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad
+checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad
 
 # ------------------------------------------------------------------------------
 # Four-state reset check

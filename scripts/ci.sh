@@ -29,6 +29,7 @@ step "placement and checks"   make --no-print-directory ci-place
 step "four-state reset check"  make --no-print-directory xcheck xcheck-bad
 step "scan flush"              make --no-print-directory scan-flush scan-flush-bad \
     CHECK_ODB=build/flow/results/ihp-sg13g2/richmond_chip/base/3_3_place_gp.odb
+step "latch-up deck"           make --no-print-directory latchup-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

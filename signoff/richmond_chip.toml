@@ -83,6 +83,18 @@ name = [
 reason = "The board load of 10 pF lies beyond the output pads' Liberty capacitance and slew limits (2.1 pF and 1.2 ns at the slow corner), but inside their delay tables, which reach 15 pF."
 
 # ------------------------------------------------------------------------------
+# Layout decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules are left out, as at a release of over 10,000 cells.
+# Their latch-up part (LU.c, LU.c1) runs flat on one thread and had not ended
+# after 180 minutes on this die. The own deck checks the kit's latch-up rules
+# LU.a to LU.d1 in tiles on four threads in about 15 minutes.
+[decks]
+extra_rules = false
+own         = ["signoff/rules/latchup.drc"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
