@@ -143,6 +143,16 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+# Detailed routing on the saved database rewrites the wires of nets with the
+# trunk rule, and 296 of them came out open to extraction and to the router's
+# own connectivity check (DRT-0206, run 8). Those nets are routed afresh from
+# new guides instead.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set touched [$net getName] 1
+    }
+}
+
 set destroyed 0
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]

@@ -40,6 +40,13 @@ P7    9e72586            Placement     -0.001    not read  0.001    --        --
 C8    P7                 Clock tree    -0.770    not read  0.050    --        --    89,610     --         2026-12-24-frozen-rtl
 C9    P7                 Clock tree    -0.008    not read  0.078    --        --    89,610     --         2026-12-24-frozen-rtl
 G5    C8                 Global route  --        --        --       3 edges   --    89,610     --         2026-12-24-frozen-rtl
+G7    C8                 Global route  --        --        --       0         --    89,610     --         2026-12-24-routed
+G9    C8                 Global route  --        --        --       26 edges  --    89,610     --         2026-12-24-routed
+C10   C8                 Clock tree    -0.770    not read  0.050    --        --    89,610     --         2026-12-24-routed
+G10   C10                Global route  -3.142    not read  0.072    0         --    89,610     --         2026-12-24-routed
+G11   C10                Global route  -0.235    not read  0.057    0         --    89,610     --         2026-12-24-routed
+R2    G10                Detailed      --        --        --       0         0     89,610     --         2026-12-24-routed
+E1    R2                 ECO           -2.409    -101      -0.012   0         610   89,605     1.65       2026-12-24-routed
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -50,6 +57,10 @@ tracks of the tree runs and gave the same core_clk figure.
 
 C8 uses the own trunk and H-tree, C9 the tree builder's own tree (see the
 record). G5 stopped with GRT-0116 after five rounds of extra iterations.
+E1 is read by sign-off on extracted parasitics at the slow corner (setup) and
+the fast one (hold), and its DRC column is the router checker's count in
+sign-off, 606 of them minimum-area markers on the open clock nets. Its area
+column is sign-off's placed cell area.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
