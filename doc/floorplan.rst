@@ -355,6 +355,13 @@ than 200 um run over twice their bounding box, among them leaf clock nets,
 which Metal4 and Metal5 alone serve poorly there. This spreads core_clk by
 1.2 ns at global routing against 0.62 ns after the tree (run 8).
 
+After detailed routing, ``make eco`` extracts the routed chip in a session
+of its own, repairs slew, setup and hold on those parasitics, and routes the
+changed nets again. Detailed routing on the saved database rewrites the
+wires of nets with the trunk rule, and in run E1 296 of them came out open.
+The ECO therefore also routes every net with the trunk rule afresh from new
+guides (run E3).
+
 8 Constraints
 =============
 

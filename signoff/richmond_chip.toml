@@ -91,6 +91,7 @@ reason = "The board load of 10 pF lies beyond the output pads' Liberty capacitan
 # after 180 minutes on this die. The own deck checks the kit's latch-up rules
 # LU.a to LU.d1 in tiles on four threads in about 15 minutes.
 [decks]
+density     = true
 extra_rules = false
 own         = ["signoff/rules/latchup.drc"]
 
