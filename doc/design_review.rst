@@ -96,7 +96,44 @@ S4   A muted repeater captured zeros, so it  Serious  The capture buffer takes t
 S5   A FIFO restart can move the loop delay  Serious  Every FIFO re-arm and core reset clears   test=resets, test=adc_stop,
      by up to an output sample while the              TX_GAIN to mute and sets EVENTS.MUTED;    test=reset_sweep
      trained taps stay at full gain                   the host raises the gain again
-S6   Scan capture between clock domains is   Serious  The shift-mode constraints hold only      signoff run --early (sdc,
-     timed in neither mode                            test_mode; scan_en is left free, so       constrained); slack after
-                                                      capture paths are timed on scan_clk       routing not yet run
+S6   Scan capture between clock domains is   Serious  The shift-mode constraints hold only      Sign-off slack in shift
+     timed in neither mode                            test_mode; scan_en is left free, so       mode on the routed chip
+                                                      capture paths are timed on scan_clk       (SO3): setup passes; ADC
+                                                                                                lanes' hold and rst_n
+                                                                                                removal miss
 ==== ======================================= ======== ========================================= ==========================
+
+3 Findings on the Routed Chip
+=============================
+
+The serious findings of the first review were checked again on the routed
+chip or its final netlist. Sign-off's gatesim check runs every bench run on
+the synthesized and on the final netlist, from three random starts and from
+all ones. The run that covers each finding and its result are listed below,
+from the whole sign-off run SO3 on run E3.
+
+==== ================================================ ==========================================
+ID   Run on the routed chip or its netlist            Result
+==== ================================================ ==========================================
+R1   gatesim, test=dab and test=workload, final       Pass; repeat latency 2,147 ns DVB-T and
+     netlist                                          1,955 ns DAB on the RTL bench
+R2   gatesim, test=workload and test=dab, final       Pass
+     netlist
+R3   gatesim, test=workload and test=rate56, final    Pass. The wrappers' collision assertions
+     netlist                                          exist only in the RTL bench
+R4   gatesim, test=spi, final netlist                 Pass
+R5   gatesim, test=guard32, final netlist             Pass; 22,910 cycles on the RTL bench
+R6   gatesim, test=resets, test=reset_sweep and       Pass
+     test=adc_stop, both standards, final netlist
+R7   gatesim, test=feedback, final netlist            Fails from one random start on both
+                                                      netlists, RESIDUAL_POWER 1.265 of the
+                                                      model's against 1.25; the other starts
+                                                      pass (open item)
+R8   electrical, every corner, routed chip            23 of 24 outside pins within their
+                                                      tables. u_pad_spi_miso carries 10.25 pF,
+                                                      the board's 10 pF and its own pin,
+                                                      against 10 pF (open item)
+R9   sdc, routed chip                                 Pass
+R10  structure and placement figures, routed chip     89,605 logic cells against the cap of
+                                                      99,000; 51.4% starting utilization
+==== ================================================ ==========================================

@@ -37,8 +37,13 @@ G11   run8g   C10     As G10 with clock nets on Metal2 to Metal5                
 R2    run8e   G10     Detailed routing, antenna repair                          0 violations,
                                                                                 50 min
 E1    run8e   R2      make eco on extracted parasitics                          33 min
-F2    run8e   E1      make final, make finish-gds, make density                 XX
-SO2   run8e   F2      signoff run, whole, on the finished chip                  XX
+F2    run8e   E1      make final, make finish-gds                               26 min
+SO2   run8e   F2      signoff run, whole, on the finished chip                  61 min, FAIL
+E2    run8h   E1      make eco again on E1                                      DRT-0206, stopped
+E3    run8i   R2      make eco, trunk-rule nets routed afresh                   40 min
+F3    run8i   E3      make final, make finish-gds                               25 min
+SO3   run8i   F3      signoff run --record, whole, on the finished chip         51 min, FAIL
+E4    run8j   E3      make eco again on E3                                      DRT-1231, stopped
 ===== ======= ======= ========================================================= ==================
 
 2 Cause and Fix
@@ -204,7 +209,96 @@ Wire length                               6.96 m, 775,740 vias
 Placed cells, utilization                 108,226, 55.4%
 ========================================= ====================
 
-5 Not Done
+5 E3 and the Sign-off on It
+===========================
+
+E3 repeats E1's ECO from R2's database, with every net of the trunk rule
+routed afresh (build/run8i). Its repair is E1's, cell for cell. It touched
+1,404 nets, and three rounds of antenna repair ended with 0 router
+violations. Extraction of its final database finds every pin of every net
+joined. The whole sign-off run on it (SO3) is listed below (shortened).
+
+::
+
+    PASS  lock, design, size, structure, crossings, equiv, bench, antenna,
+          placement, coverage, grid, parasitics, corners, macros, exceptions,
+          constrained, sdc, power, ir, rtl, drc, lvs, goals
+    OPEN  electrical   1 of 19 items passed
+    FAIL  slack        38 of 43 items passed
+            fail setup/func/slow_1p08V_125C: -2.6422 ns, branch_metric[0] to
+            u_traceback1/u_macro/A_DIN[21]; 195 of 22163 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.056808 ns, adc_d[11] to
+            u_adc_port/rise_q[11]; 6 of 32825 endpoints miss
+            fail removal/shift/fast_1p32V_m40C: -0.16537 ns, rst_n to
+            u_core_reset_sync.stage1_q/RESET_B; 2 of 10669 endpoints miss
+            fail pending/recovery/func/*: nothing fails under the pending row
+    FAIL  clocks       17 of 20 items passed
+            fail slew/func/typ_1p20V_25C: 1084.4 ps, 75 of 10674 pins over
+            fail pending/port_skew/func/*: nothing fails under the pending row
+    OPEN  gatesim      22 of 24 items passed
+    OPEN  routing      5 of 6 items passed (top_layer only)
+    OPEN  mutants      1 of 2 items passed
+    PASS  drc          4 of 4 items passed
+            note: the kit's extra rules were not run
+            note: not counted: 1152 markers where a bond pad meets its I/O cell
+    PASS  lvs          27 of 27 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL richmond_chip (not signed off): 23 passed; failed: slack,
+    clocks; open: mutants, gatesim, routing, electrical
+
+Against E1, the opens, the parasitics, the router's markers and the four
+spacing markers of DRC are gone, LVS passes, and hold in functional mode
+passes at every corner. SO3 read the list of open items as it stood when it
+started. That list was renewed from SO3's results afterwards (removal in
+shift added, the recovery and port-skew rows removed), and the slack and
+clocks items have not been run against the renewed list. The setup miss grew from -2.41 to
+-2.64 ns on the same nets, whose ECO buffers the fresh routing of the trunk
+nets pushed onto longer detours. The clock nets routed afresh also spread
+core_clk further, read with the project's own report on the final
+database's extracted parasitics:
+
+::
+
+    slow  core_clk  rise   9865     2.462     4.013     1.551  extracted
+    fast  core_clk  rise   9865     1.135     1.903     0.768  extracted
+    FAIL core_clk rise insertion 4.013 ns at slow, limit 3.500, at
+         u_core/u_regenerator.u_label_writer.u_position/out_bit[1]$_DFFE_PN0P_/CLK
+
+A second ECO round on E3 (E4, build/run8j), meant to resize the ECO's own
+buffers on their routed loads, stopped in detailed routing with DRT-1231 (an
+SRAM pin of the traceback macro without an access point), and has no result.
+
+6 Figures of E3
+===============
+
+The figures of SO3 and of the project's own checks on E3 are given below.
+
+========================================= ==================================
+Figure                                    E3 (SO3)
+========================================= ==================================
+Setup, func, slow / typ / fast, ns        -2.642 / 1.361 / 1.908
+Hold, func, slow / typ / fast, ns         0.119 / 0.068 / 0.031
+Setup, shift, slow, ns                    6.526
+Hold, shift, fast, ns                     -0.057 (ADC lanes)
+Removal, shift, fast, ns                  -0.165 (rst_n)
+core_clk insertion, skew, slow            2.46 to 4.01 ns, 1.551 ns
+scan_clk skew, slow                       2.233 ns
+Router markers, opens                     0, 0 (top_layer only, tool row)
+DRC markers counted                       0 (main rules, density, own latch-up deck)
+LVS                                       Pass, 27 of 27 items
+Power, typical corner, workload           119.4 mW
+Static IR drop                            0.67% (8.0 mV)
+ADC lanes, worst setup and hold, slow     0.904 ns, 4.44 ns
+DAC clock-to-out spread, slow / fast      1.130 / 0.471 ns (limit 1.0)
+========================================= ==================================
+
+7 Not Done
 ==========
 
-XX
+The chip does not meet timing, clock insertion, skew or clock slew, and a
+second ECO round did not end. The cause common to the setup miss, the clock
+figures and the slew misses is the congestion in the 80 um strip between
+memory row 1 and the macros above it, where global routing detours nets of
+every kind. It needs a floorplan change, not more repair. The hand-off views
+were not started, and ``make signoff`` has not been run from a clean
+checkout in one piece; its stages were run one at a time as listed above.

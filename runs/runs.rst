@@ -47,6 +47,7 @@ G10   C10                Global route  -3.142    not read  0.072    0         --
 G11   C10                Global route  -0.235    not read  0.057    0         --    89,610     --         2026-12-24-routed
 R2    G10                Detailed      --        --        --       0         0     89,610     --         2026-12-24-routed
 E1    R2                 ECO           -2.409    -101      -0.012   0         610   89,605     1.65       2026-12-24-routed
+E3    R2                 ECO           -2.642    -103.1    0.031    0         0     89,605     1.65       2026-12-24-routed
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -57,10 +58,12 @@ tracks of the tree runs and gave the same core_clk figure.
 
 C8 uses the own trunk and H-tree, C9 the tree builder's own tree (see the
 record). G5 stopped with GRT-0116 after five rounds of extra iterations.
-E1 is read by sign-off on extracted parasitics at the slow corner (setup) and
+E1 and E3 are read by sign-off on extracted parasitics at the slow corner (setup) and
 the fast one (hold), and its DRC column is the router checker's count in
-sign-off, 606 of them minimum-area markers on the open clock nets. Its area
-column is sign-off's placed cell area.
+sign-off (for E1, 606 of them minimum-area markers on the open clock nets).
+Their area column is sign-off's placed cell area. E3's hold column is the
+functional mode's; in shift mode the ADC lanes miss by 0.057 ns at the fast
+corner.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
