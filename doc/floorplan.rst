@@ -60,9 +60,9 @@ Region           Position (um)            Contents
 Memory row 0     y 0 to 385.37            Bank 0 of buffers 0, 1 and 2, pins north
 Engine channel   y 385.37 to 627.48       fft_engine, buffer crossbar and read registers
 Memory row 1     y 627.48 to 1,012.85     Bank 1 of each buffer, pins south
-Decoder block    x 150, y 1,092.42 to     Traceback macros face to face, ACS array
+Decoder block    x 72.00, y 1,092.42 to   Traceback macros face to face, ACS array
                  1,577.86                 fenced between them
-Channel memory   x 1,575.48, y 1,092.42   512x64 macro, pins north, demodulator above
+Channel memory   x 1,682.40, y 1,092.42   512x64 macro, pins north, demodulator above
 North band       y 1,580 to the top       adc_port at the west pads, halfband stages,
                                           canceller and adaptation, spi_regs under the
                                           SPI pads, dac_port at the east pads
@@ -70,14 +70,19 @@ North band       y 1,580 to the top       adc_port at the west pads, halfband st
 
 The decoder block and the channel memory stand 80 um above memory row 1,
 where the architecture places them 20 um above it (y 1,030 to 1,500). The
-two channels between the banks of row 1 open at x 852 to 912 um and 1,598
-to 1,658 um, under the lower traceback macro and the channel memory, and with
-a 20 um gap every net that came up a channel had to turn within it. Global
-routing then left 570 overflowing gcell edges at the two mouths (run G3).
-With 80 um the mouths stay open, and soft placement blockages carry the two
-channels on to the decoder block. The decoder block keeps its height of 485
-um, so the fence keeps its density, and the north band, 930 um high, is
-still higher than the architecture's 800 um, because the core is larger.
+two channels between the banks of row 1 open at x 866.93 to 926.88 um and
+1,612.37 to 1,672.32 um. The lower traceback macro ends with its halo at
+the first channel's west edge, and the channel memory starts with its halo
+at the second channel's east edge, so that nets coming up either channel go
+on north without turning. Both macros stood 150 um in from the core's edges
+before, in front of the mouths, and every such net turned in the strip above
+memory row 1. With a 20 um strip, global routing left 570 overflowing gcell
+edges at the two mouths (run G3). With 80 um it converged, but detoured about
+1,300 nets, clock leaves among them, and the routed chip missed setup by
+2.64 ns (run E3). Soft placement blockages carry the two channels on to the
+decoder block. The decoder block keeps its height of 485 um, so the fence
+keeps its density, and the north band, 930 um high, is still higher than the
+architecture's 800 um, because the core is larger.
 
 3 Macros
 ========
@@ -93,7 +98,7 @@ u_buffer{0,1,2}_bank0                2P_1024x32_c2_bm_bist   MX      Row 0, flus
 u_buffer{0,1,2}_bank1                2P_1024x32_c2_bm_bist   R0      Row 1, above its bank 0
 u_regenerator .. u_traceback0        1P_256x64_c2_bm_bist    MX      Decoder block, lower
 u_regenerator .. u_traceback1        1P_256x64_c2_bm_bist    R0      Decoder block, upper
-u_demodulator .. u_channel_memory    1P_512x64_c2_bm_bist    MX      150 um in from the east edge
+u_demodulator .. u_channel_memory    1P_512x64_c2_bm_bist    MX      East of the second channel
 ==================================== ======================= ======= =================================
 
 The two rows are centred in x with 60 um between banks. Every macro has a
@@ -144,9 +149,10 @@ South  VSS, VDD, IOVSS, IOVDD, test_mode, scan_en, scan_in[0] to scan_in[7],
 
 The supply pads on the west and east sides all lie south of the converter
 lanes. At the current die the ADC lanes face core y 1,506 to 2,546 and the
-DAC lanes core y 1,426 to 2,546. The decoder block and the channel memory
-stand 150 um in from the west and east edges, so the capture and launch
-registers of the lowest lanes still fit beside their pads.
+DAC lanes core y 1,426 to 2,546. The channel memory ends at y 1,283.76,
+below every DAC lane. The upper traceback macro reaches y 1,577.86 with 62
+um to the west edge, so the capture registers of the lowest ADC lanes stand
+beside it or just above it.
 
 5 Power Grid
 ============
@@ -289,27 +295,37 @@ them would make the ADC lanes' shift-mode hold harder still (section 6.5), so
 the scan_clk spread stands as a listed miss. The converter and SPI domains meet
 with a wide margin in functional mode.
 
-6.5 ADC Lanes in Shift Mode
----------------------------
+6.5 Tester Inputs in Shift Mode
+-------------------------------
 
-In shift mode the tester drives adc_d with no delay after the scan clock edge
-at the pins, while the ADC capture registers see scan_clk through the core
-tree and the ADC multiplexer some 2.2 ns later at the slow corner. The
-shift-mode stage (``flow/shift_hold.tcl``) puts sg13g2_buf_1 cells on each
-lane's pad output, one a round, until the lane's hold slack at the slow
-corner reaches 0.2 ns. The same delay comes off the functional setup slack of
-the lanes, which was 2.47 ns, so the target leaves both sides close to zero.
+In shift mode the tester drives adc_d and rst_n with no delay after the scan
+clock edge at the pins, while the ADC capture registers and the reset
+synchronisers see scan_clk through the core tree, and the lanes through the
+ADC multiplexer too, some 2.2 ns later at the slow corner. The shift-mode
+stage (``flow/shift_hold.tcl``) puts sg13g2_buf_1 cells on each such pad
+output, one a round, until the input's hold or removal slack at the slow
+corner reaches its target. The targets are given below.
 
-Delay cells (sg13g2_dlygate4sd1_1) were used first. They shrink to a third of
-their slow delay at the fast corner, while the clock tree keeps about 45%, so
-run 7 ended with -0.13 ns of fast-corner hold. Plain buffers track the tree
-more closely, but the fast corner still ends some 0.3 ns below the slow one,
-because the pad cells and the tree's long wires scale differently from the
-buffers. After the tree (run 8) the lanes have 0.20 to 0.30 ns of slow hold,
--0.07 to -0.11 ns of fast hold and 0.41 ns of functional setup. A slow target
-of 0.5 ns would make the fast hold positive and take the functional setup
-below zero at global routing, where it reads 0.19 ns. The conflict stays as
-long as the scan clock reaches the ADC registers through the core tree.
+=========== ============= =================================================
+Input       Target (ns)   Reason
+=========== ============= =================================================
+adc_d[11:0] 0.35          Fast hold ends about 0.3 ns below slow (run E3),
+                          and the delay comes off the lanes' functional setup
+rst_n       0.8           Removal at the core reset synchroniser ends about
+                          0.5 ns below slow at the fast corner (run E3)
+=========== ============= =================================================
+
+Delay cells (sg13g2_dlygate4sd1_1) were used first. They shrink to a third
+of their slow delay at the fast corner, while the clock tree keeps about
+45%, so run 7 ended with -0.13 ns of fast-corner hold. Plain buffers track
+the tree more closely, but the fast corner, read alone, still ends below the
+slow one, because the pad cells and the tree's long wires scale differently
+from the buffers. With a lane target of 0.2 ns, run E3 ended with -0.057 ns
+of shift hold on adc_d[11] at the fast corner and 0.90 ns of functional setup
+on the worst lane. rst_n is asynchronous in the functional mode, where it is
+bounded by a maximum delay of one core_clk period, so its target can be high.
+With E3's 0.32 ns of slow removal slack, the synchroniser missed removal by
+0.165 ns at the fast corner.
 
 7 Routing
 =========

@@ -17,7 +17,6 @@ MACRO_GAP          = 60.0     # between neighbouring buffer banks
 ENGINE_CHANNEL_TOP = 625.0    # memory row 1 starts here
 DECODER_BOTTOM     = 1090.0   # decoder block and channel memory
 DECODER_TOP        = 1580.0   # north band starts here
-EDGE_INSET         = 150.0    # decoder block and channel memory from the edge
 HALO               = 10.0     # keep-out around every macro
 FENCE_DENSITY      = 0.40     # cell area over fence area
 
@@ -220,17 +219,24 @@ def place(arguments):
             top = mouth_top if bank == 1 else row_y[bank] + height
             blockages.append((bank_x[buffer] + width, row_y[bank], bank_x[buffer + 1], top))
 
-    # Decoder block, traceback macros face to face around the ACS array
+    # Decoder block, traceback macros face to face around the ACS array. The
+    # lower macro and its halo end west of the first channel's mouth, so that
+    # nets coming up that channel go on north without turning.
     trace_width, trace_height = macro_size(block, traceback[0])
-    decoder_x = snap_up(EDGE_INSET, site_width)
+    decoder_x = snap_down(bank_x[0] + width - HALO - trace_width, site_width)
+    if decoder_x < HALO:
+        sys.exit(f"floorplan: the decoder block needs {trace_width + 2 * HALO:.1f} um west of the first channel")
     lower_y = snap_up(DECODER_BOTTOM, row_height)
     upper_y = snap_down(DECODER_TOP - trace_height, row_height)
     placements.append((traceback[0], decoder_x, lower_y, "MX"))
     placements.append((traceback[1], decoder_x, upper_y, "R0"))
 
-    # Channel memory near the east edge, pins facing the demodulator above
+    # Channel memory near the east edge, pins facing the demodulator above.
+    # Its halo starts east of the second channel's mouth, for the same reason.
     channel_width, _ = macro_size(block, channel)
-    channel_x = snap_down(core_width - EDGE_INSET - channel_width, site_width)
+    channel_x = snap_up(bank_x[2] + HALO, site_width)
+    if channel_x + channel_width + HALO > core_width:
+        sys.exit(f"floorplan: the channel memory needs {channel_width + 2 * HALO:.1f} um east of the second channel")
     placements.append((channel, channel_x, lower_y, "MX"))
 
     # ACS array between the traceback macros. The fence runs the macros'

@@ -28,8 +28,7 @@ TRACEBACK      = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 MEMORY_ROW_0   = (0.0, 0.0, None, 385.37)
 ENGINE_CHANNEL = (0.0, 385.37, None, 625.0)
 MEMORY_ROW_1   = (0.0, 625.0, None, 1012.0)
-DECODER_BLOCK  = (150.0, 1090.0, None, 1580.0)
-EDGE_INSET     = 150.0
+DECODER_BLOCK  = (0.0, 1090.0, None, 1580.0)
 
 PAD_SIDES = {
     "west":  [r"adc_d\d+", "adc_dco"],
@@ -312,6 +311,9 @@ def check(facts, settings, pad_order):
         for macro in traceback:
             checks.expect(inside(local(macro["box"]), DECODER_BLOCK, core),
                           f"traceback macro {macro['name']} is outside the decoder block")
+        west = banks.get((0, 1))
+        checks.expect(west is not None and lower["box"][2] + HALO <= west["box"][2] + POSITION_SLACK,
+                      "the decoder block closes the mouth of the channel between buffers 0 and 1")
         checks.expect(abs(lower["box"][0] - upper["box"][0]) <= POSITION_SLACK,
                       "traceback macros are not face to face")
         between = [lower["box"][0], lower["box"][3], lower["box"][2], upper["box"][1]]
@@ -324,9 +326,11 @@ def check(facts, settings, pad_order):
     for macro in channel:
         box = local(macro["box"])
         checks.expect(macro["orient"] == "MX", f"channel memory is {macro['orient']}, not MX")
-        checks.expect(abs(box[1] - DECODER_BLOCK[1]) <= 5.0 and
-                      abs((width - box[2]) - EDGE_INSET) <= 5.0,
-                      "channel memory is not at y 1,090, 150 um in from the east edge")
+        east = banks.get((2, 1))
+        checks.expect(abs(box[1] - DECODER_BLOCK[1]) <= 5.0 and box[2] <= width,
+                      "channel memory is not at y 1,090 inside the core")
+        checks.expect(east is not None and macro["box"][0] - HALO >= east["box"][0] - POSITION_SLACK,
+                      "the channel memory closes the mouth of the channel between buffers 1 and 2")
 
     # Keep-outs over the channels between banks
     soft = [b["box"] for b in facts["blockages"] if b["soft"]]
