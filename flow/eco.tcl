@@ -171,11 +171,40 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
                      -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+
+# Detailed routing on a routed chip can stop with DRT-1231, a macro pin
+# without access point, on a net that the ECO did not touch (run E4). The
+# wires of that pin's net are removed and routing runs again, at most eight
+# times.
+proc eco_detailed_route {block route_args} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$attempt > 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+            error $message
+        }
+        set slash [string last / $pin]
+        set instance [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$instance eq "NULL" ? "NULL" : [$instance findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "DRT-1231 on $pin, whose net is not found"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::warn FLW 932 "DRT-1231 on $pin: wires of [$net getName] removed, routing again"
+    }
+}
+eco_detailed_route $block $route_args
 
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
+    eco_detailed_route $block $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
