@@ -208,9 +208,15 @@ module demod_capture
 
   logic write_step;
 
-  // Labels stay zero while the delay line fills, so the sliding sum starts exact
-  assign stored_i   = state == FILL || state == TRACK ? 2'sd0 : product_i;
-  assign stored_q   = state == FILL || state == TRACK ? 2'sd0 : product_q;
+  // Labels stay zero while the delay line fills, so the sliding sum starts
+  // exact. The last fill sample leaves FILL at its product step, ahead of its
+  // label write, and its old sample is the read register's power-up content,
+  // so its label is zeroed by the WARM term.
+  logic fill_label;
+
+  assign fill_label = state == FILL || (state == WARM && symbol_position == 12'd0);
+  assign stored_i   = fill_label || state == TRACK ? 2'sd0 : product_i;
+  assign stored_q   = fill_label || state == TRACK ? 2'sd0 : product_q;
   assign write_step = step_active && step == 4'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
