@@ -239,7 +239,7 @@ Run                       Symbol  RESIDUAL_POWER  Model          Ratio
 test=workload             6       5,128           4,547          1.128
 test=workload             8       10,145          9,129          1.111
 test=workload             10      13,054          13,854         0.942
-test=guard32              6       17,073          15,635         1.092
+test=guard32              6       17,254          15,635         1.104
 test=feedback, reference  12      189,734         174,665        1.086
 ========================= ======= =============== ============== ======
 
@@ -432,7 +432,7 @@ Run                       Result   CPU (s) Figures and notes
 test=workload             Pass     9.2     repeat_latency_ns 2146.98, symbol_cycles 22,910;
                                            RESIDUAL_POWER 1.128, 1.111 and 0.942 of the model
 test=dab                  Pass     7.6     repeat_latency_ns 1955.35, dab_symbol_cycles 22,706
-test=guard32              Pass     2.9     symbol_cycles 22,706; RESIDUAL_POWER 17,073, 1.092
+test=guard32              Pass     2.9     symbol_cycles 22,706; RESIDUAL_POWER 17,254, 1.104
                                            of the model
 test=rate56               Pass     4.4     Lock after 4.47 symbols; RESIDUAL_POWER of symbol 10
                                            8,764, 1.150 of the model times 1.69; SYMBOL_CYCLES
@@ -465,9 +465,11 @@ LSB, and RESIDUAL_POWER falls by 28%. In the workload and DAB runs the
 correlation holds no echo, and every tap part stays within 7 LSB of zero
 against a bound of 512 LSB per update at MU 2.
 
-The mutants check runs with its own seed, which moves the adc_dco phase. The
-guard32 run then gives RESIDUAL_POWER 17,254 (1.104 of the model), and every
-other figure above is unchanged. The rate56 run gave the same RESIDUAL_POWER
+The mutants check runs with its own seed, which moves the adc_dco phase.
+Before the fill-label change in the symbol capture (section 5.4), the guard32
+run gave RESIDUAL_POWER 17,254 there against 17,073 in the bench, and every
+other figure above was unchanged. With the change the bench gives 17,254
+(1.104 of the model) too. The rate56 run gave the same RESIDUAL_POWER
 with seeds 1, 2 and 5.
 
 5.2 Coverage
@@ -575,6 +577,36 @@ Number Place                         Seen in the runs
 103    symbol_buffers,               Nothing
        label_write_ready not reset
 ====== ============================= ==========================================
+
+5.4 Gate-Level Simulation from a Random Start
+----------------------------------------------
+
+Sign-off's gate-level simulation runs every test on the synthesized and the
+final netlist from all ones and from three random start states. On the
+routed frozen RTL (run E3) test=feedback failed from random start seed1 on
+both netlists, with a reference RESIDUAL_POWER of 221,010, 1.265 of the
+model's, where the RTL and the all-ones start gave 189,734 (1.086). Every
+flop and latch of the netlist leaves reset with the same value from both
+starts. The difference came from the power-up content of the read register
+of buffer 0, bank 1 (0xa3462c57 in the failing start), which no reset can
+clear.
+
+The symbol capture loads the old sample at step 4 of every sample, also
+while the delay line fills and no read is issued. The last fill sample
+leaves FILL at its product step, ahead of its label write, so its label was
+formed from that register rather than zeroed. When the label left the
+sliding sum one guard length later, the sum kept an error of one, the peak
+moved from 88 to 85, and the symbol window stood 3 samples early for the
+whole run. The value decides only whether the error shows, because only a
+negative old I with a positive old Q moves the peak. The RTL fails in the
+same way with the register preset to that value.
+
+The label of that sample is now zeroed as well (``demod_capture``, the WARM
+term of the fill label). With the change, the RTL passes test=feedback with
+the register preset to 0xa3462c57, 0x00001000 and 0x02001000, and from the
+zero and seed1 starts, with the figures of section 5.1, and the 18 bench
+items pass. Gate-level simulation of the changed netlist runs in the next
+whole sign-off run.
 
 6 Not Covered
 =============
