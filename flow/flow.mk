@@ -83,12 +83,27 @@ route: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE) eco
 
 # Repair on extracted parasitics of the routed chip, then routing of the
-# changed nets. It reads 5_3_route_base.odb and writes 5_route.odb.
+# changed nets. It reads 5_3_route_base.odb and writes 5_route.odb. Detailed
+# routing can stop with DRT-1231 on a macro pin without access point, on a
+# net that the ECO did not touch (run E4), and the router does nothing more
+# in that session (E5). A new session then unroutes those pins' nets first,
+# at most four times.
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_4_eco_extract.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	! grep "^\[ERROR" $(FLOW_LOGS)/5_4_eco.log | grep -v "^\[ERROR DRT-1231\]"
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_4_eco.log
+	pins=""; \
+	for attempt in 1 2 3 4 5; do \
+	    ECO_ACCESS_PINS="$$pins" $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=5_5_eco_route && break; \
+	    cp $(FLOW_LOGS)/5_5_eco_route.log $(FLOW_LOGS)/5_5_eco_route_$$attempt.log; \
+	    new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	           $(FLOW_LOGS)/5_5_eco_route.log); \
+	    if [ -z "$$new" ] || [ $$attempt -eq 5 ]; then exit 1; fi; \
+	    pins="$$pins $$new"; \
+	done
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_5_eco_route.log
 	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_3_route_base.odb
 	-$(FLOW_MAKE) timing FLOW_STAGE=5_route
 
