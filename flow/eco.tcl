@@ -64,7 +64,12 @@ global_route -start_incremental
 set_false_path -to [get_ports {dac_d[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
+# The smallest buffer is kept out of the design repair. Sized on the nets'
+# parasitics before routing, such buffers drove up to 0.30 pF once routed,
+# with 1.6 to 1.9 ns of slew, on the worst setup and recovery paths (run 9b).
+set_dont_use sg13g2_buf_1
 repair_design -verbose
+unset_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
