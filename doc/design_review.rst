@@ -110,7 +110,7 @@ The serious findings of the first review were checked again on the routed
 chip or its final netlist. Sign-off's gatesim check runs every bench run on
 the synthesized and on the final netlist, from three random starts and from
 all ones. The run that covers each finding and its result are listed below,
-from the whole sign-off run SO3 on run E3.
+from the whole sign-off run SO4 on run 9b (RTL tag rtl-freeze-2).
 
 ==== ================================================ ==========================================
 ID   Run on the routed chip or its netlist            Result
@@ -125,15 +125,15 @@ R4   gatesim, test=spi, final netlist                 Pass
 R5   gatesim, test=guard32, final netlist             Pass; 22,910 cycles on the RTL bench
 R6   gatesim, test=resets, test=reset_sweep and       Pass
      test=adc_stop, both standards, final netlist
-R7   gatesim, test=feedback, final netlist            Fails from one random start on both
-                                                      netlists, RESIDUAL_POWER 1.265 of the
-                                                      model's against 1.25; the other starts
-                                                      pass (open item)
+R7   gatesim, test=feedback, final netlist            Pass from all four starts on both
+                                                      netlists. On E3 it failed from one
+                                                      random start, a fault in the symbol
+                                                      capture's fill label, now changed
 R8   electrical, every corner, routed chip            23 of 24 outside pins within their
                                                       tables. u_pad_spi_miso carries 10.25 pF,
                                                       the board's 10 pF and its own pin,
                                                       against 10 pF (open item)
 R9   sdc, routed chip                                 Pass
-R10  structure and placement figures, routed chip     89,605 logic cells against the cap of
+R10  structure and placement figures, routed chip     89,669 logic cells against the cap of
                                                       99,000; 51.4% starting utilization
 ==== ================================================ ==========================================

@@ -366,17 +366,25 @@ stayed over by one track (run G5). The capacities above end at none within
 30 extra iterations (run 8). The grt target fails on any overflow left in the
 stage's last congestion report, so detailed routing never starts from one.
 
-The strip still forces detours. At global routing about 1,300 nets of more
-than 200 um run over twice their bounding box, among them leaf clock nets,
-which Metal4 and Metal5 alone serve poorly there. This spreads core_clk by
-1.2 ns at global routing against 0.62 ns after the tree (run 8).
+With the macros in front of the channel mouths, the strip forced detours.
+About 1,300 nets of more than 200 um ran over twice their bounding box at
+global routing, among them leaf clock nets, which Metal4 and Metal5 alone
+serve poorly there, and core_clk spread by 1.2 ns against 0.62 ns after the
+tree (run 8). With the mouths open (section 2), global routing ends without
+overflow after 9 to 12 extra iterations in under two minutes, the spread at
+global routing is 0.76 to 1.03 ns, and setup reads -0.15 to +0.02 ns there
+(runs G12 and G13).
 
 After detailed routing, ``make eco`` extracts the routed chip in a session
-of its own, repairs slew, setup and hold on those parasitics, and routes the
-changed nets again. Detailed routing on the saved database rewrites the
-wires of nets with the trunk rule, and in run E1 296 of them came out open.
-The ECO therefore also routes every net with the trunk rule afresh from new
-guides (run E3).
+of its own, repairs slew, setup and hold on those parasitics, and writes the
+database. Detailed routing on the saved database rewrites the wires of nets
+with the trunk rule, and in run E1 296 of them came out open, so the ECO also
+routes every net with the trunk rule afresh from new guides (run E3). The
+changed nets are then routed in a session of their own
+(``flow/eco_route.tcl``). Where the router stops with DRT-1231 on a pin
+without access point, which can happen on a net that the ECO did not touch
+(run E4), it does nothing more in that session (run E5). make eco then starts
+a new session that first unroutes those pins' nets, up to four times.
 
 8 Constraints
 =============

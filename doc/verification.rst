@@ -605,8 +605,15 @@ The label of that sample is now zeroed as well (``demod_capture``, the WARM
 term of the fill label). With the change, the RTL passes test=feedback with
 the register preset to 0xa3462c57, 0x00001000 and 0x02001000, and from the
 zero and seed1 starts, with the figures of section 5.1, and the 18 bench
-items pass. Gate-level simulation of the changed netlist runs in the next
-whole sign-off run.
+items pass. Gate-level simulation of the changed netlist passed from every
+start in sign-off run SO4 (run 9b).
+
+The same probe saw three further points, which no check fails on and which
+were not analysed further. The RTL bench started from all ones stops at 5 ns
+on the collision assertion of the 2P SRAM wrapper, which has no reset to
+disable it. In the DAB run the channel memory is read unwritten on the first
+DQPSK reference symbol, which the adaptation does not use. In DVB-T the top
+4 bits of the channel memory are read but never written.
 
 6 Not Covered
 =============

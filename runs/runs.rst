@@ -48,6 +48,17 @@ G11   C10                Global route  -0.235    not read  0.057    0         --
 R2    G10                Detailed      --        --        --       0         0     89,610     --         2026-12-24-routed
 E1    R2                 ECO           -2.409    -101      -0.012   0         610   89,605     1.65       2026-12-24-routed
 E3    R2                 ECO           -2.642    -103.1    0.031    0         0     89,605     1.65       2026-12-24-routed
+P8    9e72586            Placement     -0.014    not read  -0.017   --        --    89,610     1.24       2026-12-25-floorplan
+C11   P8                 Clock tree    0.001     not read  0.065    --        --    89,610     --         2026-12-25-floorplan
+G12   C11                Global route  -0.153    not read  0.072    0         --    89,610     --         2026-12-25-floorplan
+R3    G12                Detailed      --        --        --       0         0     89,610     --         2026-12-25-floorplan
+E6    R3                 ECO           --        --        --       0         0     89,610     --         2026-12-25-floorplan
+S3    a22fedd            Synthesis     --        --        --       --        --    see SO4    1.24       2026-12-25-floorplan
+P9    a22fedd            Placement     0.038     not read  -0.002   --        --    see S3     1.24       2026-12-25-floorplan
+C12   P9                 Clock tree    -0.730    not read  0.087    --        --    see S3     --         2026-12-25-floorplan
+G13   C12                Global route  0.016     not read  0.053    0         --    see S3     --         2026-12-25-floorplan
+R4    G13                Detailed      --        --        --       0         0     see S3     --         2026-12-25-floorplan
+E7    R4                 ECO           -2.131    -41.5     0.037    0         0     see S3     --         2026-12-25-floorplan
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -63,7 +74,8 @@ the fast one (hold), and its DRC column is the router checker's count in
 sign-off (for E1, 606 of them minimum-area markers on the open clock nets).
 Their area column is sign-off's placed cell area. E3's hold column is the
 functional mode's; in shift mode the ADC lanes miss by 0.057 ns at the fast
-corner.
+corner. E7 is read by sign-off run SO4 in the same way; its cell count is
+given in the record. R3 and E6 were not read by sign-off.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
