@@ -119,7 +119,9 @@ synthesis with it.
 SO4 ran the whole sign-off on F4 with --record (runs/signoff.csv), in 49
 minutes. The tool's verdict lines are listed below. gatesim and two of the
 slack items fail only because their open-item rows had become stale. The
-list was renewed from this run afterwards.
+list was renewed from this run afterwards, and a run of lock, slack,
+electrical, clocks and routing against the renewed list on the same chip
+gives OPEN for each of them (SIGNOFF PARTIAL).
 
 .. code-block:: text
 
