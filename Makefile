@@ -52,12 +52,19 @@ ci:
 	bash scripts/ci.sh
 
 # The whole chain from the sources: the flow to the routed database, the
-# finished GDS with its density check, the own checks and sign-off. Sign-off
-# runs even where an own check fails, and the target then fails at the end.
+# finished GDS with its density check, sign-off, and the own checks on
+# sign-off's database and parasitics. The own checks run even where sign-off
+# fails, and the target then fails at the end.
+SIGNOFF_OUT  = build/signoff/full
+SIGNOFF_ODB  = $(SIGNOFF_OUT)/layout/final.odb
+SIGNOFF_SLOW = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_FAST = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
 signoff: final finish-gds density
 	status=0; \
-	$(MAKE) --no-print-directory checks CHECK_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    LANE_SPEF_slow=$(FLOW_RESULTS)/6_final.spef LANE_SPEF_fast=$(FLOW_RESULTS)/6_final.spef || status=1; \
-	$(MAKE) --no-print-directory timing FLOW_STAGE=6_final TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
-	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_ODB=$(FLOW_RESULTS)/6_final.odb LANE_ODB=$(SIGNOFF_ODB) \
+	    LANE_SPEF_slow=$(SIGNOFF_SLOW) LANE_SPEF_fast=$(SIGNOFF_FAST) || status=1; \
+	$(MAKE) --no-print-directory timing FLOW_STAGE=6_final TIMING_ODB=$(SIGNOFF_ODB) \
+	    TIMING_SPEF_slow=$(SIGNOFF_SLOW) TIMING_SPEF_fast=$(SIGNOFF_FAST) || status=1; \
 	exit $$status

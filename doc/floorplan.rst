@@ -200,8 +200,14 @@ and the tree builder makes only the leaf trees below its taps. The trunk runs
 from the north-east pad to the core centre through sg13g2_buf_16 buffers at
 most 700 um apart. A four-level H-tree below it ends in 16 taps, eight in the
 north band and eight in the engine channel, which it reaches through the gaps
-between the row-1 macros. The three clock gates and the clock multiplexers'
-test inputs hang on branches of their own. The adc_dco, conv_clk and spi_sck
+between the row-1 macros. Each clock gate is copied once for every tap that
+has at least 16 of its registers nearest, and each copy takes its clock from
+the net that feeds that tap, beside the tap's own buffer. With one gate per
+unit on a branch of its own, the regenerator's tree spread over the west half
+of the north band, six buffer levels deep, and its registers saw the clock
+from 3.37 to 3.82 ns (run 9b, sign-off's parasitics), where a tap's registers
+saw it 0.7 ns after the tap. The clock multiplexers' test inputs hang on
+branches of their own from the corner. The adc_dco, conv_clk and spi_sck
 trees start at their multiplexers beside the pads and stay local. With
 ``CLOCK_TRUNK=0`` the tree builder draws the whole core_clk tree itself, as in
 the first routed run. The settings are given below.
@@ -220,7 +226,10 @@ Trunk layers                Metal4 and Metal5 at global routing
 =========================== =========================================
 
 The leaves stay within the fanout limit of 8 that the kit's Liberty sets on
-every pin, clock pins included. The trunk rule is set after timing repair,
+every pin, clock pins included. Above the leaves the tree builder drove up to
+18 buffers from one (run 9b), so every tree buffer with more than 8 loads
+gets its loads split along x into groups of at most 8, each behind a buffer
+of the same size (``clksplit_*``), before the balance. The trunk rule is set after timing repair,
 because repair can stop on a net that carries one.
 
 6.3 SRAMs, Fences and Balance
@@ -239,7 +248,7 @@ The tree step in ``flow/clock_tree_pre.tcl`` and
   legalizer keeps every cell outside a group out of its region, so the
   leaves of the ACS array would otherwise stand outside the fence, on
   average 160 um and at most 385 um from their registers.
-- The register tree and the three gated trees of core_clk are balanced at
+- The taps' register trees and the gated trees of core_clk are balanced at
   the slow corner. Each one whose median arrival lies more than 80 ps ahead
   of the latest is given sg13g2_buf_4 buffers ahead of its root
   (``clkdelay_*``).
@@ -291,41 +300,26 @@ The own trunk meets the insertion limit and misses skew by 15 ps at the slow
 corner. The stock tree misses both. In shift mode every register runs on
 scan_clk, and the converter and SPI registers, whose trees start at the
 multiplexers beside their pads, come up to 1.4 ns ahead of the core's. Balancing
-them would make the ADC lanes' shift-mode hold harder still (section 6.5), so
-the scan_clk spread stands as a listed miss. The converter and SPI domains meet
-with a wide margin in functional mode.
+them made the ADC lanes' shift-mode hold harder while the tester drove the
+inputs at the edge. With the tester window of section 6.5 the test legs of
+the multiplexers can be delayed alone, and the functional legs stay as they
+are.
 
 6.5 Tester Inputs in Shift Mode
 -------------------------------
 
-In shift mode the tester drives adc_d and rst_n with no delay after the scan
-clock edge at the pins, while the ADC capture registers and the reset
-synchronisers see scan_clk through the core tree, and the lanes through the
-ADC multiplexer too, some 2.2 ns later at the slow corner. The shift-mode
-stage (``flow/shift_hold.tcl``) puts sg13g2_buf_1 cells on each such pad
-output, one a round, until the input's hold or removal slack at the slow
-corner reaches its target. The targets are given below.
+In shift mode the tester forces every input 5 to 10 ns after the scan clock's
+edge at the pins and strobes the outputs 10 ns before the next edge. The
+5 ns cover the scan clock's insertion (at most 3.7 ns at the slow corner), so
+the ADC lanes and rst_n reach their registers after the clock with margin and
+need no delay for test. The shift-mode stage (``flow/shift_hold.tcl``) only
+repairs hold with the shift constraints loaded alone, and the lanes keep
+their functional setup margin and spread.
 
-=========== ============= =================================================
-Input       Target (ns)   Reason
-=========== ============= =================================================
-adc_d[11:0] 0.35          Fast hold ends about 0.3 ns below slow (run E3),
-                          and the delay comes off the lanes' functional setup
-rst_n       0.8           Removal at the core reset synchroniser ends about
-                          0.5 ns below slow at the fast corner (run E3)
-=========== ============= =================================================
-
-Delay cells (sg13g2_dlygate4sd1_1) were used first. They shrink to a third
-of their slow delay at the fast corner, while the clock tree keeps about
-45%, so run 7 ended with -0.13 ns of fast-corner hold. Plain buffers track
-the tree more closely, but the fast corner, read alone, still ends below the
-slow one, because the pad cells and the tree's long wires scale differently
-from the buffers. With a lane target of 0.2 ns, run E3 ended with -0.057 ns
-of shift hold on adc_d[11] at the fast corner and 0.90 ns of functional setup
-on the worst lane. rst_n is asynchronous in the functional mode, where it is
-bounded by a maximum delay of one core_clk period, so its target can be high.
-With E3's 0.32 ns of slow removal slack, the synchroniser missed removal by
-0.165 ns at the fast corner.
+Up to run 9b, under a tester window that started at the edge, that stage put
+sg13g2_buf_1 cells on the pad outputs of adc_d and rst_n until their hold and
+removal slack reached 0.35 and 0.8 ns at the slow corner. Those cells are
+gone.
 
 7 Routing
 =========

@@ -60,7 +60,8 @@ adaptation converges only partly.
 =======
 
 Every output pad drives a 10 pF board load within the timing of the Interface
-Specification. The ADC lanes and adc_dco must be matched so that the data is
+Specification, except spi_miso, whose tri-state pad is characterised to 10 pF
+at its pin, its own 0.25 pF included, and which is specified into 9 pF. The ADC lanes and adc_dco must be matched so that the data is
 valid 4.0 ns before and after each DCO edge at the pins, board skew included.
 The DAC takes dac_d and dac_dci from pins of the same pad type, with 3.0 ns of
 valid data on each side of every DCI edge. core_clk enters at the north-east
@@ -71,4 +72,6 @@ corner. Supply pads sit two of each kind on every side.
 
 test_mode and scan_en are tied low on the board. In a tester, scan shift runs
 at up to 20 MHz on the core_clk pin with test_mode and scan_en high, over
-eight chains from scan_in[n] to scan_out[n].
+eight chains from scan_in[n] to scan_out[n]. The tester forces every input
+5 to 10 ns after the scan clock's edge at the pins and strobes every output
+10 ns before the next edge.

@@ -113,6 +113,57 @@ dict for {key pin_names} $sram_pins_of {
 global_connect
 
 # ------------------------------------------------------------------------------
+# Fanout of the tree's buffers
+# ------------------------------------------------------------------------------
+
+# The tree builder drove up to 18 leaf buffers from the root of a tap's small
+# leaf tree (run 9b), against the kit's fanout limit of 8. The loads of such
+# a buffer are split along x into groups of at most 8, each behind a buffer
+# of the same size at the group's middle.
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [clock_tree_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            lappend pins [get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name "clksplit_$split_count"
+        insert_buffer -load_pins $pins -buffer_cell [[[$driver getInst] getMaster] getName] \
+            -location [list [expr {$sum_x / [llength $group] / 1000.0}] [expr {$sum_y / [llength $group] / 1000.0}]] \
+            -buffer_name $name -net_name ${name}_clk
+        [$block findNet ${name}_clk] setSigType CLOCK
+        incr split_count
+    }
+}
+utl::info FLW 937 "$split_count buffers split clock nets above a fanout of 8"
+
+# ------------------------------------------------------------------------------
 # Propagated clocks
 # ------------------------------------------------------------------------------
 
@@ -228,7 +279,8 @@ foreach fence $::clock_tree_fences {
     }
     set added 0
     foreach instance [$block getInsts] {
-        if {[$instance getGroup] ne "NULL" || ![regexp {(^|/)clk(buf_|load|delay_)} [$instance getName]]} {
+        if {[$instance getGroup] ne "NULL" ||
+            ![regexp {(^|/)clk(buf_|load|delay_|split_)|_copy[0-9]+$} [$instance getName]]} {
             continue
         }
         lassign [$instance getLocation] x y

@@ -96,6 +96,15 @@ proc clock_trunk_path {name input points {repeater ""}} {
     return [clock_trunk_buffer $name $net $x $y]
 }
 
+proc clock_tree_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    utl::error FLW 951 "Clock net [$net getName] has no driver"
+}
+
 proc clock_trunk_branch {name input x0 y0 x1 y1 {repeater ""}} {
     return [clock_trunk_path $name $input [list [list $x0 $y0] [list $x1 $y1]] $repeater]
 }
@@ -307,13 +316,150 @@ foreach iterm [$root getITerms] {
     incr moved
 }
 
-# The clock gates and the scan clock inputs of the multiplexers get branches
-# of their own from the first trunk buffer. A gate's tree spans a whole unit,
-# and hung on a tap it came 1.1 to 1.4 ns after the taps' registers. Straight
-# from the corner it comes early, and the balance below delays it to the
-# taps. A branch to the engine channel runs through the nearest gap.
+# ------------------------------------------------------------------------------
+# Clock gates, one copy per tap
+# ------------------------------------------------------------------------------
+
+# A single gate per unit, fed from the corner, spread its tree over the whole
+# west half of the north band. The regenerator's gate drove 1,471 registers
+# through six levels of buffers, from 1.8 to 3.8 ns (run 9b, sign-off
+# parasitics), where a tap's leaf tree takes 0.7 ns. Each gate is therefore
+# copied once for every tap that has at least 16 of its registers nearest,
+# the copy is placed at the middle of those registers, and it takes its clock
+# from the net that feeds that tap. Registers of smaller shares join the
+# nearest larger one. The enable and test enable of a copy are those of the
+# gate.
+proc clock_gate_share_centre {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [clock_trunk_median $xs] [clock_trunk_median $ys]]
+}
+
+set tap_inputs {}
+foreach point $tap_points {
+    lassign $point tap_net
+    set tap_buffer [[clock_tree_driver_of $tap_net] getInst]
+    dict set tap_inputs $tap_net [[$tap_buffer findITerm A] getNet]
+}
+
+set gate_sinks {}
+set gate_copies 0
+foreach iterm $side_sinks {
+    set gate [$iterm getInst]
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+        continue
+    }
+    lappend gate_sinks $iterm
+    set gated_net [[$gate findITerm GCLK] getNet]
+
+    # Registers by nearest tap
+    set shares {}
+    foreach load [$gated_net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        lassign [$load getAvgXY] found x y
+        set nearest ""
+        set nearest_distance -1
+        foreach point $tap_points {
+            lassign $point tap_net tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                set nearest $tap_net
+                set nearest_distance $distance
+            }
+        }
+        dict lappend shares $nearest $load
+    }
+    set large {}
+    dict for {tap_net loads} $shares {
+        if {[llength $loads] >= 16} {
+            lappend large $tap_net
+        }
+    }
+    if {[llength $large] == 0} {
+        set large [lindex [lsort -command {apply {{a b} {upvar shares shares
+            expr {[llength [dict get $shares $b]] - [llength [dict get $shares $a]]}}}} [dict keys $shares]] 0]
+    }
+    set merged {}
+    dict for {tap_net loads} $shares {
+        if {$tap_net in $large} {
+            dict lappend merged $tap_net {*}$loads
+            continue
+        }
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            set nearest ""
+            set nearest_distance -1
+            foreach point $tap_points {
+                lassign $point candidate tap_x tap_y
+                if {$candidate ni $large} {
+                    continue
+                }
+                set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+                if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                    set nearest $candidate
+                    set nearest_distance $distance
+                }
+            }
+            dict lappend merged $nearest $load
+        }
+    }
+
+    # The largest share keeps the gate, the others get copies
+    set order [lsort -command {apply {{a b} {upvar merged merged
+        expr {[llength [dict get $merged $b]] - [llength [dict get $merged $a]]}}}} [dict keys $merged]]
+    set copy_index 0
+    foreach tap_net $order {
+        set loads [dict get $merged $tap_net]
+        lassign [clock_gate_share_centre $loads] centre_x centre_y
+        if {$copy_index == 0} {
+            set copy $gate
+            $iterm disconnect
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy_index"]
+            foreach pin {GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$copy_index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach load $loads {
+                $load disconnect
+                $load connect $copy_net
+            }
+            lappend ::clock_branch_nets $copy_net
+            incr gate_copies
+        }
+        lassign [clock_trunk_site $centre_x $centre_y] site_x site_y orient
+        $copy setOrient $orient
+        $copy setLocation $site_x $site_y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm CLK] connect [dict get $tap_inputs $tap_net]
+        utl::info FLW 949 [format "%s with %d registers beside %s" [$copy getName] [llength $loads] \
+            [[[clock_tree_driver_of $tap_net] getInst] getName]]
+        incr copy_index
+    }
+}
+utl::info FLW 950 "$gate_copies copies of [llength $gate_sinks] clock gates"
+
+# ------------------------------------------------------------------------------
+# Side branches
+# ------------------------------------------------------------------------------
+
+# The scan clock inputs of the multiplexers get branches of their own from
+# the first trunk buffer. A branch to the engine channel runs through the
+# nearest gap.
 set side_net [[[$block findInst clkbuf_trunk_0] findITerm X] getNet]
 foreach iterm $side_sinks {
+    if {$iterm in $gate_sinks} {
+        continue
+    }
     lassign [$iterm getAvgXY] found x y
     set points [list [list $start_x $start_y]]
     if {$y < $upper_top} {

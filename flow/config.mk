@@ -70,14 +70,23 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export TAPCELL_TCL         = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Wire parasitics calibrated to sign-off's extraction, in place of the
+# platform's
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
 export MAKE_TRACKS         = $(PROJECT_DIR)/flow/make_tracks.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
+# Timing-driven global placement aborts inside the timer's required-time
+# update while it rebuffers (sta::RequiredCmp::requiredsSave from
+# rsz::Rebuffer::fullyRebuffer), with both corners, with the slow corner
+# alone and on one thread (runs 10a, 10a' and 10t), so placement is
+# wirelength-driven.
 export PLACE_DENSITY                     = 0.55
-export GPL_TIMING_DRIVEN                 = 0
+export GPL_TIMING_DRIVEN                ?= 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL              = $(PROJECT_DIR)/flow/fence_buffers.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(PROJECT_DIR)/flow/place_repair_pre.tcl

@@ -9,7 +9,7 @@ read_db $::env(RESULTS_DIR)/5_3_route_base.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/set_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -21,9 +21,8 @@ set block [ord::get_db_block]
 # Extraction runs in a session of its own (eco_extract.tcl), because it
 # rewrites the router's off-grid patches at the SRAM pins as diagonal wires,
 # on which detailed routing then stops (DRT-1010).
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before_fast.spef
 
 puts "ECO before repair"
 report_worst_slack -max
@@ -64,13 +63,16 @@ global_route -start_incremental
 set_false_path -to [get_ports {dac_d[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
-# The smallest buffer is kept out of the design repair. Sized on the nets'
-# parasitics before routing, such buffers drove up to 0.30 pF once routed,
-# with 1.6 to 1.9 ns of slew, on the worst setup and recovery paths (run 9b).
+# The smallest buffer is kept out of the design and setup repair. Sized on
+# the nets' parasitics before routing, such buffers drove up to 0.30 pF once
+# routed, with 1.6 to 1.9 ns of slew, on the worst setup and recovery paths
+# (run 9b). Setup is repaired by sizing first, and only what that leaves by
+# buffering, so that routed nets keep their wires where they can.
 set_dont_use sg13g2_buf_1
 repair_design -verbose
-unset_dont_use sg13g2_buf_1
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 unset_path_exceptions -to [get_ports {dac_d[*]}]

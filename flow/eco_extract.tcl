@@ -15,4 +15,11 @@ foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# The rules give sign-off's typical corner. Sign-off scales the capacitance
+# to its other corners, and so does this step, since the ECO repaired
+# against 0.84 ns less setup miss than sign-off then read (run 9b).
+source $::env(PROJECT_DIR)/flow/set_rc.tcl
+foreach corner {slow fast} {
+    adjust_rc {*}[dict get $extraction_factors $corner]
+    write_spef $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+}

@@ -9,7 +9,7 @@ read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_flow.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/set_rc.tcl
 
 set block [ord::get_db_block]
 

@@ -10,6 +10,9 @@ FLOW_CONFIG  = $(CURDIR)/flow/config.mk
 FLOW_CORES  ?= 6
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
+# The outline is fixed at RTL freeze (core 2,540.16 um, die 3,251 um)
+CORE_SIDE   ?= 2540.16
+
 ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
@@ -17,7 +20,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: synth floorplan place cts shift-hold grt route eco final early slack timing check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts shift-hold dac-lanes grt route eco final early slack timing check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -55,6 +58,7 @@ $(FLOW_RESULTS)/3_place.odb:
 cts: | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-cts
 	$(FLOW_MAKE) shift-hold
+	$(FLOW_MAKE) dac-lanes
 	-$(FLOW_MAKE) timing FLOW_STAGE=4_cts
 
 # Hold repair of the shift mode on the tree step's database
@@ -62,6 +66,14 @@ shift-hold:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/4_2_shift_hold.log
 	test $(FLOW_RESULTS)/4_cts.odb -nt $(FLOW_RESULTS)/4_1_cts.odb
+
+# Clock-to-out balance of the DAC lanes and dac_dci on the tree step's
+# database. It leaves 4_cts.odb as it was where the spread stays over its
+# target, and refuses a database that it has balanced before.
+dac-lanes:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dac_lanes.tcl RUN_LOG_NAME_STEM=4_3_dac_lanes
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/4_3_dac_lanes.log
+	cmp -s $(FLOW_RESULTS)/4_3_dac_lanes.odb $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb:
 	$(FLOW_MAKE) cts
@@ -132,9 +144,14 @@ slack:
 # insertion and spread per clock and edge, and the DAC lanes against dac_dci.
 # It fails where core_clk insertion passes 3.5 ns or a skew 0.6 ns, after
 # both corners have been read. The stages before the final one only report.
-# TIMING_SPEF gives extracted parasitics in place of the estimate.
-FLOW_STAGE  ?= 4_cts
-TIMING_SPEF ?=
+# TIMING_SPEF, or TIMING_SPEF_slow and TIMING_SPEF_fast, give extracted
+# parasitics in place of the estimate, and TIMING_ODB the database that they
+# were extracted from.
+FLOW_STAGE       ?= 4_cts
+TIMING_SPEF      ?=
+TIMING_SPEF_slow ?= $(TIMING_SPEF)
+TIMING_SPEF_fast ?= $(TIMING_SPEF)
+TIMING_ODB       ?= $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 timing:
 	printf '%-6s %-6s %-9s %9s %9s\n' mode corner clock setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt
 	printf '%-5s %-9s %-4s %6s %9s %9s %9s\n' corner clock edge sinks earliest latest spread \
@@ -142,13 +159,14 @@ timing:
 	printf '%-5s %-10s %9s %9s\n' corner port setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt
 	status=0; \
 	for corner in slow fast; do \
+	    spef=$(TIMING_SPEF_slow); [ $$corner = fast ] && spef=$(TIMING_SPEF_fast); \
 	    for mode in func shift; do \
-	        FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PROPAGATED=1 FLOW_SPEF=$(TIMING_SPEF) \
-	        FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt \
+	        FLOW_MODE=$$mode FLOW_CORNER=$$corner FLOW_PROPAGATED=1 FLOW_SPEF=$$spef \
+	        FLOW_ODB=$(TIMING_ODB) FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt \
 	        PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_slack.tcl \
 	            > $(FLOW_LOGS)/$(FLOW_STAGE)_slack_$${mode}_$$corner.log || exit 1; \
 	    done; \
-	    FLOW_CORNER=$$corner FLOW_ODB=$(FLOW_RESULTS)/$(FLOW_STAGE).odb FLOW_SPEF=$(TIMING_SPEF) \
+	    FLOW_CORNER=$$corner FLOW_ODB=$(TIMING_ODB) FLOW_SPEF=$$spef \
 	    FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt FLOW_LANES=$(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt \
 	    PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_clocks.tcl \
 	        > $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_$$corner.log || status=1; \

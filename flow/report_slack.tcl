@@ -22,14 +22,17 @@ foreach sram {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
     read_liberty $sram_libs/${sram}_$sram_view.lib
 }
 read_db $::env(FLOW_ODB)
-source $platform/setRC.tcl
+source $::env(PROJECT_DIR)/flow/set_rc.tcl
 
 # Clocks are propagated once the tree is built
 set mode $::env(FLOW_MODE)
 set ::clock_tree_built [expr {[info exists ::env(FLOW_PROPAGATED)] && $::env(FLOW_PROPAGATED)}]
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_$mode.sdc
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+    # Sign-off's SPEF names its hierarchy with its own divider
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(FLOW_SPEF)] 1]
     read_spef $::env(FLOW_SPEF)
+    sta::set_path_divider /
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {

@@ -85,6 +85,10 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The tri-state MISO pad is characterised to 10 pF at its pin, its own
+# 0.25 pF included, so MISO is specified into 9 pF of board load.
+set_load 9.0 [get_ports spi_miso]
+
 # ------------------------------------------------------------------------------
 # ADC lanes, double data rate, centre-aligned to adc_dco
 # ------------------------------------------------------------------------------

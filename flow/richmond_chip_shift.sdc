@@ -47,14 +47,19 @@ set_timing_derate -late  1.05 -net_delay
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+set_load 9.0 [get_ports spi_miso]
 
 # ------------------------------------------------------------------------------
-# Tester pins, a fifth of the period each
+# Tester pins
 # ------------------------------------------------------------------------------
+
+# The tester forces inputs 5 to 10 ns after the scan clock's edge at the pin
+# and strobes outputs 10 ns before the next edge. The 5 ns cover the scan
+# clock's insertion, so no input needs a delay for shift hold.
 
 set tester_inputs [get_ports {adc_d[*] adc_dco conv_clk spi_sck spi_cs_n spi_mosi
                               rst_n scan_en scan_in[*]}]
 set_input_delay  -clock scan_clk -max 10.0 $tester_inputs
-set_input_delay  -clock scan_clk -min  0.0 $tester_inputs
+set_input_delay  -clock scan_clk -min  5.0 $tester_inputs
 set_output_delay -clock scan_clk -max 10.0 [all_outputs]
 set_output_delay -clock scan_clk -min  0.0 [all_outputs]

@@ -8,9 +8,11 @@ SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
 LANE_SDC    ?= flow/richmond_chip_func.sdc
 LANE_CORNERS = slow fast
 
-# Extracted parasitics per corner, needed once the database is routed
+# Extracted parasitics per corner, needed once the database is routed, and
+# the database that they were extracted from
 LANE_SPEF_slow ?=
 LANE_SPEF_fast ?=
+LANE_ODB       ?= $(CHECK_ODB)
 
 CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
@@ -69,7 +71,7 @@ lane-table:
 	status=0; \
 	for corner in $(LANE_CORNERS); do \
 	    spef=$(LANE_SPEF_slow); [ $$corner = fast ] && spef=$(LANE_SPEF_fast); \
-	    LANE_CORNER=$$corner LANE_ODB=$(CHECK_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$$spef \
+	    LANE_CORNER=$$corner LANE_ODB=$(LANE_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$$spef \
 	    LANE_TABLE=$(CHECKS_WORK)/lane_table/lane_table_$$corner.rpt \
 	        $(CHECK_OPENROAD) scripts/lane_table.tcl > $(CHECKS_WORK)/lane_table/lane_table_$$corner.log \
 	        || status=1; \

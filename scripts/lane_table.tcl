@@ -40,7 +40,7 @@ foreach sram {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
     read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
 read_db $::env(LANE_ODB)
-source $platform/setRC.tcl
+source $::env(PROJECT_DIR)/flow/set_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Constraints, propagated clocks
@@ -75,7 +75,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {
+    # Sign-off's SPEF names its hierarchy with its own divider
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(LANE_SPEF)] 1]
     read_spef $::env(LANE_SPEF)
+    sta::set_path_divider /
     set parasitics "extracted, $::env(LANE_SPEF)"
 } elseif {$routed} {
     puts "LANE TABLE FAIL the database is routed and no extracted SPEF was given"

@@ -12,7 +12,7 @@ foreach sram {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
     read_liberty $sram_libs/${sram}_slow_1p08V_125C.lib
 }
 read_db $::env(TRIAGE_ODB)
-source $platform/setRC.tcl
+source $::env(PROJECT_DIR)/flow/set_rc.tcl
 read_sdc $::env(TRIAGE_SDC)
 estimate_parasitics -placement
 

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 66000                      # twice the planned 33,000 instances
+cells = 66000                      # twice the first estimate of 33,000; synthesis may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 3                    # static drop on each rail
@@ -99,11 +99,14 @@ modes    = ["func"]
 input_ns = [0.0, 35.0]
 against  = "pin"
 
+# The tri-state pad is characterised to 10 pF at its pin, its own 0.25 pF
+# included, so MISO is specified into 9 pF of board load.
 [[timing.port]]
 name      = ["spi_miso"]
 modes     = ["func"]
 output_ns = [0.0, 35.0]
 against   = "pin"
+load_ff   = 9000
 
 # ------------------------------------------------------------------------------
 # Board load on every other output
@@ -115,13 +118,25 @@ modes   = ["func"]
 load_ff = 10000
 
 # ------------------------------------------------------------------------------
-# Tester pins in scan shift, a fifth of the period each
+# Tester pins in scan shift and capture
 # ------------------------------------------------------------------------------
+
+# The tester forces inputs 5 to 10 ns after the scan clock's edge at the pins
+# and strobes outputs 10 ns before the next edge. The 5 ns hold window covers
+# the scan clock's insertion, so no functional input needs delay for test.
+
+[[timing.port]]
+name      = ["spi_miso"]
+modes     = ["shift"]
+input_ns  = [5.0, 10.0]
+output_ns = [0.0, 10.0]
+against   = "pin"
+load_ff   = 9000
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
+input_ns  = [5.0, 10.0]
 output_ns = [0.0, 10.0]
 against   = "pin"
 load_ff   = 10000
@@ -137,3 +152,15 @@ max    = 24578
 [[goal]]
 figure = "bench_max_repeat_latency_ns"  # ADC pins to DAC pins, both standards
 max    = 3000
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Square core of 2,540.16 um at 52% starting utilization of the frozen RTL's
+# cells and macros, inside a 3,251 um square die with its pad ring. The bound
+# admits one more core step of 30.24 um (a 3,282 um die), should the last
+# reasoned RTL changes take the start past 53.5%.
+[[goal]]
+figure = "die_area_um2"
+max    = 10772000
