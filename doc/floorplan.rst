@@ -200,9 +200,12 @@ and the tree builder makes only the leaf trees below its taps. The trunk runs
 from the north-east pad to the core centre through sg13g2_buf_16 buffers at
 most 700 um apart. A four-level H-tree below it ends in 16 taps, eight in the
 north band and eight in the engine channel, which it reaches through the gaps
-between the row-1 macros. Each clock gate is copied once for every tap that
-has at least 16 of its registers nearest, and each copy takes its clock from
-the net that feeds that tap, beside the tap's own buffer. With one gate per
+between the row-1 macros. Every register takes the nearest tap on its own
+side of memory row 1, so that no leaf tree crosses the macros. Each clock
+gate is copied once for every tap that has at least 16 of its registers
+nearest, and once more for every further 320 registers of such a share, cut
+along its longer side. Each copy takes its clock from the net that feeds its
+tap, beside the tap's own buffer. With one gate per
 unit on a branch of its own, the regenerator's tree spread over the west half
 of the north band, six buffer levels deep, and its registers saw the clock
 from 3.37 to 3.82 ns (run 9b, sign-off's parasitics), where a tap's registers

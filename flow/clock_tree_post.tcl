@@ -120,6 +120,7 @@ global_connect
 # leaf tree (run 9b), against the kit's fanout limit of 8. The loads of such
 # a buffer are split along x into groups of at most 8, each behind a buffer
 # of the same size at the group's middle.
+estimate_parasitics -placement
 set split_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -154,10 +155,16 @@ foreach net [$block getNets] {
             incr sum_y $y
         }
         set name "clksplit_$split_count"
-        insert_buffer -load_pins $pins -buffer_cell [[[$driver getInst] getMaster] getName] \
+        # insert_buffer places the buffer in the loads' module and numbers
+        # its name, so the instance is taken from its return value
+        set inserted [insert_buffer -load_pins $pins -buffer_cell [[[$driver getInst] getMaster] getName] \
             -location [list [expr {$sum_x / [llength $group] / 1000.0}] [expr {$sum_y / [llength $group] / 1000.0}]] \
-            -buffer_name $name -net_name ${name}_clk
-        [$block findNet ${name}_clk] setSigType CLOCK
+            -buffer_name $name -net_name ${name}_clk]
+        if {$inserted eq ""} {
+            utl::error FLW 938 "No split buffer inserted for [$net getName]"
+        }
+        set buffer [sta::sta_to_db_inst $inserted]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
         incr split_count
     }
 }

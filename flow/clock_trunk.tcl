@@ -214,12 +214,30 @@ foreach iterm [$root getITerms] {
         }
     }
     lassign [$iterm getAvgXY] found x y
-    if {$branch_sink} {
-        lappend side_sinks $iterm
-    } elseif {$y < $upper_top} {
-        lappend south_sinks [list $x $y]
+    if {!$branch_sink} {
+        set points [list [list $x $y]]
     } else {
-        lappend north_sinks [list $x $y]
+        lappend side_sinks $iterm
+        set points {}
+    }
+
+    # A gate's registers count where they stand, since copies of the gate
+    # will hang on the taps. Placed from the free registers alone, no tap lay
+    # within 600 um of the decoder block, whose 1,471 registers are all gated.
+    if {[string match sg13g2_slgcp_* [$master getName]]} {
+        foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lassign [$load getAvgXY] found load_x load_y
+                lappend points [list $load_x $load_y]
+            }
+        }
+    }
+    foreach point $points {
+        if {[lindex $point 1] < $upper_top} {
+            lappend south_sinks $point
+        } else {
+            lappend north_sinks $point
+        }
     }
 }
 if {[llength $south_sinks] < 8 || [llength $north_sinks] < 8} {
@@ -293,6 +311,38 @@ utl::info FLW 943 [format "Trunk of %.0f um with %d buffers, H-tree of %d buffer
 # Sinks to the taps and branches
 # ------------------------------------------------------------------------------
 
+# A register takes the nearest tap on its own side of memory row 1. Measured
+# straight across the row, the decoder block's registers went to the engine
+# channel's taps, and their leaf trees crossed the macros.
+set ::clock_upper_top $upper_top
+proc clock_nearest_tap {x y {candidates {}} {any_side 0}} {
+    set nearest ""
+    set nearest_distance -1
+    foreach point $::clock_tap_points {
+        lassign $point tap_net tap_x tap_y
+        if {!$any_side && ($tap_y < $::clock_upper_top) != ($y < $::clock_upper_top)} {
+            continue
+        }
+        if {[llength $candidates] > 0 && $tap_net ni $candidates} {
+            continue
+        }
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest $tap_net
+            set nearest_distance $distance
+        }
+    }
+    return $nearest
+}
+set ::clock_tap_points $tap_points
+
+set ::clock_fence_of {}
+foreach fence $::clock_tree_fences {
+    foreach member [lindex $fence 3] {
+        dict set ::clock_fence_of $member [lindex $fence 0]
+    }
+}
+
 # Registers to the nearest tap
 set first_trunk_input [[$block findInst clkbuf_trunk_0] findITerm A]
 set moved 0
@@ -301,16 +351,7 @@ foreach iterm [$root getITerms] {
         continue
     }
     lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    set nearest_distance -1
-    foreach point $tap_points {
-        lassign $point tap_net tap_x tap_y
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$nearest_distance < 0 || $distance < $nearest_distance} {
-            set nearest $tap_net
-            set nearest_distance $distance
-        }
-    }
+    set nearest [clock_nearest_tap $x $y]
     $iterm disconnect
     $iterm connect $nearest
     incr moved
@@ -358,23 +399,29 @@ foreach iterm $side_sinks {
     set gated_net [[$gate findITerm GCLK] getNet]
 
     # Registers by nearest tap
+    # The registers of a fence stay under one copy, at the tap nearest to the
+    # fence's middle. Cut along its longer side, the ACS array's path
+    # metrics came under three copies, whose arrivals differ by up to
+    # 0.46 ns, and the hold repair then put 1.3 ns delay cells into the
+    # add-compare-select loop (run 10a', -3.19 ns at global routing).
     set shares {}
+    set fenced {}
     foreach load [$gated_net getITerms] {
         if {[$load isOutputSignal]} {
             continue
         }
-        lassign [$load getAvgXY] found x y
-        set nearest ""
-        set nearest_distance -1
-        foreach point $tap_points {
-            lassign $point tap_net tap_x tap_y
-            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-            if {$nearest_distance < 0 || $distance < $nearest_distance} {
-                set nearest $tap_net
-                set nearest_distance $distance
-            }
+        set name [[$load getInst] getName]
+        if {[dict exists $::clock_fence_of $name]} {
+            dict lappend fenced [dict get $::clock_fence_of $name] $load
+            continue
         }
-        dict lappend shares $nearest $load
+        lassign [$load getAvgXY] found x y
+        dict lappend shares [clock_nearest_tap $x $y] $load
+    }
+    set whole_parts {}
+    dict for {fence loads} $fenced {
+        lassign [clock_gate_share_centre $loads] centre_x centre_y
+        lappend whole_parts [list [clock_nearest_tap $centre_x $centre_y] $loads]
     }
     set large {}
     dict for {tap_net loads} $shares {
@@ -394,29 +441,51 @@ foreach iterm $side_sinks {
         }
         foreach load $loads {
             lassign [$load getAvgXY] found x y
-            set nearest ""
-            set nearest_distance -1
-            foreach point $tap_points {
-                lassign $point candidate tap_x tap_y
-                if {$candidate ni $large} {
-                    continue
-                }
-                set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-                if {$nearest_distance < 0 || $distance < $nearest_distance} {
-                    set nearest $candidate
-                    set nearest_distance $distance
-                }
+            set nearest [clock_nearest_tap $x $y $large]
+            if {$nearest eq ""} {
+                set nearest [clock_nearest_tap $x $y $large 1]
             }
             dict lappend merged $nearest $load
         }
     }
 
-    # The largest share keeps the gate, the others get copies
-    set order [lsort -command {apply {{a b} {upvar merged merged
-        expr {[llength [dict get $merged $b]] - [llength [dict get $merged $a]]}}}} [dict keys $merged]]
+    # A share of more than 320 registers is cut along its longer side into
+    # equal parts, each with a copy of its own. The regenerator's share of
+    # 878 registers beside one tap had the latest tree of all (3.85 ns
+    # against 2.95 to 3.53 for the taps' registers, run 10b after the tree).
+    set parts $whole_parts
+    dict for {tap_net loads} $merged {
+        set count [expr {([llength $loads] + 319) / 320}]
+        if {$count == 1} {
+            lappend parts [list $tap_net $loads]
+            continue
+        }
+        set points {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend points [list $load $x $y]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set axis 1
+        if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+            [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+            set axis 2
+        }
+        set points [lsort -integer -index $axis $points]
+        for {set part 0} {$part < $count} {incr part} {
+            set first [expr {$part * [llength $points] / $count}]
+            set last [expr {($part + 1) * [llength $points] / $count - 1}]
+            lappend parts [list $tap_net [lmap point [lrange $points $first $last] {lindex $point 0}]]
+        }
+    }
+
+    # The largest part keeps the gate, the others get copies
+    set parts [lsort -command {apply {{a b} {
+        expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} $parts]
     set copy_index 0
-    foreach tap_net $order {
-        set loads [dict get $merged $tap_net]
+    foreach part $parts {
+        lassign $part tap_net loads
         lassign [clock_gate_share_centre $loads] centre_x centre_y
         if {$copy_index == 0} {
             set copy $gate

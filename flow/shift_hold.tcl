@@ -63,9 +63,6 @@ proc scan_leg_median {iterms} {
     sta::worst_slack -max
     set arrivals {}
     foreach iterm $iterms {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
-            continue
-        }
         set name [string map {[ \[ ] \]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name] vertices] 0] rise max]
         if {$path ne "NULL"} {
@@ -91,7 +88,7 @@ foreach name {u_adc_clock_mux.u_cell u_conv_clock_mux.u_cell u_spi_clock_mux.u_c
     lappend muxed_sinks {*}$sinks
 }
 set core_sinks {}
-foreach iterm [scan_leg_sinks [[$block findBTerm core_clk] getNet]] {
+foreach iterm [scan_leg_sinks [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]] {
     if {$iterm ni $muxed_sinks} {
         lappend core_sinks $iterm
     }
