@@ -12,6 +12,7 @@
   "rtl/canceller.sv",
   "rtl/canceller_mac.sv",
   "rtl/carrier_map.sv",
+  "rtl/channel_filter.sv",
   "rtl/clock_gate.sv",
   "rtl/clock_mux.sv",
   "rtl/dac_port.sv",

@@ -88,10 +88,13 @@ While its FIFO re-arms, it sends zeros with dac_dci running.
 ---------------
 
 With TX_GAIN at 256 and zero taps, the chip repeats the ADC signal to the DAC
-with unity passband gain. The repeat latency, from the ADC pins to the DAC
-pins, is at most 3.0 us in both standards. It is measured from the DCO edge
-that carries an impulse on the ADC lanes to the DCI edge that carries the peak
-of its response on the DAC lanes.
+with unity passband gain in DVB-T. In DAB the channel filter shapes the
+passband, so the gain over the ensemble (+-768 kHz) lies between -0.77 dB and
+0 dB, and the filter adds a group delay of 0.14 to 0.60 us there. The repeat
+latency, from the ADC pins to the DAC pins, is at most 3.0 us in both
+standards. It is measured from the DCO edge that carries an impulse on the
+ADC lanes to the DCI edge that carries the peak of its response on the DAC
+lanes.
 
 3 SPI
 =====
@@ -131,6 +134,7 @@ Rule                                             Value
 spi_sck period, minimum                          100 ns
 MOSI and spi_cs_n input delay, maximum            35 ns
 MISO output delay at the host, maximum            35 ns
+MISO board load, maximum                          9 pF
 spi_cs_n high between frames, minimum             100 ns
 First frame after rst_n rises, earliest           100 ns
 ================================================ ==========
@@ -310,6 +314,11 @@ the restart can land on any conv_clk edge of one output FIFO sample period of
 4 conv_clk cycles. The repeat latency therefore returns to its value within
 4 conv_clk periods (54.7 ns in DVB-T, 244 ns in DAB). The canceller's lags, counted in canceller samples,
 return exactly.
+
+The path metrics of the Viterbi decoder are released two regenerator clock
+cycles after the rest of the core datapath, through a synchroniser of their
+own. Nothing at the ports or registers shows this, because the regenerator
+first decodes in the symbol after acquisition.
 
 5.2 Minimum lengths
 -------------------

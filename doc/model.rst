@@ -26,7 +26,7 @@ Module                   Contents
 ======================== =====================================================
 ``standards.py``         Rates, guard intervals and symbol lengths
 ``dvbt.py``              DVB-T 2k carriers, pilots, TPS, interleavers, mapping
-``dab.py``               DAB Mode I symbols and DQPSK slicing
+``dab.py``               DAB Mode I symbols, phase reference tables, slicing
 ``fec.py``               K=7 code, puncturing, Viterbi decoder with block traceback
 ``transform.py``         Fixed-point radix-2 transform of the engine
 ``ofdm.py``              OFDM modulation at the ADC rate, noise, fractional delay
@@ -50,15 +50,15 @@ on one core with ``OMP_NUM_THREADS=1``.
 =================================== ======================================== ========
 Command                             Result                                   Time
 =================================== ======================================== ========
-``python3 -m model.selftest``       19 self-checks, ends with "N passed,     35 s
+``python3 -m model.selftest``       31 self-checks, ends with "N passed,     65 s
                                     N failed", exit 1 on a failure
-``python3 -m model.make_vectors``   Rewrites ``tests/cases/``                29 s
+``python3 -m model.make_vectors``   Rewrites ``tests/cases/``                43 s
 ``python3 -m model.figures``        All figures of sections 2 to 5           2 min 40 s
 ``python3 -m model.figures NAME``   One of latency, transform, depth,        0.2 s to
                                     position, cycles, convergence, step      1 min 20 s
-``python3 -m model.cases``          All cases of section 6                   1 min
-``python3 -m model.cases NAME``     One of absorption, outside, sequencer,   4 to 25 s
-                                    restart
+``python3 -m model.cases``          All cases of section 6                   12 min
+``python3 -m model.cases NAME``     One of absorption, outside, sequencer,   17 s to
+                                    restart, twopath, spread, edges          5 min 15 s
 =================================== ======================================== ========
 
 The self-checks are a plain script and need no test runner. One of them
@@ -78,7 +78,7 @@ below with its rate in the two standards.
 Stage                        DVB-T (MS/s)     DAB (MS/s)       Model
 ============================ ================ ================ ==================================
 ADC words                    36.571           8.192            12-bit, saturated
-DC removal                   36.571           8.192            dc += 2^-16 (x - dc), y = x - dc
+DC removal                   36.571           8.192            dc += 2^-12 (x - dc), y = x - dc
 7-tap decimator              36.571 to 18.286 8.192 to 4.096   Outputs on odd inputs, 14-bit
 27-tap decimator             18.286 to 9.143  4.096 to 2.048   DAB: capture branch only
 Canceller                    9.143            4.096            Section 2.3
@@ -115,16 +115,21 @@ DDR capture and DC removal     0.0       82.0      0.0       366.2     ns
 Input FIFO                     0.0       55.5      0.0       150.3     ns
 27-tap decimator               710.9     75.2      bypassed            ns
 Canceller                      0.0       112.8     0.0       112.8     ns
+DAB channel filter             none                278.7     18.8      ns
 27-tap interpolator            710.9     75.2      bypassed            ns
 Output FIFO, 2 samples held    109.4     27.3      488.3     122.1     ns
 7-tap interpolator             82.0      27.3      366.2     122.1     ns
 Interleave, launch and pads    0.0       32.3      0.0       127.1     ns
-Total                          1,695.3   515.1     1,220.7   1,122.5   ns
+Total                          1,695.3   515.1     1,499.4   1,141.3   ns
 ============================== ========= ========= ========= ========= =========
 
-The repeat latency is therefore 2,210 ns in DVB-T and 2,343 ns in DAB,
-against 3,000 ns. The sample-rate model itself delays a band-limited signal by
-55.000 ADC samples in DVB-T and 5.001 in DAB, as expected, because it indexes
+The repeat latency is therefore 2,210 ns in DVB-T and 2,641 ns in DAB,
+against 3,000 ns. The DAB channel filter's exact part is its mean group delay
+over the ensemble (1.14 samples at 4.096 MS/s), and its estimate two core_clk
+cycles. The filter lies ahead of the transmitted-signal history, so the loop
+delay that the taps see leaves it out (2,343 ns without the air path). The sample-rate model itself, without the DAB channel filter, delays a
+band-limited signal by 55.000 ADC samples in DVB-T and 5.001 in DAB, as
+expected, because it indexes
 each decimated sample at its even input, one input sample before it is
 computed. Run with ``python3 -m model.figures latency``.
 
@@ -166,17 +171,38 @@ The guard-interval correlator forms the sum of r[n] conj(r[n + 2048]) over a
 guard-long window, takes the peak of its magnitude less half the window
 energy, folded over the symbols seen, and reports the frequency error as
 -angle / 2 pi in carrier spacings. The transform output is read at carrier k
-from bin (k - 852) mod 2048. Each pilot estimate C[k] / (4/3)(1 - 2 w_k) is
-kept in the channel memory as 10-bit I and Q in steps of 4 LSB at grid point
-k/3, so the grid holds the newest pilot of the last four symbols. H is the
-linear interpolation between grid points. The equalised carrier C / H feeds a
-max-log soft demapper weighted by \|H\|^2, whose output is scaled to 2 steps
-per constellation level, normalised by the mean \|H\|^2 and saturated to 4 bits
-(-7 to +7). Symbol and bit deinterleaving, depuncturing and the decoder follow.
-The decoded bits are re-encoded from the previous symbol's last six bits,
-re-punctured, re-interleaved and re-mapped into the labels. The option
+from bin (k - 852) mod 2048 and taken to the chip's 13-bit spectrum word
+(section 8). From that word on, the demodulator follows the Design
+Specification, Demodulator, sections 3, 4.3, 6 and 7.2, bit for bit. The
+gain exponent e comes from the phase search rule on the first symbol
+demodulated, and is 5 in every stimulus case. Each pilot is kept in the
+channel memory as 4H = 3 (1 - 2 w_k) C >> e, saturated to 10 bits, at grid
+point k/3, so the grid holds the newest pilot of the last four symbols. The
+equalizer forms 3C and 3H' = (3 - r) H0 + r H1, rounds both to 8-bit operands,
+and the soft demapper forms the max-log metric in units of \|H\|^2, shifts
+it by 7, 6 or 5 and saturates it to -15..+15. The thresholds T are
+\|H\|^2 >> 1 + \|H\|^2 >> 3 plus (16-QAM) or minus (64-QAM) \|H\|^2 >> 7,
+which the specification gives only as 0.6325 and 0.6172 of \|H\|^2. The
+depuncturer halves each value with an arithmetic shift and limits it to
+-7..+7, so a QPSK carrier at the nominal level gives +3 and -4. Symbol and
+bit deinterleaving, depuncturing and the decoder follow. The transform
+window starts G/8 samples inside the guard (Demodulator, section 4.1), and
+the closed loop of sections 5 and 6 keeps its own window 3 samples inside.
+The figures of sections 5 and 6 were taken with the earlier floating-point
+soft values and have not been run again.
+
+As in the chip, only even symbols are decoded and labelled, and the decoder's
+path metrics run on from the even symbol before. Odd symbols pass through the
+pilot pass alone. The decoder follows the Design Specification, Viterbi
+Decoder: a regular pass traces back 288 steps from state 0 and keeps its
+lowest 192 bits (depth 96), and the rest of a symbol is traced back from the
+best state at its last step. The decoded bits are re-encoded from the state
+in which the decoded path enters the symbol's first step, re-punctured,
+re-interleaved and re-mapped into the labels. Two options serve the studies.
 ``encoder_restart`` starts the re-encoder from the zero state in every
-symbol instead, as the chip's regenerator does.
+symbol, as the regenerator did before it took the start state from the
+decoder. ``ideal`` decodes every symbol with a depth of 128 and regular
+passes from the best state (section 3.3).
 
 A few values let a testbench check its own tables against the model. The
 pilot reference w_k of carriers 0 to 23 reads 111111111110000000001100,
@@ -192,10 +218,6 @@ Forward transform scaling            Halve on stages 0, 2, 4, 6 and 8 (output is
                                      the DFT / 32)
 Inverse transform scaling            Halve on every stage (output is the DFT / 2048)
 Twiddles                             16-bit, round(2^15 e^-j2pi k/2048), saturated
-Soft bits                            4-bit, -7 to +7
-Traceback depth                      128 steps
-Bits decoded per regular traceback   192
-Channel memory entry                 10-bit I and Q, LSB of 4
 ==================================== ============================================
 
 3.2 Transform scaling
@@ -253,15 +275,18 @@ Depth   Block   Bit error rate   Depth 480        Decision-memory bound (cycles)
 ======= ======= ================ ================ ===============================
 
 A depth of 128 with blocks of 192 is within 1% of a 480-step traceback, where
-96 leaves 4 to 7% more errors (the statistical spread is about 2%). The extra
-640 cycles do not move the end of the busiest symbol (section 4). Run with
-``python3 -m model.figures depth``.
+96 leaves 4 to 7% more errors (the statistical spread is about 2%). The table
+was taken with regular passes from the best state. The specification keeps a
+depth of 96 with regular passes from state 0, and the model's decoder follows
+it. The study decoder remains as ``fec.IDEAL_DEPTH`` with ``best_start``. Run
+with ``python3 -m model.figures depth``.
 
 3.4 Label errors against position
 ---------------------------------
 
 The decoded bit error rate against the trellis step within a symbol is given
-below for 64-QAM rate 7/8 at 19 dB, depth 128, over 192 symbols. Truncated is
+below for 64-QAM rate 7/8 at 19 dB, over 192 symbols, for the study decoder
+(depth 128, regular passes from the best state). Truncated is
 the specification's decoder. Continuous lets the traceback run on into the
 next symbol. Even only feeds the decoder every second symbol, with path metrics
 left from two periods earlier and the re-encoder started from the state its
@@ -304,18 +329,40 @@ with ``python3 -m model.figures position``.
 3.5 DAB
 -------
 
-Each data symbol is sliced against the previous symbol's carrier, X[k] =
-csgn(C[k] conj(P[k])) / sqrt(2), and the residual is E[k] = C[k] - P[k]X[k],
-where P is the previous symbol as the channel memory keeps it (10-bit I and
-Q, LSB of 4). The null symbol clears P, the phase-reference symbol loads it,
-and neither produces a residual. The first data symbol is sliced against the
-phase reference and adapts.
+The DAB receiver follows the Design Specification, section 3.5, bit for bit
+from the 13-bit spectrum word on, with the gain exponent held at 5 (the
+model's donor gives carriers of about 1,620 LSB RMS on the chip's scale, so
+entries near 50 LSB). The phase reference symbol loads every carrier's
+quarter turn from the tables of EN 300 401, section 14.3.2, which ``dab.py``
+holds, and each data symbol is sliced against the stored channel. The
+channel memory entry, the smoothed estimate T and the residual E' are formed
+with the chip's widths, rounding and clipping, and the residual product uses
+the chip's sign product. The transform window starts 63 samples (G/8) inside
+the guard, as in the chip, because the smoothing derotates exactly that
+ramp. Every carrier contributes a product, the 128 at each edge against
+their clamped window. The gain exponent is the model's own choice. Because
+the capture's sample phase falls half way between two decimated samples,
+the model's window starts 62.5 samples inside the guard, half a sample later
+than the ramp that the smoothing derotates, which the edge carriers feel
+(Design Specification, section 3.5).
+
+The label error count of a DAB symbol compares the differential decision
+with the transmitted DQPSK symbol, and the phase error count compares the
+rebuilt absolute phase with the transmitted carrier's. The option
+``residual_smoothing=False`` forms the residual against the previous symbol
+instead, as the chip did before the change.
+
+The stand-in table that the model used before gave the same decisions,
+because a differential receiver never reads the reference values, but the
+rebuilt phase needs the standard's. The tables are checked by the
+properties given in the Design Specification, section 3.5.1, in the
+self-check ``test_dab_reference_table``.
 
 4 Symbol Schedule
 =================
 
 The busiest DVB-T symbol, one that adapts, is counted below for 64-QAM rate
-7/8 with the settled decoder. The transform takes 11 stages of 1,024
+7/8 with the specification's decoder. The transform takes 11 stages of 1,024
 butterflies and a 21-cycle drain. The pilot pass reads the 176 pilots of one
 phase. The data pass takes the larger of one coded bit per cycle and the
 decision macros' capacity of two accesses per cycle for 7,938 writes and
@@ -329,17 +376,19 @@ Step                            Start     End
 Forward transform               0         11,495
 Residual pass                   0         2,100
 Pilot pass                      11,495    11,692
-Data pass                       11,692    22,319
-Label writes, last block        22,319    22,634
+Data pass                       11,692    21,679
+Label writes, last block        21,679    21,994
 Inverse transform               11,495    22,990
 Lag reads and tap update        22,990    23,090
 =============================== ========= ========
 
 The busiest symbol ends at cycle 23,090, which leaves 3,723 cycles at guard
 1/8 (26,813) and 1,488 at guard 1/32 (24,578). The inverse transform, not the
-decoder, sets the end. With a depth of 96 and blocks of 208 the data pass ends
-at 21,527. A DAB symbol (132,584 cycles) ends its last step at about 26,750,
-counted the same way. Run with ``python3 -m model.figures cycles``.
+decoder, sets the end. The study decoder's depth of 128 would end the data
+pass at 22,319. A DAB symbol (132,584 cycles) ends its last step at 23,090: the residual
+pass (4,916 cycles) runs beside the forward transform, the carrier pass ends
+at 14,578 and the inverse transform and lag pass follow the forward
+transform. Run with ``python3 -m model.figures cycles``.
 
 5 Canceller Convergence
 =======================
@@ -375,29 +424,40 @@ Symbol   TX_GAIN  Interpolated Interpolated 17-point     17-point
 ======== ======== ============ ============ ============ ============
 
 The DAB run is given below for the residual against the previous symbol and
-against the previous symbol smoothed by a 2 us delay window.
+for the specification's residual against the rebuilt phase, with the channel
+filter in the loop.
 
 ======== ======== ============ ============ ============ ============
-Symbol   TX_GAIN  Previous     Previous     Smoothed     Smoothed
+Symbol   TX_GAIN  Previous     Previous     Rebuilt      Rebuilt
                   echo (dB)    residual     echo (dB)    residual
                                (dB)                      (dB)
 ======== ======== ============ ============ ============ ============
-10       112      -14.3        -26.5        -16.7        -16.7
-20       256      -12.3        -26.9        -19.7        -19.8
-40       256      -12.3        -27.0        -31.2        -28.7
-80       256      -12.4        -27.0        -36.1        -29.4
-120      256      -12.5        -26.9        -38.4        -29.6
-150      256      -12.5        -26.9        -39.8        -29.7
+10       112      -14.0        -26.5        -15.5        -14.8
+20       256      -11.9        -26.9        -15.8        -15.5
+40       256      -12.0        -27.0        -19.5        -19.9
+80       256      -12.1        -27.0        -24.8        -23.4
+120      256      -12.1        -26.9        -26.8        -24.5
+150      256      -12.1        -26.9        -26.8        -24.5
 ======== ======== ============ ============ ============ ============
 
-With the specification's residual the canceller does not converge in either
-standard. The echo stays within 3.5 dB of its level without a canceller, and
-the residual power stays at the noise floor whatever the echo, so it cannot
-serve as a status. With the smoothed residual the DVB-T echo falls to -26 dB
-in about 55 symbols (14 ms) and the DAB echo to -29 dB in about 30 symbols
-(37 ms), and the residual power follows the echo down to its floor near
--29 dB. Below the floor the echo goes on falling, more slowly, because the
-step shrinks with the correlation at the tap lags. Run with
+The run uses 16 taps. Started from the least-squares taps at TX_GAIN 256,
+the same adaptation moves the echo to -31.5 dB over 70 symbols (-33.1 dB
+without the channel filter), near where the run from zero taps ends. The
+echo that remains lies mostly on the 128 carriers at each band edge, whose
+clamped windows follow neither the half sample of window offset nor the
+curvature of the channel phase. With the edge carriers left out, as the
+specification had it before, the run settled near -21 dB, because those
+carriers then kept their echo on air.
+
+With the residual against the linearly interpolated estimate (DVB-T) or the
+previous symbol (DAB) the canceller does not converge. The echo stays within
+3.5 dB of its level without a canceller, and the residual power stays at the
+noise floor whatever the echo, so it cannot serve as a status. With the
+smoothed residual the DVB-T echo falls to -26 dB in about 55 symbols (14 ms),
+and the residual power follows the echo down to its floor near -29 dB. Below
+the floor the echo goes on falling, more slowly, because the step shrinks
+with the correlation at the tap lags. With the rebuilt phase the DAB echo
+falls to -25 dB in about 80 symbols (100 ms). Run with
 ``python3 -m model.figures convergence``.
 
 The step size against the residual floor is given below for the testbench's
@@ -466,60 +526,93 @@ Delay window of 2 us            0.0          34.9         -1.6         34.0
 The pilot-interpolated estimate absorbs the echo. Pilots every third carrier
 resolve delays up to 74.7 us, and the ripple of a 4.45 us echo spans 50
 carriers, so linear interpolation follows it and only 1/330 of its power is
-left in the residual. The DAB results against the previous symbol are given
-below.
+left in the residual. The DAB results are given below for the residual
+against the previous symbol and for the specification's residual against the
+rebuilt phase and the 256-carrier boxcar, every carrier contributing. The
+floor is the residual power without the feedback path.
 
-=============================== ============ ============
-Reference used for the residual Echo kept    Correlation
-                                (dB)         peak (dB)
-=============================== ============ ============
-Previous symbol                 -26.4        5.9
-Delay window of 0.65 us         1.2          40.2
-Delay window of 2 us            -0.1         41.1
-Boxcar of 219 carriers          -0.7         40.9
-=============================== ============ ============
+=============================== ============ ============ ============
+Reference used for the residual Echo kept    Correlation  Floor
+                                (dB)         peak (dB)    (dB)
+=============================== ============ ============ ============
+Previous symbol                 -26.2        5.3          -27.0
+Rebuilt phase, 256 carriers     0.8          36.8         -24.9
+=============================== ============ ============ ============
 
-A static echo is the same in the previous symbol, so the DAB residual keeps
-only its noise. To show the echo, H must be smoothed across frequency so that
-it passes the donor's own delay spread and stops the loop delay. On the DVB-T
-pilot grid a boxcar of M points has its first null at 1 / (3 M Df), so 17
-points (51 carriers) null 4.45 us and 33 points null 2.24 us. Equalisation
-keeps the interpolated estimate, and only the residual pass uses the smoothed
-one. Every tap lag must lie beyond the delays that the smoothing passes, or
-that tap cannot be observed and drifts. In the DAB runs BULK_DELAY 1 (first
-lag 0.98 us) settled 3 dB worse than BULK_DELAY 5 (2.9 us). DAB also needs an
-absolute reference to smooth, because the previous symbol carries its own
-DQPSK phase. The model tracks it from the phase-reference symbol through the
-decisions, so the chip would need the standard's phase-reference table. A
-donor with echoes inside the tap span, or beyond the smoothing's passband, is
-seen as feedback. Run with ``python3 -m model.cases absorption``.
+A static echo is the same in the previous symbol, so the DAB residual against
+it keeps only its noise. To show the echo, H must be smoothed across
+frequency so that it passes the donor's own delay spread and stops the loop
+delay. On the DVB-T pilot grid a boxcar of M points has its first null at
+1 / (3 M Df), so 17 points (51 carriers) null 4.45 us and 33 points null
+2.24 us. In DAB 256 carriers null 3.9 us. Equalisation keeps the
+interpolated estimate, and only the residual pass uses the smoothed one.
+Every tap lag must lie beyond the delays that the smoothing passes, or that
+tap cannot be observed and drifts. DAB needs an absolute reference to
+smooth, because the previous symbol carries its own DQPSK phase, and the
+rebuilt phase gives it. With the channel filter in the capture path the
+filter's own impulse response, up to 2 us long, showed in the correlation at
+lags of 1.5 to 3.4 us (up to 21.6 dB above the floor) and biased the taps
+there, so the capture takes the unfiltered sample instead. Because the
+residual and the carriers it is correlated with come from the same capture,
+a delay of the capture branch changes no product, and the capture is not
+delayed. Run with ``python3 -m model.cases absorption``.
 
 6.2 DAB loop gain outside the ensemble
 --------------------------------------
 
 In DAB only the two 7-tap halfbands bound the loop, and the taps 0.488 us
-apart give the canceller a response that repeats every 2.048 MHz. At 1.3 MHz
-it equals the response at -0.748 MHz, inside the ensemble, where the taps
-match the feedback path. The loop gain of the converged taps (least squares
-over +-768 kHz, BULK_DELAY 5) is given below.
+apart give the canceller a response that repeats every 2.048 MHz. Outside
+the ensemble the taps fitted over +-768 kHz follow no feedback path, and the
+loop delay off the tap grid takes the loop gain there to 3.1 times the path
+gain (TAPS 8). The taps are placed at the fixed point of the update over the
+1,536 carriers. Because the products correlate the residual with the
+unfiltered capture while the taps weight the filtered history, that fixed
+point zeroes the correlation of (feedback - taps) times the filter's
+response at every tap lag, and the filter's phase, up to 77 degrees at the
+ensemble edge, moves it away from the least-squares fit. The loop delay is
+swept over the whole tap window at BULK_DELAY 5 of the model (lags 12 to 26
+canceller samples for eight taps) in steps of 1/16 of a sample. The worst
+loop gain outside the ensemble at a path gain of 1.0 is given below by
+offset from the grid, in the inner tap intervals and in the first and last
+ones, without and with the channel filter.
 
-=============================== ======== ========= ========== ========== ========== ===========
-Feedback delay                  Loop     Off the   In-band    1.3 MHz,   1.3 MHz,   Path gain
-                                (us)     grid      (dB)       no taps    taps       for a loop
-                                                                                    gain of 1
-=============================== ======== ========= ========== ========== ========== ===========
-Stated path, 2.24 us            4.583    0.39      -57.3      0.247      0.515      0.48
-Loop delay on the tap grid      4.883    0.00      -85.8      0.247      0.062      1.35
-Loop delay half a tap off       5.127    0.50      -60.5      0.247      0.548      0.52
-=============================== ======== ========= ========== ========== ========== ===========
+====== ========= =========== =========== =========== ===========
+Taps   Off the   Inner, no   Inner,      Ends, no    Ends,
+       grid      filter      filter      filter      filter
+====== ========= =========== =========== =========== ===========
+8      0.00      0.744       0.136       0.748       0.136
+8      0.25      1.468       0.404       2.570       0.951
+8      0.50      2.009       0.532       3.068       1.070
+8      0.75      1.388       0.351       1.942       0.645
+16     0.00      0.753       0.291       1.865       0.786
+16     0.25      4.691       1.638       16.135      6.183
+16     0.50      5.890       2.024       16.240      6.112
+16     0.75      3.730       1.260       9.052       3.354
+====== ========= =========== =========== =========== ===========
 
-Off the grid the canceller doubles the loop gain outside the ensemble, from
-0.25 to 0.52 to 0.55 at 1.3 MHz, with up to 0.62 elsewhere outside it. The
-loop then oscillates outside the ensemble once the feedback path gain exceeds
-about 0.5 (6 dB below the repeater's gain), even though the taps cancel the
-ensemble to -57 dB. On the grid the limit is 1.35. A time-domain run with
-white noise through the loop, half a tap off the grid, gives -2.4 dB near
-1.3 MHz against -2.4 dB predicted. Run with ``python3 -m model.cases outside``.
+Over every loop delay, the worst loop gain with the filter is 1.108 for
+eight taps, at a loop delay of 12.81 canceller samples in the first tap
+interval, so a path gain of 0.90 takes it to one and 0.451 to 0.5, the
+specification's margin. Sixteen taps reach 6.657 there (path gain 0.15 for
+one). The least-squares fit of the earlier table gave 0.830 for eight taps
+over the whole window, and turning each product back by the filter's phase
+gives 0.852 (path gain 0.59 for 0.5). Near 950 kHz, where the worst loop
+gain lies, the filter attenuates by about 6 dB. A time-domain run with white
+noise through the loop at that loop delay and a path gain of 0.45, with the
+same taps, gives +4.8 dB near 949 kHz against +4.6 dB predicted. A closed
+DAB run from zero taps at that delay and path gain (TAPS 8, MU 1) settles
+with a loop gain of 0.39 outside the ensemble and an echo of -23.1 dB. Run
+with ``python3 -m model.cases outside``.
+
+The filter was designed as the minimum-phase factor of a 17-tap minimax
+response to \|F\|^2 (passband to 768 kHz, stopband from 1.05 MHz, stopband
+weight 3) and rounded to unity 256, choosing among 4 to 11 taps the shortest
+with a ripple below 1 dB whose loop gain stays below 0.5 at a path gain of
+1.0 over the inner tap intervals of the least-squares fit. Nine taps give
+1.10, with a mean group delay of 0.28 us. Rounding leaves the zero pair at
++-1.565 MHz at a radius of 1.005, just outside the unit circle. The filter
+was kept when the whole window lowered the path gain, because its worst
+frequency lies only 180 kHz beyond the ensemble edge.
 
 6.3 Sequencer symbol count
 --------------------------
@@ -572,6 +665,78 @@ symbols. Clearing TX_GAIN on a re-arm, as the Interface
 Specification (section 4.4) does, is therefore not needed for stability at
 this path gain, but the loop must be allowed to re-adapt. Run with ``python3 -m model.cases restart``.
 
+6.5 Two-path donor
+------------------
+
+The donor of 0.7 at 0 us and 1.0 at 5 us is worked through the closed loop
+in both standards, against one path and against 0.7 at 0 us and 1.0 at
+0.5 us, with the feedback path of 0.3 at 2.24 us and MU 1. DVB-T runs at guard
+1/4 with the window 64 samples (G/8) inside the guard, so that the earlier
+path stays inside it. At guard 1/8 with the model's window 3 samples inside,
+the timing locks on the stronger later path, the earlier path's next symbol
+enters the window and 40% of the labels are wrong. The echo and residual
+after settling are given in the Design Specification, section 3.6: the 5 us
+path keeps the residual at -3.9 dB (DAB) and -5.9 dB (DVB-T) and the echo
+near -14 dB, while the 0.5 us path converges. With the feedback path open,
+the 5 us path gives a correlation peak of 16.7 dB (DVB-T) and 15.9 dB (DAB)
+at the tap lags, against 4.7 dB and 13.7 dB for one path. The DAB peak of
+one path comes from the edge carriers, whose residual keeps the phase slope
+of the half sample of window offset. Run with
+``python3 -m model.cases twopath``.
+
+6.6 Strength of a second donor path
+-----------------------------------
+
+A second donor path 0.5 us after the first, with the feedback path open, is
+worked at every DVB-T constellation and code rate (guard 1/4, window 64
+samples inside the guard, 30 dB, symbols 5 to 10). The label error rates
+are given below for a second path of amplitude 0.3, 0.5, 0.7 and 1.0 against
+a first path of 1.0, and for 1.0 against a first path of 0.7.
+
+============= ====== ======= ======= ======= ======= ==========
+Constellation Rate   0.3     0.5     0.7     1.0     0.7 first
+============= ====== ======= ======= ======= ======= ==========
+QPSK          1/2    0.0000  0.0000  0.0000  0.0000  0.0000
+QPSK          2/3    0.0000  0.0000  0.0012  0.0039  0.0012
+QPSK          3/4    0.0000  0.0000  0.0233  0.0815  0.0220
+QPSK          5/6    0.0000  0.0014  0.1335  0.1784  0.1422
+QPSK          7/8    0.0000  0.0184  0.1617  0.1883  0.1569
+16-QAM        1/2    0.0000  0.0000  0.0000  0.0000  0.0000
+16-QAM        2/3    0.0000  0.0000  0.0017  0.0073  0.0023
+16-QAM        3/4    0.0000  0.0000  0.0198  0.0614  0.0250
+16-QAM        5/6    0.0000  0.0004  0.1283  0.2185  0.1313
+16-QAM        7/8    0.0000  0.0032  0.2017  0.2406  0.2019
+64-QAM        1/2    0.0000  0.0000  0.0000  0.0011  0.0000
+64-QAM        2/3    0.0000  0.0009  0.0029  0.0096  0.0031
+64-QAM        3/4    0.0007  0.0008  0.0086  0.0537  0.0116
+64-QAM        5/6    0.0006  0.0022  0.0851  0.2197  0.0927
+64-QAM        7/8    0.0013  0.0065  0.1869  0.2792  0.1933
+============= ====== ======= ======= ======= ======= ==========
+
+The limits of the Design Specification, section 3.6, keep the rate at or
+below 1%. Rates 1/2 and 2/3 decode two equal paths, rates 3/4 and 5/6 need
+the second path 6 dB weaker, and rate 7/8 needs 6 dB at 16-QAM and 64-QAM
+and 10 dB at QPSK. In DAB a second path of 0.7 at 0.5 us gives no DQPSK
+decision error, in phase or in antiphase. Two equal paths in antiphase, with
+the notch at the centre, give 30.6 wrong decisions per symbol, leave 83 of
+the 1,536 carriers turned by the frame's last symbol and raise the residual
+to -16.6 dB. Run with ``python3 -m model.cases spread``.
+
+6.7 DAB echo at the band edges
+------------------------------
+
+The DAB loop with the feedback path of 0.3 at 2.24 us and MU 1 is run for
+160 symbols with every carrier contributing and with carriers 128 to 1,407
+alone, and the transform window is moved by whole samples from the model's
+own start, which lies half a sample late. The settled echo over symbols 150
+to 159, over the ensemble, over +-640 kHz and on the 128 carriers at each
+edge, is given in the Design Specification, section 3.5. With the window
+within half a sample, every carrier contributing lowers the echo by 3 to
+6 dB over the ensemble and by 3 to 8 dB at the edges. With the window 1.5
+samples late or more it raises it, because the clamped windows then leave a
+phase slope in the edge carriers' residual that correlates with the donor at
+the tap lags. Run with ``python3 -m model.cases edges``.
+
 7 Stimulus Files
 ================
 
@@ -595,7 +760,11 @@ Name                    Content                                                L
                         4 data symbols
 ======================= ====================================================== ========= =========
 
-Every file is below 1 MB, so no symbol count was cut.
+Every file is below 1 MB, so no symbol count was cut. The DAB file carries
+the phase reference of EN 300 401, section 14.3.2, since the tables were
+typed into the model. Its expected figures are the model's repeat latency
+with the channel filter (2,640.7 ns) and the DAB busiest symbol of 23,090
+cycles.
 
 7.2 Sample file
 ---------------
@@ -634,39 +803,118 @@ symbol_cycles
 busiest_symbol_cycles      End of the busiest symbol's last step (section 4);
                            the DAB figure is the model's count
 repeat_latency_ns          Repeat latency of section 2.2
-model_label_errors         DVB-T label errors per symbol in the model, over the
-                           symbol's data carriers, every symbol decoded
+model_label_errors         DVB-T label errors of each even symbol in the model,
+                           over the symbol's data carriers
 model_dqpsk_errors         DAB DQPSK decision errors per data symbol in the model
 model_residual_power       DVB-T RESIDUAL_POWER of each symbol of the
-                           testbench's loop (section 7.4)
+                           testbench's loop, 0 for odd symbols (section 7.4)
+model_residual_transmitted The same with the transmitted labels in the replica
 model_feedback_rising,     RESIDUAL_POWER of the feedback run with the taps at
 model_feedback_settled     zero, largest while TX_GAIN rises and mean once it
                            has settled (section 7.4, 64-QAM case only)
 ========================== ======================================================
 
-In the model the first three DVB-T symbols carry label errors (1,352, 974 and
-563 for case a) until four pilot passes have filled the grid, and the fourth
-a few more from the decoder's start. From the fifth symbol on both DVB-T
-cases decode without a label error.
+In the model the first two even symbols of the 64-QAM cases carry label
+errors (1,326 and 590 at rate 7/8) until four pilot passes have filled the
+grid. From symbol 4 on, labels are wrong only at a symbol's start, where the
+path metrics come from two periods earlier and the start state can be wrong.
+Symbols 4 and 6 have 0 and 3 wrong labels at rate 7/8 and 1 and 2 at rate 5/6,
+and symbol 4 of the QPSK case has 5.
 
 7.4 Residual power
 ------------------
 
-The expected RESIDUAL_POWER values are formed the way the residual pass
-forms the register. The residual is taken against the estimate smoothed by a
-17-point boxcar on the pilot grid, with the re-encoder restarted in every
-symbol. Each part of the residual, on the chip's spectrum scale, gives the
-power input min(255, floor(3 abs(E) / 32)), and the register holds the sum of
-p^2 + p over both parts of the 1,688 counted carriers, shifted right by 4.
+The expected RESIDUAL_POWER values follow the residual pass bit for bit
+from the spectrum word and the channel memory on (Design Specification,
+Adaptation, sections 9.6.3 to 9.6.5). Each channel memory entry is
+derotated by the ramp of the G/8 advance, 3g x 2^GUARD in 1/256 of a cycle,
+with the rounded quarter-wave table of the constellation. The 17-point
+boxcar starts its sum at 24 and is clamped at the band edges, so grid points
+0 to 8 share points 0 to 16 and points 560 to 568 share points 552 to 568.
+The mean is clipped to 11 bits and rotated back at its own grid point. The
+residual E' = 2^4 3C - H3 x takes the pilot values as the sums of shifted
+copies of H3 that the unit uses, and each part gives the power input
+min(255, \|E'\| >> 9), with a negative part taken as its bit inverse. The
+register holds the sum of p^2 + p over both parts of the 1,688 counted
+carriers, shifted right by 4. No phase slope is measured, because the window
+lies where the ramp assumes it.
 
-A testbench loop repeats the first 8 symbols of the 64-QAM case and the first
-4 of the QPSK case. The model runs the loop twice and keeps the second pass,
-in which the pilot grid is full from the first symbol on. The values vary by
-a factor of three across the loop, because the restarted re-encoder gets the
-first trellis steps of a symbol wrong and the number of labels that this
-spoils depends on the data. Without the restart the 64-QAM residual lies
-between 2,300 and 2,660 in every symbol but the first of the loop, whose
-encoder state the loop breaks.
+A testbench loop repeats the first 8 symbols of the 64-QAM cases and the first
+4 of the QPSK case. A first pass through the loop fills the pilot grid. The
+testbench's runs lock about 4.5 symbols into the case, and the chip's first
+data pass is symbol 6, which its decoder starts from zero path metrics (Design
+Specification, Viterbi Decoder, section 9.5.4). The model therefore starts a
+new decoder at that loop symbol (6 in the 64-QAM cases, 2 in the QPSK case)
+and runs on through one more pass, so each later even symbol is decoded from
+the path metrics that the even symbol before it left. Its re-encoder starts in
+the state in which the decoded path enters the symbol. Odd symbols are not
+labelled and get 0. The values of the even loop symbols are listed below, with
+those formed from the transmitted labels.
+
+======================= ====== ===================== ==========================
+Case                    Symbol model_residual_power  model_residual_transmitted
+======================= ====== ===================== ==========================
+``dvbt_64qam_r78_g8``   0      4,745                 4,745
+``dvbt_64qam_r78_g8``   2      3,983                 3,735
+``dvbt_64qam_r78_g8``   4      4,020                 4,020
+``dvbt_64qam_r78_g8``   6      3,113                 3,056
+``dvbt_qpsk_r12_g32``   0      4,065                 4,065
+``dvbt_qpsk_r12_g32``   2      3,820                 3,820
+``dvbt_64qam_r56_g8``   0      10,499                4,490
+``dvbt_64qam_r56_g8``   2      4,018                 3,811
+``dvbt_64qam_r56_g8``   4      6,329                 6,329
+``dvbt_64qam_r56_g8``   6      3,912                 3,912
+======================= ====== ===================== ==========================
+
+Loop symbol 0 of the rate 5/6 case enters in a wrong state, and its two wrong
+labels more than double the value. The DC removal's corner of 1.42 kHz lies
+at a third of the carrier spacing, so the centre carrier (852) and its
+neighbours keep a residual of their own that the values include. Carrier 851
+is a data carrier like any other, but its residual depends on where the
+window starts.
+
+The chip's residual pass was recorded carrier by carrier in a copy of the
+testbench with probes on the residual stage (run h_gap, same stimulus). The
+chip's transform window starts 1.5 samples later than the model's in the
+workload run and 1.75 samples earlier in the guard32 run. The capture's
+decimation phase and the acquisition peak leave this offset, because
+acquisition accepts two peaks one sample apart (Design Specification,
+Demodulator, section 4.1). The results below were found with the model's
+window moved to the chip's position by a fractional delay.
+
+======================= ======= =========== =========== ============== ======
+Run                     Symbol  Spectrum    Smoothed    RESIDUAL_POWER Ratio
+                                difference  estimate    chip, model
+                                (dB)        difference
+                                            (dB)
+======================= ======= =========== =========== ============== ======
+test=workload           6       -46.3       -52.3       3,736, 3,794   0.985
+test=guard32            6       -46.1       -54.3       4,136, 4,100   1.009
+======================= ======= =========== =========== ============== ======
+
+The chip and the model therefore form the same residual, and what is left
+between the chip and the values above is the chip's window offset. A window
+that is not where the ramp assumes it leaves a phase slope in the estimate,
+which the clamped boxcar cannot follow, so the 60 carriers at each band edge
+carry most of the difference (464 and 338 against 114 and 88 in symbol 6 of
+the workload run).
+
+The bench (run h_model2) gave the values below against these expected
+values.
+
+======================= ======= =============== ========= ======
+Run                     Symbol  RESIDUAL_POWER  Model     Ratio
+======================= ======= =============== ========= ======
+test=workload           6       3,736           3,113     1.200
+test=workload           8       5,618           4,745     1.184
+test=workload           10      4,805           3,983     1.206
+test=guard32            6       4,136           3,820     1.083
+test=rate56             10      6,475           6,790     0.954
+======================= ======= =============== ========= ======
+
+The rate56 model value is loop symbol 2 times the power ratio of 1.69. The
+workload run stands near 1.2 because of the window offset, so a seed whose
+acquisition peak lands a sample further off can reach the limit of 1.25.
 
 The feedback values come from the closed loop of section 5 with the
 testbench's path (gain 0.3, loop delay 37.2 samples, eight taps from lag 33),
@@ -694,20 +942,27 @@ The model leaves out the items below, and none of its figures cover them.
   to the two decision macros, which is taken as a capacity of two per cycle.
 - The outer Reed-Solomon code, outer interleaver and energy dispersal, for
   which random bits stand. TPS is transmitted but never decoded.
-- The DAB phase-reference values of the standard. The model uses fixed
-  pseudo-random quarter-turn phases, because the chip never reads them. DAB
-  frequency and time interleaving and the FIC are absent.
+- DAB frequency and time interleaving and the FIC. Decision errors and the
+  quarter turns that they leave until the next phase reference are measured
+  only on the two-path donor of section 6.6.
+- The chip's DAB acquisition accuracy. The model's window offset of half a
+  sample is fixed by its own path, and the echo's dependence on the offset is
+  worked only by moving the window (Design Specification, section 3.5).
 - Frequency error correction and the afc_out loop. The correlator estimates
   the error, but the stimulus has none and nothing is derotated. Timing is
   found once and not tracked.
-- Multipath and Doppler on the donor, the zero-order hold and analogue
-  filters of the converters, and converter nonlinearity. The feedback path is
-  one flat path with a fractional delay.
-- The data pass on even symbols alone. The model decodes every symbol and
-  shows the even-only decoder only in section 3.4.
+- Doppler on the donor, the zero-order hold and analogue filters of the
+  converters, and converter nonlinearity. The feedback path is one flat path
+  with a fractional delay. Donor multipath is modelled only as fixed paths
+  (``donor_paths`` of the closed loop).
+- The chip's DVB-T acquisition. The model takes the symbol timing from its
+  own correlator and places the window exactly G/8 samples inside the
+  guard on its own sample grid, while the chip's window lies where its
+  acquisition peak and decimation phase put it (section 7.4).
 - Resets, scan, the SPI registers and clock-domain behaviour.
 - The chip's capture scale. The chip captures in path LSB, two to an ADC
   LSB, so its spectrum words are twice the model's and its forward transform
-  runs at the +6 dB level of section 3.2. Only the residual product is taken
-  to the chip's scale (section 2.3), so that the correlation and the tap step
-  match the chip.
+  runs at the +6 dB level of section 3.2. The model's spectrum is doubled
+  and rounded to the chip's 13-bit word, and the DVB-T demodulator, the
+  residual and its product (section 2.3) are formed from that word, so the
+  transform's own rounding is the model's.

@@ -1,16 +1,20 @@
 .. ============================================================================
-.. own_checks.rst    Scan flush, reset X check and lane table
+.. own_checks.rst    Own checks beside sign-off
 .. ============================================================================
 
 7 Own Checks
 ============
 
-Three checks of the project cover what the sign-off command does not
+The checks of the project cover what the sign-off command does not
 measure: a four-state simulation of the chip through reset, a flush of every
-scan chain in shift mode, and the per-lane timing table of the converter
-ports. ``make checks`` runs all three and fails on any miss, and ``make
-checks-bad`` shows each of them failing on a bad input kept in
-``tests/cases``. The rules are in ``scripts/checks.mk`` and the work files in
+scan chain in shift mode, the per-lane timing table of the converter ports,
+the layer check of the routed wires and the DAB feedback run of the
+testbench, which is too long for the sign-off bench (Verification Plan,
+section 4.4). ``make checks`` runs them all and fails on any miss, and ``make
+checks-bad`` shows the first four failing on a bad input kept in
+``tests/cases``. The DAB feedback run was seen to fail on the RTL of tag
+rtl-freeze-2 (Verification Plan, section 5.6), and has no failing case of
+its own in ``checks-bad``. The rules are in ``scripts/checks.mk`` and the work files in
 ``build/checks``.
 
 The targets are listed below.
@@ -25,8 +29,12 @@ Target             Input                                        Fails when
                    ``SCAN_REPORT``                              pattern after exactly its
                                                                 length, or a scan flip-flop is
                                                                 on no reported chain
-``lane-table``     Database ``CHECK_ODB``, functional SDC,      A lane misses a limit of
+``lane-table``     Database ``LANE_ODB``, functional SDC,       A lane misses a limit of
                    SPEF per corner once routed                  section 7.3 at either corner
+``signal-layers``  Database ``CHECK_ODB``                       A signal or clock wire or via
+                                                                lies above Metal5
+``dab-feedback``   RTL and testbench of design.json             The testbench's DAB feedback
+                                                                run does not end in BENCH PASS
 ``xcheck-bad``     ``tests/cases/xcheck_bad``                   irq_n is not reported unknown
 ``scan-flush-bad`` ``tests/cases/scan_flush_bad``               Chain 3 is not reported broken,
                                                                 or another chain is
@@ -35,10 +43,12 @@ Target             Input                                        Fails when
 ================== ============================================ ===============================
 
 ``CHECK_ODB`` and ``SCAN_REPORT`` default to the placed database and the
-chain report of ``build/flow``. After routing, the final database is given
-with ``LANE_SPEF_slow`` and ``LANE_SPEF_fast``, which name the extracted
-parasitics of the two corners, for example those that the sign-off run
-writes.
+chain report of ``build/flow``. After routing, ``make signoff`` gives the
+lane table sign-off's own database (``LANE_ODB``) and its extracted
+parasitics of the two corners (``LANE_SPEF_slow`` and ``LANE_SPEF_fast``),
+so the table reads the parasitics that sign-off times with. ``make timing``
+takes ``TIMING_ODB`` and ``TIMING_SPEF_slow`` and ``TIMING_SPEF_fast`` in the
+same way for the clock report.
 
 7.1 Four-state Reset Check
 --------------------------

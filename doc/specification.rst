@@ -85,8 +85,10 @@ Stage             DVB-T                           DAB
 Input FIFO out    18.286 MS/s, to the decimator   4.096 MS/s, to the canceller
 27-tap decimator  Repeat path, 9.142857 MS/s out  Canceller output to capture only
 Canceller         9.142857 MS/s, taps every       4.096 MS/s, taps every second
-                  sample                          sample
-Capture buffer    Canceller output before gain    Decimator output, 2.048 MS/s
+                  sample                          sample, channel filter ahead
+                                                  of the gain
+Capture buffer    Canceller output before gain    Decimator output, 2.048 MS/s,
+                                                  of the cancelled sample
 27-tap            Repeat path, 18.286 MS/s out    Bypassed
 interpolator
 Output FIFO in    Interpolator output             Canceller output after gain
@@ -94,7 +96,151 @@ Output FIFO in    Interpolator output             Canceller output after gain
 
 The capture buffer takes the canceller's output before the transmit gain, so
 that a muted repeater still receives, locks and trains, and a change of gain
-does not rescale the captured carriers.
+does not rescale the captured carriers. In DAB the channel filter of section
+2.3 lies between the cancel subtraction and the transmit gain, so the
+transmitted-signal history and the output carry filtered samples, while the
+capture branch takes the unfiltered cancelled sample, as in DVB-T.
+
+2.3 DAB channel filter
+----------------------
+
+In DAB only the 7-tap halfbands bound the loop, and the canceller's response
+repeats every 2.048 MHz, so between the ensemble edge (768 kHz) and 2.048 MHz
+the taps do not match the feedback path. With the taps fitted over the
+ensemble and the loop delay off the tap grid, the loop gain there reaches
+3.1 times the feedback path gain (TAPS 8). A 9-tap low-pass at the canceller
+rate lowers it to 1.1 times the path gain.
+
+The largest feedback path gain that the canceller handles in DAB is 0.45
+(-6.9 dB from the DAC pins to the ADC pins at TX_GAIN 256), with TAPS 8. At
+that gain the loop gain outside the ensemble stays at or below 0.50, a margin
+of 6 dB, for every loop delay in the tap window, with the taps at the fixed
+point of the update over all 1,536 carriers. The worst loop delays lie in the
+first tap interval, where the taps fit the feedback path worst in the
+ensemble too, and the worst frequency lies near 950 kHz. The filter already
+attenuates by about 6 dB there, and a filter of nine taps at 4.096 MS/s cannot
+make its transition band narrower than the 180 kHz from the ensemble edge,
+so the filter was kept and the path gain lowered. Its coefficients, with
+unity 256 and c[0] applied to the newest sample, are given below. The filter
+is not minimum-phase in the strict sense, because rounding leaves its zero
+pair at +-1.565 MHz at a radius of 1.005, which has no effect on its use.
+
+====== ====== ====== ====== ====== ====== ====== ====== ======
+c[0]   c[1]   c[2]   c[3]   c[4]   c[5]   c[6]   c[7]   c[8]
+====== ====== ====== ====== ====== ====== ====== ====== ======
+81     108    80     10     -32    -19    14     29     -15
+====== ====== ====== ====== ====== ====== ====== ====== ======
+
+Each output, in I and in Q separately, is
+
+.. code-block:: text
+
+   t[i]  = (c[i] x[n-i] + 32) >> 6
+   y[n]  = sat14((t[0] + t[1] + ... + t[8] + 2) >> 2)
+
+where x is the 14-bit cancelled sample and each product is exact. This is the
+rounding of the canceller's multiply-accumulate unit with a tap of 64 c[i],
+which may therefore compute the eight older products in its idle slots (a DAB
+sample period has 25.98 cycles and a sweep takes 9). The transmit gain then
+applies to y, and the capture branch takes x[n] in both standards. Samples
+before the first sample after reset count as zero. In DVB-T the filter is
+bypassed, y[n] = x[n].
+
+The response is given below. The group delay is in us at 4.096 MS/s.
+
+================ ============== ================
+Frequency (MHz)  Response (dB)  Group delay (us)
+================ ============== ================
+0                0.00           0.231
+0.384            -0.73          0.151
+0.768            -0.76          0.602
+0.900            -3.69          0.695
+1.024            -10.31         0.741
+1.100            -20.54         0.652
+1.500            -20.09         0.962
+2.000            -23.00         0.875
+================ ============== ================
+
+The ripple over the ensemble is 0.77 dB and the mean group delay there is
+0.279 us.
+
+The taps weight the filtered history, while the residual pass correlates the
+residual with the unfiltered capture, so each DAB product carries the
+filter's response at its carrier. Its phase reaches 77 degrees at the
+ensemble edge. This is less than a quarter turn, so every product still
+moves the taps towards the feedback path and the update converges, but its
+fixed point is the fit weighted by the filter's response, not the
+least-squares fit. A delay in the capture branch would change no product,
+because the residual and the carriers it is correlated with come from the
+same capture, so the capture is not delayed. Turning each product back by
+the filter's phase would raise the largest path gain to 0.59 and lower the
+settled echo by about 3 dB, at the cost of a fourth operation of the
+rotation multiplier per carrier. It is not done, because the path gain and
+echo stated here are met without it.
+
+The worst loop gains outside the ensemble at a feedback path gain of 1.0 are
+given below against the offset of the loop delay from the tap grid, over
+every loop delay in the tap window of TAPS 8 at BULK_DELAY 4 (tap lags 12 to
+26 canceller samples), in steps of 1/16 of a sample. The inner intervals
+hold the loop delays at least one tap spacing inside the window, and the
+end intervals the first and the last tap interval.
+
+=============== =============== =============== =============== ===============
+Offset (taps)   Inner, without  Inner, with     Ends, without   Ends, with
+                filter          filter          filter          filter
+=============== =============== =============== =============== ===============
+0               0.74            0.14            0.75            0.14
+0.25            1.47            0.40            2.57            0.95
+0.5             2.01            0.53            3.07            1.07
+0.75            1.39            0.35            1.94            0.64
+Any             2.01            0.53            3.12            1.11
+=============== =============== =============== =============== ===============
+
+The worst loop gain, 1.11, lies at a loop delay of 12.81 canceller samples
+(3.13 us, a feedback path of 0.78 us), so the loop gain reaches one at a path
+gain of 0.90 and 0.50 at 0.45. The figures hold for TAPS 8. With 16 taps the
+fitted taps swing far outside the ensemble, and the filter keeps the loop
+gain below one only up to a path gain of 0.15 (0.49 over the inner
+intervals), so a change of TAPS needs this table to be worked again.
+
+A standard change takes effect only while CTRL.CORE_RESET is held, and the
+core reset clears the filter's eight older samples, so the filter never mixes
+samples of the two standards. A FIFO re-arm does not clear them. The
+filter's samples start from zero after the reset, so the first eight outputs
+are a partial sum.
+
+The added functions of the DAB changes are budgeted below. Combinational
+cells are counted as three times a textbook gate estimate, because the kit
+has no full-adder or enable-flop cells, at the design's mean of 9.1 um2, and
+flip-flops as scan flip-flops of 68.9 um2.
+
+================================ ========== ========== ========== ==============
+Function                         Flip-flops Other      Area (um2) Unit
+                                            cells
+================================ ========== ========== ========== ==============
+Channel filter, its sample line  232        3,140      44,600     canceller
+of seven older samples, output
+register and sequencing
+Phase reference table, quarter   4          855        8,060      demodulator
+turns and write-back rotation
+DAB residual pass: rotation      31         2,070      21,000     adaptation
+table, ramp angle, wider window
+sum, shift and sequencing
+Total                            267        6,065      73,700
+================================ ========== ========== ========== ==============
+
+The filter's flip-flops are the sample line (7 x 28), the output register
+(2 x 15) and 6 of sequencing, because its older sum stays in the first
+multiply-accumulate unit's accumulator. Its textbook estimate of 1,046
+gates covers the line's choice between shift and rotation (196), the newest
+product 81 x[n] with its rounding as two 21-bit adders per part (420), the
+final 20-bit sum (200), the saturation (40), the selection into the output
+register (60), the operand and coefficient selection of the
+multiply-accumulate unit (90) and the sequencing (40). The total of 6,332
+cells takes the count from 89,669 to about 96,000 against the size check of
+99,000, and 73,700 um2 takes the starting utilization of the fixed core
+(2,540.16 um square) from 51.41% to about 52.55%, inside the floorplan
+check's band that ends at 53.5%.
 
 3 Data Flow and Symbol Schedule
 ===============================
@@ -183,13 +329,270 @@ symbol with a truncated traceback from the best state and keeps its path
 metrics for the next symbol. The reference model gives the extra label errors
 that this leaves near a symbol's end.
 
-In DAB the demodulator has no decoder behind it. It slices the DQPSK phase
-against the previous symbol's carrier, forms the residual there, and stores
-csgn(E[k]) in label bits 1 and 0, with bit 2 set where the carrier
-contributes. The regenerator is then idle and clock-gated. The canceller's
-taps sit on every second 4.096 MS/s sample, so their lags match those of the
-2.048 MS/s correlation. The null symbol and the phase-reference symbol are not
-used for adaptation.
+The transmitter's convolutional code runs on across symbols, and the last
+bits of the symbol before are not decoded. The re-encoder therefore starts
+each symbol in the state from which the decoded path enters the symbol's
+first trellis step, never in the zero state. The decoder hands this state
+over with the symbol's first decoded bit. A label at the start of a symbol is
+then wrong only where the decoded path is wrong.
+
+In DAB the demodulator has no decoder behind it, and the regenerator is idle
+and clock-gated. The residual is formed against a donor-only channel, as in
+DVB-T. A residual against the previous symbol's carrier would hold no
+feedback, because the same channel, feedback included, multiplies both
+symbols. The demodulator therefore rebuilds the absolute phase Z[k] of every
+carrier from the phase reference symbol and the decisions after it, and the
+channel memory keeps the carrier's channel C[k]/Z[k] in place of the previous
+carrier. Each symbol's phase is sliced directly against that channel, so no
+phase state is stored. The canceller's taps sit on every second 4.096 MS/s
+sample, so their lags match those of the 2.048 MS/s correlation. The null
+symbol and the phase reference symbol are not used for adaptation.
+
+DAB carrier c runs from 0 to 1,535 in frequency order (k = c - 768 below the
+centre, c - 767 above). Every data symbol's phase is an odd or an even number
+of eighth turns for all its carriers, so Z[k] = exp(j pi (2q + p) / 4), where
+q is the carrier's quarter turn (0 to 3) and p is the symbol's parity, 0 for
+the phase reference and alternating after it. The channel memory holds
+S = V (-j)^q with V = sat10(C >> e), that is C/Z turned by p eighth turns, and
+the sequencer keeps p of the stored symbol in one flip-flop (f). The carrier
+pass handles each carrier as follows.
+
+1. Operands a = sat127(floor(3C / 2^(e+2) + 1/2)) and
+   b = sat127(floor(3S / 4 + 1/2)), as the DVB-T equalizer rounds them, with
+   ties rounded up and sat127 limiting to -127..+127, and D = a conj(b).
+2. On the phase reference, q is the table value of section 3.5.1. On a data
+   symbol, q = (Q(D) + f) mod 4, where Q(D) is 0, 1, 2 and 3 for (Re D >= 0,
+   Im D >= 0), (Re D < 0, Im D >= 0), (Re D < 0, Im D < 0) and (Re D >= 0,
+   Im D < 0).
+3. The entry S' = V (-j)^q is written back: (I, Q) is (VI, VQ), (VQ, -VI),
+   (-VI, -VQ) or (-VQ, VI) for q = 0 to 3, and a negated -512 gives 511.
+4. The label takes q in bits 1 and 0, and bit 2 is set when the symbol is a
+   data symbol and the reference is valid, on every carrier.
+
+f is cleared by the phase reference's pass and toggles at the end of each
+data symbol's pass. The reference becomes valid with the pass of a phase
+reference symbol, and rst_n, the datapath reset, acquire and timing_lost
+clear it. After acquisition, which tracks from symbol 3 of a frame, no label
+contributes until the next frame's phase reference has been processed, up to
+77 symbol periods later. Passes before that write entries with arbitrary
+quarter turns, which the phase reference overwrites.
+
+The residual of symbol n is formed in period n+2, when the channel memory
+still holds symbol n's entries, because the carrier pass of symbol n+1 waits
+for residual_done. The residual pass smooths the entries across frequency and
+forms E' = 48 C - 3 T j^q = 48 E for every carrier, as given below, and writes
+csgn(E') conj(3C) / 8 where label bit 2 is set and 0 elsewhere.
+RESIDUAL_POWER counts the same carriers with the power input of DVB-T,
+min(255, floor(\|E'\| / 2^9)) for each part.
+
+.. code-block:: text
+
+   a[c]   = ((63 k + 4) >> 3) mod 256
+   W[c]   = (R(a[c]), R(a[c] - 64))                       table value, I and Q
+   D[c]   = (S[c] W[c]) >> 6                              each part
+   w[c]   = min(max(c - 128, 0), 1280)
+   U[c]   = sum of D[m] for m = w[c] to w[c] + 255        each part
+   M[c]   = clip((U[c] + 128) >> 8, -1024, 1023)          each part
+   T[c]   = sat20(((M[c] conj(W[c])) << e) >> 3)          each part
+   E'[c]  = 48 C[c] - 3 T[c] j^q
+
+The ramp a[c] removes the G/8 = 63 samples by which the transform window
+starts inside the guard (Demodulator, section 4.1), in 1/256 of a cycle. R is
+a quarter-wave table of round(64 sqrt(2) cos(2 pi o / 256)) for o = 0 to 64,
+extended by R(x) = R(128 - x) negated for x mod 128 above 64 and negated again
+for x mod 256 from 128 on. Its amplitude squared is 2^13, so T equals 16 times
+the smoothed channel in LSB of C with no other scaling. The products are
+exact, j^q turns T by quarter turns, and 3T and 48C reuse the DVB-T weights
+(3T is the interpolation of weight r = 0) and raised spectrum. The formats
+are listed below.
+
+======================= ========================================== ==========
+Quantity                Format                                     Bits
+======================= ========================================== ==========
+Channel entry S         C (-j)^q >> e, saturated                   10 + 10
+Table value W           -91 to 91                                  8 + 8
+Derotated entry D       (S W) >> 6                                 12 + 12
+Window sum U            256 entries                                20 + 20
+Mean M                  Clipped                                    11 + 11
+Smoothed estimate T     LSB of C with four fractional bits,        20 + 20
+                        saturated
+Residual E'             48 C - 3 T j^q                             23 + 23
+======================= ========================================== ==========
+
+The window of 256 carriers (256 kHz) keeps 70% of an echo's amplitude at
+2.9 us and between 78% and 122% from 3.9 us on, and it removes the donor's
+main path with a residual floor near -29 dB at 30 dB SNR on the carriers
+whose window is centred on them. Every DAB tap lag must lie beyond about
+2.9 us (BULK_DELAY 4 or more, whose first tap lag is 12 canceller samples),
+or its tap sees too little of its echo and drifts.
+
+The 128 carriers at each edge share the clamped window of the first or the
+last 256 carriers, which is not centred on them, so a phase slope that the
+window timing leaves stays in their residual, and the floor over all
+carriers rises to -24.9 dB with the window half a sample off. They give a
+product all the same, because a carrier that gives none keeps its echo on
+air. The settled echo with a feedback path of 0.3 at 2.24 us, TAPS 8 and MU 1
+(symbols 150 to 159) is given below against the start of the transform
+window, in samples earlier than the G/8 that the ramp derotates, with every
+carrier contributing and, for comparison, carriers 128 to 1,407 alone.
+
+=============== ========== ========== ========== ========== ========== ==========
+Window start    Every      Every      Every      128 to     128 to     128 to
+(samples)       carrier,   carrier,   carrier,   1,407,     1,407,     1,407,
+                ensemble   +-640 kHz  edges      ensemble   +-640 kHz  edges
+                (dB)       (dB)       (dB)       (dB)       (dB)       (dB)
+=============== ========== ========== ========== ========== ========== ==========
+-2.5            -18.2      -26.4      -11.0      -20.8      -26.8      -14.1
+-1.5            -21.5      -30.8      -14.1      -25.4      -34.6      -18.1
+-0.5            -30.7      -43.8      -23.1      -27.7      -37.9      -20.2
++0.5            -34.4      -38.2      -28.5      -28.2      -37.9      -20.8
++1.5            -31.4      -36.6      -24.9      -24.3      -31.4      -17.3
+=============== ========== ========== ========== ========== ========== ==========
+
+With TAPS 16 and the window at -0.5 the echo is -26.9 dB over the ensemble
+and -19.2 dB at the edges, against -21.3 and -13.6 dB with the edge carriers
+left out. The DAB echo therefore needs the transform window within about one
+sample of the derotated advance. A window that starts 1.5 samples late
+raises the echo by 9 dB with every carrier contributing and by 2 dB without
+the edges.
+
+The pass reads the word of each carrier once, three cycles apart. A warm-up
+adds entries 0 to 255, and then each carrier takes three operations of the
+rotation multiplier: the entry entering the window (c + 127, for c from 129
+to 1,408), the entry leaving it (c - 129) and the rotation back of T[c]. The
+channel memory is read once for every three entries of each stream. The pass
+takes 4,916 cycles and runs beside the forward transform (11,495 cycles), so
+the DAB schedule is unchanged: the carrier pass ends at 14,578 cycles and the
+lag pass at 23,090.
+
+A DQPSK decision error turns the rebuilt phase of its carrier by a quarter
+turn until the next phase reference, so that carrier's residual is wrong for
+the rest of the frame. At a symbol error rate s, about 76 s of the carriers
+are wrong by a frame's end. Their products carry the sign of a residual near
+the carrier's own size, which acts as noise in the correlation.
+
+3.5.1 DAB phase reference
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase reference follows ETSI EN 300 401, "Radio Broadcasting Systems;
+Digital Audio Broadcasting (DAB) to mobile, portable and fixed receivers",
+section 14.3.2: carrier k has the phase (pi/2) (h[i][k - k'] + n) with k',
+i and n from the table for transmission mode I. Carrier c lies in run
+s = c >> 5 of 32 carriers, at j = c mod 32, and its quarter turn is
+q = (h[i][j] + n) mod 4. Each row of h repeats after 16 values, so
+h[i][j mod 16] may be used. The rows of h are given below.
+
+==== ===============================================
+i    h[i][0] to h[i][15]
+==== ===============================================
+0    0 2 0 0 0 0 1 1 2 0 0 0 2 2 1 1
+1    0 3 2 3 0 1 3 0 2 1 2 3 2 3 3 0
+2    0 0 0 2 0 2 1 3 2 2 0 2 2 0 1 3
+3    0 1 2 1 0 3 3 2 2 3 2 1 2 1 3 2
+==== ===============================================
+
+The row i of run s is s mod 4 for s from 0 to 23 and (-s) mod 4 for s from
+24 to 47. The offsets n of runs 0 to 47 are given below, eight to a line.
+
+========== =================================
+Runs       n
+========== =================================
+0 to 7     1 2 0 1 3 2 2 3
+8 to 15    2 1 2 3 1 2 3 3
+16 to 23   2 2 2 1 1 3 1 2
+24 to 31   3 1 1 1 2 2 1 0
+32 to 39   2 2 3 3 0 2 1 3
+40 to 47   3 3 3 0 3 0 1 1
+========== =================================
+
+The typed tables are checked by properties that a typing error would break.
+Each 16-value row has a periodic autocorrelation of exactly 16 at shift 0,
+0 at every even shift and 4 at every odd shift. The symbol's peak-to-average
+power ratio, with the useful part taken at four times the sample rate, is
+8.69 dB, lower than for each of 40 random choices of the offsets n (9.84 dB
+at best, 11.34 dB on average), and its aperiodic autocorrelation stays 22.4 dB
+below the peak beyond a lag of 8 samples.
+
+3.6 Supported donor delay spread
+--------------------------------
+
+The smoothing that removes the feedback from the channel estimate also
+removes the donor's own paths at the same delays, so what it leaves of a
+donor path stays in the residual as if it were feedback. The smoothing
+allows a donor delay spread of 0.6 us in both standards, because a second
+donor path as strong as the first and within 0.6 us of it leaves at most
+-28 dB of its power in the residual, below the residual floor. The part of a path of
+relative amplitude A at delay t that stays in the residual is given below, in
+dB relative to A^2.
+
+=========== ================================ ================================
+Delay (us)  DVB-T, 17-point boxcar (dB)      DAB, 256-carrier boxcar (dB)
+=========== ================================ ================================
+0.25        -45.5                            -43.4
+0.5         -33.5                            -31.5
+0.7         -27.7                            -25.7
+1.0         -21.6                            -19.6
+1.5         -14.8                            -12.9
+2.0         -10.2                            -8.4
+3.0         -4.3                             -2.8
+=========== ================================ ================================
+
+A longer spread raises the residual floor by these amounts and slows the
+convergence. A donor path whose delay lies in the tap window also correlates
+with the repeated signal at that lag, and its tap adapts towards it. No cheap
+mechanism separates a late donor path from feedback at the same delay, so a
+site whose donor has paths more than 0.6 us apart is outside this
+specification.
+
+Within the 0.6 us, a second path of nearly the strength of the first cuts
+deep notches into the donor's spectrum, and the labels of the faded carriers
+are wrong. Each wrong label leaves a residual near the size of its carrier,
+which raises the residual floor and slows the convergence. The strength of
+the second path is therefore limited as given below, so that at most 1% of
+the labels are wrong. The limits were worked in the reference model with
+the second path at 0.5 us, at 30 dB SNR and with the feedback path open
+(DVB-T at guard 1/4).
+
+========= ==================================== ==============================
+Standard  Mode                                 Second path, relative to the
+                                               strongest
+========= ==================================== ==============================
+DVB-T     Rate 1/2 or 2/3, every constellation As strong (0 dB)
+DVB-T     Rate 3/4 or 5/6, every constellation 6 dB weaker or more
+DVB-T     Rate 7/8, 16-QAM or 64-QAM           6 dB weaker or more
+DVB-T     Rate 7/8, QPSK                       10 dB weaker or more
+DAB       Mode I                               3 dB weaker or more
+========= ==================================== ==============================
+
+A DAB decision error turns its carrier until the next phase reference, so in
+DAB the limit also bounds the carriers that a frame loses. With two equal
+paths 0.5 us apart and a notch at the centre, 2% of the DQPSK decisions per
+symbol are wrong and the residual rises to -16.6 dB, while at 3 dB weaker
+none are.
+
+The reference model works a donor of 0.7 at 0 us and 1.0 at 5 us, with a
+feedback path of 0.3 at 2.24 us and MU 1 (DVB-T at guard 1/4, so that the
+window's G/8 advance of 64 samples keeps the earlier path inside it). The
+power means over symbols 100 to 109 (DVB-T) and 140 to 149 (DAB) are given
+below.
+
+=========== ======================= ============ ==============
+Standard    Donor                   Echo (dB)    Residual (dB)
+=========== ======================= ============ ==============
+DVB-T       One path                -34.7        -26.1
+DVB-T       1.0 at 0.5 us added     -24.1        -16.1
+DVB-T       1.0 at 5 us added       -13.8        -5.9
+DAB         One path                -26.9        -24.6
+DAB         1.0 at 0.5 us added     -26.3        -23.4
+DAB         1.0 at 5 us added       -14.5        -3.9
+=========== ======================= ============ ==============
+
+With the 5 us path the canceller does not converge in either standard, and
+the echo stays within 4.1 dB of its level without a canceller (-10.4 dB).
+The DVB-T donor with 1.0 at 0.5 us lies outside the limit for 64-QAM rate
+7/8, where about 19% of its labels are wrong, and the echo settles 10 dB
+above that of one path. The DAB runs use TAPS 16 and the window half a
+sample late.
 
 4 Memories
 ==========
@@ -204,7 +607,7 @@ Role               Macro                             Count Contents
 ================== ================================= ===== ====================================
 Symbol buffers     RM_IHPSG13_2P_1024x32_c2_bm_bist  6     Three buffers of two banks
 Channel memory     RM_IHPSG13_1P_512x64_c2_bm_bist   1     DVB-T pilot-grid estimates or the
-                                                           previous DAB symbol's carriers
+                                                           DAB channel C/Z of each carrier
 Traceback          RM_IHPSG13_1P_256x64_c2_bm_bist   2     64 decision bits per trellis step,
                                                            512 steps in all
 ================== ================================= ===== ====================================
@@ -212,8 +615,10 @@ Traceback          RM_IHPSG13_1P_256x64_c2_bm_bist   2     64 decision bits per 
 The channel memory holds in DVB-T the 569 pilot-grid estimates (every third
 carrier) as overlapping triples. Word j holds grid points 2j, 2j+1 and 2j+2,
 so one read gives both neighbours of any carrier (285 words). In DAB it holds
-the previous symbol's 1,536 carriers, three to a word (512 words). Entry e sits
-in bits 20e+19 to 20e as 10-bit I and Q. The adaptation unit borrows its read
+the channel S = C (-j)^q >> e of the last processed symbol's 1,536 carriers
+(section 3.5), three to a word: carrier c sits in word c / 3 (rounded down),
+entry c mod 3 (512 words). Entry n sits in bits 20n+19 to 20n as 10-bit I in
+the upper and Q in the lower ten bits. The adaptation unit borrows its read
 port during the residual pass.
 
 A_DLY and B_DLY are tied high and the BIST inputs are tied off. Every macro is
@@ -290,6 +695,16 @@ clock stops. Because a restart can still move the loop delay by a conv_clk
 period against the taps, every FIFO re-arm and every core reset clears the
 transmit gain to mute, and the host raises it again.
 
+The path metrics of the Viterbi decoder take the datapath reset through a
+second reset synchroniser placed beside them in the add-compare-select array,
+so that their recovery paths start inside the array's fence. They leave reset
+on the second regenerator clock edge after the rest of the datapath. This is
+harmless, because the decoder takes its first trellis step no earlier than the
+third edge (its input is refused in the first cycle after reset), and the data
+pass first runs in the symbol after acquisition. In shift mode the
+synchroniser is bypassed while scan_en is high, so the path metrics follow
+rst_n like every other register.
+
 spi_sck runs only during frames, so the SPI slave's bit counter and shift
 register are reset by spi_cs_n or rst_n, asserted and released asynchronously,
 with the release timed against spi_sck like an input. The request toggle and
@@ -306,6 +721,11 @@ in the Interface Specification, section 5.
 The repeat latency from the ADC pins to the DAC pins is at most 3.0 us in both
 standards. The budget is given below; each unit's section gives its measured
 stage latency, and the testbench measures the total in a DVB-T and a DAB run.
+The DAB channel filter's row is its mean group delay over the ensemble
+(0.279 us) and two core_clk cycles for the newest product and the rounding.
+Its group delay reaches 0.60 us at the ensemble edge, so the budget still
+holds there (2.93 us). The testbench measured 1,955 ns in DAB without the
+filter, so about 2.25 us is expected with it.
 
 ========================================= =========== ==========
 Stage                                     DVB-T (us)  DAB (us)
@@ -315,11 +735,12 @@ DDR capture and DC removal                0.08        0.37
 Input FIFO                                0.06        0.10
 27-tap decimator                          0.77        bypassed
 Canceller                                 0.12        0.24
+DAB channel filter, mean group delay      --          0.30
 27-tap interpolator                       0.77        bypassed
 Output FIFO, 2 samples held               0.11        0.49
 7-tap interpolator                        0.14        0.49
 Interleave, launch and pads               0.05        0.13
-Total, against 3.0 us                     2.24        2.31
+Total, against 3.0 us                     2.24        2.61
 ========================================= =========== ==========
 
 6.2 Throughput

@@ -26,6 +26,8 @@ Module             Function
 ``tb_spi_host``    SPI mode 0 frames, cut frames and MISO checks
 ``tb_adc_source``  adc_dco and the DDR lanes, with stop and restart
 ``tb_dac_sink``    DAC capture, data window and reset checks, sample history
+``tb_kit_cells``   Pad cells, clock multiplexer and clock gate by function, for
+                   the DAB feedback run's own build (section 4.4)
 ================== =============================================================
 
 The clocks run at the periods below. core_clk takes the period of the
@@ -47,6 +49,13 @@ The testbench builds with Verilator 5 (``--timing``) from the RTL and the
 files ``tb/*.sv``, with ``richmond_tb`` as the top, the kit's SRAM models with
 ``FUNCTIONAL`` defined, and models of the pad and kit cells. test_mode, scan_en and scan_in are
 held at 0.
+
+The design's bench list in ``design.json`` holds the twelve runs of section
+4.1, the most that the sign-off command's bench check takes. The re-encoder
+check runs in the workload run, so the sign-off configuration lists no
+further bench. The DAB feedback check is the testbench's run
+``+test=dab_feedback +standard=dab``, which is not in the bench list and runs
+as a project check of its own (section 4.4).
 
 2 Models at the Pins
 ====================
@@ -100,6 +109,17 @@ followed by zero words. The cases are DVB-T 64-QAM rate 7/8 guard 1/8,
 -12 dBFS and 30 dB SNR. A run can scale a case by a level factor before the
 sum is rounded, which the rate56 run uses for a level rise after lock.
 
+The dab and dab_feedback runs need whole frames, because acquisition times
+the symbols on the null symbol and the phase reference of one frame, tracking
+starts at its symbol 3, and no DAB symbol counts before the phase reference of
+the next frame (Design Specification, section 3.5, and Demodulator, section
+4.1). They play the lead-in symbol once and then frames of the case's null symbol, its
+phase reference and 75 data symbols, taken in turn from the case's four. Every data symbol of the case
+turns each carrier by an odd number of eighth turns, so four in a row turn it
+by an even number, and the step from the fourth back to the first is a valid
+DQPSK symbol. The case's phase reference is the Reference Model's, so the run
+depends on the model and the chip using the same table.
+
 3 Measurements
 ==============
 
@@ -125,13 +145,65 @@ DVB-T, 256 kHz in DAB) is correlated with the DAC samples over 128 samples,
 negative frequency and the phase delay of the path. The 128 samples hold four
 whole periods of the tone, so the mean of each DAC word is the offset of the
 path. Every stage rounds half up, which leaves a small positive offset (0.125
-LSB in DVB-T and 0.188 LSB in DAB at unity gain). A stage that discards one
-bit and rounds half up adds at most 0.25 LSB, and that is the limit on either
-side. A stage that truncates instead moves the offset below zero. The workload and DAB runs
+LSB in DVB-T at unity gain). A stage that discards one bit and rounds half up
+adds at most 0.25 LSB, and that is the DVB-T limit on either side. A stage
+that truncates instead moves the offset below zero. The workload and dab runs
 measure it at TX_GAIN 0x100, 0x1FF, 0x0F0, 0x00F and 0, so that each bit of
-the gain below unity is set in one of the steps. The tone runs as traffic
+the gain below unity is set in one of the steps. The offset is not judged at
+TX_GAIN 0.
+
+In DAB the channel filter rounds each of its nine products to a quarter LSB
+and then the sum (Design Specification, section 2.3), and these roundings add
+to those of the halfbands and the gain. The DAB limit is therefore the largest
+offset that the specified path gives, worked out bit for bit with the
+Reference Model's channel filter (``ChannelFilter``) and the stage arithmetic
+of the Repeat Path sections 3 to 8, with DC removal off and zero taps. The
+ADC codes of the tone change only where one of its 32 samples per period
+crosses a half LSB, so the tone's phase was taken in the middle of each of
+the 3,636 intervals between such crossings in one sample period, on either
+decimation phase, and passed at TX_GAIN 0x100, 0x1FF, 0x0F0 and 0x00F. The
+mean of 128 DAC samples, four whole periods, is listed below over I and Q.
+
+============ ================== ================== ===================
+TX_GAIN      Testbench tone,    Testbench tone,    Every tone phase
+             decimation phase 0 decimation phase 1 (LSB)
+             (LSB)              (LSB)
+============ ================== ================== ===================
+0x100, 0x1FF 0.219              0.344              0.031 to 0.469
+0x0F0        0.188              0.312              0.031 to 0.461
+0x00F        0.156              0.156              0.031 to 0.312
+============ ================== ================== ===================
+
+The largest offset, 0.469 LSB, is the DAB limit above zero, as 0.25 LSB is
+for DVB-T. Below, the DAB limit is the smallest offset, 0.031 LSB, and not the
+negative of the largest. A limit of -0.469 LSB would pass a filter that
+truncates, because the filter's products are a quarter LSB each. Truncated
+older products (the rounding constant of the multiply-accumulate unit at 0)
+give -0.312 and -0.219 LSB on the two decimation phases at TX_GAIN 0x100, and
+the newest product and the sum truncated give -0.094 LSB. Every stage rounds
+half up, so the offset of the specified path is above zero at every phase and
+gain. The testbench's tone starts at phase 0, and the RTL gave exactly the
+values of its two columns (section 5.6).
+
+In DVB-T the gain must be min(TX_GAIN, 256) / 256 within 0.25 dB. In DAB the
+channel filter shapes the passband, and the Interface Specification (section
+2.5) puts the gain over the ensemble between -0.77 dB and 0 dB. A DAB tone
+must therefore lie between 0.9152 and 1.0 times min(TX_GAIN, 256) / 256 of
+its 1,024 LSB, widened by the 0.5 LSB of rounding given below, which matters
+only for the 60 LSB tone at TX_GAIN 0x00F. The same range and the DAB offset
+limit hold wherever a DAB reset or clock-stop run checks the tone. The tone runs as traffic
 through the reset and clock-stop runs, and its delay before the first reset is
 the reference that each later delay is compared with.
+
+The workload run then sets each bit of TX_GAIN alone (0x001 to 0x080) and
+two values above unity (0x101 and 0x180), and holds the tone's amplitude at
+the DAC pins to min(TX_GAIN, 256) / 256 of its 1,024 LSB within 2.9% plus
+0.5 LSB (Interface Specification, section 4.4). The 0.5 LSB covers the
+rounding of the gain product, the interpolators and the DAC word, which
+leaves a 4 LSB tone (TX_GAIN 0x001) 0.11 LSB high on the RTL. A bit of the
+gain stuck at 1 then doubles or triples one of the small gains, and a bit
+stuck at 0 mutes its own step. The five values above move the gain by only
+0.4% for bit 0 stuck at 1, within their tolerance.
 
 3.3 Limits
 ----------
@@ -145,9 +217,13 @@ Check                              Limit              Source
 Repeat latency, every run          3,000 ns           Interface Spec. 2.5
 Busiest symbol period, DVB-T       24,578 cycles      Specification 6.2
 Busiest symbol period, DAB         132,584 cycles     DAB symbol length
-Passband gain                      TX_GAIN/256,       Interface Spec. 2.5; testbench
+Passband gain, DVB-T               TX_GAIN/256,       Interface Spec. 2.5; testbench
                                    within 0.25 dB     tolerance for a tone far inside
                                                       the passband
+Passband gain, DAB                 -0.77 to 0 dB of   Interface Spec. 2.5; rounding,
+                                   TX_GAIN/256, and   section 3.2
+                                   0.5 LSB of the
+                                   tone
 Image at the negative frequency    Below -40 dB       Testbench
 Repeat delay after a reset or stop Within 4 conv_clk  Interface Spec. 5.1, plus 0.1 ns
                                    periods            of measurement resolution
@@ -158,8 +234,10 @@ First frame after rst_n            100 ns             Interface Spec. 3.2
 afc_out mean                       (e + 2^15) / 2^16, SPI slave and registers section
                                    within 64 LSB of e 9.7.7; tolerance covers 1,024 bits
 SYMBOL_COUNT against periods       Within one         Testbench
-DAC offset over whole tone periods 0.25 LSB either    Testbench, section 3.2
-                                   side
+DAC offset over whole tone         0.25 LSB either    Testbench, section 3.2
+periods, DVB-T                     side
+DAC offset over whole tone         0.031 to 0.469 LSB Repeat Path 6.6; section 3.2
+periods, DAB
 Last SYMBOL_CYCLES, DVB-T          At least 22,304    Design Spec., Demodulator 5.1
                                    (64-QAM 7/8),
                                    15,257 (QPSK 1/2)
@@ -180,13 +258,38 @@ Last SYMBOL_CYCLES, 64-QAM 5/6     At least 21,150    Design Spec., Demodulator 
 RESIDUAL_POWER after a level rise  0.8 to 1.25 times  Reference Model 7.4, section 3.8
                                    the model times
                                    the power ratio
+Tone amplitude at each bit of      min(TX_GAIN, 256)  Interface Spec. 4.4; testbench
+TX_GAIN                            / 256 x 1,024 LSB, tolerance, section 3.2
+                                   within 2.9% plus
+                                   0.5 LSB
+RESIDUAL_POWER, workload, against  0.8 to 1.25 times  Design Spec. 3.5; Reference Model
+the transmitted labels             the model with the 7.4; section 3.9
+                                   transmitted labels
+RESIDUAL_POWER and tap commits,    0 and none, up to  Design Spec. 3.5; Adaptation
+dab, first frame                   the poll of symbol 9.6.3; section 3.10
+                                   7
+First tap commit, dab_feedback     Not before the     Design Spec. 3.5; section 3.10
+                                   commit of the
+                                   second frame's
+                                   symbol 2
+RESIDUAL_POWER, dab_feedback,      0                  Design Spec. 3.5; Adaptation
+before the second frame's symbol 2                    9.6.3
+RESIDUAL_POWER, dab_feedback,      Above 0            Design Spec. 3.5; Adaptation
+symbols 2 to 6 of the second frame                    9.6.3
+RESIDUAL_POWER, dab_feedback,      10% below that of  Design Spec. 3.5; section 3.10
+symbol 6 of the second frame       symbol 2
+DAB feedback path gain             0.45, BULK_DELAY 5 Design Spec. 2.3 and 3.5
+Largest tap, dab_feedback          Tap 3, I at least  Design Spec., Adaptation 9.6.6;
+                                   256 LSB, twice     section 3.10
+                                   every tap beyond
+                                   taps 2 to 4
 ================================== ================== ===================================
 
 3.4 Tap values
 --------------
 
-After each TAP_COMMIT event the workload, DAB and feedback runs read
-TAP_VALUE for all eight taps. An update adds round(u / 2^(MU + 1)) to each tap
+After each TAP_COMMIT event the workload, dab_feedback and feedback runs
+read TAP_VALUE for all eight taps. An update adds round(u / 2^(MU + 1)) to each tap
 part, where u is the same part of the correlation at the tap's lag (Design
 Specification, section 9.6.6). u is a 13-bit value from -4,096 to 4,095, and
 the rounding takes ties away from zero, so the largest move in one update is
@@ -309,6 +412,136 @@ pass ends (12,078 cycles, Demodulator section 5.1) plus one cycle for each of
 the 9,072 coded bits of a 64-QAM symbol (section 3.4), so the last
 SYMBOL_CYCLES must be at least 21,150.
 
+3.9 Re-encoder start state
+--------------------------
+
+The transmitter's code runs on across symbols, so the re-encoder must start
+each symbol in the state from which the decoded path enters its first
+trellis step (Design Specification, section 3.5). The labels are not visible
+at the pins, but a wrong label leaves the whole distance to the sent point in
+its carrier's residual, and RESIDUAL_POWER counts it. In the 64-QAM rate 7/8
+case each label that a restart from the zero state spoils raises
+RESIDUAL_POWER by 35% to 90% of its noise floor in the model.
+
+The workload run, which plays that case looped with no feedback, holds the
+RESIDUAL_POWER of each of its three updates to the limits of section 3.5
+around two of the model's values: the one of section 3.5, and the one formed
+with the transmitted labels (``model_residual_transmitted``). The second
+takes every label, the first coded bits of each symbol included, from the
+transmitter's own coder. The symbols judged are loop symbols 6, 0 and 2.
+The check adds no symbol to the run.
+
+The model's values for the even loop symbols are listed below for three
+sets of labels, as the Reference Model gave them before its soft demapper
+and band-edge smoothing were brought to the specification: the transmitted
+ones, those of a re-encoder restarted from the zero state in every symbol,
+and those of the chip's data pass, which
+decodes even symbols alone with path metrics from two periods earlier and
+starts the re-encoder in the state that its first traceback ends in. The last
+were formed with the model's receiver and decoder in the way of its
+label-error study (Reference Model, section 3.4).
+
+======= ============= ============= ================= ======================
+Symbol  Transmitted   Restart       Restart against   Even symbols, state
+        labels                      transmitted       of the first traceback
+======= ============= ============= ================= ======================
+0       2,592         9,129         3.52              2,592 (1.00)
+2       2,470         13,854        5.61              2,717 (1.10)
+4       2,419         6,782         2.80              2,419 (1.00)
+6       2,429         4,547         1.87              2,429 (1.00)
+======= ============= ============= ================= ======================
+
+Loop symbol 0 follows symbol 7 in the loop but was sent after the
+transmitter's own starting state, so a re-encoder that carried its state
+over from symbol 7 would fail there too. A decoder fed with even symbols
+alone leaves two wrong labels in symbol 2, 1.10 of the transmitted value,
+which with the spread of 0.94 to 1.13 of section 3.5 can reach 1.24 against
+the limit of 1.25. The QPSK rate 1/2 case is not used, because there the
+even-only decoder's own errors at a symbol's start give 6.3 times the
+transmitted value, whatever state the re-encoder starts in.
+
+3.10 DAB reception and feedback
+-------------------------------
+
+The dab run measures the repeat path with zero taps as the workload run does
+(sections 3.1 and 3.2), sets the case's MODE with BULK_DELAY 5 and MU 0, and
+plays whole frames with TX_GAIN at unity and no feedback. After lock it polls
+once per symbol period, as described below, up to the period of symbol 7 of
+the first frame. No carrier of that frame has a valid phase reference, so
+every RESIDUAL_POWER read must be 0 and no update may commit (Design
+Specification, section 3.5). The last polls read the RESIDUAL_POWER of
+symbols 3 to 5 and would see the commits of symbols 3 and 4.
+
+The dab_feedback run measures the repeat path in the same way and sets the
+same MODE. It then closes a path from the DAC pins to the ADC pins with gain
+0.45, the largest that the canceller handles in DAB (Design Specification,
+section 2.3), at BULK_DELAY 5, whose first tap lag of 14 canceller samples
+(3.4 us) lies beyond the 2.9 us that the 256-carrier window needs (Design
+Specification, section 3.5). DAB taps
+lie on every second canceller sample, 488.3 ns apart, and tap k weights the
+sample 4 + 2 BULK_DELAY + 2k canceller samples back (Adaptation 9.6.6).
+
+The loop delay is the repeat latency plus the path delay. The re-arm after
+the mode change can move the repeat delay by whole conv_clk periods
+(Interface Specification, section 5.1), so the run sends the tone once more
+after it and takes the latency as the impulse latency plus the change of the
+tone's delay. The path delay is the time from the newest DAC sample's dac_dci
+edge to the next ADC sample's DCO edge, which the run reads from its own
+models, plus whole DAC samples. A DAC sample is a quarter of the tap spacing,
+and the run puts the loop delay a quarter of the spacing past tap 3, off the
+grid with tap 3 the nearest. The end of the tone looks like a null symbol to
+acquisition, so the run writes CTRL.ACQUIRE just before the case starts.
+
+Acquisition then times the symbols on the case's first null symbol and phase
+reference, and tracking starts at frame symbol 3. TX_GAIN rises by 128 per
+symbol from lock, and MU is 0 throughout. No symbol counts before the phase
+reference of the second frame, so the run fails on a tap commit before that
+of the second frame's symbol 2, and on a RESIDUAL_POWER other than 0 before
+that symbol's residual pass.
+
+Both runs poll once per symbol period, half a period after a symbol end at
+the ADC pins. The residual pass ends 4,884 cycles (46 us) after the boundary
+(Adaptation 9.6.4), so the poll in the period that captures symbol k reads
+the RESIDUAL_POWER of symbol k - 2 and sees the commit of symbol k - 3. The
+polls of the dab_feedback run in the second frame are listed below.
+
+========== ==================== ============== ================================
+Period of  RESIDUAL_POWER of    Commit of      Taps in use while the symbol of
+symbol     symbol               symbol         the RESIDUAL_POWER was received
+========== ==================== ============== ================================
+4          2 (reference)        None           Zero
+5          3                    2              Zero
+6          4                    3              Zero
+7          5                    4              Update of symbol 2
+8          6                    5              Updates of symbols 2 and 3
+========== ==================== ============== ================================
+
+RESIDUAL_POWER counts every carrier of a data symbol with a valid phase
+reference (Design Specification, section 3.5), so it must be above 0 from
+symbol 2 on, and symbol 6 must lie 10% below symbol 2. After the commit of
+symbol 5 tap 3 must be the largest, with a positive I part of at least
+256 LSB and twice the magnitude of taps 0, 1 and 5 to 7. The loop must stay
+stable, with the DAC level within 6 dB of the donor, and the lock must hold.
+
+The limits are the testbench's own. With the taps at zero, RESIDUAL_POWER
+of symbols 2 to 4 spread by 0.7%, so a fall of 10% is the work of the
+updates. Each update at MU 0 moved tap 3 by 281 to 282 LSB on the RTL of
+this checkout, close to the step of 278 LSB that Adaptation 9.6.6 gives for
+the DVB-T feedback case, and the bound of 256 LSB is a quarter of four such
+steps. A loop delay a quarter of a spacing past tap 3 leaves tap 4 at about
+0.6 of tap 3 and the taps beyond taps 2 to 4 at most 0.3, so the ratio of
+two holds from the first update.
+
+The dab_feedback run cannot be short. Acquisition uses the phase reference
+of the first frame to time the symbols, and tracking starts behind it, so the
+first symbol that counts is symbol 2 of the second frame, 76 symbol periods
+(95 ms) after tracking starts, whatever the stimulus. The run lasts 108 ms
+of simulated time, and reads the first residual that counts at 103 ms. It
+takes 100 to 160 s of CPU time, more than twice the 40 s that the sign-off
+command allows the whole bench, which gate-level simulation and the mutants
+check repeat many times. It therefore runs outside the bench, as the project
+check of section 4.4.
+
 4 Runs
 ======
 
@@ -322,16 +555,20 @@ adaptation (MODE.ADAPT_ENABLE), so the busiest periods hold both transforms.
 Run                       Drives                                Checks                                     Figures
 ========================= ===================================== ========================================== ==========================
 test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency, gain and DAC offset at TX_GAIN    repeat_latency_ns,
-                          looped, until the third tap commit    0x100, 0x1FF, 0x0F0, 0x00F, 0; lock and    symbol_cycles
-                                                                LOCK event with irq_n; LOCKED held, no
+                          looped, until the third tap commit    0x100, 0x1FF, 0x0F0, 0x00F, 0; tone level  symbol_cycles
+                                                                at each bit of TX_GAIN, 0x101, 0x180; lock
+                                                                and LOCK event with irq_n; LOCKED held, no
                                                                 UNLOCK; tap moves; RESIDUAL_POWER against
-                                                                the model; FREQUENCY_ERROR once per
-                                                                symbol; afc_out against FREQUENCY_ERROR;
-                                                                SYMBOL_CYCLES and SYMBOL_COUNT
-test=dab                  DAB case: lead-in symbol, null,       Latency and gain; lock; first TAP_COMMIT   repeat_latency_ns,
-                          phase reference, symbols 2 to 5       not before the end of frame symbol 6;      dab_symbol_cycles
-                                                                tap moves; RESIDUAL_POWER 0 in DAB;
-                                                                SYMBOL_CYCLES and SYMBOL_COUNT
+                                                                the model and against the model with the
+                                                                transmitted labels; FREQUENCY_ERROR once
+                                                                per symbol; afc_out against
+                                                                FREQUENCY_ERROR; SYMBOL_CYCLES and
+                                                                SYMBOL_COUNT
+test=dab                  DAB case in whole frames up to the    Latency; gain and DAC offset at TX_GAIN    repeat_latency_ns,
+                          first frame's symbol 7, TX_GAIN at    0x100, 0x1FF, 0x0F0, 0x00F, 0; lock; no    dab_symbol_cycles
+                          unity, BULK_DELAY 5, MU 0             commit and RESIDUAL_POWER 0 in the first
+                                                                frame; lock held; SYMBOL_CYCLES and
+                                                                SYMBOL_COUNT
 test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap commit; RESIDUAL_POWER       symbol_cycles
                           looped                                against the model; FREQUENCY_ERROR once
                                                                 per symbol; SYMBOL_CYCLES within the
@@ -410,7 +647,41 @@ the whole echo and zero taps. MU is then 0, and the RESIDUAL_POWER of the
 fourth update after the reference, whose symbol saw two updates at MU 0, must
 be 10% lower. The residual of a settled loop varies by about 5% from one
 update to the next. The largest tap must lie within one tap of tap 4 and have
-a positive I part.
+a positive I part. The dab_feedback run closes a path of its own over whole
+DAB frames, as section 3.10 describes.
+
+4.4 DAB Feedback Run
+--------------------
+
+The testbench's run ``+test=dab_feedback +standard=dab`` checks that the DAB
+canceller trains on a closed path (section 3.10). It is a project check
+outside the sign-off bench. Its first counted symbol comes 76 symbol periods
+after tracking starts, so it takes 100 to 160 s of CPU time with the load,
+and the bench's twelve runs must stay near 40 s together because gate-level
+simulation and the mutants check repeat them. It is therefore not in the bench list of
+``design.json``, and gate-level simulation, coverage and mutants do not see
+it.
+
+``make dab-feedback`` builds the testbench with Verilator
+(``--binary --timing``, timescale 1ns/1ps, ``FUNCTIONAL`` defined) from the
+design's and the bench's files in ``design.json``, the kit's SRAM models and
+the testbench's own pad and cell models (``tb_kit_cells``). It runs
+``+test=dab_feedback +standard=dab`` with seed 1 and ``+period_ns`` set to the
+first clock's period, as the bench does. The target fails unless the run
+exits normally, prints no ``BENCH FAIL`` and ends with ``BENCH PASS``, apart
+from Verilator's own report lines after ``$finish``. CI runs it after the
+sign-off checks, and ``make signoff`` runs it among its own checks.
+
+The runs of the bench and this run are listed below.
+
+========================= ================= =========== =====================
+Run                       Standard          In bench    Run by
+========================= ================= =========== =====================
+Twelve runs of section    DVB-T and DAB     Yes         Sign-off command
+4.1
+test=dab_feedback,        DAB               No          ``make dab-feedback``
+standard=dab
+========================= ================= =========== =====================
 
 5 Results
 =========
@@ -424,7 +695,10 @@ RTL of this checkout, on a machine shared with other jobs. CPU times vary by
 about 25% with the load, and more above a load average of 15, where this run
 was made. The same checks on the bench before the repeat path model and the
 rate56 run (run mut_h_base, at a lower load) took 29.1 s in all. The command
-notes a total above 40 s without failing the bench.
+notes a total above 40 s without failing the bench. The rows of test=workload
+and test=dab describe those runs before the checks of sections 3.9 and 3.10
+were folded into them. Section 5.5 gives both with those checks, and section
+5.6 the bench after the DAB feedback check moved to its own run.
 
 ========================= ======== ======= ======================================================
 Run                       Result   CPU (s) Figures and notes
@@ -537,27 +811,35 @@ part passes 511 LSB, which at the level of the rate56 run happens to one or
 two of about 190 pilots per pass. The unmutated design's RESIDUAL_POWER in
 that run lies 8% below the upper limit.
 
-The survivors are listed below with what they change. Mutants 1, 2, 6, 8 and
-27 change nothing at the pins under any stimulus that the specification
-allows, so the bar of 26 cannot be reached on this draw. At most 25 of 30
-can be caught, and 24 are.
+The survivors are listed below with what they change and the reason that no
+stimulus the specification allows shows them at the pins. In the draw over
+all modules, mutants 1, 2, 6, 8 and 27 change nothing there, and mutant 29
+changes only what the Reference Model cannot predict, so at most 24 of 30 can
+be caught, and 24 are. Mutants 98 and 103 belong to the control draw, which
+passes.
 
 ====== ============================= ==========================================
-Number Place                         Seen in the runs
+Number Place                         Seen in the runs, and reason
 ====== ============================= ==========================================
-1      demod_sequencer, fft_start    Nothing. The flop is on the ungated core
-       not reset                     clock, so the first edge in reset clears
-                                     it, and the engine is held in the same
-                                     reset
+1      demod_sequencer, fft_start    Nothing. Every reset is released
+       not reset                     synchronously to a running clock
+                                     (Interface Spec. 5.1), the flop is on the
+                                     ungated core clock and loads 0 in every
+                                     cycle without a start, and the engine is
+                                     held in the same datapath reset
 2      adapt_residual, a_step_i_q    Nothing. The stage loads it in every
        not reset                     cycle of its clock, and its valid flag is
                                      reset, so the first value is never used
-6      adaptation, back_shift_q      Nothing. It follows the constellation and
-       loaded in every cycle         the gain exponent. The constellation
-                                     changes only with every soft reset held,
-                                     and the exponent only at the end of a
-                                     phase search, which runs in acquisition
-                                     while no pass runs
+6      adaptation, back_shift_q      Nothing. It follows MODE.CONSTELLATION and
+       loaded in every cycle         the demodulator's gain exponent, which
+                                     the unit registers when a pass starts
+                                     (Adaptation 9.6.2). MODE changes only
+                                     with every soft reset held (Interface
+                                     Spec. 4.2), and the exponent only at the
+                                     end of a phase search, which waits until
+                                     the residual pass has returned the
+                                     channel memory. TX_GAIN does not reach
+                                     this exponent
 8      demod_carrier_pass,           Nothing. write_entry is read only while a
        write_entry bit 0             channel write is pending, and every load
                                      of the pending write loads write_entry
@@ -566,16 +848,30 @@ Number Place                         Seen in the runs
                                      without a write
 27     halfband_decimator,           Nothing. Three even inputs must arrive
        pending_valid_q               within one read of the 27-tap stage,
-                                     which the input FIFO never delivers
+                                     which the input FIFO never delivers at
+                                     one sample per read (Design Spec. 2.2)
 29     demod_dqpsk, bit 9            DAB taps that differ by a few LSB. At
                                      BULK_DELAY 0 the first DAB update moves
                                      tap 0 to -8,2 against 0,1, and at the DAB
                                      run's BULK_DELAY 3 every part stays
-                                     within 3 LSB. The Reference Model gives
-                                     no DAB tap to that precision
-98     viterbi_reorder, push         Nothing
-103    symbol_buffers,               Nothing
-       label_write_ready not reset
+                                     within 3 LSB. The Reference Model's DAB
+                                     taps for the same case differ from the
+                                     chip's by up to 6 LSB at MU 2 (tap 2 at
+                                     5,2 against -1,1), so no tolerance
+                                     separates the mutant from the design.
+                                     The module forms the residual against the
+                                     previous symbol, which the DAB residual
+                                     of the Design Specification (section
+                                     3.5) replaces
+98     viterbi_reorder, push         Nothing in any run. Not analysed against
+                                     the specification
+103    symbol_buffers,               Nothing. It is 1 instead of 0 while the
+       label_write_ready not reset   datapath reset is held and in the first
+                                     cycle after it. Its only requester, the
+                                     regenerator's label writer, is held in
+                                     the same reset and offers its first
+                                     label only after a data pass (Interface
+                                     Spec. 5.1)
 ====== ============================= ==========================================
 
 5.4 Gate-Level Simulation from a Random Start
@@ -615,14 +911,195 @@ disable it. In the DAB run the channel memory is read unwritten on the first
 DQPSK reference symbol, which the adaptation does not use. In DVB-T the top
 4 bits of the channel memory are read but never written.
 
+5.5 Folded Checks
+-----------------
+
+The checks of sections 3.9 and 3.10 were run by the sign-off command's bench
+check (``signoff run --only lock,design,bench``) on a copy of the repository
+at the symbol capture's fill-label change, holding this testbench and these
+case files (run h_tb2 freeze), and on this checkout (run h_tb2), both with
+seed 1. The RTL of this checkout had the DAB residual and channel filter in
+progress, and the case files had the Reference Model's figures as it was
+being brought to the specification. The results of the runs that these
+checks changed are listed below.
+
+================= ============ ======= ================================================
+Run               RTL          CPU (s) Result and figures
+================= ============ ======= ================================================
+test=workload     Frozen       6.8     Fail. RESIDUAL_POWER of symbols 6, 8 and 10 is
+                                       1.817, 2.051 and 3.568 of the model with the
+                                       transmitted labels (and 1.784 of the model)
+test=workload     This         6.6     Fail. 1.223, 1.184 and 1.286 of the model with
+                  checkout             the transmitted labels, against 1.200, 1.184 and
+                                       1.206 of the model. Bit sweep passed
+test=dab          Frozen       101.0   Fail. First tap commit in frame 1 (period of
+                                       symbol 7); RESIDUAL_POWER 0 for symbols 2 to 6
+                                       of the second frame; tap 1 at -356,58 against
+                                       tap 3 at 520,312 after 76 commits at MU 0
+test=dab          This         102.0   Pass. Latency 2,199.49 ns; gain 0.9361 at
+                  checkout             TX_GAIN 0x100; RESIDUAL_POWER 672,342 at symbol
+                                       2 and 559,281 at symbol 6 (0.832); tap 3 at
+                                       1,126 after four updates, tap 4 at 680, tap 5 at
+                                       -327; DAC level 0.02 dB above the donor
+================= ============ ======= ================================================
+
+On the frozen RTL the workload run's own check fails first, and the one with
+the transmitted labels fails in every update. The re-encoder starts each
+symbol in the zero state there. On this checkout the labels still leave 18%
+to 29% more residual than the transmitted ones in the first and third
+updates, which the ordinary check no longer shows.
+
+On the frozen RTL DAB forms the residual against the previous symbol, so the
+taps move in the first frame and RESIDUAL_POWER stays 0. On this checkout the
+residual of symbols 2 to 4, with the taps at zero, spread by 0.6%, and the
+re-arm after the mode change moved the repeat delay by -61.86 ns. A run with
+seed 3 moved it by +60.22 ns, put the loop delay at the same 5,004.1 ns and
+gave the same figures. The DAC word offset of the dab run was 0.156 to 0.219
+LSB.
+
+A copy of this checkout's RTL with coefficient c[1] of the channel filter
+set to 60 instead of 108 failed test=resets with standard=dab at bring-up,
+with a passband gain of 0.7494 against 0.9152 to 1.0.
+
+The other runs of this checkout gave the results below. The three DAB runs
+that check the tone after a reset or stop now pass the passband check and
+fail on the DAC offset after the first ADC port reset or adc_dco stop, 0.344
+LSB against 0.25 LSB, where the bring-up gave 0.219 LSB. The offset limit of
+section 3.2 was derived for a path without the channel filter, whose own
+rounding (Design Specification, section 2.3) it did not cover. Section 3.2
+now gives the DAB limit, and section 5.6 the runs with it.
+
+========================= ======== ======= ==========================================
+Run                       Result   CPU (s) Notes
+========================= ======== ======= ==========================================
+test=guard32              Pass     3.8
+test=rate56               Pass     6.0
+test=feedback             Pass     10.8
+test=resets               Pass     0.8
+test=resets,standard=dab  Fail     0.4     DAC offset 0.344 LSB after CTRL.ADC_RESET
+test=reset_sweep          Pass     2.2
+test=reset_sweep,         Fail     0.1     DAC offset 0.344 LSB after the first
+standard=dab                               ADC_RESET
+test=adc_stop             Pass     0.3
+test=adc_stop,            Fail     0.2     DAC offset 0.344 LSB after the first stop
+standard=dab
+test=spi                  Pass     1.0
+Total, twelve runs                 134     The dab run alone takes 102 s
+========================= ======== ======= ==========================================
+
+The total is more than three times the 40 s that the sign-off command asks
+of the bench, because of the dab run (section 3.10). The frozen copy's twelve
+runs took 133 s.
+
+The bit sweep of TX_GAIN (section 3.2) gave the tone amplitudes below on the
+frozen RTL, against 4, 8, 16 up to 512 LSB for 0x001 to 0x080 and 1,024
+LSB for 0x101 and 0x180: 4.112, 8.143, 15.950, 32.256, 64.335, 128.893,
+257.831, 515.365, 1,030.828 and 1,030.828 LSB, and the same on this checkout.
+Each lies within 0.7% of its
+value, the passband gain of 1.0067 included, and within 0.26 LSB beyond that.
+With bit 0 of the canceller's gain register stuck at 1 in a copy of the RTL,
+the workload run passed every one of the five earlier gains (1.0105 at
+0x100, 0.9477 at 0x0F0) and failed the sweep at TX_GAIN 0x002, with
+12.001 LSB against 8 within 0.732.
+
+5.6 DAB Feedback Run and DAB Offset
+-----------------------------------
+
+The DAB feedback check was moved out of the dab run into its own run, and the
+DAB offset limit of section 3.2 was set. The twelve runs of the bench were then
+run by the sign-off command's bench check (``signoff run --only
+lock,design,bench``) with seed 1, twice on this checkout. Run h_tb3 bench A
+was made before a change of the symbol capture's window position in the RTL,
+and run h_tb3 bench B after it, with a load average of about 15 and other
+Verilator builds of these checks on the same three cores. The results of run
+B are listed below.
+
+========================= ======== ======= ==============================================
+Run                       Result   CPU (s) Figures and notes
+========================= ======== ======= ==============================================
+test=workload             Pass     7.6     RESIDUAL_POWER of symbols 6, 8 and 10 is
+                                           1.041, 1.009 and 1.132 of the model with the
+                                           transmitted labels
+test=dab                  Pass     10.3    repeat_latency_ns 2199.49, dab_symbol_cycles
+                                           15,012; offset 0.219, 0.219, 0.188 and 0.156
+                                           LSB; lock after 5.12 symbols; no commit and
+                                           RESIDUAL_POWER 0 up to frame symbol 7
+test=guard32              Pass     6.2     RESIDUAL_POWER 4,750, 1.243 of the model
+test=rate56               Pass     5.7     RESIDUAL_POWER of symbol 10 0.934 of the
+                                           model times 1.69; symbol_cycles 22,743
+test=feedback             Pass     13.3    Reference RESIDUAL_POWER 196,077, 1.126 of
+                                           the model; DAC samples equal to the repeat
+                                           path model after every commit
+test=resets               Pass     0.6
+test=resets,standard=dab  Pass     0.6     Offset 0.219 and 0.344 LSB
+test=reset_sweep          Pass     2.1
+test=reset_sweep,         Pass     3.0     Offset 0.219 and 0.344 LSB
+standard=dab
+test=adc_stop             Pass     0.3
+test=adc_stop,            Pass     0.6     Offset 0.219 and 0.344 LSB
+standard=dab
+test=spi                  Pass     1.5     afc_out first rose 36.26 core_clk periods
+                                           after edge 40
+Total, twelve runs                 51.7    134 s in run h_tb2
+========================= ======== ======= ==============================================
+
+The total lies above the 40 s of the sign-off command because of the load.
+Run A took 49.4 s in all, with 9.5 s for the dab run, and in run h_tb2 the
+eleven runs other than dab took 32 s, which with the dab run gives about
+42 s.
+
+The window change moved three runs, which all pass. The workload run failed
+in run A on the same figures as in run h_tb2 (1.223, 1.184 and 1.286 of the
+model with the transmitted labels) and passes in run B. The guard32 run's
+RESIDUAL_POWER went from 4,136 (1.083 of the model) to 4,750 (1.243), 0.007
+below the limit of 1.25, and the feedback run's reference from 1.069 to
+1.126 of the model. The dab run and the DAB offsets did not move.
+
+Every DAB offset that the RTL gave is one of the Reference Model's values for
+the testbench's tone (section 3.2). The bring-up gave the values of
+decimation phase 0 in all four DAB runs, and the later checks of the reset
+and clock-stop runs those of phase 0 or phase 1. The DVB-T runs keep the
+limit of 0.25 LSB.
+
+The DAB feedback run was run by ``make dab-feedback`` on this checkout and
+on a copy of the frozen RTL (the symbol capture's fill-label change) holding
+this testbench, these make files and this checkout's DAB case files. The
+results are listed below.
+
+============= ======== ======= ===================================================
+RTL           Result   CPU (s) Figures
+============= ======== ======= ===================================================
+Frozen        Fail     161     First tap commit in the period of frame 1 symbol
+                               7; RESIDUAL_POWER 0 for symbols 2 to 6 of the
+                               second frame; tap 1 at -356,58 against tap 3 at
+                               520,312
+This checkout Pass     136     RESIDUAL_POWER 672,342 at symbol 2 and 559,281 at
+                               symbol 6 (0.832); tap 3 largest with I 1,126; DAC
+                               level 0.02 dB above the donor; loop delay
+                               5,004.1 ns
+============= ======== ======= ===================================================
+
+The run on this checkout was made after the window change and gave the same
+figures as before it, and as run h_tb2. The frozen RTL commits its first
+update in the period of frame 1 symbol 7.
+The dab run, which polls up to that period, failed there too on the frozen
+copy, with the commit seen 10,898 us into the run (15.6 s of CPU time).
+
+A copy of this checkout's RTL with the rounding constant of the
+multiply-accumulate unit set to 0, which truncates the filter's eight older
+products, failed all four DAB runs that check the tone at their first tone
+check, with an offset of -0.312 LSB, below the lower limit of 0.031 LSB. The
+Reference Model's value for that case is -0.312 LSB.
+
 6 Not Covered
 =============
 
 The items below are not checked by any run.
 
-- DAB null and phase-reference symbols while locked. A DAB frame lasts 96 ms,
-  so the runs hold only the frame that acquisition starts in, and the check
-  that no tap update comes from them covers that frame alone.
+- DAB frames after the second. The dab_feedback run holds the null symbol
+  and phase reference of the second frame while locked, so the wrap of the
+  frame count is seen once. The quarter turn that a DQPSK decision error leaves until the
+  next phase reference is not provoked.
 - The label-write hold on a buffer collision. The rate56 run provokes it and
   its timing shows in SYMBOL_CYCLES, but that the held write lands one cycle
   later is observed only by the assertions at the 2P SRAM wrappers.
@@ -633,11 +1110,16 @@ The items below are not checked by any run.
   of offset to show.
 - A frequency error in the stimulus. FREQUENCY_ERROR and afc_out are compared
   only near zero error, and the value of FREQUENCY_ERROR is not predicted.
-- Decoded data and label errors, which no pin or register shows.
+- Decoded data, which no pin or register shows. Label errors show only
+  through RESIDUAL_POWER (section 3.9).
 - The exact value of RESIDUAL_POWER and of the taps. RESIDUAL_POWER is held
   to the model within the tolerance of section 3.5, which a change of up to
   about 10% can pass.
 - Tap saturation at -32,768 and 32,767.
+- The DAB channel filter's response away from the tone at 256 kHz, and the
+  loop gain outside the ensemble. The dab_feedback run closes the largest
+  path gain, 0.45, at one loop delay, and trains for four updates, far from
+  the taps' fixed point.
 - MISO during the command byte, TAP_SELECT at or above TAPS, and bits of RW
   registers outside their fields.
 - Scan shift and test_mode, and pad timing, which the scan simulation and

@@ -94,48 +94,46 @@ def echo_absorption_dvbt(feedback_delay=FEEDBACK_DELAY, bulk_delay=30, symbols=1
     return rows
 
 
-def _dab_residual(result, smoothing):
+def _previous_residual(result):
     previous = result["previous"]
-    if smoothing is None:
-        reference = previous
-    else:
-        channel = previous * np.conj(result["reference_phase"])
-        reference = receiver._smooth_carriers(channel, smoothing) * result["reference_phase"]
-    return result["received"] - reference * result["decision"]
+    return result["received"] - previous * dab.slice_dqpsk(result["received"], previous)
 
 
 def echo_absorption_dab(symbols=14):
     setup = closed_loop.Setup(standard="dab", symbols=symbols, bulk_delay=DAB_BULK, data_symbols=20,
-                              adapt=False, first_gain=0,
+                              adapt=False, first_gain=0, smoothing=True,
                               gain_step=repeat_path.GAIN_UNITY, keep_results=True)
     with_feedback, without = _static_pair(setup)
     standard = dab_standard()
-    loop_delay = repeat_path.repeat_latency(standard) + FEEDBACK_DELAY
+    loop_delay = repeat_path.feedback_latency(standard) + FEEDBACK_DELAY
     lags = repeat_path.tap_lags(standard, DAB_BULK, 16) // 2
-    options = [("previous symbol", None),
-               ("delay window 0.65 us", ("delay", 1)),
-               ("delay window 2 us", ("delay", 3)),
-               ("boxcar 219 carriers", ("boxcar", 219))]
+    used = receiver.dab_contributing()
+    options = [("previous symbol", _previous_residual, np.arange(len(dab.CARRIERS))),
+               ("rebuilt phase, 256-carrier boxcar", lambda result: result["residual"], used)]
     rows = []
-    for name, smoothing in options:
-        echo_in_residual = echo_in_signal = 0.0
+    for name, residual_of, carriers in options:
+        echo_in_residual = echo_in_signal = floor = signal = 0.0
         peaks = []
         for index in range(4, symbols - 1):
             first = with_feedback[index].get("result")
             second = without[index].get("result")
             if first is None or second is None or "residual" not in first:
                 continue
-            residual_1 = _dab_residual(first, smoothing)
-            residual_0 = _dab_residual(second, smoothing)
+            residual_1 = residual_of(first)[carriers]
+            residual_0 = residual_of(second)[carriers]
             echo_in_residual += np.sum(np.abs(residual_1 - residual_0) ** 2)
-            echo_in_signal += np.sum(np.abs(first["received"] - second["received"]) ** 2)
-            correlation = _correlate(residual_1, first["received"], dab.BINS)
+            echo_in_signal += np.sum(np.abs(first["received"][carriers] - second["received"][carriers]) ** 2)
+            floor += np.sum(np.abs(residual_0) ** 2)
+            signal += np.sum(np.abs(second["received"][carriers]) ** 2)
+            correlation = _correlate(residual_1, first["received"][carriers], dab.BINS[carriers])
             peaks.append(_peak_to_floor_db(correlation, lags))
-        rows.append((name, _ratio_db(echo_in_residual, echo_in_signal), np.mean(peaks)))
+        rows.append((name, _ratio_db(echo_in_residual, echo_in_signal), np.mean(peaks),
+                     _ratio_db(floor, signal)))
     print(f"DAB, loop delay {loop_delay * 1e6:.2f} us (feedback path {FEEDBACK_DELAY * 1e6:.2f} us), "
           f"gain {FEEDBACK_GAIN}, taps at zero")
-    table(["Reference used for the residual", "Echo kept in residual dB", "Correlation peak dB"],
-          rows, [text, number(1), number(1)])
+    table(["Reference used for the residual", "Echo kept in residual dB", "Correlation peak dB",
+           "Floor without feedback dB"],
+          rows, [text, number(1), number(1), number(1)])
     return rows
 
 
@@ -153,72 +151,307 @@ def case_echo_absorption():
 # (ii) DAB loop gain outside the ensemble
 # ------------------------------------------------------------------------------
 
-def case_dab_out_of_band():
-    print("(ii) DAB loop gain outside the ensemble, 7-tap halfbands only, taps 0.488 us apart\n")
+G_MAX       = 0.45    # largest DAB feedback path gain of the specification
+LOOP_MARGIN = 0.5     # largest loop gain outside the ensemble at G_MAX
+WINDOW_STEP = 1 / 16  # loop delay step across the tap window, canceller samples
+
+
+def ensemble_frequencies():
+    return dab.CARRIERS * dab_standard().carrier_spacing
+
+
+def adapted_taps(standard, lags, target, frequency):
+    """Fixed point of the DAB update. The products correlate the residual
+    with the unfiltered capture while the taps weight the filtered history,
+    so the correlation of (feedback - taps) times the channel filter's
+    response is zero at every tap lag."""
+    basis = np.exp(-2j * np.pi * np.outer(frequency / standard.canceller_rate, lags))
+    weight = repeat_path.channel_filter_response(frequency, standard.canceller_rate)
+    normal = basis.conj().T @ (weight[:, None] * basis)
+    return np.linalg.solve(normal, basis.conj().T @ (weight * target))
+
+
+def window_delays(standard, lags, step=WINDOW_STEP):
+    """Feedback path delays whose loop delay sweeps the tap window from the
+    first tap lag to the last, with the loop delay in canceller samples."""
+    latency = repeat_path.feedback_latency(standard)
+    loops = np.arange(lags[0], lags[-1] + step / 2, step)
+    return [(loop, loop / standard.canceller_rate - latency) for loop in loops]
+
+
+def dab_loop_gain(taps=8, gain=1.0, bulk=DAB_BULK, step=WINDOW_STEP):
+    """Loop gain over the tap window with the taps at the update's fixed
+    point over the ensemble. Each row holds the loop delay, its offset from
+    the tap grid in taps, whether it lies in the first or last tap interval,
+    the worst in-band mismatch and the worst loop gain outside the ensemble
+    without and with the channel filter."""
     standard = dab_standard()
-    ensemble = np.linspace(-768e3, 768e3, 769)
-    outside = np.linspace(-2.048e6, 2.048e6, 4097)
-    outside = outside[np.abs(outside) > 800e3]
-    latency = repeat_path.repeat_latency(standard)
-    spacing = 2 / standard.canceller_rate
-    on_grid = np.ceil((latency + FEEDBACK_DELAY) / spacing) * spacing
-    cases = [("stated path, 2.24 us", FEEDBACK_DELAY),
-             ("loop delay on the tap grid", on_grid - latency),
-             ("loop delay half a tap off the grid", on_grid + spacing / 2 - latency)]
+    ensemble = ensemble_frequencies()
+    band = np.linspace(-2.048e6, 2.048e6, 4097)
+    outside = band[np.abs(band) > 768e3]
+    lags = repeat_path.tap_lags(standard, bulk, taps)
     rows = []
-    for name, delay in cases:
-        loop_delay = latency + delay
-        lags = repeat_path.tap_lags(standard, DAB_BULK, 16)
-        target = repeat_path.canceller_referred_feedback(standard, ensemble, FEEDBACK_GAIN, delay)
-        taps = repeat_path.fit_taps(standard, lags, target, ensemble)
-        inside = np.abs(target - repeat_path.taps_response(standard, taps, lags, ensemble))
-        feedback = repeat_path.canceller_referred_feedback(standard, outside, FEEDBACK_GAIN, delay)
-        residual = np.abs(feedback - repeat_path.taps_response(standard, taps, lags, outside))
-        near = np.abs(np.abs(outside) - 1.3e6) < 20e3
-        offset = (loop_delay / spacing) % 1
-        rows.append((name, loop_delay * 1e6, offset, 20 * np.log10(inside.max()),
-                     np.abs(feedback[near]).max(), residual[near].max(), residual.max(),
-                     FEEDBACK_GAIN / residual.max()))
-    print(f"Feedback path gain {FEEDBACK_GAIN}; taps fitted over the ensemble (+-768 kHz), where")
-    print("In-band is the worst remaining loop gain. Outside the ensemble, loop gain without")
-    print("a canceller and with the fitted taps, and the path gain that takes it to 1.")
-    table(["Feedback delay", "Loop us", "Off grid", "In-band dB", "1.3 MHz, no taps",
-           "1.3 MHz, taps", "Worst outside", "Path gain for 1"],
-          rows, [text, number(3), number(2), number(1), number(3), number(3), number(3), number(2)])
-    _check_noise_gain(cases[2][1])
+    for loop, delay in window_delays(standard, lags, step):
+        target = repeat_path.canceller_referred_feedback(standard, ensemble, gain, delay)
+        fitted = adapted_taps(standard, lags, target, ensemble)
+        inside = np.abs(target - repeat_path.taps_response(standard, fitted, lags, ensemble)).max()
+        plain = np.abs(repeat_path.loop_gain(standard, fitted, lags, outside, gain, delay, False)).max()
+        filtered = np.abs(repeat_path.loop_gain(standard, fitted, lags, outside, gain, delay)).max()
+        offset = ((loop - lags[0]) / 2) % 1
+        end = loop < lags[0] + 2 or loop > lags[-1] - 2
+        rows.append((loop, offset, end, inside, plain, filtered))
     return rows
 
 
-def _check_noise_gain(delay, seconds=40e-3, seed=21):
+def worst_by_offset(rows):
+    """Worst loop gains at the quarter-tap offsets, in the inner intervals
+    and in the first and last ones."""
+    worst = {}
+    for _, offset, end, inside, plain, filtered in rows:
+        if abs(4 * offset - round(4 * offset)) > 1e-9:
+            continue
+        key = (round(4 * offset) % 4 / 4, end)
+        before = worst.get(key, (0.0, 0.0, 0.0))
+        worst[key] = (max(before[0], inside), max(before[1], plain), max(before[2], filtered))
+    return worst
+
+
+def worst_loop_gain(rows):
+    """Largest loop gain with the filter over every loop delay, and where."""
+    row = max(rows, key=lambda values: values[5])
+    return row[5], row[0]
+
+
+def case_dab_out_of_band():
+    print("(ii) DAB loop gain outside the ensemble, taps 0.488 us apart\n")
+    rows = []
+    summary = []
+    for taps in (8, 16):
+        swept = dab_loop_gain(taps)
+        worst = worst_by_offset(swept)
+        for offset in (0.0, 0.25, 0.5, 0.75):
+            inner = worst[(offset, False)]
+            ends = worst[(offset, True)]
+            rows.append((taps, offset, inner[1], inner[2], ends[1], ends[2]))
+        largest, loop = worst_loop_gain(swept)
+        summary.append((taps, max(row[4] for row in swept), largest, loop, 1 / largest,
+                        LOOP_MARGIN / largest))
+    print(f"Feedback path gain 1.0, BULK_DELAY {DAB_BULK} (model numbering); taps at the update's fixed point")
+    print("over the 1,536 carriers for every loop delay from the first tap lag to the last, in steps of")
+    print("1/16 canceller sample. Worst loop gain outside the ensemble without and with the channel filter,")
+    print("in the inner tap intervals and in the first and last ones.")
+    table(["Taps", "Off grid", "Inner, no filter", "Inner, filter", "Ends, no filter", "Ends, filter"],
+          rows, [text, number(2), number(3), number(3), number(3), number(3)])
+    print("Worst over every loop delay in the window, the loop delay in canceller samples, and the path")
+    print(f"gains for a loop gain of 1 and of {LOOP_MARGIN}")
+    table(["Taps", "No filter", "Filter", "Loop delay", "Gain for 1", f"Gain for {LOOP_MARGIN}"],
+          summary, [text, number(3), number(3), number(3), number(2), number(3)])
+    loop = summary[0][3]
+    _filter_figures()
+    delay = loop / dab_standard().canceller_rate - repeat_path.feedback_latency(dab_standard())
+    _check_noise_gain(delay, taps=8)
+    return rows
+
+
+def _filter_figures():
+    frequency = np.array([0.0, 384e3, 768e3, 900e3, 1.024e6, 1.1e6, 1.5e6, 2.0e6])
+    response = 20 * np.log10(np.abs(repeat_path.channel_filter_response(frequency)))
+    delay = repeat_path.channel_filter_group_delay(frequency) / 4.096
+    rows = [(f"{value / 1e6:.3f}", level, lag) for value, level, lag in zip(frequency, response, delay)]
+    print("Channel filter", ", ".join(str(value) for value in repeat_path.CHANNEL_FILTER),
+          "/ 256 at 4.096 MS/s")
+    table(["Frequency MHz", "Response dB", "Group delay us"], rows, [text, number(2), number(3)])
+    print(f"  mean group delay over the ensemble {repeat_path.channel_filter_delay() / 4.096:.3f} us\n")
+
+
+def _check_noise_gain(delay, taps=8, seconds=40e-3, seed=21):
     """Time-domain check: white noise through the closed loop with the fitted
-    taps, output against input power near 1.3 MHz."""
+    taps, output against input power near the peak of the loop gain outside
+    the ensemble."""
     standard = dab_standard()
     rng = np.random.default_rng(seed)
     count = int(seconds * standard.adc_rate) // 64 * 64
     noise = 300 * (rng.standard_normal(count) + 1j * rng.standard_normal(count)) / np.sqrt(2)
-    latency = repeat_path.repeat_latency(standard)
-    lags = repeat_path.tap_lags(standard, DAB_BULK, 16)
-    ensemble = np.linspace(-768e3, 768e3, 769)
-    target = repeat_path.canceller_referred_feedback(standard, ensemble, FEEDBACK_GAIN, delay)
-    taps = repeat_path.fit_taps(standard, lags, target, ensemble)
+    lags = repeat_path.tap_lags(standard, DAB_BULK, taps)
+    ensemble = ensemble_frequencies()
+    target = repeat_path.canceller_referred_feedback(standard, ensemble, G_MAX, delay)
+    fitted = adapted_taps(standard, lags, target, ensemble)
     outputs = []
-    for gain in (0.0, FEEDBACK_GAIN):
+    for gain in (0.0, G_MAX):
         path = repeat_path.RepeatPath(standard, lags, dc_enable=False)
         path.canceller.gain = repeat_path.GAIN_UNITY
-        path.canceller.set_taps(taps if gain else np.zeros(16, dtype=complex))
+        path.canceller.set_taps(fitted if gain else np.zeros(taps, dtype=complex))
         loop = repeat_path.Loop(standard, path, noise, gain, delay)
         loop.run(count)
         outputs.append(loop.dac[:count])
     frequency = np.fft.fftfreq(4096, 1 / standard.adc_rate)
     spectra = [np.mean(np.abs(np.fft.fft(out[4096:].reshape(-1, 4096), axis=1)) ** 2, axis=0)
                for out in outputs]
-    near = np.abs(np.abs(frequency) - 1.3e6) < 20e3
+    wide = np.linspace(800e3, 2.048e6, 1249)
+    peak = wide[np.argmax(np.abs(repeat_path.loop_gain(standard, fitted, lags, wide, G_MAX, delay)))]
+    near = np.abs(np.abs(frequency) - peak) < 20e3
     measured = 10 * np.log10(spectra[1][near].mean() / spectra[0][near].mean())
-    feedback = repeat_path.canceller_referred_feedback(standard, frequency[near], FEEDBACK_GAIN, delay)
-    loop_gain = feedback - repeat_path.taps_response(standard, taps, lags, frequency[near])
+    loop_gain = repeat_path.loop_gain(standard, fitted, lags, frequency[near], G_MAX, delay)
     predicted = 10 * np.log10(np.mean(1 / np.abs(1 - loop_gain) ** 2))
-    print(f"  time-domain check, half a tap off the grid: output noise near 1.3 MHz "
-          f"{measured:+.1f} dB against the open loop, {predicted:+.1f} dB predicted\n")
+    print(f"  time-domain check at the worst loop delay, path gain {G_MAX}: output noise near "
+          f"{peak / 1e3:.0f} kHz {measured:+.1f} dB against the open loop, {predicted:+.1f} dB predicted\n")
+    return measured, predicted
+
+
+# ------------------------------------------------------------------------------
+# (v) Two-path donor
+# ------------------------------------------------------------------------------
+
+TWO_PATHS = ((0.7, 0.0), (1.0, 5e-6))
+
+
+def donor_echo_correlation(standard_name, paths, symbols=9):
+    """Largest correlation at the tap lags against the floor, with the
+    feedback path open, for a donor of the given paths."""
+    if standard_name == "dvbt":
+        setup = closed_loop.Setup(symbols=symbols, guard="1/4", advance=64, smoothing=("boxcar", 17),
+                                  adapt=False, feedback_gain=0.0, keep_results=True, donor_paths=paths)
+        rx = receiver.DvbtReceiver(setup.constellation, setup.rate, residual_smoothing=setup.smoothing)
+        lags = repeat_path.tap_lags(dvbt_standard(setup.guard), setup.bulk_delay, setup.taps)
+    else:
+        setup = closed_loop.Setup(standard="dab", symbols=symbols, data_symbols=20, bulk_delay=DAB_BULK,
+                                  smoothing=True, adapt=False, feedback_gain=0.0, keep_results=True,
+                                  donor_paths=paths)
+        rx = receiver.DabReceiver()
+        lags = repeat_path.tap_lags(dab_standard(), DAB_BULK, setup.taps) // 2
+    peaks = []
+    residual = []
+    for record in closed_loop.run(setup):
+        if "correlation" in record:
+            peaks.append(_peak_to_floor_db(record["correlation"], lags))
+            residual.append(record["residual_db"])
+    return float(np.mean(peaks)), mean_db(residual)
+
+
+def case_two_path():
+    print("(v) Two-path donor, 0.7 at 0 us and 1.0 at 5 us\n")
+    rows = []
+    for name in ("dvbt", "dab"):
+        for paths, label in ((((1.0, 0.0),), "one path"), (((0.7, 0.0), (1.0, 0.5e-6)), "1.0 at 0.5 us"),
+                             (TWO_PATHS, "1.0 at 5 us")):
+            peak, residual = donor_echo_correlation(name, paths)
+            rows.append((name, label, residual, peak))
+    print("Feedback path open, taps at zero: residual power, and largest correlation at the 16 tap")
+    print("lags against the floor")
+    table(["Standard", "Second donor path", "Residual dB", "Correlation peak dB"], rows,
+          [text, text, number(1), number(1)])
+    records = {}
+    for name in ("dvbt", "dab"):
+        for paths, label in ((((1.0, 0.0),), "one path"), (((0.7, 0.0), (1.0, 0.5e-6)), "1.0 at 0.5 us"),
+                             (TWO_PATHS, "1.0 at 5 us")):
+            if name == "dvbt":
+                setup = closed_loop.Setup(symbols=120, guard="1/4", advance=64, smoothing=("boxcar", 17),
+                                          step_code=1, donor_paths=paths)
+            else:
+                setup = closed_loop.Setup(standard="dab", symbols=160, frames=3, bulk_delay=DAB_BULK,
+                                          smoothing=True, step_code=1, donor_paths=paths)
+            records[(name, label)] = closed_loop.run(setup)
+    rows = []
+    for (name, label), run in records.items():
+        for first in (20, 60, len(run) - 20):
+            near = run[first:first + 10]
+            rows.append((name, label, f"{first} to {first + 9}",
+                         mean_db([record["echo_db"] for record in near]),
+                         mean_db([record["residual_db"] for record in near if "residual_db" in record])))
+    print("Closed loop with adaptation, feedback 0.3 at 2.24 us, MU 1, DVB-T at guard 1/4 with the")
+    print("window 64 samples inside the guard (G/8), so that the earlier path stays inside it")
+    table(["Standard", "Donor", "Symbols", "Echo dB", "Residual dB"], rows,
+          [text, text, text, number(1), number(1)])
+    return rows
+
+
+def second_path_label_errors(constellation, rate, level, delay=0.5e-6, symbols=11):
+    """DVB-T label error rate with the feedback path open, on a donor of a
+    first path and a second one of the given relative amplitude. A level
+    above 1 stands for a first path of 0.7 and a second one of 1.0."""
+    paths = ((1.0, 0.0), (level, delay)) if abs(level) <= 1 else ((0.7, 0.0), (1.0, delay))
+    setup = closed_loop.Setup(symbols=symbols, guard="1/4", advance=64, smoothing=("boxcar", 17),
+                              constellation=constellation, rate=rate, adapt=False, feedback_gain=0.0,
+                              donor_paths=paths, seed=11)
+    errors = [record["label_errors"] for record in closed_loop.run(setup)
+              if record.get("label_errors") is not None][5:]
+    return np.mean(errors) / dvbt.DATA_CARRIERS
+
+
+def dab_second_path_errors(level, delay=0.5e-6):
+    """DAB decision errors per symbol, carriers turned by the frame's last
+    symbol and mean residual, with the feedback path open."""
+    paths = ((1.0, 0.0), (level, delay))
+    setup = closed_loop.Setup(standard="dab", symbols=80, data_symbols=75, bulk_delay=DAB_BULK,
+                              smoothing=True, adapt=False, feedback_gain=0.0, keep_results=True,
+                              donor_paths=paths, seed=11)
+    records = closed_loop.run(setup)
+    turned = [record["result"]["phase_errors"] for record in records
+              if "phase_errors" in record.get("result", {})]
+    errors = [record["label_errors"] for record in records if record.get("label_errors") is not None]
+    return np.mean(errors), turned[-1], mean_db([record["residual_db"] for record in records
+                                                 if "residual_db" in record])
+
+
+def dab_echo_by_band(taps=8, advance=None, edges=True, symbols=160):
+    """Settled DAB echo (symbols 150 to 159) over the ensemble, over
+    +-640 kHz and on the 128 carriers at each edge, with the feedback path
+    of 0.3 at 2.24 us. edges=False leaves the edge carriers out."""
+    saved = receiver.dab_contributing
+    if not edges:
+        receiver.dab_contributing = lambda: np.arange(128, 1408)
+    try:
+        setup = closed_loop.Setup(standard="dab", symbols=symbols, frames=3, bulk_delay=DAB_BULK,
+                                  taps=taps, smoothing=True, step_code=1, advance=advance)
+        records = closed_loop.run(setup)
+    finally:
+        receiver.dab_contributing = saved
+    standard = dab_standard()
+    lags = repeat_path.tap_lags(standard, DAB_BULK, taps)
+    frequency = ensemble_frequencies()
+    inner = np.abs(frequency) <= 640e3
+    feedback = repeat_path.canceller_referred_feedback(standard, frequency, FEEDBACK_GAIN, FEEDBACK_DELAY)
+    powers = []
+    for record in records[symbols - 10:]:
+        mismatch = feedback - repeat_path.taps_response(standard, record["taps"], lags, frequency)
+        power = np.abs(mismatch * record["gain"] / repeat_path.GAIN_UNITY) ** 2
+        powers.append((power.mean(), power[inner].mean(), power[~inner].mean()))
+    return tuple(10 * np.log10(np.mean(powers, axis=0)))
+
+
+def case_dab_edges():
+    print("(vii) DAB echo by band against the window start\n")
+    nominal = closed_loop.window_advance(dab_standard())
+    rows = []
+    for taps, shift in ((8, -2), (8, -1), (8, 0), (8, 1), (8, 2), (16, 0)):
+        every = dab_echo_by_band(taps, nominal + shift)
+        without = dab_echo_by_band(taps, nominal + shift, edges=False)
+        rows.append((taps, shift - 0.5, *every, *without))
+    print("Feedback 0.3 at 2.24 us, MU 1, symbols 150 to 159. Window start in samples earlier than the")
+    print("derotated G/8; the model's own window is half a sample late. Echo over the ensemble, over")
+    print("+-640 kHz and on the edge carriers, with every carrier and with carriers 128 to 1,407 alone.")
+    table(["Taps", "Start", "Every", "+-640", "Edges", "128-1407", "+-640", "Edges"], rows,
+          [text, number(1), number(1), number(1), number(1), number(1), number(1), number(1)])
+    return rows
+
+
+def case_second_path():
+    print("(vi) Strength of a second donor path at 0.5 us, feedback path open\n")
+    levels = (0.3, 0.5, 0.7, 1.0, 1.43)
+    rows = []
+    for constellation in ("qpsk", "16qam", "64qam"):
+        for rate in ("1/2", "2/3", "3/4", "5/6", "7/8"):
+            rates = [second_path_label_errors(constellation, rate, level) for level in levels]
+            rows.append((constellation, rate, *rates))
+    print("DVB-T label error rate over symbols 5 to 10, guard 1/4, 30 dB; second path of amplitude")
+    print("0.3, 0.5, 0.7 and 1.0 against a first of 1.0, and 1.0 against a first of 0.7")
+    table(["Constellation", "Rate", "0.3", "0.5", "0.7", "1.0", "0.7 first"], rows,
+          [text, text, number(4), number(4), number(4), number(4), number(4)])
+    dab_rows = [(level, *dab_second_path_errors(level)) for level in (-0.7, -1.0)]
+    print("DAB, one frame, second path in antiphase (notch at the centre)")
+    table(["Second path", "Decision errors per symbol", "Turned carriers at the end", "Residual dB"],
+          dab_rows, [number(1), number(2), text, number(1)])
+    return rows, dab_rows
 
 
 # ------------------------------------------------------------------------------
@@ -255,7 +488,7 @@ def case_sequencer_offset(symbols=12, snr_db=30.0):
         loop.run(len(donor))
         capture = loop.take_capture()
         timing, _ = receiver.find_timing(capture, standard.guard, standard.symbol_samples, symbols)
-        rx = receiver.DvbtReceiver("64qam", "7/8")
+        rx = receiver.DvbtReceiver("64qam", "7/8", ideal=True)
         errors = 0
         correct_energy = correct_coherent = 0
         margin_energy = margin_coherent = np.inf
@@ -355,6 +588,9 @@ CASES = {
     "outside":    case_dab_out_of_band,
     "sequencer":  case_sequencer_offset,
     "restart":    case_fifo_restart,
+    "twopath":    case_two_path,
+    "spread":     case_second_path,
+    "edges":      case_dab_edges,
 }
 
 

@@ -6,11 +6,17 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import dvbt, receiver, repeat_path, signals
+from . import dvbt, ofdm, receiver, repeat_path, signals
 from .standards import dab as dab_standard
 from .standards import dvbt as dvbt_standard
 
-BACKOFF = 3    # window starts this many samples inside the guard
+BACKOFF = 3    # DVB-T window starts this many samples inside the guard
+
+
+def window_advance(standard):
+    """Samples by which the transform window starts inside the guard. DAB
+    uses the chip's G/8, which its smoothed estimate derotates."""
+    return BACKOFF if standard.name == "dvbt" else standard.guard // 8
 
 
 @dataclass
@@ -39,6 +45,8 @@ class Setup:
     extra_delay:    float = 0.0
     keep_results:   bool  = False
     encoder_restart: bool = False
+    donor_paths:    tuple = ()         # (gain, delay in seconds) of each donor path
+    advance:        int   = None       # window start inside the guard, if not the default
 
 
 def _standard(setup):
@@ -80,8 +88,10 @@ def run(setup):
         donor, transmitted = signals.dab_donor(standard, setup.data_symbols, rng, setup.frames)
         kinds = [record["kind"] for record in transmitted]
         starts = np.array([record["start"] for record in transmitted])
-        rx = receiver.DabReceiver(residual_smoothing=setup.smoothing)
+        rx = receiver.DabReceiver(residual_smoothing=setup.smoothing is not None)
         correlation_lags = lags // 2
+    if setup.donor_paths:
+        donor = multipath(donor, standard, setup.donor_paths)
     noise = signals.add_noise(np.zeros(len(donor), dtype=complex), standard, setup.snr_db, rng)
     path = repeat_path.RepeatPath(standard, lags)
     loop = repeat_path.Loop(standard, path, donor, setup.feedback_gain, setup.feedback_delay,
@@ -112,7 +122,7 @@ def run(setup):
         loop.run(int(length))
         capture = np.concatenate([capture, loop.take_capture()])
 
-        record = {"symbol": index, "gain": gain,
+        record = {"symbol": index, "gain": gain, "taps": path.canceller.taps.copy(),
                   "echo_db": echo_level_db(standard, setup, path.canceller.taps, lags, gain, extra)}
         records.append(record)
 
@@ -128,7 +138,8 @@ def run(setup):
         # Demodulate every symbol whose window is complete
         while demodulated <= index:
             symbol = demodulated
-            window_start = timing + starts[symbol] + standard.guard - BACKOFF
+            advance = window_advance(standard) if setup.advance is None else setup.advance
+            window_start = timing + starts[symbol] + standard.guard - advance
             if window_start + 2048 > len(capture):
                 break
             demodulated += 1
@@ -157,6 +168,14 @@ def run(setup):
                     pending[symbol + 3] = receiver.tap_update(base, correlation, correlation_lags,
                                                               setup.step_code)
     return records
+
+
+def multipath(donor, standard, paths):
+    """Sum of delayed copies at the ADC rate, scaled back to the donor's power."""
+    out = np.zeros(len(donor), dtype=complex)
+    for gain, delay in paths:
+        out += gain * (ofdm.fractional_delay(donor, delay * standard.adc_rate) if delay else donor)
+    return out / np.sqrt(sum(gain ** 2 for gain, _ in paths))
 
 
 def dab_timing(capture, standard, records):

@@ -232,7 +232,9 @@ def soft_demap(equalised, weight, bits_per_cell):
 # ------------------------------------------------------------------------------
 
 class Transmitter:
-    """Inner coder, interleavers and frame builder of one DVB-T stream."""
+    """Inner coder, interleavers and frame builder of one DVB-T stream. The
+    coder runs on across symbols, and each record keeps the six input bits
+    ahead of its symbol's first step (history, oldest first)."""
 
     def __init__(self, constellation, rate, guard, rng, first_symbol=0):
         self.constellation = constellation
@@ -257,7 +259,8 @@ class Transmitter:
         index = self.symbol % FRAME_SYMBOLS
         frame = (self.symbol // FRAME_SYMBOLS) % 4
         bits = self.rng.integers(0, 2, self.info_bits).astype(np.uint8)
-        x_bits, y_bits, self.history = fec.encode(bits, self.history)
+        history = self.history
+        x_bits, y_bits, self.history = fec.encode(bits, history)
         coded = fec.puncture(x_bits, y_bits, self.rate)
         words = symbol_interleave(bit_interleave(coded, self.bits_per_cell), index)
         carriers = np.zeros(CARRIERS, dtype=complex)
@@ -274,7 +277,7 @@ class Transmitter:
             value = self.tps_previous * (1 - 2.0 * tps[index])
         self.tps_previous = value
         carriers[TPS_CARRIERS] = value
-        record = {"symbol": index, "frame": frame, "bits": bits, "coded": coded,
-                  "words": words, "carriers": carriers}
+        record = {"symbol": index, "frame": frame, "bits": bits, "history": history,
+                  "coded": coded, "words": words, "carriers": carriers}
         self.symbol += 1
         return carriers, record

@@ -16,10 +16,12 @@ PUNCTURE = {
 }
 
 
-# Traceback depth and output block; depth + 2 x block fills the 512 steps
-# of the two decision macros.
-DEPTH = 128
-BLOCK = 192
+# Traceback depth and output block; depth + 2 x block must fit the 512
+# steps of the two decision macros. IDEAL_DEPTH is the study decoder's, whose
+# regular passes start from the best state.
+DEPTH       = 96
+BLOCK       = 192
+IDEAL_DEPTH = 128
 
 
 def rate_fraction(rate):
@@ -100,12 +102,14 @@ PREDECESSOR, BRANCH = _trellis()
 
 class Viterbi:
     """Continuous add-compare-select with a block traceback that is cut at
-    every call's end. Arrays carry a leading stream axis."""
+    every call's end. A regular pass starts in state 0, as in the chip, or
+    in the best state with best_start. Arrays carry a leading stream axis."""
 
-    def __init__(self, streams, depth=DEPTH, block=BLOCK):
-        self.depth   = depth
-        self.block   = block
-        self.metrics = np.zeros((streams, 64))
+    def __init__(self, streams, depth=DEPTH, block=BLOCK, best_start=False):
+        self.depth      = depth
+        self.block      = block
+        self.best_start = best_start
+        self.metrics    = np.zeros((streams, 64))
 
     def _add_compare_select(self, soft_x, soft_y):
         streams, steps = soft_x.shape
@@ -153,7 +157,7 @@ class Viterbi:
         done = 0
         if len(ends):
             start_step = np.broadcast_to(ends - 1, (streams, len(ends)))
-            start_state = best[:, ends - 1]
+            start_state = best[:, ends - 1] if self.best_start else np.zeros((streams, len(ends)), dtype=np.int64)
             traced, entry = self._trace(decisions, start_step, start_state, span)
             self.entry_state = entry[:, 0]
             for index, end in enumerate(ends):
@@ -173,8 +177,9 @@ class Viterbi:
         return output
 
     def entry_history(self):
-        """The six input bits ahead of the last decoded block, oldest first,
-        from the state its traceback ended in."""
+        """The six input bits ahead of the call's first step, oldest first,
+        from the state in which the first traceback left that step (state
+        bit 5 is the newest bit)."""
         return ((self.entry_state[:, None] >> np.arange(6)) & 1).astype(np.uint8)
 
     def traceback_reads(self, steps):

@@ -307,17 +307,23 @@ def schedule(constellation, rate, guard, depth=fec.DEPTH, block=fec.BLOCK):
     return steps_table, busiest, standard.symbol_cycles
 
 
+DAB_RESIDUAL_CYCLES = 256 + 3 * 1536 + RESIDUAL_PIPELINE     # warm-up, three operations a carrier
+DAB_CARRIER_CYCLES  = 3083
+
+
 def dab_schedule():
-    """DAB has no decoder: slicing pass, product pass, inverse transform."""
+    """DAB has no decoder: the residual pass smooths the channel memory
+    while the forward transform runs, then the carrier pass and the
+    inverse transform."""
     forward = transform_cycles()
-    slicing_end = forward + 1536 + PILOT_PIPELINE
-    product_end = slicing_end + transform.SIZE + RESIDUAL_PIPELINE
-    inverse_end = product_end + transform_cycles()
+    residual_end = DAB_RESIDUAL_CYCLES
+    carrier_end = max(forward, residual_end) + DAB_CARRIER_CYCLES
+    inverse_end = max(forward, residual_end) + transform_cycles()
     lag_end = inverse_end + LAG_STEP_CYCLES
     steps_table = [("Forward transform", 0, forward),
-                   ("DQPSK slicing and residual", forward, slicing_end),
-                   ("Product pass", slicing_end, product_end),
-                   ("Inverse transform", product_end, inverse_end),
+                   ("Residual pass", 0, residual_end),
+                   ("Carrier pass (quarter turns, channel)", forward, carrier_end),
+                   ("Inverse transform", forward, inverse_end),
                    ("Lag reads and tap update", inverse_end, lag_end)]
     return steps_table, lag_end, dab().symbol_cycles
 
@@ -338,7 +344,8 @@ def cycle_budget():
 # ------------------------------------------------------------------------------
 
 # Every DAB tap lag must lie beyond the delays that the smoothing passes, or
-# the residual cannot see that tap and it drifts: lags from 2.9 us.
+# the residual cannot see that tap and it drifts: lags from 2.9 us, where the
+# 256-carrier boxcar keeps 70% of an echo.
 DAB_BULK = 5
 
 
@@ -348,7 +355,7 @@ def convergence(symbols=160, step_code=1):
     runs = [("dvbt", None, "linear interpolation"),
             ("dvbt", ("boxcar", 17), "17-point boxcar"),
             ("dab", None, "previous symbol"),
-            ("dab", ("delay", 3), "delay window 2 us")]
+            ("dab", True, "rebuilt phase")]
     records = {}
     for standard, smoothing, name in runs:
         start = time.time()

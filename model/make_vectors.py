@@ -7,19 +7,20 @@ import pathlib
 
 import numpy as np
 
-from . import closed_loop, dvbt, figures, receiver, repeat_path, signals
+from . import closed_loop, dvbt, fec, figures, receiver, repeat_path, signals
 from .standards import CORE_CLOCK_HZ, DAB_NULL_SAMPLES
 from .standards import dab as dab_standard
 from .standards import dvbt as dvbt_standard
 
-CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-SIZE_LIMIT      = 1 << 20
-SNR_DB          = 30.0
-TAIL            = 256     # zero words after the file, in ADC samples
-LOOP_GROUP      = 4       # the testbench loops whole groups of four symbols
-RESIDUAL_BOXCAR = ("boxcar", 17)
-FEEDBACK_CASE   = "dvbt_64qam_r78_g8"
-FEEDBACK_TAPS   = 8
+CASES_DIRECTORY   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+SIZE_LIMIT        = 1 << 20
+SNR_DB            = 30.0
+TAIL              = 256     # zero words after the file, in ADC samples
+LOOP_GROUP        = 4       # the testbench loops whole groups of four symbols
+FIRST_DATA_SYMBOL = 6       # first data pass of the testbench's runs after lock
+RESIDUAL_BOXCAR   = ("boxcar", 17)
+FEEDBACK_CASE     = "dvbt_64qam_r78_g8"
+FEEDBACK_TAPS     = 8
 
 CASES = [
     {"name": "dvbt_64qam_r78_g8",  "standard": "dvbt", "constellation": "64qam",
@@ -66,38 +67,66 @@ def _capture(standard, adc):
     return loop.take_capture()
 
 
-def dvbt_label_errors(standard, case, adc, records):
+def dvbt_label_errors(standard, case, adc, records, ideal=False):
+    """Label errors of every decoded symbol, the even ones unless ideal."""
     capture = _capture(standard, adc)
     symbols = case["symbols"]
     timing, _ = receiver.find_timing(capture, standard.guard, standard.symbol_samples, symbols - 1)
-    rx = receiver.DvbtReceiver(case["constellation"], case["rate"])
+    rx = receiver.DvbtReceiver(case["constellation"], case["rate"], ideal=ideal, guard=case["guard"])
     errors = []
     for index in range(symbols):
-        start = timing + index * standard.symbol_samples + standard.guard - closed_loop.BACKOFF
+        start = timing + index * standard.symbol_samples + standard.guard - standard.guard // 8
         if start + 2048 > len(capture):
             break
-        errors.append(rx.demodulate(capture[start:start + 2048], index, records[index])["label_errors"])
+        result = rx.demodulate(capture[start:start + 2048], index, records[index])
+        if "label_errors" in result:
+            errors.append(result["label_errors"])
     return errors
 
 
-def dvbt_residual_power(standard, case, adc):
-    """RESIDUAL_POWER of each symbol of the testbench's loop, taken from the
-    second pass through the loop, once the channel grid is full. The
-    residual is formed against the smoothed estimate with the re-encoder
-    restarted every symbol, as in the chip."""
+def dvbt_loop_results(standard, case, adc):
+    """Demodulates the testbench's loop with the transform window G/8
+    samples inside the guard. A first pass through the loop fills the pilot
+    grid. The chip's decoder holds zero path metrics until its first data
+    pass, so the model starts a new decoder at that symbol and carries the
+    path metrics on from there through one more pass. Returns the receiver
+    and the result of each loop symbol."""
     loop = case["symbols"] // LOOP_GROUP * LOOP_GROUP
-    looped = np.tile(adc[:loop * 4 * standard.symbol_samples], 2)
+    first = loop + FIRST_DATA_SYMBOL % loop
+    looped = np.tile(adc[:loop * 4 * standard.symbol_samples], 3)
     capture = _capture(standard, looped)
     timing, _ = receiver.find_timing(capture, standard.guard, standard.symbol_samples, 2 * loop - 1)
-    rx = receiver.DvbtReceiver(case["constellation"], case["rate"], residual_smoothing=RESIDUAL_BOXCAR,
-                               encoder_restart=True)
-    values = []
-    for index in range(2 * loop):
-        start = timing + index * standard.symbol_samples + standard.guard - closed_loop.BACKOFF
+    rx = receiver.DvbtReceiver(case["constellation"], case["rate"], guard=case["guard"])
+    results = {}
+    for index in range(first + loop):
+        start = timing + index * standard.symbol_samples + standard.guard - standard.guard // 8
+        if index == first:
+            rx.decoder = fec.Viterbi(1)
         result = rx.demodulate(capture[start:start + 2048], index % loop)
-        if index >= loop:
-            residual, carriers = rx.residual(result)
-            values.append(receiver.residual_register(residual[carriers]))
+        if index >= first:
+            results[index % loop] = result
+    return rx, [results[symbol] for symbol in range(loop)]
+
+
+def dvbt_residual_power(standard, case, adc):
+    """RESIDUAL_POWER of each symbol of the testbench's loop, formed as the
+    residual pass forms it. Odd symbols are not labelled and get 0."""
+    rx, results = dvbt_loop_results(standard, case, adc)
+    return [rx.register(result) if "replica" in result else 0 for result in results]
+
+
+def dvbt_transmitted_residual_power(standard, case, adc, records):
+    """RESIDUAL_POWER of each symbol of the testbench's loop with the
+    transmitted labels in the replica, so that every label, the first coded
+    bits of a symbol included, is the one that the transmitter's coder sent
+    while running on across symbols."""
+    rx, results = dvbt_loop_results(standard, case, adc)
+    values = []
+    for symbol, result in enumerate(results):
+        replica = np.zeros(dvbt.CARRIERS, dtype=complex)
+        replica[result["data"]] = dvbt.map_words(records[symbol]["words"])
+        replica[result["pilots"]] = dvbt.PILOT_VALUE[result["pilots"]]
+        values.append(rx.register(result | {"replica": replica}))
     return values
 
 
@@ -117,8 +146,8 @@ def feedback_residual_power(case):
         setup = closed_loop.Setup(symbols=20, taps=FEEDBACK_TAPS, bulk_delay=figures.STEP_FIRST_LAG - 1,
                                   feedback_delay=delay, smoothing=RESIDUAL_BOXCAR, gain_step=128,
                                   first_gain=first_gain, adapt=False, keep_results=True,
-                                  encoder_restart=True, seed=case["seed"],
-                                  constellation=case["constellation"], rate=case["rate"])
+                                  seed=case["seed"], constellation=case["constellation"],
+                                  rate=case["rate"])
         for record in closed_loop.run(setup):
             if "correlation" not in record or record["gain"] == 0:
                 continue
@@ -137,7 +166,7 @@ def dab_decision_errors(standard, adc, records):
     rx = receiver.DabReceiver()
     errors = []
     for record in records:
-        start = timing + record["start"] + standard.guard - closed_loop.BACKOFF
+        start = timing + record["start"] + standard.guard - closed_loop.window_advance(standard)
         if record["kind"] == "null":
             rx.demodulate(np.zeros(2048, dtype=complex), "null")
             continue
@@ -178,6 +207,7 @@ def write_case(case, directory):
         _, busiest, _ = figures.schedule(case["constellation"], case["rate"], case["guard"])
         errors = dvbt_label_errors(standard, case, adc, records)
         residual = dvbt_residual_power(standard, case, adc)
+        transmitted = dvbt_transmitted_residual_power(standard, case, adc, records)
         rows += [("constellation", case["constellation"]),
                  ("code_rate", case["rate"]),
                  ("guard", case["guard"]),
@@ -213,7 +243,8 @@ def write_case(case, directory):
     rows += [("repeat_latency_ns", f"{latency * 1e9:.1f}"),
              (error_name, " ".join(str(value) for value in errors))]
     if standard.name == "dvbt":
-        rows += [("model_residual_power", " ".join(str(value) for value in residual))]
+        rows += [("model_residual_power", " ".join(str(value) for value in residual)),
+                 ("model_residual_transmitted", " ".join(str(value) for value in transmitted))]
     if case["name"] == FEEDBACK_CASE:
         rising, settled = feedback_residual_power(case)
         rows += [("model_feedback_rising", rising),

@@ -12,7 +12,11 @@ SAMPLE_BITS  = 14
 CAPTURE_BITS = 13
 TAP_FRACTION = 14
 GAIN_UNITY   = 256
-DC_SHIFT     = 16
+DC_SHIFT     = 12
+
+# DAB channel filter, unity 2^8, newest sample first
+CHANNEL_FILTER = np.array([81, 108, 80, 10, -32, -19, 14, 29, -15])
+CHANNEL_FILTER_BITS = 8
 
 
 def _coefficients(count, input_rate, scale_bits):
@@ -52,7 +56,7 @@ def tap_lags(standard, bulk_delay, taps):
 # ------------------------------------------------------------------------------
 
 class DcRemoval:
-    """First-order DC estimate with a step of 2^-16, subtracted."""
+    """First-order DC estimate with a step of 2^-12, subtracted."""
 
     def __init__(self, shift=DC_SHIFT, enable=True):
         self.step     = 2.0 ** -shift
@@ -97,14 +101,42 @@ class Interpolator(Fir):
         return saturate(2 * self.filter(stuffed), SAMPLE_BITS)
 
 
-class Canceller:
-    """Taps on the transmitted-signal history; transmit gain ahead of it."""
+class ChannelFilter:
+    """Each product rounded to a quarter of the output LSB, as the
+    canceller's multiply-accumulate unit rounds it, then the sum rounded and
+    saturated to 14 bits."""
 
-    def __init__(self, lags, taps=None):
+    def __init__(self, coefficients=CHANNEL_FILTER):
+        self.coefficients = np.asarray(coefficients, dtype=np.int64)
+        self.history = np.zeros(len(coefficients) - 1, dtype=complex)
+
+    def _part(self, values):
+        values = np.asarray(values).astype(np.int64)
+        size = len(values) - len(self.coefficients) + 1
+        total = np.zeros(size, dtype=np.int64)
+        for index, coefficient in enumerate(self.coefficients):
+            window = values[len(self.coefficients) - 1 - index:][:size]
+            total += (coefficient * window + 32) >> 6
+        return (total + 2) >> 2
+
+    def process(self, block):
+        extended = np.concatenate([self.history, block])
+        self.history = extended[len(extended) - len(self.history):]
+        out = self._part(extended.real) + 1j * self._part(extended.imag)
+        return saturate(out, SAMPLE_BITS)
+
+
+class Canceller:
+    """Taps on the transmitted-signal history; channel filter (DAB) and
+    transmit gain ahead of it. The cancelled output, which the capture
+    takes, is never filtered."""
+
+    def __init__(self, lags, taps=None, channel_filter=False):
         self.lags    = np.asarray(lags)
         self.taps    = np.zeros(len(lags), dtype=complex) if taps is None else taps
         self.gain    = 0
         self.history = np.zeros(self.lags.max() + 1, dtype=complex)
+        self.filter  = ChannelFilter() if channel_filter else None
 
     def set_taps(self, taps):
         scale = 1 << TAP_FRACTION
@@ -120,7 +152,8 @@ class Canceller:
             index = length + np.arange(size)[:, None] - self.lags[None, :]
             estimate = self.history[index] @ self.taps
             cancelled = saturate(part - estimate, SAMPLE_BITS)
-            scaled = cancelled * self.gain / GAIN_UNITY
+            filtered = cancelled if self.filter is None else self.filter.process(cancelled)
+            scaled = filtered * self.gain / GAIN_UNITY
             transmitted = np.round(scaled.real) + 1j * np.round(scaled.imag)
             self.history = np.concatenate([self.history[size:], transmitted])
             outputs.append((cancelled, transmitted))
@@ -137,12 +170,12 @@ class RepeatPath:
     """Sample-rate model of the datapath. Register, FIFO and pad delays are
     not in it; latency_table() adds them."""
 
-    def __init__(self, standard, lags, dc_enable=True):
+    def __init__(self, standard, lags, dc_enable=True, channel_filter=True):
         self.standard    = standard
         self.dc          = DcRemoval(enable=dc_enable)
         self.decimator_1 = Decimator(short_taps())
         self.decimator_2 = Decimator(long_taps())
-        self.canceller   = Canceller(lags)
+        self.canceller   = Canceller(lags, channel_filter=channel_filter and standard.name == "dab")
         self.interpolator_2 = Interpolator(long_taps())
         self.interpolator_1 = Interpolator(short_taps())
 
@@ -187,7 +220,9 @@ def filter_delay_samples(standard):
 
 LONG_STAGE_CYCLES  = 8       # one multiplier over seven coefficient pairs and the centre
 CANCELLER_OVERHEAD = 4       # sum, subtract, gain and output register
+FILTER_CYCLES      = 2       # newest product and rounding ahead of the gain
 PAD_DELAY          = 5e-9    # input pad, and output pad into 10 pF
+FILTER_ROW         = "DAB channel filter"
 
 
 def latency_table(standard, taps=16):
@@ -205,6 +240,9 @@ def latency_table(standard, taps=16):
     if standard.name == "dvbt":
         rows.append(("27-tap decimator", long * double_rate_period, LONG_STAGE_CYCLES * core_period))
     rows.append(("Canceller", 0.0, canceller_cycles * core_period))
+    if standard.name == "dab":
+        rows.append((FILTER_ROW, channel_filter_delay() / standard.canceller_rate,
+                     FILTER_CYCLES * core_period))
     if standard.name == "dvbt":
         rows.append(("27-tap interpolator", long * double_rate_period, LONG_STAGE_CYCLES * core_period))
         fifo_period = double_rate_period
@@ -220,6 +258,29 @@ def repeat_latency(standard, taps=16):
     return sum(exact + estimate for _, exact, estimate in latency_table(standard, taps))
 
 
+def feedback_latency(standard, taps=16):
+    """Repeat latency less the channel filter, which lies ahead of the
+    transmitted-signal history and so outside the loop that the taps see."""
+    return sum(exact + estimate for stage, exact, estimate in latency_table(standard, taps)
+               if stage != FILTER_ROW)
+
+
+def channel_filter_response(frequency, rate=4.096e6):
+    return fir_response(CHANNEL_FILTER / float(1 << CHANNEL_FILTER_BITS), frequency, rate)
+
+
+def channel_filter_group_delay(frequency, rate=4.096e6):
+    """Group delay in samples of the canceller rate."""
+    n = np.arange(len(CHANNEL_FILTER))
+    basis = np.exp(-2j * np.pi * np.outer(frequency / rate, n))
+    return np.real((basis @ (CHANNEL_FILTER * n)) / (basis @ CHANNEL_FILTER))
+
+
+def channel_filter_delay():
+    """Mean group delay over the ensemble, in canceller samples."""
+    return float(np.mean(channel_filter_group_delay(np.linspace(-768e3, 768e3, 1537))))
+
+
 def model_delay_samples(standard):
     """Delay of the sample-rate model in ADC samples. A decimated sample is
     indexed at its even input, one input sample before it is computed."""
@@ -228,8 +289,9 @@ def model_delay_samples(standard):
 
 
 def latency_outside_model(standard, taps=16):
-    """Part of the repeat latency that the sample-rate model does not hold."""
-    return repeat_latency(standard, taps) - model_delay_samples(standard) / standard.adc_rate
+    """Part of the loop delay that the sample-rate model does not hold. The
+    channel filter is modelled at the sample rate."""
+    return feedback_latency(standard, taps) - model_delay_samples(standard) / standard.adc_rate
 
 
 # ------------------------------------------------------------------------------
@@ -310,9 +372,19 @@ def chain_response(standard, frequency):
 
 def canceller_referred_feedback(standard, frequency, gain, delay, extra_delay=0.0):
     """Response from the transmitted-signal history to the canceller input."""
-    outside = repeat_latency(standard) - filter_delay_samples(standard) / standard.adc_rate
+    outside = feedback_latency(standard) - filter_delay_samples(standard) / standard.adc_rate
     total = delay + outside + extra_delay
     return gain * chain_response(standard, frequency) * ofdm.delay_response(frequency, total)
+
+
+def loop_gain(standard, taps, lags, frequency, gain, delay, channel_filter=True):
+    """Loop gain at unity transmit gain: feedback less taps, through the DAB
+    channel filter, for frequencies inside the canceller's band."""
+    mismatch = (canceller_referred_feedback(standard, frequency, gain, delay)
+                - taps_response(standard, taps, lags, frequency))
+    if channel_filter and standard.name == "dab":
+        mismatch = mismatch * channel_filter_response(frequency, standard.canceller_rate)
+    return mismatch
 
 
 def taps_response(standard, taps, lags, frequency):
@@ -337,7 +409,7 @@ def measure_filter_delay(standard, seconds=2e-3, seed=1):
     spectrum[np.abs(frequency) > edge] = 0
     donor = np.fft.ifft(spectrum)
     donor *= 400 / np.sqrt(np.mean(np.abs(donor) ** 2))
-    path = RepeatPath(standard, tap_lags(standard, 20, 16), dc_enable=False)
+    path = RepeatPath(standard, tap_lags(standard, 20, 16), dc_enable=False, channel_filter=False)
     path.canceller.gain = GAIN_UNITY
     out = np.zeros(count, dtype=complex)
     for start in range(0, count, 64):

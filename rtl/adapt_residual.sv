@@ -19,6 +19,7 @@ module adapt_residual
   input  logic signed [19:0] near_im,
   input  logic signed [19:0] far_re,
   input  logic signed [19:0] far_im,
+  output logic               product_next,
   output logic               product_valid,
   output logic [25:0]        product,
   output logic               power_valid,
@@ -59,7 +60,8 @@ module adapt_residual
   assign triple_i   = 15'(spectrum_i) + (15'(spectrum_i) <<< 1);
   assign triple_q   = 15'(spectrum_q) + (15'(spectrum_q) <<< 1);
 
-  // Magnitude 2 step + 1 per axis, EN 300 744 Gray order on the label bits
+  // Magnitude 2 step + 1 per axis, EN 300 744 Gray order on the label bits.
+  // A DAB label holds the quarter turn q, so X = j^q lies on one axis.
   always_comb begin
     sign_i      = label[0];
     sign_q      = label[1];
@@ -70,7 +72,12 @@ module adapt_residual
     contributes = 1'b0;
     counted     = 1'b0;
     if (dab_mode) begin
+      sign_i      = label[1];
+      sign_q      = label[1];
+      use_i       = !label[0];
+      use_q       = label[0];
       contributes = label[2];
+      counted     = label[2];
     end else if (arrive_pilot) begin
       sign_i      = arrive_inverted;
       sign_q      = 1'b0;
@@ -322,8 +329,6 @@ module adapt_residual
   logic                    b_valid_q;
   logic [2*WIDTH-1:0]      b_re_pair_q;
   logic [2*WIDTH-1:0]      b_im_pair_q;
-  logic                    b_label_sign_i_q;
-  logic                    b_label_sign_q_q;
   logic signed [12:0]      b_sum_q;
   logic signed [12:0]      b_difference_q;
   logic                    b_contributes_q;
@@ -334,8 +339,6 @@ module adapt_residual
       b_valid_q        <= 1'b0;
       b_re_pair_q      <= '0;
       b_im_pair_q      <= '0;
-      b_label_sign_i_q <= 1'b0;
-      b_label_sign_q_q <= 1'b0;
       b_sum_q          <= '0;
       b_difference_q   <= '0;
       b_contributes_q  <= 1'b0;
@@ -344,8 +347,6 @@ module adapt_residual
       b_valid_q        <= a_valid_q;
       b_re_pair_q      <= re_pair;
       b_im_pair_q      <= im_pair;
-      b_label_sign_i_q <= a_sign_i_q;
-      b_label_sign_q_q <= a_sign_q_q;
       b_sum_q          <= sum_eighth[12:0];
       b_difference_q   <= difference_eighth[12:0];
       b_contributes_q  <= a_contributes_q;
@@ -387,8 +388,8 @@ module adapt_residual
       e_valid_q       <= b_valid_q;
       e_error_re_q    <= error_re;
       e_error_im_q    <= error_im;
-      e_sign_re_q     <= dab_mode ? b_label_sign_i_q : error_re[WIDTH-1];
-      e_sign_im_q     <= dab_mode ? b_label_sign_q_q : error_im[WIDTH-1];
+      e_sign_re_q     <= error_re[WIDTH-1];
+      e_sign_im_q     <= error_im[WIDTH-1];
       e_sum_q         <= b_sum_q;
       e_difference_q  <= b_difference_q;
       e_contributes_q <= b_contributes_q;
@@ -424,6 +425,8 @@ module adapt_residual
     magnitude = (error ^ {WIDTH{error[WIDTH-1]}}) >> 9;
     power_input = (magnitude > WIDTH'(255)) ? 8'd255 : magnitude[7:0];
   endfunction
+
+  assign product_next = e_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

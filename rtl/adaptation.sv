@@ -75,6 +75,24 @@ module adaptation
   localparam logic [4:0]  FRAME_START      = 5'd22;
   localparam logic [4:0]  CARRIER_START    = 5'd28;
 
+  // DAB carriers 0 to 767 lie in bins 1,280 to 2,047 and carriers 768 to
+  // 1,535 in bins 1 to 768. The window of 256 carriers slides for carriers
+  // 129 to 1,408.
+  localparam logic [10:0] DAB_FIRST_BIN    = 11'd1280;
+  localparam logic [10:0] DAB_LAST_BIN     = 11'd768;
+  localparam logic [10:0] DAB_UPPER_HALF   = 11'd768;
+  localparam logic [10:0] DAB_WINDOW_HALF  = 11'd128;
+  localparam logic [10:0] DAB_LAST_WARM    = 11'd255;
+  localparam logic [10:0] DAB_FIRST_SLIDE  = 11'd128;
+  localparam logic [10:0] DAB_LAST_SLIDE   = 11'd1407;
+  localparam logic [10:0] DAB_LAST_CARRIER = 11'd1535;
+  localparam logic [8:0]  DAB_LAST_WORD    = 9'd85;
+  localparam logic [9:0]  DAB_UNUSED_BINS  = 10'd512;
+
+  // DAB takes the unused constellation code, which selects its own rotation
+  // table. The residual stage reads no constellation in DAB.
+  localparam logic [1:0]  DAB_TABLE        = 2'd3;
+
   typedef enum logic [1:0] {
     IDLE,
     RESIDUAL,
@@ -96,19 +114,28 @@ module adaptation
   logic [4:0] bulk_delay_q;
   logic [1:0] guard_q;
   logic [3:0] back_shift_q;
+  logic [1:0] left_shift_q;
   logic [1:0] phase_q;
   state_t     state_q;
 
   // Shift of the rotation back, 7 + G - e with G = 0, 1, 2 for QPSK, 16-QAM
-  // and 64-QAM (see the rotation tables)
+  // and 64-QAM (see the rotation tables). DAB scales by 2^(e-3), which is a
+  // right shift of the doubled product by 4 - e and a left shift by e - 4.
   logic [3:0] back_shift;
+  logic [1:0] left_shift;
+
+  assign left_shift = dab_mode && gain_exponent > 3'd4 ? 2'(gain_exponent - 3'd4) : 2'd0;
 
   always_comb begin
-    case (constellation)
-      QAM_64:  back_shift = 4'd9 - 4'(gain_exponent);
-      QAM_16:  back_shift = 4'd8 - 4'(gain_exponent);
-      default: back_shift = 4'd7 - 4'(gain_exponent);
-    endcase
+    if (dab_mode) begin
+      back_shift = gain_exponent < 3'd4 ? 4'd4 - 4'(gain_exponent) : 4'd0;
+    end else begin
+      case (constellation)
+        QAM_64:  back_shift = 4'd9 - 4'(gain_exponent);
+        QAM_16:  back_shift = 4'd8 - 4'(gain_exponent);
+        default: back_shift = 4'd7 - 4'(gain_exponent);
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -119,14 +146,16 @@ module adaptation
       bulk_delay_q    <= '0;
       guard_q         <= '0;
       back_shift_q    <= '0;
+      left_shift_q    <= '0;
       phase_q         <= '0;
     end else if (state_q == IDLE && (residual_start || lag_start)) begin
       dab_q           <= dab_mode;
-      constellation_q <= constellation;
+      constellation_q <= dab_mode ? DAB_TABLE : constellation;
       mu_q            <= mu;
       bulk_delay_q    <= bulk_delay;
       guard_q         <= guard;
       back_shift_q    <= back_shift;
+      left_shift_q    <= left_shift;
       phase_q         <= symbol_phase;
     end
   end
@@ -149,6 +178,7 @@ module adaptation
   logic        last_product;
   logic        last_tap_write;
   logic        is_residual;
+  logic        dab_issue;
 
   logic        map_active;
   logic        map_data;
@@ -206,8 +236,11 @@ module adaptation
           if (warm_time_q != 5'd31) begin
             warm_time_q <= warm_time_q + 5'd1;
           end
-          if (is_residual && warm_time_q == CARRIER_START - 5'd2) begin
+          if (is_residual && !dab_q && warm_time_q == CARRIER_START - 5'd2) begin
             issuing_q <= 1'b1;
+          end
+          if (dab_issue) begin
+            count_q <= count_q + 11'd1;
           end
           if (issuing_q) begin
             count_q <= count_q + 11'd1;
@@ -242,31 +275,75 @@ module adaptation
   // Frame p covers grid points 2p and 2p+1. Its six slots are the leading
   // entry 2p+9, the trailing entry 2p-8, rotation back of T(2p), the leading
   // entry 2p+10, the trailing entry 2p-7 and rotation back of T(2p+1).
-  logic       framing_q;
-  logic [2:0] slot_q;
-  logic [8:0] frame_q;
-  logic       frame_update;
-  logic       next_frame_update;
+  //
+  // In DAB frame_q counts the warm-up entry m from -4, so that the first
+  // reads lead the first entries, and then the block n from 0 to 1,535.
+  // Block n adds entry n + 128 and removes entry n - 128 in slots 0 and 1,
+  // which make the window of carrier n + 1, and rotates back T(n) in slot 2.
+  // lead_word_q and lead_entry_q hold the word and entry of m, or of n + 128.
+  logic        framing_q;
+  logic [2:0]  slot_q;
+  logic [10:0] frame_q;
+  logic        frame_update;
+  logic        next_frame_update;
+  logic        dab_warming_q;
+  logic        dab_blocks_q;
+  logic [8:0]  lead_word_q;
+  logic [1:0]  lead_entry_q;
+  logic        dab_slide;
+  logic        dab_step;
 
-  assign frame_update      = (frame_q >= FIRST_UPDATE) && (frame_q <= LAST_UPDATE);
-  assign next_frame_update = (frame_q >= FIRST_UPDATE - 9'd1) && (frame_q <= LAST_UPDATE - 9'd1);
+  assign frame_update      = (frame_q >= 11'(FIRST_UPDATE)) && (frame_q <= 11'(LAST_UPDATE));
+  assign next_frame_update = (frame_q >= 11'(FIRST_UPDATE - 9'd1)) && (frame_q <= 11'(LAST_UPDATE - 9'd1));
+  assign dab_slide         = (frame_q >= DAB_FIRST_SLIDE) && (frame_q <= DAB_LAST_SLIDE);
+  assign dab_step          = dab_warming_q || dab_blocks_q && slot_q == 3'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      framing_q <= 1'b0;
-      slot_q    <= '0;
-      frame_q   <= '0;
+      framing_q     <= 1'b0;
+      slot_q        <= '0;
+      frame_q       <= '0;
+      dab_warming_q <= 1'b0;
+      dab_blocks_q  <= 1'b0;
+      lead_word_q   <= '0;
+      lead_entry_q  <= '0;
     end else if (!is_residual) begin
-      framing_q <= 1'b0;
-      slot_q    <= '0;
-      frame_q   <= '0;
+      framing_q     <= 1'b0;
+      slot_q        <= '0;
+      frame_q       <= -11'sd4;
+      dab_warming_q <= dab_mode && state_q == IDLE && residual_start;
+      dab_blocks_q  <= 1'b0;
+      lead_word_q   <= -9'sd2;
+      lead_entry_q  <= 2'd2;
+    end else if (dab_q) begin
+      if (dab_step) begin
+        lead_word_q  <= lead_entry_q == 2'd2 ? lead_word_q + 9'd1 : lead_word_q;
+        lead_entry_q <= lead_entry_q == 2'd2 ? 2'd0 : lead_entry_q + 2'd1;
+        frame_q      <= frame_q + 11'd1;
+      end
+      if (dab_blocks_q) begin
+        slot_q <= slot_q == 3'd2 ? 3'd0 : slot_q + 3'd1;
+      end
+      // One idle cycle follows the warm-up, so that the first rotation back
+      // finds entry 255 in the sum register. Entry 128 is entry 2 of word 42.
+      if (dab_warming_q && frame_q == DAB_LAST_WARM + 11'd1) begin
+        dab_warming_q <= 1'b0;
+        dab_blocks_q  <= 1'b1;
+        frame_q       <= '0;
+        lead_word_q   <= 9'd42;
+        lead_entry_q  <= 2'd2;
+      end
+      if (dab_step && dab_blocks_q && frame_q == DAB_LAST_CARRIER) begin
+        dab_blocks_q <= 1'b0;
+      end
     end else if (warm_time_q == FRAME_START - 5'd1) begin
-      framing_q <= ~dab_q;
+      framing_q <= 1'b1;
+      frame_q   <= '0;
     end else if (framing_q) begin
       if (slot_q == 3'd5) begin
         slot_q  <= '0;
-        frame_q <= frame_q + 9'd1;
-        if (frame_q == LAST_FRAME) begin
+        frame_q <= frame_q + 11'd1;
+        if (frame_q == 11'(LAST_FRAME)) begin
           framing_q <= 1'b0;
         end
       end else begin
@@ -282,25 +359,45 @@ module adaptation
 
   assign warming = is_residual & ~dab_q;
 
+  // DAB reads lead their entries by four cycles as well. In the warm-up the
+  // word of entries m + 4 to m + 6 is read when m is entry 2 of its word. In
+  // slot 2 of block n the word of entry n + 130 is read for block n + 2, and
+  // in slot 0 the word of entry n - 127 for block n + 1, which is 85 words
+  // below the word of n + 128.
+  logic [8:0] dab_next_word;
+
+  assign dab_next_word = lead_word_q + 9'd2;
+
   always_comb begin
     read_request = 1'b0;
     read_word    = '0;
-    if (warming && warm_time_q <= LAST_WARM_READ && !warm_time_q[0]) begin
+    if (dab_warming_q) begin
+      read_request = dab_q && lead_entry_q == 2'd2 && dab_next_word <= DAB_LAST_WORD;
+      read_word    = dab_next_word;
+    end else if (dab_blocks_q) begin
+      if (slot_q == 3'd2) begin
+        read_request = dab_q && frame_q >= DAB_FIRST_SLIDE - 11'd2 && frame_q <= DAB_LAST_SLIDE - 11'd2;
+        read_word    = lead_word_q + 9'(lead_entry_q != 2'd0);
+      end else if (slot_q == 3'd0) begin
+        read_request = dab_q && frame_q >= DAB_FIRST_SLIDE - 11'd1 && frame_q <= DAB_LAST_SLIDE - 11'd1;
+        read_word    = lead_word_q - 9'd85;
+      end
+    end else if (warming && warm_time_q <= LAST_WARM_READ && !warm_time_q[0]) begin
       read_request = 1'b1;
       read_word    = 9'(warm_time_q[4:1]);
     end else if (framing_q) begin
       case (slot_q)
         3'd0: begin
           read_request = frame_update;
-          read_word    = frame_q - 9'(HALF_BOXCAR / 2);
+          read_word    = frame_q[8:0] - 9'(HALF_BOXCAR / 2);
         end
         3'd2, 3'd5: begin
           read_request = next_frame_update;
-          read_word    = frame_q + 9'(HALF_BOXCAR / 2 + 1);
+          read_word    = frame_q[8:0] + 9'(HALF_BOXCAR / 2 + 1);
         end
         3'd3: begin
           read_request = next_frame_update;
-          read_word    = frame_q - 9'(HALF_BOXCAR / 2 - 1);
+          read_word    = frame_q[8:0] - 9'(HALF_BOXCAR / 2 - 1);
         end
         default: begin
         end
@@ -321,11 +418,12 @@ module adaptation
   // ---------------------------------------------------------------------------
   // Operations on the rotation multiplier
   // ---------------------------------------------------------------------------
-  logic       op_valid;
-  logic       op_rotate_back;
-  logic       op_subtract;
-  logic [1:0] op_entry;
-  logic [9:0] op_point;
+  logic        op_valid;
+  logic        op_rotate_back;
+  logic        op_subtract;
+  logic [1:0]  op_entry;
+  logic [9:0]  op_point;
+  logic [10:0] op_carrier;
 
   always_comb begin
     op_valid       = 1'b0;
@@ -333,7 +431,29 @@ module adaptation
     op_subtract    = 1'b0;
     op_entry       = '0;
     op_point       = '0;
-    if (warming && warm_time_q >= FIRST_WARM_OP && warm_time_q <= LAST_WARM_OP) begin
+    op_carrier     = frame_q;
+    if (dab_warming_q) begin
+      op_valid = dab_q && frame_q <= DAB_LAST_WARM;
+      op_entry = lead_entry_q;
+    end else if (dab_blocks_q) begin
+      case (slot_q)
+        3'd0: begin
+          op_valid   = dab_q && dab_slide;
+          op_entry   = lead_entry_q;
+          op_carrier = frame_q + DAB_WINDOW_HALF;
+        end
+        3'd1: begin
+          op_valid    = dab_q && dab_slide;
+          op_subtract = 1'b1;
+          op_entry    = lead_entry_q == 2'd0 ? 2'd2 : lead_entry_q - 2'd1;
+          op_carrier  = frame_q - DAB_WINDOW_HALF;
+        end
+        default: begin
+          op_valid       = dab_q;
+          op_rotate_back = 1'b1;
+        end
+      endcase
+    end else if (warming && warm_time_q >= FIRST_WARM_OP && warm_time_q <= LAST_WARM_OP) begin
       op_valid = 1'b1;
       op_entry = {1'b0, warm_time_q[0]};
       op_point = 10'(warm_time_q - FIRST_WARM_OP);
@@ -342,46 +462,51 @@ module adaptation
         3'd0: begin
           op_valid = frame_update;
           op_entry = 2'd1;
-          op_point = {frame_q, 1'b0} + 10'(HALF_BOXCAR + 1);
+          op_point = {frame_q[8:0], 1'b0} + 10'(HALF_BOXCAR + 1);
         end
         3'd1: begin
           op_valid    = frame_update;
           op_subtract = 1'b1;
           op_entry    = 2'd0;
-          op_point    = {frame_q, 1'b0} - 10'(HALF_BOXCAR);
+          op_point    = {frame_q[8:0], 1'b0} - 10'(HALF_BOXCAR);
         end
         3'd3: begin
           op_valid = frame_update;
           op_entry = 2'd2;
-          op_point = {frame_q, 1'b0} + 10'(HALF_BOXCAR + 2);
+          op_point = {frame_q[8:0], 1'b0} + 10'(HALF_BOXCAR + 2);
         end
         3'd4: begin
           op_valid    = frame_update;
           op_subtract = 1'b1;
           op_entry    = 2'd1;
-          op_point    = {frame_q, 1'b0} - 10'(HALF_BOXCAR - 1);
+          op_point    = {frame_q[8:0], 1'b0} - 10'(HALF_BOXCAR - 1);
         end
         3'd2: begin
           op_valid       = 1'b1;
           op_rotate_back = 1'b1;
-          op_point       = {frame_q, 1'b0};
+          op_point       = {frame_q[8:0], 1'b0};
         end
         default: begin
           op_valid       = 1'b1;
           op_rotate_back = 1'b1;
-          op_point       = {frame_q, 1'b1};
+          op_point       = {frame_q[8:0], 1'b1};
         end
       endcase
     end
   end
 
   // Ramp of the transform window, which starts G/8 samples inside the guard:
-  // grid point g turns by 3g x 2^GUARD in steps of 1/256 of a cycle
-  logic [7:0] op_angle;
-  logic [7:0] tripled;
+  // grid point g turns by 3g x 2^GUARD in steps of 1/256 of a cycle. DAB
+  // carrier k turns by (63 k + 4) >> 3, with k = c - 768 below the centre
+  // and c - 767 above, and 63 k + 4 is 63 c + 772 (+ 63 above) modulo 2,048.
+  logic [7:0]  op_angle;
+  logic [7:0]  tripled;
+  logic [10:0] ramp;
 
   assign tripled  = op_point[7:0] + {op_point[6:0], 1'b0};
-  assign op_angle = tripled << guard_q;
+  assign ramp     = {op_carrier[4:0], 6'd0} - op_carrier
+                  + (op_carrier >= DAB_UPPER_HALF ? 11'd835 : 11'd772);
+  assign op_angle = dab_q ? ramp[10:3] : tripled << guard_q;
 
   // Operation register. The decode of the schedule and the angle take one
   // cycle and the table and operand select the next. The entry is taken here
@@ -444,11 +569,21 @@ module adaptation
      7'd46,  7'd44,  7'd42,  7'd40,  7'd37,  7'd35,  7'd33,  7'd31,  7'd28,  7'd26,  7'd24,
      7'd21,  7'd19,  7'd17,  7'd14,  7'd12,  7'd10,   7'd7,   7'd5,   7'd2,   7'd0
   };
+  // DAB: 64 sqrt(2) cos(2 pi o / 256), amplitude squared 2^13
+  localparam logic [6:0] DAB_COSINE [65] = '{
+     7'd91,  7'd90,  7'd90,  7'd90,  7'd90,  7'd90,  7'd90,  7'd89,  7'd89,  7'd88,  7'd88,
+     7'd87,  7'd87,  7'd86,  7'd85,  7'd84,  7'd84,  7'd83,  7'd82,  7'd81,  7'd80,  7'd79,
+     7'd78,  7'd76,  7'd75,  7'd74,  7'd73,  7'd71,  7'd70,  7'd69,  7'd67,  7'd66,  7'd64,
+     7'd62,  7'd61,  7'd59,  7'd57,  7'd56,  7'd54,  7'd52,  7'd50,  7'd48,  7'd47,  7'd45,
+     7'd43,  7'd41,  7'd39,  7'd37,  7'd35,  7'd33,  7'd30,  7'd28,  7'd26,  7'd24,  7'd22,
+     7'd20,  7'd18,  7'd15,  7'd13,  7'd11,   7'd9,   7'd7,   7'd4,   7'd2,   7'd0
+  };
   function automatic logic [6:0] quarter(input logic [1:0] kind, input logic [6:0] offset);
     case (kind)
-      QAM_64:  quarter = QAM64_COSINE[offset];
-      QAM_16:  quarter = QAM16_COSINE[offset];
-      default: quarter = QPSK_COSINE[offset];
+      DAB_TABLE: quarter = DAB_COSINE[offset];
+      QAM_64:    quarter = QAM64_COSINE[offset];
+      QAM_16:    quarter = QAM16_COSINE[offset];
+      default:   quarter = QPSK_COSINE[offset];
     endcase
   endfunction
 
@@ -468,17 +603,17 @@ module adaptation
   assign sine             = quadrant[1] ^ op_rotate_back_q ? -$signed({1'b0, sine_magnitude})
                                                            : $signed({1'b0, sine_magnitude});
 
-  // Operand A is an entry of the channel word or the running sum / 32. The
-  // sum is clipped to 11 bits, which only a mean entry above 2.9 times the
-  // nominal 200 LSB can reach.
-  logic signed [16:0] sum_re_q;
-  logic signed [16:0] sum_im_q;
-  logic signed [16:0] sum_re_next;
-  logic signed [16:0] sum_im_next;
+  // Operand A is an entry of the channel word or the running sum / 32 (DAB
+  // / 256). The sum is clipped to 11 bits, which in DVB-T only a mean entry
+  // above 2.9 times the nominal 200 LSB can reach.
+  logic signed [19:0] sum_re_q;
+  logic signed [19:0] sum_im_q;
+  logic signed [19:0] sum_re_next;
+  logic signed [19:0] sum_im_next;
 
-  function automatic logic signed [10:0] clip_sum(input logic signed [16:0] sum);
+  function automatic logic signed [10:0] clip_sum(input logic dab, input logic signed [19:0] sum);
     logic signed [11:0] scaled;
-    scaled = 12'(sum >>> 5);
+    scaled = dab ? 12'(sum >>> 8) : 12'(sum >>> 5);
     if (scaled > 12'sd1023) begin
       clip_sum = 11'sd1023;
     end else if (scaled < -12'sd1024) begin
@@ -493,8 +628,15 @@ module adaptation
   logic signed [10:0]   operand_re;
   logic signed [10:0]   operand_im;
 
-  assign operand_re = op_rotate_back_q ? clip_sum(sum_re_next) : 11'(op_entry_re_q);
-  assign operand_im = op_rotate_back_q ? clip_sum(sum_im_next) : 11'(op_entry_im_q);
+  // A DAB rotation back takes the sum register itself, because the operation
+  // three cycles before it is always the previous rotation back.
+  logic signed [10:0] mean_re;
+  logic signed [10:0] mean_im;
+
+  assign mean_re    = dab_q ? clip_sum(1'b1, sum_re_q) : clip_sum(1'b0, sum_re_next);
+  assign mean_im    = dab_q ? clip_sum(1'b1, sum_im_q) : clip_sum(1'b0, sum_im_next);
+  assign operand_re = op_rotate_back_q ? mean_re : 11'(op_entry_re_q);
+  assign operand_im = op_rotate_back_q ? mean_im : 11'(op_entry_im_q);
 
   logic                 multiply_valid_q;
   logic                 multiply_rotate_back_q;
@@ -558,7 +700,9 @@ module adaptation
 
   // Complex sum, then 2^-5 for an entry and 2^-(6+G-e) for the rotation
   // back, which is a left shift by one at e = 7 in QPSK. The parts stay
-  // within 20 bits, so the sums may wrap in between.
+  // within 20 bits, so the sums may wrap in between. DAB takes 2^-6 for an
+  // entry and 2^(e-3) for the rotation back, whose left shift beyond one
+  // is made with the saturation that follows.
   logic signed [19:0]   combined_re;
   logic signed [19:0]   combined_im;
   logic signed [20:0]   doubled_re;
@@ -574,7 +718,7 @@ module adaptation
   assign combined_im   = product_first_q + product_second_q;
   assign doubled_re    = {combined_re, 1'b0};
   assign doubled_im    = {combined_im, 1'b0};
-  assign rotated_shift = product_rotate_back_q ? back_shift_q : 4'd6;
+  assign rotated_shift = product_rotate_back_q ? back_shift_q : (dab_q ? 4'd7 : 4'd6);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -600,30 +744,49 @@ module adaptation
   // always the previous rotation back.
   assign accumulate  = rotated_valid_q & ~rotated_rotate_back_q;
   assign sum_re_next = !accumulate         ? sum_re_q
-                     : rotated_subtract_q  ? sum_re_q - 17'(rotated_re_q)
-                     :                       sum_re_q + 17'(rotated_re_q);
+                     : rotated_subtract_q  ? sum_re_q - rotated_re_q
+                     :                       sum_re_q + rotated_re_q;
   assign sum_im_next = !accumulate         ? sum_im_q
-                     : rotated_subtract_q  ? sum_im_q - 17'(rotated_im_q)
-                     :                       sum_im_q + 17'(rotated_im_q);
+                     : rotated_subtract_q  ? sum_im_q - rotated_im_q
+                     :                       sum_im_q + rotated_im_q;
 
   // The sum starts at 24 rather than 0. Sixteen of that rounds the division
   // by 32 and eight offsets the truncation of the 17 entries in the window.
-  localparam logic signed [16:0] SUM_START = 17'sd24;
+  // DAB starts at 128, which rounds the division by 256.
+  localparam logic signed [19:0] SUM_START     = 20'sd24;
+  localparam logic signed [19:0] DAB_SUM_START = 20'sd128;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re_q <= SUM_START;
       sum_im_q <= SUM_START;
     end else if (!is_residual) begin
-      sum_re_q <= SUM_START;
-      sum_im_q <= SUM_START;
+      sum_re_q <= dab_mode ? DAB_SUM_START : SUM_START;
+      sum_im_q <= dab_mode ? DAB_SUM_START : SUM_START;
     end else begin
       sum_re_q <= sum_re_next;
       sum_im_q <= sum_im_next;
     end
   end
 
-  // Smoothed estimates of grid points g and g+1 for carriers 3g to 3g+2
+  // Smoothed estimates of grid points g and g+1 for carriers 3g to 3g+2. DAB
+  // keeps T of one carrier in near, shifted left by e - 4 and saturated.
+  function automatic logic signed [19:0] saturate_20(input logic signed [22:0] value);
+    if (value > 23'sd524287) begin
+      return 20'sd524287;
+    end else if (value < -23'sd524288) begin
+      return -20'sd524288;
+    end else begin
+      return value[19:0];
+    end
+  endfunction
+
+  logic signed [19:0] dab_estimate_re;
+  logic signed [19:0] dab_estimate_im;
+
+  assign dab_estimate_re = saturate_20(23'(rotated_re_q) <<< left_shift_q);
+  assign dab_estimate_im = saturate_20(23'(rotated_im_q) <<< left_shift_q);
+
   logic signed [19:0] near_re_q;
   logic signed [19:0] near_im_q;
   logic signed [19:0] far_re_q;
@@ -636,8 +799,8 @@ module adaptation
       far_re_q  <= '0;
       far_im_q  <= '0;
     end else if (rotated_valid_q && rotated_rotate_back_q) begin
-      near_re_q <= far_re_q;
-      near_im_q <= far_im_q;
+      near_re_q <= dab_q ? dab_estimate_re : far_re_q;
+      near_im_q <= dab_q ? dab_estimate_im : far_im_q;
       far_re_q  <= rotated_re_q;
       far_im_q  <= rotated_im_q;
     end
@@ -674,6 +837,14 @@ module adaptation
 
   assign map_inverted = prbs_q[0];
 
+  // A DAB carrier's word is read in the cycle after the operation register
+  // takes its rotation back, so that it reaches the residual stage while
+  // T of the carrier sits in near.
+  logic [10:0] dab_bin;
+
+  assign dab_issue = dab_q & is_residual & op_valid_q & op_rotate_back_q;
+  assign dab_bin   = count_q < DAB_UPPER_HALF ? count_q + DAB_FIRST_BIN : count_q - 11'd767;
+
   logic        issue_valid_q;
   logic [10:0] issue_address_q;
   logic        issue_pilot_q;
@@ -690,15 +861,16 @@ module adaptation
       issue_data_q     <= 1'b0;
       issue_fraction_q <= '0;
     end else begin
-      issue_valid_q    <= issuing_q;
-      issue_address_q  <= is_residual ? bit_reverse(count_q + BIN_OF_CARRIER_0)
+      issue_valid_q    <= issuing_q | dab_issue;
+      issue_address_q  <= dab_issue   ? bit_reverse(dab_bin)
+                        : is_residual ? bit_reverse(count_q + BIN_OF_CARRIER_0)
                                       : 11'(bulk_delay_q[4:0] & {{2{~dab_q}}, 3'b111})
                                         + (dab_q ? 11'(DAB_LAG_OFFSET) : 11'(DVBT_LAG_OFFSET))
                                         + 11'(count_q[4:0]);
       issue_pilot_q    <= map_active & (map_scattered | map_continual);
       issue_inverted_q <= map_inverted;
       issue_data_q     <= map_active & map_data;
-      issue_fraction_q <= third_q;
+      issue_fraction_q <= dab_q ? 2'd0 : third_q;
     end
   end
 
@@ -733,6 +905,7 @@ module adaptation
   // Residual pass
   // ---------------------------------------------------------------------------
   logic        product_valid;
+  logic        product_next;
   logic [25:0] product;
   logic        power_valid;
   logic [16:0] power_term;
@@ -752,27 +925,56 @@ module adaptation
     .near_im         (near_im_q),
     .far_re          (far_re_q),
     .far_im          (far_im_q),
+    .product_next    (product_next),
     .product_valid   (product_valid),
     .product         (product),
     .power_valid     (power_valid),
     .power_term      (power_term)
   );
 
-  // Products go back in carrier order, starting at the bin of carrier 0
+  // Products go back in carrier order, starting at the bin of carrier 0. The
+  // DAB order skips bin 0, which lies between the two halves.
   logic [10:0] write_bin_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bin_q <= BIN_OF_CARRIER_0;
+    end else if (state_q == IDLE) begin
+      write_bin_q <= dab_mode ? DAB_FIRST_BIN : BIN_OF_CARRIER_0;
     end else if (product_valid) begin
-      write_bin_q <= write_bin_q + 11'd1;
+      write_bin_q <= write_bin_q + 11'd1 + 11'(dab_q && write_bin_q == 11'd2047);
     end
   end
 
-  assign buffer_write_enable  = product_valid;
-  assign buffer_write_address = bit_reverse(write_bin_q);
-  assign buffer_write_data    = {{LABEL_WIDTH{1'b0}}, product};
-  assign last_product         = product_valid & (write_bin_q == LAST_BIN);
+  // The 512 DAB bins without a carrier are cleared in cycles without a
+  // product: bin 0 first, then bins 769 to 1,279. The next cycle's product
+  // flag is taken from the stage before it.
+  logic [9:0]  zero_count_q;
+  logic        zero_write_q;
+  logic [10:0] zero_bin;
+
+  assign zero_bin = zero_count_q == 10'd0 ? 11'd0 : DAB_LAST_BIN + 11'(zero_count_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_count_q <= '0;
+      zero_write_q <= 1'b0;
+    end else if (state_q == IDLE) begin
+      zero_count_q <= '0;
+      zero_write_q <= 1'b0;
+    end else begin
+      zero_write_q <= dab_q && is_residual && !product_next
+                   && zero_count_q + 10'(zero_write_q) != DAB_UNUSED_BINS;
+      if (zero_write_q) begin
+        zero_count_q <= zero_count_q + 10'd1;
+      end
+    end
+  end
+
+  assign buffer_write_enable  = product_valid | zero_write_q;
+  assign buffer_write_address = bit_reverse(zero_write_q ? zero_bin : write_bin_q);
+  assign buffer_write_data    = zero_write_q ? 32'd0 : {{LABEL_WIDTH{1'b0}}, product};
+  assign last_product         = product_valid & (write_bin_q == (dab_q ? DAB_LAST_BIN : LAST_BIN));
 
   // ---------------------------------------------------------------------------
   // Residual power

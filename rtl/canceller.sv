@@ -34,6 +34,7 @@ module canceller
   localparam int WORD_WIDTH     = 2 * SAMPLE_WIDTH;
   localparam int TAP_WORD_WIDTH = 2 * TAP_WIDTH;
   localparam int SLOTS          = 8;
+  localparam int DAB_SLOTS      = 2 * SLOTS;
   localparam int MACS           = (TAPS + SLOTS - 1) / SLOTS;
   localparam int SECTIONS       = 4;
   localparam int SECTION_TOTAL  = 2 ** SECTIONS - 1;
@@ -48,6 +49,7 @@ module canceller
   localparam int SAMPLE_MIN     = -(2 ** (SAMPLE_WIDTH - 1));
   localparam int ESTIMATE_MAX   = 2 ** (ESTIMATE_WIDTH - 1) - 1;
   localparam int ESTIMATE_MIN   = -(2 ** (ESTIMATE_WIDTH - 1));
+  localparam int FILTER_SUM     = 18;
 
   // Tap banks
   logic [TAP_WORD_WIDTH-1:0]           active_q [TAPS];
@@ -75,12 +77,23 @@ module canceller
   logic                                parity_q;
   logic [2*ESTIMATE_WIDTH-1:0]         estimate_q [2];
   logic [2*ESTIMATE_WIDTH-1:0]         estimate;
+  logic signed [SAMPLE_WIDTH-1:0]      cancelled_i;
+  logic signed [SAMPLE_WIDTH-1:0]      cancelled_q;
   logic                                cancel_valid_q;
   logic signed [SAMPLE_WIDTH-1:0]      cancel_i_q;
   logic signed [SAMPLE_WIDTH-1:0]      cancel_q_q;
+  logic                                tx_load_q;
   logic                                tx_valid_q;
   logic signed [SAMPLE_WIDTH-1:0]      tx_i_q;
   logic signed [SAMPLE_WIDTH-1:0]      tx_q_q;
+
+  // Channel filter
+  logic [1:0]                          filter_step_q;
+  logic signed [SAMPLE_WIDTH-1:0]      filter_operand_i;
+  logic signed [SAMPLE_WIDTH-1:0]      filter_operand_q;
+  logic signed [TAP_WIDTH-1:0]         filter_coefficient;
+  logic signed [SAMPLE_WIDTH-1:0]      filter_i;
+  logic signed [SAMPLE_WIDTH-1:0]      filter_q;
 
   // History
   logic [SECTIONS-1:0]                 section_enable;
@@ -91,7 +104,8 @@ module canceller
 
   // Sweep
   logic                                reading_q;
-  logic [2:0]                          slot_q;
+  logic [3:0]                          slot_q;
+  logic                                estimate_reading;
   logic                                push_q;
   logic                                slot_valid;
   logic                                slot_first;
@@ -108,8 +122,8 @@ module canceller
   // Tap banks
   // ---------------------------------------------------------------------------
   // A commit copies the idle bank into the active bank. It waits until no
-  // sweep is reading, so every estimate uses taps of one bank.
-  assign commit_apply = commit_pending_q && !reading_q;
+  // sweep reads taps, so every estimate uses taps of one bank.
+  assign commit_apply = commit_pending_q && !estimate_reading;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,26 +261,35 @@ module canceller
     return SAMPLE_WIDTH'(product >>> 8);
   endfunction
 
+  assign cancelled_i = subtract($signed(take_data[WORD_WIDTH-1:SAMPLE_WIDTH]), $signed(estimate[2*ESTIMATE_WIDTH-1:ESTIMATE_WIDTH]));
+  assign cancelled_q = subtract($signed(take_data[SAMPLE_WIDTH-1:0]), $signed(estimate[ESTIMATE_WIDTH-1:0]));
+
+  // The gain always takes the channel filter's output register, which holds
+  // the cancelled sample in the cycle after a DVB-T take. Its operand and
+  // load enable come from registers, so the buffer tree of dab_mode_q stays
+  // out of the multiply's cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_q       <= 1'b0;
       cancel_valid_q <= 1'b0;
       cancel_i_q     <= '0;
       cancel_q_q     <= '0;
+      tx_load_q      <= 1'b0;
       tx_valid_q     <= 1'b0;
       tx_i_q         <= '0;
       tx_q_q         <= '0;
     end else begin
       cancel_valid_q <= take;
-      tx_valid_q     <= cancel_valid_q;
+      tx_load_q      <= dab_mode_q ? filter_step_q[1] : take;
+      tx_valid_q     <= tx_load_q;
       if (take) begin
         parity_q   <= ~parity_q;
-        cancel_i_q <= subtract($signed(take_data[WORD_WIDTH-1:SAMPLE_WIDTH]), $signed(estimate[2*ESTIMATE_WIDTH-1:ESTIMATE_WIDTH]));
-        cancel_q_q <= subtract($signed(take_data[SAMPLE_WIDTH-1:0]), $signed(estimate[ESTIMATE_WIDTH-1:0]));
+        cancel_i_q <= cancelled_i;
+        cancel_q_q <= cancelled_q;
       end
-      if (cancel_valid_q) begin
-        tx_i_q <= scale(cancel_i_q, gain_q);
-        tx_q_q <= scale(cancel_q_q, gain_q);
+      if (tx_load_q) begin
+        tx_i_q <= scale(filter_i, gain_q);
+        tx_q_q <= scale(filter_q, gain_q);
       end
     end
   end
@@ -285,25 +308,30 @@ module canceller
   // only. The push of the new transmitted sample follows the last read, so a
   // sweep never sees the history move. The next take may share the push
   // cycle, because its own reads start after the push.
+  //
+  // In DAB slots 8 to 15 form the channel filter's older products for the
+  // next sample in the first unit. The next take then waits for slot 15, so
+  // samples are at least 17 cycles apart, against 25.98 at the DAB rate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
       slot_q    <= '0;
       push_q    <= 1'b0;
     end else begin
-      push_q <= reading_q && slot_q == 3'(SLOTS - 1);
+      push_q <= reading_q && slot_q == 4'(SLOTS - 1);
       if (take) begin
         reading_q <= 1'b1;
         slot_q    <= '0;
       end else if (reading_q) begin
-        reading_q <= slot_q != 3'(SLOTS - 1);
+        reading_q <= slot_q != (dab_mode_q ? 4'(DAB_SLOTS - 1) : 4'(SLOTS - 1));
         slot_q    <= slot_q + 1'b1;
       end
     end
   end
 
-  assign slot_valid = reading_q;
-  assign slot_first = reading_q && slot_q == '0;
+  assign estimate_reading = reading_q && !slot_q[3];
+  assign slot_valid       = reading_q;
+  assign slot_first       = reading_q && slot_q[2:0] == '0;
 
   // ---------------------------------------------------------------------------
   // Transmitted history
@@ -362,13 +390,18 @@ module canceller
   // Multiply-accumulate units
   // ---------------------------------------------------------------------------
   // MAC m takes taps 8m to 8m+7. Tap k reads the line at 2k in DAB and at k,
-  // or k+16 when far is set, in DVB-T.
+  // or k+16 when far is set, in DVB-T. The channel filter's slots use the
+  // first unit only.
   for (genvar mac = 0; mac < MACS; mac++) begin : g_mac
     always_comb begin
       history_word[mac] = '0;
       tap_word[mac]     = '0;
+      if (mac == 0 && slot_q[3]) begin
+        history_word[mac] = {filter_operand_i, filter_operand_q};
+        tap_word[mac]     = {filter_coefficient, TAP_WIDTH'(0)};
+      end
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (slot_q == 3'(slot) && SLOTS * mac + slot < TAPS) begin
+        if (slot_q == 4'(slot) && SLOTS * mac + slot < TAPS) begin
           tap_word[mac] = active_q[SLOTS*mac+slot];
           if (dab_mode_q) begin
             history_word[mac] = line_q[2*(SLOTS*mac+slot)];
@@ -396,6 +429,42 @@ module canceller
   end
 
   // ---------------------------------------------------------------------------
+  // DAB channel filter
+  // ---------------------------------------------------------------------------
+  // Product step and sum step, one cycle each after a DAB take. The
+  // first unit's sum holds the older products from three cycles after slot
+  // 15 until the first product of the next sweep, which covers the sum step.
+  // The sum stays below 2^16 in size, so 18 bits are exact.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_step_q <= '0;
+    end else begin
+      filter_step_q <= {filter_step_q[0], dab_mode_q && take};
+    end
+  end
+
+  channel_filter u_channel_filter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .shift        (dab_mode_q && take),
+    .cancelled_i  (cancelled_i),
+    .cancelled_q  (cancelled_q),
+    .newest_i     (cancel_i_q),
+    .newest_q     (cancel_q_q),
+    .slot_valid   (reading_q && slot_q[3]),
+    .slot         (slot_q[2:0]),
+    .operand_i    (filter_operand_i),
+    .operand_q    (filter_operand_q),
+    .coefficient  (filter_coefficient),
+    .product_load (filter_step_q[0]),
+    .sum_load     (filter_step_q[1]),
+    .older_sum_i  (mac_sum_i[0][FILTER_SUM-1:0]),
+    .older_sum_q  (mac_sum_q[0][FILTER_SUM-1:0]),
+    .out_i        (filter_i),
+    .out_q        (filter_q)
+  );
+
+  // ---------------------------------------------------------------------------
   // Estimate
   // ---------------------------------------------------------------------------
   // The sweep started by sample n gives the estimate for sample n+2, which
@@ -405,7 +474,7 @@ module canceller
     if (!rst_n) begin
       done_delay_q <= '0;
     end else begin
-      done_delay_q <= {done_delay_q[1:0], reading_q && slot_q == 3'(SLOTS - 1)};
+      done_delay_q <= {done_delay_q[1:0], reading_q && slot_q == 4'(SLOTS - 1)};
     end
   end
 

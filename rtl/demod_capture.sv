@@ -343,6 +343,7 @@ module demod_capture
   logic        peaks_agree;
   logic        peak_strong;
   logic        first_peak_strong;
+  logic        first_later;
 
   assign window_end          = product_step && window_position == symbol_length - 12'd1;
   assign position_difference = peak_position - first_peak_position;
@@ -353,12 +354,22 @@ module demod_capture
   assign peak_strong         = peak_metric >= {3'b000, guard_length[9:1]};
   assign first_peak_strong   = first_peak_metric >= {3'b000, guard_length[9:1]};
 
-  // The window starts G/8 samples early, so that echoes later than the main
-  // path do not pull the next symbol into the transform.
-  logic [11:0] sync_position;
-  logic [6:0]  sync_advance;
+  // Of two peaks one sample apart the later is kept. The first maximum of a
+  // single window is up to three samples early on some symbols and seldom
+  // late, because the metric's top is flat over several samples.
+  assign first_later         = position_difference == 12'hfff
+                            || position_difference == symbol_length - 12'd1;
 
-  assign sync_advance  = guard_length[9:3];
+  // The window starts G/8 samples early, so that echoes later than the main
+  // path do not pull the next symbol into the transform. A peak position
+  // names the sample after the maximum, because the compare at the product
+  // step sees the metric of the sample before, so DVB-T syncs one sample
+  // earlier. The single DAB window keeps the later sample, because its first
+  // maximum is about one sample early on average.
+  logic [11:0] sync_position;
+  logic [7:0]  sync_advance;
+
+  assign sync_advance  = {1'b0, guard_length[9:3]} + {7'd0, !dab_mode};
   assign sync_position = first_peak_position >= 12'(sync_advance)
                        ? first_peak_position - 12'(sync_advance)
                        : first_peak_position + symbol_length - 12'(sync_advance);
@@ -439,9 +450,11 @@ module demod_capture
               peak_position <= window_position;
             end
             if (window_end) begin
-              first_peak_position <= metric > peak_metric ? window_position : peak_position;
-              first_peak_metric   <= metric > peak_metric ? metric : peak_metric;
-              peak_metric         <= '0;
+              if (!(state == SECOND_WINDOW && first_later)) begin
+                first_peak_position <= metric > peak_metric ? window_position : peak_position;
+                first_peak_metric   <= metric > peak_metric ? metric : peak_metric;
+              end
+              peak_metric <= '0;
               if (dab_mode) begin
                 state <= peak_strong ? SYNC_WAIT : NULL_START;
               end else if (state == FIRST_WINDOW) begin
@@ -454,9 +467,9 @@ module demod_capture
 
           SYNC_WAIT: begin
             window_position <= window_end ? 12'd0 : window_position + 12'd1;
-            // The sample at the peak ends a symbol, so the one after the sync
-            // position starts the guard. Both counters start one short, because
-            // the tracking advance after this sample's write brings them there.
+            // The sample after the sync position starts the tracked guard.
+            // Both counters start one short, because the tracking advance
+            // after this sample's write brings them there.
             if (window_position == sync_position) begin
               state           <= TRACK;
               current_guard   <= guard_length;

@@ -1,5 +1,5 @@
 // =============================================================================
-// demod_carrier_pass.sv    DVB-T data pass and DAB DQPSK pass
+// demod_carrier_pass.sv    DVB-T data pass and DAB carrier pass
 // =============================================================================
 
 module demod_carrier_pass
@@ -14,6 +14,8 @@ module demod_carrier_pass
   input  logic                   cancel,
   input  logic                   data_start,
   input  logic                   dqpsk_start,
+  input  logic                   dqpsk_reference,
+  input  logic                   dqpsk_parity,
   input  logic                   dqpsk_contributes,
   output logic                   dqpsk_done,
 
@@ -144,9 +146,9 @@ module demod_carrier_pass
   // ---------------------------------------------------------------------------
   logic        dab_running;
   logic        pending_write;
+  logic        write_waiting;
+  logic        write_now;
   logic [8:0]  write_group;
-  logic [19:0] new_entry;
-  logic [1:0]  write_entry;
   logic [8:0]  group;
   logic [1:0]  group_carrier;
   logic        dab_imaginary;
@@ -199,7 +201,7 @@ module demod_carrier_pass
         group_active  <= 1'b0;
         dab_walk_done <= 1'b0;
       end else if (dab_issue) begin
-        // Each carrier is issued twice, for the real and imaginary part of C conj(P)
+        // Each carrier is issued twice, for the real and imaginary part of D
         dab_imaginary <= !dab_imaginary;
         group_active  <= !(group_carrier == 2'd2 && dab_imaginary);
         if (dab_imaginary) begin
@@ -220,56 +222,45 @@ module demod_carrier_pass
   // Reads
   // ---------------------------------------------------------------------------
   logic        memory_enable;
-  logic        memory_write;
   logic [8:0]  memory_address;
 
   always_comb begin
     read_enable    = issue;
     read_address   = dab_running ? dab_address : position_address;
-    memory_enable  = data_issue || group_start || pending_write;
-    memory_write   = !data_issue && !group_start && pending_write;
-    memory_address = memory_write ? write_group : (dab_running ? group : position_grid_index[9:1]);
+    memory_enable  = data_issue || group_start;
+    memory_address = dab_running ? group : position_grid_index[9:1];
   end
 
   // Buffer data comes two cycles later than channel data, because the buffer
-  // request and its data are registered at the demodulator boundary. Every
-  // channel memory access is delayed by the same two cycles, so reads and
-  // DAB write-backs keep their order.
+  // request and its data are registered at the demodulator boundary. Channel
+  // reads are delayed by the same two cycles. DAB write-backs come from the
+  // slicer long after the read of their word and take the port directly.
   logic        delay_enable [2];
-  logic        delay_write [2];
   logic [8:0]  delay_address [2];
-  logic [19:0] delay_entry [2];
-  logic [1:0]  delay_position [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 2; n++) begin
-        delay_enable[n]   <= 1'b0;
-        delay_write[n]    <= 1'b0;
-        delay_address[n]  <= '0;
-        delay_entry[n]    <= '0;
-        delay_position[n] <= '0;
+        delay_enable[n]  <= 1'b0;
+        delay_address[n] <= '0;
       end
     end else begin
-      delay_enable[0]   <= memory_enable;
-      delay_write[0]    <= memory_write;
-      delay_address[0]  <= memory_address;
-      delay_entry[0]    <= new_entry;
-      delay_position[0] <= write_entry;
-      delay_enable[1]   <= delay_enable[0];
-      delay_write[1]    <= delay_write[0];
-      delay_address[1]  <= delay_address[0];
-      delay_entry[1]    <= delay_entry[0];
-      delay_position[1] <= delay_position[0];
+      delay_enable[0]  <= memory_enable;
+      delay_address[0] <= memory_address;
+      delay_enable[1]  <= delay_enable[0];
+      delay_address[1] <= delay_address[0];
     end
   end
 
+  logic [19:0] write_entry;
+  logic [1:0]  write_position;
+
   always_comb begin
-    channel_enable     = delay_enable[1];
-    channel_write      = delay_write[1];
-    channel_address    = delay_address[1];
-    channel_write_data = {4'd0, delay_entry[1], delay_entry[1], delay_entry[1]};
-    channel_write_mask = {4'd0, 60'hfffff << (20 * delay_position[1])};
+    channel_enable     = delay_enable[1] || write_now;
+    channel_write      = write_now;
+    channel_address    = write_now ? write_group : delay_address[1];
+    channel_write_data = {4'd0, write_entry, write_entry, write_entry};
+    channel_write_mask = {4'd0, 60'hfffff << (20 * write_position)};
   end
 
   // ---------------------------------------------------------------------------
@@ -301,19 +292,11 @@ module demod_carrier_pass
   end
 
   // ---------------------------------------------------------------------------
-  // Equalizer, soft demapper and DQPSK slicer
+  // Equalizer, soft demapper and quarter-turn slicer
   // ---------------------------------------------------------------------------
-  logic               stage1_valid;
-  logic [9:0]         stage1_stored_i;
-  logic [9:0]         stage1_stored_q;
-  logic [4:0]         stage1_tag;
   logic               equalized_valid;
   logic signed [16:0] sum_a;
   logic signed [16:0] sum_b;
-  logic signed [7:0]  carrier_i;
-  logic signed [7:0]  carrier_q;
-  logic signed [7:0]  reference_i;
-  logic signed [7:0]  reference_q;
   logic [4:0]         equalized_tag;
 
   demod_equalizer u_equalizer (
@@ -328,17 +311,9 @@ module demod_carrier_pass
     .in_offset       (tag_delay[LAST_TAG][6:5]),
     .gain_exponent   (gain_exponent),
     .in_tag          (tag_delay[LAST_TAG][4:0]),
-    .stage1_valid    (stage1_valid),
-    .stage1_stored_i (stage1_stored_i),
-    .stage1_stored_q (stage1_stored_q),
-    .stage1_tag      (stage1_tag),
     .out_valid       (equalized_valid),
     .out_sum_a       (sum_a),
     .out_sum_b       (sum_b),
-    .out_carrier_i   (carrier_i),
-    .out_carrier_q   (carrier_q),
-    .out_reference_i (reference_i),
-    .out_reference_q (reference_q),
     .out_tag         (equalized_tag)
   );
 
@@ -363,10 +338,44 @@ module demod_carrier_pass
     .out_last      (soft_out_last)
   );
 
+  // Entry V = sat10(C >> e) of the carrier, taken from the buffer word beside
+  // the equalizer and held until the imaginary part of D leaves it
+  localparam int ENTRY_STAGES = 4;
+
+  function automatic logic [9:0] saturate_10(input logic signed [12:0] value);
+    if (value > 13'sd511) begin
+      return 10'h1ff;
+    end else if (value < -13'sd512) begin
+      return 10'h200;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
+  logic signed [12:0] word_i;
+  logic signed [12:0] word_q;
+  logic [19:0]        entry_delay [ENTRY_STAGES];
+
+  assign word_i = read_data[I_MSB:I_LSB];
+  assign word_q = read_data[Q_MSB:Q_LSB];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < ENTRY_STAGES; n++) begin
+        entry_delay[n] <= '0;
+      end
+    end else begin
+      entry_delay[0] <= {saturate_10(word_i >>> gain_exponent), saturate_10(word_q >>> gain_exponent)};
+      for (int n = 1; n < ENTRY_STAGES; n++) begin
+        entry_delay[n] <= entry_delay[n-1];
+      end
+    end
+  end
+
   logic       dqpsk_out_valid;
   logic [2:0] dqpsk_label;
 
-  // The real part of C conj(P) arrives one request before the imaginary part
+  // The real part of D arrives one request before the imaginary part
   logic real_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -380,16 +389,20 @@ module demod_carrier_pass
   demod_dqpsk u_dqpsk (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .start                 (dqpsk_start),
+    .reference             (dqpsk_reference),
+    .parity                (dqpsk_parity),
+    .contributes           (dqpsk_contributes),
     .in_valid              (equalized_valid && dab_running && equalized_tag[2]),
     .in_real_negative      (real_negative),
     .in_imaginary_negative (sum_a[16]),
-    .in_carrier_i          (carrier_i),
-    .in_carrier_q          (carrier_q),
-    .in_previous_i         (reference_i),
-    .in_previous_q         (reference_q),
-    .in_contributes        (dqpsk_contributes),
+    .in_entry_i            (entry_delay[ENTRY_STAGES-1][19:10]),
+    .in_entry_q            (entry_delay[ENTRY_STAGES-1][9:0]),
+    .in_position           (equalized_tag[1:0]),
     .out_valid             (dqpsk_out_valid),
-    .out_label             (dqpsk_label)
+    .out_label             (dqpsk_label),
+    .out_entry             (write_entry),
+    .out_position          (write_position)
   );
 
   assign fifo_push      = (soft_out_valid || dqpsk_out_valid) && !cancel;
@@ -397,36 +410,31 @@ module demod_carrier_pass
                                       : {soft_out_first, soft_out_last, soft_out};
 
   // ---------------------------------------------------------------------------
-  // DAB channel memory update: this symbol's carriers for the next one
+  // DAB channel memory write-back
   // ---------------------------------------------------------------------------
-  // Each carrier is written alone with a bit mask. The write waits at most one
-  // cycle for a group's read, and the next carrier arrives two cycles later.
+  // Each carrier's turned entry is written alone with a bit mask. A write that
+  // meets a group's channel read waits one cycle, and the next entry arrives
+  // two cycles after the last.
+  assign write_waiting = dab_running && (dqpsk_out_valid || pending_write);
+  assign write_now     = write_waiting && !delay_enable[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      new_entry     <= '0;
-      write_entry   <= '0;
       pending_write <= 1'b0;
       write_group   <= '0;
     end else if (dqpsk_start || cancel) begin
       pending_write <= 1'b0;
       write_group   <= '0;
-    end else if (stage1_valid && dab_running && !stage1_tag[2]) begin
-      new_entry     <= {stage1_stored_i, stage1_stored_q};
-      write_entry   <= stage1_tag[1:0];
-      pending_write <= 1'b1;
-      if (memory_write && write_entry == 2'd2) begin
-        write_group <= write_group + 9'd1;
-      end
-    end else if (memory_write) begin
-      pending_write <= 1'b0;
-      if (write_entry == 2'd2) begin
+    end else begin
+      pending_write <= write_waiting && !write_now;
+      if (write_now && write_position == 2'd2) begin
         write_group <= write_group + 9'd1;
       end
     end
   end
 
   entry_not_lost : assert property (@(posedge clk) disable iff (!rst_n)
-    !(stage1_valid && dab_running && !stage1_tag[2] && pending_write && !memory_write));
+    !(dqpsk_out_valid && pending_write));
 
   // ---------------------------------------------------------------------------
   // DAB label address

@@ -1,58 +1,130 @@
 // =============================================================================
-// demod_dqpsk.sv    DQPSK slicer and residual signs for DAB
+// demod_dqpsk.sv    Quarter-turn slicer, phase reference and entry turn
 // =============================================================================
 
 module demod_dqpsk (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               in_valid,
-  input  logic               in_real_negative,
-  input  logic               in_imaginary_negative,
-  input  logic signed [7:0]  in_carrier_i,
-  input  logic signed [7:0]  in_carrier_q,
-  input  logic signed [7:0]  in_previous_i,
-  input  logic signed [7:0]  in_previous_q,
-  input  logic               in_contributes,
-  output logic               out_valid,
-  output logic [2:0]         out_label
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        reference,
+  input  logic        parity,
+  input  logic        contributes,
+  input  logic        in_valid,
+  input  logic        in_real_negative,
+  input  logic        in_imaginary_negative,
+  input  logic [9:0]  in_entry_i,
+  input  logic [9:0]  in_entry_q,
+  input  logic [1:0]  in_position,
+  output logic        out_valid,
+  output logic [2:0]  out_label,
+  output logic [19:0] out_entry,
+  output logic [1:0]  out_position
 );
 
   // ---------------------------------------------------------------------------
-  // Decided rotation (+-1 +-j) / sqrt(2) applied to the previous carrier
+  // Phase reference tables, EN 300 401 section 14.3.2, transmission mode I
   // ---------------------------------------------------------------------------
-  logic               real_negative;
-  logic               imaginary_negative;
-  logic signed [9:0]  rotated_i;
-  logic signed [9:0]  rotated_q;
-  logic signed [17:0] expected_i;
-  logic signed [17:0] expected_q;
-  logic signed [10:0] residual_i;
-  logic signed [10:0] residual_q;
+  // Rows of h, which repeat after 16 values
+  localparam logic [1:0] H_VALUES [4][16] = '{
+    '{2'd0, 2'd2, 2'd0, 2'd0, 2'd0, 2'd0, 2'd1, 2'd1, 2'd2, 2'd0, 2'd0, 2'd0, 2'd2, 2'd2, 2'd1, 2'd1},
+    '{2'd0, 2'd3, 2'd2, 2'd3, 2'd0, 2'd1, 2'd3, 2'd0, 2'd2, 2'd1, 2'd2, 2'd3, 2'd2, 2'd3, 2'd3, 2'd0},
+    '{2'd0, 2'd0, 2'd0, 2'd2, 2'd0, 2'd2, 2'd1, 2'd3, 2'd2, 2'd2, 2'd0, 2'd2, 2'd2, 2'd0, 2'd1, 2'd3},
+    '{2'd0, 2'd1, 2'd2, 2'd1, 2'd0, 2'd3, 2'd3, 2'd2, 2'd2, 2'd3, 2'd2, 2'd1, 2'd2, 2'd1, 2'd3, 2'd2}
+  };
 
-  assign real_negative      = in_real_negative;
-  assign imaginary_negative = in_imaginary_negative;
+  // Offset n of each run of 32 carriers
+  localparam logic [1:0] OFFSETS [48] = '{
+    2'd1, 2'd2, 2'd0, 2'd1, 2'd3, 2'd2, 2'd2, 2'd3,
+    2'd2, 2'd1, 2'd2, 2'd3, 2'd1, 2'd2, 2'd3, 2'd3,
+    2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd3, 2'd1, 2'd2,
+    2'd3, 2'd1, 2'd1, 2'd1, 2'd2, 2'd2, 2'd1, 2'd0,
+    2'd2, 2'd2, 2'd3, 2'd3, 2'd0, 2'd2, 2'd1, 2'd3,
+    2'd3, 2'd3, 2'd3, 2'd0, 2'd3, 2'd0, 2'd1, 2'd1
+  };
 
-  always_comb begin
-    rotated_i = (real_negative ? -10'(in_previous_i) : 10'(in_previous_i))
-              - (imaginary_negative ? -10'(in_previous_q) : 10'(in_previous_q));
-    rotated_q = (imaginary_negative ? -10'(in_previous_i) : 10'(in_previous_i))
-              + (real_negative ? -10'(in_previous_q) : 10'(in_previous_q));
-    // 181 / 256 = 0.7070
-    expected_i = (18'(rotated_i) <<< 7) + (18'(rotated_i) <<< 5) + (18'(rotated_i) <<< 4)
-               + (18'(rotated_i) <<< 2) + 18'(rotated_i);
-    expected_q = (18'(rotated_q) <<< 7) + (18'(rotated_q) <<< 5) + (18'(rotated_q) <<< 4)
-               + (18'(rotated_q) <<< 2) + 18'(rotated_q);
-    residual_i = 11'(in_carrier_i) - 11'(expected_i >>> 8);
-    residual_q = 11'(in_carrier_q) - 11'(expected_q >>> 8);
-  end
+  // ---------------------------------------------------------------------------
+  // Carrier count
+  // ---------------------------------------------------------------------------
+  logic [10:0] carrier;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_label <= '0;
+      carrier <= '0;
+    end else if (start) begin
+      carrier <= '0;
+    end else if (in_valid) begin
+      carrier <= carrier + 11'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Quarter turn
+  // ---------------------------------------------------------------------------
+  // Row i of run s is s mod 4 below the centre and -s mod 4 above it
+  logic [5:0] run;
+  logic [1:0] row;
+  logic [1:0] table_turn;
+  logic [1:0] quadrant;
+  logic [1:0] turn;
+
+  assign run        = carrier[10:5];
+  assign row        = run < 6'd24 ? run[1:0] : 2'd0 - run[1:0];
+  assign table_turn = H_VALUES[row][carrier[3:0]] + OFFSETS[run];
+  assign quadrant   = {in_imaginary_negative, in_real_negative ^ in_imaginary_negative};
+  assign turn       = reference ? table_turn : quadrant + {1'b0, parity};
+
+  // ---------------------------------------------------------------------------
+  // Entry turned back by (-j)^q
+  // ---------------------------------------------------------------------------
+  // A negated -512 is taken to 511
+  function automatic logic [9:0] negate(input logic [9:0] value);
+    return value == 10'h200 ? 10'h1ff : 10'd0 - value;
+  endfunction
+
+  logic [9:0] negative_i;
+  logic [9:0] negative_q;
+  logic [9:0] turned_i;
+  logic [9:0] turned_q;
+
+  assign negative_i = negate(in_entry_i);
+  assign negative_q = negate(in_entry_q);
+
+  always_comb begin
+    case (turn)
+      2'd1: begin
+        turned_i = in_entry_q;
+        turned_q = negative_i;
+      end
+      2'd2: begin
+        turned_i = negative_i;
+        turned_q = negative_q;
+      end
+      2'd3: begin
+        turned_i = negative_q;
+        turned_q = in_entry_i;
+      end
+      default: begin
+        turned_i = in_entry_i;
+        turned_q = in_entry_q;
+      end
+    endcase
+  end
+
+  // The entry is held until the next carrier, so a write that waits a
+  // cycle for a channel read still finds it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid    <= 1'b0;
+      out_label    <= '0;
+      out_entry    <= '0;
+      out_position <= '0;
     end else begin
       out_valid <= in_valid;
-      out_label <= {in_contributes, residual_q[10], residual_i[10]};
+      if (in_valid) begin
+        out_label    <= {contributes, turn};
+        out_entry    <= {turned_i, turned_q};
+        out_position <= in_position;
+      end
     end
   end
 

@@ -18,34 +18,15 @@ module demod_equalizer
   input  logic [2:0]         gain_exponent,
   input  logic [4:0]         in_tag,
 
-  output logic               stage1_valid,
-  output logic [9:0]         stage1_stored_i,
-  output logic [9:0]         stage1_stored_q,
-  output logic [4:0]         stage1_tag,
-
   output logic               out_valid,
   output logic signed [16:0] out_sum_a,
   output logic signed [16:0] out_sum_b,
-  output logic signed [7:0]  out_carrier_i,
-  output logic signed [7:0]  out_carrier_q,
-  output logic signed [7:0]  out_reference_i,
-  output logic signed [7:0]  out_reference_q,
   output logic [4:0]         out_tag
 );
 
   // ---------------------------------------------------------------------------
   // Saturation
   // ---------------------------------------------------------------------------
-  function automatic logic signed [9:0] saturate_10(input logic signed [12:0] value);
-    if (value > 13'sd511) begin
-      return 10'sd511;
-    end else if (value < -13'sd511) begin
-      return -10'sd511;
-    end else begin
-      return value[9:0];
-    end
-  endfunction
-
   // Right shift with rounding into eight signed bits
   function automatic logic signed [7:0] scale_8(input logic signed [14:0] value, input logic [3:0] shift);
     logic signed [15:0] shifted;
@@ -134,8 +115,6 @@ module demod_equalizer
       carrier_q_1     <= '0;
       reference_i_1   <= '0;
       reference_q_1   <= '0;
-      stage1_stored_i <= '0;
-      stage1_stored_q <= '0;
       tag_1           <= '0;
     end else begin
       valid_1         <= in_valid;
@@ -145,14 +124,9 @@ module demod_equalizer
       carrier_q_1     <= 15'(word_q) + (15'(word_q) <<< 1);
       reference_i_1   <= first_i + second_i;
       reference_q_1   <= first_q + second_q;
-      stage1_stored_i <= saturate_10(word_i >>> gain_exponent);
-      stage1_stored_q <= saturate_10(word_q >>> gain_exponent);
       tag_1           <= in_tag;
     end
   end
-
-  assign stage1_valid = valid_1;
-  assign stage1_tag   = tag_1;
 
   // ---------------------------------------------------------------------------
   // Stage 2: gain scaling
@@ -212,10 +186,6 @@ module demod_equalizer
   logic signed [15:0] product [2];
   logic [13:0]        square [2];
   logic               valid_3;
-  logic signed [7:0]  carrier_i_3;
-  logic signed [7:0]  carrier_q_3;
-  logic signed [7:0]  reference_i_3;
-  logic signed [7:0]  reference_q_3;
   logic [4:0]         tag_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -225,10 +195,6 @@ module demod_equalizer
         square[n]  <= '0;
       end
       valid_3       <= 1'b0;
-      carrier_i_3   <= '0;
-      carrier_q_3   <= '0;
-      reference_i_3 <= '0;
-      reference_q_3 <= '0;
       tag_3         <= '0;
     end else begin
       for (int n = 0; n < 2; n++) begin
@@ -237,10 +203,6 @@ module demod_equalizer
       square[0] <= 14'(magnitude_i) * 14'(magnitude_i);
       square[1] <= 14'(magnitude_q) * 14'(magnitude_q);
       valid_3       <= valid_2;
-      carrier_i_3   <= carrier_i_2;
-      carrier_q_3   <= carrier_q_2;
-      reference_i_3 <= reference_i_2;
-      reference_q_3 <= reference_q_2;
       tag_3         <= tag_2;
     end
   end
@@ -253,19 +215,11 @@ module demod_equalizer
       out_valid       <= 1'b0;
       out_sum_a       <= '0;
       out_sum_b       <= '0;
-      out_carrier_i   <= '0;
-      out_carrier_q   <= '0;
-      out_reference_i <= '0;
-      out_reference_q <= '0;
       out_tag         <= '0;
     end else begin
       out_valid       <= valid_3;
       out_sum_a       <= 17'(product[0]) + 17'(product[1]);
       out_sum_b       <= 17'(square[0]) + 17'(square[1]);
-      out_carrier_i   <= carrier_i_3;
-      out_carrier_q   <= carrier_q_3;
-      out_reference_i <= reference_i_3;
-      out_reference_q <= reference_q_3;
       out_tag         <= tag_3;
     end
   end

@@ -36,6 +36,8 @@ module demod_sequencer (
   input  logic        pilot_done,
   output logic        data_start,
   output logic        dqpsk_start,
+  output logic        dqpsk_reference,
+  output logic        dqpsk_parity,
   output logic        dqpsk_contributes,
   input  logic        dqpsk_done,
   input  logic        regen_done,
@@ -212,6 +214,8 @@ module demod_sequencer (
       pilot_start       <= 1'b0;
       data_start        <= 1'b0;
       dqpsk_start       <= 1'b0;
+      dqpsk_reference   <= 1'b0;
+      dqpsk_parity      <= 1'b0;
       dqpsk_contributes <= 1'b0;
       regen_expected    <= 1'b0;
       labelled          <= 1'b0;
@@ -235,6 +239,7 @@ module demod_sequencer (
         locked           <= 1'b0;
         unlock_event     <= locked;
         reference_valid  <= 1'b0;
+        dqpsk_parity     <= 1'b0;
         pilot_passes     <= '0;
       end else if (symbol_boundary) begin
         pass_state       <= forward_wanted ? PASS_WAIT : PASS_IDLE;
@@ -245,9 +250,13 @@ module demod_sequencer (
           regen_expected <= 1'b0;
           labelled       <= 1'b1;
         end
+        // Parity f of the symbol now held in the channel memory
         if (dqpsk_done) begin
-          labelled         <= dqpsk_contributes;
-          reference_valid  <= 1'b1;
+          labelled     <= dqpsk_contributes;
+          dqpsk_parity <= !dqpsk_reference && !dqpsk_parity;
+          if (dqpsk_reference) begin
+            reference_valid <= 1'b1;
+          end
         end
 
         case (pass_state)
@@ -260,6 +269,7 @@ module demod_sequencer (
               end else if (dab_mode) begin
                 pass_state        <= PASS_CARRIERS;
                 dqpsk_start       <= 1'b1;
+                dqpsk_reference   <= demod_frame_index == 7'd1;
                 dqpsk_contributes <= reference_valid && demod_frame_index >= 7'd2;
               end else begin
                 pass_state  <= PASS_PILOT;
@@ -275,6 +285,7 @@ module demod_sequencer (
               if (dab_mode) begin
                 pass_state        <= PASS_CARRIERS;
                 dqpsk_start       <= 1'b1;
+                dqpsk_reference   <= demod_frame_index == 7'd1;
                 dqpsk_contributes <= 1'b0;
               end else begin
                 pass_state  <= PASS_PILOT;

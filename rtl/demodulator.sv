@@ -134,6 +134,8 @@ module demodulator
   logic       pilot_done;
   logic       data_start;
   logic       dqpsk_start;
+  logic       dqpsk_reference;
+  logic       dqpsk_parity;
   logic       dqpsk_contributes;
   logic       dqpsk_done;
 
@@ -167,6 +169,8 @@ module demodulator
     .pilot_done             (pilot_done),
     .data_start             (data_start),
     .dqpsk_start            (dqpsk_start),
+    .dqpsk_reference        (dqpsk_reference),
+    .dqpsk_parity           (dqpsk_parity),
     .dqpsk_contributes      (dqpsk_contributes),
     .dqpsk_done             (dqpsk_done),
     .regen_done             (regen_done),
@@ -224,7 +228,7 @@ module demodulator
   );
 
   // ---------------------------------------------------------------------------
-  // Data pass and DQPSK pass
+  // Data pass and DAB carrier pass
   // ---------------------------------------------------------------------------
   logic        carrier_read_enable;
   logic [10:0] carrier_read_address;
@@ -245,6 +249,8 @@ module demodulator
     .cancel              (symbol_boundary),
     .data_start          (data_start),
     .dqpsk_start         (dqpsk_start),
+    .dqpsk_reference     (dqpsk_reference),
+    .dqpsk_parity        (dqpsk_parity),
     .dqpsk_contributes   (dqpsk_contributes),
     .dqpsk_done          (dqpsk_done),
     .read_enable         (carrier_read_enable),

@@ -12,6 +12,8 @@ module regen_encoder
   output logic       in_ready,
   input  logic       in_bit,
   input  logic       in_last,
+  input  logic       in_first,
+  input  logic [5:0] in_state,
   output logic       out_valid,
   input  logic       out_ready,
   output logic       out_bit
@@ -20,14 +22,17 @@ module regen_encoder
   // ---------------------------------------------------------------------------
   // Mother code K = 7, G1 = 171 and G2 = 133 octal
   // ---------------------------------------------------------------------------
-  // The trellis of each symbol starts from the zero state here, because the
-  // previous symbol's last bits are not decoded.
-  logic [5:0] history;
+  // The transmitter's code runs on across symbols, but the previous symbol's
+  // last bits are not decoded. A symbol's first bit therefore comes with the
+  // state that the decoded path passes through ahead of it.
+  logic [5:0] state;
+  logic [5:0] previous;
   logic       code_x;
   logic       code_y;
 
-  assign code_x = in_bit ^ history[0] ^ history[1] ^ history[2] ^ history[5];
-  assign code_y = in_bit ^ history[1] ^ history[2] ^ history[4] ^ history[5];
+  assign previous = in_first ? in_state : state;
+  assign code_x   = in_bit ^ previous[5] ^ previous[4] ^ previous[3] ^ previous[0];
+  assign code_y   = in_bit ^ previous[4] ^ previous[3] ^ previous[1] ^ previous[0];
 
   // ---------------------------------------------------------------------------
   // Kept bits per trellis step
@@ -76,14 +81,14 @@ module regen_encoder
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history    <= '0;
+      state      <= '0;
       step       <= '0;
       held_count <= '0;
       held_bits  <= '0;
     end else begin
       if (take) begin
-        history <= in_last ? 6'd0 : {history[4:0], in_bit};
-        step    <= step == last_step || in_last ? 3'd0 : step + 3'd1;
+        state <= {in_bit, previous[5:1]};
+        step  <= step == last_step || in_last ? 3'd0 : step + 3'd1;
         if (keep_x && keep_y) begin
           held_bits  <= {code_y, code_x};
           held_count <= 2'd2;

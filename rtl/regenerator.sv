@@ -53,11 +53,13 @@ module regenerator
   // ---------------------------------------------------------------------------
   // Viterbi decoder
   // ---------------------------------------------------------------------------
-  logic decoded_valid;
-  logic decoded_ready;
-  logic decoded_bit;
-  logic decoded_last;
-  logic decoder_busy;
+  logic       decoded_valid;
+  logic       decoded_ready;
+  logic       decoded_bit;
+  logic       decoded_last;
+  logic       decoded_first;
+  logic [5:0] decoded_state;
+  logic       decoder_busy;
 
   viterbi_decoder u_viterbi_decoder (
     .clk       (clk),
@@ -72,6 +74,8 @@ module regenerator
     .out_ready (decoded_ready),
     .out_bit   (decoded_bit),
     .out_last  (decoded_last),
+    .out_first (decoded_first),
+    .out_state (decoded_state),
     .busy      (decoder_busy)
   );
 
@@ -90,6 +94,8 @@ module regenerator
     .in_ready  (decoded_ready),
     .in_bit    (decoded_bit),
     .in_last   (decoded_last),
+    .in_first  (decoded_first),
+    .in_state  (decoded_state),
     .out_valid (coded_valid),
     .out_ready (coded_ready),
     .out_bit   (coded_bit)

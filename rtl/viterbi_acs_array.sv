@@ -5,11 +5,28 @@
 module viterbi_acs_array (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             step,
   input  logic [3:0][3:0]  branch_metric,
   output logic [63:0]      decision,
   output logic [63:0][7:0] path_metric
 );
+
+  // ---------------------------------------------------------------------------
+  // Reset release
+  // ---------------------------------------------------------------------------
+  // The path metrics take the release from a synchroniser of their own, so
+  // that their recovery paths start inside the fence and not across the die.
+  // scan_en selects its bypass because test_mode does not reach the
+  // regenerator, and scan_en is high throughout shift.
+  logic metric_rst_n;
+
+  reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (scan_en),
+    .rst_sync_n (metric_rst_n)
+  );
 
   // State bit 5 is the newest input bit. The predecessors of state s are
   // 2(s mod 32) and 2(s mod 32) + 1, and the decision is the bit dropped.
@@ -33,8 +50,8 @@ module viterbi_acs_array (
     assign decision[state] = difference[7];
 
     // Select
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge metric_rst_n) begin
+      if (!metric_rst_n) begin
         path_metric[state] <= 8'd0;
       end else if (step) begin
         path_metric[state] <= decision[state] ? candidate1 : candidate0;

@@ -17,6 +17,8 @@ module viterbi_decoder
   input  logic              out_ready,
   output logic              out_bit,
   output logic              out_last,
+  output logic              out_first,
+  output logic [5:0]        out_state,
   output logic              busy
 );
 
@@ -86,6 +88,7 @@ module viterbi_decoder
   viterbi_acs_array u_acs_array (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .step          (step_valid),
     .branch_metric (branch_metric),
     .decision      (decision),
@@ -128,6 +131,8 @@ module viterbi_decoder
     .out_ready        (out_ready),
     .out_bit          (out_bit),
     .out_last         (out_last),
+    .out_first        (out_first),
+    .out_state        (out_state),
     .busy             (traceback_busy)
   );
 

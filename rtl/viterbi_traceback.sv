@@ -21,6 +21,8 @@ module viterbi_traceback
   input  logic                  out_ready,
   output logic                  out_bit,
   output logic                  out_last,
+  output logic                  out_first,
+  output logic [5:0]            out_state,
   output logic                  busy
 );
 
@@ -250,6 +252,7 @@ module viterbi_traceback
   // lower step's two candidates before the upper decision is known, so that
   // only one 64-way select lies between trace_state and its next value.
   logic [5:0] trace_state;
+  logic [5:0] trace_next;
   logic [1:0] upper_decision;
   logic [1:0] lower_even;
   logic [1:0] lower_odd;
@@ -268,6 +271,8 @@ module viterbi_traceback
   assign decision_lower = decision_upper ? lower_odd[~land_tag.bank] : lower_even[~land_tag.bank];
   assign bit_upper      = trace_state[5];
   assign bit_lower      = trace_state[4];
+  assign trace_next     = land_tag.pair ? {trace_state[3:0], decision_upper, decision_lower}
+                                        : {trace_state[4:0], decision_upper};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,13 +280,52 @@ module viterbi_traceback
     end else if (pass_start) begin
       trace_state <= regular_due ? 6'd0 : end_state_held;
     end else if (land_tag.valid) begin
-      if (land_tag.pair) begin
-        trace_state <= {trace_state[3:0], decision_upper, decision_lower};
-      end else begin
-        trace_state <= {trace_state[4:0], decision_upper};
-      end
+      trace_state <= trace_next;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Symbol start state
+  // ---------------------------------------------------------------------------
+  // The first pass after reset or after a symbol's last pass ends at the new
+  // symbol's first step. Once its bottom word has landed, the trace register
+  // holds the state ahead of that step, which goes out with the first bit.
+  logic       first_due;
+  logic       pass_first;
+  logic       first_landed;
+  logic       first_held;
+  logic [5:0] start_state;
+
+  assign first_landed = pass_first && land_tag.valid && land_tag.chunk_bottom;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_due  <= 1'b1;
+      pass_first <= 1'b0;
+    end else if (pass_start) begin
+      first_due  <= 1'b0;
+      pass_first <= first_due;
+    end else if (pass_done && pass_final) begin
+      first_due <= 1'b1;
+    end
+  end
+
+  // The bottom chunk reaches the output shifter in the landing cycle, and
+  // only once the previous bits have left it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_held  <= 1'b0;
+      start_state <= 6'd0;
+    end else if (first_landed) begin
+      first_held  <= 1'b1;
+      start_state <= trace_next;
+    end else if (out_valid && out_ready) begin
+      first_held <= 1'b0;
+    end
+  end
+
+  assign out_first = first_held;
+  assign out_state = start_state;
 
   // ---------------------------------------------------------------------------
   // Chunk collection

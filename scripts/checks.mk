@@ -17,9 +17,9 @@ LANE_ODB       ?= $(CHECK_ODB)
 CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad \
-        signal-layers signal-layers-bad
+        signal-layers signal-layers-bad dab-feedback
 
-checks: xcheck scan-flush lane-table signal-layers
+checks: xcheck scan-flush lane-table signal-layers dab-feedback
 
 checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad
 
@@ -107,3 +107,37 @@ signal-layers-bad:
 	! $(OPENROAD_PYTHON) scripts/check_signal_layers.py --odb $(CHECK_ODB) --top Metal4 \
 	    > $(CHECKS_WORK)/signal_layers_bad.log
 	grep -q "^FAIL .*: wire on Metal5" $(CHECKS_WORK)/signal_layers_bad.log
+
+# ------------------------------------------------------------------------------
+# DAB feedback run
+# ------------------------------------------------------------------------------
+
+# The chip testbench's run test=dab_feedback, which is too long for the
+# sign-off bench. It is built as the bench is, with the kit's SRAM models and
+# the testbench's own pad and cell models, and passes only on a last line of
+# BENCH PASS. Verilator's own report follows $finish on lines that begin
+# with a dash, which are not read.
+DAB_WORK     = $(CHECKS_WORK)/dab_feedback
+DAB_SEED    ?= 1
+KIT_VERILOG  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+DAB_MODELS   = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               tb/tb_kit_cells.sv
+DESIGN_KEY   = python3 -c "import json, sys; d = json.load(open('design.json')); print(eval(sys.argv[1]))"
+
+dab-feedback:
+	rm -rf $(DAB_WORK)
+	mkdir -p $(DAB_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 0 \
+	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(DAB_WORK)/obj -o bench \
+	    $(DAB_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
+	    > $(DAB_WORK)/build.log 2>&1
+	status=0; \
+	$(DAB_WORK)/obj/bench +verilator+seed+$(DAB_SEED) +test=dab_feedback +standard=dab \
+	    +period_ns=$$($(DESIGN_KEY) "d['clocks'][0]['period_ns']") > $(DAB_WORK)/run.log 2>&1 || status=1; \
+	grep -E '^(BENCH|FAILED)' $(DAB_WORK)/run.log; \
+	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(DAB_WORK)/run.log && \
+	    [ "$$(grep -v '^- ' $(DAB_WORK)/run.log | tail -1)" = "BENCH PASS" ]

@@ -25,6 +25,7 @@ step() {
 step "reference model"        make --no-print-directory model
 step "lock, design, bench, coverage and mutants" \
     signoff run signoff/richmond_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+step "DAB feedback run"       make --no-print-directory dab-feedback
 step "placement and checks"   make --no-print-directory ci-place
 step "four-state reset check"  make --no-print-directory xcheck xcheck-bad
 step "scan flush"              make --no-print-directory scan-flush scan-flush-bad \

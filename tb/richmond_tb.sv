@@ -52,8 +52,12 @@ module richmond_tb;
   localparam real RST_MIN_NS             = 1000.0;
   localparam real FIRST_FRAME_NS         = 100.0;
   localparam real GAIN_TOLERANCE         = 0.029;    // 0.25 dB
+  localparam real DAB_PASSBAND_LOW       = 0.9152;   // -0.77 dB
   localparam real IMAGE_LIMIT            = 0.01;     // -40 dB
   localparam real OFFSET_LIMIT           = 0.25;     // LSB at the DAC pins
+  localparam real DAB_OFFSET_LOW         = 0.03125;  // LSB, with the channel filter
+  localparam real DAB_OFFSET_HIGH        = 0.46875;
+  localparam real LEVEL_ROUNDING         = 0.5;      // LSB of tone amplitude
 
   // ===========================================================================
   // Pins
@@ -241,6 +245,7 @@ module richmond_tb;
 
   bit      case_on;
   bit      case_loop;
+  bit      case_frames;
   real     case_level;
   longint  case_origin;
   int      case_length;
@@ -292,7 +297,7 @@ module richmond_tb;
     sum_q = 0.0;
 
     if (case_on && adc_index >= case_origin && (case_loop || adc_index < case_origin + case_length)) begin
-      offset = (adc_index - case_origin) % case_length;
+      offset = case_frames ? dab_frame_offset(adc_index - case_origin) : (adc_index - case_origin) % case_length;
       sum_i += case_level * case_i[offset];
       sum_q += case_level * case_q[offset];
     end
@@ -356,6 +361,48 @@ module richmond_tb;
       end
     end
     case_loop   = loop;
+    case_frames = 1'b0;
+    case_origin = adc_index + 1;
+    case_on     = 1'b1;
+    wait (adc_index > case_origin);
+    case_time = adc.edge_time(case_origin);
+  endtask
+
+  // Whole DAB frames from the DAB case: its lead-in symbol once, then frames
+  // of the null symbol, the phase reference and 75 data symbols taken in turn
+  // from the case's four. Four is an even count, so the phase of every
+  // carrier stays on its alternation and each junction is a valid DQPSK step.
+  localparam int DAB_FRAME_SYMBOLS = 76;
+  localparam int DAB_CASE_DATA     = 4;
+
+  longint dab_lead_samples;
+  longint dab_head_samples;
+  longint dab_data_samples;
+  longint dab_frame_samples;
+
+  function automatic longint dab_frame_offset(input longint elapsed);
+    longint position;
+    if (elapsed < dab_lead_samples) begin
+      return elapsed;
+    end
+    position = (elapsed - dab_lead_samples) % dab_frame_samples;
+    if (position < dab_head_samples) begin
+      return dab_lead_samples + position;
+    end
+    return dab_lead_samples + dab_head_samples + (position - dab_head_samples) % dab_data_samples;
+  endfunction
+
+  task automatic case_start_frames(input real lead_in, input real null_samples, input real symbol_samples);
+    dab_lead_samples  = longint'(lead_in * symbol_samples);
+    dab_head_samples  = longint'(null_samples + symbol_samples);
+    dab_data_samples  = DAB_CASE_DATA * longint'(symbol_samples);
+    dab_frame_samples = longint'(null_samples + DAB_FRAME_SYMBOLS * symbol_samples);
+    if (dab_lead_samples + dab_head_samples + dab_data_samples != case_length) begin
+      fail($sformatf("DAB case of %0d samples, expected a lead-in, the null symbol, the phase reference and %0d data symbols",
+                     case_length, DAB_CASE_DATA));
+    end
+    case_loop   = 1'b1;
+    case_frames = 1'b1;
     case_origin = adc_index + 1;
     case_on     = 1'b1;
     wait (adc_index > case_origin);
@@ -739,6 +786,8 @@ module richmond_tb;
 
   // Tone through the path at a transmit gain, checked for gain and image
   task automatic check_tone(input real gain, input real reference_ns, input string what);
+    real offset_low;
+    real offset_high;
     measure_tone(reference_ns);
     note($sformatf("%s: tone gain %0.4f, image %0.5f, delay %0.2f ns, offset %0.3f,%0.3f LSB",
                    what, tone_gain, tone_image, tone_delay_ns, tone_offset_i, tone_offset_q));
@@ -748,16 +797,29 @@ module richmond_tb;
       end
       return;
     end
-    if (tone_gain < gain * (1.0 - GAIN_TOLERANCE) || tone_gain > gain * (1.0 + GAIN_TOLERANCE)) begin
+    // The DAB channel filter shapes the passband, so its gain is held to the
+    // stated response alone. LEVEL_ROUNDING covers the rounding of a small
+    // tone at TX_GAIN 0x00F.
+    if (standard_dab) begin
+      if (tone_gain * tone_amplitude < gain * DAB_PASSBAND_LOW * tone_amplitude - LEVEL_ROUNDING ||
+          tone_gain * tone_amplitude > gain * tone_amplitude + LEVEL_ROUNDING) begin
+        fail($sformatf("%s: passband gain %0.4f, expected %0.4f to %0.4f", what, tone_gain,
+                       gain * DAB_PASSBAND_LOW, gain));
+      end
+    end else if (tone_gain < gain * (1.0 - GAIN_TOLERANCE) || tone_gain > gain * (1.0 + GAIN_TOLERANCE)) begin
       fail($sformatf("%s: passband gain %0.4f, expected %0.4f", what, tone_gain, gain));
     end
     if (tone_image > IMAGE_LIMIT) begin
       fail($sformatf("%s: image at the negative frequency is %0.4f of the tone, I and Q swapped or inverted", what, tone_image));
     end
-    if (tone_offset_i > OFFSET_LIMIT || tone_offset_i < -OFFSET_LIMIT ||
-        tone_offset_q > OFFSET_LIMIT || tone_offset_q < -OFFSET_LIMIT) begin
-      fail($sformatf("%s: DAC offset %0.3f,%0.3f LSB over whole tone periods, limit %0.2f LSB",
-                     what, tone_offset_i, tone_offset_q, OFFSET_LIMIT));
+    // Every DAB stage rounds half up, the channel filter ten times, so the
+    // DAB offset is held to the positive range that the specified path gives
+    offset_low  = standard_dab ? DAB_OFFSET_LOW : -OFFSET_LIMIT;
+    offset_high = standard_dab ? DAB_OFFSET_HIGH : OFFSET_LIMIT;
+    if (tone_offset_i > offset_high || tone_offset_i < offset_low ||
+        tone_offset_q > offset_high || tone_offset_q < offset_low) begin
+      fail($sformatf("%s: DAC offset %0.3f,%0.3f LSB over whole tone periods, expected %0.3f to %0.3f LSB",
+                     what, tone_offset_i, tone_offset_q, offset_low, offset_high));
     end
   endtask
 
@@ -1536,6 +1598,7 @@ module richmond_tb;
   bit          commit_held;
   int          commit_move;
   int          residual_model [$];
+  int          residual_transmitted [$];
 
   // The path is measured with DC removal off, because its rounding leaves a
   // one-LSB tail after an impulse. MODE then takes the case's value, which
@@ -1552,6 +1615,7 @@ module richmond_tb;
     cancel_word    = cancel;
     commits        = 0;
     residual_model.delete();
+    residual_transmitted.delete();
     residual_history.delete();
     commit_times.delete();
     tap_limit      = largest_step(cancel[11:8]);
@@ -1586,6 +1650,7 @@ module richmond_tb;
 
     tone_start(TONE_AMPLITUDE, TONE_STEP);
     check_tone(1.0, latency_figure_ns, "TX_GAIN 0x100");
+    reference_delay_ns = tone_delay_ns;
     write_register(TX_GAIN, 32'h1FF);
     #(SETTLE_NS);
     check_tone(1.0, latency_figure_ns, "TX_GAIN 0x1FF");
@@ -1598,11 +1663,53 @@ module richmond_tb;
     write_register(TX_GAIN, 32'h00F);
     #(SETTLE_NS);
     check_tone(15.0 / 256.0, latency_figure_ns, "TX_GAIN 0x00F");
+    if (!standard_dab) begin
+      check_gain_bits();
+    end
     write_register(TX_GAIN, 32'h0);
     #(SETTLE_NS);
     check_tone(0.0, latency_figure_ns, "TX_GAIN 0");
     tone_on = 1'b0;
     #(SETTLE_NS);
+  endtask
+
+  // Every bit of TX_GAIN alone, then unity with bit 8 and one more bit set.
+  // A single bit stuck at 1 doubles the smallest gains, and one stuck at 0
+  // mutes its own step.
+  localparam logic [8:0] ABOVE_UNITY [2] = '{9'h101, 9'h180};
+
+  task automatic check_gain_bits();
+    logic [8:0] setting;
+    for (int position = 0; position < 8; position++) begin
+      setting = 9'(1 << position);
+      write_register(TX_GAIN, 32'(setting));
+      #(SETTLE_NS);
+      check_gain_level(setting, latency_figure_ns);
+    end
+    foreach (ABOVE_UNITY[n]) begin
+      write_register(TX_GAIN, 32'(ABOVE_UNITY[n]));
+      #(SETTLE_NS);
+      check_gain_level(ABOVE_UNITY[n], latency_figure_ns);
+    end
+  endtask
+
+  // The tone's amplitude at the DAC pins against min(TX_GAIN, 256) / 256 of
+  // its ADC amplitude. The rounding of the gain, the interpolators and the
+  // DAC word moves a small tone by up to LEVEL_ROUNDING on top of the
+  // relative tolerance.
+  task automatic check_gain_level(input logic [8:0] setting, input real reference_ns);
+    real expected;
+    real measured;
+    real limit;
+    expected = tone_amplitude * ((setting > 9'd256) ? 256.0 : real'(setting)) / 256.0;
+    measure_tone(reference_ns);
+    measured = tone_gain * tone_amplitude;
+    limit    = GAIN_TOLERANCE * expected + LEVEL_ROUNDING;
+    note($sformatf("TX_GAIN 0x%03h: tone amplitude %0.3f LSB, expected %0.3f LSB", setting, measured, expected));
+    if (measured < expected - limit || measured > expected + limit) begin
+      fail($sformatf("TX_GAIN 0x%03h: tone amplitude %0.3f LSB at the DAC pins, expected %0.3f within %0.3f",
+                     setting, measured, expected, limit));
+    end
   endtask
 
   task automatic apply_case_mode(input logic [31:0] mode);
@@ -1727,7 +1834,6 @@ module richmond_tb;
   task automatic check_residual(input logic [31:0] residual, input realtime seen);
     real periods;
     real fraction;
-    real ratio;
     int  symbol;
     int  expected;
 
@@ -1742,11 +1848,20 @@ module richmond_tb;
       return;
     end
     expected = int'(residual_scale * residual_model[symbol % residual_model.size()]);
-    ratio    = real'(residual) / real'(expected);
-    note($sformatf("RESIDUAL_POWER of symbol %0d is %0.3f of the model's %0d", symbol, ratio, expected));
+    judge_residual(residual, symbol, expected, "the model's");
+    if (residual_transmitted.size() != 0) begin
+      expected = int'(residual_scale * residual_transmitted[symbol % residual_transmitted.size()]);
+      judge_residual(residual, symbol, expected, "the model's with the transmitted labels,");
+    end
+  endtask
+
+  task automatic judge_residual(input logic [31:0] residual, input int symbol, input int expected, input string model);
+    real ratio;
+    ratio = real'(residual) / real'(expected);
+    note($sformatf("RESIDUAL_POWER of symbol %0d is %0.3f of %s %0d", symbol, ratio, model, expected));
     if (ratio < RESIDUAL_LOW || ratio > RESIDUAL_HIGH) begin
-      fail_later($sformatf("RESIDUAL_POWER %0d of symbol %0d is %0.3f of the model's %0d, limits %0.2f to %0.2f",
-                           residual, symbol, ratio, expected, RESIDUAL_LOW, RESIDUAL_HIGH));
+      fail_later($sformatf("RESIDUAL_POWER %0d of symbol %0d is %0.3f of %s %0d, limits %0.2f to %0.2f",
+                           residual, symbol, ratio, model, expected, RESIDUAL_LOW, RESIDUAL_HIGH));
     end
   endtask
 
@@ -1932,6 +2047,13 @@ module richmond_tb;
   // DVB-T 2k 64-QAM rate 7/8 guard 1/8 with adaptation on, until the third
   // tap commit, so the engine runs both transforms and the decoder runs at
   // its slowest rate.
+  //
+  // Labels are not visible at the pins, but a wrong label leaves the whole
+  // distance to the sent point in its carrier's residual. Each RESIDUAL_POWER
+  // is therefore also held to the model's figure with the transmitted labels,
+  // which the transmitter's coder made while running on across symbols. A
+  // re-encoder that starts a symbol in the wrong state spoils the labels of
+  // its first coded bits and fails there.
   task automatic run_workload();
     real         mode;
     logic [31:0] events;
@@ -1944,6 +2066,7 @@ module richmond_tb;
     check_repeat_path(1'b1);
     apply_case_mode(32'(int'(mode)) | 32'h200);
     get_expected_list("model_residual_power", residual_model);
+    get_expected_list("model_residual_transmitted", residual_transmitted);
 
     write_register(TX_GAIN, GAIN_UNITY);
     case_start(1'b1);
@@ -2062,69 +2185,6 @@ module richmond_tb;
     end
     check_schedule("symbol_cycles", SYMBOL_CYCLES_LIMIT, LAST_SOFT_64QAM_R56);
     note($sformatf("%0d ADC samples clipped", clipped));
-    pass();
-  endtask
-
-  // ===========================================================================
-  // Run: dab
-  // ===========================================================================
-  // The case holds the last data symbol of the frame before, the null
-  // symbol, the phase reference and frame symbols 2 to 5, then the ADC sends
-  // zeros. Tracking starts at frame symbol 3, so the first symbol with a
-  // valid DQPSK reference is 4, and its update commits at the boundary that
-  // ends period 6. An earlier commit could only come from the null symbol,
-  // the phase reference or symbol 3.
-  localparam int DAB_SYMBOL_CYCLES = 132584;
-
-  real dab_lead_in;
-  real dab_null_samples;
-
-  function automatic realtime dab_symbol_end(input realtime origin, input int symbol);
-    real samples;
-    samples = dab_lead_in * case_symbol_ns / sample_period_ns() + dab_null_samples +
-              symbol * case_symbol_ns / sample_period_ns();
-    return origin + samples * sample_period_ns();
-  endfunction
-
-  task automatic run_dab();
-    real         mode;
-    logic [31:0] events;
-    logic [31:0] residual;
-    realtime     next_poll;
-
-    watchdog(14000.0);
-    load_expected("dab_mode1");
-    get_expected("mode_register", mode);
-    get_expected("lead_in_symbols", dab_lead_in);
-    get_expected("null_samples_adc", dab_null_samples);
-    setup_case("dab_mode1", 1'b1, 32'(int'(mode)) | 32'h200, 32'h00000203);
-    check_repeat_path(1'b1);
-    apply_case_mode(32'(int'(mode)) | 32'h200);
-    write_register(TX_GAIN, GAIN_UNITY);
-
-    case_start(1'b0);
-    wait_case_lock(6.0);
-
-    next_poll = lock_time;
-    while (commits < 1 && $realtime < dab_symbol_end(case_time, 6) + 500000.0) begin
-      next_poll += case_symbol_ns / 4.0;
-      #(next_poll - $realtime);
-      poll_symbol(1'b1, 1'b1, events);
-    end
-    if (commits < 1) begin
-      fail("no tap commit by the end of frame symbol 6");
-    end
-    note($sformatf("first tap commit %0.1f us after the end of frame symbol 6",
-                   (commit_times[0] - dab_symbol_end(case_time, 6)) / 1000.0));
-    if (commit_times[0] < dab_symbol_end(case_time, 6)) begin
-      fail($sformatf("tap commit %0.1f us before the boundary that ends frame symbol 6",
-                     (dab_symbol_end(case_time, 6) - commit_times[0]) / 1000.0));
-    end
-    read_register(RESIDUAL_POWER, residual);
-    if (residual != 0) begin
-      fail($sformatf("RESIDUAL_POWER is %0d in DAB", residual));
-    end
-    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES, 0);
     pass();
   endtask
 
@@ -2327,6 +2387,278 @@ module richmond_tb;
   endtask
 
   // ===========================================================================
+  // DAB reception
+  // ===========================================================================
+  // Both DAB runs play whole frames of the DAB case. Acquisition times the
+  // symbols on the null and the phase reference of the first frame and
+  // tracks from its symbol 3, so no symbol has a valid phase reference, and
+  // none counts or adapts, until the phase reference of the second frame.
+  //
+  // Each poll comes half a symbol period after a symbol end at the ADC pins.
+  // By then the residual pass of that period has ended (4,884 cycles), so the
+  // poll in the period that captures symbol k reads RESIDUAL_POWER of symbol
+  // k - 2 and sees the commit of symbol k - 3.
+  localparam int  DAB_SYMBOL_CYCLES    = 132584;
+  localparam real DAB_FEEDBACK_GAIN    = 0.45;
+  localparam int  DAB_FEEDBACK_BULK    = 5;
+  localparam int  DAB_FEEDBACK_TAP     = 3;
+  localparam real DAB_FEEDBACK_OFFSET  = 0.25;
+  localparam real DAB_CANCELLER_NS     = 244.140625;
+  localparam int  DAB_FIRST_COUNTED    = 2;
+  localparam int  DAB_LAST_SYMBOL      = 6;
+  localparam int  DAB_TAP_LEAD         = 256;
+  localparam real DAB_FALL             = 0.9;
+  localparam int  DAB_QUIET_LAST       = 7;
+
+  real dab_lead_in;
+  real dab_null_samples;
+  real dab_symbol_samples;
+
+  task automatic setup_dab(input logic [31:0] cancel, output logic [31:0] mode);
+    real value;
+    load_expected("dab_mode1");
+    get_expected("mode_register", value);
+    get_expected("lead_in_symbols", dab_lead_in);
+    get_expected("null_samples_adc", dab_null_samples);
+    get_expected("symbol_samples_adc", dab_symbol_samples);
+    mode = 32'(int'(value)) | 32'h200;
+    setup_case("dab_mode1", 1'b1, mode, cancel);
+  endtask
+
+  // End at the ADC pins of symbol k of a frame, the null symbol being 0
+  function automatic realtime dab_symbol_end(input int frame, input int symbol);
+    real samples;
+    samples = dab_lead_in * dab_symbol_samples
+            + frame * (dab_null_samples + DAB_FRAME_SYMBOLS * dab_symbol_samples)
+            + dab_null_samples + symbol * dab_symbol_samples;
+    return case_time + samples * sample_period_ns();
+  endfunction
+
+  // One poll in the period that captures a symbol. Returns the events seen
+  // and RESIDUAL_POWER.
+  task automatic poll_dab(input int frame, input int symbol, output logic [31:0] events, output logic [31:0] residual);
+    realtime poll_time;
+    poll_time = (symbol == 0) ? dab_symbol_end(frame, 0) - dab_null_samples * sample_period_ns() / 2.0
+                              : dab_symbol_end(frame, symbol) - case_symbol_ns / 2.0;
+    if (poll_time > $realtime) begin
+      #(poll_time - $realtime);
+    end
+    poll_symbol(1'b1, 1'b1, events);
+    if ((events & MUTED) != 0) begin
+      fail("MUTED while training the canceller");
+    end
+    read_register(RESIDUAL_POWER, residual);
+  endtask
+
+  // ===========================================================================
+  // Run: dab
+  // ===========================================================================
+  // The repeat path with zero taps as in the workload run, then the first
+  // frame after acquisition. RESIDUAL_POWER must read 0 and no update may
+  // commit through the passes of frame symbols 3 to DAB_QUIET_LAST - 2,
+  // because none of their carriers has a valid phase reference.
+  task automatic run_dab();
+    logic [31:0] mode;
+    logic [31:0] events;
+    logic [31:0] residual;
+    int          symbol;
+
+    watchdog(20000.0);
+    setup_dab(32'(DAB_FEEDBACK_BULK), mode);
+    check_repeat_path(1'b1);
+    apply_case_mode(mode);
+    write_register(TX_GAIN, GAIN_UNITY);
+
+    write_register(CTRL, ACQUIRE);
+    case_start_frames(dab_lead_in, dab_null_samples, dab_symbol_samples);
+    wait_case_lock(8.0);
+
+    symbol = 1;
+    while (dab_symbol_end(0, symbol) - case_symbol_ns / 2.0 < $realtime) begin
+      symbol++;
+    end
+    for (; symbol <= DAB_QUIET_LAST; symbol++) begin
+      poll_dab(0, symbol, events, residual);
+      note($sformatf("frame 1 symbol %0d: RESIDUAL_POWER %0d, %0d commits", symbol, residual, commits));
+      if ((events & TAP_COMMIT) != 0) begin
+        fail_later($sformatf("tap commit in the period of frame 1 symbol %0d, before any symbol counts", symbol));
+      end
+      if (residual != 0) begin
+        fail_later($sformatf("RESIDUAL_POWER %0d in frame 1 symbol %0d, before any symbol counts", residual, symbol));
+      end
+    end
+
+    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES, 0);
+    pass();
+  endtask
+
+  // ===========================================================================
+  // Run: dab_feedback
+  // ===========================================================================
+  // The bench closes a path from the DAC pins to the ADC pins at the largest
+  // gain that the canceller handles in DAB, 0.45 (Design Specification,
+  // section 2.3). The DAB taps sit on every second canceller sample, 488 ns
+  // apart, and the path puts the loop delay a quarter of that spacing past
+  // tap 3 at BULK_DELAY 5, off the tap grid. TX_GAIN rises from mute by 128
+  // per symbol after lock and MU is 0 throughout.
+  //
+  // In the second frame symbol 2 is the first to count. Its RESIDUAL_POWER
+  // holds the whole echo and is the reference. Symbol 6 is sent with the taps
+  // of the updates of symbols 2 and 3, and its RESIDUAL_POWER must lie 10%
+  // below the reference. After the commit of symbol 5, tap 3 must lead with a
+  // positive I part of at least 256 LSB and twice the magnitude of every tap
+  // beyond taps 2 to 4. The first symbol that counts comes 76 symbol periods
+  // after tracking starts, so the run takes about 100 s of CPU time.
+  task automatic run_dab_feedback();
+    logic [31:0] mode;
+    real         latency_ns;
+    real         loop_ns;
+    real         gap_ns;
+    real         donor_power;
+    real         output_power;
+    real         power;
+    real         lead_power;
+    int          gain;
+    int          tap;
+    int          tap_i;
+    int          frame;
+    int          symbol;
+    int          reference;
+    int          first_commit;
+    logic [31:0] events;
+    logic [31:0] residual;
+
+    watchdog(130000.0);
+    setup_dab(32'(DAB_FEEDBACK_BULK), mode);
+    check_repeat_path(1'b0);
+    apply_case_mode(mode);
+
+    // The re-arm after the mode change can move the repeat delay by whole
+    // conv_clk periods, so the tone's delay gives the latency again. The end
+    // of the tone looks like a null symbol to acquisition, which is therefore
+    // restarted just ahead of the case.
+    write_register(TX_GAIN, GAIN_UNITY);
+    tone_start(TONE_AMPLITUDE, TONE_STEP);
+    measure_tone(reference_delay_ns);
+    latency_ns = latency_figure_ns + tone_delay_ns - reference_delay_ns;
+    tone_on = 1'b0;
+    write_register(TX_GAIN, 32'h0);
+
+    // Tap k weights the sample 4 + 2 BULK_DELAY + 2k canceller samples back.
+    // The ADC sample formed at a change of adc_index goes out on the next DCO
+    // edge, so the newest DAC sample lies gap_ns ahead of that edge, and the
+    // path delay is gap_ns plus whole DAC samples.
+    loop_ns = (4.0 + 2.0 * DAB_FEEDBACK_BULK + 2.0 * (DAB_FEEDBACK_TAP + DAB_FEEDBACK_OFFSET)) * DAB_CANCELLER_NS;
+    @(adc_index);
+    gap_ns         = adc.edge_time(adc_index - 1) + sample_period_ns() - dac.time_at(dac_count - 1);
+    feedback_delay = int'((loop_ns - latency_ns - gap_ns) / sample_period_ns());
+    feedback_gain  = DAB_FEEDBACK_GAIN;
+    feedback_on    = 1'b1;
+    note($sformatf("repeat latency %0.2f ns after the mode change, feedback gain %0.2f, path delay %0d DAC samples and %0.2f ns, loop delay %0.1f ns",
+                   latency_ns, feedback_gain, feedback_delay, gap_ns,
+                   latency_ns + gap_ns + feedback_delay * sample_period_ns()));
+
+    donor_power = 0.0;
+    for (int n = case_length - DAB_CASE_DATA * int'(dab_symbol_samples); n < case_length; n++) begin
+      donor_power += real'(case_i[n]) ** 2 + real'(case_q[n]) ** 2;
+    end
+    donor_power /= DAB_CASE_DATA * dab_symbol_samples;
+
+    write_register(CTRL, ACQUIRE);
+    case_start_frames(dab_lead_in, dab_null_samples, dab_symbol_samples);
+    wait_case_lock(8.0);
+
+    // First frame, the null of the second and its first symbols. No symbol
+    // has a valid phase reference, so nothing commits or counts.
+    gain   = 0;
+    frame  = 0;
+    symbol = 1;
+    while (dab_symbol_end(0, symbol) - case_symbol_ns / 2.0 < $realtime) begin
+      symbol++;
+    end
+    reference    = 0;
+    first_commit = 0;
+    forever begin
+      poll_dab(frame, symbol, events, residual);
+      if (gain < 256) begin
+        gain += 128;
+        write_register(TX_GAIN, 32'(gain));
+      end
+      if ((events & TAP_COMMIT) != 0 && first_commit == 0) begin
+        first_commit = commits;
+        fail_later($sformatf("tap commit in the period of frame %0d symbol %0d, ahead of the commit of the second frame's symbol %0d",
+                             frame + 1, symbol, DAB_FIRST_COUNTED));
+      end
+      if (frame == 1 && symbol == DAB_FIRST_COUNTED + 2) begin
+        reference = residual;
+        break;
+      end
+      if (residual != 0) begin
+        fail_later($sformatf("RESIDUAL_POWER %0d in frame %0d symbol %0d, before any symbol counts",
+                             residual, frame + 1, symbol));
+      end
+      symbol = (symbol == DAB_FRAME_SYMBOLS) ? 0 : symbol + 1;
+      frame  = (symbol == 0) ? frame + 1 : frame;
+    end
+    note($sformatf("RESIDUAL_POWER %0d of the second frame's symbol %0d, with the taps at zero", reference, DAB_FIRST_COUNTED));
+    if (reference == 0) begin
+      fail_later($sformatf("RESIDUAL_POWER is 0 for the second frame's symbol %0d, whose carriers all count", DAB_FIRST_COUNTED));
+    end
+
+    // Updates at MU 0 up to the symbol judged
+    for (symbol = DAB_FIRST_COUNTED + 3; symbol <= DAB_LAST_SYMBOL + 2; symbol++) begin
+      poll_dab(1, symbol, events, residual);
+      note($sformatf("RESIDUAL_POWER %0d of the second frame's symbol %0d", residual, symbol - 2));
+      if ((events & TAP_COMMIT) == 0) begin
+        fail_later($sformatf("no tap commit of the second frame's symbol %0d", symbol - 3));
+      end else if (residual == 0) begin
+        fail_later($sformatf("RESIDUAL_POWER is 0 for the second frame's symbol %0d", symbol - 2));
+      end
+    end
+    if (reference != 0) begin
+      note($sformatf("RESIDUAL_POWER %0d of symbol %0d is %0.3f of the reference", residual, DAB_LAST_SYMBOL,
+                     real'(residual) / real'(reference)));
+    end
+    if (real'(residual) > DAB_FALL * real'(reference)) begin
+      fail_later($sformatf("RESIDUAL_POWER went from %0d with the taps at zero to %0d after %0d updates, expected a fall of 10%%",
+                           reference, residual, DAB_LAST_SYMBOL - DAB_FIRST_COUNTED - 2));
+    end
+
+    // Stable loop
+    output_power = 0.0;
+    for (longint m = dac_count - 4096; m < dac_count; m++) begin
+      output_power += real'(dac.i_at(m)) ** 2 + real'(dac.q_at(m)) ** 2;
+    end
+    output_power /= 4096.0;
+    note($sformatf("DAC level %0.2f dB against the donor, %0d ADC samples clipped",
+                   10.0 * $log10(output_power / donor_power), clipped));
+    if (output_power > 4.0 * donor_power) begin
+      fail_later($sformatf("DAC level %0.2f dB above the donor, the loop is not stable",
+                           10.0 * $log10(output_power / donor_power)));
+    end
+
+    // Tap at the loop delay leads
+    largest_tap(tap, tap_i);
+    note($sformatf("largest tap %0d with I %0d, tap %0d nearest the loop delay", tap, tap_i, DAB_FEEDBACK_TAP));
+    if (tap != DAB_FEEDBACK_TAP || tap_i < DAB_TAP_LEAD) begin
+      fail_later($sformatf("largest tap is %0d with I %0d, expected tap %0d with I of at least %0d",
+                           tap, tap_i, DAB_FEEDBACK_TAP, DAB_TAP_LEAD));
+    end
+    lead_power = real'(tap_last_i[DAB_FEEDBACK_TAP]) ** 2 + real'(tap_last_q[DAB_FEEDBACK_TAP]) ** 2;
+    for (int k = 0; k < TAP_MONITOR; k++) begin
+      power = real'(tap_last_i[k]) ** 2 + real'(tap_last_q[k]) ** 2;
+      if ((k < DAB_FEEDBACK_TAP - 1 || k > DAB_FEEDBACK_TAP + 1) && 4.0 * power > lead_power) begin
+        fail_later($sformatf("tap %0d (%0d,%0d) is more than half the size of tap %0d (%0d,%0d)",
+                             k, tap_last_i[k], tap_last_q[k], DAB_FEEDBACK_TAP,
+                             tap_last_i[DAB_FEEDBACK_TAP], tap_last_q[DAB_FEEDBACK_TAP]));
+      end
+    end
+
+    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES, 0);
+    pass();
+  endtask
+
+  // ===========================================================================
   // Run selection
   // ===========================================================================
   initial begin
@@ -2371,6 +2703,7 @@ module richmond_tb;
       "guard32":     run_guard32();
       "rate56":      run_rate56();
       "dab":         run_dab();
+      "dab_feedback": run_dab_feedback();
       "feedback":    run_feedback();
       "spi":         run_spi();
       "resets":      run_resets(standard_dab);

@@ -12,11 +12,14 @@ The adaptation unit trains the canceller from the residual of symbols that the
 sequencer selects. It works in two passes over the adapt buffer. The residual
 pass runs from the symbol boundary and replaces every bin of the stored
 spectrum C[k] by the product csgn(E[k]) conj(C[k]), where E[k] is the residual
-against the channel-weighted replica. In DVB-T the replica uses an estimate
-smoothed across frequency, because the pilot-interpolated estimate follows
-the feedback echo and leaves almost none of it in the residual (Reference
-Model, section 6.1). Equalisation keeps the interpolated estimate. The
-transform engine then turns the products into the correlation at every lag.
+against the channel-weighted replica. The replica uses an estimate smoothed
+across frequency, because an estimate that follows the feedback echo leaves
+almost none of it in the residual (Reference Model, section 6.1). In DVB-T
+this is the pilot grid smoothed over 17 points, while equalisation keeps the
+interpolated estimate. In DAB it is the channel C/Z that the demodulator
+keeps for every carrier, smoothed over 256 carriers and turned by the
+carrier's quarter turn (Design Specification, section 3.5). The transform
+engine then turns the products into the correlation at every lag.
 The lag pass reads the correlation at the lag of each tap, adds the
 correlation scaled by the step size to the tap, and writes the result into the
 idle bank. This is the sign-error LMS update, in which only the residual is
@@ -35,7 +38,9 @@ described in 9.6.4.
 
 The ports of ``adaptation`` are listed below. Every output is driven from a
 register or from register bits alone, except ``busy``, which is an OR of
-registers. The configuration inputs (``dab_mode`` to ``gain_exponent``) and
+registers, and the buffer write outputs, which in DAB select between the
+product register and the counter of the bins without a carrier. The
+configuration inputs (``dab_mode`` to ``gain_exponent``) and
 ``symbol_phase`` are registered when a pass starts and are held until it ends.
 buffer_read_data, tap_read_i and tap_read_q are registered on arrival, before
 any logic uses them.
@@ -80,8 +85,8 @@ residual_power           out   32     RESIDUAL_POWER
 9.6.3 Numeric formats
 ~~~~~~~~~~~~~~~~~~~~~
 
-The replica follows the demodulator's formats (Demodulator, section 3). A
-channel memory entry M holds 4H / 2^e, where H is the gain that takes a
+The DVB-T replica follows the demodulator's formats (Demodulator, section
+3). A channel memory entry M holds 4H / 2^e, where H is the gain that takes a
 unit-power point to C, so a data carrier is C = H x / sqrt(L) and a pilot is
 C = +-4H/3, with x the EN 300 744 integer coordinates (1, 3, 5, 7 with signs)
 and L = 2, 10 and 42 for QPSK, 16-QAM and 64-QAM. The smoothed estimate
@@ -100,7 +105,7 @@ is exactly three times the linear interpolation, the residual is formed as
 with pilots taking x = 4/3 sqrt(L) in integer units. The four fractional bits
 are needed at small e, where 64-QAM has T of about 30 LSB of C per unit of x.
 
-The formats inside the unit are listed below.
+The formats inside the unit are listed below for DVB-T.
 
 ========================== ============================================= ========
 Quantity                   Format                                        Bits
@@ -108,7 +113,7 @@ Quantity                   Format                                        Bits
 Channel entry M            4H >> e, two's complement                     10 + 10
 Rotation value W           Table magnitude and sign                      8 + 8
 Derotated entry D          (M W) >> 5                                    13 + 13
-Running sum S              24 + sum of 17 derotated entries              17 + 17
+Running sum S              24 + sum of 17 derotated entries              20 + 20
 Rotation operand           S >> 5, clipped                               11 + 11
 Smoothed estimate T        (2 (S >> 5) conj(W)) >> (7 + G - e)           20 + 20
 H3, interpolated           2 T(g) + T(g+1), exact for 0, 1/3, 2/3        22 + 22
@@ -137,22 +142,40 @@ product are written as 0 in I, Q and label. The scale of the product sets the
 scale of the correlation and therefore of the tap step (section 9.6.6).
 
 RESIDUAL_POWER holds the sum over the counted carriers of p_i^2 + p_i + p_q^2 +
-p_q, shifted right by 4, where p is the power input of each part. The counted
-carriers are the 1,688 pilots and data carriers of DVB-T. The power input is
-3 abs(E) / 32 in LSB of C for every constellation and gain exponent, so the
-mean of abs(E)^2 over the counted carriers is 1.079 times RESIDUAL_POWER, in
-LSB^2 of C. The input saturates at abs(E) of about 2,720 LSB. In DAB the
-residual magnitude is not available to the unit and RESIDUAL_POWER is 0 after
-every pass.
+p_q, shifted right by 4, where p is the power input of each part. A negative
+part enters as its bit inverse, one LSB below its magnitude, before the shift
+by 9. The counted carriers are the 1,688 pilots and data carriers of DVB-T,
+and in DAB the carriers whose label bit 2 is set (all 1,536 carriers of a
+data symbol with a valid phase reference). The power input is 3 abs(E) / 32
+in LSB of C for every constellation and gain exponent in both standards, so
+the mean of abs(E)^2 over the counted carriers is 1.079 times RESIDUAL_POWER,
+in LSB^2 of C. The input saturates at abs(E) of about 2,720 LSB.
+
+The DAB residual E' = 48 C - 3 T j^q, its formats and the smoothed estimate T
+are those of the Design Specification, section 3.5. The unit forms them on
+the same datapath as in DVB-T, with the following differences.
+
+* The rotation table is the fourth quarter-wave table, 64 sqrt(2) cos(2 pi o
+  / 256). The configuration register takes the unused constellation code 3
+  while a DAB pass runs, which selects it.
+* A derotated entry is the complex product shifted right by 6. The running
+  sum starts at 128, so the register holds U + 128, and the rotation back
+  takes M from the register itself.
+* The scale 2^(e-3) of the rotation back is a right shift of the doubled
+  product by 4 - e (e below 4) in the usual stage, and a left shift by e - 4
+  (e above 4) with the 20-bit saturation as T is loaded.
+* The residual stage takes 3T as the interpolation of weight 0 and X = j^q,
+  which lies on one axis, from label bits 1 and 0, so E' uses the DVB-T
+  compressor tree unchanged.
 
 9.6.4 Residual pass
 ~~~~~~~~~~~~~~~~~~~
 
-The pass counts the carrier k from 0 to 2,047, one per cycle, and reads bin
-(k + 1,196) mod 2,048 at address bitrev11 of that bin. In DVB-T this visits the
-1,705 carriers in order and then the 343 unused bins. In DAB the same order is
-used, because every decision comes from the label. Carrier k = 3g + r uses the
-smoothed estimates T(g) and T(g+1) of 9.6.5 with the weights given by r.
+In DVB-T the pass counts the carrier k from 0 to 2,047, one per cycle, and
+reads bin (k + 1,196) mod 2,048 at address bitrev11 of that bin. This visits
+the 1,705 carriers in order and then the 343 unused bins. Carrier k = 3g + r
+uses the smoothed estimates T(g) and T(g+1) of 9.6.5 with the weights given
+by r. The DAB order is given at the end of this section.
 
 The carrier types come from ``carrier_map`` with the latched symbol phase. The
 pilot PRBS (x^11 + x^2 + 1, all ones at carrier 0) is stepped once per carrier
@@ -167,9 +190,9 @@ Bin                             Product written                      Counted
 DVB-T data carrier              csgn(E) conj(3C) / 8                 Yes
 DVB-T pilot                     Same, with the pilot value of x      Yes
 DVB-T TPS carrier, unused bin   0                                    No
-DAB, label bit 2 set            (s_i + j s_q) conj(3C) / 8 with the  No
-                                signs from label bits 0 and 1
-DAB, label bit 2 clear          0                                    No
+DAB, label bit 2 set            csgn(E') conj(3C) / 8                Yes
+DAB carrier, label bit 2 clear  0                                    No
+DAB, bin without a carrier      0                                    No
 =============================== ==================================== ==========
 
 The carrier count starts 27 cycles after residual_start, so that each word
@@ -177,7 +200,28 @@ reaches the residual stage from its arrival register when the first two
 smoothed estimates are ready. Each word is written back 8 cycles after its
 read, so no cycle reads and writes one address. If residual_start is high in
 cycle 0, the last product is presented in cycle 2,084 and residual_done and
-the new RESIDUAL_POWER appear in cycle 2,089, in both standards.
+the new RESIDUAL_POWER appear in cycle 2,089.
+
+In DAB the pass reads carrier c from 0 to 1,535 in frequency order, one every
+three cycles, at bin c + 1,280 below the centre and c - 767 above it, and
+writes its product back eight cycles after the read. The 512 bins without a
+carrier (bin 0 and bins 769 to 1,279) are written with 0 in the cycles
+without a product, so that the inverse transform sees no spectrum there. The
+DAB pass is given below in cycles, with residual_start high in cycle 0.
+
+==================================================  ===============
+Step                                                Cycles
+==================================================  ===============
+Window warm-up, entries 0 to 255                    5 to 260
+Block n (0 to 1,535), rotation back of T(n)         264 + 3n
+Buffer read of carrier n                            266 + 3n
+Product of carrier n presented                      274 + 3n
+Bins without a carrier cleared                      2 to 633
+residual_done and the new RESIDUAL_POWER            4,884
+==================================================  ===============
+
+The pass ends inside the 4,916 cycles that the schedule allows it beside the
+forward transform (Design Specification, section 3.5).
 
 9.6.5 Smoothed estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,6 +264,27 @@ cycles after the operation. A rotation back reads the sum one cycle after its
 operation. The operation three cycles before a rotation back is always the
 previous rotation back, which adds nothing, so each rotation back sees
 exactly the entries of its window.
+
+The DAB estimate smooths the channel memory entries S over a window of 256
+carriers, clamped at the band edges (Design Specification, section 3.5). The
+sum runs over the entries in frequency order with the same multiplier. The
+warm-up adds entries 0 to 255, one a cycle, after four cycles in which its
+first reads lead, and one idle cycle follows. Block n then takes three
+cycles: slot 0 adds entry n + 128 and slot 1 removes entry n - 128, both only
+for n from 128 to 1,407, and slot 2 rotates back T(n). A rotation back sees
+the operations up to four cycles before it, which are those of the previous
+block, so the entries of block n make the window of carrier n + 1. The idle
+cycle keeps the last warm-up entry four cycles ahead of the first rotation
+back, so every rotation back can take the sum register itself.
+
+The ramp angle of entry or carrier c is bits 10 to 3 of 63c + 772 modulo
+2,048, or of 63c + 835 from carrier 768 on, which equals ((63k + 4) >> 3) mod
+256 of the specification. The word of each entry is read four cycles ahead
+of its operation, as in DVB-T. The warm-up reads each of words 0 to 85 once,
+and each sliding block reads the word of its entering and of its leaving
+entry, 2,646 reads in all. The specification's count of one read for every
+three entries of each stream would need a second word register, so the unit
+reads the word again instead, which costs only memory power.
 
 Every tap lag must lie beyond the delays that the smoothing passes, or that
 tap sees little of its echo and drifts. In DVB-T the first tap lag is
@@ -328,11 +393,18 @@ asynchronously.
 9.6.10 Limitations
 ~~~~~~~~~~~~~~~~~~
 
-* The DAB residual is formed against the previous symbol by the demodulator,
-  and a static echo is the same in both symbols, so the DAB residual keeps
-  little of it and the canceller does not converge there (Reference Model,
-  sections 5 and 6.1). Smoothing needs an absolute reference, which needs the
-  phase-reference table of EN 300 401 on chip, and the design has none.
+* A DAB residual is formed only for the carriers whose label bit 2 is set,
+  so no symbol adapts from acquisition until the next phase reference has
+  been processed (Demodulator, section 10). A DQPSK decision error leaves its
+  carrier's residual wrong until the next phase reference (Design
+  Specification, section 3.5).
+* Every DAB tap lag must lie beyond the delays that the 256-carrier window
+  passes, or that tap sees little of its echo and drifts (Design
+  Specification, section 3.5).
+* The DAB estimate is also rotated by the nominal ramp. Its window spans 256
+  carriers, so a timing error of a fraction of a sample, which the capture
+  chain's own delay can leave, already turns the entries across the window
+  and raises the residual floor.
 * At guard 1/4 the ramp turns 0.59 rad per grid point, and the linear
   interpolation between rotated estimates loses up to 4% of their magnitude.
   A unit test of 64-QAM at 30 dB SNR gives a residual floor of -27.1 dB at

@@ -10,8 +10,8 @@ into the capture buffer, finds the symbol timing and the frequency error with
 the guard-interval correlator, rotates the three symbol buffers and schedules
 the transforms, the residual pass and the lag reads. After each forward
 transform it updates the pilot-grid channel estimates and then runs either the
-DVB-T data pass, which feeds soft bits to the regenerator, or the DAB DQPSK
-pass, which writes residual labels itself.
+DVB-T data pass, which feeds soft bits to the regenerator, or the DAB carrier
+pass, which writes the carriers' quarter turns as labels itself.
 
 The submodules are listed below.
 
@@ -28,7 +28,8 @@ Module                         Contents
 ``demod_position``             Coded-bit to carrier and label-bit order
 ``demod_equalizer``            Interpolation, gain scaling, carrier products
 ``demod_soft_demapper``        Max-log soft bits weighted by the channel power
-``demod_dqpsk``                DQPSK slicer and residual signs
+``demod_dqpsk``                Quarter-turn slicer, phase reference table and
+                               entry turn
 ``carrier_map``                Carrier types (shared with the adaptation unit)
 =============================  ==================================================
 
@@ -102,10 +103,11 @@ Acquisition label              Label bits [1:0] and [3:2], sign-sign product of
 Carrier level                  max(\|I\|, \|Q\|) + min(\|I\|, \|Q\|) / 2
 Gain exponent e                0 to 7, set by the phase search once per lock
 DVB-T channel memory entry     4H >> e = 3 (1 - 2 w_k) C >> e, saturated to 10 bits
-DAB channel memory entry       C >> e of the previous symbol, saturated to 10 bits
+DAB channel memory entry       C (-j)^q >> e, the carrier's channel turned by
+                               the symbol's parity, saturated to 10 bits
 Entry packing                  I [19:10], Q [9:0]; entry n in bits 20n+19 to 20n
-Equalizer operands             round(3C / 2^(e+2)) and round(3H' / 16) (DVB-T) or
-                               round(3P / 4) (DAB), saturated to -127..+127
+Equalizer operands             floor(x + 1/2) of x = 3C / 2^(e+2) and of 3H' / 16
+                               (DVB-T) or 3S / 4 (DAB), saturated to -127..+127
 frequency_error                angle(sum r[n] r*[n-2048]) / 2 pi, times 2^15
 =============================  ================================================
 
@@ -128,10 +130,14 @@ address n mod 2048 (the sample 2,048 earlier), is written back there with its
 sign-sign product in the label field, and the address then advances. Address
 (n - G) mod 2048 is read as well, to remove the product that leaves the window.
 The window sum P of length G gives the metric \|Re P\| + \|Im P\|, whose peak
-marks the last sample of a symbol. After 2,048 samples of fill (with zero
-labels) and G samples of warm-up, the DVB-T search takes the peak of two
-windows of 2,048 + G samples and accepts them when the positions agree within
-one sample and both metrics reach G/2.
+marks the last sample of a symbol. The peak of a search window is the first
+sample at which the metric reaches its largest value in that window. The
+metric is registered, so the compare at each sample sees the sum of the sample
+before, and the recorded peak position is that of the sample after the
+maximum. After 2,048 samples of fill (with zero labels) and G samples of
+warm-up, the DVB-T search takes the peak of two windows of 2,048 + G samples
+and accepts them when the positions agree within one sample and both metrics
+reach G/2. Of two positions one sample apart the later is used.
 
 DAB searches for the null symbol first. A 256-sample block whose sum of
 \|I\| + \|Q\| falls below 1/8 of the larger of the two blocks before it starts
@@ -141,12 +147,43 @@ straddles the start of the null can hold too little signal for the 1/8 test
 against the first null block, because at 30 dB SNR a null block still holds
 about 1/28 of a signal block, so the block before it is compared as well.
 
-Capture then waits for the next peak position less G/8 samples and starts
-tracking with the following sample. The transform window therefore begins G/8
-samples inside the guard, so that echoes later than the main path do not pull
-the next symbol into the transform. The advance appears as a linear phase
-across the carriers, which the channel estimate absorbs. The first tracked DAB
+Capture then waits for the next recorded peak position less G/8 + 1 samples
+in DVB-T, or less G/8 samples in DAB, and starts tracking with the following
+sample. The transform window therefore begins G/8 samples inside the guard
+that the peak marks, so that echoes later than the main path do not pull the
+next symbol into the transform. The advance appears as a linear phase across
+the carriers, which the channel estimate absorbs. The first tracked DAB
 symbol is symbol 3 of the frame.
+
+The top of the sign metric is flat over several samples, because the
+decimation filters spread the edges of each symbol and sign products near
+them still agree by chance. The first maximum of one window is therefore
+early by about one sample on average, and by up to several samples on some
+symbols, while it is seldom more than two samples late. DVB-T counters this
+with the later of its two peaks. DAB has a single window and takes the sample
+after its first maximum as the symbol's last sample, which removes the mean
+error but not the spread. The error of the window start against the start
+exactly G/8 inside the guard is given below. It was found by running the
+search on the reference model's capture of each case at the four decimation
+phases, from every symbol of the case, with the exact start taken from the
+phase slope of the transform against the sent carriers. A positive error is
+a late window.
+
+==============================  ==========  ==========  ====================
+Case                            Mean        RMS         Range
+                                (samples)   (samples)   (samples)
+==============================  ==========  ==========  ====================
+DVB-T 64-QAM 7/8, guard 1/8     +0.39       0.56        -0.86 to +1.63
+DVB-T 64-QAM 5/6, guard 1/8     -0.23       0.66        -2.07 to +0.57
+DVB-T QPSK 1/2, guard 1/32      -0.27       0.92        -2.11 to +0.72
+DAB Mode I, data symbols        +0.08       2.14        -15.01 to +3.71
+==============================  ==========  ==========  ====================
+
+The capture samples lie at an unknown fraction of a sample from the
+transmitted ones, so even an exact search leaves the window up to half a
+sample from G/8 inside the guard. The DAB residual floor depends on the
+window start to a fraction of a sample (Design Specification, section 3.5),
+closer than the acquisition can place it.
 
 4.2 Tracking
 ------------
@@ -222,7 +259,7 @@ Boundary, demodulate symbol valid              fft_start, forward, target 0
                                                (not for the DAB null symbol)
 Boundary, adapt_symbol_valid                   residual_start; channel memory lent
 Forward done and residual_done seen            Phase search (not locked), else pilot pass
-                                               (DVB-T) or DQPSK pass (DAB)
+                                               (DVB-T) or carrier pass (DAB)
 Pilot pass done, even symbol, grid filled      Data pass (soft bits to the regenerator)
 Forward done, residual done,                   fft_start, inverse, target 1
 adapt_symbol_valid
@@ -232,7 +269,7 @@ Inverse done                                   lag_start
 symbol_boundary is asserted after the last capture write of the symbol has
 landed. adapt_symbol_valid is set at a boundary when the symbol that moves
 into the adapt buffer was labelled (DVB-T: the regenerator reported regen_done;
-DAB: the DQPSK pass ran with a valid reference on a frame symbol 2 or later),
+DAB: the carrier pass ran on a data symbol with a valid phase reference),
 locked is high and adapt_enable is set.
 
 The steps of the busiest DVB-T period at 64-QAM rate 7/8 are listed below in
@@ -249,7 +286,7 @@ regen_done                     22,910
 
 The period that carries the inverse transform ends with adapt_done at 22,792
 cycles, when the residual pass takes 2,100 cycles. At QPSK rate 1/2 the last
-soft value leaves at 15,257 cycles. In DAB the DQPSK pass takes 3,083 cycles
+soft value leaves at 15,257 cycles. In DAB the carrier pass takes 3,083 cycles
 after the forward transform.
 
 5.2 DVB-T data pass on even symbols only
@@ -280,7 +317,7 @@ lock.
 ------------------------------
 
 A counter starts at 1 in the boundary cycle. Each fft_done, residual_done,
-adapt_done, regen_done, DQPSK completion and final pilot pass records the
+adapt_done, regen_done, DAB carrier pass completion and final pilot pass records the
 counter. When no step is open, symbol_cycles_last takes the last recorded value
 and symbol_cycles_max keeps the largest since reset. A step still open at the
 next boundary sets both to 65,535. The busiest period (section 5.1) ends at
@@ -362,32 +399,67 @@ Buffer and channel reads cannot be stalled, so a read is issued only when the
 read to the FIFO is eleven cycles (three of read latency, the request and data
 registers at the unit boundary, four equalizer stages and two soft demapper
 stages), and one more entry covers the cycle in which the head is taken, so
-the pass can issue every cycle. Every channel memory access of the pass,
-DAB write-backs included, is delayed by two cycles to stay aligned with the
-buffer data, so reads and writes keep their order. The FIFO head moves into an
+the pass can issue every cycle. Every channel memory read of the pass is
+delayed by two cycles to stay aligned with the buffer data. The DAB
+write-backs of section 8 are not delayed, because each one follows the read of
+its word by at least nine cycles. The FIFO head moves into an
 output register whenever that register is empty or its word is taken, and the
 soft and label outputs come from it. The register is not counted in the
 credit. At most one coded bit is
 issued per cycle. The regenerator stalls the pass through soft_ready, and at
 64-QAM rate 7/8 the 9,072 coded bits take 10,222 cycles.
 
-8. DAB DQPSK Pass
-=================
+8. DAB Carrier Pass
+===================
 
 The pass walks the 1,536 carriers in index order c (k = c - 768 below the
 centre, c - 767 above), three to a channel-memory word. Each carrier is issued
-twice, and the same two multipliers give Re D and then Im D of D = C conj(P),
-where P is the previous symbol's carrier. In each group of three the word of
-the previous symbol is read once, with the first request. The channel read
-data register loads only in the cycle after a read, so the word stays in place
-for all six requests. Each new entry (C >> e saturated to 10 bits) is written
-alone with a bit mask, in the next cycle without a read. D is sliced to (+-1 +-j)/sqrt(2), and E = C - P (+-1 +-j)/sqrt(2)
-(with 181/256 for 1/sqrt(2)) is formed on the scaled operands. The label write
-sets bit 0 to the sign of Re E, bit 1 to the sign of Im E and bit 2 to 1 when
-the carrier contributes (frame symbol 2 or later, with a valid reference).
-Labels leave the FIFO in carrier order, so their address comes from a counter.
-The phase-reference symbol is stored as the reference with bit 2 cleared, and
+twice, and the same two multipliers give Re D and then Im D of D = a conj(b),
+where b comes from the stored entry S of the carrier. In each group of three
+the word is read once, with the first request. The channel read data register
+loads only in the cycle after a read, so the word stays in place for all six
+requests.
+
+The quarter turn q, the entry written back, the label and the frame parity f
+follow the Design Specification, section 3.5. On the phase reference symbol
+q comes from the table of section 3.5.1: a counter of 32-carrier runs selects
+the row i and offset n, and h[i][c mod 16] is added to n modulo 4. On a data
+symbol q is the quadrant of D, from the signs of Re D and Im D, plus f. The
+entry written back is sat10(C >> e) turned by (-j)^q, a swap and negation of
+its two parts. Labels leave the FIFO in carrier order, so their address comes
+from a counter. The phase reference symbol is written with bit 2 cleared, and
 the null symbol is not processed.
+
+The stages of one carrier are listed below in cycles after its first request
+(t). The value V = sat10(C >> e) is formed from the buffer word at the
+equalizer input and passes through four registers, so that it meets the
+imaginary part of D. The slicer in ``demod_dqpsk`` counts the carriers it
+receives. Bits 10 to 5 of the count give the run s and bits 3 to 0 the column
+of h, and the table is logic. The slicer registers the label, the turned entry
+and its position in the word, and holds the entry until the next carrier.
+
+=====  =====================================================================
+Cycle  Action
+=====  =====================================================================
+t      Real request, buffer read and, for the first carrier of a group,
+       the channel read
+t+1    Imaginary request
+t+5    Buffer word at the equalizer input, V formed
+t+9    Re D at the equalizer output, its sign registered
+t+10   Im D, quarter turn q and the turned entry
+t+11   Label pushed into the FIFO, entry write presented at the channel port
+t+12   Entry write, when a group's read held the port at t+11
+=====  =====================================================================
+
+The entry write goes to the port as soon as the slicer has registered it. A
+group's channel read, two cycles behind its first request, takes the port
+first, and the write then follows in the next cycle. The next entry arrives
+two cycles after the last at the earliest, so one held entry is enough.
+
+The unit keeps two flip-flops for DAB: f, cleared by the phase reference's
+pass and toggled at the end of every data symbol's pass, and the reference
+valid flag, set by the phase reference's pass. A data symbol's label sets bit
+2 on every carrier while the flag is set.
 
 9. Arbitration
 ==============
@@ -402,9 +474,11 @@ demodulator                            between residual_start and residual_done 
                                        adaptation unit is the only user. If the
                                        forward transform ends first, the pass waits.
 Channel memory, DAB read and write     Reads only at the first request of a group.
-                                       A pending entry write takes the next cycle
-                                       without a read, at most one cycle late
-                                       (assertion entry_not_lost).
+                                       An entry write that meets a read takes the
+                                       next cycle, at most one cycle late
+                                       (assertion entry_not_lost), and lands at
+                                       least nine cycles after the read of its
+                                       word.
 Channel memory, pilot writes           A pilot with two writes holds the walk one
                                        cycle, so writes never overlap.
 Demodulate buffer read port            Phase search, pilot pass and carrier pass
@@ -426,6 +500,14 @@ memory keeps its contents, and the first four pilot passes after lock refill
 it before any data pass. acquire and timing_lost have the same effect on the
 lock state and tags without clearing frequency_error or the measurements.
 
+In DAB, rst_n, the datapath reset, acquire and timing_lost clear the phase
+reference flag and f. Until the next phase reference symbol has been
+processed, the carrier pass runs and writes entries, but no label sets bit 2,
+so no symbol adapts. After acquisition this lasts until the phase reference
+of the frame after the one on which reception locked. A change of standard is
+made only under the datapath reset, so DVB-T grid contents are never read as
+DAB entries.
+
 11. Implemented Clauses
 =======================
 
@@ -435,8 +517,9 @@ demultiplexer, 4.3.4.2 symbol interleaver of the 2k mode for even symbols,
 4.3.5 mapping, 4.5 reference signals (PRBS x^11 + x^2 + 1, scattered pilots at
 k mod 12 = 3 (l mod 4), continual pilot positions of the 2k mode), 4.6 TPS
 carrier positions. TPS is not decoded and hierarchical modes are not supported.
-EN 300 401: 14.5 (pi/4-DQPSK), the Mode I frame of a null symbol and 76
-symbols of 2,552 samples.
+EN 300 401: 14.3.2 (phase reference symbol, tables of h and of mode I), 14.5
+(pi/4-DQPSK), the Mode I frame of a null symbol and 76 symbols of 2,552
+samples.
 
 12. Limitations
 ===============
@@ -458,6 +541,9 @@ The limitations below are known and are not corrected in the unit.
   a factor of two after lock moves the operands out of their range until
   acquire or timing_lost.
 * frequency_error spreads from symbol to symbol by the amounts in section 4.2.
-* The DVB-T channel memory holds 4H >> e and the DAB memory C >> e. A reader of
-  the channel memory (the residual pass) must use the same scale, and the
-  buffer's C must be shifted by the same e to be compared with it.
+* The DVB-T channel memory holds 4H >> e and the DAB memory C (-j)^q >> e. A
+  reader of the channel memory (the residual pass) must use the same scale and
+  the same e.
+* A DAB decision error leaves its carrier's rebuilt phase a quarter turn off
+  until the next phase reference, so that carrier gives a wrong residual sign
+  for the rest of the frame (Design Specification, section 3.5).

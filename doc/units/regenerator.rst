@@ -81,11 +81,17 @@ carries in_last.
 
 The decoded bits are encoded again with X = u + u(-1) + u(-2) + u(-3) + u(-6)
 and Y = u + u(-2) + u(-3) + u(-5) + u(-6), and the bits kept by the pattern are
-emitted X first. The encoder starts every symbol from the zero state and
-clears after out_last, because the last bits of the previous symbol are not
-decoded (odd symbols are skipped, see the demodulator section). Labels of the
-first six steps of a symbol can therefore differ from the transmitted bits
-when the transmitter's state was not zero.
+emitted X first. The encoder state uses the decoder's convention, with bit 5
+holding u(-1) and bit 0 holding u(-6).
+
+The transmitter's code runs on across symbols, but the last bits of the
+previous symbol are not decoded (odd symbols are skipped, see the demodulator
+section). The decoder therefore marks the first decoded bit of each symbol
+(out_first) and gives with it the state from which the decoded path enters
+the symbol's first trellis step (out_state). The encoder codes that bit from
+out_state in place of its own state register and runs on from there, so the
+state is never cleared between symbols. The coded bits of the first six steps
+are then right wherever the decoded path is right.
 
 5. Label Writes
 ===============
@@ -144,13 +150,16 @@ coded-bit register, the position generator, the label write and skid
 registers and the completion flags. The
 regenerator then accepts soft values at once (soft_ready is high) and makes no
 label write until a symbol's first soft value has started the position
-generator.
+generator. The decoder's path metrics leave reset two clock edges after the
+rest of the unit (Viterbi Decoder, Reset).
 
 9. Limitations
 ==============
 
 The decoder starts each symbol from the path metrics of the previous labelled
 symbol, two periods earlier, so labels of about the first 96 coded bits can be
-wrong. The traceback at the symbol end is truncated from the best state, so
+wrong. The start state that the encoder takes from the decoded path can be
+wrong for the same reason, and it then spoils labels of the first six trellis
+steps. The traceback at the symbol end is truncated from the best state, so
 labels of about the last 48 coded bits can be wrong as well. Inside these ends
 the labels of a clean symbol match the transmitted bits.

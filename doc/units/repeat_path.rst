@@ -24,15 +24,17 @@ Stage  Module                     Clock               DVB-T                    D
 1      ``adc_port``               adc_dco             36.571 to 18.286 MS/s    8.192 to 4.096 MS/s
 2      ``sample_fifo`` (input)    adc_dco, core_clk   18.286 MS/s              4.096 MS/s
 3      ``halfband_decimator``     core_clk            18.286 to 9.142857 MS/s  Capture only, 4.096 to 2.048 MS/s
-4      ``canceller``              core_clk            9.142857 MS/s            4.096 MS/s
+4      ``canceller``              core_clk            9.142857 MS/s            4.096 MS/s, channel filter
 5      ``halfband_interpolator``  core_clk            9.142857 to 18.286 MS/s  Bypassed
 6      ``sample_fifo`` (output)   core_clk, conv_clk  18.286 MS/s              4.096 MS/s
 7      ``dac_port``               conv_clk            18.286 to 36.571 MS/s    4.096 to 8.192 MS/s
 =====  =========================  ==================  =======================  =================================
 
-In DVB-T the capture buffer takes ``cancel``. In DAB the 27-tap decimator
-takes ``cancel`` and feeds only the capture buffer, and the output FIFO takes
-``tx`` directly.
+In DVB-T the capture buffer takes ``cancel``. In DAB the canceller filters
+the cancelled samples with the channel filter (section 6.6) before the
+transmit gain, and ``cancel`` carries the unfiltered cancelled sample. The
+27-tap decimator takes ``cancel`` and feeds only the capture
+buffer, and the output FIFO takes ``tx`` directly.
 
 2 Numeric Format
 ================
@@ -285,7 +287,8 @@ Port                              Dir  Width  Description
 ``in_i``, ``in_q``                in   14     Input sample
 ``cancel_valid``                  out  1      One cancelled sample, 1 cycle after the take
 ``cancel_i``, ``cancel_q``        out  14     Cancelled sample, before the gain
-``tx_valid``                      out  1      One transmitted sample, 1 cycle after cancel
+``tx_valid``                      out  1      One transmitted sample, 1 cycle after cancel,
+                                                  3 cycles in DAB
 ``tx_i``, ``tx_q``                out  14     Transmitted sample
 ``tap_commit``                    in   1      Pulse, copies the idle bank to the active bank
 ``tap_read_index``                in   5      Active bank read address
@@ -316,6 +319,18 @@ For input sample ``n`` the canceller computes
 in each of I and Q. ``tx`` never exceeds ``cancel``, so it needs no
 saturation. ``tx`` is pushed into the history, so the estimate follows what
 was transmitted.
+
+In DAB the gain applies to the channel filter's output instead, while
+``cancel`` stays unfiltered:
+
+.. code-block:: text
+
+   cancel[n] = sat14(in[n] - e[n])
+   y[n]      = channel filter of cancel, section 6.6
+   tx[n]     = (y[n] g + 128) >> 8
+
+``cancel_valid`` comes in the same cycle as in DVB-T, and tx_valid at most
+two cycles later.
 
 6.3 Estimate
 ------------
@@ -364,6 +379,12 @@ Samples are therefore taken at most once per 9 cycles. A sample that arrives
 earlier waits in a pending register, and at most one may wait, which holds
 for bursts of two from the input FIFO.
 
+In DAB the sweep continues with slots 8 to 15, which form the channel
+filter's older products (section 6.6), so samples are taken at most once per
+17 cycles against 25.98 cycles at the DAB rate. After a burst of two the
+pending register is empty again by the third sample, and the fourth is taken
+without a wait.
+
 Each multiply-accumulate unit has the register stages below.
 
 =========  ==================================================================
@@ -383,7 +404,7 @@ The estimate of the sweep is ready 12 cycles after the take, 6 cycles before
 the earliest take of the sample two later.
 
 The latency from ``in_valid`` to ``cancel_valid`` is 2 cycles, and to
-``tx_valid`` 3 cycles, when no sample is pending.
+``tx_valid`` 3 cycles in DVB-T and 5 cycles in DAB, when no sample is pending.
 
 6.5 Tap Banks
 -------------
@@ -391,7 +412,7 @@ The latency from ``in_valid`` to ``cancel_valid`` is 2 cycles, and to
 The canceller holds two banks of ``TAPS`` taps. The filter and the read ports
 use the active bank. ``tap_write_*`` writes the idle bank. A ``tap_commit``
 pulse copies the whole idle bank into the active bank in the first cycle,
-after the pulse, in which no sweep is reading, at most 8 cycles later, so
+after the pulse, in which no sweep is reading taps, at most 8 cycles later, so
 every estimate uses taps of one bank. The idle bank keeps its contents, so an
 update that writes only some taps starts from the committed ones.
 
@@ -409,6 +430,90 @@ Index at or above ``TAPS``            Reads return 0, writes are ignored
 ====================================  ==========================================
 
 After reset both banks hold zero.
+
+6.6 DAB Channel Filter
+----------------------
+
+In DAB a 9-tap low-pass at 4.096 MS/s sits between the cancel
+subtraction and the transmit gain. It keeps the loop gain outside the
+ensemble below one, where the taps' response repeats every 2.048 MHz and
+does not match the feedback path. Its coefficients, its arithmetic and the
+feedback path gain it is sized for are given in the Design Specification,
+section 2.3. Each output is the sum of nine products, each rounded to a
+quarter of the output LSB as the multiply-accumulate unit rounds a product
+with a tap of 64 c[i]:
+
+.. code-block:: text
+
+   y[n] = sat14((sum over i = 0..8 of ((c[i] x[n-i] + 32) >> 6) + 2) >> 2)
+
+The eight products of older samples can be formed in the idle slots after a
+sweep, because a DAB sample period holds 25.98 cycles and a sweep 9, so only
+c[0] x[n] and the rounding lie between the cancel subtraction and the gain.
+The unit keeps the eight older samples x[n-1] to x[n-8], and the datapath
+reset clears them. In DVB-T the filter is bypassed, and a change of
+``dab_mode`` happens only under the datapath reset.
+
+Because the nine products and the sum all round half up, a 256 kHz tone of
+1,024 LSB leaves a positive mean offset of 0.031 to 0.469 LSB at the DAC pins
+over whole periods, depending on its phase, at TX_GAIN 0x00F, 0x0F0 and
+0x100.
+
+The filter is the module ``channel_filter`` inside the canceller. The older
+products of sample n+1 are formed by the first multiply-accumulate unit in
+slots 8 to 15 of the sweep of sample n, with the tap 64 c[i] in I and zero in
+Q, so the unit's own rounding gives t[i]. Slot 8 weights x[n] by c[1], read
+from the cancel register. In slots 9 to 15 the unit reads the oldest entry
+of the sample line, which rotates by one entry per slot, so slot 8 + k
+weights x[n+k-8] by c[9-k] and the line is back in order when the sweep
+ends. The sum P of the older products stays in the unit's accumulator until
+the first product of the next sweep reaches it, three cycles after that
+sweep's take, which covers the sum step. Of the eight older samples, x[n-8]
+is kept only as its share of P, so the sample line holds seven. P never
+exceeds 39,304 in size, so its lower 18 bits are used.
+
+The newest product and the rounding take two register stages. With the
+final rounding folded into the product step,
+
+.. code-block:: text
+
+   r[n]  = (81 x[n] + 160) >> 6
+   y[n]  = sat14((r[n] + P) >> 2)
+
+which equals the filter of the Design Specification, section 2.3. The
+steps are listed below in cycles after the take cycle of sample n, in which
+the cancel register takes x[n] and the sample line takes x[n-1] from it.
+
+=====  ====================================================  ===========================
+Cycle  DAB                                                   DVB-T
+=====  ====================================================  ===========================
+1      ``cancel_valid`` with x[n]. Product step: 81 x[n]     ``cancel_valid`` with x[n].
+       as three shifted copies, r[n] into the output         Gain into ``tx``
+       register
+2      Sum step: y[n] into the output register               ``tx_valid``
+3      Gain into ``tx``
+4      ``tx_valid``
+9-16   Older products of sample n+1
+=====  ====================================================  ===========================
+
+The filter's registers are listed below. The output register holds r[n] and
+then y[n], because each is read only in the cycle after its load. In every
+other cycle it takes the cancelled sample, which in DVB-T the gain reads in
+the cycle after the take, so the gain multiply has a single operand register.
+
+=================================  ===========  ================================
+Register                           Bits         Contents
+=================================  ===========  ================================
+Sample line ``older_q[0..6]``      7 x 28       x[n-1] to x[n-7] after the take
+Output ``result_i_q``,             2 x 15       r[n], then y[n]. Otherwise the
+``result_q_q``                                  cancelled sample
+First unit's accumulator           2 x 22       P between sweeps, shared with
+                                                the estimate
+=================================  ===========  ================================
+
+The datapath reset clears the sample line, the output register and the
+accumulator, so the outputs after it are the partial sums of the
+specification. A FIFO re-arm clears none of them.
 
 7 Coefficients
 ==============
@@ -531,6 +636,10 @@ Output FIFO, 2 samples held       129           640
 7-tap interpolator, launch        116           519
 Total, against 3,000              2,132         1,953
 ================================  ============  ============
+
+These figures were measured before the DAB channel filter was added. With
+the filter the chip testbench measured 2,199 ns in DAB from the impulse peak
+and 2,163 ns from the phase of a 256 kHz tone, against 1,955 ns without it.
 
 After each soft reset alone in mid-traffic the total came back within one
 conv_clk period (14 ns) in DVB-T and to the same value in DAB. After an

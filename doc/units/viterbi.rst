@@ -48,7 +48,8 @@ Port          Dir.   Bits  Description
 ============= ====== ===== =====================================================
 clk           in     1     Regenerator's gated core clock
 rst_n         in     1     Asynchronous reset, active low, released synchronously
-scan_en       in     1     Disables both macros while high
+scan_en       in     1     Disables both macros and bypasses the path metric
+                           reset synchroniser while high
 in_valid      in     1     A soft pair is offered
 in_ready      out    1     The decoder accepts the pair
 in_soft0      in     4     Signed soft value of the G1 bit
@@ -58,11 +59,15 @@ out_valid     out    1     A decoded bit is offered
 out_ready     in     1     The consumer takes the bit
 out_bit       out    1     Decoded bit
 out_last      out    1     Marks the symbol's last decoded bit
+out_first     out    1     Marks the symbol's first decoded bit
+out_state     out    6     State ahead of the symbol's first step, valid with
+                           ``out_first``
 busy          out    1     The decoder has work that needs the clock
 ============= ====== ===== =====================================================
 
 ``in_ready`` does not depend on ``in_valid``. Once ``out_valid`` is high,
-``out_bit`` and ``out_last`` hold until the bit is taken.
+``out_bit``, ``out_last``, ``out_first`` and ``out_state`` hold until the bit
+is taken.
 
 9.5.3 Soft Input
 ~~~~~~~~~~~~~~~~
@@ -165,6 +170,13 @@ lowest state number wins a tie.
 The split into passes depends only on step numbers, never on stalls, so the
 decoded bits are a fixed function of the soft input.
 
+The first pass after reset or after a symbol's last end pass ends at the
+symbol's first step. When its bottom word has landed, the trace register
+holds the state from which the decoded path enters that step. This state is
+kept as ``out_state`` and goes out with the symbol's first bit, which carries
+``out_first``, because the re-encoder needs it to code the symbol's first six
+steps.
+
 Bits leave a pass from its highest step down. They are gathered into chunks of
 64 steps, counted from o, and two stash registers hold a pass's upper chunks
 until its bottom chunk has left, so that the output runs in step order.
@@ -218,6 +230,14 @@ before the reset are never output. The macros keep their contents, but no
 word is read before it has been written again. ``out_valid`` is low during
 reset, and ``in_ready`` is low during reset and the first cycle after it.
 
+The path metrics take rst_n through a ``reset_sync`` inside
+``viterbi_acs_array``, so that their recovery paths start at a register in
+the array's fence instead of at the chip's datapath synchroniser. They leave
+reset on the second clock edge after rst_n is released. The first step
+reaches the array no earlier than the third edge, so no step is lost, and the
+metrics hold 0 until then as before. While scan_en is high the synchroniser
+is bypassed and the path metrics follow rst_n directly.
+
 9.5.9 Implementation
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -227,7 +247,8 @@ The submodules are listed below.
 Module                     Contents
 ========================== ====================================================
 ``viterbi_branch_metric``  Four branch metrics from one soft pair
-``viterbi_acs_array``      64 path metric registers and their compare and select
+``viterbi_acs_array``      64 path metric registers, their compare and select,
+                           and the path metric reset synchroniser
 ``viterbi_best_state``     Serial search for the smallest path metric
 ``viterbi_traceback``      Step pointers, macro schedule, traceback and chunks
 ``viterbi_reorder``        Stash registers and the output shifter
