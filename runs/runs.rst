@@ -59,6 +59,14 @@ C12   P9                 Clock tree    -0.730    not read  0.087    --        --
 G13   C12                Global route  0.016     not read  0.053    0         --    see S3     --         2026-12-25-floorplan
 R4    G13                Detailed      --        --        --       0         0     see S3     --         2026-12-25-floorplan
 E7    R4                 ECO           -2.131    -41.5     0.037    0         0     see S3     --         2026-12-25-floorplan
+E8    E7                 ECO           -1.082    not read  --       0         --    see S3     --         2026-12-25-closure-flow
+P10   a22fedd            Placement     -0.010    not read  --       --        --    see S3     1.24       2026-12-25-closure-flow
+C13   P10                Clock tree    --        --        --       --        --    see S3     --         2026-12-25-closure-flow
+S4    d02c822            Synthesis     --        --        --       --        --    see S3     1.24       2026-12-25-closure-flow
+C14   S4                 Clock tree    --        --        --       --        --    see S3     --         2026-12-25-closure-flow
+G14   C14                Global route  -0.353    not read  --       0         --    see S3     --         2026-12-25-closure-flow
+R14   G14                Detailed      --        --        --       0         0     see S3     --         2026-12-25-closure-flow
+S5    77719c9            Synthesis     --        --        --       --        --    92,487     --         2026-12-25-closure-flow
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -75,7 +83,12 @@ sign-off (for E1, 606 of them minimum-area markers on the open clock nets).
 Their area column is sign-off's placed cell area. E3's hold column is the
 functional mode's; in shift mode the ADC lanes miss by 0.057 ns at the fast
 corner. E7 is read by sign-off run SO4 in the same way; its cell count is
-given in the record. R3 and E6 were not read by sign-off.
+given in the record. R3 and E6 were not read by sign-off. E8 is read with the
+flow's extraction at typical capacitance, before calibration, and was not
+signed off. C13 split the ACS array over three gate copies and was not routed.
+S5 ran on the working tree of rtl-freeze-3 before its last edit, which removed
+unused equalizer outputs only. The timing-driven placements P10a, P10a' and
+P10t aborted and have no row.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
