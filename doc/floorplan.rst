@@ -20,19 +20,19 @@ sites (0.48 um) and of rows (3.78 um). A_cells leaves out the buffers that
 synthesis inserts and the floorplan removes, and A_scan is the growth of
 every flip-flop into its scan twin, which the floorplan step performs.
 
-The figures of the latest synthesis are given below. They are written to
+The figures of the synthesis of run 12 (tag rtl-freeze-3) are given below. They are written to
 ``build/flow/outline.mk`` by ``flow/floorplan.py outline`` before every
 floorplan run.
 
 =================================== ===============
 Quantity                            Value
 =================================== ===============
-Cells without 7,393 buffers         1.2480 mm2
-Scan twins of 9,724 flip-flops      0.1411 mm2
+Cells without 7,326 buffers         1.2670 mm2
+Scan twins of 10,935 flip-flops     0.1587 mm2
 Nine SRAM macros                    1.9215 mm2
-Core side                           2,509.92 um
-Starting utilization                52.55 %
-Die side                            3,221 um
+Core side                           2,540.16 um
+Starting utilization                51.88 %
+Die side                            3,251 um
 =================================== ===============
 
 The ring around the core is 355 um wide on each side: 70 um of seal-ring
@@ -42,7 +42,7 @@ side is rounded up to a whole micron so that every gap in the pad rows takes
 whole fillers.
 
 The outline is fixed at RTL freeze. From then on the side is given to the
-floorplan step as ``make floorplan CORE_SIDE=2509.92``, and the utilization
+floorplan step as ``make floorplan CORE_SIDE=2540.16``, and the utilization
 is held to 52% within 1.5 points by the floorplan check (section 10).
 
 2 Regions
@@ -126,7 +126,7 @@ before each detailed placement.
 4 Pad Ring
 ==========
 
-Each side has one row of pads between the corner cells, 2,581 um long at the
+Each side has one row of pads between the corner cells, 2,611 um long at the
 current die. Signal pads abut one another. Every gap next to a supply pad
 gets an equal share of the spare row length in whole microns, because some
 supply pads break the kit's rules where they abut another pad. I/O fillers
@@ -419,7 +419,7 @@ dac_d[11:0]         dac_dci     -3.0         3.0          Output, both edges
 spi_mosi, spi_cs_n  spi_sck     0.0          35.0         Input, from the falling edge
 spi_miso            spi_sck     0.0          35.0         Output, to the rising edge
 scan_in[7:0]        core_clk    0.0          0.0          Input, idle in func
-All inputs, shift   scan_clk    0.0          10.0         Input
+All inputs, shift   scan_clk    5.0          10.0         Input
 All outputs, shift  scan_clk    0.0          10.0         Output
 =================== =========== ============ ============ ===================================
 

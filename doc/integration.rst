@@ -1,77 +1,563 @@
 .. ============================================================================
-.. integration.rst    Notes for board and system integration
+.. integration.rst    Notes for chip integration and board design
 .. ============================================================================
 
 ==================================
 richmond-ocr Integration Notes
 ==================================
 
-1 Start-Up
+1 Design
+========
+
+richmond-ocr is the baseband of a DVB-T 2k and DAB+ Mode I gap-filler. It sits
+between a dual 12-bit ADC and a dual 12-bit DAC, repeats the received signal
+after cancelling the repeater's own feedback, and is configured by a host over
+SPI. The chip is one flat level, ``richmond_chip``, on IHP SG13G2 with a pad
+ring, nine SRAM macros and an 8-tap canceller, and runs its core at 106.4 MHz.
+Registers and the behaviour at the pins are specified in the Interface
+Specification. These notes give what a board and its host must provide.
+
+2 Pinout
+========
+
+2.1 Pad Ring
+------------
+
+The die is a square of 3,251 um with a core of 2,540.16 um. The ring around
+the core is 355 um wide on each side, made of a 70 um seal-ring offset, the
+70 um bond pads, the 180 um deep I/O cells and a 35 um core ring. Every I/O
+cell is 80 um wide, and each side's pad row between the corner cells
+(sg13g2_Corner) is 2,611 um long. Signal pads abut one another. The spare
+length of a row is shared equally among the gaps next to supply pads, which
+take I/O fillers. The bond pads sit outside the I/O cells, and each signal
+port's pin in the abstract view (section 11) is its bond pad.
+
+The pads of each side are listed below in order, from south to north on the
+west and east sides and from west to east on the north and south sides.
+
+====== ====== ========================================== ======================== =====
+Side   Order  Pads                                       Cell                     Dir
+====== ====== ========================================== ======================== =====
+West   1-8    VSS, VDD, IOVSS, IOVDD, twice              Supply pads              --
+West   9-14   adc_d[0] to adc_d[5]                       sg13g2_IOPadIn           in
+West   15     adc_dco                                    sg13g2_IOPadIn           in
+West   16-21  adc_d[6] to adc_d[11], the last at the     sg13g2_IOPadIn           in
+              north-west corner
+East   1-8    VSS, VDD, IOVSS, IOVDD, twice              Supply pads              --
+East   9-14   dac_d[0] to dac_d[5]                       sg13g2_IOPadOut16mA      out
+East   15     dac_dci                                    sg13g2_IOPadOut16mA      out
+East   16     conv_clk                                   sg13g2_IOPadIn           in
+East   17-22  dac_d[6] to dac_d[11], the last at the     sg13g2_IOPadOut16mA      out
+              north-east corner
+North  1-4    VSS, VDD, IOVSS, IOVDD                     Supply pads              --
+North  5      rst_n                                      sg13g2_IOPadIn           in
+North  6      spi_cs_n                                   sg13g2_IOPadIn           in
+North  7      spi_sck                                    sg13g2_IOPadIn           in
+North  8      spi_mosi                                   sg13g2_IOPadIn           in
+North  9      spi_miso                                   sg13g2_IOPadTriOut16mA   out
+North  10     irq_n                                      sg13g2_IOPadOut16mA      out
+North  11     afc_out                                    sg13g2_IOPadOut16mA      out
+North  12-15  VSS, VDD, IOVSS, IOVDD                     Supply pads              --
+North  16     core_clk, at the north-east corner         sg13g2_IOPadIn           in
+South  1-4    VSS, VDD, IOVSS, IOVDD                     Supply pads              --
+South  5      test_mode                                  sg13g2_IOPadIn           in
+South  6      scan_en                                    sg13g2_IOPadIn           in
+South  7-14   scan_in[0] to scan_in[7]                   sg13g2_IOPadIn           in
+South  15-22  scan_out[0] to scan_out[7]                 sg13g2_IOPadOut16mA      out
+South  23-26  VSS, VDD, IOVSS, IOVDD                     Supply pads              --
+====== ====== ========================================== ======================== =====
+
+The ring holds 85 pads, 53 of them signal pads. The pad cells are the kit's
+own, so input levels, drive strength and ESD protection are those of the
+kit's I/O library at IOVDD.
+
+2.2 Port Functions
+------------------
+
+The function of each port is given below.
+
+============== ====== ===========================================================
+Port           Dir    Function
+============== ====== ===========================================================
+adc_d[11:0]    in     ADC data, 12-bit two's complement, I around the rising and
+                      Q around the falling edge of adc_dco
+adc_dco        in     ADC data clock, forwarded by the ADC
+dac_d[11:0]    out    DAC data, 12-bit two's complement, one word per conv_clk
+                      cycle, I and Q interleaved
+dac_dci        out    DAC data clock, I word centred on its rising edge and Q
+                      word on its falling edge
+conv_clk       in     Converter clock from the RF synthesizer
+spi_sck        in     SPI clock, mode 0
+spi_cs_n       in     SPI chip select, active low
+spi_mosi       in     SPI data into the chip
+spi_miso       out    SPI data from the chip, high impedance while spi_cs_n is high
+irq_n          out    Interrupt, active low
+afc_out        out    First-order sigma-delta of the frequency error, for the
+                      synthesizer's tuning input
+core_clk       in     Core clock
+rst_n          in     Chip reset, active low, asynchronous
+test_mode      in     Test mode, tied low on the board
+scan_en        in     Scan enable, tied low on the board
+scan_in[7:0]   in     Scan chain inputs, tied low on the board
+scan_out[7:0]  out    Scan chain outputs, left open on the board
+============== ====== ===========================================================
+
+While the DAC port is in reset, dac_d is 0 and dac_dci is low. While its FIFO
+re-arms, it sends zero words with dac_dci running.
+
+3 Supplies
 ==========
 
-The chip comes out of rst_n with the core datapath, the ADC port and the DAC
-port held in their soft resets and the transmit gain at mute. The host brings
-it up in the order below. Each step is one SPI frame unless noted.
+3.1 Rails
+---------
 
-==== ===================================================================== =========================
-Step Action                                                                Register
-==== ===================================================================== =========================
-1    Hold rst_n low for at least 1 us with core_clk, adc_dco and conv_clk  rst_n
+The supplies are listed below. Every side carries two pads of each kind.
+VDD and VSS reach the core from their pads through a core ring on TopMetal1
+and TopMetal2.
+
+======== ======== ===================== ======= ==========================================
+Rail     Voltage  Pad cell              Pads    Feeds
+======== ======== ===================== ======= ==========================================
+VDD      1.2 V    sg13g2_IOPadVdd       8       Core logic, SRAMs, core side of the pads
+VSS      0 V      sg13g2_IOPadVss       8       Core ground
+IOVDD    3.3 V    sg13g2_IOPadIOVdd     8       I/O drivers and receivers
+IOVSS    0 V      sg13g2_IOPadIOVss     8       I/O ground
+======== ======== ===================== ======= ==========================================
+
+3.2 Corners
+-----------
+
+Timing is signed off at the three corners below, setup and hold at each.
+Power and static IR drop are taken at the typical corner. The SRAMs' fast
+view is the kit's, at -55 C.
+
+================== ============ ============ ============
+Corner             VDD          IOVDD        Temperature
+================== ============ ============ ============
+slow_1p08V_125C    1.08 V       3.0 V        125 C
+typ_1p20V_25C      1.20 V       3.3 V        25 C
+fast_1p32V_m40C    1.32 V       3.6 V        -40 C
+================== ============ ============ ============
+
+The power at the sustained workload and the static drop of the grid are given
+in section 10.3. The drop is computed for VDD and VSS, fed only at their pads,
+and the pads' own current is left out of it.
+
+4 Clocks
+========
+
+The clocks are listed below. All are asynchronous to each other. adc_dco and
+conv_clk come from one source, so they are locked in frequency, but their
+phase is unknown. The functional constraints run at the DVB-T rates, which are
+the faster ones, and take every clock at a 50% duty cycle.
+
+========== ========== ============ ============ ============ =========== ==================================
+Clock      Pin        DVB-T        DAB          Period in    Setup       Relation
+                                                constraints  uncertainty
+========== ========== ============ ============ ============ =========== ==================================
+core_clk   core_clk   106.4 MHz    106.4 MHz    9.4 ns       0.28 ns     Free-running
+adc_dco    adc_dco    36.571 MHz   8.192 MHz    27.34375 ns  0.6 ns      Four times the OFDM sample rate
+conv_clk   conv_clk   73.143 MHz   16.384 MHz   13.671875 ns 0.4 ns      Twice adc_dco, same source
+dac_dci    dac_dci    36.571 MHz   8.192 MHz    27.34375 ns  0.6 ns      conv_clk divided by two from its
+                                                                         falling edge, forwarded
+spi_sck    spi_sck    up to 10 MHz up to 10 MHz 100 ns       2.0 ns      Runs only during frames, idle low
+scan_clk   core_clk   --           --           50 ns        0.28 ns     Shift mode only, up to 20 MHz
+========== ========== ============ ============ ============ =========== ==================================
+
+The hold uncertainty is 0.05 ns on every clock. adc_dco and conv_clk may stop
+and restart. A stop makes the converter FIFOs re-arm, and the chip mutes the
+transmitter as section 6.3 describes.
+
+5 Port Timing
+=============
+
+5.1 Board Loads
+---------------
+
+Every port has a pad, so its timing counts at the pin, from the clock at its
+own pin. The loads and drivers below hold in both modes.
+
+============================================== ===============================================
+Ports                                          Board load or driver
+============================================== ===============================================
+dac_d[11:0], dac_dci, irq_n, afc_out,          10 pF
+scan_out[7:0]
+spi_miso                                       9 pF, because the tri-state pad is
+                                               characterised to 10 pF at its pin, its own
+                                               0.25 pF included
+Every input                                    Modelled as driven by the kit's sg13g2_buf_4
+============================================== ===============================================
+
+5.2 Functional Mode
+-------------------
+
+The timing at the pins in the functional mode is given below. test_mode and
+scan_en must be held low. Delays count from the reference edge at the pins.
+
+================ ====== ====================== =========== =========== =========================================
+Ports            Dir    Reference              Min (ns)    Max (ns)    Requirement at the pins
+================ ====== ====================== =========== =========== =========================================
+adc_d[11:0]      in     adc_dco, both edges,   3.5         10.171875   Data valid from 4.0 ns before to 4.0 ns
+                        from the opposite edge                         after each DCO edge, board skew
+                                                                       included. The delays time 3.5 ns on
+                                                                       each side, which leaves every lane
+                                                                       0.5 ns of margin
+dac_d[11:0]      out    dac_dci, both edges    -3.0        3.0         Data valid from 3.0 ns before to 3.0 ns
+                                                                       after each DCI edge, into 10 pF
+spi_mosi,        in     spi_sck, falling edge  0.0         35.0        Stable 15 ns before the rising edge
+spi_cs_n                                                               at 10 MHz
+spi_miso         out    spi_sck, rising edge   0.0         35.0        Launched on the falling edge and valid
+                                                                       at the pin within 15 ns of it, into
+                                                                       9 pF
+irq_n, afc_out,  out    None                   --          9.4         Asynchronous, within one core_clk period
+scan_out[7:0]                                                          of their register's clock edge
+rst_n            in     None                   --          9.4         Asynchronous, released through reset
+                                                                       synchronisers
+scan_in[7:0]     in     core_clk               0.0         0.0         Not used in this mode
+================ ====== ====================== =========== =========== =========================================
+
+The MISO pad is enabled by spi_cs_n directly, and the host samples MISO from
+the seventeenth rising edge of a frame on, so the path from spi_cs_n to
+spi_miso is given eight spi_sck periods.
+
+5.3 Shift Mode
+--------------
+
+In shift mode test_mode is high and the tester drives scan_clk on the core_clk
+pin. The timing at the pins is given below. The reference is the rising edge
+of scan_clk at the core_clk pin.
+
+===================================== ====== =========== =========== ==================================
+Ports                                 Dir    Min (ns)    Max (ns)    Requirement at the pins
+===================================== ====== =========== =========== ==================================
+adc_d[11:0], adc_dco, conv_clk,       in     5.0         10.0        Forced 5 to 10 ns after the edge
+spi_sck, spi_cs_n, spi_mosi, rst_n,
+scan_en, scan_in[7:0]
+Every output                          out    0.0         10.0        Valid 10 ns before the next edge,
+                                                                     into the loads of section 5.1
+===================================== ====== =========== =========== ==================================
+
+The 5 ns before an input changes cover the scan clock's insertion, so no input
+carries a delay for test.
+
+6 Resets and Start-Up
+=====================
+
+6.1 Resets
+----------
+
+Every reset is asserted asynchronously and released synchronously to the
+clock of the logic it holds, and no port accepts a transfer while the logic
+behind it is in reset. The resets, their minimum lengths and what they clear
+are listed below.
+
+================ ========== ========================================================
+Reset            Minimum    Clears
+================ ========== ========================================================
+rst_n low        1 us       Every domain, all registers to their reset values
+CTRL.CORE_RESET  1 us       Core datapath, both FIFOs re-arm, TX_GAIN held at 0,
+                            the registers keep their values
+CTRL.ADC_RESET   1 us       ADC port and input FIFO, which re-arms on release
+CTRL.DAC_RESET   1 us       DAC port and output FIFO, which re-arms on release,
+                            dac_d at 0 and dac_dci low
+spi_cs_n high    100 ns     SPI bit counter and shift register
+================ ========== ========================================================
+
+The minimum of 1 us covers the slowest clock in use (adc_dco at 8.192 MHz in
+DAB) and the synchronisers that clear the FIFO pointers on the far side, so
+core_clk, adc_dco and conv_clk must run while a reset is held. At 10 MHz two
+writes to CTRL in consecutive frames lie at least 4 us apart, which meets the
+minimum. spi_cs_n must be high and spi_sck idle when rst_n rises, and the
+first frame may start 100 ns after it. A frame that runs while rst_n is low is
+ignored.
+
+6.2 Start-Up
+------------
+
+rst_n leaves the core datapath, the ADC port and the DAC port in their soft
+resets (CTRL reads 0x00000007) with the transmitter muted, and the first read
+of EVENTS returns 0x00000020 (MUTED). The host brings the chip up in the
+order below, one SPI frame for each step unless noted.
+
+==== ========================================================================= ====================
+Step Action                                                                    Register
+==== ========================================================================= ====================
+1    Hold rst_n low for 1 us or more with core_clk, adc_dco and conv_clk       rst_n
      running, then release it
-2    Read ID and expect 0x524F4301                                         ID
-3    Set the standard, guard interval, constellation, code rate, DC        MODE
+2    Read ID and expect 0x524F4301                                             ID
+3    Set the standard, guard interval, constellation, code rate, DC            MODE
      removal and ADAPT_ENABLE
-4    Set the bulk delay (at least 19 in DVB-T) and the tap step            CANCEL
-5    Release the three soft resets                                         CTRL = 0
-6    Wait for LOCK, by polling STATUS or by irq_n with LOCK enabled        EVENTS, IRQ_ENABLE
-7    Raise TX_GAIN in steps while RESIDUAL_POWER falls, up to 256          TX_GAIN
-==== ===================================================================== =========================
+4    Set BULK_DELAY (section 8.1) and the step MU                              CANCEL
+5    Release the three soft resets, which sets IN_REARM and OUT_REARM          CTRL = 0
+6    Wait for LOCK, by polling STATUS or on irq_n with LOCK enabled            STATUS, EVENTS
+7    Raise TX_GAIN in steps while RESIDUAL_POWER falls, up to 256              TX_GAIN
+==== ========================================================================= ====================
 
 MODE and CANCEL.BULK_DELAY take writes only while all three soft resets are
-held, so a change of standard or transmission mode repeats steps 3 to 7 with
-CTRL first set back to 0x7. The taps adapt only while the receiver is locked.
+held. A change of standard or transmission mode therefore sets CTRL to 0x7
+and repeats steps 3 to 7. The taps adapt only while the receiver is locked and
+ADAPT_ENABLE is set. In DAB the residual is formed against the carrier phase
+rebuilt from the phase reference symbol, so the taps first move once a phase
+reference has been processed after lock, up to 77 symbol periods (96 ms)
+later.
 
-2 Restarts and Interrupts
-=========================
+6.3 Restarts and Interrupts
+---------------------------
 
 A stop of adc_dco or conv_clk, a soft reset, a FIFO underflow or an overflow
-makes the converter FIFOs re-arm. The chip then clears TX_GAIN to mute and sets
-EVENTS.MUTED, because the loop delay may have moved by up to one output sample
-period (Interface Specification, section 5.1) and the trained taps may no longer
-cancel the feedback. The host should enable MUTED, IN_REARM and OUT_REARM in
-IRQ_ENABLE, read EVENTS on irq_n, and repeat step 7 of the start-up. LOCK and
-UNLOCK report the symbol timing; after UNLOCK the host may write CTRL.ACQUIRE
-to restart acquisition at once.
+makes the converter FIFOs re-arm. The repeat latency then returns within 4
+conv_clk periods (54.7 ns in DVB-T, 244 ns in DAB), and the canceller's lags
+return exactly. Because the loop delay may have moved by a conv_clk period
+against the trained taps, the chip clears TX_GAIN to mute and sets
+EVENTS.MUTED on every re-arm and while CTRL.CORE_RESET is held. The host
+should enable MUTED, IN_REARM and OUT_REARM in IRQ_ENABLE, read EVENTS when
+irq_n falls, and repeat step 7. LOCK and UNLOCK report the symbol timing, and
+after UNLOCK the host may write CTRL.ACQUIRE to restart acquisition at once.
 
-3 Loop Gain
+7 SPI
+=====
+
+The SPI slave works in mode 0, most significant bit first. The chip samples
+MOSI on the rising edge of spi_sck and launches MISO on the falling edge. A
+frame starts when spi_cs_n falls, and its first byte is the command, with bit
+7 set for a read and the register address in bits 6 to 0. The two frames are
+given below.
+
+====== ============================================================ ========
+Frame  Content after the command byte                               Clocks
+====== ============================================================ ========
+Write  32 data bits                                                 40
+Read   8 turnaround clocks, then 32 data bits from the chip          48
+====== ============================================================ ========
+
+A write takes effect on the 40th rising edge, and a write frame cut short
+before it has no effect. A read is performed once the eighth rising edge has
+delivered the command byte, and a read-to-clear register is cleared then,
+even if the frame is cut short later. MISO is driven low during the
+turnaround, carries the first data bit from the falling edge after the 16th
+rising edge, and is released when spi_cs_n rises. Frames may follow each other
+with spi_cs_n high for the minimum of 100 ns.
+
+8 Feedback Path and Latency
+===========================
+
+8.1 Feedback Path Gain
+----------------------
+
+The feedback path gain is counted from the DAC pins to the ADC pins at
+TX_GAIN 256, through the transmit chain, the antenna isolation and the receive
+chain. The repeat path has unity gain from ADC code to DAC code at DC, so a
+path gain of 1.0 closes the loop at unity before the canceller acts.
+
+In band, the loop gain before the taps have adapted is the path gain times
+TX_GAIN / 256. The host therefore starts muted and raises TX_GAIN while
+RESIDUAL_POWER falls. Outside the band the taps do not follow the feedback
+path, because their response repeats at the tap rate (2.048 MHz in DAB). In DAB
+the 9-tap channel filter between the cancel subtraction and the transmit gain
+keeps the loop gain there at or below 0.50 up to the largest path gain below,
+a margin of 6 dB, for every loop delay in the tap window (Design
+Specification, section 2.3). The loop gain outside the ensemble reaches one
+at a path gain of 0.90. In DVB-T the 27-tap halfband stages also lie in the
+loop. The limits for each standard are given below.
+
+======== ================================ ====================================== ==========================
+Standard Largest feedback path gain       Tap window                             Verified at
+======== ================================ ====================================== ==========================
+DVB-T    Not stated by the specification  BULK_DELAY 19 or more, so that the     Path gain 0.3 at
+                                          first tap lag (BULK_DELAY + 3          BULK_DELAY 30
+                                          samples at 9.142857 MS/s) lies         (testbench test=feedback)
+                                          beyond 2.4 us
+DAB      0.45 (-6.9 dB) with the chip's   BULK_DELAY[2:0] 4 or more, so that     Path gain 0.45 at
+         8 taps, set by the loop gain     the first tap lag (4 + 2               BULK_DELAY 5, one loop
+         outside the ensemble             BULK_DELAY[2:0] samples at 4.096       delay (testbench DAB
+                                          MS/s) lies beyond 2.9 us               feedback run)
+======== ================================ ====================================== ==========================
+
+BULK_DELAY must be chosen so that the feedback echo falls inside the eight
+tap lags, which the Design Specification places (Repeat Path, section 6.3). In
+DAB the taps lie on every second canceller sample. The channel filter's
+response and its group delay over the ensemble are given in the Interface
+Specification, section 2.5.
+
+A donor whose own paths spread over more than 0.6 us, or whose second path is
+stronger than the specification allows, is outside the specification,
+because the smoothing of the residual removes the donor's paths at the tap
+delays too (Design Specification, section 3.6).
+
+8.2 Repeat Latency
+------------------
+
+The repeat latency counts from the DCO edge that carries an impulse at the ADC
+pins to the DCI edge that carries the peak of its response at the DAC pins.
+It is at most 3,000 ns in both standards. The measured values are given below.
+
+======== ============ =========== ===================================================
+Standard Latency      Limit       Source
+======== ============ =========== ===================================================
+DVB-T    2,146.98 ns  3,000 ns    Chip testbench, test=workload, in sign-off run SO4
+                                  (RTL tag rtl-freeze-2)
+DAB      2,199.5 ns   3,000 ns    Chip testbench, test=dab, with the DAB channel
+                                  filter (Design Specification, Repeat Path,
+                                  section 9, and Verification Plan, section 5.6)
+======== ============ =========== ===================================================
+
+9 Scan Test
 ===========
 
-The canceller learns only the feedback that lies beyond its bulk delay. In
-DVB-T the residual is taken against a channel estimate smoothed over 17 pilot
-positions, which passes delays below about 2.4 us, so BULK_DELAY must be at
-least 19 for every tap to lie beyond them. In DAB the canceller's taps repeat
-their response every 2.048 MHz and only the two 7-tap halfbands filter the
-loop outside the ensemble, so the antenna isolation must keep the feedback
-path gain below about 0.5 there (Reference Model, cases). The DAB residual is
-taken against the previous symbol, which also carries the echo, so DAB
-adaptation converges only partly.
+Full scan has 8 chains, each from scan_in[n] to scan_out[n], stitched by
+placement and balanced within 10%. Falling-edge flip-flops come first in every
+chain. Chain 7 holds the adc_dco, conv_clk and spi_sck registers, with a
+lockup latch wherever the clock domain changes. The SRAMs are not scanned,
+and they are disabled while scan_en is high. The length of each chain is
+listed in the flow's chain report of the database that is handed off.
 
-4 Board
-=======
+The chains are shifted as follows.
 
-Every output pad drives a 10 pF board load within the timing of the Interface
-Specification, except spi_miso, whose tri-state pad is characterised to 10 pF
-at its pin, its own 0.25 pF included, and which is specified into 9 pF. The ADC lanes and adc_dco must be matched so that the data is
-valid 4.0 ns before and after each DCO edge at the pins, board skew included.
-The DAC takes dac_d and dac_dci from pins of the same pad type, with 3.0 ns of
-valid data on each side of every DCI edge. core_clk enters at the north-east
-corner. Supply pads sit two of each kind on every side.
+1. Hold test_mode and scan_en high and rst_n high. In test mode the flip-flops'
+   resets follow rst_n directly, so rst_n low clears every register.
+2. Drive scan_clk on the core_clk pin at up to 20 MHz. adc_dco, conv_clk and
+   spi_sck are not used as clocks in test mode and may be held low.
+3. Force scan_in[7:0] 5 to 10 ns after each rising edge at the pins, and
+   strobe scan_out[7:0] 10 ns before the next rising edge.
 
-5 Test
-======
+A bit appears at scan_out[n] exactly as many cycles after it enters as
+chain n has flip-flops, and the lockup latches add no cycle. On the board,
+test_mode, scan_en and scan_in[7:0] are tied low.
 
-test_mode and scan_en are tied low on the board. In a tester, scan shift runs
-at up to 20 MHz on the core_clk pin with test_mode and scan_en high, over
-eight chains from scan_in[n] to scan_out[n]. The tester forces every input
-5 to 10 ns after the scan clock's edge at the pins and strobes every output
-10 ns before the next edge.
+10 Measured Figures
+===================
+
+The layout figures below come from sign-off run SO4, the latest whole
+sign-off run, on run 9b, and from the project's own checks on the same
+database. Run 9b routed the RTL of tag rtl-freeze-2 (commit a22fedd). Its
+constraints timed the shift-mode inputs from the scan clock's edge and
+spi_miso into 10 pF, ahead of the tester window of 5 to 10 ns and the 9 pF of
+section 5, and its RTL has neither the DAB channel filter nor the DAB
+residual of tag rtl-freeze-3.
+
+10.1 Timing
+-----------
+
+The timing figures of run 9b are given below, read by sign-off on its own
+extraction at each corner with 5% OCV.
+
+========================================= ============ ========================================= ========
+Figure                                    Limit        Measured                                  Run
+========================================= ============ ========================================= ========
+Setup, func, slow / typical / fast        0 ns         -2.131 / 1.226 / 1.823 ns                 SO4
+Setup at the slow corner, failing         0            106, TNS -41.5 ns                         SO4
+endpoints
+Setup, func, slow, adc_dco / conv_clk /   0 ns         0.146 / 2.477 / 2.760 / 5.322 ns          SO4
+dac_dci / spi_sck
+Hold, func, slow / typical / fast         0 ns         0.119 / 0.065 / 0.037 ns                  SO4
+Recovery, func, slow                      0 ns         -0.176 ns (16 endpoints at the ACS array) SO4
+Setup, shift, worst corner                0 ns         8.426 ns                                  SO4
+Hold and removal, shift, fast             0 ns         0.027 ns and 0.102 ns                     SO4
+Clock-pin slew, typical                   150 ps       433 ps on 27 of 10,674 pins               SO4
+core_clk insertion from the pad, slow     3.5 ns       2.456 to 3.673 ns, estimate               9b
+core_clk and scan_clk skew, slow          0.6 ns       1.217 ns and 2.186 ns, estimate           9b
+========================================= ============ ========================================= ========
+
+The insertion and skew were read by the project's clock report on the final
+database with the flow's extraction, whose capacitance is that of the typical
+corner, so they are marked as estimates.
+
+10.2 Converter Lanes
+--------------------
+
+The lane table of the project's own checks on the final database of run 9b,
+with extracted parasitics, gave the figures below.
+
+========================================= ============ ========================================= ========
+Figure                                    Limit        Measured                                  Run
+========================================= ============ ========================================= ========
+ADC capture, worst setup slack, slow      0.5 ns min   0.679 ns, every lane passes               9b
+DAC clock-to-out spread, slow / fast      1.0 ns max   1.035 ns (fail) / 0.429 ns                9b
+========================================= ============ ========================================= ========
+
+The table of every lane at both corners is the Converter Lane Timing
+datasheet, which ``make lane-doc`` writes from the lane table of a run.
+
+10.3 Power and Layout
+---------------------
+
+The power and layout figures of run 9b are given below. Power is sign-off's
+figure for the whole chip at the typical corner, on the activity of the
+testbench's sustained DVB-T workload (test=workload, 64-QAM rate 7/8, guard
+1/8) at 106.4 MHz, with the loads of its constraints. Sign-off takes each pad's
+power from its Liberty as one figure for both of its supplies, so the split
+between VDD and IOVDD is not given.
+
+========================================= ============ ========================================= ========
+Figure                                    Limit        Measured                                  Run
+========================================= ============ ========================================= ========
+Power, typical corner, workload           --           119.9 mW                                  SO4
+Static IR drop, worst of VDD and VSS      3%           0.69% (8.2 mV)                            SO4
+Die area                                  10.772 mm2   10.569 mm2 (3,251 um square)              SO4
+Core area                                 --           6.452 mm2 (2,540.16 um square)            SO4
+Signal wire length                        --           6.58 m                                    SO4
+========================================= ============ ========================================= ========
+
+11 Hand-Off Views
+=================
+
+``make handoff`` writes the views below into ``build/handoff`` from the
+finished GDS and from the output of the last ``make signoff``. It stops when
+sign-off's database is missing or older than the flow's final database, and
+fails unless every view exists and is not empty. None of the views is
+committed.
+
+=========================== ======================================================================
+View                        Made by
+=========================== ======================================================================
+richmond_chip.gds           ``make finish-gds``, which adds the kit's seal ring and fill to the
+                            flow's final GDS. Activ, GatPoly and Metal1 to Metal5 are filled by
+                            the project's own script, and the kit's filler adds the top metals
+richmond_chip.lef           ``write_abstract_lef`` in OpenROAD on sign-off's copy of the final
+                            database
+richmond_chip_slow.lib,     ``write_timing_model`` in an OpenROAD session of its own for each
+richmond_chip_typ.lib,      corner, with that corner's cell, pad and SRAM Liberty alone, the
+richmond_chip_fast.lib      functional constraints without their input drivers, propagated clocks
+                            and the corner's SPEF below
+richmond_chip.v             Sign-off's final netlist, without the cells that have no signal pin,
+                            whose names match the SPEF
+richmond_chip_slow.spef,    Sign-off's own extraction of each corner, by OpenRCX with the kit's
+richmond_chip_typ.spef,     rules, with the capacitance scaled by 1.12, 1.0 and 0.88 in the
+richmond_chip_fast.spef     C_UNIT line
+richmond_chip_func.sdc,     Copies of the functional and shift-mode constraints
+richmond_chip_shift.sdc
+=========================== ======================================================================
+
+Each SPEF states its hierarchy divider in its DIVIDER line. Sign-off sets it to
+``|`` where the flat instance names hold a slash, so a tool that reads the SPEF
+against the netlist must use that divider.
+
+A Liberty view holds the functional mode only. Each is written with one corner
+loaded, because with several corners in one session the fast view takes the
+slow corner's clock-to-output and hides hold misses in the timing of the board.
+The input drivers are left out, because the timing model would count them into
+every arc.
+
+12 Known Limits
+===============
+
+The chip is not signed off. The limits below stand against the figures of
+section 10 and the current RTL.
+
+- Setup at the slow corner misses on core_clk, and recovery misses at the ACS
+  array (table 10.1). The typical and fast corners meet setup.
+- The DAC clock-to-out spread exceeds 1.0 ns at the slow corner (table 10.2),
+  while every DAC lane keeps a positive slack against its window.
+- core_clk insertion and skew, scan_clk skew and the clock-pin slew miss their
+  limits (table 10.1).
+- The layout of run 9b carries the RTL of tag rtl-freeze-2. The DAB channel
+  filter, the DAB residual against the rebuilt phase and the other changes of
+  tag rtl-freeze-3 have not been routed or signed off.
+- The specification states no largest feedback path gain for DVB-T, where the
+  testbench closes a path gain of 0.3. In DAB the testbench closes 0.45 at one
+  loop delay, and the loop gain outside the ensemble rests on the Reference
+  Model alone.
+- No capture patterns exist for scan, and capture cycles are not simulated.
+  The SRAMs have no test access, since their BIST inputs are tied off.
+- ``make handoff`` in its present form, with sign-off's parasitics, has not
+  run on a routed database.

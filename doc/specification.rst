@@ -724,8 +724,8 @@ stage latency, and the testbench measures the total in a DVB-T and a DAB run.
 The DAB channel filter's row is its mean group delay over the ensemble
 (0.279 us) and two core_clk cycles for the newest product and the rounding.
 Its group delay reaches 0.60 us at the ensemble edge, so the budget still
-holds there (2.93 us). The testbench measured 1,955 ns in DAB without the
-filter, so about 2.25 us is expected with it.
+holds there (2.93 us). The testbench measures 2,199.5 ns in DAB with the
+filter (run ci_try), against 1,955 ns without it.
 
 ========================================= =========== ==========
 Stage                                     DVB-T (us)  DAB (us)

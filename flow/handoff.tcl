@@ -50,5 +50,12 @@ if {$view eq "lef"} {
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_func.sdc
-read_spef $::env(HANDOFF_SPEF)
+
+# Sign-off's SPEF of this corner. It names the flat hierarchy with its own
+# divider, and its C_UNIT line carries the corner's capacitance scale.
+set spef $::env(HANDOFF_SPEF)
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+read_spef $spef
+sta::set_path_divider /
+
 write_timing_model -library_name richmond_chip_$corner $::env(HANDOFF_OUT)

@@ -79,6 +79,20 @@ lane-table:
 	done; \
 	exit $$status
 
+# Datasheet of the lanes from the reports of the last lane-table run, which
+# make signoff gives sign-off's database and parasitics
+LANE_RUN    ?=
+LANE_COMMIT ?=
+LANE_DOC    ?= doc/lanes.rst
+
+.PHONY: lane-doc
+
+lane-doc:
+	test -n "$(LANE_RUN)" -a -n "$(LANE_COMMIT)" || { echo "lane-doc: set LANE_RUN and LANE_COMMIT"; exit 1; }
+	python3 scripts/lane_doc.py --slow $(CHECKS_WORK)/lane_table/lane_table_slow.rpt \
+	    --fast $(CHECKS_WORK)/lane_table/lane_table_fast.rpt \
+	    --run "$(LANE_RUN)" --commit "$(LANE_COMMIT)" --out $(LANE_DOC)
+
 # A lane 10 ns late and a lane with four times the load must both be named
 lane-table-bad:
 	mkdir -p $(CHECKS_WORK)/lane_table_bad

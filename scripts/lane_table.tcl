@@ -122,6 +122,12 @@ proc capture_clock {path} {
     return [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_name $clock]}]
 }
 
+# Board load on an output port, pin and wire parts, in pF
+proc port_load {name} {
+    set port [get_ports $name]
+    return [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e12}]
+}
+
 proc keep {dictionary key value compare} {
     upvar 1 $dictionary values
     if {![dict exists $values $key] || [expr "$value $compare [dict get $values $key]"]} {
@@ -205,6 +211,7 @@ line $table "Lane table, $corner corner"
 line $table "Database:   $::env(LANE_ODB)"
 line $table "Parasitics: $parasitics"
 line $table "Clocks:     propagated"
+line $table "Limits:     ADC setup and hold slack $slack_limit ns min, spreads $spread_limit ns max"
 line $table ""
 line $table "ADC capture against adc_dco. Slack is against $adc_valid ns of valid data each side of the edge at the pins."
 line $table "Skew is the pin-to-flop data delay less the DCO insertion, late and early analysis."
@@ -269,7 +276,8 @@ line $table "DAC launch on conv_clk, window against dac_dci at the pins as const
 line $table "Clock-to-out counts from the launching conv_clk edge at its pin to the lane's pin,"
 line $table "for dac_dci it is the forwarded clock's latency. Offset is the lane less dac_dci."
 line $table ""
-line $table [format "%-10s %8s %8s %9s %9s %9s %9s" lane setup hold out_late out_early offset_late offset_early]
+line $table [format "%-10s %8s %8s %9s %9s %9s %9s %9s" lane setup hold out_late out_early offset_late offset_early \
+                 load_pf]
 
 set outputs_late {}
 set outputs_early {}
@@ -290,14 +298,16 @@ for {set lane 0} {$lane < 12} {incr lane} {
     set early [dict get $dac $lane,output_early]
     lappend outputs_late [list $late "dac_d\[$lane\]"]
     lappend outputs_early [list $early "dac_d\[$lane\]"]
-    line $table [format "%-10s %8.3f %8.3f %9.3f %9.3f %9.3f %9.3f" "dac_d\[$lane\]" \
+    line $table [format "%-10s %8.3f %8.3f %9.3f %9.3f %9.3f %9.3f %9.3f" "dac_d\[$lane\]" \
                      [dict get $dac $lane,setup] [dict get $dac $lane,hold] $late $early \
                      [expr {$late - [dict get $dac dci,output_late]}] \
-                     [expr {$early - [dict get $dac dci,output_early]}]]
+                     [expr {$early - [dict get $dac dci,output_early]}] \
+                     [port_load "dac_d\[$lane\]"]]
 }
 if {[dict exists $dac dci,output_late] && [dict exists $dac dci,output_early]} {
-    line $table [format "%-10s %8s %8s %9.3f %9.3f" dac_dci - - \
-                     [dict get $dac dci,output_late] [dict get $dac dci,output_early]]
+    line $table [format "%-10s %8s %8s %9.3f %9.3f %9s %9s %9.3f" dac_dci - - \
+                     [dict get $dac dci,output_late] [dict get $dac dci,output_early] - - \
+                     [port_load dac_dci]]
 }
 
 line $table ""
