@@ -187,6 +187,13 @@ has its own insertion. The failing case is
 the slow corner. It makes adc_d[7] arrive 10 ns late and loads dac_d[5] with
 40 pF, and both lanes must be named in the failures.
 
+Each report is headed by the limits it judged, and each DAC row and dac_dci
+carry the load at the pin (``load_pf``). ``make lane-doc LANE_RUN=RUN
+LANE_COMMIT=COMMIT`` writes the per-lane datasheet ``doc/lanes.rst`` from the
+two reports of the last lane-table run with ``scripts/lane_doc.py``. The
+script stops without writing on a missing report, section or row, on a line
+it cannot parse, and where its own verdict differs from the report's.
+
 7.4 Results
 -----------
 
