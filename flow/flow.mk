@@ -68,8 +68,8 @@ shift-hold:
 	test $(FLOW_RESULTS)/4_cts.odb -nt $(FLOW_RESULTS)/4_1_cts.odb
 
 # Clock-to-out balance of the DAC lanes and dac_dci on the tree step's
-# database. It leaves 4_cts.odb as it was where the spread stays over its
-# target, and refuses a database that it has balanced before.
+# database. It leaves 4_cts.odb as it was where a spread grows or passes the
+# specification's 1.0 ns, and refuses a database that it has balanced before.
 dac-lanes:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dac_lanes.tcl RUN_LOG_NAME_STEM=4_3_dac_lanes
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/4_3_dac_lanes.log
