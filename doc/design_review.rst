@@ -74,19 +74,24 @@ the reference model and, where the design exists, the RTL and its tests.
 ==== ======================================= ======== ========================================= ==========================
 ID   Failing case                            Severity Fix or status                             Covered by
 ==== ======================================= ======== ========================================= ==========================
-S1   The pilot-interpolated channel estimate Serious  DVB-T fixed: the residual subtracts a     Reference model (cases,
-     absorbs the feedback echo, so the                17-point frequency-smoothed estimate      absorption); adaptation
-     residual cannot train the canceller              (echo kept at +0.2 dB, against -22 to     unit test; test=feedback
-     (model: echo kept at -25 dB in DVB-T,            -34 dB); every tap lag must lie beyond    (RESIDUAL_POWER falls
-     -26 dB in DAB)                                   the smoothing, so BULK_DELAY >= 19.       31%). DAB stays open
-                                                      DAB open: an absolute reference needs
-                                                      the phase-reference table on chip
-S2   In DAB only the 7-tap halfbands filter  Serious  Open. In the model the loop oscillates    Reference model (cases,
-     the loop, and the taps' response                 outside the ensemble above a feedback     outside); no chip test
-     repeats every 2.048 MHz, so outside the          path gain of about 0.5 (1.35 on the
-     ensemble the loop can oscillate for an           tap grid). A channel filter on the DAB
-     off-grid delay                                   repeat path is not built; the limit is
-                                                      stated for integrators
+S1   The pilot-interpolated channel estimate Serious  Fixed in both standards. DVB-T: the      Reference model (cases,
+     absorbs the feedback echo, so the                residual subtracts a 17-point             absorption); adaptation
+     residual cannot train the canceller              frequency-smoothed estimate (echo kept    unit test; test=feedback
+     (model: echo kept at -25 dB in DVB-T,            at +0.2 dB, against -22 to -34 dB), and   (RESIDUAL_POWER falls
+     -26 dB in DAB)                                   every tap lag must lie beyond the         31%); test=dab_feedback
+                                                      smoothing, so BULK_DELAY >= 19. DAB       (make dab-feedback, in CI)
+                                                      (tag rtl-freeze-3): each carrier's
+                                                      absolute phase is rebuilt from the
+                                                      phase-reference symbol and the
+                                                      decisions after it, C/Z is kept in the
+                                                      channel memory and smoothed as in DVB-T
+S2   In DAB only the 7-tap halfbands filter  Serious  Fixed in tag rtl-freeze-3: a 9-tap       Reference model (loop
+     the loop, and the taps' response                 channel filter on the DAB repeat path     gain, filter fixed
+     repeats every 2.048 MHz, so outside the          keeps the loop gain below one outside     point); no chip test
+     ensemble the loop can oscillate for an           the ensemble up to a feedback path gain   drives the loop outside
+     off-grid delay                                   of 0.45, the largest that the             the ensemble
+                                                      specification lets the canceller handle
+                                                      in DAB; DAB latency 2,199.5 ns
 S3   Nothing finds the scattered-pilot       Serious  Acquisition correlates the boosted        Demodulator unit harness,
      phase or the interleaver's even or odd           pilots at the four phases and sets the    locks from symbols 0 to 3;
      symbol, so three of four start times             modulo-4 symbol counter (48 of 48 right   test=workload
