@@ -215,8 +215,8 @@ named, or is the testbench's own tolerance where the clause gives none.
 Check                              Limit              Source
 ================================== ================== ===================================
 Repeat latency, every run          3,000 ns           Interface Spec. 2.5
-Busiest symbol period, DVB-T       24,578 cycles      Specification 6.2
-Busiest symbol period, DAB         132,584 cycles     DAB symbol length
+Busiest symbol period, both        24,578 cycles      Specification 6.2
+standards
 Passband gain, DVB-T               TX_GAIN/256,       Interface Spec. 2.5; testbench
                                    within 0.25 dB     tolerance for a tone far inside
                                                       the passband
@@ -283,6 +283,16 @@ Largest tap, dab_feedback          Tap 3, I at least  Design Spec., Adaptation 9
                                    256 LSB, twice     section 3.10
                                    every tap beyond
                                    taps 2 to 4
+DAC words, channel filter          Equal to the DAB   Design Spec. 2.3, Repeat Path 6.2,
+saturation (dab)                   path model; plain  6.6 and 8.2; section 3.11
+                                   words -1,536 and
+                                   1,536 where the
+                                   filter saturates
+DAC words, cancel saturation       Equal to the       Design Spec., Repeat Path 3 to 8;
+(feedback)                         repeat path model, section 3.11
+                                   at least one Q
+                                   subtraction above
+                                   8,191
 ================================== ================== ===================================
 
 3.4 Tap values
@@ -542,6 +552,64 @@ command allows the whole bench, which gate-level simulation and the mutants
 check repeat many times. It therefore runs outside the bench, as the project
 check of section 4.4.
 
+Both DAB runs hold the largest SYMBOL_CYCLES to 24,578 cycles, the bound
+that the Design Specification (section 6.2) sets for the busiest period of
+either standard. They were held to the DAB symbol length of 132,584 cycles
+before, which bits 15:0 of the register can never exceed. The RTL gave
+15,012 cycles in the dab run and 22,706 in the dab_feedback run. A carrier
+pass that never ends leaves 65,535 there.
+
+3.11 Saturation
+---------------
+
+Two checks drive the repeat path past its 14-bit range and compare every DAC
+word of the event with the path of the Design Specification (Repeat Path,
+sections 3 to 8), which the testbench computes bit for bit from the ADC
+samples that it sent. Both run at TX_GAIN 0x060, which keeps a saturated
+sample inside the DAC range, so a wrong saturation value is not hidden by
+the clip of the 12-bit DAC word.
+
+A full-scale ADC code uses half of the path range, and the 7-tap decimator
+and the channel filter together give at most 1.53 times their input for the
+worst sequence of samples, so with DC removal off and zero taps no DAB input
+saturates the filter (6,263 LSB at most). With DC removal on, a long full-scale level moves
+the DC estimate towards the same value, and a sample of the opposite sign
+then reaches up to twice the ADC range in path LSBs.
+
+The dab run writes the case's MODE, with DC removal on, after its tone
+checks. It holds I at 2,047 and Q at -2,048 for 4,000 ADC samples (488 us),
+which moves the DC estimates to about 2,550 and -2,550 LSB. Four bursts of
+23 samples follow, in which each sample takes the full-scale value against
+the sign of its weight in one filter output, I and Q mirrored. The filter's
+sum then reaches -8,795 in I and 8,795 in Q on one decimation phase and
+-8,779 and 8,779 on the other, and four outputs of each lane saturate on
+either phase. The Reference Model's channel filter (``ChannelFilter``), fed
+with the same decimated samples, gives the same four outputs per lane. A
+filter output held at -8,192 or 8,191 becomes tx -3,072 or 3,072 at TX_GAIN
+0x060, and the plain DAC word of Repeat Path section 8.2 -1,536 or 1,536.
+The run fails unless the modelled filter saturates in both directions, the
+DAC shows those plain words at every saturated output, and every DAC word of
+the event matches the model at one decimation phase and DAC offset within 48
+samples of the measured latency. A second MODE write with every soft reset
+held then clears the DC state before the case starts. The check adds 0.58 ms
+of simulated time.
+
+The cancel subtraction (Repeat Path, section 6.2) saturates only where the
+estimate has the opposite sign to an input near full scale, which needs
+trained taps. After its own checks the feedback run sets MU 15, waits for the
+next tap commit, reads the taps, stops the case and the feedback path and
+writes TX_GAIN 0x060. Q is then held at -2,048 for 4,000 ADC samples
+(109 us), followed by four bursts of the 59 samples that form one output of
+the two decimators, each sample against the sign of its weight, with 220
+samples at -2,048 after each burst. A burst clips the 27-tap decimator's
+output at 8,191 while the Q history at the loop delay is still negative, and
+the positive I part of the taps there (tap 4 at 1,106 LSB on the bench's
+seed) gives a negative Q estimate. The repeat path model of section 3.7
+covers 400 samples of warm-up and the whole event with the taps read. The
+run fails unless every DAC word matches at one decimation phase and offset,
+and the model has at least one Q subtraction above 8,191. On the bench's
+seed it has three, and none in I. The check adds 0.56 ms of simulated time.
+
 4 Runs
 ======
 
@@ -564,11 +632,12 @@ test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency, gain an
                                                                 per symbol; afc_out against
                                                                 FREQUENCY_ERROR; SYMBOL_CYCLES and
                                                                 SYMBOL_COUNT
-test=dab                  DAB case in whole frames up to the    Latency; gain and DAC offset at TX_GAIN    repeat_latency_ns,
-                          first frame's symbol 7, TX_GAIN at    0x100, 0x1FF, 0x0F0, 0x00F, 0; lock; no    dab_symbol_cycles
-                          unity, BULK_DELAY 5, MU 0             commit and RESIDUAL_POWER 0 in the first
-                                                                frame; lock held; SYMBOL_CYCLES and
-                                                                SYMBOL_COUNT
+test=dab                  DAB saturation bursts after a held    Latency; gain and DAC offset at TX_GAIN    repeat_latency_ns,
+                          level at TX_GAIN 0x060; DAB case in   0x100, 0x1FF, 0x0F0, 0x00F, 0; channel     dab_symbol_cycles
+                          whole frames up to the first frame's  filter saturation against the DAB path
+                          symbol 7, TX_GAIN at unity,           model; lock; no commit and
+                          BULK_DELAY 5, MU 0                    RESIDUAL_POWER 0 in the first frame; lock
+                                                                held; SYMBOL_CYCLES and SYMBOL_COUNT
 test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap commit; RESIDUAL_POWER       symbol_cycles
                           looped                                against the model; FREQUENCY_ERROR once
                                                                 per symbol; SYMBOL_CYCLES within the
@@ -579,13 +648,14 @@ test=rate56               DVB-T 64-QAM rate 5/6 guard 1/8,      Lock; tap moves;
                                                                 least 21,150; SYMBOL_COUNT
 test=feedback             DVB-T 64-QAM with the DAC fed back    Taps held at MU 15; RESIDUAL_POWER with    None
                           at gain 0.3, TX_GAIN ramped from      the taps at zero against the model; tap
-                          mute, MU 15 then 0                    moves and the size of the step at MU 0;
-                                                                RESIDUAL_POWER falls 10% four updates
-                                                                after the reference; largest tap at the
+                          mute, MU 15 then 0; then Q            moves and the size of the step at MU 0;
+                          saturation bursts after a held level, RESIDUAL_POWER falls 10% four updates
+                          taps held, TX_GAIN 0x060              after the reference; largest tap at the
                                                                 loop delay; lock held; FREQUENCY_ERROR
                                                                 once per symbol; DAC level within 6 dB
                                                                 of the donor; DAC samples against the
-                                                                repeat path model after every commit
+                                                                repeat path model after every commit and
+                                                                through the cancel saturation
 test=resets               DVB-T tone traffic; each reset alone, Events, irq_n, TX_GAIN and MUTED; quiet    None
 test=resets,standard=dab  all soft resets, every reset          DAC pins in reset; first access after each
                           together from noise traffic           reset; gain and delay return
@@ -647,8 +717,9 @@ the whole echo and zero taps. MU is then 0, and the RESIDUAL_POWER of the
 fourth update after the reference, whose symbol saw two updates at MU 0, must
 be 10% lower. The residual of a settled loop varies by about 5% from one
 update to the next. The largest tap must lie within one tap of tap 4 and have
-a positive I part. The dab_feedback run closes a path of its own over whole
-DAB frames, as section 3.10 describes.
+a positive I part. The run then holds the taps and drives the cancel
+subtraction into saturation (section 3.11). The dab_feedback run closes a
+path of its own over whole DAB frames, as section 3.10 describes.
 
 4.4 DAB Feedback Run
 --------------------
@@ -757,122 +828,110 @@ saturation, the clip of the rotation operand and the clip of the DAC port.
 5.3 Mutants
 -----------
 
-The mutant scores of run mut_h_final are listed below.
+The sign-off command's mutants check (``signoff run --only
+lock,design,bench,coverage,mutants``) was run three times on the RTL of this
+checkout, on a machine shared with a routing job. Run h_mut_so1 used the bench
+before the checks of section 3.11 and the DAB bound on SYMBOL_CYCLES of
+section 3.10, and run h_mut_so2 the bench with them. Run h_mut_so3 repeated
+run h_mut_so2 with ``patience = 4`` added to a copy of the sign-off
+configuration. The scores are listed below.
 
-========== ================ ======== ===========================================
-Draw       Caught           Bar      Result
-========== ================ ======== ===========================================
-All        24 of 30         26       Fail, listed in ``signoff/pending``
-Control    18 of 20         14       Pass
-========== ================ ======== ===========================================
+========== =========== =========== =========== ===== ==========================
+Draw       h_mut_so1   h_mut_so2   h_mut_so3   Bar   Result
+========== =========== =========== =========== ===== ==========================
+All        23 of 30    25 of 30    25 of 30    26    Fail, in ``signoff/pending``
+Control    15 of 20    15 of 20    15 of 20    14    Pass
+========== =========== =========== =========== ===== ==========================
 
-One more mutant of each draw was proved equivalent. Run mut_h_base, on the
-bench without the checks of sections 3.7 and 3.8, caught 21 of 30 and 18 of
-20 of the same draw. The checks of sections 3.2, 3.5 to 3.8 and the bound on
-the last SYMBOL_CYCLES caught the mutants listed below, which survived an
-earlier bench.
+Mutant 5 of the draw over all modules and mutant 104 of the control draw were
+proved equivalent and replaced in every run. Runs h_mut_so2 and h_mut_so3
+gave the same verdict for every mutant. The mutants check gave each bench
+run a CPU limit of 65 s in run h_mut_so2 and 83 s in run h_mut_so3, and each
+equivalence proof 20 s in both. The proofs of the survivors left no output
+in either run.
 
-====== ============================= ====================== ====================================
-Number Place                         Run                    Check that fails
-====== ============================= ====================== ====================================
-3      demod_capture, CORDIC bit 3   guard32, workload,     FREQUENCY_ERROR changes twice in
-                                     feedback               one symbol period
-9      canceller_mac, bit 0 of a     feedback               439 of 3,200 DAC samples differ
-       row of MAC 0                                         from the repeat path model after
-                                                            the first update at MU 0, by 1 LSB
-13     adc_port, rounding constant   adc_stop, workload,    DAC offset of Q -0.41 LSB
-       of the decimator              dab
-16     carrier_map, a continual      guard32, workload      RESIDUAL_POWER 1.69 (guard32) and
-       pilot position                                       3.28 (workload) of the model
-17     demod_equalizer, left[10]     workload               RESIDUAL_POWER 5.45 of the model
-18     viterbi_best_state,           guard32                RESIDUAL_POWER 2.24 of the model
-       compare_index
-20     fft_twiddle_rom, cosine bit 7 workload               RESIDUAL_POWER 1.28 of the model
-22     demod_channel_estimator,      rate56                 RESIDUAL_POWER 1.93 of the model
-       positive clip                                        times 1.69 after the level rise
-24     regen_depuncture, narrowed    feedback               RESIDUAL_POWER 415,748 with the
-                                                            taps at zero, 2.04 of the model
-25     afc_modulator, update phase   spi                    First afc_out rise after 34.26
-                                                            core_clk periods
-26     viterbi_acs_array, state 26   guard32, workload      RESIDUAL_POWER 5.99 (guard32) and
-                                                            4.91 (workload) of the model
-28     regen_label_writer,           rate56                 Last SYMBOL_CYCLES 13,753, below
-       skid_last                                            21,150
-97     regen_label_writer,           guard32, workload      Last SYMBOL_CYCLES 13,253 and
-       write_last                                           12,224, below the last soft value
-101    viterbi_traceback,            workload               RESIDUAL_POWER 0.54 of the model
-       upper_last
-====== ============================= ====================== ====================================
+The two mutants that the new checks catch are listed below with the check
+that fails in run h_mut_so2.
 
-Mutant 20 is caught with the least margin. Its residual lies 14% above the
-unmutated design's in the first update of the workload, and 1.28 of the
-model against the limit of 1.25. Mutant 22 shows only where a pilot estimate
-part passes 511 LSB, which at the level of the rate56 run happens to one or
-two of about 190 pilots per pass. The unmutated design's RESIDUAL_POWER in
-that run lies 8% below the upper limit.
+====== ============================= ============== ====================================
+Number Place                         Run            Check that fails
+====== ============================= ============== ====================================
+8      demod_carrier_pass, end of a  test=dab       Busiest symbol period 65,535 cycles,
+       DAB carrier group compared                   limit 24,578 (section 3.10)
+       with carrier 3 instead of 2
+10     canceller, cancel subtraction test=feedback  Cancel saturation, 337 of 5,316 DAC
+       of Q, the value returned                     samples differ from the repeat path
+       above 8,191 stuck at 0                       model (section 3.11)
+====== ============================= ============== ====================================
 
-The survivors are listed below with what they change and the reason that no
-stimulus the specification allows shows them at the pins. In the draw over
-all modules, mutants 1, 2, 6, 8 and 27 change nothing there, and mutant 29
-changes only what the Reference Model cannot predict, so at most 24 of 30 can
-be caught, and 24 are. Mutants 98 and 103 belong to the control draw, which
-passes.
+Mutant 8 keeps a DAB carrier group open, so the carrier pass never ends and
+reads the channel memory only for the first group. Mutant 10 lies in the
+cancel subtraction (Repeat Path, section 6.2), whose result is the channel
+filter's input, and not in the filter's own saturation. The dab run's filter
+check therefore does not reach it. A copy of the RTL with that value stuck at
+0 in Q only passed test=dab and failed test=feedback with 310 of 5,316 DAC
+samples different. A copy with the channel filter's value above 8,191 stuck
+at 0 failed test=dab, with 4 of the 8 saturated outputs (those of Q) giving
+another DAC word than 1,536. Mutant 9 (bit 0 of a row of the first
+multiply-accumulate unit) is now caught by the dab run too, with 205 of 8,712
+DAC words different from the DAB path model in run h_mut_so2, and by the
+feedback run as before in run h_mut_so3.
+
+The survivors of the draw over all modules are listed below with the reason
+that no stimulus which the specification allows in the functional mode shows
+them at the pins. At most 25 of 30 can therefore be caught on this draw, and
+25 are.
 
 ====== ============================= ==========================================
-Number Place                         Seen in the runs, and reason
+Number Place                         Reason
 ====== ============================= ==========================================
-1      demod_sequencer, fft_start    Nothing. Every reset is released
-       not reset                     synchronously to a running clock
-                                     (Interface Spec. 5.1), the flop is on the
-                                     ungated core clock and loads 0 in every
-                                     cycle without a start, and the engine is
-                                     held in the same datapath reset
-2      adapt_residual, a_step_i_q    Nothing. The stage loads it in every
-       not reset                     cycle of its clock, and its valid flag is
-                                     reset, so the first value is never used
-6      adaptation, back_shift_q      Nothing. It follows MODE.CONSTELLATION and
-       loaded in every cycle         the demodulator's gain exponent, which
-                                     the unit registers when a pass starts
-                                     (Adaptation 9.6.2). MODE changes only
-                                     with every soft reset held (Interface
-                                     Spec. 4.2), and the exponent only at the
-                                     end of a phase search, which waits until
-                                     the residual pass has returned the
-                                     channel memory. TX_GAIN does not reach
-                                     this exponent
-8      demod_carrier_pass,           Nothing. write_entry is read only while a
-       write_entry bit 0             channel write is pending, and every load
-                                     of the pending write loads write_entry
-                                     too. The cleared bit reaches only the
-                                     channel memory's write mask in cycles
-                                     without a write
-27     halfband_decimator,           Nothing. Three even inputs must arrive
-       pending_valid_q               within one read of the 27-tap stage,
-                                     which the input FIFO never delivers at
-                                     one sample per read (Design Spec. 2.2)
-29     demod_dqpsk, bit 9            DAB taps that differ by a few LSB. At
-                                     BULK_DELAY 0 the first DAB update moves
-                                     tap 0 to -8,2 against 0,1, and at the DAB
-                                     run's BULK_DELAY 3 every part stays
-                                     within 3 LSB. The Reference Model's DAB
-                                     taps for the same case differ from the
-                                     chip's by up to 6 LSB at MU 2 (tap 2 at
-                                     5,2 against -1,1), so no tolerance
-                                     separates the mutant from the design.
-                                     The module forms the residual against the
-                                     previous symbol, which the DAB residual
-                                     of the Design Specification (section
-                                     3.5) replaces
-98     viterbi_reorder, push         Nothing in any run. Not analysed against
-                                     the specification
-103    symbol_buffers,               Nothing. It is 1 instead of 0 while the
-       label_write_ready not reset   datapath reset is held and in the first
-                                     cycle after it. Its only requester, the
-                                     regenerator's label writer, is held in
-                                     the same reset and offers its first
-                                     label only after a data pass (Interface
-                                     Spec. 5.1)
+1      demod_sequencer, fft_start    The flop is on the ungated core clock and
+       not reset                     loads 0 in every cycle without a start.
+                                     Every reset is released synchronously to
+                                     a running core_clk (Interface Spec. 5.1),
+                                     so it holds 0 from the first edge in
+                                     reset, while the engine is held in the
+                                     same datapath reset
+2      adapt_residual, a_step_i_q    The stage loads it in every cycle of its
+       not reset                     clock together with its reset valid flag,
+                                     so no value from before the first load
+                                     is used
+6      adaptation, back_shift_q      It then follows MODE and the gain
+       loaded in every cycle but     exponent in every cycle. MODE changes
+       the start of a pass           only while every soft reset is held
+                                     (Interface Spec. 4.2). The exponent
+                                     changes only at the end of a phase
+                                     search, which runs unlocked and waits for
+                                     the residual pass to end, while a
+                                     residual pass starts only at a boundary
+                                     seen locked (Demodulator 5.1). TX_GAIN
+                                     scales only the transmitted signal and
+                                     never reaches the exponent
+25     richmond_chip, scan_en stuck  scan_en is 0 in the functional mode
+       at 0 at its pad               (Interface Spec. 6). Only shift mode
+                                     reads it, which the bench does not run
+28     halfband_decimator,           It changes the decimator only when an
+       pending_valid_q in the        even input arrives in the cycle in which
+       pending load                  a pending one starts its read, that is
+                                     three even inputs (five inputs) within
+                                     about ten cycles. The input FIFO gives at
+                                     most two inputs in a row and otherwise
+                                     four cycles or more apart (Repeat Path
+                                     5.2), so five take at least 13 cycles
 ====== ============================= ==========================================
+
+The survivors of the control draw, which passes, are mutants 91 (the end of
+the DAB slide window in the adaptation's read request), 99 (the reorder
+buffer's push), 102 (the traceback's upper_last), 103 (bit 1 of the
+adaptation's lead_entry_q) and 105 (label_write_ready not reset). They were
+not analysed against the specification.
+
+The bench's runs took 39.2 s of CPU time together in run h_mut_so1 and
+54.5 s in run h_mut_so2, where the load was higher. The runs that did not
+change took 1.06 to 1.88 times as long in run h_mut_so2 (test=workload 5.6 s
+and 9.7 s). The new checks add 0.58 ms of simulated time to the dab run
+(11.5 ms in all) and 0.56 ms to the feedback run (6.8 ms in all), about 5%
+and 9%. The command notes a total above 40 s without failing the bench.
 
 5.4 Gate-Level Simulation from a Random Start
 ----------------------------------------------

@@ -45,7 +45,7 @@ module richmond_tb;
   // Limits
   // ===========================================================================
   localparam real LATENCY_LIMIT_NS       = 3000.0;
-  localparam int  SYMBOL_CYCLES_LIMIT    = 24578;
+  localparam int  SYMBOL_CYCLES_LIMIT    = 24578;    // either standard
   localparam int  LAST_SOFT_64QAM_R78    = 22304;
   localparam int  LAST_SOFT_QPSK_R12     = 15257;
   localparam int  LAST_SOFT_64QAM_R56    = 21150;
@@ -239,8 +239,8 @@ module richmond_tb;
   // ADC stimulus
   // ===========================================================================
   // Each ADC sample is the sum of the enabled sources: a case file from the
-  // reference model, a complex tone, noise, one impulse, and the DAC output
-  // fed back with a gain and a delay.
+  // reference model, a complex tone, noise, one impulse, a burst of given
+  // samples, and the DAC output fed back with a gain and a delay.
   localparam int FULL_SCALE = 2047;
 
   bit      case_on;
@@ -267,6 +267,11 @@ module richmond_tb;
   bit      feedback_on;
   real     feedback_gain;
   int      feedback_delay;
+
+  bit      burst_on;
+  longint  burst_origin;
+  int      burst_i [];
+  int      burst_q [];
 
   int      clipped;
 
@@ -320,6 +325,12 @@ module richmond_tb;
       sum_q += impulse_q;
     end
 
+    if (burst_on && adc_index >= burst_origin && adc_index < burst_origin + burst_i.size()) begin
+      offset = adc_index - burst_origin;
+      sum_i += burst_i[offset];
+      sum_q += burst_q[offset];
+    end
+
     if (feedback_on) begin
       source = dac_count - 1 - feedback_delay;
       if (source >= 0) begin
@@ -341,6 +352,7 @@ module richmond_tb;
     tone_on       = 1'b0;
     noise_on      = 1'b0;
     feedback_on   = 1'b0;
+    burst_on      = 1'b0;
     impulse_index = -1;
   endtask
 
@@ -856,6 +868,11 @@ module richmond_tb;
   localparam int PATH_INNER   = 149;
   localparam int PATH_LONG [7] = '{5177, -1625, 862, -508, 301, -170, 108};
 
+  // The saturation checks run at TX_GAIN 0x060, which keeps a saturated
+  // sample inside the DAC range, so a wrong saturation value cannot hide
+  // behind the clip of the DAC word
+  localparam int SATURATION_GAIN = 96;
+
   bit     path_model_on;
   bit     path_dc_enable;
   longint path_dc_i;
@@ -923,12 +940,14 @@ module richmond_tb;
     return clip_bits((sum + 32) >>> 6, 14);
   endfunction
 
-  // Canceller, 27-tap interpolator and DAC port from the first ADC index of
-  // one decimation phase. Returns DAC samples A and B per interpolator
-  // output, I and Q.
-  task automatic path_model(input longint first, input int bulk, input int gain,
+  // Canceller, 27-tap interpolator and DAC port over count canceller samples
+  // from the first ADC index of one decimation phase. Returns DAC samples A
+  // and B per interpolator output, I and Q, and the cancel subtractions that
+  // saturate above 8,191 in I and Q.
+  task automatic path_model(input longint first, input int count, input int bulk, input int gain,
                             input int taps_i [TAP_MONITOR], input int taps_q [TAP_MONITOR],
-                            output int dac_i [], output int dac_q []);
+                            output int dac_i [], output int dac_q [],
+                            output int high_i, output int high_q);
     int     tx_i [];
     int     tx_q [];
     int     z_i [];
@@ -940,16 +959,20 @@ module richmond_tb;
     longint product_i;
     longint product_q;
     int     lag;
+    longint difference_i;
+    longint difference_q;
     int     cancel_i;
     int     cancel_q;
     int     factor;
 
     factor = (gain >= 256) ? 256 : gain;
-    tx_i = new[PATH_SAMPLES];
-    tx_q = new[PATH_SAMPLES];
+    tx_i   = new[count];
+    tx_q   = new[count];
+    high_i = 0;
+    high_q = 0;
 
     // Canceller
-    for (int n = 0; n < PATH_SAMPLES; n++) begin
+    for (int n = 0; n < count; n++) begin
       total_i = 0;
       total_q = 0;
       for (int tap = 0; tap < TAP_MONITOR; tap++) begin
@@ -961,16 +984,20 @@ module richmond_tb;
           total_q += (product_q + 2048) >>> 12;
         end
       end
-      cancel_i = clip_bits(path_long(first + 4 * n, 1'b0) - clip_bits((total_i + 2) >>> 2, 16), 14);
-      cancel_q = clip_bits(path_long(first + 4 * n, 1'b1) - clip_bits((total_q + 2) >>> 2, 16), 14);
+      difference_i = longint'(path_long(first + 4 * n, 1'b0)) - clip_bits((total_i + 2) >>> 2, 16);
+      difference_q = longint'(path_long(first + 4 * n, 1'b1)) - clip_bits((total_q + 2) >>> 2, 16);
+      high_i  += (difference_i > 8191);
+      high_q  += (difference_q > 8191);
+      cancel_i = clip_bits(difference_i, 14);
+      cancel_q = clip_bits(difference_q, 14);
       tx_i[n]  = (cancel_i * factor + 128) >>> 8;
       tx_q[n]  = (cancel_q * factor + 128) >>> 8;
     end
 
     // 27-tap interpolator
-    z_i = new[2 * PATH_SAMPLES];
-    z_q = new[2 * PATH_SAMPLES];
-    for (int n = 7 + 6; n < PATH_SAMPLES; n++) begin
+    z_i = new[2 * count];
+    z_q = new[2 * count];
+    for (int n = 7 + 6; n < count; n++) begin
       sum_i = 0;
       sum_q = 0;
       for (int pair = 0; pair < 7; pair++) begin
@@ -984,9 +1011,9 @@ module richmond_tb;
     end
 
     // DAC port, filtered word then plain word
-    dac_i = new[4 * PATH_SAMPLES];
-    dac_q = new[4 * PATH_SAMPLES];
-    for (int k = 3; k < 2 * PATH_SAMPLES; k++) begin
+    dac_i = new[4 * count];
+    dac_q = new[4 * count];
+    for (int k = 3; k < 2 * count; k++) begin
       dac_i[2 * k]     = clip_bits((PATH_OUTER * (z_i[k] + z_i[k - 3]) + PATH_INNER * (z_i[k - 1] + z_i[k - 2]) + 256) >>> 9, 12);
       dac_q[2 * k]     = clip_bits((PATH_OUTER * (z_q[k] + z_q[k - 3]) + PATH_INNER * (z_q[k - 1] + z_q[k - 2]) + 256) >>> 9, 12);
       dac_i[2 * k + 1] = clip_bits((256 * z_i[k - 1] + 256) >>> 9, 12);
@@ -998,7 +1025,22 @@ module richmond_tb;
   // decimation phases and at each DAC offset near the measured latency. The
   // check passes when one phase and offset match every sample.
   task automatic check_path_model(input int bulk, input int gain, input string what);
-    longint  first;
+    longint first;
+    int     high_i;
+    int     high_q;
+
+    first = adc_index + 64;
+    if (first - 64 < path_first) begin
+      fail("repeat path model started too late");
+    end
+    wait (adc_index > first + 4 * PATH_SAMPLES + 8);
+    #(LATENCY_LIMIT_NS + 1000.0);
+    compare_path_model(first, PATH_SAMPLES, bulk, gain, what, high_i, high_q);
+  endtask
+
+  // Returns the saturating cancel subtractions of the phase that matched
+  task automatic compare_path_model(input longint first, input int count, input int bulk, input int gain,
+                                    input string what, output int best_high_i, output int best_high_q);
     longint  centre;
     longint  expected;
     longint  offset;
@@ -1012,25 +1054,23 @@ module richmond_tb;
     longint  best_where;
     longint  where;
     bit      same;
+    int      high_i;
+    int      high_q;
     int      taps_i [TAP_MONITOR];
     int      taps_q [TAP_MONITOR];
 
     taps_i = tap_last_i;
     taps_q = tap_last_q;
-    first  = adc_index + 64;
-    if (first - 64 < path_first) begin
-      fail("repeat path model started too late");
-    end
-    wait (adc_index > first + 4 * PATH_SAMPLES + 8);
-    #(LATENCY_LIMIT_NS + 1000.0);
 
     start       = 4 * PATH_WARM;
-    best        = 4 * PATH_SAMPLES;
+    best        = 4 * count;
     best_phase  = -1;
     best_offset = 0;
     best_where  = 0;
+    best_high_i = 0;
+    best_high_q = 0;
     for (int phase = 0; phase < 4; phase++) begin
-      path_model(first + phase, bulk, gain, taps_i, taps_q, model_i, model_q);
+      path_model(first + phase, count, bulk, gain, taps_i, taps_q, model_i, model_q, high_i, high_q);
 
       // A filtered DAC word sits about 1.5 interpolator outputs, 7 canceller
       // samples and 29 ADC samples after the ADC sample at its centre.
@@ -1038,7 +1078,7 @@ module richmond_tb;
       expected = path_dac_index[int'(centre % PATH_RECORD)] + longint'(latency_figure_ns / sample_period_ns()) - start;
 
       for (offset = expected - PATH_SEARCH; offset <= expected + PATH_SEARCH; offset++) begin
-        if (offset + 4 * PATH_SAMPLES > dac_count || offset + start < dac_count - 8000) begin
+        if (offset + 4 * count > dac_count || offset + start < dac_count - 8000) begin
           continue;
         end
         same = 1'b1;
@@ -1047,7 +1087,7 @@ module richmond_tb;
         end
         differ = 0;
         where  = -1;
-        for (int q = start; q < 4 * PATH_SAMPLES && same; q++) begin
+        for (int q = start; q < 4 * count && same; q++) begin
           if (dac.i_at(offset + q) != model_i[q] || dac.q_at(offset + q) != model_q[q]) begin
             differ++;
             if (where < 0) begin
@@ -1060,6 +1100,8 @@ module richmond_tb;
           best_phase  = phase;
           best_offset = offset;
           best_where  = where;
+          best_high_i = high_i;
+          best_high_q = high_q;
         end
       end
     end
@@ -1067,13 +1109,14 @@ module richmond_tb;
     if (best_phase < 0) begin
       fail_later($sformatf("%s: no decimation phase and DAC offset gives the modelled repeat path", what));
     end else if (best != 0) begin
+      path_model(first + best_phase, count, bulk, gain, taps_i, taps_q, model_i, model_q, high_i, high_q);
       fail_later($sformatf("%s: %0d of %0d DAC samples differ from the repeat path model, first at DAC sample %0d (%0d,%0d, model %0d,%0d)",
-                           what, best, 4 * (PATH_SAMPLES - PATH_WARM), best_offset + best_where,
+                           what, best, 4 * (count - PATH_WARM), best_offset + best_where,
                            dac.i_at(best_offset + best_where), dac.q_at(best_offset + best_where),
                            model_i[best_where], model_q[best_where]));
     end else begin
       note($sformatf("%s: %0d DAC samples match the repeat path model (phase %0d)",
-                     what, 4 * (PATH_SAMPLES - PATH_WARM), best_phase));
+                     what, 4 * (count - PATH_WARM), best_phase));
     end
   endtask
 
@@ -2233,6 +2276,94 @@ module richmond_tb;
     end
   endtask
 
+  // ===========================================================================
+  // Cancel saturation
+  // ===========================================================================
+  // The trained taps hold a positive I part at the loop delay, so a negative
+  // Q history gives a negative Q estimate. A long negative Q level moves the
+  // DC estimate towards the opposite full scale, and bursts of Q samples
+  // against the sign of their weight in both decimators then clip the 27-tap
+  // output at 8,191 while the history behind it is still negative, so the
+  // cancel subtraction passes 8,191.
+  localparam int DECIMATOR_TAPS = 59;
+  localparam int CANCEL_HOLD    = 4000;
+  localparam int CANCEL_BURSTS  = 4;
+  localparam int CANCEL_GAP     = 220;
+  localparam int CANCEL_TAIL    = 200;
+
+  // Weight of each ADC sample in one 27-tap output, newest first
+  function automatic void decimator_weights(output longint weight [DECIMATOR_TAPS]);
+    int     short_taps [7];
+    longint long_taps [53];
+    short_taps = '{PATH_OUTER, 0, PATH_INNER, 256, PATH_INNER, 0, PATH_OUTER};
+    for (int lag = 0; lag < 53; lag++) begin
+      long_taps[lag] = 0;
+    end
+    long_taps[26] = 32 * 256;
+    for (int pair = 0; pair < 7; pair++) begin
+      long_taps[24 - 4 * pair] += PATH_LONG[pair];
+      long_taps[28 + 4 * pair] += PATH_LONG[pair];
+    end
+    for (int j = 0; j < DECIMATOR_TAPS; j++) begin
+      weight[j] = 0;
+    end
+    for (int lag = 0; lag < 53; lag++) begin
+      for (int t = 0; t < 7; t++) begin
+        weight[lag + t] += long_taps[lag] * short_taps[t];
+      end
+    end
+  endfunction
+
+  task automatic check_cancel_saturation();
+    longint      weight [DECIMATOR_TAPS];
+    longint      first;
+    int          count;
+    int          position;
+    int          high_i;
+    int          high_q;
+    logic [31:0] events;
+
+    // Taps held from the next commit on
+    write_cancel(32'h00000F00 | FEEDBACK_BULK);
+    do begin
+      #(case_symbol_ns / 2.0);
+      poll_symbol(1'b1, 1'b0, events);
+    end while ((events & TAP_COMMIT) == 0);
+    check_taps();
+
+    decimator_weights(weight);
+    burst_i = new[CANCEL_HOLD + CANCEL_BURSTS * (DECIMATOR_TAPS + CANCEL_GAP)];
+    burst_q = new[burst_i.size()];
+    for (int n = 0; n < burst_q.size(); n++) begin
+      position   = (n - CANCEL_HOLD) % (DECIMATOR_TAPS + CANCEL_GAP);
+      burst_i[n] = 0;
+      burst_q[n] = -FULL_SCALE - 1;
+      if (n >= CANCEL_HOLD && position < DECIMATOR_TAPS && weight[DECIMATOR_TAPS - 1 - position] > 0) begin
+        burst_q[n] = FULL_SCALE;
+      end
+    end
+
+    // The model's history starts at zero, so the window opens PATH_WARM
+    // samples ahead of the burst
+    case_on     = 1'b0;
+    feedback_on = 1'b0;
+    write_register(TX_GAIN, 32'(SATURATION_GAIN));
+    #(SETTLE_NS);
+    first        = adc_index + 16;
+    burst_origin = first + 4 * PATH_WARM;
+    burst_on     = 1'b1;
+    count        = PATH_WARM + (burst_q.size() + CANCEL_TAIL) / 4;
+    wait (adc_index > first + 4 * count + 8);
+    #(LATENCY_LIMIT_NS + 1000.0);
+    burst_on = 1'b0;
+
+    compare_path_model(first, count, FEEDBACK_BULK, SATURATION_GAIN, "cancel saturation", high_i, high_q);
+    note($sformatf("cancel saturation: %0d subtractions above 8,191 in Q and %0d in I", high_q, high_i));
+    if (high_q == 0) begin
+      fail_later("cancel saturation: no Q subtraction of the modelled path passes 8,191");
+    end
+  endtask
+
   task automatic run_feedback();
     real         mode;
     real         loop_ns;
@@ -2383,6 +2514,8 @@ module richmond_tb;
       fail_later($sformatf("RESIDUAL_POWER went from %0d with the taps at zero to %0d four updates later, expected a fall of 10%%",
                            residual_history[baseline], residual_history[commits - 1]));
     end
+
+    check_cancel_saturation();
     pass();
   endtask
 
@@ -2398,7 +2531,6 @@ module richmond_tb;
   // By then the residual pass of that period has ended (4,884 cycles), so the
   // poll in the period that captures symbol k reads RESIDUAL_POWER of symbol
   // k - 2 and sees the commit of symbol k - 3.
-  localparam int  DAB_SYMBOL_CYCLES    = 132584;
   localparam real DAB_FEEDBACK_GAIN    = 0.45;
   localparam int  DAB_FEEDBACK_BULK    = 5;
   localparam int  DAB_FEEDBACK_TAP     = 3;
@@ -2451,12 +2583,196 @@ module richmond_tb;
   endtask
 
   // ===========================================================================
+  // DAB channel filter saturation
+  // ===========================================================================
+  // With DC removal on, a long full-scale level leaves the ADC port's DC
+  // estimate near the opposite full scale, so a burst of the other sign
+  // reaches twice the ADC range in path LSBs. Each burst sample opposes the
+  // sign of its weight in the 7-tap decimator and channel filter together,
+  // which takes the filter's sum below -8,192 in I and above 8,191 in Q.
+  localparam int DAB_FILTER [9]    = '{81, 108, 80, 10, -32, -19, 14, 29, -15};
+  localparam int COMBINED_TAPS     = 23;
+  localparam int SATURATION_HOLD   = 4000;
+  localparam int SATURATION_BURSTS = 4;
+  localparam int SATURATION_TAIL   = 256;
+  localparam int SATURATION_LEAD   = 16;
+
+  // Weight of each ADC sample in one filter output, newest first
+  function automatic void combined_weights(output int weight [COMBINED_TAPS]);
+    int short_taps [7];
+    short_taps = '{PATH_OUTER, 0, PATH_INNER, 256, PATH_INNER, 0, PATH_OUTER};
+    for (int j = 0; j < COMBINED_TAPS; j++) begin
+      weight[j] = 0;
+    end
+    for (int i = 0; i < 9; i++) begin
+      for (int t = 0; t < 7; t++) begin
+        weight[2 * i + t] += DAB_FILTER[i] * short_taps[t];
+      end
+    end
+  endfunction
+
+  // One lane of the DAB repeat path with zero taps, from one decimation
+  // phase: 7-tap decimator, channel filter, transmit gain and DAC port.
+  // clipped_at[n] is -1 or 1 where filter output n saturates.
+  task automatic dab_lane_model(input longint first, input int count, input int factor, input bit lane_q,
+                                output int dac [], output int clipped_at []);
+    int     x [];
+    int     tx [];
+    longint sum;
+    longint filtered;
+
+    x          = new[count];
+    tx         = new[count];
+    dac        = new[2 * count];
+    clipped_at = new[count];
+    for (int n = 0; n < count; n++) begin
+      x[n] = path_short(first + 2 * n, lane_q);
+    end
+
+    // Channel filter and gain
+    for (int n = 0; n < count; n++) begin
+      sum = 0;
+      for (int i = 0; i < 9 && i <= n; i++) begin
+        sum += (longint'(DAB_FILTER[i]) * x[n - i] + 32) >>> 6;
+      end
+      filtered      = (sum + 2) >>> 2;
+      clipped_at[n] = (filtered > 8191) ? 1 : (filtered < -8192) ? -1 : 0;
+      tx[n]         = (clip_bits(filtered, 14) * factor + 128) >>> 8;
+    end
+
+    // DAC port, filtered word then plain word
+    for (int k = 3; k < count; k++) begin
+      dac[2 * k]     = clip_bits((PATH_OUTER * (tx[k] + tx[k - 3]) + PATH_INNER * (tx[k - 1] + tx[k - 2]) + 256) >>> 9, 12);
+      dac[2 * k + 1] = clip_bits((256 * tx[k - 1] + 256) >>> 9, 12);
+    end
+  endtask
+
+  // Plain DAC word of a filter output held at a 14-bit limit
+  function automatic int saturated_word(input int limit);
+    return clip_bits((256 * ((limit * SATURATION_GAIN + 128) >>> 8) + 256) >>> 9, 12);
+  endfunction
+
+  task automatic check_filter_saturation();
+    int      weight [COMBINED_TAPS];
+    longint  first;
+    longint  expected;
+    longint  offset;
+    longint  best_offset;
+    int      count;
+    int      model_i [];
+    int      model_q [];
+    int      clipped_i [];
+    int      clipped_q [];
+    int      best_i [];
+    int      best_q [];
+    int      best_clipped_i [];
+    int      best_clipped_q [];
+    int      differ;
+    int      best;
+    int      best_phase;
+    int      below;
+    int      above;
+    int      wrong;
+    int      tap;
+    longint  plain;
+
+    combined_weights(weight);
+    burst_i = new[SATURATION_HOLD + SATURATION_BURSTS * COMBINED_TAPS];
+    burst_q = new[burst_i.size()];
+    for (int n = 0; n < burst_i.size(); n++) begin
+      tap = (n - SATURATION_HOLD) % COMBINED_TAPS;
+      if (n < SATURATION_HOLD || weight[COMBINED_TAPS - 1 - tap] <= 0) begin
+        burst_i[n] = FULL_SCALE;
+        burst_q[n] = -FULL_SCALE - 1;
+      end else begin
+        burst_i[n] = -FULL_SCALE - 1;
+        burst_q[n] = FULL_SCALE;
+      end
+    end
+
+    // The ADC port's DC state is 0 here, because the input has been zero
+    // since its reset
+    write_register(TX_GAIN, 32'(SATURATION_GAIN));
+    #(SETTLE_NS);
+    path_start(1'b1);
+    first        = path_first + SATURATION_LEAD / 2;
+    burst_origin = path_first + SATURATION_LEAD;
+    burst_on     = 1'b1;
+    count        = (SATURATION_LEAD / 2 + burst_i.size() + SATURATION_TAIL) / 2;
+    wait (adc_index > first + 2 * count + 8);
+    #(LATENCY_LIMIT_NS + 1000.0);
+    burst_on      = 1'b0;
+    path_model_on = 1'b0;
+
+    // Best decimation phase and DAC offset near the measured latency
+    expected    = path_dac_index[int'(first % PATH_RECORD)] + longint'(latency_figure_ns / sample_period_ns());
+    best        = 4 * count + 1;
+    best_phase  = -1;
+    best_offset = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      dab_lane_model(first + phase, count, SATURATION_GAIN, 1'b0, model_i, clipped_i);
+      dab_lane_model(first + phase, count, SATURATION_GAIN, 1'b1, model_q, clipped_q);
+      for (offset = expected - PATH_SEARCH; offset <= expected + PATH_SEARCH; offset++) begin
+        if (offset + 2 * count > dac_count || offset < dac_count - 8000) begin
+          continue;
+        end
+        differ = 0;
+        for (int q = 0; q < 2 * count && differ < best; q++) begin
+          differ += (dac.i_at(offset + q) != model_i[q]) + (dac.q_at(offset + q) != model_q[q]);
+        end
+        if (differ < best) begin
+          best           = differ;
+          best_phase     = phase;
+          best_offset    = offset;
+          best_i         = model_i;
+          best_q         = model_q;
+          best_clipped_i = clipped_i;
+          best_clipped_q = clipped_q;
+        end
+      end
+    end
+    if (best_phase < 0) begin
+      fail("channel filter saturation: no DAC samples at the modelled offsets");
+    end
+
+    // Saturated outputs at the pins
+    below = 0;
+    above = 0;
+    wrong = 0;
+    for (int n = 0; n + 3 < count; n++) begin
+      plain = best_offset + 2 * n + 3;
+      if (best_clipped_i[n] < 0) begin
+        below++;
+        wrong += (dac.i_at(plain) != saturated_word(-8192));
+      end
+      if (best_clipped_q[n] > 0) begin
+        above++;
+        wrong += (dac.q_at(plain) != saturated_word(8191));
+      end
+    end
+    note($sformatf("channel filter saturation: %0d outputs below in I and %0d above in Q (phase %0d), plain DAC words %0d and %0d expected there",
+                   below, above, best_phase, saturated_word(-8192), saturated_word(8191)));
+    if (below == 0 || above == 0) begin
+      fail("channel filter saturation: the burst does not saturate the modelled filter in both directions");
+    end
+    if (wrong != 0) begin
+      fail($sformatf("channel filter saturation: %0d of %0d saturated outputs give another DAC word than %0d or %0d",
+                     wrong, below + above, saturated_word(-8192), saturated_word(8191)));
+    end
+    if (best != 0) begin
+      fail($sformatf("channel filter saturation: %0d of %0d DAC words differ from the DAB repeat path model",
+                     best, 4 * count));
+    end
+  endtask
+
+  // ===========================================================================
   // Run: dab
   // ===========================================================================
-  // The repeat path with zero taps as in the workload run, then the first
-  // frame after acquisition. RESIDUAL_POWER must read 0 and no update may
-  // commit through the passes of frame symbols 3 to DAB_QUIET_LAST - 2,
-  // because none of their carriers has a valid phase reference.
+  // The repeat path with zero taps as in the workload run, the channel
+  // filter's saturation, then the first frame after acquisition.
+  // RESIDUAL_POWER must read 0 and no update may commit through the passes of
+  // frame symbols 3 to DAB_QUIET_LAST - 2, because none of their carriers has
+  // a valid phase reference.
   task automatic run_dab();
     logic [31:0] mode;
     logic [31:0] events;
@@ -2466,6 +2782,11 @@ module richmond_tb;
     watchdog(20000.0);
     setup_dab(32'(DAB_FEEDBACK_BULK), mode);
     check_repeat_path(1'b1);
+
+    // The saturation check leaves a DC state behind, which the second mode
+    // change clears
+    apply_case_mode(mode);
+    check_filter_saturation();
     apply_case_mode(mode);
     write_register(TX_GAIN, GAIN_UNITY);
 
@@ -2488,7 +2809,7 @@ module richmond_tb;
       end
     end
 
-    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES, 0);
+    check_schedule("dab_symbol_cycles", SYMBOL_CYCLES_LIMIT, 0);
     pass();
   endtask
 
@@ -2654,7 +2975,7 @@ module richmond_tb;
       end
     end
 
-    check_schedule("dab_symbol_cycles", DAB_SYMBOL_CYCLES, 0);
+    check_schedule("dab_symbol_cycles", SYMBOL_CYCLES_LIMIT, 0);
     pass();
   endtask
 
