@@ -1,0 +1,113 @@
+.. ============================================================================
+.. 2026-12-25-run12.rst    Run 12, rtl-freeze-3 from a clean tree
+.. ============================================================================
+
+=======================================
+Run Record: Run 12 on rtl-freeze-3
+=======================================
+
+1 Runs
+======
+
+Run 12 is ``make signoff FLOW_CORES=8`` from a clean clone of commit fdb6815
+(RTL tag rtl-freeze-3 with the closure flow of the Run Record: Closure Flow on
+rtl-freeze-2). It stopped after the tree in the DAC lane stage (section 2.2).
+The stage's verdict was changed in commit 4e18a24, the clone was brought to
+that commit, and the chain went on from ``make dac-lanes`` on the tree step's
+unchanged database, then ``make signoff``. Before sign-off started, the clone
+was brought to commit 310b167, which changed only the testbench, the
+verification plan and the open-item list, none of them an input of a flow
+stage. Every stage ran on 8 threads, beside a CI run and bench runs.
+
+===== ================ ================================================= ============================
+Run   Stage            Change                                            Result
+===== ================ ================================================= ============================
+S6    Synthesis        rtl-freeze-3                                      51.88% starting utilization
+P12   Placement        --                                                core_clk -0.025 ns
+C16   Clock tree       Gated registers on the taps, fences under one     Balance target 3.630 ns
+                       copy, 17 gate copies
+L12   DAC lanes        Stage stopped at 0.635 ns against its 0.6 ns aim  Stopped (FLW-0983)
+L12'  DAC lanes        Verdict against the specification's 1.0 ns        Spread 0.874 to 0.635 ns
+G16   Global route     Calibrated parasitics                             0 overflow, core_clk 0.008 ns
+                                                                         after repair
+R16   Detailed route   --                                                0 violations
+E16   ECO              Routed extraction per corner, sizing first        -0.880 to 0.053 ns on the
+                                                                         flow's extraction
+===== ================ ================================================= ============================
+
+2 Cause and Fix
+===============
+
+2.1 Clock Tree
+--------------
+
+The tree step placed 16 taps and cut the three clock gates into 17 copies.
+The regenerator's original gate keeps the ACS fence (642 registers) under
+one copy, and that subtree set the balance target:
+
+.. code-block:: text
+
+   [INFO FLW-0935] u_core/regen_clk: median 3.630 ns, 3.610 after balancing, target 3.630
+   [INFO FLW-0935] clkbuf_tap_13_clk: median 2.926 ns, 3.576 after balancing, target 3.630
+   [INFO FLW-0936] 92 delay buffers ahead of 35 subtrees
+
+The taps without a gate reach their registers at 2.93 to 3.37 ns from the
+pad, so 0.26 to 0.70 ns of delay was added to every other subtree to meet
+the fence's. After global routing the latest register saw core_clk at
+3.719 ns at the slow corner, over the 3.5 ns limit.
+
+The own clock report counts the SRAM clock pins among the sinks. Three
+symbol-buffer macros were hung on a buffer beside an H-tree node, which
+counts as a leaf because it drives a clock-gate copy, so they see the clock
+1.3 ns before the registers (u_buffer2_bank0 at 2.111 ns). Their read paths
+use that time: at the tree step the read data of u_buffer0_bank0 had 1.228
+ns of setup slack, against 0.409 ns on a macro clocked from a register leaf.
+Moving them to a register leaf would close the skew item and cost the read
+paths about 0.8 ns, so it was not done in this run.
+
+2.2 DAC Lane Stage
+------------------
+
+The stage narrowed the DAC clock-to-out spread and then refused its own
+result, which stopped ``make signoff``:
+
+.. code-block:: text
+
+   [INFO FLW-0981] before: spread slow 0.874/0.809, fast 0.356/0.324 ns (late/early)
+   [INFO FLW-0981] after: spread slow 0.635/0.562, fast 0.232/0.204 ns (late/early)
+   [ERROR FLW-0983] DAC lanes not balanced, 4_cts.odb left as it was
+
+dac_dci leads the spread (7.060 ns against 6.424 to 6.547 ns on the lanes,
+slow corner). The stage now keeps a result that narrows every spread inside
+the specification's 1.0 ns and warns over its 0.6 ns aim.
+
+2.3 Global Routing and ECO
+--------------------------
+
+Global routing ended with no overflow after 18 extra iterations (Metal2
+34.3%, Metal3 31.2% of their resources). Its repair met setup on the
+calibrated estimate (0.008 ns, 55 endpoints repaired). The routed chip read
+-0.880 ns (TNS -32.5 ns) on the ECO's own extraction at the slow corner.
+Sizing alone then met it:
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 84 out of 84 (100.00%) violating endpoints...
+       final |  0 |  41 |  0 |  0 |  13 |  +0.0% |  0.053 |  0.0 |  0.0 |  0 | u_core/u_symbol_buffers/read_data_q\[30\]$_DFF_PN0_/D
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+
+The ECO's extraction wrote 44 lines for two pins of the DAC lane stage's
+hold buffers that the timer could not find (STA-1652 on dac_lane_hold_16281
+and dac_lane_hold_16282), so those two nets were timed without their
+parasitics in the ECO.
+
+3 Sign-Off
+==========
+
+Sign-off run SO5 (``signoff run --record``, whole) started on the finished
+chip of run 12 after the density check.
+
+4 Not Run
+=========
+
+The hand-off views and the per-lane table were not yet made from run 12.
