@@ -239,7 +239,9 @@ if {[llength $old_buffers] > 0} {
 utl::info FLW 978 "[llength $old_buffers] repair buffers removed from the lanes"
 
 # insert_buffer appends a number to the names given, so each new buffer is
-# found again as the driver of the net it feeds.
+# found again as the driver of the net it feeds. Buffers and nets take
+# different prefixes, because the number comes from one counter and a
+# buffer and a net of one name stop the netlist reader (run 12).
 set lane_buffer sg13g2_buf_8
 set core  [$block getCoreArea]
 set moved {}
@@ -255,7 +257,7 @@ foreach lane $lanes {
     lassign [$c2p getAvgXY] found pad_x pad_y
     insert_buffer -load_pins [get_pins [$pad getName]/c2p] -buffer_cell $lane_buffer \
         -location [list [expr {min($pad_x, [$core xMax]) / 1000.0 - 5.0}] [expr {$pad_y / 1000.0}]] \
-        -buffer_name dac_lane_pad_${name}_ -net_name dac_lane_pad_${name}_
+        -buffer_name dac_lane_pad_${name}_ -net_name dac_lane_pad_net_${name}_
     set pad_buffer [[dac_driver [$c2p getNet]] getInst]
 
     lassign [$flop getLocation] flop_x flop_y
@@ -312,7 +314,7 @@ foreach pin $successors {
         set load [$block findInst [file dirname $pin]]
         insert_buffer -load_pins [get_pins $pin] -buffer_cell sg13g2_buf_1 \
             -location [lmap value [$load getLocation] {expr {$value / 1000.0}}] \
-            -buffer_name dac_lane_hold_ -net_name dac_lane_hold_
+            -buffer_name dac_lane_hold_ -net_name dac_lane_hold_net_
         lappend moved [[dac_driver [[$load findITerm [file tail $pin]] getNet]] getInst]
         incr hold_buffers
         estimate_parasitics -placement
