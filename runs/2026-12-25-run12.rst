@@ -104,10 +104,70 @@ parasitics in the ECO.
 3 Sign-Off
 ==========
 
-Sign-off run SO5 (``signoff run --record``, whole) started on the finished
-chip of run 12 after the density check.
+Sign-off run SO5 (``signoff run --record``, whole) read the finished chip of
+run 12. Its verdict lines are listed below, shortened.
+
+.. code-block:: text
+
+   PASS  size, design, placement, antenna, bench, coverage, corners, grid,
+         exceptions, constrained, sdc, macros
+   ERROR rtl, structure, crossings, equiv, power, ir
+         yosys exited with 1: final.v:116541: ERROR: Cannot add cell
+         `\dac_lane_hold_16281' because a signal with the same name was
+         already created
+   FAIL  gatesim      11 of 13 items passed
+         fail synth/test=dab: fails from seed2: BENCH FAIL dab: dac_d changed
+         0.000 ns before a dac_dci edge at 782733.3 ns, after: [778.762 us]
+         channel filter saturation ...
+   FAIL  parasitics   0 of 3 items passed (dac_lane_hold_16281, _16282)
+   FAIL  slack        38 of 43 items passed
+         fail hold/func/slow_1p08V_125C: -2.4287 ns, scan_in[2] to
+         u_core/u_symbol_buffers/read_data_q[115]/SCD; 7 of 22620 endpoints
+         fail setup/func/slow_1p08V_125C: -0.49379 ns, trace_state[2] to
+         trace_state[1]; 6 of 22659 endpoints miss, by 0.8596 ns in all
+         fail pending/recovery/func/*: nothing fails under the pending row
+   OPEN  electrical   9 of 19 items passed
+   OPEN  clocks       17 of 19 items passed (slew 497.93 ps at typical)
+   OPEN  mutants      1 of 2 items passed (25 of 30)
+   OPEN  routing      5 of 6 items passed (top_layer)
+   (drc and lvs had not ended when this record was written)
+
+The DAC lane stage had named two hold buffers like their nets, because
+insert_buffer numbers buffers and nets from one counter and the stage gave
+both the same prefix. The layout netlist then declares a wire and a cell of
+one name, which Yosys refuses, so every check that reads the final netlist
+stopped, and the extraction left the two nets without parasitics. The flow
+now names them apart (commit c901701). On a copy of the final database with
+the two buffers renamed, and no other change, side runs of the same command
+gave equiv 6 of 6 (``--only equiv``, out eq_out) and rtl, structure 7 of 7
+and crossings 14 of 14 (``--only rtl,structure,crossings``, out eq_out2).
+
+The functional-mode hold misses are the first flops of seven scan chains.
+sign-off times scan_in in the functional mode from the pin at 0 ns, and the
+chain heads are clocked about 3.5 ns after the pad, so 2.4 ns of delay is
+missing. Run 9b had it from the shift-mode delay cells, which were removed
+with the 5 to 10 ns tester window. Recovery at the ACS array now passes
+(2.643 ns at the slow corner) through the array's own reset synchroniser.
+
+The figures of run 9b (SO4) and run 12 (SO5) are compared below.
+
+===================================== =============== ===============
+Figure                                9b, SO4         12, SO5
+===================================== =============== ===============
+Setup, func, slow (ns)                -2.131          -0.494
+Failing endpoints, TNS (ns)           106, -41.5      6, -0.86
+Hold, func, slow / fast (ns)          0.119 / 0.037   -2.429 / -1.124
+                                                      (scan_in only)
+Recovery, func, slow (ns)             -0.176          2.643
+Clock-pin slew, typical (ps)          433 on 27       498 on 5
+Slew and capacitance pins, slow       30 and 34       16 and 13
+gatesim                               24 of 24 pass   11 of 13 pass
+===================================== =============== ===============
 
 4 Not Run
 =========
 
-The hand-off views and the per-lane table were not yet made from run 12.
+The hand-off views and the per-lane table were not made from run 12, and
+the own checks of ``make signoff`` (four-state reset, scan flush, lane table,
+signal layers, DAB feedback) had not run on it when this record was written.
+A second ECO round on sign-off's parasitics was not run.

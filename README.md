@@ -24,9 +24,21 @@ synchroniser of the ACS array's own. Run 12 took it through `make signoff`
 from a clean clone (synthesis to the finished GDS, ECO included). The
 figures below come from the runs named in their rows (runs/), as of commit
 310b167 and the commits that carry this README; run 12's flow is that of
-commit 4e18a24, and no flow input changed after it.
+commit 4e18a24. Commit c901701 changed the DAC lane stage's names after
+run 12, so the flow of this commit has not yet been run end to end.
 
-Run 12's whole sign-off run (SO5) was still running when this table was written, so the rows that sign-off judges (slack, electrical, clocks, gatesim, LVS, DRC, IR drop) still give sign-off run SO4 of run 9b in runs/signoff.csv and signoff/pending.
+Sign-off run SO5 (`signoff run --record`, whole) read run 12's finished
+chip and gives SIGNOFF FAIL. Setup at the slow corner is -0.494 ns on 6
+endpoints (from -2.131 ns on 106 in SO4), and recovery at the ACS array now
+passes. The checks that read the final netlist (rtl, structure, crossings,
+equiv, gatesim's final netlist, power, ir) stopped, because the DAC lane
+stage had named two hold buffers like their nets; the flow names them apart
+from commit c901701 on, and on a copy with the two buffers renamed equiv,
+rtl, structure and crossings pass. The functional-mode hold misses are the
+first flops of seven scan chains, timed from the scan_in pins at 0 ns.
+gatesim's test=dab fails on the synthesized netlist from one random start.
+Each miss stands in signoff/pending with its figure and cause
+(Run Record: Run 12 on rtl-freeze-3).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,6 +48,13 @@ Run 12's whole sign-off run (SO5) was still running when this table was written,
 | Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | coverage (CI run on 310b167) |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | mutants, run h_mut_so2 and CI |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback (CI) |
+| Setup, func, slow | 0 ns | -0.494 ns (6 of 22,659 endpoints, TNS -0.86 ns) | SO5 slack |
+| Hold, func, slow / fast | 0 ns | -2.429 / -1.124 ns on the 7 scan_in chain heads only | SO5 slack |
+| Recovery, func, slow | 0 ns | 2.643 ns (ACS array) | SO5 slack |
+| Clock-pin slew, typical | 150 ps | 498 ps on 5 of 10,916 pins | SO5 clocks |
+| Slew and capacitance limits, slow | 0 pins | 16 and 13 pins (traceback SRAMs' A_DIN, symbol-buffer B_DOUT) | SO5 electrical |
+| Netlist checks (rtl, structure, crossings, equiv) | pass | error in SO5 (name clash); pass on the renamed copy | SO5; side runs eq_out, eq_out2 |
+| Gate-level simulation | every run, every start | 11 of 13 items; test=dab fails from one random start on the synthesized netlist | SO5 gatesim |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, run 12 |
 | Global-route overflow | 0 | 0 after 18 extra iterations | grt, run 12 (G16) |
 | Setup on the flow's routed extraction, slow, after the ECO | 0 ns | -0.880 ns before, 0.053 ns after | eco, run 12 (E16) |
@@ -58,7 +77,7 @@ What is closed and what is open, by work item:
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Done in run 12 |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO4 on run 9b: SIGNOFF FAIL; SO5 on run 12 running |
+| Whole sign-off run on the routed chip | SO5 on run 12: SIGNOFF FAIL; every failing item in signoff/pending |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
 | Hand-off views, per-lane table | `make handoff` and `make lane-doc` are written; not yet run on run 12 |
 | Release 1.0 | Open: no sign-off of the final design yet |
