@@ -104,8 +104,8 @@ parasitics in the ECO.
 3 Sign-Off
 ==========
 
-Sign-off run SO5 (``signoff run --record``, whole) read the finished chip of
-run 12. Its verdict lines are listed below, shortened.
+Sign-off run SO5 (``signoff run --record``, whole, 64 minutes) read the
+finished chip of run 12 and wrote runs/signoff.csv. Its verdict lines are listed below, shortened.
 
 .. code-block:: text
 
@@ -130,7 +130,12 @@ run 12. Its verdict lines are listed below, shortened.
    OPEN  clocks       17 of 19 items passed (slew 497.93 ps at typical)
    OPEN  mutants      1 of 2 items passed (25 of 30)
    OPEN  routing      5 of 6 items passed (top_layer)
-   (drc and lvs had not ended when this record was written)
+   PASS  drc          4 of 4 items passed (kit's extra rules not run)
+   PASS  lvs          27 of 27 items passed
+   PASS  goals        3 of 3 items passed (die area 10.569 mm2)
+   SIGNOFF FAIL richmond_chip (not signed off): 15 passed; failed: gatesim,
+   equiv, rtl, structure, crossings, power, ir, parasitics, slack; open:
+   mutants, routing, clocks, electrical
 
 The DAC lane stage had named two hold buffers like their nets, because
 insert_buffer numbers buffers and nets from one counter and the stage gave

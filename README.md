@@ -55,6 +55,8 @@ Each miss stands in signoff/pending with its figure and cause
 | Slew and capacitance limits, slow | 0 pins | 16 and 13 pins (traceback SRAMs' A_DIN, symbol-buffer B_DOUT) | SO5 electrical |
 | Netlist checks (rtl, structure, crossings, equiv) | pass | error in SO5 (name clash); pass on the renamed copy | SO5; side runs eq_out, eq_out2 |
 | Gate-level simulation | every run, every start | 11 of 13 items; test=dab fails from one random start on the synthesized netlist | SO5 gatesim |
+| DRC (main rules, density, own latch-up deck), LVS | clean | pass, pass (27 of 27); the kit's extra rules not run | SO5 drc, lvs |
+| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO5 goals |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, run 12 |
 | Global-route overflow | 0 | 0 after 18 extra iterations | grt, run 12 (G16) |
 | Setup on the flow's routed extraction, slow, after the ECO | 0 ns | -0.880 ns before, 0.053 ns after | eco, run 12 (E16) |
