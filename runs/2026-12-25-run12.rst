@@ -33,6 +33,7 @@ G16   Global route     Calibrated parasitics                             0 overf
 R16   Detailed route   --                                                0 violations
 E16   ECO              Routed extraction per corner, sizing first        -0.880 to 0.053 ns on the
                                                                          flow's extraction
+SO5   Sign-off         signoff run --record, whole                       SIGNOFF FAIL, section 3
 ===== ================ ================================================= ============================
 
 2 Cause and Fix

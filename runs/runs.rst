@@ -67,11 +67,13 @@ C14   S4                 Clock tree    --        --        --       --        --
 G14   C14                Global route  -0.353    not read  --       0         --    see S3     --         2026-12-25-closure-flow
 R14   G14                Detailed      --        --        --       0         0     see S3     --         2026-12-25-closure-flow
 S5    77719c9            Synthesis     --        --        --       --        --    92,487     --         2026-12-25-closure-flow
+S6    77719c9            Synthesis     --        --        --       --        --    91,957     1.27       2026-12-25-run12
 P12   fdb6815            Placement     -0.025    not read  0.013    --        --    see SO5    --         2026-12-25-run12
 C16   P12                Clock tree    -0.014    not read  --       --        --    see SO5    --         2026-12-25-run12
 G16   C16                Global route  0.008     0.0       0.050    0         --    see SO5    --         2026-12-25-run12
 R16   G16                Detailed      --        --        --       0         0     see SO5    --         2026-12-25-run12
 E16   R16                ECO           0.053     0.0       0.052    0         0     see SO5    --         2026-12-25-run12
+SO5   E16                Sign-off      -0.494    -0.86     -2.429   --        0     91,957     1.70       2026-12-25-run12
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -96,7 +98,12 @@ unused equalizer outputs only. The timing-driven placements P10a, P10a' and
 P10t aborted and have no row. G16 and E16 are the repair's own figures,
 E16 on the ECO's extraction scaled per corner as sign-off scales it, before
 sign-off run SO5 read the chip. C16's hold column is left out, because it
-holds the eight scan inputs timed from the pin.
+holds the eight scan inputs timed from the pin. SO5 is sign-off's whole run
+on run 12, read like E7; its hold column is the seven scan chain heads, and
+its area column is sign-off's placed cell area. L12, the DAC lane stage of
+run 12 that stopped at FLW-0983, and the side runs eq_out and eq_out2 on a
+renamed copy of run 12's database are given in the record. The mutant runs
+h_mut_so1 to h_mut_so3 are in the Verification Plan, section 5.3.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -57,6 +57,7 @@ Each miss stands in signoff/pending with its figure and cause
 | Gate-level simulation | every run, every start | 11 of 13 items; test=dab fails from one random start on the synthesized netlist | SO5 gatesim |
 | DRC (main rules, density, own latch-up deck), LVS | clean | pass, pass (27 of 27); the kit's extra rules not run | SO5 drc, lvs |
 | Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO5 goals |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | SO5 size |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, run 12 |
 | Global-route overflow | 0 | 0 after 18 extra iterations | grt, run 12 (G16) |
 | Setup on the flow's routed extraction, slow, after the ECO | 0 ns | -0.880 ns before, 0.053 ns after | eco, run 12 (E16) |
