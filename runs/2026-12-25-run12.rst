@@ -170,10 +170,24 @@ Slew and capacitance pins, slow       30 and 34       16 and 13
 gatesim                               24 of 24 pass   11 of 13 pass
 ===================================== =============== ===============
 
+3.1 Own Checks
+--------------
+
+After SO5, ``make signoff`` ran the own checks on sign-off's database. The
+four-state reset check passed. The scan flush stopped in Verilator on the
+same name clash (``Instance has the same name as variable:
+'dac_lane_hold_16281'``), and make stopped the own checks there, so the lane
+table, the signal-layer check and the DAB feedback run were not reached. The
+clock report then read sign-off's parasitics: core_clk reaches its sinks at
+1.916 to 3.488 ns at the slow corner, inside the 3.5 ns limit, and 0.864 to
+1.703 ns at the fast one, so the skew of 1.572 and 0.839 ns fails. The
+earliest sink is the clock pin of u_buffer2_bank0, for the reason of section
+2.1. ``make signoff`` ended with Error 1 after 334 minutes.
+
 4 Not Run
 =========
 
 The hand-off views and the per-lane table were not made from run 12, and
-the own checks of ``make signoff`` (four-state reset, scan flush, lane table,
-signal layers, DAB feedback) had not run on it when this record was written.
+the lane table, signal-layer check and DAB feedback run of ``make signoff``
+were not reached (section 3.1).
 A second ECO round on sign-off's parasitics was not run.

@@ -61,8 +61,9 @@ Each miss stands in signoff/pending with its figure and cause
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, run 12 |
 | Global-route overflow | 0 | 0 after 18 extra iterations | grt, run 12 (G16) |
 | Setup on the flow's routed extraction, slow, after the ECO | 0 ns | -0.880 ns before, 0.053 ns after | eco, run 12 (E16) |
-| core_clk insertion from the pad, skew, slow | 3.5 ns, 0.6 ns | 2.111 to 3.719 ns, 1.608 ns (SRAM clock pins at 2.111 ns) | make timing at global route, run 12 |
+| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.916 to 3.488 ns, skew 1.572 / 0.839 ns (SRAM clock pins earliest) | make timing on SO5's parasitics, run 12 |
 | DAC clock-to-out spread, placement estimate | 1.0 ns | 0.635 ns slow, 0.232 ns fast | dac-lanes, run 12 |
+| Own checks of make signoff | pass | four-state reset pass; scan flush fails on the name clash (Verilator); lane table, signal layers and the DAB feedback run not reached on run 12 | make signoff, run 12 |
 | Router markers | 0 | 0 after the ECO's detailed route | route and eco, run 12 |
 
 What is closed and what is open, by work item:
