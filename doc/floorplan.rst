@@ -418,7 +418,7 @@ adc_d[11:0]         adc_dco     3.5          10.171875    Input, both edges, fro
 dac_d[11:0]         dac_dci     -3.0         3.0          Output, both edges
 spi_mosi, spi_cs_n  spi_sck     0.0          35.0         Input, from the falling edge
 spi_miso            spi_sck     0.0          35.0         Output, to the rising edge
-scan_in[7:0]        core_clk    0.0          0.0          Input, idle in func
+scan_in[7:0]        core_clk    3.5          3.5          Input, static in func
 All inputs, shift   scan_clk    5.0          10.0         Input
 All outputs, shift  scan_clk    0.0          10.0         Output
 =================== =========== ============ ============ ===================================

@@ -315,13 +315,6 @@ foreach fence $::clock_tree_fences {
 set dac_lanes [get_ports {dac_d[*]}]
 set_false_path -to $dac_lanes
 
-# The scan inputs are timed from the pin with no delay, against a capture
-# clock some 3 ns later, which no delay chain should cover. Their hold is
-# left to the port budgets and out of this repair, which would otherwise
-# spend its iterations on them.
-set scan_inputs [get_ports {scan_in[*]}]
-set_false_path -hold -from $scan_inputs
-
 report_tns
 report_wns
 report_worst_slack -min
@@ -335,7 +328,6 @@ report_wns
 report_worst_slack -min
 
 unset_path_exceptions -to $dac_lanes
-unset_path_exceptions -hold -from $scan_inputs
 
 # ------------------------------------------------------------------------------
 # Trunk rule

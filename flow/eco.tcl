@@ -58,10 +58,9 @@ foreach net [$block getNets] {
 source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
 global_route -start_incremental
 
-# The DAC lanes and the scan inputs' hold stay out of the repair, as in the
-# tree step, and the exceptions are taken off before the database is written.
+# The DAC lanes stay out of the repair, as in the tree step, and the
+# exception is taken off before the database is written.
 set_false_path -to [get_ports {dac_d[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # The smallest buffer is kept out of the design and setup repair. Sized on
 # the nets' parasitics before routing, such buffers drove up to 0.30 pF once
@@ -76,7 +75,6 @@ unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 unset_path_exceptions -to [get_ports {dac_d[*]}]
-unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 
 # Cells that were not added or resized are locked, so only the repair's own
 # cells move in legalization.

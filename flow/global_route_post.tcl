@@ -3,7 +3,6 @@
 # ==============================================================================
 
 unset_path_exceptions -to [get_ports {dac_d[*]}]
-unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 
 # The stock repair runs without a margin. Diodes are placed wherever a net
 # comes within 30% of the limit, so that detailed routing, which lengthens

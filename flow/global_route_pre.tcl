@@ -18,8 +18,7 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(GRT_ADJUSTMENTS) {
 # Repair exceptions
 # ------------------------------------------------------------------------------
 
-# The DAC lanes and the scan inputs' hold stay out of the repair after global
-# routing, for the reasons given in clock_tree_post.tcl. The exceptions are
-# taken off in global_route_post.tcl before the constraints are written.
+# The DAC lanes stay out of the repair after global routing, for the reason
+# given in clock_tree_post.tcl. The exception is taken off in
+# global_route_post.tcl before the constraints are written.
 set_false_path -to [get_ports {dac_d[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]

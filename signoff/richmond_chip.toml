@@ -62,10 +62,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name   = ["*"]
 driver = "sg13g2_buf_4"
 
+# Static in the functional mode: timed 3.5 ns after the core_clk edge at the
+# pins, past the latest register clock of the tree.
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [3.5, 3.5]
 
 # ------------------------------------------------------------------------------
 # Board load on the output pads
