@@ -1755,8 +1755,11 @@ module richmond_tb;
     end
   endtask
 
+  // DAC_RESET clears the lanes and DCI at once, asynchronously, so the
+  // window check is off from the first write until the port has re-armed.
   task automatic apply_case_mode(input logic [31:0] mode);
-    mode_word = mode;
+    mode_word        = mode;
+    dac.window_armed = 1'b0;
     write_register(CTRL, CORE_RESET | ADC_RESET | DAC_RESET);
     write_register(MODE, mode_word);
     expect_register(MODE, mode_word, "MODE for the case");
