@@ -383,6 +383,22 @@ without access point, which can happen on a net that the ECO did not touch
 (run E4), it does nothing more in that session (run E5). make eco then starts
 a new session that first unroutes those pins' nets, up to four times.
 
+The ECO runs in two rounds (``make eco``). Design repair times each buffer it
+adds with no wire (EST-0027) until that buffer is routed, so the first round
+read +0.053 ns where the same chip, once routed, read -0.494 ns at sign-off
+(run 12, SO5). The first round repairs slew, capacitance, setup and hold and
+may buffer; it gives the drivers of the remaining slew and capacitance
+violators the next drive strength (``flow/eco_electrical.tcl``), puts a
+buffer at each macro pin that stays over its limit and at each flip-flop
+output over its capacitance limit at its largest drive, and a clock buffer
+at the centroid of clock sinks over 0.2 ns of slew at the slow corner. The
+second round reads the first one's routed chip, extracted afresh; apart from
+design repair on the few nets still over a limit (8 buffers on run 12's
+chip), it only resizes, so the nets it times are the routed ones. On run 12's routed chip
+the second round's extraction read the setup miss as sign-off did, -0.494 ns
+at trace_state[1], and four resized cells and three pin swaps met it at
++0.040 ns (side run t2).
+
 8 Constraints
 =============
 

@@ -213,7 +213,8 @@ irq_n, afc_out,  out    None                   --          9.4         Asynchron
 scan_out[7:0]                                                          of their register's clock edge
 rst_n            in     None                   --          9.4         Asynchronous, released through reset
                                                                        synchronisers
-scan_in[7:0]     in     core_clk               0.0         0.0         Not used in this mode
+scan_in[7:0]     in     core_clk               3.5         3.5         Not used in this mode and held static;
+                                                                       timed as changing 3.5 ns after the edge
 ================ ====== ====================== =========== =========== =========================================
 
 The MISO pad is enabled by spi_cs_n directly, and the host samples MISO from

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_route_base.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_BASE)
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_flow.sdc
@@ -21,10 +21,14 @@ set block [ord::get_db_block]
 # Extraction runs in a session of its own (eco_extract.tcl), because it
 # rewrites the router's off-grid patches at the SRAM pins as diagonal wires,
 # on which detailed routing then stops (DRT-1010).
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before_fast.spef
+read_spef -corner slow $::env(RESULTS_DIR)/$::env(ECO_STEM)_before_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/$::env(ECO_STEM)_before_fast.spef
 
-puts "ECO before repair"
+# The DAC lanes stay out of the repair and of its reports, as in the tree
+# step, and the exception is taken off before the database is written.
+set_false_path -to [get_ports {dac_d[*]}]
+
+puts "ECO round $::env(ECO_ROUND) before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -58,21 +62,34 @@ foreach net [$block getNets] {
 source $::env(PROJECT_DIR)/flow/global_route_pre.tcl
 global_route -start_incremental
 
-# The DAC lanes stay out of the repair, as in the tree step, and the
-# exception is taken off before the database is written.
-set_false_path -to [get_ports {dac_d[*]}]
-
 # The smallest buffer is kept out of the design and setup repair. Sized on
 # the nets' parasitics before routing, such buffers drove up to 0.30 pF once
 # routed, with 1.6 to 1.9 ns of slew, on the worst setup and recovery paths
 # (run 9b). Setup is repaired by sizing first, and only what that leaves by
 # buffering, so that routed nets keep their wires where they can.
+#
+# The buffers that either repair adds are timed with no wire (EST-0027) until
+# they are routed, so the first round reads optimistic figures on their paths
+# (+0.053 ns against -0.331 ns once routed, run 12). The second round starts
+# from the first one's routed chip, extracted afresh. Apart from design
+# repair on the few nets still over a limit, it changes drive strengths
+# only, which leaves the extracted nets as they are.
 set_dont_use sg13g2_buf_1
 repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+source $::env(PROJECT_DIR)/flow/eco_electrical.tcl
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+if {$::env(ECO_ROUND) == 1} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+}
 unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+puts "ECO round $::env(ECO_ROUND) after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 unset_path_exceptions -to [get_ports {dac_d[*]}]
 
@@ -89,9 +106,30 @@ foreach instance [$block getInsts] {
         lappend locked $instance
     }
 }
+set wanted {}
+foreach instance [$block getInsts] {
+    if {[$instance getPlacementStatus] ne "LOCKED"} {
+        dict set wanted [$instance getName] [$instance getLocation]
+    }
+}
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach instance $locked {
     $instance setPlacementStatus PLACED
+}
+
+# The farthest moves of legalization, since a cell moved far from where
+# repair put it lengthens its paths
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set moves {}
+dict for {name location} $wanted {
+    set instance [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$instance getLocation] x1 y1
+    lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($unit)}] $name \
+                       [[$instance getMaster] getName]]
+}
+foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+    utl::info FLW 947 [format "legalization moved %s (%s) by %.1f um" {*}[lrange $move 1 2] [lindex $move 0]]
 }
 
 # A fence that is full around a new buffer leaves it legalized outside. It
@@ -168,7 +206,7 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 930 "ECO touched [dict size $touched] nets, $destroyed routed wires removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_STEM).rpt
 
 # Detailed routing runs in a session of its own (eco_route.tcl)
-write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_placed.odb

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_route_base.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_BASE)
 
 # The kit's OpenRCX rules with the cut resistances that sign-off sets. The
 # database is not written again.
@@ -22,5 +22,5 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 source $::env(PROJECT_DIR)/flow/set_rc.tcl
 foreach corner {slow fast} {
     adjust_rc {*}[dict get $extraction_factors $corner]
-    write_spef $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef
+    write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_before_$corner.spef
 }

@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_STEM)_placed.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/richmond_chip_flow.sdc
@@ -33,7 +33,7 @@ utl::info FLW 934 "[llength $::env(ECO_ACCESS_PINS)] pins without access point, 
 # Routing
 # ------------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt \
                      -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
@@ -41,7 +41,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 30
     detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect

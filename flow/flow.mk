@@ -20,7 +20,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: synth floorplan place cts shift-hold dac-lanes grt route eco final early slack timing check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts shift-hold dac-lanes grt route eco eco-round final early slack timing check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -95,29 +95,38 @@ route: | $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_MAKE) eco
 
 # Repair on extracted parasitics of the routed chip, then routing of the
-# changed nets. It reads 5_3_route_base.odb and writes 5_route.odb. Detailed
-# routing can stop with DRT-1231 on a macro pin without access point, on a
-# net that the ECO did not touch (run E4), and the router does nothing more
-# in that session (E5). A new session then unroutes those pins' nets first,
-# at most four times.
+# changed nets, in two rounds. The first reads 5_3_route_base.odb and may
+# buffer; the second reads the first one's routed chip (5_5_eco1_route.odb),
+# extracted afresh, and only resizes, since buffers are timed with no wire
+# until they are routed (eco.tcl). Each round writes 5_route.odb.
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_4_eco_extract.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_4_eco.log
+	$(FLOW_MAKE) eco-round ECO_ROUND=1 ECO_BASE=5_3_route_base.odb ECO_STEM=5_4_eco ECO_ROUTE_LOG=5_5_eco_route
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco1_route.odb
+	$(FLOW_MAKE) eco-round ECO_ROUND=2 ECO_BASE=5_5_eco1_route.odb ECO_STEM=5_6_eco2 ECO_ROUTE_LOG=5_7_eco2_route
+	-$(FLOW_MAKE) timing FLOW_STAGE=5_route
+
+# One round. Detailed routing can stop with DRT-1231 on a macro pin without
+# access point, on a net that the ECO did not touch (run E4), and the router
+# does nothing more in that session (E5). A new session then unroutes those
+# pins' nets first, at most four times.
+ECO_ENV = ECO_ROUND=$(ECO_ROUND) ECO_BASE=$(ECO_BASE) ECO_STEM=$(ECO_STEM)
+eco-round:
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_extract
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_STEM)_extract.log
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_STEM).log
 	pins=""; \
 	for attempt in 1 2 3 4 5; do \
-	    ECO_ACCESS_PINS="$$pins" $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	        RUN_LOG_NAME_STEM=5_5_eco_route && break; \
-	    cp $(FLOW_LOGS)/5_5_eco_route.log $(FLOW_LOGS)/5_5_eco_route_$$attempt.log; \
+	    ECO_ACCESS_PINS="$$pins" $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=$(ECO_ROUTE_LOG) && break; \
+	    cp $(FLOW_LOGS)/$(ECO_ROUTE_LOG).log $(FLOW_LOGS)/$(ECO_ROUTE_LOG)_$$attempt.log; \
 	    new=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-	           $(FLOW_LOGS)/5_5_eco_route.log); \
+	           $(FLOW_LOGS)/$(ECO_ROUTE_LOG).log); \
 	    if [ -z "$$new" ] || [ $$attempt -eq 5 ]; then exit 1; fi; \
 	    pins="$$pins $$new"; \
 	done
-	! grep -q "^\[ERROR" $(FLOW_LOGS)/5_5_eco_route.log
-	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/5_3_route_base.odb
-	-$(FLOW_MAKE) timing FLOW_STAGE=5_route
+	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_ROUTE_LOG).log
+	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/$(ECO_BASE)
 
 $(FLOW_RESULTS)/5_route.odb:
 	$(FLOW_MAKE) route

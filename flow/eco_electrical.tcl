@@ -1,0 +1,212 @@
+# ==============================================================================
+# eco_electrical.tcl    Slew and capacitance repair on the routed chip's
+#                       extracted parasitics
+# ==============================================================================
+
+# On extracted parasitics the design repair times each buffer it adds with no
+# wire at all (EST-0027), so a long routed net looks mended by a buffer that
+# routing then leaves as long as before: the traceback SRAMs' A_DIN nets kept
+# 0.93 ns of slew against 0.595 through run 12's ECO. A larger drive of the
+# same function changes no net, so the extracted parasitics stay exact. Each
+# pass takes the violators from the timer, gives every driver behind them the
+# next drive strength that the library has and the flow may use, and stops
+# when a pass changes nothing. Pads, macros and clock nets are left alone.
+
+proc eco_violators {check} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators -digits 4
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# The report prints instance names without the escapes of their brackets
+proc eco_find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set slash [string last / $name]
+        set escaped [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+        set pin [get_pins -quiet $escaped[string range $name $slash end]]
+    }
+    if {![llength $pin]} {
+        utl::warn FLW 942 "ECO: no pin $name"
+    }
+    return $pin
+}
+
+proc eco_next_size {cell} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell -> base drive]} {
+        return ""
+    }
+    foreach size {1 2 4 8 16} {
+        if {$size <= $drive} {
+            continue
+        }
+        set candidate ${base}_$size
+        set cells [get_lib_cells -quiet */$candidate]
+        if {[llength $cells] && ![get_property [lindex $cells 0] dont_use]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc eco_size_drivers {} {
+    set resized 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set drivers {}
+        foreach check {max_slew max_capacitance} {
+            foreach name [eco_violators $check] {
+                # Ports are driven by their pads
+                if {[string first / $name] < 0} {
+                    continue
+                }
+                set pin [eco_find_pin $name]
+                if {![llength $pin]} {
+                    continue
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                if {![llength $net]} {
+                    continue
+                }
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set cell [get_cells -of_objects $driver]
+                    dict set drivers [get_full_name $cell] $cell
+                }
+            }
+        }
+        set changed 0
+        dict for {name cell} $drivers {
+            set instance [sta::sta_to_db_inst $cell]
+            set master [$instance getMaster]
+            if {[$master isBlock] || [$master isPad] || [$instance isDoNotTouch]} {
+                continue
+            }
+            set clocked 0
+            foreach iterm [$instance getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+                    set clocked 1
+                }
+            }
+            set bigger [eco_next_size [$master getName]]
+            if {$clocked || $bigger eq ""} {
+                continue
+            }
+            replace_cell $cell $bigger
+            utl::info FLW 940 "ECO pass $pass: $name [$master getName] -> $bigger"
+            incr changed
+        }
+        incr resized $changed
+        if {!$changed} {
+            break
+        }
+    }
+    utl::info FLW 941 "ECO gave $resized drivers of slew or capacitance violators a larger drive"
+}
+
+# A macro pin that stays over its limit behind the strongest driver is held
+# by its wire, which a larger drive does not shorten: the SRAMs' B_DOUT pins
+# (64 fF at most, 76 fF routed) and a few A_DIN pins. A buffer at the pin
+# takes the long wire off it. A flip-flop output at its largest drive and
+# over its capacitance limit (read_row_q[7], 616 fF against 600) gets one too. Only the first ECO round buffers, so that the
+# second one times these buffers on their routed wires.
+proc eco_pin_position {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+}
+
+proc eco_buffer_macro_pins {} {
+    set added 0
+    foreach check {max_slew max_capacitance} {
+        foreach name [eco_violators $check] {
+            if {[string first / $name] < 0} {
+                continue
+            }
+            set pin [eco_find_pin $name]
+            if {![llength $pin]} {
+                continue
+            }
+            set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+            set direction [get_property $pin direction]
+            # A cell output over its capacitance limit at the largest drive
+            # is split the same way
+            if {[$master isPad] || (![$master isBlock] &&
+                                    !($direction eq "output" && [eco_next_size [$master getName]] eq ""))} {
+                continue
+            }
+            set position [eco_pin_position $pin]
+            if {$check eq "max_slew" && $direction eq "input"} {
+                insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -location $position \
+                    -buffer_name eco_pin_buffer_ -net_name eco_pin_net_
+            } elseif {$check eq "max_capacitance" && $direction eq "output"} {
+                insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
+                    -location $position -buffer_name eco_pin_buffer_ -net_name eco_pin_net_
+            } else {
+                continue
+            }
+            utl::info FLW 943 "ECO: buffer at pin $name ($check)"
+            incr added
+        }
+    }
+    utl::info FLW 944 "ECO added $added buffers at pins"
+}
+
+# Clock pins over the slew limit sat behind leaf nets that routing detoured:
+# u_fft_engine.read_enable and two neighbours, 420 um from their tree buffer,
+# took 498 ps at the typical corner through 0.40 pF of wire (run 12, limit
+# 150 ps). A buffer at the centroid of such sinks gives them a short net.
+# The limit is the typical corner's; the slow corner, which this session
+# times, reads about a third more.
+proc eco_buffer_clock_sinks {limit_ns} {
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit_ns} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} {
+            continue
+        }
+        if {[[sta::sta_to_db_net $net] getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        dict lappend nets [get_full_name $net] $pin
+    }
+    set added 0
+    dict for {name pins} $nets {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [eco_pin_position $pin] px py
+            set x [expr {$x + $px / [llength $pins]}]
+            set y [expr {$y + $py / [llength $pins]}]
+        }
+        set net [get_nets -of_objects [lindex $pins 0]]
+        if {[llength $pins] == 1} {
+            insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+                -buffer_name eco_clock_buffer_ -net_name eco_clock_net_
+        } else {
+            insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+                -buffer_name eco_clock_buffer_ -net_name eco_clock_net_
+        }
+        utl::info FLW 945 "ECO: clock buffer for [llength $pins] sinks of $name at ($x, $y)"
+        incr added
+    }
+    utl::info FLW 946 "ECO added $added buffers on clock nets"
+}
+
+eco_size_drivers
+if {$::env(ECO_ROUND) == 1} {
+    eco_buffer_macro_pins
+    eco_buffer_clock_sinks 0.2
+}
