@@ -392,12 +392,15 @@ violators the next drive strength (``flow/eco_electrical.tcl``), puts a
 buffer at each macro pin that stays over its limit and at each flip-flop
 output over its capacitance limit at its largest drive, and a clock buffer
 at the centroid of clock sinks over 0.2 ns of slew at the slow corner. The
-second round reads the first one's routed chip, extracted afresh; apart from
-design repair on the few nets still over a limit (8 buffers on run 12's
-chip), it only resizes, so the nets it times are the routed ones. On run 12's routed chip
-the second round's extraction read the setup miss as sign-off did, -0.494 ns
-at trace_state[1], and four resized cells and three pin swaps met it at
-+0.040 ns (side run t2).
+second round reads the first one's routed chip, extracted afresh, and only
+resizes, so the nets it times are the routed ones. The first round runs its
+design repair again after the setup repair, whose buffers and clones can
+leave a net over the fanout limit. On run 12's routed chip the second
+round's extraction read the setup miss as sign-off did, -0.494 ns at
+trace_state[1] (side run X2); with a design repair of its own it then split
+a net with a drive-2 buffer that routing gave 0.364 pF, and the routed result
+read -0.75 ns (X2c), so the second round no longer runs one (Run Record:
+Run 13 and the Second ECO Round).
 
 8 Constraints
 =============

@@ -963,6 +963,20 @@ zero and seed1 starts, with the figures of section 5.1, and the 18 bench
 items pass. Gate-level simulation of the changed netlist passed from every
 start in sign-off run SO4 (run 9b).
 
+In sign-off run SO5 (run 12) test=dab failed on the synthesized netlist from
+random start seed2: ``dac_d changed 0.000 ns before a dac_dci edge at
+782733.3 ns``. That is the moment when the mode change after the channel
+filter's saturation check writes CTRL with CORE_RESET, ADC_RESET and
+DAC_RESET. DAC_RESET clears the lanes and DCI asynchronously and at once,
+and the task that writes it (``apply_case_mode``) left the DAC model's window
+check armed, which section 2.2 switches off from each reset of the DAC port.
+Whether DCI was high and the lanes non-zero at that write depended on the
+start state. The task now disarms the check before the write, as the soft
+reset task did. With that bench, the same synthesized netlist of run 12 and
+the same command passed test=dab from seed2 (side run gs, Verilator 5.046,
+51 s of CPU time); the RTL bench passed as before (CI run on commit
+686a9da, 18 of 18 items).
+
 The same probe saw three further points, which no check fails on and which
 were not analysed further. The RTL bench started from all ones stops at 5 ns
 on the collision assertion of the 2P SRAM wrapper, which has no reset to

@@ -71,16 +71,24 @@ global_route -start_incremental
 # The buffers that either repair adds are timed with no wire (EST-0027) until
 # they are routed, so the first round reads optimistic figures on their paths
 # (+0.053 ns against -0.331 ns once routed, run 12). The second round starts
-# from the first one's routed chip, extracted afresh. Apart from design
-# repair on the few nets still over a limit, it changes drive strengths
-# only, which leaves the extracted nets as they are.
+# from the first one's routed chip, extracted afresh, and changes drive
+# strengths only, so the nets that it times are the routed ones.
+#
+# In the first round the design repair runs again after the setup repair,
+# whose buffers and clones can leave a net over the fanout limit (fanout16922
+# with 10 loads in run 12). The second round runs no design repair: on run
+# 12's chip it split such a net with a drive-2 buffer that routing then gave
+# 0.364 pF (fanout16970, side run X2c), and the worst path read -0.75 ns.
 set_dont_use sg13g2_buf_1
-repair_design -verbose
+if {$::env(ECO_ROUND) == 1} {
+    repair_design -verbose
+}
 source $::env(PROJECT_DIR)/flow/eco_electrical.tcl
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 if {$::env(ECO_ROUND) == 1} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+    repair_design -verbose
 }
 unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
