@@ -84,7 +84,11 @@ if {$::env(ECO_ROUND) == 1} {
     repair_design -verbose
 }
 source $::env(PROJECT_DIR)/flow/eco_electrical.tcl
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+# The second round's resized cells are legalized and their nets routed
+# again, which cost 0.14 ns on run 12's chip (+0.05 ns repaired, -0.09 ns
+# routed, side run X3c), so it repairs to a margin of 0.15 ns.
+set setup_margin [expr {$::env(ECO_ROUND) == 1 ? 0.05 : 0.15}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 if {$::env(ECO_ROUND) == 1} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
