@@ -12,12 +12,37 @@ Run Record: Run 13 and the Second ECO Round
 Run 13 is ``make signoff FLOW_CORES=8`` from a clean clone of commit 686a9da,
 which holds three fixes of sign-off run SO5's misses (section 2): the
 functional-mode window of scan_in, the DAC lane stage's net names (commit
-c901701) and the testbench's mode-change task. While detailed routing ran,
-the clone was brought to commit a12e6dd, which changes only the ECO (its
-scripts and the ``eco`` target of ``flow/flow.mk``) and documents. make runs
-the ECO in a make of its own after detailed routing, so every stage of run 13
-ran the scripts of a12e6dd, as a clean checkout of a12e6dd would. Every stage
-ran on 8 threads.
+c901701) and the testbench's mode-change task. The ECO was then changed
+while run 13 ran, on what the side runs below showed, and the clone was
+brought to the new commits before the ECO used them: to 06f529f during
+detailed routing, before the ECO's first round, and to d6dd320 during the
+first round's routing, before the second round. The commits between change
+only the ECO (its scripts and the ``eco`` target, which make reads afresh in
+a make of its own after detailed routing) and documents, and d6dd320 differs
+from 06f529f only in the second round's setup margin. Every stage of run 13
+therefore ran the flow of d6dd320, as a clean checkout of it would. Every
+stage ran on 8 threads, beside the side runs and two CI runs.
+
+===== ================ ================================================= ============================
+Run   Stage            Change                                            Result
+===== ================ ================================================= ============================
+S7    Synthesis        rtl-freeze-3, as S6                               --
+P13   Placement        --                                                core_clk -0.025 ns, as P12
+C17   Clock tree       scan_in window 3.5 ns                             core_clk -0.014 ns, hold
+                                                                         0.154 ns, all endpoints
+L13   DAC lanes        Net names apart from buffer names                 Spread 0.874 to 0.635 ns
+G17   Global route     --                                                0 overflow, 0.008 ns after
+                                                                         repair, as G16
+R17   Detailed route   --                                                0 markers, 70 min
+E17   ECO round 1      eco_electrical.tcl, design repair again after     -0.68 ns (TNS -22.45) to
+                       setup repair                                      +0.05 ns on its extraction
+E17b  ECO round 2      Resizing only, margin 0.15 ns, on E17's routed    -0.51 ns (TNS -0.87) to
+                       chip extracted afresh                             +0.06 ns; 0 markers, 0
+                                                                         antenna nets
+E17c  --               Extraction and timing of E17b's routed chip       +0.01 ns, hold +0.04 ns
+                       (side run, as X3c)
+SO6   Sign-off         signoff run --record, whole                       Section 3.2
+===== ================ ================================================= ============================
 
 The side runs below tried the changes on run 12's databases before they went
 into run 13. They ran on 4 threads in copies of the repository at the working
@@ -29,10 +54,20 @@ Run   Input                                Change                               
 gs    Run 12's synthesized netlist (SO5)   Testbench of commit 686a9da, test=dab, seed2     BENCH PASS (failed in SO5)
 X1    Run 12's routed chip before the ECO  ECO round 1 with eco_electrical.tcl, repair      42 drivers sized up, 20 pin
       (5_3_route_base.odb)                 only, not routed                                 buffers, 4 clock buffers
-X2    Run 12's routed chip after the ECO   ECO round 2, repair and detailed route           -0.494 to +0.040 ns on the
-      (5_route.odb)                                                                         round's extraction
-X2c   X2's routed chip                     Extraction and timing only                       Section 2.3
+X2    Run 12's routed chip after the ECO   ECO round 2 with design repair, repair and       -0.494 to +0.040 ns on the
+      (5_route.odb)                        detailed route                                   round's extraction
+X2c   X2's routed chip                     Extraction and timing only                       -0.75 ns (section 2.3)
+X3    As X2                                ECO round 2 without design repair, margin 0.05   -0.49 to +0.05 ns on the
+                                                                                            round's extraction
+X3c   X3's routed chip                     Extraction and timing only                       -0.09 ns, TNS -0.10 ns
 ===== ==================================== ================================================ ===============================
+
+The figures of X2, X2c, X3 and X3c are the flow's extraction (the kit's
+OpenRCX rules, sign-off's cut resistances and its per-corner scaling) timed
+with the flow's constraints at the slow corner, the DAC lanes left out. Each
+detailed route of X2 and X3 ended with 0 router markers and one net over an
+antenna ratio after three repair rounds, net2534 to the traceback macros'
+A_DIN[44] pins (cumulative area ratio 253 against 200 on one layer).
 
 2 Cause and Fix
 ===============
@@ -90,9 +125,21 @@ figure as sign-off:
    0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -0.494 | -0.6 | -0.9 | 8 | ...u_traceback/trace_state\[1\]$_DFFE_PN0P_/D
    final |  0 |  4 | 0 | 0 | 3 | +0.0% |  0.040 |  0.0 |  0.0 | 0 | ...u_traceback/trace_state\[1\]$_DFFE_PN0P_/D
 
-Four cells were sized up and three pins swapped. After X2's detailed route
-(0 markers, one antenna net left after three repair rounds) its chip was
-extracted again (X2c): see section 3.
+Four cells were sized up and three pins swapped. X2's second round also ran
+the design repair, which split the fanout of fanout16922 with a new drive-2
+buffer. Routed and extracted again (X2c), the worst path ran through that
+buffer, fanout16970, with 10 loads on 0.364 pF and 0.865 ns of delay, and
+read -0.75 ns. The second round now runs no design repair, and the first
+round runs its design repair once more after its setup repair, so that the
+fanout that setup repair's buffers and clones leave over 8 is split before
+routing. X3 repeated the second round that way: 51 drivers sized up, two
+cells resized and two pins swapped for +0.05 ns, legalization moving no
+cell more than 42 um except one buffer of the full ACS fence (162 um).
+Routed and extracted again (X3c) it read -0.09 ns (TNS -0.10 ns, at
+u_symbol_buffers/head_macro[5]), 0.14 ns below its own figure, so the second
+round now repairs setup to a margin of 0.15 ns. X3c still held the fanout
+violators of run 12's first round (index[2] with 16 loads), which that
+round's second design repair now splits.
 
 2.4 Slew and Capacitance
 ------------------------
@@ -123,9 +170,54 @@ same leaf net; X1 placed four, on six pins.
 3 Results
 =========
 
-Filled from run 13 as its stages end; see section 4 for what has not run.
+3.1 Flow Figures
+----------------
+
+Up to the global route run 13 repeats run 12 (the same placement, tree and
+repair figures); the scan_in window changes only the hold figures, which now
+count every endpoint. The first ECO round sized 42 drivers up, put 20
+buffers at pins (six A_DIN, thirteen B_DOUT and one A_DOUT pin of the SRAMs,
+and after read_row_q[7] and read_row_q[8]) and four clock buffers on six
+clock pins (the three FFT registers of section 2.5 among them), and touched
+1,200 nets. The second round read the first one's routed chip at -0.51 ns,
+sized 17 drivers and 28 cells up, swapped 4 pins and added one hold buffer,
+and legalization moved no cell more than 24 um.
+
+E17c, the flow's extraction of run 13's routed chip (side run on 4 threads),
+reads at the slow corner with the flow's constraints:
+
+==================================== ==================== =====================
+Item                                 SO5 (run 12)         E17c (run 13)
+==================================== ==================== =====================
+Setup, core_clk                      -0.494 ns, 6         +0.01 ns (trace_state[1])
+                                     endpoints
+Hold, all endpoints                  -2.429 ns (scan      +0.04 ns
+                                     chain heads)
+Register clock pins over 0.2 ns      5 pins over 150 ps   none
+slew at slow                         at typical
+Macro pins over their slew limit     16 (A_DIN up to      3 (A_DIN[44] of both
+                                     0.935 ns)            traceback macros 0.43 ns
+                                                          and B_ADDR[8] 0.39 ns, both
+                                                          against 0.38 ns at fast)
+Macro outputs over 64 fF             12 (B_DOUT, A_DOUT)  none
+==================================== ==================== =====================
+
+The flow's fanout report still lists nine nets over 8 loads; the loads of
+the three largest are counted with their antenna diodes (fanout16942 drives
+12 pins, four of them diodes), which sign-off leaves out.
+
+3.2 Sign-Off
+------------
+
+SO6, sign-off's whole run on run 13's finished chip, had not ended when this
+record was written; its verdict is recorded with the next run record.
 
 4 Not Run
 =========
 
-Written at the end of the session.
+At this record's commit sign-off run SO6, the own checks of ``make signoff``
+on run 13 (clock report, lane table, signal layers, four-state reset, scan
+flush, DAB feedback), ``make handoff``, ``make lane-doc`` and the release
+run had not run. A third ECO round was not tried. The clock-tree skew
+(SRAM clock pins hung on early H-tree nodes, section 2.1 of the Run Record:
+Run 12 on rtl-freeze-3) was not worked on.

@@ -74,6 +74,13 @@ G16   C16                Global route  0.008     0.0       0.050    0         --
 R16   G16                Detailed      --        --        --       0         0     see SO5    --         2026-12-25-run12
 E16   R16                ECO           0.053     0.0       0.052    0         0     see SO5    --         2026-12-25-run12
 SO5   E16                Sign-off      -0.494    -0.86     -2.429   --        0     91,957     1.70       2026-12-25-run12
+S7    686a9da            Synthesis     --        --        --       --        --    91,957     1.27       2026-12-25-run13
+P13   686a9da            Placement     -0.025    not read  0.013    --        --    see S7     --         2026-12-25-run13
+C17   P13                Clock tree    -0.014    not read  0.154    --        --    see S7     --         2026-12-25-run13
+G17   C17                Global route  0.008     0.0       0.050    0         --    see S7     --         2026-12-25-run13
+R17   G17                Detailed      --        --        --       0         0     see S7     --         2026-12-25-run13
+E17   R17                ECO           0.05      0.0       0.05     0         0     see S7     --         2026-12-25-run13
+E17b  E17                ECO           0.01      0.0       0.04     0         0     see S7     --         2026-12-25-run13
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -104,6 +111,12 @@ its area column is sign-off's placed cell area. L12, the DAC lane stage of
 run 12 that stopped at FLW-0983, and the side runs eq_out and eq_out2 on a
 renamed copy of run 12's database are given in the record. The mutant runs
 h_mut_so1 to h_mut_so3 are in the Verification Plan, section 5.3.
+S7 is run 13's synthesis of the unchanged RTL; its netlist is S6's byte for byte, so its cell count is S6's. E17
+is the first ECO round's own figure on its extraction; E17b is the second
+round's chip once routed, read on the flow's extraction (side run E17c, see
+the record), since sign-off run SO6 had not ended at this commit. The side
+runs gs, X1, X2, X2c, X3 and X3c on run 12's databases are given in the
+record of run 13.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
