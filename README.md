@@ -30,16 +30,20 @@ mode, in which it is static; the DAC lane stage's nets named apart from its
 buffers; the testbench's mode change disarming the DAC window check before
 DAC_RESET (gatesim test=dab from seed2); and an ECO in two rounds, the
 second on the first one's routed chip extracted afresh, with sized-up
-drivers, buffers at macro pins and clock buffers at detoured clock sinks. At
-this commit run 13 had reached the finished GDS, and its sign-off run SO6
-had not ended: the sign-off figures below are still SO5's on run 12, and
-run 13's are the flow's extraction of its routed chip (E17c), which read
-SO5's worst path at SO5's figure on run 12. Figures name their run; this
-README's figures are as of commit d6dd320 and the commits that carry it.
+drivers, buffers at macro pins and clock buffers at detoured clock sinks.
 
-Sign-off run SO5 (`signoff run --record`, whole) read run 12's finished
-chip and gives SIGNOFF FAIL; each of its misses stands in signoff/pending
-with its figure, cause and the fix now in the flow.
+Sign-off run SO6 (`signoff run --record`, whole, run by `make signoff`)
+read run 13's finished chip. Setup and hold now pass in both modes at every
+corner, and the netlist checks, power, IR drop, parasitics, gate-level
+simulation and the clock checks pass. What still fails: the slew of the
+A_DIN[44] pins of both traceback SRAMs at the typical and fast corners, the
+mutants (25 of 30, the 5 survivors unobservable at the pins) and the
+top_layer item that is a fault of the tool. SO6 was still running the
+layout checks when this table was written, and its verdict also fails on the
+rows of the open-item list that it read and that nothing fails under any
+more; those rows are removed from signoff/pending in this commit. Figures
+name their run; this README's figures are as of commit d6dd320 (run 13's
+flow) and the commits that carry it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,13 +53,14 @@ with its figure, cause and the fix now in the flow.
 | Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | coverage (CI run on d6dd320) |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | mutants, run h_mut_so2 and CI run on d6dd320 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback (CI run on d6dd320) |
-| Setup, func, slow | 0 ns | SO5: -0.494 ns (6 of 22,659 endpoints); run 13 on the flow's extraction: +0.01 ns | SO5 slack; E17c |
-| Hold, func, slow / fast | 0 ns | SO5: -2.429 / -1.124 ns on the 7 scan_in chain heads only; run 13, all endpoints, flow's extraction: +0.04 ns | SO5 slack; E17c |
+| Setup, func, slow / typical / fast | 0 ns | +0.009 / 2.649 / 2.759 ns (SO5 on run 12: -0.494 ns at slow) | SO6 slack, run 13 |
+| Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.038 ns (SO5: -2.429 ns at the scan chain heads) | SO6 slack, run 13 |
+| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.038 ns | SO6 slack, run 13 |
 | Recovery, func, slow | 0 ns | 2.643 ns (ACS array) | SO5 slack |
-| Clock-pin slew, typical | 150 ps | SO5: 498 ps on 5 of 10,916 pins; run 13: no register clock pin over 200 ps at slow (flow's extraction) | SO5 clocks; E17c |
-| Slew and capacitance limits | 0 pins | SO5: 16 and 13 pins at slow; run 13, flow's extraction: 3 macro pins over the fast corner's slew limit (A_DIN[44] of both traceback macros 0.43 ns, B_ADDR[8] 0.39 ns, against 0.38), none over capacitance | SO5 electrical; E17c |
-| Netlist checks (rtl, structure, crossings, equiv) | pass | error in SO5 (name clash, fixed for run 13); pass on the renamed copy of run 12 | SO5; side runs eq_out, eq_out2 |
-| Gate-level simulation | every run, every start | SO5: 11 of 13 items; test=dab from seed2 failed at a bench race, which passes with the fixed bench on the same netlist | SO5 gatesim; side run gs |
+| Clock-pin slew, typical | 150 ps | pass (SO5: 498 ps on 5 pins) | SO6 clocks, run 13 |
+| Slew, capacitance and fanout limits | 0 pins | slew: A_DIN[44] of both traceback SRAMs, 0.519 ns against 0.476 at typical and 0.428 against 0.38 at fast (3 pins at fast); slow corner, capacitance and fanout pass (SO5: 16 slew and 13 capacitance pins) | SO6 electrical, run 13 |
+| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | SO6, run 13 |
+| Gate-level simulation | every run, every start | pass, synthesized and final netlists (SO5's test=dab seed2 failure was a bench race, fixed) | SO6 gatesim, run 13 |
 | DRC (main rules, density, own latch-up deck), LVS | clean | pass, pass (27 of 27); the kit's extra rules not run | SO5 drc, lvs |
 | Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO5 goals |
 | Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 (run 13's netlist is run 12's byte for byte) | SO5 size |
@@ -81,7 +86,7 @@ What is closed and what is open, by work item:
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Done in run 12; run 13 with the two-round ECO reached the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO5 on run 12: SIGNOFF FAIL; every failing item in signoff/pending. SO6 on run 13 had not ended at this commit |
+| Whole sign-off run on the routed chip | SO6 on run 13: setup, hold, clocks, netlist checks and gate-level simulation pass; electrical (A_DIN[44] slew), mutants and the tool's top_layer item stay in signoff/pending; layout checks still running at this commit |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
 | Hand-off views, per-lane table | `make handoff` and `make lane-doc` are written; not yet run |
 | Release 1.0 | Open: no sign-off of the final design yet |
