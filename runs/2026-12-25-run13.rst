@@ -209,15 +209,62 @@ the three largest are counted with their antenna diodes (fanout16942 drives
 3.2 Sign-Off
 ------------
 
-SO6, sign-off's whole run on run 13's finished chip, had not ended when this
-record was written; its verdict is recorded with the next run record.
+SO6 is sign-off's whole run (``signoff run --record``) started by ``make
+signoff`` on run 13's finished chip. The lines below were read from its log
+while its layout checks (drc, lvs and those after them) were still running:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 30 s
+   FAIL  structure    7 of 8 items passed, 74 s
+           fail pending/*: nothing fails under the pending row richmond_chip:structure:*: remove the row
+   PASS  antenna      1 of 1 items passed, 157 s
+   OPEN  electrical   15 of 19 items passed, 1164 s
+           fail slew/func/typ_1p20V_25C: 2 pins over; worst ...u_traceback1/u_macro/A_DIN[44] 0.5189 ns (at most 0.476)
+           fail slew/func/fast_1p32V_m40C: 3 pins over; worst ...u_traceback1/u_macro/A_DIN[44] 0.428 ns (at most 0.38)
+   FAIL  slack        42 of 44 items passed, 1168 s
+           fail pending/setup/func/*: nothing fails under the pending row richmond_chip:slack:setup/func/*: remove the row
+           fail pending/hold/func/*: nothing fails under the pending row richmond_chip:slack:hold/func/*: remove the row
+   FAIL  clocks       19 of 20 items passed, 1878 s
+           fail pending/slew/*: nothing fails under the pending row richmond_chip:clocks:slew/*: remove the row
+   OPEN  routing      5 of 6 items passed, 2045 s
+   FAIL  gatesim      24 of 25 items passed, 2150 s
+           fail pending/*: nothing fails under the pending row richmond_chip:gatesim:*: remove the row
+   OPEN  mutants      1 of 2 items passed, 2356 s
+
+crossings, equiv, parasitics, power, ir and rtl read like structure: every
+item passes and only the stale row of the open-item list fails. Those rows
+were written from SO5 and read by SO6 from the clone; they are removed from
+the list in this commit, so SO6's verdict is FAIL on them alone besides the
+open items. Worst slack over each mode and corner, from SO6's path reports
+(setup, recovery and bounded paths together; hold and removal together):
+
+====== ========== ============ ==========
+Mode   Corner     Setup (ns)   Hold (ns)
+====== ========== ============ ==========
+func   slow       0.009        0.154
+func   typical    2.649        0.102
+func   fast       2.759        0.038
+shift  slow       5.506        0.154
+shift  typical    8.988        0.102
+shift  fast       10.803       0.038
+====== ========== ============ ==========
+
+The electrical miss is the A_DIN[44] pins of both traceback SRAMs (0.519 ns
+against 0.476 at typical, 0.428 against 0.38 at fast, in both modes); the
+slow corner and every capacitance and fanout limit pass, where SO5 had 16
+slew and 13 capacitance pins over. The first ECO round sized that net's
+driver to drive 16 and then read the pins within their limits at the slow
+and fast corners, so it put no buffer at them; the second round read them
+over at fast but only resizes.
 
 4 Not Run
 =========
 
-At this record's commit sign-off run SO6, the own checks of ``make signoff``
-on run 13 (clock report, lane table, signal layers, four-state reset, scan
-flush, DAB feedback), ``make handoff``, ``make lane-doc`` and the release
-run had not run. A third ECO round was not tried. The clock-tree skew
+At this record's commit sign-off run SO6 had not ended its layout checks
+(drc, lvs, goals and the record), and the own checks that ``make signoff``
+runs after it on run 13 (clock report, lane table, signal layers, four-state
+reset, scan flush, DAB feedback) had not run; ``make handoff``, ``make
+lane-doc`` and the release run had not run. runs/signoff.csv is still SO5's. A third ECO round was not tried. The clock-tree skew
 (SRAM clock pins hung on early H-tree nodes, section 2.1 of the Run Record:
 Run 12 on rtl-freeze-3) was not worked on.
