@@ -71,7 +71,7 @@ lane-table:
 	status=0; \
 	for corner in $(LANE_CORNERS); do \
 	    spef=$(LANE_SPEF_slow); [ $$corner = fast ] && spef=$(LANE_SPEF_fast); \
-	    LANE_CORNER=$$corner LANE_ODB=$(LANE_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$$spef \
+	    PROJECT_DIR=$(CURDIR) LANE_CORNER=$$corner LANE_ODB=$(LANE_ODB) LANE_SDC=$(LANE_SDC) LANE_SPEF=$$spef \
 	    LANE_TABLE=$(CHECKS_WORK)/lane_table/lane_table_$$corner.rpt \
 	        $(CHECK_OPENROAD) scripts/lane_table.tcl > $(CHECKS_WORK)/lane_table/lane_table_$$corner.log \
 	        || status=1; \
