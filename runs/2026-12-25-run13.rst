@@ -210,8 +210,7 @@ the three largest are counted with their antenna diodes (fanout16942 drives
 ------------
 
 SO6 is sign-off's whole run (``signoff run --record``) started by ``make
-signoff`` on run 13's finished chip. The lines below were read from its log
-while its layout checks (drc, lvs and those after them) were still running:
+signoff`` on run 13's finished chip. It ran 63 minutes. Its lines:
 
 .. code-block:: text
 
@@ -231,12 +230,20 @@ while its layout checks (drc, lvs and those after them) were still running:
    FAIL  gatesim      24 of 25 items passed, 2150 s
            fail pending/*: nothing fails under the pending row richmond_chip:gatesim:*: remove the row
    OPEN  mutants      1 of 2 items passed, 2356 s
+   PASS  drc          4 of 4 items passed, 3189 s
+   PASS  lvs          27 of 27 items passed, 3663 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL richmond_chip (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks; open: mutants, routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 crossings, equiv, parasitics, power, ir and rtl read like structure: every
 item passes and only the stale row of the open-item list fails. Those rows
 were written from SO5 and read by SO6 from the clone; they are removed from
-the list in this commit, so SO6's verdict is FAIL on them alone besides the
-open items. Worst slack over each mode and corner, from SO6's path reports
+the list, so SO6's FAIL rests on them alone besides the three open items,
+and the same chip reads OPEN on electrical, mutants and routing (top_layer).
+runs/signoff.csv is SO6's record (setup_slack_ns 0.009138, hold_slack_ns
+0.038337, power_mw 121.714). Sign-off's clock figures: mean core_clk arrival
+2.788 ns at slow, 1.246 ns at fast, clock_skew_ns 1.227, port_skew_ns 0.932,
+clock_slew_ps 108; IR drop 7.9 mV (0.65%). Worst slack over each mode and corner, from SO6's path reports
 (setup, recovery and bounded paths together; hold and removal together):
 
 ====== ========== ============ ==========
@@ -258,13 +265,45 @@ driver to drive 16 and then read the pins within their limits at the slow
 and fast corners, so it put no buffer at them; the second round read them
 over at fast but only resizes.
 
+3.3 Own Checks
+--------------
+
+``make signoff`` then ran the own checks on sign-off's database and
+parasitics: four-state reset PASS, scan flush PASS (8 chains, 10,911 scan
+flops), and the lane table stopped with ``can't read "::env(PROJECT_DIR)"``
+at lane_table.tcl line 43, since the lane table's sessions were not given
+the variable that set_rc.tcl needs. make stops the own checks at the first
+failure, so signal layers and the DAB feedback run did not run then. The
+clock report on SO6's parasitics ran after them:
+
+.. code-block:: text
+
+   slow  core_clk  rise  10107     1.902     3.540     1.638  extracted
+   fast  core_clk  rise  10107     0.854     1.684     0.831  extracted
+   FAIL core_clk rise insertion 3.540 ns at slow, limit 3.500, at u_core/u_fft_engine.u_butterfly/upper_real_q[4]$_DFF_PN0_/CLK
+   FAIL core_clk rise skew 1.638 ns at slow, limit 0.600, from u_core/u_symbol_buffers/u_buffer2_bank0/u_macro/A_CLK to u_core/u_fft_engine.u_butterfly/upper_real_q[4]$_DFF_PN0_/CLK
+
+``make signoff`` ended with Error 1 after 365 minutes. The latest sink is a
+register behind one of the ECO's clock buffers (section 2.5): the buffer
+cut its slew and added its delay, which took it past 3.5 ns (run 12's
+latest sink was 3.488 ns). The other domains' spreads at slow / fast:
+adc_dco 0.153 / 0.078 ns (rising), conv_clk 0.102 / 0.066 ns (falling),
+spi_sck 0.010 / 0.008 ns, scan_clk falling 0.252 / 0.068 ns.
+
+With commit 2e8bef1 passing PROJECT_DIR, ``make checks`` was run again in
+the clone on the same database and parasitics, as ``make signoff`` runs it:
+four-state reset, scan flush, lane table at both corners and signal layers
+PASS. The lane table reads ADC setup 2.965 ns and hold 2.427 ns worst at
+slow (3.259 and 3.298 ns at fast), ADC skew spread 0.128 ns, DAC clock-to-out
+spread 0.740 ns at slow and 0.281 ns at fast (dac_d[8] to dac_dci), all
+inside their budgets.
+
 4 Not Run
 =========
 
-At this record's commit sign-off run SO6 had not ended its layout checks
-(drc, lvs, goals and the record), and the own checks that ``make signoff``
-runs after it on run 13 (clock report, lane table, signal layers, four-state
-reset, scan flush, DAB feedback) had not run; ``make handoff``, ``make
-lane-doc`` and the release run had not run. runs/signoff.csv is still SO5's. A third ECO round was not tried. The clock-tree skew
-(SRAM clock pins hung on early H-tree nodes, section 2.1 of the Run Record:
-Run 12 on rtl-freeze-3) was not worked on.
+``make handoff``, ``make lane-doc`` and the release run did not run. A
+third ECO round was not tried. The clock-tree skew (SRAM clock pins hung on
+early H-tree nodes, section 2.1 of the Run Record: Run 12 on rtl-freeze-3)
+and the insertion that the ECO's clock buffer added were not worked on.
+No ``make signoff`` has run on the commit of this record: it changes the
+lane table's recipe and documents after run 13.

@@ -81,7 +81,7 @@ G17   C17                Global route  0.008     0.0       0.050    0         --
 R17   G17                Detailed      --        --        --       0         0     see S7     --         2026-12-25-run13
 E17   R17                ECO           0.05      0.0       0.05     0         0     see S7     --         2026-12-25-run13
 E17b  E17                ECO           0.01      0.0       0.04     0         0     see S7     --         2026-12-25-run13
-SO6   E17b               Sign-off      0.009     0.0       0.038    --        --    91,957     --         2026-12-25-run13
+SO6   E17b               Sign-off      0.009     0.0       0.038    --        0     91,957     1.70       2026-12-25-run13
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -116,8 +116,8 @@ S7 is run 13's synthesis of the unchanged RTL; its netlist is S6's byte for byte
 is the first ECO round's own figure on its extraction; E17b is the second
 round's chip once routed, read on the flow's extraction (side run E17c, see
 the record). SO6 is sign-off's whole run on run 13; its setup and hold
-columns are the worst over the slow, typical and fast corners, and its DRC
-and area columns were not yet read at this commit. The side
+columns are the worst over the slow, typical and fast corners, its DRC column
+the router checker's count and its area column the placed cell area. The side
 runs gs, X1, X2, X2c, X3 and X3c on run 12's databases are given in the
 record of run 13.
 

@@ -33,17 +33,19 @@ second on the first one's routed chip extracted afresh, with sized-up
 drivers, buffers at macro pins and clock buffers at detoured clock sinks.
 
 Sign-off run SO6 (`signoff run --record`, whole, run by `make signoff`)
-read run 13's finished chip. Setup and hold now pass in both modes at every
-corner, and the netlist checks, power, IR drop, parasitics, gate-level
-simulation and the clock checks pass. What still fails: the slew of the
-A_DIN[44] pins of both traceback SRAMs at the typical and fast corners, the
-mutants (25 of 30, the 5 survivors unobservable at the pins) and the
-top_layer item that is a fault of the tool. SO6 was still running the
-layout checks when this table was written, and its verdict also fails on the
-rows of the open-item list that it read and that nothing fails under any
-more; those rows are removed from signoff/pending in this commit. Figures
-name their run; this README's figures are as of commit d6dd320 (run 13's
-flow) and the commits that carry it.
+read run 13's finished chip and gives SIGNOFF FAIL. Setup and hold pass in
+both modes at every corner, and the netlist checks, power, IR drop,
+parasitics, gate-level simulation, clocks, DRC, LVS and the goals pass. Its
+open items are the slew of the A_DIN[44] pins of both traceback SRAMs at the
+typical and fast corners, the mutants (25 of 30, the 5 survivors unobservable
+at the pins) and the top_layer item that is a fault of the tool. The rest of
+its FAIL is the rows of the open-item list that it read and that nothing
+fails under any more; those rows are removed from signoff/pending, so the
+same chip reads OPEN on these three items. The own clock report on SO6's
+parasitics fails on core_clk skew (1.638 ns at slow) and insertion (3.540
+ns), so `make signoff` ended with an error after 365 minutes. Figures name
+their run; this README's figures are as of commit d6dd320 (run 13's flow)
+and the commits that carry it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,19 +58,21 @@ flow) and the commits that carry it.
 | Setup, func, slow / typical / fast | 0 ns | +0.009 / 2.649 / 2.759 ns (SO5 on run 12: -0.494 ns at slow) | SO6 slack, run 13 |
 | Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.038 ns (SO5: -2.429 ns at the scan chain heads) | SO6 slack, run 13 |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.038 ns | SO6 slack, run 13 |
-| Recovery, func, slow | 0 ns | 2.643 ns (ACS array) | SO5 slack |
+| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.032 / 5.456 / 5.850 ns, removal 0.808 / 0.411 / 0.186 ns | SO6 slack, run 13 |
 | Clock-pin slew, typical | 150 ps | pass (SO5: 498 ps on 5 pins) | SO6 clocks, run 13 |
 | Slew, capacitance and fanout limits | 0 pins | slew: A_DIN[44] of both traceback SRAMs, 0.519 ns against 0.476 at typical and 0.428 against 0.38 at fast (3 pins at fast); slow corner, capacitance and fanout pass (SO5: 16 slew and 13 capacitance pins) | SO6 electrical, run 13 |
 | Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | SO6, run 13 |
 | Gate-level simulation | every run, every start | pass, synthesized and final netlists (SO5's test=dab seed2 failure was a bench race, fixed) | SO6 gatesim, run 13 |
-| DRC (main rules, density, own latch-up deck), LVS | clean | pass, pass (27 of 27); the kit's extra rules not run | SO5 drc, lvs |
-| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO5 goals |
-| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 (run 13's netlist is run 12's byte for byte) | SO5 size |
+| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | SO6 drc, lvs, run 13 |
+| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO6 goals, run 13 |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | SO6 size, run 13 |
+| Power at the workload, static IR drop | -- | 121.7 mW; 7.9 mV (0.65%) | SO6 power, ir, run 13 |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
 | Global-route overflow | 0 | 0 | grt, run 13 (G17) |
-| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.916 to 3.488 ns, skew 1.572 / 0.839 ns (SRAM clock pins earliest) | make timing on SO5's parasitics, run 12 |
-| DAC clock-to-out spread, placement estimate | 1.0 ns | 0.635 ns slow, 0.232 ns fast | dac-lanes, runs 12 and 13 |
-| Own checks of make signoff | pass | run 12: four-state reset pass; scan flush fails on the name clash; lane table, signal layers and the DAB feedback run not reached. Run 13: not yet run | make signoff, run 12 |
+| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.902 to 3.540 ns slow, 0.854 to 1.684 ns fast; skew 1.638 / 0.831 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest the register behind an ECO clock buffer) | make timing on SO6's parasitics, run 13 |
+| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.102 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.252 / 0.068 ns | make timing on SO6's parasitics, run 13 |
+| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.281 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow) | lane table on SO6's parasitics, run 13 |
+| Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers pass; the clock report fails on core_clk skew and insertion (rows above) | make signoff, run 13 (lane table and the checks after it run again after the fix of commit 2e8bef1) |
 | Router markers, antenna nets | 0 | 0 and 0 after the second ECO round | eco, run 13 (E17b) |
 
 What is closed and what is open, by work item:
@@ -82,11 +86,11 @@ What is closed and what is open, by work item:
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Own trunk and H-tree with gate copies per tap; insertion and skew miss (table above and signoff/pending) |
+| Clock trees | Own trunk and H-tree with gate copies per tap; the own report's insertion and skew miss (table above); three tree attempts missed |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Done in run 12; run 13 with the two-round ECO reached the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO6 on run 13: setup, hold, clocks, netlist checks and gate-level simulation pass; electrical (A_DIN[44] slew), mutants and the tool's top_layer item stay in signoff/pending; layout checks still running at this commit |
+| Whole sign-off run on the routed chip | SO6 on run 13: SIGNOFF FAIL; open on electrical (A_DIN[44] slew), mutants and the tool's top_layer item, the rest on stale rows of the open-item list, now removed |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
 | Hand-off views, per-lane table | `make handoff` and `make lane-doc` are written; not yet run |
 | Release 1.0 | Open: no sign-off of the final design yet |
