@@ -60,7 +60,8 @@ SIGNOFF_ODB  = $(SIGNOFF_OUT)/layout/final.odb
 SIGNOFF_SLOW = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_FAST = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-signoff: final finish-gds density
+signoff: flow-check
+	$(MAKE) --no-print-directory $(FLOW_KEYS)/final finish-gds density
 	status=0; \
 	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_ODB=$(FLOW_RESULTS)/6_final.odb LANE_ODB=$(SIGNOFF_ODB) \

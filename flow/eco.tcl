@@ -72,7 +72,8 @@ global_route -start_incremental
 # they are routed, so the first round reads optimistic figures on their paths
 # (+0.053 ns against -0.331 ns once routed, run 12). The second round starts
 # from the first one's routed chip, extracted afresh, and changes drive
-# strengths only, so the nets that it times are the routed ones.
+# strengths, apart from buffers right at macro inputs (eco_electrical.tcl),
+# so the nets that it times are the routed ones.
 #
 # In the first round the design repair runs again after the setup repair,
 # whose buffers and clones can leave a net over the fanout limit (fanout16922

@@ -114,8 +114,7 @@ proc eco_size_drivers {} {
 # by its wire, which a larger drive does not shorten: the SRAMs' B_DOUT pins
 # (64 fF at most, 76 fF routed) and a few A_DIN pins. A buffer at the pin
 # takes the long wire off it. A flip-flop output at its largest drive and
-# over its capacitance limit (read_row_q[7], 616 fF against 600) gets one too. Only the first ECO round buffers, so that the
-# second one times these buffers on their routed wires.
+# over its capacitance limit (read_row_q[7], 616 fF against 600) gets one too.
 proc eco_pin_position {pin} {
     set iterm [sta::sta_to_db_pin $pin]
     set box [$iterm getBBox]
@@ -124,11 +123,48 @@ proc eco_pin_position {pin} {
                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
 }
 
-proc eco_buffer_macro_pins {} {
+# A macro input whose slew lies within a margin of its limit at either timed
+# corner is buffered too. The driver that the sizing pass changes is routed
+# again after the repair, and the typical corner, which this session does not
+# time, has a limit closer to its slew: A_DIN[44] of both traceback SRAMs read
+# within its fast limit after sizing, and sign-off then read 0.519 ns against
+# 0.476 at typical and 0.428 against 0.38 at fast (run 13).
+proc eco_near_slew_pins {ratio} {
+    set pins {}
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_count 2000 -digits 4 -corner $corner
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {![regexp {^\s*(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\((VIOLATED|MET)\)} $line \
+                      -> name limit slew]} {
+                continue
+            }
+            if {$slew <= $ratio * $limit} {
+                continue
+            }
+            set pin [eco_find_pin $name]
+            if {![llength $pin] || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+                lappend pins $name
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc eco_buffer_macro_pins {slew_ratio with_outputs} {
     set added 0
-    foreach check {max_slew max_capacitance} {
-        foreach name [eco_violators $check] {
-            if {[string first / $name] < 0} {
+    set buffered {}
+    set checks [list max_slew [eco_violators max_slew] near_slew [eco_near_slew_pins $slew_ratio]]
+    if {$with_outputs} {
+        lappend checks max_capacitance [eco_violators max_capacitance]
+    }
+    foreach {check names} $checks {
+        foreach name $names {
+            if {[string first / $name] < 0 || [dict exists $buffered $name]} {
                 continue
             }
             set pin [eco_find_pin $name]
@@ -144,7 +180,7 @@ proc eco_buffer_macro_pins {} {
                 continue
             }
             set position [eco_pin_position $pin]
-            if {$check eq "max_slew" && $direction eq "input"} {
+            if {$check ne "max_capacitance" && $direction eq "input"} {
                 insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -location $position \
                     -buffer_name eco_pin_buffer_ -net_name eco_pin_net_
             } elseif {$check eq "max_capacitance" && $direction eq "output"} {
@@ -153,6 +189,7 @@ proc eco_buffer_macro_pins {} {
             } else {
                 continue
             }
+            dict set buffered $name 1
             utl::info FLW 943 "ECO: buffer at pin $name ($check)"
             incr added
         }
@@ -205,8 +242,12 @@ proc eco_buffer_clock_sinks {limit_ns} {
     utl::info FLW 946 "ECO added $added buffers on clock nets"
 }
 
+# The second round buffers macro inputs only. Such a buffer sits at its pin,
+# so its new net is short and the wire before it stays as routed.
 eco_size_drivers
 if {$::env(ECO_ROUND) == 1} {
-    eco_buffer_macro_pins
+    eco_buffer_macro_pins 0.8 1
     eco_buffer_clock_sinks 0.2
+} else {
+    eco_buffer_macro_pins 0.8 0
 }

@@ -20,45 +20,56 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: synth floorplan place cts shift-hold dac-lanes grt route eco eco-round final early slack timing check-floorplan check-floorplan-bad \
+.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco-round final early slack timing check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
-# Each stage starts from the database that the stage before saved, and builds
-# that one first only where it is missing.
-synth:
-	$(ORFS) synth
+# Each stage records a key of its inputs' content (flow_keys.py) once its
+# database is written, and runs where that record is missing. flow-check
+# first removes the records and results of the first stage whose inputs
+# changed and of every stage after it, so a new checkout over a kept build
+# folder repeats only what its changes reach.
+FLOW_KEYS     = $(FLOW_WORK)/keys
+FLOW_KEY_ARGS = --work $(FLOW_WORK) --setting FLOW_CORES=$(FLOW_CORES) --setting CORE_SIDE=$(CORE_SIDE)
+flow_record   = python3 scripts/flow_keys.py record $(1) $(FLOW_KEY_ARGS)
 
-$(FLOW_RESULTS)/1_synth.odb:
-	$(ORFS) synth
+flow-check:
+	python3 scripts/flow_keys.py check $(FLOW_KEY_ARGS)
 
-floorplan: | $(FLOW_RESULTS)/1_synth.odb
+flow-keys:
+	python3 scripts/flow_keys.py show $(FLOW_KEY_ARGS)
+
+synth floorplan place cts grt route eco final: flow-check
+	$(FLOW_MAKE) $(FLOW_KEYS)/$@
+
+$(FLOW_KEYS)/synth:
+	$(ORFS) synth
+	$(call flow_record,synth)
+
+$(FLOW_KEYS)/floorplan: | $(FLOW_KEYS)/synth
 	TMPDIR=/tmp $(OPENROAD_PYTHON) flow/floorplan.py outline \
 	    --odb $(FLOW_RESULTS)/1_synth.odb --out $(FLOW_WORK)/outline.mk \
 	    $(if $(CORE_SIDE),--core-side $(CORE_SIDE))
 	$(ORFS) do-floorplan
+	$(call flow_record,floorplan)
 
-$(FLOW_RESULTS)/2_floorplan.odb:
-	$(FLOW_MAKE) floorplan
-
-place: | $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_KEYS)/place: | $(FLOW_KEYS)/floorplan
 	$(ORFS) do-place
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(call flow_record,place)
 	$(FLOW_MAKE) slack
-
-$(FLOW_RESULTS)/3_place.odb:
-	$(FLOW_MAKE) place
 
 # The tree, its balance and the repair with propagated clocks run in the
 # hooks of the tree step.
-cts: | $(FLOW_RESULTS)/3_place.odb
+$(FLOW_KEYS)/cts: | $(FLOW_KEYS)/place
 	$(ORFS) do-cts
 	$(FLOW_MAKE) shift-hold
 	$(FLOW_MAKE) dac-lanes
+	$(call flow_record,cts)
 	-$(FLOW_MAKE) timing FLOW_STAGE=4_cts
 
 # Hold repair of the shift mode on the tree step's database
@@ -75,34 +86,31 @@ dac-lanes:
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/4_3_dac_lanes.log
 	cmp -s $(FLOW_RESULTS)/4_3_dac_lanes.odb $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb:
-	$(FLOW_MAKE) cts
-
 # Detailed routing starts only from a global routing without overflow, read
 # from the last congestion report of the stage.
-grt: | $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_KEYS)/grt: | $(FLOW_KEYS)/cts
 	$(ORFS) do-5_1_grt
 	grep -A9 'Final congestion report' $(FLOW_LOGS)/5_1_grt.log | grep '^Total' | tail -n 1 \
 	    | awk '{ print "global-route overflow", $$NF; exit ($$NF != 0) }'
+	$(call flow_record,grt)
 	-$(FLOW_MAKE) timing FLOW_STAGE=5_1_grt
 
-$(FLOW_RESULTS)/5_1_grt.odb:
-	$(FLOW_MAKE) grt
-
-route: | $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_KEYS)/route: | $(FLOW_KEYS)/grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_base.odb
-	$(FLOW_MAKE) eco
+	$(call flow_record,route)
 
 # Repair on extracted parasitics of the routed chip, then routing of the
 # changed nets, in two rounds. The first reads 5_3_route_base.odb and may
 # buffer; the second reads the first one's routed chip (5_5_eco1_route.odb),
-# extracted afresh, and only resizes, since buffers are timed with no wire
-# until they are routed (eco.tcl). Each round writes 5_route.odb.
-eco:
+# extracted afresh, and resizes, buffering only right at macro inputs, since
+# buffers are timed with no wire until they are routed (eco.tcl). Each round
+# writes 5_route.odb.
+$(FLOW_KEYS)/eco: | $(FLOW_KEYS)/route
 	$(FLOW_MAKE) eco-round ECO_ROUND=1 ECO_BASE=5_3_route_base.odb ECO_STEM=5_4_eco ECO_ROUTE_LOG=5_5_eco_route
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco1_route.odb
 	$(FLOW_MAKE) eco-round ECO_ROUND=2 ECO_BASE=5_5_eco1_route.odb ECO_STEM=5_6_eco2 ECO_ROUTE_LOG=5_7_eco2_route
+	$(call flow_record,eco)
 	-$(FLOW_MAKE) timing FLOW_STAGE=5_route
 
 # One round. Detailed routing can stop with DRT-1231 on a macro pin without
@@ -128,12 +136,10 @@ eco-round:
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_ROUTE_LOG).log
 	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/$(ECO_BASE)
 
-$(FLOW_RESULTS)/5_route.odb:
-	$(FLOW_MAKE) route
-
 # Final database, netlist and the merged GDS of the routed chip
-final: | $(FLOW_RESULTS)/5_route.odb
+$(FLOW_KEYS)/final: | $(FLOW_KEYS)/eco
 	$(ORFS) do-finish do-gds
+	$(call flow_record,final)
 
 # ------------------------------------------------------------------------------
 # Reports and checks
@@ -209,7 +215,8 @@ check-floorplan-bad:
 
 # Continuous integration: through global placement, then the macro, supply,
 # constraint, floorplan and scan checks on that database.
-ci-place: | $(FLOW_RESULTS)/2_floorplan.odb
+ci-place: flow-check
+	$(FLOW_MAKE) $(FLOW_KEYS)/floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	FLOW_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD_TCL) flow/check_stage.tcl
 	$(FLOW_MAKE) early check-floorplan check-floorplan-bad \

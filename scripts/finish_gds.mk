@@ -15,7 +15,9 @@ KIT_RUN     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(abspath 
 
 .PHONY: finish-gds density gds-placed
 
-finish-gds: $(FINISH_OUT)
+# The finished GDS is recorded under the flow's keys as stage gds
+finish-gds: flow-check
+	$(FLOW_MAKE) $(FLOW_KEYS)/gds
 
 # ------------------------------------------------------------------------------
 # Seal ring, front-end fill, metal fill
@@ -26,17 +28,18 @@ finish-gds: $(FINISH_OUT)
 # little room between routed wires (M2Fil.h to M5Fil.h failed over the core).
 # finish_gds.py therefore fills Activ, GatPoly and Metal1 to Metal5 first, and
 # filler.py adds its squares around them and fills the top metals.
-$(FINISH_OUT): $(FINISH_IN) scripts/finish_gds.py
+$(FLOW_KEYS)/gds: | $(FLOW_KEYS)/final
 	mkdir -p $(FINISH_WORK)/klayout
-	$(KIT_RUN) -r $(KIT_SCRIPTS)/sealring.py $$($(FINISH_PYTHON) scripts/finish_gds.py die $<) \
+	$(KIT_RUN) -r $(KIT_SCRIPTS)/sealring.py $$($(FINISH_PYTHON) scripts/finish_gds.py die $(FINISH_IN)) \
 	    -rd output=$(abspath $(FINISH_WORK))/seal_ring.gds > $(FINISH_WORK)/seal_ring.log 2>&1
-	$(FINISH_PYTHON) scripts/finish_gds.py fill --gds $< --seal $(FINISH_WORK)/seal_ring.gds \
+	$(FINISH_PYTHON) scripts/finish_gds.py fill --gds $(FINISH_IN) --seal $(FINISH_WORK)/seal_ring.gds \
 	    --out $(FINISH_WORK)/front_fill.gds --threads $(FINISH_THREADS) > $(FINISH_WORK)/front_fill.log
-	rm -f $@
-	$(KIT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(abspath $@) \
+	rm -f $(FINISH_OUT)
+	$(KIT_RUN) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(abspath $(FINISH_OUT)) \
 	    $(abspath $(FINISH_WORK))/front_fill.gds > $(FINISH_WORK)/metal_fill.log 2>&1
-	test -s $@
+	test -s $(FINISH_OUT)
 	rm -f $(FINISH_WORK)/front_fill.gds
+	$(call flow_record,gds)
 
 # ------------------------------------------------------------------------------
 # Density check
@@ -44,7 +47,7 @@ $(FINISH_OUT): $(FINISH_IN) scripts/finish_gds.py
 
 # The kit's runner returns 1 on any marker. Its log must also show the end of
 # the deck, since a run that stops early writes no marker.
-density: $(FINISH_OUT)
+density: finish-gds
 	rm -rf $(FINISH_WORK)/density
 	mkdir -p $(FINISH_WORK)/density
 	python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $(FINISH_OUT)) --topcell=richmond_chip \

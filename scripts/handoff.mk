@@ -25,7 +25,7 @@ HANDOFF_VIEWS = richmond_chip.gds richmond_chip.lef richmond_chip.v \
 # GDS with seal ring and fill, abstract, netlist, Liberty and SPEF per corner
 # and both modes' constraints, from the last make signoff. The abstract and
 # the three Liberty views run side by side, each in a session of its own.
-handoff: $(FINISH_OUT)
+handoff: finish-gds
 	for input in $(HANDOFF_ODB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast); do \
 	    test -s $$input || { echo "handoff: $$input missing, run make signoff first"; exit 1; }; \
 	done
