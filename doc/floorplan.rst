@@ -389,11 +389,16 @@ read +0.053 ns where the same chip, once routed, read -0.494 ns at sign-off
 (run 12, SO5). The first round repairs slew, capacitance, setup and hold and
 may buffer; it gives the drivers of the remaining slew and capacitance
 violators the next drive strength (``flow/eco_electrical.tcl``), puts a
-buffer at each macro pin that stays over its limit and at each flip-flop
-output over its capacitance limit at its largest drive, and a clock buffer
-at the centroid of clock sinks over 0.2 ns of slew at the slow corner. The
-second round reads the first one's routed chip, extracted afresh, and only
-resizes, so the nets it times are the routed ones. The first round runs its
+buffer at each macro input whose slew passes 80% of its limit at the slow or
+fast corner and at each flip-flop output over its capacitance limit at its
+largest drive, and a clock buffer at the centroid of clock sinks over 0.2 ns
+of slew at the slow corner. The margin on macro inputs is there because a
+sized driver's net is routed again after the repair, and because the typical
+corner, which the ECO does not time, has a limit closer to the slew (run 13's
+A_DIN[44] pins). The second round reads the first one's routed chip,
+extracted afresh, resizes and buffers only macro inputs, with the buffer at
+the pin, so the nets it times are the routed ones apart from those short
+pin nets. The first round runs its
 design repair again after the setup repair, whose buffers and clones can
 leave a net over the fanout limit. On run 12's routed chip the second
 round's extraction read the setup miss as sign-off did, -0.494 ns at
@@ -496,6 +501,18 @@ The flow runs OpenROAD-flow-scripts with ``flow/config.mk`` and the hooks in
 ``flow/``. The make targets of ``flow/flow.mk`` are listed below. Each stage
 starts from the database that the stage before saved.
 
+A stage records a key of its inputs once its database is written
+(``scripts/flow_keys.py``, under ``build/flow/keys``). The key covers the key
+of the stage before, the content of the files that the stage reads from the
+checkout, the tool versions and the thread count, and every stage target
+first runs ``flow-check``. That removes the record and the results of the
+first stage whose key has changed, and of every stage after it, so a new
+checkout over a kept build folder repeats only the stages that its changes
+reach, whatever the files' dates. ``make flow-keys`` lists each stage's key
+and whether its record is current. The recipes in the make files are not
+part of the keys, so a change to a stage's recipe raises that stage's
+revision in ``scripts/flow_keys.py``.
+
 ==================== ===========================================================
 Target               Action
 ==================== ===========================================================
@@ -508,7 +525,11 @@ cts                  Clock trees, SRAM leaves, balance, repair with
                      propagated clocks at both corners, then ``timing``
 grt                  Global routing, incremental repair, antenna repair, then
                      ``timing``
-route                Detailed routing and fill, then ``timing``
+route                Detailed routing and fill, saved as
+                     ``5_3_route_base.odb``
+eco                  The two ECO rounds on extracted parasitics of the routed
+                     chip (section 7), then ``timing``
+final                Final database, netlist and merged GDS
 slack                Worst setup and hold slack per clock and mode, slow
                      corner, ideal clocks
 timing               For ``FLOW_STAGE`` (``4_cts`` by default): worst slack per

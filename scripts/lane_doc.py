@@ -266,7 +266,7 @@ def write_document(reports, run, commit):
     lines += heading("1 Summary", "=")
     lines += paragraph("The ADC and DAC lanes of richmond_chip are timed at their pins, one corner per "
                        "session with propagated clocks, on the database and parasitics listed below. "
-                       f"The tables were generated from run {run} at commit {commit}.")
+                       f"The tables were generated from {run} at commit {commit}.")
     if preview:
         lines += paragraph("The parasitics are estimated from placement, before the clock tree is built, "
                            "so the insertion, skew and slack below are a preview and not those of the "

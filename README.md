@@ -145,9 +145,12 @@ leaves the sign-off verdict OPEN, which CI accepts.
 | runs/ | Run table, run records and sign-off's record of its figures (signoff.csv) |
 
 `make synth`, `make floorplan`, `make place`, `make cts` (with the shift-mode
-hold repair), `make grt` (which fails on any overflow), `make route` (with
-`make eco`) and `make final` build the flow stages under build/flow, each
-from the saved database of the stage before; `make timing` reads slack, clock
+hold repair), `make grt` (which fails on any overflow), `make route`, `make
+eco` and `make final` build the flow stages under build/flow, each from the
+saved database of the stage before. Each stage records a key of its inputs'
+content, and a stage whose key has changed is built again with every stage
+after it, so a new checkout over a kept build folder repeats only what its
+changes reach (`make flow-keys` lists the keys); `make timing` reads slack, clock
 insertion and skew of a stage (`TIMING_SPEF` for extracted parasitics), and
 `make picture` redraws the layout picture from the final database. `make
 finish-gds` adds the seal ring and fill to the final GDS, `make density` runs
