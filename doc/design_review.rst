@@ -74,7 +74,7 @@ the reference model and, where the design exists, the RTL and its tests.
 ==== ======================================= ======== ========================================= ==========================
 ID   Failing case                            Severity Fix or status                             Covered by
 ==== ======================================= ======== ========================================= ==========================
-S1   The pilot-interpolated channel estimate Serious  Fixed in both standards. DVB-T: the      Reference model (cases,
+S1   The pilot-interpolated channel estimate Serious  Fixed in both standards. DVB-T: the       Reference model (cases,
      absorbs the feedback echo, so the                residual subtracts a 17-point             absorption); adaptation
      residual cannot train the canceller              frequency-smoothed estimate (echo kept    unit test; test=feedback
      (model: echo kept at -25 dB in DVB-T,            at +0.2 dB, against -22 to -34 dB), and   (RESIDUAL_POWER falls
@@ -85,7 +85,7 @@ S1   The pilot-interpolated channel estimate Serious  Fixed in both standards. D
                                                       phase-reference symbol and the
                                                       decisions after it, C/Z is kept in the
                                                       channel memory and smoothed as in DVB-T
-S2   In DAB only the 7-tap halfbands filter  Serious  Fixed in tag rtl-freeze-3: a 9-tap       Reference model (loop
+S2   In DAB only the 7-tap halfbands filter  Serious  Fixed in tag rtl-freeze-3: a 9-tap        Reference model (loop
      the loop, and the taps' response                 channel filter on the DAB repeat path     gain, filter fixed
      repeats every 2.048 MHz, so outside the          keeps the loop gain below one outside     point); no chip test
      ensemble the loop can oscillate for an           the ensemble up to a feedback path gain   drives the loop outside
@@ -111,17 +111,17 @@ S6   Scan capture between clock domains is   Serious  The shift-mode constraints
 3 Findings on the Routed Chip
 =============================
 
-The serious findings of the first review were checked again on the routed
+The serious findings of both reviews were checked again on the final routed
 chip or its final netlist. Sign-off's gatesim check runs every bench run on
 the synthesized and on the final netlist, from three random starts and from
 all ones. The run that covers each finding and its result are listed below,
-from the whole sign-off run SO4 on run 9b (RTL tag rtl-freeze-2).
+from the whole sign-off run SO7 on run 14 (RTL tag rtl-freeze-3).
 
 ==== ================================================ ==========================================
 ID   Run on the routed chip or its netlist            Result
 ==== ================================================ ==========================================
-R1   gatesim, test=dab and test=workload, final       Pass; repeat latency 2,147 ns DVB-T and
-     netlist                                          1,955 ns DAB on the RTL bench
+R1   gatesim, test=dab and test=workload, final       Pass; repeat latency 2,146.98 ns DVB-T and
+     netlist                                          2,199.49 ns DAB on the RTL bench
 R2   gatesim, test=workload and test=dab, final       Pass
      netlist
 R3   gatesim, test=workload and test=rate56, final    Pass. The wrappers' collision assertions
@@ -131,17 +131,28 @@ R5   gatesim, test=guard32, final netlist             Pass; 22,910 cycles on the
 R6   gatesim, test=resets, test=reset_sweep and       Pass
      test=adc_stop, both standards, final netlist
 R7   gatesim, test=feedback, final netlist            Pass from all four starts on both
-                                                      netlists. On E3 it failed from one
-                                                      random start, a fault in the symbol
-                                                      capture's fill label, now changed
-R8   electrical, every corner, routed chip            23 of 24 outside pins within their
-                                                      tables. u_pad_spi_miso carries 10.25 pF,
-                                                      the board's 10 pF and its own pin,
-                                                      against 10 pF (open item)
+                                                      netlists
+R8   electrical, every corner, routed chip            Every outside pin within its table,
+                                                      spi_miso into 9 pF included. One SRAM
+                                                      output inside the core carries 65.12 fF
+                                                      against 64 fF (open item)
 R9   sdc, routed chip                                 Pass
-R10  structure and placement figures, routed chip     89,669 logic cells against the cap of
-                                                      99,000; 51.4% starting utilization
+R10  size and placement figures, routed chip          91,957 logic cells against the cap of
+                                                      99,000; 51.88% starting utilization
+S1   make dab-feedback on the RTL; gatesim,           Pass; the DAB feedback run's residual
+     test=feedback, final netlist                     falls and the tap at the loop delay
+                                                      leads (own check of make signoff)
+S4   gatesim, test=feedback, final netlist            Pass
+S5   gatesim, test=resets, test=adc_stop and          Pass
+     test=reset_sweep, final netlist
+S6   slack, shift mode, every corner, routed chip     Pass; setup 5.506 ns and hold 0.035 ns
+                                                      worst
 ==== ================================================ ==========================================
+
+S2 and S3 rest on the Reference Model and the demodulator's unit harness, and
+no chip run adds to them. The findings of section 4 are covered by the
+Reference Model and by the runs listed there, which SO7's bench and gatesim
+checks repeat on the final design.
 
 
 4 Review of the Closure-Stage Changes

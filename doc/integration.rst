@@ -395,11 +395,11 @@ It is at most 3,000 ns in both standards. The measured values are given below.
 ======== ============ =========== ===================================================
 Standard Latency      Limit       Source
 ======== ============ =========== ===================================================
-DVB-T    2,146.98 ns  3,000 ns    Chip testbench, test=workload, in sign-off run SO4
-                                  (RTL tag rtl-freeze-2)
-DAB      2,199.5 ns   3,000 ns    Chip testbench, test=dab, with the DAB channel
-                                  filter (Design Specification, Repeat Path,
-                                  section 9, and Verification Plan, section 5.6)
+DVB-T    2,146.98 ns  3,000 ns    Chip testbench, test=workload, in sign-off run SO7
+                                  (RTL tag rtl-freeze-3)
+DAB      2,199.49 ns  3,000 ns    Chip testbench, test=dab, with the DAB channel
+                                  filter, in sign-off run SO7 (Design
+                                  Specification, Repeat Path, section 9)
 ======== ============ =========== ===================================================
 
 9 Scan Test
@@ -428,52 +428,58 @@ test_mode, scan_en and scan_in[7:0] are tied low.
 10 Measured Figures
 ===================
 
-The layout figures below come from sign-off run SO4, the latest whole
-sign-off run, on run 9b, and from the project's own checks on the same
-database. Run 9b routed the RTL of tag rtl-freeze-2 (commit a22fedd). Its
-constraints timed the shift-mode inputs from the scan clock's edge and
-spi_miso into 10 pF, ahead of the tester window of 5 to 10 ns and the 9 pF of
-section 5, and its RTL has neither the DAB channel filter nor the DAB
-residual of tag rtl-freeze-3.
+The layout figures below come from sign-off run SO7, the whole sign-off run
+that ``make signoff`` started on run 14, and from the project's own checks on
+sign-off's database and parasitics. Run 14 carries the RTL of tag
+rtl-freeze-3 and the constraints of section 5, and its flow is that of
+commit 3b46f4f.
 
 10.1 Timing
 -----------
 
-The timing figures of run 9b are given below, read by sign-off on its own
-extraction at each corner with 5% OCV.
+The timing figures of run 14 are given below, read by sign-off on its own
+extraction at each corner with 5% OCV. Setup counts setup, recovery and
+bounded paths together.
 
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-Setup, func, slow / typical / fast        0 ns         -2.131 / 1.226 / 1.823 ns                 SO4
-Setup at the slow corner, failing         0            106, TNS -41.5 ns                         SO4
-endpoints
-Setup, func, slow, adc_dco / conv_clk /   0 ns         0.146 / 2.477 / 2.760 / 5.322 ns          SO4
+Setup, func, slow / typical / fast        0 ns         0.116 / 2.648 / 2.759 ns                  SO7
+Hold, func, slow / typical / fast         0 ns         0.154 / 0.102 / 0.035 ns                  SO7
+Recovery, func, slow / typical / fast     0 ns         2.876 / 5.353 / 5.850 ns                  SO7
+Removal, func, slow / typical / fast      0 ns         0.808 / 0.411 / 0.186 ns                  SO7
+Setup, func, slow, adc_dco / conv_clk /   0 ns         2.465 / 2.038 / 3.086 / 5.424 ns          SO7
 dac_dci / spi_sck
-Hold, func, slow / typical / fast         0 ns         0.119 / 0.065 / 0.037 ns                  SO4
-Recovery, func, slow                      0 ns         -0.176 ns (16 endpoints at the ACS array) SO4
-Setup, shift, worst corner                0 ns         8.426 ns                                  SO4
-Hold and removal, shift, fast             0 ns         0.027 ns and 0.102 ns                     SO4
-Clock-pin slew, typical                   150 ps       433 ps on 27 of 10,674 pins               SO4
-core_clk insertion from the pad, slow     3.5 ns       2.456 to 3.673 ns, estimate               9b
-core_clk and scan_clk skew, slow          0.6 ns       1.217 ns and 2.186 ns, estimate           9b
+Setup, shift, slow / typical / fast       0 ns         5.506 / 8.988 / 10.803 ns                 SO7
+Hold, shift, slow / typical / fast        0 ns         0.154 / 0.102 / 0.035 ns                  SO7
+Clock-pin slew, typical                   150 ps       107 ps, worst pin                         SO7
+Slew and fanout, every corner             0 pins       pass                                      SO7
+Capacitance, slow                         0 pins       B_DOUT[9] of symbol buffer 2, bank 1,     SO7
+                                                       65.12 fF against 64 fF (open item)
+core_clk insertion from the pad, slow /   3.5 ns       1.901 to 3.566 / 0.853 to 1.708 ns        14
+fast
+core_clk skew, slow / fast                0.6 ns       1.665 / 0.855 ns                          14
+Other domains' spread, slow               0.6 ns       0.153 ns adc_dco, 0.102 ns conv_clk,      14
+                                                       0.010 ns spi_sck, 0.252 ns scan_clk
+                                                       falling
 ========================================= ============ ========================================= ========
 
-The insertion and skew were read by the project's clock report on the final
-database with the flow's extraction, whose capacitance is that of the typical
-corner, so they are marked as estimates.
+The insertion and skew were read by the project's clock report on sign-off's
+database and parasitics.
 
 10.2 Converter Lanes
 --------------------
 
-The lane table of the project's own checks on the final database of run 9b,
-with extracted parasitics, gave the figures below.
+The lane table of the project's own checks on sign-off's database and
+parasitics of run 14 gave the figures below.
 
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-ADC capture, worst setup slack, slow      0.5 ns min   0.679 ns, every lane passes               9b
-DAC clock-to-out spread, slow / fast      1.0 ns max   1.035 ns (fail) / 0.429 ns                9b
+ADC capture, worst setup / hold, slow     0.5 ns min   2.965 / 2.427 ns                          14
+ADC capture, worst setup / hold, fast     0.5 ns min   3.259 / 3.298 ns                          14
+ADC skew spread across lanes, slow        1.0 ns max   0.128 ns                                  14
+DAC clock-to-out spread, slow / fast      1.0 ns max   0.740 / 0.281 ns                          14
 ========================================= ============ ========================================= ========
 
 The table of every lane at both corners is the Converter Lane Timing
@@ -482,7 +488,7 @@ datasheet, which ``make lane-doc`` writes from the lane table of a run.
 10.3 Power and Layout
 ---------------------
 
-The power and layout figures of run 9b are given below. Power is sign-off's
+The power and layout figures of run 14 are given below. Power is sign-off's
 figure for the whole chip at the typical corner, on the activity of the
 testbench's sustained DVB-T workload (test=workload, 64-QAM rate 7/8, guard
 1/8) at 106.4 MHz, with the loads of its constraints. Sign-off takes each pad's
@@ -492,11 +498,12 @@ between VDD and IOVDD is not given.
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-Power, typical corner, workload           --           119.9 mW                                  SO4
-Static IR drop, worst of VDD and VSS      3%           0.69% (8.2 mV)                            SO4
-Die area                                  10.772 mm2   10.569 mm2 (3,251 um square)              SO4
-Core area                                 --           6.452 mm2 (2,540.16 um square)            SO4
-Signal wire length                        --           6.58 m                                    SO4
+Power, typical corner, workload           --           121.7 mW (clock 40.3 mW, pads 32.4 mW)    SO7
+Static IR drop, worst of VDD and VSS      3%           0.65% (7.9 mV)                            SO7
+Die area                                  10.772 mm2   10.569 mm2 (3,251 um square)              SO7
+Core area                                 --           6.452 mm2 (2,540.16 um square)            SO7
+Placed cells, cell area                   --           111,191 cells, 1.699 mm2                  SO7
+Signal wire length                        --           7.30 m, 801,034 vias                      SO7
 ========================================= ============ ========================================= ========
 
 11 Hand-Off Views
@@ -542,23 +549,23 @@ every arc.
 12 Known Limits
 ===============
 
-The chip is not signed off. The limits below stand against the figures of
-section 10 and the current RTL.
+The chip is not signed off. Sign-off run SO7 reads OPEN on three items, and
+the project's clock report fails, as listed below.
 
-- Setup at the slow corner misses on core_clk, and recovery misses at the ACS
-  array (table 10.1). The typical and fast corners meet setup.
-- The DAC clock-to-out spread exceeds 1.0 ns at the slow corner (table 10.2),
-  while every DAC lane keeps a positive slack against its window.
-- core_clk insertion and skew, scan_clk skew and the clock-pin slew miss their
-  limits (table 10.1).
-- The layout of run 9b carries the RTL of tag rtl-freeze-2. The DAB channel
-  filter, the DAB residual against the rebuilt phase and the other changes of
-  tag rtl-freeze-3 have not been routed or signed off.
+- B_DOUT[9] of symbol buffer 2, bank 1, carries 65.12 fF against the SRAM's
+  limit of 64 fF at the slow corner (table 10.1).
+- core_clk insertion and skew miss their limits (table 10.1). The SRAMs'
+  clock pins hang on early nodes of the H-tree, and the latest register sits
+  behind a clock buffer that the ECO added for slew.
+- The mutants check catches 25 of 30 mutants against 26. The five survivors
+  change nothing at the pins under any stimulus that the specification
+  allows in the functional mode (Verification Plan, section 5.3).
+- Sign-off's top_layer item counts the 53 bond pads on TopMetal2 as signal
+  routing. The project's own layer check finds no signal or clock wire above
+  Metal5.
 - The specification states no largest feedback path gain for DVB-T, where the
   testbench closes a path gain of 0.3. In DAB the testbench closes 0.45 at one
   loop delay, and the loop gain outside the ensemble rests on the Reference
   Model alone.
 - No capture patterns exist for scan, and capture cycles are not simulated.
   The SRAMs have no test access, since their BIST inputs are tied off.
-- ``make handoff`` in its present form, with sign-off's parasitics, has not
-  run on a routed database.

@@ -9,7 +9,7 @@ chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the finished chip of run 13 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
+The picture shows the finished chip of run 14 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
 memory in the east, the standard-cell rows, the top power grid and the
 signal wires).
@@ -22,58 +22,54 @@ carrier phase rebuilt from the phase-reference symbol, the DAB channel
 filter on the repeat path, the re-encoder's start state and a reset
 synchroniser of the ACS array's own.
 
-Run 13 is `make signoff` from a clean clone of commit 686a9da, whose ECO was
-brought to the flow of commit d6dd320 before the ECO ran (Run Record: Run 13
-and the Second ECO Round). It holds the fixes of sign-off run SO5's misses
-on run 12: scan_in timed 3.5 ns after the core_clk edge in the functional
-mode, in which it is static; the DAC lane stage's nets named apart from its
-buffers; the testbench's mode change disarming the DAC window check before
-DAC_RESET (gatesim test=dab from seed2); and an ECO in two rounds, the
-second on the first one's routed chip extracted afresh, with sized-up
-drivers, buffers at macro pins and clock buffers at detoured clock sinks.
+Run 14 is `make signoff FLOW_CORES=8` in a clean clone of commit 3b46f4f over
+a copy of run 13's flow folder. Each flow stage now records a key of its
+inputs' content, so the run repeated the ECO and everything after it, while
+synthesis to detailed routing are run 13's, whose inputs are unchanged (Run
+Record: Run 14, Stage Keys and Macro Buffers). The ECO now puts a buffer at
+every macro input within 80% of its slew limit, in both rounds.
 
-Sign-off run SO6 (`signoff run --record`, whole, run by `make signoff`)
-read run 13's finished chip and gives SIGNOFF FAIL. Setup and hold pass in
-both modes at every corner, and the netlist checks, power, IR drop,
-parasitics, gate-level simulation, clocks, DRC, LVS and the goals pass. Its
-open items are the slew of the A_DIN[44] pins of both traceback SRAMs at the
-typical and fast corners, the mutants (25 of 30, the 5 survivors unobservable
-at the pins) and the top_layer item that is a fault of the tool. The rest of
-its FAIL is the rows of the open-item list that it read and that nothing
-fails under any more; those rows are removed from signoff/pending, so the
-same chip reads OPEN on these three items. The own clock report on SO6's
-parasitics fails on core_clk skew (1.638 ns at slow) and insertion (3.540
-ns), so `make signoff` ended with an error after 365 minutes. Figures name
-their run; this README's figures are as of commit d6dd320 (run 13's flow)
-and the commits that carry it.
+Sign-off run SO7 (`signoff run --record`, whole, run by `make signoff`)
+read run 14's finished chip and gives **SIGNOFF OPEN**: 25 checks pass, and
+the three open items are the capacitance of one SRAM output (B_DOUT[9] of
+symbol buffer 2, bank 1, 65.12 fF against 64 fF at slow), the mutants (25
+of 30, the 5 survivors unobservable at the pins) and the top_layer item that
+is a fault of the tool. Setup, hold, recovery and removal pass in both modes
+at every corner, and so do the clock-pin slew, every slew limit, the netlist
+checks, power, IR drop, gate-level simulation, DRC, LVS and the goals. The
+own checks pass except the clock report, which fails on core_clk insertion
+and skew, so `make signoff` ended with an error. The electrical item and
+the clock tree have each missed in three attempts, and stand in
+signoff/pending with their best figures and causes. This README's figures are as of commit 3b46f4f (run 14's flow) and
+the commits that carry it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,147 ns DVB-T, 2,199.5 ns DAB | bench, test=workload and test=dab (CI run on d6dd320) |
-| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | bench, test=workload and test=dab (CI run on d6dd320) |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items | bench (CI run on d6dd320) |
-| Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | coverage (CI run on d6dd320) |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | mutants, run h_mut_so2 and CI run on d6dd320 |
-| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback (CI run on d6dd320) |
-| Setup, func, slow / typical / fast | 0 ns | +0.009 / 2.649 / 2.759 ns (SO5 on run 12: -0.494 ns at slow) | SO6 slack, run 13 |
-| Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.038 ns (SO5: -2.429 ns at the scan chain heads) | SO6 slack, run 13 |
-| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.038 ns | SO6 slack, run 13 |
-| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.032 / 5.456 / 5.850 ns, removal 0.808 / 0.411 / 0.186 ns | SO6 slack, run 13 |
-| Clock-pin slew, typical | 150 ps | pass (SO5: 498 ps on 5 pins) | SO6 clocks, run 13 |
-| Slew, capacitance and fanout limits | 0 pins | slew: A_DIN[44] of both traceback SRAMs, 0.519 ns against 0.476 at typical and 0.428 against 0.38 at fast (3 pins at fast); slow corner, capacitance and fanout pass (SO5: 16 slew and 13 capacitance pins) | SO6 electrical, run 13 |
-| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | SO6, run 13 |
-| Gate-level simulation | every run, every start | pass, synthesized and final netlists (SO5's test=dab seed2 failure was a bench race, fixed) | SO6 gatesim, run 13 |
-| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | SO6 drc, lvs, run 13 |
-| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO6 goals, run 13 |
-| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | SO6 size, run 13 |
-| Power at the workload, static IR drop | -- | 121.7 mW; 7.9 mV (0.65%) | SO6 power, ir, run 13 |
+| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | SO7 bench, test=workload and test=dab |
+| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | SO7 bench, test=workload and test=dab |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items | SO7 bench |
+| Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | SO7 coverage |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | SO7 mutants, as h_mut_so2, SO5 and SO6 |
+| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 14 |
+| Setup, func, slow / typical / fast | 0 ns | 0.116 / 2.648 / 2.759 ns | SO7 slack, run 14 |
+| Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.035 ns | SO7 slack, run 14 |
+| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.035 ns | SO7 slack, run 14 |
+| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 2.876 / 5.353 / 5.850 ns, removal 0.808 / 0.411 / 0.186 ns | SO7 slack, run 14 |
+| Clock-pin slew, typical | 150 ps | 107 ps | SO7 clocks, run 14 |
+| Slew, capacitance and fanout limits | 0 pins | slew and fanout pass at every corner (SO6: A_DIN[44] 0.519 ns against 0.476 at typical); capacitance: B_DOUT[9] of symbol buffer 2, bank 1, 65.12 fF against 64 at slow | SO7 electrical, run 14 |
+| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | SO7, run 14 |
+| Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO7 gatesim, run 14 |
+| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | SO7 drc, lvs, run 14 |
+| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO7 goals, run 14 |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | SO7 size, run 14 |
+| Power at the workload, static IR drop | -- | 121.7 mW; 7.9 mV (0.65%) | SO7 power, ir, run 14 |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
-| Global-route overflow | 0 | 0 | grt, run 13 (G17) |
-| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.902 to 3.540 ns slow, 0.854 to 1.684 ns fast; skew 1.638 / 0.831 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest the register behind an ECO clock buffer) | make timing on SO6's parasitics, run 13 |
-| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.102 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.252 / 0.068 ns | make timing on SO6's parasitics, run 13 |
-| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.281 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow) | lane table on SO6's parasitics, run 13 |
-| Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers pass; the clock report fails on core_clk skew and insertion (rows above) | make signoff, run 13 (lane table and the checks after it run again after the fix of commit 2e8bef1) |
-| Router markers, antenna nets | 0 | 0 and 0 after the second ECO round | eco, run 13 (E17b) |
+| Global-route overflow | 0 | 0 | grt, run 13 (G17), used by run 14 |
+| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.901 to 3.566 ns slow, 0.853 to 1.708 ns fast; skew 1.665 / 0.855 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest at slow the register behind an ECO clock buffer); SO6: 3.540 ns, 1.638 / 0.831 ns | make timing on SO7's parasitics, run 14 |
+| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.102 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.252 / 0.068 ns | make timing on SO7's parasitics, run 14 |
+| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.281 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO7's parasitics, run 14 |
+| Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers and the DAB feedback run pass; the clock report fails on core_clk insertion and skew (rows above) | make signoff, run 14 |
+| Router markers, antenna nets | 0 | 0 and 0 after each ECO round | eco, run 14 (E18, E18b) |
 
 What is closed and what is open, by work item:
 
@@ -86,14 +82,14 @@ What is closed and what is open, by work item:
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Own trunk and H-tree with gate copies per tap; the own report's insertion and skew miss (table above); three tree attempts missed |
+| Clock trees | Own trunk and H-tree with gate copies per tap; the own report's insertion and skew miss (table above) after three tree attempts, in signoff/pending |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
-| Global and detailed routing, ECO, final GDS | Done in run 12; run 13 with the two-round ECO reached the finished GDS |
+| Global and detailed routing, ECO, final GDS | Run 13 routed; run 14 repeated the two-round ECO with buffers at macro inputs and reached the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO6 on run 13: SIGNOFF FAIL; open on electrical (A_DIN[44] slew), mutants and the tool's top_layer item, the rest on stale rows of the open-item list, now removed |
+| Whole sign-off run on the routed chip | SO7 on run 14: SIGNOFF OPEN on electrical (one SRAM output 1.1 fF over), mutants and the tool's top_layer item; each in signoff/pending |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
-| Hand-off views, per-lane table | `make handoff` and `make lane-doc` are written; not yet run |
-| Release 1.0 | Open: no sign-off of the final design yet |
+| Hand-off views, per-lane table | doc/lanes.rst from run 14; `make handoff` ran on run 13's sign-off output (every view written) and runs again on the release |
+| Release 1.0 | From the design of run 14: `make signoff` and the release run on a clean checkout, then tag v1.0; the chip is not signed off |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
