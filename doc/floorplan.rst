@@ -308,6 +308,30 @@ inputs at the edge. With the tester window of section 6.5 the test legs of
 the multiplexers can be delayed alone, and the functional legs stay as they
 are.
 
+The routed chip of run 14 gives the figures below, read by the own clock
+report on sign-off's database and parasitics of sign-off run SO7, with the
+SRAM clock pins and every register counted as sinks.
+
+======== ==== ====== ====================== ======================
+Clock    Edge Sinks  Slow: first to last    Fast: first to last
+                     (spread), ns           (spread), ns
+======== ==== ====== ====================== ======================
+core_clk rise 10,107 1.901 to 3.566 (1.665) 0.853 to 1.708 (0.855)
+adc_dco  rise 537    1.204 to 1.357 (0.153) 0.498 to 0.576 (0.078)
+adc_dco  fall 13     2.102 to 2.119 (0.017) 0.880 to 0.894 (0.014)
+conv_clk rise 204    1.181 to 1.203 (0.022) 0.481 to 0.503 (0.022)
+conv_clk fall 2      1.864 to 1.966 (0.102) 0.754 to 0.820 (0.066)
+spi_sck  rise 82     1.440 to 1.451 (0.010) 0.588 to 0.596 (0.008)
+scan_clk fall 16     3.794 to 4.046 (0.252) 1.635 to 1.703 (0.068)
+======== ==== ====== ====================== ======================
+
+core_clk misses both limits, and scan_clk's rising edge, which reaches the
+same sinks, follows it. The earliest sinks are the clock pins of three
+symbol-buffer macros hung beside an H-tree node, whose read paths use the
+early clock, and the latest is a register behind a clock buffer that the ECO
+added for slew (Run Record: Run 14, Stage Keys and Macro Buffers). Every
+other domain meets both limits.
+
 6.5 Tester Inputs in Shift Mode
 -------------------------------
 

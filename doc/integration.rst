@@ -513,7 +513,7 @@ Signal wire length                        --           7.30 m, 801,034 vias     
 finished GDS and from the output of the last ``make signoff``. It stops when
 sign-off's database is missing or older than the flow's final database, and
 fails unless every view exists and is not empty. None of the views is
-committed.
+committed. ``make handoff`` ran on run 13's sign-off output and wrote every view. On run 14 it has not run yet (Run Record: Run 14, Stage Keys and Macro Buffers, section 5).
 
 =========================== ======================================================================
 View                        Made by

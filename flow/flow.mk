@@ -7,7 +7,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/richmond_chip/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/richmond_chip/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/richmond_chip/base
 FLOW_CONFIG  = $(CURDIR)/flow/config.mk
-FLOW_CORES  ?= 6
+FLOW_CORES  ?= 8
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
 # The outline is fixed at RTL freeze (core 2,540.16 um, die 3,251 um)

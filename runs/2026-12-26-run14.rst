@@ -189,3 +189,32 @@ A buffer at macro outputs near their capacitance limit after the second ECO
 round was not tried. The clock tree was not changed, so the insertion and
 skew misses stand as in run 13. The lane table, the hand-off views and the
 release follow from run 14's database (README).
+
+5 Release Checkout
+==================
+
+A clean clone of commit b721ab5 was made beside the project's locked limits,
+with its build folder a copy of run 14's. ``make flow-keys`` read every stage
+current, so ``make signoff FLOW_CORES=8`` there repeated sign-off (run SO8)
+and the own checks only. The release run (``signoff run --release``) was
+started beside it and was stopped after 33 minutes by the kernel's
+out-of-memory killer, which took its 15 GB process while SO8 and a CI run
+held the rest of the machine's 47 GB. Before it stopped it had printed lock
+PASS (the locked limits compared), and electrical FAIL on B_DOUT[9], since an
+open item fails at a release. Two whole sign-off runs need to run one after
+the other on this machine.
+
+SO8 read the same database and gave SIGNOFF OPEN with 26 checks passed, the
+lock among them (SO7 read it N/A from a clone without the locked limits
+beside it), and the same three open items. Every figure of its report equals
+SO7's, apart from the CPU time of the RTL simulation (39.7 s against
+45.9 s).
+
+``make signoff`` in the release checkout ended after 109 minutes with the
+clock report's failure, as in run 14. ``make handoff`` then ran without
+``FLOW_CORES=8``. Its dependence on the finished GDS ran ``flow-check`` with
+the default of 6 threads, every stage key differed, and the check removed
+the copied build folder's results and started synthesis, which was stopped.
+Sign-off's output of SO8 and run 14's own folder are untouched. The default
+thread count is now 8, the count of every run of record, and ``make
+handoff`` builds no flow stage. No hand-off view of run 14 has been made.

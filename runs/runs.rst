@@ -85,6 +85,7 @@ SO6   E17b               Sign-off      0.009     0.0       0.038    --        0 
 E18   R17                ECO           0.05      0.0       0.05     0         0     see S7     --         2026-12-26-run14
 E18b  E18                ECO           0.12      0.0       0.05     0         0     see S7     --         2026-12-26-run14
 SO7   E18b               Sign-off      0.116     0.0       0.035    --        0     91,957     1.70       2026-12-26-run14
+SO8   E18b               Sign-off      0.116     0.0       0.035    --        0     91,957     1.70       2026-12-26-run14
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -125,7 +126,8 @@ runs gs, X1, X2, X2c, X3 and X3c on run 12's databases are given in the
 record of run 13. Run 14 took run 13's stages up to detailed routing (R17) by their keys
 and repeated the ECO: E18 and E18b are the two rounds' own figures on their
 extraction, before each round's routing, and SO7 is sign-off's whole run on
-run 14, read like SO6.
+run 14, read like SO6. SO8 is the same run from a clean checkout of commit
+b721ab5 over run 14's build folder.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -25,7 +25,10 @@ HANDOFF_VIEWS = richmond_chip.gds richmond_chip.lef richmond_chip.v \
 # GDS with seal ring and fill, abstract, netlist, Liberty and SPEF per corner
 # and both modes' constraints, from the last make signoff. The abstract and
 # the three Liberty views run side by side, each in a session of its own.
-handoff: finish-gds
+# The views are taken from the last make signoff as they stand, so this
+# target builds no flow stage.
+handoff:
+	test -s $(FINISH_OUT) || { echo "handoff: $(FINISH_OUT) missing, run make signoff first"; exit 1; }
 	for input in $(HANDOFF_ODB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_typ) $(HANDOFF_SPEF_fast); do \
 	    test -s $$input || { echo "handoff: $$input missing, run make signoff first"; exit 1; }; \
 	done

@@ -89,7 +89,7 @@ What is closed and what is open, by work item:
 | Whole sign-off run on the routed chip | SO7 on run 14: SIGNOFF OPEN on electrical (one SRAM output 1.1 fF over), mutants and the tool's top_layer item; each in signoff/pending |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
 | Hand-off views, per-lane table | doc/lanes.rst from run 14; `make handoff` ran on run 13's sign-off output (every view written) and runs again on the release |
-| Release 1.0 | From the design of run 14: `make signoff` and the release run on a clean checkout, then tag v1.0; the chip is not signed off |
+| Release 1.0 | Open. From the design of run 14, `make signoff` on a clean checkout of commit b721ab5 repeated only sign-off and the own checks by the stage keys (sign-off run SO8: SIGNOFF OPEN on the same three items, every figure as SO7's, the locked limits compared). The release run beside it was stopped by the machine running out of memory after 33 minutes, so it runs again alone before the tag v1.0, with `make handoff`; the chip is not signed off |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
