@@ -196,7 +196,7 @@ release follow from run 14's database (README).
 A clean clone of commit b721ab5 was made beside the project's locked limits,
 with its build folder a copy of run 14's. ``make flow-keys`` read every stage
 current, so ``make signoff FLOW_CORES=8`` there repeated sign-off (run SO8)
-and the own checks only. The release run (``signoff run --release``) was
+and the own checks only. The release run RL1 (``signoff run --release``) was
 started beside it and was stopped after 33 minutes by the kernel's
 out-of-memory killer, which took its 15 GB process while SO8 and a CI run
 held the rest of the machine's 47 GB. Before it stopped it had printed lock

@@ -86,6 +86,7 @@ E18   R17                ECO           0.05      0.0       0.05     0         0 
 E18b  E18                ECO           0.12      0.0       0.05     0         0     see S7     --         2026-12-26-run14
 SO7   E18b               Sign-off      0.116     0.0       0.035    --        0     91,957     1.70       2026-12-26-run14
 SO8   E18b               Sign-off      0.116     0.0       0.035    --        0     91,957     1.70       2026-12-26-run14
+RL1   E18b               Release run   --        --        --       --        --    --         --         2026-12-26-run14
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -127,7 +128,9 @@ record of run 13. Run 14 took run 13's stages up to detailed routing (R17) by th
 and repeated the ECO: E18 and E18b are the two rounds' own figures on their
 extraction, before each round's routing, and SO7 is sign-off's whole run on
 run 14, read like SO6. SO8 is the same run from a clean checkout of commit
-b721ab5 over run 14's build folder.
+b721ab5 over run 14's build folder. RL1, the release run (``signoff run
+--release``) of that checkout, was stopped by the out-of-memory killer after
+33 minutes and gave no verdict.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
