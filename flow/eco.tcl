@@ -87,8 +87,11 @@ if {$::env(ECO_ROUND) == 1} {
 source $::env(PROJECT_DIR)/flow/eco_electrical.tcl
 # The second round's resized cells are legalized and their nets routed
 # again, which cost 0.14 ns on run 12's chip (+0.05 ns repaired, -0.09 ns
-# routed, side run X3c), so it repairs to a margin of 0.15 ns.
-set setup_margin [expr {$::env(ECO_ROUND) == 1 ? 0.05 : 0.15}]
+# routed, side run X3c), so it repairs to a margin of 0.15 ns. The third
+# round adds a few buffers at macro outputs and repairs to 0.05 ns only, so
+# that it resizes no more than those buffers' paths need: each net that it
+# routes again can move its neighbours' wires.
+set setup_margin [dict get {1 0.05 2 0.15 3 0.05} $::env(ECO_ROUND)]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 if {$::env(ECO_ROUND) == 1} {

@@ -130,21 +130,27 @@ proc eco_pin_position {pin} {
 # within its fast limit after sizing, and sign-off then read 0.519 ns against
 # 0.476 at typical and 0.428 against 0.38 at fast (run 13).
 proc eco_near_slew_pins {ratio} {
+    return [eco_near_limit_pins max_slew $ratio input]
+}
+
+# Pins of macros in one direction whose slew or load passes a ratio of its
+# limit at either timed corner
+proc eco_near_limit_pins {check ratio direction} {
     set pins {}
     foreach corner {slow fast} {
         sta::redirect_string_begin
-        report_check_types -max_slew -max_count 2000 -digits 4 -corner $corner
+        report_check_types -$check -max_count 2000 -digits 4 -corner $corner
         set text [sta::redirect_string_end]
         foreach line [split $text "\n"] {
             if {![regexp {^\s*(\S+/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\((VIOLATED|MET)\)} $line \
-                      -> name limit slew]} {
+                      -> name limit value]} {
                 continue
             }
-            if {$slew <= $ratio * $limit} {
+            if {$value <= $ratio * $limit} {
                 continue
             }
             set pin [eco_find_pin $name]
-            if {![llength $pin] || [get_property $pin direction] ne "input"} {
+            if {![llength $pin] || [get_property $pin direction] ne $direction} {
                 continue
             }
             if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -155,12 +161,15 @@ proc eco_near_slew_pins {ratio} {
     return [lsort -unique $pins]
 }
 
-proc eco_buffer_macro_pins {slew_ratio with_outputs} {
+proc eco_buffer_macro_pins {slew_ratio with_outputs {capacitance_ratio 0}} {
     set added 0
     set buffered {}
     set checks [list max_slew [eco_violators max_slew] near_slew [eco_near_slew_pins $slew_ratio]]
     if {$with_outputs} {
         lappend checks max_capacitance [eco_violators max_capacitance]
+    }
+    if {$capacitance_ratio > 0} {
+        lappend checks max_capacitance [eco_near_limit_pins max_capacitance $capacitance_ratio output]
     }
     foreach {check names} $checks {
         foreach name $names {
@@ -244,10 +253,20 @@ proc eco_buffer_clock_sinks {limit_ns} {
 
 # The second round buffers macro inputs only. Such a buffer sits at its pin,
 # so its new net is short and the wire before it stays as routed.
+#
+# The third round buffers macro outputs whose load passes 93% of its limit
+# at either corner, besides the second round's inputs. The second round's
+# rerouting lengthened one SRAM output's net past its limit (B_DOUT[9] of
+# symbol buffer 2, bank 1: 65.1 fF in the flow, 65.12 fF in sign-off, against
+# 64, run 14), and the flow's extraction reads such pins up to about 1% off
+# sign-off's; at 93%, run 14's chip had ten such pins. A buffer at the pin
+# leaves the wire as routed and takes it off the macro.
 eco_size_drivers
 if {$::env(ECO_ROUND) == 1} {
     eco_buffer_macro_pins 0.8 1
     eco_buffer_clock_sinks 0.2
-} else {
+} elseif {$::env(ECO_ROUND) == 2} {
     eco_buffer_macro_pins 0.8 0
+} else {
+    eco_buffer_macro_pins 0.8 0 0.93
 }

@@ -20,7 +20,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco-round final early slack timing check-floorplan check-floorplan-bad \
+.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco3 eco-round final early slack timing check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -42,7 +42,7 @@ flow-check:
 flow-keys:
 	python3 scripts/flow_keys.py show $(FLOW_KEY_ARGS)
 
-synth floorplan place cts grt route eco final: flow-check
+synth floorplan place cts grt route eco eco3 final: flow-check
 	$(FLOW_MAKE) $(FLOW_KEYS)/$@
 
 $(FLOW_KEYS)/synth:
@@ -113,6 +113,16 @@ $(FLOW_KEYS)/eco: | $(FLOW_KEYS)/route
 	$(call flow_record,eco)
 	-$(FLOW_MAKE) timing FLOW_STAGE=5_route
 
+# A third round, a stage of its own, buffers macro outputs near their
+# capacitance limit on the second round's routed chip, extracted afresh. The
+# second round's chip is kept as 5_7_eco2_route.odb, one of that stage's
+# results, so this stage alone can run again from it.
+$(FLOW_KEYS)/eco3: | $(FLOW_KEYS)/eco
+	test -s $(FLOW_RESULTS)/5_7_eco2_route.odb || cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_7_eco2_route.odb
+	$(FLOW_MAKE) eco-round ECO_ROUND=3 ECO_BASE=5_7_eco2_route.odb ECO_STEM=5_8_eco3 ECO_ROUTE_LOG=5_9_eco3_route
+	$(call flow_record,eco3)
+	-$(FLOW_MAKE) timing FLOW_STAGE=5_route
+
 # One round. Detailed routing can stop with DRT-1231 on a macro pin without
 # access point, on a net that the ECO did not touch (run E4), and the router
 # does nothing more in that session (E5). A new session then unroutes those
@@ -137,7 +147,7 @@ eco-round:
 	test $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/$(ECO_BASE)
 
 # Final database, netlist and the merged GDS of the routed chip
-$(FLOW_KEYS)/final: | $(FLOW_KEYS)/eco
+$(FLOW_KEYS)/final: | $(FLOW_KEYS)/eco3
 	$(ORFS) do-finish do-gds
 	$(call flow_record,final)
 
