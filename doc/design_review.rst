@@ -115,7 +115,8 @@ The serious findings of both reviews were checked again on the final routed
 chip or its final netlist. Sign-off's gatesim check runs every bench run on
 the synthesized and on the final netlist, from three random starts and from
 all ones. The run that covers each finding and its result are listed below,
-from the whole sign-off run SO7 on run 14 (RTL tag rtl-freeze-3).
+from the whole sign-off run SO9 on run 15 (RTL tag rtl-freeze-3), whose
+checks the release run RL3 repeated on the same chip.
 
 ==== ================================================ ==========================================
 ID   Run on the routed chip or its netlist            Result
@@ -132,10 +133,8 @@ R6   gatesim, test=resets, test=reset_sweep and       Pass
      test=adc_stop, both standards, final netlist
 R7   gatesim, test=feedback, final netlist            Pass from all four starts on both
                                                       netlists
-R8   electrical, every corner, routed chip            Every outside pin within its table,
-                                                      spi_miso into 9 pF included. One SRAM
-                                                      output inside the core carries 65.12 fF
-                                                      against 64 fF (open item)
+R8   electrical, every corner, routed chip            Pass; every outside pin within its
+                                                      table, spi_miso into 9 pF included
 R9   sdc, routed chip                                 Pass
 R10  size and placement figures, routed chip          91,957 logic cells against the cap of
                                                       99,000; 51.88% starting utilization
@@ -145,13 +144,13 @@ S1   make dab-feedback on the RTL; gatesim,           Pass; the DAB feedback run
 S4   gatesim, test=feedback, final netlist            Pass
 S5   gatesim, test=resets, test=adc_stop and          Pass
      test=reset_sweep, final netlist
-S6   slack, shift mode, every corner, routed chip     Pass; setup 5.506 ns and hold 0.035 ns
+S6   slack, shift mode, every corner, routed chip     Pass; setup 5.506 ns and hold 0.046 ns
                                                       worst
 ==== ================================================ ==========================================
 
 S2 and S3 rest on the Reference Model and the demodulator's unit harness, and
 no chip run adds to them. The findings of section 4 are covered by the
-Reference Model and by the runs listed there, which SO7's bench and gatesim
+Reference Model and by the runs listed there, which SO9's bench and gatesim
 checks repeat on the final design.
 
 

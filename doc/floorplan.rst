@@ -308,28 +308,30 @@ inputs at the edge. With the tester window of section 6.5 the test legs of
 the multiplexers can be delayed alone, and the functional legs stay as they
 are.
 
-The routed chip of run 14 gives the figures below, read by the own clock
-report on sign-off's database and parasitics of sign-off run SO7, with the
+The routed chip of run 15 gives the figures below, read by the own clock
+report on sign-off's database and parasitics of sign-off run SO9, with the
 SRAM clock pins and every register counted as sinks.
 
 ======== ==== ====== ====================== ======================
 Clock    Edge Sinks  Slow: first to last    Fast: first to last
                      (spread), ns           (spread), ns
 ======== ==== ====== ====================== ======================
-core_clk rise 10,107 1.901 to 3.566 (1.665) 0.853 to 1.708 (0.855)
+core_clk rise 10,107 1.901 to 3.573 (1.671) 0.853 to 1.699 (0.845)
 adc_dco  rise 537    1.204 to 1.357 (0.153) 0.498 to 0.576 (0.078)
 adc_dco  fall 13     2.102 to 2.119 (0.017) 0.880 to 0.894 (0.014)
-conv_clk rise 204    1.181 to 1.203 (0.022) 0.481 to 0.503 (0.022)
-conv_clk fall 2      1.864 to 1.966 (0.102) 0.754 to 0.820 (0.066)
+conv_clk rise 204    1.182 to 1.203 (0.021) 0.482 to 0.502 (0.020)
+conv_clk fall 2      1.864 to 1.965 (0.101) 0.754 to 0.820 (0.066)
 spi_sck  rise 82     1.440 to 1.451 (0.010) 0.588 to 0.596 (0.008)
-scan_clk fall 16     3.794 to 4.046 (0.252) 1.635 to 1.703 (0.068)
+scan_clk fall 16     3.794 to 4.046 (0.251) 1.635 to 1.702 (0.067)
 ======== ==== ====== ====================== ======================
 
 core_clk misses both limits, and scan_clk's rising edge, which reaches the
 same sinks, follows it. The earliest sinks are the clock pins of three
 symbol-buffer macros hung beside an H-tree node, whose read paths use the
-early clock, and the latest is a register behind a clock buffer that the ECO
-added for slew (Run Record: Run 14, Stage Keys and Macro Buffers). Every
+early clock, and the latest at the slow corner is a register behind a clock
+buffer that the first ECO round added for slew (Run Record: Run 14, Stage
+Keys and Macro Buffers). Run 14 read 3.566 ns and 1.665 ns at the slow
+corner; the third ECO round routed the trunk-rule nets afresh again. Every
 other domain meets both limits.
 
 6.5 Tester Inputs in Shift Mode
@@ -407,8 +409,9 @@ without access point, which can happen on a net that the ECO did not touch
 (run E4), it does nothing more in that session (run E5). make eco then starts
 a new session that first unroutes those pins' nets, up to four times.
 
-The ECO runs in two rounds (``make eco``). Design repair times each buffer it
-adds with no wire (EST-0027) until that buffer is routed, so the first round
+The ECO runs in two rounds (``make eco``) and a third (``make eco3``).
+Design repair times each buffer it adds with no wire (EST-0027) until that
+buffer is routed, so the first round
 read +0.053 ns where the same chip, once routed, read -0.494 ns at sign-off
 (run 12, SO5). The first round repairs slew, capacitance, setup and hold and
 may buffer; it gives the drivers of the remaining slew and capacitance
@@ -430,6 +433,16 @@ trace_state[1] (side run X2); with a design repair of its own it then split
 a net with a drive-2 buffer that routing gave 0.364 pF, and the routed result
 read -0.75 ns (X2c), so the second round no longer runs one (Run Record:
 Run 13 and the Second ECO Round).
+
+A third round, the stage ``make eco3``, reads the second round's routed chip,
+extracted afresh, and puts a drive-8 buffer at each macro output whose load
+passes 93% of its capacitance limit at the slow or fast corner, besides the
+second round's buffers at macro inputs. It then repairs setup by sizing only,
+to a margin of 0.05 ns, and repairs hold. The second round's rerouting had
+moved wires beside one SRAM output's net, which then read 65.1 fF against 64
+(run 14), and the flow's extraction reads such pins up to about 1% off
+sign-off's. On run 14's chip the rule picked ten SRAM outputs (Run Record:
+Run 15, Macro-Output Buffers and the Release Runs).
 
 8 Constraints
 =============
@@ -551,8 +564,10 @@ grt                  Global routing, incremental repair, antenna repair, then
                      ``timing``
 route                Detailed routing and fill, saved as
                      ``5_3_route_base.odb``
-eco                  The two ECO rounds on extracted parasitics of the routed
-                     chip (section 7), then ``timing``
+eco                  The first two ECO rounds on extracted parasitics of the
+                     routed chip (section 7), then ``timing``
+eco3                 The third ECO round, buffers at macro outputs near their
+                     capacitance limit (section 7), then ``timing``
 final                Final database, netlist and merged GDS
 slack                Worst setup and hold slack per clock and mode, slow
                      corner, ideal clocks

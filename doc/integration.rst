@@ -395,10 +395,10 @@ It is at most 3,000 ns in both standards. The measured values are given below.
 ======== ============ =========== ===================================================
 Standard Latency      Limit       Source
 ======== ============ =========== ===================================================
-DVB-T    2,146.98 ns  3,000 ns    Chip testbench, test=workload, in sign-off run SO7
+DVB-T    2,146.98 ns  3,000 ns    Chip testbench, test=workload, in release run RL3
                                   (RTL tag rtl-freeze-3)
 DAB      2,199.49 ns  3,000 ns    Chip testbench, test=dab, with the DAB channel
-                                  filter, in sign-off run SO7 (Design
+                                  filter, in release run RL3 (Design
                                   Specification, Repeat Path, section 9)
 ======== ============ =========== ===================================================
 
@@ -428,58 +428,58 @@ test_mode, scan_en and scan_in[7:0] are tied low.
 10 Measured Figures
 ===================
 
-The layout figures below come from sign-off run SO7, the whole sign-off run
-that ``make signoff`` started on run 14, and from the project's own checks on
-sign-off's database and parasitics. Run 14 carries the RTL of tag
-rtl-freeze-3 and the constraints of section 5, and its flow is that of
-commit 3b46f4f.
+The layout figures below come from the release run RL3 (``signoff run
+--release``) on run 15, and from the project's own checks on the database and
+parasitics of sign-off run SO9, the whole sign-off run that ``make signoff``
+started on the same chip; every figure that both runs report is the same in
+each. Run 15 carries the RTL of tag rtl-freeze-3 and the constraints of
+section 5, and its flow is that of commit 1607f43.
 
 10.1 Timing
 -----------
 
-The timing figures of run 14 are given below, read by sign-off on its own
+The timing figures of run 15 are given below, read by sign-off on its own
 extraction at each corner with 5% OCV. Setup counts setup, recovery and
 bounded paths together.
 
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-Setup, func, slow / typical / fast        0 ns         0.116 / 2.648 / 2.759 ns                  SO7
-Hold, func, slow / typical / fast         0 ns         0.154 / 0.102 / 0.035 ns                  SO7
-Recovery, func, slow / typical / fast     0 ns         2.876 / 5.353 / 5.850 ns                  SO7
-Removal, func, slow / typical / fast      0 ns         0.808 / 0.411 / 0.186 ns                  SO7
-Setup, func, slow, adc_dco / conv_clk /   0 ns         2.465 / 2.038 / 3.086 / 5.424 ns          SO7
+Setup, func, slow / typical / fast        0 ns         0.116 / 2.648 / 2.759 ns                  RL3
+Hold, func, slow / typical / fast         0 ns         0.154 / 0.102 / 0.046 ns                  RL3
+Recovery, func, slow / typical / fast     0 ns         2.873 / 5.350 / 5.848 ns                  RL3
+Removal, func, slow / typical / fast      0 ns         0.808 / 0.411 / 0.186 ns                  RL3
+Setup, func, slow, adc_dco / conv_clk /   0 ns         2.465 / 2.036 / 3.086 / 5.424 ns          RL3
 dac_dci / spi_sck
-Setup, shift, slow / typical / fast       0 ns         5.506 / 8.988 / 10.803 ns                 SO7
-Hold, shift, slow / typical / fast        0 ns         0.154 / 0.102 / 0.035 ns                  SO7
-Clock-pin slew, typical                   150 ps       107 ps, worst pin                         SO7
-Slew and fanout, every corner             0 pins       pass                                      SO7
-Capacitance, slow                         0 pins       B_DOUT[9] of symbol buffer 2, bank 1,     SO7
-                                                       65.12 fF against 64 fF (open item)
-core_clk insertion from the pad, slow /   3.5 ns       1.901 to 3.566 / 0.853 to 1.708 ns        14
+Setup, shift, slow / typical / fast       0 ns         5.506 / 8.988 / 10.803 ns                 RL3
+Hold, shift, slow / typical / fast        0 ns         0.154 / 0.102 / 0.046 ns                  RL3
+Clock-pin slew, typical                   150 ps       107 ps, worst pin                         RL3
+Slew, capacitance and fanout, every       0 pins       pass                                      RL3
+corner
+core_clk insertion from the pad, slow /   3.5 ns       1.901 to 3.573 / 0.853 to 1.699 ns        SO9
 fast
-core_clk skew, slow / fast                0.6 ns       1.665 / 0.855 ns                          14
-Other domains' spread, slow               0.6 ns       0.153 ns adc_dco, 0.102 ns conv_clk,      14
-                                                       0.010 ns spi_sck, 0.252 ns scan_clk
+core_clk skew, slow / fast                0.6 ns       1.671 / 0.845 ns                          SO9
+Other domains' spread, slow               0.6 ns       0.153 ns adc_dco, 0.101 ns conv_clk,      SO9
+                                                       0.010 ns spi_sck, 0.251 ns scan_clk
                                                        falling
 ========================================= ============ ========================================= ========
 
-The insertion and skew were read by the project's clock report on sign-off's
-database and parasitics.
+The insertion and skew were read by the project's clock report on sign-off
+run SO9's database and parasitics.
 
 10.2 Converter Lanes
 --------------------
 
 The lane table of the project's own checks on sign-off's database and
-parasitics of run 14 gave the figures below.
+parasitics of run 15 (sign-off run SO9) gave the figures below.
 
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-ADC capture, worst setup / hold, slow     0.5 ns min   2.965 / 2.427 ns                          14
-ADC capture, worst setup / hold, fast     0.5 ns min   3.259 / 3.298 ns                          14
-ADC skew spread across lanes, slow        1.0 ns max   0.128 ns                                  14
-DAC clock-to-out spread, slow / fast      1.0 ns max   0.740 / 0.281 ns                          14
+ADC capture, worst setup / hold, slow     0.5 ns min   2.965 / 2.427 ns                          SO9
+ADC capture, worst setup / hold, fast     0.5 ns min   3.259 / 3.298 ns                          SO9
+ADC skew spread across lanes, slow        1.0 ns max   0.128 ns                                  SO9
+DAC clock-to-out spread, slow / fast      1.0 ns max   0.740 / 0.280 ns                          SO9
 ========================================= ============ ========================================= ========
 
 The table of every lane at both corners is the Converter Lane Timing
@@ -488,32 +488,40 @@ datasheet, which ``make lane-doc`` writes from the lane table of a run.
 10.3 Power and Layout
 ---------------------
 
-The power and layout figures of run 14 are given below. Power is sign-off's
+The power and layout figures of run 15 are given below. Power is sign-off's
 figure for the whole chip at the typical corner, on the activity of the
 testbench's sustained DVB-T workload (test=workload, 64-QAM rate 7/8, guard
 1/8) at 106.4 MHz, with the loads of its constraints. Sign-off takes each pad's
 power from its Liberty as one figure for both of its supplies, so the split
-between VDD and IOVDD is not given.
+between VDD and IOVDD is not given. The power figure is an estimate: its
+activity comes from a simulation without cell delays, so glitch power is
+left out. The timing figures of section 10.1 rest on the slow, typical and fast views of
+every cell, pad and SRAM, none of them typical-only; the Liberty views of
+section 11 are abstract models of the chip and hold its functional mode only.
 
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-Power, typical corner, workload           --           121.7 mW (clock 40.3 mW, pads 32.4 mW)    SO7
-Static IR drop, worst of VDD and VSS      3%           0.65% (7.9 mV)                            SO7
-Die area                                  10.772 mm2   10.569 mm2 (3,251 um square)              SO7
-Core area                                 --           6.452 mm2 (2,540.16 um square)            SO7
-Placed cells, cell area                   --           111,191 cells, 1.699 mm2                  SO7
-Signal wire length                        --           7.30 m, 801,034 vias                      SO7
+Power, typical corner, workload           --           121.7 mW (clock 40.3 mW, pads 32.4 mW)    RL3
+Static IR drop, worst of VDD and VSS      3%           0.65% (7.9 mV)                            RL3
+Die area                                  10.772 mm2   10.569 mm2 (3,251 um square)              RL3
+Core area                                 --           6.452 mm2 (2,540.16 um square)            RL3
+Placed cells, cell area                   --           111,202 cells, 1.699 mm2                  RL3
+Signal wire length                        --           7.30 m, 801,090 vias                      RL3
 ========================================= ============ ========================================= ========
 
 11 Hand-Off Views
 =================
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-finished GDS and from the output of the last ``make signoff``. It stops when
+finished GDS and from the output of the last ``make signoff``, or of the
+sign-off run whose output folder ``HANDOFF_SIGNOFF`` names. It stops when
 sign-off's database is missing or older than the flow's final database, and
 fails unless every view exists and is not empty. None of the views is
-committed. ``make handoff`` ran on run 13's sign-off output and wrote every view. On run 14 it has not run yet (Run Record: Run 14, Stage Keys and Macro Buffers, section 5).
+committed. The views of release 1.0 were written by ``make handoff
+HANDOFF_SIGNOFF=build/signoff/release`` from the output of the release run
+RL3 on run 15, in 47 seconds, every view present (Run Record: Run 15,
+Macro-Output Buffers and the Release Runs, section 4).
 
 =========================== ======================================================================
 View                        Made by
@@ -549,11 +557,10 @@ every arc.
 12 Known Limits
 ===============
 
-The chip is not signed off. Sign-off run SO7 reads OPEN on three items, and
-the project's clock report fails, as listed below.
+The chip is not signed off. The release run RL3 fails on two open items,
+since the release bars allow none, and the project's clock report fails, as
+listed below. Every slew, capacitance and fanout limit passes.
 
-- B_DOUT[9] of symbol buffer 2, bank 1, carries 65.12 fF against the SRAM's
-  limit of 64 fF at the slow corner (table 10.1).
 - core_clk insertion and skew miss their limits (table 10.1). The SRAMs'
   clock pins hang on early nodes of the H-tree, and the latest register sits
   behind a clock buffer that the ECO added for slew.

@@ -821,8 +821,8 @@ with seeds 1, 2 and 5.
 ------------
 
 On the RTL of tag rtl-freeze-3 the runs together reach 97.4% of the lines
-and 93.8% of the branches, with no exclusion (sign-off runs SO6 and SO7, the
-whole sign-off of runs 13 and 14). On the RTL before the DAB channel filter
+and 93.8% of the branches, with no exclusion (sign-off runs SO6, SO7 and SO9,
+the whole sign-off of runs 13 to 15, and the release run RL3). On the RTL before the DAB channel filter
 and the DAB residual they reached 98.7% of the lines (3,771 of 3,819) and
 96.4% of the branches (1,487 of 1,542) in run mut_h_final. The points not
 reached include the 16-QAM cases of the residual and position stages, tap
@@ -846,8 +846,8 @@ All        23 of 30    25 of 30    25 of 30    26    Fail, in ``signoff/pending`
 Control    15 of 20    15 of 20    15 of 20    14    Pass
 ========== =========== =========== =========== ===== ==========================
 
-The whole sign-off runs SO6 and SO7 (runs 13 and 14) gave 25 of 30 and 15
-of 20, with the same five survivors of the draw over all modules (mutants 1,
+The whole sign-off runs SO6, SO7 and SO9 (runs 13 to 15) and the release
+runs RL2 and RL3 gave 25 of 30 and 15 of 20, with the same five survivors of the draw over all modules (mutants 1,
 2, 6, 25 and 28) as run h_mut_so2.
 
 Mutant 5 of the draw over all modules and mutant 104 of the control draw were

@@ -87,6 +87,10 @@ E18b  E18                ECO           0.12      0.0       0.05     0         0 
 SO7   E18b               Sign-off      0.116     0.0       0.035    --        0     91,957     1.70       2026-12-26-run14
 SO8   E18b               Sign-off      0.116     0.0       0.035    --        0     91,957     1.70       2026-12-26-run14
 RL1   E18b               Release run   --        --        --       --        --    --         --         2026-12-26-run14
+RL2   E18b               Release run   0.116     0.0       0.035    --        0     91,957     1.70       2026-12-26-run15
+E19   E18b               ECO           0.12      0.0       0.05     0         0     see S7     --         2026-12-26-run15
+SO9   E19                Sign-off      0.116     0.0       0.046    --        0     91,957     1.70       2026-12-26-run15
+RL3   E19                Release run   0.116     0.0       0.046    --        0     91,957     1.70       2026-12-26-run15
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -130,7 +134,14 @@ extraction, before each round's routing, and SO7 is sign-off's whole run on
 run 14, read like SO6. SO8 is the same run from a clean checkout of commit
 b721ab5 over run 14's build folder. RL1, the release run (``signoff run
 --release``) of that checkout, was stopped by the out-of-memory killer after
-33 minutes and gave no verdict.
+33 minutes and gave no verdict. RL2 is the release run of a clean checkout of
+commit fdfc1ce over run 14's build folder, read like SO7. Run 15 took run
+14's stages up to the second ECO round (E18b) by their keys and ran a third
+round: E19 is its own figure on its extraction, before its routing, and SO9
+is sign-off's whole run on run 15, read like SO6. RL3 is the release run of a
+clean checkout of commit 26ae734 over run 15's build folder; a first start of
+it on commit 370a858 was stopped after ten minutes, beside SO9, since two
+sign-off runs together exceed the machine's memory.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

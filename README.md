@@ -9,67 +9,70 @@ chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the finished chip of run 14 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
+The picture shows the finished chip of run 15 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
 memory in the east, the standard-cell rows, the top power grid and the
 signal wires).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at tag `rtl-freeze-3`
-(commit 77719c9), which adds to `rtl-freeze-2` the DAB residual against the
-carrier phase rebuilt from the phase-reference symbol, the DAB channel
-filter on the repeat path, the re-encoder's start state and a reset
-synchroniser of the ACS array's own.
+Release 1.0 is tag `v1.0`. The design is **not signed off**: its release
+run fails on two open items, and the own clock report fails. The RTL is
+frozen at tag `rtl-freeze-3` (commit 77719c9), which adds to `rtl-freeze-2`
+the DAB residual against the carrier phase rebuilt from the phase-reference
+symbol, the DAB channel filter on the repeat path, the re-encoder's start
+state and a reset synchroniser of the ACS array's own.
 
-Run 14 is `make signoff FLOW_CORES=8` in a clean clone of commit 3b46f4f over
-a copy of run 13's flow folder. Each flow stage now records a key of its
-inputs' content, so the run repeated the ECO and everything after it, while
-synthesis to detailed routing are run 13's, whose inputs are unchanged (Run
-Record: Run 14, Stage Keys and Macro Buffers). The ECO now puts a buffer at
-every macro input within 80% of its slew limit, in both rounds.
+Run 15 is run 14's routed chip with a third ECO round (`make eco3`), which
+buffers every SRAM output over 93% of its capacitance limit, followed by the
+final database, the finished GDS, sign-off and the own checks (Run Record:
+Run 15, Macro-Output Buffers and the Release Runs). Its flow is that of
+commit 1607f43; synthesis to detailed routing are run 13's and the first two
+ECO rounds run 14's, whose inputs are unchanged, taken by their stage keys.
 
-Sign-off run SO7 (`signoff run --record`, whole, run by `make signoff`)
-read run 14's finished chip and gives **SIGNOFF OPEN**: 25 checks pass, and
-the three open items are the capacitance of one SRAM output (B_DOUT[9] of
-symbol buffer 2, bank 1, 65.12 fF against 64 fF at slow), the mutants (25
-of 30, the 5 survivors unobservable at the pins) and the top_layer item that
-is a fault of the tool. Setup, hold, recovery and removal pass in both modes
-at every corner, and so do the clock-pin slew, every slew limit, the netlist
-checks, power, IR drop, gate-level simulation, DRC, LVS and the goals. The
-own checks pass except the clock report, which fails on core_clk insertion
-and skew, so `make signoff` ended with an error. The electrical item and
-the clock tree have each missed in three attempts, and stand in
-signoff/pending with their best figures and causes. This README's figures are as of commit 3b46f4f (run 14's flow) and
-the commits that carry it.
+The release run RL3 (`signoff run --release` in a clean checkout of commit
+26ae734 beside the locked limits, over run 15's build folder) gives
+**SIGNOFF FAIL**: 28 checks pass, the lock among them, and the two that fail
+are the items in signoff/pending, which a release does not allow: the
+mutants (25 of 30, the 5 survivors unobservable at the pins) and the
+top_layer item, which is a fault of the tool. Setup, hold, recovery and
+removal pass in both modes at every corner, and so do the clock-pin slew,
+every slew, capacitance and fanout limit, the netlist checks, power, IR
+drop, gate-level simulation, DRC, LVS and the goals. Sign-off run SO9 (`make
+signoff`, the same chip) gave every figure the same; it read FAIL only on
+the electrical row that signoff/pending then still held and that nothing
+fails under any more. The own checks pass except the clock report, which
+fails on core_clk insertion and skew after three tree attempts (signoff/pending,
+row report_clocks). This README's figures are as of commit 1607f43 (run 15's
+flow) and the commits that carry it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | SO7 bench, test=workload and test=dab |
-| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | SO7 bench, test=workload and test=dab |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items | SO7 bench |
-| Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | SO7 coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | SO7 mutants, as h_mut_so2, SO5 and SO6 |
-| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 14 |
-| Setup, func, slow / typical / fast | 0 ns | 0.116 / 2.648 / 2.759 ns | SO7 slack, run 14 |
-| Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.035 ns | SO7 slack, run 14 |
-| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.035 ns | SO7 slack, run 14 |
-| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 2.876 / 5.353 / 5.850 ns, removal 0.808 / 0.411 / 0.186 ns | SO7 slack, run 14 |
-| Clock-pin slew, typical | 150 ps | 107 ps | SO7 clocks, run 14 |
-| Slew, capacitance and fanout limits | 0 pins | slew and fanout pass at every corner (SO6: A_DIN[44] 0.519 ns against 0.476 at typical); capacitance: B_DOUT[9] of symbol buffer 2, bank 1, 65.12 fF against 64 at slow | SO7 electrical, run 14 |
-| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | SO7, run 14 |
-| Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO7 gatesim, run 14 |
-| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | SO7 drc, lvs, run 14 |
-| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO7 goals, run 14 |
-| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | SO7 size, run 14 |
-| Power at the workload, static IR drop | -- | 121.7 mW; 7.9 mV (0.65%) | SO7 power, ir, run 14 |
+| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | RL3 bench, test=workload and test=dab |
+| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | RL3 bench, test=workload and test=dab |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items | RL3 bench |
+| Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | RL3 coverage |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL3 mutants, as h_mut_so2 and SO5 to SO9 |
+| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 15 |
+| Setup, func, slow / typical / fast | 0 ns | 0.116 / 2.648 / 2.759 ns | RL3 slack, run 15 |
+| Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
+| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
+| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 2.873 / 5.350 / 5.848 ns, removal 0.808 / 0.411 / 0.186 ns | RL3 slack, run 15 |
+| Clock-pin slew, typical | 150 ps | 107 ps | RL3 clocks, run 15 |
+| Slew, capacitance and fanout limits | 0 pins | pass at every corner (SO7: B_DOUT[9] of symbol buffer 2, bank 1, 65.12 fF against 64) | RL3 electrical, run 15 |
+| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | RL3, run 15 |
+| Gate-level simulation | every run, every start | pass, synthesized and final netlists | RL3 gatesim, run 15 |
+| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | RL3 drc, lvs, run 15 |
+| Die area goal | 10,772,000 um2 | 10,569,000 um2 | RL3 goals, run 15 |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | RL3 size, run 15 |
+| Power at the workload, static IR drop | -- | 121.7 mW; 7.9 mV (0.65%) | RL3 power, ir, run 15 |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
-| Global-route overflow | 0 | 0 | grt, run 13 (G17), used by run 14 |
-| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.901 to 3.566 ns slow, 0.853 to 1.708 ns fast; skew 1.665 / 0.855 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest at slow the register behind an ECO clock buffer); SO6: 3.540 ns, 1.638 / 0.831 ns | make timing on SO7's parasitics, run 14 |
-| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.102 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.252 / 0.068 ns | make timing on SO7's parasitics, run 14 |
-| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.281 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO7's parasitics, run 14 |
-| Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers and the DAB feedback run pass; the clock report fails on core_clk insertion and skew (rows above) | make signoff, run 14 |
-| Router markers, antenna nets | 0 | 0 and 0 after each ECO round | eco, run 14 (E18, E18b) |
+| Global-route overflow | 0 | 0 | grt, run 13 (G17), used by runs 14 and 15 |
+| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.901 to 3.573 ns slow, 0.853 to 1.699 ns fast; skew 1.671 / 0.845 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest at slow the register behind an ECO clock buffer); run 14: 3.566 ns, 1.665 / 0.855 ns | make timing on SO9's parasitics, run 15 |
+| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.101 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.251 / 0.067 ns | make timing on SO9's parasitics, run 15 |
+| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.280 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO9's parasitics, run 15 |
+| Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers and the DAB feedback run pass; the clock report fails on core_clk insertion and skew (rows above) | make signoff, run 15 |
+| Router markers, antenna nets | 0 | 0 and 0 after each ECO round | eco and eco3, runs 14 and 15 (E18, E18b, E19) |
 
 What is closed and what is open, by work item:
 
@@ -84,17 +87,17 @@ What is closed and what is open, by work item:
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
 | Clock trees | Own trunk and H-tree with gate copies per tap; the own report's insertion and skew miss (table above) after three tree attempts, in signoff/pending |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
-| Global and detailed routing, ECO, final GDS | Run 13 routed; run 14 repeated the two-round ECO with buffers at macro inputs and reached the finished GDS |
+| Global and detailed routing, ECO, final GDS | Run 13 routed; run 14 repeated the two-round ECO with buffers at macro inputs; run 15 added the third round with buffers at SRAM outputs and reached the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO7 on run 14: SIGNOFF OPEN on electrical (one SRAM output 1.1 fF over), mutants and the tool's top_layer item; each in signoff/pending |
+| Whole sign-off run on the routed chip | SO9 on run 15: electrical passes; open are the mutants and the tool's top_layer item, each in signoff/pending (SO9's verdict read FAIL on the electrical row that the list then still held) |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
-| Hand-off views, per-lane table | doc/lanes.rst from run 14; `make handoff` ran on run 13's sign-off output (every view written) and runs again on the release |
-| Release 1.0 | Open. From the design of run 14, `make signoff` on a clean checkout of commit b721ab5 repeated only sign-off and the own checks by the stage keys (sign-off run SO8: SIGNOFF OPEN on the same three items, every figure as SO7's, the locked limits compared). The release run beside it was stopped by the machine running out of memory after 33 minutes, so it runs again alone before the tag v1.0, with `make handoff`; the chip is not signed off |
+| Hand-off views, per-lane table | doc/lanes.rst from run 15 (SO9); `make handoff HANDOFF_SIGNOFF=build/signoff/release` wrote every view from the release run RL3 |
+| Release 1.0 | Tag `v1.0`, not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer; the earlier release run RL2 on commit fdfc1ce (run 14's chip) failed on electrical too. The tag's commit differs from 26ae734 only in documents and in the wording of signoff/pending |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
 Metal5. That item stands in signoff/pending as a fault of the tool (run again
-on signoff 1.6d with the same result), and the own check `make
+on signoff 1.6d in SO9, RL2 and RL3 with the same result), and the own check `make
 signal-layers`, run by `make signoff`, stands in for it: it fails on any
 signal or clock wire or via above Metal5.
 
@@ -108,7 +111,9 @@ rtl-freeze-2, section 2.1).
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 and OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5, KLayout with
 its Python module, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
-Only SIGNOFF PASS is a sign-off.
+OpenROAD-flow-scripts is found through `$FLOW_HOME`; `.ci/run` stops at once
+when a tool, `$FLOW_HOME` or the kit is missing. Only SIGNOFF PASS is a
+sign-off.
 
 ## Test command
 
@@ -142,7 +147,7 @@ leaves the sign-off verdict OPEN, which CI accepts.
 
 `make synth`, `make floorplan`, `make place`, `make cts` (with the shift-mode
 hold repair), `make grt` (which fails on any overflow), `make route`, `make
-eco` and `make final` build the flow stages under build/flow, each from the
+eco`, `make eco3` and `make final` build the flow stages under build/flow, each from the
 saved database of the stage before. Each stage records a key of its inputs'
 content, and a stage whose key has changed is built again with every stage
 after it, so a new checkout over a kept build folder repeats only what its
@@ -156,7 +161,8 @@ sign-off, and then the own checks (`make checks`) and the clock report on
 sign-off's database and parasitics.
 
 After `make signoff`, `make handoff` writes the hand-off views under
-build/handoff: the GDS with seal ring and fill, an abstract LEF, Liberty at
+build/handoff (`HANDOFF_SIGNOFF=build/signoff/release` takes them from a
+release run's output instead): the GDS with seal ring and fill, an abstract LEF, Liberty at
 the slow, typical and fast corners, the netlist, SPEF per corner from
 sign-off's extraction and the SDC of both modes. `make lane-doc
 LANE_RUN=RUN LANE_COMMIT=COMMIT` writes the per-lane table doc/lanes.rst
