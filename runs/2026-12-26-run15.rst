@@ -35,12 +35,13 @@ E19   ECO round 3      Buffers at macro outputs over 93% of their        +0.12 n
                                                                          antenna nets
 SO9   Sign-off         signoff run --record, whole (``make signoff``)    Section 3.2
 RL2   Release run      signoff run --release, commit fdfc1ce, run 14     Section 4
-RL3   Release run      signoff run --release, commit 370a858, run 15     Section 4
+RL3   Release run      signoff run --release, commit 26ae734, run 15     Section 4
 ===== ================ ================================================= ============================
 
-The third round ran 21 minutes, the final database 7, the finished GDS 34
-and the density check about 20, on 8 threads (the GDS beside the release run
-RL2).
+The third round ran 21 minutes, the final database 7, and the finished GDS
+with the density check 34, on 8 threads, beside the release run RL2. ``make
+signoff`` then ran the density check again (about 20 minutes), since it has
+no stage key.
 
 2 Cause and Fix
 ===============

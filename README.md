@@ -27,8 +27,11 @@ Run 15 is run 14's routed chip with a third ECO round (`make eco3`), which
 buffers every SRAM output over 93% of its capacitance limit, followed by the
 final database, the finished GDS, sign-off and the own checks (Run Record:
 Run 15, Macro-Output Buffers and the Release Runs). Its flow is that of
-commit 1607f43; synthesis to detailed routing are run 13's and the first two
-ECO rounds run 14's, whose inputs are unchanged, taken by their stage keys.
+commit 1607f43. Synthesis to detailed routing are run 13's, taken by their
+stage keys. The first two ECO rounds are run 14's: their scripts changed
+only where the third round differs, so that stage's key was recorded by hand
+(Run Record, section 1); a checkout with an empty build folder runs all three
+rounds.
 
 The release run RL3 (`signoff run --release` in a clean checkout of commit
 26ae734 beside the locked limits, over run 15's build folder) gives
