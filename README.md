@@ -16,7 +16,7 @@ signal wires).
 
 ## Status
 
-Release 1.0 is tag `v1.0`. The design is **not signed off**: its release
+Release 1.0 is tag `v1.0` (commit 10f7387). The design is **not signed off**: its release
 run fails on two open items, and the own clock report fails. The RTL is
 frozen at tag `rtl-freeze-3` (commit 77719c9), which adds to `rtl-freeze-2`
 the DAB residual against the carrier phase rebuilt from the phase-reference
