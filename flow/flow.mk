@@ -7,7 +7,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/richmond_chip/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/richmond_chip/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/richmond_chip/base
 FLOW_CONFIG  = $(CURDIR)/flow/config.mk
-FLOW_CORES  ?= 8
+FLOW_CORES  ?= 15
 FLOW_PLACED ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 
 # The outline is fixed at RTL freeze (core 2,540.16 um, die 3,251 um)
@@ -20,7 +20,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco3 eco-round final early slack timing check-floorplan check-floorplan-bad \
+.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco3 eco-round final early slack timing clock-segments check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -200,6 +200,17 @@ timing:
 	    $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt; \
 	grep -h '^FAIL' $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_*.log; \
 	exit $$status
+
+# core_clk delay per tree segment (pad, trunk, H-tree levels, tap branch,
+# balance buffers, gate, leaves) at the earliest and latest sink of each
+# subtree, both corners
+clock-segments:
+	for corner in slow fast; do \
+	    spef=$(TIMING_SPEF_slow); [ $$corner = fast ] && spef=$(TIMING_SPEF_fast); \
+	    FLOW_CORNER=$$corner FLOW_ODB=$(TIMING_ODB) FLOW_SPEF=$$spef \
+	    FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_segments_$$corner.rpt PROJECT_DIR=$(CURDIR) \
+	        $(OPENROAD_TCL) scripts/clock_segments.tcl > $(FLOW_LOGS)/$(FLOW_STAGE)_segments_$$corner.log || exit 1; \
+	done
 
 early:
 	signoff run signoff/richmond_chip.toml --early $(FLOW_PLACED)
