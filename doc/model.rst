@@ -50,15 +50,16 @@ on one core with ``OMP_NUM_THREADS=1``.
 =================================== ======================================== ========
 Command                             Result                                   Time
 =================================== ======================================== ========
-``python3 -m model.selftest``       31 self-checks, ends with "N passed,     65 s
+``python3 -m model.selftest``       32 self-checks, ends with "N passed,     65 s
                                     N failed", exit 1 on a failure
 ``python3 -m model.make_vectors``   Rewrites ``tests/cases/``                43 s
 ``python3 -m model.figures``        All figures of sections 2 to 5           2 min 40 s
 ``python3 -m model.figures NAME``   One of latency, transform, depth,        0.2 s to
                                     position, cycles, convergence, step      1 min 20 s
 ``python3 -m model.cases``          All cases of section 6                   12 min
-``python3 -m model.cases NAME``     One of absorption, outside, sequencer,   17 s to
-                                    restart, twopath, spread, edges          5 min 15 s
+``python3 -m model.cases NAME``     One of absorption, outside,              17 s to
+                                    outside_dvbt, sequencer, restart,        5 min 15 s
+                                    twopath, spread, edges
 =================================== ======================================== ========
 
 The self-checks are a plain script and need no test runner. One of them
@@ -737,6 +738,57 @@ samples late or more it raises it, because the clamped windows then leave a
 phase slope in the edge carriers' residual that correlates with the donor at
 the tap lags. Run with ``python3 -m model.cases edges``.
 
+6.8 DVB-T loop gain outside the band
+------------------------------------
+
+In DVB-T the canceller's response repeats every 9.142857 MHz, and between the
+outermost carrier (3.804 MHz) and 4.571 MHz the halfband stages are all that
+bound the loop. The loop gain there is worked as in section 6.2, with the
+taps at the fixed point of the update over the 1,688 carriers that give a
+product. No filter lies between the products and the taps, so this fixed
+point is the least-squares fit. The loop delay is swept over the whole tap
+window at BULK_DELAY 21 of the model (the chip's BULK_DELAY 19, lags 22 to 29
+for eight taps) in steps of 1/16 of a sample. The worst mismatch in band and
+the worst loop gain outside it, at a path gain of 1.0, are given below.
+
+====== ========= =========== =========== =========== ===========
+Taps   Off the   Inner, in   Inner,      Ends, in    Ends,
+       grid      band        outside     band        outside
+====== ========= =========== =========== =========== ===========
+8      0.00      0.027       0.794       0.028       0.753
+8      0.25      0.149       0.985       0.311       1.448
+8      0.50      0.209       0.763       0.377       1.510
+8      0.75      0.149       0.985       0.311       1.448
+16     0.00      0.026       0.961       0.017       0.770
+16     0.25      0.083       2.265       0.210       4.165
+16     0.50      0.099       2.678       0.220       5.402
+16     0.75      0.083       2.265       0.210       4.165
+====== ========= =========== =========== =========== ===========
+
+Over every loop delay, the worst loop gain for eight taps is 1.573, at
+4.571 MHz and a loop delay of 28.375 canceller samples in the last tap
+interval, mirrored at 22.625 in the first. A path gain of 0.64 takes it to
+one and 0.318 to 0.5, and the specification states 0.31. The figures depend
+only on where the loop delay lies in the window, and BULK_DELAY 32 of the
+model (the testbench's 30) gives the same. Sixteen taps reach 5.410 (path
+gain 0.092 for 0.5).
+
+As in section 6.2, the loop gain takes the feedback at each frequency alone.
+Near 4.571 MHz the 27-tap interpolator also passes its images at about half
+amplitude, and the 27-tap decimator folds them back onto the band. With the
+images added the worst loop gain over the window is 1.504, at 28.438
+samples, so the stated path gain holds for the sampled loop too. A
+time-domain run with white noise through the loop at the worst loop delay and
+a path gain of 0.31, with the same taps, gives -3.0 dB near 4,571 kHz against
+the open loop, -3.3 dB predicted and -3.2 dB with the images folded back.
+The noise falls there, because the loop gain is nearly in antiphase at that
+frequency. Run with ``python3 -m model.cases outside_dvbt``.
+
+The testbench's run at this path gain puts the loop delay at 39.5 samples,
+half a tap past tap 6 of the window from lag 33, where the loop gain outside
+the band is 1.510 (1.491 with the images). Its expected RESIDUAL_POWER values
+are worked at that delay and path gain (section 7.4).
+
 7 Stimulus Files
 ================
 
@@ -812,6 +864,9 @@ model_residual_transmitted The same with the transmitted labels in the replica
 model_feedback_rising,     RESIDUAL_POWER of the feedback run with the taps at
 model_feedback_settled     zero, largest while TX_GAIN rises and mean once it
                            has settled (section 7.4, 64-QAM case only)
+largest_feedback_gain      Largest DVB-T feedback path gain (section 6.8)
+model_largest_rising,      The same for the feedback run at that path gain
+model_largest_settled
 ========================== ======================================================
 
 In the model the first two even symbols of the 64-QAM cases carry label
@@ -924,8 +979,10 @@ symbol periods after lock, in the middle of a symbol. The model steps the
 gain only at a boundary, so it is run with the first step at symbol 5 and at
 symbol 6. model_feedback_rising is the largest value of both runs over the
 four symbols after the first step, and model_feedback_settled the mean from
-then on. The model's donor is its own random signal with the case's seed, not
-the case file.
+then on. model_largest_rising and model_largest_settled come from the same
+runs at the path gain of 0.31 and a loop delay of 39.5 samples (section 6.8).
+The model's donor is its own random signal with the case's seed, not the case
+file.
 
 8 Not Modelled
 ==============

@@ -101,8 +101,48 @@ does not rescale the captured carriers. In DAB the channel filter of section
 transmitted-signal history and the output carry filtered samples, while the
 capture branch takes the unfiltered cancelled sample, as in DVB-T.
 
-2.3 DAB channel filter
-----------------------
+2.3 Feedback path gain and DAB channel filter
+---------------------------------------------
+
+In DVB-T the 27-tap halfband stages bound the loop. The canceller's response
+repeats every 9.142857 MHz, so between the outermost carrier (3.804 MHz) and
+the canceller's Nyquist frequency (4.571 MHz) the taps do not follow the
+feedback path, while each 27-tap stage still passes at least half the
+amplitude there.
+
+The largest feedback path gain that the canceller handles in DVB-T is 0.31
+(-10.2 dB from the DAC pins to the ADC pins at TX_GAIN 256), with TAPS 8. At
+that gain the loop gain outside the band stays at or below 0.50, a margin of
+6 dB, for every loop delay in the tap window, with the taps at the fixed
+point of the update over the 1,688 carriers that give a product. In DVB-T
+that fixed point is the least-squares fit. The worst loop gains at a feedback
+path gain of 1.0 are given below against the offset of the loop delay from
+the tap grid, over every loop delay in the tap window of TAPS 8 at
+BULK_DELAY 19 (tap lags 22 to 29 canceller samples), in steps of 1/16 of a
+sample. The in-band columns hold the largest mismatch between the feedback
+path and the taps over the carriers. The figures depend only on where the
+loop delay lies in the window, so every BULK_DELAY from 19 on gives the same.
+
+=============== =============== =============== =============== ===============
+Offset (taps)   Inner, in band  Inner, outside  Ends, in band   Ends, outside
+=============== =============== =============== =============== ===============
+0               0.03            0.79            0.03            0.75
+0.25            0.15            0.98            0.31            1.45
+0.5             0.21            0.76            0.38            1.51
+0.75            0.15            0.98            0.31            1.45
+Any             0.21            0.98            0.38            1.57
+=============== =============== =============== =============== ===============
+
+The worst loop gain, 1.57, lies at the canceller's Nyquist frequency and at a
+loop delay of 28.38 canceller samples (3.10 us, a feedback path of 0.89 us),
+and the first tap interval mirrors it at 22.63 samples. The loop gain
+therefore reaches one at a path gain of 0.64 and 0.50 at 0.318, and the
+stated 0.31 leaves it at 0.49. Near 4.571 MHz the 27-tap interpolator also
+passes its images at about half amplitude, and the 27-tap decimator folds
+them back. With the images added the worst loop gain over the window is
+1.50, so the path gain of 0.31 holds for the sampled loop as well. The
+figures hold for TAPS 8. With 16 taps the worst loop gain is 5.41, which
+allows a path gain of only 0.09.
 
 In DAB only the 7-tap halfbands bound the loop, and the canceller's response
 repeats every 2.048 MHz, so between the ensemble edge (768 kHz) and 2.048 MHz

@@ -148,25 +148,35 @@ def case_echo_absorption():
 
 
 # ------------------------------------------------------------------------------
-# (ii) DAB loop gain outside the ensemble
+# (ii) Loop gain outside the band
 # ------------------------------------------------------------------------------
 
 G_MAX       = 0.45    # largest DAB feedback path gain of the specification
-LOOP_MARGIN = 0.5     # largest loop gain outside the ensemble at G_MAX
+G_MAX_DVBT  = 0.31    # largest DVB-T feedback path gain of the specification
+LOOP_MARGIN = 0.5     # largest loop gain outside the band at the largest path gain
 WINDOW_STEP = 1 / 16  # loop delay step across the tap window, canceller samples
+DVBT_BULK   = 21      # the chip's BULK_DELAY 19, first tap lag 22
 
 
 def ensemble_frequencies():
     return dab.CARRIERS * dab_standard().carrier_spacing
 
 
+def dvbt_frequencies():
+    """Carriers that give a product, so the TPS carriers are left out."""
+    carriers = np.setdiff1d(np.arange(dvbt.CARRIERS), dvbt.TPS_CARRIERS)
+    return (carriers - dvbt.CENTRE_CARRIER) * dvbt_standard().carrier_spacing
+
+
 def adapted_taps(standard, lags, target, frequency):
-    """Fixed point of the DAB update. The products correlate the residual
+    """Fixed point of the update. In DAB the products correlate the residual
     with the unfiltered capture while the taps weight the filtered history,
     so the correlation of (feedback - taps) times the channel filter's
-    response is zero at every tap lag."""
+    response is zero at every tap lag. In DVB-T it is the least-squares fit."""
     basis = np.exp(-2j * np.pi * np.outer(frequency / standard.canceller_rate, lags))
-    weight = repeat_path.channel_filter_response(frequency, standard.canceller_rate)
+    weight = np.ones(len(frequency))
+    if standard.name == "dab":
+        weight = repeat_path.channel_filter_response(frequency, standard.canceller_rate)
     normal = basis.conj().T @ (weight[:, None] * basis)
     return np.linalg.solve(normal, basis.conj().T @ (weight * target))
 
@@ -179,28 +189,53 @@ def window_delays(standard, lags, step=WINDOW_STEP):
     return [(loop, loop / standard.canceller_rate - latency) for loop in loops]
 
 
-def dab_loop_gain(taps=8, gain=1.0, bulk=DAB_BULK, step=WINDOW_STEP):
+def outside_band(standard, carriers):
+    band = np.linspace(-standard.canceller_rate / 2, standard.canceller_rate / 2, 4097)
+    return band[np.abs(band) > np.abs(carriers).max()]
+
+
+def window_loop_gain(standard, carriers, taps, gain, bulk, step):
     """Loop gain over the tap window with the taps at the update's fixed
-    point over the ensemble. Each row holds the loop delay, its offset from
+    point over the carriers. Each row holds the loop delay, its offset from
     the tap grid in taps, whether it lies in the first or last tap interval,
-    the worst in-band mismatch and the worst loop gain outside the ensemble
-    without and with the channel filter."""
-    standard = dab_standard()
-    ensemble = ensemble_frequencies()
-    band = np.linspace(-2.048e6, 2.048e6, 4097)
-    outside = band[np.abs(band) > 768e3]
+    the worst in-band mismatch and the worst loop gain outside the band
+    without and with the channel filter, which DVB-T does not have."""
+    outside = outside_band(standard, carriers)
     lags = repeat_path.tap_lags(standard, bulk, taps)
+    spacing = lags[1] - lags[0]
     rows = []
     for loop, delay in window_delays(standard, lags, step):
-        target = repeat_path.canceller_referred_feedback(standard, ensemble, gain, delay)
-        fitted = adapted_taps(standard, lags, target, ensemble)
-        inside = np.abs(target - repeat_path.taps_response(standard, fitted, lags, ensemble)).max()
+        target = repeat_path.canceller_referred_feedback(standard, carriers, gain, delay)
+        fitted = adapted_taps(standard, lags, target, carriers)
+        inside = np.abs(target - repeat_path.taps_response(standard, fitted, lags, carriers)).max()
         plain = np.abs(repeat_path.loop_gain(standard, fitted, lags, outside, gain, delay, False)).max()
         filtered = np.abs(repeat_path.loop_gain(standard, fitted, lags, outside, gain, delay)).max()
-        offset = ((loop - lags[0]) / 2) % 1
-        end = loop < lags[0] + 2 or loop > lags[-1] - 2
+        offset = ((loop - lags[0]) / spacing) % 1
+        end = loop < lags[0] + spacing or loop > lags[-1] - spacing
         rows.append((loop, offset, end, inside, plain, filtered))
     return rows
+
+
+def dab_loop_gain(taps=8, gain=1.0, bulk=DAB_BULK, step=WINDOW_STEP):
+    return window_loop_gain(dab_standard(), ensemble_frequencies(), taps, gain, bulk, step)
+
+
+def dvbt_loop_gain(taps=8, gain=1.0, bulk=DVBT_BULK, step=WINDOW_STEP):
+    return window_loop_gain(dvbt_standard(), dvbt_frequencies(), taps, gain, bulk, step)
+
+
+def dvbt_loop_gain_at(loop, taps=8, gain=1.0, bulk=DVBT_BULK, folded=False):
+    """Worst DVB-T loop gain outside the band at one loop delay, and the
+    frequency where it lies."""
+    standard = dvbt_standard()
+    carriers = dvbt_frequencies()
+    outside = outside_band(standard, carriers)
+    lags = repeat_path.tap_lags(standard, bulk, taps)
+    delay = loop / standard.canceller_rate - repeat_path.feedback_latency(standard)
+    target = repeat_path.canceller_referred_feedback(standard, carriers, gain, delay)
+    fitted = adapted_taps(standard, lags, target, carriers)
+    loop_gain = np.abs(repeat_path.loop_gain(standard, fitted, lags, outside, gain, delay, folded=folded))
+    return loop_gain.max(), outside[np.argmax(loop_gain)]
 
 
 def worst_by_offset(rows):
@@ -249,7 +284,7 @@ def case_dab_out_of_band():
     loop = summary[0][3]
     _filter_figures()
     delay = loop / dab_standard().canceller_rate - repeat_path.feedback_latency(dab_standard())
-    _check_noise_gain(delay, taps=8)
+    _check_noise_gain(dab_standard(), ensemble_frequencies(), DAB_BULK, G_MAX, delay)
     return rows
 
 
@@ -264,20 +299,18 @@ def _filter_figures():
     print(f"  mean group delay over the ensemble {repeat_path.channel_filter_delay() / 4.096:.3f} us\n")
 
 
-def _check_noise_gain(delay, taps=8, seconds=40e-3, seed=21):
+def _check_noise_gain(standard, carriers, bulk, path_gain, delay, taps=8, seconds=40e-3, seed=21):
     """Time-domain check: white noise through the closed loop with the fitted
     taps, output against input power near the peak of the loop gain outside
-    the ensemble."""
-    standard = dab_standard()
+    the band."""
     rng = np.random.default_rng(seed)
-    count = int(seconds * standard.adc_rate) // 64 * 64
+    count = int(seconds * standard.adc_rate) // 4096 * 4096
     noise = 300 * (rng.standard_normal(count) + 1j * rng.standard_normal(count)) / np.sqrt(2)
-    lags = repeat_path.tap_lags(standard, DAB_BULK, taps)
-    ensemble = ensemble_frequencies()
-    target = repeat_path.canceller_referred_feedback(standard, ensemble, G_MAX, delay)
-    fitted = adapted_taps(standard, lags, target, ensemble)
+    lags = repeat_path.tap_lags(standard, bulk, taps)
+    target = repeat_path.canceller_referred_feedback(standard, carriers, path_gain, delay)
+    fitted = adapted_taps(standard, lags, target, carriers)
     outputs = []
-    for gain in (0.0, G_MAX):
+    for gain in (0.0, path_gain):
         path = repeat_path.RepeatPath(standard, lags, dc_enable=False)
         path.canceller.gain = repeat_path.GAIN_UNITY
         path.canceller.set_taps(fitted if gain else np.zeros(taps, dtype=complex))
@@ -287,15 +320,60 @@ def _check_noise_gain(delay, taps=8, seconds=40e-3, seed=21):
     frequency = np.fft.fftfreq(4096, 1 / standard.adc_rate)
     spectra = [np.mean(np.abs(np.fft.fft(out[4096:].reshape(-1, 4096), axis=1)) ** 2, axis=0)
                for out in outputs]
-    wide = np.linspace(800e3, 2.048e6, 1249)
-    peak = wide[np.argmax(np.abs(repeat_path.loop_gain(standard, fitted, lags, wide, G_MAX, delay)))]
+    wide = outside_band(standard, carriers)
+    wide = wide[wide >= np.abs(carriers).max() + 32e3]
+    peak = wide[np.argmax(np.abs(repeat_path.loop_gain(standard, fitted, lags, wide, path_gain, delay)))]
     near = np.abs(np.abs(frequency) - peak) < 20e3
     measured = 10 * np.log10(spectra[1][near].mean() / spectra[0][near].mean())
-    loop_gain = repeat_path.loop_gain(standard, fitted, lags, frequency[near], G_MAX, delay)
-    predicted = 10 * np.log10(np.mean(1 / np.abs(1 - loop_gain) ** 2))
-    print(f"  time-domain check at the worst loop delay, path gain {G_MAX}: output noise near "
-          f"{peak / 1e3:.0f} kHz {measured:+.1f} dB against the open loop, {predicted:+.1f} dB predicted\n")
+
+    # DAC frequencies above the canceller's Nyquist frequency are its images
+    rate = standard.canceller_rate
+    folded = (frequency[near] + rate / 2) % rate - rate / 2
+    predicted = []
+    for option in (False, True):
+        loop_gain = repeat_path.loop_gain(standard, fitted, lags, folded, path_gain, delay, folded=option)
+        predicted.append(10 * np.log10(np.mean(1 / np.abs(1 - loop_gain) ** 2)))
+    print(f"  time-domain check at the worst loop delay, path gain {path_gain}: output noise near "
+          f"{peak / 1e3:.0f} kHz {measured:+.1f} dB against the open loop, {predicted[0]:+.1f} dB predicted, "
+          f"{predicted[1]:+.1f} dB with the images folded back\n")
     return measured, predicted
+
+
+def case_dvbt_out_of_band():
+    print("(ii) DVB-T loop gain outside the band, taps 0.109 us apart\n")
+    standard = dvbt_standard()
+    carriers = dvbt_frequencies()
+    rows = []
+    summary = []
+    for taps in (8, 16):
+        swept = dvbt_loop_gain(taps)
+        worst = worst_by_offset(swept)
+        for offset in (0.0, 0.25, 0.5, 0.75):
+            inner = worst[(offset, False)]
+            ends = worst[(offset, True)]
+            rows.append((taps, offset, inner[0], inner[1], ends[0], ends[1]))
+        largest, loop = worst_loop_gain(swept)
+        folded = max(dvbt_loop_gain_at(row[0], taps, folded=True)[0] for row in swept)
+        summary.append((taps, max(row[3] for row in swept), largest, loop, folded, 1 / largest,
+                        LOOP_MARGIN / largest))
+    lags = repeat_path.tap_lags(standard, DVBT_BULK, 8)
+    print(f"Feedback path gain 1.0, BULK_DELAY {DVBT_BULK} (model numbering, tap lags from {lags[0]}); taps at")
+    print("the update's fixed point over the 1,688 carriers that give a product, for every loop delay")
+    print("from the first tap lag to the last, in steps of 1/16 canceller sample. Worst mismatch in band")
+    print("and worst loop gain outside it, in the inner tap intervals and in the first and last ones.")
+    table(["Taps", "Off grid", "Inner, in band", "Inner, outside", "Ends, in band", "Ends, outside"],
+          rows, [text, number(2), number(3), number(3), number(3), number(3)])
+    print("Worst over every loop delay in the window, the loop delay in canceller samples, the worst")
+    print("with the images folded back, and the path gains for a loop gain of 1 and of "
+          f"{LOOP_MARGIN}")
+    table(["Taps", "In band", "Outside", "Loop delay", "Folded", "Gain for 1", f"Gain for {LOOP_MARGIN}"],
+          summary, [text, number(3), number(3), number(3), number(3), number(2), number(3)])
+    loop = summary[0][3]
+    largest, frequency = dvbt_loop_gain_at(loop, gain=G_MAX_DVBT)
+    print(f"  worst frequency {frequency / 1e6:+.3f} MHz, loop gain {largest:.3f} at the path gain {G_MAX_DVBT}\n")
+    delay = loop / standard.canceller_rate - repeat_path.feedback_latency(standard)
+    _check_noise_gain(standard, carriers, DVBT_BULK, G_MAX_DVBT, delay)
+    return rows, summary
 
 
 # ------------------------------------------------------------------------------
@@ -584,13 +662,14 @@ def _restart_run(adapt, step_code, symbols=70, moved_at=20):
 # ------------------------------------------------------------------------------
 
 CASES = {
-    "absorption": case_echo_absorption,
-    "outside":    case_dab_out_of_band,
-    "sequencer":  case_sequencer_offset,
-    "restart":    case_fifo_restart,
-    "twopath":    case_two_path,
-    "spread":     case_second_path,
-    "edges":      case_dab_edges,
+    "absorption":   case_echo_absorption,
+    "outside":      case_dab_out_of_band,
+    "outside_dvbt": case_dvbt_out_of_band,
+    "sequencer":    case_sequencer_offset,
+    "restart":      case_fifo_restart,
+    "twopath":      case_two_path,
+    "spread":       case_second_path,
+    "edges":        case_dab_edges,
 }
 
 

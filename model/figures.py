@@ -396,6 +396,10 @@ def convergence(symbols=160, step_code=1):
 STEP_LOOP_DELAY = 37.2
 STEP_FIRST_LAG  = 33
 
+# The same case at the largest DVB-T path gain, with the loop delay half a tap
+# past tap 6, where the loop gain outside the band is worst.
+LARGEST_LOOP_DELAY = 39.5
+
 
 def step_size(symbols=120, settled=70):
     standard = dvbt_standard("1/8")

@@ -377,11 +377,28 @@ def canceller_referred_feedback(standard, frequency, gain, delay, extra_delay=0.
     return gain * chain_response(standard, frequency) * ofdm.delay_response(frequency, total)
 
 
-def loop_gain(standard, taps, lags, frequency, gain, delay, channel_filter=True):
+def folded_feedback(standard, frequency, gain, delay):
+    """Feedback with the images that the interpolators leave and the
+    decimators fold back onto each frequency inside the canceller's band."""
+    rate = standard.canceller_rate
+    total = np.zeros(len(frequency), dtype=complex)
+    for image in range(-2, 3):
+        shifted = frequency + image * rate
+        inside = np.abs(shifted) < standard.adc_rate / 2
+        total[inside] += canceller_referred_feedback(standard, shifted[inside], gain, delay)
+    return total
+
+
+def loop_gain(standard, taps, lags, frequency, gain, delay, channel_filter=True, folded=False):
     """Loop gain at unity transmit gain: feedback less taps, through the DAB
-    channel filter, for frequencies inside the canceller's band."""
-    mismatch = (canceller_referred_feedback(standard, frequency, gain, delay)
-                - taps_response(standard, taps, lags, frequency))
+    channel filter, for frequencies inside the canceller's band. Folding
+    matters in DVB-T near the canceller's Nyquist frequency, where the 27-tap
+    stages pass their images at half amplitude."""
+    if folded:
+        feedback = folded_feedback(standard, frequency, gain, delay)
+    else:
+        feedback = canceller_referred_feedback(standard, frequency, gain, delay)
+    mismatch = feedback - taps_response(standard, taps, lags, frequency)
     if channel_filter and standard.name == "dab":
         mismatch = mismatch * channel_filter_response(frequency, standard.canceller_rate)
     return mismatch

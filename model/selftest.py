@@ -327,6 +327,21 @@ def test_dab_loop_gain():
             assert plain > 1.0, (offset, plain)
 
 
+def test_dvbt_loop_gain():
+    rows = cases.dvbt_loop_gain(taps=8)
+    lags = repeat_path.tap_lags(dvbt_standard(), cases.DVBT_BULK, 8)
+    assert lags[0] == 22 and rows[0][0] == lags[0] and rows[-1][0] == lags[-1]
+    largest, _ = cases.worst_loop_gain(rows)
+    assert largest * cases.G_MAX_DVBT <= cases.LOOP_MARGIN < largest * (cases.G_MAX_DVBT + 0.01), largest
+
+    # Every window from BULK_DELAY 19 on gives the same loop gains, and the
+    # folded images keep below the worst
+    later, _ = cases.worst_loop_gain(cases.dvbt_loop_gain(taps=8, bulk=32))
+    assert abs(later - largest) < 1e-6, (later, largest)
+    folded = max(cases.dvbt_loop_gain_at(row[0], folded=True)[0] for row in rows)
+    assert folded <= largest, (folded, largest)
+
+
 def test_dab_capture_unfiltered():
     lags = repeat_path.tap_lags(dab_standard(), cases.DAB_BULK, 8)
     canceller = repeat_path.Canceller(lags, channel_filter=True)
