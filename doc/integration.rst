@@ -353,21 +353,25 @@ path gain of 1.0 closes the loop at unity before the canceller acts.
 In band, the loop gain before the taps have adapted is the path gain times
 TX_GAIN / 256. The host therefore starts muted and raises TX_GAIN while
 RESIDUAL_POWER falls. Outside the band the taps do not follow the feedback
-path, because their response repeats at the tap rate (2.048 MHz in DAB). In DAB
-the 9-tap channel filter between the cancel subtraction and the transmit gain
-keeps the loop gain there at or below 0.50 up to the largest path gain below,
-a margin of 6 dB, for every loop delay in the tap window (Design
-Specification, section 2.3). The loop gain outside the ensemble reaches one
-at a path gain of 0.90. In DVB-T the 27-tap halfband stages also lie in the
-loop. The limits for each standard are given below.
+path, because their response repeats at the tap rate (9.142857 MHz in DVB-T,
+2.048 MHz in DAB). In DVB-T the 27-tap halfband stages lie in the loop, and
+in DAB the 9-tap channel filter between the cancel subtraction and the
+transmit gain. They keep the loop gain there at or below 0.50 up to the
+largest path gain below, a margin of 6 dB, for every loop delay in the tap
+window (Design Specification, section 2.3). The loop gain outside the band
+reaches one at a path gain of 0.64 in DVB-T and 0.90 in DAB. The limits for
+each standard are given below.
 
 ======== ================================ ====================================== ==========================
 Standard Largest feedback path gain       Tap window                             Verified at
 ======== ================================ ====================================== ==========================
-DVB-T    Not stated by the specification  BULK_DELAY 19 or more, so that the     Path gain 0.3 at
-                                          first tap lag (BULK_DELAY + 3          BULK_DELAY 30
-                                          samples at 9.142857 MS/s) lies         (testbench test=feedback)
-                                          beyond 2.4 us
+DVB-T    0.31 (-10.2 dB) with the chip's  BULK_DELAY 19 or more, so that the     Path gain 0.31 at
+         8 taps, set by the loop gain     first tap lag (BULK_DELAY + 3          BULK_DELAY 30, loop delay
+         outside the band at 4.571 MHz    samples at 9.142857 MS/s) lies         half a tap past tap 6,
+                                          beyond 2.4 us                          where the loop gain is
+                                                                                 worst (testbench DVB-T
+                                                                                 feedback run); 0.3 at tap
+                                                                                 4 (test=feedback)
 DAB      0.45 (-6.9 dB) with the chip's   BULK_DELAY[2:0] 4 or more, so that     Path gain 0.45 at
          8 taps, set by the loop gain     the first tap lag (4 + 2               BULK_DELAY 5, one loop
          outside the ensemble             BULK_DELAY[2:0] samples at 4.096       delay (testbench DAB
@@ -570,9 +574,9 @@ listed below. Every slew, capacitance and fanout limit passes.
 - Sign-off's top_layer item counts the 53 bond pads on TopMetal2 as signal
   routing. The project's own layer check finds no signal or clock wire above
   Metal5.
-- The specification states no largest feedback path gain for DVB-T, where the
-  testbench closes a path gain of 0.3. In DAB the testbench closes 0.45 at one
-  loop delay, and the loop gain outside the ensemble rests on the Reference
-  Model alone.
+- The testbench closes the largest path gain of each standard (0.31 in DVB-T,
+  0.45 in DAB) at one loop delay and for only a few updates at MU 0, which
+  leave the taps far from the fixed point of the update. The loop gain outside
+  the band at that fixed point therefore rests on the Reference Model alone.
 - No capture patterns exist for scan, and capture cycles are not simulated.
   The SRAMs have no test access, since their BIST inputs are tied off.

@@ -8,39 +8,45 @@
 The checks of the project cover what the sign-off command does not
 measure: a four-state simulation of the chip through reset, a flush of every
 scan chain in shift mode, the per-lane timing table of the converter ports,
-the layer check of the routed wires and the DAB feedback run of the
-testbench, which is too long for the sign-off bench (Verification Plan,
-section 4.4). ``make checks`` runs them all and fails on any miss, and ``make
-checks-bad`` shows the first four failing on a bad input kept in
-``tests/cases``. The DAB feedback run was seen to fail on the RTL of tag
-rtl-freeze-2 (Verification Plan, section 5.6), and has no failing case of
-its own in ``checks-bad``. The rules are in ``scripts/checks.mk`` and the work files in
+the layer check of the routed wires, the DAB feedback run of the testbench,
+which is too long for the sign-off bench (Verification Plan, section 4.4),
+and the DVB-T feedback run at the largest path gain (Verification Plan,
+section 4.5). ``make checks`` runs them all and fails on any miss, and ``make
+checks-bad`` shows the first four and the DVB-T feedback run failing on a bad
+input. The DAB feedback run was seen to fail on the RTL of tag rtl-freeze-2
+(Verification Plan, section 5.6), and has no failing case of its own in
+``checks-bad``. The rules are in ``scripts/checks.mk`` and the work files in
 ``build/checks``.
 
 The targets are listed below.
 
-================== ============================================ ===============================
-Target             Input                                        Fails when
-================== ============================================ ===============================
-``xcheck``         RTL                                          A control output or the MISO
-                                                                pad enable is X or Z from 1 us
-                                                                after rst_n rises
-``scan-flush``     Database ``CHECK_ODB``, chain report         A chain does not return its
-                   ``SCAN_REPORT``                              pattern after exactly its
-                                                                length, or a scan flip-flop is
-                                                                on no reported chain
-``lane-table``     Database ``LANE_ODB``, functional SDC,       A lane misses a limit of
-                   SPEF per corner once routed                  section 7.3 at either corner
-``signal-layers``  Database ``CHECK_ODB``                       A signal or clock wire or via
-                                                                lies above Metal5
-``dab-feedback``   RTL and testbench of design.json             The testbench's DAB feedback
-                                                                run does not end in BENCH PASS
-``xcheck-bad``     ``tests/cases/xcheck_bad``                   irq_n is not reported unknown
-``scan-flush-bad`` ``tests/cases/scan_flush_bad``               Chain 3 is not reported broken,
-                                                                or another chain is
-``lane-table-bad`` ``tests/cases/lane_table_bad``               adc_d[7] and dac_d[5] are not
-                                                                both named
-================== ============================================ ===============================
+===================== ============================================ ===============================
+Target                Input                                        Fails when
+===================== ============================================ ===============================
+``xcheck``            RTL                                          A control output or the MISO
+                                                                   pad enable is X or Z from 1 us
+                                                                   after rst_n rises
+``scan-flush``        Database ``CHECK_ODB``, chain report         A chain does not return its
+                      ``SCAN_REPORT``                              pattern after exactly its
+                                                                   length, or a scan flip-flop is
+                                                                   on no reported chain
+``lane-table``        Database ``LANE_ODB``, functional SDC,       A lane misses a limit of
+                      SPEF per corner once routed                  section 7.3 at either corner
+``signal-layers``     Database ``CHECK_ODB``                       A signal or clock wire or via
+                                                                   lies above Metal5
+``dab-feedback``      RTL and testbench of design.json             The testbench's DAB feedback
+                                                                   run does not end in BENCH PASS
+``dvbt-feedback``     RTL and testbench of design.json             The testbench's DVB-T feedback
+                                                                   run at the largest path gain
+                                                                   does not end in BENCH PASS
+``xcheck-bad``        ``tests/cases/xcheck_bad``                   irq_n is not reported unknown
+``scan-flush-bad``    ``tests/cases/scan_flush_bad``               Chain 3 is not reported broken,
+                                                                   or another chain is
+``lane-table-bad``    ``tests/cases/lane_table_bad``               adc_d[7] and dac_d[5] are not
+                                                                   both named
+``dvbt-feedback-bad`` The bench of ``dvbt-feedback``, path gain    The run ends in BENCH PASS, or
+                      0.9                                          fails without losing lock
+===================== ============================================ ===============================
 
 ``CHECK_ODB`` and ``SCAN_REPORT`` default to the placed database and the
 chain report of ``build/flow``. After routing, ``make signoff`` gives the

@@ -55,7 +55,8 @@ The design's bench list in ``design.json`` holds the twelve runs of section
 check runs in the workload run, so the sign-off configuration lists no
 further bench. The DAB feedback check is the testbench's run
 ``+test=dab_feedback +standard=dab``, which is not in the bench list and runs
-as a project check of its own (section 4.4).
+as a project check of its own (section 4.4), as does the feedback run at the
+largest DVB-T path gain (section 4.5).
 
 2 Models at the Pins
 ====================
@@ -279,6 +280,10 @@ symbols 2 to 6 of the second frame                    9.6.3
 RESIDUAL_POWER, dab_feedback,      10% below that of  Design Spec. 3.5; section 3.10
 symbol 6 of the second frame       symbol 2
 DAB feedback path gain             0.45, BULK_DELAY 5 Design Spec. 2.3 and 3.5
+DVB-T feedback path gain,          0.31, BULK_DELAY   Design Spec. 2.3; section 4.5
+feedback=largest                   30, loop delay
+                                   half a tap past
+                                   tap 6
 Largest tap, dab_feedback          Tap 3, I at least  Design Spec., Adaptation 9.6.6;
                                    256 LSB, twice     section 3.10
                                    every tap beyond
@@ -721,6 +726,17 @@ a positive I part. The run then holds the taps and drives the cancel
 subtraction into saturation (section 3.11). The dab_feedback run closes a
 path of its own over whole DAB frames, as section 3.10 describes.
 
+With ``+feedback=largest`` the same run closes the largest DVB-T path gain,
+0.31, which it reads from the case file (key largest_feedback_gain), and
+places the loop delay half a tap past tap 6, where the loop gain outside the
+band is worst (Design Specification, section 2.3). The nominal delay is a
+quarter tap past tap 6, because the bench's path lands a quarter tap later
+than its nominal delay, as the taps of the run at 0.3 show (tap 4 at 1,106
+and tap 5 at 577 after four updates). RESIDUAL_POWER is then held to the
+model's values for that gain and delay (model_largest_rising and
+model_largest_settled), and the largest tap must lie within one tap of
+tap 6. ``+feedback_gain=G`` replaces the path gain and keeps the rest.
+
 4.4 DAB Feedback Run
 --------------------
 
@@ -752,7 +768,56 @@ Twelve runs of section    DVB-T and DAB     Yes         Sign-off command
 4.1
 test=dab_feedback,        DAB               No          ``make dab-feedback``
 standard=dab
+test=feedback,            DVB-T             No          ``make dvbt-feedback``
+feedback=largest
 ========================= ================= =========== =====================
+
+4.5 DVB-T Feedback Run at the Largest Path Gain
+-----------------------------------------------
+
+``make dvbt-feedback`` checks that the DVB-T canceller trains on a closed
+path at the largest path gain, with the loop delay where the loop gain
+outside the band is worst (section 4.3). The bench keeps test=feedback at
+0.3, so no bench run changes. The target builds the testbench as
+``make dab-feedback`` does, but with ``-j 4`` in place of ``-j 0``, in
+``build/checks/dvbt_feedback``, runs ``+test=feedback +feedback=largest``
+with seed 1 and applies the same pass rule. ``make signoff`` runs it among its own checks, and CI does not.
+
+``make dvbt-feedback-bad`` runs the same bench at a path gain of 0.9 into
+``build/checks/dvbt_feedback_bad``. The in-band loop gain is then 0.9 while
+the taps are still at zero, and the target passes only if the run fails on
+EVENTS.UNLOCK. It reuses the bench of ``make dvbt-feedback`` while that is
+newer than the sources, and builds it otherwise.
+
+Both targets were run on this checkout with seed 1, on a machine shared with
+another flow run. The results are given below, with a run at a path gain of
+0.64 made by hand, where the model's loop gain outside the band reaches one
+at the fixed point of the update. The run at 0.3 is test=feedback in the
+sign-off command's bench check on this checkout (``--only lock,design,bench``,
+18 of 18 items passed, 32.6 s of simulation in all), and its figures are
+those of the bench before the change.
+
+=========================== ========== ======= ==================================================
+Run                         Result     CPU (s) Figures and notes
+=========================== ========== ======= ==================================================
+test=feedback               Pass       8.1     Reference RESIDUAL_POWER 196,077 (1.126 of the
+                                               model), 139,647 four updates later; tap 4 at
+                                               1,106; largest move 280; DAC level +0.08 dB
+``make dvbt-feedback``      Pass       763     Build 730 s wall with 4 threads, run 10.6 s of
+                                               CPU. Path delay 78 DAC samples; reference
+                                               RESIDUAL_POWER 231,766 (1.099 of the model's
+                                               210,793), 170,134 four updates later (0.734);
+                                               taps 6 and 7 at 879 and 884; largest move 223;
+                                               DAC level +0.08 dB; no ADC sample clipped
+``make dvbt-feedback-bad``  Fails as   5.1     RESIDUAL_POWER 1,408,589 at update 1, above 1.5
+(path gain 0.9)             required           times the model's 243,375, then BENCH FAIL on
+                                               EVENTS.UNLOCK
+Path gain 0.64              Fail       10.1    Reference RESIDUAL_POWER 6.49 times the model's
+                                               settled value for 0.31. The loop stays stable
+                                               (DAC level +1.45 dB, 3 ADC samples clipped),
+                                               because four updates leave the taps far from
+                                               the fixed point
+=========================== ========== ======= ==================================================
 
 5 Results
 =========
@@ -1200,6 +1265,10 @@ The items below are not checked by any run.
   loop gain outside the ensemble. The dab_feedback run closes the largest
   path gain, 0.45, at one loop delay, and trains for four updates, far from
   the taps' fixed point.
+- The DVB-T loop gain outside the band. The feedback run at the largest path
+  gain, 0.31, trains for four updates at MU 0. They take taps 6 and 7 to 21%
+  and 37% of their values at the fixed point of the update, so the loop gain
+  of 0.47 that the model gives there at that delay is not reached.
 - MISO during the command byte, TAP_SELECT at or above TAPS, and bits of RW
   registers outside their fields.
 - Scan shift and test_mode, and pad timing, which the scan simulation and

@@ -17,11 +17,11 @@ LANE_ODB       ?= $(CHECK_ODB)
 CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
 .PHONY: checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad \
-        signal-layers signal-layers-bad dab-feedback
+        signal-layers signal-layers-bad dab-feedback dvbt-feedback dvbt-feedback-bad
 
-checks: xcheck scan-flush lane-table signal-layers dab-feedback
+checks: xcheck scan-flush lane-table signal-layers dab-feedback dvbt-feedback
 
-checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad
+checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad dvbt-feedback-bad
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -134,7 +134,7 @@ signal-layers-bad:
 DAB_WORK     = $(CHECKS_WORK)/dab_feedback
 DAB_SEED    ?= 1
 KIT_VERILOG  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-DAB_MODELS   = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+BENCH_MODELS = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -147,7 +147,7 @@ dab-feedback:
 	mkdir -p $(DAB_WORK)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 0 \
 	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(DAB_WORK)/obj -o bench \
-	    $(DAB_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
+	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
 	    > $(DAB_WORK)/build.log 2>&1
 	status=0; \
 	$(DAB_WORK)/obj/bench +verilator+seed+$(DAB_SEED) +test=dab_feedback +standard=dab \
@@ -155,3 +155,47 @@ dab-feedback:
 	grep -E '^(BENCH|FAILED)' $(DAB_WORK)/run.log; \
 	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(DAB_WORK)/run.log && \
 	    [ "$$(grep -v '^- ' $(DAB_WORK)/run.log | tail -1)" = "BENCH PASS" ]
+
+# ------------------------------------------------------------------------------
+# DVB-T feedback run at the largest path gain
+# ------------------------------------------------------------------------------
+
+# The chip testbench's run test=feedback at the largest DVB-T path gain, with
+# the loop delay where the model's loop gain outside the band is worst. The
+# bench's own test=feedback stays at 0.3. It is built and judged as
+# dab-feedback is, in a folder of its own.
+DVBT_WORK     = $(CHECKS_WORK)/dvbt_feedback
+DVBT_BENCH    = $(DVBT_WORK)/obj/bench
+DVBT_SEED    ?= 1
+DVBT_SOURCES  = design.json $(wildcard rtl/*.sv tb/*.sv)
+BENCH_PERIOD  = $$($(DESIGN_KEY) "d['clocks'][0]['period_ns']")
+
+$(DVBT_BENCH): $(DVBT_SOURCES)
+	mkdir -p $(DVBT_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(DVBT_WORK)/obj -o bench \
+	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
+	    > $(DVBT_WORK)/build.log 2>&1
+
+dvbt-feedback:
+	rm -rf $(DVBT_WORK)
+	$(MAKE) --no-print-directory $(DVBT_BENCH)
+	status=0; \
+	$(DVBT_BENCH) +verilator+seed+$(DVBT_SEED) +test=feedback +feedback=largest \
+	    +period_ns=$(BENCH_PERIOD) > $(DVBT_WORK)/run.log 2>&1 || status=1; \
+	grep -E '^(BENCH|FAILED)' $(DVBT_WORK)/run.log; \
+	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(DVBT_WORK)/run.log && \
+	    [ "$$(grep -v '^- ' $(DVBT_WORK)/run.log | tail -1)" = "BENCH PASS" ]
+
+# A path gain of 0.9 gives an in-band loop gain of 0.9 while the taps are
+# still at zero, and the receiver must lose lock. The run reuses the bench of
+# dvbt-feedback while that is newer than the sources.
+DVBT_BAD = $(CHECKS_WORK)/dvbt_feedback_bad
+
+dvbt-feedback-bad: $(DVBT_BENCH)
+	mkdir -p $(DVBT_BAD)
+	$(DVBT_BENCH) +verilator+seed+$(DVBT_SEED) +test=feedback +feedback=largest +feedback_gain=0.9 \
+	    +period_ns=$(BENCH_PERIOD) > $(DVBT_BAD)/run.log 2>&1 || true
+	grep -E '^(BENCH|FAILED)' $(DVBT_BAD)/run.log
+	[ "$$(grep -v '^- ' $(DVBT_BAD)/run.log | tail -1)" != "BENCH PASS" ]
+	grep -q '^BENCH FAIL feedback: EVENTS.UNLOCK' $(DVBT_BAD)/run.log

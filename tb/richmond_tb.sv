@@ -2253,9 +2253,18 @@ module richmond_tb;
   // one tap of the loop delay with a positive I part, the lock must hold and
   // the DAC level must stay within 6 dB of the donor. The taps are read after
   // every update, as in the other reception runs.
+  //
+  // With +feedback=largest the path gain is the largest that the canceller
+  // handles in DVB-T, read from the case file, and the loop delay lies half
+  // a tap past tap 6, where the model's loop gain outside the band is worst.
+  // The bench's path lands a quarter tap later than its nominal delay, so a
+  // nominal quarter tap past tap 6 gives that half. +feedback_gain=G replaces
+  // the gain, for a run that must fail.
   localparam real FEEDBACK_GAIN    = 0.3;
   localparam int  FEEDBACK_BULK    = 30;
   localparam int  FEEDBACK_TAP     = 4;
+  localparam int  LARGEST_TAP      = 6;
+  localparam real LARGEST_OFFSET   = 0.25;
   localparam int  FEEDBACK_COMMITS = 4;
   localparam int  FEEDBACK_STEP    = 278;
   localparam real STEP_TOLERANCE   = 0.4;
@@ -2384,12 +2393,27 @@ module richmond_tb;
     real         settled;
     real         ratio;
     logic [31:0] residual;
+    real         path_gain;
+    int          loop_tap;
+    real         loop_offset;
+    string       figures;
 
     watchdog(11000.0);
     load_expected("dvbt_64qam_r78_g8");
     get_expected("mode_register", mode);
-    get_expected("model_feedback_rising", rising);
-    get_expected("model_feedback_settled", settled);
+    path_gain   = FEEDBACK_GAIN;
+    loop_tap    = FEEDBACK_TAP;
+    loop_offset = 0.0;
+    figures     = "model_feedback";
+    if ($test$plusargs("feedback=largest")) begin
+      get_expected("largest_feedback_gain", path_gain);
+      loop_tap    = LARGEST_TAP;
+      loop_offset = LARGEST_OFFSET;
+      figures     = "model_largest";
+    end
+    void'($value$plusargs("feedback_gain=%f", path_gain));
+    get_expected({figures, "_rising"}, rising);
+    get_expected({figures, "_settled"}, settled);
     setup_case("dvbt_64qam_r78_g8", 1'b0, 32'(int'(mode)) | 32'h200, 32'h00000F00 | FEEDBACK_BULK);
     write_register(TX_GAIN, GAIN_UNITY);
     #(SETTLE_NS);
@@ -2398,9 +2422,9 @@ module richmond_tb;
     apply_case_mode(32'(int'(mode)) | 32'h200);
 
     // Path delay in DAC samples, from the measured repeat latency
-    loop_ns        = (3 + FEEDBACK_BULK + FEEDBACK_TAP) * CANCELLER_NS;
+    loop_ns        = (3 + FEEDBACK_BULK + loop_tap + loop_offset) * CANCELLER_NS;
     feedback_delay = int'((loop_ns - latency_figure_ns) / sample_period_ns() + 0.5) - 1;
-    feedback_gain  = FEEDBACK_GAIN;
+    feedback_gain  = path_gain;
     feedback_on    = 1'b1;
     note($sformatf("feedback gain %0.2f, path delay %0d DAC samples, loop delay about %0.1f ns",
                    feedback_gain, feedback_delay, loop_ns));
@@ -2498,9 +2522,9 @@ module richmond_tb;
     note($sformatf("largest tap %0d with I %0d; RESIDUAL_POWER %0d at update %0d, %0d at update %0d",
                    tap, tap_i, residual_history[baseline], baseline + 1,
                    residual_history[commits - 1], commits));
-    if (tap < FEEDBACK_TAP - 1 || tap > FEEDBACK_TAP + 1 || tap_i <= 0) begin
+    if (tap < loop_tap - 1 || tap > loop_tap + 1 || tap_i <= 0) begin
       fail_later($sformatf("largest tap is %0d with I %0d, expected tap %0d to %0d with I above 0",
-                           tap, tap_i, FEEDBACK_TAP - 1, FEEDBACK_TAP + 1));
+                           tap, tap_i, loop_tap - 1, loop_tap + 1));
     end
     // The first updates at MU 0 see the whole echo, about 556 LSB of
     // correlation at the loop delay, so they move the tap there by about
