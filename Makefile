@@ -53,19 +53,35 @@ ci:
 
 # The whole chain from the sources: the flow to the routed database, the
 # finished GDS with its density check, sign-off, and the own checks on
-# sign-off's database and parasitics. The own checks run even where sign-off
-# fails, and the target then fails at the end.
+# sign-off's database and parasitics. The checks of the RTL run beside the
+# flow, and the scan flush and signal layers beside sign-off, which writes
+# the parasitics that the lane table and the clock report read. Every check
+# runs even where another fails, and the target then fails at the end.
 SIGNOFF_OUT  = build/signoff/full
 SIGNOFF_ODB  = $(SIGNOFF_OUT)/layout/final.odb
 SIGNOFF_SLOW = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 SIGNOFF_FAST = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -k
+
+.PHONY: signoff-layout signoff-run signoff-timing
 
 signoff: flow-check
-	$(MAKE) --no-print-directory $(FLOW_KEYS)/final finish-gds density
 	status=0; \
-	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out $(SIGNOFF_OUT) --record || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_ODB=$(FLOW_RESULTS)/6_final.odb LANE_ODB=$(SIGNOFF_ODB) \
+	$(SIGNOFF_MAKE) -j2 signoff-layout rtl-checks || status=1; \
+	test -f $(FLOW_KEYS)/density || exit 1; \
+	$(SIGNOFF_MAKE) -j3 signoff-run scan-flush signal-layers CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(SIGNOFF_MAKE) -j2 lane-table signoff-timing LANE_ODB=$(SIGNOFF_ODB) \
 	    LANE_SPEF_slow=$(SIGNOFF_SLOW) LANE_SPEF_fast=$(SIGNOFF_FAST) || status=1; \
-	$(MAKE) --no-print-directory timing FLOW_STAGE=6_final TIMING_ODB=$(SIGNOFF_ODB) \
-	    TIMING_SPEF_slow=$(SIGNOFF_SLOW) TIMING_SPEF_fast=$(SIGNOFF_FAST) || status=1; \
 	exit $$status
+
+# The stages run one after the other, since flow-check must not run beside
+# a stage
+signoff-layout:
+	$(MAKE) --no-print-directory -j1 $(FLOW_KEYS)/final finish-gds density
+
+signoff-run:
+	signoff run $(CONFIG) -D work=$(FLOW_WORK) --out $(SIGNOFF_OUT) --record
+
+signoff-timing:
+	$(MAKE) --no-print-directory timing FLOW_STAGE=6_final TIMING_ODB=$(SIGNOFF_ODB) \
+	    TIMING_SPEF_slow=$(SIGNOFF_SLOW) TIMING_SPEF_fast=$(SIGNOFF_FAST)

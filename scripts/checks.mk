@@ -16,10 +16,15 @@ LANE_ODB       ?= $(CHECK_ODB)
 
 CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
-.PHONY: checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad \
+.PHONY: checks rtl-checks layout-checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad \
         signal-layers signal-layers-bad dab-feedback dvbt-feedback dvbt-feedback-bad
 
-checks: xcheck scan-flush lane-table signal-layers dab-feedback dvbt-feedback
+checks: rtl-checks layout-checks
+
+# The first group reads only the RTL, the second the routed chip
+rtl-checks: xcheck dab-feedback dvbt-feedback
+
+layout-checks: scan-flush lane-table signal-layers
 
 checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad dvbt-feedback-bad
 
@@ -142,16 +147,25 @@ BENCH_MODELS = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bi
                tb/tb_kit_cells.sv
 DESIGN_KEY   = python3 -c "import json, sys; d = json.load(open('design.json')); print(eval(sys.argv[1]))"
 
-dab-feedback:
+# One build of the chip testbench serves the feedback runs of both standards
+FEEDBACK_BENCH   = $(CHECKS_WORK)/feedback_bench/obj/bench
+FEEDBACK_SOURCES = design.json $(wildcard rtl/*.sv tb/*.sv)
+BENCH_PERIOD     = $$($(DESIGN_KEY) "d['clocks'][0]['period_ns']")
+
+$(FEEDBACK_BENCH): $(FEEDBACK_SOURCES)
+	rm -rf $(CHECKS_WORK)/feedback_bench
+	mkdir -p $(CHECKS_WORK)/feedback_bench
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(CHECKS_WORK)/feedback_bench/obj -o bench \
+	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
+	    > $(CHECKS_WORK)/feedback_bench/build.log 2>&1
+
+dab-feedback: $(FEEDBACK_BENCH)
 	rm -rf $(DAB_WORK)
 	mkdir -p $(DAB_WORK)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 0 \
-	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(DAB_WORK)/obj -o bench \
-	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
-	    > $(DAB_WORK)/build.log 2>&1
 	status=0; \
-	$(DAB_WORK)/obj/bench +verilator+seed+$(DAB_SEED) +test=dab_feedback +standard=dab \
-	    +period_ns=$$($(DESIGN_KEY) "d['clocks'][0]['period_ns']") > $(DAB_WORK)/run.log 2>&1 || status=1; \
+	$(FEEDBACK_BENCH) +verilator+seed+$(DAB_SEED) +test=dab_feedback +standard=dab \
+	    +period_ns=$(BENCH_PERIOD) > $(DAB_WORK)/run.log 2>&1 || status=1; \
 	grep -E '^(BENCH|FAILED)' $(DAB_WORK)/run.log; \
 	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(DAB_WORK)/run.log && \
 	    [ "$$(grep -v '^- ' $(DAB_WORK)/run.log | tail -1)" = "BENCH PASS" ]
@@ -162,39 +176,27 @@ dab-feedback:
 
 # The chip testbench's run test=feedback at the largest DVB-T path gain, with
 # the loop delay where the model's loop gain outside the band is worst. The
-# bench's own test=feedback stays at 0.3. It is built and judged as
-# dab-feedback is, in a folder of its own.
-DVBT_WORK     = $(CHECKS_WORK)/dvbt_feedback
-DVBT_BENCH    = $(DVBT_WORK)/obj/bench
-DVBT_SEED    ?= 1
-DVBT_SOURCES  = design.json $(wildcard rtl/*.sv tb/*.sv)
-BENCH_PERIOD  = $$($(DESIGN_KEY) "d['clocks'][0]['period_ns']")
+# bench's own test=feedback stays at 0.3.
+DVBT_WORK  = $(CHECKS_WORK)/dvbt_feedback
+DVBT_SEED ?= 1
 
-$(DVBT_BENCH): $(DVBT_SOURCES)
-	mkdir -p $(DVBT_WORK)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
-	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(DVBT_WORK)/obj -o bench \
-	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
-	    > $(DVBT_WORK)/build.log 2>&1
-
-dvbt-feedback:
+dvbt-feedback: $(FEEDBACK_BENCH)
 	rm -rf $(DVBT_WORK)
-	$(MAKE) --no-print-directory $(DVBT_BENCH)
+	mkdir -p $(DVBT_WORK)
 	status=0; \
-	$(DVBT_BENCH) +verilator+seed+$(DVBT_SEED) +test=feedback +feedback=largest \
+	$(FEEDBACK_BENCH) +verilator+seed+$(DVBT_SEED) +test=feedback +feedback=largest \
 	    +period_ns=$(BENCH_PERIOD) > $(DVBT_WORK)/run.log 2>&1 || status=1; \
 	grep -E '^(BENCH|FAILED)' $(DVBT_WORK)/run.log; \
 	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(DVBT_WORK)/run.log && \
 	    [ "$$(grep -v '^- ' $(DVBT_WORK)/run.log | tail -1)" = "BENCH PASS" ]
 
 # A path gain of 0.9 gives an in-band loop gain of 0.9 while the taps are
-# still at zero, and the receiver must lose lock. The run reuses the bench of
-# dvbt-feedback while that is newer than the sources.
+# still at zero, and the receiver must lose lock.
 DVBT_BAD = $(CHECKS_WORK)/dvbt_feedback_bad
 
-dvbt-feedback-bad: $(DVBT_BENCH)
+dvbt-feedback-bad: $(FEEDBACK_BENCH)
 	mkdir -p $(DVBT_BAD)
-	$(DVBT_BENCH) +verilator+seed+$(DVBT_SEED) +test=feedback +feedback=largest +feedback_gain=0.9 \
+	$(FEEDBACK_BENCH) +verilator+seed+$(DVBT_SEED) +test=feedback +feedback=largest +feedback_gain=0.9 \
 	    +period_ns=$(BENCH_PERIOD) > $(DVBT_BAD)/run.log 2>&1 || true
 	grep -E '^(BENCH|FAILED)' $(DVBT_BAD)/run.log
 	[ "$$(grep -v '^- ' $(DVBT_BAD)/run.log | tail -1)" != "BENCH PASS" ]

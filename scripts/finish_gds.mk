@@ -5,7 +5,7 @@
 FINISH_WORK    ?= $(FLOW_WORK)/gds
 FINISH_IN      ?= $(FLOW_RESULTS)/6_final.gds
 FINISH_OUT     ?= $(FINISH_WORK)/richmond_chip.gds
-FINISH_THREADS ?= 4
+FINISH_THREADS ?= $(FLOW_CORES)
 FINISH_PYTHON  ?= $(PYTHON_EXE)
 
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -46,15 +46,21 @@ $(FLOW_KEYS)/gds: | $(FLOW_KEYS)/final
 # ------------------------------------------------------------------------------
 
 # The kit's runner returns 1 on any marker. Its log must also show the end of
-# the deck, since a run that stops early writes no marker.
+# the deck, since a run that stops early writes no marker. A passing check is
+# recorded under the flow's keys as stage density, so it runs once for each
+# finished GDS.
 density: finish-gds
+	$(FLOW_MAKE) $(FLOW_KEYS)/density
+	grep -h "Density %" $(FINISH_WORK)/density/*_density.log | sed 's/.*: //'
+
+$(FLOW_KEYS)/density: | $(FLOW_KEYS)/gds
 	rm -rf $(FINISH_WORK)/density
 	mkdir -p $(FINISH_WORK)/density
 	python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $(FINISH_OUT)) --topcell=richmond_chip \
 	    --density_only --density_thr=$(FINISH_THREADS) --run_dir=$(abspath $(FINISH_WORK))/density \
 	    > $(FINISH_WORK)/density.log 2>&1 || { tail -5 $(FINISH_WORK)/density.log; exit 1; }
 	grep -q "density table completed" $(FINISH_WORK)/density/*_density.log
-	grep -h "Density %" $(FINISH_WORK)/density/*_density.log | sed 's/.*: //'
+	$(call flow_record,density)
 
 # ------------------------------------------------------------------------------
 # GDS of the placed design
