@@ -40,6 +40,18 @@ proc clock_tree_nets {root} {
     return $nets
 }
 
+# A register leaf drives at least one register, not only clock gates
+proc clock_tree_has_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] && [$master isSequential] &&
+            ![string match sg13g2_slgcp_* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc clock_tree_is_leaf {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal] &&
@@ -54,9 +66,11 @@ proc clock_tree_is_leaf {net} {
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Each macro gets a leaf buffer of its own, a copy of the nearest leaf of its
-# clock and driven from the same branch, so it is clocked like the registers
-# around it.
+# Each macro gets a leaf buffer of its own, a copy of the nearest register
+# leaf of its clock and driven from the same branch, so it is clocked like
+# the registers around it. A buffer beside an H-tree node that drives only
+# clock-gate copies also counts as a leaf of the tree, and three macros hung
+# there saw the clock 1.3 ns before the registers (run 12).
 set sram_pins_of {}
 foreach entry $::sram_clock_pins {
     lassign $entry instance_name pin_name root_name
@@ -67,11 +81,23 @@ dict for {key pin_names} $sram_pins_of {
     set macro [$block findInst $instance_name]
     lassign [[$macro findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
 
+    # A gated clock's registers may hang on copies of the gate
+    set roots [list [$block findNet $root_name]]
+    foreach net [$block getNets] {
+        if {[string match ${root_name}_copy* [$net getName]]} {
+            lappend roots $net
+        }
+    }
+    set candidates {}
+    foreach root $roots {
+        lappend candidates {*}[clock_tree_nets $root]
+    }
+
     set nearest ""
     set nearest_distance 0
-    foreach net [clock_tree_nets [$block findNet $root_name]] {
+    foreach net $candidates {
         set driver [clock_tree_driver $net]
-        if {$driver eq "" || ![clock_tree_is_leaf $net] ||
+        if {$driver eq "" || ![clock_tree_has_registers $net] ||
             ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
             [[$driver getInst] getName] in $::sram_leaf_buffers} {
             continue
@@ -287,7 +313,8 @@ foreach fence $::clock_tree_fences {
     set added 0
     foreach instance [$block getInsts] {
         if {[$instance getGroup] ne "NULL" ||
-            ![regexp {(^|/)clk(buf_|load|delay_|split_)|_copy[0-9]+$} [$instance getName]]} {
+            (![regexp {(^|/)clk(buf_|load|delay_|split_)|_copy[0-9]+$} [$instance getName]] &&
+             ![string match sg13g2_slgcp_* [[$instance getMaster] getName]])} {
             continue
         }
         lassign [$instance getLocation] x y

@@ -1,9 +1,15 @@
 # ==============================================================================
-# clock_tree_pre.tcl    Fences, SRAM clock pins and trunk before the tree
+# clock_tree_pre.tcl    Read registers, fences, SRAM pins, trunk
 # ==============================================================================
 
 set block [ord::get_db_block]
 set ::clock_tree_fences {}
+
+# ------------------------------------------------------------------------------
+# Read-data registers
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/read_registers.tcl
 
 # ------------------------------------------------------------------------------
 # Fences

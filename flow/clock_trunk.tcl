@@ -161,18 +161,6 @@ if {[llength $gaps] != 2} {
 }
 
 # ------------------------------------------------------------------------------
-# Trunk
-# ------------------------------------------------------------------------------
-
-# The first buffer stands at the core corner nearest the pad, so the pad
-# drives one short net.
-lassign [clock_trunk_site $pad_x $pad_y] start_x start_y
-set net [clock_trunk_buffer clkbuf_trunk_0 $root $start_x $start_y]
-set net [clock_trunk_branch clkbuf_htree_0 $net $start_x $start_y $centre_x $centre_y clkbuf_trunk]
-set trunk_length [expr {(abs($centre_x - $start_x) + abs($centre_y - $start_y)) / double($dbu)}]
-set trunk_buffers [expr {[llength $::clock_trunk_nets] - 1}]
-
-# ------------------------------------------------------------------------------
 # H-tree
 # ------------------------------------------------------------------------------
 
@@ -244,16 +232,11 @@ if {[llength $south_sinks] < 8 || [llength $north_sinks] < 8} {
     utl::error FLW 947 "Too few clock sinks to share among the taps"
 }
 
-# Level 1 runs west and east from the centre to the two gaps. Level 2 runs
-# south through each gap into the engine channel, and north to the middle of
-# its two north columns.
+# North columns, two on each side of the core's centre line
 set south_shares [clock_trunk_shares $south_sinks 0 8]
 set north_shares [clock_trunk_shares $north_sinks 0 4]
-set taps {}
-foreach side {0 1} gap $gaps {
-    set level1 [clock_trunk_branch clkbuf_htree_1_$side $net $centre_x $centre_y $gap $centre_y]
-
-    # North columns
+set north_nodes {}
+foreach side {0 1} {
     set columns {}
     foreach share [lrange $north_shares [expr {2 * $side}] [expr {2 * $side + 1}]] {
         set column_x [clock_trunk_median [lmap point $share {lindex $point 0}]]
@@ -265,6 +248,40 @@ foreach side {0 1} gap $gaps {
     }
     set node_x [expr {([lindex $columns 0 0] + [lindex $columns 1 0]) / 2}]
     set node_y [expr {([lindex $columns 0 1] + [lindex $columns 1 1]) / 2}]
+    lappend north_nodes [list $node_x $node_y $columns]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The H-tree's centre stands at the height of the north nodes. From the
+# north-east pad, every step north of the core's centre shortens the trunk
+# and the north branches alike, and lengthens only the south branches, whose
+# leaf trees are the smallest (run C18: trunk 1.01 ns of 3.2 at the tree step).
+set centre_y [expr {([lindex $north_nodes 0 1] + [lindex $north_nodes 1 1]) / 2}]
+
+# The first buffer stands at the core corner nearest the pad, so the pad
+# drives one short net.
+lassign [clock_trunk_site $pad_x $pad_y] start_x start_y
+set net [clock_trunk_buffer clkbuf_trunk_0 $root $start_x $start_y]
+set net [clock_trunk_branch clkbuf_htree_0 $net $start_x $start_y $centre_x $centre_y clkbuf_trunk]
+set trunk_length [expr {(abs($centre_x - $start_x) + abs($centre_y - $start_y)) / double($dbu)}]
+set trunk_buffers [expr {[llength $::clock_trunk_nets] - 1}]
+
+# ------------------------------------------------------------------------------
+# Branches
+# ------------------------------------------------------------------------------
+
+# Level 1 runs west and east from the centre to the two gaps. Level 2 runs
+# south through each gap into the engine channel, and to the middle of its
+# two north columns.
+set taps {}
+foreach side {0 1} gap $gaps north_node $north_nodes {
+    set level1 [clock_trunk_branch clkbuf_htree_1_$side $net $centre_x $centre_y $gap $centre_y]
+
+    # North columns
+    lassign $north_node node_x node_y columns
     set level2 [clock_trunk_branch clkbuf_htree_2_n$side $level1 $gap $centre_y $node_x $node_y]
     foreach column $columns index {0 1} {
         lassign $column column_x column_y rows
@@ -418,10 +435,41 @@ foreach iterm $side_sinks {
         lassign [$load getAvgXY] found x y
         dict lappend shares [clock_nearest_tap $x $y] $load
     }
+
+    # Under one copy the 642 registers of the ACS fence had the latest tree of
+    # all and set the balance target 0.3 ns above the latest tap (run 12).
+    # Cut into parts whose copies all hung on the tap's own input net, they
+    # loaded that net with the fence's length of wire and came later still
+    # (run C19). The fence's registers are therefore cut along its
+    # longer side into parts of at most 160, each under a copy of its own at
+    # the part's middle, and the copies share one buffer at the fence's
+    # middle, fed from the input of the tap nearest to it.
     set whole_parts {}
     dict for {fence loads} $fenced {
         lassign [clock_gate_share_centre $loads] centre_x centre_y
-        lappend whole_parts [list [clock_nearest_tap $centre_x $centre_y] $loads]
+        set fence_tap [clock_nearest_tap $centre_x $centre_y]
+        set fence_net [clock_trunk_buffer clkbuf_fence_${fence}_[llength $gate_sinks] [dict get $tap_inputs $fence_tap] \
+                           $centre_x $centre_y]
+        set points {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend points [list $load $x $y]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set axis 1
+        if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+            [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+            set axis 2
+        }
+        set points [lsort -integer -index $axis $points]
+        set count [expr {([llength $points] + 159) / 160}]
+        for {set part 0} {$part < $count} {incr part} {
+            set first [expr {$part * [llength $points] / $count}]
+            set last [expr {($part + 1) * [llength $points] / $count - 1}]
+            lappend whole_parts [list $fence_tap [lmap point [lrange $points $first $last] {lindex $point 0}] \
+                                     $fence_net]
+        }
     }
     set large {}
     dict for {tap_net loads} $shares {
@@ -485,7 +533,10 @@ foreach iterm $side_sinks {
         expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} $parts]
     set copy_index 0
     foreach part $parts {
-        lassign $part tap_net loads
+        lassign $part tap_net loads clock_net
+        if {$clock_net eq ""} {
+            set clock_net [dict get $tap_inputs $tap_net]
+        }
         lassign [clock_gate_share_centre $loads] centre_x centre_y
         if {$copy_index == 0} {
             set copy $gate
@@ -509,7 +560,7 @@ foreach iterm $side_sinks {
         $copy setOrient $orient
         $copy setLocation $site_x $site_y
         $copy setPlacementStatus PLACED
-        [$copy findITerm CLK] connect [dict get $tap_inputs $tap_net]
+        [$copy findITerm CLK] connect $clock_net
         utl::info FLW 949 [format "%s with %d registers beside %s" [$copy getName] [llength $loads] \
             [[[clock_tree_driver_of $tap_net] getInst] getName]]
         incr copy_index

@@ -80,6 +80,28 @@ global_route -start_incremental
 # with 10 loads in run 12). The second round runs no design repair: on run
 # 12's chip it split such a net with a drive-2 buffer that routing then gave
 # 0.364 pF (fanout16970, side run X2c), and the worst path read -0.75 ns.
+
+# The clock tree is closed at the tree step. Its nets and their drivers
+# are held, because the first round's design repair put four buffers on
+# clock nets for slew, and one of them made the latest sink of the chip
+# (run 14).
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lappend held $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend held [$iterm getInst]
+        }
+    }
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
+utl::info FLW 961 "[llength $held] clock nets and drivers held in the repair"
+
 set_dont_use sg13g2_buf_1
 if {$::env(ECO_ROUND) == 1} {
     repair_design -verbose
@@ -100,6 +122,9 @@ if {$::env(ECO_ROUND) == 1} {
 }
 unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach object $held {
+    $object setDoNotTouch 0
+}
 
 puts "ECO round $::env(ECO_ROUND) after repair"
 report_worst_slack -max

@@ -206,51 +206,6 @@ proc eco_buffer_macro_pins {slew_ratio with_outputs {capacitance_ratio 0}} {
     utl::info FLW 944 "ECO added $added buffers at pins"
 }
 
-# Clock pins over the slew limit sat behind leaf nets that routing detoured:
-# u_fft_engine.read_enable and two neighbours, 420 um from their tree buffer,
-# took 498 ps at the typical corner through 0.40 pF of wire (run 12, limit
-# 150 ps). A buffer at the centroid of such sinks gives them a short net.
-# The limit is the typical corner's; the slow corner, which this session
-# times, reads about a third more.
-proc eco_buffer_clock_sinks {limit_ns} {
-    set nets {}
-    foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $limit_ns} {
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} {
-            continue
-        }
-        if {[[sta::sta_to_db_net $net] getNonDefaultRule] ne "NULL"} {
-            continue
-        }
-        dict lappend nets [get_full_name $net] $pin
-    }
-    set added 0
-    dict for {name pins} $nets {
-        set x 0.0
-        set y 0.0
-        foreach pin $pins {
-            lassign [eco_pin_position $pin] px py
-            set x [expr {$x + $px / [llength $pins]}]
-            set y [expr {$y + $py / [llength $pins]}]
-        }
-        set net [get_nets -of_objects [lindex $pins 0]]
-        if {[llength $pins] == 1} {
-            insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
-                -buffer_name eco_clock_buffer_ -net_name eco_clock_net_
-        } else {
-            insert_buffer -net $net -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
-                -buffer_name eco_clock_buffer_ -net_name eco_clock_net_
-        }
-        utl::info FLW 945 "ECO: clock buffer for [llength $pins] sinks of $name at ($x, $y)"
-        incr added
-    }
-    utl::info FLW 946 "ECO added $added buffers on clock nets"
-}
-
 # The second round buffers macro inputs only. Such a buffer sits at its pin,
 # so its new net is short and the wire before it stays as routed.
 #
@@ -264,7 +219,6 @@ proc eco_buffer_clock_sinks {limit_ns} {
 eco_size_drivers
 if {$::env(ECO_ROUND) == 1} {
     eco_buffer_macro_pins 0.8 1
-    eco_buffer_clock_sinks 0.2
 } elseif {$::env(ECO_ROUND) == 2} {
     eco_buffer_macro_pins 0.8 0
 } else {

@@ -20,7 +20,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco3 eco-round final early slack timing clock-segments check-floorplan check-floorplan-bad \
+.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco3 eco-round final early slack timing clock-check clock-segments check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -127,10 +127,18 @@ $(FLOW_KEYS)/eco3: | $(FLOW_KEYS)/eco
 # access point, on a net that the ECO did not touch (run E4), and the router
 # does nothing more in that session (E5). A new session then unroutes those
 # pins' nets first, at most four times.
+#
+# Each round first reads the clock report on its base, extracted, and stops
+# where core_clk insertion or a skew is over its limit: the base is the
+# routed chip or the previous round's, whose trunk-rule nets that round
+# routed afresh.
 ECO_ENV = ECO_ROUND=$(ECO_ROUND) ECO_BASE=$(ECO_BASE) ECO_STEM=$(ECO_STEM)
 eco-round:
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_extract
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_STEM)_extract.log
+	$(FLOW_MAKE) clock-check FLOW_STAGE=$(ECO_STEM)_base TIMING_ODB=$(FLOW_RESULTS)/$(ECO_BASE) \
+	    TIMING_SPEF_slow=$(FLOW_RESULTS)/$(ECO_STEM)_before_slow.spef \
+	    TIMING_SPEF_fast=$(FLOW_RESULTS)/$(ECO_STEM)_before_fast.spef
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_STEM).log
 	pins=""; \
@@ -168,7 +176,8 @@ slack:
 # Worst slack per clock, mode and corner with propagated clocks, clock
 # insertion and spread per clock and edge, and the DAC lanes against dac_dci.
 # It fails where core_clk insertion passes 3.5 ns or a skew 0.6 ns, after
-# both corners have been read. The stages before the final one only report.
+# both corners have been read. After the tree step and global routing it
+# only reports, and each ECO round stops on it (eco-round).
 # TIMING_SPEF, or TIMING_SPEF_slow and TIMING_SPEF_fast, give extracted
 # parasitics in place of the estimate, and TIMING_ODB the database that they
 # were extracted from.
@@ -179,10 +188,6 @@ TIMING_SPEF_fast ?= $(TIMING_SPEF)
 TIMING_ODB       ?= $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 timing:
 	printf '%-6s %-6s %-9s %9s %9s\n' mode corner clock setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt
-	printf '%-5s %-9s %-4s %6s %9s %9s %9s\n' corner clock edge sinks earliest latest spread \
-	    > $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt
-	printf '%-5s %-10s %9s %9s\n' corner port setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt
-	status=0; \
 	for corner in slow fast; do \
 	    spef=$(TIMING_SPEF_slow); [ $$corner = fast ] && spef=$(TIMING_SPEF_fast); \
 	    for mode in func shift; do \
@@ -191,13 +196,24 @@ timing:
 	        PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_slack.tcl \
 	            > $(FLOW_LOGS)/$(FLOW_STAGE)_slack_$${mode}_$$corner.log || exit 1; \
 	    done; \
+	done
+	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt
+	$(FLOW_MAKE) clock-check
+
+# The clock report alone
+clock-check:
+	printf '%-5s %-9s %-4s %6s %9s %9s %9s\n' corner clock edge sinks earliest latest spread \
+	    > $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt
+	printf '%-5s %-10s %9s %9s\n' corner port setup hold > $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt
+	status=0; \
+	for corner in slow fast; do \
+	    spef=$(TIMING_SPEF_slow); [ $$corner = fast ] && spef=$(TIMING_SPEF_fast); \
 	    FLOW_CORNER=$$corner FLOW_ODB=$(TIMING_ODB) FLOW_SPEF=$$spef \
 	    FLOW_REPORT=$(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt FLOW_LANES=$(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt \
 	    PROJECT_DIR=$(CURDIR) $(OPENROAD_TCL) flow/report_clocks.tcl \
 	        > $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_$$corner.log || status=1; \
 	done; \
-	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_slack.rpt $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt \
-	    $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt; \
+	cat $(FLOW_REPORTS)/$(FLOW_STAGE)_clocks.rpt $(FLOW_REPORTS)/$(FLOW_STAGE)_dac_lanes.rpt; \
 	grep -h '^FAIL' $(FLOW_LOGS)/$(FLOW_STAGE)_clocks_*.log; \
 	exit $$status
 

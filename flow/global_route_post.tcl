@@ -1,8 +1,18 @@
 # ==============================================================================
-# global_route_post.tcl    Antenna repair on the global routes
+# global_route_post.tcl    Clock-pin slew and antennas on global routes
 # ==============================================================================
 
 unset_path_exceptions -to [get_ports {dac_d[*]}]
+
+# ------------------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/clock_sink_buffers.tcl
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
 
 # The stock repair runs without a margin. Diodes are placed wherever a net
 # comes within 30% of the limit, so that detailed routing, which lengthens

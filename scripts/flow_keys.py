@@ -32,11 +32,12 @@ STAGES = [
     ("place", 1, ["flow/scan_stitch.tcl", "flow/fence_buffers.tcl", "flow/place_repair_pre.tcl",
                   "flow/fence_repair.tcl"],
      ["3_*"]),
-    ("cts", 1, ["flow/clock_tree_pre.tcl", "flow/clock_tree_post.tcl", "flow/clock_trunk.tcl",
+    ("cts", 1, ["flow/read_registers.tcl", "flow/clock_tree_pre.tcl", "flow/clock_tree_post.tcl",
+                "flow/clock_trunk.tcl",
                 "flow/shift_hold.tcl", "flow/dac_lanes.tcl", "flow/richmond_chip_func.sdc",
                 "flow/richmond_chip_shift.sdc"],
      ["4_*"]),
-    ("grt", 1, ["flow/global_route_pre.tcl", "flow/global_route_post.tcl"],
+    ("grt", 1, ["flow/global_route_pre.tcl", "flow/global_route_post.tcl", "flow/clock_sink_buffers.tcl"],
      ["5_1_*"]),
     ("route", 1, [],
      ["5_2_*", "5_3_*", "5_route.*"]),
@@ -49,6 +50,8 @@ STAGES = [
     ("final", 1, [],
      ["6_*"]),
     ("gds", 1, ["scripts/finish_gds.py"],
+     []),
+    ("density", 1, [],
      []),
 ]
 
@@ -160,3 +163,5 @@ else:
                 os.remove(path)
         if name == "gds":
             shutil.rmtree(gds_dir, ignore_errors=True)
+        if name == "density":
+            shutil.rmtree(os.path.join(gds_dir, "density"), ignore_errors=True)
