@@ -179,11 +179,18 @@ module richmond_tb;
     if (!finished) $display("[%0.3f us] %s", $realtime / 1000.0, text);
   endtask
 
+  // The forked process reads a module variable, not the argument. A fork
+  // that reads a task argument keeps the testbench out of Verilator's top
+  // class, whose long processes sign-off compiles without optimisation, and
+  // the bench then takes over ten minutes to build.
+  real watchdog_us;
+
   task automatic watchdog(input real limit_us);
+    watchdog_us = limit_us;
     fork
       begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog after %0.0f us of simulated time", limit_us));
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog after %0.0f us of simulated time", watchdog_us));
       end
     join_none
   endtask
@@ -687,7 +694,9 @@ module richmond_tb;
     impulse_i     = AMPLITUDE_I;
     impulse_q     = AMPLITUDE_Q;
     impulse_index = index;
-    wait (adc_index > index);
+    // Waits by the adc_index event, because a wait on an argument gives each
+    // inlined copy of this task a trigger that is evaluated at every step
+    while (adc_index <= index) @(adc_index);
     start = adc.edge_time(index);
     first = dac_count;
     #(LATENCY_LIMIT_NS + (standard_dab ? 6000.0 : 2500.0));
@@ -761,7 +770,8 @@ module richmond_tb;
       #(tone_origin_time + SETTLE_NS - $realtime);
     end
     first = dac_count;
-    wait (dac_count >= first + TONE_SAMPLES);
+    // Waits by the dac_count event, as in impulse_latency
+    while (dac_count < first + TONE_SAMPLES) @(dac_count);
 
     frequency = tone_step / sample_period_ns();
     origin    = tone_origin_time;
