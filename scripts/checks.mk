@@ -147,7 +147,11 @@ BENCH_MODELS = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bi
                tb/tb_kit_cells.sv
 DESIGN_KEY   = python3 -c "import json, sys; d = json.load(open('design.json')); print(eval(sys.argv[1]))"
 
-# One build of the chip testbench serves the feedback runs of both standards
+# One build of the chip testbench serves the feedback runs of both standards.
+# The model is compiled without optimisation. At Verilator's default -Os the
+# testbench's one long process takes over twelve minutes to compile, while
+# the DAB run is about four minutes slower without it.
+BENCH_OPT        = -MAKEFLAGS OPT_FAST=-O0
 FEEDBACK_BENCH   = $(CHECKS_WORK)/feedback_bench/obj/bench
 FEEDBACK_SOURCES = design.json $(wildcard rtl/*.sv tb/*.sv)
 BENCH_PERIOD     = $$($(DESIGN_KEY) "d['clocks'][0]['period_ns']")
@@ -155,7 +159,7 @@ BENCH_PERIOD     = $$($(DESIGN_KEY) "d['clocks'][0]['period_ns']")
 $(FEEDBACK_BENCH): $(FEEDBACK_SOURCES)
 	rm -rf $(CHECKS_WORK)/feedback_bench
 	mkdir -p $(CHECKS_WORK)/feedback_bench
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 $(BENCH_OPT) \
 	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(CHECKS_WORK)/feedback_bench/obj -o bench \
 	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
 	    > $(CHECKS_WORK)/feedback_bench/build.log 2>&1
