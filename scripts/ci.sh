@@ -4,34 +4,97 @@
 # =============================================================================
 set -uo pipefail
 
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+# -----------------------------------------------------------------------------
+# Steps
+# -----------------------------------------------------------------------------
+# The steps of one lane run in turn, and the lanes run side by side. Each
+# function check is a lane of its own, while the scan flush reads the
+# database that the placement step writes. Steps are reported in the order
+# given here.
+lanes=()
+names=()
+commands=()
+
+step() {
+  lanes+=("$1")
+  names+=("$2")
+  shift 2
+  commands+=("$(printf '%q ' "$@")")
+}
+
+step model   "reference model"        make --no-print-directory model
+step bench   "lock, design, bench, coverage and mutants" \
+    signoff run signoff/richmond_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+step dab     "DAB feedback run"       make --no-print-directory dab-feedback
+step flow    "placement and checks"   make --no-print-directory ci-place
+step xcheck  "four-state reset check" make --no-print-directory xcheck xcheck-bad
+step flow    "scan flush"             make --no-print-directory scan-flush scan-flush-bad \
+    CHECK_ODB=build/flow/results/ihp-sg13g2/richmond_chip/base/3_3_place_gp.odb
+step latchup "latch-up deck"          make --no-print-directory latchup-bad
+
+# -----------------------------------------------------------------------------
+# Lanes
+# -----------------------------------------------------------------------------
+# Job control gives each lane a process group of its own, so an interrupt
+# can stop every tool that the lanes started.
+set -m
+lane_pids=()
+trap 'for pid in "${lane_pids[@]}"; do kill -TERM -- "-$pid" 2>/dev/null; done; exit 130' INT TERM
+
+log_of() {
+  printf '%s/%02d_%s' "$LOGS" "$1" "$(echo "${names[$1]}" | tr -cs 'A-Za-z0-9' '_' | sed 's/_$//')"
+}
+
+run_lane() {
+  local index
+  local begin
+  for index in "${!names[@]}"; do
+    [ "${lanes[index]}" = "$1" ] || continue
+    begin=$SECONDS
+    eval "${commands[index]}" > "$(log_of "$index").log" 2>&1 < /dev/null
+    echo "$? $((SECONDS - begin))" > "$(log_of "$index").status"
+  done
+}
+
+start=$SECONDS
+for lane in $(printf '%s\n' "${lanes[@]}" | awk '!seen[$0]++'); do
+  run_lane "$lane" &
+  lane_pids+=("$!")
+done
+wait
+set +m
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+# A step without a status ended with its lane, and fails
 passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
+for index in "${!names[@]}"; do
+  name=${names[index]}
+  log=$(log_of "$index")
   echo "=== $name"
-  if "$@"; then
+  cat "$log.log" 2>/dev/null
+  code=none
+  seconds=?
+  [ -s "$log.status" ] && read -r code seconds < "$log.status"
+  if [ "$code" = 0 ]; then
     passed=$((passed + 1))
-    echo "=== $name: passed"
+    echo "=== $name: passed, $seconds s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name: FAILED"
+    echo "=== $name: FAILED (exit $code), $seconds s"
   fi
-}
+done
 
-step "reference model"        make --no-print-directory model
-step "lock, design, bench, coverage and mutants" \
-    signoff run signoff/richmond_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
-step "DAB feedback run"       make --no-print-directory dab-feedback
-step "placement and checks"   make --no-print-directory ci-place
-step "four-state reset check"  make --no-print-directory xcheck xcheck-bad
-step "scan flush"              make --no-print-directory scan-flush scan-flush-bad \
-    CHECK_ODB=build/flow/results/ihp-sg13g2/richmond_chip/base/3_3_place_gp.odb
-step "latch-up deck"           make --no-print-directory latchup-bad
-
+echo "ci: wall time $((SECONDS - start)) s"
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
