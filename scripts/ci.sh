@@ -49,14 +49,18 @@ log_of() {
   printf '%s/%02d_%s' "$LOGS" "$1" "$(echo "${names[$1]}" | tr -cs 'A-Za-z0-9' '_' | sed 's/_$//')"
 }
 
+# Status file: exit code, wall, user and system seconds
 run_lane() {
   local index
-  local begin
+  local log
+  local code
+  local TIMEFORMAT='%0R %0U %0S'
   for index in "${!names[@]}"; do
     [ "${lanes[index]}" = "$1" ] || continue
-    begin=$SECONDS
-    eval "${commands[index]}" > "$(log_of "$index").log" 2>&1 < /dev/null
-    echo "$? $((SECONDS - begin))" > "$(log_of "$index").status"
+    log=$(log_of "$index")
+    { time eval "${commands[index]}" > "$log.log" 2>&1 < /dev/null; } 2> "$log.time"
+    code=$?
+    echo "$code $(cat "$log.time")" > "$log.status"
   done
 }
 
@@ -82,15 +86,17 @@ for index in "${!names[@]}"; do
   echo "=== $name"
   cat "$log.log" 2>/dev/null
   code=none
-  seconds=?
-  [ -s "$log.status" ] && read -r code seconds < "$log.status"
+  wall=?
+  user=0
+  system=0
+  [ -s "$log.status" ] && read -r code wall user system < "$log.status"
   if [ "$code" = 0 ]; then
     passed=$((passed + 1))
-    echo "=== $name: passed, $seconds s"
+    echo "=== $name: passed, $wall s, CPU $((user + system)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name: FAILED (exit $code), $seconds s"
+    echo "=== $name: FAILED (exit $code), $wall s, CPU $((user + system)) s"
   fi
 done
 
