@@ -12,9 +12,9 @@ mkdir -p "$LOGS"
 # Steps
 # -----------------------------------------------------------------------------
 # The steps of one lane run in turn, and the lanes run side by side. Each
-# function check is a lane of its own, while the scan flush reads the
-# database that the placement step writes. Steps are reported in the order
-# given here.
+# function check is a lane of its own, except the two feedback runs, which
+# share one testbench build, and the scan flush reads the database that the
+# placement step writes. Steps are reported in the order given here.
 lanes=()
 names=()
 commands=()
@@ -30,6 +30,7 @@ step model   "reference model"        make --no-print-directory model
 step bench   "lock, design, bench, coverage and mutants" \
     signoff run signoff/richmond_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 step dab     "DAB feedback run"       make --no-print-directory dab-feedback
+step dab     "DVB-T feedback run"     make --no-print-directory dvbt-feedback dvbt-feedback-bad
 step flow    "placement and checks"   make --no-print-directory ci-place
 step xcheck  "four-state reset check" make --no-print-directory xcheck xcheck-bad
 step flow    "scan flush"             make --no-print-directory scan-flush scan-flush-bad \

@@ -62,8 +62,9 @@ proc pin_arrival {pin} {
     return [expr {[$path arrival] * 1e9}]
 }
 
+# Buffers inserted ahead of a gate take the gate's module as a prefix
 proc segment_of {instance} {
-    switch -regexp -- $instance {
+    switch -regexp -- [lindex [split $instance /] end] {
         {^clkbuf_trunk_}      { return trunk }
         {^clkbuf_htree_0}     { return trunk }
         {^clkbuf_htree_1_}    { return level1 }
