@@ -552,7 +552,8 @@ of the first frame to time the symbols, and tracking starts behind it, so the
 first symbol that counts is symbol 2 of the second frame, 76 symbol periods
 (95 ms) after tracking starts, whatever the stimulus. The run lasts 108 ms
 of simulated time, and reads the first residual that counts at 103 ms. It
-takes 100 to 160 s of CPU time, more than twice the 40 s that the sign-off
+takes 100 to 160 s of CPU time with the model optimised (about 270 s as
+section 4.4 builds it), more than twice the 40 s that the sign-off
 command allows the whole bench, which gate-level simulation and the mutants
 check repeat many times. It therefore runs outside the bench, as the project
 check of section 4.4.
@@ -743,7 +744,7 @@ tap 6. ``+feedback_gain=G`` replaces the path gain and keeps the rest.
 The testbench's run ``+test=dab_feedback +standard=dab`` checks that the DAB
 canceller trains on a closed path (section 3.10). It is a project check
 outside the sign-off bench. Its first counted symbol comes 76 symbol periods
-after tracking starts, so it takes 100 to 160 s of CPU time with the load,
+after tracking starts, so it takes 100 to 160 s of CPU time optimised,
 and the bench's twelve runs must stay near 40 s together because gate-level
 simulation and the mutants check repeat them. It is therefore not in the bench list of
 ``design.json``, and gate-level simulation, coverage and mutants do not see
@@ -756,8 +757,12 @@ the testbench's own pad and cell models (``tb_kit_cells``). It runs
 ``+test=dab_feedback +standard=dab`` with seed 1 and ``+period_ns`` set to the
 first clock's period, as the bench does. The target fails unless the run
 exits normally, prints no ``BENCH FAIL`` and ends with ``BENCH PASS``, apart
-from Verilator's own report lines after ``$finish``. CI runs it after the
-sign-off checks, and ``make signoff`` runs it among its own checks.
+from Verilator's own report lines after ``$finish``. The model is compiled
+at -O0 (``BENCH_OPT``): optimised, the testbench's one long process took
+12.6 minutes to compile, and without optimisation 48 s, while the run takes
+about 270 s of CPU time in place of about 95 s. ``make dvbt-feedback`` reads
+the same build. CI runs both beside the sign-off checks, and ``make signoff``
+runs them among its own checks.
 
 The runs of the bench and this run are listed below.
 
@@ -778,16 +783,17 @@ feedback=largest
 ``make dvbt-feedback`` checks that the DVB-T canceller trains on a closed
 path at the largest path gain, with the loop delay where the loop gain
 outside the band is worst (section 4.3). The bench keeps test=feedback at
-0.3, so no bench run changes. The target builds the testbench as
-``make dab-feedback`` does, but with ``-j 4`` in place of ``-j 0``, in
-``build/checks/dvbt_feedback``, runs ``+test=feedback +feedback=largest``
-with seed 1 and applies the same pass rule. ``make signoff`` runs it among its own checks, and CI does not.
+0.3, so no bench run changes. The target runs the testbench that ``make
+dab-feedback`` builds, in ``build/checks/feedback_bench``, with
+``+test=feedback +feedback=largest`` and seed 1, in
+``build/checks/dvbt_feedback``, and applies the same pass rule. ``make
+signoff`` and CI run it after the DAB run.
 
 ``make dvbt-feedback-bad`` runs the same bench at a path gain of 0.9 into
 ``build/checks/dvbt_feedback_bad``. The in-band loop gain is then 0.9 while
 the taps are still at zero, and the target passes only if the run fails on
-EVENTS.UNLOCK. It reuses the bench of ``make dvbt-feedback`` while that is
-newer than the sources, and builds it otherwise.
+EVENTS.UNLOCK. It reuses the same build while that is newer than the
+sources, and builds it otherwise.
 
 Both targets were run on this checkout with seed 1, on a machine shared with
 another flow run. The results are given below, with a run at a path gain of
@@ -1235,6 +1241,42 @@ multiply-accumulate unit set to 0, which truncates the filter's eight older
 products, failed all four DAB runs that check the tone at their first tone
 check, with an offset of -0.312 LSB, below the lower limit of 0.031 LSB. The
 Reference Model's value for that case is -0.312 LSB.
+
+5.7 Testbench Speed
+-------------------
+
+The bench's twelve runs took 40.6 s of CPU time together before commit
+65646a5, over the 40 s that the sign-off command notes. A profile of the
+workload run (``perf``) put 16.6% in Verilator's trigger evaluation and 24%
+in its scheduler's resume queues, and none of the testbench's own work
+(files, strings, stimulus) above about 1.5%. Verilator copies each task into
+every place that calls it, and the waits ``wait (dac_count >= first +
+TONE_SAMPLES)`` in ``measure_tone`` (49 copies) and ``wait (adc_index >
+index)`` in ``impulse_latency`` (7 copies) each had a trigger of their own,
+72 in all, checked at every time step. The waits are now loops on the events
+of ``dac_count`` and ``adc_index``, which leave the same conditions and share
+one trigger each (17 triggers in all). The watchdog's fork read its task
+argument, which kept Verilator from merging the testbench into its top class,
+so the sign-off command compiled its long process with optimisation; it now
+reads a module variable. Every run prints the same lines as before. The
+figures below were read with the runs pinned to 6 cores beside a 15-thread
+flow run.
+
+============================== ================ ================
+Figure                         Before           After
+============================== ================ ================
+Bench CPU time, twelve runs    40.6 s           23.5 s
+Bench check, wall time         731 s            60 s
+Mutants check, wall time       1,648 s          529 s
+Mutants caught                 25 of 30         25 of 30, the
+                                                same survivors
+CI (``.ci/run``), wall time    51 min           12 min
+============================== ================ ================
+
+CI runs its function checks side by side with the flow through placement
+(``scripts/ci.sh``), each in a lane of its own, with the two feedback runs in
+one lane on one testbench build and the scan flush after the placement. The
+sign-off checks, almost all of it the mutants, are the longest lane.
 
 6 Not Covered
 =============
