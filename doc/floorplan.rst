@@ -197,19 +197,30 @@ an inverter each.
 
 The core_clk tree has its own trunk and H-tree (``flow/clock_trunk.tcl``),
 and the tree builder makes only the leaf trees below its taps. The trunk runs
-from the north-east pad to the core centre through sg13g2_buf_16 buffers at
-most 700 um apart. A four-level H-tree below it ends in 16 taps, eight in the
-north band and eight in the engine channel, which it reaches through the gaps
-between the row-1 macros. Every register takes the nearest tap on its own
-side of memory row 1, so that no leaf tree crosses the macros. Each clock
-gate is copied once for every tap that has at least 16 of its registers
-nearest, and once more for every further 320 registers of such a share, cut
-along its longer side. Each copy takes its clock from the net that feeds its
-tap, beside the tap's own buffer. With one gate per
+from the north-east pad through sg13g2_buf_16 buffers at most 700 um apart
+to the H-tree's centre, which stands at the core's centre line in x and at
+the height of the north nodes in y (2,136 um on the placement of run 16).
+From the pad, every step north of the core's centre shortens the trunk and
+the north branches alike and lengthens only the south branches, whose taps
+carry the smallest leaf trees: the trunk is 2,013 um with three buffers,
+against 2,524 um with four at the core's centre. A four-level H-tree below
+it ends in 16 taps, eight in the north band and eight in the engine channel,
+which it reaches through the gaps between the row-1 macros. Every register
+takes the nearest tap on its own side of memory row 1, so that no leaf tree
+crosses the macros. Each clock gate is copied once for every tap that has at
+least 16 of its registers nearest, and once more for every further 320
+registers of such a share, cut along its longer side. Each copy takes its
+clock from the net that feeds its tap, beside the tap's own buffer. The ACS
+fence's registers are cut along the fence's longer side into parts of at
+most 160, each under a copy of its own, and those copies share one buffer
+at the fence's middle (``clkbuf_fence_*``), fed from the input of the tap
+nearest to it. With one gate per
 unit on a branch of its own, the regenerator's tree spread over the west half
 of the north band, six buffer levels deep, and its registers saw the clock
 from 3.37 to 3.82 ns (run 9b, sign-off's parasitics), where a tap's registers
-saw it 0.7 ns after the tap. The clock multiplexers' test inputs hang on
+saw it 0.7 ns after the tap. Under one copy, the fence's 642 registers had
+the latest tree of all and set the balance target (run 12). The clock
+multiplexers' test inputs hang on
 branches of their own from the corner. The adc_dco, conv_clk and spi_sck
 trees start at their multiplexers beside the pads and stay local. With
 ``CLOCK_TRUNK=0`` the tree builder draws the whole core_clk tree itself, as in
@@ -241,11 +252,19 @@ because repair can stop on a net that carries one.
 The tree step in ``flow/clock_tree_pre.tcl`` and
 ``flow/clock_tree_post.tcl`` adds the following to the stock tree:
 
+- Each register whose D is driven straight from a macro output is moved in
+  front of that pin, beyond the halo, before the tree is built
+  (``flow/read_registers.tcl``). The macros' read data leaves 7.4 to 7.6 ns
+  after their clock at the slow corner, so that register must stand at the
+  pin once the macro's clock is balanced with the registers.
 - The SRAM clock pins are taken off their nets before the tree is built,
   because the tree builder would give the macros a tree of their own. Each
   macro then gets a leaf buffer of its own (``clkbuf_sram_*``), a copy of the
-  nearest register leaf of its clock, driven from the same branch and placed
-  in the first row in front of the pins.
+  nearest leaf that drives registers, driven from the same branch and placed
+  in the first row in front of the pins. A buffer beside an H-tree node that
+  drives only gate copies is no such leaf: three macros hung there saw the
+  clock 1.3 ns before the registers up to run 15. Where a macro's clock is
+  gated, the leaves of every copy of the gate count.
 - The ACS fence is taken down while the tree is built and set up again,
   after the balance below, with the clock and delay buffers inside it. The
   legalizer keeps every cell outside a group out of its region, so the

@@ -54,7 +54,7 @@ dict for {name pins} $slow_sinks {
     set buffer [sta::sta_to_db_inst $inserted]
     [[$buffer findITerm X] getNet] setSigType CLOCK
     lappend added $buffer
-    utl::info FLW 962 [format "Clock buffer for %d sinks of %s at (%.1f, %.1f)" [llength $pins] $name $x $y]
+    utl::info FLW 955 [format "Clock buffer for %d sinks of %s at (%.1f, %.1f)" [llength $pins] $name $x $y]
 }
 
 # A buffer inside a fence joins its group, or legalization moves it out
@@ -77,4 +77,16 @@ if {[dict size $slow_sinks] > 0} {
     detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
     global_route -end_incremental
 }
-utl::info FLW 963 "[llength $added] clock buffers for sinks over 0.2 ns of slew"
+utl::info FLW 956 "[llength $added] clock buffers for sinks over 0.2 ns of slew"
+
+# The buffers come after the stage's own timing repair and move their sinks'
+# clock, which left hold at -0.019 ns at fast (run G24), so hold is repaired
+# again behind them.
+if {[llength $added] > 0} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}

@@ -293,7 +293,14 @@ foreach side {0 1} gap $gaps north_node $north_nodes {
     }
 
     # South line in the engine channel
-    set level2 [clock_trunk_branch clkbuf_htree_2_s$side $level1 $gap $centre_y $gap $channel_y]
+    # The gaps are 60 um wide and carry every north-south wire of the engine
+    # channel. A branch that crossed the whole macro row in one net, 645 um
+    # from a repeater above the row, was routed over 2,300 um or more and
+    # took 0.7 ns at global routing (run G20). The branch therefore has a
+    # buffer in the gap at the row's mid-height, which splits the crossing.
+    set gap_y [expr {([lindex $row_bottoms 1] + $upper_top) / 2}]
+    set crossing [clock_trunk_branch clkbuf_htree_2_g$side $level1 $gap $centre_y $gap $gap_y]
+    set level2 [clock_trunk_branch clkbuf_htree_2_s$side $crossing $gap $gap_y $gap $channel_y]
     foreach pair {0 1} {
         set tap_xs {}
         foreach share [lrange $south_shares [expr {4 * $side + 2 * $pair}] [expr {4 * $side + 2 * $pair + 1}]] {
@@ -471,6 +478,7 @@ foreach iterm $side_sinks {
                                      $fence_net]
         }
     }
+
     set large {}
     dict for {tap_net loads} $shares {
         if {[llength $loads] >= 16} {
@@ -487,11 +495,16 @@ foreach iterm $side_sinks {
             dict lappend merged $tap_net {*}$loads
             continue
         }
+        # A register with no larger share on its own side of memory row 1
+        # keeps its own tap. Joined to a share across the row, the transform
+        # engine's few registers above the row got leaf nets through a gap,
+        # and u_butterfly/upper_real_q[4] was the latest sink of runs 14, 15
+        # and G20 (0.94 ns of leaves at global routing).
         foreach load $loads {
             lassign [$load getAvgXY] found x y
             set nearest [clock_nearest_tap $x $y $large]
             if {$nearest eq ""} {
-                set nearest [clock_nearest_tap $x $y $large 1]
+                set nearest $tap_net
             }
             dict lappend merged $nearest $load
         }

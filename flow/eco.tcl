@@ -100,7 +100,7 @@ foreach net [$block getNets] {
 foreach object $held {
     $object setDoNotTouch 1
 }
-utl::info FLW 961 "[llength $held] clock nets and drivers held in the repair"
+utl::info FLW 954 "[llength $held] clock nets and drivers held in the repair"
 
 set_dont_use sg13g2_buf_1
 if {$::env(ECO_ROUND) == 1} {

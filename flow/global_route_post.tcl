@@ -2,13 +2,14 @@
 # global_route_post.tcl    Clock-pin slew and antennas on global routes
 # ==============================================================================
 
-unset_path_exceptions -to [get_ports {dac_d[*]}]
-
 # ------------------------------------------------------------------------------
 # Clock-pin slew
 # ------------------------------------------------------------------------------
 
+# The DAC lanes are still left out of the repair here, as in
+# global_route_pre.tcl.
 source $::env(PROJECT_DIR)/flow/clock_sink_buffers.tcl
+unset_path_exceptions -to [get_ports {dac_d[*]}]
 
 # ------------------------------------------------------------------------------
 # Antennas

@@ -35,5 +35,5 @@ foreach macro [$block getInsts] {
         }
     }
 }
-utl::info FLW 960 "Moved $moved read-data registers to their macro pins"
+utl::info FLW 953 "Moved $moved read-data registers to their macro pins"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
