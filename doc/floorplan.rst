@@ -205,12 +205,17 @@ the north branches alike and lengthens only the south branches, whose taps
 carry the smallest leaf trees: the trunk is 2,013 um with three buffers,
 against 2,524 um with four at the core's centre. A four-level H-tree below
 it ends in 16 taps, eight in the north band and eight in the engine channel,
-which it reaches through the gaps between the row-1 macros. Every register
-takes the nearest tap on its own side of memory row 1, so that no leaf tree
-crosses the macros. Each clock gate is copied once for every tap that has at
+which it reaches through the gaps between the row-1 macros. The gaps are
+60 um wide and carry every north-south wire of the engine channel, so each
+south branch has a buffer in its gap at the row's mid-height: crossing the
+whole row in one net, a branch was routed over 2,534 um for a 645 um span.
+Every register takes the nearest tap on its own side of memory row 1, so
+that no leaf tree crosses the macros. Each clock gate is copied once for every tap that has at
 least 16 of its registers nearest, and once more for every further 320
-registers of such a share, cut along its longer side. Each copy takes its
-clock from the net that feeds its tap, beside the tap's own buffer. The ACS
+registers of such a share, cut along its longer side. A gate's registers
+with no such share on their own side of row 1 keep their own tap all the
+same. Each copy takes its clock from the net that feeds its tap, beside the
+tap's own buffer. The ACS
 fence's registers are cut along the fence's longer side into parts of at
 most 160, each under a copy of its own, and those copies share one buffer
 at the fence's middle (``clkbuf_fence_*``), fed from the input of the tap
@@ -304,6 +309,15 @@ Leaves              0.7
 Total, limit 3.5    2.8
 =================== ===========
 
+Run 16 read the delay of each segment at the earliest and latest sink of
+every tap and gate copy (``make clock-segments``, Run Record: Run 16, section
+2). On run 13's tree the latest sink passed the total by 0.71 ns at the tree
+step: 0.04 ns in the pad, 0.21 ns in the trunk (1.01 ns), 0.14 ns in the
+H-tree, and 0.17 and 0.15 ns in the gate and leaves of the ACS fence's
+gated tree, which set the balance target. Every other subtree then took
+0.15 to 0.68 ns of delay buffers to meet it. The tree of section 6.2 takes
+0.83 ns in the trunk and 0.75 ns on the global routes.
+
 The skew target is 0.3 ns in each domain, against a limit of 0.6 ns. The
 figures of run 7 after the tree are given below for both trees, on the same
 placement (runs C8 and C9), read with placement parasitics.
@@ -352,6 +366,22 @@ buffer that the first ECO round added for slew (Run Record: Run 14, Stage
 Keys and Macro Buffers). Run 14 read 3.566 ns and 1.665 ns at the slow
 corner; the third ECO round routed the trunk-rule nets afresh again. Every
 other domain meets both limits.
+
+The tree of section 6.2 gives the core_clk figures below at the tree step
+and on the global routes, read by the own clock report on the calibrated
+estimates. No routed figure of it exists yet.
+
+====== ==================== ====================== ======================
+Run    Stage                Slow: first to last    Fast: first to last
+                            (spread), ns           (spread), ns
+====== ==================== ====================== ======================
+C20    Tree step            2.850 to 3.210 (0.360) 1.331 to 1.492 (0.161)
+G24    Global route         2.892 to 3.522 (0.630) 1.233 to 1.588 (0.355)
+====== ==================== ====================== ======================
+
+The latest sink of G24 is a transform-engine register above memory row 1
+whose leaf net crossed the row, which the rule of section 6.2 on a gate's
+registers now prevents.
 
 6.5 Tester Inputs in Shift Mode
 -------------------------------
@@ -437,8 +467,13 @@ may buffer; it gives the drivers of the remaining slew and capacitance
 violators the next drive strength (``flow/eco_electrical.tcl``), puts a
 buffer at each macro input whose slew passes 80% of its limit at the slow or
 fast corner and at each flip-flop output over its capacitance limit at its
-largest drive, and a clock buffer at the centroid of clock sinks over 0.2 ns
-of slew at the slow corner. The margin on macro inputs is there because a
+largest drive. Up to run 15 it also put a clock buffer at the centroid of
+clock sinks over 0.2 ns of slew at the slow corner, and one of those
+buffers made the latest sink of runs 14 and 15. That repair now runs on the
+global routes, before detailed routing (``flow/clock_sink_buffers.tcl``,
+followed by a hold repair), and every ECO round holds each clock net and its
+driver, and stops before its repair where the clock report on its extracted
+base misses a limit. The margin on macro inputs is there because a
 sized driver's net is routed again after the repair, and because the typical
 corner, which the ECO does not time, has a limit closer to the slew (run 13's
 A_DIN[44] pins). The second round reads the first one's routed chip,

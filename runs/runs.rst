@@ -91,6 +91,21 @@ RL2   E18b               Release run   0.116     0.0       0.035    --        0 
 E19   E18b               ECO           0.12      0.0       0.05     0         0     see S7     --         2026-12-26-run15
 SO9   E19                Sign-off      0.116     0.0       0.046    --        0     91,957     1.70       2026-12-26-run15
 RL3   E19                Release run   0.116     0.0       0.046    --        0     91,957     1.70       2026-12-26-run15
+S8    4d0fdc6            Synthesis     --        --        --       --        --    see S7     see S7     2026-12-27-run16
+P14   4d0fdc6            Placement     -0.025    not read  0.013    --        --    see S7     --         2026-12-27-run16
+C18   P14                Clock tree    -0.014    not read  0.154    --        --    see S7     --         2026-12-27-run16
+G18   C18                Global route  -0.011    not read  0.169    0         --    see S7     --         2026-12-27-run16
+C19   P14                Clock tree    stopped   --        --       --        --    see S7     --         2026-12-27-run16
+C20   P14                Clock tree    -0.098    not read  0.120    --        --    see S7     --         2026-12-27-run16
+G20   C20                Global route  -0.010    not read  0.173    0         --    see S7     --         2026-12-27-run16
+C21   P14                Clock tree    stopped   --        --       --        --    see S7     --         2026-12-27-run16
+C22   P14                Clock tree    stopped   --        --       --        --    see S7     --         2026-12-27-run16
+C23   P14                Clock tree    as C20    --        --       --        --    see S7     --         2026-12-27-run16
+G20b  C20                Global route  -0.010    not read  0.173    0         --    see S7     --         2026-12-27-run16
+C24   P14                Clock tree    not read  not read  not read --        --    see S7     --         2026-12-27-run16
+G24   C24                Global route  -0.065    not read  0.002    0         --    see S7     --         2026-12-27-run16
+C25   P14                Clock tree    -0.097    not read  0.176    --        --    see S7     --         2026-12-27-run16
+G25   C25                Global route  -0.202    not read  0.154    0         --    see S7     --         2026-12-27-run16
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -141,7 +156,13 @@ round: E19 is its own figure on its extraction, before its routing, and SO9
 is sign-off's whole run on run 15, read like SO6. RL3 is the release run of a
 clean checkout of commit 26ae734 over run 15's build folder; a first start of
 it on commit 370a858 was stopped after ten minutes, beside SO9, since two
-sign-off runs together exceed the machine's memory.
+sign-off runs together exceed the machine's memory. S8 and P14 are run 16's
+synthesis and placement of run 15's flow on 15 threads, from an empty build
+folder; their keys are the release build's. C18 and G18 are run 13's tree on
+P14. C19, C21 and C22 were stopped in the tree step's balance, C23 repeated
+C20 exactly, and C24's tree-step slack was not read, because its make was
+stopped after the tree (see the record). G20b is the release build's first
+start on commit 577e251.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

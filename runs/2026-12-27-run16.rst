@@ -1,0 +1,216 @@
+.. ============================================================================
+.. 2026-12-27-run16.rst    Run 16, the core_clk tree at its causes
+.. ============================================================================
+
+===================================================
+Run Record: Run 16, the core_clk Tree at Its Causes
+===================================================
+
+1 Runs
+======
+
+Runs 13, 14 and 15 share one clock tree, run 13's, and differ only in their
+ECO rounds. Their own clock report missed core_clk insertion (3.573 ns
+against 3.5 at the slow corner, run 15) and skew (1.671 ns against 0.6).
+Run 16 measures that tree segment by segment and changes it at its causes.
+Every run of this record starts from one synthesis and placement on 15
+threads (commit 4d0fdc6), in a build folder that began empty. Their keys
+equal those of the release build of section 6, which rebuilt them from its
+own empty folder with the same result. The tree attempts ran in clones that
+took that placement by its stage keys.
+
+===== ================ ======================================================= ==========================
+Run   Stage            Change                                                  Result
+===== ================ ======================================================= ==========================
+S8    Synthesis        Run 15's RTL and flow, 15 threads                       as S7
+P14   Placement        as P13                                                  -0.025 ns, hold 0.013 ns
+C18   Clock tree       Run 13's tree on P14                                    core_clk 2.172 to 3.506 ns
+G18   Global route     as G17                                                  core_clk 2.111 to 3.719 ns
+C19   Clock tree       ACS fence under five gate copies on the tap's own       stopped in the balance
+                       input net                                               (target 3.768 ns)
+C20   Clock tree       H-tree centre at the north nodes' height, ACS fence     core_clk 2.850 to 3.210 ns
+                       under five copies on a buffer of its own, SRAM clocks
+                       on register leaves, read registers at the macro pins
+G20   Global route     C20                                                     core_clk 2.894 to 3.814 ns
+C21   Clock tree       C20 with every gate share cut into compact parts of     stopped in the balance
+                       at most 96 and one feeder buffer per tap                (target 3.532 ns)
+C22   Clock tree       C21 with trunk and branch buffers at most 1,400 um      stopped in the balance
+                       apart                                                   (target 3.631 ns)
+C23   Clock tree       meant as C20 with the gate copies at their tap; the     as C20, to the picosecond
+                       copies stayed where C20 had them (section 4)
+G20b  Global route     C20 with the clock-pin slew repair of global routing    core_clk 2.894 to 3.631 ns
+                       (first start of the release build, section 6)
+C24   Clock tree       C20 with a buffer in each gap of memory row 1 on the    core_clk 2.844 to 3.262 ns
+                       south branches
+G24   Global route     C24                                                     core_clk 2.892 to 3.522 ns
+C25   Clock tree       C24 with every gate copy beside the buffer that its     core_clk 2.846 to 3.262 ns
+                       clock comes from, and the read registers moved with
+                       the buffers before them
+G25   Global route     C25                                                     core_clk 2.918 to 3.554 ns
+===== ================ ======================================================= ==========================
+
+Core_clk figures are the own clock report (``make timing``) at the slow
+corner, earliest to latest sink, SRAM clock pins included, on the calibrated
+placement estimate after the tree step and on the global-route estimate after
+global routing. The balance target of the stopped runs is the tree step's
+own figure (FLW-0935), read with the flow's constraints, about 0.4 ns above
+the own report's at the same sinks.
+
+2 Measurement
+=============
+
+Run 15's routed database and sign-off's parasitics of it were not on this
+machine, whose build cache started empty. The segments were therefore read on
+C18 and G18, which repeat run 13's tree step and global route (C17: setup
+-0.014 ns after the tree; G18 reads 3.719 ns at the latest sink, as run 13's
+global route did). ``make clock-segments`` gives the delay of each segment of
+the budget at the earliest and the latest sink of every subtree, a tap's
+registers or a gate copy's. A segment ends at the output of its last buffer,
+so each carries the wire after it, and the balance buffers and the gate count
+their own arcs only. The ranges over the subtrees at the slow corner are given
+below in ns, against the budget of the Floorplan and Clocking document,
+section 6.4.
+
+============ ======= =============== =============== ===============
+Segment      Budget  C18, tree step  G18, global     C20, tree step
+                                     route
+============ ======= =============== =============== ===============
+Pad          0.4     0.440           0.435           0.440
+Trunk        0.8     1.010           0.912           0.832
+H-tree       0.6     0.68 to 0.94    0.74 to 0.98    0.62 to 0.97
+Balance      --      0.15 to 0.68    0.16 to 0.70    0.17 to 0.77
+Clock gate   0.3     0.21 to 0.47    0.21 to 0.52    0.21 to 0.37
+Leaves       0.7     0.26 to 0.85    0.28 to 1.06    0.26 to 0.73
+Latest sink  3.5     3.506           3.719           3.210
+============ ======= =============== =============== ===============
+
+The H-tree row adds the three levels and the tap buffer. Without its balance
+buffers, a tap's registers reach their clock at 2.55 to 2.92 ns in C18. The
+latest sink of the tree step is a register of the ACS fence, whose 642
+registers hang on one copy of the regenerator's gate: 0.47 ns in the gate,
+which drives the root of a tree for all of them, and 0.76 to 0.85 ns in its
+leaves. That subtree sets the balance target, and every other subtree gets
+0.15 to 0.68 ns of delay buffers to meet it. Of the 0.71 ns by which the
+latest sink passes the budget's 2.8 ns, 0.04 ns lie in the pad, 0.21 ns in
+the trunk, 0.14 ns in the H-tree, 0.17 ns in the gate and 0.15 ns in the
+fence's leaves. The earliest sinks are the clock pins of three symbol-buffer
+macros, 2.11 to 2.21 ns, hung beside the H-tree's level-3 nodes, which drive
+only gate copies and so counted as leaves. Global routing adds 0.21 ns at
+the latest sink, a register of a regenerator copy whose leaf net was routed
+long (1.06 ns of leaves).
+
+3 Cause and Fix
+===============
+
+C20 changes four things.
+
+- The H-tree's centre stands at the height of the north nodes, 2,136 um,
+  instead of the core's centre. From the north-east pad this shortens the
+  trunk from 2,524 to 2,013 um (three buffers instead of four) and the north
+  branches alike, and lengthens only the south branches into the engine
+  channel, whose taps carry the smallest leaf trees.
+- The ACS fence's registers are cut along its longer side into five parts of
+  at most 160, each under a gate copy of its own, and the five copies share
+  one buffer at the fence's middle, fed from the input of the nearest tap.
+  C19 hung the copies on the tap's input net directly: that net then carried
+  the fence's length of wire, and the tap's own registers came 0.32 ns later.
+- Each SRAM clock pin hangs on a copy of the nearest leaf buffer that drives
+  registers, so it is balanced with the registers of its own tap. Where the
+  macro's clock is gated, the leaves of every copy of the gate count.
+- Each register whose D is driven straight from a macro output is moved in
+  front of that pin before the tree is built (208 registers). The macros'
+  read data arrives 7.4 to 7.6 ns after their clock at slow, so these paths
+  lose the 1.3 ns of early clock that three macros had. The tree step's
+  repair met them: the latest read-data path had 0.003 ns of slack after it.
+
+At the tree step C20 meets both limits and both aims of 3.2 and 0.35 ns but
+by 10 ps each: core_clk reaches its sinks from 2.850 to 3.210 ns at slow
+(spread 0.360) and from 1.331 to 1.492 ns at fast (0.161). Setup reads
+-0.098 ns and hold 0.120 ns at slow before global routing, against C18's
+-0.014 and 0.154 ns.
+
+4 Runs That Did Not Help
+========================
+
+C21 cut every gate share into compact parts of at most 96 registers and fed
+each tap's copies from one buffer at their middle. The extra buffer cost
+more than the smaller trees saved: the transform engine's gated subtrees in
+the channel reached 3.44 ns at balance time, against 3.18 ns in C20. C22
+added trunk and branch buffers only every 1,400 um: on the placement
+estimate, whose clock wire has six times a routed trunk net's resistance,
+every tap came later, and the target rose to 3.631 ns. Both were stopped in
+the balance.
+
+C23 was to place every gate copy beside the buffer that its clock comes from,
+since a copy at the middle of its registers hangs up to 300 um of wire on
+its tap's input net (the level-3 segment of the gated subtrees reads up to
+0.75 ns in C20, against 0.14 to 0.24 ns for the taps). A later line of the
+script set the copy's place back to the middle of its registers, so C23 ran
+C20's tree again: every balance figure equalled C20's to the picosecond.
+The idea ran again as part of C25 (section 5).
+
+5 Global Routing
+================
+
+G20 gives core_clk 2.894 to 3.814 ns at slow, which misses both limits. The
+trunk is faster than at the tree step (0.751 ns), but the south branches
+took 0.63 to 0.72 ns, against 0.44 ns at the tree step, and two leaf nets of
+the transform engine's gated trees in the channel 0.87 and 1.03 ns. The
+branch net that crosses memory row 1 in one piece, from a repeater above the
+row at 1,501 um to the node in the channel at 862 um, has global-route guides
+of 2,534 um over a 645 um span. The gaps between the row's macros are 60 um
+wide, and every wire between the engine channel and the north band passes
+through them. G18's crossing, split by a repeater inside the gap, had 979 um
+of guides over 388 um. Setup after the global route's repair reads -0.010
+ns, hold 0.173 ns at slow and 0.050 ns at fast, with no overflow.
+
+The clock-pin slew repair of global routing (``flow/clock_sink_buffers.tcl``)
+puts a buffer at the middle of each group of sinks whose slew passes 0.2 ns
+at slow, on a leaf net that global routing drew long. On C20 it buffered
+five such groups, three of them on the transform engine's gated trees, and
+the latest sink came down to 3.631 ns (G20b). C24 adds a buffer in each gap
+at the row's mid-height, so that each net crosses only half the row. Its
+south branches took 0.54 ns at global routing, against 0.72 ns in G20, and
+the latest sink read 3.522 ns. Hold then read 0.002 ns at slow and -0.019 ns
+at fast, because the slew buffers of global routing come after the stage's
+own repair and move their sinks' clock. C25 placed every gate copy beside
+the buffer that its clock comes from and moved the read registers with the
+buffers that placement had put before them (320 registers and 217 buffers):
+the gated trees' balance medians moved by less than 50 ps, setup read -0.202
+ns after the global route's repair, and the latest sink 3.554 ns.
+
+The figures of the global routes at both corners are given below, in ns.
+
+====== ============================ ============================ =========== ===========
+Run    core_clk slow (spread)       core_clk fast (spread)       Setup slow  Hold fast
+====== ============================ ============================ =========== ===========
+G18    2.111 to 3.719 (1.608)       0.914 to 1.727 (0.814)       -0.011      0.027
+G20    2.894 to 3.814 (0.920)       not read                     -0.010      0.050
+G20b   2.894 to 3.631 (0.737)       1.222 to 1.664 (0.443)       -0.010      0.050
+G24    2.892 to 3.522 (0.630)       1.233 to 1.588 (0.355)       -0.065      -0.019
+G25    2.918 to 3.554 (0.636)       1.236 to 1.550 (0.314)       -0.202      0.018
+====== ============================ ============================ =========== ===========
+
+In G20, G20b, G24 and G25 the latest sink is u_fft_engine.u_butterfly/
+upper_real_q[4], the register that was also the latest of runs 14 and 15.
+It stands just above memory row 1, but the transform engine's gate has too
+few registers above the row for a copy of its own there, so the register
+joined a share below the row, and its leaf net crosses the row through a
+gap (0.94 ns of leaves in G24). The next latest in G24 are a register of the
+regenerator's label writer at 3.442 ns (0.87 ns of leaves) and one of the
+engine's read addresses at 3.380 ns.
+
+6 Release Build
+===============
+
+The release build is one ``make signoff`` in a clean clone with an empty
+build folder, on the flow's pinned 15 threads. Its first start, on commit
+577e251 (the tree of C20), built synthesis, the floorplan and placement in
+32 minutes, with the same stage keys as S8 and P14, then the tree step and
+global routing (G20b), and was stopped in detailed routing when the tree
+changed. The same clone was then moved to commit eb6c6c8 and ``make signoff``
+started again at 07:29. Its flow check found synthesis, the floorplan and
+placement current and rebuilt everything from the tree step on. The tree of
+eb6c6c8 is C24's, with two changes: a gate's register that has no larger
+share on its own side of row 1 keeps its own tap, and hold is repaired again
+after the slew buffers of global routing.

@@ -16,38 +16,37 @@ signal wires).
 
 ## Status
 
-Release 1.0 is tag `v1.0` (commit 10f7387). The design is **not signed off**: its release
-run fails on two open items, and the own clock report fails. The RTL is
-frozen at tag `rtl-freeze-3` (commit 77719c9), which adds to `rtl-freeze-2`
-the DAB residual against the carrier phase rebuilt from the phase-reference
-symbol, the DAB channel filter on the repeat path, the re-encoder's start
-state and a reset synchroniser of the ACS array's own.
+Release 1.0 is commit 10f7387, tagged `v1.0` where the repository carries
+tags. It is **not signed off**: its release run RL3 gives SIGNOFF FAIL on the
+two open items of signoff/pending (the mutants and the tool's top_layer
+item), and the own clock report fails on core_clk insertion and skew. The
+RTL is frozen at commit 77719c9 (tag `rtl-freeze-3`), which adds to
+`rtl-freeze-2` (a22fedd) and `rtl-freeze` (9e72586) the DAB residual against
+the carrier phase rebuilt from the phase-reference symbol, the DAB channel
+filter on the repeat path, the re-encoder's start state and a reset
+synchroniser of the ACS array's own.
 
-Run 15 is run 14's routed chip with a third ECO round (`make eco3`), which
-buffers every SRAM output over 93% of its capacitance limit, followed by the
-final database, the finished GDS, sign-off and the own checks (Run Record:
-Run 15, Macro-Output Buffers and the Release Runs). Its flow is that of
-commit 1607f43. Synthesis to detailed routing are run 13's, taken by their
-stage keys. The first two ECO rounds are run 14's: their scripts changed
-only where the third round differs, so that stage's key was recorded by hand
-(Run Record, section 1); a checkout with an empty build folder runs all three
-rounds.
+Release 1.1 is in progress. Its core_clk tree is changed at the causes that
+run 16 measured segment by segment (Run Record: Run 16, the core_clk Tree at
+Its Causes): the H-tree's centre at the height of the north nodes, the ACS
+fence's registers under five gate copies on a buffer of their own, every
+SRAM clock on a register leaf of its own tap, the read-data registers at
+their macro's output pins, a buffer in each gap of memory row 1 on the south
+branches, a gate's registers kept on their own side of row 1, clock-pin slew
+repaired on the global routes, and the ECO rounds holding every clock net
+and stopping where the clock report on their extracted base misses a limit.
+The RTL is unchanged. On the global-route estimate the tree attempts read
+core_clk insertion 3.52 to 3.81 ns and skew 0.63 to 0.92 ns at the slow
+corner, against 3.719 and 1.608 ns for run 15's tree (runs G18 to G25).
+The release build, one `make signoff` in a clean clone of commit eb6c6c8
+with an empty build folder, was at the tree step when this README was
+written; a later session resumes it from its stage keys, and release 1.1's
+figures will come from it.
 
-The release run RL3 (`signoff run --release` in a clean checkout of commit
-26ae734 beside the locked limits, over run 15's build folder) gives
-**SIGNOFF FAIL**: 28 checks pass, the lock among them, and the two that fail
-are the items in signoff/pending, which a release does not allow: the
-mutants (25 of 30, the 5 survivors unobservable at the pins) and the
-top_layer item, which is a fault of the tool. Setup, hold, recovery and
-removal pass in both modes at every corner, and so do the clock-pin slew,
-every slew, capacitance and fanout limit, the netlist checks, power, IR
-drop, gate-level simulation, DRC, LVS and the goals. Sign-off run SO9 (`make
-signoff`, the same chip) gave every figure the same; it read FAIL only on
-the electrical row that signoff/pending then still held and that nothing
-fails under any more. The own checks pass except the clock report, which
-fails on core_clk insertion and skew after three tree attempts (signoff/pending,
-row report_clocks). This README's figures are as of commit 1607f43 (run 15's
-flow) and the commits that carry it.
+The table gives release 1.0's figures: the release run RL3 on commit 26ae734
+(run 15's chip, flow of commit 1607f43) and the own checks of sign-off run
+SO9 on the same chip, except where a row names another run. The DVB-T
+feedback row and the CI time come from this commit's checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,6 +56,8 @@ flow) and the commits that carry it.
 | Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | RL3 coverage |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL3 mutants, as h_mut_so2 and SO5 to SO9 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 15 |
+| DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback and dvbt-feedback-bad, commit 5ec521a |
+| CI time, `.ci/run` | 20 min (aim) | 12 min on 6 cores beside a flow run (51 min before); bench CPU 23.5 s (40.6 s before) | Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.116 / 2.648 / 2.759 ns | RL3 slack, run 15 |
 | Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
@@ -72,6 +73,7 @@ flow) and the commits that carry it.
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
 | Global-route overflow | 0 | 0 | grt, run 13 (G17), used by runs 14 and 15 |
 | core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.901 to 3.573 ns slow, 0.853 to 1.699 ns fast; skew 1.671 / 0.845 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest at slow the register behind an ECO clock buffer); run 14: 3.566 ns, 1.665 / 0.855 ns | make timing on SO9's parasitics, run 15 |
+| core_clk of the release-1.1 tree, slow, tree step / global route | aim 3.2 ns and 0.35 ns at both | C20: 2.850 to 3.210 ns (0.360) at the tree step; G24: 2.892 to 3.522 ns (0.630) at global routing, both limits missed there by 22 and 30 ps; no routed figure yet | make timing, runs C20 and G24 (Run Record: Run 16) |
 | Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.101 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.251 / 0.067 ns | make timing on SO9's parasitics, run 15 |
 | DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.280 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO9's parasitics, run 15 |
 | Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers and the DAB feedback run pass; the clock report fails on core_clk insertion and skew (rows above) | make signoff, run 15 |
@@ -82,20 +84,21 @@ What is closed and what is open, by work item:
 | Item | State |
 |---|---|
 | Specification, interface, integration notes, review table | Written (doc/); the integration notes cover pinout, supplies, loads, pin timing per mode, resets, SPI, feedback gain per standard, latency, scan and the hand-off views |
-| Reference model and test vectors | Written; 31 self-checks pass |
+| Reference model and test vectors | Written; 32 self-checks pass, the DVB-T largest feedback path gain among them |
 | RTL of every unit at full size, TAPS = 8 | Frozen at tag `rtl-freeze-3` |
-| Self-checking testbench, 12 runs and the DAB feedback run | All pass on the RTL |
+| Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL; the bench takes 23.5 s of CPU |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Own trunk and H-tree with gate copies per tap; the own report's insertion and skew miss (table above) after three tree attempts, in signoff/pending |
+| Clock trees | Own trunk and H-tree with gate copies per tap. Runs 13 to 15 shared one tree and missed insertion and skew after routing. Run 16 measured the tree by segment and changed it at its causes; on the global-route estimate it still misses both limits by 22 and 30 ps (G24), and the routed figure comes from the release build (signoff/pending) |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Run 13 routed; run 14 repeated the two-round ECO with buffers at macro inputs; run 15 added the third round with buffers at SRAM outputs and reached the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
 | Whole sign-off run on the routed chip | SO9 on run 15: electrical passes; open are the mutants and the tool's top_layer item, each in signoff/pending (SO9's verdict read FAIL on the electrical row that the list then still held) |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
 | Hand-off views, per-lane table | doc/lanes.rst from run 15 (SO9); `make handoff HANDOFF_SIGNOFF=build/signoff/release` wrote every view from the release run RL3 |
-| Release 1.0 | Tag `v1.0`, not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer; the earlier release run RL2 on commit fdfc1ce (run 14's chip) failed on electrical too. The tag's commit differs from 26ae734 only in documents and in the wording of signoff/pending |
+| Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer; the earlier release run RL2 on commit fdfc1ce (run 14's chip) failed on electrical too. The tag's commit differs from 26ae734 only in documents and in the wording of signoff/pending |
+| Release 1.1 | Open: the release build (`make signoff` on a clean checkout with an empty build folder) was started on commit eb6c6c8 and resumes from its stage keys; no figure of it yet |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
@@ -126,12 +129,14 @@ make ci
 
 It runs the reference model's self-checks, `signoff run
 signoff/richmond_chip.toml --only lock,design,bench,coverage,mutants`, the
-DAB feedback run of the testbench (`make dab-feedback`), the flow through
+DAB and DVB-T feedback runs of the testbench (`make dab-feedback`, `make
+dvbt-feedback`), the flow through
 global placement with the macro, supply, constraint (`signoff
 run --early`), floorplan and scan checks, the four-state reset simulation,
 the scan flush of the placed netlist and the own latch-up deck on its failing
-case. Each own check also runs on a bad input that it must reject. It ends
-with a line `ci: N passed, N failed`. A miss that stands in signoff/pending
+case. The checks run side by side, each with its log under build/ci. Each
+own check also runs on a bad input that it must reject. It ends with a line
+`ci: N passed, N failed`. A miss that stands in signoff/pending
 leaves the sign-off verdict OPEN, which CI accepts.
 
 ## Layout
@@ -158,10 +163,13 @@ changes reach (`make flow-keys` lists the keys); `make timing` reads slack, cloc
 insertion and skew of a stage (`TIMING_SPEF` for extracted parasitics), and
 `make picture` redraws the layout picture from the final database. `make
 finish-gds` adds the seal ring and fill to the final GDS, `make density` runs
-the kit's density deck on it and `make latchup` the own latch-up deck. `make
-signoff` chains all of these from a clean checkout, runs the whole
-sign-off, and then the own checks (`make checks`) and the clock report on
-sign-off's database and parasitics.
+the kit's density deck on it, once for each finished GDS, and `make latchup`
+the own latch-up deck. `make signoff` chains all of these from a clean
+checkout on the flow's pinned 15 threads, with the own checks of the RTL
+(`make rtl-checks`: four-state reset and both feedback runs) beside the
+flow, then the whole sign-off with the scan flush and the signal-layer check
+beside it, and then the lane table and the clock report on sign-off's
+database and parasitics. A run that stops resumes from its stage keys.
 
 After `make signoff`, `make handoff` writes the hand-off views under
 build/handoff (`HANDOFF_SIGNOFF=build/signoff/release` takes them from a
