@@ -20,7 +20,7 @@ sites (0.48 um) and of rows (3.78 um). A_cells leaves out the buffers that
 synthesis inserts and the floorplan removes, and A_scan is the growth of
 every flip-flop into its scan twin, which the floorplan step performs.
 
-The figures of the synthesis of run 12 (tag rtl-freeze-3) are given below. They are written to
+The figures of the synthesis of run 12 (commit 77719c9, tag rtl-freeze-3) are given below. They are written to
 ``build/flow/outline.mk`` by ``flow/floorplan.py outline`` before every
 floorplan run.
 

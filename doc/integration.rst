@@ -400,7 +400,7 @@ It is at most 3,000 ns in both standards. The measured values are given below.
 Standard Latency      Limit       Source
 ======== ============ =========== ===================================================
 DVB-T    2,146.98 ns  3,000 ns    Chip testbench, test=workload, in release run RL3
-                                  (RTL tag rtl-freeze-3)
+                                  (RTL of commit 77719c9, tag rtl-freeze-3)
 DAB      2,199.49 ns  3,000 ns    Chip testbench, test=dab, with the DAB channel
                                   filter, in release run RL3 (Design
                                   Specification, Repeat Path, section 9)
@@ -436,7 +436,7 @@ The layout figures below come from the release run RL3 (``signoff run
 --release``) on run 15, and from the project's own checks on the database and
 parasitics of sign-off run SO9, the whole sign-off run that ``make signoff``
 started on the same chip; every figure that both runs report is the same in
-each. Run 15 carries the RTL of tag rtl-freeze-3 and the constraints of
+each. Run 15 carries the RTL of commit 77719c9 (tag rtl-freeze-3) and the constraints of
 section 5, and its flow is that of commit 1607f43.
 
 10.1 Timing

@@ -13,7 +13,7 @@ which is too long for the sign-off bench (Verification Plan, section 4.4),
 and the DVB-T feedback run at the largest path gain (Verification Plan,
 section 4.5). ``make checks`` runs them all and fails on any miss, and ``make
 checks-bad`` shows the first four and the DVB-T feedback run failing on a bad
-input. The DAB feedback run was seen to fail on the RTL of tag rtl-freeze-2
+input. The DAB feedback run was seen to fail on the RTL of commit a22fedd (tag rtl-freeze-2)
 (Verification Plan, section 5.6), and has no failing case of its own in
 ``checks-bad``. The rules are in ``scripts/checks.mk`` and the work files in
 ``build/checks``.

@@ -891,7 +891,7 @@ with seeds 1, 2 and 5.
 5.2 Coverage
 ------------
 
-On the RTL of tag rtl-freeze-3 the runs together reach 97.4% of the lines
+On the RTL of commit 77719c9 (tag rtl-freeze-3) the runs together reach 97.4% of the lines
 and 93.8% of the branches, with no exclusion (sign-off runs SO6, SO7 and SO9,
 the whole sign-off of runs 13 to 15, and the release run RL3). On the RTL before the DAB channel filter
 and the DAB residual they reached 98.7% of the lines (3,771 of 3,819) and

@@ -9,7 +9,7 @@ Run Record: Closure Flow on rtl-freeze-2
 1 Runs
 ======
 
-The runs below take the RTL of tag rtl-freeze-2 through the closure flow of
+The runs below take the RTL of commit a22fedd (tag rtl-freeze-2) through the closure flow of
 this round: the new tester window and MISO load in the constraints,
 parasitics calibrated to sign-off's extraction, clock-gate copies on the
 taps, a fanout split of the tree, delayed scan legs of the clock

@@ -9,11 +9,11 @@ Run Record: Open Channel Mouths and the Fill Label
 1 Runs
 ======
 
-Run 9a places the frozen RTL (tag rtl-freeze) again with the decoder block
+Run 9a places the frozen RTL (commit 9e72586, tag rtl-freeze) again with the decoder block
 and the channel memory moved clear of the two channel mouths above memory
 row 1, and with the shift-mode stage delaying rst_n as well as the ADC lanes
 (commit 5ffb42e). Run 9b starts from synthesis of the RTL with the fill-label
-change in the symbol capture (tag rtl-freeze-2, commit a22fedd) and uses the
+change in the symbol capture (commit a22fedd, tag rtl-freeze-2) and uses the
 same flow, with the ECO routing in a session of its own (commit 1f827ee).
 Run E5 was a second ECO round on E3. Runs before routing used 5 or 8
 threads, routing and the ECO 10. The runs are listed below.

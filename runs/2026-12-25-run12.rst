@@ -10,7 +10,7 @@ Run Record: Run 12 on rtl-freeze-3
 ======
 
 Run 12 is ``make signoff FLOW_CORES=8`` from a clean clone of commit fdb6815
-(RTL tag rtl-freeze-3 with the closure flow of the Run Record: Closure Flow on
+(RTL of commit 77719c9, tag rtl-freeze-3, with the closure flow of the Run Record: Closure Flow on
 rtl-freeze-2). It stopped after the tree in the DAC lane stage (section 2.2).
 The stage's verdict was changed in commit 4e18a24, the clone was brought to
 that commit, and the chain went on from ``make dac-lanes`` on the tree step's

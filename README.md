@@ -85,7 +85,7 @@ What is closed and what is open, by work item:
 |---|---|
 | Specification, interface, integration notes, review table | Written (doc/); the integration notes cover pinout, supplies, loads, pin timing per mode, resets, SPI, feedback gain per standard, latency, scan and the hand-off views |
 | Reference model and test vectors | Written; 32 self-checks pass, the DVB-T largest feedback path gain among them |
-| RTL of every unit at full size, TAPS = 8 | Frozen at tag `rtl-freeze-3` |
+| RTL of every unit at full size, TAPS = 8 | Frozen at commit 77719c9 (tag `rtl-freeze-3`) |
 | Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL; the bench takes 23.5 s of CPU |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
