@@ -122,6 +122,19 @@ C20 changes four things.
   read data arrives 7.4 to 7.6 ns after their clock at slow, so these paths
   lose the 1.3 ns of early clock that three macros had. The tree step's
   repair met them: the latest read-data path had 0.003 ns of slack after it.
+  On G24's global routes, with the functional constraints at slow, the worst
+  path from each macro's clock has the slack given below, so no pipeline
+  register is needed.
+
+  ================================ =========== =====================================
+  Macros                           Slack (ns)  Worst endpoint
+  ================================ =========== =====================================
+  Symbol buffers, six              0.102 to    read_data_q of buffer 2, bank 1
+                                   0.457
+  Traceback 0 and 1                2.332,      traceback read_data
+                                   3.217
+  Channel memory                   1.404       channel_read_data[47], after logic
+  ================================ =========== =====================================
 
 At the tree step C20 meets both limits and both aims of 3.2 and 0.35 ns but
 by 10 ps each: core_clk reaches its sinks from 2.850 to 3.210 ns at slow
