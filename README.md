@@ -17,8 +17,9 @@ signal wires).
 ## Status
 
 Release 1.0 is commit 10f7387, tagged `v1.0` where the repository carries
-tags. It is **not signed off**: its release run RL3 gives SIGNOFF FAIL on the
-two open items of signoff/pending (the mutants and the tool's top_layer
+tags. It is **not signed off**: its release run RL3 passes 28 checks, the
+lock among them, and gives SIGNOFF FAIL on the two open items of
+signoff/pending (the mutants and the tool's top_layer
 item), and the own clock report fails on core_clk insertion and skew. The
 RTL is frozen at commit 77719c9 (tag `rtl-freeze-3`), which adds to
 `rtl-freeze-2` (a22fedd) and `rtl-freeze` (9e72586) the DAB residual against
