@@ -375,13 +375,13 @@ estimates. No routed figure of it exists yet.
 Run    Stage                Slow: first to last    Fast: first to last
                             (spread), ns           (spread), ns
 ====== ==================== ====================== ======================
-C20    Tree step            2.850 to 3.210 (0.360) 1.331 to 1.492 (0.161)
-G24    Global route         2.892 to 3.522 (0.630) 1.233 to 1.588 (0.355)
+C26    Tree step            2.782 to 3.206 (0.423) 1.304 to 1.480 (0.176)
+G26    Global route         2.809 to 3.282 (0.473) 1.184 to 1.424 (0.240)
 ====== ==================== ====================== ======================
 
-The latest sink of G24 is a transform-engine register above memory row 1
-whose leaf net crossed the row, which the rule of section 6.2 on a gate's
-registers now prevents.
+Both meet the limits, and neither meets the aims of 3.2 and 0.35 ns at slow.
+The latest sink on the global routes is a register of tap 0, behind 0.77 ns
+of balance buffers.
 
 6.5 Tester Inputs in Shift Mode
 -------------------------------

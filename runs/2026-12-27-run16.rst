@@ -47,6 +47,10 @@ C25   Clock tree       C24 with every gate copy beside the buffer that its     c
                        clock comes from, and the read registers moved with
                        the buffers before them
 G25   Global route     C25                                                     core_clk 2.918 to 3.554 ns
+C26   Clock tree       C24 with a gate's registers kept on their own side of   core_clk 2.782 to 3.206 ns
+                       row 1 and hold repaired after the slew buffers
+                       (release build, commit eb6c6c8)
+G26   Global route     C26                                                     core_clk 2.809 to 3.282 ns
 ===== ================ ======================================================= ==========================
 
 Core_clk figures are the own clock report (``make timing``) at the slow
@@ -202,6 +206,7 @@ G20    2.894 to 3.814 (0.920)       not read                     -0.010      0.0
 G20b   2.894 to 3.631 (0.737)       1.222 to 1.664 (0.443)       -0.010      0.050
 G24    2.892 to 3.522 (0.630)       1.233 to 1.588 (0.355)       -0.065      -0.019
 G25    2.918 to 3.554 (0.636)       1.236 to 1.550 (0.314)       -0.202      0.018
+G26    2.809 to 3.282 (0.473)       1.184 to 1.424 (0.240)       0.024       0.023
 ====== ============================ ============================ =========== ===========
 
 In G20, G20b, G24 and G25 the latest sink is u_fft_engine.u_butterfly/
@@ -227,3 +232,18 @@ placement current and rebuilt everything from the tree step on. The tree of
 eb6c6c8 is C24's, with two changes: a gate's register that has no larger
 share on its own side of row 1 keeps its own tap, and hold is repaired again
 after the slew buffers of global routing.
+
+At the tree step (C26) core_clk reaches its sinks from 2.782 to 3.206 ns at
+slow (spread 0.423) and from 1.304 to 1.480 ns at fast (0.176); setup reads
+-0.061 ns and hold 0.176 ns at slow. On the global routes (G26) it reaches
+them from 2.809 to 3.282 ns at slow (0.473) and from 1.184 to 1.424 ns at
+fast (0.240), within both limits at both corners, with no overflow, setup
+0.024 ns and hold 0.132 ns at slow and 0.023 ns at fast. The slew repair of
+global routing buffered two sink groups, and the hold repair after it ran.
+The transform engine's register of runs 14 to G25 now hangs on its own side
+of row 1, and the latest sink is a register of tap 0, 0.77 ns of whose
+3.28 ns are balance buffers. The aims of 3.2 ns and 0.35 ns at slow are met
+by neither the tree step nor the global routes. scan_clk's rising edge reads
+0.474 ns, and the other domains are as in run 15 (adc_dco 0.153 ns, conv_clk
+0.021 and 0.056 ns, spi_sck 0.007 ns at slow). Detailed routing started at
+08:33, 64 minutes after the restart.

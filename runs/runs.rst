@@ -106,6 +106,8 @@ C24   P14                Clock tree    not read  not read  not read --        --
 G24   C24                Global route  -0.065    not read  0.002    0         --    see S7     --         2026-12-27-run16
 C25   P14                Clock tree    -0.097    not read  0.176    --        --    see S7     --         2026-12-27-run16
 G25   C25                Global route  -0.202    not read  0.154    0         --    see S7     --         2026-12-27-run16
+C26   P14                Clock tree    -0.061    not read  0.176    --        --    see S7     --         2026-12-27-run16
+G26   C26                Global route  0.024     not read  0.132    0         --    see S7     --         2026-12-27-run16
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -162,7 +164,9 @@ folder; their keys are the release build's. C18 and G18 are run 13's tree on
 P14. C19, C21 and C22 were stopped in the tree step's balance, C23 repeated
 C20 exactly, and C24's tree-step slack was not read, because its make was
 stopped after the tree (see the record). G20b is the release build's first
-start on commit 577e251.
+start on commit 577e251, and C26 and G26 are the release build's tree step
+and global route on commit eb6c6c8, rebuilt from its own empty build folder
+with P14's keys.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
