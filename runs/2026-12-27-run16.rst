@@ -245,5 +245,6 @@ of row 1, and the latest sink is a register of tap 0, 0.77 ns of whose
 3.28 ns are balance buffers. The aims of 3.2 ns and 0.35 ns at slow are met
 by neither the tree step nor the global routes. scan_clk's rising edge reads
 0.474 ns, and the other domains are as in run 15 (adc_dco 0.153 ns, conv_clk
-0.021 and 0.056 ns, spi_sck 0.007 ns at slow). Detailed routing started at
-08:33, 64 minutes after the restart.
+0.021 and 0.056 ns, spi_sck 0.007 ns at slow). The tree step took 29
+minutes and global routing 29, and detailed routing started at 08:32, 63
+minutes after the restart.
