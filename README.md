@@ -48,8 +48,9 @@ and release 1.1's figures will come from it.
 
 The table gives release 1.0's figures: the release run RL3 on commit 26ae734
 (run 15's chip, flow of commit 1607f43) and the own checks of sign-off run
-SO9 on the same chip, except where a row names another run. The DVB-T
-feedback row and the CI time come from this commit's checks.
+SO9 on the same chip, except where a row names another run. The CI time
+comes from the CI run on commit eb6c6c8 (8 passed, 0 failed), whose code
+the later commits carry unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,7 +61,7 @@ feedback row and the CI time come from this commit's checks.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL3 mutants, as h_mut_so2 and SO5 to SO9 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 15 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback and dvbt-feedback-bad, commit 5ec521a |
-| CI time, `.ci/run` | 20 min (aim) | 12 min on 6 cores beside a flow run (51 min before); bench CPU 23.5 s (40.6 s before) | Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 14.8 min on commit eb6c6c8 beside the release build; 12 min on 6 cores beside a flow run, 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.116 / 2.648 / 2.759 ns | RL3 slack, run 15 |
 | Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
