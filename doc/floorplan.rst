@@ -369,7 +369,7 @@ other domain meets both limits.
 
 The tree of section 6.2 gives the core_clk figures below at the tree step
 and on the global routes, read by the own clock report on the calibrated
-estimates. No routed figure of it exists yet.
+estimates, and on the routed chip.
 
 ====== ==================== ====================== ======================
 Run    Stage                Slow: first to last    Fast: first to last
@@ -377,11 +377,13 @@ Run    Stage                Slow: first to last    Fast: first to last
 ====== ==================== ====================== ======================
 C26    Tree step            2.782 to 3.206 (0.423) 1.304 to 1.480 (0.176)
 G26    Global route         2.809 to 3.282 (0.473) 1.184 to 1.424 (0.240)
+R26    Routed, before ECO   2.611 to 3.205 (0.594) 1.144 to 1.541 (0.397)
 ====== ==================== ====================== ======================
 
-Both meet the limits, and neither meets the aims of 3.2 and 0.35 ns at slow.
+All three meet the limits, and none meets the skew aim of 0.35 ns at slow.
 The latest sink on the global routes is a register of tap 0, behind 0.77 ns
-of balance buffers.
+of balance buffers. R26 is read on the flow's extraction of the routed chip
+by the first ECO round; sign-off's figures of the tree are still to come.
 
 6.5 Tester Inputs in Shift Mode
 -------------------------------

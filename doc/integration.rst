@@ -568,8 +568,9 @@ listed below. Every slew, capacitance and fanout limit passes.
 - core_clk insertion and skew miss their limits (table 10.1). The SRAMs'
   clock pins hang on early nodes of the H-tree, and the latest register sits
   behind a clock buffer that the ECO added for slew. The tree of the commits
-  after release 1.0 (Floorplan and Clocking, section 6.2) has no routed
-  figure yet.
+  after release 1.0 (Floorplan and Clocking, section 6.2) meets both
+  limits on its routed chip with the flow's extraction (section 6.4 there),
+  and has no sign-off figure yet.
 - The mutants check catches 25 of 30 mutants against 26. The five survivors
   change nothing at the pins under any stimulus that the specification
   allows in the functional mode (Verification Plan, section 5.3).

@@ -51,6 +51,8 @@ C26   Clock tree       C24 with a gate's registers kept on their own side of   c
                        row 1 and hold repaired after the slew buffers
                        (release build, commit eb6c6c8)
 G26   Global route     C26                                                     core_clk 2.809 to 3.282 ns
+R26   Detailed route   G26, antenna repair and fill                            core_clk 2.611 to 3.205 ns,
+                                                                               extracted; 0 markers
 ===== ================ ======================================================= ==========================
 
 Core_clk figures are the own clock report (``make timing``) at the slow
@@ -248,3 +250,29 @@ by neither the tree step nor the global routes. scan_clk's rising edge reads
 0.021 and 0.056 ns, spi_sck 0.007 ns at slow). The tree step took 29
 minutes and global routing 29, and detailed routing started at 08:32, 63
 minutes after the restart.
+
+Detailed routing took 49 minutes with its antenna repair and ended with 0
+router markers. The first ECO round's clock report on the routed chip, with
+the flow's extraction (sign-off's rules and cut resistances), gives the
+first routed figures of the new tree:
+
+======== ==== ====== ====================== ======================
+Clock    Edge Sinks  Slow: first to last    Fast: first to last
+                     (spread), ns           (spread), ns
+======== ==== ====== ====================== ======================
+core_clk rise 10,107 2.611 to 3.205 (0.594) 1.144 to 1.541 (0.397)
+adc_dco  rise 537    1.203 to 1.353 (0.150) 0.498 to 0.572 (0.074)
+adc_dco  fall 13     2.100 to 2.119 (0.019) 0.879 to 0.894 (0.016)
+conv_clk rise 204    1.191 to 1.210 (0.019) 0.493 to 0.511 (0.018)
+conv_clk fall 2      1.893 to 1.970 (0.078) 0.763 to 0.822 (0.059)
+spi_sck  rise 82     1.399 to 1.405 (0.007) 0.573 to 0.578 (0.004)
+scan_clk fall 16     3.682 to 3.917 (0.235) 1.587 to 1.651 (0.064)
+======== ==== ====== ====================== ======================
+
+Every domain meets both limits, and the round went on to its repair.
+core_clk's spread at slow lies 6 ps under its limit: the earliest sink is
+u_demodulator.u_capture/multiplier[0] at 2.611 ns and the latest a register
+of the regenerator's label writer (u_position/data_carrier_b[10]) at 3.205
+ns. Run 15's tree read 1.901 to 3.573 ns (1.671) on sign-off's parasitics
+after its ECO rounds. The ECO rounds, the final database, the GDS and
+sign-off of this build had not run when this record was written.

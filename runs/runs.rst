@@ -108,6 +108,7 @@ C25   P14                Clock tree    -0.097    not read  0.176    --        --
 G25   C25                Global route  -0.202    not read  0.154    0         --    see S7     --         2026-12-27-run16
 C26   P14                Clock tree    -0.061    not read  0.176    --        --    see S7     --         2026-12-27-run16
 G26   C26                Global route  0.024     not read  0.132    0         --    see S7     --         2026-12-27-run16
+R26   G26                Detailed      --        --        --       0         0     see S7     --         2026-12-27-run16
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their

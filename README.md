@@ -41,10 +41,14 @@ of commit eb6c6c8 with an empty build folder on 15 threads, read core_clk
 from 2.809 to 3.282 ns at slow (spread 0.473) and from 1.184 to 1.424 ns at
 fast (0.240) on its global routes (run G26), within the limits of 3.5 and
 0.6 ns, against 2.111 to 3.719 ns (1.608) for run 15's tree on the same
-placement (G18). Setup reads 0.024 ns and hold 0.132 and 0.023 ns there. The
-aims of 3.2 and 0.35 ns are not met. The build was in detailed routing when
-this README was written; a later session resumes it from its stage keys,
-and release 1.1's figures will come from it.
+placement (G18). Setup reads 0.024 ns and hold 0.132 and 0.023 ns there. On
+the routed chip (R26, 0 router markers), with the flow's extraction, the
+first ECO round's clock report read core_clk from 2.611 to 3.205 ns at slow
+(spread 0.594, 6 ps inside the limit) and from 1.144 to 1.541 ns at fast
+(0.397), and every other domain within both limits. The aim of 0.35 ns skew
+is not met. The build was in its ECO rounds when this README was written; a
+later session resumes it from its stage keys, and release 1.1's figures,
+sign-off's among them, will come from it.
 
 The table gives release 1.0's figures: the release run RL3 on commit 26ae734
 (run 15's chip, flow of commit 1607f43) and the own checks of sign-off run
@@ -77,7 +81,7 @@ the later commits carry unchanged.
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
 | Global-route overflow | 0 | 0 | grt, run 13 (G17), used by runs 14 and 15 |
 | core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.901 to 3.573 ns slow, 0.853 to 1.699 ns fast; skew 1.671 / 0.845 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest at slow the register behind an ECO clock buffer); run 14: 3.566 ns, 1.665 / 0.855 ns | make timing on SO9's parasitics, run 15 |
-| core_clk of the release-1.1 tree, tree step / global route | 3.5 ns, 0.6 ns; aim 3.2 ns and 0.35 ns | tree step 2.782 to 3.206 ns (0.423) slow, 1.304 to 1.480 ns (0.176) fast; global route 2.809 to 3.282 ns (0.473) slow, 1.184 to 1.424 ns (0.240) fast; no routed figure yet | make timing in the release build, runs C26 and G26 (Run Record: Run 16) |
+| core_clk of the release-1.1 tree, tree step / global route / routed | 3.5 ns, 0.6 ns; aim 3.2 ns and 0.35 ns | tree step 2.782 to 3.206 ns (0.423) slow, 1.304 to 1.480 ns (0.176) fast; global route 2.809 to 3.282 ns (0.473) slow, 1.184 to 1.424 ns (0.240) fast; routed, before the ECO, 2.611 to 3.205 ns (0.594) slow, 1.144 to 1.541 ns (0.397) fast | make timing in the release build, runs C26 and G26; ECO round 1's clock report on R26 with the flow's extraction (Run Record: Run 16) |
 | Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.101 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.251 / 0.067 ns | make timing on SO9's parasitics, run 15 |
 | DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.280 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO9's parasitics, run 15 |
 | Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers and the DAB feedback run pass; the clock report fails on core_clk insertion and skew (rows above) | make signoff, run 15 |
@@ -94,7 +98,7 @@ What is closed and what is open, by work item:
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Own trunk and H-tree with gate copies per tap. Runs 13 to 15 shared one tree and missed insertion and skew after routing. Run 16 measured the tree by segment and changed it at its causes; the release build's global routes meet both limits at both corners (G26), and its routed figure is still to come (signoff/pending) |
+| Clock trees | Own trunk and H-tree with gate copies per tap. Runs 13 to 15 shared one tree and missed insertion and skew after routing. Run 16 measured the tree by segment and changed it at its causes; the release build's global routes and its routed chip meet both limits at both corners (G26; R26 with the flow's extraction, skew 6 ps inside), and sign-off's figure is still to come (signoff/pending) |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Run 13 routed; run 14 repeated the two-round ECO with buffers at macro inputs; run 15 added the third round with buffers at SRAM outputs and reached the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
@@ -102,7 +106,7 @@ What is closed and what is open, by work item:
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
 | Hand-off views, per-lane table | doc/lanes.rst from run 15 (SO9); `make handoff HANDOFF_SIGNOFF=build/signoff/release` wrote every view from the release run RL3 |
 | Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer; the earlier release run RL2 on commit fdfc1ce (run 14's chip) failed on electrical too. The tag's commit differs from 26ae734 only in documents and in the wording of signoff/pending |
-| Release 1.1 | Open: the release build (`make signoff` on a clean checkout with an empty build folder) runs on commit eb6c6c8 and resumes from its stage keys; it had passed global routing (G26) and no sign-off figure of it exists yet |
+| Release 1.1 | Open: the release build (`make signoff` on a clean checkout with an empty build folder) runs on commit eb6c6c8 and resumes from its stage keys; it had passed detailed routing (R26) and no sign-off figure of it exists yet |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
