@@ -251,7 +251,7 @@ by neither the tree step nor the global routes. scan_clk's rising edge reads
 minutes and global routing 29, and detailed routing started at 08:32, 63
 minutes after the restart.
 
-Detailed routing took 49 minutes with its antenna repair and ended with 0
+Detailed routing took 46 minutes with its antenna repair and ended with 0
 router markers. The first ECO round's clock report on the routed chip, with
 the flow's extraction (sign-off's rules and cut resistances), gives the
 first routed figures of the new tree:
