@@ -81,10 +81,13 @@ global_route -start_incremental
 # 12's chip it split such a net with a drive-2 buffer that routing then gave
 # 0.364 pF (fanout16970, side run X2c), and the worst path read -0.75 ns.
 
-# The clock tree is closed at the tree step. Its nets and their drivers
-# are held, because the first round's design repair put four buffers on
-# clock nets for slew, and one of them made the latest sink of the chip
-# (run 14).
+# The clock tree is closed at the tree step. Its nets and the buffers and
+# inverters that drive them are held, because the first round's design
+# repair put four buffers on clock nets for slew, and one of them made the
+# latest sink of the chip (run 14). Clock gates, multiplexers and registers
+# that drive a clock net stay free: a held cell's inputs cannot be buffered
+# either, and the design repair stopped on the enable net of a gate
+# (RSZ-3006, run 17).
 set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -92,8 +95,9 @@ foreach net [$block getNets] {
     }
     lappend held $net
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend held [$iterm getInst]
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            lappend held $driver
         }
     }
 }
