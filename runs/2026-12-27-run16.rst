@@ -276,3 +276,11 @@ of the regenerator's label writer (u_position/data_carrier_b[10]) at 3.205
 ns. Run 15's tree read 1.901 to 3.573 ns (1.671) on sign-off's parasitics
 after its ECO rounds. The ECO rounds, the final database, the GDS and
 sign-off of this build had not run when this record was written.
+
+The first ECO round then stopped in its design repair: the round held every
+driver of a clock net, the clock gates among them, and a held cell's inputs
+cannot be buffered (``RSZ-3006`` on net16759, whose load is
+u_fft_clock_gate.u_cell/SCE). Commit eb10a60 holds only the buffers and
+inverters that drive clock nets. The clone was moved to it and ``make
+signoff`` started again at 09:34; its flow check kept every stage through
+detailed routing by its key and repeats the ECO from its first round.

@@ -46,9 +46,12 @@ the routed chip (R26, 0 router markers), with the flow's extraction, the
 first ECO round's clock report read core_clk from 2.611 to 3.205 ns at slow
 (spread 0.594, 6 ps inside the limit) and from 1.144 to 1.541 ns at fast
 (0.397), and every other domain within both limits. The aim of 0.35 ns skew
-is not met. The build was in its ECO rounds when this README was written; a
-later session resumes it from its stage keys, and release 1.1's figures,
-sign-off's among them, will come from it.
+is not met. The first ECO round then stopped on a clock gate that it held
+(Run Record: Run 16, section 6); commit eb10a60 holds only clock buffers and
+inverters, and the build, moved to that commit, kept its stages through
+detailed routing by their keys and was repeating the ECO when this README
+was written. A later session resumes it from its stage keys, and release
+1.1's figures, sign-off's among them, will come from it.
 
 The table gives release 1.0's figures: the release run RL3 on commit 26ae734
 (run 15's chip, flow of commit 1607f43) and the own checks of sign-off run
@@ -106,7 +109,7 @@ What is closed and what is open, by work item:
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
 | Hand-off views, per-lane table | doc/lanes.rst from run 15 (SO9); `make handoff HANDOFF_SIGNOFF=build/signoff/release` wrote every view from the release run RL3 |
 | Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer; the earlier release run RL2 on commit fdfc1ce (run 14's chip) failed on electrical too. The tag's commit differs from 26ae734 only in documents and in the wording of signoff/pending |
-| Release 1.1 | Open: the release build (`make signoff` on a clean checkout with an empty build folder) runs on commit eb6c6c8 and resumes from its stage keys; it had passed detailed routing (R26) and no sign-off figure of it exists yet |
+| Release 1.1 | Open: the release build (`make signoff` on a clean checkout with an empty build folder) started on commit eb6c6c8, runs on eb10a60 and resumes from its stage keys; it had passed detailed routing (R26) and no sign-off figure of it exists yet |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
