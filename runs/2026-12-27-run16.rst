@@ -284,3 +284,49 @@ u_fft_clock_gate.u_cell/SCE). Commit eb10a60 holds only the buffers and
 inverters that drive clock nets. The clone was moved to it and ``make
 signoff`` started again at 09:34; its flow check kept every stage through
 detailed routing by its key and repeats the ECO from its first round.
+
+7 ECO Rounds, Final Database and GDS
+====================================
+
+The three ECO rounds of commit eb10a60 ran on R26 from 09:31 (E27, E27b and
+E27c). Each round extracts its base in a session of its own, runs the own
+clock report on it with the flow's extraction at both corners and stops on a
+miss, and then repairs with every clock net and every buffer or inverter
+that drives one held. Figures are the round's own, at slow, on its
+extraction:
+
+====== ================ ================ ======================= ======================= ===================================
+Round  Before repair    After repair     core_clk at slow        core_clk at fast        Repair
+       setup / hold, ns setup / hold, ns on the base, ns        on the base, ns
+====== ================ ================ ======================= ======================= ===================================
+E27    -0.87 / -0.06    0.06 / 0.05      2.611 to 3.205 (0.594)  1.144 to 1.541 (0.397)  103 cells resized, 87 buffers
+                                                                                         in 247 nets, macro-pin buffers
+E27b   -0.03 / 0.05     0.14 / 0.05      2.650 to 3.165 (0.515)  1.164 to 1.512 (0.348)  4 macro-pin buffers, 39 cells
+                                                                                         resized, no hold miss
+E27c   0.10 / 0.05      0.05 / 0.05      2.636 to 3.190 (0.555)  1.164 to 1.530 (0.366)  4 SRAM-output buffers, 1 hold
+                                                                                         buffer
+====== ================ ================ ======================= ======================= ===================================
+
+TNS before the first round was -30.93 ns. The worst path of R26 ran from
+u_regenerator.u_label_writer.u_position/data_carrier_b[1] (clock at 3.077
+ns) to carrier_c[9] of the same unit (clock at 2.522 ns, 0.188 ns of
+reconvergence credit): 0.555 ns of skew inside one unit, and a buf_4 driving
+0.417 pF at the start of the data path. Slew reached 2.99 ns (limit 1.0) on
+the 12-pin net of u_acs_array/path_metric[297], driven by an sdfrbpq_1 and
+spanning 414 by 518 um with four antenna diodes of the router's repair.
+G26 read setup 0.024 ns on the same placement and tree, so the global
+route's repair did not see either. The cause of the difference was not
+found; the first round repaired both.
+
+Detailed routing after each round ended with 0 router markers. One antenna
+net remained after R26 and after the first round, and none after the second
+and third. The check after the third round, on its global-route parasitics,
+read core_clk 2.809 to 3.351 ns at slow (0.543) and 1.184 to 1.507 ns at
+fast (0.323) and passed.
+
+Stage times of the release build on 15 threads: synthesis to placement 32
+minutes, the tree step 30, global routing 31, detailed routing 49 with fill,
+the first ECO round 29 (after its restart on eb10a60), the second 27, the
+third 10, the clock and slack reports 4, the final database 11, the GDS 10
+and the density check 11: about 4 hours from the empty folder to the
+density check, without the restarts.

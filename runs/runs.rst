@@ -109,6 +109,10 @@ G25   C25                Global route  -0.202    not read  0.154    0         --
 C26   P14                Clock tree    -0.061    not read  0.176    --        --    see S7     --         2026-12-27-run16
 G26   C26                Global route  0.024     not read  0.132    0         --    see S7     --         2026-12-27-run16
 R26   G26                Detailed      --        --        --       0         0     see S7     --         2026-12-27-run16
+E26   R26                ECO           stopped   --        --       --        --    see S7     --         2026-12-27-run16
+E27   R26                ECO           0.06      0.0       0.05     0         0     see S7     --         2026-12-27-run16
+E27b  E27                ECO           0.14      0.0       0.05     0         0     see S7     --         2026-12-27-run16
+E27c  E27b               ECO           0.05      0.0       0.05     0         0     see S7     --         2026-12-27-run16
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -167,7 +171,10 @@ C20 exactly, and C24's tree-step slack was not read, because its make was
 stopped after the tree (see the record). G20b is the release build's first
 start on commit 577e251, and C26 and G26 are the release build's tree step
 and global route on commit eb6c6c8, rebuilt from its own empty build folder
-with P14's keys.
+with P14's keys. E26 is the first ECO start on R26 (commit eb6c6c8), stopped
+in its design repair (RSZ-3006 on a held clock gate's enable net); E27, E27b
+and E27c are the three rounds of commit eb10a60 on R26, each its own figure
+on its extraction after its repair, before its routing.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -2,17 +2,17 @@ name,figure,value
 richmond_chip,bench_dab_symbol_cycles,15012
 richmond_chip,bench_repeat_latency_ns,2146.98
 richmond_chip,bench_symbol_cycles,22910
-richmond_chip,cell_area_um2,1.6992e+06
+richmond_chip,cell_area_um2,1.7054e+06
 richmond_chip,core_area_um2,6.45241e+06
 richmond_chip,die_area_um2,1.0569e+07
 richmond_chip,excepted_endpoints,794
 richmond_chip,exceptions,17
-richmond_chip,hold_slack_ns,0.046481
+richmond_chip,hold_slack_ns,0.049534
 richmond_chip,max_delays_ns,9.4
 richmond_chip,multicycles,15
 richmond_chip,period_ns,9.4
-richmond_chip,power_mw,121.725
-richmond_chip,setup_slack_ns,0.115748
+richmond_chip,power_mw,122.221
+richmond_chip,setup_slack_ns,0.099936
 richmond_chip,synth_cells,99375
-richmond_chip,timed_endpoints,78112
-richmond_chip,wire_length_um,7.29551e+06
+richmond_chip,timed_endpoints,78130
+richmond_chip,wire_length_um,7.38162e+06

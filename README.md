@@ -9,7 +9,7 @@ chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the finished chip of run 15 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
+The picture shows the finished chip of run 16, the release build of release 1.1 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
 memory in the east, the standard-cell rows, the top power grid and the
 signal wires).
