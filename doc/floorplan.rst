@@ -341,9 +341,9 @@ inputs at the edge. With the tester window of section 6.5 the test legs of
 the multiplexers can be delayed alone, and the functional legs stay as they
 are.
 
-The routed chip of run 15 gives the figures below, read by the own clock
-report on sign-off's database and parasitics of sign-off run SO9, with the
-SRAM clock pins and every register counted as sinks.
+The routed chip of run 15 (release 1.0) gives the figures below, read by the
+own clock report on sign-off's database and parasitics of sign-off run SO9,
+with the SRAM clock pins and every register counted as sinks.
 
 ======== ==== ====== ====================== ======================
 Clock    Edge Sinks  Slow: first to last    Fast: first to last
@@ -378,12 +378,20 @@ Run    Stage                Slow: first to last    Fast: first to last
 C26    Tree step            2.782 to 3.206 (0.423) 1.304 to 1.480 (0.176)
 G26    Global route         2.809 to 3.282 (0.473) 1.184 to 1.424 (0.240)
 R26    Routed, before ECO   2.611 to 3.205 (0.594) 1.144 to 1.541 (0.397)
+SO10   Signed-off database  2.643 to 3.190 (0.546) 1.164 to 1.529 (0.366)
 ====== ==================== ====================== ======================
 
-All three meet the limits, and none meets the skew aim of 0.35 ns at slow.
+All four meet the limits, and none meets the skew aim of 0.35 ns at slow.
 The latest sink on the global routes is a register of tap 0, behind 0.77 ns
 of balance buffers. R26 is read on the flow's extraction of the routed chip
-by the first ECO round; sign-off's figures of the tree are still to come.
+by the first ECO round, and SO10 on the database and parasitics of sign-off
+run SO10, after the three ECO rounds of run 16 (Run Record: Run 16, sections
+7 and 8). On SO10 every other domain meets both limits too: adc_dco 0.152
+and 0.076 ns rising, conv_clk 0.016 and 0.073 ns, spi_sck 0.009 ns and
+scan_clk falling 0.229 ns at slow, and the shift mode's scan_clk rising
+edge reads as core_clk. The earliest sink is now a register
+(u_demodulator.u_capture/multiplier[0]), not an SRAM clock pin, and the
+latest a register leaf of the label writer with no ECO buffer before it.
 
 6.5 Tester Inputs in Shift Mode
 -------------------------------

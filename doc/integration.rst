@@ -432,58 +432,63 @@ test_mode, scan_en and scan_in[7:0] are tied low.
 10 Measured Figures
 ===================
 
-The layout figures below come from the release run RL3 (``signoff run
---release``) on run 15, and from the project's own checks on the database and
-parasitics of sign-off run SO9, the whole sign-off run that ``make signoff``
-started on the same chip; every figure that both runs report is the same in
-each. Run 15 carries the RTL of commit 77719c9 (tag rtl-freeze-3) and the constraints of
-section 5, and its flow is that of commit 1607f43.
+The layout figures below are those of release 1.1, from sign-off run SO10,
+the whole sign-off run of the ``make signoff`` that built run 16 from an
+empty build folder, and from the project's own checks on SO10's database
+and parasitics. Run 16 carries the RTL of commit 77719c9 (tag
+rtl-freeze-3) and the constraints of section 5, and its flow is that of
+commit eb10a60; SO10 ran on commit 76549fa, which differs from it in
+documents only. The release run RL4 on commit 2b60fbc gives the same
+sign-off figures. Release 1.0's figures (run 15, sign-off run SO9 and
+release run RL3) are in the Run Record of run 15.
 
 10.1 Timing
 -----------
 
-The timing figures of run 15 are given below, read by sign-off on its own
+The timing figures of run 16 are given below, read by sign-off on its own
 extraction at each corner with 5% OCV. Setup counts setup, recovery and
 bounded paths together.
 
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-Setup, func, slow / typical / fast        0 ns         0.116 / 2.648 / 2.759 ns                  RL3
-Hold, func, slow / typical / fast         0 ns         0.154 / 0.102 / 0.046 ns                  RL3
-Recovery, func, slow / typical / fast     0 ns         2.873 / 5.350 / 5.848 ns                  RL3
-Removal, func, slow / typical / fast      0 ns         0.808 / 0.411 / 0.186 ns                  RL3
-Setup, func, slow, adc_dco / conv_clk /   0 ns         2.465 / 2.036 / 3.086 / 5.424 ns          RL3
+Setup, func, slow / typical / fast        0 ns         0.100 / 2.647 / 2.758 ns                  SO10
+Hold, func, slow / typical / fast         0 ns         0.172 / 0.107 / 0.052 ns                  SO10
+Recovery, func, slow / typical / fast     0 ns         2.636 / 5.248 / 5.869 ns                  SO10
+Removal, func, slow / typical / fast      0 ns         0.863 / 0.443 / 0.208 ns                  SO10
+Setup, func, slow, adc_dco / conv_clk /   0 ns         2.464 / 2.023 / 3.118 / 5.526 ns          SO10
 dac_dci / spi_sck
-Setup, shift, slow / typical / fast       0 ns         5.506 / 8.988 / 10.803 ns                 RL3
-Hold, shift, slow / typical / fast        0 ns         0.154 / 0.102 / 0.046 ns                  RL3
-Clock-pin slew, typical                   150 ps       107 ps, worst pin                         RL3
-Slew, capacitance and fanout, every       0 pins       pass                                      RL3
+Setup, shift, slow / typical / fast       0 ns         5.551 / 9.018 / 10.825 ns                 SO10
+Hold, shift, slow / typical / fast        0 ns         0.172 / 0.103 / 0.050 ns                  SO10
+Recovery, shift, slow / typical / fast    0 ns         12.595 / 13.611 / 14.143 ns               SO10
+Removal, shift, slow / typical / fast     0 ns         2.389 / 1.392 / 0.841 ns                  SO10
+Clock-pin slew, typical                   150 ps       109 ps, worst pin                         SO10
+Slew, capacitance and fanout, every       0 pins       pass                                      SO10
 corner
-core_clk insertion from the pad, slow /   3.5 ns       1.901 to 3.573 / 0.853 to 1.699 ns        SO9
+core_clk insertion from the pad, slow /   3.5 ns       2.643 to 3.190 / 1.164 to 1.529 ns        SO10
 fast
-core_clk skew, slow / fast                0.6 ns       1.671 / 0.845 ns                          SO9
-Other domains' spread, slow               0.6 ns       0.153 ns adc_dco, 0.101 ns conv_clk,      SO9
-                                                       0.010 ns spi_sck, 0.251 ns scan_clk
+core_clk skew, slow / fast                0.6 ns       0.546 / 0.366 ns                          SO10
+Other domains' spread, slow               0.6 ns       0.152 ns adc_dco, 0.073 ns conv_clk,      SO10
+                                                       0.009 ns spi_sck, 0.229 ns scan_clk
                                                        falling
 ========================================= ============ ========================================= ========
 
 The insertion and skew were read by the project's clock report on sign-off
-run SO9's database and parasitics.
+run SO10's database and parasitics (Floorplan and Clocking, section 6.4).
 
 10.2 Converter Lanes
 --------------------
 
 The lane table of the project's own checks on sign-off's database and
-parasitics of run 15 (sign-off run SO9) gave the figures below.
+parasitics of run 16 (sign-off run SO10) gave the figures below.
 
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-ADC capture, worst setup / hold, slow     0.5 ns min   2.965 / 2.427 ns                          SO9
-ADC capture, worst setup / hold, fast     0.5 ns min   3.259 / 3.298 ns                          SO9
-ADC skew spread across lanes, slow        1.0 ns max   0.128 ns                                  SO9
-DAC clock-to-out spread, slow / fast      1.0 ns max   0.740 / 0.280 ns                          SO9
+ADC capture, worst setup / hold, slow     0.5 ns min   2.964 / 2.428 ns                          SO10
+ADC capture, worst setup / hold, fast     0.5 ns min   3.258 / 3.298 ns                          SO10
+ADC skew spread across lanes, slow        1.0 ns max   0.128 ns                                  SO10
+DAC clock-to-out spread, slow / fast      1.0 ns max   0.775 / 0.292 ns                          SO10
 ========================================= ============ ========================================= ========
 
 The table of every lane at both corners is the Converter Lane Timing
@@ -492,7 +497,7 @@ datasheet, which ``make lane-doc`` writes from the lane table of a run.
 10.3 Power and Layout
 ---------------------
 
-The power and layout figures of run 15 are given below. Power is sign-off's
+The power and layout figures of run 16 are given below. Power is sign-off's
 figure for the whole chip at the typical corner, on the activity of the
 testbench's sustained DVB-T workload (test=workload, 64-QAM rate 7/8, guard
 1/8) at 106.4 MHz, with the loads of its constraints. Sign-off takes each pad's
@@ -506,12 +511,12 @@ section 11 are abstract models of the chip and hold its functional mode only.
 ========================================= ============ ========================================= ========
 Figure                                    Limit        Measured                                  Run
 ========================================= ============ ========================================= ========
-Power, typical corner, workload           --           121.7 mW (clock 40.3 mW, pads 32.4 mW)    RL3
-Static IR drop, worst of VDD and VSS      3%           0.65% (7.9 mV)                            RL3
-Die area                                  10.772 mm2   10.569 mm2 (3,251 um square)              RL3
-Core area                                 --           6.452 mm2 (2,540.16 um square)            RL3
-Placed cells, cell area                   --           111,202 cells, 1.699 mm2                  RL3
-Signal wire length                        --           7.30 m, 801,090 vias                      RL3
+Power, typical corner, workload           --           122.2 mW (clock 40.7 mW, pads 32.4 mW)    SO10
+Static IR drop, worst of VDD and VSS      3%           0.66% (7.9 mV)                            SO10
+Die area                                  10.772 mm2   10.569 mm2 (3,251 um square)              SO10
+Core area                                 --           6.452 mm2 (2,540.16 um square)            SO10
+Placed cells, cell area                   --           111,527 cells, 1.705 mm2                  SO10
+Signal wire length                        --           7.38 m, 803,480 vias                      SO10
 ========================================= ============ ========================================= ========
 
 11 Hand-Off Views
@@ -522,10 +527,11 @@ finished GDS and from the output of the last ``make signoff``, or of the
 sign-off run whose output folder ``HANDOFF_SIGNOFF`` names. It stops when
 sign-off's database is missing or older than the flow's final database, and
 fails unless every view exists and is not empty. None of the views is
-committed. The views of release 1.0 were written by ``make handoff
+committed. The views of release 1.1 were written by ``make handoff
 HANDOFF_SIGNOFF=build/signoff/release`` from the output of the release run
-RL3 on run 15, in 47 seconds, every view present (Run Record: Run 15,
-Macro-Output Buffers and the Release Runs, section 4).
+RL4 on run 16, in 51 seconds, every view present (Run Record: Run 16, the
+core_clk Tree at Its Causes, section 8); those of release 1.0 came from the
+release run RL3 on run 15 the same way.
 
 =========================== ======================================================================
 View                        Made by
@@ -561,16 +567,16 @@ every arc.
 12 Known Limits
 ===============
 
-The chip is not signed off. The release run RL3 fails on two open items,
-since the release bars allow none, and the project's clock report fails, as
-listed below. Every slew, capacitance and fanout limit passes.
+The chip is not signed off. Sign-off run SO10 of release 1.1 is open on two
+items, and the release run RL4 fails on the same two, since the release bars
+allow no open item: the mutants and sign-off's top_layer item below. The
+project's clock report passes in every domain at both corners, and every
+slew, capacitance and fanout limit passes.
 
-- core_clk insertion and skew miss their limits (table 10.1). The SRAMs'
-  clock pins hang on early nodes of the H-tree, and the latest register sits
-  behind a clock buffer that the ECO added for slew. The tree of the commits
-  after release 1.0 (Floorplan and Clocking, section 6.2) meets both
-  limits on its routed chip with the flow's extraction (section 6.4 there),
-  and has no sign-off figure yet.
+- core_clk's skew at slow, 0.546 ns, lies 54 ps inside its limit of 0.6 ns,
+  and insertion, 3.190 ns, 0.31 ns inside 3.5 ns (table 10.1). The skew aim
+  of 0.35 ns at slow was met at no stage of run 16; a later ECO that reroutes
+  the trunk or H-tree nets must read the clock report again.
 - The mutants check catches 25 of 30 mutants against 26. The five survivors
   change nothing at the pins under any stimulus that the specification
   allows in the functional mode (Verification Plan, section 5.3).

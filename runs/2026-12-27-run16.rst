@@ -53,6 +53,15 @@ C26   Clock tree       C24 with a gate's registers kept on their own side of   c
 G26   Global route     C26                                                     core_clk 2.809 to 3.282 ns
 R26   Detailed route   G26, antenna repair and fill                            core_clk 2.611 to 3.205 ns,
                                                                                extracted; 0 markers
+E26   ECO              first ECO start on R26, commit eb6c6c8                  stopped in repair (RSZ-3006,
+                                                                               held clock gate)
+E27   ECO              round 1 of commit eb10a60 on R26                        setup -0.87 to 0.06 ns
+E27b  ECO              round 2                                                 setup -0.03 to 0.14 ns
+E27c  ECO              round 3                                                 setup 0.10 to 0.05 ns
+SO10  Sign-off         make signoff on commit 76549fa, after final, GDS and    SIGNOFF OPEN, 27 passed;
+                       density                                                 core_clk 2.643 to 3.190 ns
+RL4   Release run      signoff run --release, commit 2b60fbc                   SIGNOFF FAIL, 28 passed;
+                                                                               figures as SO10
 ===== ================ ======================================================= ==========================
 
 Core_clk figures are the own clock report (``make timing``) at the slow
@@ -275,7 +284,7 @@ u_demodulator.u_capture/multiplier[0] at 2.611 ns and the latest a register
 of the regenerator's label writer (u_position/data_carrier_b[10]) at 3.205
 ns. Run 15's tree read 1.901 to 3.573 ns (1.671) on sign-off's parasitics
 after its ECO rounds. The ECO rounds, the final database, the GDS and
-sign-off of this build had not run when this record was written.
+sign-off of this build follow in sections 7 and 8.
 
 The first ECO round then stopped in its design repair: the round held every
 driver of a clock net, the clock gates among them, and a held cell's inputs
@@ -330,3 +339,98 @@ the first ECO round 29 (after its restart on eb10a60), the second 27, the
 third 10, the clock and slack reports 4, the final database 11, the GDS 10
 and the density check 11: about 4 hours from the empty folder to the
 density check, without the restarts.
+
+8 Sign-Off of the Release Build
+===============================
+
+The final database, the GDS with seal ring and fill, and the density check
+were written by 11:09. The session then ended during sign-off, and ``make
+signoff`` was started again on commit 76549fa, which differs from eb10a60 in
+documents only: its flow check found every stage current, the RTL checks
+(four-state reset, both feedback runs) ran beside it, and sign-off run SO10
+took 64 minutes (LVS last, at 3,852 s), with the scan flush and the signal
+layer check beside it. Its verdict:
+
+::
+
+    SIGNOFF OPEN richmond_chip (not signed off): 27 passed; open: mutants,
+    routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The two open items are the rows of signoff/pending: the mutants (25 of 30
+caught, the same five survivors) and the top_layer item of routing, which
+counts the 53 bond pads on TopMetal2 as signal routing (run again here with
+the same result). Every other check passes, electrical, slack, clocks, IR,
+DRC and LVS among them.
+
+The own clock report on SO10's database and parasitics (``make timing`` of
+``make signoff``) passes in both modes at both corners:
+
+======== ==== ====== ====================== ======================
+Clock    Edge Sinks  Slow: first to last    Fast: first to last
+                     (spread), ns           (spread), ns
+======== ==== ====== ====================== ======================
+core_clk rise 10,107 2.643 to 3.190 (0.546) 1.164 to 1.529 (0.366)
+adc_dco  rise 537    1.204 to 1.356 (0.152) 0.499 to 0.575 (0.076)
+adc_dco  fall 13     2.101 to 2.118 (0.017) 0.880 to 0.894 (0.014)
+conv_clk rise 204    1.190 to 1.205 (0.016) 0.488 to 0.503 (0.015)
+conv_clk fall 2      1.892 to 1.965 (0.073) 0.763 to 0.818 (0.055)
+spi_sck  rise 82     1.397 to 1.406 (0.009) 0.569 to 0.578 (0.009)
+scan_clk rise 10,930 2.643 to 3.190 (0.546) 1.164 to 1.529 (0.366)
+scan_clk fall 16     3.682 to 3.911 (0.229) 1.588 to 1.647 (0.059)
+======== ==== ====== ====================== ======================
+
+Before (run 15, SO9, same report) core_clk read 1.901 to 3.573 ns (1.671)
+at slow and 0.853 to 1.699 ns (0.845) at fast. The earliest sink at slow is
+u_demodulator.u_capture/multiplier[0], no longer an SRAM clock pin, and the
+latest u_regenerator.u_label_writer.u_position/data_carrier_b[10], a
+register leaf of its tap with no ECO buffer before it. The report's budget
+line reads pad 0.431 ns, trunk 0.508 ns and H-tree 1.066 to 1.513 ns over
+the 16 taps at slow. The aims of 3.2 ns and 0.35 ns are not met at slow
+(3.190 ns meets the first, 0.546 ns misses the second); both limits are met
+with 0.31 ns and 0.054 ns to spare.
+
+Sign-off's figures of SO10, at slow, typical and fast:
+
+===================== ========================= =========================
+Figure                func, ns                  shift, ns
+===================== ========================= =========================
+Setup                 0.100 / 2.647 / 2.758     5.551 / 9.018 / 10.825
+Hold                  0.172 / 0.107 / 0.052     0.172 / 0.103 / 0.050
+Recovery              2.636 / 5.248 / 5.869     12.595 / 13.611 / 14.143
+Removal               0.863 / 0.443 / 0.208     2.389 / 1.392 / 0.841
+===================== ========================= =========================
+
+Setup at slow per domain: core_clk 0.100 ns (traceback trace_state[2] to
+trace_state[1]), adc_dco 2.464, conv_clk 2.023, dac_dci 3.118 and spi_sck
+5.526 ns. Clock-pin slew 109 ps at typical (limit 150). The lane table on
+SO10's parasitics passes at both corners: worst ADC setup 2.964 ns and hold
+2.428 ns at slow, spread 0.128 ns; DAC clock-to-out spread 0.775 ns at slow
+and 0.292 ns at fast (limit 1.0; run 15: 0.740 and 0.280). The scan flush
+passes on all 8 chains (10,911 flops), and the signal-layer check finds no
+signal or clock wire above Metal5. Logic cells 91,957 (limit 99,000), placed
+cells 111,527, cell area 1.705 mm2, signal wire 7.38 m with 803,480 vias,
+power 122.2 mW at the workload (clock 40.7 mW, pads 32.4 mW), static IR
+drop 0.66% (7.9 mV), die 10.569 mm2. Against run 15 the cell area grew by
+6,200 um2 and the wire by 86 mm, mostly the gate copies, the fence buffers
+and the moved read registers.
+
+``--record`` wrote runs/signoff.csv from SO10: setup 0.100 ns (run 15:
+0.116), hold 0.050 ns (0.046), power 122.2 mW (121.7).
+
+The release run RL4 (``signoff run signoff/richmond_chip.toml --release
+--out build/signoff/release``) ran alone in the same clone on commit
+2b60fbc, which adds SO10's runs/signoff.csv, the lane table, the layout
+picture and signoff/pending without its clock row. It took 66 minutes (LVS
+at 3,967 s) and read:
+
+::
+
+    SIGNOFF FAIL richmond_chip (not signed off): 28 passed; failed: mutants,
+    routing; not applicable: frozen, rebuilt, levels, faults
+
+The record check passes (19 of 19 against SO10's runs/signoff.csv), and 98
+of its 99 figures equal SO10's; the other is the bench's simulation time
+(23.3 s against 26.1 s). The two failed items are the two rows of
+signoff/pending, which the release bars do not accept. ``make handoff
+HANDOFF_SIGNOFF=build/signoff/release`` then wrote every hand-off view from
+RL4 in 51 seconds.

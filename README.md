@@ -16,79 +16,87 @@ signal wires).
 
 ## Status
 
-Release 1.0 is commit 10f7387, tagged `v1.0` where the repository carries
-tags. It is **not signed off**: its release run RL3 passes 28 checks, the
-lock among them, and gives SIGNOFF FAIL on the two open items of
-signoff/pending (the mutants and the tool's top_layer
-item), and the own clock report fails on core_clk insertion and skew. The
-RTL is frozen at commit 77719c9 (tag `rtl-freeze-3`), which adds to
+Release 1.1 is commit 2b60fbc. It is **not signed off**: sign-off gives
+SIGNOFF OPEN with 27 checks passed and only the two items of signoff/pending
+open, the mutants (a listed miss) and the tool's top_layer item, and the
+release run on that commit, RL4, gives SIGNOFF FAIL on the same two items
+(28 checks passed, the record check among them), since the release bars
+allow no open item. Every own check of `make
+signoff` passes, the clock report among them: core_clk reaches its sinks
+from 2.643 to 3.190 ns at slow (skew 0.546 ns) and from 1.164 to 1.529 ns at
+fast (0.366 ns), within the limits of 3.5 and 0.6 ns, where release 1.0 read
+1.901 to 3.573 ns (1.671 ns). The aims of run 16 at the tree step, 3.2 ns
+and 0.35 ns, are met for insertion only.
+
+Release 1.1 is run 16 (Run Record: Run 16, the core_clk Tree at Its
+Causes): the tree measured segment by segment and changed at its causes,
+namely the H-tree's centre at the height of the north nodes, the ACS
+fence's registers under five gate copies on a buffer of their own, every
+SRAM clock on a register leaf of its own tap, the read-data registers at
+their macro's output pins, a buffer in each gap of memory row 1 on the south
+branches, a gate's registers kept on their own side of row 1, clock-pin slew
+repaired on the global routes, and ECO rounds that hold every clock net and
+stop when the clock report on their extracted base misses a limit. The RTL
+is unchanged, frozen at commit 77719c9 (tag `rtl-freeze-3`), which adds to
 `rtl-freeze-2` (a22fedd) and `rtl-freeze` (9e72586) the DAB residual against
 the carrier phase rebuilt from the phase-reference symbol, the DAB channel
 filter on the repeat path, the re-encoder's start state and a reset
 synchroniser of the ACS array's own.
 
-Release 1.1 is in progress. Its core_clk tree is changed at the causes that
-run 16 measured segment by segment (Run Record: Run 16, the core_clk Tree at
-Its Causes): the H-tree's centre at the height of the north nodes, the ACS
-fence's registers under five gate copies on a buffer of their own, every
-SRAM clock on a register leaf of its own tap, the read-data registers at
-their macro's output pins, a buffer in each gap of memory row 1 on the south
-branches, a gate's registers kept on their own side of row 1, clock-pin slew
-repaired on the global routes, and the ECO rounds holding every clock net
-and stopping where the clock report on their extracted base misses a limit.
-The RTL is unchanged. The release build, one `make signoff` in a clean clone
-of commit eb6c6c8 with an empty build folder on 15 threads, read core_clk
-from 2.809 to 3.282 ns at slow (spread 0.473) and from 1.184 to 1.424 ns at
-fast (0.240) on its global routes (run G26), within the limits of 3.5 and
-0.6 ns, against 2.111 to 3.719 ns (1.608) for run 15's tree on the same
-placement (G18). Setup reads 0.024 ns and hold 0.132 and 0.023 ns there. On
-the routed chip (R26, 0 router markers), with the flow's extraction, the
-first ECO round's clock report read core_clk from 2.611 to 3.205 ns at slow
-(spread 0.594, 6 ps inside the limit) and from 1.144 to 1.541 ns at fast
-(0.397), and every other domain within both limits. The aim of 0.35 ns skew
-is not met. The first ECO round then stopped on a clock gate that it held
-(Run Record: Run 16, section 6); commit eb10a60 holds only clock buffers and
-inverters, and the build, moved to that commit, kept its stages through
-detailed routing by their keys and was repeating the ECO when this README
-was written. A later session resumes it from its stage keys, and release
-1.1's figures, sign-off's among them, will come from it.
+Its figures come from one `make signoff` in a clean clone with an empty
+build folder on the flow's pinned 15 threads. It started on commit eb6c6c8;
+when its first ECO round stopped on a held clock gate, the clone moved to
+commit eb10a60 (the ECO's hold list) and resumed from its stage keys, and
+when the session ended during sign-off it resumed again on commit 76549fa
+(documents only), where sign-off run SO10 and the own checks ran. No stage
+key was written by hand and no build folder was copied in. The release run
+RL4 (`signoff run signoff/richmond_chip.toml --release`) ran alone on
+commit 2b60fbc in the same clone; that commit adds SO10's runs/signoff.csv,
+the lane table, the layout picture and signoff/pending without the clock
+row. Later commits change documents only.
 
-The table gives release 1.0's figures: the release run RL3 on commit 26ae734
-(run 15's chip, flow of commit 1607f43) and the own checks of sign-off run
-SO9 on the same chip, except where a row names another run. The CI time
-comes from the CI run on commit eb6c6c8 (8 passed, 0 failed), whose code
-the later commits carry unchanged.
+Release 1.0 is commit 10f7387 (tag `v1.0` where the repository carries
+tags): run 15, release run RL3 on commit 26ae734, SIGNOFF FAIL on the same
+two items, with the clock report failing on core_clk insertion and skew.
+
+The table gives release 1.1's figures: the release run RL4 on commit
+2b60fbc, 98 of whose 99 figures equal those of sign-off run SO10 on commit
+76549fa (the other is the bench's simulation time), and the own checks of the `make signoff` that
+ran SO10, except where a row names another run. The CI time comes from the CI run on commit eb6c6c8 (8 passed,
+0 failed), whose code the later commits carry unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | RL3 bench, test=workload and test=dab |
-| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | RL3 bench, test=workload and test=dab |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items | RL3 bench |
-| Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | RL3 coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL3 mutants, as h_mut_so2 and SO5 to SO9 |
-| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 15 |
-| DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback and dvbt-feedback-bad, commit 5ec521a |
-| CI time, `.ci/run` | 20 min (aim) | 14.8 min on commit eb6c6c8 beside the release build; 12 min on 6 cores beside a flow run, 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
-| Setup, func, slow / typical / fast | 0 ns | 0.116 / 2.648 / 2.759 ns | RL3 slack, run 15 |
-| Hold, func, slow / typical / fast | 0 ns | 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
-| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.506 / 8.988 / 10.803 ns, hold 0.154 / 0.102 / 0.046 ns | RL3 slack, run 15 |
-| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 2.873 / 5.350 / 5.848 ns, removal 0.808 / 0.411 / 0.186 ns | RL3 slack, run 15 |
-| Clock-pin slew, typical | 150 ps | 107 ps | RL3 clocks, run 15 |
-| Slew, capacitance and fanout limits | 0 pins | pass at every corner (SO7: B_DOUT[9] of symbol buffer 2, bank 1, 65.12 fF against 64) | RL3 electrical, run 15 |
-| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | RL3, run 15 |
-| Gate-level simulation | every run, every start | pass, synthesized and final netlists | RL3 gatesim, run 15 |
-| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | RL3 drc, lvs, run 15 |
-| Die area goal | 10,772,000 um2 | 10,569,000 um2 | RL3 goals, run 15 |
-| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | RL3 size, run 15 |
-| Power at the workload, static IR drop | -- | 121.7 mW; 7.9 mV (0.65%) | RL3 power, ir, run 15 |
+| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | RL4 bench, test=workload and test=dab |
+| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | RL4 bench, test=workload and test=dab |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items | RL4 bench |
+| Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | RL4 coverage |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL4 mutants, as h_mut_so2, SO5 to SO10 and RL3 |
+| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 16 |
+| DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 16; dvbt-feedback-bad in CI |
+| CI time, `.ci/run` | 20 min (aim) | 14.8 min on commit eb6c6c8 beside the release build; 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
+| Setup, func, slow / typical / fast | 0 ns | 0.100 / 2.647 / 2.758 ns | RL4 slack |
+| Hold, func, slow / typical / fast | 0 ns | 0.172 / 0.107 / 0.052 ns | RL4 slack |
+| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.551 / 9.018 / 10.825 ns, hold 0.172 / 0.103 / 0.050 ns | RL4 slack |
+| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 2.636 / 5.248 / 5.869 ns, removal 0.863 / 0.443 / 0.208 ns | RL4 slack |
+| Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 12.595 / 13.611 / 14.143 ns, removal 2.389 / 1.392 / 0.841 ns | RL4 slack |
+| Clock-pin slew, typical | 150 ps | 109 ps | RL4 clocks |
+| Slew, capacitance and fanout limits | 0 pins | pass at every corner | RL4 electrical |
+| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | RL4 |
+| Gate-level simulation | every run, every start | pass, synthesized and final netlists | RL4 gatesim |
+| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | RL4 drc, lvs |
+| Die area goal | 10,772,000 um2 | 10,569,000 um2 | RL4 goals |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | RL4 size |
+| Power at the workload, static IR drop | -- | 122.2 mW; 7.9 mV (0.66%) | RL4 power, ir |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
-| Global-route overflow | 0 | 0 | grt, run 13 (G17), used by runs 14 and 15 |
-| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 1.901 to 3.573 ns slow, 0.853 to 1.699 ns fast; skew 1.671 / 0.845 ns (earliest the SRAM u_buffer2_bank0 clock pin, latest at slow the register behind an ECO clock buffer); run 14: 3.566 ns, 1.665 / 0.855 ns | make timing on SO9's parasitics, run 15 |
-| core_clk of the release-1.1 tree, tree step / global route / routed | 3.5 ns, 0.6 ns; aim 3.2 ns and 0.35 ns | tree step 2.782 to 3.206 ns (0.423) slow, 1.304 to 1.480 ns (0.176) fast; global route 2.809 to 3.282 ns (0.473) slow, 1.184 to 1.424 ns (0.240) fast; routed, before the ECO, 2.611 to 3.205 ns (0.594) slow, 1.144 to 1.541 ns (0.397) fast | make timing in the release build, runs C26 and G26; ECO round 1's clock report on R26 with the flow's extraction (Run Record: Run 16) |
-| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.153 / 0.078, conv_clk 0.101 / 0.066, spi_sck 0.010 / 0.008, scan_clk falling 0.251 / 0.067 ns | make timing on SO9's parasitics, run 15 |
-| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.740 ns slow, 0.280 ns fast; ADC worst setup 2.965 ns, hold 2.427 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO9's parasitics, run 15 |
-| Own checks of make signoff | pass | four-state reset, scan flush (8 chains, 10,911 flops), lane table (both corners), signal layers and the DAB feedback run pass; the clock report fails on core_clk insertion and skew (rows above) | make signoff, run 15 |
-| Router markers, antenna nets | 0 | 0 and 0 after each ECO round | eco and eco3, runs 14 and 15 (E18, E18b, E19) |
+| Global-route overflow | 0 | 0 | grt, run 16 (G26) |
+| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 2.643 to 3.190 ns slow, 1.164 to 1.529 ns fast; skew 0.546 / 0.366 ns (earliest u_demodulator.u_capture/multiplier[0], latest the label writer's data_carrier_b[10]); release 1.0: 1.901 to 3.573 ns, 1.671 / 0.845 ns | make timing on SO10's parasitics, run 16; SO9 for release 1.0 |
+| core_clk of run 16, tree step / global route / routed | aim 3.2 ns and 0.35 ns | tree step 2.782 to 3.206 ns (0.423) slow, 1.304 to 1.480 ns (0.176) fast; global route 2.809 to 3.282 ns (0.473), 1.184 to 1.424 ns (0.240); routed, before the ECO, 2.611 to 3.205 ns (0.594), 1.144 to 1.541 ns (0.397) | make timing, runs C26, G26 and R26 (Run Record: Run 16) |
+| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.152 / 0.076, conv_clk 0.073 / 0.055 (falling), spi_sck 0.009 / 0.009, scan_clk falling 0.229 / 0.059 ns | make timing on SO10's parasitics, run 16 |
+| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.775 ns slow, 0.292 ns fast; ADC worst setup 2.964 ns, hold 2.428 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO10's parasitics, run 16 |
+| Own checks of make signoff | pass | four-state reset, both feedback runs, scan flush (8 chains, 10,911 flops), signal layers, lane table (both corners) and the clock report (both modes, both corners) pass | make signoff, run 16 |
+| Router markers, antenna nets | 0 | 0 markers after detailed routing and after each ECO round; 1 antenna net after R26 and after the first round, 0 after the second and third; sign-off's antenna check passes | route and ECO rounds E27 to E27c, SO10 antenna |
+| Stage times, 15 threads | -- | synthesis to placement 32 min, tree 30, global route 31, detailed route 49, ECO rounds 29, 27 and 10, final 11, GDS 10, density 11, sign-off 64 | run 16 (Run Record: Run 16, sections 6 to 8) |
 
 What is closed and what is open, by work item:
 
@@ -101,20 +109,20 @@ What is closed and what is open, by work item:
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Own trunk and H-tree with gate copies per tap. Runs 13 to 15 shared one tree and missed insertion and skew after routing. Run 16 measured the tree by segment and changed it at its causes; the release build's global routes and its routed chip meet both limits at both corners (G26; R26 with the flow's extraction, skew 6 ps inside), and sign-off's figure is still to come (signoff/pending) |
+| Clock trees | Closed in run 16: core_clk and every other domain within insertion and skew at both corners on sign-off's parasitics (SO10); the skew aim of 0.35 ns is not met |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
-| Global and detailed routing, ECO, final GDS | Run 13 routed; run 14 repeated the two-round ECO with buffers at macro inputs; run 15 added the third round with buffers at SRAM outputs and reached the finished GDS |
+| Global and detailed routing, ECO, final GDS | Run 16 routed with 0 markers, three ECO rounds, each checking the clock report first, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO9 on run 15: electrical passes; open are the mutants and the tool's top_layer item, each in signoff/pending (SO9's verdict read FAIL on the electrical row that the list then still held) |
+| Whole sign-off run on the routed chip | SO10 on run 16: SIGNOFF OPEN, 27 passed, open only the mutants and the tool's top_layer item, each in signoff/pending |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
-| Hand-off views, per-lane table | doc/lanes.rst from run 15 (SO9); `make handoff HANDOFF_SIGNOFF=build/signoff/release` wrote every view from the release run RL3 |
-| Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer; the earlier release run RL2 on commit fdfc1ce (run 14's chip) failed on electrical too. The tag's commit differs from 26ae734 only in documents and in the wording of signoff/pending |
-| Release 1.1 | Open: the release build (`make signoff` on a clean checkout with an empty build folder) started on commit eb6c6c8, runs on eb10a60 and resumes from its stage keys; it had passed detailed routing (R26) and no sign-off figure of it exists yet |
+| Hand-off views, per-lane table | doc/lanes.rst from run 16 (SO10); `make handoff HANDOFF_SIGNOFF=build/signoff/release` wrote every view from the release run RL4 in 51 s |
+| Release 1.1 | Commit 2b60fbc, not signed off: SO10 OPEN and RL4 FAIL on the two listed items |
+| Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer, and the clock report fails |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
 Metal5. That item stands in signoff/pending as a fault of the tool (run again
-on signoff 1.6d in SO9, RL2 and RL3 with the same result), and the own check `make
+on signoff 1.6d in SO9, SO10 and the release runs RL2 to RL4 with the same result), and the own check `make
 signal-layers`, run by `make signoff`, stands in for it: it fails on any
 signal or clock wire or via above Metal5.
 
