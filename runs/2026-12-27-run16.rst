@@ -306,7 +306,7 @@ extraction:
 
 ====== ================ ================ ======================= ======================= ===================================
 Round  Before repair    After repair     core_clk at slow        core_clk at fast        Repair
-       setup / hold, ns setup / hold, ns on the base, ns        on the base, ns
+       setup / hold, ns setup / hold, ns on the base, ns         on the base, ns
 ====== ================ ================ ======================= ======================= ===================================
 E27    -0.87 / -0.06    0.06 / 0.05      2.611 to 3.205 (0.594)  1.144 to 1.541 (0.397)  103 cells resized, 87 buffers
                                                                                          in 247 nets, macro-pin buffers

@@ -21,12 +21,14 @@ SIGNOFF OPEN with 27 checks passed and only the two items of signoff/pending
 open, the mutants (a listed miss) and the tool's top_layer item, and the
 release run on that commit, RL4, gives SIGNOFF FAIL on the same two items
 (28 checks passed, the record check among them), since the release bars
-allow no open item. Every own check of `make
-signoff` passes, the clock report among them: core_clk reaches its sinks
-from 2.643 to 3.190 ns at slow (skew 0.546 ns) and from 1.164 to 1.529 ns at
-fast (0.366 ns), within the limits of 3.5 and 0.6 ns, where release 1.0 read
-1.901 to 3.573 ns (1.671 ns). The aims of run 16 at the tree step, 3.2 ns
-and 0.35 ns, are met for insertion only.
+allow no open item. Every own check of `make signoff` passes, the clock
+report among them: core_clk reaches its sinks from 2.643 to 3.190 ns at
+slow (skew 0.546 ns) and from 1.164 to 1.529 ns at fast (0.366 ns), within
+the limits of 3.5 and 0.6 ns, where release 1.0 read 1.901 to 3.573 ns
+(1.671 ns). The aims of 3.2 ns and 0.35 ns at slow that run 16 set for the
+tree step and the global routes were met at neither (3.206 and 0.423 ns,
+3.282 and 0.473 ns); the signed-off chip is within the insertion aim and
+not within the skew aim.
 
 Release 1.1 is run 16 (Run Record: Run 16, the core_clk Tree at Its
 Causes): the tree measured segment by segment and changed at its causes,
@@ -61,9 +63,11 @@ two items, with the clock report failing on core_clk insertion and skew.
 
 The table gives release 1.1's figures: the release run RL4 on commit
 2b60fbc, 98 of whose 99 figures equal those of sign-off run SO10 on commit
-76549fa (the other is the bench's simulation time), and the own checks of the `make signoff` that
-ran SO10, except where a row names another run. The CI time comes from the CI run on commit eb6c6c8 (8 passed,
-0 failed), whose code the later commits carry unchanged.
+76549fa (the other is the bench's simulation time), and the own checks of
+the `make signoff` that ran SO10, except where a row names another run.
+The CI time comes from the CI run on commit b9e4b72 (a fresh clone, CI=true,
+empty HOME, alone on the machine: 8 passed, 0 failed), whose code the later
+commits carry unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,7 +78,7 @@ ran SO10, except where a row names another run. The CI time comes from the CI ru
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL4 mutants, as h_mut_so2, SO5 to SO10 and RL3 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 16 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 16; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 14.8 min on commit eb6c6c8 beside the release build; 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 12.6 min on commit b9e4b72 alone on the machine; 14.8 min on commit eb6c6c8 beside the release build; 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.100 / 2.647 / 2.758 ns | RL4 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.172 / 0.107 / 0.052 ns | RL4 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.551 / 9.018 / 10.825 ns, hold 0.172 / 0.103 / 0.050 ns | RL4 slack |
