@@ -62,6 +62,7 @@ SO10  Sign-off         make signoff on commit 76549fa, after final, GDS and    S
                        density                                                 core_clk 2.643 to 3.190 ns
 RL4   Release run      signoff run --release, commit 2b60fbc                   SIGNOFF FAIL, 28 passed;
                                                                                figures as SO10
+SO11  Sign-off         make signoff again on commit 2c222d2                    as SO10
 ===== ================ ======================================================= ==========================
 
 Core_clk figures are the own clock report (``make timing``) at the slow
@@ -434,3 +435,12 @@ of its 99 figures equal SO10's; the other is the bench's simulation time
 signoff/pending, which the release bars do not accept. ``make handoff
 HANDOFF_SIGNOFF=build/signoff/release`` then wrote every hand-off view from
 RL4 in 51 seconds.
+
+``make signoff`` was then run once more in the same clone on commit
+2c222d2, whose changes after 2b60fbc are documents only (SO11). Its flow
+check found every stage current; sign-off gave the verdict of SO10 (SIGNOFF
+OPEN, 27 passed, open mutants and routing) in 65 minutes (LVS at 3,913 s),
+its figures equal RL4's but for the bench's simulation time, its
+``--record`` left runs/signoff.csv unchanged, and every own check passed
+again with the same clock report (core_clk 2.643 to 3.190 ns at slow, 1.164
+to 1.529 ns at fast).

@@ -115,6 +115,7 @@ E27b  E27                ECO           0.14      0.0       0.05     0         0 
 E27c  E27b               ECO           0.05      0.0       0.05     0         0     see S7     --         2026-12-27-run16
 SO10  E27c               Sign-off      0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
 RL4   E27c               Release run   0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
+SO11  E27c               Sign-off      0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -178,7 +179,8 @@ in its design repair (RSZ-3006 on a held clock gate's enable net); E27, E27b
 and E27c are the three rounds of commit eb10a60 on R26, each its own figure
 on its extraction after its repair, before its routing. SO10 is sign-off's
 whole run of the release build's ``make signoff`` (commit 76549fa), read like
-SO6, and RL4 the release run on commit 2b60fbc in the same clone.
+SO6, and RL4 the release run on commit 2b60fbc in the same clone. SO11 is
+the same clone's ``make signoff`` again on commit 2c222d2, read like SO10.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

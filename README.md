@@ -55,7 +55,9 @@ key was written by hand and no build folder was copied in. The release run
 RL4 (`signoff run signoff/richmond_chip.toml --release`) ran alone on
 commit 2b60fbc in the same clone; that commit adds SO10's runs/signoff.csv,
 the lane table, the layout picture and signoff/pending without the clock
-row. Later commits change documents only.
+row. Later commits change documents only, and `make signoff` in the same
+clone on the later commit 2c222d2 (run SO11) gave the same verdict, the same
+figures and own checks, and an unchanged runs/signoff.csv.
 
 Release 1.0 is commit 10f7387 (tag `v1.0` where the repository carries
 tags): run 15, release run RL3 on commit 26ae734, SIGNOFF FAIL on the same
