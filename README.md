@@ -67,9 +67,9 @@ The table gives release 1.1's figures: the release run RL4 on commit
 2b60fbc, 98 of whose 99 figures equal those of sign-off run SO10 on commit
 76549fa (the other is the bench's simulation time), and the own checks of
 the `make signoff` that ran SO10, except where a row names another run.
-The CI time comes from the CI run on commit b9e4b72 (a fresh clone, CI=true,
-empty HOME, alone on the machine: 8 passed, 0 failed), whose code the later
-commits carry unchanged.
+The CI time comes from the CI run on commit beab7ab (a fresh clone, CI=true,
+empty HOME, alone on the machine: 8 passed, 0 failed); the later commits
+change documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,7 +80,7 @@ commits carry unchanged.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL4 mutants, as h_mut_so2, SO5 to SO10 and RL3 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 16 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 16; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 12.6 min on commit b9e4b72 alone on the machine; 14.8 min on commit eb6c6c8 beside the release build; 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 12.0 min on commit beab7ab alone on the machine (12.6 min on b9e4b72); 14.8 min on commit eb6c6c8 beside the release build; 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.100 / 2.647 / 2.758 ns | RL4 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.172 / 0.107 / 0.052 ns | RL4 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.551 / 9.018 / 10.825 ns, hold 0.172 / 0.103 / 0.050 ns | RL4 slack |
