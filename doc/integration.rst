@@ -165,7 +165,13 @@ scan_clk   core_clk   --           --           50 ns        0.28 ns     Shift m
 ========== ========== ============ ============ ============ =========== ==================================
 
 The hold uncertainty is 0.05 ns on every clock. adc_dco and conv_clk may stop
-and restart. A stop makes the converter FIFOs re-arm, and the chip mutes the
+and restart, each stop lasting at least 3 us. A shorter stop is not allowed,
+because it can leave the FIFOs armed with the repeat latency and the
+canceller's lags moved by up to its length. The output FIFO has room for 8
+samples and holds 2 once armed. At the DAB rate, the slower one, it takes one
+write every 244 ns, so a conv_clk stop overflows it after at most 8 writes
+(1.95 us). An adc_dco stop empties it within about 1 us. A stop of 3 us
+therefore re-arms the FIFO in both standards, and the chip mutes the
 transmitter as section 6.3 describes.
 
 5 Port Timing
@@ -305,15 +311,16 @@ later.
 6.3 Restarts and Interrupts
 ---------------------------
 
-A stop of adc_dco or conv_clk, a soft reset, a FIFO underflow or an overflow
-makes the converter FIFOs re-arm. The repeat latency then returns within 4
-conv_clk periods (54.7 ns in DVB-T, 244 ns in DAB), and the canceller's lags
-return exactly. Because the loop delay may have moved by a conv_clk period
-against the trained taps, the chip clears TX_GAIN to mute and sets
-EVENTS.MUTED on every re-arm and while CTRL.CORE_RESET is held. The host
-should enable MUTED, IN_REARM and OUT_REARM in IRQ_ENABLE, read EVENTS when
-irq_n falls, and repeat step 7. LOCK and UNLOCK report the symbol timing, and
-after UNLOCK the host may write CTRL.ACQUIRE to restart acquisition at once.
+A stop of adc_dco or conv_clk of at least 3 us (section 4), a soft reset, a
+FIFO underflow or an overflow makes the converter FIFOs re-arm. The repeat
+latency then returns within 4 conv_clk periods (54.7 ns in DVB-T, 244 ns in
+DAB), and the canceller's lags return exactly. Because the loop delay may have
+moved by a conv_clk period against the trained taps, the chip clears TX_GAIN
+to mute and sets EVENTS.MUTED on every re-arm and while CTRL.CORE_RESET is
+held. The host should enable MUTED, IN_REARM and OUT_REARM in IRQ_ENABLE, read
+EVENTS when irq_n falls, and repeat step 7. LOCK and UNLOCK report the symbol
+timing, and after UNLOCK the host may write CTRL.ACQUIRE to restart
+acquisition at once.
 
 7 SPI
 =====

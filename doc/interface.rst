@@ -152,6 +152,7 @@ only runs inside a frame.
 -------
 
 Registers are 32 bits wide. Addresses not listed read as 0 and ignore writes.
+Bits outside the listed fields read as 0, and writes to them are ignored.
 The register map is given below; RW is read and write, RO read only, RC read
 to clear.
 
@@ -259,7 +260,8 @@ Bit    Event         Set when
 1      OUT_REARM     The output FIFO re-arms after a reset of either side, an
                      underflow (as after an adc_dco stop) or an overflow
 2      LOCK          Symbol timing is found
-3      UNLOCK        Symbol timing is lost
+3      UNLOCK        Symbol timing is lost, or CTRL.ACQUIRE is written while
+                     locked
 4      TAP_COMMIT    The canceller switches to an updated tap bank
 5      MUTED         Hardware cleared TX_GAIN
 ====== ============= =============================================================
@@ -281,7 +283,7 @@ nominal. RESIDUAL_POWER is the mean power of the residual over the carriers of
 the last symbol that updated the taps, unsigned. SYMBOL_CYCLES holds in bits
 15:0 the core_clk cycles of the last symbol period's schedule, from its
 boundary to the end of its last step, and in bits 31:16 the largest value
-since reset. SYMBOL_COUNT[15:0] counts symbols since lock.
+since rst_n or CTRL.CORE_RESET. SYMBOL_COUNT[15:0] counts symbols since lock.
 
 5 Resets
 ========
@@ -299,21 +301,24 @@ Source           Effect
 rst_n            Every domain, all registers to their reset values
 CTRL.CORE_RESET  Core datapath (FIFO read and write sides in core_clk, rate
                  conversion, canceller, transform, demodulator, regenerator,
-                 adaptation); both FIFOs re-arm; TX_GAIN is held at 0; the
-                 registers keep their values
+                 adaptation); both FIFOs re-arm; TX_GAIN is held at 0; both
+                 tap banks are cleared; the RW registers keep their values,
+                 and STATUS, TAP_VALUE, FREQUENCY_ERROR, RESIDUAL_POWER,
+                 SYMBOL_CYCLES and SYMBOL_COUNT return to 0
 CTRL.ADC_RESET   ADC port and the input FIFO; the FIFO re-arms on release
 CTRL.DAC_RESET   DAC port and the output FIFO; dac_d is 0, dac_dci low; the
                  FIFO re-arms on release
 spi_cs_n high    SPI bit counter and shift register only
 ================ ===============================================================
 
-After any reset, underflow or overflow, a FIFO's read side waits until 2
-samples are held before it reads again, so the repeat latency and the
-canceller's lags return to their values. Because the clocks are asynchronous,
-the restart can land on any conv_clk edge of one output FIFO sample period of
-4 conv_clk cycles. The repeat latency therefore returns to its value within
-4 conv_clk periods (54.7 ns in DVB-T, 244 ns in DAB). The canceller's lags, counted in canceller samples,
-return exactly.
+After any reset, underflow or overflow, and so after a stop of adc_dco or
+conv_clk of at least 3 us (Integration Notes, section 4), a FIFO's read side
+waits until 2 samples are held before it reads again, so the repeat latency
+and the canceller's lags return to their values. Because the clocks are
+asynchronous, the restart can land on any conv_clk edge of one output FIFO
+sample period of 4 conv_clk cycles. The repeat latency therefore returns to
+its value within 4 conv_clk periods (54.7 ns in DVB-T, 244 ns in DAB). The
+canceller's lags, counted in canceller samples, return exactly.
 
 The path metrics of the Viterbi decoder are released two regenerator clock
 cycles after the rest of the core datapath, through a synchroniser of their

@@ -386,9 +386,9 @@ Read and write of one buffer address   Never in one cycle (8 cycles apart)
 
 datapath_rst_n clears the unit: the pass in progress is abandoned, a pending
 commit is dropped, RESIDUAL_POWER returns to 0 and busy falls. Words already
-written stay in the buffer and taps already written stay in the idle bank. The
-reset is asserted with the clock gated off, so every register takes its value
-asynchronously.
+written stay in the buffer, while the canceller's reset clears both tap banks.
+The reset is asserted with the clock gated off, so every register takes its
+value asynchronously.
 
 9.6.10 Limitations
 ~~~~~~~~~~~~~~~~~~

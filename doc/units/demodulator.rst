@@ -137,7 +137,9 @@ before, and the recorded peak position is that of the sample after the
 maximum. After 2,048 samples of fill (with zero labels) and G samples of
 warm-up, the DVB-T search takes the peak of two windows of 2,048 + G samples
 and accepts them when the positions agree within one sample and both metrics
-reach G/2. Of two positions one sample apart the later is used.
+reach G/2. Otherwise the later window is compared with the next one, one
+symbol period at a time, so the time to LOCK is not bounded. Of two positions
+one sample apart the later is used.
 
 DAB searches for the null symbol first. A 256-sample block whose sum of
 \|I\| + \|Q\| falls below 1/8 of the larger of the two blocks before it starts

@@ -75,9 +75,10 @@ reset.
 --------------------------
 
 I is captured on the rising edge of adc_dco and Q on the following falling
-edge, in one register per lane and edge with no logic in front. On the next
-rising edge each lane ``x`` (12 bits) passes the DC removal, a first-order
-high-pass with a 26-bit state ``d``:
+edge, in one register per lane and edge with no logic in front. The capture
+registers reset to 0, so the first sample after the port's reset is I = 0 with
+the first captured Q. On the next rising edge each lane ``x`` (12 bits)
+passes the DC removal, a first-order high-pass with a 26-bit state ``d``:
 
 .. code-block:: text
 

@@ -97,8 +97,10 @@ first frame after rst_n loses no bit.
 9.7.5 Registers
 ~~~~~~~~~~~~~~~
 
-A request takes effect in core_clk 2 or 3 cycles after its toggle. The rules
-that the map in section 4 leaves to the implementation are listed below.
+The request toggle passes a two-flop synchroniser, so a request takes effect
+on the third or fourth rising edge of core_clk after the spi_sck edge that
+toggles it (edge 8 of a read, edge 40 of a write). The rules that the map in
+section 4 leaves to the implementation are listed below.
 
 ====================== =========================================================
 Register               Rule
@@ -119,9 +121,9 @@ re-arm toggle changes and in every cycle in which CTRL.CORE_RESET is 1. A toggle
 that changes is an event whatever its direction, so a pulse on either input
 counts as two events with the same effect as one.
 
-EVENTS sets a bit in the cycle after its event. A read clears exactly the bits
-that it returns, and irq_n follows events and enables with two cycles of
-latency.
+An event sets its EVENTS bit on the next rising edge of core_clk, and irq_n
+changes on the rising edge after EVENTS or IRQ_ENABLE changes. A read clears
+exactly the bits that it returns.
 
 9.7.6 Requests on one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
