@@ -127,10 +127,17 @@ set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 
 # The MISO pad is enabled straight from spi_cs_n. The host samples MISO from
 # the seventeenth rising edge of a frame on, after the command byte and the
-# turnaround, so the enable is given eight periods. The testbench's SPI host
-# asserts it on every sample (cs_to_miso_multicycle).
-set_multicycle_path -setup 8 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-set_multicycle_path -hold  7 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# turnaround, so the enable on the falling edge of spi_cs_n is given eight
+# periods. The testbench's SPI host asserts it on every sample
+# (cs_to_miso_multicycle).
+set_multicycle_path -setup 8 -fall_from [get_ports spi_cs_n] -to [get_ports spi_miso]
+set_multicycle_path -hold  7 -fall_from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
+# The release on the rising edge must end within the 100 ns minimum high time
+# of spi_cs_n, because the next frame may go to another device on the MISO
+# line. The bound counts the input and output delays above, so the pad path
+# itself gets 30 ns.
+set_max_delay 100.0 -rise_from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # ------------------------------------------------------------------------------
 # Host, synthesizer and scan pins

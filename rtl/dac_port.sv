@@ -9,6 +9,7 @@ module dac_port
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      dab_mode,
+  input  logic                      flush,
   output logic                      fifo_request,
   input  logic                      fifo_valid,
   input  logic [2*SAMPLE_WIDTH-1:0] fifo_data,
@@ -71,9 +72,16 @@ module dac_port
   // ---------------------------------------------------------------------------
   // Interpolator history
   // ---------------------------------------------------------------------------
-  // An underflow clears the history, so the port sends zeros until restart.
+  // An underflow or a re-arm of the FIFO clears the history, so the port
+  // sends zeros until restart. After a conv_clk stop the re-arm comes with
+  // the FIFO's synchroniser delay, and the clear keeps the words held
+  // across the stop from leaving after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int entry = 0; entry < HISTORY_LENGTH; entry++) begin
+        history_q[entry] <= '0;
+      end
+    end else if (flush) begin
       for (int entry = 0; entry < HISTORY_LENGTH; entry++) begin
         history_q[entry] <= '0;
       end
@@ -127,6 +135,9 @@ module dac_port
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      word_q   <= '0;
+      launch_q <= '0;
+    end else if (flush) begin
       word_q   <= '0;
       launch_q <= '0;
     end else begin

@@ -8,6 +8,7 @@ module halfband_interpolator
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           clear,
   input  logic                           in_valid,
   input  logic signed [SAMPLE_WIDTH-1:0] in_i,
   input  logic signed [SAMPLE_WIDTH-1:0] in_q,
@@ -193,14 +194,20 @@ module halfband_interpolator
       in_i_q     <= '0;
       in_q_q     <= '0;
     end else begin
-      in_valid_q <= in_valid;
+      in_valid_q <= in_valid && !clear;
       in_i_q     <= in_i;
       in_q_q     <= in_q;
     end
   end
 
+  // A clear empties the line, so that samples scaled by a gain that the
+  // hardware has since cleared never leave with later inputs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int entry = 0; entry < LINE_LENGTH; entry++) begin
+        line_q[entry] <= '0;
+      end
+    end else if (clear) begin
       for (int entry = 0; entry < LINE_LENGTH; entry++) begin
         line_q[entry] <= '0;
       end
@@ -220,6 +227,8 @@ module halfband_interpolator
     if (!rst_n) begin
       reading_q <= 1'b0;
       slot_q    <= '0;
+    end else if (clear) begin
+      reading_q <= 1'b0;
     end else if (in_valid_q) begin
       reading_q <= 1'b1;
       slot_q    <= '0;
@@ -251,9 +260,9 @@ module halfband_interpolator
       left_q               <= '0;
       right_q              <= '0;
     end else begin
-      select_valid_q       <= reading_q;
-      select_first_q       <= reading_q && slot_q == '0;
-      select_last_q        <= reading_q && slot_q == 3'(LONG_PAIRS - 1);
+      select_valid_q       <= reading_q && !clear;
+      select_first_q       <= reading_q && !clear && slot_q == '0;
+      select_last_q        <= reading_q && !clear && slot_q == 3'(LONG_PAIRS - 1);
       select_digits_q      <= DIGIT_TABLE[slot_q];
       left_q               <= left;
       right_q              <= right;
@@ -272,9 +281,9 @@ module halfband_interpolator
       pair_i_q      <= '0;
       pair_q_q      <= '0;
     end else begin
-      pair_valid_q  <= select_valid_q;
-      pair_first_q  <= select_first_q;
-      pair_last_q   <= select_last_q;
+      pair_valid_q  <= select_valid_q && !clear;
+      pair_first_q  <= select_first_q && !clear;
+      pair_last_q   <= select_last_q && !clear;
       digits_q      <= select_digits_q;
       pair_i_q      <= PAIR_WIDTH'($signed(left_q[WORD_WIDTH-1:SAMPLE_WIDTH])) + PAIR_WIDTH'($signed(right_q[WORD_WIDTH-1:SAMPLE_WIDTH]));
       pair_q_q      <= PAIR_WIDTH'($signed(left_q[SAMPLE_WIDTH-1:0])) + PAIR_WIDTH'($signed(right_q[SAMPLE_WIDTH-1:0]));
@@ -300,9 +309,9 @@ module halfband_interpolator
       carry_i_q       <= 1'b0;
       carry_q_q       <= 1'b0;
     end else begin
-      product_valid_q <= pair_valid_q;
-      product_first_q <= pair_first_q;
-      product_last_q  <= pair_last_q;
+      product_valid_q <= pair_valid_q && !clear;
+      product_first_q <= pair_first_q && !clear;
+      product_last_q  <= pair_last_q && !clear;
       save_i_q[0]     <= pair_sum_i[0][SAVE_WIDTH-1:PRODUCT_SHIFT];
       save_i_q[1]     <= pair_sum_i[1][SAVE_WIDTH-1:PRODUCT_SHIFT];
       save_q_q[0]     <= pair_sum_q[0][SAVE_WIDTH-1:PRODUCT_SHIFT];
@@ -318,7 +327,7 @@ module halfband_interpolator
       sum_i_q    <= '0;
       sum_q_q    <= '0;
     end else begin
-      sum_done_q <= product_last_q;
+      sum_done_q <= product_last_q && !clear;
       if (product_first_q) begin
         sum_i_q <= save_i_q[0] + save_i_q[1] + ACCUMULATOR_WIDTH'(carry_i_q);
         sum_q_q <= save_q_q[0] + save_q_q[1] + ACCUMULATOR_WIDTH'(carry_q_q);
@@ -350,6 +359,8 @@ module halfband_interpolator
     if (!rst_n) begin
       centre_pending_q <= 1'b0;
       centre_count_q   <= '0;
+    end else if (clear) begin
+      centre_pending_q <= 1'b0;
     end else if (sum_done_q) begin
       centre_pending_q <= 1'b1;
       centre_count_q   <= 3'(CENTRE_DELAY - 1);
@@ -383,7 +394,7 @@ module halfband_interpolator
       out_i_q     <= '0;
       out_q_q     <= '0;
     end else begin
-      out_valid_q <= sum_done_q || (centre_pending_q && centre_count_q == '0);
+      out_valid_q <= !clear && (sum_done_q || (centre_pending_q && centre_count_q == '0));
       if (sum_done_q) begin
         out_i_q <= round_sample(sum_i_q);
         out_q_q <= round_sample(sum_q_q);

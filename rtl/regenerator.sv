@@ -7,6 +7,7 @@ module regenerator
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
   input  logic [1:0]             constellation,
   input  logic [2:0]             code_rate,
@@ -64,6 +65,7 @@ module regenerator
   viterbi_decoder u_viterbi_decoder (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .in_valid  (pair_valid),
     .in_ready  (pair_ready),

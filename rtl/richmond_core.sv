@@ -96,6 +96,10 @@ module richmond_core
   logic [2*SAMPLE_WIDTH-1:0]     out_fifo_read_data;
   logic                          out_rearm_toggle_conv;
   logic                          out_rearm_toggle;
+  logic                          out_fifo_rearm;
+  logic                          transmit_flush;
+  logic [3:0]                    transmit_flush_q;
+  logic                          interpolator_clear;
 
   logic                          capture_valid;
   logic signed [SAMPLE_WIDTH-1:0] capture_i;
@@ -215,6 +219,7 @@ module richmond_core
     .read_request  (1'b1),
     .read_valid    (in_fifo_valid),
     .read_data     (in_fifo_data),
+    .read_rearm    (),
     .rearm_toggle  (in_rearm_toggle)
   );
 
@@ -289,9 +294,22 @@ module richmond_core
     .tap_monitor_value (tap_monitor_value)
   );
 
+  // The clear spans the cycles in which samples scaled by the old gain can
+  // still enter the interpolator after the hardware has cleared TX_GAIN.
+  always_ff @(posedge core_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      transmit_flush_q <= '0;
+    end else begin
+      transmit_flush_q <= {transmit_flush_q[2:0], transmit_flush};
+    end
+  end
+
+  assign interpolator_clear = |transmit_flush_q;
+
   halfband_interpolator u_halfband_interpolator (
     .clk       (core_clk),
     .rst_n     (datapath_rst_n),
+    .clear     (interpolator_clear),
     .in_valid  (tx_valid & ~cfg_dab),
     .in_i      (tx_i),
     .in_q      (tx_q),
@@ -313,6 +331,7 @@ module richmond_core
     .read_request  (out_fifo_request),
     .read_valid    (out_fifo_valid),
     .read_data     (out_fifo_read_data),
+    .read_rearm    (out_fifo_rearm),
     .rearm_toggle  (out_rearm_toggle_conv)
   );
 
@@ -327,6 +346,7 @@ module richmond_core
     .clk          (conv_clk),
     .rst_n        (conv_rst_n),
     .dab_mode     (cfg_dab),
+    .flush        (out_fifo_rearm),
     .fifo_request (out_fifo_request),
     .fifo_valid   (out_fifo_valid),
     .fifo_data    (out_fifo_read_data),
@@ -492,6 +512,7 @@ module richmond_core
   regenerator u_regenerator (
     .clk                 (regen_clk),
     .rst_n               (datapath_rst_n),
+    .test_mode           (test_mode),
     .scan_en             (scan_en),
     .constellation       (cfg_constellation),
     .code_rate           (cfg_code_rate),
@@ -589,6 +610,7 @@ module richmond_core
     .tap_commit         (tap_commit),
     .in_rearm_toggle    (in_rearm_toggle),
     .out_rearm_toggle   (out_rearm_toggle),
+    .transmit_flush     (transmit_flush),
     .irq_n              (irq_n)
   );
 

@@ -14,6 +14,7 @@ module sample_fifo
   input  logic                      read_request,
   output logic                      read_valid,
   output logic [2*SAMPLE_WIDTH-1:0] read_data,
+  output logic                      read_rearm,
   output logic                      rearm_toggle
 );
 
@@ -39,7 +40,9 @@ module sample_fifo
 
   // Write side
   logic                     write_active_q;
+  logic                     write_clear_q;
   logic                     read_active_sync;
+  logic                     read_idle_sync;
   logic [POINTER_WIDTH-1:0] read_gray_sync;
   logic [POINTER_WIDTH-1:0] read_binary_sync;
   logic [POINTER_WIDTH-1:0] write_binary_q;
@@ -51,6 +54,7 @@ module sample_fifo
 
   // Read side
   logic                     read_active_q;
+  logic                     read_idle_q;
   logic                     write_active_sync;
   logic [POINTER_WIDTH-1:0] write_gray_sync;
   logic                     overflow_sync;
@@ -67,6 +71,10 @@ module sample_fifo
   logic                     armed_next;
   logic [2:0]               drops_q;
   logic [2:0]               drops_next;
+  logic                     stale_q;
+  logic                     stale_next;
+  logic [POINTER_WIDTH-1:0] stale_end_q;
+  logic                     stale;
   logic                     discard;
   logic                     request_q;
   logic                     overflow_seen_q;
@@ -89,6 +97,13 @@ module sample_fifo
     .rst_n    (write_rst_n),
     .data_in  (read_active_q),
     .data_out (read_active_sync)
+  );
+
+  sync_2ff u_read_idle_sync (
+    .clk      (write_clk),
+    .rst_n    (write_rst_n),
+    .data_in  (read_idle_q),
+    .data_out (read_idle_sync)
   );
 
   sync_2ff u_overflow_ack_sync (
@@ -134,37 +149,46 @@ module sample_fifo
   assign read_binary_sync = to_binary(read_gray_sync);
   assign full             = (write_binary_q ^ read_binary_sync) == POINTER_WIDTH'(DEPTH);
 
+  // A write-side reset stops the writer at once but leaves its pointer and
+  // memory alone, because the read side can still take counted words until
+  // it sees write_active_q low. The pointer returns to zero only once the
+  // read side reports that it has seen the stop, and the writer starts one
+  // cycle after that, so the read side never samples the pointer's jump.
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      write_clear_q  <= 1'b0;
+      write_active_q <= 1'b0;
+    end else if (!read_active_sync) begin
+      write_clear_q  <= 1'b0;
       write_active_q <= 1'b0;
     end else begin
-      write_active_q <= 1'b1;
+      write_clear_q  <= !write_active_q && read_idle_sync;
+      write_active_q <= write_active_q || write_clear_q;
     end
   end
 
-  // The pointer is held at zero until the read side is seen out of reset
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_binary_q    <= '0;
-      write_gray_q      <= '0;
-      overflow_toggle_q <= 1'b0;
-    end else if (!read_active_sync) begin
-      write_binary_q <= '0;
-      write_gray_q   <= '0;
+  always_ff @(posedge write_clk) begin
+    if (!write_active_q) begin
+      if (read_idle_sync) begin
+        write_binary_q <= '0;
+        write_gray_q   <= '0;
+      end
     end else if (write_valid && !full) begin
       write_binary_q <= write_binary_q + 1'b1;
       write_gray_q   <= to_gray(write_binary_q + 1'b1);
-    end else if (write_valid && overflow_toggle_q == overflow_ack_sync) begin
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      overflow_toggle_q <= 1'b0;
+    end else if (write_active_q && write_valid && full && overflow_toggle_q == overflow_ack_sync) begin
       overflow_toggle_q <= ~overflow_toggle_q;
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      for (int word = 0; word < DEPTH; word++) begin
-        memory_q[word] <= '0;
-      end
-    end else if (read_active_sync && write_valid && !full) begin
+  always_ff @(posedge write_clk) begin
+    if (write_active_q && write_valid && !full) begin
       memory_q[write_binary_q[ADDRESS_WIDTH-1:0]] <= write_data;
     end
   end
@@ -203,31 +227,39 @@ module sample_fifo
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_active_q   <= 1'b0;
+      read_idle_q     <= 1'b0;
       request_q       <= 1'b0;
       overflow_seen_q <= 1'b0;
     end else begin
       read_active_q   <= 1'b1;
+      read_idle_q     <= !write_active_late_q;
       request_q       <= read_request;
       overflow_seen_q <= overflow_late_q;
     end
   end
 
-  // Re-arm: drop words until exactly START_FILL are held and START_DROPS
-  // have been dropped. The drops let the writer's own start-up bunching pass,
-  // which would otherwise leave one extra word in the FIFO.
-  assign discard = !armed_q && fill > POINTER_WIDTH'(START_FILL);
+  // Re-arm: drop every word counted when the re-arm began, then drop more
+  // until exactly START_FILL are held and START_DROPS have been dropped. The
+  // words held at a re-arm were written before the event that caused it. The
+  // drops let the writer's own start-up bunching pass, which would otherwise
+  // leave one extra word in the FIFO.
+  assign stale   = stale_q && read_binary_q != stale_end_q;
+  assign discard = !armed_q && (stale || fill > POINTER_WIDTH'(START_FILL));
 
   always_comb begin
     read_binary_next = read_binary_q;
     armed_next       = armed_q;
     drops_next       = drops_q;
+    stale_next       = stale;
     if (!write_active_late_q) begin
       read_binary_next = '0;
       armed_next       = 1'b0;
       drops_next       = '0;
+      stale_next       = 1'b0;
     end else if (rearm) begin
       armed_next = 1'b0;
       drops_next = '0;
+      stale_next = 1'b1;
     end else if (pop || discard) begin
       read_binary_next = read_binary_q + 1'b1;
       if (discard && drops_q != 3'(START_DROPS)) begin
@@ -244,11 +276,17 @@ module sample_fifo
       read_gray_q   <= '0;
       armed_q       <= 1'b0;
       drops_q       <= '0;
+      stale_q       <= 1'b0;
+      stale_end_q   <= '0;
     end else begin
       read_binary_q <= read_binary_next;
       read_gray_q   <= to_gray(read_binary_next);
       armed_q       <= armed_next;
       drops_q       <= drops_next;
+      stale_q       <= stale_next;
+      if (rearm) begin
+        stale_end_q <= write_binary_late;
+      end
     end
   end
 
@@ -264,9 +302,9 @@ module sample_fifo
   // Output registers
   // ---------------------------------------------------------------------------
   // A word counted in write_gray_sync was written at least two read cycles
-  // earlier, so the memory word is stable when it is registered here. The
-  // word is held until it is popped, so a reset of the write side, which
-  // clears the memory, cannot change a word already offered.
+  // earlier, so the memory word is stable when it is registered here. Only
+  // such a word is loaded, and zero otherwise, because the memory has no
+  // reset.
   assign fill_next           = to_binary(write_gray_sync) - read_binary_next;
   assign overflow_event_next = overflow_sync ^ overflow_late_q;
   assign valid_next          = armed_next && fill_next != '0 && write_active_sync && !overflow_event_next;
@@ -278,13 +316,14 @@ module sample_fifo
     end else begin
       read_valid_q <= valid_next;
       if (pop || !read_valid_q) begin
-        read_data_q <= memory_q[read_binary_next[ADDRESS_WIDTH-1:0]];
+        read_data_q <= valid_next ? memory_q[read_binary_next[ADDRESS_WIDTH-1:0]] : '0;
       end
     end
   end
 
   assign read_valid   = read_valid_q;
   assign read_data    = read_data_q;
+  assign read_rearm   = rearm;
   assign rearm_toggle = rearm_toggle_q;
 
   // ---------------------------------------------------------------------------

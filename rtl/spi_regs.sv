@@ -40,6 +40,7 @@ module spi_regs
   input  logic                  tap_commit,
   input  logic                  in_rearm_toggle,
   input  logic                  out_rearm_toggle,
+  output logic                  transmit_flush,
   output logic                  irq_n
 );
 
@@ -137,6 +138,7 @@ module spi_regs
   logic                  in_rearm;
   logic                  out_rearm;
   logic                  gain_clear;
+  logic                  transmit_flush_q;
 
   // MODE and BULK_DELAY only change while every soft reset is held
   assign configurable = &ctrl_reset_q;
@@ -203,6 +205,16 @@ module spi_regs
     end
   end
 
+  // A hardware re-arm also empties the transmit path behind the gain stage
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      transmit_flush_q <= 1'b0;
+    end else begin
+      transmit_flush_q <= in_rearm | out_rearm;
+    end
+  end
+
+  assign transmit_flush    = transmit_flush_q;
   assign soft_core_reset   = ctrl_reset_q[0];
   assign soft_adc_reset    = ctrl_reset_q[1];
   assign soft_dac_reset    = ctrl_reset_q[2];

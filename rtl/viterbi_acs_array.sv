@@ -5,7 +5,7 @@
 module viterbi_acs_array (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             step,
   input  logic [3:0][3:0]  branch_metric,
   output logic [63:0]      decision,
@@ -17,14 +17,14 @@ module viterbi_acs_array (
   // ---------------------------------------------------------------------------
   // The path metrics take the release from a synchroniser of their own, so
   // that their recovery paths start inside the fence and not across the die.
-  // scan_en selects its bypass because test_mode does not reach the
-  // regenerator, and scan_en is high throughout shift.
+  // test_mode selects its bypass, as in every other reset synchroniser, so
+  // in test the path metrics follow rst_n whatever scan_en is.
   logic metric_rst_n;
 
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (scan_en),
+    .test_mode  (test_mode),
     .rst_sync_n (metric_rst_n)
   );
 

@@ -7,6 +7,7 @@ module viterbi_decoder
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              scan_en,
   input  logic              in_valid,
   output logic              in_ready,
@@ -88,7 +89,7 @@ module viterbi_decoder
   viterbi_acs_array u_acs_array (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .step          (step_valid),
     .branch_metric (branch_metric),
     .decision      (decision),

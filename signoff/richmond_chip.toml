@@ -131,11 +131,12 @@ reason = "Gray-coded FIFO pointers, each bit into its own two-flop synchroniser.
 [[crossing]]
 scheme = "synchroniser"
 from   = [
-    "u_core.u_input_fifo.write_active_q",
-    "u_core.u_output_fifo.write_active_q",
-    "u_core.u_output_fifo.read_active_q",
+    "u_core.u_input_fifo.write_active_q",  "u_core.u_input_fifo.read_active_q",
+    "u_core.u_input_fifo.read_idle_q",
+    "u_core.u_output_fifo.write_active_q", "u_core.u_output_fifo.read_active_q",
+    "u_core.u_output_fifo.read_idle_q",
 ]
-reason = "Each FIFO side sets its active flag one cycle after its reset ends. The other side takes the flag through a two-flop synchroniser and holds its own pointer at zero while the flag is low. The input FIFO's read flag was merged with the output FIFO's write flag, because both leave the datapath reset on the same core_clk edge."
+reason = "Handshake flags of each FIFO, each into a two-flop synchroniser. The read side sets read_active_q one cycle after its reset ends, and read_idle_q while it sees the write side stopped. The write side stops at once on its reset, returns its pointer to zero only while read_idle_q is seen, and sets write_active_q one cycle after that."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -150,7 +151,7 @@ reason = "Overflow toggles and their acknowledges, and the output FIFO's re-arm 
 scheme = "qualified"
 from   = ["u_core.u_input_fifo.memory_q", "u_core.u_output_fifo.memory_q"]
 to     = ["u_core.u_input_fifo.read_data", "u_core.u_output_fifo.read_data"]
-reason = "A word is marked valid on read_data only once the synchronised write pointer counts it, two read cycles or more after it was written. The writer cannot reach that word again until the synchronised read pointer has passed it. Words loaded while read_valid is low are never marked valid."
+reason = "A word is loaded into read_data only once the synchronised write pointer counts it, two read cycles or more after it was written, and zero is loaded otherwise. The writer cannot reach that word again until the synchronised read pointer has passed it. A write-side reset changes neither the memory nor the pointer, and the writer writes again only after the read side has seen it stopped and has returned its own pointer to zero."
 
 # SPI
 
