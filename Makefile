@@ -34,6 +34,7 @@ include scripts/checks.mk
 include scripts/finish_gds.mk
 include scripts/latchup.mk
 include scripts/handoff.mk
+include scripts/miso_release.mk
 
 # Layout picture for the README, of the final database where there is one
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb

@@ -136,7 +136,7 @@ set_multicycle_path -hold  7 -fall_from [get_ports spi_cs_n] -to [get_ports spi_
 # The release on the rising edge must end within the 100 ns minimum high time
 # of spi_cs_n, because the next frame may go to another device on the MISO
 # line. The bound counts the input and output delays above, so the pad path
-# itself gets 30 ns.
+# itself gets 30 ns, less the clock uncertainty.
 set_max_delay 100.0 -rise_from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # ------------------------------------------------------------------------------

@@ -41,6 +41,7 @@ module sample_fifo
   // Write side
   logic                     write_active_q;
   logic                     write_clear_q;
+  logic                     write_enable_q;
   logic                     read_active_sync;
   logic                     read_idle_sync;
   logic [POINTER_WIDTH-1:0] read_gray_sync;
@@ -149,11 +150,13 @@ module sample_fifo
   assign read_binary_sync = to_binary(read_gray_sync);
   assign full             = (write_binary_q ^ read_binary_sync) == POINTER_WIDTH'(DEPTH);
 
-  // A write-side reset stops the writer at once but leaves its pointer and
-  // memory alone, because the read side can still take counted words until
-  // it sees write_active_q low. The pointer returns to zero only once the
-  // read side reports that it has seen the stop, and the writer starts one
-  // cycle after that, so the read side never samples the pointer's jump.
+  // A write-side reset leaves the pointer and the memory alone, because the
+  // read side can still take counted words until it sees write_active_q low.
+  // Writes stop on the next write_clk edge, through write_enable_q, which has
+  // no reset, so a reset close to an edge never leaves a word or a pointer
+  // half written. The pointer returns to zero only once the read side reports
+  // that it has seen the stop, and the writer starts one cycle after that, so
+  // the read side never samples the pointer's jump.
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_clear_q  <= 1'b0;
@@ -168,27 +171,31 @@ module sample_fifo
   end
 
   always_ff @(posedge write_clk) begin
-    if (!write_active_q) begin
-      if (read_idle_sync) begin
-        write_binary_q <= '0;
-        write_gray_q   <= '0;
+    write_enable_q <= write_active_q;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_enable_q) begin
+      if (write_valid && !full) begin
+        write_binary_q <= write_binary_q + 1'b1;
+        write_gray_q   <= to_gray(write_binary_q + 1'b1);
       end
-    end else if (write_valid && !full) begin
-      write_binary_q <= write_binary_q + 1'b1;
-      write_gray_q   <= to_gray(write_binary_q + 1'b1);
+    end else if (!write_active_q && read_idle_sync) begin
+      write_binary_q <= '0;
+      write_gray_q   <= '0;
     end
   end
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       overflow_toggle_q <= 1'b0;
-    end else if (write_active_q && write_valid && full && overflow_toggle_q == overflow_ack_sync) begin
+    end else if (write_enable_q && write_valid && full && overflow_toggle_q == overflow_ack_sync) begin
       overflow_toggle_q <= ~overflow_toggle_q;
     end
   end
 
   always_ff @(posedge write_clk) begin
-    if (write_active_q && write_valid && !full) begin
+    if (write_enable_q && write_valid && !full) begin
       memory_q[write_binary_q[ADDRESS_WIDTH-1:0]] <= write_data;
     end
   end

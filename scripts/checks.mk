@@ -17,16 +17,18 @@ LANE_ODB       ?= $(CHECK_ODB)
 CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
 .PHONY: checks rtl-checks layout-checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad \
-        signal-layers signal-layers-bad dab-feedback dvbt-feedback dvbt-feedback-bad
+        signal-layers signal-layers-bad dab-feedback dvbt-feedback dvbt-feedback-bad scan-reset scan-reset-bad \
+        fifo-reset fifo-reset-bad
 
 checks: rtl-checks layout-checks
 
 # The first group reads only the RTL, the second the routed chip
-rtl-checks: xcheck dab-feedback dvbt-feedback
+rtl-checks: xcheck scan-reset fifo-reset dab-feedback dvbt-feedback
 
 layout-checks: scan-flush lane-table signal-layers
 
-checks-bad: xcheck-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad dvbt-feedback-bad
+checks-bad: xcheck-bad scan-reset-bad fifo-reset-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad \
+            dvbt-feedback-bad
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -43,6 +45,57 @@ xcheck-bad:
 	patch -s -d $(CHECKS_WORK)/xcheck_bad -p1 < tests/cases/xcheck_bad/irq_enable_no_reset.patch
 	! scripts/xcheck/xcheck.sh $(CHECKS_WORK)/xcheck_bad/rtl $(CHECKS_WORK)/xcheck_bad
 	grep -q '^XCHECK FAIL irq_n is x' $(CHECKS_WORK)/xcheck_bad/xcheck.log
+
+# ------------------------------------------------------------------------------
+# Reset synchronisers in scan capture
+# ------------------------------------------------------------------------------
+
+SCAN_RESET_BAD = $(CHECKS_WORK)/scan_reset_bad
+ACS_RESET_SYNC = u_core.u_regenerator.u_viterbi_decoder.u_acs_array.u_reset_sync
+
+scan-reset:
+	scripts/scan_reset/scan_reset.sh rtl $(CHECKS_WORK)/scan_reset
+
+# An RTL copy whose ACS array selects its synchroniser bypass with scan_en
+# must pull the path metrics' reset low, both when scan_en falls and at the
+# capture pulse, and must pull no other synchroniser's output low
+scan-reset-bad:
+	rm -rf $(SCAN_RESET_BAD)
+	mkdir -p $(SCAN_RESET_BAD)
+	cp -r rtl $(SCAN_RESET_BAD)/
+	patch -s -d $(SCAN_RESET_BAD) -p1 < tests/cases/scan_reset_bad/acs_bypass_on_scan_en.patch
+	! scripts/scan_reset/scan_reset.sh $(SCAN_RESET_BAD)/rtl $(SCAN_RESET_BAD)
+	grep -q '^SCAN RESET FAIL $(ACS_RESET_SYNC) rst_sync_n is 0 .* stage1_q 0, stage2_q 0 in $(ACS_RESET_SYNC)$$' \
+	    $(SCAN_RESET_BAD)/scan_reset.log
+	grep -q '^SCAN RESET FAIL $(ACS_RESET_SYNC) rst_sync_n is 0 .* stage1_q 0, stage2_q 1 in $(ACS_RESET_SYNC)$$' \
+	    $(SCAN_RESET_BAD)/scan_reset.log
+	! grep '^SCAN RESET FAIL .* rst_sync_n is' $(SCAN_RESET_BAD)/scan_reset.log | grep -v '^SCAN RESET FAIL $(ACS_RESET_SYNC) '
+
+# ------------------------------------------------------------------------------
+# Sample FIFO write-side reset
+# ------------------------------------------------------------------------------
+
+FIFO_RESET_BAD = $(CHECKS_WORK)/fifo_reset_bad
+
+fifo-reset:
+	scripts/fifo_reset/fifo_reset.sh rtl $(CHECKS_WORK)/fifo_reset
+
+# An RTL copy whose write-side reset clears the memory and the write pointer
+# at once must change both before the read side sees the stop, in both FIFOs
+fifo-reset-bad:
+	rm -rf $(FIFO_RESET_BAD)
+	mkdir -p $(FIFO_RESET_BAD)
+	cp -r rtl $(FIFO_RESET_BAD)/
+	patch -s -d $(FIFO_RESET_BAD) -p1 < tests/cases/fifo_reset_bad/write_reset_clears_memory.patch
+	! scripts/fifo_reset/fifo_reset.sh $(FIFO_RESET_BAD)/rtl $(FIFO_RESET_BAD)
+	for fifo in input output; do \
+	    grep -q "^FIFO RESET FAIL $$fifo FIFO, .*: 8 words of memory_q changed at the assertion of write_rst_n" \
+	        $(FIFO_RESET_BAD)/fifo_reset.log || exit 1; \
+	    grep -q "^FIFO RESET FAIL $$fifo FIFO, .*: write_gray_q changed at the assertion of write_rst_n" \
+	        $(FIFO_RESET_BAD)/fifo_reset.log || exit 1; \
+	    grep -q "^FIFO RESET $$fifo FIFO: write-side state changed .* in [1-9][0-9]* of" \
+	        $(FIFO_RESET_BAD)/fifo_reset.log || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Scan flush

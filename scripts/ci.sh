@@ -13,8 +13,10 @@ mkdir -p "$LOGS"
 # -----------------------------------------------------------------------------
 # The steps of one lane run in turn, and the lanes run side by side. Each
 # function check is a lane of its own, except the two feedback runs, which
-# share one testbench build, and the scan flush reads the database that the
-# placement step writes. Steps are reported in the order given here.
+# share one testbench build, and the three short RTL checks, which share the
+# four-state check's lane. The scan flush and the MISO release check read the
+# database that the placement step writes. Steps are reported in the order
+# given here.
 lanes=()
 names=()
 commands=()
@@ -33,7 +35,11 @@ step dab     "DAB feedback run"       make --no-print-directory dab-feedback
 step dab     "DVB-T feedback run"     make --no-print-directory dvbt-feedback dvbt-feedback-bad
 step flow    "placement and checks"   make --no-print-directory ci-place
 step xcheck  "four-state reset check" make --no-print-directory xcheck xcheck-bad
+step xcheck  "scan capture reset check" make --no-print-directory scan-reset scan-reset-bad
+step xcheck  "FIFO write-side reset check" make --no-print-directory fifo-reset fifo-reset-bad
 step flow    "scan flush"             make --no-print-directory scan-flush scan-flush-bad \
+    CHECK_ODB=build/flow/results/ihp-sg13g2/richmond_chip/base/3_3_place_gp.odb
+step flow    "MISO release constraint" make --no-print-directory miso-release miso-release-bad \
     CHECK_ODB=build/flow/results/ihp-sg13g2/richmond_chip/base/3_3_place_gp.odb
 step latchup "latch-up deck"          make --no-print-directory latchup-bad
 
