@@ -55,7 +55,8 @@ ci:
 # The whole chain from the sources: the flow to the routed database, the
 # finished GDS with its density check, sign-off, and the own checks on
 # sign-off's database and parasitics. The checks of the RTL run beside the
-# flow, and the scan flush and signal layers beside sign-off, which writes
+# flow, and the scan flush, signal layers and MISO release beside sign-off,
+# which writes
 # the parasitics that the lane table and the clock report read. Every check
 # runs even where another fails, and the target then fails at the end.
 SIGNOFF_OUT  = build/signoff/full
@@ -70,7 +71,7 @@ signoff: flow-check
 	status=0; \
 	$(SIGNOFF_MAKE) -j2 signoff-layout rtl-checks || status=1; \
 	test -f $(FLOW_KEYS)/density || exit 1; \
-	$(SIGNOFF_MAKE) -j3 signoff-run scan-flush signal-layers CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(SIGNOFF_MAKE) -j4 signoff-run scan-flush signal-layers miso-release CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(SIGNOFF_MAKE) -j2 lane-table signoff-timing LANE_ODB=$(SIGNOFF_ODB) \
 	    LANE_SPEF_slow=$(SIGNOFF_SLOW) LANE_SPEF_fast=$(SIGNOFF_FAST) || status=1; \
 	exit $$status

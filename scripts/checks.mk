@@ -25,9 +25,9 @@ checks: rtl-checks layout-checks
 # The first group reads only the RTL, the second the routed chip
 rtl-checks: xcheck scan-reset fifo-reset dab-feedback dvbt-feedback
 
-layout-checks: scan-flush lane-table signal-layers
+layout-checks: scan-flush lane-table signal-layers miso-release
 
-checks-bad: xcheck-bad scan-reset-bad fifo-reset-bad scan-flush-bad lane-table-bad signal-layers-bad latchup-bad \
+checks-bad: xcheck-bad scan-reset-bad fifo-reset-bad scan-flush-bad lane-table-bad signal-layers-bad miso-release-bad latchup-bad \
             dvbt-feedback-bad
 
 # ------------------------------------------------------------------------------
