@@ -226,8 +226,13 @@ The capture buffer takes the signal before the gain, so the receiver locks
 while the repeater is muted.
 
 Hardware clears TX_GAIN to 0 and sets EVENTS.MUTED when either converter FIFO
-re-arms and while CTRL.CORE_RESET is 1. The host must then raise the gain
-again, because the loop delay may have moved.
+re-arms and while CTRL.CORE_RESET is 1. A re-arm also empties the transmit
+path behind the gain, and the output FIFO drops every word written before the
+re-arm began, so no sample received before the event that caused the re-arm
+is transmitted after it. The one exception is a conv_clk stop, after which the
+DAC port launches the words it held, at most three, on the first three rising
+edges of conv_clk. The host must then raise the gain again, because the loop
+delay may have moved.
 
 4.5 CANCEL
 ----------

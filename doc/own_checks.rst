@@ -6,13 +6,15 @@
 ============
 
 The checks of the project cover what the sign-off command does not
-measure: a four-state simulation of the chip through reset, a flush of every
-scan chain in shift mode, the per-lane timing table of the converter ports,
-the layer check of the routed wires, the DAB feedback run of the testbench,
-which is too long for the sign-off bench (Verification Plan, section 4.4),
-and the DVB-T feedback run at the largest path gain (Verification Plan,
-section 4.5). ``make checks`` runs them all and fails on any miss, and ``make
-checks-bad`` shows the first four and the DVB-T feedback run failing on a bad
+measure: a four-state simulation of the chip through reset, the reset
+synchronisers in scan capture, the converter FIFOs through write-side
+resets, a flush of every scan chain in shift mode, the per-lane timing table
+of the converter ports, the layer check of the routed wires, the SPI MISO
+release constraint, the DAB feedback run of the testbench, which is too long
+for the sign-off bench (Verification Plan, section 4.4), and the DVB-T
+feedback run at the largest path gain (Verification Plan, section 4.5).
+``make checks`` runs them all and fails on any miss, and ``make checks-bad``
+shows every one of them except the DAB feedback run failing on a bad
 input. The DAB feedback run was seen to fail on the RTL of commit a22fedd (tag rtl-freeze-2)
 (Verification Plan, section 5.6), and has no failing case of its own in
 ``checks-bad``. The rules are in ``scripts/checks.mk`` and the work files in
@@ -39,7 +41,22 @@ Target                Input                                        Fails when
 ``dvbt-feedback``     RTL and testbench of design.json             The testbench's DVB-T feedback
                                                                    run at the largest path gain
                                                                    does not end in BENCH PASS
+``scan-reset``        RTL                                          A reset synchroniser's output
+                                                                   falls in scan capture with
+                                                                   test_mode and rst_n at 1
+``fifo-reset``        RTL of ``sample_fifo``                       A write-side reset changes
+                                                                   state that the read side can
+                                                                   still sample, or a word taken
+                                                                   was not written whole
+``miso-release``      Database ``CHECK_ODB``, functional SDC       The rising edge of spi_cs_n is
+                                                                   allowed more than 30 ns to
+                                                                   spi_miso, or the falling edge
+                                                                   less than 100 ns
 ``xcheck-bad``        ``tests/cases/xcheck_bad``                   irq_n is not reported unknown
+``scan-reset-bad``    ``tests/cases/scan_reset_bad``               The ACS array's synchroniser is
+                                                                   not reported, or another is
+``fifo-reset-bad``    ``tests/cases/fifo_reset_bad``               Both FIFOs are not reported
+``miso-release-bad``  ``tests/cases/miso_release_bad``             The release is not reported
 ``scan-flush-bad``    ``tests/cases/scan_flush_bad``               Chain 3 is not reported broken,
                                                                    or another chain is
 ``lane-table-bad``    ``tests/cases/lane_table_bad``               adc_d[7] and dac_d[5] are not
@@ -241,8 +258,9 @@ latency (10.19 ns late at the slow corner) exceeds the lanes' clock-to-out
 
 The lane table has not been run with extracted parasitics, and the scan
 flush not on a netlist with a clock tree, since no database has been routed.
-Capture cycles in scan mode are not simulated, and the four-state check
-covers one reset sequence in the functional mode only.
+Capture cycles in scan mode are simulated only for the reset synchronisers
+(section 7.7), and the four-state check covers one reset sequence in the
+functional mode only.
 
 7.6 Latch-up Deck
 -----------------
@@ -356,3 +374,64 @@ substrate rail, which makes that rail a butted tie. LU.c1 checks it, and
 the rail contacts cover it. The own Activ and GatPoly fill is drawn on
 Activ:filler and GatPoly:filler, which the rules do not read, so it cannot
 break them.
+
+7.7 Scan Capture Reset Check
+----------------------------
+
+In shift mode test_mode is 1 and every register's reset must follow rst_n
+directly, whatever scan_en does between shift and capture.
+``scripts/scan_reset/scan_reset.sh`` elaborates the chip as the four-state
+check does and lists every instance of ``reset_sync`` from a second pass that
+keeps the hierarchy, and the run fails if it finds none or if the list and
+the flat netlist disagree. The testbench holds test_mode and rst_n at 1 and
+every clock gate's enable at 1, as a shift can leave it. For each
+synchroniser and each of the four states of its two flops, deposited as a
+shift could leave them, scan_en falls, one capture pulse is given on the
+core_clk pin, and scan_en rises again. Any synchroniser output at 0 or
+unknown in that time fails the run, which ends in ``SCAN RESET PASS`` with the
+number of synchronisers and captures.
+
+The failing case ``tests/cases/scan_reset_bad/acs_bypass_on_scan_en.patch``
+selects the bypass of the ACS array's synchroniser with scan_en again. The
+path metrics' reset must then be reported low both when scan_en falls (both
+flops at 0) and after the capture pulse (first flop 0, second 1), and no
+other synchroniser may be reported.
+
+7.8 FIFO Write-Side Reset Check
+-------------------------------
+
+``scripts/fifo_reset/fifo_reset.sh`` builds ``sample_fifo`` alone in
+Verilator with its assertion, twice: with a 27.34375 ns write clock and a
+9.4 ns read clock that requests in every cycle, as the input FIFO runs, and
+with a 9.4 ns write clock and a 13.671875 ns read clock that requests every
+fourth cycle, as the output FIFO runs. Words are written at 18.286 MS/s,
+each one unique. Each of 300 trials per FIFO asserts write_rst_n at a random
+phase of the write clock, holds it for 1 to 1.5 us and releases it on a
+write clock edge.
+
+From the assertion until the read side's registered copy of write_active is
+0, the memory and the Gray write pointer must not change, except that the
+first write clock edge may still write one whole word at the pointer and
+advance the pointer by one step. A simulation without delays cannot show a
+reset that lands in the middle of a read clock edge, so this is the property
+that it checks. A scoreboard also requires every word taken to be a written
+word, in write order, or zero, and every trial to take at least 20 words
+after the release. The run ends in ``FIFO RESET PASS``.
+
+The failing case ``tests/cases/fifo_reset_bad/write_reset_clears_memory.patch``
+clears the memory and the write pointer asynchronously with write_rst_n, and
+both FIFOs must be reported.
+
+7.9 MISO Release Constraint Check
+---------------------------------
+
+``scripts/miso_release.tcl`` reads the placed or final database in OpenROAD
+with the typical corner's Liberty and the functional SDC, and takes the
+worst path from each edge of spi_cs_n to spi_miso. The time allowed from pin
+to pin is the path's required time at the output less its arrival at the
+input. The rising edge, which releases MISO, must be allowed at most 30 ns,
+so that with the input and output delays the release ends within the
+100 ns minimum high time of spi_cs_n, and the falling edge at least 100 ns,
+the multicycle of the MISO enable. Both paths must meet timing. The failing
+case ``tests/cases/miso_release_bad/both_edges.patch`` applies the multicycle
+to both edges, and the release must be reported (678 ns allowed).

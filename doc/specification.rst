@@ -741,9 +741,9 @@ so that their recovery paths start inside the array's fence. They leave reset
 on the second regenerator clock edge after the rest of the datapath. This is
 harmless, because the decoder takes its first trellis step no earlier than the
 third edge (its input is refused in the first cycle after reset), and the data
-pass first runs in the symbol after acquisition. In shift mode the
-synchroniser is bypassed while scan_en is high, so the path metrics follow
-rst_n like every other register.
+pass first runs in the symbol after acquisition. The synchroniser is bypassed
+while test_mode is 1, as every other reset synchroniser is, so in test the
+path metrics follow rst_n whatever scan_en is.
 
 spi_sck runs only during frames, so the SPI slave's bit counter and shift
 register are reset by spi_cs_n or rst_n, asserted and released asynchronously,

@@ -34,6 +34,7 @@ Port                 Dir   Width  Description
 ===================  ====  =====  =================================================
 clk                  in    1      Gated core clock
 rst_n                in    1      Asynchronous active-low reset
+test_mode            in    1      Passed to the decoder
 scan_en              in    1      Passed to the decoder
 constellation        in    2      QAM_4, QAM_16 or QAM_64
 code_rate            in    3      RATE_1_2 to RATE_7_8

@@ -124,6 +124,7 @@ Port              Dir  Width  Description
 ``read_request``  in   1      Take a word in this cycle
 ``read_valid``    out  1      ``read_data`` holds the oldest word
 ``read_data``     out  28     {I, Q}
+``read_rearm``    out  1      High in the cycle in which a re-arm begins
 ``rearm_toggle``  out  1      Toggles on every re-arm, read clock domain
 ================  ===  =====  ==============================================
 
@@ -139,11 +140,13 @@ computed one cycle ahead from the synchroniser outputs, so the next word is
 offered in the cycle after a pop with no extra cycle in the handshake.
 
 After a reset or an error the read side re-arms. While it re-arms
-``read_valid`` is low, and the read side drops the oldest word in every cycle
-in which it holds more than 2. It starts again (arms) in the first cycle in
-which it holds exactly 2 words and has dropped 6 since the re-arm began. The 6
-drops let a writer that has just started, and whose first words come bunched,
-settle before the fill is fixed. Because adc_dco and conv_clk come from one
+``read_valid`` is low, and the read side first drops every word that it
+counted when the re-arm began, because those words were written before the
+event. It then drops the oldest word in every cycle in which it holds more
+than 2. It starts again (arms) in the first cycle in which it holds exactly 2
+words and has dropped 6 since the re-arm began. The 6 drops let a writer that
+has just started, and whose first words come bunched, settle before the fill
+is fixed. Because adc_dco and conv_clk come from one
 source, the fill then stays at 2 and the repeat latency returns to the same
 value after every restart.
 
@@ -175,21 +178,29 @@ synchroniser. The effect of each reset is given below.
 =================  ===========================================================
 Reset              Effect
 =================  ===========================================================
-``write_rst_n``    Clears the write pointer and the 8 words. The read side
-                   clears its pointer and re-arms. Writes are dropped until the
-                   write side sees the read side out of reset.
+``write_rst_n``    Stops the write side on the next write_clk edge, leaving
+                   the write pointer and the 8 words as they are. The read
+                   side clears its pointer and re-arms. Writes are dropped
+                   until the write side has seen the read side clear its
+                   pointer and has cleared its own.
 ``read_rst_n``     Clears the read pointer, ``read_valid`` and
-                   ``rearm_toggle``. The write side clears its pointer and
-                   drops writes until it sees the read side out of reset.
+                   ``rearm_toggle``. The write side stops, and clears its
+                   pointer and writes again only once it sees the read side
+                   out of reset and reporting the stop.
 =================  ===========================================================
 
 Every reset of either side must be held for at least 1 us with both clocks
 running, which covers four periods of the slowest clock (adc_dco in DAB,
 122 ns). ``rearm_toggle`` therefore also toggles after ``rst_n``, so the host
-finds the re-arm status set after power-up. A write-side reset clears the
-memory at once but reaches the read side three read cycles later. Words read
-in between are zero, except the word already offered on ``read_data``, which
-is held until it is taken.
+finds the re-arm status set after power-up. A write-side reset reaches the
+read side three read cycles later. Because it changes neither the memory nor
+the write pointer, and writes stop on a write_clk edge, the words read in
+between are words written whole. The write side clears its pointer only once the read side reports,
+through a synchroniser, that it has seen the stop, and writes again one cycle
+after that, so the read side never samples the pointer in a jump. The read
+side loads a word into ``read_data`` only once the synchronised write pointer
+counts it, and zero otherwise, so every word read is a word written whole, or
+zero.
 
 5 Rate Conversion
 =================
@@ -198,8 +209,8 @@ is held until it is taken.
 ---------
 
 The ports of ``halfband_decimator`` and ``halfband_interpolator`` are the same
-and are listed below. Both run on core_clk and are reset by the datapath
-reset.
+and are listed below, and the interpolator has one more input, ``clear``.
+Both run on core_clk and are reset by the datapath reset.
 
 =============  ===  =====  =================================================
 Port           Dir  Width  Description
@@ -267,6 +278,13 @@ in the decimator. ``y[2m]`` is valid 13 cycles after the input and
 ``y[2m+1]`` 5 cycles later, so the writes into the output FIFO come close to
 evenly spaced. Inputs must be at least 8 cycles apart, which the canceller
 guarantees.
+
+``clear`` empties the sample line and drops every output in progress. The core
+holds it high for four cycles after each hardware clear of TX_GAIN by a FIFO
+re-arm, from the second to the fifth cycle after the clear, which covers
+every cycle in which a sample scaled by the old gain can still enter. Without
+it up to 14 such samples would wait in the line while the input stalls and
+leave with the first samples after the restart.
 
 6 Canceller
 ===========
@@ -602,7 +620,11 @@ equals the ADC code at DC. The port requests the next sample in the cycle of
 word 3. When it is idle it requests in any cycle of word 3, that is in every
 second cycle, as soon as ``fifo_valid`` is high. A request that finds
 ``fifo_valid`` low clears the history and stops the port, which then sends
-zero words until the FIFO has re-armed.
+zero words until the FIFO has re-armed. The start of a re-arm of the output
+FIFO (``read_rearm``) clears the history and the two launch registers at once.
+After a conv_clk stop the port therefore launches at most three more words of
+samples held across the stop, on the first three rising edges after the
+restart, before the re-arm seen through the FIFO's synchroniser clears it.
 
 8.3 Launch and DCI
 ------------------

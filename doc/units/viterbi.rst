@@ -48,8 +48,9 @@ Port          Dir.   Bits  Description
 ============= ====== ===== =====================================================
 clk           in     1     Regenerator's gated core clock
 rst_n         in     1     Asynchronous reset, active low, released synchronously
-scan_en       in     1     Disables both macros and bypasses the path metric
-                           reset synchroniser while high
+test_mode     in     1     Bypasses the path metric reset synchroniser while
+                           high
+scan_en       in     1     Disables both macros while high
 in_valid      in     1     A soft pair is offered
 in_ready      out    1     The decoder accepts the pair
 in_soft0      in     4     Signed soft value of the G1 bit
@@ -235,8 +236,8 @@ The path metrics take rst_n through a ``reset_sync`` inside
 the array's fence instead of at the chip's datapath synchroniser. They leave
 reset on the second clock edge after rst_n is released. The first step
 reaches the array no earlier than the third edge, so no step is lost, and the
-metrics hold 0 until then as before. While scan_en is high the synchroniser
-is bypassed and the path metrics follow rst_n directly.
+metrics hold 0 until then as before. While test_mode is 1 the synchroniser
+is bypassed and the path metrics follow rst_n directly, whatever scan_en is.
 
 9.5.9 Implementation
 ~~~~~~~~~~~~~~~~~~~~
