@@ -212,15 +212,21 @@ module richmond_tb;
     end
   end
 
-  // conv_clk edges from absolute time, so adc_dco stays locked to it
+  // conv_clk edges from absolute time, so adc_dco stays locked to it. A stop
+  // holds conv_clk low and a restart keeps the old timebase.
+  bit conv_stopped;
+
   initial begin
     longint cycle;
-    conv_clk = 1'b0;
+    conv_clk     = 1'b0;
+    conv_stopped = 1'b0;
     wait (conv_period_ns > 0.0);
     cycle = 0;
     forever begin
       #(conv_origin_ns + cycle * conv_period_ns - $realtime);
-      conv_clk = 1'b1;
+      if (!conv_stopped) begin
+        conv_clk = 1'b1;
+      end
       #(conv_origin_ns + (cycle + 0.5) * conv_period_ns - $realtime);
       conv_clk = 1'b0;
       cycle = cycle + 1;
@@ -267,6 +273,9 @@ module richmond_tb;
   bit      noise_on;
   int      noise_amplitude;
 
+  bit      gaussian_on;
+  real     gaussian_rms;
+
   longint  impulse_index;
   int      impulse_i;
   int      impulse_q;
@@ -294,6 +303,15 @@ module richmond_tb;
       return -FULL_SCALE - 1;
     end
     return rounded;
+  endfunction
+
+  // Box-Muller, with the first uniform kept above zero for the logarithm
+  function automatic real normal_sample();
+    real radius;
+    real angle;
+    radius = ($urandom_range(0, 24'hFFFFFE) + 1.0) / 16777216.0;
+    angle  = $urandom_range(0, 24'hFFFFFF) / 16777216.0;
+    return $sqrt(-2.0 * $ln(radius)) * $cos(2.0 * 3.141592653589793 * angle);
   endfunction
 
   always @(adc_index) begin
@@ -327,6 +345,11 @@ module richmond_tb;
       sum_q += noise_q - noise_amplitude;
     end
 
+    if (gaussian_on) begin
+      sum_i += gaussian_rms * normal_sample();
+      sum_q += gaussian_rms * normal_sample();
+    end
+
     if (adc_index == impulse_index) begin
       sum_i += impulse_i;
       sum_q += impulse_q;
@@ -358,6 +381,7 @@ module richmond_tb;
     case_loop     = 1'b0;
     tone_on       = 1'b0;
     noise_on      = 1'b0;
+    gaussian_on   = 1'b0;
     feedback_on   = 1'b0;
     burst_on      = 1'b0;
     impulse_index = -1;
@@ -1374,6 +1398,225 @@ module richmond_tb;
   endtask
 
   // ===========================================================================
+  // Samples received before a restart
+  // ===========================================================================
+  // Gaussian noise at unity gain fills the repeat path, and from the event on
+  // the ADC lanes carry 0. Every nonzero DAC word after the event is then a
+  // sample received before it, and none may leave later than the repeat
+  // latency limit after the event.
+  localparam real         HELD_NOISE_RMS = 400.0;
+  localparam real         HELD_NOISE_NS  = 15000.0;
+  localparam real         HELD_STOP_NS   = 5000.0;
+  localparam real         HELD_LONG_NS   = 50000.0;
+  localparam logic [31:0] HELD_CANCEL    = 32'h102;   // BULK_DELAY 2, MU 1
+  localparam int          LARGE_WORD     = 64;        // LSB
+  localparam int          LAUNCH_EDGES   = 3;
+
+  realtime held_event_time;
+  realtime held_restart_time;
+  longint  held_first;
+
+  // MODE changes only while every soft reset is held
+  task automatic held_setup(input bit dab);
+    stimulus_off();
+    dac.window_armed = 1'b0;
+    write_register(CTRL, CORE_RESET | ADC_RESET | DAC_RESET);
+    write_register(MODE, dab ? dab_mode(1'b0, 1'b0) : dvbt_mode(0, 0, 0, 1'b0, 1'b0));
+    write_register(CANCEL, HELD_CANCEL);
+    write_register(CTRL, 32'h0);
+    wait_rearm();
+  endtask
+
+  task automatic held_prepare();
+    logic [31:0] events;
+    read_register(EVENTS, events);
+    write_register(TX_GAIN, GAIN_UNITY);
+    gaussian_rms = HELD_NOISE_RMS;
+    gaussian_on  = 1'b1;
+    #(HELD_NOISE_NS);
+  endtask
+
+  // The sample already computed for the next DCO edge is cleared as well
+  task automatic lanes_zero();
+    gaussian_on  = 1'b0;
+    adc_sample_i = '0;
+    adc_sample_q = '0;
+    held_first   = dac_count;
+  endtask
+
+  // Nonzero DAC words since the event. A Q word leaves on the falling edge
+  // of dac_dci, one conv_clk period after its I word.
+  task automatic held_words(input string what);
+    int  word;
+    real after_ns;
+    int  nonzero;
+    int  restarted;
+    int  late;
+    int  late_large;
+    int  largest;
+    real first_ns;
+    real last_ns;
+    real late_first_ns;
+
+    nonzero    = 0;
+    restarted  = 0;
+    late       = 0;
+    late_large = 0;
+    largest    = 0;
+    first_ns   = 0.0;
+    last_ns    = 0.0;
+    late_first_ns = 0.0;
+
+    for (longint m = held_first; m < dac_count; m++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        word     = lane == 0 ? dac.i_at(m) : dac.q_at(m);
+        after_ns = dac.time_at(m) + lane * conv_period_ns - held_event_time;
+        if (word != 0) begin
+          if (nonzero == 0) begin
+            first_ns = after_ns;
+          end
+          nonzero = nonzero + 1;
+          last_ns = after_ns;
+          if (held_event_time + after_ns >= held_restart_time) begin
+            restarted = restarted + 1;
+          end
+          if (after_ns >= LATENCY_LIMIT_NS) begin
+            if (late == 0) begin
+              late_first_ns = after_ns;
+            end
+            late = late + 1;
+            if (magnitude(word) > LARGE_WORD) begin
+              late_large = late_large + 1;
+            end
+            if (magnitude(word) > largest) begin
+              largest = magnitude(word);
+            end
+          end
+        end
+      end
+    end
+
+    note($sformatf("%s: %0d nonzero DAC words from %0.2f to %0.2f us after the event, %0d after the restart at %0.2f us",
+                   what, nonzero, first_ns / 1000.0, last_ns / 1000.0, restarted,
+                   (held_restart_time - held_event_time) / 1000.0));
+    if (late != 0) begin
+      fail_later($sformatf("%s: %0d nonzero DAC words from %0.2f to %0.2f us after the event, over %0.1f us (%0d above %0d LSB, largest %0d)",
+                           what, late, late_first_ns / 1000.0, last_ns / 1000.0, LATENCY_LIMIT_NS / 1000.0,
+                           late_large, LARGE_WORD, largest));
+    end
+  endtask
+
+  task automatic held_registers(input logic [31:0] events, input string what);
+    logic [31:0] data;
+    read_register(EVENTS, data);
+    if ((data & events) != events) begin
+      fail_later($sformatf("%s: EVENTS read 0x%02h, expected bits 0x%02h set", what, data, events));
+    end
+    read_register(TX_GAIN, data);
+    if (data != 32'h0) begin
+      fail_later($sformatf("%s: TX_GAIN is 0x%0h, expected 0 after the re-arm", what, data));
+    end
+  endtask
+
+  // The event is the 40th rising spi_sck edge of the write that sets ADC_RESET
+  task automatic held_adc_reset();
+    string what;
+
+    held_prepare();
+    held_event_time   = $realtime + spi.edge_offset(spi.WRITE_CLOCKS) + 10.0;
+    held_restart_time = held_event_time + $urandom_range(4200, 11000);
+    what = $sformatf("ADC_RESET held %0.2f us", (held_restart_time - held_event_time) / 1000.0);
+    fork
+      spi.write_at(held_event_time, CTRL, ADC_RESET);
+      begin
+        #(held_event_time - $realtime);
+        lanes_zero();
+      end
+    join
+    spi.write_at(held_restart_time, CTRL, 32'h0);
+
+    wait_rearm();
+    held_registers(FIFO_EVENTS, what);
+    held_words(what);
+  endtask
+
+  // Timed from the DCO edge of the last nonzero sample
+  task automatic held_adc_stop(input real stop_ns);
+    string what;
+
+    held_prepare();
+    lanes_zero();
+    held_event_time = adc.edge_time(adc_index - 1);
+    adc.stop();
+    wait (!adc.running);
+    #(stop_ns);
+    held_restart_time = $realtime;
+    adc.restart();
+    what = $sformatf("adc_dco stop of %0.0f us", stop_ns / 1000.0);
+
+    wait_rearm();
+    held_registers(OUT_REARM | MUTED, what);
+    held_words(what);
+  endtask
+
+  // The DAC port's launch registers may still send the words they held on
+  // the first LAUNCH_EDGES rising edges of conv_clk after the restart.
+  task automatic held_conv_stop();
+    int    edges;
+    int    word;
+    int    late;
+    int    late_first;
+    int    late_last;
+    int    largest;
+    string launched;
+    string what;
+
+    held_prepare();
+    lanes_zero();
+    held_event_time = $realtime;
+    conv_stopped    = 1'b1;
+    wait (!conv_clk);
+    #(HELD_STOP_NS);
+    held_restart_time = $realtime;
+    conv_stopped      = 1'b0;
+    what = $sformatf("conv_clk stop of %0.0f us", HELD_STOP_NS / 1000.0);
+
+    edges      = 0;
+    late       = 0;
+    late_first = 0;
+    late_last  = 0;
+    largest    = 0;
+    launched   = "";
+    while ($realtime < held_restart_time + (standard_dab ? 9000.0 : 4000.0)) begin
+      @(posedge conv_clk);
+      edges = edges + 1;
+      @(negedge conv_clk);
+      word = int'($signed(dac_d));
+      if (edges <= LAUNCH_EDGES) begin
+        launched = {launched, $sformatf(" %0d", word)};
+      end else if (word != 0) begin
+        if (late == 0) begin
+          late_first = edges;
+        end
+        late      = late + 1;
+        late_last = edges;
+        if (magnitude(word) > largest) begin
+          largest = magnitude(word);
+        end
+      end
+    end
+
+    note($sformatf("%s: words on rising edges 1 to %0d after the restart:%s, %0d nonzero words from edge %0d on",
+                   what, LAUNCH_EDGES, launched, late, LAUNCH_EDGES + 1));
+    if (late != 0) begin
+      fail_later($sformatf("%s: %0d nonzero DAC words on rising conv_clk edges %0d to %0d after the restart (%0.2f to %0.2f us, largest %0d)",
+                           what, late, late_first, late_last, late_first * conv_period_ns / 1000.0,
+                           late_last * conv_period_ns / 1000.0, largest));
+    end
+    held_registers(OUT_REARM | MUTED, what);
+  endtask
+
+  // ===========================================================================
   // Single resets in mid-traffic
   // ===========================================================================
   // Expected events follow the Interface Specification, section 5.1, and the
@@ -1514,6 +1757,9 @@ module richmond_tb;
     if (clipped != 0) begin
       fail($sformatf("%0d ADC samples clipped", clipped));
     end
+
+    held_setup(dab);
+    held_adc_reset();
     pass();
   endtask
 
@@ -1590,7 +1836,8 @@ module richmond_tb;
   // adc_dco stops in mid-traffic and restarts on its old timebase, so its
   // phase to conv_clk is unchanged and any move of the repeat delay is the
   // chip's own. The DAC must keep dac_dci running and send zeros once its
-  // FIFO has drained.
+  // FIFO has drained. The run ends with noise held across an adc_dco stop of
+  // 5 us and of 50 us and across a conv_clk stop of 5 us.
   localparam int ADC_STOPS = 4;
 
   task automatic run_adc_stop(input bit dab);
@@ -1625,6 +1872,11 @@ module richmond_tb;
       wait_rearm();
       check_recovery(OUT_REARM | MUTED, FIFO_EVENTS, $sformatf("adc_dco stop %0d of %0.0f ns", stop + 1, stop_ns));
     end
+
+    held_setup(dab);
+    held_adc_stop(HELD_STOP_NS);
+    held_conv_stop();
+    held_adc_stop(HELD_LONG_NS);
     pass();
   endtask
 
