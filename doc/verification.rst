@@ -664,13 +664,16 @@ test=feedback             DVB-T 64-QAM with the DAC fed back    Taps held at MU 
                                                                 through the cancel saturation
 test=resets               DVB-T tone traffic; each reset alone, Events, irq_n, TX_GAIN and MUTED; quiet    None
 test=resets,standard=dab  all soft resets, every reset          DAC pins in reset; first access after each
-                          together from noise traffic           reset; gain and delay return
+                          together from noise traffic; then     reset; gain and delay return; no DAC word
+                          the ADC reset restart case            of an earlier sample 3.0 us after the
+                                                                event
 test=reset_sweep          Each soft reset and rst_n at 8        As test=resets, at every step              None
 test=reset_sweep,         starts over two ADC sample periods
 standard=dab              after a DCO edge
 test=adc_stop             adc_dco stopped four times, 3.0 us    dac_dci running and zero words while       None
 test=adc_stop,            (DVB-T) or 8.0 us (DAB) each, in      stopped; events, TX_GAIN and MUTED; gain
-standard=dab              tone traffic                          and delay return
+standard=dab              tone traffic; then the adc_dco and    and delay return; restart cases as in
+                          conv_clk restart cases                section 4.2
 test=spi                  Frames at the minimum timing          ID, reset value of every register, unused  None
                                                                 addresses, RW patterns, cut frames,
                                                                 EVENTS read once, irq_n, first afc_out
@@ -709,6 +712,32 @@ back-to-back frames that set and clear them, 4.35 us, because two frames
 cannot deliver a shorter pulse. rst_n lasts exactly 1 us, and in the run with
 every reset together it falls at a seeded time inside a write frame that
 spi_cs_n cuts while rst_n is low.
+
+Each resets and adc_stop run ends with the restart cases of the repeat
+path, which ask that no sample received before the event that made a FIFO
+re-arm leaves the DAC after it. MODE is 0x000 or 0x001, CANCEL is 0x102 and
+TX_GAIN is 256, and 15 us of Gaussian noise at 400 LSB RMS are followed by
+ADC lanes at 0 from the event on, so any nonzero DAC word after the event
+carries an earlier sample. The cases and their checks are listed below.
+
+=============================== ===================================================
+Event                           Check
+=============================== ===================================================
+CTRL.ADC_RESET held 4.2 to      IN_REARM, OUT_REARM and MUTED, TX_GAIN reads 0, no
+11 us (test=resets)             nonzero DAC word 3.0 us or more after the event
+adc_dco stopped for 5 us, then  OUT_REARM and MUTED, TX_GAIN reads 0, no nonzero
+for 50 us (test=adc_stop)       DAC word 3.0 us or more after the last sample
+conv_clk stopped low for 5 us   OUT_REARM and MUTED, TX_GAIN reads 0, every DAC
+(test=adc_stop)                 word 0 from the 4th rising edge after the restart
+=============================== ===================================================
+
+The ADC reset cannot be held shorter than 4.2 us, because the two frames
+that set and clear CTRL take that long. The first three words after a
+conv_clk restart
+are those that the DAC port held across the stop (Repeat Path, section 8.2).
+On the RTL of commit 8f9fe2c the DVB-T resets run and both adc_stop runs
+fail these checks, with 57 to 68 late words after an ADC reset or an adc_dco
+stop and 4 to 16 from the 4th edge after a conv_clk stop over seeds 1 to 7.
 
 4.3 Feedback
 ------------
