@@ -1033,6 +1033,39 @@ buffer's push), 102 (the traceback's upper_last), 103 (bit 1 of the
 adaptation's lead_entry_q) and 105 (label_write_ready not reset). They were
 not analysed against the specification.
 
+The RTL of commit 2dde640 and d1664c9 (the restart, scan reset and FIFO
+reset mends) moved the draw. Run MB17, the same check on commit 4fb969d with
+the restart cases of section 4.2 in the bench, gave 25 of 30 over all
+modules (bar 26, open in ``signoff/pending``) and 14 of 20 in control logic
+(bar 14, pass). Mutants 1, 2 and 6 above survive as numbers 1, 2 and 6,
+mutant 28 as number 27, and scan_en stuck at 0 left the draw. The new
+survivor of the draw over all modules is listed below.
+
+====== ============================= ==========================================
+Number Place                         Reason
+====== ============================= ==========================================
+9      sample_fifo (input FIFO),     Writes then go on through a write-side
+       write_enable_q stuck at 1     reset and the pointer never returns to
+                                     zero, so after CTRL.ADC_RESET a word can
+                                     be taken twice or out of order as the
+                                     FIFO re-arms. The re-arm clears TX_GAIN
+                                     (Interface Spec. 4.4), so no such word
+                                     reaches the DAC pins, and the samples
+                                     that the ADC port's reset drops already
+                                     move the capture by an unknown number of
+                                     samples. The own check fifo-reset
+                                     (section 7.8 of the Own Checks) fails on
+                                     this mutant in the input FIFO
+====== ============================= ==========================================
+
+The control draw's survivors in run MB17 are mutants 91 (the end of the DAB
+slide window in the adaptation's read request), 97 (the input FIFO's stale
+comparison inverted, which matters only at a re-arm by overflow, and the
+input FIFO never overflows while the core runs), 100 (the reorder buffer's
+push), 104 (the traceback's upper_last), 105 (bit 1 of the adaptation's
+lead_entry_q) and 108 (label_write_ready not reset). Apart from mutant 97
+they were not analysed against the specification.
+
 The bench's runs took 39.2 s of CPU time together in run h_mut_so1 and
 54.5 s in run h_mut_so2, where the load was higher. The runs that did not
 change took 1.06 to 1.88 times as long in run h_mut_so2 (test=workload 5.6 s
