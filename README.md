@@ -16,6 +16,25 @@ signal wires).
 
 ## Status
 
+The RTL has changed since release 1.1. Commits 2dde640 and d1664c9 mend
+four faults: samples received before a FIFO re-arm were transmitted after it
+(the interpolator behind the gain now clears on a hardware mute, a re-arm
+drops every word written before it began, and the DAC port clears on the
+output FIFO's re-arm), the ACS array's reset synchroniser took scan_en
+instead of test_mode for its bypass, a FIFO write-side reset cleared memory
+and pointer that the read side could still sample (writes now stop on a
+write clock edge and the pointer returns to zero through a handshake), and
+the spi_cs_n to spi_miso multicycle also covered the release of MISO (now
+bounded to 30 ns at the pins). Each mend has a test that fails on the RTL
+before it: the restart cases of the bench's resets and adc_stop runs, and
+the own checks scan-reset, fifo-reset and miso-release. On this RTL the
+bench passes 12 of 12 runs, coverage passes and the mutants reach 25 of 30
+and 14 of 20 (run MB17, the same miss as before). Run 17, `make signoff` of
+this RTL from an empty build folder, has not finished, so **the layout and
+sign-off figures in the table below are those of release 1.1, on the RTL of
+commit 77719c9, and not of the current RTL**; rows marked MB17 are of the
+current RTL.
+
 Release 1.1 is commit 2b60fbc. It is **not signed off**: sign-off gives
 SIGNOFF OPEN with 27 checks passed and only the two items of signoff/pending
 open, the mutants (a listed miss) and the tool's top_layer item, and the
@@ -73,11 +92,11 @@ change documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | RL4 bench, test=workload and test=dab |
-| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | RL4 bench, test=workload and test=dab |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items | RL4 bench |
-| Line and branch coverage | 90%, 90% | 97.4%, 93.8%, no exclusion | RL4 coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 15 of 20 | RL4 mutants, as h_mut_so2, SO5 to SO10 and RL3 |
+| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | MB17 bench, test=workload and test=dab (the same in RL4) |
+| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | MB17 bench (the same in RL4) |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items, with the restart cases | MB17 bench |
+| Line and branch coverage | 90%, 90% | 97.5%, 93.9%, no exclusion | MB17 coverage |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 14 of 20; release 1.1: 25 of 30, 15 of 20 | MB17 mutants; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 16 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 16; dvbt-feedback-bad in CI |
 | CI time, `.ci/run` | 20 min (aim) | 12.0 min on commit beab7ab alone on the machine (12.6 min on b9e4b72); 14.8 min on commit eb6c6c8 beside the release build; 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
@@ -110,9 +129,11 @@ What is closed and what is open, by work item:
 |---|---|
 | Specification, interface, integration notes, review table | Written (doc/); the integration notes cover pinout, supplies, loads, pin timing per mode, resets, SPI, feedback gain per standard, latency, scan and the hand-off views |
 | Reference model and test vectors | Written; 32 self-checks pass, the DVB-T largest feedback path gain among them |
-| RTL of every unit at full size, TAPS = 8 | Frozen at commit 77719c9 (tag `rtl-freeze-3`) |
-| Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL; the bench takes 23.5 s of CPU |
+| RTL of every unit at full size, TAPS = 8 | Frozen at commit 77719c9 (tag `rtl-freeze-3`) for release 1.1; changed at commits 2dde640 and d1664c9 by the four mends above |
+| Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart cases in the resets and adc_stop runs (Verification Plan, section 4.2); the bench took 46 s of wall time in MB17 on a loaded machine |
+| Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
+| Layout and sign-off of the current RTL | Open: run 17 has not finished |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
 | Clock trees | Closed in run 16: core_clk and every other domain within insertion and skew at both corners on sign-off's parasitics (SO10); the skew aim of 0.35 ns is not met |
@@ -158,8 +179,9 @@ DAB and DVB-T feedback runs of the testbench (`make dab-feedback`, `make
 dvbt-feedback`), the flow through
 global placement with the macro, supply, constraint (`signoff
 run --early`), floorplan and scan checks, the four-state reset simulation,
-the scan flush of the placed netlist and the own latch-up deck on its failing
-case. The checks run side by side, each with its log under build/ci. Each
+the scan capture reset and FIFO write-side reset checks, the scan flush and
+the MISO release constraint check of the placed netlist, and the own
+latch-up deck on its failing case. The checks run side by side, each with its log under build/ci. Each
 own check also runs on a bad input that it must reject. It ends with a line
 `ci: N passed, N failed`. A miss that stands in signoff/pending
 leaves the sign-off verdict OPEN, which CI accepts.
@@ -191,9 +213,9 @@ finish-gds` adds the seal ring and fill to the final GDS, `make density` runs
 the kit's density deck on it, once for each finished GDS, and `make latchup`
 the own latch-up deck. `make signoff` chains all of these from a clean
 checkout on the flow's pinned 15 threads, with the own checks of the RTL
-(`make rtl-checks`: four-state reset and both feedback runs) beside the
-flow, then the whole sign-off with the scan flush and the signal-layer check
-beside it, and then the lane table and the clock report on sign-off's
+(`make rtl-checks`: four-state reset, scan capture reset, FIFO write-side
+reset and both feedback runs) beside the flow, then the whole sign-off with
+the scan flush, the signal-layer check and the MISO release check beside it, and then the lane table and the clock report on sign-off's
 database and parasitics. A run that stops resumes from its stage keys.
 
 After `make signoff`, `make handoff` writes the hand-off views under
