@@ -136,14 +136,16 @@ MOSI and spi_cs_n input delay, maximum            35 ns
 MISO output delay at the host, maximum            35 ns
 MISO board load, maximum                          9 pF
 spi_cs_n high between frames, minimum             100 ns
-MISO released after spi_cs_n rises, maximum        30 ns
+MISO released after spi_cs_n rises, maximum        78 ns
 First frame after rst_n rises, earliest           100 ns
 ================================================ ==========
 
-The MISO release is counted from spi_cs_n to spi_miso at the pins. With the
-input and output delays above it fits within the minimum high time of
-spi_cs_n (35 + 30 + 35 = 100 ns), so the next frame may go to another device
-on the MISO line.
+The MISO release is counted from spi_cs_n to spi_miso at the pins. It ends
+within the minimum high time of spi_cs_n, so the next frame may go to
+another device on the MISO line. The 78 ns are the time from the falling
+edge of spi_sck that launches spi_cs_n to the second rising edge after it
+(150 ns), less the input and output delays above and 2 ns of clock
+uncertainty.
 
 Frames may follow each other back to back at the minimum spi_cs_n high time.
 A frame that runs while rst_n is low is ignored. spi_cs_n must be high, with

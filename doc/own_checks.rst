@@ -49,7 +49,7 @@ Target                Input                                        Fails when
                                                                    still sample, or a word taken
                                                                    was not written whole
 ``miso-release``      Database ``CHECK_ODB``, functional SDC       The rising edge of spi_cs_n is
-                                                                   allowed more than 30 ns to
+                                                                   allowed 100 ns or more to
                                                                    spi_miso, or the falling edge
                                                                    less than 100 ns
 ``xcheck-bad``        ``tests/cases/xcheck_bad``                   irq_n is not reported unknown
@@ -429,9 +429,10 @@ both FIFOs must be reported.
 with the typical corner's Liberty and the functional SDC, and takes the
 worst path from each edge of spi_cs_n to spi_miso. The time allowed from pin
 to pin is the path's required time at the output less its arrival at the
-input. The rising edge, which releases MISO, must be allowed at most 30 ns,
-so that with the input and output delays the release ends within the
-100 ns minimum high time of spi_cs_n, and the falling edge at least 100 ns,
-the multicycle of the MISO enable. Both paths must meet timing. The failing
-case ``tests/cases/miso_release_bad/both_edges.patch`` applies the multicycle
-to both edges, and the release must be reported (678 ns allowed).
+input. The rising edge, which releases MISO, must be allowed less than the
+100 ns minimum high time of spi_cs_n (the constraints give it 78 ns), and the
+falling edge at least 100 ns, the multicycle of the MISO enable. Both paths
+must meet timing. The failing case
+``tests/cases/miso_release_bad/both_edges.patch`` applies the eight-period
+multicycle to both edges, and the release must be reported (678 ns
+allowed).

@@ -99,6 +99,13 @@ module tb_spi_host (
       #(cs_rise_time + CS_HIGH_NS - $realtime);
     end
 
+    // The functional constraints give the MISO release until the second
+    // rising edge of spi_sck after spi_cs_n rises, which holds only while
+    // spi_cs_n stays high for its minimum time
+    cs_high_minimum : assert ($realtime - cs_rise_time >= CS_HIGH_NS)
+      else richmond_tb.fail($sformatf("spi_cs_n high for %0.1f ns, under %0.1f ns",
+                                      $realtime - cs_rise_time, CS_HIGH_NS));
+
     if (armed && spi_miso !== 1'b1) begin
       richmond_tb.fail($sformatf("spi_miso not released before a frame at %0.1f ns", $realtime));
     end

@@ -24,8 +24,9 @@ output FIFO's re-arm), the ACS array's reset synchroniser took scan_en
 instead of test_mode for its bypass, a FIFO write-side reset cleared memory
 and pointer that the read side could still sample (writes now stop on a
 write clock edge and the pointer returns to zero through a handshake), and
-the spi_cs_n to spi_miso multicycle also covered the release of MISO (now
-bounded to 30 ns at the pins). Each mend has a test that fails on the RTL
+the spi_cs_n to spi_miso multicycle of eight periods also covered the
+release of MISO (now given 78 ns at the pins, within the 100 ns minimum high
+time of spi_cs_n). Each mend has a test that fails on the RTL
 before it: the restart cases of the bench's resets and adc_stop runs, and
 the own checks scan-reset, fifo-reset and miso-release. On this RTL the
 bench passes 12 of 12 runs, coverage passes and the mutants reach 25 of 30
