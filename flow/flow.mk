@@ -128,15 +128,18 @@ $(FLOW_KEYS)/eco3: | $(FLOW_KEYS)/eco
 # does nothing more in that session (E5). A new session then unroutes those
 # pins' nets first, at most four times.
 #
-# Each round first reads the clock report on its base, extracted, and stops
-# where core_clk insertion or a skew is over its limit: the base is the
-# routed chip or the previous round's, whose trunk-rule nets that round
-# routed afresh.
+# Each round first writes the clock report on its base, extracted: the base
+# is the routed chip or the previous round's, whose trunk-rule nets that
+# round routed afresh. The rounds hold every clock net, so they cannot mend
+# a clock miss, and they go on past one, which the clock report of make
+# signoff then reads on the final chip. Run 17's routed core_clk missed the
+# skew limit by 37 ps, and a round that stopped there left no chip to sign
+# off.
 ECO_ENV = ECO_ROUND=$(ECO_ROUND) ECO_BASE=$(ECO_BASE) ECO_STEM=$(ECO_STEM)
 eco-round:
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_extract
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_STEM)_extract.log
-	$(FLOW_MAKE) clock-check FLOW_STAGE=$(ECO_STEM)_base TIMING_ODB=$(FLOW_RESULTS)/$(ECO_BASE) \
+	-$(FLOW_MAKE) clock-check FLOW_STAGE=$(ECO_STEM)_base TIMING_ODB=$(FLOW_RESULTS)/$(ECO_BASE) \
 	    TIMING_SPEF_slow=$(FLOW_RESULTS)/$(ECO_STEM)_before_slow.spef \
 	    TIMING_SPEF_fast=$(FLOW_RESULTS)/$(ECO_STEM)_before_fast.spef
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
@@ -176,8 +179,8 @@ slack:
 # Worst slack per clock, mode and corner with propagated clocks, clock
 # insertion and spread per clock and edge, and the DAC lanes against dac_dci.
 # It fails where core_clk insertion passes 3.5 ns or a skew 0.6 ns, after
-# both corners have been read. After the tree step and global routing it
-# only reports, and each ECO round stops on it (eco-round).
+# both corners have been read. After the tree step, global routing and each
+# ECO round's base it only reports.
 # TIMING_SPEF, or TIMING_SPEF_slow and TIMING_SPEF_fast, give extracted
 # parasitics in place of the estimate, and TIMING_ODB the database that they
 # were extracted from.

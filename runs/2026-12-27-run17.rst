@@ -1,0 +1,88 @@
+.. ============================================================================
+.. 2026-12-27-run17.rst    Run 17, the restart and reset mends laid out
+.. ============================================================================
+
+==========================================================
+Run Record: Run 17, the Restart and Reset Mends Laid Out
+==========================================================
+
+1 Changes
+=========
+
+Run 17 lays out the RTL and constraints of four mends made after release
+1.1. The RTL of release 1.1 (commit 77719c9) transmitted samples received
+before a FIFO re-arm after it, let the ACS array's reset synchroniser take
+scan_en for its bypass, and let a FIFO write-side reset change memory and
+pointer that the read side could still sample. The functional constraints
+gave the release of MISO the eight-period multicycle of its enable.
+
+- A hardware re-arm also clears the 27-tap interpolator for four cycles, a
+  re-arm drops every word counted when it began, and the DAC port clears its
+  history and launch registers on the output FIFO's re-arm (commit 2dde640).
+- The ACS array's synchroniser takes test_mode (commit 2dde640).
+- A write-side reset stops writes on the next write clock edge and leaves the
+  memory and pointer alone, and the pointer returns to zero through a
+  handshake with the read side (commits 2dde640 and d1664c9).
+- The MISO enable keeps its multicycle on the falling edge of spi_cs_n only,
+  and the release gets two spi_sck periods, 78 ns from pin to pin
+  (commit 73808f2). A first form, a 100 ns maximum delay (commit 2dde640),
+  failed the locked bound of 9.4 ns on set_max_delay in sign-off's early
+  run.
+
+Each mend has a test that fails on the RTL or constraints before it: the
+restart cases of the bench's resets and adc_stop runs (Verification Plan,
+section 4.2), and the own checks scan-reset, fifo-reset and miso-release
+(Own Checks, sections 7.7 to 7.9). The flow itself is that of run 16,
+unchanged. No ECO script or metal change was written for the database of
+release 1.1, so none is left over: every ECO round is a stage of the flow.
+
+2 Build
+=======
+
+The build is one ``make signoff`` in a clean clone with an empty build
+folder, on the flow's pinned 15 threads. A first start on commit 2dde640 was
+stopped in placement when the FIFO's write enable changed (commit d1664c9);
+its folder was emptied and ``make signoff`` started again on commit 512d305
+at 23:23. At 00:06, while placement's timing repair ran, the clone was moved
+to commit 73808f2, whose only change to the flow's inputs is the MISO
+release constraint in the functional SDC. That file is an input of the tree
+step's key, which had not yet run, so the tree step and every stage after it
+read the final constraints. Placement's timing repair read the 100 ns
+maximum delay in their place. The path has 26.2 ns of slack under the one
+and 76.2 ns under the other at typical, so the repair, which works only on
+violating paths, would not differ, but this was not shown by a second
+placement.
+
+3 Stages
+========
+
+The stages and their figures are given below. Slack is at slow, func mode,
+on core_clk, in ns; clock figures are the flow's own report at slow.
+
+====== ============== ========= ======== ============================== ======================
+Run    Stage          Setup     Hold     core_clk at slow (spread), ns  Note
+====== ============== ========= ======== ============================== ======================
+P15    Placement      -0.035    -0.013   --                             ideal clocks
+C27    Tree step      -0.024    0.105    2.621 to 3.015 (0.394)         placement parasitics
+G27    Global route   0.000     0.170    2.590 to 3.229 (0.640)         limit 0.6 missed
+====== ============== ========= ======== ============================== ======================
+
+At the tree step core_clk reaches its sinks from 2.621 to 3.015 ns at slow
+(0.394) and from 1.182 to 1.398 ns at fast (0.216), against 2.782 to 3.206
+ns (0.423) and 1.304 to 1.480 ns (0.176) in run 16. On the global routes the
+spread at slow grows to 0.640 ns, over the limit of 0.6 ns, and the report
+says so (FAIL at slow, core_clk and scan_clk); at fast it reads 1.102 to
+1.422 ns (0.320). The flow reports this stage and goes on, as it did in run
+16, and the ECO rounds check the routed chip again before they repair.
+
+The segment report on the global routes (``make clock-segments``) puts the
+latest sinks under the regenerator's gate copy 3: the reorder buffer's
+stash_count[0] at 3.229 ns and its neighbours, behind a leaf buffer at 3.164
+ns whose five registers lie about 190 um away, and the traceback1 SRAM at
+3.122 ns. The copy's leaves take 0.85 to 0.96 ns, where the other gate
+copies' take about 0.51 ns. The earliest sink is tap 15's
+(u_symbol_buffers/write_word_q[95] at 2.590 ns), which has no balance
+buffer. The balance step (FLW-0935) had left copy 3 at a median of 3.267 ns
+against its target of 3.203 ns on placement parasitics, because the balance
+buffers of its tap came first and the step only adds delay. Without copy 3's
+reorder registers the spread would be 0.532 ns.
