@@ -65,6 +65,7 @@ Run    Stage          Setup     Hold     core_clk at slow (spread), ns  Note
 P15    Placement      -0.035    -0.013   --                             ideal clocks
 C27    Tree step      -0.024    0.105    2.621 to 3.015 (0.394)         placement parasitics
 G27    Global route   0.000     0.170    2.590 to 3.229 (0.640)         limit 0.6 missed
+R27    Detailed       --        --       2.352 to 2.988 (0.637)         extracted, limit missed
 ====== ============== ========= ======== ============================== ======================
 
 At the tree step core_clk reaches its sinks from 2.621 to 3.015 ns at slow
@@ -86,3 +87,48 @@ buffer. The balance step (FLW-0935) had left copy 3 at a median of 3.267 ns
 against its target of 3.203 ns on placement parasitics, because the balance
 buffers of its tap came first and the step only adds delay. Without copy 3's
 reorder registers the spread would be 0.532 ns.
+
+4 Routed Chip
+=============
+
+Detailed routing took 77 minutes, 31 of them in the first pass and the rest
+in the antenna repair, which began with 77 violating nets and left 2 after
+its fifth pass (run 16: one). The first ECO round's extraction of the routed
+chip (sign-off's rules and cut resistances) gives the clock report below.
+
+======== ==== ====== ====================== ======================
+Clock    Edge Sinks  Slow: first to last    Fast: first to last
+                     (spread), ns           (spread), ns
+======== ==== ====== ====================== ======================
+core_clk rise 10,123 2.352 to 2.988 (0.637) 1.031 to 1.402 (0.371)
+adc_dco  rise 541    1.261 to 1.403 (0.141) 0.526 to 0.590 (0.064)
+adc_dco  fall 13     2.158 to 2.168 (0.010) 0.911 to 0.915 (0.004)
+conv_clk rise 210    1.072 to 1.199 (0.128) 0.445 to 0.505 (0.060)
+conv_clk fall 2      1.529 to 1.965 (0.436) 0.619 to 0.824 (0.205)
+spi_sck  rise 82     1.417 to 1.427 (0.010) 0.580 to 0.588 (0.008)
+scan_clk fall 16     3.221 to 3.657 (0.436) 1.343 to 1.548 (0.205)
+======== ==== ====== ====================== ======================
+
+core_clk misses the skew limit at slow by 37 ps, from
+u_demodulator.u_channel_estimator/estimate[15] to the reorder buffer's
+stash_count[0] under gate copy 3, the same latest sink as on the global
+routes. Insertion is well within 3.5 ns at both corners, and fast is within
+both limits. The conv_clk falling edge, the dac_dci register and a scan
+lockup latch, spreads by 0.436 ns against 0.073 ns in run 16, within its
+limit.
+
+The ECO rounds held every clock net and stopped on a clock miss of their
+base, so this round stopped before its repair and left no chip to sign off.
+Commit 3e99cd0 lets the rounds write the report and go on, since they cannot
+mend a clock miss, and ``make signoff`` was started again in the same clone
+at 02:22; its flow check kept every stage through detailed routing by its
+key. The miss stays a miss of the clock report that ``make signoff`` runs
+on the final chip.
+
+A fix at the cause was not tried in this run. The balance step only adds
+delay and places each gate's tree after its tap's balance, so a gate copy
+that its tap's buffers push past the target stays late. Measuring the gated
+trees again after the taps' balance, and giving the tap a buffer less where
+its gate copy then lies over the target, would address gate copy 3, whose
+leaf buffer over the reorder registers is itself reached at 3.164 ns on the
+global routes. It changes the tree step and needs a run from there.
