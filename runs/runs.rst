@@ -116,6 +116,10 @@ E27c  E27b               ECO           0.05      0.0       0.05     0         0 
 SO10  E27c               Sign-off      0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
 RL4   E27c               Release run   0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
 SO11  E27c               Sign-off      0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
+P15   73808f2            Placement     -0.035    not read  -0.013   --        --    see SO12   --         2026-12-27-run17
+C27   P15                Clock tree    -0.024    not read  0.105    --        --    see SO12   --         2026-12-27-run17
+G27   C27                Global route  0.000     not read  0.170    0         --    see SO12   --         2026-12-27-run17
+R27   G27                Detailed      --        --        --       0         0     see SO12   --         2026-12-27-run17
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -181,6 +185,12 @@ on its extraction after its repair, before its routing. SO10 is sign-off's
 whole run of the release build's ``make signoff`` (commit 76549fa), read like
 SO6, and RL4 the release run on commit 2b60fbc in the same clone. SO11 is
 the same clone's ``make signoff`` again on commit 2c222d2, read like SO10.
+
+P15 to R27 are run 17, the RTL and constraints of commit 73808f2 (the
+restart and reset mends) on run 16's flow, from an empty build folder on
+15 threads; its placement began on commit 512d305 and read the earlier MISO
+release bound in its timing repair (see the record). R27's clock figures are
+those of the first ECO round's extraction.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
