@@ -31,7 +31,10 @@ before it: the restart cases of the bench's resets and adc_stop runs, and
 the own checks scan-reset, fifo-reset and miso-release. On this RTL the
 bench passes 12 of 12 runs, coverage passes and the mutants reach 25 of 30
 and 14 of 20 (run MB17, the same miss as before). Run 17, `make signoff` of
-this RTL from an empty build folder, has not finished, so **the layout and
+this RTL from an empty build folder, has not finished: it is routed, and its
+routed chip misses the core_clk skew limit at slow by 37 ps (2.352 to 2.988
+ns, 0.637 against 0.6; fast 1.031 to 1.402 ns), while its ECO rounds, final
+database, GDS and sign-off run (Run Record: Run 17). So **the layout and
 sign-off figures in the table below are those of release 1.1, on the RTL of
 commit 77719c9, and not of the current RTL**; rows marked MB17 are of the
 current RTL.
@@ -87,9 +90,10 @@ The table gives release 1.1's figures: the release run RL4 on commit
 2b60fbc, 98 of whose 99 figures equal those of sign-off run SO10 on commit
 76549fa (the other is the bench's simulation time), and the own checks of
 the `make signoff` that ran SO10, except where a row names another run.
-The CI time comes from the CI run on commit beab7ab (a fresh clone, CI=true,
-empty HOME, alone on the machine: 8 passed, 0 failed); the later commits
-change documents only.
+The CI time comes from the CI run on commit 73808f2 (a fresh clone, CI=true,
+empty HOME, beside run 17's flow: 11 passed, 0 failed); the later commits
+change documents, the ECO rounds' stop on a clock miss and the revisions of
+two stage keys, which CI does not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -100,7 +104,7 @@ change documents only.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 14 of 20; release 1.1: 25 of 30, 15 of 20 | MB17 mutants; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 16 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 16; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 12.0 min on commit beab7ab alone on the machine (12.6 min on b9e4b72); 14.8 min on commit eb6c6c8 beside the release build; 51 min before; bench CPU 23.5 s (40.6 s before) | CI run, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 21.1 min on commit 73808f2 beside run 17's flow (11 passed, 0 failed); 12.0 min on commit beab7ab alone on the machine; 51 min before | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.100 / 2.647 / 2.758 ns | RL4 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.172 / 0.107 / 0.052 ns | RL4 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.551 / 9.018 / 10.825 ns, hold 0.172 / 0.103 / 0.050 ns | RL4 slack |
