@@ -132,3 +132,31 @@ trees again after the taps' balance, and giving the tap a buffer less where
 its gate copy then lies over the target, would address gate copy 3, whose
 leaf buffer over the reorder registers is itself reached at 3.164 ns on the
 global routes. It changes the tree step and needs a run from there.
+
+5 ECO Rounds
+============
+
+The three ECO rounds ran on R27 from 02:22. Each round extracts its base in
+a session of its own, writes the own clock report on it at both corners,
+and repairs with every clock net and every buffer or inverter that drives
+one held. Figures are the round's own, at slow, on its extraction:
+
+====== ================ ================ ======================= ======================= ===================================
+Round  Before repair    After repair     core_clk at slow        core_clk at fast        Repair
+       setup / hold, ns setup / hold, ns on the base, ns         on the base, ns
+====== ================ ================ ======================= ======================= ===================================
+E28    -0.68 / 0.02     0.05 / 0.05      2.352 to 2.988 (0.637)  1.031 to 1.402 (0.371)  116 cells resized, 77 buffers in
+                                                                                         207 nets, 26 upsized, 7 hold
+                                                                                         buffers
+E28b   -0.95 / 0.04     0.15 / 0.05      2.351 to 2.992 (0.641)  1.032 to 1.404 (0.372)  25 cells upsized, 2 hold buffers
+E28c   0.02 / 0.04      0.09 / 0.05      2.351 to 3.019 (0.668)  1.032 to 1.424 (0.391)  2 drivers upsized, 2 macro-pin
+                                                                                         buffers, 1 hold buffer
+====== ================ ================ ======================= ======================= ===================================
+
+The latest sink stays the reorder buffer's stash_count[0] and the earliest
+u_demodulator.u_channel_estimator/estimate[15] in every round. The rounds
+hold the clock nets but route afresh the nets of the trunk rule, and the
+latest sink moved 31 ps later over the three. As in run 16, the first two
+rounds' figures before repair lie far below what the previous repair read
+on its own estimate (-0.68 ns on R27 after G27's 0.000, and -0.95 ns after
+E28's 0.05), and the cause was not looked into here.

@@ -120,6 +120,9 @@ P15   73808f2            Placement     -0.035    not read  -0.013   --        --
 C27   P15                Clock tree    -0.024    not read  0.105    --        --    see SO12   --         2026-12-27-run17
 G27   C27                Global route  0.000     not read  0.170    0         --    see SO12   --         2026-12-27-run17
 R27   G27                Detailed      --        --        --       0         0     see SO12   --         2026-12-27-run17
+E28   R27                ECO           0.05      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
+E28b  E28                ECO           0.15      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
+E28c  E28b               ECO           0.09      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
