@@ -9,7 +9,7 @@ chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the finished chip of run 16, the release build of release 1.1 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
+The picture shows the finished chip of run 17, the build of the current RTL (`make picture` on its 6_final.odb; pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
 memory in the east, the standard-cell rows, the top power grid and the
 signal wires).
@@ -31,13 +31,15 @@ before it: the restart cases of the bench's resets and adc_stop runs, and
 the own checks scan-reset, fifo-reset and miso-release. On this RTL the
 bench passes 12 of 12 runs, coverage passes and the mutants reach 25 of 30
 and 14 of 20 (run MB17, the same miss as before). Run 17, `make signoff` of
-this RTL from an empty build folder, has not finished: it is routed, and its
-routed chip misses the core_clk skew limit at slow by 37 ps (2.352 to 2.988
-ns, 0.637 against 0.6; fast 1.031 to 1.402 ns), while its ECO rounds, final
-database, GDS and sign-off run (Run Record: Run 17). So **the layout and
-sign-off figures in the table below are those of release 1.1, on the RTL of
-commit 77719c9, and not of the current RTL**; rows marked MB17 are of the
-current RTL.
+this RTL from an empty build folder, has its final database (three ECO
+rounds, setup 0.09 ns and hold 0.05 ns at slow on the last round's own
+extraction) and its GDS with seal ring and fill; its sign-off had not ended
+at this commit. Its core_clk misses the skew limit at slow: 2.351 to 3.019 ns
+(0.668 against 0.6) on the last round's base, 2.352 to 2.988 ns (0.637) on
+the routed chip, and 1.032 to 1.424 ns (0.391) at fast (Run Record: Run 17,
+sections 4 and 5). So **the layout and sign-off figures in the table below
+are those of release 1.1, on the RTL of commit 77719c9, and not of the
+current RTL**; rows marked MB17 are of the current RTL.
 
 Release 1.1 is commit 2b60fbc. It is **not signed off**: sign-off gives
 SIGNOFF OPEN with 27 checks passed and only the two items of signoff/pending
@@ -138,7 +140,7 @@ What is closed and what is open, by work item:
 | Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart cases in the resets and adc_stop runs (Verification Plan, section 4.2); the bench took 46 s of wall time in MB17 on a loaded machine |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Open: run 17 has not finished |
+| Layout and sign-off of the current RTL | Open: run 17 is laid out to its final database and GDS; core_clk misses the skew limit at slow (0.668 ns on the last ECO round's base); its sign-off had not ended at this commit |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
 | Clock trees | Closed in run 16: core_clk and every other domain within insertion and skew at both corners on sign-off's parasitics (SO10); the skew aim of 0.35 ns is not met |
