@@ -92,10 +92,9 @@ The table gives release 1.1's figures: the release run RL4 on commit
 2b60fbc, 98 of whose 99 figures equal those of sign-off run SO10 on commit
 76549fa (the other is the bench's simulation time), and the own checks of
 the `make signoff` that ran SO10, except where a row names another run.
-The CI time comes from the CI run on commit 73808f2 (a fresh clone, CI=true,
+The CI time comes from the CI run on commit bd1749d (a fresh clone, CI=true,
 empty HOME, beside run 17's flow: 11 passed, 0 failed); the later commits
-change documents, the ECO rounds' stop on a clock miss and the revisions of
-two stage keys, which CI does not run.
+change documents only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -106,7 +105,7 @@ two stage keys, which CI does not run.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 14 of 20; release 1.1: 25 of 30, 15 of 20 | MB17 mutants; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 16 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 16; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 21.1 min on commit 73808f2 beside run 17's flow (11 passed, 0 failed); 12.0 min on commit beab7ab alone on the machine; 51 min before | CI runs, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 16.3 min on commit bd1749d beside run 17's GDS and density steps (11 passed, 0 failed); 21.1 min on commit 73808f2 beside its routing; 12.0 min on commit beab7ab alone on the machine | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.100 / 2.647 / 2.758 ns | RL4 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.172 / 0.107 / 0.052 ns | RL4 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.551 / 9.018 / 10.825 ns, hold 0.172 / 0.103 / 0.050 ns | RL4 slack |
