@@ -160,3 +160,86 @@ latest sink moved 31 ps later over the three. As in run 16, the first two
 rounds' figures before repair lie far below what the previous repair read
 on its own estimate (-0.68 ns on R27 after G27's 0.000, and -0.95 ns after
 E28's 0.05), and the cause was not looked into here.
+
+6 Final Database and Sign-Off
+=============================
+
+The final database was written at 03:57, and the GDS with seal ring and fill
+and its density check followed. Sign-off run SO12 (``make signoff``'s
+``signoff run --record``, commit 3e99cd0 in the clone) took about 64
+minutes, with the scan flush, the signal-layer check and the MISO release
+check beside it, and the lane table and the clock report on its database
+and parasitics after it. Its verdict:
+
+::
+
+    SIGNOFF FAIL richmond_chip (not signed off): 26 passed; failed: clocks;
+    open: mutants, routing; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+The mutants (25 of 30, the survivors of run MB17) and the tool's top_layer
+item are the two rows of signoff/pending that release 1.1 had. The new miss
+is the clock-pin slew at typical: 205.23 ps against 150 ps at
+u_reorder.stash_data[64], 11 of 10,942 clock pins over, all of them the
+reorder registers behind the leaf buffer of gate copy 3 named in section 3.
+The flow's clock-pin slew repair on the global routes adds a buffer only
+above 0.2 ns at its own corner and found none on G27, and the routed nets
+are longer. A buffer at those registers was not run: an ECO on the routed
+chip would need the final database, the GDS and sign-off again, about two
+hours, and the session did not have them. The row stands in signoff/pending
+with its figure, as does the own clock report's skew.
+
+Every other check passes: slack (42 items), electrical, antenna, IR, DRC (4
+of 4), LVS, crossings (14 of 14 with the new handshake flags), sdc,
+constrained and exceptions with the MISO multicycles, gate-level simulation
+and equivalence. Sign-off's figures of SO12, at slow, typical and fast:
+
+===================== ========================= =========================
+Figure                func, ns                  shift, ns
+===================== ========================= =========================
+Setup                 0.001 / 2.682 / 2.744     5.924 / 9.255 / 10.982
+Hold                  0.177 / 0.097 / 0.042     0.177 / 0.097 / 0.042
+===================== ========================= =========================
+
+Setup at slow per domain, from the flow's report on the same parasitics:
+core_clk 0.001, adc_dco 2.516, conv_clk 3.115, dac_dci 2.652 and spi_sck
+5.513 ns. Logic cells 92,677 (limit 99,000), placed cells 112,351, cell area
+1.707 mm2, wire 7.11 m with 799,632 vias, power 122.0 mW, static IR drop
+0.65% (7.8 mV), die 10.569 mm2.
+
+The own clock report on SO12's database and parasitics fails at slow:
+
+======== ==== ====== ====================== ======================
+Clock    Edge Sinks  Slow: first to last    Fast: first to last
+                     (spread), ns           (spread), ns
+======== ==== ====== ====================== ======================
+core_clk rise 10,123 2.351 to 3.001 (0.651) 1.032 to 1.410 (0.378)
+adc_dco  rise 541    1.261 to 1.403 (0.142) 0.526 to 0.590 (0.064)
+adc_dco  fall 13     2.156 to 2.167 (0.011) 0.909 to 0.914 (0.005)
+conv_clk rise 210    1.071 to 1.200 (0.129) 0.445 to 0.508 (0.064)
+conv_clk fall 2      1.528 to 1.964 (0.436) 0.619 to 0.824 (0.205)
+spi_sck  rise 82     1.432 to 1.442 (0.010) 0.586 to 0.595 (0.009)
+scan_clk fall 16     3.221 to 3.656 (0.436) 1.343 to 1.548 (0.205)
+======== ==== ====== ====================== ======================
+
+Release 1.1 (SO10) read core_clk 2.643 to 3.190 ns (0.546) at slow. The
+lane table passes at both corners (doc/lanes.rst): worst ADC setup 3.016 ns
+and hold 2.385 ns at slow, DAC clock-to-out spread 0.387 ns at slow and
+0.128 ns at fast. The four-state reset check, the scan capture reset check,
+the FIFO write-side reset check, both feedback runs, the scan flush (8
+chains, 10,937 flops), the signal-layer check and the MISO release check
+(78 ns allowed, 76.2 ns of slack at typical) pass.
+
+7 What Failed or Went Unchecked
+===============================
+
+- core_clk skew at slow, 0.651 ns against 0.6, and clock-pin slew at
+  typical, 205 ps against 150, both at gate copy 3 of the regenerator; no
+  fix was run.
+- Setup at slow is 0.001 ns, with no margin left.
+- Placement's timing repair read the 100 ns MISO bound, not the final
+  multicycle (section 2); no second placement was run to show that it makes
+  no difference.
+- No release run (``--release``) was made of run 17.
+- The first two ECO rounds' bases read far below the previous repair's own
+  figure, as in run 16; the cause was not looked into.

@@ -123,6 +123,7 @@ R27   G27                Detailed      --        --        --       0         0 
 E28   R27                ECO           0.05      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
 E28b  E28                ECO           0.15      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
 E28c  E28b               ECO           0.09      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
+SO12  E28c               Sign-off      0.001     0.0       0.042    --        0     92,677     1.71       2026-12-27-run17
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -193,7 +194,10 @@ P15 to R27 are run 17, the RTL and constraints of commit 73808f2 (the
 restart and reset mends) on run 16's flow, from an empty build folder on
 15 threads; its placement began on commit 512d305 and read the earlier MISO
 release bound in its timing repair (see the record). R27's clock figures are
-those of the first ECO round's extraction.
+those of the first ECO round's extraction. E28, E28b and E28c are its three
+ECO rounds, each its own figure on its extraction after its repair, and SO12
+is sign-off's whole run of its ``make signoff`` on commit 3e99cd0, read like
+SO6.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
