@@ -16,85 +16,56 @@ signal wires).
 
 ## Status
 
-The RTL has changed since release 1.1. Commits 2dde640 and d1664c9 mend
-four faults: samples received before a FIFO re-arm were transmitted after it
+The current RTL mends four faults of release 1.1 (commits 2dde640 and
+d1664c9): samples received before a FIFO re-arm were transmitted after it
 (the interpolator behind the gain now clears on a hardware mute, a re-arm
 drops every word written before it began, and the DAC port clears on the
 output FIFO's re-arm), the ACS array's reset synchroniser took scan_en
-instead of test_mode for its bypass, a FIFO write-side reset cleared memory
-and pointer that the read side could still sample (writes now stop on a
-write clock edge and the pointer returns to zero through a handshake), and
-the spi_cs_n to spi_miso multicycle of eight periods also covered the
-release of MISO (now given 78 ns at the pins, within the 100 ns minimum high
-time of spi_cs_n). Each mend has a test that fails on the RTL
+instead of test_mode for its bypass, and a FIFO write-side reset cleared
+memory and pointer that the read side could still sample (writes now stop on
+a write clock edge and the pointer returns to zero through a handshake). The
+spi_cs_n to spi_miso multicycle of eight periods no longer covers the
+release of MISO, which gets 78 ns at the pins, within the 100 ns minimum
+high time of spi_cs_n (commit 73808f2). Each mend has a test that fails
 before it: the restart cases of the bench's resets and adc_stop runs, and
-the own checks scan-reset, fifo-reset and miso-release. On this RTL the
-bench passes 12 of 12 runs, coverage passes and the mutants reach 25 of 30
-and 14 of 20 (run MB17, the same miss as before). Run 17, `make signoff` of
-this RTL from an empty build folder, has its final database (three ECO
-rounds, setup 0.09 ns and hold 0.05 ns at slow on the last round's own
-extraction) and its GDS with seal ring and fill; its sign-off had not ended
-at this commit. Its core_clk misses the skew limit at slow: 2.351 to 3.019 ns
-(0.668 against 0.6) on the last round's base, 2.352 to 2.988 ns (0.637) on
-the routed chip, and 1.032 to 1.424 ns (0.391) at fast (Run Record: Run 17,
-sections 4 and 5). So **the layout and sign-off figures in the table below
-are those of release 1.1, on the RTL of commit 77719c9, and not of the
-current RTL**; rows marked MB17 are of the current RTL.
+the own checks scan-reset, fifo-reset and miso-release.
 
-Release 1.1 is commit 2b60fbc. It is **not signed off**: sign-off gives
-SIGNOFF OPEN with 27 checks passed and only the two items of signoff/pending
-open, the mutants (a listed miss) and the tool's top_layer item, and the
-release run on that commit, RL4, gives SIGNOFF FAIL on the same two items
-(28 checks passed, the record check among them), since the release bars
-allow no open item. Every own check of `make signoff` passes, the clock
-report among them: core_clk reaches its sinks from 2.643 to 3.190 ns at
-slow (skew 0.546 ns) and from 1.164 to 1.529 ns at fast (0.366 ns), within
-the limits of 3.5 and 0.6 ns, where release 1.0 read 1.901 to 3.573 ns
-(1.671 ns). The aims of 3.2 ns and 0.35 ns at slow that run 16 set for the
-tree step and the global routes were met at neither (3.206 and 0.423 ns,
-3.282 and 0.473 ns); the signed-off chip is within the insertion aim and
-not within the skew aim.
+Run 17 lays this out (Run Record: Run 17). It is **not signed off**: its
+sign-off run SO12 gives SIGNOFF FAIL with 26 checks passed, failed clocks
+and open mutants and routing. The mutants (25 of 30 against 26) and the
+tool's top_layer item are release 1.1's two rows of signoff/pending. The new
+miss is the clock-pin slew at typical, 205 ps against 150 ps at 11 of
+10,942 clock pins, the reorder registers behind one leaf buffer of the
+regenerator's gate copy 3, and the own clock report fails on core_clk skew
+at slow at the same place: 2.351 to 3.001 ns, 0.651 ns against 0.6 (fast
+1.032 to 1.410 ns, 0.378 ns). Both stand in signoff/pending with their
+figures; no fix was run. Setup at slow is 0.001 ns. Every other check of
+sign-off and every other own check passes.
 
-Release 1.1 is run 16 (Run Record: Run 16, the core_clk Tree at Its
-Causes): the tree measured segment by segment and changed at its causes,
-namely the H-tree's centre at the height of the north nodes, the ACS
-fence's registers under five gate copies on a buffer of their own, every
-SRAM clock on a register leaf of its own tap, the read-data registers at
-their macro's output pins, a buffer in each gap of memory row 1 on the south
-branches, a gate's registers kept on their own side of row 1, clock-pin slew
-repaired on the global routes, and ECO rounds that hold every clock net and
-stop when the clock report on their extracted base misses a limit. The RTL
-is unchanged, frozen at commit 77719c9 (tag `rtl-freeze-3`), which adds to
-`rtl-freeze-2` (a22fedd) and `rtl-freeze` (9e72586) the DAB residual against
-the carrier phase rebuilt from the phase-reference symbol, the DAB channel
-filter on the repeat path, the re-encoder's start state and a reset
-synchroniser of the ACS array's own.
+Its figures come from one `make signoff` in a clean clone on the flow's
+pinned 15 threads. It started from an empty build folder on commit 512d305;
+at 00:06, during placement's timing repair, the clone moved to commit
+73808f2, whose only flow input change is the MISO release constraint, read
+from the tree step on (placement's repair read the earlier 100 ns bound,
+on a path with 26 ns of slack). When the first ECO round stopped on the
+routed chip's clock miss, the clone moved to commit 3e99cd0, where the ECO
+rounds report a clock miss and go on, and resumed from its stage keys. No
+stage key was written by hand and no build folder was copied in. No release
+run was made of run 17.
 
-Its figures come from one `make signoff` in a clean clone with an empty
-build folder on the flow's pinned 15 threads. It started on commit eb6c6c8;
-when its first ECO round stopped on a held clock gate, the clone moved to
-commit eb10a60 (the ECO's hold list) and resumed from its stage keys, and
-when the session ended during sign-off it resumed again on commit 76549fa
-(documents only), where sign-off run SO10 and the own checks ran. No stage
-key was written by hand and no build folder was copied in. The release run
-RL4 (`signoff run signoff/richmond_chip.toml --release`) ran alone on
-commit 2b60fbc in the same clone; that commit adds SO10's runs/signoff.csv,
-the lane table, the layout picture and signoff/pending without the clock
-row. Later commits change documents only, and `make signoff` in the same
-clone on the later commit 2c222d2 (run SO11) gave the same verdict, the same
-figures and own checks, and an unchanged runs/signoff.csv.
+Release 1.1 is commit 2b60fbc (run 16, RTL 77719c9, tag `rtl-freeze-3`),
+not signed off: SO10 gave SIGNOFF OPEN on the mutants and top_layer alone,
+with core_clk 2.643 to 3.190 ns at slow (0.546), and its release run RL4
+SIGNOFF FAIL on the same two items (Run Record: Run 16). Release 1.0 is
+commit 10f7387 (tag `v1.0` where the repository carries tags): run 15,
+release run RL3, SIGNOFF FAIL on the same two items, with the clock report
+failing on core_clk insertion and skew.
 
-Release 1.0 is commit 10f7387 (tag `v1.0` where the repository carries
-tags): run 15, release run RL3 on commit 26ae734, SIGNOFF FAIL on the same
-two items, with the clock report failing on core_clk insertion and skew.
-
-The table gives release 1.1's figures: the release run RL4 on commit
-2b60fbc, 98 of whose 99 figures equal those of sign-off run SO10 on commit
-76549fa (the other is the bench's simulation time), and the own checks of
-the `make signoff` that ran SO10, except where a row names another run.
-The CI time comes from the CI run on commit bd1749d (a fresh clone, CI=true,
-empty HOME, beside run 17's flow: 11 passed, 0 failed); the later commits
-change documents only.
+The table gives run 17's figures: sign-off run SO12 on commit 3e99cd0 and
+the own checks of the `make signoff` that ran it, except where a row names
+another run. The CI time comes from the CI run on commit bd1749d (a fresh
+clone, CI=true, empty HOME, beside run 17's flow: 11 passed, 0 failed); the
+later commits change documents, signoff/pending and runs/signoff.csv.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,31 +74,32 @@ change documents only.
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items, with the restart cases | MB17 bench |
 | Line and branch coverage | 90%, 90% | 97.5%, 93.9%, no exclusion | MB17 coverage |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 14 of 20; release 1.1: 25 of 30, 15 of 20 | MB17 mutants; RL4 |
-| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 16 |
-| DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 16; dvbt-feedback-bad in CI |
+| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 17 |
+| DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 17; dvbt-feedback-bad in CI |
 | CI time, `.ci/run` | 20 min (aim) | 16.3 min on commit bd1749d beside run 17's GDS and density steps (11 passed, 0 failed); 21.1 min on commit 73808f2 beside its routing; 12.0 min on commit beab7ab alone on the machine | CI runs, Verification Plan, section 5.7 |
-| Setup, func, slow / typical / fast | 0 ns | 0.100 / 2.647 / 2.758 ns | RL4 slack |
-| Hold, func, slow / typical / fast | 0 ns | 0.172 / 0.107 / 0.052 ns | RL4 slack |
-| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.551 / 9.018 / 10.825 ns, hold 0.172 / 0.103 / 0.050 ns | RL4 slack |
-| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 2.636 / 5.248 / 5.869 ns, removal 0.863 / 0.443 / 0.208 ns | RL4 slack |
-| Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 12.595 / 13.611 / 14.143 ns, removal 2.389 / 1.392 / 0.841 ns | RL4 slack |
-| Clock-pin slew, typical | 150 ps | 109 ps | RL4 clocks |
-| Slew, capacitance and fanout limits | 0 pins | pass at every corner | RL4 electrical |
-| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass | RL4 |
-| Gate-level simulation | every run, every start | pass, synthesized and final netlists | RL4 gatesim |
-| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | RL4 drc, lvs |
-| Die area goal | 10,772,000 um2 | 10,569,000 um2 | RL4 goals |
-| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 91,957 | RL4 size |
-| Power at the workload, static IR drop | -- | 122.2 mW; 7.9 mV (0.66%) | RL4 power, ir |
+| Setup, func, slow / typical / fast | 0 ns | 0.001 / 2.682 / 2.780 ns (slow: symbol buffers' write_enable_q[1]) | SO12 slack |
+| Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.042 ns | SO12 slack |
+| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO12 slack |
+| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.077 / 5.068 / 5.565 ns, removal 0.845 / 0.450 / 0.235 ns | SO12 slack |
+| Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 13.420 / 14.062 / 14.371 ns, removal 3.380 / 3.869 / 4.154 ns | SO12 slack |
+| Clock-pin slew, typical | 150 ps | **205 ps, 11 of 10,942 pins over (missed)**, the reorder registers of the regenerator's gate copy 3; release 1.1: 109 ps | SO12 clocks, signoff/pending |
+| Slew, capacitance and fanout limits | 0 pins | pass at every corner | SO12 electrical |
+| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass; crossings 14 of 14 with the FIFO handshake flags | SO12 |
+| Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO12 gatesim |
+| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | SO12 drc, lvs |
+| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO12 goals |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 92,677 | SO12 size |
+| Power at the workload, static IR drop | -- | 122.0 mW; 7.8 mV (0.65%) | SO12 power, ir |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
-| Global-route overflow | 0 | 0 | grt, run 16 (G26) |
-| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 2.643 to 3.190 ns slow, 1.164 to 1.529 ns fast; skew 0.546 / 0.366 ns (earliest u_demodulator.u_capture/multiplier[0], latest the label writer's data_carrier_b[10]); release 1.0: 1.901 to 3.573 ns, 1.671 / 0.845 ns | make timing on SO10's parasitics, run 16; SO9 for release 1.0 |
-| core_clk of run 16, tree step / global route / routed | aim 3.2 ns and 0.35 ns | tree step 2.782 to 3.206 ns (0.423) slow, 1.304 to 1.480 ns (0.176) fast; global route 2.809 to 3.282 ns (0.473), 1.184 to 1.424 ns (0.240); routed, before the ECO, 2.611 to 3.205 ns (0.594), 1.144 to 1.541 ns (0.397) | make timing, runs C26, G26 and R26 (Run Record: Run 16) |
-| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.152 / 0.076, conv_clk 0.073 / 0.055 (falling), spi_sck 0.009 / 0.009, scan_clk falling 0.229 / 0.059 ns | make timing on SO10's parasitics, run 16 |
-| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.775 ns slow, 0.292 ns fast; ADC worst setup 2.964 ns, hold 2.428 ns, spread 0.128 ns (slow); doc/lanes.rst | lane table on SO10's parasitics, run 16 |
-| Own checks of make signoff | pass | four-state reset, both feedback runs, scan flush (8 chains, 10,911 flops), signal layers, lane table (both corners) and the clock report (both modes, both corners) pass | make signoff, run 16 |
-| Router markers, antenna nets | 0 | 0 markers after detailed routing and after each ECO round; 1 antenna net after R26 and after the first round, 0 after the second and third; sign-off's antenna check passes | route and ECO rounds E27 to E27c, SO10 antenna |
-| Stage times, 15 threads | -- | synthesis to placement 32 min, tree 30, global route 31, detailed route 49, ECO rounds 29, 27 and 10, final 11, GDS 10, density 11, sign-off 64 | run 16 (Run Record: Run 16, sections 6 to 8) |
+| Global-route overflow | 0 | 0 | grt, run 17 (G27) |
+| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | **2.351 to 3.001 ns slow, skew 0.651 ns (missed)**, 1.032 to 1.410 ns fast (0.378 ns); earliest u_demodulator.u_channel_estimator/estimate[15], latest the reorder buffer's stash_count[0]; release 1.1: 2.643 to 3.190 ns (0.546) | make timing on SO12's parasitics, run 17; signoff/pending |
+| core_clk of run 17, tree step / global route / routed | 0.6 ns | tree step 2.621 to 3.015 ns (0.394) slow, 1.182 to 1.398 ns (0.216) fast; global route 2.590 to 3.229 ns (0.640), 1.102 to 1.422 ns (0.320); routed 2.352 to 2.988 ns (0.637), 1.031 to 1.402 ns (0.371) | runs C27, G27 and R27 (Run Record: Run 17) |
+| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.142 / 0.064, conv_clk 0.129 / 0.064 (rising) and 0.436 / 0.205 (falling), spi_sck 0.010 / 0.009, scan_clk falling 0.436 / 0.205 ns | make timing on SO12's parasitics, run 17 |
+| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.387 ns slow, 0.128 ns fast; ADC worst setup 3.016 ns, hold 2.385 ns, spread 0.119 ns (slow); doc/lanes.rst | lane table on SO12's parasitics, run 17 |
+| MISO release from spi_cs_n, at the pins | within the 100 ns minimum high time | 78 ns allowed, 76.2 ns of slack at typical | make miso-release on the final database, run 17 |
+| Own checks of make signoff | pass | four-state reset, scan capture reset, FIFO write-side reset, both feedback runs, scan flush (8 chains, 10,937 flops), signal layers, MISO release and the lane table (both corners) pass; **the clock report fails** on core_clk skew at slow | make signoff, run 17 |
+| Router markers, antenna nets | 0 | 0 markers after detailed routing and after each ECO round; 2 antenna nets after detailed routing, 0 after the second and third ECO rounds; sign-off's antenna check passes | route and ECO rounds E28 to E28c, SO12 antenna |
+| Stage times, 15 threads | -- | about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12, sign-off 60, from the build log's times | run 17 |
 
 What is closed and what is open, by work item:
 
@@ -139,23 +111,23 @@ What is closed and what is open, by work item:
 | Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart cases in the resets and adc_stop runs (Verification Plan, section 4.2); the bench took 46 s of wall time in MB17 on a loaded machine |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Open: run 17 is laid out to its final database and GDS; core_clk misses the skew limit at slow (0.668 ns on the last ECO round's base); its sign-off had not ended at this commit |
+| Layout and sign-off of the current RTL | Open: run 17 is laid out and signed off as far as SO12, SIGNOFF FAIL on clock-pin slew (new) with the mutants and top_layer open; the clock report fails on core_clk skew; both new misses in signoff/pending |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Closed in run 16: core_clk and every other domain within insertion and skew at both corners on sign-off's parasitics (SO10); the skew aim of 0.35 ns is not met |
+| Clock trees | Open in run 17: core_clk skew 0.651 ns at slow and clock-pin slew 205 ps at typical, both at the regenerator's gate copy 3, with a cause found and no fix run; every other domain within its limits. Run 16 (release 1.1) met both limits |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
-| Global and detailed routing, ECO, final GDS | Run 16 routed with 0 markers, three ECO rounds, each checking the clock report first, and the finished GDS |
+| Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers, three ECO rounds, each writing the clock report on its base first, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO10 on run 16: SIGNOFF OPEN, 27 passed, open only the mutants and the tool's top_layer item, each in signoff/pending |
+| Whole sign-off run on the routed chip | SO12 on run 17: SIGNOFF FAIL, 26 passed, failed clocks, open mutants and routing, each in signoff/pending; release 1.1's SO10 was OPEN on the last two alone |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
-| Hand-off views, per-lane table | doc/lanes.rst from run 16 (SO10); `make handoff HANDOFF_SIGNOFF=build/signoff/release` wrote every view from the release run RL4 in 51 s |
+| Hand-off views, per-lane table | doc/lanes.rst from run 17 (SO12); `make handoff` was not run on run 17 (release 1.1's views came from RL4) |
 | Release 1.1 | Commit 2b60fbc, not signed off: SO10 OPEN and RL4 FAIL on the two listed items |
 | Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer, and the clock report fails |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
 Metal5. That item stands in signoff/pending as a fault of the tool (run again
-on signoff 1.6d in SO9, SO10 and the release runs RL2 to RL4 with the same result), and the own check `make
+on signoff 1.6d in SO9 to SO12 and the release runs RL2 to RL4 with the same result), and the own check `make
 signal-layers`, run by `make signoff`, stands in for it: it fails on any
 signal or clock wire or via above Metal5.
 
