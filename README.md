@@ -63,9 +63,9 @@ failing on core_clk insertion and skew.
 
 The table gives run 17's figures: sign-off run SO12 on commit 3e99cd0 and
 the own checks of the `make signoff` that ran it, except where a row names
-another run. The CI time comes from the CI run on commit bd1749d (a fresh
-clone, CI=true, empty HOME, beside run 17's flow: 11 passed, 0 failed); the
-later commits change documents, signoff/pending and runs/signoff.csv.
+another run. The CI time comes from the CI run on commit fb2cc7b (a fresh
+clone, CI=true, empty HOME, alone on the machine: 11 passed, 0 failed); the
+later commit changes this figure only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,7 +76,7 @@ later commits change documents, signoff/pending and runs/signoff.csv.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 14 of 20; release 1.1: 25 of 30, 15 of 20 | MB17 mutants; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 17 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 17; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 16.3 min on commit bd1749d beside run 17's GDS and density steps (11 passed, 0 failed); 21.1 min on commit 73808f2 beside its routing; 12.0 min on commit beab7ab alone on the machine | CI runs, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 15.4 min on commit fb2cc7b alone on the machine (11 passed, 0 failed); 16.3 min on commit bd1749d and 21.1 min on commit 73808f2 beside run 17's flow | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.001 / 2.682 / 2.780 ns (slow: symbol buffers' write_enable_q[1]) | SO12 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.042 ns | SO12 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO12 slack |
