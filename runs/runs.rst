@@ -116,6 +116,8 @@ E27c  E27b               ECO           0.05      0.0       0.05     0         0 
 SO10  E27c               Sign-off      0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
 RL4   E27c               Release run   0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
 SO11  E27c               Sign-off      0.100     0.0       0.050    --        0     91,957     1.71       2026-12-27-run16
+S9    512d305            Synthesis     --        --        --       --        --    see SO12   see SO12   2026-12-27-run17
+P15a  2dde640            Placement     stopped   --        --       --        --    --         --         2026-12-27-run17
 P15   73808f2            Placement     -0.035    not read  -0.013   --        --    see SO12   --         2026-12-27-run17
 C27   P15                Clock tree    -0.024    not read  0.105    --        --    see SO12   --         2026-12-27-run17
 G27   C27                Global route  0.000     not read  0.170    0         --    see SO12   --         2026-12-27-run17
@@ -153,7 +155,8 @@ on run 12, read like E7; its hold column is the seven scan chain heads, and
 its area column is sign-off's placed cell area. L12, the DAC lane stage of
 run 12 that stopped at FLW-0983, and the side runs eq_out and eq_out2 on a
 renamed copy of run 12's database are given in the record. The mutant runs
-h_mut_so1 to h_mut_so3 are in the Verification Plan, section 5.3.
+h_mut_so1 to h_mut_so3 and MB17 (commit 4fb969d, the RTL of run 17) are in
+the Verification Plan, section 5.3.
 S7 is run 13's synthesis of the unchanged RTL; its netlist is S6's byte for byte, so its cell count is S6's. E17
 is the first ECO round's own figure on its extraction; E17b is the second
 round's chip once routed, read on the flow's extraction (side run E17c, see
@@ -190,7 +193,9 @@ whole run of the release build's ``make signoff`` (commit 76549fa), read like
 SO6, and RL4 the release run on commit 2b60fbc in the same clone. SO11 is
 the same clone's ``make signoff`` again on commit 2c222d2, read like SO10.
 
-P15 to R27 are run 17, the RTL and constraints of commit 73808f2 (the
+P15a is run 17's first start on commit 2dde640, stopped in placement when
+the FIFO's write enable changed (commit d1664c9); its folder was emptied. S9
+and P15 to R27 are run 17, the RTL and constraints of commit 73808f2 (the
 restart and reset mends) on run 16's flow, from an empty build folder on
 15 threads; its placement began on commit 512d305 and read the earlier MISO
 release bound in its timing repair (see the record). R27's clock figures are

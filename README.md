@@ -63,9 +63,12 @@ failing on core_clk insertion and skew.
 
 The table gives run 17's figures: sign-off run SO12 on commit 3e99cd0 and
 the own checks of the `make signoff` that ran it, except where a row names
-another run. The CI time comes from the CI run on commit fb2cc7b (a fresh
+another run. MB17 is `signoff run --only lock,design,bench,coverage,mutants`
+on commit 4fb969d, the RTL of run 17 with the bench's restart cases; SO12's
+bench, coverage and mutants gave the same figures. The CI time comes from
+the CI run on commit fb2cc7b (a fresh
 clone, CI=true, empty HOME, alone on the machine: 11 passed, 0 failed); the
-later commit changes this figure only.
+later commits change the README only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
