@@ -263,7 +263,9 @@ Reset            Minimum    Clears
 ================ ========== ========================================================
 rst_n low        1 us       Every domain, all registers to their reset values
 CTRL.CORE_RESET  1 us       Core datapath, both FIFOs re-arm, TX_GAIN held at 0,
-                            the registers keep their values
+                            the RW registers keep their values, and the status
+                            and measurement registers return to 0 (Interface
+                            Specification, section 5.1)
 CTRL.ADC_RESET   1 us       ADC port and input FIFO, which re-arms on release
 CTRL.DAC_RESET   1 us       DAC port and output FIFO, which re-arms on release,
                             dac_d at 0 and dac_dci low

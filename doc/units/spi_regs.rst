@@ -171,8 +171,8 @@ Reset            Effect
 rst_n            Everything, as core_rst_n and the frame reset below, and the
                  request toggle and held fields on spi_sck
 core_rst_n       Registers to their reset values, CTRL to 0x7, irq_n high
-datapath_rst_n   afc_out to 0 and the modulator to its start. The registers
-                 keep their values
+datapath_rst_n   afc_out to 0 and the modulator to its start. The RW
+                 registers keep their values
 spi_cs_n high    Bit counter, shift register and MISO only. A request already
                  toggled is carried out
 ================ ===============================================================
