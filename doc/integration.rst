@@ -266,7 +266,9 @@ CTRL.CORE_RESET  1 us       Core datapath, both FIFOs re-arm, TX_GAIN held at 0,
                             the RW registers keep their values, and the status
                             and measurement registers return to 0 (Interface
                             Specification, section 5.1)
-CTRL.ADC_RESET   1 us       ADC port and input FIFO, which re-arms on release
+CTRL.ADC_RESET   1 us       ADC port and input FIFO write side; the input FIFO
+                            re-arms while the reset is held (Interface
+                            Specification, section 5.1)
 CTRL.DAC_RESET   1 us       DAC port and output FIFO, which re-arms on release,
                             dac_d at 0 and dac_dci low
 spi_cs_n high    100 ns     SPI bit counter and shift register
@@ -320,7 +322,10 @@ DAB), and the canceller's lags return exactly. Because the loop delay may have
 moved by a conv_clk period against the trained taps, the chip clears TX_GAIN
 to mute and sets EVENTS.MUTED on every re-arm and while CTRL.CORE_RESET is
 held. The host should enable MUTED, IN_REARM and OUT_REARM in IRQ_ENABLE, read
-EVENTS when irq_n falls, and repeat step 7. LOCK and UNLOCK report the symbol
+EVENTS when irq_n falls, and repeat step 7. It may do so while the converter
+is still stopped or in reset, because the transmitted samples stay at 0 until
+the samples held ahead of the gain have left (Interface Specification,
+section 4.4). LOCK and UNLOCK report the symbol
 timing, and after UNLOCK the host may write CTRL.ACQUIRE to restart
 acquisition at once.
 

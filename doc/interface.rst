@@ -230,11 +230,17 @@ while the repeater is muted.
 Hardware clears TX_GAIN to 0 and sets EVENTS.MUTED when either converter FIFO
 re-arms and while CTRL.CORE_RESET is 1. A re-arm also empties the transmit
 path behind the gain, and the output FIFO drops every word written before the
-re-arm began, so no sample received before the event that caused the re-arm
-is transmitted after it. The one exception is a conv_clk stop, after which the
-DAC port launches the words it held, at most three, on the first three rising
-edges of conv_clk. The host must then raise the gain again, because the loop
-delay may have moved.
+re-arm began. Samples ahead of the gain stall with the input and stay where
+they are (the ADC port's decimator, the 27-tap decimator, the DAB channel
+filter and the canceller's input), as does the transmitted-signal history that
+the taps read. After a re-arm the gain therefore stays at 0, whatever TX_GAIN
+holds, until the canceller has taken a new input sample and then transmitted
+63 samples (6.9 us in DVB-T, 15.4 us in DAB), which pushes all of them out. No
+sample received before the event that caused the re-arm is transmitted after
+it. The one exception is a conv_clk stop, after which the DAC port launches
+the words it held, at most three, on the first three rising edges of
+conv_clk. The host must then raise the gain again, because the loop delay may
+have moved.
 
 4.5 CANCEL
 ----------
@@ -318,7 +324,10 @@ CTRL.CORE_RESET  Core datapath (FIFO read and write sides in core_clk, rate
                  tap banks are cleared; the RW registers keep their values,
                  and STATUS, TAP_VALUE, FREQUENCY_ERROR, RESIDUAL_POWER,
                  SYMBOL_CYCLES and SYMBOL_COUNT return to 0
-CTRL.ADC_RESET   ADC port and the input FIFO; the FIFO re-arms on release
+CTRL.ADC_RESET   ADC port and the input FIFO's write side. The input FIFO
+                 re-arms (IN_REARM, MUTED and the clear of TX_GAIN) while the
+                 reset is held, once its read side sees the writes stop, and
+                 arms again on 2 new samples after the release
 CTRL.DAC_RESET   DAC port and the output FIFO; dac_d is 0, dac_dci low; the
                  FIFO re-arms on release
 spi_cs_n high    SPI bit counter and shift register only

@@ -729,7 +729,18 @@ adc_dco stopped for 5 us, then  OUT_REARM and MUTED, TX_GAIN reads 0, no nonzero
 for 50 us (test=adc_stop)       DAC word 3.0 us or more after the last sample
 conv_clk stopped low for 5 us   OUT_REARM and MUTED, TX_GAIN reads 0, every DAC
 (test=adc_stop)                 word 0 from the 4th rising edge after the restart
+adc_dco stopped; 2 us after     MUTED and TX_GAIN 0 on irq_n; after the restart
+irq_n the host writes TX_GAIN   EVENTS reads 0, TX_GAIN keeps the host's value, and
+32 to 256; restart 1 to 5 us    no nonzero DAC word comes after the restart
+later (test=adc_stop)
+CTRL.ADC_RESET held; on irq_n   As the case above, after the release
+TX_GAIN is written as above;
+release 26 to 28 us after the
+set (test=resets)
 =============================== ===================================================
+
+In the two cases with a gain step, IRQ_ENABLE is 0x23, and CANCEL is 0x102 in
+DVB-T and 0x104 in DAB.
 
 The ADC reset cannot be held shorter than 4.2 us, because the two frames
 that set and clear CTRL take that long. The first three words after a
@@ -738,6 +749,12 @@ are those that the DAC port held across the stop (Repeat Path, section 8.2).
 On the RTL of commit 8f9fe2c the DVB-T resets run and both adc_stop runs
 fail these checks, with 57 to 68 late words after an ADC reset or an adc_dco
 stop and 4 to 16 from the 4th edge after a conv_clk stop over seeds 1 to 7.
+On the RTL of commit d1664c9 the four cases with a gain step fail, with 135
+(DVB-T) and 23 (DAB) nonzero words after an adc_dco restart and 123 and 9
+after an ADC reset's release. They do not train the taps, so they do not
+exercise the transmitted-signal history. A design that stayed muted after a
+re-arm would also pass them, but not the tone checks of the earlier restarts
+in the same runs.
 
 4.3 Feedback
 ------------

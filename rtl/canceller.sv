@@ -10,6 +10,7 @@ module canceller
   input  logic                           dab_mode,
   input  logic [4:0]                     bulk_delay,
   input  logic [GAIN_WIDTH-1:0]          tx_gain,
+  input  logic                           flush,
   input  logic                           in_valid,
   input  logic signed [SAMPLE_WIDTH-1:0] in_i,
   input  logic signed [SAMPLE_WIDTH-1:0] in_q,
@@ -50,6 +51,7 @@ module canceller
   localparam int ESTIMATE_MAX   = 2 ** (ESTIMATE_WIDTH - 1) - 1;
   localparam int ESTIMATE_MIN   = -(2 ** (ESTIMATE_WIDTH - 1));
   localparam int FILTER_SUM     = 18;
+  localparam int HOLD_SAMPLES   = 63;
 
   // Tap banks
   logic [TAP_WORD_WIDTH-1:0]           active_q [TAPS];
@@ -65,6 +67,8 @@ module canceller
   logic                                dab_mode_q;
   logic [4:0]                          bulk_delay_q;
   logic [GAIN_WIDTH-1:0]               gain_q;
+  logic                                hold_wait_q;
+  logic [5:0]                          hold_count_q;
 
   // Front end
   logic                                in_valid_q;
@@ -191,6 +195,28 @@ module canceller
   assign tap_monitor_value = monitor_q;
 
   // ---------------------------------------------------------------------------
+  // Transmit hold
+  // ---------------------------------------------------------------------------
+  // Samples received before a re-arm stall ahead of the gain, and the
+  // transmitted history behind the taps holds older ones. After a re-arm the
+  // gain stays at zero until the input delivers again and 63 more samples
+  // have been transmitted, which pushes every stalled sample and the longest
+  // tap lag out, whatever TX_GAIN the host writes meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_wait_q  <= 1'b0;
+      hold_count_q <= '0;
+    end else if (flush) begin
+      hold_wait_q  <= 1'b1;
+      hold_count_q <= 6'(HOLD_SAMPLES);
+    end else if (hold_wait_q) begin
+      hold_wait_q  <= !in_valid_q;
+    end else if (tx_load_q && hold_count_q != '0) begin
+      hold_count_q <= hold_count_q - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Configuration and input registers
   // ---------------------------------------------------------------------------
   // Both arrive from units placed far from the canceller. A gain above unity
@@ -206,7 +232,11 @@ module canceller
     end else begin
       dab_mode_q   <= dab_mode;
       bulk_delay_q <= bulk_delay;
-      gain_q       <= tx_gain[GAIN_WIDTH-1] ? GAIN_WIDTH'(GAIN_UNITY) : tx_gain;
+      if (hold_count_q != '0) begin
+        gain_q <= '0;
+      end else begin
+        gain_q <= tx_gain[GAIN_WIDTH-1] ? GAIN_WIDTH'(GAIN_UNITY) : tx_gain;
+      end
       in_valid_q   <= in_valid;
       in_i_q       <= in_i;
       in_q_q       <= in_q;

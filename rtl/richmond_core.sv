@@ -273,6 +273,7 @@ module richmond_core
     .dab_mode          (cfg_dab),
     .bulk_delay        (cfg_bulk_delay),
     .tx_gain           (cfg_tx_gain),
+    .flush             (transmit_flush),
     .in_valid          (canceller_in_valid),
     .in_i              (canceller_in_i),
     .in_q              (canceller_in_q),

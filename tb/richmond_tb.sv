@@ -1404,25 +1404,28 @@ module richmond_tb;
   // the ADC lanes carry 0. Every nonzero DAC word after the event is then a
   // sample received before it, and none may leave later than the repeat
   // latency limit after the event.
-  localparam real         HELD_NOISE_RMS = 400.0;
-  localparam real         HELD_NOISE_NS  = 15000.0;
-  localparam real         HELD_STOP_NS   = 5000.0;
-  localparam real         HELD_LONG_NS   = 50000.0;
-  localparam logic [31:0] HELD_CANCEL    = 32'h102;   // BULK_DELAY 2, MU 1
-  localparam int          LARGE_WORD     = 64;        // LSB
-  localparam int          LAUNCH_EDGES   = 3;
+  localparam real         HELD_NOISE_RMS  = 400.0;
+  localparam real         HELD_NOISE_NS   = 15000.0;
+  localparam real         HELD_STOP_NS    = 5000.0;
+  localparam real         HELD_LONG_NS    = 50000.0;
+  localparam logic [31:0] HELD_CANCEL     = 32'h102;   // BULK_DELAY 2, MU 1
+  localparam logic [31:0] HELD_CANCEL_DAB = 32'h104;   // BULK_DELAY 4, MU 1
+  localparam int          LARGE_WORD      = 64;        // LSB
+  localparam int          LAUNCH_EDGES    = 3;
+  localparam real         HELD_IRQ_NS     = 10000.0;
+  localparam real         HELD_ANSWER_NS  = 2000.0;
 
   realtime held_event_time;
   realtime held_restart_time;
   longint  held_first;
 
   // MODE changes only while every soft reset is held
-  task automatic held_setup(input bit dab);
+  task automatic held_setup(input bit dab, input logic [31:0] cancel);
     stimulus_off();
     dac.window_armed = 1'b0;
     write_register(CTRL, CORE_RESET | ADC_RESET | DAC_RESET);
     write_register(MODE, dab ? dab_mode(1'b0, 1'b0) : dvbt_mode(0, 0, 0, 1'b0, 1'b0));
-    write_register(CANCEL, HELD_CANCEL);
+    write_register(CANCEL, cancel);
     write_register(CTRL, 32'h0);
     wait_rearm();
   endtask
@@ -1445,27 +1448,36 @@ module richmond_tb;
   endtask
 
   // Nonzero DAC words since the event. A Q word leaves on the falling edge
-  // of dac_dci, one conv_clk period after its I word.
+  // of dac_dci, one conv_clk period after its I word. A word is late over
+  // the latency limit after the event or from the restart on.
   task automatic held_words(input string what);
     int  word;
     real after_ns;
     int  nonzero;
     int  restarted;
+    int  restarted_large;
     int  late;
     int  late_large;
     int  largest;
     real first_ns;
     real last_ns;
     real late_first_ns;
+    real restart_first_ns;
+    real restart_last_ns;
+    real restart_ns;
 
-    nonzero    = 0;
-    restarted  = 0;
-    late       = 0;
-    late_large = 0;
-    largest    = 0;
-    first_ns   = 0.0;
-    last_ns    = 0.0;
-    late_first_ns = 0.0;
+    nonzero          = 0;
+    restarted        = 0;
+    restarted_large  = 0;
+    late             = 0;
+    late_large       = 0;
+    largest          = 0;
+    first_ns         = 0.0;
+    last_ns          = 0.0;
+    late_first_ns    = 0.0;
+    restart_first_ns = 0.0;
+    restart_last_ns  = 0.0;
+    restart_ns       = held_restart_time - held_event_time;
 
     for (longint m = held_first; m < dac_count; m++) begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -1477,10 +1489,17 @@ module richmond_tb;
           end
           nonzero = nonzero + 1;
           last_ns = after_ns;
-          if (held_event_time + after_ns >= held_restart_time) begin
-            restarted = restarted + 1;
+          if (after_ns >= restart_ns) begin
+            if (restarted == 0) begin
+              restart_first_ns = after_ns - restart_ns;
+            end
+            restarted       = restarted + 1;
+            restart_last_ns = after_ns - restart_ns;
+            if (magnitude(word) > LARGE_WORD) begin
+              restarted_large = restarted_large + 1;
+            end
           end
-          if (after_ns >= LATENCY_LIMIT_NS) begin
+          if (after_ns >= LATENCY_LIMIT_NS || after_ns >= restart_ns) begin
             if (late == 0) begin
               late_first_ns = after_ns;
             end
@@ -1497,12 +1516,16 @@ module richmond_tb;
     end
 
     note($sformatf("%s: %0d nonzero DAC words from %0.2f to %0.2f us after the event, %0d after the restart at %0.2f us",
-                   what, nonzero, first_ns / 1000.0, last_ns / 1000.0, restarted,
-                   (held_restart_time - held_event_time) / 1000.0));
+                   what, nonzero, first_ns / 1000.0, last_ns / 1000.0, restarted, restart_ns / 1000.0));
+    if (restarted != 0) begin
+      note($sformatf("%s: %0d nonzero DAC words (%0d above %0d LSB) from %0.2f to %0.2f us after the restart",
+                     what, restarted, restarted_large, LARGE_WORD, restart_first_ns / 1000.0,
+                     restart_last_ns / 1000.0));
+    end
     if (late != 0) begin
-      fail_later($sformatf("%s: %0d nonzero DAC words from %0.2f to %0.2f us after the event, over %0.1f us (%0d above %0d LSB, largest %0d)",
+      fail_later($sformatf("%s: %0d nonzero DAC words from %0.2f to %0.2f us after the event, over %0.1f us or after the restart (%0d above %0d LSB, largest %0d, %0d after the restart)",
                            what, late, late_first_ns / 1000.0, last_ns / 1000.0, LATENCY_LIMIT_NS / 1000.0,
-                           late_large, LARGE_WORD, largest));
+                           late_large, LARGE_WORD, largest, restarted));
     end
   endtask
 
@@ -1614,6 +1637,104 @@ module richmond_tb;
                            late_last * conv_period_ns / 1000.0, largest));
     end
     held_registers(OUT_REARM | MUTED, what);
+  endtask
+
+  // ===========================================================================
+  // Gain raised while the path is stopped
+  // ===========================================================================
+  // On irq_n the host waits 2 us, reads EVENTS and TX_GAIN, and writes a
+  // first gain step while the path is still stopped. None of the samples
+  // that stalled ahead of the gain may reach the DAC afterwards.
+  logic [31:0] held_gain;
+
+  // Held set-up with the FIFO interrupts enabled
+  task automatic held_step_setup(input bit dab);
+    held_setup(dab, dab ? HELD_CANCEL_DAB : HELD_CANCEL);
+    write_register(IRQ_ENABLE, FIFO_EVENTS);
+  endtask
+
+  task automatic held_first_step(input string what);
+    logic [31:0] data;
+    realtime     deadline;
+
+    deadline = $realtime + HELD_IRQ_NS;
+    while (irq_n !== 1'b0 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (irq_n !== 1'b0) begin
+      fail($sformatf("%s: irq_n still high %0.1f us after the event", what, HELD_IRQ_NS / 1000.0));
+    end
+    #(HELD_ANSWER_NS);
+
+    read_register(EVENTS, data);
+    if ((data & MUTED) == 0) begin
+      fail_later($sformatf("%s: EVENTS read 0x%02h on irq_n, expected MUTED set", what, data));
+    end
+    read_register(TX_GAIN, data);
+    if (data != 32'h0) begin
+      fail_later($sformatf("%s: TX_GAIN is 0x%0h on irq_n, expected 0 after the re-arm", what, data));
+    end
+
+    held_gain = $urandom_range(32, 256);
+    write_register(TX_GAIN, held_gain);
+  endtask
+
+  // The events were read on irq_n, so nothing more is pending
+  task automatic held_gain_kept(input string what);
+    logic [31:0] data;
+    read_register(EVENTS, data);
+    if (data != 32'h0) begin
+      fail_later($sformatf("%s: EVENTS read 0x%02h after the restart, expected 0", what, data));
+    end
+    read_register(TX_GAIN, data);
+    if (data != held_gain) begin
+      fail_later($sformatf("%s: TX_GAIN is 0x%0h after the restart, expected the host's 0x%0h", what, data, held_gain));
+    end
+  endtask
+
+  // adc_dco restarts 1 to 5 us after the gain step
+  task automatic held_adc_stop_step();
+    string what;
+
+    held_prepare();
+    lanes_zero();
+    held_event_time = adc.edge_time(adc_index - 1);
+    adc.stop();
+    wait (!adc.running);
+    held_first_step("adc_dco stopped");
+    #($urandom_range(1000, 5000) * 1.0);
+    held_restart_time = $realtime;
+    adc.restart();
+    what = $sformatf("adc_dco stop of %0.2f us, TX_GAIN 0x%0h written while stopped",
+                     (held_restart_time - held_event_time) / 1000.0, held_gain);
+
+    wait_rearm();
+    held_gain_kept(what);
+    held_words(what);
+  endtask
+
+  // ADC_RESET is released 26 to 28 us after it was set
+  task automatic held_adc_reset_step();
+    string what;
+
+    held_prepare();
+    held_event_time = $realtime + spi.edge_offset(spi.WRITE_CLOCKS) + 10.0;
+    fork
+      spi.write_at(held_event_time, CTRL, ADC_RESET);
+      begin
+        #(held_event_time - $realtime);
+        lanes_zero();
+      end
+    join
+    held_first_step("ADC_RESET held");
+    held_restart_time = held_event_time + $urandom_range(26000, 28000);
+    spi.write_at(held_restart_time, CTRL, 32'h0);
+    what = $sformatf("ADC_RESET held %0.2f us, TX_GAIN 0x%0h written while held",
+                     (held_restart_time - held_event_time) / 1000.0, held_gain);
+
+    wait_rearm();
+    held_gain_kept(what);
+    held_words(what);
   endtask
 
   // ===========================================================================
@@ -1758,8 +1879,10 @@ module richmond_tb;
       fail($sformatf("%0d ADC samples clipped", clipped));
     end
 
-    held_setup(dab);
+    held_setup(dab, HELD_CANCEL);
     held_adc_reset();
+    held_step_setup(dab);
+    held_adc_reset_step();
     pass();
   endtask
 
@@ -1837,7 +1960,8 @@ module richmond_tb;
   // phase to conv_clk is unchanged and any move of the repeat delay is the
   // chip's own. The DAC must keep dac_dci running and send zeros once its
   // FIFO has drained. The run ends with noise held across an adc_dco stop of
-  // 5 us and of 50 us and across a conv_clk stop of 5 us.
+  // 5 us and of 50 us and across a conv_clk stop of 5 us, and last across an
+  // adc_dco stop in which the host raises TX_GAIN.
   localparam int ADC_STOPS = 4;
 
   task automatic run_adc_stop(input bit dab);
@@ -1873,10 +1997,12 @@ module richmond_tb;
       check_recovery(OUT_REARM | MUTED, FIFO_EVENTS, $sformatf("adc_dco stop %0d of %0.0f ns", stop + 1, stop_ns));
     end
 
-    held_setup(dab);
+    held_setup(dab, HELD_CANCEL);
     held_adc_stop(HELD_STOP_NS);
     held_conv_stop();
     held_adc_stop(HELD_LONG_NS);
+    held_step_setup(dab);
+    held_adc_stop_step();
     pass();
   endtask
 

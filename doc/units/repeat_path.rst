@@ -302,6 +302,8 @@ Port                              Dir  Width  Description
 ``dab_mode``                      in   1      Tap spacing and bulk delay mapping
 ``bulk_delay``                    in   5      Bulk delay code, see 6.3
 ``tx_gain``                       in   9      0 is mute, 256 and above is unity
+``flush``                         in   1      Pulse on a hardware re-arm, starts the
+                                                  transmit hold (6.7)
 ``in_valid``                      in   1      One input sample
 ``in_i``, ``in_q``                in   14     Input sample
 ``cancel_valid``                  out  1      One cancelled sample, 1 cycle after the take
@@ -349,7 +351,7 @@ In DAB the gain applies to the channel filter's output instead, while
    tx[n]     = (y[n] g + 128) >> 8
 
 ``cancel_valid`` comes in the same cycle as in DVB-T, and tx_valid at most
-two cycles later.
+two cycles later. ``g`` is 0 while the transmit hold of section 6.7 runs.
 
 6.3 Estimate
 ------------
@@ -532,7 +534,51 @@ First unit's accumulator           2 x 22       P between sweeps, shared with
 
 The datapath reset clears the sample line, the output register and the
 accumulator, so the outputs after it are the partial sums of the
-specification. A FIFO re-arm clears none of them.
+specification. A FIFO re-arm clears none of them, and the transmit hold of
+section 6.7 keeps what they hold off the air.
+
+6.7 Transmit Hold
+-----------------
+
+A hardware re-arm stalls the input with samples still ahead of the gain: the
+ADC port's 7-tap decimator, the 27-tap decimator in DVB-T, the canceller's
+input and pending registers, and the DAB channel filter. The transmitted
+history that the taps read keeps samples sent before the event. New samples
+push all of these out, so the gain must stay at 0 until they have left,
+whatever the host writes to TX_GAIN meanwhile.
+
+``flush``, one cycle after each IN_REARM or OUT_REARM event, loads a 6-bit
+count with 63 and sets a wait flag. The wait ends on the canceller's next
+input sample, and from then on the count falls by one for each transmitted
+sample. The gain register loads 0 while the count is not zero. The registers
+are listed below.
+
+===================  =====  ==================================================
+Register             Width  Function
+===================  =====  ==================================================
+``hold_wait_q``      1      Set by ``flush``, cleared by the next input sample
+``hold_count_q``     6      63 at ``flush``, minus one per transmitted sample
+                            once the wait has ended
+===================  =====  ==================================================
+
+The hold must outlast the longest reach of a stalled sample, counted in
+transmitted samples from the first new input sample, as derived below.
+
+=======================================  ========  ========
+Store                                    DVB-T     DAB
+=======================================  ========  ========
+ADC port decimator, 7 taps at ADC rate   2         4
+27-tap decimator, 26 FIFO words          13        --
+Canceller input and pending registers    2         2
+DAB channel filter, 7 older samples      --        7
+History, bulk delay 31 and last tap      39        29
+Estimate lead                            2         2
+=======================================  ========  ========
+
+The history and the estimate lead set the bound, 41 samples in DVB-T and 31
+in DAB, because every earlier store has emptied by the time its last sample
+reaches the gain. 63 leaves a margin of 22 samples. The hold lasts 6.9 us in
+DVB-T and 15.4 us in DAB after the first new sample.
 
 7 Coefficients
 ==============
