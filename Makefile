@@ -35,6 +35,7 @@ include scripts/finish_gds.mk
 include scripts/latchup.mk
 include scripts/handoff.mk
 include scripts/miso_release.mk
+include scripts/patch_hold.mk
 
 # Layout picture for the README, of the final database where there is one
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb

@@ -20,7 +20,7 @@ FLOW_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OPENROAD_PYTHON = openroad -no_init -python -exit
 OPENROAD_TCL    = openroad -no_init -threads 2 -exit
 
-.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco3 eco-round final early slack timing clock-check clock-segments check-floorplan check-floorplan-bad \
+.PHONY: flow-check flow-keys synth floorplan place cts shift-hold dac-lanes grt route eco eco3 eco-round eco-route final early slack timing clock-check clock-segments check-floorplan check-floorplan-bad \
         ci-place
 
 # ------------------------------------------------------------------------------
@@ -144,6 +144,10 @@ eco-round:
 	    TIMING_SPEF_fast=$(FLOW_RESULTS)/$(ECO_STEM)_before_fast.spef
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
 	! grep -q "^\[ERROR" $(FLOW_LOGS)/$(ECO_STEM).log
+	$(FLOW_MAKE) eco-route
+
+# Detailed routing of a round's placed chip
+eco-route:
 	pins=""; \
 	for attempt in 1 2 3 4 5; do \
 	    ECO_ACCESS_PINS="$$pins" $(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \

@@ -13,7 +13,7 @@ KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
 KIT_RUN     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) KLAYOUT_HOME=$(abspath $(FINISH_WORK))/klayout \
               klayout -n sg13g2 -zz
 
-.PHONY: finish-gds density gds-placed
+.PHONY: finish-gds density gds-placed gds-steps density-steps
 
 # The finished GDS is recorded under the flow's keys as stage gds
 finish-gds: flow-check
@@ -29,6 +29,10 @@ finish-gds: flow-check
 # finish_gds.py therefore fills Activ, GatPoly and Metal1 to Metal5 first, and
 # filler.py adds its squares around them and fills the top metals.
 $(FLOW_KEYS)/gds: | $(FLOW_KEYS)/final
+	$(FLOW_MAKE) gds-steps
+	$(call flow_record,gds)
+
+gds-steps:
 	mkdir -p $(FINISH_WORK)/klayout
 	$(KIT_RUN) -r $(KIT_SCRIPTS)/sealring.py $$($(FINISH_PYTHON) scripts/finish_gds.py die $(FINISH_IN)) \
 	    -rd output=$(abspath $(FINISH_WORK))/seal_ring.gds > $(FINISH_WORK)/seal_ring.log 2>&1
@@ -39,7 +43,6 @@ $(FLOW_KEYS)/gds: | $(FLOW_KEYS)/final
 	    $(abspath $(FINISH_WORK))/front_fill.gds > $(FINISH_WORK)/metal_fill.log 2>&1
 	test -s $(FINISH_OUT)
 	rm -f $(FINISH_WORK)/front_fill.gds
-	$(call flow_record,gds)
 
 # ------------------------------------------------------------------------------
 # Density check
@@ -54,13 +57,16 @@ density: finish-gds
 	grep -h "Density %" $(FINISH_WORK)/density/*_density.log | sed 's/.*: //'
 
 $(FLOW_KEYS)/density: | $(FLOW_KEYS)/gds
+	$(FLOW_MAKE) density-steps
+	$(call flow_record,density)
+
+density-steps:
 	rm -rf $(FINISH_WORK)/density
 	mkdir -p $(FINISH_WORK)/density
 	python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $(FINISH_OUT)) --topcell=richmond_chip \
 	    --density_only --density_thr=$(FINISH_THREADS) --run_dir=$(abspath $(FINISH_WORK))/density \
 	    > $(FINISH_WORK)/density.log 2>&1 || { tail -5 $(FINISH_WORK)/density.log; exit 1; }
 	grep -q "density table completed" $(FINISH_WORK)/density/*_density.log
-	$(call flow_record,density)
 
 # ------------------------------------------------------------------------------
 # GDS of the placed design
