@@ -570,14 +570,15 @@ Store                                    DVB-T     DAB
 ADC port decimator, 7 taps at ADC rate   2         4
 27-tap decimator, 26 FIFO words          13        --
 Canceller input and pending registers    2         2
-DAB channel filter, 7 older samples      --        7
-History, bulk delay 31 and last tap      39        29
+DAB channel filter, 8 older samples      --        8
+History, bulk delay 31 and last tap      39        30
 Estimate lead                            2         2
 =======================================  ========  ========
 
-The history and the estimate lead set the bound, 41 samples in DVB-T and 31
-in DAB, because every earlier store has emptied by the time its last sample
-reaches the gain. 63 leaves a margin of 22 samples. The hold lasts 6.9 us in
+In DVB-T the history and the estimate lead set the bound, 41 samples. In DAB
+the channel filter follows the subtraction and adds its 8 older samples to
+the history's 32, so the bound is 40 samples. 63 leaves a margin of 22
+samples. The hold lasts 6.9 us in
 DVB-T and 15.4 us in DAB after the first new sample.
 
 7 Coefficients
