@@ -300,12 +300,32 @@ utl::info FLW 967 "scan chain $chain: [llength $flops] registers added ahead of 
 # Gate copy 3 leaves
 # ------------------------------------------------------------------------------
 
-# Two leaf buffers of the regenerator's gate copy 3 stand about 190 um from
-# their registers, which took 205 ps of slew at typical and the chip's latest
-# core_clk arrival. The rows around the registers are full, so the buffers
-# cannot move there. Each register goes instead to the nearest other leaf of
-# the same gate copy with room under the fanout limit, and the two buffers
-# and their dummy load are removed.
+# Five leaf buffers of the regenerator's gate copy 3 stand 190 to 500 um from
+# their registers. Those of leaves 5_26 to 5_28 took up to 205 ps of slew at
+# typical, and those of leaves 5_16 and 5_18 the chip's latest core_clk
+# arrival. The buffers belong to the fence of the ACS array, where clock tree
+# synthesis placed them, and their registers lie outside it. Each register
+# goes to the nearest other leaf of the same gate copy with room under the
+# fanout limit of 8, where a dummy load of the tree gives way if needed, and
+# where that leaf's buffer lies within 200 um. A leaf net that gains a
+# register is routed afresh, and the global router takes the signal layers
+# for a leaf net, so a far leaf would take the register at the cost of its
+# slew. A register with no such leaf keeps its own leaf, whose buffer stays:
+# moved out of the fence to that register, it lengthened the net above it
+# and slowed its sibling leaves (run 18, third attempt). The other buffers
+# and the dummy loads of all five are removed. An antenna diode follows the
+# register nearest to it.
+set reach 200.0
+proc dummies {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
 set leaves {}
 foreach instance [$block getInsts] {
     if {[string match {clkbuf_5_*__f_u_core\\/regen_clk_copy3} [$instance getName]]} {
@@ -313,18 +333,24 @@ foreach instance [$block getInsts] {
     }
 }
 set removed {}
-foreach leaf {5_16 5_18} {
+foreach leaf {5_16 5_18 5_26 5_27 5_28} {
     lappend removed [find_inst "clkbuf_${leaf}__f_u_core\\/regen_clk_copy3"]
 }
 foreach buffer $removed {
     set net [[$buffer findITerm X] getNet]
+    foreach dummy [dummies $net] {
+        odb::dbInst_destroy $dummy
+    }
+    set diodes {}
+    set moved {}
+    set stayed {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set load [$iterm getInst]
-        if {[string match clkload* [$load getName]]} {
-            odb::dbInst_destroy $load
+        if {[string match sg13g2_antenna* [[$load getMaster] getName]]} {
+            lappend diodes $iterm
             continue
         }
         lassign [$load getLocation] lx ly
@@ -335,7 +361,7 @@ foreach buffer $removed {
                 continue
             }
             set target [[$leaf findITerm X] getNet]
-            if {[loads $target] >= 8} {
+            if {[loads $target] >= 8 && [llength [dummies $target]] == 0} {
                 continue
             }
             set d [distance $leaf [expr {$lx / double($unit)}] [expr {$ly / double($unit)}]]
@@ -344,14 +370,73 @@ foreach buffer $removed {
                 set best_distance $d
             }
         }
-        if {$best eq ""} {
-            utl::error FLW 968 "No leaf with room for [$load getName]"
+        if {$best eq "" || $best_distance > $reach} {
+            lappend stayed [list $lx $ly]
+            lappend moved [list $lx $ly $net]
+            utl::info FLW 968 [format "%s stays, the nearest leaf with room lies %.1f um away" \
+                                   [$load getName] $best_distance]
+            continue
+        }
+        if {[loads $best] >= 8} {
+            odb::dbInst_destroy [lindex [dummies $best] 0]
         }
         attach $load [[$iterm getMTerm] getName] $best
+        lappend moved [list $lx $ly $best]
         utl::info FLW 969 [format "%s to %s, %.1f um from its buffer" [$load getName] [$best getName] $best_distance]
     }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    foreach iterm $diodes {
+        lassign [[$iterm getInst] getLocation] dx dy
+        set nearest ""
+        set nearest_distance 1e18
+        foreach entry $moved {
+            lassign $entry lx ly target
+            set d [expr {abs($lx - $dx) + abs($ly - $dy)}]
+            if {$d < $nearest_distance} {
+                set nearest $target
+                set nearest_distance $d
+            }
+        }
+        if {$nearest ne $net} {
+            attach [$iterm getInst] [[$iterm getMTerm] getName] $nearest
+        }
+    }
+    if {[llength $stayed] == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        continue
+    }
+    utl::info FLW 957 "[$buffer getName] kept for [llength $stayed] registers"
+
+    # The kept leaf's route runs around the traceback SRAM to its register,
+    # 974 um of wire for 383 um of distance, which gave 178 ps of slew at
+    # typical on the flow's slow extraction (run 18, fourth attempt). A
+    # buffer beside the registers takes that wire's slew at its input.
+    set sx 0.0
+    set sy 0.0
+    foreach entry $stayed {
+        lassign $entry lx ly
+        set sx [expr {$sx + $lx / double($unit)}]
+        set sy [expr {$sy + $ly / double($unit)}]
+    }
+    set sx [expr {$sx / [llength $stayed]}]
+    set sy [expr {$sy / [llength $stayed]}]
+    if {[distance $buffer $sx $sy] < 100.0} {
+        continue
+    }
+    set name [$buffer getName]
+    set far [add_cell sg13g2_buf_4 "${name}_far" $sx $sy]
+    set far_net [add_net "[$net getName]_far"]
+    $far_net setSigType CLOCK
+    attach $far A $net
+    attach $far X $far_net
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || $load eq $far} {
+            continue
+        }
+        attach $load [[$iterm getMTerm] getName] $far_net
+    }
+    utl::info FLW 958 [format "%s_far added at %.1f, %.1f for the kept registers" $name $sx $sy]
 }
 
 # ------------------------------------------------------------------------------

@@ -5,8 +5,12 @@
 # The ECO edits run 17's chip after its third ECO round (5_route.odb of that
 # build folder, RTL of commit d1664c9 and flow of commit 3e99cd0). It adds the
 # canceller's transmit hold by hand, as synthesis of the current RTL gives it
-# in function, and moves two leaf buffers of the regenerator's gate copy 3
-# (flow/patch_hold.tcl). The current RTL is synthesized in the patch folder,
+# in function, and removes four leaf buffers of the regenerator's gate copy
+# 3 and moves their registers to other leaves (flow/patch_hold.tcl). The
+# moved registers make three leaves later, and the second and third
+# attempts of run 18 missed hold at fast on a scan path into one of them
+# (-0.01 and -0.13 ns), so the flow's third ECO round (eco.tcl: sizing,
+# macro-output buffers and hold repair) follows on the patched chip. The current RTL is synthesized in the patch folder,
 # since sign-off compares the chip with that netlist.
 #
 #   make patch-hold PATCH_BASE=<run 17's flow folder>
@@ -26,6 +30,9 @@ patch-hold:
 	$(PATCH_MAKE) synth
 	$(PATCH_MAKE) patch-edit
 	$(PATCH_MAKE) eco-route $(PATCH_ECO)
+	cp $(PATCH_RESULTS)/5_route.odb $(PATCH_RESULTS)/5_12_patch_route.odb
+	$(PATCH_MAKE) eco-round ECO_ROUND=3 ECO_BASE=5_12_patch_route.odb ECO_STEM=5_13_patch_eco \
+	    ECO_ROUTE_LOG=5_14_patch_eco_route
 	$(PATCH_MAKE) patch-final
 	$(PATCH_MAKE) gds-steps
 	$(PATCH_MAKE) density-steps
