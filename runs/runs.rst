@@ -126,6 +126,13 @@ E28   R27                ECO           0.05      0.0       0.05     0         0 
 E28b  E28                ECO           0.15      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
 E28c  E28b               ECO           0.09      0.0       0.05     0         0     see SO12   --         2026-12-27-run17
 SO12  E28c               Sign-off      0.001     0.0       0.042    --        0     92,677     1.71       2026-12-27-run17
+E29a  E28c, 20dd9e9      ECO           0.001     not read  0.031    --        0     see SO13   --         2026-12-28-run18
+SO13  E29a               Sign-off      0.001     0.0       0.031    --        0     92,390     1.71       2026-12-28-run18
+E29b  E28c, 20dd9e9      ECO           not read  not read  -0.01    --        0     --         --         2026-12-28-run18
+E29c  E28c, 20dd9e9      ECO           0.001     not read  -0.126   --        0     --         --         2026-12-28-run18
+E29d  E28c, 20dd9e9      ECO           stopped   --        --       --        0     --         --         2026-12-28-run18
+E29e  E28c, 20dd9e9      ECO           0.08      0.0       0.05     --        0     see SO14   --         2026-12-28-run18
+SO14  E29e               Sign-off      0.020     0.0       0.042    --        0     92,390     1.71       2026-12-28-run18
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -203,6 +210,16 @@ those of the first ECO round's extraction. E28, E28b and E28c are its three
 ECO rounds, each its own figure on its extraction after its repair, and SO12
 is sign-off's whole run of its ``make signoff`` on commit 3e99cd0, read like
 SO6.
+
+E29a to E29e are run 18, five starts of ``make patch-hold`` on E28c's routed
+chip with the RTL of commit 20dd9e9 (the transmit hold), each with its own
+clock edit. E29a is read on the flow's extraction of its routed chip (hold at
+fast), E29b and E29c on the same extraction at fast for hold and by ``make
+timing`` at slow, E29d was stopped in its ECO round's routing after the
+round's own figures (setup 0.00, hold 0.01 ns), and E29e's figures are its
+ECO round's own, after repair and before routing. SO13 and SO14 are ``make
+patch-signoff`` on E29a (commit 8c92f30) and E29e (commit b76ba9e), read
+like SO6.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -9,49 +9,55 @@ chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the finished chip of run 17, the build of the current RTL (`make picture` on its 6_final.odb; pads, the six symbol-buffer
+The picture shows the finished chip of run 18, the ECO of run 17's chip that carries the current RTL (`make picture` on its 6_final.odb; pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
 memory in the east, the standard-cell rows, the top power grid and the
 signal wires).
 
 ## Status
 
-The current RTL mends four faults of release 1.1 (commits 2dde640 and
-d1664c9): samples received before a FIFO re-arm were transmitted after it
-(the interpolator behind the gain now clears on a hardware mute, a re-arm
-drops every word written before it began, and the DAC port clears on the
-output FIFO's re-arm), the ACS array's reset synchroniser took scan_en
-instead of test_mode for its bypass, and a FIFO write-side reset cleared
-memory and pointer that the read side could still sample (writes now stop on
-a write clock edge and the pointer returns to zero through a handshake). The
-spi_cs_n to spi_miso multicycle of eight periods no longer covers the
-release of MISO, which gets 78 ns at the pins, within the 100 ns minimum
-high time of spi_cs_n (commit 73808f2). Each mend has a test that fails
-before it: the restart cases of the bench's resets and adc_stop runs, and
-the own checks scan-reset, fifo-reset and miso-release.
+The current RTL mends five faults of release 1.1 (commits 2dde640, d1664c9
+and 20dd9e9): samples received before a FIFO re-arm were transmitted after
+it (the interpolator behind the gain now clears on a hardware mute, a
+re-arm drops every word written before it began, the DAC port clears on the
+output FIFO's re-arm, and the canceller holds its gain at 0 after a re-arm
+until it has taken a new input sample and transmitted 63 more, so samples
+that stalled ahead of the gain cannot leave at a TX_GAIN that the host
+writes while the path is stopped), the ACS array's reset synchroniser took
+scan_en instead of test_mode for its bypass, and a FIFO write-side reset
+cleared memory and pointer that the read side could still sample (writes
+now stop on a write clock edge and the pointer returns to zero through a
+handshake). The spi_cs_n to spi_miso multicycle of eight periods no longer
+covers the release of MISO, which gets 78 ns at the pins, within the 100 ns
+minimum high time of spi_cs_n (commit 73808f2). Each mend has a test that
+fails before it: the restart cases and the host-write cases of the bench's
+resets and adc_stop runs, and the own checks scan-reset, fifo-reset and
+miso-release.
 
-Run 17 lays this out (Run Record: Run 17). It is **not signed off**: its
-sign-off run SO12 gives SIGNOFF FAIL with 26 checks passed, failed clocks
-and open mutants and routing. The mutants (25 of 30 against 26) and the
-tool's top_layer item are release 1.1's two rows of signoff/pending. The new
-miss is the clock-pin slew at typical, 205 ps against 150 ps at 11 of
-10,942 clock pins, the reorder registers behind one leaf buffer of the
-regenerator's gate copy 3, and the own clock report fails on core_clk skew
-at slow at the same place: 2.351 to 3.001 ns, 0.651 ns against 0.6 (fast
-1.032 to 1.410 ns, 0.378 ns). Both stand in signoff/pending with their
-figures; no fix was run. Setup at slow is 0.001 ns. Every other check of
-sign-off and every other own check passes.
+Run 18 lays this out as an ECO on run 17's routed chip (Run Record: Run
+18): the transmit hold by hand, and the registers of four far leaf buffers
+of the regenerator's gate copy 3 moved to nearer leaves, with a buffer
+beside the one register that has none near, followed by the flow's third
+ECO round. It is **not signed off**: its sign-off run SO14 on commit
+b76ba9e leaves only release 1.1's two rows of signoff/pending open, the
+mutants (25 of 30 against 26) and the tool's top_layer item. SO14 itself
+printed SIGNOFF FAIL with 26 checks passed, because the clock-pin slew row
+still stood in signoff/pending with nothing under it (136 ps at typical
+against 150 ps, 0 of 10,949 clock pins over); that row and the clock
+report's row left at commit 4ac4df3. The own clock report passes in every
+domain at both corners: core_clk 2.352 to 2.914 ns at slow (0.562 ns
+against 0.6) and 1.033 to 1.334 ns at fast (0.301). Setup at slow is 0.020
+ns. Every other check of sign-off and every other own check passes.
+No release run of run 18 has ended yet: RL5 on commit 4ac4df3 was started after SO14.
 
-Its figures come from one `make signoff` in a clean clone on the flow's
-pinned 15 threads. It started from an empty build folder on commit 512d305;
-at 00:06, during placement's timing repair, the clone moved to commit
-73808f2, whose only flow input change is the MISO release constraint, read
-from the tree step on (placement's repair read the earlier 100 ns bound,
-on a path with 26 ns of slack). When the first ECO round stopped on the
-routed chip's clock miss, the clone moved to commit 3e99cd0, where the ECO
-rounds report a clock miss and go on, and resumed from its stage keys. No
-stage key was written by hand and no build folder was copied in. No release
-run was made of run 17.
+SO14's figures come from `make patch-signoff` at commit b76ba9e on the
+chip of `make patch-hold` at the same commit (15 threads), which started
+from the build folder of run 17's `make signoff` (commit 3e99cd0). Run 17
+itself (SO12) gave SIGNOFF FAIL on the clock-pin slew, 205 ps at 11 pins
+behind the same gate copy, and its clock report failed on core_clk skew,
+0.651 ns at slow; the first ECO attempt, SO13 on commit 8c92f30, mended the
+skew but not the slew, and three more attempts were stopped before
+sign-off (Run Record: Run 18, section 2).
 
 Release 1.1 is commit 2b60fbc (run 16, RTL 77719c9, tag `rtl-freeze-3`),
 not signed off: SO10 gave SIGNOFF OPEN on the mutants and top_layer alone,
@@ -61,48 +67,49 @@ commit 10f7387 (tag `v1.0` where the repository carries tags): run 15,
 release run RL3, SIGNOFF FAIL on the same two items, with the clock report
 failing on core_clk insertion and skew.
 
-The table gives run 17's figures: sign-off run SO12 on commit 3e99cd0 and
-the own checks of the `make signoff` that ran it, except where a row names
-another run. MB17 is `signoff run --only lock,design,bench,coverage,mutants`
-on commit 4fb969d, the RTL of run 17 with the bench's restart cases; SO12's
-bench, coverage and mutants gave the same figures. The CI time comes from
-the CI run on commit fb2cc7b (a fresh
-clone, CI=true, empty HOME, alone on the machine: 11 passed, 0 failed); the
-later commits change the README only.
+The table gives run 18's figures: sign-off run SO14 on commit b76ba9e and
+the own checks of the `make patch-signoff` that ran it, except where a row
+names another run. MB17 is `signoff run --only
+lock,design,bench,coverage,mutants` on commit 4fb969d, the RTL of run 17 with
+the bench's restart cases; SO14 ran the bench, coverage and mutants on the
+RTL of commit 20dd9e9, with the host-write cases. The CI time comes from the
+CI run on commit 8c92f30 (a fresh clone, CI=true, empty HOME); the later
+commits change the flow's ECO scripts, the documents and signoff/pending,
+which CI reads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | MB17 bench, test=workload and test=dab (the same in RL4) |
-| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | MB17 bench (the same in RL4) |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items, with the restart cases | MB17 bench |
-| Line and branch coverage | 90%, 90% | 97.5%, 93.9%, no exclusion | MB17 coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (5 unobservable at the pins), 14 of 20; release 1.1: 25 of 30, 15 of 20 | MB17 mutants; RL4 |
-| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make signoff, run 17 |
-| DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make signoff, run 17; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 15.4 min on commit fb2cc7b alone on the machine (11 passed, 0 failed); 16.3 min on commit bd1749d and 21.1 min on commit 73808f2 beside run 17's flow | CI runs, Verification Plan, section 5.7 |
-| Setup, func, slow / typical / fast | 0 ns | 0.001 / 2.682 / 2.780 ns (slow: symbol buffers' write_enable_q[1]) | SO12 slack |
-| Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.042 ns | SO12 slack |
-| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO12 slack |
-| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.077 / 5.068 / 5.565 ns, removal 0.845 / 0.450 / 0.235 ns | SO12 slack |
-| Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 13.420 / 14.062 / 14.371 ns, removal 3.380 / 3.869 / 4.154 ns | SO12 slack |
-| Clock-pin slew, typical | 150 ps | **205 ps, 11 of 10,942 pins over (missed)**, the reorder registers of the regenerator's gate copy 3; release 1.1: 109 ps | SO12 clocks, signoff/pending |
-| Slew, capacitance and fanout limits | 0 pins | pass at every corner | SO12 electrical |
-| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass; crossings 14 of 14 with the FIFO handshake flags | SO12 |
-| Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO12 gatesim |
-| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | SO12 drc, lvs |
-| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO12 goals |
-| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 92,677 | SO12 size |
-| Power at the workload, static IR drop | -- | 122.0 mW; 7.8 mV (0.65%) | SO12 power, ir |
+| Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | SO14 bench, test=workload and test=dab (the same in MB17) |
+| Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | SO14 bench (the same in MB17) |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items, with the restart and host-write cases | SO14 bench |
+| Line and branch coverage | 90%, 90% | 97.5%, 93.9%, no exclusion | SO14 coverage |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | **25 of 30 (5 unobservable at the pins; missed)**, 14 of 20; release 1.1: 25 of 30, 15 of 20 | SO14 mutants, signoff/pending; RL4 |
+| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make patch-signoff, SO14 |
+| DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make patch-signoff, SO14; dvbt-feedback-bad in CI |
+| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine | CI runs, Verification Plan, section 5.7 |
+| Setup, func, slow / typical / fast | 0 ns | 0.020 / 2.682 / 2.741 ns (slow: symbol buffers' write_enable_q[1]) | SO14 slack |
+| Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.052 ns | SO14 slack |
+| Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO14 slack |
+| Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.075 / 5.070 / 5.568 ns, removal 0.852 / 0.454 / 0.237 ns | SO14 slack |
+| Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 13.420 / 14.062 / 14.371 ns, removal 3.379 / 3.868 / 4.154 ns | SO14 slack |
+| Clock-pin slew, typical | 150 ps | 136 ps, 0 of 10,949 pins over (u_symbol_buffers/read_row_q[52]); run 17: 205 ps at 11 pins; release 1.1: 109 ps | SO14 clocks |
+| Slew, capacitance and fanout limits | 0 pins | pass at every corner | SO14 electrical |
+| Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass; crossings 14 of 14 with the FIFO handshake flags | SO14 |
+| Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO14 gatesim |
+| DRC (main rules, density, own latch-up deck), LVS | clean | pass (4 of 4), pass (27 of 27); the kit's extra rules not run | SO14 drc, lvs |
+| Die area goal | 10,772,000 um2 | 10,569,000 um2 | SO14 goals |
+| Logic cells, buffers and ties aside | 99,000 (1.5 x 66,000) | 92,390 | SO14 size |
+| Power at the workload, static IR drop | -- | 122.0 mW; 7.8 mV (0.65%) | SO14 power, ir |
 | Starting utilization, square outline | 52% within 1.5 | 51.88%, core 2,540.16 um square, die 3,251 um | floorplan, runs 12 and 13 |
 | Global-route overflow | 0 | 0 | grt, run 17 (G27) |
-| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | **2.351 to 3.001 ns slow, skew 0.651 ns (missed)**, 1.032 to 1.410 ns fast (0.378 ns); earliest u_demodulator.u_channel_estimator/estimate[15], latest the reorder buffer's stash_count[0]; release 1.1: 2.643 to 3.190 ns (0.546) | make timing on SO12's parasitics, run 17; signoff/pending |
+| core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 2.352 to 2.914 ns slow (0.562 ns), 1.033 to 1.334 ns fast (0.301 ns); earliest u_demodulator.u_channel_estimator/estimate[15]; run 17: 2.351 to 3.001 ns (0.651, missed); release 1.1: 2.643 to 3.190 ns (0.546) | make timing on SO14's parasitics, run 18 |
 | core_clk of run 17, tree step / global route / routed | 0.6 ns | tree step 2.621 to 3.015 ns (0.394) slow, 1.182 to 1.398 ns (0.216) fast; global route 2.590 to 3.229 ns (0.640), 1.102 to 1.422 ns (0.320); routed 2.352 to 2.988 ns (0.637), 1.031 to 1.402 ns (0.371) | runs C27, G27 and R27 (Run Record: Run 17) |
-| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.142 / 0.064, conv_clk 0.129 / 0.064 (rising) and 0.436 / 0.205 (falling), spi_sck 0.010 / 0.009, scan_clk falling 0.436 / 0.205 ns | make timing on SO12's parasitics, run 17 |
-| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.387 ns slow, 0.128 ns fast; ADC worst setup 3.016 ns, hold 2.385 ns, spread 0.119 ns (slow); doc/lanes.rst | lane table on SO12's parasitics, run 17 |
-| MISO release from spi_cs_n, at the pins | within the 100 ns minimum high time | 78 ns allowed, 76.2 ns of slack at typical | make miso-release on the final database, run 17 |
-| Own checks of make signoff | pass | four-state reset, scan capture reset, FIFO write-side reset, both feedback runs, scan flush (8 chains, 10,937 flops), signal layers, MISO release and the lane table (both corners) pass; **the clock report fails** on core_clk skew at slow | make signoff, run 17 |
-| Router markers, antenna nets | 0 | 0 markers after detailed routing and after each ECO round; 2 antenna nets after detailed routing, 0 after the second and third ECO rounds; sign-off's antenna check passes | route and ECO rounds E28 to E28c, SO12 antenna |
-| Stage times, 15 threads | -- | about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12, sign-off 60, from the build log's times | run 17 |
+| Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.142 / 0.064, conv_clk 0.128 / 0.062 (rising) and 0.434 / 0.203 (falling), spi_sck 0.010 / 0.009, scan_clk falling 0.434 / 0.203 ns | make timing on SO14's parasitics, run 18 |
+| DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.384 ns slow, 0.125 ns fast; ADC worst setup 3.016 ns, hold 2.385 ns, spread 0.119 ns (slow); doc/lanes.rst | lane table on SO14's parasitics, run 18 |
+| MISO release from spi_cs_n, at the pins | within the 100 ns minimum high time | 78 ns allowed, 76.2 ns of slack at typical | make miso-release on the final database, run 18 |
+| Own checks of make signoff | pass | four-state reset, scan capture reset, FIFO write-side reset, both feedback runs, scan flush (8 chains, 10,944 flops), signal layers, MISO release, the lane table (both corners) and the clock report pass | make patch-signoff, SO14 |
+| Router markers, antenna nets | 0 | 0 markers and 0 antenna nets after the ECO's routing and after its ECO round; sign-off's antenna check passes | E29e, SO14 antenna |
+| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66 | runs 17 and 18, from the logs' times |
 
 What is closed and what is open, by work item:
 
@@ -110,27 +117,28 @@ What is closed and what is open, by work item:
 |---|---|
 | Specification, interface, integration notes, review table | Written (doc/); the integration notes cover pinout, supplies, loads, pin timing per mode, resets, SPI, feedback gain per standard, latency, scan and the hand-off views |
 | Reference model and test vectors | Written; 32 self-checks pass, the DVB-T largest feedback path gain among them |
-| RTL of every unit at full size, TAPS = 8 | Frozen at commit 77719c9 (tag `rtl-freeze-3`) for release 1.1; changed at commits 2dde640 and d1664c9 by the four mends above |
-| Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart cases in the resets and adc_stop runs (Verification Plan, section 4.2); the bench took 46 s of wall time in MB17 on a loaded machine |
+| RTL of every unit at full size, TAPS = 8 | Frozen at commit 77719c9 (tag `rtl-freeze-3`) for release 1.1; changed at commits 2dde640, d1664c9 and 20dd9e9 by the five mends above |
+| Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart and host-write cases in the resets and adc_stop runs (Verification Plan, section 4.2); the host-write cases fail on the RTL of commit d1664c9; the bench's RTL simulation took 41 s in SO14 |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Open: run 17 is laid out and signed off as far as SO12, SIGNOFF FAIL on clock-pin slew (new) with the mutants and top_layer open; the clock report fails on core_clk skew; both new misses in signoff/pending |
+| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Open in run 17: core_clk skew 0.651 ns at slow and clock-pin slew 205 ps at typical, both at the regenerator's gate copy 3, with a cause found and no fix run; every other domain within its limits. Run 16 (release 1.1) met both limits |
+| Clock trees | Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
-| Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers, three ECO rounds, each writing the clock report on its base first, and the finished GDS |
+| Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers and three ECO rounds; run 18's hand ECO and its ECO round routed with 0 markers, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
-| Whole sign-off run on the routed chip | SO12 on run 17: SIGNOFF FAIL, 26 passed, failed clocks, open mutants and routing, each in signoff/pending; release 1.1's SO10 was OPEN on the last two alone |
+| Whole sign-off run on the routed chip | SO14 on run 18: 26 passed, mutants and routing open, clocks failing only on the slew row that has since left signoff/pending; release 1.1's SO10 was OPEN on the same two items |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
-| Hand-off views, per-lane table | doc/lanes.rst from run 17 (SO12); `make handoff` was not run on run 17 (release 1.1's views came from RL4) |
+| Hand-off views, per-lane table | doc/lanes.rst from run 18 (SO14); `make handoff` written from SO14's database and parasitics (build/handoff, not committed) |
+| Release run of run 18 | Open: RL5 (`signoff run --release` on commit 4ac4df3) started after SO14 and has not ended at this commit |
 | Release 1.1 | Commit 2b60fbc, not signed off: SO10 OPEN and RL4 FAIL on the two listed items |
 | Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer, and the clock report fails |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
 Metal5. That item stands in signoff/pending as a fault of the tool (run again
-on signoff 1.6d in SO9 to SO12 and the release runs RL2 to RL4 with the same result), and the own check `make
+on signoff 1.6d in SO9 to SO14 and the release runs RL2 to RL4 with the same result), and the own check `make
 signal-layers`, run by `make signoff`, stands in for it: it fails on any
 signal or clock wire or via above Metal5.
 
@@ -198,6 +206,18 @@ checkout on the flow's pinned 15 threads, with the own checks of the RTL
 reset and both feedback runs) beside the flow, then the whole sign-off with
 the scan flush, the signal-layer check and the MISO release check beside it, and then the lane table and the clock report on sign-off's
 database and parasitics. A run that stops resumes from its stage keys.
+
+`make patch-hold PATCH_BASE=FOLDER` is the ECO of run 18, written for run
+17's chip alone: FOLDER is the flow folder of a `make signoff` built at
+commit 3e99cd0, and the target runs at commit b76ba9e or later. It
+synthesizes the current RTL under build/patch/flow (`PATCH_WORK` names
+another folder), edits run 17's chip after its third ECO round
+(flow/patch_hold.tcl: the transmit hold and the leaves of the regenerator's
+gate copy 3), routes the changed nets, runs the flow's third ECO round on the
+result and writes the final database, the finished GDS and its density check
+there. `make patch-signoff` then runs sign-off and the own checks of `make
+signoff` on that chip, with sign-off's output in build/signoff/patch
+(`PATCH_OUT`). Neither target is part of `make signoff` or CI.
 
 After `make signoff`, `make handoff` writes the hand-off views under
 build/handoff (`HANDOFF_SIGNOFF=build/signoff/release` takes them from a
