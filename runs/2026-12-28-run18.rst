@@ -173,9 +173,14 @@ read_step[1] on leaf 5_28, carrier_c[4] and write_step[2, 3, 5, 6] on leaf
 5_26, pass_count[7] on leaf 5_27) under the slew row, and the own clock
 report at core_clk 2.352 to 2.890 ns at slow (0.538).
 
-The hand-off views were written by ``make handoff FLOW_WORK=build/patch5/flow
-SIGNOFF_OUT=build/signoff/patch5`` from SO14's database and parasitics.
-RL5, the release run on commit 4ac4df3, had not ended when this record was written.
+RL5 is the release run, ``signoff run signoff/richmond_chip.toml -D
+work=build/patch5/flow --release`` on commit 4ac4df3 (SO14's commit with the
+two rows removed), on the same chip. It gives SIGNOFF FAIL with 28 checks
+passed and mutants and routing failed, the two items that stay open, as RL4
+did for release 1.1; its clocks check passes with the same 136.03 ps. The
+hand-off views were written by ``make handoff FLOW_WORK=build/patch5/flow
+HANDOFF_SIGNOFF=build/signoff/release`` from RL5's database and parasitics
+(and once before from SO14's).
 
 5 What Failed or Went Unchecked
 ===============================

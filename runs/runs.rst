@@ -133,6 +133,7 @@ E29c  E28c, 20dd9e9      ECO           0.001     not read  -0.126   --        0 
 E29d  E28c, 20dd9e9      ECO           stopped   --        --       --        0     --         --         2026-12-28-run18
 E29e  E28c, 20dd9e9      ECO           0.08      0.0       0.05     --        0     see SO14   --         2026-12-28-run18
 SO14  E29e               Sign-off      0.020     0.0       0.042    --        0     92,390     1.71       2026-12-28-run18
+RL5   E29e               Release run   0.020     0.0       0.042    --        0     92,390     1.71       2026-12-28-run18
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -219,7 +220,7 @@ timing`` at slow, E29d was stopped in its ECO round's routing after the
 round's own figures (setup 0.00, hold 0.01 ns), and E29e's figures are its
 ECO round's own, after repair and before routing. SO13 and SO14 are ``make
 patch-signoff`` on E29a (commit 8c92f30) and E29e (commit b76ba9e), read
-like SO6.
+like SO6, and RL5 the release run of E29e on commit 4ac4df3.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -48,7 +48,7 @@ report's row left at commit 4ac4df3. The own clock report passes in every
 domain at both corners: core_clk 2.352 to 2.914 ns at slow (0.562 ns
 against 0.6) and 1.033 to 1.334 ns at fast (0.301). Setup at slow is 0.020
 ns. Every other check of sign-off and every other own check passes.
-No release run of run 18 has ended yet: RL5 on commit 4ac4df3 was started after SO14.
+Its release run RL5 (`signoff run --release` on commit 4ac4df3, the same chip) gives SIGNOFF FAIL with 28 checks passed and the same two items failed, mutants and routing, as release 1.1's RL4; its clocks check passes at 136.03 ps.
 
 SO14's figures come from `make patch-signoff` at commit b76ba9e on the
 chip of `make patch-hold` at the same commit (15 threads), which started
@@ -130,15 +130,15 @@ What is closed and what is open, by work item:
 | Seal ring and fill | make finish-gds; density in sign-off |
 | Whole sign-off run on the routed chip | SO14 on run 18: 26 passed, mutants and routing open, clocks failing only on the slew row that has since left signoff/pending; release 1.1's SO10 was OPEN on the same two items |
 | Latch-up | The kit's extra rules are left out (sign-off's setting for over 10,000 cells, and their latch-up part did not end in 180 minutes); the own deck signoff/rules/latchup.drc checks LU.a to LU.d1 in sign-off's drc |
-| Hand-off views, per-lane table | doc/lanes.rst from run 18 (SO14); `make handoff` written from SO14's database and parasitics (build/handoff, not committed) |
-| Release run of run 18 | Open: RL5 (`signoff run --release` on commit 4ac4df3) started after SO14 and has not ended at this commit |
+| Hand-off views, per-lane table | doc/lanes.rst from run 18 (SO14); `make handoff HANDOFF_SIGNOFF=build/signoff/release` written from RL5's database and parasitics (build/handoff, not committed), as release 1.1's came from RL4 |
+| Release run of run 18 | RL5 on commit 4ac4df3: SIGNOFF FAIL, 28 passed, failed on the two listed items (mutants, top_layer under routing), as RL4 for release 1.1 |
 | Release 1.1 | Commit 2b60fbc, not signed off: SO10 OPEN and RL4 FAIL on the two listed items |
 | Release 1.0 | Commit 10f7387 (tag `v1.0`), not signed off. The release run RL3 on commit 26ae734 (run 15's chip) gives SIGNOFF FAIL on the two open items, mutants and top_layer, and the clock report fails |
 | Area near the planned 33,000 instances | Open: about three times larger (Run Records) |
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
 Metal5. That item stands in signoff/pending as a fault of the tool (run again
-on signoff 1.6d in SO9 to SO14 and the release runs RL2 to RL4 with the same result), and the own check `make
+on signoff 1.6d in SO9 to SO14 and the release runs RL2 to RL5 with the same result), and the own check `make
 signal-layers`, run by `make signoff`, stands in for it: it fails on any
 signal or clock wire or via above Metal5.
 
