@@ -197,6 +197,226 @@ foreach net [$block getNets] {
 utl::info FLW 937 "$split_count buffers split clock nets above a fanout of 8"
 
 # ------------------------------------------------------------------------------
+# Far registers
+# ------------------------------------------------------------------------------
+
+# The tree builder can hang registers on a leaf buffer hundreds of um away,
+# where a gate copy's registers lie on both sides of the traceback memories
+# and the ACS array. Such long leaf nets give clock pins more slew than the
+# specification's 150 ps at typical and make their registers the latest
+# core_clk sinks. Each register more than 150 um from its leaf buffer goes to
+# the nearest other leaf of the same tree that has room under the fanout
+# limit of 8, where a dummy load of the tree gives way if needed, and whose
+# buffer lies within 150 um of it. The registers that find none get a buffer
+# near them, as below. A leaf buffer left with only dummy loads is removed
+# with them.
+set far_reach 150.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc clock_leaf_dummies {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+proc clock_leaf_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc clock_leaf_is_register {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$iterm isOutputSignal] && [$master isSequential] &&
+                  ![string match sg13g2_slgcp_* [$master getName]]}]
+}
+
+proc clock_tree_nearest_room {root x y} {
+    set best ""
+    set best_distance 0
+    foreach net [clock_tree_nets $root] {
+        set driver [clock_tree_driver $net]
+        if {$driver eq "" || [clock_leaf_loads $net] >= 8} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 925 "No net of [$root getName] with room"
+    }
+    return $best
+}
+
+set far_roots {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [clock_tree_driver $net]
+    if {$driver ne "" && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend far_roots $net
+    }
+}
+set far_moved 0
+set far_buffers 0
+set far_removed 0
+set far_relocated 0
+foreach root $far_roots {
+    # Leaf nets of the tree with their buffers' locations, in name order
+    set leaves {}
+    foreach net [clock_tree_nets $root] {
+        set driver [clock_tree_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
+            ![clock_tree_has_registers $net]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaves [list [$net getName] $net [$driver getInst] $x $y]
+    }
+    set leaves [lsort -index 0 $leaves]
+    set removed {}
+    foreach leaf $leaves {
+        lassign $leaf leaf_name net buffer buffer_x buffer_y
+        set stayed {}
+        foreach iterm [$net getITerms] {
+            if {![clock_leaf_is_register $iterm]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+            if {$distance <= $far_reach} {
+                continue
+            }
+            set best ""
+            set best_distance 0
+            foreach other $leaves {
+                lassign $other other_name other_net other_buffer other_x other_y
+                if {$other_net eq $net || $other_name in $removed} {
+                    continue
+                }
+                if {[clock_leaf_loads $other_net] >= 8 && [llength [clock_leaf_dummies $other_net]] == 0} {
+                    continue
+                }
+                set d [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+                if {$d <= $far_reach && ($best eq "" || $d < $best_distance)} {
+                    set best $other_net
+                    set best_distance $d
+                }
+            }
+            if {$best eq ""} {
+                lappend stayed [list $iterm $x $y]
+                continue
+            }
+            if {[clock_leaf_loads $best] >= 8} {
+                odb::dbInst_destroy [lindex [clock_leaf_dummies $best] 0]
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr far_moved
+            utl::info FLW 921 [format "%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+                $leaf_name $distance [$best getName] $best_distance]
+        }
+
+        # The registers that stay are grouped: each joins the first group
+        # whose first register lies within 100 um of it, so that registers on
+        # both sides of a memory get buffers of their own.
+        set groups {}
+        foreach entry $stayed {
+            lassign $entry iterm x y
+            set joined 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] seed seed_x seed_y
+                if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= 100.0} {
+                    lset groups $index [concat [lindex $groups $index] [list $entry]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $entry]
+            }
+        }
+        # Where the stayed registers are all that the leaf drives besides its
+        # dummy loads, its buffer moves to the first group, without the dummy
+        # loads. Every other group gets a buffer of the leaf's size beside
+        # it, driven from the leaf buffer's input net where that net has room
+        # under the fanout limit, so that its registers see no more buffers
+        # than their neighbours. Otherwise it is driven from the net of the
+        # same tree with room whose driver lies nearest to it, and not from
+        # the leaf net, which can run hundreds of um to it once the leaf
+        # buffer has moved.
+        set parent [[$buffer findITerm A] getNet]
+        set others [expr {[clock_leaf_loads $net] - [llength [clock_leaf_dummies $net]] - [llength $stayed]}]
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                lassign $entry iterm x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set centre_x [expr {$sum_x / [llength $group]}]
+            set centre_y [expr {$sum_y / [llength $group]}]
+            if {$others == 0} {
+                foreach dummy [clock_leaf_dummies $net] {
+                    odb::dbInst_destroy $dummy
+                }
+                $buffer setLocation $centre_x $centre_y
+                set others [llength $group]
+                # Its old location stands in the list, so it takes no others
+                lappend removed $leaf_name
+                incr far_relocated
+                utl::info FLW 924 [format "%s moved to its %d far registers" [$buffer getName] [llength $group]]
+                continue
+            }
+            set source $parent
+            if {[clock_leaf_loads $parent] >= 8} {
+                set source [clock_tree_nearest_room $root $centre_x $centre_y]
+            }
+            set name "clkbuf_far_$far_buffers"
+            set far [odb::dbInst_create $block [$buffer getMaster] $name]
+            $far setLocation $centre_x $centre_y
+            $far setPlacementStatus PLACED
+            [$far findITerm A] connect $source
+            set far_net [odb::dbNet_create $block "${name}_clk"]
+            $far_net setSigType CLOCK
+            [$far findITerm X] connect $far_net
+            foreach entry $group {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            incr far_buffers
+            utl::info FLW 922 [format "%s for %d registers of %s that have no leaf within %.0f um, on %s" \
+                $name [llength $group] $leaf_name $far_reach [$source getName]]
+        }
+
+        # A leaf with only dummy loads left
+        if {[clock_leaf_loads $net] == [llength [clock_leaf_dummies $net]]} {
+            foreach dummy [clock_leaf_dummies $net] {
+                odb::dbInst_destroy $dummy
+            }
+            lappend removed $leaf_name
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr far_removed
+        }
+    }
+}
+global_connect
+utl::info FLW 923 "$far_moved far registers to nearer leaves, $far_relocated leaf buffers moved to their registers, $far_buffers buffers beside far registers, $far_removed leaf buffers removed"
+
+# ------------------------------------------------------------------------------
 # Propagated clocks
 # ------------------------------------------------------------------------------
 
