@@ -134,6 +134,15 @@ E29d  E28c, 20dd9e9      ECO           stopped   --        --       --        0 
 E29e  E28c, 20dd9e9      ECO           0.08      0.0       0.05     --        0     see SO14   --         2026-12-28-run18
 SO14  E29e               Sign-off      0.020     0.0       0.042    --        0     92,390     1.71       2026-12-28-run18
 RL5   E29e               Release run   0.020     0.0       0.042    --        0     92,390     1.71       2026-12-28-run18
+P16   20dd9e9            Placement     -0.030    not read  0.018    --        --    --         --         2026-12-29-run19
+C28   P16                Clock tree    -0.050    not read  0.161    --        --    --         --         2026-12-29-run19
+C28b  P16                Clock tree    -0.047    not read  0.161    --        --    --         --         2026-12-29-run19
+C28c  P16                Clock tree    -0.038    not read  0.161    --        --    --         --         2026-12-29-run19
+G28c  C28c               Global route  -0.826    not read  0.155    0         --    --         --         2026-12-29-run19
+R28c  G28c               Detailed      --        --        --       0         0     --         --         2026-12-29-run19
+C28d  P16                Clock tree    -0.038    not read  0.163    --        --    --         --         2026-12-29-run19
+G28d  C28d               Global route  -0.152    not read  0.175    0         --    --         --         2026-12-29-run19
+R28d  G28d               Detailed      -0.68     -8.62     -0.02    0         0     --         --         2026-12-29-run19
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -221,6 +230,16 @@ round's own figures (setup 0.00, hold 0.01 ns), and E29e's figures are its
 ECO round's own, after repair and before routing. SO13 and SO14 are ``make
 patch-signoff`` on E29a (commit 8c92f30) and E29e (commit b76ba9e), read
 like SO6, and RL5 the release run of E29e on commit 4ac4df3.
+
+P16 to R28d are run 19, ``make signoff``'s flow on the RTL of commit
+20dd9e9 from an empty build folder on 15 threads, with four versions of the
+tree step's far-register repair on P16 (C28 to C28d, see the record). C28
+and C28b were stopped after the tree step, and R28c after its routing, in
+the first ECO round; R28c's and R28d's figures are that round's extraction
+and its report before repair, R28d's hold at both corners together. R28d
+was still running on into its ECO rounds when these rows were written. The tree
+step's slack is read on placement parasitics and the global route's on its
+own estimate, at slow.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -34,6 +34,24 @@ fails before it: the restart cases and the host-write cases of the bench's
 resets and adc_stop runs, and the own checks scan-reset, fifo-reset and
 miso-release.
 
+`make signoff` from a clean checkout of commit f740984 lays the current RTL
+out through the whole flow, and its sign-off failed the clocks check on the
+clock-pin slew at typical: 362.82 ps against 150 ps at the traceback's
+u_reorder.stash_data[54], 43 of 10,949 clock pins over, in both modes. On
+that flow's placement, rebuilt here, the tree builder hangs registers north
+and south of the traceback memories on leaf buffers inside the ACS array's
+fence, up to 446 um from them. The tree step now takes each register more than 150 um from its leaf buffer to
+a nearer leaf of the same tree, or gives a group of such registers a buffer
+of their own (Run Record: Run 19). **Run 19**, that flow from an empty build
+folder at commit 9a63816, routed with 0 router markers, and on the flow's
+extraction of the routed chip no register clock pin reads over 100 ps at
+typical (91 ps at most, on the own listing, which read about 10% above
+sign-off's typical figure in run 18). Its core_clk spread at slow reads
+0.606 ns there, before the ECO rounds, against the own clock report's 0.6
+ns. Its ECO rounds, final database and sign-off had not ended when these
+figures were written, so run 19 is **not signed off** and the slew item
+stays open until sign-off reads it.
+
 Run 18 lays this out as an ECO on run 17's routed chip (Run Record: Run
 18): the transmit hold by hand, and the registers of four far leaf buffers
 of the regenerator's gate copy 3 moved to nearer leaves, with a buffer
@@ -73,9 +91,8 @@ names another run. MB17 is `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4fb969d, the RTL of run 17 with
 the bench's restart cases; SO14 ran the bench, coverage and mutants on the
 RTL of commit 20dd9e9, with the host-write cases. The CI time comes from the
-CI run on commit 8c92f30 (a fresh clone, CI=true, empty HOME); the later
-commits change the flow's ECO scripts, the documents and signoff/pending,
-which CI reads.
+CI runs on commits 8c92f30 and 9a63816 (a fresh clone, CI=true, empty
+HOME); the commits after 9a63816 change only the documents and run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -86,13 +103,14 @@ which CI reads.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | **25 of 30 (5 unobservable at the pins; missed)**, 14 of 20; release 1.1: 25 of 30, 15 of 20 | SO14 mutants, signoff/pending; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make patch-signoff, SO14 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make patch-signoff, SO14; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine | CI runs, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads, 11 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.020 / 2.682 / 2.741 ns (slow: symbol buffers' write_enable_q[1]) | SO14 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.052 ns | SO14 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO14 slack |
 | Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.075 / 5.070 / 5.568 ns, removal 0.852 / 0.454 / 0.237 ns | SO14 slack |
 | Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 13.420 / 14.062 / 14.371 ns, removal 3.379 / 3.868 / 4.154 ns | SO14 slack |
-| Clock-pin slew, typical | 150 ps | 136 ps, 0 of 10,949 pins over (u_symbol_buffers/read_row_q[52]); run 17: 205 ps at 11 pins; release 1.1: 109 ps | SO14 clocks |
+| Clock-pin slew, typical | 150 ps | 136 ps, 0 of 10,949 pins over (u_symbol_buffers/read_row_q[52]); run 17: 205 ps at 11 pins; `make signoff` at commit f740984: **362.82 ps at 43 pins (missed)**; release 1.1: 109 ps | SO14 clocks; run 19 in the next row |
+| Clock-pin slew of run 19, own listing at typical | 150 ps | 101 ps at global route (G28d), 91 ps routed before the ECO rounds (R28d, slow extraction with typical cells), at u_dac_port/dac_dci; 0 of 10,964 register clock pins over 100 ps; sign-off not yet run | runs G28d and R28d (Run Record: Run 19) |
 | Slew, capacitance and fanout limits | 0 pins | pass at every corner | SO14 electrical |
 | Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass; crossings 14 of 14 with the FIFO handshake flags | SO14 |
 | Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO14 gatesim |
@@ -109,7 +127,7 @@ which CI reads.
 | MISO release from spi_cs_n, at the pins | within the 100 ns minimum high time | 78 ns allowed, 76.2 ns of slack at typical | make miso-release on the final database, run 18 |
 | Own checks of make signoff | pass | four-state reset, scan capture reset, FIFO write-side reset, both feedback runs, scan flush (8 chains, 10,944 flops), signal layers, MISO release, the lane table (both corners) and the clock report pass | make patch-signoff, SO14 |
 | Router markers, antenna nets | 0 | 0 markers and 0 antenna nets after the ECO's routing and after its ECO round; sign-off's antenna check passes | E29e, SO14 antenna |
-| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66 | runs 17 and 18, from the logs' times |
+| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66; run 19: about 21 min from synthesis to placement, tree 26, global route 10, detailed route 65 | runs 17 to 19, from the logs' times |
 
 What is closed and what is open, by work item:
 
@@ -121,10 +139,10 @@ What is closed and what is open, by work item:
 | Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart and host-write cases in the resets and adc_stop runs (Verification Plan, section 4.2); the host-write cases fail on the RTL of commit d1664c9; the bench's RTL simulation took 41 s in SO14 |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off |
+| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19, the mended flow from a clean build folder, reached its first ECO round at commit 9a63816: routed with 0 markers, clock-pin slew at most 91 ps at typical on the own listing, core_clk 0.606 ns at slow (limit 0.6) before the ECO rounds; sign-off not yet run |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
+| Clock trees | Far registers: the tree step moves each register more than 150 um from its leaf buffer to a nearer leaf or a buffer of its own (run 19; open until its sign-off). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers and three ECO rounds; run 18's hand ECO and its ECO round routed with 0 markers, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
