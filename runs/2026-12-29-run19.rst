@@ -110,18 +110,35 @@ tree step 26, global routing 10, detailed routing 65 (R28c) and 49 (R28d).
 =======
 
 The flow of commit 9a63816 is C28d's. Its run went on from G28d as
-``make signoff`` and had reached R28d and the first ECO round when this
-record was written; its ECO rounds, final database, GDS, density check and
-sign-off had not ended. So:
+``make signoff`` and had finished its first ECO round (E30) when this
+record was written; its later rounds, final database, GDS, density check and
+sign-off had not ended. E30 repaired setup at slow from -0.68 to 0.05 ns
+and hold from -0.02 to 0.05 ns (the round's own figures, with 73 buffers at
+pins, 1,376 nets touched) and routed with 0 markers. On the second round's
+extraction of E30's chip, core_clk spreads 2.526 to 3.177 ns at slow
+(0.652) and 1.075 to 1.508 ns at fast (0.433), with the same earliest and
+latest sinks as R28d. So:
 
 - The clock-pin slew at typical is mended on the routed chip on the own
   listing only (91 ps at most); sign-off has not read it.
 - core_clk's spread at slow is 0.606 ns on the routed chip before the ECO
-  rounds, over the own clock report's 0.6 ns. In run 17 the rounds moved the
-  latest sink 31 ps later; in run 18 the spread read 0.574 ns on the flow's
-  extraction before its last round and 0.562 ns on sign-off's parasitics of
-  the final chip. Unless the rounds or sign-off's parasitics bring it under
-  the limit, the clock report of ``make signoff`` fails on it, and that miss
-  stands with its figure.
+  rounds and 0.652 ns after the first, over the own clock report's 0.6 ns.
+  In run 17 the rounds moved the latest sink 31 ps later; in run 18 the
+  spread read 0.574 ns on the flow's extraction before its last round and
+  0.562 ns on sign-off's parasitics of the final chip. Unless the later
+  rounds or sign-off's parasitics bring it under the limit, the clock report
+  of ``make signoff`` fails on it, and that miss stands with its figure.
+- The latest sink, the label writer's carrier_c[3], sits behind
+  clkbuf_far_12, which hangs on the net of leaf 5_10 of gate copy 2 after
+  that leaf's buffer moved to its registers beside it: a buffer stage more
+  than its neighbours. The far-register step does not let a moved leaf take
+  far registers of the leaves after it, whose groups then get buffers of
+  their own. A version that lets it (the moved leaf's new place counts) was
+  started on P16 as C28e and had not reached global routing when this
+  record was written; it is not in the flow.
+- The comments of clock_tree_post.tcl were reworded after C28d's tree step
+  had run and before commit 9a63816; no line of code changed, and the
+  build folder's keys of the tree step and global routing were recorded
+  again for the committed file, so that the run goes on from them.
 - The tree step's setup at slow (-0.038 ns) and the first round's -0.68 ns
   before repair are of the same order as run 17's (-0.024 and -0.68 ns).

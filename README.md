@@ -47,8 +47,8 @@ folder at commit 9a63816, routed with 0 router markers, and on the flow's
 extraction of the routed chip no register clock pin reads over 100 ps at
 typical (91 ps at most, on the own listing, which read about 10% above
 sign-off's typical figure in run 18). Its core_clk spread at slow reads
-0.606 ns there, before the ECO rounds, against the own clock report's 0.6
-ns. Its ECO rounds, final database and sign-off had not ended when these
+0.606 ns there, before the ECO rounds, and 0.652 ns after the first one,
+against the own clock report's 0.6 ns. Its later ECO rounds, final database and sign-off had not ended when these
 figures were written, so run 19 is **not signed off** and the slew item
 stays open until sign-off reads it.
 
@@ -139,10 +139,10 @@ What is closed and what is open, by work item:
 | Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart and host-write cases in the resets and adc_stop runs (Verification Plan, section 4.2); the host-write cases fail on the RTL of commit d1664c9; the bench's RTL simulation took 41 s in SO14 |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19, the mended flow from a clean build folder, reached its first ECO round at commit 9a63816: routed with 0 markers, clock-pin slew at most 91 ps at typical on the own listing, core_clk 0.606 ns at slow (limit 0.6) before the ECO rounds; sign-off not yet run |
+| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19, the mended flow from a clean build folder, reached its first ECO round at commit 9a63816: routed with 0 markers, clock-pin slew at most 91 ps at typical on the own listing, core_clk 0.606 ns at slow before the ECO rounds and 0.652 ns after the first (limit 0.6); sign-off not yet run |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Far registers: the tree step moves each register more than 150 um from its leaf buffer to a nearer leaf or a buffer of its own (run 19; open until its sign-off). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
+| Clock trees | Far registers: the tree step moves each register more than 150 um from its leaf buffer to a nearer leaf or a buffer of its own (run 19; open until its sign-off); run 19's core_clk skew at slow reads 0.652 ns after its first ECO round, over the limit of 0.6 ns. Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers and three ECO rounds; run 18's hand ECO and its ECO round routed with 0 markers, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
