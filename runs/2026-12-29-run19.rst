@@ -133,9 +133,13 @@ latest sinks as R28d. So:
   that leaf's buffer moved to its registers beside it: a buffer stage more
   than its neighbours. The far-register step does not let a moved leaf take
   far registers of the leaves after it, whose groups then get buffers of
-  their own. A version that lets it (the moved leaf's new place counts) was
-  started on P16 as C28e and had not reached global routing when this
-  record was written; it is not in the flow.
+  their own. A version that lets it (the moved leaf's new place counts) ran on
+  P16 as C28e: 168 far registers moved to nearer leaves, 23 leaf buffers
+  to their registers, 16 buffers added and 14 leaves removed; core_clk 2.793
+  to 3.241 ns at slow (0.448, as C28d) and 1.235 to 1.478 ns at fast (0.243,
+  against 0.293), setup -0.064 ns at slow, on placement parasitics. Its
+  global routing had not ended when this record was written, and it is not
+  in the flow.
 - The comments of clock_tree_post.tcl were reworded after C28d's tree step
   had run and before commit 9a63816; no line of code changed, and the
   build folder's keys of the tree step and global routing were recorded

@@ -144,6 +144,7 @@ C28d  P16                Clock tree    -0.038    not read  0.163    --        --
 G28d  C28d               Global route  -0.152    not read  0.175    0         --    --         --         2026-12-29-run19
 R28d  G28d               Detailed      -0.68     -8.62     -0.02    0         0     --         --         2026-12-29-run19
 E30   R28d               ECO           0.05      0.0       0.05     0         0     --         --         2026-12-29-run19
+C28e  P16                Clock tree    -0.064    not read  0.163    --        --    --         --         2026-12-29-run19
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -232,14 +233,15 @@ ECO round's own, after repair and before routing. SO13 and SO14 are ``make
 patch-signoff`` on E29a (commit 8c92f30) and E29e (commit b76ba9e), read
 like SO6, and RL5 the release run of E29e on commit 4ac4df3.
 
-P16 to E30 are run 19, ``make signoff``'s flow on the RTL of commit
+P16 to C28e are run 19, ``make signoff``'s flow on the RTL of commit
 20dd9e9 from an empty build folder on 15 threads, with four versions of the
 tree step's far-register repair on P16 (C28 to C28d, see the record). C28
 and C28b were stopped after the tree step, and R28c after its routing, in
 the first ECO round; R28c's and R28d's figures are that round's extraction
 and its report before repair, R28d's hold at both corners together. E30 is
 its first ECO round, the round's own figures after repair; the run was still
-going on into its second round when these rows were written. The tree
+going on into its second round when these rows were written. C28e is a fifth
+version of the tree step, not in the flow, read at the tree step only. The tree
 step's slack is read on placement parasitics and the global route's on its
 own estimate, at slow.
 
