@@ -110,7 +110,7 @@ HOME); the commits after 9a63816 change only the documents and run records.
 | Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.075 / 5.070 / 5.568 ns, removal 0.852 / 0.454 / 0.237 ns | SO14 slack |
 | Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 13.420 / 14.062 / 14.371 ns, removal 3.379 / 3.868 / 4.154 ns | SO14 slack |
 | Clock-pin slew, typical | 150 ps | 136 ps, 0 of 10,949 pins over (u_symbol_buffers/read_row_q[52]); run 17: 205 ps at 11 pins; `make signoff` at commit f740984: **362.82 ps at 43 pins (missed)**; release 1.1: 109 ps | SO14 clocks; run 19 in the next row |
-| Clock-pin slew of run 19, own listing at typical | 150 ps | 101 ps at global route (G28d), 91 ps routed before the ECO rounds (R28d, slow extraction with typical cells), at u_dac_port/dac_dci; 0 of 10,964 register clock pins over 100 ps; sign-off not yet run | runs G28d and R28d (Run Record: Run 19) |
+| Clock-pin slew of run 19, own listing at typical | 150 ps | 101 ps at global route (G28d), 91 ps routed before the ECO rounds (R28d, slow extraction with typical cells), at u_dac_port/dac_dci; 0 of 10,964 register clock pins over 100 ps; sign-off not yet run | runs G28d and R28d, commit 9a63816 (Run Record: Run 19) |
 | Slew, capacitance and fanout limits | 0 pins | pass at every corner | SO14 electrical |
 | Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass; crossings 14 of 14 with the FIFO handshake flags | SO14 |
 | Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO14 gatesim |
@@ -142,7 +142,7 @@ What is closed and what is open, by work item:
 | Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19, the mended flow from a clean build folder, reached its first ECO round at commit 9a63816: routed with 0 markers, clock-pin slew at most 91 ps at typical on the own listing, core_clk 0.606 ns at slow before the ECO rounds and 0.652 ns after the first (limit 0.6); sign-off not yet run |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Far registers: the tree step moves each register more than 150 um from its leaf buffer to a nearer leaf or a buffer of its own (run 19; open until its sign-off); run 19's core_clk skew at slow reads 0.652 ns after its first ECO round, over the limit of 0.6 ns. Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
+| Clock trees | Far registers: the tree step moves each register more than 150 um from its leaf buffer to a nearer leaf or a buffer of its own (run 19; open until its sign-off); run 19's core_clk skew at slow reads 0.652 ns after its first ECO round (E30, commit 9a63816), over the limit of 0.6 ns. Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers and three ECO rounds; run 18's hand ECO and its ECO round routed with 0 markers, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
