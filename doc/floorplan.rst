@@ -211,11 +211,25 @@ south branch has a buffer in its gap at the row's mid-height: crossing the
 whole row in one net, a branch was routed over 2,534 um for a 645 um span.
 Every register takes the nearest tap on its own side of memory row 1, so
 that no leaf tree crosses the macros. Each clock gate is copied once for every tap that has at
-least 16 of its registers nearest, and once more for every further 320
-registers of such a share, cut along its longer side. A gate's registers
+least 16 of its registers nearest, once more for every further piece of
+such a share (below), and once more for every further 320
+registers of such a piece, cut along its longer side. A gate's registers
 with no such share on their own side of row 1 keep their own tap all the
-same. Each copy takes its clock from the net that feeds its tap, beside the
-tap's own buffer. The ACS
+same. A share is cut into pieces at every strip free of its registers that
+is wider than 100 um, across y and then across x, so that registers on
+either side of a memory or of the ACS fence never come under one copy; a
+piece of fewer than 16 registers joins the nearest larger piece of its
+share. The piece nearest to the tap takes its clock from the net that feeds
+the tap, beside the tap's own buffer. Every other piece gets a branch of its
+own (``clkbuf_piece_*``) from the nearest point of the H-tree's nets on its
+side of row 1, with a buffer at that point where it lies more than 200 um
+away. On the placement of run 20 the regenerator's registers below
+traceback memory 0 form two such pieces (109 and 121 registers) and the
+adaptation unit's two more (70 and 27), all branched from the H-tree's
+crossings of row 1. Without the pieces, one share held registers on both
+sides of the traceback memories and the fence, its copies stood in the
+fence, and the tree builder hung registers on leaf buffers up to 446 um
+away (run 19). The ACS
 fence's registers are cut along the fence's longer side into parts of at
 most 160, each under a copy of its own, and those copies share one buffer
 at the fence's middle (``clkbuf_fence_*``), fed from the input of the tap
@@ -275,6 +289,15 @@ The tree step in ``flow/clock_tree_pre.tcl`` and
   legalizer keeps every cell outside a group out of its region, so the
   leaves of the ACS array would otherwise stand outside the fence, on
   average 160 um and at most 385 um from their registers.
+- Each register more than 150 um from its leaf buffer moves to the nearest
+  leaf of the same tree and depth that has room under the fanout limit and
+  whose buffer lies within 150 um of it. The others get a buffer beside
+  them (``clkbuf_far_*``), driven from the leaf buffer's input net or the
+  nearest net of the same depth with room, and stay on their leaf where no
+  such net has room, so that every register keeps the number of buffers
+  between it and the tree's root. On run 20's first tree step a buffer hung
+  on a gate copy's own net made its registers the earliest core_clk sinks,
+  0.74 ns ahead of the copy's median, and one hung on a leaf net the latest.
 - The taps' register trees and the gated trees of core_clk are balanced at
   the slow corner. Each one whose median arrival lies more than 80 ps ahead
   of the latest is given sg13g2_buf_4 buffers ahead of its root

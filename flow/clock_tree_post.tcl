@@ -200,16 +200,20 @@ utl::info FLW 937 "$split_count buffers split clock nets above a fanout of 8"
 # Far registers
 # ------------------------------------------------------------------------------
 
-# The tree builder can hang registers on a leaf buffer hundreds of um away,
-# where a gate copy's registers lie on both sides of the traceback memories
-# and the ACS array. Such long leaf nets give clock pins more slew than the
-# specification's 150 ps at typical and make their registers the latest
-# core_clk sinks. Each register more than 150 um from its leaf buffer goes to
-# the nearest other leaf of the same tree that has room under the fanout
-# limit of 8, where a dummy load of the tree gives way if needed, and whose
-# buffer lies within 150 um of it. The registers that find none get a buffer
-# near them, as below. A leaf buffer left with only dummy loads is removed
-# with them.
+# The trunk step gives registers on either side of a memory or a fence gate
+# copies of their own (clock_trunk.tcl), but the tree builder can still hang
+# a sparse register on a leaf buffer a few hundred um away, as in the long
+# strip of label-writer registers below traceback memory 0. Such long leaf
+# nets give clock pins more slew than the specification's 150 ps at typical.
+# Each register more than 150 um from its leaf buffer goes to
+# the nearest other leaf of the same tree and depth that has room under the
+# fanout limit of 8, where a dummy load of the tree gives way if needed, and
+# whose buffer lies within 150 um of it. The registers that find none get a
+# buffer near them, as below. A leaf buffer left with only dummy loads is
+# removed with them. Every register keeps the number of buffers between it
+# and the tree's root: a buffer hung on a gate copy's own net gave its
+# registers the earliest core_clk arrival, 0.74 ns ahead of the copy's
+# median, and one hung on a leaf net the latest (run 20's tree step).
 set far_reach 150.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc clock_leaf_dummies {net} {
@@ -236,12 +240,38 @@ proc clock_leaf_is_register {iterm} {
                   ![string match sg13g2_slgcp_* [$master getName]]}]
 }
 
-proc clock_tree_nearest_room {root x y} {
+# Nets of the buffered tree below a root net with the number of buffers
+# between the root and each, as {net depth}
+proc clock_tree_levels {root} {
+    set levels [list [list $root 0]]
+    for {set index 0} {$index < [llength $levels]} {incr index} {
+        lassign [lindex $levels $index] net depth
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set instance [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$instance getMaster] getName]]} {
+                continue
+            }
+            set output [$instance findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend levels [list [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $levels
+}
+
+# The net of the tree at the given depth with room under the fanout limit
+# whose driver lies nearest to (x, y), or "" where none has room
+proc clock_tree_nearest_room {root x y depth} {
     set best ""
     set best_distance 0
-    foreach net [clock_tree_nets $root] {
+    foreach level [clock_tree_levels $root] {
+        lassign $level net net_depth
         set driver [clock_tree_driver $net]
-        if {$driver eq "" || [clock_leaf_loads $net] >= 8} {
+        if {$net_depth != $depth || $driver eq "" || [clock_leaf_loads $net] >= 8} {
             continue
         }
         lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -250,9 +280,6 @@ proc clock_tree_nearest_room {root x y} {
             set best $net
             set best_distance $distance
         }
-    }
-    if {$best eq ""} {
-        utl::error FLW 925 "No net of [$root getName] with room"
     }
     return $best
 }
@@ -274,19 +301,20 @@ set far_relocated 0
 foreach root $far_roots {
     # Leaf nets of the tree with their buffers' locations, in name order
     set leaves {}
-    foreach net [clock_tree_nets $root] {
+    foreach level [clock_tree_levels $root] {
+        lassign $level net depth
         set driver [clock_tree_driver $net]
         if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ||
             ![clock_tree_has_registers $net]} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y
-        lappend leaves [list [$net getName] $net [$driver getInst] $x $y]
+        lappend leaves [list [$net getName] $net [$driver getInst] $x $y $depth]
     }
     set leaves [lsort -index 0 $leaves]
     set removed {}
     foreach leaf $leaves {
-        lassign $leaf leaf_name net buffer buffer_x buffer_y
+        lassign $leaf leaf_name net buffer buffer_x buffer_y leaf_depth
         set stayed {}
         foreach iterm [$net getITerms] {
             if {![clock_leaf_is_register $iterm]} {
@@ -300,8 +328,8 @@ foreach root $far_roots {
             set best ""
             set best_distance 0
             foreach other $leaves {
-                lassign $other other_name other_net other_buffer other_x other_y
-                if {$other_net eq $net || $other_name in $removed} {
+                lassign $other other_name other_net other_buffer other_x other_y other_depth
+                if {$other_net eq $net || $other_name in $removed || $other_depth != $leaf_depth} {
                     continue
                 }
                 if {[clock_leaf_loads $other_net] >= 8 && [llength [clock_leaf_dummies $other_net]] == 0} {
@@ -352,9 +380,9 @@ foreach root $far_roots {
         # it, driven from the leaf buffer's input net where that net has room
         # under the fanout limit, so that its registers see no more buffers
         # than their neighbours. Otherwise it is driven from the net of the
-        # same tree with room whose driver lies nearest to it, and not from
-        # the leaf net, which can run hundreds of um to it once the leaf
-        # buffer has moved.
+        # same tree and the input net's depth with room whose driver lies
+        # nearest to it, and where no such net has room, the group stays on
+        # its leaf.
         set parent [[$buffer findITerm A] getNet]
         set others [expr {[clock_leaf_loads $net] - [llength [clock_leaf_dummies $net]] - [llength $stayed]}]
         foreach group $groups {
@@ -381,7 +409,12 @@ foreach root $far_roots {
             }
             set source $parent
             if {[clock_leaf_loads $parent] >= 8} {
-                set source [clock_tree_nearest_room $root $centre_x $centre_y]
+                set source [clock_tree_nearest_room $root $centre_x $centre_y [expr {$leaf_depth - 1}]]
+            }
+            if {$source eq ""} {
+                utl::info FLW 925 [format "%d registers stay on %s: no net at its input's depth has room" \
+                    [llength $group] $leaf_name]
+                continue
             }
             set name "clkbuf_far_$far_buffers"
             set far [odb::dbInst_create $block [$buffer getMaster] $name]

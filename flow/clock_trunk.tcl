@@ -315,6 +315,9 @@ foreach side {0 1} gap $gaps north_node $north_nodes {
     }
 }
 
+# The trunk's and H-tree's own nets, without the taps' leaf nets
+set ::clock_htree_nets [lrange $::clock_trunk_nets 1 end]
+
 set ::clock_tap_nets {}
 set tap_points {}
 foreach tap $taps {
@@ -405,6 +408,60 @@ proc clock_gate_share_centre {iterms} {
     return [list [clock_trunk_median $xs] [clock_trunk_median $ys]]
 }
 
+# Pieces of a list of {iterm x y}, cut at every strip free of points that is
+# wider than the gap, across y first and then across x, until none is left
+proc clock_trunk_pieces {points gap} {
+    foreach axis {2 1} {
+        set sorted [lsort -integer -index $axis $points]
+        set pieces {}
+        set piece [list [lindex $sorted 0]]
+        foreach previous [lrange $sorted 0 end-1] point [lrange $sorted 1 end] {
+            if {[lindex $point $axis] - [lindex $previous $axis] > $gap} {
+                lappend pieces $piece
+                set piece {}
+            }
+            lappend piece $point
+        }
+        lappend pieces $piece
+        if {[llength $pieces] > 1} {
+            set result {}
+            foreach piece $pieces {
+                lappend result {*}[clock_trunk_pieces $piece $gap]
+            }
+            return $result
+        }
+    }
+    return [list $points]
+}
+
+# The point of the H-tree's nets nearest to (x, y) on its side of memory row
+# 1, taken on the box between each net's driver and each of its loads, as
+# {net x y distance}. Across the row, a piece of the label writer's
+# registers took its branch from a tap's input net in the engine channel,
+# 0.45 ns later than the H-tree's crossing in the gap beside it.
+proc clock_trunk_nearest_point {x y} {
+    set best {}
+    foreach net $::clock_htree_nets {
+        lassign [[clock_tree_driver_of $net] getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found load_x load_y
+            set point_x [expr {min(max($x, min($driver_x, $load_x)), max($driver_x, $load_x))}]
+            set point_y [expr {min(max($y, min($driver_y, $load_y)), max($driver_y, $load_y))}]
+            if {($point_y < $::clock_upper_top) != ($y < $::clock_upper_top)} {
+                continue
+            }
+            set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+            if {[llength $best] == 0 || $distance < [lindex $best 3]} {
+                set best [list $net $point_x $point_y $distance]
+            }
+        }
+    }
+    return $best
+}
+
 set tap_inputs {}
 foreach point $tap_points {
     lassign $point tap_net
@@ -414,6 +471,7 @@ foreach point $tap_points {
 
 set gate_sinks {}
 set gate_copies 0
+set ::clock_piece_branches 0
 foreach iterm $side_sinks {
     set gate [$iterm getInst]
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
@@ -510,15 +568,92 @@ foreach iterm $side_sinks {
         }
     }
 
-    # A share of more than 320 registers is cut along its longer side into
+    # A share's registers can lie on both sides of a memory or of the ACS
+    # array's fence, whose own registers are counted apart: the nearest tap
+    # took the regenerator's registers below traceback memory 0 and those of
+    # the reorder area above traceback memory 1 into one share, whose copies
+    # stood in the fence between them, and the tree builder then hung
+    # registers on leaf buffers up to 446 um away (run 19). Each share is
+    # therefore cut into pieces at every strip free of its registers that is
+    # wider than 100 um, across y and then across x. A piece of fewer than 16
+    # registers joins the nearest larger piece of its share. The piece whose
+    # middle lies nearest to the tap hangs on the tap's input net. Each other
+    # piece gets a branch of its own to its middle from the nearest point of
+    # the H-tree's nets, with a buffer at that point where it lies more than
+    # 200 um away. The H-tree passes closer to such pieces than the tap's
+    # input net does, and ahead of it, so their trees are not the latest.
+    set pieces {}
+    dict for {tap_net loads} $merged {
+        set points {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            lappend points [list $load $x $y]
+        }
+        set large {}
+        set small {}
+        foreach piece [clock_trunk_pieces $points [expr {100 * $dbu}]] {
+            set centre [clock_gate_share_centre [lmap point $piece {lindex $point 0}]]
+            if {[llength $piece] >= 16} {
+                lappend large [list $piece $centre]
+            } else {
+                lappend small [list $piece $centre]
+            }
+        }
+        if {[llength $large] == 0} {
+            lappend pieces [list $tap_net $loads ""]
+            continue
+        }
+        foreach entry $small {
+            lassign $entry piece centre
+            set nearest 0
+            set nearest_distance -1
+            for {set index 0} {$index < [llength $large]} {incr index} {
+                lassign [lindex $large $index 1] large_x large_y
+                set distance [expr {abs($large_x - [lindex $centre 0]) + abs($large_y - [lindex $centre 1])}]
+                if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                    set nearest $index
+                    set nearest_distance $distance
+                }
+            }
+            lset large $nearest 0 [concat [lindex $large $nearest 0] $piece]
+        }
+        lassign [[[clock_tree_driver_of $tap_net] getInst] getLocation] tap_x tap_y
+        set large [lsort -command {apply {{a b} {
+            upvar tap_x tap_x tap_y tap_y
+            lassign [lindex $a 1] a_x a_y
+            lassign [lindex $b 1] b_x b_y
+            expr {(abs($a_x - $tap_x) + abs($a_y - $tap_y)) - (abs($b_x - $tap_x) + abs($b_y - $tap_y))}}}} $large]
+        for {set index 0} {$index < [llength $large]} {incr index} {
+            lassign [lindex $large $index] piece centre
+            set piece_loads [lmap point $piece {lindex $point 0}]
+            if {$index == 0} {
+                lappend pieces [list $tap_net $piece_loads ""]
+                continue
+            }
+            set name clkbuf_piece_$::clock_piece_branches
+            incr ::clock_piece_branches
+            lassign [clock_trunk_nearest_point {*}$centre] source point_x point_y distance
+            if {$distance > 200 * $dbu} {
+                set source [clock_trunk_buffer ${name}_0 $source $point_x $point_y]
+            }
+            set branch [clock_trunk_branch $name $source $point_x $point_y {*}$centre ${name}]
+            lappend pieces [list $tap_net $piece_loads $branch]
+            utl::info FLW 952 [format "%s: %d registers beside %s at (%.1f, %.1f) um" $name [llength $piece_loads] \
+                [[[clock_tree_driver_of $tap_net] getInst] getName] \
+                [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
+        }
+    }
+
+    # A piece of more than 320 registers is cut along its longer side into
     # equal parts, each with a copy of its own. The regenerator's share of
     # 878 registers beside one tap had the latest tree of all (3.85 ns
     # against 2.95 to 3.53 for the taps' registers, run 10b after the tree).
     set parts $whole_parts
-    dict for {tap_net loads} $merged {
+    foreach piece $pieces {
+        lassign $piece tap_net loads clock_net
         set count [expr {([llength $loads] + 319) / 320}]
         if {$count == 1} {
-            lappend parts [list $tap_net $loads]
+            lappend parts [list $tap_net $loads $clock_net]
             continue
         }
         set points {}
@@ -537,7 +672,7 @@ foreach iterm $side_sinks {
         for {set part 0} {$part < $count} {incr part} {
             set first [expr {$part * [llength $points] / $count}]
             set last [expr {($part + 1) * [llength $points] / $count - 1}]
-            lappend parts [list $tap_net [lmap point [lrange $points $first $last] {lindex $point 0}]]
+            lappend parts [list $tap_net [lmap point [lrange $points $first $last] {lindex $point 0}] $clock_net]
         }
     }
 
