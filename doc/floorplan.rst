@@ -210,7 +210,12 @@ which it reaches through the gaps between the row-1 macros. The gaps are
 south branch has a buffer in its gap at the row's mid-height: crossing the
 whole row in one net, a branch was routed over 2,534 um for a 645 um span.
 Every register takes the nearest tap on its own side of memory row 1, so
-that no leaf tree crosses the macros. Each clock gate is copied once for every tap that has at
+that no leaf tree crosses the macros. A tap's registers are cut into pieces
+like a gate's share (below): the piece nearest to the tap stays on it, and
+every other piece gets a branch of its own whose net the tree builder
+treats as a tap's. On the placement of run 20 these are 85 registers of tap
+2 south of the fence and 23 of tap 10 below the channel memory, whose leaf
+tree had crossed the macro to them. Each clock gate is copied once for every tap that has at
 least 16 of its registers nearest, once more for every further piece of
 such a share (below), and once more for every further 320
 registers of such a piece, cut along its longer side. A gate's registers

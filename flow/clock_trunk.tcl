@@ -370,44 +370,6 @@ foreach fence $::clock_tree_fences {
     }
 }
 
-# Registers to the nearest tap
-set first_trunk_input [[$block findInst clkbuf_trunk_0] findITerm A]
-set moved 0
-foreach iterm [$root getITerms] {
-    if {$iterm eq $pad_pin || $iterm eq $first_trunk_input || $iterm in $side_sinks} {
-        continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set nearest [clock_nearest_tap $x $y]
-    $iterm disconnect
-    $iterm connect $nearest
-    incr moved
-}
-
-# ------------------------------------------------------------------------------
-# Clock gates, one copy per tap
-# ------------------------------------------------------------------------------
-
-# A single gate per unit, fed from the corner, spread its tree over the whole
-# west half of the north band. The regenerator's gate drove 1,471 registers
-# through six levels of buffers, from 1.8 to 3.8 ns (run 9b, sign-off
-# parasitics), where a tap's leaf tree takes 0.7 ns. Each gate is therefore
-# copied once for every tap that has at least 16 of its registers nearest,
-# the copy is placed at the middle of those registers, and it takes its clock
-# from the net that feeds that tap. Registers of smaller shares join the
-# nearest larger one. The enable and test enable of a copy are those of the
-# gate.
-proc clock_gate_share_centre {iterms} {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [clock_trunk_median $xs] [clock_trunk_median $ys]]
-}
-
 # Pieces of a list of {iterm x y}, cut at every strip free of points that is
 # wider than the gap, across y first and then across x, until none is left
 proc clock_trunk_pieces {points gap} {
@@ -462,6 +424,125 @@ proc clock_trunk_nearest_point {x y} {
     return $best
 }
 
+# Pieces of a list of {iterm x y} of at least 16 points, each as
+# {points {x y}} with the median point, in the order of their distance from
+# (x, y). A smaller piece joins the nearest larger one. Where no piece is
+# that large, the list is one piece.
+proc clock_trunk_large_pieces {points x y gap} {
+    set large {}
+    set small {}
+    foreach piece [clock_trunk_pieces $points $gap] {
+        set centre [list [clock_trunk_median [lmap point $piece {lindex $point 1}]] \
+                        [clock_trunk_median [lmap point $piece {lindex $point 2}]]]
+        if {[llength $piece] >= 16} {
+            lappend large [list $piece $centre]
+        } else {
+            lappend small [list $piece $centre]
+        }
+    }
+    if {[llength $large] == 0} {
+        return [list [list $points [list [clock_trunk_median [lmap point $points {lindex $point 1}]] \
+                                        [clock_trunk_median [lmap point $points {lindex $point 2}]]]]]
+    }
+    foreach entry $small {
+        lassign $entry piece centre
+        set nearest 0
+        set nearest_distance -1
+        for {set index 0} {$index < [llength $large]} {incr index} {
+            lassign [lindex $large $index 1] large_x large_y
+            set distance [expr {abs($large_x - [lindex $centre 0]) + abs($large_y - [lindex $centre 1])}]
+            if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
+            }
+        }
+        lset large $nearest 0 [concat [lindex $large $nearest 0] $piece]
+    }
+    return [lsort -command [list apply {{x y a b} {
+        lassign [lindex $a 1] a_x a_y
+        lassign [lindex $b 1] b_x b_y
+        expr {(abs($a_x - $x) + abs($a_y - $y)) - (abs($b_x - $x) + abs($b_y - $y))}}} $x $y] $large]
+}
+
+# A branch from the nearest point of the H-tree's nets to (x, y), with a
+# buffer at that point where it lies more than 200 um away; returns the
+# branch's net
+proc clock_trunk_piece_branch {x y} {
+    set name clkbuf_piece_$::clock_piece_branches
+    incr ::clock_piece_branches
+    lassign [clock_trunk_nearest_point $x $y] source point_x point_y distance
+    if {$distance > 200 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+        set source [clock_trunk_buffer ${name}_0 $source $point_x $point_y]
+    }
+    return [clock_trunk_branch $name $source $point_x $point_y $x $y]
+}
+
+# Registers to the nearest tap
+# A tap's registers can lie on both sides of a memory: tap 10 took the
+# symbol buffers' registers below the channel memory as well as those above
+# it, and its leaf tree crossed the macro to them (run 20, the latest sink at
+# global routing). Each tap's registers are therefore cut into pieces as
+# the gates' shares are below. The piece nearest to the tap stays on it, and
+# every other piece gets a branch of its own, whose net the tree builder
+# treats as a tap's.
+set first_trunk_input [[$block findInst clkbuf_trunk_0] findITerm A]
+set ::clock_piece_branches 0
+set tap_loads {}
+foreach iterm [$root getITerms] {
+    if {$iterm eq $pad_pin || $iterm eq $first_trunk_input || $iterm in $side_sinks} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend tap_loads [clock_nearest_tap $x $y] [list $iterm $x $y]
+}
+set moved 0
+dict for {tap_net points} $tap_loads {
+    lassign [[[clock_tree_driver_of $tap_net] getInst] getLocation] tap_x tap_y
+    set pieces [clock_trunk_large_pieces $points $tap_x $tap_y [expr {100 * $dbu}]]
+    for {set index 0} {$index < [llength $pieces]} {incr index} {
+        lassign [lindex $pieces $index] piece centre
+        set net $tap_net
+        if {$index > 0} {
+            set net [clock_trunk_piece_branch {*}$centre]
+            lappend ::clock_tap_nets $net
+            utl::info FLW 952 [format "%s: %d registers of %s at (%.1f, %.1f) um" \
+                [[[clock_tree_driver_of $net] getInst] getName] [llength $piece] \
+                [[[clock_tree_driver_of $tap_net] getInst] getName] \
+                [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
+        }
+        foreach point $piece {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $net
+            incr moved
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates, one copy per tap
+# ------------------------------------------------------------------------------
+
+# A single gate per unit, fed from the corner, spread its tree over the whole
+# west half of the north band. The regenerator's gate drove 1,471 registers
+# through six levels of buffers, from 1.8 to 3.8 ns (run 9b, sign-off
+# parasitics), where a tap's leaf tree takes 0.7 ns. Each gate is therefore
+# copied once for every tap that has at least 16 of its registers nearest,
+# the copy is placed at the middle of those registers, and it takes its clock
+# from the net that feeds that tap. Registers of smaller shares join the
+# nearest larger one. The enable and test enable of a copy are those of the
+# gate.
+proc clock_gate_share_centre {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [clock_trunk_median $xs] [clock_trunk_median $ys]]
+}
+
 set tap_inputs {}
 foreach point $tap_points {
     lassign $point tap_net
@@ -471,7 +552,6 @@ foreach point $tap_points {
 
 set gate_sinks {}
 set gate_copies 0
-set ::clock_piece_branches 0
 foreach iterm $side_sinks {
     set gate [$iterm getInst]
     if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
@@ -589,40 +669,8 @@ foreach iterm $side_sinks {
             lassign [$load getAvgXY] found x y
             lappend points [list $load $x $y]
         }
-        set large {}
-        set small {}
-        foreach piece [clock_trunk_pieces $points [expr {100 * $dbu}]] {
-            set centre [clock_gate_share_centre [lmap point $piece {lindex $point 0}]]
-            if {[llength $piece] >= 16} {
-                lappend large [list $piece $centre]
-            } else {
-                lappend small [list $piece $centre]
-            }
-        }
-        if {[llength $large] == 0} {
-            lappend pieces [list $tap_net $loads ""]
-            continue
-        }
-        foreach entry $small {
-            lassign $entry piece centre
-            set nearest 0
-            set nearest_distance -1
-            for {set index 0} {$index < [llength $large]} {incr index} {
-                lassign [lindex $large $index 1] large_x large_y
-                set distance [expr {abs($large_x - [lindex $centre 0]) + abs($large_y - [lindex $centre 1])}]
-                if {$nearest_distance < 0 || $distance < $nearest_distance} {
-                    set nearest $index
-                    set nearest_distance $distance
-                }
-            }
-            lset large $nearest 0 [concat [lindex $large $nearest 0] $piece]
-        }
         lassign [[[clock_tree_driver_of $tap_net] getInst] getLocation] tap_x tap_y
-        set large [lsort -command {apply {{a b} {
-            upvar tap_x tap_x tap_y tap_y
-            lassign [lindex $a 1] a_x a_y
-            lassign [lindex $b 1] b_x b_y
-            expr {(abs($a_x - $tap_x) + abs($a_y - $tap_y)) - (abs($b_x - $tap_x) + abs($b_y - $tap_y))}}}} $large]
+        set large [clock_trunk_large_pieces $points $tap_x $tap_y [expr {100 * $dbu}]]
         for {set index 0} {$index < [llength $large]} {incr index} {
             lassign [lindex $large $index] piece centre
             set piece_loads [lmap point $piece {lindex $point 0}]
@@ -630,15 +678,10 @@ foreach iterm $side_sinks {
                 lappend pieces [list $tap_net $piece_loads ""]
                 continue
             }
-            set name clkbuf_piece_$::clock_piece_branches
-            incr ::clock_piece_branches
-            lassign [clock_trunk_nearest_point {*}$centre] source point_x point_y distance
-            if {$distance > 200 * $dbu} {
-                set source [clock_trunk_buffer ${name}_0 $source $point_x $point_y]
-            }
-            set branch [clock_trunk_branch $name $source $point_x $point_y {*}$centre ${name}]
+            set branch [clock_trunk_piece_branch {*}$centre]
             lappend pieces [list $tap_net $piece_loads $branch]
-            utl::info FLW 952 [format "%s: %d registers beside %s at (%.1f, %.1f) um" $name [llength $piece_loads] \
+            utl::info FLW 952 [format "%s: %d registers of a gate beside %s at (%.1f, %.1f) um" \
+                [[[clock_tree_driver_of $branch] getInst] getName] [llength $piece_loads] \
                 [[[clock_tree_driver_of $tap_net] getInst] getName] \
                 [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
         }
