@@ -146,3 +146,8 @@ latest sinks as R28d. So:
   again for the committed file, so that the run goes on from them.
 - The tree step's setup at slow (-0.038 ns) and the first round's -0.68 ns
   before repair are of the same order as run 17's (-0.024 and -0.68 ns).
+
+Run 19 later finished its ECO rounds, final database and GDS. Sign-off's
+clocks check alone (SO15) and the own clock report on its parasitics read
+that chip: clock-pin slew 85.317 ps at typical, passing, and core_clk
+0.613 ns at slow, failing (Run Record: Run 20, section 1).

@@ -145,6 +145,15 @@ G28d  C28d               Global route  -0.152    not read  0.175    0         --
 R28d  G28d               Detailed      -0.68     -8.62     -0.02    0         0     --         --         2026-12-29-run19
 E30   R28d               ECO           0.05      0.0       0.05     0         0     --         --         2026-12-29-run19
 C28e  P16                Clock tree    -0.064    not read  0.163    --        --    --         --         2026-12-29-run19
+SO15  run 19, 9a63816   Sign-off      not read  --        --       --        --    --         --         2026-12-29-run20
+P17   bb06919            Placement     -0.030    not read  0.018    --        --    --         --         2026-12-29-run20
+C29   P16                Clock tree    -0.041    not read  0.163    --        --    --         --         2026-12-29-run20
+G29   C29                Global route  -0.529    not read  0.140    0         --    --         --         2026-12-29-run20
+C29b  P16                Clock tree    stopped   --        --       --        --    --         --         2026-12-29-run20
+C30a  P17                Clock tree    -0.015    not read  0.196    --        --    --         --         2026-12-29-run20
+C30b  P17                Clock tree    stopped   --        --       --        --    --         --         2026-12-29-run20
+C30c  P17, 1ab06d8       Clock tree    -0.015    not read  0.196    --        --    --         --         2026-12-29-run20
+G30c  C30c               Global route  -0.002    not read  0.175    0         --    --         --         2026-12-29-run20
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -244,6 +253,19 @@ going on into its second round when these rows were written. C28e is a fifth
 version of the tree step, not in the flow, read at the tree step only. The tree
 step's slack is read on placement parasitics and the global route's on its
 own estimate, at slow.
+
+SO15 is ``signoff run --only clocks`` on run 19's final chip (the flow of
+commit 9a63816), which passes: clock-pin slew 85.317 ps at typical; the own
+clock report on its database and parasitics fails on core_clk skew, 0.613
+ns at slow (see the record of run 20). P17 to C30c are run 20, ``make signoff`` in an empty build folder on 15
+threads: synthesis to placement from commit bb06919, whose keys for those
+stages equal commit 1ab06d8's, and the tree step onwards from commit
+1ab06d8. C29 to C30b are earlier versions of the mend, C29 and C29b on P16
+in a copy of run 19's build folder (P16 and P17 have the same stage keys and
+slack); C29b and C30b were
+stopped in the tree step, C30a in global routing and G30c in detailed
+routing. Their figures are read
+like P16 to C28e.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs
