@@ -136,12 +136,48 @@ and the balance. On this placement that gives 85 registers of tap 2 south
 of the fence and 23 of tap 10 below the channel memory their own branches,
 whose buffers see the clock at 1.97 to 2.00 ns on placement parasitics,
 against 2.01 to 2.13 ns at the north taps' buffers. Run 20 was stopped in
-detailed routing and went on from the tree step with it (C30d).
+detailed routing and went on from the tree step with it (C30d, section 6).
 
-6 State
+6 Tree Step and Global Route of Commit e46585e
+==============================================
+
+Figures from the flow's own reports, tree step on placement parasitics and
+global route on its estimate:
+
+======  ============  ==========  ==============  ==============================  ==============================
+Run     Stage         Setup, ns   Hold, ns        core_clk slow (spread), ns      core_clk fast (spread), ns
+======  ============  ==========  ==============  ==============================  ==============================
+C30c    Tree step     -0.015      0.196 / 0.052   3.019 to 3.309 (0.290)          1.362 to 1.515 (0.152)
+G30c    Global route  -0.002      0.175 / 0.055   2.920 to 3.469 (0.549)          1.261 to 1.483 (0.223)
+C30d    Tree step     -0.065      0.157 / 0.052   3.007 to 3.330 (0.323)          1.369 to 1.523 (0.154)
+G30d    Global route  -0.515      0.176 / 0.051   2.953 to 3.401 (0.448)          1.282 to 1.445 (0.163)
+======  ============  ==========  ==============  ==============================  ==============================
+
+Hold is given at slow and at fast. C30d moves 17 far registers to nearer
+leaves, moves 1 leaf buffer and adds 9 buffers; the balance put 177 delay
+buffers ahead of 44 subtrees, to a target of 3.527 ns set again by the
+regenerator's copy on tap 4. G30d has no overflow. Its latest sink at slow
+is the output FIFO's memory_q[5][15] (3.401 ns), no longer a register
+across a macro from its tap; its earliest is still the label writer's
+next_block_start[2] under the copy on tap 4 (2.953 ns). The global-route
+stage's own repair ended at 0.015 ns of setup on its estimate, while the
+report that follows it reads -0.515 ns; run 19's G28d read -0.152 ns there
+and its first ECO round repaired -0.68 ns on the routed chip to 0.05 ns.
+
+The own clock-pin slew listing on G30d's database (typical cells, global
+route estimate) reads 101 ps at u_dac_port/dac_dci and under 90 ps at every
+other of 10,964 register clock pins; run 19's G28d read 101 ps there too.
+
+For comparison, run 19 read core_clk 0.515 ns at slow at global route
+(G28d), 0.606 ns routed before its ECO rounds (R28d) and 0.613 ns on
+sign-off's parasitics of its finished chip (SO15).
+
+7 State
 =======
 
-C30d's tree step and global route had not ended when this record was
-written; nor had run 20's routing, ECO rounds, final database and
-sign-off. So neither clock check has been read by sign-off on the mended
-flow, and the skew row of signoff/pending stands with run 19's figure.
+Run 20 went on from G30d into detailed routing with the flow of commit
+e46585e. Its routing, ECO rounds, final database and sign-off had not
+ended when this record was written, so neither clock check has been read
+by sign-off on the mended flow, and the skew row of signoff/pending stands
+with run 19's figure. Its build folder is kept, so that ``make signoff`` on
+the same content goes on from its stage keys.

@@ -154,6 +154,8 @@ C30a  P17                Clock tree    -0.015    not read  0.196    --        --
 C30b  P17                Clock tree    stopped   --        --       --        --    --         --         2026-12-29-run20
 C30c  P17, 1ab06d8       Clock tree    -0.015    not read  0.196    --        --    --         --         2026-12-29-run20
 G30c  C30c               Global route  -0.002    not read  0.175    0         --    --         --         2026-12-29-run20
+C30d  P17, e46585e       Clock tree    -0.065    not read  0.157    --        --    --         --         2026-12-29-run20
+G30d  C30d               Global route  -0.515    not read  0.176    0         --    --         --         2026-12-29-run20
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -257,14 +259,14 @@ own estimate, at slow.
 SO15 is ``signoff run --only clocks`` on run 19's final chip (the flow of
 commit 9a63816), which passes: clock-pin slew 85.317 ps at typical; the own
 clock report on its database and parasitics fails on core_clk skew, 0.613
-ns at slow (see the record of run 20). P17 to C30c are run 20, ``make signoff`` in an empty build folder on 15
+ns at slow (see the record of run 20). P17 to G30d are run 20, ``make signoff`` in an empty build folder on 15
 threads: synthesis to placement from commit bb06919, whose keys for those
-stages equal commit 1ab06d8's, and the tree step onwards from commit
-1ab06d8. C29 to C30b are earlier versions of the mend, C29 and C29b on P16
+stages equal those of commits 1ab06d8 and e46585e, and the tree step
+onwards from commit e46585e (C30c and G30c from commit 1ab06d8). C29 to C30b are earlier versions of the mend, C29 and C29b on P16
 in a copy of run 19's build folder (P16 and P17 have the same stage keys and
 slack); C29b and C30b were
 stopped in the tree step, C30a in global routing and G30c in detailed
-routing. Their figures are read
+routing; the run went on from G30d into detailed routing. Their figures are read
 like P16 to C28e.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the

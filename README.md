@@ -57,10 +57,13 @@ stages are the same). With commit
 1ab06d8 its tree step read core_clk 0.290 ns at slow and 0.152 ns at fast
 (C30c), and its global route 0.549 ns and 0.223 ns with setup -0.002 ns
 (G30c), where the latest sink was a register below the channel memory on a
-tap's leaf tree that crossed the macro; commit e46585e mends that too, and
-run 20 went on from the tree step with it. Its routing and sign-off had not
-ended when these figures were written, so the mended flow is **not signed
-off**.
+tap's leaf tree that crossed the macro. Commit e46585e mends that too: run
+20's tree step then read 0.323 ns and 0.154 ns (C30d), and its global route
+0.448 ns at slow and 0.163 ns at fast, no overflow, setup -0.515 ns before
+the ECO rounds, and clock-pin slew at most 101 ps at typical on the own
+listing (G30d). The run went on into detailed routing; its routing, ECO
+rounds and sign-off had not ended when these figures were written, so the
+mended flow is **not signed off**.
 
 Run 18 lays the current RTL out as an ECO on run 17's routed chip (Run Record: Run
 18): the transmit hold by hand, and the registers of four far leaf buffers
@@ -120,7 +123,7 @@ HOME); the commits after 9a63816 change only the documents and run records.
 | Recovery and removal, func, slow / typical / fast | 0 ns | recovery 3.075 / 5.070 / 5.568 ns, removal 0.852 / 0.454 / 0.237 ns | SO14 slack |
 | Recovery and removal, shift, slow / typical / fast | 0 ns | recovery 13.420 / 14.062 / 14.371 ns, removal 3.379 / 3.868 / 4.154 ns | SO14 slack |
 | Clock-pin slew, typical | 150 ps | 136 ps, 0 of 10,949 pins over (u_symbol_buffers/read_row_q[52]); run 17: 205 ps at 11 pins; `make signoff` at commit f740984: **362.82 ps at 43 pins (missed)**; run 19's finished chip (commit 9a63816): 85.317 ps, 0 of 10,949 pins over; release 1.1: 109 ps | SO14 clocks; SO15 clocks for run 19; run 20 in the next row |
-| Clock-pin slew of run 20, own listing at typical | 150 ps | 107 ps at the tree step on placement parasitics, at u_dac_port/dac_dci; every other of 10,964 register clock pins under 90 ps; sign-off not yet run | run C30c, commit 1ab06d8 (Run Record: Run 20) |
+| Clock-pin slew of run 20, own listing at typical | 150 ps | 101 ps at global route at u_dac_port/dac_dci, every other of 10,964 register clock pins under 90 ps (G30d, commit e46585e); 107 ps at C30c's tree step; sign-off not yet run | runs C30c and G30d (Run Record: Run 20) |
 | Slew, capacitance and fanout limits | 0 pins | pass at every corner | SO14 electrical |
 | Netlist checks (rtl, structure, crossings, equiv), power, IR drop, parasitics | pass | pass; crossings 14 of 14 with the FIFO handshake flags | SO14 |
 | Gate-level simulation | every run, every start | pass, synthesized and final netlists | SO14 gatesim |
@@ -132,13 +135,13 @@ HOME); the commits after 9a63816 change only the documents and run records.
 | Global-route overflow | 0 | 0 | grt, run 17 (G27) |
 | core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 2.352 to 2.914 ns slow (0.562 ns), 1.033 to 1.334 ns fast (0.301 ns); earliest u_demodulator.u_channel_estimator/estimate[15]; run 17: 2.351 to 3.001 ns (0.651, missed); run 19's finished chip: 2.526 to 3.139 ns slow (**0.613 ns, missed**), 1.075 to 1.478 ns fast (0.403); release 1.1: 2.643 to 3.190 ns (0.546) | make timing on SO14's parasitics, run 18; on SO15's for run 19 |
 | core_clk of run 17, tree step / global route / routed | 0.6 ns | tree step 2.621 to 3.015 ns (0.394) slow, 1.182 to 1.398 ns (0.216) fast; global route 2.590 to 3.229 ns (0.640), 1.102 to 1.422 ns (0.320); routed 2.352 to 2.988 ns (0.637), 1.031 to 1.402 ns (0.371) | runs C27, G27 and R27 (Run Record: Run 17) |
-| core_clk of run 20, tree step / global route | 0.6 ns | commit 1ab06d8: tree step 3.019 to 3.309 ns (0.290) slow, 1.362 to 1.515 ns (0.152) fast, setup -0.015 ns; global route 2.920 to 3.469 ns (0.549), 1.261 to 1.483 ns (0.223), setup -0.002 ns, overflow 0; commit e46585e: not yet read | runs C30c and G30c (Run Record: Run 20) |
+| core_clk of run 20, tree step / global route | 0.6 ns | commit 1ab06d8: tree step 3.019 to 3.309 ns (0.290) slow, 1.362 to 1.515 ns (0.152) fast, setup -0.015 ns; global route 2.920 to 3.469 ns (0.549), 1.261 to 1.483 ns (0.223), setup -0.002 ns, overflow 0; commit e46585e: tree step 3.007 to 3.330 ns (0.323) slow, 1.369 to 1.523 ns (0.154) fast, setup -0.065 ns; global route 2.953 to 3.401 ns (0.448), 1.282 to 1.445 ns (0.163), setup -0.515 ns before the ECO rounds, overflow 0 | runs C30c, G30c, C30d and G30d (Run Record: Run 20) |
 | Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.142 / 0.064, conv_clk 0.128 / 0.062 (rising) and 0.434 / 0.203 (falling), spi_sck 0.010 / 0.009, scan_clk falling 0.434 / 0.203 ns | make timing on SO14's parasitics, run 18 |
 | DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.384 ns slow, 0.125 ns fast; ADC worst setup 3.016 ns, hold 2.385 ns, spread 0.119 ns (slow); doc/lanes.rst | lane table on SO14's parasitics, run 18 |
 | MISO release from spi_cs_n, at the pins | within the 100 ns minimum high time | 78 ns allowed, 76.2 ns of slack at typical | make miso-release on the final database, run 18 |
 | Own checks of make signoff | pass | four-state reset, scan capture reset, FIFO write-side reset, both feedback runs, scan flush (8 chains, 10,944 flops), signal layers, MISO release, the lane table (both corners) and the clock report pass | make patch-signoff, SO14 |
 | Router markers, antenna nets | 0 | 0 markers and 0 antenna nets after the ECO's routing and after its ECO round; sign-off's antenna check passes | E29e, SO14 antenna |
-| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66; run 19: about 21 min from synthesis to placement, tree 26, global route 10, detailed route 65; run 20: about 36 min from synthesis to placement and 41 min for the tree step (C30c), each beside other runs, global route 12 | runs 17 to 20, from the logs' and keys' times |
+| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66; run 19: about 21 min from synthesis to placement, tree 26, global route 10, detailed route 65; run 20: about 36 min from synthesis to placement and 41 min for the tree step (C30c and C30d), each beside other runs, global route 12 | runs 17 to 20, from the logs' and keys' times |
 
 What is closed and what is open, by work item:
 
@@ -150,7 +153,7 @@ What is closed and what is open, by work item:
 | Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart and host-write cases in the resets and adc_stop runs (Verification Plan, section 4.2); the host-write cases fail on the RTL of commit d1664c9; the bench's RTL simulation took 41 s in SO14 |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19 (commit 9a63816) finished its chip, which passes sign-off's clocks check (SO15) and fails the own clock report on core_clk skew (0.613 ns at slow; signoff/pending); run 20, the flow of commit e46585e, had reached its tree step again; not signed off |
+| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19 (commit 9a63816) finished its chip, which passes sign-off's clocks check (SO15) and fails the own clock report on core_clk skew (0.613 ns at slow; signoff/pending); run 20, the flow of commit e46585e, passed global routing (core_clk 0.448 ns at slow, G30d) and went on into detailed routing; not signed off |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
 | Clock trees | Open: the trunk step cuts taps' and gates' registers into pieces at the memories and the fence, each further piece on an H-tree branch of its own, and far-register buffers keep their depth (commits 1ab06d8 and e46585e, run 20; open until its sign-off); run 19's finished chip misses core_clk skew at slow (0.613 ns). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
