@@ -46,8 +46,8 @@ sign-off's clocks check (SO15, that check alone: 85.317 ps at typical, 0 of
 10,949 pins over), but the own clock report on SO15's parasitics fails on
 core_clk skew: 0.613 ns at slow against 0.6, at a register behind one of
 those buffers, a stage deeper than its neighbours. That miss stands in
-signoff/pending. Commits 1ab06d8 and e46585e mend the cause in the trunk
-step: each tap's registers and each share of a clock gate's registers are
+signoff/pending. Commits 1ab06d8 and e46585e change the trunk step, where
+the cause lies: each tap's registers and each share of a clock gate's registers are
 cut into pieces at the memories and the fence, every piece away from its
 tap gets a branch of its own from the H-tree, and the far-register repair
 keeps every register's depth in its tree (Run Record: Run 20). **Run 20**
