@@ -26,7 +26,10 @@ skew (at most 0.6 ns at slow and at fast). Before it they read:
   database and parasitics fails: core_clk 2.526 to 3.139 ns at slow
   (0.613 ns), from u_adaptation/channel_read_enable to the label writer's
   carrier_c[3], and 1.075 to 1.478 ns (0.403) at fast; scan_clk's rising
-  edge reads the same. The rest of sign-off did not run on run 19.
+  edge reads the same. SO16, ``signoff run --only routing`` on the same
+  chip, reads OPEN: 5 of 6 items pass and only the tool's top_layer item
+  of signoff/pending fails, as in SO5 to SO14. The rest of sign-off did
+  not run on run 19. The layout picture of the README is this chip's.
 
 2 Cause
 =======

@@ -146,6 +146,7 @@ R28d  G28d               Detailed      -0.68     -8.62     -0.02    0         0 
 E30   R28d               ECO           0.05      0.0       0.05     0         0     --         --         2026-12-29-run19
 C28e  P16                Clock tree    -0.064    not read  0.163    --        --    --         --         2026-12-29-run19
 SO15  run 19, 9a63816   Sign-off      not read  --        --       --        --    --         --         2026-12-29-run20
+SO16  run 19, 9a63816   Sign-off      not read  --        --       --        --    --         --         2026-12-29-run20
 P17   bb06919            Placement     -0.030    not read  0.018    --        --    --         --         2026-12-29-run20
 C29   P16                Clock tree    -0.041    not read  0.163    --        --    --         --         2026-12-29-run20
 G29   C29                Global route  -0.529    not read  0.140    0         --    --         --         2026-12-29-run20
@@ -259,7 +260,9 @@ own estimate, at slow.
 SO15 is ``signoff run --only clocks`` on run 19's final chip (the flow of
 commit 9a63816), which passes: clock-pin slew 85.317 ps at typical; the own
 clock report on its database and parasitics fails on core_clk skew, 0.613
-ns at slow (see the record of run 20). P17 to G30d are run 20, ``make signoff`` in an empty build folder on 15
+ns at slow (see the record of run 20). SO16 is ``signoff run --only
+routing`` on the same chip: OPEN, 5 of 6 items, only the tool's top_layer
+item of signoff/pending failing. P17 to G30d are run 20, ``make signoff`` in an empty build folder on 15
 threads: synthesis to placement from commit bb06919, whose keys for those
 stages equal those of commits 1ab06d8 and e46585e, and the tree step
 onwards from commit e46585e (C30c and G30c from commit 1ab06d8). C29 to C30b are earlier versions of the mend, C29 and C29b on P16

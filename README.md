@@ -9,7 +9,7 @@ chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the finished chip of run 18, the ECO of run 17's chip that carries the current RTL (`make picture` on its 6_final.odb; pads, the six symbol-buffer
+The picture shows the finished chip of run 19, the last chip that the flow finished, with the current RTL and the flow of commit 9a63816, before the clock-tree mend of run 20 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
 memory in the east, the standard-cell rows, the top power grid and the
 signal wires).
@@ -170,7 +170,7 @@ What is closed and what is open, by work item:
 
 `signoff` counts the 53 bond pads on TopMetal2 as signal routing above
 Metal5. That item stands in signoff/pending as a fault of the tool (run again
-on signoff 1.6d in SO9 to SO14 and the release runs RL2 to RL5 with the same result), and the own check `make
+on signoff 1.6d in SO9 to SO14, SO16 on run 19's chip and the release runs RL2 to RL5 with the same result), and the own check `make
 signal-layers`, run by `make signoff`, stands in for it: it fails on any
 signal or clock wire or via above Metal5.
 
