@@ -301,7 +301,8 @@ Step Action                                                                    R
 4    Set BULK_DELAY (section 8.1) and the step MU                              CANCEL
 5    Release the three soft resets, which sets IN_REARM and OUT_REARM          CTRL = 0
 6    Wait for LOCK, by polling STATUS or on irq_n with LOCK enabled            STATUS, EVENTS
-7    Raise TX_GAIN in steps while RESIDUAL_POWER falls, up to 256              TX_GAIN
+7    After LOCK, raise TX_GAIN in steps while RESIDUAL_POWER falls, up to      TX_GAIN
+     256; it stays 0 until then (Interface Specification, section 4.4)
 ==== ========================================================================= ====================
 
 MODE and CANCEL.BULK_DELAY take writes only while all three soft resets are
@@ -327,7 +328,8 @@ is still stopped or in reset, because the transmitted samples stay at 0 until
 the samples held ahead of the gain have left (Interface Specification,
 section 4.4). LOCK and UNLOCK report the symbol
 timing, and after UNLOCK the host may write CTRL.ACQUIRE to restart
-acquisition at once.
+acquisition at once; with taps that have not trained on the feedback path,
+TX_GAIN stays 0 until LOCK (Interface Specification, section 4.4).
 
 7 SPI
 =====

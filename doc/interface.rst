@@ -225,7 +225,10 @@ TX_GAIN[8:0] sets the transmit gain, from 0 (mute) to 256 (unity). Values
 above 256 act as 256 and read back as written. The gain is applied to the
 cancelled signal ahead of the transmitted-signal history and the DAC path.
 The capture buffer takes the signal before the gain, so the receiver locks
-while the repeater is muted.
+while the repeater is muted. TX_GAIN must stay 0 while the demodulator
+acquires with taps that have not trained on the feedback path, as after rst_n
+or CTRL.CORE_RESET: in DAB the repeater's own echo on the capture can place
+the transform window up to the echo's lag late, where the taps do not train.
 
 Hardware clears TX_GAIN to 0 and sets EVENTS.MUTED when either converter FIFO
 re-arms and while CTRL.CORE_RESET is 1. A re-arm also empties the transmit

@@ -181,8 +181,9 @@ DVB-T QPSK 1/2, guard 1/32      -0.27       0.92        -2.11 to +0.72
 DAB Mode I, data symbols        +0.08       2.14        -15.01 to +3.71
 ==============================  ==========  ==========  ====================
 
-The capture samples lie at an unknown fraction of a sample from the
-transmitted ones, so even an exact search leaves the window up to half a
+The range holds without the repeater's own echo on the capture (Interface
+Specification, section 4.4). The capture samples lie at an unknown fraction
+of a sample from the transmitted ones, so even an exact search leaves the window up to half a
 sample from G/8 inside the guard. The DAB residual floor depends on the
 window start to a fraction of a sample (Design Specification, section 3.5),
 closer than the acquisition can place it.
