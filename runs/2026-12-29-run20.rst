@@ -182,5 +182,6 @@ Run 20 went on from G30d into detailed routing with the flow of commit
 e46585e. Its routing, ECO rounds, final database and sign-off had not
 ended when this record was written, so neither clock check has been read
 by sign-off on the mended flow, and the skew row of signoff/pending stands
-with run 19's figure. Its build folder is kept, so that ``make signoff`` on
-the same content goes on from its stage keys.
+with run 19's figure. Its build folder was lost before the next session,
+and run 21 repeated the run from an empty build folder (Run Record: Run
+21).

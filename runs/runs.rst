@@ -157,6 +157,11 @@ C30c  P17, 1ab06d8       Clock tree    -0.015    not read  0.196    --        --
 G30c  C30c               Global route  -0.002    not read  0.175    0         --    --         --         2026-12-29-run20
 C30d  P17, e46585e       Clock tree    -0.065    not read  0.157    --        --    --         --         2026-12-29-run20
 G30d  C30d               Global route  -0.515    not read  0.176    0         --    --         --         2026-12-29-run20
+P18   dbc1ea1            Placement     -0.030    not read  0.018    --        --    --         --         2026-12-30-run21
+C31   P18                Clock tree    -0.065    not read  0.157    --        --    --         --         2026-12-30-run21
+G31   C31                Global route  -0.515    not read  0.176    0         --    --         --         2026-12-30-run21
+R31   G31                Detailed      -1.00     -9.73     0.03     0         0     --         --         2026-12-30-run21
+E31   R31                ECO           -1.11     -13.08    0.05     0         --    --         --         2026-12-30-run21
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -271,6 +276,14 @@ slack); C29b and C30b were
 stopped in the tree step, C30a in global routing and G30c in detailed
 routing; the run went on from G30d into detailed routing. Their figures are read
 like P16 to C28e.
+
+P18 to R31 are run 21, ``make signoff`` of commit dbc1ea1 (whose flow is that
+of commit e46585e) from an empty build folder on 15 threads, after run 20's
+folder was lost. P18, C31 and G31 equal P17, C30d and G30d. R31 is the routed
+chip before the ECO rounds, read by the first round on its extraction, with
+both corners loaded: setup and TNS at slow, hold the worst of both corners.
+E31 is the first ECO round's routed chip, read in the same way by the second
+round; the run was in that round when these rows were written.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -61,9 +61,19 @@ tap's leaf tree that crossed the macro. Commit e46585e mends that too: run
 20's tree step then read 0.323 ns and 0.154 ns (C30d), and its global route
 0.448 ns at slow and 0.163 ns at fast, no overflow, setup -0.515 ns before
 the ECO rounds, and clock-pin slew at most 101 ps at typical on the own
-listing (G30d). The run went on into detailed routing; its routing, ECO
-rounds and sign-off had not ended when these figures were written, so the
-mended flow is **not signed off**.
+listing (G30d). Run 20 stopped in detailed routing at the end of its
+session, and its build folder was lost.
+**Run 21** is `make signoff` of the same flow from an empty build folder
+(commit dbc1ea1, 15 threads). Its placement, tree step and global route
+repeat run 20's figures to the last digit (P18, C31, G31). Its routed chip,
+extracted, reads core_clk 2.696 to 3.118 ns at slow (0.422 ns) and 1.209
+to 1.445 ns at fast (0.236) before the ECO rounds, against run 19's 0.606
+ns there (R31), with setup -1.00 ns for the ECO rounds to repair. After
+its first ECO round the chip reads 0.414 ns and 0.204 ns, and setup
+-1.11 ns (E31). The run was in its second ECO round when this was
+written: its final database and sign-off had not run, so the mended flow is **not signed off**, and the last finished
+layout is still run 19's (commit 9a63816), with the figures above (Run
+Record: Run 21).
 
 Run 18 lays the current RTL out as an ECO on run 17's routed chip (Run Record: Run
 18): the transmit hold by hand, and the registers of four far leaf buffers
@@ -104,8 +114,9 @@ names another run. MB17 is `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4fb969d, the RTL of run 17 with
 the bench's restart cases; SO14 ran the bench, coverage and mutants on the
 RTL of commit 20dd9e9, with the host-write cases. The CI time comes from the
-CI runs on commits 8c92f30, 9a63816, 1a1663c and cd1655c (a fresh clone,
-CI=true, empty HOME); the commits after cd1655c change only the documents.
+CI runs on commits 8c92f30, 9a63816, 1a1663c, cd1655c, dbc1ea1 and 3c66adf
+(a fresh clone, CI=true, empty HOME); the commits after 3c66adf change only
+the documents and the wording of signoff/pending's report_clocks row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -116,7 +127,7 @@ CI=true, empty HOME); the commits after cd1655c change only the documents.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | **25 of 30 (5 unobservable at the pins; missed)**, 14 of 20; release 1.1: 25 of 30, 15 of 20 | SO14 mutants, signoff/pending; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make patch-signoff, SO14 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make patch-signoff, SO14; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads; 16.7 min (1,003 s) on commit 1a1663c beside run 20's tree step, and 25.0 min (1,502 s) on commit cd1655c beside its detailed routing; each 11 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads; 16.7 min (1,003 s) on commit 1a1663c beside run 20's tree step, and 25.0 min (1,502 s) on commit cd1655c beside its detailed routing; 21.9 min (1,311 s) on commit dbc1ea1; 27.4 min (1,645 s) on commit 3c66adf beside run 21's placement; each 11 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.020 / 2.682 / 2.741 ns (slow: symbol buffers' write_enable_q[1]) | SO14 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.052 ns | SO14 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO14 slack |
@@ -135,13 +146,14 @@ CI=true, empty HOME); the commits after cd1655c change only the documents.
 | Global-route overflow | 0 | 0 | grt, run 17 (G27) |
 | core_clk insertion from the pad, skew, slow / fast | 3.5 ns, 0.6 ns | 2.352 to 2.914 ns slow (0.562 ns), 1.033 to 1.334 ns fast (0.301 ns); earliest u_demodulator.u_channel_estimator/estimate[15]; run 17: 2.351 to 3.001 ns (0.651, missed); run 19's finished chip: 2.526 to 3.139 ns slow (**0.613 ns, missed**), 1.075 to 1.478 ns fast (0.403); release 1.1: 2.643 to 3.190 ns (0.546) | make timing on SO14's parasitics, run 18; on SO15's for run 19 |
 | core_clk of run 17, tree step / global route / routed | 0.6 ns | tree step 2.621 to 3.015 ns (0.394) slow, 1.182 to 1.398 ns (0.216) fast; global route 2.590 to 3.229 ns (0.640), 1.102 to 1.422 ns (0.320); routed 2.352 to 2.988 ns (0.637), 1.031 to 1.402 ns (0.371) | runs C27, G27 and R27 (Run Record: Run 17) |
+| core_clk of run 21, routed and extracted, before the ECO rounds / after the first | 0.6 ns | 2.696 to 3.118 ns (0.422) slow, 1.209 to 1.445 ns (0.236) fast; scan_clk rising 0.503 / 0.236; setup -1.00 ns before repair; after the first round 2.702 to 3.116 ns (0.414), 1.211 to 1.415 ns (0.204), setup -1.11 ns (E31); tree step and global route as run 20's with commit e46585e (C31, G31) | runs R31 and E31 (Run Record: Run 21) |
 | core_clk of run 20, tree step / global route | 0.6 ns | commit 1ab06d8: tree step 3.019 to 3.309 ns (0.290) slow, 1.362 to 1.515 ns (0.152) fast, setup -0.015 ns; global route 2.920 to 3.469 ns (0.549), 1.261 to 1.483 ns (0.223), setup -0.002 ns, overflow 0; commit e46585e: tree step 3.007 to 3.330 ns (0.323) slow, 1.369 to 1.523 ns (0.154) fast, setup -0.065 ns; global route 2.953 to 3.401 ns (0.448), 1.282 to 1.445 ns (0.163), setup -0.515 ns before the ECO rounds, overflow 0 | runs C30c, G30c, C30d and G30d (Run Record: Run 20) |
 | Other clock domains, spread slow / fast | 0.6 ns | adc_dco 0.142 / 0.064, conv_clk 0.128 / 0.062 (rising) and 0.434 / 0.203 (falling), spi_sck 0.010 / 0.009, scan_clk falling 0.434 / 0.203 ns | make timing on SO14's parasitics, run 18 |
 | DAC clock-to-out spread, ADC lanes | 1.0 ns; ADC slack 0.5 ns | DAC 0.384 ns slow, 0.125 ns fast; ADC worst setup 3.016 ns, hold 2.385 ns, spread 0.119 ns (slow); doc/lanes.rst | lane table on SO14's parasitics, run 18 |
 | MISO release from spi_cs_n, at the pins | within the 100 ns minimum high time | 78 ns allowed, 76.2 ns of slack at typical | make miso-release on the final database, run 18 |
 | Own checks of make signoff | pass | four-state reset, scan capture reset, FIFO write-side reset, both feedback runs, scan flush (8 chains, 10,944 flops), signal layers, MISO release, the lane table (both corners) and the clock report pass | make patch-signoff, SO14 |
 | Router markers, antenna nets | 0 | 0 markers and 0 antenna nets after the ECO's routing and after its ECO round; sign-off's antenna check passes | E29e, SO14 antenna |
-| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66; run 19: about 21 min from synthesis to placement, tree 26, global route 10, detailed route 65; run 20: about 36 min from synthesis to placement and 41 min for the tree step (C30c and C30d), each beside other runs, global route 12 | runs 17 to 20, from the logs' and keys' times |
+| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66; run 19: about 21 min from synthesis to placement, tree 26, global route 10, detailed route 65; run 20: about 36 min from synthesis to placement and 41 min for the tree step (C30c and C30d), each beside other runs, global route 12; run 21: synthesis and floorplan 4 min, placement 45 (beside CI), tree step 68, global route 22, detailed route 118 with five antenna rounds, first ECO round 65 | runs 17 to 21, from the logs' and keys' times |
 
 What is closed and what is open, by work item:
 
@@ -153,10 +165,10 @@ What is closed and what is open, by work item:
 | Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart and host-write cases in the resets and adc_stop runs (Verification Plan, section 4.2); the host-write cases fail on the RTL of commit d1664c9; the bench's RTL simulation took 41 s in SO14 |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19 (commit 9a63816) finished its chip, which passes sign-off's clocks check (SO15) and fails the own clock report on core_clk skew (0.613 ns at slow; signoff/pending); run 20, the flow of commit e46585e, passed global routing (core_clk 0.448 ns at slow, G30d) and went on into detailed routing; not signed off |
+| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19 (commit 9a63816) finished its chip, which passes sign-off's clocks check (SO15) and fails the own clock report on core_clk skew (0.613 ns at slow; signoff/pending); run 20, the flow of commit e46585e, passed global routing (core_clk 0.448 ns at slow, G30d); run 21, the same flow from an empty build folder, routed (core_clk 0.422 ns at slow, extracted, R31; 0.414 ns after the first ECO round, setup -1.11 ns, E31) and had not reached sign-off; not signed off |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Open: the trunk step cuts taps' and gates' registers into pieces at the memories and the fence, each further piece on an H-tree branch of its own, and far-register buffers keep their depth (commits 1ab06d8 and e46585e, run 20; open until its sign-off); run 19's finished chip misses core_clk skew at slow (0.613 ns). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
+| Clock trees | Open: the trunk step cuts taps' and gates' registers into pieces at the memories and the fence, each further piece on an H-tree branch of its own, and far-register buffers keep their depth (commits 1ab06d8 and e46585e, runs 20 and 21; run 21's routed chip reads 0.422 ns at slow; open until its sign-off); run 19's finished chip misses core_clk skew at slow (0.613 ns). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers and three ECO rounds; run 18's hand ECO and its ECO round routed with 0 markers, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
