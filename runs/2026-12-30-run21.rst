@@ -43,6 +43,11 @@ ECO round 1 (E31)           65 min        repair, routing of the changed nets an
                                           three antenna rounds; 0 antenna nets
 ==========================  ============  ==========================================
 
+The own checks of the RTL that ``make signoff`` runs beside the flow all
+passed: the four-state reset check, the scan capture reset check (5
+instances, 20 captures), the FIFO write-side reset check (300 trials on
+each FIFO) and the DAB and DVB-T feedback runs of the testbench.
+
 3 Tree Step and Global Route
 ============================
 
