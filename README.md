@@ -114,9 +114,9 @@ names another run. MB17 is `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4fb969d, the RTL of run 17 with
 the bench's restart cases; SO14 ran the bench, coverage and mutants on the
 RTL of commit 20dd9e9, with the host-write cases. The CI time comes from the
-CI runs on commits 8c92f30, 9a63816, 1a1663c, cd1655c, dbc1ea1 and 3c66adf
-(a fresh clone, CI=true, empty HOME); the commits after 3c66adf change only
-the documents and the wording of signoff/pending's report_clocks row.
+CI runs on commits 8c92f30, 9a63816, 1a1663c, cd1655c, dbc1ea1, 3c66adf and
+b9b1968 (a fresh clone, CI=true, empty HOME); the commit after b9b1968
+changes only this README.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -127,7 +127,7 @@ the documents and the wording of signoff/pending's report_clocks row.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | **25 of 30 (5 unobservable at the pins; missed)**, 14 of 20; release 1.1: 25 of 30, 15 of 20 | SO14 mutants, signoff/pending; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make patch-signoff, SO14 |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make patch-signoff, SO14; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads; 16.7 min (1,003 s) on commit 1a1663c beside run 20's tree step, and 25.0 min (1,502 s) on commit cd1655c beside its detailed routing; 21.9 min (1,311 s) on commit dbc1ea1; 27.4 min (1,645 s) on commit 3c66adf beside run 21's placement; each 11 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads; 16.7 min (1,003 s) on commit 1a1663c beside run 20's tree step, and 25.0 min (1,502 s) on commit cd1655c beside its detailed routing; 21.9 min (1,311 s) on commit dbc1ea1; 27.4 min (1,645 s) on commit 3c66adf beside run 21's placement; 29.7 min (1,780 s) on commit b9b1968 beside run 21's second ECO round; each 11 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.020 / 2.682 / 2.741 ns (slow: symbol buffers' write_enable_q[1]) | SO14 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.052 ns | SO14 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO14 slack |
