@@ -31,10 +31,12 @@ module demod_capture
   // ---------------------------------------------------------------------------
   // Guard and symbol lengths
   // ---------------------------------------------------------------------------
-  localparam logic [9:0]  DAB_GUARD      = 10'd504;
-  localparam logic [9:0]  DAB_NULL_GUARD = 10'd608;
-  localparam logic [6:0]  DAB_LAST_INDEX = 7'd76;
-  localparam int          LOSS_LIMIT     = 4;
+  localparam logic [9:0]  DAB_GUARD         = 10'd504;
+  localparam logic [9:0]  DAB_NULL_GUARD    = 10'd608;
+  localparam logic [6:0]  DAB_LAST_INDEX    = 7'd76;
+  localparam logic [2:0]  DAB_LAST_WINDOW   = 3'd7;
+  localparam logic [6:0]  DAB_FIRST_TRACKED = 7'd10;
+  localparam int          LOSS_LIMIT        = 4;
 
   logic [9:0]  guard_length;
   logic [11:0] symbol_length;
@@ -344,6 +346,10 @@ module demod_capture
   logic        peak_strong;
   logic        first_peak_strong;
   logic        first_later;
+  logic [11:0] window_peak;
+  logic [2:0]  window_count;
+  logic [14:0] position_sum;
+  logic [14:0] position_total;
 
   assign window_end          = product_step && window_position == symbol_length - 12'd1;
   assign position_difference = peak_position - first_peak_position;
@@ -355,17 +361,24 @@ module demod_capture
   assign first_peak_strong   = first_peak_metric >= {3'b000, guard_length[9:1]};
 
   // Of two peaks one sample apart the later is kept. The first maximum of a
-  // single window is up to three samples early on some symbols and seldom
-  // late, because the metric's top is flat over several samples.
+  // single window can land anywhere on the metric's flat top, several samples
+  // early or late.
   assign first_later         = position_difference == 12'hfff
                             || position_difference == symbol_length - 12'd1;
+
+  // DAB averages the peak positions of eight windows, the phase reference
+  // and seven data symbols, rounded to the nearest sample. The first window
+  // starts after the block that ends the null, inside the phase reference,
+  // so each peak lies well inside its window and the positions do not wrap.
+  assign window_peak    = metric > peak_metric ? window_position : peak_position;
+  assign position_total = position_sum + {3'b000, window_peak} + 15'd4;
 
   // The window starts G/8 samples early, so that echoes later than the main
   // path do not pull the next symbol into the transform. A peak position
   // names the sample after the maximum, because the compare at the product
   // step sees the metric of the sample before, so DVB-T syncs one sample
-  // earlier. The single DAB window keeps the later sample, because its first
-  // maximum is about one sample early on average.
+  // earlier. DAB keeps the later sample, because the first maximum is about
+  // one sample early on average.
   logic [11:0] sync_position;
   logic [7:0]  sync_advance;
 
@@ -394,6 +407,8 @@ module demod_capture
       peak_metric         <= '0;
       first_peak_position <= '0;
       first_peak_metric   <= '0;
+      window_count        <= '0;
+      position_sum        <= '0;
       null_energy         <= '0;
       current_guard       <= '0;
       frame_index         <= '0;
@@ -440,6 +455,8 @@ module demod_capture
               state           <= FIRST_WINDOW;
               window_position <= '0;
               peak_metric     <= '0;
+              window_count    <= '0;
+              position_sum    <= '0;
             end
           end
 
@@ -450,13 +467,21 @@ module demod_capture
               peak_position <= window_position;
             end
             if (window_end) begin
-              if (!(state == SECOND_WINDOW && first_later)) begin
-                first_peak_position <= metric > peak_metric ? window_position : peak_position;
+              if (!dab_mode && !(state == SECOND_WINDOW && first_later)) begin
+                first_peak_position <= window_peak;
                 first_peak_metric   <= metric > peak_metric ? metric : peak_metric;
               end
               peak_metric <= '0;
               if (dab_mode) begin
-                state <= peak_strong ? SYNC_WAIT : NULL_START;
+                if (!peak_strong) begin
+                  state <= NULL_START;
+                end else if (window_count == DAB_LAST_WINDOW) begin
+                  state               <= SYNC_WAIT;
+                  first_peak_position <= position_total[14:3];
+                end else begin
+                  window_count <= window_count + 3'd1;
+                  position_sum <= position_sum + {3'b000, window_peak};
+                end
               end else if (state == FIRST_WINDOW) begin
                 state <= SECOND_WINDOW;
               end else if (peaks_agree && peak_strong && first_peak_strong) begin
@@ -475,7 +500,7 @@ module demod_capture
               current_guard   <= guard_length;
               write_address   <= 11'(12'd2047 - {2'b00, guard_length});
               symbol_position <= '1;
-              frame_index     <= 7'd3;
+              frame_index     <= dab_mode ? DAB_FIRST_TRACKED : 7'd3;
               bad_symbols     <= '0;
             end
           end
