@@ -33,6 +33,7 @@ Module                   Contents
 ``signals.py``           Donor signals at -12 dBFS
 ``repeat_path.py``       DC removal, halfbands, canceller, DAC, latency, closed loop
 ``receiver.py``          Correlator, channel estimate, demodulation, residual, update
+``acquisition.py``       Capture writer's search and its transform window error
 ``closed_loop.py``       Repeater with feedback path and adaptation, symbol by symbol
 ``figures.py``           Figures of sections 2 to 5
 ``cases.py``             Cases of section 6
@@ -57,6 +58,8 @@ Command                             Result                                   Tim
 ``python3 -m model.figures NAME``   One of latency, transform, depth,        0.2 s to
                                     position, cycles, convergence, step      1 min 20 s
 ``python3 -m model.cases``          All cases of section 6                   12 min
+``python3 -m model.acquisition``    Window start error of the search over    25 min on 5
+                                    noise draws (Demodulator, section 4.1)   processes
 ``python3 -m model.cases NAME``     One of absorption, outside,              17 s to
                                     outside_dvbt, sequencer, restart,        5 min 15 s
                                     twopath, spread, edges

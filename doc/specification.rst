@@ -412,7 +412,7 @@ pass handles each carrier as follows.
 f is cleared by the phase reference's pass and toggles at the end of each
 data symbol's pass. The reference becomes valid with the pass of a phase
 reference symbol, and rst_n, the datapath reset, acquire and timing_lost
-clear it. After acquisition, which tracks from symbol 3 of a frame, no label
+clear it. After acquisition, which tracks from symbol 10 of a frame, no label
 contributes until the next frame's phase reference has been processed, up to
 77 symbol periods later. Passes before that write entries with arbitrary
 quarter turns, which the phase reference overwrites.

@@ -79,13 +79,7 @@ def sign_products(stream):
     return product_i, product_q
 
 
-def search(stream, standard, start, block_phase, windows):
-    """Runs the acquisition on stream[start:] and returns the stream index of
-    the first sample of the tracked transform window, or None. windows is the
-    number of DAB windows whose peak positions are averaged."""
-    guard = standard.guard
-    length = standard.symbol_samples
-    stream = stream[start:]
+def metric_of(stream, guard):
     product_i, product_q = sign_products(stream)
     product_i[:FFT_SIZE] = 0
     product_q[:FFT_SIZE] = 0
@@ -93,7 +87,35 @@ def search(stream, standard, start, block_phase, windows):
     sum_q = np.cumsum(product_q)
     window_i = sum_i - np.concatenate([np.zeros(guard, dtype=int), sum_i[:-guard]])
     window_q = sum_q - np.concatenate([np.zeros(guard, dtype=int), sum_q[:-guard]])
-    metric = np.abs(window_i) + np.abs(window_q)
+    return np.abs(window_i) + np.abs(window_q)
+
+
+def single_windows(stream, standard, symbol_starts, delay):
+    """Window start error that the first maximum of one window gives, for
+    each symbol whose metric peak lies in the stream."""
+    guard = standard.guard
+    length = standard.symbol_samples
+    advance = guard // 8 + (standard.name != "dab")
+    metric = metric_of(stream, guard)
+    starts = list(symbol_starts) + [symbol_starts[-1] + length * (count + 1) for count in range(3)]
+    errors = []
+    for start in symbol_starts:
+        low = start + length // 2
+        if low < FFT_SIZE + guard or low + length > len(stream):
+            continue
+        maximum = low + int(np.argmax(metric[low:low + length]))
+        errors.append(window_error(maximum + 2 - advance + length + guard, starts, standard, delay))
+    return errors
+
+
+def search(stream, standard, start, block_phase, windows):
+    """Runs the acquisition on stream[start:] and returns the stream index of
+    the first sample of the tracked transform window, or None. windows is the
+    number of DAB windows whose peak positions are averaged."""
+    guard = standard.guard
+    length = standard.symbol_samples
+    stream = stream[start:]
+    metric = metric_of(stream, guard)
     energy = np.abs(stream.real) + np.abs(stream.imag)
 
     state = "fill"
@@ -190,7 +212,7 @@ def draw(case, seed):
     if standard_name == "dab":
         standard = dab_standard()
         donor, records = signals.dab_donor(standard, DAB_WINDOWS + 3, rng, lead_in=2)
-        starts = [record["start"] for record in records if record["kind"] != "null"]
+        starts = [record["start"] for record in records if record["kind"] in ("reference", "data")]
     else:
         standard = dvbt_standard(guard)
         donor, _ = signals.dvbt_donor(standard, constellation, rate, DVBT_SYMBOLS, rng)
@@ -203,30 +225,36 @@ def case_errors(arguments):
     case, seed, delays, windows = arguments
     standard, adc, starts, rng = draw(case, seed)
     errors = []
+    singles = []
     for phase in range(4):
         stream = capture(standard, adc, phase)
+        singles += single_windows(stream, standard, starts, delays[phase])
         # A DAB search that starts within two blocks of the null waits for
         # the next frame, which the draw does not hold.
         latest = standard.symbol_samples - (2 * BLOCK if standard.name == "dab" else 0)
         start = int(rng.integers(0, latest))
         found = search(stream, standard, start, int(rng.integers(0, BLOCK)), windows)
         errors.append(None if found is None else window_error(found, starts, standard, delays[phase]))
-    return errors
+    return errors, singles
 
 
 def table(draws, windows, processes):
     print(f"Transform window start error, {draws} noise draws at {SNR_DB:.0f} dB SNR and four "
           f"decimation phases each, DAB averaging {windows} windows (samples, positive is late)\n")
-    print(f"{'Case':30s}  {'Mean':>6s}  {'RMS':>6s}  {'Range':>16s}  Missed")
+    print(f"{'Case':30s}  {'Kind':11s}  {'Count':>6s}  {'Mean':>6s}  {'RMS':>6s}  {'Range':>16s}  Missed")
     with multiprocessing.Pool(processes) as pool:
         for case in CASES:
             standard = dab_standard() if case[1] == "dab" else dvbt_standard(case[4])
             delays = [capture_delay(standard, phase) for phase in range(4)]
             jobs = [(case, 7000 + seed, delays, windows) for seed in range(draws)]
-            results = [error for errors in pool.map(case_errors, jobs) for error in errors]
+            outcomes = pool.map(case_errors, jobs)
+            results = [error for errors, _ in outcomes for error in errors]
             found = np.array([error for error in results if error is not None])
-            print(f"{case[0]:30s}  {found.mean():+6.2f}  {np.sqrt(np.mean(found ** 2)):6.2f}  "
-                  f"{found.min():+7.2f} to {found.max():+5.2f}  {len(results) - len(found)}")
+            singles = np.array([error for _, errors in outcomes for error in errors])
+            for kind, values, missed in (("search", found, len(results) - len(found)),
+                                         ("one window", singles, 0)):
+                print(f"{case[0]:30s}  {kind:11s}  {len(values):6d}  {values.mean():+6.2f}  "
+                      f"{np.sqrt(np.mean(values ** 2)):6.2f}  {values.min():+7.2f} to {values.max():+5.2f}  {missed}")
 
 
 def main():

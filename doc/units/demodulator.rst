@@ -143,8 +143,12 @@ one sample apart the later is used.
 
 DAB searches for the null symbol first. A 256-sample block whose sum of
 \|I\| + \|Q\| falls below 1/8 of the larger of the two blocks before it starts
-the null, and a block above four times the null block ends it. One window of
-2,552 samples then finds the end of the phase-reference symbol. The block that
+the null, and a block above four times the null block ends it. Eight windows
+of 2,552 samples follow, the first ending inside the phase reference symbol and
+the others inside the seven data symbols after it. Each window's peak
+position is taken as in DVB-T, each peak must reach G/2, or the search
+returns to the null, and the eight positions are averaged and rounded to the
+nearest sample. The block that
 straddles the start of the null can hold too little signal for the 1/8 test
 against the first null block, because at 30 dB SNR a null block still holds
 about 1/28 of a signal block, so the block before it is compared as well.
@@ -155,31 +159,50 @@ sample. The transform window therefore begins G/8 samples inside the guard
 that the peak marks, so that echoes later than the main path do not pull the
 next symbol into the transform. The advance appears as a linear phase across
 the carriers, which the channel estimate absorbs. The first tracked DAB
-symbol is symbol 3 of the frame.
+symbol is symbol 10 of the frame.
 
 The top of the sign metric is flat over several samples, because the
 decimation filters spread the edges of each symbol and sign products near
 them still agree by chance. The first maximum of one window is therefore
-early by about one sample on average, and by up to several samples on some
-symbols, while it is seldom more than two samples late. DVB-T counters this
-with the later of its two peaks. DAB has a single window and takes the sample
-after its first maximum as the symbol's last sample, which removes the mean
-error but not the spread. The error of the window start against the start
-exactly G/8 inside the guard is given below. It was found by running the
-search on the reference model's capture of each case at the four decimation
-phases, from every symbol of the case, with the exact start taken from the
-phase slope of the transform against the sent carriers. A positive error is
-a late window.
+early by about one sample on average, and noise can lift any sample of the
+top above the others, so on some symbols it lies many samples early and on a
+few several samples late. DVB-T counters this by asking two windows to agree
+within one sample. DAB averages eight windows and takes the sample after the
+mean of their first maxima as the symbol's last sample, which removes the
+mean error and divides the spread by about three. A window that starts about
+seven samples late loses the donor from the DAB residual (Design
+Specification, section 3.5), and a single window lands that late on some
+noise draws. Averaging costs seven symbol periods of acquisition time.
 
-==============================  ==========  ==========  ====================
-Case                            Mean        RMS         Range
-                                (samples)   (samples)   (samples)
-==============================  ==========  ==========  ====================
-DVB-T 64-QAM 7/8, guard 1/8     +0.39       0.56        -0.86 to +1.63
-DVB-T 64-QAM 5/6, guard 1/8     -0.23       0.66        -2.07 to +0.57
-DVB-T QPSK 1/2, guard 1/32      -0.27       0.92        -2.11 to +0.72
-DAB Mode I, data symbols        +0.08       2.14        -15.01 to +3.71
-==============================  ==========  ==========  ====================
+The error of the window start against the start exactly G/8 inside the guard
+is given below, from ``python3 -m model.acquisition``, which runs the capture
+writer's search on the reference model's capture. Each case was drawn with
+250 noise draws at 30 dB SNR, each at the four decimation phases, and the
+search started at a random sample ahead of the first symbol and at a random
+phase of the 256-sample block grid. The exact start is taken from the phase
+slope of the transform of a noiseless symbol against its sent carriers. The
+search rows are those acquisitions. The one-window rows give the error that
+the first maximum of a single window around each symbol's end would give,
+from every symbol of the same draws. A positive error is a late window.
+
+==============================  ==========  ======  ==========  ======  ==================
+Case                            Kind        Count   Mean        RMS     Range
+                                                    (samples)           (samples)
+==============================  ==========  ======  ==========  ======  ==================
+DVB-T 64-QAM 7/8, guard 1/8     Search      1,000   -0.15       1.06    -7.75 to +2.00
+DVB-T 64-QAM 7/8, guard 1/8     One window  14,000  -0.87       2.04    -19.00 to +11.00
+DVB-T 64-QAM 5/6, guard 1/8     Search      1,000   -0.10       0.93    -4.00 to +2.00
+DVB-T 64-QAM 5/6, guard 1/8     One window  14,000  -0.84       2.00    -17.50 to +11.50
+DVB-T QPSK 1/2, guard 1/32      Search      1,000   -0.26       1.06    -6.25 to +1.75
+DVB-T QPSK 1/2, guard 1/32      One window  14,000  -1.03       2.16    -21.50 to +15.50
+DAB Mode I                      Search      1,000   +0.17       0.75    -2.75 to +2.25
+DAB Mode I                      One window  11,000  +0.11       1.86    -16.00 to +9.00
+==============================  ==========  ======  ==========  ======  ==================
+
+Every search found its window. The DVB-T search is late by at most two
+samples, because its two peaks must agree, and its early tail leaves the
+window further inside the guard, which the channel estimate absorbs as a
+phase slope. The one-window rows are what a search of one window would give.
 
 The range holds without the repeater's own echo on the capture (Interface
 Specification, section 4.4). The capture samples lie at an unknown fraction
