@@ -58,11 +58,11 @@ Command                             Result                                   Tim
 ``python3 -m model.figures NAME``   One of latency, transform, depth,        0.2 s to
                                     position, cycles, convergence, step      1 min 20 s
 ``python3 -m model.cases``          All cases of section 6                   12 min
-``python3 -m model.acquisition``    Window start error of the search over    25 min on 5
-                                    noise draws (Demodulator, section 4.1)   processes
 ``python3 -m model.cases NAME``     One of absorption, outside,              17 s to
                                     outside_dvbt, sequencer, restart,        5 min 15 s
                                     twopath, spread, edges
+``python3 -m model.acquisition``    Window start error of the search over    25 min on 5
+                                    noise draws (Demodulator, section 4.1)   processes
 =================================== ======================================== ========
 
 The self-checks are a plain script and need no test runner. One of them

@@ -261,7 +261,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--draws", type=int, default=250)
     parser.add_argument("--windows", type=int, default=DAB_WINDOWS)
-    parser.add_argument("--processes", type=int, default=8)
+    parser.add_argument("--processes", type=int, default=5)
     arguments = parser.parse_args()
     table(arguments.draws, arguments.windows, arguments.processes)
 
