@@ -106,15 +106,16 @@ section 7). A DVB-T case that a run needs for longer than the file is looped
 over a whole number of 4-symbol groups, so the scattered-pilot phase and the
 interleaver parity continue without a break. The DAB case is played once and
 followed by zero words. The cases are DVB-T 64-QAM rate 7/8 guard 1/8,
-64-QAM rate 5/6 guard 1/8, QPSK rate 1/2 guard 1/32 and DAB Mode I, all at
--12 dBFS and 30 dB SNR. A run can scale a case by a level factor before the
-sum is rounded, which the rate56 run uses for a level rise after lock.
+64-QAM rate 5/6 guard 1/8, QPSK rate 1/2 guard 1/32 and two noise draws of
+DAB Mode I (dab_mode1 and dab_mode1_late), all at -12 dBFS and 30 dB SNR. A
+run can scale a case by a level factor before the sum is rounded, which the
+rate56 run uses for a level rise after lock.
 
-The dab and dab_feedback runs need whole frames, because acquisition times
-the symbols on the null symbol and the phase reference of one frame, tracking
-starts at its symbol 3, and no DAB symbol counts before the phase reference of
-the next frame (Design Specification, section 3.5, and Demodulator, section
-4.1). They play the lead-in symbol once and then frames of the case's null symbol, its
+The DAB runs need whole frames, because acquisition times the symbols on the
+null symbol, the phase reference and the seven data symbols after it,
+tracking starts at frame symbol 10, and no DAB symbol counts before the phase
+reference of the next frame (Design Specification, section 3.5, and
+Demodulator, section 4.1). They play the lead-in symbol once and then frames of the case's null symbol, its
 phase reference and 75 data symbols, taken in turn from the case's four. Every data symbol of the case
 turns each carrier by an odd number of eighth turns, so four in a row turn it
 by an even number, and the step from the fourth back to the first is a valid
@@ -268,7 +269,7 @@ the transmitted labels             the model with the 7.4; section 3.9
                                    transmitted labels
 RESIDUAL_POWER and tap commits,    0 and none, up to  Design Spec. 3.5; Adaptation
 dab, first frame                   the poll of symbol 9.6.3; section 3.10
-                                   7
+                                   14
 First tap commit, dab_feedback     Not before the     Design Spec. 3.5; section 3.10
                                    commit of the
                                    second frame's
@@ -288,6 +289,19 @@ Largest tap, dab_feedback          Tap 3, I at least  Design Spec., Adaptation 9
                                    256 LSB, twice     section 3.10
                                    every tap beyond
                                    taps 2 to 4
+LOCK after the case starts         8.0 symbol periods Demodulator 4.1; testbench
+                                   (DVB-T), 15.0      margin, section 3.10
+                                   (DAB)
+Transform window start, dab_late   -2.75 to +2.25     Demodulator 4.1; section 3.10
+                                   samples from the
+                                   start exactly G/8
+                                   inside the guard
+DAB feedback path gain, dab_late   0.3, BULK_DELAY 7, Design Spec. 2.3 and 3.5
+                                   loop delay on
+                                   tap 2
+Largest tap, dab_late              Tap 2, with the    Design Spec., Adaptation 9.6.6;
+                                   bounds of          section 3.10
+                                   dab_feedback
 DAC words, channel filter          Equal to the DAB   Design Spec. 2.3, Repeat Path 6.2,
 saturation (dab)                   path model; plain  6.6 and 8.2; section 3.11
                                    words -1,536 and
@@ -481,11 +495,11 @@ transmitted value, whatever state the re-encoder starts in.
 The dab run measures the repeat path with zero taps as the workload run does
 (sections 3.1 and 3.2), sets the case's MODE with BULK_DELAY 5 and MU 0, and
 plays whole frames with TX_GAIN at unity and no feedback. After lock it polls
-once per symbol period, as described below, up to the period of symbol 7 of
+once per symbol period, as described below, up to the period of symbol 14 of
 the first frame. No carrier of that frame has a valid phase reference, so
 every RESIDUAL_POWER read must be 0 and no update may commit (Design
 Specification, section 3.5). The last polls read the RESIDUAL_POWER of
-symbols 3 to 5 and would see the commits of symbols 3 and 4.
+symbols 10 to 12 and would see the commits of symbols 10 and 11.
 
 The dab_feedback run measures the repeat path in the same way and sets the
 same MODE. It then closes a path from the DAC pins to the ADC pins with gain
@@ -507,8 +521,9 @@ and the run puts the loop delay a quarter of the spacing past tap 3, off the
 grid with tap 3 the nearest. The end of the tone looks like a null symbol to
 acquisition, so the run writes CTRL.ACQUIRE just before the case starts.
 
-Acquisition then times the symbols on the case's first null symbol and phase
-reference, and tracking starts at frame symbol 3. TX_GAIN rises by 128 per
+Acquisition then times the symbols on the case's first null symbol, its phase
+reference and the seven data symbols after it, and tracking starts at frame
+symbol 10. TX_GAIN rises by 128 per
 symbol from lock, and MU is 0 throughout. No symbol counts before the phase
 reference of the second frame, so the run fails on a tap commit before that
 of the second frame's symbol 2, and on a RESIDUAL_POWER other than 0 before
@@ -547,10 +562,41 @@ steps. A loop delay a quarter of a spacing past tap 3 leaves tap 4 at about
 0.6 of tap 3 and the taps beyond taps 2 to 4 at most 0.3, so the ratio of
 two holds from the first update.
 
+Every run waits for LOCK for a whole number of symbol periods from the start
+of the case. DVB-T locks about 4.5 periods in and DAB about 12.1, after the
+lead-in symbol, the null symbol (1.04 periods), the eight search windows, the
+sync wait and the capture and transform of frame symbol 10. The DAB limit of
+15.0 periods keeps the 2.9 periods that the limit of 8.0 left over the
+single-window search of earlier RTL, which locked after 5.12 periods.
+
+The dab_late run plays the case dab_mode1_late, whose phase reference has its
+largest sign metric at the end of the flat top (Demodulator, section 4.1).
+The first maximum of that one window marks a symbol end about 7.6 samples
+late, which leaves RESIDUAL_POWER near the whole signal (Design
+Specification, section 3.5), while eight windows average it out. The run
+sets the same MODE at BULK_DELAY 7 and MU 0 and acquires with TX_GAIN at 0.
+After lock it writes TX_GAIN 256, and 100 us later a path from the DAC pins
+to the ADC pins closes with gain 0.3 and the loop delay exactly on tap 2
+(22 canceller samples). The polls, the fall of RESIDUAL_POWER and the lead of
+the tap at the loop delay are judged as in the dab_feedback run.
+
+The run also measures the start of the transform window. The testbench
+watches the entries V of the first carrier pass after lock, which is the
+pass of the first tracked symbol and the only one free of the repeater's own
+echo. A window that starts d samples after the start exactly G/8 inside the
+guard turns carrier k by 2 pi k (d - 63) / 2048. The fourth power of V
+removes the quarter turns of the data, and the mean phase step between
+neighbouring carriers, with the pair across the centre carrier left out,
+gives d. The run fails unless d lies within -2.75 to +2.25 samples, the
+range of the DAB search in Demodulator, section 4.1 (DAB_WINDOW_RANGE in the
+testbench). The single-window search of earlier RTL
+gave +7.61 samples on this case and failed (section 5.8).
+
 The dab_feedback run cannot be short. Acquisition uses the phase reference
-of the first frame to time the symbols, and tracking starts behind it, so the
-first symbol that counts is symbol 2 of the second frame, 76 symbol periods
-(95 ms) after tracking starts, whatever the stimulus. The run lasts 108 ms
+and seven data symbols of the first frame to time the symbols, and tracking
+starts behind them, so the
+first symbol that counts is symbol 2 of the second frame, 69 symbol periods
+(86 ms) after tracking starts, whatever the stimulus. The run lasts 108 ms
 of simulated time, and reads the first residual that counts at 103 ms. It
 takes 100 to 160 s of CPU time with the model optimised (about 270 s as
 section 4.4 builds it), more than twice the 40 s that the sign-off
@@ -641,7 +687,7 @@ test=workload             DVB-T 64-QAM rate 7/8 guard 1/8,      Latency, gain an
 test=dab                  DAB saturation bursts after a held    Latency; gain and DAC offset at TX_GAIN    repeat_latency_ns,
                           level at TX_GAIN 0x060; DAB case in   0x100, 0x1FF, 0x0F0, 0x00F, 0; channel     dab_symbol_cycles
                           whole frames up to the first frame's  filter saturation against the DAB path
-                          symbol 7, TX_GAIN at unity,           model; lock; no commit and
+                          symbol 14, TX_GAIN at unity,          model; lock; no commit and
                           BULK_DELAY 5, MU 0                    RESIDUAL_POWER 0 in the first frame; lock
                                                                 held; SYMBOL_CYCLES and SYMBOL_COUNT
 test=guard32              DVB-T QPSK rate 1/2 guard 1/32,       Lock; one tap commit; RESIDUAL_POWER       symbol_cycles
@@ -789,7 +835,7 @@ tap 6. ``+feedback_gain=G`` replaces the path gain and keeps the rest.
 
 The testbench's run ``+test=dab_feedback +standard=dab`` checks that the DAB
 canceller trains on a closed path (section 3.10). It is a project check
-outside the sign-off bench. Its first counted symbol comes 76 symbol periods
+outside the sign-off bench. Its first counted symbol comes 69 symbol periods
 after tracking starts, so it takes 100 to 160 s of CPU time optimised,
 and the bench's twelve runs must stay near 40 s together because gate-level
 simulation and the mutants check repeat them. It is therefore not in the bench list of
@@ -810,7 +856,12 @@ about 270 s of CPU time in place of about 95 s. ``make dvbt-feedback`` reads
 the same build. CI runs both beside the sign-off checks, and ``make signoff``
 runs them among its own checks.
 
-The runs of the bench and this run are listed below.
+``make dab-late`` runs the same build with ``+test=dab_late +standard=dab``
+and seed 1 in ``build/checks/dab_late`` and applies the same pass rule. It
+takes about as long as the dab_feedback run, because its first counted
+symbol is also symbol 2 of the second frame.
+
+The runs of the bench and these runs are listed below.
 
 ========================= ================= =========== =====================
 Run                       Standard          In bench    Run by
@@ -818,6 +869,8 @@ Run                       Standard          In bench    Run by
 Twelve runs of section    DVB-T and DAB     Yes         Sign-off command
 4.1
 test=dab_feedback,        DAB               No          ``make dab-feedback``
+standard=dab
+test=dab_late,            DAB               No          ``make dab-late``
 standard=dab
 test=feedback,            DVB-T             No          ``make dvbt-feedback``
 feedback=largest
@@ -1356,6 +1409,44 @@ CI runs its function checks side by side with the flow through placement
 (``scripts/ci.sh``), each in a lane of its own, with the two feedback runs in
 one lane on one testbench build and the scan flush after the placement. The
 sign-off checks, almost all of it the mutants, are the longest lane.
+
+5.8 DAB Acquisition over Eight Windows
+--------------------------------------
+
+The capture writer averages the peak positions of eight windows and tracks
+from frame symbol 10 (Demodulator, section 4.1). The case dab_mode1_late is the noise draw
+of seed 406, chosen because the reference model's search on it gives
++7.75 samples for one window and +0.75 for eight at the decimation phase that
+the testbench's start-up gives. The model gives +0.75 for one window there on
+the draws of seeds 533 and 661, and the run measured +0.60 on both, so the
+testbench's measurement and the model's phase agree to 0.15 samples.
+
+The dab_late run was run by ``make dab-late`` on this checkout, and with the
+same testbench, seed and build options on a copy of the RTL before the
+change. The results are listed below.
+
+============= ======== ======= ===================================================
+RTL           Result   CPU (s) Figures
+============= ======== ======= ===================================================
+One window    Fail     868     Lock after 5.12 symbol periods; window start
+                               +7.61 samples; RESIDUAL_POWER 2,408,956 at symbol
+                               2 and 2,406,066 at symbol 6 (0.999); tap 2 largest
+                               with I 107, taps 4 and 5 at -63 and 67
+Eight windows Pass     943     Lock after 12.11 symbol periods; window start
+                               +0.62 samples; RESIDUAL_POWER 307,260 at symbol 2
+                               and 231,624 at symbol 6 (0.754); tap 2 largest
+                               with I 1,216; DAC level 0.28 dB below the donor
+============= ======== ======= ===================================================
+
+The other DAB runs passed on this checkout. The dab run locked after 12.11
+periods, read RESIDUAL_POWER 0 with no commit in the periods of symbols 11 to
+14 and gave a largest SYMBOL_CYCLES of 15,012 (162 s). Its simulated time went
+from 11.5 ms to 20.2 ms, and its watchdog from 20 ms to 30 ms. The
+dab_feedback run gave RESIDUAL_POWER 685,687 at symbol 2 and 541,897 at
+symbol 6 (0.790) and tap 3 largest with I 1,201 (``make dab-feedback``,
+964 s), and test=resets with standard=dab passed (7.0 s). The sign-off
+command's bench, in which the dab run is now about 8.7 ms of simulated time
+longer, was not run.
 
 6 Not Covered
 =============

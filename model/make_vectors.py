@@ -31,6 +31,8 @@ CASES = [
      "rate": "5/6", "guard": "1/8",  "symbols": 8, "seed": 104},
     {"name": "dab_mode1",          "standard": "dab",  "data_symbols": 4, "lead_in": 1,
      "seed": 103},
+    {"name": "dab_mode1_late",     "standard": "dab",  "data_symbols": 4, "lead_in": 1,
+     "seed": 406},
 ]
 
 

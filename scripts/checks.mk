@@ -17,13 +17,13 @@ LANE_ODB       ?= $(CHECK_ODB)
 CHECK_OPENROAD = openroad -no_init -threads 2 -exit
 
 .PHONY: checks rtl-checks layout-checks checks-bad xcheck xcheck-bad scan-flush scan-flush-bad lane-table lane-table-bad \
-        signal-layers signal-layers-bad dab-feedback dvbt-feedback dvbt-feedback-bad scan-reset scan-reset-bad \
+        signal-layers signal-layers-bad dab-feedback dab-late dvbt-feedback dvbt-feedback-bad scan-reset scan-reset-bad \
         fifo-reset fifo-reset-bad
 
 checks: rtl-checks layout-checks
 
 # The first group reads only the RTL, the second the routed chip
-rtl-checks: xcheck scan-reset fifo-reset dab-feedback dvbt-feedback
+rtl-checks: xcheck scan-reset fifo-reset dab-feedback dab-late dvbt-feedback
 
 layout-checks: scan-flush lane-table signal-layers miso-release
 
@@ -226,6 +226,20 @@ dab-feedback: $(FEEDBACK_BENCH)
 	grep -E '^(BENCH|FAILED)' $(DAB_WORK)/run.log; \
 	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(DAB_WORK)/run.log && \
 	    [ "$$(grep -v '^- ' $(DAB_WORK)/run.log | tail -1)" = "BENCH PASS" ]
+
+# The same bench on the case whose phase reference peaks at the end of the
+# metric's flat top, which a single search window takes as a late symbol end
+DAB_LATE_WORK = $(CHECKS_WORK)/dab_late
+
+dab-late: $(FEEDBACK_BENCH)
+	rm -rf $(DAB_LATE_WORK)
+	mkdir -p $(DAB_LATE_WORK)
+	status=0; \
+	$(FEEDBACK_BENCH) +verilator+seed+$(DAB_SEED) +test=dab_late +standard=dab \
+	    +period_ns=$(BENCH_PERIOD) > $(DAB_LATE_WORK)/run.log 2>&1 || status=1; \
+	grep -E '^(BENCH|FAILED)' $(DAB_LATE_WORK)/run.log; \
+	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(DAB_LATE_WORK)/run.log && \
+	    [ "$$(grep -v '^- ' $(DAB_LATE_WORK)/run.log | tail -1)" = "BENCH PASS" ]
 
 # ------------------------------------------------------------------------------
 # DVB-T feedback run at the largest path gain

@@ -33,6 +33,9 @@ step bench   "lock, design, bench, coverage and mutants" \
     signoff run signoff/richmond_chip.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 step dab     "DAB feedback run"       make --no-print-directory dab-feedback
 step dab     "DVB-T feedback run"     make --no-print-directory dvbt-feedback dvbt-feedback-bad
+# The late-window run builds the bench in a folder of its own, so that it
+# runs beside the other lane's build and runs
+step late    "DAB late-window run"    make --no-print-directory dab-late CHECKS_WORK=build/checks-late
 step flow    "placement and checks"   make --no-print-directory ci-place
 step xcheck  "four-state reset check" make --no-print-directory xcheck xcheck-bad
 step xcheck  "scan capture reset check" make --no-print-directory scan-reset scan-reset-bad

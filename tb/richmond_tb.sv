@@ -2935,12 +2935,84 @@ module richmond_tb;
   endtask
 
   // ===========================================================================
+  // DAB transform window start
+  // ===========================================================================
+  // Each DAB carrier pass is watched at the slicer's entry input, which holds
+  // V = sat10(C >> e) for carriers 0 to 1,535 in frequency order. A window
+  // that starts d samples after the start exactly G/8 inside the guard turns
+  // carrier k by 2 pi k (d - G/8) / 2048. The fourth power of V removes the
+  // quarter turns of the data, so the phase step between neighbours, summed
+  // as unit vectors, gives d. The pair across the unused centre carrier spans
+  // two bins and is left out. Only the first pass after acquisition is free
+  // of the repeater's own echo.
+  localparam real DAB_WINDOW_RANGE [2] = '{-2.75, 2.25};
+  localparam int  DAB_CARRIERS         = 1536;
+  localparam int  DAB_GUARD_SAMPLES    = 504;
+  localparam real WINDOW_WAIT_NS       = 2.0e6;
+
+  bit  window_watch = 1'b0;
+  real window_errors [$];
+
+  initial begin
+    int  carrier;
+    real angle;
+    real last_angle;
+    real step_i;
+    real step_q;
+    int  entry_i;
+    int  entry_q;
+
+    carrier = 0;
+    forever begin
+      wait (window_watch);
+      @(negedge dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.clk);
+      if (dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.start) begin
+        carrier = 0;
+        step_i  = 0.0;
+        step_q  = 0.0;
+      end else if (dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.in_valid) begin
+        entry_i = int'($signed(dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.in_entry_i));
+        entry_q = int'($signed(dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.in_entry_q));
+        angle   = 4.0 * $atan2(real'(entry_q), real'(entry_i));
+        if (carrier > 0 && carrier != DAB_CARRIERS / 2) begin
+          step_i += $cos(angle - last_angle);
+          step_q += $sin(angle - last_angle);
+        end
+        last_angle = angle;
+        carrier++;
+        if (carrier == DAB_CARRIERS) begin
+          window_errors.push_back($atan2(step_q, step_i) * 2048.0 / (8.0 * 3.141592653589793)
+                                  + DAB_GUARD_SAMPLES / 8);
+        end
+      end
+    end
+  end
+
+  task automatic check_window();
+    realtime start;
+    start = $realtime;
+    while (window_errors.size() == 0 && $realtime - start < WINDOW_WAIT_NS) begin
+      #(1000.0);
+    end
+    if (window_errors.size() == 0) begin
+      fail("no DAB carrier pass after lock");
+    end
+    note($sformatf("transform window starts %0.2f samples after the start exactly G/8 inside the guard",
+                   window_errors[0]));
+    if (window_errors[0] < DAB_WINDOW_RANGE[0] || window_errors[0] > DAB_WINDOW_RANGE[1]) begin
+      fail_later($sformatf("transform window start error %0.2f samples, limits %0.1f to %0.1f",
+                           window_errors[0], DAB_WINDOW_RANGE[0], DAB_WINDOW_RANGE[1]));
+    end
+  endtask
+
+  // ===========================================================================
   // DAB reception
   // ===========================================================================
-  // Both DAB runs play whole frames of the DAB case. Acquisition times the
-  // symbols on the null and the phase reference of the first frame and
-  // tracks from its symbol 3, so no symbol has a valid phase reference, and
-  // none counts or adapts, until the phase reference of the second frame.
+  // The DAB runs play whole frames of a DAB case. Acquisition times the
+  // symbols on the null, the phase reference and the seven data symbols
+  // after it, and tracks from frame symbol 10, so no symbol has a valid phase
+  // reference, and none counts or adapts, until the phase reference of the
+  // second frame.
   //
   // Each poll comes half a symbol period after a symbol end at the ADC pins.
   // By then the residual pass of that period has ended (4,884 cycles), so the
@@ -2951,25 +3023,32 @@ module richmond_tb;
   localparam int  DAB_FEEDBACK_TAP     = 3;
   localparam real DAB_FEEDBACK_OFFSET  = 0.25;
   localparam real DAB_CANCELLER_NS     = 244.140625;
+  localparam int  DAB_FIRST_TRACKED    = 10;
   localparam int  DAB_FIRST_COUNTED    = 2;
   localparam int  DAB_LAST_SYMBOL      = 6;
   localparam int  DAB_TAP_LEAD         = 256;
   localparam real DAB_FALL             = 0.9;
-  localparam int  DAB_QUIET_LAST       = 7;
+  localparam int  DAB_QUIET_LAST       = DAB_FIRST_TRACKED + 4;
+
+  // DAB locks once frame symbol 10 is captured and transformed, after the
+  // lead-in, the null, eight search windows and the sync wait, about 12.1
+  // symbol periods into the case. The limit keeps the 2.9 periods that 8.0
+  // left over the single-window search, which locked at 5.1.
+  localparam real DAB_LOCK_SYMBOLS     = 15.0;
 
   real dab_lead_in;
   real dab_null_samples;
   real dab_symbol_samples;
 
-  task automatic setup_dab(input logic [31:0] cancel, output logic [31:0] mode);
+  task automatic setup_dab(input string name, input logic [31:0] cancel, output logic [31:0] mode);
     real value;
-    load_expected("dab_mode1");
+    load_expected(name);
     get_expected("mode_register", value);
     get_expected("lead_in_symbols", dab_lead_in);
     get_expected("null_samples_adc", dab_null_samples);
     get_expected("symbol_samples_adc", dab_symbol_samples);
     mode = 32'(int'(value)) | 32'h200;
-    setup_case("dab_mode1", 1'b1, mode, cancel);
+    setup_case(name, 1'b1, mode, cancel);
   endtask
 
   // End at the ADC pins of symbol k of a frame, the null symbol being 0
@@ -3186,16 +3265,16 @@ module richmond_tb;
   // The repeat path with zero taps as in the workload run, the channel
   // filter's saturation, then the first frame after acquisition.
   // RESIDUAL_POWER must read 0 and no update may commit through the passes of
-  // frame symbols 3 to DAB_QUIET_LAST - 2, because none of their carriers has
-  // a valid phase reference.
+  // frame symbols 10 to DAB_QUIET_LAST - 2, because none of their carriers
+  // has a valid phase reference.
   task automatic run_dab();
     logic [31:0] mode;
     logic [31:0] events;
     logic [31:0] residual;
     int          symbol;
 
-    watchdog(20000.0);
-    setup_dab(32'(DAB_FEEDBACK_BULK), mode);
+    watchdog(30000.0);
+    setup_dab("dab_mode1", 32'(DAB_FEEDBACK_BULK), mode);
     check_repeat_path(1'b1);
 
     // The saturation check leaves a DC state behind, which the second mode
@@ -3207,7 +3286,7 @@ module richmond_tb;
 
     write_register(CTRL, ACQUIRE);
     case_start_frames(dab_lead_in, dab_null_samples, dab_symbol_samples);
-    wait_case_lock(8.0);
+    wait_case_lock(DAB_LOCK_SYMBOLS);
 
     symbol = 1;
     while (dab_symbol_end(0, symbol) - case_symbol_ns / 2.0 < $realtime) begin
@@ -3243,9 +3322,31 @@ module richmond_tb;
   // of the updates of symbols 2 and 3, and its RESIDUAL_POWER must lie 10%
   // below the reference. After the commit of symbol 5, tap 3 must lead with a
   // positive I part of at least 256 LSB and twice the magnitude of every tap
-  // beyond taps 2 to 4. The first symbol that counts comes 76 symbol periods
+  // beyond taps 2 to 4. The first symbol that counts comes 69 symbol periods
   // after tracking starts, so the run takes about 100 s of CPU time.
+  //
+  // Run dab_late plays a case whose phase reference peaks at the end of the
+  // metric's flat top, where the first maximum of that one window would start
+  // the transform window several samples late. The path has a gain of 0.3
+  // and puts the loop delay exactly on tap 2 at BULK_DELAY 7. TX_GAIN goes
+  // from mute to unity in one write after lock and the path closes 100 us
+  // later. The window start is judged as well as the fall of RESIDUAL_POWER
+  // and the lead of tap 2.
+  localparam real DAB_LATE_GAIN        = 0.3;
+  localparam int  DAB_LATE_BULK        = 7;
+  localparam int  DAB_LATE_TAP         = 2;
+  localparam real DAB_LATE_CLOSE_NS    = 100000.0;
+
   task automatic run_dab_feedback();
+    run_dab_loop("dab_mode1", DAB_FEEDBACK_GAIN, DAB_FEEDBACK_BULK, DAB_FEEDBACK_TAP, DAB_FEEDBACK_OFFSET, 1'b0);
+  endtask
+
+  task automatic run_dab_late();
+    run_dab_loop("dab_mode1_late", DAB_LATE_GAIN, DAB_LATE_BULK, DAB_LATE_TAP, 0.0, 1'b1);
+  endtask
+
+  task automatic run_dab_loop(input string name, input real path_gain, input int bulk, input int loop_tap,
+                              input real tap_offset, input bit late);
     logic [31:0] mode;
     real         latency_ns;
     real         loop_ns;
@@ -3265,7 +3366,7 @@ module richmond_tb;
     logic [31:0] residual;
 
     watchdog(130000.0);
-    setup_dab(32'(DAB_FEEDBACK_BULK), mode);
+    setup_dab(name, 32'(bulk), mode);
     check_repeat_path(1'b0);
     apply_case_mode(mode);
 
@@ -3284,12 +3385,13 @@ module richmond_tb;
     // The ADC sample formed at a change of adc_index goes out on the next DCO
     // edge, so the newest DAC sample lies gap_ns ahead of that edge, and the
     // path delay is gap_ns plus whole DAC samples.
-    loop_ns = (4.0 + 2.0 * DAB_FEEDBACK_BULK + 2.0 * (DAB_FEEDBACK_TAP + DAB_FEEDBACK_OFFSET)) * DAB_CANCELLER_NS;
+    loop_ns = (4.0 + 2.0 * bulk + 2.0 * (loop_tap + tap_offset)) * DAB_CANCELLER_NS;
     @(adc_index);
     gap_ns         = adc.edge_time(adc_index - 1) + sample_period_ns() - dac.time_at(dac_count - 1);
     feedback_delay = int'((loop_ns - latency_ns - gap_ns) / sample_period_ns());
-    feedback_gain  = DAB_FEEDBACK_GAIN;
-    feedback_on    = 1'b1;
+    feedback_gain  = path_gain;
+    feedback_on    = !late;
+    window_watch   = late;
     note($sformatf("repeat latency %0.2f ns after the mode change, feedback gain %0.2f, path delay %0d DAC samples and %0.2f ns, loop delay %0.1f ns",
                    latency_ns, feedback_gain, feedback_delay, gap_ns,
                    latency_ns + gap_ns + feedback_delay * sample_period_ns()));
@@ -3300,13 +3402,23 @@ module richmond_tb;
     end
     donor_power /= DAB_CASE_DATA * dab_symbol_samples;
 
+    window_errors.delete();
     write_register(CTRL, ACQUIRE);
     case_start_frames(dab_lead_in, dab_null_samples, dab_symbol_samples);
-    wait_case_lock(8.0);
+    wait_case_lock(DAB_LOCK_SYMBOLS);
+
+    // Unity gain at once, then the path closes
+    gain = 0;
+    if (late) begin
+      gain = GAIN_UNITY;
+      write_register(TX_GAIN, gain);
+      #(DAB_LATE_CLOSE_NS);
+      feedback_on = 1'b1;
+      check_window();
+    end
 
     // First frame, the null of the second and its first symbols. No symbol
     // has a valid phase reference, so nothing commits or counts.
-    gain   = 0;
     frame  = 0;
     symbol = 1;
     while (dab_symbol_end(0, symbol) - case_symbol_ns / 2.0 < $realtime) begin
@@ -3375,18 +3487,18 @@ module richmond_tb;
 
     // Tap at the loop delay leads
     largest_tap(tap, tap_i);
-    note($sformatf("largest tap %0d with I %0d, tap %0d nearest the loop delay", tap, tap_i, DAB_FEEDBACK_TAP));
-    if (tap != DAB_FEEDBACK_TAP || tap_i < DAB_TAP_LEAD) begin
+    note($sformatf("largest tap %0d with I %0d, tap %0d nearest the loop delay", tap, tap_i, loop_tap));
+    if (tap != loop_tap || tap_i < DAB_TAP_LEAD) begin
       fail_later($sformatf("largest tap is %0d with I %0d, expected tap %0d with I of at least %0d",
-                           tap, tap_i, DAB_FEEDBACK_TAP, DAB_TAP_LEAD));
+                           tap, tap_i, loop_tap, DAB_TAP_LEAD));
     end
-    lead_power = real'(tap_last_i[DAB_FEEDBACK_TAP]) ** 2 + real'(tap_last_q[DAB_FEEDBACK_TAP]) ** 2;
+    lead_power = real'(tap_last_i[loop_tap]) ** 2 + real'(tap_last_q[loop_tap]) ** 2;
     for (int k = 0; k < TAP_MONITOR; k++) begin
       power = real'(tap_last_i[k]) ** 2 + real'(tap_last_q[k]) ** 2;
-      if ((k < DAB_FEEDBACK_TAP - 1 || k > DAB_FEEDBACK_TAP + 1) && 4.0 * power > lead_power) begin
+      if ((k < loop_tap - 1 || k > loop_tap + 1) && 4.0 * power > lead_power) begin
         fail_later($sformatf("tap %0d (%0d,%0d) is more than half the size of tap %0d (%0d,%0d)",
-                             k, tap_last_i[k], tap_last_q[k], DAB_FEEDBACK_TAP,
-                             tap_last_i[DAB_FEEDBACK_TAP], tap_last_q[DAB_FEEDBACK_TAP]));
+                             k, tap_last_i[k], tap_last_q[k], loop_tap,
+                             tap_last_i[loop_tap], tap_last_q[loop_tap]));
       end
     end
 
@@ -3440,6 +3552,7 @@ module richmond_tb;
       "rate56":      run_rate56();
       "dab":         run_dab();
       "dab_feedback": run_dab_feedback();
+      "dab_late":    run_dab_late();
       "feedback":    run_feedback();
       "spi":         run_spi();
       "resets":      run_resets(standard_dab);

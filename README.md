@@ -209,7 +209,7 @@ make ci
 It runs the reference model's self-checks, `signoff run
 signoff/richmond_chip.toml --only lock,design,bench,coverage,mutants`, the
 DAB and DVB-T feedback runs of the testbench (`make dab-feedback`, `make
-dvbt-feedback`), the flow through
+dvbt-feedback`), the DAB run on the late-peaking case (`make dab-late`), the flow through
 global placement with the macro, supply, constraint (`signoff
 run --early`), floorplan and scan checks, the four-state reset simulation,
 the scan capture reset and FIFO write-side reset checks, the scan flush and
