@@ -85,7 +85,7 @@
  "bench": {
   "top": "richmond_tb",
   "files": [
-   "tb/tb_spi_host.sv",
+   "tb/tb_window_pkg.sv", "tb/tb_spi_host.sv",
    "tb/tb_adc_source.sv",
    "tb/tb_dac_sink.sv",
    "tb/richmond_tb.sv"

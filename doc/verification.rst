@@ -19,16 +19,20 @@ stimulus from ``tests/cases`` and writes no files.
 
 The modules are listed below, one per file in ``tb/``.
 
-================== =============================================================
-Module             Function
-================== =============================================================
-``richmond_tb``    Clocks, reset, stimulus sum, measurements and the runs
-``tb_spi_host``    SPI mode 0 frames, cut frames and MISO checks
-``tb_adc_source``  adc_dco and the DDR lanes, with stop and restart
-``tb_dac_sink``    DAC capture, data window and reset checks, sample history
-``tb_kit_cells``   Pad cells, clock multiplexer and clock gate by function, for
-                   the DAB feedback run's own build (section 4.4)
-================== =============================================================
+===================== ==========================================================
+Module                Function
+===================== ==========================================================
+``richmond_tb``       Clocks, reset, stimulus sum, measurements and the runs
+``tb_spi_host``       SPI mode 0 frames, cut frames and MISO checks
+``tb_adc_source``     adc_dco and the DDR lanes, with stop and restart
+``tb_dac_sink``       DAC capture, data window and reset checks, sample history
+``tb_kit_cells``      Pad cells, clock multiplexer and clock gate by function,
+                      for the DAB feedback run's own build (section 4.4)
+``tb_window_pkg``     The DAB transform window starts that the monitor measures
+``tb_window_monitor`` Bound into the slicer of the carrier pass by the feedback
+                      runs' own build (section 4.4), measures each DAB window
+                      start
+===================== ==========================================================
 
 The clocks run at the periods below. core_clk takes the period of the
 ``+period_ns`` plusarg (9.4 ns by default). conv_clk and adc_dco are computed
@@ -580,8 +584,10 @@ to the ADC pins closes with gain 0.3 and the loop delay exactly on tap 2
 (22 canceller samples). The polls, the fall of RESIDUAL_POWER and the lead of
 the tap at the loop delay are judged as in the dab_feedback run.
 
-The run also measures the start of the transform window. The testbench
-watches the entries V of the first carrier pass after lock, which is the
+The run also measures the start of the transform window. A monitor that
+the feedback runs' own build binds into the slicer (``tb_window_monitor``),
+so that the sign-off bench does not reach inside the design, watches the
+entries V of the first carrier pass after lock, which is the
 pass of the first tracked symbol and the only one free of the repeater's own
 echo. A window that starts d samples after the start exactly G/8 inside the
 guard turns carrier k by 2 pi k (d - 63) / 2048. The fourth power of V

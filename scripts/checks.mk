@@ -209,12 +209,16 @@ FEEDBACK_BENCH   = $(CHECKS_WORK)/feedback_bench/obj/bench
 FEEDBACK_SOURCES = design.json $(wildcard rtl/*.sv tb/*.sv)
 BENCH_PERIOD     = $$($(DESIGN_KEY) "d['clocks'][0]['period_ns']")
 
+# The DAB window monitor is bound into the RTL here alone, because the
+# sign-off bench must not reach inside the design
+WINDOW_MONITOR   = tb/tb_window_monitor.sv
+
 $(FEEDBACK_BENCH): $(FEEDBACK_SOURCES)
 	rm -rf $(CHECKS_WORK)/feedback_bench
 	mkdir -p $(CHECKS_WORK)/feedback_bench
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 $(BENCH_OPT) \
 	    --top-module $$($(DESIGN_KEY) "d['bench']['top']") --Mdir $(CHECKS_WORK)/feedback_bench/obj -o bench \
-	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") \
+	    $(BENCH_MODELS) $$($(DESIGN_KEY) "' '.join(d['files'] + d['bench']['files'])") $(WINDOW_MONITOR) \
 	    > $(CHECKS_WORK)/feedback_bench/build.log 2>&1
 
 dab-feedback: $(FEEDBACK_BENCH)

@@ -6,6 +6,8 @@
 
 module richmond_tb;
 
+  import tb_window_pkg::*;
+
   // ===========================================================================
   // Register map
   // ===========================================================================
@@ -2937,56 +2939,10 @@ module richmond_tb;
   // ===========================================================================
   // DAB transform window start
   // ===========================================================================
-  // Each DAB carrier pass is watched at the slicer's entry input, which holds
-  // V = sat10(C >> e) for carriers 0 to 1,535 in frequency order. A window
-  // that starts d samples after the start exactly G/8 inside the guard turns
-  // carrier k by 2 pi k (d - G/8) / 2048. The fourth power of V removes the
-  // quarter turns of the data, so the phase step between neighbours, summed
-  // as unit vectors, gives d. The pair across the unused centre carrier spans
-  // two bins and is left out. Only the first pass after acquisition is free
-  // of the repeater's own echo.
+  // The monitor bound into the slicer by the feedback runs' build gives the
+  // start of each DAB transform window (tb_window_monitor.sv).
   localparam real DAB_WINDOW_RANGE [2] = '{-2.75, 2.25};
-  localparam int  DAB_CARRIERS         = 1536;
-  localparam int  DAB_GUARD_SAMPLES    = 504;
   localparam real WINDOW_WAIT_NS       = 2.0e6;
-
-  bit  window_watch = 1'b0;
-  real window_errors [$];
-
-  initial begin
-    int  carrier;
-    real angle;
-    real last_angle;
-    real step_i;
-    real step_q;
-    int  entry_i;
-    int  entry_q;
-
-    carrier = 0;
-    forever begin
-      wait (window_watch);
-      @(negedge dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.clk);
-      if (dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.start) begin
-        carrier = 0;
-        step_i  = 0.0;
-        step_q  = 0.0;
-      end else if (dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.in_valid) begin
-        entry_i = int'($signed(dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.in_entry_i));
-        entry_q = int'($signed(dut.u_core.u_demodulator.u_carrier_pass.u_dqpsk.in_entry_q));
-        angle   = 4.0 * $atan2(real'(entry_q), real'(entry_i));
-        if (carrier > 0 && carrier != DAB_CARRIERS / 2) begin
-          step_i += $cos(angle - last_angle);
-          step_q += $sin(angle - last_angle);
-        end
-        last_angle = angle;
-        carrier++;
-        if (carrier == DAB_CARRIERS) begin
-          window_errors.push_back($atan2(step_q, step_i) * 2048.0 / (8.0 * 3.141592653589793)
-                                  + DAB_GUARD_SAMPLES / 8);
-        end
-      end
-    end
-  end
 
   task automatic check_window();
     realtime start;
