@@ -2956,7 +2956,7 @@ module richmond_tb;
     note($sformatf("transform window starts %0.2f samples after the start exactly G/8 inside the guard",
                    window_errors[0]));
     if (window_errors[0] < DAB_WINDOW_RANGE[0] || window_errors[0] > DAB_WINDOW_RANGE[1]) begin
-      fail_later($sformatf("transform window start error %0.2f samples, limits %0.1f to %0.1f",
+      fail_later($sformatf("transform window start error %0.2f samples, limits %0.2f to %0.2f",
                            window_errors[0], DAB_WINDOW_RANGE[0], DAB_WINDOW_RANGE[1]));
     end
   endtask
