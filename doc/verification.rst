@@ -1142,6 +1142,25 @@ push), 104 (the traceback's upper_last), 105 (bit 1 of the adaptation's
 lead_entry_q) and 108 (label_write_ready not reset). Apart from mutant 97
 they were not analysed against the specification.
 
+The eight-window DAB search of commit de1ac76 moved the draw again. CI on
+commit 76a3459 gave 24 of 30 over all modules (mutant 5 proved equivalent
+and replaced, bar 26, open in ``signoff/pending``) and 14 of 20 in control
+logic (bar 14, pass). Mutants 1, 2, 6, 9 and 27 survive as before, and the
+new survivor is listed below. No test at the pins can catch it, so at most
+24 of 30 can be caught on this draw.
+
+====== ============================= ==========================================
+Number Place                         Reason
+====== ============================= ==========================================
+3      demod_capture, position_sum   The hold path is taken only when a DAB
+       bit 7 stuck at 0 on its hold  search window's peak is below G/2 and
+       path where a weak window      the search returns to the null. Entry
+       returns the search to the     into the first window clears the sum
+       null                          before it is read again (Demodulator
+                                     4.1), so the bit never reaches a window
+                                     position
+====== ============================= ==========================================
+
 The bench's runs took 39.2 s of CPU time together in run h_mut_so1 and
 54.5 s in run h_mut_so2, where the load was higher. The runs that did not
 change took 1.06 to 1.88 times as long in run h_mut_so2 (test=workload 5.6 s

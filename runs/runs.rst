@@ -162,6 +162,8 @@ C31   P18                Clock tree    -0.065    not read  0.157    --        --
 G31   C31                Global route  -0.515    not read  0.176    0         --    --         --         2026-12-30-run21
 R31   G31                Detailed      -1.00     -9.73     0.03     0         0     --         --         2026-12-30-run21
 E31   R31                ECO           -1.11     -13.08    0.05     0         --    --         --         2026-12-30-run21
+P19   de1ac76            Placement     -0.221    not read  0.006    --        --    --         --         2026-12-31-run22
+C32   P19                Clock tree    -0.025    not read  0.183    --        --    --         --         2026-12-31-run22
 ===== ================== ============= ========= ========= ======== ========= ===== ========== ========== ========================================
 
 Clock-tree rows are read with propagated clocks at the slow corner; their
@@ -284,6 +286,11 @@ chip before the ECO rounds, read by the first round on its extraction, with
 both corners loaded: setup and TNS at slow, hold the worst of both corners.
 E31 is the first ECO round's routed chip, read in the same way by the second
 round; the run was in that round when these rows were written.
+
+P19 and C32 are run 22, ``make signoff`` of commit de1ac76 (the eight-window
+DAB search, with the flow of commit e46585e) from an empty build folder on
+15 threads, read like P18 and C31; the run went on when these rows were
+written.
 
 S0 is a flat Yosys synthesis with ``abc -D 9400``; the other rows are the
 flow's own synthesis. The TNS of P3 is almost all on the twelve dac_d outputs

@@ -9,14 +9,39 @@ chip is one flat level, `richmond_chip`, on IHP SG13G2 at a core clock of
 
 ![Routed design](doc/images/routed.png)
 
-The picture shows the finished chip of run 19, the last chip that the flow finished, with the current RTL and the flow of commit 9a63816, before the clock-tree mend of run 20 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
+The picture shows the finished chip of run 19, the last chip that the flow finished, with the RTL of commit 20dd9e9 and the flow of commit 9a63816, before the clock-tree mend of run 20 (`make picture` on its 6_final.odb; pads, the six symbol-buffer
 macros in two rows in the south, the traceback pair in the west, the channel
 memory in the east, the standard-cell rows, the top power grid and the
 signal wires).
 
 ## Status
 
-The current RTL mends five faults of release 1.1 (commits 2dde640, d1664c9
+**The layout of the current RTL is not finished and not signed off.** The
+current RTL (commit de1ac76) changes the DAB acquisition. The capture writer
+averages the peak positions of eight search windows, the phase reference and
+the seven data symbols after it, so the transform window no longer starts
+wherever noise lifts one sample of the sign metric's flat top. On the
+reference model's captures the DAB window start error is -2.75 to +2.25
+samples over 1,000 acquisitions, against -9.25 to +8.00 for the single
+window of earlier RTL (Demodulator, section 4.1), and DAB tracks from frame
+symbol 10, so it locks about seven symbol periods later. The testbench run
+dab_late (`make dab-late`) plays a case whose phase reference peaks at the
+end of the flat top and then closes the repeater's loop. On the single-window
+search it fails with the window +7.61 samples late and RESIDUAL_POWER at
+0.999 of its reference, and on the current RTL it passes with +0.62 samples,
+0.754 and the tap at the loop delay leading (Verification Plan, section
+5.8). **Run 22** is `make signoff` of that RTL with the mended clock-tree
+flow, from an empty build folder on 15 threads (Run Record: Run 22). Its placement
+and tree step are done: the tree step reads core_clk 2.975 to 3.352 ns at
+slow (0.376 ns) and 1.377 to 1.562 ns at fast (0.185 ns), setup -0.025 ns
+(C32). It was in global routing when this was written, and it cannot reach
+sign-off before this landing: from an empty build folder `make signoff`
+needs about six and a half hours on this machine (run 21's stage times), and
+it goes on in a kept build folder. Until a run of the current RTL finishes,
+the last finished layout is run 19's (commit 9a63816, RTL of commit
+20dd9e9), with the figures below.
+
+The RTL before de1ac76 mends five faults of release 1.1 (commits 2dde640, d1664c9
 and 20dd9e9): samples received before a FIFO re-arm were transmitted after
 it (the interpolator behind the gain now clears on a hardware mute, a
 re-arm drops every word written before it began, the DAC port clears on the
@@ -71,7 +96,8 @@ to 1.445 ns at fast (0.236) before the ECO rounds, against run 19's 0.606
 ns there (R31), with setup -1.00 ns for the ECO rounds to repair. After
 its first ECO round the chip reads 0.414 ns and 0.204 ns, and setup
 -1.11 ns (E31). The run was in its second ECO round when this was
-written: its final database and sign-off had not run, so the mended flow is **not signed off**, and the last finished
+written, and it stopped there at the end of its session, its build folder
+lost: its final database and sign-off never ran, so the mended flow is **not signed off**, and the last finished
 layout is still run 19's (commit 9a63816), with the figures above (Run
 Record: Run 21).
 
@@ -114,20 +140,23 @@ names another run. MB17 is `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4fb969d, the RTL of run 17 with
 the bench's restart cases; SO14 ran the bench, coverage and mutants on the
 RTL of commit 20dd9e9, with the host-write cases. The CI time comes from the
-CI runs on commits 8c92f30, 9a63816, 1a1663c, cd1655c, dbc1ea1, 3c66adf and
-b9b1968 (a fresh clone, CI=true, empty HOME); the commit after b9b1968
-changes only this README.
+CI runs on commits 8c92f30, 9a63816, 1a1663c, cd1655c, dbc1ea1, 3c66adf,
+b9b1968, 76a3459 and 723f7ef (a fresh clone, CI=true, empty HOME); the
+commits after 723f7ef change only documents, signoff/pending's mutants row and
+the run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Repeat latency, ADC pins to DAC pins | 3,000 ns | 2,146.98 ns DVB-T, 2,199.49 ns DAB | SO14 bench, test=workload and test=dab (the same in MB17) |
 | Busiest symbol | 24,578 cycles | 22,910 cycles DVB-T, 15,012 DAB | SO14 bench (the same in MB17) |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items, with the restart and host-write cases | SO14 bench |
-| Line and branch coverage | 90%, 90% | 97.5%, 93.9%, no exclusion | SO14 coverage |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | **25 of 30 (5 unobservable at the pins; missed)**, 14 of 20; release 1.1: 25 of 30, 15 of 20 | SO14 mutants, signoff/pending; RL4 |
-| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass | make dab-feedback in make patch-signoff, SO14 |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12, 18 of 18 items, with the restart and host-write cases; the same on the current RTL | SO14 bench; CI on commit 76a3459 |
+| Line and branch coverage | 90%, 90% | 97.5%, 93.9%, no exclusion; current RTL 97.4%, 94.0% | SO14 coverage; CI on commit 76a3459 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | **24 of 30 on the current RTL (6 unobservable at the pins; missed)**, 14 of 20; run 18's RTL: 25 of 30, 14 of 20; release 1.1: 25 of 30, 15 of 20 | CI on commit 76a3459, signoff/pending; SO14; RL4 |
+| DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass; on the current RTL 685,687 to 541,897 (0.790), tap 3 leads with I 1,201 | make dab-feedback in make patch-signoff, SO14; on commit 9e08c8d |
+| DAB canceller trains after an acquisition whose metric peaks at the end of its flat top | window start within -2.75 to +2.25 samples, residual falls 10%, tap at the loop delay leads | +0.62 samples, 307,260 to 231,624 (0.754), tap 2 leads with I 1,216; the single-window search of commit ece994a **fails**: +7.61 samples, 0.999, tap 2 at I 107 | make dab-late on commit 9e08c8d (Verification Plan, section 5.8) |
+| DAB window start error, model, 1,000 acquisitions at 30 dB SNR | -- | -2.75 to +2.25 samples (0.75 RMS); single window -9.25 to +8.00 | python3 -m model.acquisition (Demodulator, section 4.1) |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make patch-signoff, SO14; dvbt-feedback-bad in CI |
-| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads; 16.7 min (1,003 s) on commit 1a1663c beside run 20's tree step, and 25.0 min (1,502 s) on commit cd1655c beside its detailed routing; 21.9 min (1,311 s) on commit dbc1ea1; 27.4 min (1,645 s) on commit 3c66adf beside run 21's placement; 29.7 min (1,780 s) on commit b9b1968 beside run 21's second ECO round; each 11 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
+| CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads; 16.7 min (1,003 s) on commit 1a1663c beside run 20's tree step, and 25.0 min (1,502 s) on commit cd1655c beside its detailed routing; 21.9 min (1,311 s) on commit dbc1ea1; 27.4 min (1,645 s) on commit 3c66adf beside run 21's placement; 29.7 min (1,780 s) on commit b9b1968 beside run 21's second ECO round; each 11 passed, 0 failed; with the DAB late-window lane, 26.5 min (1,587 s) on commit 76a3459 and 23.1 min (1,388 s) on commit 723f7ef, beside run 22's tree step and global route, each 12 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.020 / 2.682 / 2.741 ns (slow: symbol buffers' write_enable_q[1]) | SO14 slack |
 | Hold, func, slow / typical / fast | 0 ns | 0.177 / 0.097 / 0.052 ns | SO14 slack |
 | Setup and hold, shift, slow / typical / fast | 0 ns | setup 5.924 / 9.255 / 10.982 ns, hold 0.177 / 0.097 / 0.042 ns | SO14 slack |
@@ -153,7 +182,7 @@ changes only this README.
 | MISO release from spi_cs_n, at the pins | within the 100 ns minimum high time | 78 ns allowed, 76.2 ns of slack at typical | make miso-release on the final database, run 18 |
 | Own checks of make signoff | pass | four-state reset, scan capture reset, FIFO write-side reset, both feedback runs, scan flush (8 chains, 10,944 flops), signal layers, MISO release, the lane table (both corners) and the clock report pass | make patch-signoff, SO14 |
 | Router markers, antenna nets | 0 | 0 markers and 0 antenna nets after the ECO's routing and after its ECO round; sign-off's antenna check passes | E29e, SO14 antenna |
-| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66; run 19: about 21 min from synthesis to placement, tree 26, global route 10, detailed route 65; run 20: about 36 min from synthesis to placement and 41 min for the tree step (C30c and C30d), each beside other runs, global route 12; run 21: synthesis and floorplan 4 min, placement 45 (beside CI), tree step 68, global route 22, detailed route 118 with five antenna rounds, first ECO round 65 | runs 17 to 21, from the logs' and keys' times |
+| Stage times, 15 threads | -- | run 17: about 43 min from synthesis to placement, tree 40, global route 10, detailed route 77, ECO rounds 38, 35 and 16, final 19, GDS 11, density 12; run 18's ECO: edit and routing about 32 min, ECO round 21, final 6, GDS and density 33, sign-off with the own checks 66; run 19: about 21 min from synthesis to placement, tree 26, global route 10, detailed route 65; run 20: about 36 min from synthesis to placement and 41 min for the tree step (C30c and C30d), each beside other runs, global route 12; run 21: synthesis and floorplan 4 min, placement 45 (beside CI), tree step 68, global route 22, detailed route 118 with five antenna rounds, first ECO round 65; run 22: synthesis and floorplan 4 min, placement 40, tree step 68, each beside CI or simulations | runs 17 to 22, from the logs' and keys' times |
 
 What is closed and what is open, by work item:
 
@@ -161,11 +190,11 @@ What is closed and what is open, by work item:
 |---|---|
 | Specification, interface, integration notes, review table | Written (doc/); the integration notes cover pinout, supplies, loads, pin timing per mode, resets, SPI, feedback gain per standard, latency, scan and the hand-off views |
 | Reference model and test vectors | Written; 32 self-checks pass, the DVB-T largest feedback path gain among them |
-| RTL of every unit at full size, TAPS = 8 | Frozen at commit 77719c9 (tag `rtl-freeze-3`) for release 1.1; changed at commits 2dde640, d1664c9 and 20dd9e9 by the five mends above |
-| Self-checking testbench, 12 runs and the two feedback runs | All pass on the RTL, with the restart and host-write cases in the resets and adc_stop runs (Verification Plan, section 4.2); the host-write cases fail on the RTL of commit d1664c9; the bench's RTL simulation took 41 s in SO14 |
+| RTL of every unit at full size, TAPS = 8 | Frozen at commit 77719c9 (tag `rtl-freeze-3`) for release 1.1; changed at commits 2dde640, d1664c9 and 20dd9e9 by the five mends above, and at de1ac76 by the eight-window DAB search |
+| Self-checking testbench, 12 runs and the three feedback runs | The dab_late run fails on the single-window search and passes on the current RTL; all pass on the RTL, with the restart and host-write cases in the resets and adc_stop runs (Verification Plan, section 4.2); the host-write cases fail on the RTL of commit d1664c9; the bench's RTL simulation took 41 s in SO14 |
 | Own checks of the mends | scan-reset, fifo-reset and miso-release pass, and each fails on its bad input and on the RTL or constraints before the mend (Own Checks, sections 7.7 to 7.9) |
 | Coverage and mutants in CI | Coverage passes; mutants miss at 25 of 30 against 26 (signoff/pending, with the reason for each survivor) |
-| Layout and sign-off of the current RTL | Run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19 (commit 9a63816) finished its chip, which passes sign-off's clocks check (SO15) and fails the own clock report on core_clk skew (0.613 ns at slow; signoff/pending); run 20, the flow of commit e46585e, passed global routing (core_clk 0.448 ns at slow, G30d); run 21, the same flow from an empty build folder, routed (core_clk 0.422 ns at slow, extracted, R31; 0.414 ns after the first ECO round, setup -1.11 ns, E31) and had not reached sign-off; not signed off |
+| Layout and sign-off | Open. The current RTL (commit de1ac76) has no finished layout: run 22, `make signoff` of commit de1ac76 from an empty build folder, passed its tree step (core_clk 0.376 ns at slow, C32) and was in global routing when this was written. On the RTL of commit 20dd9e9: run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19 (commit 9a63816) finished its chip, which passes sign-off's clocks check (SO15) and fails the own clock report on core_clk skew (0.613 ns at slow; signoff/pending); run 20, the flow of commit e46585e, passed global routing (core_clk 0.448 ns at slow, G30d); run 21, the same flow from an empty build folder, routed (core_clk 0.422 ns at slow, extracted, R31; 0.414 ns after the first ECO round, setup -1.11 ns, E31) and had not reached sign-off; not signed off |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
 | Clock trees | Open: the trunk step cuts taps' and gates' registers into pieces at the memories and the fence, each further piece on an H-tree branch of its own, and far-register buffers keep their depth (commits 1ab06d8 and e46585e, runs 20 and 21; run 21's routed chip reads 0.422 ns at slow; open until its sign-off); run 19's finished chip misses core_clk skew at slow (0.613 ns). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
