@@ -115,5 +115,23 @@ and 16 sinks), within the 0.6 ns limit.
 5 State
 =======
 
-This record was written while the run went on, and it is completed by the
-figures below as far as the run had gone when they were written.
+Global routing started at 05:03. Its first pass ended with no overflow on
+Metal2 to Metal5 after 18 of the 30 extra iterations (7 min 27 s, 9,132,451
+um of wire, 110,518 nets). The design repair on global-route parasitics then
+found 428 slew, 4 fanout and 22 capacitance violations, resized 291
+instances and inserted 529 buffers in 431 nets (441 s), and at 05:50, when
+this record was written, the incremental route of those changes was still
+running, with the setup repair on global-route parasitics, the clock-pin
+slew buffers and the antenna repair after it. So G32's figures had not been
+read.
+
+Detailed routing, the three ECO rounds, the final database, GDS, density
+and sign-off with the own checks had not run. By run 21's stage times they
+need four to five hours more, past the time at which this work had to
+land. The run goes on in its build folder, whose stage keys let ``make
+signoff`` on the same content resume from the last finished stage. Sign-off
+has therefore read neither clock check on a chip of the current RTL: the
+skew row of signoff/pending stands with run 19's 0.613 ns, the layout
+picture stays run 19's, and the ECO rounds' setup repair, which did not
+hold once routed in run 21 (Run Record: Run 21, section 5), is unchanged,
+because no routed chip of this run has been read to mend it from.

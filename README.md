@@ -197,7 +197,7 @@ What is closed and what is open, by work item:
 | Layout and sign-off | Open. The current RTL (commit de1ac76) has no finished layout: run 22, `make signoff` of commit de1ac76 from an empty build folder, passed its tree step (core_clk 0.376 ns at slow, C32) and was in global routing when this was written. On the RTL of commit 20dd9e9: run 18, the ECO of run 17's chip, signed off as far as SO14: the two rows of release 1.1 open (mutants, top_layer), every other check and own check passing; not signed off. `make signoff` from a clean checkout of commit f740984 failed on the clock-pin slew; run 19 (commit 9a63816) finished its chip, which passes sign-off's clocks check (SO15) and fails the own clock report on core_clk skew (0.613 ns at slow; signoff/pending); run 20, the flow of commit e46585e, passed global routing (core_clk 0.448 ns at slow, G30d); run 21, the same flow from an empty build folder, routed (core_clk 0.422 ns at slow, extracted, R31; 0.414 ns after the first ECO round, setup -1.11 ns, E31) and had not reached sign-off; not signed off |
 | Constraints for func and shift, crossing entries | Written, with the 5 to 10 ns tester window and the 9 pF MISO load |
 | Scan, 8 chains with lockup latches | Stitched by placement; the own flush passes |
-| Clock trees | Open: the trunk step cuts taps' and gates' registers into pieces at the memories and the fence, each further piece on an H-tree branch of its own, and far-register buffers keep their depth (commits 1ab06d8 and e46585e, runs 20 and 21; run 21's routed chip reads 0.422 ns at slow; open until its sign-off); run 19's finished chip misses core_clk skew at slow (0.613 ns). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
+| Clock trees | Open: the trunk step cuts taps' and gates' registers into pieces at the memories and the fence, each further piece on an H-tree branch of its own, and far-register buffers keep their depth (commits 1ab06d8 and e46585e, runs 20 and 21; run 21's routed chip reads 0.422 ns at slow, and run 22's tree step on the current RTL 0.376 ns (C32); open until a finished chip's sign-off); run 19's finished chip misses core_clk skew at slow (0.613 ns). Within their limits in run 18: core_clk skew 0.562 ns at slow, clock-pin slew 136 ps at typical, after the ECO of gate copy 3's far leaves (five attempts, Run Record: Run 18); every other domain within its limits |
 | DAC lanes | Own stage balances the 13 launch flops' clock-to-out |
 | Global and detailed routing, ECO, final GDS | Run 17 routed with 0 markers and three ECO rounds; run 18's hand ECO and its ECO round routed with 0 markers, and the finished GDS |
 | Seal ring and fill | make finish-gds; density in sign-off |
