@@ -123,7 +123,10 @@ instances and inserted 529 buffers in 431 nets (441 s), and at 05:50, when
 this record was written, the incremental route of those changes was still
 running, with the setup repair on global-route parasitics, the clock-pin
 slew buffers and the antenna repair after it. So G32's figures had not been
-read.
+read. That incremental route had run 23 minutes by 06:00, longer than run
+21's whole global-route stage (22 min), while its log repeated the
+router's notes that it disabled the clock nets' non-default rule to reduce
+congestion; the cause had not been read.
 
 Detailed routing, the three ECO rounds, the final database, GDS, density
 and sign-off with the own checks had not run. By run 21's stage times they
