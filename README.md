@@ -154,7 +154,7 @@ the run records.
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | **24 of 30 on the current RTL (6 unobservable at the pins; missed)**, 14 of 20; run 18's RTL: 25 of 30, 14 of 20; release 1.1: 25 of 30, 15 of 20 | CI on commit 76a3459, signoff/pending; SO14; RL4 |
 | DAB canceller trains on a closed loop | residual falls, tap at the loop delay leads | pass; on the current RTL 685,687 to 541,897 (0.790), tap 3 leads with I 1,201 | make dab-feedback in make patch-signoff, SO14; on commit 9e08c8d |
 | DAB canceller trains after an acquisition whose metric peaks at the end of its flat top | window start within -2.75 to +2.25 samples, residual falls 10%, tap at the loop delay leads | +0.62 samples, 307,260 to 231,624 (0.754), tap 2 leads with I 1,216; the single-window search of commit ece994a **fails**: +7.61 samples, 0.999, tap 2 at I 107 | make dab-late on commit 9e08c8d (Verification Plan, section 5.8) |
-| DAB window start error, model, 1,000 acquisitions at 30 dB SNR | -- | -2.75 to +2.25 samples (0.75 RMS); single window -9.25 to +8.00 | python3 -m model.acquisition (Demodulator, section 4.1) |
+| DAB window start error, model, 1,000 acquisitions at 30 dB SNR | -- | -2.75 to +2.25 samples (0.75 RMS); single window -9.25 to +8.00 | python3 -m model.acquisition on commit f16f153, the RTL search of commit de1ac76 (Demodulator, section 4.1; Run Record: Run 22) |
 | DVB-T canceller trains at the largest path gain, 0.31 (-10.2 dB) | residual falls, taps at the loop delay lead | pass at the worst loop delay; the failing case at 0.9 loses lock | make dvbt-feedback in make patch-signoff, SO14; dvbt-feedback-bad in CI |
 | CI time, `.ci/run` | 20 min (aim) | 16.9 min (1,014 s) on commit 8c92f30; 15.4 min on commit fb2cc7b alone on the machine; 24.7 min (1,480 s) on commit 9a63816 beside run 19's detailed routing on 15 threads; 16.7 min (1,003 s) on commit 1a1663c beside run 20's tree step, and 25.0 min (1,502 s) on commit cd1655c beside its detailed routing; 21.9 min (1,311 s) on commit dbc1ea1; 27.4 min (1,645 s) on commit 3c66adf beside run 21's placement; 29.7 min (1,780 s) on commit b9b1968 beside run 21's second ECO round; each 11 passed, 0 failed; with the DAB late-window lane, 26.5 min (1,587 s) on commit 76a3459 and 23.1 min (1,388 s) on commit 723f7ef, beside run 22's tree step and global route, each 12 passed, 0 failed | CI runs, Verification Plan, section 5.7 |
 | Setup, func, slow / typical / fast | 0 ns | 0.020 / 2.682 / 2.741 ns (slow: symbol buffers' write_enable_q[1]) | SO14 slack |
